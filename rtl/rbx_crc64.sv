@@ -9,53 +9,59 @@ module rbx_crc64 (
 
   localparam logic [31:0] POLY = 32'hEDB88320;
 
-  // fold whole bytes into the register, bit 0 of each byte first
-  function automatic logic [31:0] fold_bytes(input logic [31:0] crc, input logic [63:0] bytes);
+  typedef logic [31:0][63:0] fold_matrix_t;
+
+  // fold eight bytes into a zero register, bit 0 of each byte first
+  function automatic logic [31:0] fold_bytes(input logic [63:0] bytes);
     logic [31:0] state;
-    state = crc;
+    state = '0;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
       state = {1'b0, state[31:1]} ^ (POLY & {32{state[0] ^ bytes[bit_index]}});
     end
     return state;
   endfunction
 
-  // run the register backwards over zero bits
-  function automatic logic [31:0] unwind_zeros(input logic [31:0] crc, input int bits);
-    logic [31:0] state;
-    state = crc;
-    for (int bit_index = 0; bit_index < bits; bit_index++) begin
-      state = {state[30:0] ^ (POLY[30:0] & {31{state[31]}}), state[31]};
+  // list, per register bit, the beat bits that reach it
+  function automatic fold_matrix_t fold_matrix();
+    fold_matrix_t matrix;
+    logic [31:0] column;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      column = fold_bytes(64'h1 << bit_index);
+      for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+        matrix[crc_bit][bit_index] = column[crc_bit];
+      end
     end
-    return state;
+    return matrix;
   endfunction
 
-  logic [7:0][31:0] start_state;
-  logic [7:0][63:0] aligned_data;
-  logic [31:0]      selected_state;
-  logic [63:0]      selected_data;
+  localparam fold_matrix_t FOLD = fold_matrix();
 
-  // align a short beat to the top and run the register back over the zero bytes below it
-  // A short last beat then costs one 8:1 mux in front of the full-beat XOR network
-  // instead of a chain of byte stages, because zero bytes after an unwind restore the register.
-  always_comb begin
-    for (int gap = 0; gap < 8; gap++) begin
-      start_state[gap] = unwind_zeros(crc_in, 8 * gap);
-      aligned_data[gap] = data << (8 * gap);
-    end
-  end
+  logic [63:0] mixed;
+  logic [63:0] aligned;
+  logic [31:0] carry;
 
-  // select by the number of unused bytes
+  // merge the register into the first four bytes
+  assign mixed = data ^ {32'h0, crc_in};
+
+  // move a short beat to the top of the word
+  // Zero bytes folded into a zero register leave it zero, so the leading gap costs nothing.
+  // Register bytes beyond a beat of fewer than four bytes are never merged and only shift down.
   always_comb begin
-    selected_state = start_state[0];
-    selected_data = aligned_data[0];
+    aligned = mixed;
+    carry = '0;
     for (int gap = 1; gap < 8; gap++) begin
       if (keep == (8'hFF >> gap)) begin
-        selected_state = start_state[gap];
-        selected_data = aligned_data[gap];
+        aligned = mixed << (8 * gap);
+        carry = (gap > 4) ? (crc_in >> (8 * (8 - gap))) : 32'h0;
       end
     end
   end
 
-  assign crc_out = fold_bytes(selected_state, selected_data);
+  // fold the aligned beat with one balanced XOR tree per bit
+  always_comb begin
+    for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+      crc_out[crc_bit] = (^(aligned & FOLD[crc_bit])) ^ carry[crc_bit];
+    end
+  end
 
 endmodule
