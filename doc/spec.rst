@@ -1,0 +1,1003 @@
+==============================
+Thomsonite-RBX specification
+==============================
+
+Thomsonite-RBX is the coupling RedBox of a substation redundancy gateway. It
+joins an HSR ring to a PRP network, as IEC 62439-3 describes in its HSR-PRP
+coupling clause, so that every frame that circulates on the ring reaches each
+PRP LAN once and every frame from the PRP LANs enters the ring once in each
+direction. The block has four Ethernet ports (ring A, ring B, LAN A and LAN B).
+Each port is a 64-bit AXI4-Stream per direction to a MAC outside the block,
+and all eight streams move one word per cycle at 156.25 MHz, which is 10 Gb/s
+each. The block is built in IHP SG13G2 as one flat level, ``thomsonite_rbx``,
+of about 100,000 cells and 22 SRAMs at the planned three table ways.
+
+The ports, stream rules, frame formats, registers and TAP are specified in the
+Thomsonite-RBX interface specification. This document explains how the block
+works inside, how it is laid out, clocked, reset and tested, and derives its
+main sizes and margins.
+
+Traffic
+=======
+
+Ring to LAN and ring to ring
+----------------------------
+
+A frame from ring A is checked and written into the ring A buffer as it
+arrives. Its HSR tag is complete in beat 2 (bytes 16 to 23), with or without
+a VLAN tag, so the ingress forms the table key and set index from that beat
+as it enters and the ring-side table lookup starts one cycle later.
+
+The path field of the tag carries the NetId of the RedBox through which a
+PRP frame entered the ring. A frame with this block's own NetId came from its own PRP
+network and has been round the ring, so it is removed. It is neither passed
+on nor delivered. Any other frame is passed on to ring B unchanged, unless the
+table shows that a copy from ring A has already been forwarded toward ring B.
+Passing on is cut-through. The frame goes through a delay line to ring B's
+egress and leaves before its end has arrived, so a frame whose FCS then fails
+is marked bad with ``tuser`` on its last beat. When ring B's egress is busy
+the frame waits in the ring A buffer instead, and ring B reads it from there.
+
+At the end of a frame with a good FCS the ingress commits it to the table.
+The ring-forward mark for ring A is set if the frame was passed on. Delivery
+to the LANs is requested only if the frame was stored whole and at least one
+LAN reader has room for it. The table grants delivery if the key has no
+delivery mark yet. A granted frame is queued for the LAN readers that have
+room, its delivery mark is set, and its key is cross-inserted into the
+LAN-side table. LAN A and LAN B each read the frame from the ring A buffer,
+replace the HSR tag by a redundancy control trailer (RCT) with their own LAN
+identity, and send it with a new FCS.
+
+The copy of the same frame that arrives later from ring B passes on round the
+ring toward ring A in the same way, but finds the delivery mark and is not
+delivered again.
+
+LAN to ring
+-----------
+
+A frame from LAN A is stored whole, because its sequence number is in the
+trailer at its end. At its end the LAN-side table is looked up. The first
+stored copy is committed to both tables. The LAN-side table gets its delivery
+mark, and the ring-side table gets a cross-insert with both forward marks and
+the delivery mark, so that the frame is never passed on or delivered if it
+comes back from the ring. Both ring egress ports read the frame, remove the
+RCT, insert an HSR tag whose path field holds the configured NetId and the
+trailer's LAN identity, and send it with a new FCS. The copy of the same frame
+from LAN B finds the delivery mark and is discarded.
+
+Translation keeps the frame length, since a 6-byte tag replaces a 6-byte
+trailer. A minimum frame is 8 beats on both sides, and a frame of 65 to 72
+bytes is 9.
+
+What each egress port sends
+---------------------------
+
+A ring egress port has three sources besides cut-through: the other ring's
+buffer (frames that had to wait) and the two LAN buffers. A LAN egress port
+has two: the two ring buffers. The choice is fixed. A cut-through frame goes
+first, then a waiting pass-through frame, then the LAN buffers (or, on a LAN
+port, the ring buffers) in turn. While a pass-through frame waits in the other
+ring's buffer, cut-through stays off, so that frames from one ring never
+overtake each other. The next frame starts in the cycle after the last beat
+of the previous one whenever a source is ready, so that a loaded port sends
+a beat in every cycle.
+
+Frames that are not passed on
+-----------------------------
+
+Every frame that enters an ingress gets exactly one table answer, in order. A
+fragment that ends before beat 2 gets an answer that reads "no entry, do not
+commit", so the answers never slip against the frames. After any reset and
+after MBIST each ingress discards beats up to the first ``tlast``, because it
+may join a frame in the middle.
+
+Receive streams are never held back. A frame that no reader has room for is
+freed at its commit and counted. A transmitting MAC may hold ``tx_tready`` low
+only while the first beat of a frame is shown. A MAC that holds it longer than
+the STALL register allows makes its port stalled, and the frames queued for
+that port are then skipped and counted, so that one stalled MAC never blocks
+the other ports. The interface specification gives every such case with its
+outcome.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module (copies)
+     - Work
+   * - Ingress slice
+     - ``rbx_ingress`` (4)
+     - FCS check, tag or trailer parse, 128-bit buffer writes, table requests
+       and commits, receive events
+   * - Cut-through path
+     - ``rbx_pass`` (2)
+     - Delay line from one ring's ingress to the other ring's egress, long
+       enough for the table's answer
+   * - Buffer manager
+     - ``rbx_buffer`` (4), ``rbx_read_xbar`` (1)
+     - One buffer per port with its frame queues per reader, the lag rule,
+       release in arrival order, and the read crossbar to the egress ports
+   * - Duplicate-discard table
+     - ``rbx_ddt`` (2)
+     - Set index, client arbiter, way compare, compare set of keys in flight,
+       replacement pointers, sweep and clear
+   * - Egress re-framer
+     - ``rbx_egress`` (4)
+     - Source choice, tag and trailer swap, realignment, FCS, closing beat,
+       stall rule, transmit events
+   * - Registers
+     - ``rbx_regs``
+     - AXI4-Lite slave, configuration, 32 event counters
+   * - Control
+     - ``rbx_ctrl``
+     - Reset sequencing, port opening and closing, table clear, MBIST entry
+       and exit
+   * - Memory BIST
+     - ``rbx_mbist`` (1), ``rbx_bist_collar`` (one per SRAM group)
+     - March C- on every SRAM at core rate
+   * - TAP
+     - ``rbx_tap``
+     - IEEE 1149.1 controller, 4-bit IR, IDCODE, BYPASS, MBIST start and status
+   * - Wrappers
+     - ``rbx_sram_2p``, ``rbx_sram_1p``, ``rbx_clock_gate``, ``rbx_sync``,
+       ``rbx_reset_sync``
+     - The kit's SRAMs, clock gate and synchronizer flops
+
+Each ingress writes its own buffer. The ring ingress slices also feed their
+``rbx_pass`` and the ring-side table, and the LAN slices feed the LAN-side
+table. The two tables exchange cross-inserts. Each egress reads from the read
+crossbar, which presents one source channel per buffer that the egress reads,
+and a ring egress also takes the cut-through stream. Every signal that runs
+between units at opposite ends of the block is registered at the sender and
+at the receiver. The table with its compare set is the hardest unit, and its
+protocol is model-checked before its RTL is written (see `Table protocol
+decisions`_).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 10 34
+
+   * - Use
+     - Macro and size
+     - Count
+     - Organisation
+   * - Port buffers
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um
+     - 16
+     - Four per port in a 2x2 block, 256 words of 128 bits
+   * - Table ways
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um
+     - 2 x ``TABLE_WAYS``
+     - One per way and table, 256 sets of one 64-bit entry
+
+Buffers
+-------
+
+A buffer word holds two beats. Port A writes a word in every second cycle,
+with priority, and reads in the cycles it does not write. Port B reads in
+every cycle. Frames are packed without gaps, so a frame may start in the
+second half of a word, and that word is shared with the previous frame. A
+reader keeps the shared word after finishing the earlier frame, so it reads
+every word once.
+
+The read budget per minimum frame (8 beats, 8 cycles at line rate) is the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - Words
+     - LAN buffer
+     - Ring buffer
+   * - Written by port A (8 beats)
+     - 4
+     -
+     -
+   * - Read slots, port A (4) and port B (8)
+     - 12
+     -
+     -
+   * - Demand, two readers (4 words each)
+     -
+     - 8
+     - 8
+   * - Demand, waiting pass-through reader
+     -
+     -
+     - 4
+   * - Margin
+     -
+     - 4
+     - 0
+
+In general a frame of B beats takes B/2 cycles of port A for writing and
+leaves 1.5 B read slots, while three readers need 1.5 B words. Three readers
+at full rate therefore use every slot, and they can only do that because the
+shared word is read once. Without that, a frame of 9 beats spans 5 words, and
+three readers would need 15 words in 9 cycles against 13.5 slots. Each reader
+keeps its words in a small FIFO, so the order of the slots does not matter,
+and it shows the first beat of a frame to its egress only when the FIFO holds
+enough words to cover the longest wait that the slot order can give it. From
+then on it never leaves a gap inside the frame.
+
+The pass-through reader may read a frame that is still being written, and it
+stays at least one word behind the writer, because the macro has no handling
+for a read and write of one address in the same cycle.
+
+Frames leave a buffer in arrival order, once every reader that they were
+queued for has read or skipped them. A reader may lag the write pointer by at
+most 160 words, that is, the buffer's 256 words less the 96 words that a
+maximum frame (191 beats) takes. A reader whose lag would pass that limit at
+the end of a frame has no room for the frame. A lagging reader can therefore
+hold at most 160 words, and the writer always has space for the frame it is
+writing. After the commit, frames are skipped only for a stalled MAC.
+
+Tables
+------
+
+Each table SRAM does one access per cycle, and all ways of a table are read
+together. At the peak workload, per minimum frame of 8 cycles, each table
+serves two lookups from its own side, two commits and two cross-inserts from
+the other side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Access, per 8 cycles at peak
+     - Count
+     - SRAM cycles
+   * - Lookups from the two own-side ports (all ways read)
+     - 2
+     - 2
+   * - Commits (one way written)
+     - 2
+     - 2
+   * - Cross-inserts from the other table (one way written)
+     - 2
+     - 2
+   * - Left for the sweep
+     -
+     - 2
+
+A replacement pointer of 2 bits per set, held in flops, picks the way for a
+new entry, so an insert is a single write with no read. The sweep reads one
+set in a free cycle and clears its expired entries in another, so a full pass
+over 256 sets takes at most 512 free cycles. At the peak's 2 free cycles per 8
+that is 2,048 cycles (13.1 us), far below one age tick of 50 ms, so an entry
+is cleared within one tick of expiring and never outlives the 16-tick wrap of
+its 4-bit age.
+
+SRAM timing
+-----------
+
+The SRAM read path binds. ``DOUT`` is timed from the SRAM clock alone, and the
+table below takes it from the slow Liberty (1.08 V, 125 C) with 0.19 ns clock
+slew and 10 fF on ``DOUT`` (the capture flop's pin and about 50 um of wire).
+The capture flop is a scan flop (``sg13g2_sdfrbpq_1``) whose setup at these
+slews is 0.31 ns. These figures rest on the SRAMs' abstract timing models and
+are estimates until the first clock-tree run measures the paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slow corner, ns
+     - 2P 256x32
+     - 1P 256x64
+   * - Clock to ``DOUT``, worst edge
+     - 5.345
+     - 5.240
+   * - With 5% late derate
+     - 5.612
+     - 5.502
+   * - Setup uncertainty
+     - 0.20
+     - 0.20
+   * - Capture flop setup
+     - 0.31
+     - 0.31
+   * - Left of 6.4 for wire and clock skew
+     - 0.28
+     - 0.39
+
+Every ``DOUT`` bit therefore goes straight into a flop within about 50 um of
+its pin, clocked from the SRAM's own clock leaf, with no logic between.
+Address and write data have more than 3 ns of slack and may come from across
+the block. Hold into the SRAM is about 0.85 ns on address and 1.0 to 1.1 ns on
+data and mask pins at the slow corner, on the functional and BIST pins alike.
+One ``sg13g2_dlygate4sd3_1`` (0.58 to 0.7 ns at slow, 0.27 to 0.35 ns at
+fast) covers most pins. About 5,200 delay cells follow, one for each driven
+data, mask and address pin: 224 on each buffer SRAM (port B only reads, so its
+data and mask pins are tied) and 272 on each table SRAM. They take about 0.085 mm2 and are counted in the cell estimate. Each
+collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
+are tied to 1.
+
+Pass-through latency
+====================
+
+The bound is 11 cycles from the cycle in which ring A's first word is accepted
+to the cycle in which ring B shows it, with ring B idle. The design reaches
+it in 9 cycles. When both ring lookups arrive in the same cycle, ring A's goes
+first and ring B's waits one cycle, so the path from ring B to ring A then
+takes 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Word 0 accepted at ``ring_a_rx``
+   * - 2
+     - Word 2 accepted, key and set index formed from it and registered
+   * - 3
+     - Request at the ring-side table, granted, address at the SRAMs
+   * - 4
+     - SRAM read, ``DOUT`` captured at the pins
+   * - 5
+     - Way compare and compare-set check, answer registered
+   * - 6
+     - Answer at ring B's egress, source chosen
+   * - 7
+     - Re-framer stage
+   * - 8
+     - Output register
+   * - 9
+     - Word 0 shows at ``ring_b_tx``
+
+The data words travel east along the north band in a delay line one stage
+deeper than this table needs. The latency testbench run measures the figure.
+
+Duplicate discard
+=================
+
+Keys and entries
+----------------
+
+A frame's key is its source MAC address and its sequence number (the HSR
+tag's on the ring side, the RCT's on the LAN side). A copy that crosses sides
+keeps both, so one key names a frame in both tables. The set index is source
+MAC bits 7 to 0 XOR sequence bits 7 to 0. The entry holds source MAC bits 47
+to 8 and the sequence number, so index and entry together give the whole key
+and no two keys can match one entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Entry field
+     - Bits
+     - Meaning
+   * - Source MAC 47 to 8
+     - 40
+     - Key, with the set index
+   * - Sequence number
+     - 16
+     - Key
+   * - ``fwd[0]``, ``fwd[1]``
+     - 2
+     - Forwarded from the client of index 0 or 1 (ring table: ring A, ring B)
+   * - ``delivered``
+     - 1
+     - Delivered to the other side
+   * - Age
+     - 4
+     - Age tick of the entry, against the forget time
+   * - Valid
+     - 1
+     -
+
+Ring side and LAN side
+----------------------
+
+The ring-side table is looked up at beat 2 of every tagged ring frame that
+does not carry the own NetId. The answer says whether the frame may be passed
+on (no forward mark for its own port). The commit at the frame's end sets the
+forward mark if the frame was passed on, and asks for delivery under the room
+rule below. The LAN-side table is looked up and committed at the end of a LAN
+frame, both in the same request pair.
+
+A grant is decided at the commit and counts the compare set, that is, every
+key from its lookup grant until its SRAM write is done. Both copies of one
+frame can be in flight together, one from each port of a side, and exactly one
+of them is granted. A granted commit sends its key to the other table as a
+cross-insert. A cross-insert writes the delivery mark (into the LAN table) or
+both forward marks and the delivery mark (into the ring table), keeping any
+marks already there.
+
+The room rule
+-------------
+
+Delivery is asked for only when the frame was stored whole and at least one of
+its readers has room, and the frame is queued only for the readers that have
+room. The delivery mark and the cross-insert follow only when a reader takes
+the frame. A copy that no reader could take therefore never suppresses its
+twin. After the commit, a reader skips a queued frame only when its MAC is
+stalled.
+
+Capacity and the ring it serves
+-------------------------------
+
+Each table holds 256 x ``TABLE_WAYS`` entries, 768 at three ways. At the peak
+workload every port receives a new frame every 8 cycles, so each table takes
+two commits of new keys and two cross-inserts per 8 cycles, an insert rate of
+0.5 per cycle (78 million per second). Spread over 256 sets, a set takes an
+insert every 512 cycles on average. With round-robin replacement an entry is
+overwritten by the third insert after it into its set, so its mean life at
+peak is 3 x 512 = 1,536 cycles (9.8 us).
+
+The second copy of a ring frame reaches this block at most about one ring lap
+after the first. Its entry is still present unless three more inserts have
+hit its set in between, which has a Poisson probability with mean t/512 for
+a delay of t cycles. The table below gives the longest delay between the
+copies for a chosen miss probability at peak, and the number of hops that
+delay covers if a hop costs only this block's 11-cycle bound (70.4 ns). Links,
+PHYs and MACs add to each hop, so real rings are shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - ``TABLE_WAYS``
+     - Entries
+     - Miss chance
+     - Copy delay
+     - Hops at 70.4 ns
+   * - 2
+     - 512
+     - 1%
+     - 76 cycles, 0.49 us
+     - 6
+   * - 3
+     - 768
+     - 1%
+     - 223 cycles, 1.43 us
+     - 20
+   * - 3
+     - 768
+     - 0.1%
+     - 98 cycles, 0.62 us
+     - 8
+   * - 4
+     - 1024
+     - 1%
+     - 422 cycles, 2.70 us
+     - 38
+
+The covered delay scales inversely with the insert rate, so at a tenth of the
+peak load three ways cover 14.3 us at 1%. A second copy that misses is
+delivered to the LANs a second time, with the same sequence number. Frames
+with the own NetId never depend on the table.
+
+The forget time (8 ticks of 50 ms, 400 ms, by default) bounds an entry's life
+at low load. A table keeps every key for the whole forget time only while new
+keys arrive at under 768 / 0.4 s = 1,920 per second. Above that rate, capacity
+and not age ends entries.
+
+Table protocol decisions
+------------------------
+
+The rules that the table protocol must keep are listed here, from the unit
+interfaces and the plan. The results of the table-pipeline and message
+models, and the choices made where these rules leave room, will be added to
+this section by the table's designer.
+
+**To be completed with the model results.**
+
+* Answers come back per client in request order. NULL answers all zeros in
+  order and touches nothing. A fragment's NULL keeps its port's answers in
+  step.
+* LOOKUP reads the set and answers hit, ``fwd_seen`` (the forward mark of the
+  client's index) and ``delivered``. The key then stays in the compare set
+  until its commit's write is done.
+* COMMIT writes a mark update to the way found, or an insert at the set's
+  replacement pointer, and answers ``granted`` when delivery was asked for and
+  no delivery mark exists in the SRAM or the compare set. A granted commit
+  sends its key on the cross-insert output.
+* A cross-insert in is one write that adds marks, and is seen by every lookup
+  and commit accepted after it.
+* Ring lookups have fixed priority over every other access, ring A's first,
+  so that the pass-through bound holds.
+* Mark updates and sweep clears track the set and way they will write. When
+  another write takes that way first, a pending clear is cancelled and a
+  pending mark update becomes an insert, so that no write lands on an entry
+  that now holds another key.
+* The replacement pointer moves on every insert. The reference model assumes
+  an insert at the pointer followed by a step to the next way, and an age
+  stamp set at insert and kept by mark updates.
+* The clear after reset and MBIST writes every set in all ways at once, in 256
+  cycles, before ``rx_tready`` rises.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a 4:1 strip between the ring MAC block to the north and the
+interlink MAC block to the south. Its outline follows from 62% utilization of
+the area that the macros and their 20 um halos leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 16 buffer SRAMs with halos, 742.83 x 176.97 um each
+     - 2.103 mm2
+   * - 6 table SRAMs with halos, 824.48 x 158.78 um each
+     - 0.785 mm2
+   * - Macros with halos
+     - 2.889 mm2
+   * - Cells, estimate: 20,000 scan flops at 63.5 um2, 5,200 delay cells at
+       16.3 um2, about 75,000 other cells at 8.6 um2
+     - 2.0 mm2
+   * - Core needed, 2.889 + 2.0 / 0.62
+     - 6.115 mm2
+
+The core is inset from the die by 20 sites (9.6 um) at each end and two rows
+(7.56 um) at top and bottom. A 1250 um die then holds 326 rows, a core
+height of 1232.28 um, and the core needs 6.115 mm2 / 1232.28 um = 4,962 um of
+width, or a die of 4,981 um. The trial outline is therefore 5000 x 1250 um. It
+holds up to (4980.8 x 1232.28 um - 2.889 mm2) x 0.62 = 2.014 mm2 of cells at
+62%. The final outline is set at RTL freeze from the measured cell area, at
+the scan size of every flop, by the same sum, and the supply taps move with
+it.
+
+Regions
+-------
+
+Coordinates are for the trial outline, with x from west to east and y from
+south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Control column
+     - 0 to 280
+     - all
+     - AXI4-Lite, registers, TAP, MBIST controller, reset synchronizers, scan
+       ports
+   * - West buffers
+     - 360 to 1825.66
+     - ring A 646.06 to 1040, LAN A 210 to 603.94
+     - Two 2x2 blocks
+   * - Table column
+     - 2107.76 to 2892.24
+     - 118 to 1132
+     - Both tables, ways stacked
+   * - East buffers
+     - 3174.34 to 4640
+     - as west
+     - Ring B and LAN B blocks
+   * - North band
+     - 280 to 5000
+     - 1040 to 1250 (1152 to 1250 over the table column)
+     - Ring ingress and egress, cut-through path, ring-table requests
+   * - South band
+     - 280 to 5000
+     - 0 to 210 (0 to 98 under the table column)
+     - LAN ingress and egress, LAN-table requests
+
+A buffer block is 2 x 702.83 + 60 = 1465.66 um wide and 2 x 136.97 + 120 =
+393.94 um tall. The ring blocks sit right under the north band and the LAN
+blocks right over the south band, 42 um apart, so that the halos of the two
+blocks do not overlap and each ingress writes its own buffer over a short
+path. The bands are 210 um tall, and the part outside the halos and the
+core inset holds 47 rows.
+
+Macro placement
+---------------
+
+Every SRAM has its pins on one long edge. In each buffer block the upper pair
+is placed R0, pins facing down, and the lower pair MX, pins facing up, around
+a 120 um channel. The two SRAMs of a row stand 60 um apart.
+
+The table column stacks three pairs, each an R0 way over an MX way around a
+channel. From north to south they are ring ways 0 and 1, then ring way 2 over
+LAN way 2, then LAN ways 1 and 0. The column spans 118 to 1132 um, and each
+pair takes (1014 + 40) / 3 = 351.3 um, less 40 um of halo between pairs. Snapped
+to whole rows the pair pitch is 347.76 um, which leaves each table channel
+347.76 - 2 x 118.78 - 40 = 70.2 um. Way 2's read data is captured at its pins
+in the middle channel and cannot cross the SRAMs above or below it, so it runs
+out to a side channel and back, 1.2 to 1.9 mm, which still fits in the next
+cycle. With two or four ways per table the column is rearranged, and four
+ways take two columns side by side and a larger outline.
+
+Channels
+--------
+
+An SRAM blocks Metal1 to Metal4, so over it only east-west signals on Metal5
+can pass, beside the grid's Metal5 straps. North-south streams (LAN to ring
+and back, table requests and answers) run in the vertical channels instead:
+beside the control column (80 um), in the side channels on both sides of the
+table column (282 um, 242 um clear of halos), at the east end (360 um), and in
+the 60 um gaps inside each block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Channel
+     - Height
+     - Clear of halos
+     - Holds
+   * - Buffer block
+     - 120 um
+     - 80 um
+     - Write registers, hold delay cells and read-capture flops of four SRAMs,
+       about 30% of the clear area
+   * - Table pair
+     - 70.2 um
+     - 30.2 um (7 rows)
+     - Read-capture flops (128) and pin drivers of two ways, about 33% of the
+       clear area. Their hold delay cells sit in the side channels, where
+       address and data arrive with over 3 ns of slack
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - North
+     - Metal2
+     - Ring A over the west buffers (x 360 to 1825.66), ring B over the east
+       buffers (x 3174.34 to 4640)
+   * - South
+     - Metal2
+     - LAN A over the west buffers, LAN B over the east buffers, ``clk`` and
+       ``rst_n`` at the centre (x 2490 to 2510)
+   * - West
+     - Metal3
+     - From north to south: AXI4-Lite, TAP, scan, between y 1190 and 60
+
+Each stream port keeps its MAC's pin order: the receive group, then the
+transmit group, each as ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
+``tkeep[7]``, ``tlast``, ``tuser``, ``tvalid``, ``tready``, with bit 0
+westmost. The 152 pins of a port are spread evenly over its buffer's span,
+9.7 um apart. The west edge carries 148 pins in the order of the port tables
+of the interface specification.
+
+Routing layers
+--------------
+
+Metal1 to Metal5 carry signals. Metal5 and TopMetal1 carry the grid, and
+TopMetal2 is left to the chip. In IHP's stack Metal1, Metal3 and Metal5 run
+east-west, and Metal2, Metal4 and TopMetal1 north-south.
+
+Power grid
+==========
+
+Taps
+----
+
+Supply enters only at five VDD and five VSS taps, where the chip's TopMetal2
+straps cross the strip, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 (500,
+1500, 2500, 3500 and 4500 um at the trial width). The block's supply pins are
+TopMetal1 shapes under those straps only, the full height of the core, VDD
+west of VSS with 4 um between them. Each is 10 um wide, and 20 um at the
+centre tap, which falls on the table column where few rows run. TopMetal1
+straps run north-south at a fixed pitch between the taps, Metal5 straps east
+to west, with vias at every crossing, down to the Metal1 rails and to the
+SRAMs' Metal4 supply pins.
+
+Drop limit
+----------
+
+Static drop is linear in current, so 2% at 1.25 times peak power is 1.6% at
+peak power. The drop analysis runs at the typical corner (1.20 V, 25 C), the
+default of the power check, since the locked limits name no power corner. The
+limit at peak is therefore 1.6% of 1.20 V = 19.2 mV per rail (24 mV at 1.25
+times peak). If the power corner were moved to slow, the limit would become
+1.6% of 1.08 V = 17.3 mV.
+
+Current-density limit
+---------------------
+
+The current density in every grid wire and via must stay under 70% of the
+technology LEF's ``DCCURRENTDENSITY`` at 1.25 times peak, which is 56% at
+peak. The values below are the LEF's (``AVERAGE``). The project's script
+applies the cut-layer figures per cut. That reading is an assumption to
+confirm against the kit's layout rules, since read per square micron of cut
+the Via1 limit would be 0.4 x 0.19 x 0.19 = 0.014 mA per cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Layer
+     - LEF limit
+     - 56% (peak)
+     - Unit
+   * - Metal1
+     - 1.0
+     - 0.56
+     - mA per um of width
+   * - Via1 to Via4
+     - 0.4
+     - 0.224
+     - mA per cut
+   * - Metal2 to Metal5
+     - 2.0
+     - 1.12
+     - mA per um of width
+   * - TopVia1
+     - 1.4
+     - 0.784
+     - mA per cut
+   * - TopMetal1
+     - 15
+     - 8.4
+     - mA per um of width
+   * - TopVia2 (chip)
+     - 10
+     - 5.6
+     - mA per cut
+   * - TopMetal2 (chip)
+     - 16
+     - 8.96
+     - mA per um of width
+
+Metal5 straps
+-------------
+
+Because TopMetal1 runs north-south, the current along the strip flows in
+Metal5 and the Metal1 rails, over up to W/10 = 500 um either side of a tap.
+Static drop, not current density, sets the Metal5 width. The estimate below
+takes an estimated peak power of 270 mW at 1.20 V, spread evenly along the
+strip, and neglects the Metal1 rails.
+
+* Each rail carries 270 mW / 1.20 V = 225 mA, so each tap feeds 45 mA, 22.5 mA
+  each way.
+* A current fed evenly along a run of length L drops I R L / (2 W), with the
+  sheet resistance R of Metal5 (0.103 ohm per square in the LEF) and the total
+  strap width W of one rail across the strip.
+* Of the 19.2 mV limit, 1.0% of the supply (12 mV) is given to Metal5 and the
+  rest to vias, rails and TopMetal1. Then W = 22.5 mA x 0.103 ohm x 500 um /
+  (2 x 12 mV) = 48.3 um per rail.
+* Straps every 12 rows (45.36 um) give 27 straps per rail, so each is 1.8 um
+  wide, 48.6 um per rail. The two rails take about 97 um of the 1232 um core
+  height, 8% of Metal5's tracks.
+
+This width is an estimate, to be checked by the drop analysis of each layout.
+At that width the Metal5 current density near a tap is 22.5 mA / 48.6 um =
+0.46 mA/um, well under the 1.12 mA/um limit. A tap carries 56 mA at 1.25 times
+peak, which needs 5.4 um of TopMetal1 at the 70% limit and at least 58
+TopVia1 cuts, both well inside a 10 um tap. If the measured power needs much
+more Metal5, TopMetal1 is turned east-west by script, with Metal4 straps down
+to the rails.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Clock
+     - func
+     - mbist
+     - shift
+     - Source
+   * - ``clk``
+     - 6.4 ns
+     - 6.4 ns
+     - 40 ns
+     - Core clock, the 10GBASE-R word rate
+   * - ``axil_clk``
+     - 12.8 ns
+     - 12.8 ns
+     - 40 ns
+     - Half rate from the source of ``clk``, rising on every other rising
+       edge of ``clk``
+   * - ``tap_tck``
+     - 50 ns
+     - 50 ns
+     - 40 ns
+     - Asynchronous to both
+
+The SDC clock names equal the port names. Setup uncertainty is 0.2 ns and hold
+uncertainty 0.05 ns in every mode, with 5% on-chip variation on cells and
+nets. Setup is signed off at the slow corner (1.08 V, 125 C), hold at slow
+and fast.
+
+Modes
+-----
+
+``func`` is normal operation. ``mbist`` runs every clock at its functional rate
+with the SRAMs driven from their BIST pins. The SRAM Liberty gives
+``*_BIST_EN`` no timing arc, conditions its checks on ``*_MEN`` and
+``*_BIST_MEN``, and times ``DOUT`` from ``*_CLK`` only, so ``*_CLK`` and
+``*_BIST_CLK`` share one clock net in every mode and any case analysis that
+separates the two modes acts on pins that the Liberty conditions on. In
+``shift``, ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 25 MHz
+from its own port.
+
+Related clocks
+--------------
+
+``clk`` and ``axil_clk`` are timed together as related clocks. A path between
+them has one core period, 6.4 ns, in both directions, because every
+``axil_clk`` edge coincides with a ``clk`` edge. There is no multicycle path
+between them. A signal that the core domain sends to the AXI side must hold
+for two core cycles, or be a level in a handshake, because ``axil_clk``
+samples it on every other ``clk`` edge only.
+
+The chip delivers the two clocks at the block's ports with a skew of at most
+150 ps in either direction. That skew is invisible to sign-off of the block
+alone, so it is added to the uncertainty of every path between the two clocks,
+in both directions: 0.35 ns for setup and 0.20 ns for hold.
+
+TAP crossing
+------------
+
+``tap_tck`` is asynchronous to both other clocks. An MBIST start crosses from
+``tap_tck`` to ``clk`` as a level request through a two-flop synchronizer,
+and the acknowledge returns through a two-flop synchronizer on ``tap_tck``.
+The status for MBIST_STATUS crosses as a copy that only changes under the
+same kind of handshake, so a capture never mixes two states. Every crossing
+path is bounded by ``set_max_delay`` 6.4 ns.
+
+Resets
+======
+
+Each domain has its own reset, released through a synchronizer of its own
+domain. A reset of one domain alone leaves the other domains running, and no
+port accepts a transfer while the logic behind it is in reset. The minimum
+lengths are below. Each covers its synchronizer, the handshakes across the
+domain's edge and the pipeline that the reset must clear, as the last column
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 42 28
+
+   * - Reset
+     - Minimum
+     - Alone, it
+     - Length covers
+   * - ``rst_n``
+     - 8 ``clk`` cycles (51.2 ns)
+     - Ends every transmit frame in progress with a closing beat, then resets
+       the core: traffic, buffers, counters, configuration and MBIST state.
+       It then clears both tables before any ``rx_tready`` rises. The AXI
+       side takes no address while the core is in reset.
+     - Two cycles of synchronizer, one closing beat, and four ``axil_clk``
+       cycles for the AXI side to see the reset
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles (51.2 ns)
+     - Ends the AXI transaction in progress without a response. It is
+       asserted at an ``axil_clk`` edge and the AXI-side address and data
+       registers carry no reset, so it never changes a signal that the core
+       is sampling. Configuration, counters and traffic are kept.
+     - Two cycles of synchronizer and two cycles for the core side to see
+       the request lines fall
+   * - ``tap_trst_n``
+     - 2 ``tap_tck`` cycles (100 ns)
+     - Returns the TAP to Test-Logic-Reset with IDCODE selected. An MBIST run
+       and its results are kept.
+     - The release synchronizer on ``tap_tck``. The request and acknowledge
+       settle in the core domain within two ``clk`` cycles
+
+``clk`` and ``axil_clk`` must run during a core or AXI reset, and ``tap_tck``
+during a TAP reset, because every reset is released through synchronizers. A
+core reset is seen after two ``clk`` cycles. The transmit ports then close
+their frames, and the core is reset eight cycles later so that every closing
+beat has been taken. After ``rst_n`` rises the core leaves reset through the
+same path, and the table clear takes 256 cycles before ports open. The
+interface specification gives the cycle bounds that the testbench checks.
+
+MBIST
+=====
+
+MBIST runs March C- on every SRAM through its BIST pins at core rate, all
+collars in parallel and both ports of each two-port SRAM. It is started by
+the MBIST_CTRL register or the TAP's MBIST_START instruction, and is entered
+only with the ports closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - The request is taken (one run at a time). Status shows MBIST busy, and
+       the previous results are cleared.
+   * - 2
+     - Every receive port finishes the frame it is taking and then holds
+       ``rx_tready`` low. Every transmit port finishes the frame it is
+       sending and then holds ``tx_tvalid`` low.
+   * - 3
+     - Once every ingress, egress, buffer and table is idle, the ports are
+       closed and the functional SRAM enables are held off. Frames still in
+       the buffers are dropped.
+   * - 4
+     - After at least one cycle, ``*_BIST_EN`` is raised and the March test
+       runs. The functional enables stay off for at least one cycle on each
+       side of each ``*_BIST_EN`` change, as the SRAM datasheet requires.
+   * - 5
+     - The results are latched, status shows MBIST done, and ``*_BIST_EN``
+       falls.
+   * - 6
+     - The datapath gets ``clear`` for at least two cycles, and both tables
+       are cleared in 256 cycles, as after a core reset.
+   * - 7
+     - The ports open. Each ingress discards beats up to the first
+       ``tlast``.
+
+A run takes about 5,400 core cycles (35 us) for March C- (10 operations on
+256 words, on both ports of the two-port SRAMs) and the clear, plus the time
+to finish the frames in flight, at most one maximum frame (191 cycles).
+
+Scan test
+=========
+
+The design is full scan with 16 chains, each within one clock domain, stitched
+by location after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Content
+   * - 0 to 13
+     - ``clk``
+     - The core domain, about 1,400 flops per chain, the longest at most 5%
+       longer than the shortest
+   * - 14
+     - ``axil_clk``
+     - The whole AXI-side domain, about 150 flops
+   * - 15
+     - ``tap_tck``
+     - The whole TAP domain, about 100 flops
+
+The 5% balance applies to the 14 core chains only, since the other two domains
+are far smaller than a core chain. A shift pattern takes about 1,450 cycles,
+58 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
+``rbx_clock_gate``, with the test enable on ``scan_en``. ``scan_mode`` holds
+the SRAM enables off, bypasses the reset synchronizers and lets the scan
+clocks through. RTL ties ``scan_out`` to 0, and the layout connects each chain
+from ``scan_in[n]`` to ``scan_out[n]``. The TAP serves the block's own test,
+since its ports do not reach package pins, so boundary-scan instructions are
+left to the chip's TAP.
+
+Verification
+============
+
+The reference model (``model/rbx_model.py``) gives the frames expected at each
+port and the counters for a list of received frames. The self-checking
+testbench is written from this specification and the interface specification
+by an author other than the RTL's. Its workload run offers minimum-size frames
+at line rate on all four receive streams, every frame unique, and prints
+``FIGURE line_rate_pct``, the lowest transmit occupancy of the four egress
+ports in the measured window (goal at least 99). The latency run prints
+``FIGURE passthrough_cycles`` (goal at most 11). Other runs cover duplicates
+from both sides, own-NetId and returning frames, errors and malformed frames,
+overflow, a stalled MAC, the pass-through reader, each reset alone and
+together in mid-traffic, MBIST entry and exit during traffic, and the TAP and
+registers. The design review lists which run covers each fault found.
