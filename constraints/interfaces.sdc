@@ -1,0 +1,102 @@
+# Clock margins and port budgets shared by every mode
+
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Clock uncertainty
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Add the 150 ps allowed between the clk and axil_clk ports to every path between the two, both ways
+set_clock_uncertainty -setup 0.35 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 0.35 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.2 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.2 -from [get_clocks axil_clk] -to [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at every port, the abutting ring MAC lighter
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.010 [get_ports -filter "direction == output" {ring_a_* ring_b_*}]
+
+source /opt/signoff/sdc.tcl
+
+# Ring streams, against the mean clock arrival at the registers
+set ring_inputs [get_ports -filter "direction == input" {ring_a_* ring_b_*}]
+set ring_outputs [get_ports -filter "direction == output" {ring_a_* ring_b_*}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [dict get $budget ring] $ring_inputs
+set_input_delay {*}$outside -min 0.0 $ring_inputs
+set_output_delay {*}$outside -max [dict get $budget ring] $ring_outputs
+set_output_delay {*}$outside -min 0.0 $ring_outputs
+
+# Interlink streams
+set lan_inputs [get_ports -filter "direction == input" {lan_a_* lan_b_*}]
+set lan_outputs [get_ports -filter "direction == output" {lan_a_* lan_b_*}]
+set_input_delay {*}$outside -max [dict get $budget lan] $lan_inputs
+set_input_delay {*}$outside -min 0.0 $lan_inputs
+set_output_delay {*}$outside -max [dict get $budget lan] $lan_outputs
+set_output_delay {*}$outside -min 0.0 $lan_outputs
+
+# AXI4-Lite
+set axil_inputs [get_ports {axil_awaddr* axil_awvalid axil_wdata* axil_wstrb* axil_wvalid axil_bready axil_araddr* axil_arvalid axil_rready}]
+set axil_outputs [get_ports -filter "direction == output" axil_*]
+set outside [at_mean_arrival axil_clk]
+set_input_delay {*}$outside -max [dict get $budget axil] $axil_inputs
+set_input_delay {*}$outside -min 0.0 $axil_inputs
+set_output_delay {*}$outside -max [dict get $budget axil] $axil_outputs
+set_output_delay {*}$outside -min 0.0 $axil_outputs
+
+# TAP
+set tap_inputs [get_ports {tap_tms tap_tdi}]
+set tap_outputs [get_ports {tap_tdo tap_tdo_en}]
+set outside [at_mean_arrival tap_tck]
+set_input_delay {*}$outside -max [dict get $budget tap] $tap_inputs
+set_input_delay {*}$outside -min 0.0 $tap_inputs
+set_output_delay {*}$outside -max [dict get $budget tap] $tap_outputs
+set_output_delay {*}$outside -min 0.0 $tap_outputs
+
+# Scan controls and chains 0 to 13 on clk
+set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [dict get $budget other] $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max [dict get $budget other] $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# Scan chain 14 on axil_clk
+set outside [at_mean_arrival axil_clk]
+set_input_delay {*}$outside -max [dict get $budget other] [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max [dict get $budget other] [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[14]}]
+
+# Scan chain 15 on tap_tck
+set outside [at_mean_arrival tap_tck]
+set_input_delay {*}$outside -max [dict get $budget other] [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max [dict get $budget other] [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[15]}]
+
+# Bound each raw reset by one core period to the synchronizer of its own domain
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n tap_trst_n}]
+# The raw resets are asynchronous and their synchronizers take the release, so no hold or removal check applies
+set_false_path -hold -from [get_ports {rst_n axil_rst_n tap_trst_n}]
+
+# Bound the TAP's MBIST start request into the core domain by one core period, at its synchronizer's first stage
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_pins *u_start_sync.first_stage*/D]
+# Metastability, not hold, governs a synchronizer's first stage
+set_false_path -hold -from [get_clocks tap_tck] -to [get_pins *u_start_sync.first_stage*/D]
+
+# Bound the acknowledge and the MBIST status on their way back to tck likewise
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_ack_sync.first_stage*/D *u_status_sync.first_stage*/D}]
+# Metastability, not hold, governs these first stages too
+set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_ack_sync.first_stage*/D *u_status_sync.first_stage*/D}]
