@@ -1,0 +1,119 @@
+# Power grid
+
+source flow/settings.tcl
+read_stage 2_2_scan_swap
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_height [ord::dbu_to_microns [$core dy]]
+
+# Join the cells' and SRAMs' supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Size Metal5 for static drop. Supply enters at five taps, so Metal5 carries a fifth of the current
+# of each rail, half each way, spread evenly over W/10 either side of a tap. A drop of 1% of the
+# supply is left to Metal5 out of the 1.6% limit; the rest is for vias, rails and TopMetal1.
+set power_estimate 0.27
+set supply 1.2
+set metal5_sheet 0.103
+set metal5_drop [expr {0.01 * $supply}]
+set side_current [expr {$power_estimate / $supply / 5 / 2}]
+set metal5_per_rail [expr {$side_current * $metal5_sheet * ($die_width / 10) / (2 * $metal5_drop)}]
+
+# Centre each Metal5 strap on a rail of its own net, VSS on even row edges and VDD on odd ones,
+# so that the stacks from the rails to TopMetal1 pass no strap of the other net
+set row_height 3.78
+set metal5_pitch [expr {12 * $row_height}]
+set metal5_count [expr {floor($core_height / $metal5_pitch)}]
+set metal5_width [expr {0.1 * ceil(10 * $metal5_per_rail / $metal5_count)}]
+set metal5_spacing [expr {5 * $row_height - $metal5_width}]
+puts "Power grid: Metal5 [format %.1f $metal5_per_rail] um per rail, $metal5_count straps of [format %.1f $metal5_width] um at [format %.2f $metal5_pitch] um"
+
+# TopMetal1 pairs every W/50, placed between the taps
+set topmetal_width 2.2
+set topmetal_spacing 2.0
+set topmetal_pitch [expr {$die_width / 50}]
+
+# Tap straps under the chip's TopMetal2 straps at W/10, 3W/10, 5W/10, 7W/10 and 9W/10, VDD west of VSS.
+# The centre tap sits over the table column, where few rows run, so its straps are the widest.
+set tap_spacing 4.0
+set taps {}
+foreach share {0.1 0.3 0.5 0.7 0.9} {
+  lappend taps [expr {$share * $die_width}] [expr {$share == 0.5 ? 20.0 : 10.0}]
+}
+
+# Draw the TopMetal1 straps and taps of one grid
+proc add_topmetal {grid} {
+  add_pdn_stripe -grid $grid -layer TopMetal1 -width $::topmetal_width -spacing $::topmetal_spacing \
+    -pitch $::topmetal_pitch -starts_with POWER \
+    -offset [expr {$::topmetal_pitch / 2 - $::topmetal_width - $::topmetal_spacing / 2 - $::core_x}]
+  foreach {tap_x tap_width} $::taps {
+    add_pdn_stripe -grid $grid -layer TopMetal1 -width $tap_width -spacing $::tap_spacing \
+      -pitch $::die_width -number_of_straps 1 -starts_with POWER \
+      -offset [expr {$tap_x - $tap_width - $::tap_spacing / 2 - $::core_x}]
+  }
+}
+
+# Rails on Metal1, tied up to TopMetal1. Metal5 runs parallel to the rails and has a grid of its own,
+# since the rails' channel repair stops on a parallel strap layer (PDN-0179).
+define_pdn_grid -name rails -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
+add_topmetal rails
+add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
+
+# Metal5 east-west under TopMetal1 north-south
+define_pdn_grid -name straps -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid straps -layer Metal5 -width $metal5_width -spacing $metal5_spacing \
+  -pitch $metal5_pitch -offset [expr {2 * $row_height - $metal5_width / 2}] -starts_with GROUND
+add_topmetal straps
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# SRAM grids: the core's Metal5 straps cross their Metal4 supply pins
+define_pdn_grid -name sram -macro -cells [list $buffer_sram $table_sram] -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+
+pdngen -dont_add_pins
+
+# Supply pins only under the taps, as TopMetal1 shapes over the whole height of the strap
+set topmetal [$tech findLayer TopMetal1]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne $topmetal} {
+        continue
+      }
+      foreach {tap_x tap_width} $taps {
+        set center [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        set width [ord::dbu_to_microns [expr {[$wire xMax] - [$wire xMin]}]]
+        if {abs($width - $tap_width) < 0.01 && abs($center - $tap_x) < $tap_width + $tap_spacing} {
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $topmetal [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+          $pin setPlacementStatus FIRM
+        }
+      }
+    }
+  }
+  puts "Power grid: $net_name has [llength [$bterm getBPins]] pins"
+  if {[llength [$bterm getBPins]] != 5} {
+    error "Power grid: $net_name has [llength [$bterm getBPins]] tap pins, not 5"
+  }
+}
+
+write_stage 2_3_pdn

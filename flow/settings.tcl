@@ -1,0 +1,64 @@
+# Layout settings
+
+set design_name thomsonite_rbx
+set build_dir $::env(BUILD_DIR)
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+# Views
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set buffer_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set table_sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set slow_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/${buffer_sram}_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/${table_sram}_slow_1p08V_125C.lib]
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Outline and keep-outs
+set die_height 1250.0
+set trial_die_width 5000.0
+set target_utilization 0.62
+set macro_halo 20.0
+set signal_layers Metal1-Metal5
+
+# Scan flops that replace each plain flop
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains_core 14
+set scan_enable_port scan_en
+
+# Cells kept out of repair and placement
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp}
+
+# Read the libraries at the slow corner
+proc read_slow_libs {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Read a checkpoint of an earlier stage
+proc read_stage {name} {
+  read_slow_libs
+  read_db $::build_dir/$name.odb
+}
+
+# Write the checkpoint and DEF of a stage
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Read the functional constraints with scan left free
+proc read_flow_constraints {} {
+  set ::scan_free 1
+  read_sdc constraints/func.sdc
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
