@@ -1,0 +1,443 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $kit_ref/sg13g2_sram/lef/$buffer_sram.lef
+read_lef $kit_ref/sg13g2_sram/lef/$table_sram.lef
+set def_file $::env(PLACED_DEF)
+read_def $def_file
+set block [ord::get_db_block]
+set failures 0
+
+# Print one result and count the failures
+proc verdict {name ok detail} {
+  puts [format "%-14s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  ord::dbu_to_microns $value
+}
+
+puts "Checking $def_file"
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+# Utilization: cells over the core less the macros and their halos
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set kept_out 0.0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {max([microns [$box xMin]] - $macro_halo, [microns [$core xMin]])}]
+  set y0 [expr {max([microns [$box yMin]] - $macro_halo, [microns [$core yMin]])}]
+  set x1 [expr {min([microns [$box xMax]] + $macro_halo, [microns [$core xMax]])}]
+  set y1 [expr {min([microns [$box yMax]] + $macro_halo, [microns [$core yMax]])}]
+  set kept_out [expr {$kept_out + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $kept_out}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+verdict utilization [expr {abs($utilization - 100 * $target_utilization) <= 2.0}] \
+  [format "%.1f%% of %.0f um2 left by %d macros and halos, target %.0f%% +-2" $utilization $free_area [llength $macros] [expr {100 * $target_utilization}]]
+
+# Halos: no cell and no row within the halo of a macro, and no two halos overlapping a macro
+set intruders {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set halo [ord::microns_to_dbu [expr {$macro_halo - 0.01}]]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach other $macros {
+    if {$other ne $macro} {
+      set ob [$other getBBox]
+      if {[$ob xMin] < $x1 && [$ob xMax] > $x0 && [$ob yMin] < $y1 && [$ob yMax] > $y0} {
+        lappend intruders "[$other getName] in the halo of [$macro getName]"
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb xMin] < $x1 && [$rb xMax] > $x0 && [$rb yMin] < $y1 && [$rb yMax] > $y0} {
+      lappend intruders "row [$row getName] in the halo of [$macro getName]"
+    }
+  }
+}
+foreach inst $cells {
+  set cb [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [ord::microns_to_dbu [expr {$macro_halo - 0.01}]]
+    if {[$cb xMin] < [$box xMax] + $halo && [$cb xMax] > [$box xMin] - $halo && [$cb yMin] < [$box yMax] + $halo && [$cb yMax] > [$box yMin] - $halo} {
+      lappend intruders "[$inst getName] in the halo of [$macro getName]"
+    }
+  }
+}
+verdict halos [expr {[llength $intruders] == 0}] \
+  [expr {[llength $intruders] ? "[llength $intruders] intrusions, first: [lindex $intruders 0]" : "$macro_halo um kept clear round [llength $macros] macros"}]
+
+# Macro orientation: buffer SRAMs 0 and 1 R0 on top, 2 and 3 MX below; ring blocks north, port A west
+set wrong {}
+set buffer_boxes {}
+set ways {}
+foreach macro $macros {
+  set name [string map {\\ {}} [$macro getName]]
+  set box [$macro getBBox]
+  if {[regexp {u_buf_(ring_a|ring_b|lan_a|lan_b)\..*\[(\d+)\][^\[]*$} $name -> port index]} {
+    set expected [expr {$index < 2 ? "R0" : "MX"}]
+    if {[$macro getOrient] ne $expected} {
+      lappend wrong "$name is [$macro getOrient], not $expected"
+    }
+    dict lappend buffer_boxes $port [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } elseif {[regexp {u_ddt_(ring|lan)\..*\[(\d+)\][^\[]*$} $name -> side index]} {
+    lappend ways [list [microns [$box xMin]] [microns [$box yMin]] $side $index [$macro getOrient] $name]
+  } else {
+    lappend wrong "$name belongs to no buffer or table"
+  }
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+foreach port {ring_a ring_b lan_a lan_b} {
+  set xs {}
+  set ys {}
+  foreach {x y} [dict get $buffer_boxes $port] {
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set centre $port [list [mean $xs] [mean $ys]]
+}
+foreach {north south} {ring_a lan_a ring_b lan_b} {
+  if {[lindex [dict get $centre $north] 1] <= [lindex [dict get $centre $south] 1]} {
+    lappend wrong "the $north buffer is not north of the $south buffer"
+  }
+}
+foreach {west east} {ring_a ring_b lan_a lan_b} {
+  if {[lindex [dict get $centre $west] 0] >= [lindex [dict get $centre $east] 0]} {
+    lappend wrong "the $west buffer is not west of the $east buffer"
+  }
+}
+
+# Table ways: in each column, ring ways from the north and LAN ways from the south, pairs R0 over MX
+set table_ways [expr {[llength $ways] / 2}]
+set expected {}
+for {set way 0} {$way < $table_ways} {incr way} {
+  lappend expected "ring $way"
+}
+for {set way [expr {$table_ways - 1}]} {$way >= 0} {incr way -1} {
+  lappend expected "lan $way"
+}
+set position 0
+foreach column [lsort -real -unique [lmap way $ways { lindex $way 0 }]] {
+  set stack [lsort -real -decreasing -index 1 [lsearch -all -inline -real -index 0 $ways $column]]
+  foreach way $stack {
+    lassign $way x y side index orient name
+    if {"$side $index" ne [lindex $expected $position]} {
+      lappend wrong "$name stands where [lindex $expected $position] belongs"
+    }
+    set want [expr {$position % 2 ? "MX" : "R0"}]
+    if {$orient ne $want} {
+      lappend wrong "$name is $orient, not $want"
+    }
+    incr position
+  }
+}
+verdict macros [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? "[llength $wrong] faults, first: [lindex $wrong 0]" : "16 buffer SRAMs and $table_ways ways per table as planned"}]
+
+# Pins: the side of each group and the order within it
+set sides {}
+foreach bterm [$block getBTerms] {
+  set name [string map {\\ {}} [$bterm getName]]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
+  set side inside
+  if {$y >= $die_height - 1.0} {
+    set side north
+  } elseif {$y <= 1.0} {
+    set side south
+  } elseif {$x <= 1.0} {
+    set side west
+  } elseif {$x >= $die_width - 1.0} {
+    set side east
+  }
+  dict set sides $name [list $side $x $y [$layer getName] [$bterm getSigType]]
+}
+
+# Check one group of ports on its edge and in its order
+proc check_group {label names edge} {
+  set faults {}
+  set previous {}
+  foreach name $names {
+    if {![dict exists $::sides $name]} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    lassign [dict get $::sides $name] side x y
+    if {$side ne $edge} {
+      lappend faults "$name is on the $side edge"
+    }
+    set along [expr {$edge eq "west" ? -$y : $x}]
+    if {$previous ne {} && $along <= $previous} {
+      lappend faults "$name is out of order"
+    }
+    set previous $along
+  }
+  verdict "pins $label" [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, first: [lindex $faults 0]" : "[llength $names] pins on the $edge edge in order"}]
+}
+
+proc stream_pins {port} {
+  set pins {}
+  foreach direction {rx tx} {
+    for {set bit 0} {$bit < 64} {incr bit} { lappend pins ${port}_${direction}_tdata\[$bit\] }
+    for {set bit 0} {$bit < 8} {incr bit} { lappend pins ${port}_${direction}_tkeep\[$bit\] }
+    foreach signal {tlast tuser tvalid tready} { lappend pins ${port}_${direction}_$signal }
+  }
+  return $pins
+}
+proc bus_pins {names} {
+  set pins {}
+  foreach {name width} $names {
+    if {$width == 1} {
+      lappend pins $name
+    } else {
+      for {set bit 0} {$bit < $width} {incr bit} { lappend pins $name\[$bit\] }
+    }
+  }
+  return $pins
+}
+check_group north [concat [stream_pins ring_a] [stream_pins ring_b]] north
+check_group south [concat [stream_pins lan_a] [stream_pins lan_b]] south
+check_group west [bus_pins {
+  axil_clk 1 axil_rst_n 1
+  axil_awaddr 12 axil_awvalid 1 axil_awready 1
+  axil_wdata 32 axil_wstrb 4 axil_wvalid 1 axil_wready 1
+  axil_bresp 2 axil_bvalid 1 axil_bready 1
+  axil_araddr 12 axil_arvalid 1 axil_arready 1
+  axil_rdata 32 axil_rresp 2 axil_rvalid 1 axil_rready 1
+  tap_tck 1 tap_tms 1 tap_tdi 1 tap_tdo 1 tap_tdo_en 1 tap_trst_n 1
+  scan_en 1 scan_mode 1 scan_in 16 scan_out 16
+}] west
+check_group core {clk rst_n} south
+set off_centre {}
+foreach name {clk rst_n} {
+  if {[dict exists $sides $name] && abs([lindex [dict get $sides $name] 1] - $die_width / 2) > 50} {
+    lappend off_centre $name
+  }
+}
+verdict "pins centre" [expr {[llength $off_centre] == 0}] \
+  [expr {[llength $off_centre] ? "off the centre: $off_centre" : "clk and rst_n within 50 um of the centre"}]
+
+# Routing layers: the flow's signal layers, and every signal pin on them
+lassign [split $signal_layers -] lowest highest
+set tech [[ord::get_db] getTech]
+set low [[$tech findLayer $lowest] getRoutingLevel]
+set high [[$tech findLayer $highest] getRoutingLevel]
+set outside {}
+dict for {name pin} $sides {
+  lassign $pin side x y layer type
+  if {$type eq "SIGNAL" || $type eq "CLOCK"} {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level < $low || $level > $high} {
+      lappend outside "$name on $layer"
+    }
+  }
+}
+verdict layers [expr {$signal_layers eq "Metal1-Metal5" && [llength $outside] == 0}] \
+  [expr {[llength $outside] ? "[llength $outside] pins off the signal layers, first: [lindex $outside 0]" : "signals on $signal_layers"}]
+
+# Follow a net through buffers and inverters to the pins that it finally reaches
+proc reached {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [string map {\\ {}} [$bterm getName]]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+        set out [$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]]
+        if {[$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      } else {
+        lappend found [list $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# Follow a clock pin back to its port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    if {[llength [$net getBTerms]]} {
+      return [string map {\\ {}} [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Scan chains: trace each from scan_in[k] to scan_out[k]
+set chain_faults {}
+set lengths {}
+set seen {}
+set domains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set last {}
+  while {1} {
+    set scan_loads {}
+    set port_loads {}
+    foreach load [reached $net] {
+      if {[lindex $load 0] eq "port"} {
+        if {[string match scan_out* [lindex $load 1]]} {
+          lappend port_loads [lindex $load 1]
+        }
+      } elseif {[[[lindex $load 0] getMTerm] getName] eq "SCD"} {
+        lappend scan_loads [lindex $load 0]
+      }
+    }
+    if {[llength $scan_loads] + [llength $port_loads] != 1} {
+      lappend chain_faults "chain $chain forks or breaks after $length flops"
+      break
+    }
+    if {[llength $port_loads]} {
+      if {[lindex $port_loads 0] ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends on [lindex $port_loads 0]"
+      }
+      break
+    }
+    set flop [[lindex $scan_loads 0] getInst]
+    if {[dict exists $seen [$flop getName]]} {
+      lappend chain_faults "chain $chain loops at [$flop getName]"
+      break
+    }
+    dict set seen [$flop getName] $chain
+    dict set clocks [clock_port [$flop findITerm CLK]] 1
+    set last [string map {\\ {}} [$flop getName]]
+    incr length
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $chain stops at [$flop getName], whose Q is open"
+      break
+    }
+  }
+  lappend lengths $length
+  lappend domains [dict keys $clocks]
+  if {[string match *_sync.first_stage* $last] || [string match *_sync.chain\[0\]* $last]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage $last"
+  }
+}
+set wanted [concat [lrepeat $scan_chains_core clk] axil_clk tap_tck]
+foreach chain_domains $domains want $wanted index [lsearch -all $wanted *] {
+  if {$chain_domains ne $want} {
+    lappend chain_faults "chain $index is clocked by [expr {[llength $chain_domains] ? $chain_domains : "nothing"}], not $want"
+  }
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $seen [$inst getName]]} {
+      lappend chain_faults "[$inst getName] is on no chain"
+    }
+  } elseif {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+    lappend chain_faults "[$inst getName] has no scan twin"
+  }
+}
+set core_lengths [lrange $lengths 0 [expr {$scan_chains_core - 1}]]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set spread [expr {$shortest > 0 ? 100.0 * ([tcl::mathfunc::max {*}$core_lengths] - $shortest) / $shortest : 100.0}]
+if {$spread > 5.0} {
+  lappend chain_faults "clk chains differ by [format %.1f $spread]%"
+}
+verdict chains [expr {[llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, first: [lindex $chain_faults 0]" : "16 chains of $lengths flops, $scan_flops scan flops, clk chains within [format %.1f $spread]%"}]
+
+# Scan enable: a buffer tree from the port, within the library's fanout of 8, reaching every SCE uninverted
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set overloaded {}
+set sce 0
+set inverted 0
+set queue [list [list $scan_enable 0]]
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net parity
+  set queue [lrange $queue 1 end]
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] {}]
+  if {[llength $loads] > 8} {
+    lappend overloaded "[$net getName] drives [llength $loads]"
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_\d+$} $master]} {
+      lappend queue [list [[$inst findITerm X] getNet] $parity]
+    } elseif {[regexp {^sg13g2_inv_\d+$} $master]} {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr sce
+      incr inverted $parity
+    }
+  }
+}
+verdict "scan enable" [expr {[llength $overloaded] == 0 && $sce >= $scan_flops && $inverted == 0}] \
+  [expr {[llength $overloaded] ? "[llength $overloaded] nets over fanout 8, first: [lindex $overloaded 0]" : "$sce scan enables behind a buffer tree, $inverted inverted"}]
+
+if {$failures} {
+  puts "Floorplan check: $failures failed"
+  exit 1
+}
+puts "Floorplan check: all passed"
