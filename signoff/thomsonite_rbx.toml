@@ -1,0 +1,67 @@
+include = "signoff/thomsonite_rbx.limits.toml"
+design = "design.json"
+
+# clk and axil_clk share one source, axil_clk rising on every other clk edge
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/thomsonite_rbx/synth.v"
+def = "build/thomsonite_rbx/final.def"
+gds = "build/thomsonite_rbx/final.gds"
+
+# functional operation comes first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# scan flops and chains are added in the layout; the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is swapped in after the floorplan and stitched by location after placement"
+
+# TAP to core: the MBIST start request, a level held until its acknowledge returns
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_req"]
+reason = "request level from tck, held until the acknowledge returns through the second synchronizer"
+
+# core to TAP: the acknowledge of that request
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_ack"]
+reason = "acknowledge level from clk, closing the request handshake"
+
+# core to TAP: the MBIST status word, read by the TAP in Capture-DR
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.status_core"]
+reason = "fail bits are final before done rises and busy falls long after done, so the bitwise synchronized word is coherent whenever busy is low"
+
+# raw resets into the synchronizers of their own domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n", "tap_trst_n"]
+modes = ["func", "mbist"]
+reason = "each raw reset is asserted asynchronously and released through a reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "axil_rst_n", "tap_trst_n"]
+modes = ["shift"]
+reason = "every reset is held released while the chains shift, and scan_mode takes it around its synchronizer"
