@@ -1,0 +1,241 @@
+// Test access port
+
+module rbx_tap #(
+  parameter int          WAYS   = 3,
+  parameter logic [31:0] IDCODE = 32'h10A5D0C3
+) (
+  // TAP, tck domain
+  input  logic                 tck,
+  input  logic                 trst_n,
+  input  logic                 tms,
+  input  logic                 tdi,
+  output logic                 tdo,
+  output logic                 tdo_en,
+  input  logic                 scan_mode,
+  // core domain
+  input  logic                 clk,
+  input  logic                 rst_n,
+  output logic                 mbist_request,
+  input  logic                 mbist_busy,
+  input  logic                 mbist_done,
+  input  logic [16+2*WAYS-1:0] mbist_fail
+);
+
+  localparam int FAIL_BITS = 16 + 2 * WAYS;
+  localparam int STATUS_BITS = FAIL_BITS + 3;
+
+  // instructions
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_MBIST_START = 4'h8;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  logic                   tap_rst_n;
+  tap_state_t             state;
+  tap_state_t             state_next;
+  logic [3:0]             ir;
+  logic [3:0]             ir_shift;
+  logic [31:0]            dr_shift;
+  logic [31:0]            dr_next;
+  logic [5:0]             dr_length;
+  logic                   start_req;
+  logic                   start_ack_tck;
+  logic [STATUS_BITS-1:0] status_tck;
+  logic [STATUS_BITS-1:0] status_core;
+  logic                   start_req_core;
+  logic                   start_ack;
+
+  // release the TAP reset on tck
+  rbx_reset_sync #(
+    .STAGES      (2),
+    .SYNC_ASSERT (1'b0)
+  ) u_trst_sync (
+    .clk       (tck),
+    .scan_mode (scan_mode),
+    .arst_n    (trst_n),
+    .rst_n     (tap_rst_n)
+  );
+
+  // follow TMS through the controller states
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default: state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // shift, capture and update the instruction
+  // Update-IR takes effect at the rising edge that leaves the state, which no
+  // pin sequence can tell from the falling edge inside it.
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      ir <= IR_IDCODE;
+      ir_shift <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: ir <= IR_IDCODE;
+        CAPTURE_IR: ir_shift <= 4'b0001;
+        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR: ir <= ir_shift;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // size the selected data register
+  always_comb begin
+    case (ir)
+      IR_IDCODE: dr_length = 6'd32;
+      IR_MBIST_STATUS: dr_length = 6'(STATUS_BITS);
+      default: dr_length = 6'd1;
+    endcase
+  end
+
+  // shift TDI in at the top of the selected length
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (i == int'(dr_length) - 1) begin
+        dr_next[i] = tdi;
+      end else if (i < int'(dr_length) - 1) begin
+        dr_next[i] = dr_shift[i+1];
+      end else begin
+        dr_next[i] = 1'b0;
+      end
+    end
+  end
+
+  // capture, shift and update the data registers
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      dr_shift <= '0;
+      start_req <= 1'b0;
+    end else begin
+      case (state)
+        CAPTURE_DR: begin
+          case (ir)
+            IR_IDCODE: dr_shift <= IDCODE;
+            IR_MBIST_STATUS: dr_shift <= 32'(status_tck);
+            default: dr_shift <= '0;
+          endcase
+        end
+        SHIFT_DR: dr_shift <= dr_next;
+        default: begin
+        end
+      endcase
+
+      // request MBIST, then hold the request until the core acknowledges it
+      if (state == UPDATE_DR && ir == IR_MBIST_START && dr_shift[0] && !start_ack_tck) begin
+        start_req <= 1'b1;
+      end else if (start_ack_tck) begin
+        start_req <= 1'b0;
+      end
+    end
+  end
+
+  // drive TDO on the falling edge
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      tdo <= 1'b0;
+      tdo_en <= 1'b0;
+    end else begin
+      tdo <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
+    end
+  end
+
+  // carry the request into the core domain
+  rbx_sync #(
+    .WIDTH (1)
+  ) u_start_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (start_req),
+    .q     (start_req_core)
+  );
+
+  // acknowledge in the core domain, one pulse per request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_ack <= 1'b0;
+      mbist_request <= 1'b0;
+    end else begin
+      start_ack <= start_req_core;
+      mbist_request <= start_req_core & ~start_ack;
+    end
+  end
+
+  // return the acknowledge to tck
+  rbx_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk   (tck),
+    .rst_n (tap_rst_n),
+    .d     (start_ack),
+    .q     (start_ack_tck)
+  );
+
+  // gather the status in the core domain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_core <= '0;
+    end else begin
+      status_core <= {mbist_busy, mbist_done, |mbist_fail, mbist_fail};
+    end
+  end
+
+  // The status word changes one bit group at a time: the fail bits are final
+  // before done rises, and busy falls hundreds of core cycles after done, so
+  // bitwise synchronizers give a coherent word whenever busy is low.
+  rbx_sync #(
+    .WIDTH (STATUS_BITS)
+  ) u_status_sync (
+    .clk   (tck),
+    .rst_n (tap_rst_n),
+    .d     (status_core),
+    .q     (status_tck)
+  );
+
+endmodule
