@@ -1,0 +1,932 @@
+=========================================
+Thomsonite-RBX interface specification
+=========================================
+
+Seen from outside, Thomsonite-RBX is four full-duplex Ethernet stream ports
+on one core clock, an AXI4-Lite register port on a half-rate clock, a test
+access port on its own clock, and scan. Frames received on a ring port are
+passed on to the other ring port and delivered, translated, to both LAN ports.
+Frames received on a LAN port are translated and sent to both ring ports. This
+document gives everything that you can observe at those ports, fully enough
+to verify the block from, including the outcome wherever two requests meet on
+one address or resource. Items marked with a decision number (D1 and so on)
+are choices made here where the unit interfaces are silent. They are listed
+at the end so that the RTL can be checked against them.
+
+Ports
+=====
+
+Every port is a scalar or a packed vector. Inputs are driven from the outside
+in the cycle before the rising edge that samples them, and outputs change
+only after a rising edge of their clock (``tap_tdo`` and ``tap_tdo_en`` after a
+falling edge).
+
+Core
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 156.25 MHz. Every stream port is on this clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to ``clk``
+
+Stream ports
+------------
+
+There are four stream ports, with the prefixes ``ring_a_``, ``ring_b_``,
+``lan_a_`` and ``lan_b_`` (port numbers 0 to 3 in that order). Each has the
+signals below, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Signal
+     - Dir
+     - Width
+     - Function
+   * - ``rx_tdata``
+     - in
+     - 64
+     - Received beat, frame byte 8b+j in bits 8j+7 to 8j of beat b
+   * - ``rx_tkeep``
+     - in
+     - 8
+     - Byte valid, all ones except on the last beat
+   * - ``rx_tlast``
+     - in
+     - 1
+     - Last beat of a frame
+   * - ``rx_tuser``
+     - in
+     - 1
+     - With ``rx_tlast``: the MAC saw the frame as bad
+   * - ``rx_tvalid``
+     - in
+     - 1
+     - Beat valid
+   * - ``rx_tready``
+     - out
+     - 1
+     - The port takes beats
+   * - ``tx_tdata``
+     - out
+     - 64
+     - Transmitted beat, same byte order
+   * - ``tx_tkeep``
+     - out
+     - 8
+     - Byte valid, all ones except on the last beat
+   * - ``tx_tlast``
+     - out
+     - 1
+     - Last beat of a frame
+   * - ``tx_tuser``
+     - out
+     - 1
+     - With ``tx_tlast``: the frame is bad and must not be used
+   * - ``tx_tvalid``
+     - out
+     - 1
+     - Beat valid
+   * - ``tx_tready``
+     - in
+     - 1
+     - The MAC takes the beat
+
+AXI4-Lite
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``axil_clk``
+     - in
+     - 1
+     - 78.125 MHz, from the source of ``clk``, rising on every other rising
+       edge of ``clk``
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - AXI reset, active low
+   * - ``axil_awaddr``
+     - in
+     - 12
+     - Write byte address
+   * - ``axil_awvalid``, ``axil_awready``
+     - in, out
+     - 1, 1
+     - Write address handshake
+   * - ``axil_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``axil_wstrb``
+     - in
+     - 4
+     - Byte strobes
+   * - ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1, 1
+     - Write data handshake
+   * - ``axil_bresp``
+     - out
+     - 2
+     - Always 0 (OKAY)
+   * - ``axil_bvalid``, ``axil_bready``
+     - out, in
+     - 1, 1
+     - Write response handshake
+   * - ``axil_araddr``
+     - in
+     - 12
+     - Read byte address
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1, 1
+     - Read address handshake
+   * - ``axil_rdata``
+     - out
+     - 32
+     - Read data
+   * - ``axil_rresp``
+     - out
+     - 2
+     - Always 0 (OKAY)
+   * - ``axil_rvalid``, ``axil_rready``
+     - out, in
+     - 1, 1
+     - Read data handshake
+
+TAP
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``tap_tck``
+     - in
+     - 1
+     - Test clock, up to 20 MHz, asynchronous
+   * - ``tap_tms``
+     - in
+     - 1
+     - Test mode select, sampled on the rising edge
+   * - ``tap_tdi``
+     - in
+     - 1
+     - Test data in, sampled on the rising edge
+   * - ``tap_tdo``
+     - out
+     - 1
+     - Test data out, changes on the falling edge
+   * - ``tap_tdo_en``
+     - out
+     - 1
+     - High while ``tap_tdo`` carries data (Shift-IR and Shift-DR)
+   * - ``tap_trst_n``
+     - in
+     - 1
+     - TAP reset, active low, asynchronous
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain inputs, chains 0 to 13 on ``clk``, 14 on ``axil_clk``, 15 on
+       ``tap_tck``
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs, in the same order
+
+Streams
+=======
+
+Beats and bytes
+---------------
+
+A frame goes over a stream as whole beats with its FCS, first byte in
+``tdata[7:0]``. Byte i of the frame is in beat i / 8 (rounded down), at bits
+8j+7 to 8j for j = i mod 8. ``tkeep`` is all ones on every beat except the
+last, where it is a contiguous run from bit 0 of 1 to 8 ones.
+
+Receive
+-------
+
+``rx_tready`` is high whenever the logic behind the port is out of reset, the
+tables are cleared and the port is open (not closed for MBIST). The block
+never holds back a frame once it has started. After any reset and after
+MBIST the port discards every beat up to and including the first ``tlast``
+that it takes, since it may have joined a frame in the middle. That frame is
+not counted, and it is discarded even if it began with the first beat taken.
+``rx_tuser`` on the last beat marks a frame that the MAC saw as bad, and the
+block treats it like an FCS error.
+
+Transmit
+--------
+
+The block raises ``tx_tvalid`` with the first beat of a frame and then keeps
+it high in every cycle up to ``tlast``. The MAC may hold ``tx_tready`` low only
+while the first beat of a frame is shown, or while ``tx_tvalid`` is low. Once
+it has taken the first beat it takes one beat in every cycle up to ``tlast``.
+When a source is ready, the next frame's first beat follows the previous
+frame's last beat in the next cycle. ``tx_tuser`` on the last beat marks a
+frame as bad.
+
+A closing beat is a beat with ``tlast`` and ``tuser`` set and ``tkeep`` 8'h01.
+Its data byte has no meaning. The block ends a frame early with a closing beat
+in four cases: a core reset, a stalled port, a cut-through frame whose first
+beat the MAC held (D10), and a ring frame that is too long (D5).
+
+Stalled MAC
+-----------
+
+A transmit port becomes stalled in the cycle after ``tx_tready`` has been low
+for STALL consecutive cycles while the first beat of a frame is shown, that is,
+once the MAC has held the first beat for more than STALL cycles (D11). While a
+port is stalled, every frame queued for it is skipped, at most one per cycle,
+freed from its buffer and counted as EV_TX_SKIP on that port. The frame
+already shown is not withdrawn. When the MAC takes its first beat, the port
+sends a closing beat in the next cycle, that frame also counts as EV_TX_SKIP,
+and the port is no longer stalled. It then resumes with the next frame still
+stored for it, from that frame's start.
+
+Frame formats
+=============
+
+Multi-byte fields are big-endian (the first byte is the most significant). The
+frame length n counts every byte from the destination address to the FCS. The
+FCS is the CRC-32 of IEEE 802.3 clause 3.2.9 over bytes 0 to n-5, placed least
+significant byte first. For the string "123456789" that CRC is 0xCBF43926.
+
+HSR frame (ring ports)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Bytes, untagged
+     - Bytes, VLAN-tagged
+     - Field
+   * - 0 to 5
+     - 0 to 5
+     - Destination address
+   * - 6 to 11
+     - 6 to 11
+     - Source address
+   * -
+     - 12 to 15
+     - VLAN tag, 0x8100 and the tag control
+   * - 12 to 13
+     - 16 to 17
+     - 0x892F
+   * - 14 to 15
+     - 18 to 19
+     - Path in bits 15 to 12 (NetId in 15 to 13, LAN in 12, 0 for LAN A),
+       LSDU size in bits 11 to 0
+   * - 16 to 17
+     - 20 to 21
+     - Sequence number
+   * - 18 to 19
+     - 22 to 23
+     - EtherType of the payload
+   * - 20 to n-5
+     - 24 to n-5
+     - Payload
+   * - n-4 to n-1
+     - n-4 to n-1
+     - FCS
+
+The sequence number lies in beat 2 (bytes 16 to 23) in both forms.
+
+PRP frame (LAN ports)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Bytes, untagged
+     - Bytes, VLAN-tagged
+     - Field
+   * - 0 to 11
+     - 0 to 11
+     - Destination and source addresses
+   * -
+     - 12 to 15
+     - VLAN tag
+   * - 12 to 13
+     - 16 to 17
+     - EtherType
+   * - 14 to n-11
+     - 18 to n-11
+     - Payload
+   * - n-10 to n-9
+     - n-10 to n-9
+     - Sequence number
+   * - n-8 to n-7
+     - n-8 to n-7
+     - LAN identity in bits 15 to 12 (0xA or 0xB), LSDU size in bits 11 to 0
+   * - n-6 to n-5
+     - n-6 to n-5
+     - Suffix 0x88FB
+   * - n-4 to n-1
+     - n-4 to n-1
+     - FCS
+
+The last six bytes before the FCS are the redundancy control trailer (RCT).
+
+Sizes
+-----
+
+The LSDU size in a tag or an RCT is n - 12, less 4 more if the frame is
+VLAN-tagged, less 4 for the FCS. A 64-byte frame has an LSDU size of 48
+(0x030), or 44 (0x02C) with a VLAN tag. Frames are 64 to 1528 bytes, so at
+most 191 beats. Translation keeps n, and so the LSDU size.
+
+Receive checks
+==============
+
+Every frame that ends on a receive stream (its ``tlast`` is taken) after the
+post-reset discard counts EV_RX_FRAME on its port. It then counts at most one
+more receive event, by the first rule that applies (D1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Order
+     - Frame
+     - Event
+     - Passed on
+   * - 1
+     - Shorter than 64 or longer than 1528 bytes
+     - EV_RX_MALFORMED
+     - Ring: see D5 and D6
+   * - 2
+     - FCS wrong, or ``rx_tuser`` with ``tlast``
+     - EV_RX_FCS
+     - Ring: marked bad
+   * - 3
+     - Ring: no HSR tag (0x892F at byte 12, or at 16 behind 0x8100), or an
+       LSDU size that disagrees with n. LAN: no valid RCT (suffix 0x88FB, LAN
+       identity 0xA or 0xB, LSDU size that agrees with n)
+     - EV_RX_MALFORMED
+     - Ring with a tag: marked bad
+   * - 4
+     - Ring: path NetId equal to CTRL.NETID
+     - EV_RX_OWN
+     - Never
+   * - 5
+     - Key already carries the delivery mark at the commit (D2)
+     - EV_RX_DUP
+     - Ring: by the forward mark
+   * - 6
+     - Not all of its readers could take it (see Room), judged at the commit
+     - EV_RX_OVERFLOW
+     -
+
+A LAN port takes an RCT with either LAN identity, whichever port it arrives
+on (D7). A LAN frame that fails rules 1 to 3 is dropped.
+
+Traffic decisions
+=================
+
+Room
+----
+
+A frame is queued only for the readers that have room for it. A reader has
+room when, with this frame, it would lag the write pointer of its buffer by
+at most 160 of the buffer's 256 words of 16 bytes (D3). A minimum frame takes
+4 words and a maximum frame 96. Readers of a ring buffer are LAN A, LAN B and
+the other ring's egress (for a frame that waits), and readers of a LAN buffer
+are ring A and ring B. A reader falls behind when its egress port sends less
+than its buffer receives, because the MAC holds first beats or other sources
+share the port, so you can create the case by holding ``tx_tready`` low.
+
+Ring frames
+-----------
+
+For a frame that arrives on ring port X, with Y the other ring port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Fewer than 3 beats
+     - Dropped, not passed on
+   * - No HSR tag
+     - Dropped, not passed on
+   * - Path NetId equal to CTRL.NETID
+     - Removed, neither passed on nor delivered
+   * - Tagged, and a copy from X was already passed on (forward mark of X)
+     - Not passed on again
+   * - Any other tagged frame of 3 beats or more
+     - Passed on to Y unchanged, bit for bit, with ``tuser`` on its last beat
+       if it then fails rule 1, 2 or 3 of the receive checks. When Y is
+       busy it waits in X's buffer and goes out as soon as Y is free. If X's
+       buffer has no room for it to wait, it is lost and counts EV_RX_OVERFLOW
+       (if good)
+   * - Good frame, stored whole, key without delivery mark
+     - Delivered to every LAN port whose reader has room. EV_RX_OVERFLOW if
+       one of them had none, or if neither did (then it is not delivered and
+       sets no delivery mark)
+   * - Good frame, key with delivery mark
+     - Not delivered, EV_RX_DUP
+
+A ring frame of 3 beats or more but under 64 bytes that carries a tag is
+passed on and marked bad (D6). A ring frame longer than 191 beats that is
+being passed on reaches Y as its first 191 beats followed by a closing beat,
+and the rest of it is discarded at X (D5).
+
+LAN frames
+----------
+
+For a good frame with a valid RCT on LAN port L:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Key with delivery mark in the LAN-side table
+     - Discarded, EV_RX_DUP
+   * - No ring reader has room
+     - Discarded, EV_RX_OVERFLOW, no mark set
+   * - Otherwise
+     - Sent to every ring port whose reader has room (EV_RX_OVERFLOW if one
+       had none). The key gets the delivery mark on the LAN side and both
+       forward marks and the delivery mark on the ring side
+
+Translation
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Frame sent
+   * - Ring X to ring Y
+     - Unchanged, including the FCS
+   * - Ring to LAN A or LAN B
+     - The 6-byte HSR tag (bytes 12 to 17, or 16 to 21 with VLAN) is
+       removed, and an RCT with the tag's sequence number and LSDU size and
+       the port's own LAN identity (0xA on LAN A, 0xB on LAN B) is placed
+       before a new FCS
+   * - LAN to ring A or ring B
+     - The RCT is removed, and an HSR tag is inserted after the source
+       address (after the VLAN tag if there is one) with path = NetId from
+       CTRL.NETID and LAN bit 0 for RCT identity 0xA, 1 for 0xB (D8), and the
+       RCT's sequence number and LSDU size, followed by a new FCS
+
+Frames of one source reach an egress port in the order in which they arrived.
+
+Source choice
+-------------
+
+A ring egress port sends, in order of priority: a cut-through frame from the
+other ring, a frame waiting in the other ring's buffer, then frames from the
+LAN A and LAN B buffers in turn. A LAN egress port takes frames from the ring
+A and ring B buffers in turn. In turn means that when both are ready, the
+source that did not send the last frame of the two goes first (D12). While a
+frame from ring X waits in X's buffer, cut-through from X stays off and every
+later frame from X follows through the buffer, so frames from one ring are
+never reordered. The order of frames from different sources is otherwise free.
+
+Counters
+========
+
+Each port p has eight 32-bit counters, at byte address 0x100 + 0x20 p + 4 k
+for event k. They wrap, count at most one event per cycle each, are read only,
+and are cleared by the core reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - k
+     - Event
+     - Counts on port p
+   * - 0
+     - EV_RX_FRAME
+     - Frames that end on p's receive stream, after the post-reset discard
+   * - 1
+     - EV_RX_FCS
+     - Frames with a wrong FCS or ``rx_tuser``, within the length limits
+   * - 2
+     - EV_RX_MALFORMED
+     - Frames of a wrong length, or good frames without a valid tag or RCT
+   * - 3
+     - EV_RX_DUP
+     - Good frames whose key already carried the delivery mark at the commit
+   * - 4
+     - EV_RX_OVERFLOW
+     - Good frames, not duplicates, that a reader they were meant for could
+       not take (a LAN reader or the waiting pass-through reader on a ring
+       port, a ring reader on a LAN port)
+   * - 5
+     - EV_RX_OWN
+     - Good ring frames with the own NetId (ring ports only)
+   * - 6
+     - EV_TX_FRAME
+     - Frames whose last beat is taken on p's transmit stream, frames marked
+       bad included, except those ended by a stall or held-beat closing beat
+       (D4)
+   * - 7
+     - EV_TX_SKIP
+     - Frames skipped while p was stalled, and frames ended by a closing beat
+       after a stall or a held cut-through first beat
+
+Frames lost in a core reset or dropped at MBIST entry are not counted (D13).
+
+Registers
+=========
+
+The register port is AXI4-Lite with 32-bit data and 12-bit byte addresses.
+Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes,
+and every response is OKAY. Byte strobes are honoured, so a byte lane whose
+strobe is 0 keeps its bits (D14). Configuration and counters live in the core
+domain and are cleared by the core reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x52425801
+     -
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - [2:0] NETID, this RedBox's NetId, 1 to 7
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000000 in reset
+     - [0] PORTS_OPEN, [1] TABLE_CLEARING, [2] MBIST_BUSY, [3] MBIST_DONE,
+       [4] MBIST_FAIL
+   * - 0x00C
+     - AGE_TICK
+     - RW
+     - 0x773594
+     - [23:0] core cycles per age tick (7,812,500 cycles, 50 ms)
+   * - 0x010
+     - FORGET
+     - RW
+     - 0x8
+     - [3:0] forget time in age ticks, 1 to 14 (8 ticks, 400 ms)
+   * - 0x014
+     - STALL
+     - RW
+     - 0x1000
+     - [15:0] cycles that a MAC may hold a first beat before its port is
+       stalled
+   * - 0x018
+     - MBIST_CTRL
+     - RW
+     - 0
+     - [0] START, writing 1 starts MBIST, reads 0
+   * - 0x01C
+     - MBIST_FAIL
+     - RO
+     - 0
+     - [21:0] one bit per SRAM: 4 p + k for buffer SRAM k of port p, 16 + w
+       for ring table way w, 16 + TABLE_WAYS + w for LAN table way w
+   * - 0x100 to 0x17C
+     - Counters
+     - RO
+     - 0
+     - See Counters
+
+Unused bits read 0. In STATUS, PORTS_OPEN is 1 while the receive ports may
+take frames. TABLE_CLEARING is 1 during a table clear. MBIST_BUSY is 1 from
+the cycle that a start is taken until the March test ends (D15). MBIST_DONE
+is 1 from the end of a run until the next start. MBIST_FAIL is the OR of the
+MBIST_FAIL register's bits, and both hold the last run's result while
+MBIST_DONE is 1 and read 0 otherwise.
+
+Values outside the stated ranges (NETID 0, FORGET 0 or 15, AGE_TICK 0) are
+stored and read back, but the traffic behaviour with them is not specified and
+is not tested (D16). A change of NETID applies to every frame whose first beat
+arrives after the write's response. A frame in flight at that time may use
+either value. STALL, AGE_TICK and FORGET changes apply within 8 core cycles of
+the write's response, an AGE_TICK change from the next tick.
+
+TAP
+===
+
+The TAP controller and its instruction register follow IEEE 1149.1. The
+instruction register is 4 bits, captures 0b0001, and holds IDCODE after
+Test-Logic-Reset. Registers shift least significant bit first, from
+``tap_tdi`` toward ``tap_tdo``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 18 56
+
+   * - IR
+     - Instruction
+     - DR length
+     - Capture, and effect of Update-DR
+   * - 0x1
+     - IDCODE
+     - 32
+     - Captures 0x10A5D0C3
+   * - 0xF
+     - BYPASS
+     - 1
+     - Captures 0
+   * - 0x8
+     - MBIST_START
+     - 1
+     - Captures 0 (D17). Update-DR with 1 starts MBIST, as the MBIST_CTRL
+       register does
+   * - 0x9
+     - MBIST_STATUS
+     - 19 + 2 TABLE_WAYS (25)
+     - Captures [24] busy, [23] done, [22] fail, [21:0] fail bits, as in
+       STATUS and MBIST_FAIL
+   * - other
+     - BYPASS
+     - 1
+     - Captures 0
+
+The status crosses from the core as a copy that changes only under a
+handshake, so a capture never mixes bits of two states. It may lag the core by
+up to 4 ``tap_tck`` cycles (D18).
+
+Resets at the ports
+===================
+
+The reset lengths are given in the specification's Resets section. The cycle
+bounds that the testbench checks are below, counted in rising edges of the
+domain's clock after the reset input changes (D19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - What you see
+   * - ``rst_n`` falls
+     - A transmit port inside a frame keeps sending that frame's beats for up
+       to 3 cycles and then, unless ``tlast`` came first, sends a closing beat
+       by the 4th cycle. After it, ``tx_tvalid`` stays low. A first beat that
+       is shown but not yet taken stays shown until the MAC takes it (then
+       the closing beat follows) or until the core reset acts, which
+       withdraws it (D9). By the 12th cycle every port holds ``rx_tready`` and
+       ``tx_tvalid`` low. Frames inside the block are lost. By the 4th
+       ``axil_clk`` cycle ``axil_awready``, ``axil_wready`` and
+       ``axil_arready`` are low.
+   * - ``rst_n`` rises
+     - ``rx_tready`` rises between 256 and 320 cycles later, when the table
+       clear has ended, with STATUS.PORTS_OPEN. The AXI port takes addresses
+       again within 8 ``axil_clk`` cycles, during the table clear. Registers
+       and counters read their reset values.
+   * - ``axil_rst_n`` falls
+     - By the 3rd ``axil_clk`` cycle every AXI output is low, and a
+       transaction in progress gets no response. Traffic goes on.
+   * - ``axil_rst_n`` rises
+     - The AXI port takes addresses within 4 ``axil_clk`` cycles.
+   * - ``tap_trst_n`` falls
+     - The TAP is in Test-Logic-Reset at once, with IDCODE selected and
+       ``tap_tdo_en`` low.
+   * - ``tap_trst_n`` rises
+     - The TAP stays in Test-Logic-Reset for 2 ``tap_tck`` rising edges and
+       follows ``tap_tms`` from the third.
+
+MBIST at the ports
+==================
+
+A start is taken from a MBIST_CTRL write of 1 with ``wstrb[0]`` set, or from a
+TAP Update-DR of MBIST_START with 1, when no run is in progress and the core
+is out of reset. Otherwise it is ignored. A STATUS read whose address is taken
+after the start write's response shows MBIST_BUSY 1 and MBIST_DONE 0.
+
+* Every receive port finishes the frame it is taking and then holds
+  ``rx_tready`` low. No receive port takes a first beat later than 16 core
+  cycles after the start write's response, or 4 ``tap_tck`` cycles after the
+  Update-DR that starts MBIST.
+* Every transmit port finishes the frame it has started, with its own last
+  beat, and then holds ``tx_tvalid`` low. A first beat that a MAC holds is
+  waited for, so a MAC that never takes it keeps MBIST from starting until a
+  core reset (D20).
+* Frames still in the block are dropped, or sent whole before the ports
+  close. Which of them are sent is free, but none is cut short, corrupted or
+  sent twice.
+* At the end of the March test MBIST_BUSY falls, MBIST_DONE rises and the
+  results are valid, in the same cycle. The tables are then cleared and the
+  ports reopen with the post-reset discard. Counters and configuration are
+  kept.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - Both copies of a ring frame (same key, from ring A and ring B) in the
+       table pipeline at once, commits in any cycles
+     - Exactly one copy is delivered, the first to commit, or ring A's when
+       both commit in one cycle. Each copy is passed on by its own forward
+       mark. The other copy counts EV_RX_DUP. Each LAN port receives the
+       frame once (if its reader had room)
+   * - Both copies of a LAN frame in the pipeline at once
+     - Exactly one is sent to the ring ports, the first to commit, or LAN
+       A's in a tie. The other counts EV_RX_DUP
+   * - A ring frame and a LAN frame with one key
+     - A commit on one side sees the other side's cross-insert if it comes
+       8 or more core cycles after the granting commit. Within that window
+       the key may be delivered once on each side (D21)
+   * - The readers of one buffer (LAN A, LAN B and the waiting pass-through
+       reader of a ring buffer, or ring A and ring B of a LAN buffer)
+     - Each reads every frame queued for it, in arrival order, at its own
+       pace. Their timing relative to each other is free. A frame is freed
+       when its last reader has read or skipped it
+   * - Two egress ports sending one stored frame
+     - Both send it. The order between the two ports is free. If one port is
+       stalled, it skips the frame and the other still sends it
+   * - Several sources ready at one egress port in one cycle
+     - Cut-through, then waiting pass-through, then the two other sources in
+       turn (see Source choice)
+   * - A cut-through head while a pass-through frame waits for the same
+       egress
+     - Cut-through is refused, and the new frame follows the waiting one
+       through the buffer
+   * - An AXI write and read of one register accepted in the same cycle, or
+       a read accepted before the write's response
+     - They are served in either order, so the read returns the whole old or
+       the whole new value. A read whose address is taken after the write's
+       response returns the new value
+   * - A counter read while the counter counts
+     - The value read is one cycle's count, between the count in the cycle
+       the read address is taken and the count when ``axil_rvalid`` rises. No
+       event is lost
+   * - A register write while frames flow
+     - See the rules under Registers
+   * - MBIST start, from either source, during traffic
+     - As under MBIST at the ports. Frames are never cut short or corrupted
+   * - Register and TAP starts together, or a start during a run
+     - One run. A start while a run is in progress is ignored
+   * - A TAP instruction other than MBIST_START during traffic
+     - No effect on traffic
+   * - A core reset during MBIST
+     - The run ends, results are cleared, and the reset sequence follows
+   * - A TAP reset during MBIST
+     - The run goes on and its results are kept. A start whose handshake is
+       cut by the reset happens once or not at all
+   * - An AXI reset during MBIST
+     - No effect on the run
+   * - An AXI access during a core reset
+     - No address is taken. A transaction taken before the reset completes
+       with OKAY. A write then leaves the register at its reset value, and a
+       read returns the old value or 0
+   * - An AXI reset during a register write
+     - No response. The register holds its old or its new value, and no other
+       register changes
+
+Decisions taken by this specification
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 70 22
+
+   * - No.
+     - Decision
+     - Units
+   * - D1
+     - A received frame counts EV_RX_FRAME and at most one other receive
+       event, by the order of the receive checks
+     - ingress, registers
+   * - D2
+     - EV_RX_DUP and EV_RX_OVERFLOW are judged at the commit, from the
+       commit's answer
+     - ingress, table
+   * - D3
+     - A reader may lag the writer by at most 160 words, so the writer always
+       has space for a maximum frame
+     - buffer
+   * - D4
+     - EV_TX_FRAME counts frames marked bad, and not frames ended by a stall
+       or held-beat closing beat
+     - egress
+   * - D5
+     - A ring frame longer than 191 beats that is being passed on goes out as
+       191 beats and a closing beat. The rest is discarded at the ingress
+     - ingress, pass, egress
+   * - D6
+     - A tagged ring frame of 3 to 8 beats and under 64 bytes is passed on and
+       marked bad. A frame of fewer than 3 beats is not
+     - ingress, pass
+   * - D7
+     - A LAN port takes an RCT with LAN identity 0xA or 0xB on either port
+     - ingress
+   * - D8
+     - The LAN bit of the inserted tag comes from the RCT's LAN identity
+     - egress
+   * - D9
+     - At a core reset a shown first beat is kept until taken or until the
+       core reset acts, which withdraws it
+     - egress, control
+   * - D10
+     - A cut-through frame whose first beat the MAC holds is ended with a
+       closing beat once the beat is taken, and counts EV_TX_SKIP
+     - egress
+   * - D11
+     - A port is stalled from the cycle after ``tx_tready`` has been low for
+       STALL cycles with a first beat shown, and skips one frame per cycle at
+       most
+     - egress, buffer
+   * - D12
+     - In turn means the source that did not send the last of the two frames
+       goes first when both are ready
+     - egress
+   * - D13
+     - Frames lost in a core reset or at MBIST entry are not counted
+     - ingress, egress
+   * - D14
+     - Address bits 1 and 0 are ignored and byte strobes are honoured
+     - registers
+   * - D15
+     - MBIST_BUSY is 1 from the start being taken to the end of the March
+       test, and the start clears MBIST_DONE, MBIST_FAIL and the fail bits
+     - control, MBIST, registers
+   * - D16
+     - Out-of-range register values are stored and read back, with no
+       specified traffic behaviour
+     - registers, table
+   * - D17
+     - The MBIST_START data register captures 0
+     - TAP
+   * - D18
+     - The TAP's status copy changes only under a handshake and lags by at
+       most 4 ``tap_tck`` cycles
+     - TAP
+   * - D19
+     - The cycle bounds of the resets at the ports, and the AXI port taking
+       addresses during the table clear
+     - control, registers
+   * - D20
+     - MBIST entry waits for a held first beat without limit
+     - control, egress
+   * - D21
+     - A cross-insert is seen by commits 8 or more cycles after the granting
+       commit
+     - table
