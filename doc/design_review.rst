@@ -1,0 +1,199 @@
+=============================
+Thomsonite-RBX design review
+=============================
+
+Before design work began, the plan was given with the requirements to
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and reported only faults they could show. Rows R1 to
+R16 are the result. Rows R17 to R21 come from a second review, after the unit
+interfaces had been fixed. Every fix is in the specification. The last column
+names the testbench run or the check that covers the case. Run names are the
+top-level testbench's (workload, latency, duplicates, returning, errors,
+overflow, stall, third_reader, resets, axil_reset, mbist, tap_regs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With port B alone reading a ring buffer, ring A at 75% load and 10%
+       LAN traffic toward the ring, the two LAN readers take 1.5 of port B's
+       2 beats per cycle and leave 0.5 for ring B's 0.75, so pass-through
+       frames are lost or, when cut-through resumes, reordered
+     - High
+     - Port A reads in the cycles it does not write (1.5 words per cycle per
+       buffer). The pass-through reader stays a word behind the writer, and
+       cut-through stays off while a frame waits
+     - third_reader
+   * - R2
+     - With one key register per port, copy A's commit waits behind three
+       writes at peak while ring A's next lookup replaces the key, so copy B
+       misses both the SRAM and the register and reaches the LANs a second
+       time
+     - High
+     - Every key stays in a compare set from its lookup grant until its SRAM
+       write is done. The pipeline model includes the set's depth
+     - Murphi models, duplicates
+   * - R3
+     - Frames from the own PRP network were filtered by the table alone. At
+       4 inserts per 8 cycles into 768 entries, a copy returning after a
+       550-cycle lap misses in 9% of cases, goes round again and is
+       delivered again with a new RCT
+     - High
+     - The path NetId is compared with CTRL.NETID at the lookup, and a match
+       is removed from the ring and never delivered
+     - returning
+   * - R4
+     - Valid and age bits live in the SRAM, so choosing a way needs a read.
+       A cross-insert that reads first fills 8 of 8 cycles and starves the
+       sweep, and a commit that reuses its lookup's view overwrites a way
+       that another insert took, for 31% of maximum frames at peak
+     - Medium
+     - A 2-bit replacement pointer per set in flops, so an insert is one
+       write with no read
+     - Murphi models, duplicates
+   * - R5
+     - A 2x2 buffer block is 2 x 702.83 + 60 = 1465.7 um wide against a
+       1440 um region, and the table column had no room for its halos
+     - Medium
+     - Regions derived again on a 5000 x 1250 um trial outline
+     - floorplan check
+   * - R6
+     - A 1528-byte ring frame that finds under 96 free words is dropped from
+       the buffer but still leaves cut-through with a good FCS and is
+       committed, so its twin from ring B hits and no LAN receives the frame.
+       The LAN side fails alike
+     - High
+     - Separate forward and delivery marks. The delivery mark and the
+       cross-insert are set only for a copy that was stored whole and queued
+     - overflow
+   * - R7
+     - MBIST entered in traffic breaks the SRAM rule of no access within a
+       cycle of a ``BIST_EN`` change, and after March C- the queues still
+       describe old frames, so egress sends zeros with a good FCS and the
+       cleared table delivers returning copies again
+     - High
+     - Ports close before entry, the functional enables are held off around
+       each ``BIST_EN`` change, and exit runs the core-reset sequence with
+       the table clear
+     - mbist
+   * - R8
+     - A fragment that ends before beat 2 after ``rx_tready`` rises in
+       mid-frame (1 or 2 beats in 25% of cases) gets no table answer, so the
+       egress pairs every later frame with its predecessor's answer
+     - High
+     - Exactly one answer per frame, a "no entry, do not commit" answer for a
+       fragment, and every ingress discards beats up to the first ``tlast``
+       after any reset or MBIST
+     - errors, resets
+   * - R9
+     - A core reset at beat 40 of a 191-beat transmit frame drops
+       ``tx_tvalid`` with no ``tlast``, so the first frame after the reset
+       lands in the open packet and is lost on every such port
+     - Medium
+     - The transmit stage sends one closing beat with ``tlast`` and ``tuser``
+       and then holds ``tx_tvalid`` low
+     - resets
+   * - R10
+     - The SRAM Liberty gives ``*_BIST_EN`` no arc and conditions its checks
+       on ``*_MEN`` and ``*_BIST_MEN``, so case analysis on ``BIST_EN``
+       matches no path. Ring ports had their 10 fF load in func and mbist
+       only
+     - High
+     - No case analysis on ``BIST_EN``, ``*_CLK`` and ``*_BIST_CLK`` on one
+       net, mode separation only on pins the Liberty conditions on, and ring
+       ports at 10 fF in every mode
+     - early sign-off
+   * - R11
+     - ``axil_rst_n`` asserted asynchronously inside a register write can
+       clear address bits before the core takes the strobe, so the wrong
+       register is written
+     - Medium
+     - The AXI reset is asserted at an ``axil_clk`` edge, and the AXI-side
+       address and data registers carry no reset
+     - axil_reset
+   * - R12
+     - Metal5 straps sized for current density (1.4 mA/um over 480 um at
+       0.103 ohm per square) drop 69 mV tapered or 35 mV uniform, against
+       24 mV (2%) at 1.25 times peak
+     - High
+     - Metal5 sized for drop, about 50 um per rail uniform over each span at
+       an estimated 270 mW, with the strap pitch fixed before routing.
+       TopMetal1 turns east-west by script if far more is needed
+     - drop analysis
+   * - R13
+     - Clock to ``B_DOUT`` at slow is 5.32 to 5.38 ns, 5.6 ns derated, which
+       leaves 0.25 to 0.3 ns rather than 0.6 ns, and hold on ``DIN`` and
+       ``BM`` is 1.0 to 1.1 ns on about 5,000 pins
+     - Medium
+     - Capture flops within about 50 um of the pins on the SRAM's clock
+       leaf, delay cells counted in the cell and channel budgets, and BIST
+       data nets shared ahead of the delay cells
+     - early sign-off (read and hold paths after the clock tree)
+   * - R14
+     - 2.89 mm2 of macros with halos and 1.8 to 2.1 mm2 of cells in a
+       5.52 mm2 core give 69 to 79% utilization before the tree and repair
+       add 15 to 20%
+     - Medium
+     - Trial outline 5000 x 1250 um, and the final outline from the measured
+       cell area at RTL freeze
+     - utilization
+   * - R15
+     - The ``axil_clk`` and ``tap_tck`` domains hold 100 to 200 flops against
+       about 1,300 per ``clk`` chain, so 16 chains cannot all balance within
+       5%
+     - Medium
+     - The 5% applies to the 14 ``clk`` chains, and each other chain holds
+       its whole domain
+     - floorplan check (chains)
+   * - R16
+     - The locked limit of 200,000 cells passes synthesis up to 1.5 times
+       that, while the machine fits about 150,000 cells in one level
+     - Medium
+     - No change. The limit is a ceiling at twice the estimate, since
+       synthesis settings alone move the count by half. Trial synthesis sets
+       ``TABLE_WAYS`` to come nearest 100,000 cells, and a count over 150,000
+       is an RTL fault
+     - early sign-off (cell count)
+   * - R17
+     - A frame that the LAN readers skip for lag after its delivery mark is
+       set is lost, since its twin is then discarded
+     - High
+     - The lag limit acts before the commit. The frame is queued only for
+       readers with room, and the mark and cross-insert follow only if one
+       takes it. After the commit a frame is skipped only for a stalled MAC
+     - overflow, stall
+   * - R18
+     - A mark update or a sweep clear can land on a way that meanwhile holds
+       another frame's entry
+     - High
+     - The table tracks the set and way of every outstanding update and
+       clear, cancels a clear and turns an update into an insert when another
+       write took the way
+     - Murphi models, duplicates
+   * - R19
+     - Skipping the frame that a stalled MAC is being offered sends mixed data
+       under a valid FCS
+     - High
+     - The shown frame is ended with a closing beat once its first beat is
+       taken, and the port resumes at the start of a stored frame
+     - stall
+   * - R20
+     - Three readers of a ring buffer need 15 words in 9 cycles for 9-beat
+       frames, against 13.5 read slots
+     - High
+     - Readers keep the word shared by adjacent frames, and a reader starts a
+       frame only when its FIFO covers the longest wait for a slot
+     - third_reader, workload
+   * - R21
+     - Skew between the ``clk`` and ``axil_clk`` ports is unbounded and
+       invisible to the block's sign-off
+     - Medium
+     - At most 150 ps of skew in the integration notes, added to the setup
+       and hold uncertainty of every path between the two clocks, both ways
+     - early sign-off
