@@ -1,0 +1,178 @@
+==================================
+Thomsonite-RBX integration notes
+==================================
+
+Thomsonite-RBX is a hard block, a 4:1 strip of 5000 x 1250 um on the trial
+outline, placed between the ring MAC block to the north and the interlink MAC
+block to the south. It uses Metal1 to Metal5 for signals and Metal5 and
+TopMetal1 for its grid, and leaves TopMetal2 to the chip. These notes give
+what the chip must provide and what it receives. The outline is final at RTL
+freeze, and the LEF then gives the exact pin and tap positions.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North
+     - Metal2
+     - Ring A over x 360 to 1826 um, ring B over x 3174 to 4640 um
+   * - South
+     - Metal2
+     - LAN A over x 360 to 1826 um, LAN B over x 3174 to 4640 um, ``clk``
+       and ``rst_n`` at the centre (x 2490 to 2510 um)
+   * - West
+     - Metal3
+     - From north to south, between y 1190 and 60 um: AXI4-Lite, TAP, scan
+
+Each stream port keeps its MAC's pin order, with the receive group first and
+then the transmit group. Each group runs ``tdata[0]`` to ``tdata[63]``,
+``tkeep[0]`` to ``tkeep[7]``, ``tlast``, ``tuser``, ``tvalid``, ``tready``,
+bit 0 westmost, and the 152 pins of a port are spread evenly, about 9.7 um
+apart. On the west edge the order is ``axil_clk``, ``axil_rst_n``, the write
+address, write data, write response, read address and read data channels (each
+bus bit 0 first), then ``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``,
+``tap_tdo_en``, ``tap_trst_n``, then ``scan_en``, ``scan_mode``,
+``scan_in[0]`` to ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``.
+
+The block's timing assumes these budgets outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Ports
+     - Clock
+     - Outside, in and out
+     - Load on outputs
+   * - Ring A and B
+     - ``clk``
+     - 2.3 ns
+     - 10 fF (the MAC abuts)
+   * - LAN A and B
+     - ``clk``
+     - 2.6 ns
+     - 20 fF
+   * - AXI4-Lite
+     - ``axil_clk``
+     - 7.0 ns of 12.8
+     - 20 fF
+   * - TAP
+     - ``tap_tck``
+     - 20 ns
+     - 20 fF
+   * - Scan, in shift
+     - each chain's
+     - 10 ns of 40
+     - 20 fF
+
+Every input is taken as driven by ``sg13g2_buf_4``.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - Requirement
+   * - ``clk``
+     - 6.4 ns
+     - The 10GBASE-R word clock of all four MACs
+   * - ``axil_clk``
+     - 12.8 ns
+     - Divided by 2 from the source of ``clk``, rising on every other
+       rising edge of ``clk``. At the block's ports its skew against ``clk``
+       must stay within 150 ps either way
+   * - ``tap_tck``
+     - 50 ns or more
+     - Asynchronous to both
+
+The 150 ps skew limit is part of the block's timing, since it is added to the setup
+and hold uncertainty of every path between ``clk`` and ``axil_clk``. If the
+chip cannot meet it, the block must be signed off again with the larger
+figure. In scan shift every clock runs at 25 MHz from its own port.
+
+Resets
+======
+
+``rst_n``, ``axil_rst_n`` and ``tap_trst_n`` are active low and may be
+asserted at any time. Each is released through a synchronizer in the block,
+so its release needs no timing against the clock. Hold each reset for at least
+its minimum length, with its clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Clock that must run
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - ``clk`` and ``axil_clk``
+   * - ``axil_rst_n``
+     - 4 cycles of ``axil_clk``
+     - ``axil_clk`` and ``clk``
+   * - ``tap_trst_n``
+     - 2 cycles of ``tap_tck``
+     - ``tap_tck``
+
+After ``rst_n`` rises the block clears its tables for 256 cycles, and
+``rx_tready`` rises within 320 cycles. A transmit port that is inside a frame
+when ``rst_n`` falls ends it with one beat that has ``tlast`` and ``tuser``
+set, so the MAC sees a bad frame rather than a cut one. A ring MAC should keep
+``tx_tready`` high whenever it can take a frame, because a cut-through frame
+whose first beat it holds is ended the same way.
+
+Supply
+======
+
+Supply enters only at five VDD and five VSS taps under the chip's TopMetal2
+straps, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 (500, 1500, 2500, 3500 and
+4500 um at the trial width of 5000 um). At each tap the block has one VDD and
+one VSS pin on TopMetal1 over the full core height, VDD to the west with 4 um
+between them, each 10 um wide (20 um at the centre tap). The chip's TopMetal2
+straps must cover these pins and connect to them with TopVia2 along their
+length. The LEF shows the pins. ``VDDARRAY!`` of the SRAMs is joined to VDD
+inside the block.
+
+The block's static drop is held to 1.6% of 1.20 V (19.2 mV) per rail at peak
+power, measured from these pins. The chip's own grid down to the pins adds to
+it, so the two shares must together stay within the chip's budget. At an
+estimated 270 mW peak each tap carries about 45 mA per rail, 56 mA at 1.25
+times peak.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - The routed block, merged with the kit's cells and SRAMs
+   * - LEF
+     - Outline, pins, supply taps and obstructions on Metal1 to TopMetal1
+   * - Netlist
+     - Scan-inserted, with the 16 chains stitched
+   * - SDC
+     - One per mode: ``func``, ``shift`` and ``mbist``
+   * - Liberty
+     - Timing model of the block at slow, typical and fast, one per corner
+   * - SPEF
+     - Parasitics of the routed block
+
+The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 13
+are on ``clk``, chain 14 on ``axil_clk`` and chain 15 on ``tap_tck``. The
+block's TAP serves its own MBIST only, so the chip's TAP keeps the
+boundary-scan instructions.
