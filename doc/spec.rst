@@ -29,9 +29,9 @@ a VLAN tag, so the ingress forms the table key and set index from that beat
 as it enters and the ring-side table lookup starts one cycle later.
 
 The path field of the tag carries the NetId of the RedBox through which a
-PRP frame entered the ring. A frame with this block's own NetId came from its own PRP
-network and has been round the ring, so it is removed. It is neither passed
-on nor delivered. Any other frame is passed on to ring B unchanged, unless the
+PRP frame entered the ring. A frame with this block's own NetId came from its
+own PRP network and has been round the ring, so it is removed. It is neither
+passed on nor delivered. Any other frame is passed on to ring B unchanged, unless the
 table shows that a copy from ring A has already been forwarded toward ring B.
 Passing on is cut-through. The frame goes through a delay line to ring B's
 egress and leaves before its end has arrived, so a frame whose FCS then fails
@@ -57,7 +57,7 @@ LAN to ring
 
 A frame from LAN A is stored whole, because its sequence number is in the
 trailer at its end. At its end the LAN-side table is looked up. The first
-stored copy is committed to both tables. The LAN-side table gets its delivery
+stored copy that a ring reader has room for is committed to both tables. The LAN-side table gets its delivery
 mark, and the ring-side table gets a cross-insert with both forward marks and
 the delivery mark, so that the frame is never passed on or delivered if it
 comes back from the ring. Both ring egress ports read the frame, remove the
@@ -317,8 +317,8 @@ the block. Hold into the SRAM is about 0.85 ns on address and 1.0 to 1.1 ns on
 data and mask pins at the slow corner, on the functional and BIST pins alike.
 One ``sg13g2_dlygate4sd3_1`` (0.58 to 0.7 ns at slow, 0.27 to 0.35 ns at
 fast) covers most pins. About 5,200 delay cells follow, one for each driven
-data, mask and address pin: 224 on each buffer SRAM (port B only reads, so its
-data and mask pins are tied) and 272 on each table SRAM. They take about 0.085 mm2 and are counted in the cell estimate. Each
+data, mask and address pin. That is 224 on each buffer SRAM (port B only
+reads, so its data and mask pins are tied) and 272 on each table SRAM. They take about 0.085 mm2 and are counted in the cell estimate. Each
 collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
 are tied to 1.
 
@@ -387,7 +387,7 @@ and no two keys can match one entry.
      - Key
    * - ``fwd[0]``, ``fwd[1]``
      - 2
-     - Forwarded from the client of index 0 or 1 (ring table: ring A, ring B)
+     - Forwarded from the client of index 0 or 1 (ring A and ring B in the ring table)
    * - ``delivered``
      - 1
      - Delivered to the other side
@@ -488,10 +488,10 @@ and not age ends entries.
 Table protocol decisions
 ------------------------
 
-The rules that the table protocol must keep are listed here, from the unit
-interfaces and the plan. The results of the table-pipeline and message
-models, and the choices made where these rules leave room, will be added to
-this section by the table's designer.
+The rules below are those that the table protocol must keep, as the unit
+interfaces and the design above set them. The results of the table-pipeline
+and message models, what they leave out, and the choices made where these
+rules leave room will be added to this section with the table's RTL.
 
 **To be completed with the model results.**
 
@@ -673,8 +673,8 @@ Pins
      - Metal3
      - From north to south: AXI4-Lite, TAP, scan, between y 1190 and 60
 
-Each stream port keeps its MAC's pin order: the receive group, then the
-transmit group, each as ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
+Each stream port keeps its MAC's pin order, the receive group first and the
+transmit group second, each as ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
 ``tkeep[7]``, ``tlast``, ``tuser``, ``tvalid``, ``tready``, with bit 0
 westmost. The 152 pins of a port are spread evenly over its buffer's span,
 9.7 um apart. The west edge carries 148 pins in the order of the port tables
@@ -848,7 +848,7 @@ samples it on every other ``clk`` edge only.
 The chip delivers the two clocks at the block's ports with a skew of at most
 150 ps in either direction. That skew is invisible to sign-off of the block
 alone, so it is added to the uncertainty of every path between the two clocks,
-in both directions: 0.35 ns for setup and 0.20 ns for hold.
+in both directions, which gives 0.35 ns for setup and 0.20 ns for hold.
 
 TAP crossing
 ------------
