@@ -989,8 +989,14 @@ left to the chip's TAP.
 Verification
 ============
 
-The reference model (``model/rbx_model.py``) gives the frames expected at each
-port and the counters for a list of received frames. The self-checking
+The reference model (``model/rbx_model.py``, Python with the standard library
+only) gives the frames expected at each port and the counters for a list of
+received frames. It takes the frames in the order of their last beats, which
+is the order of their commits, with the room that each reader had as an input
+of each frame. It leaves out timing, so it says nothing about the order of
+frames from different sources at one port, about stalls, or about closing
+beats other than that of a frame that is too long. Its own tests run with
+``python3 -m unittest`` in ``model/``. The self-checking
 testbench is written from this specification and the interface specification
 by an author other than the RTL's. Its workload run offers minimum-size frames
 at line rate on all four receive streams, every frame unique, and prints
