@@ -1,0 +1,898 @@
+// Receive slice
+
+module rbx_ingress
+  import rbx_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  // control
+  input  logic        port_open,
+  input  logic        close_req,
+  output logic        rx_idle,
+  input  logic [2:0]  cfg_netid,
+
+  // MAC receive
+  input  logic [63:0] rx_tdata,
+  input  logic [7:0]  rx_tkeep,
+  input  logic        rx_tlast,
+  input  logic        rx_tuser,
+  input  logic        rx_tvalid,
+  output logic        rx_tready,
+
+  // buffer write, status and commit
+  output logic        bw_valid,
+  output logic [63:0] bw_data,
+  output logic [7:0]  bw_keep,
+  output logic        bw_first,
+  output logic        bw_last,
+  output logic        bw_abort,
+  input  logic        bs_valid,
+  input  logic        bs_stored,
+  input  logic [2:0]  bs_room,
+  output logic        bc_valid,
+  output logic [2:0]  bc_mask,
+  output frame_meta_t bc_meta,
+  input  logic        pt_busy,
+
+  // table client
+  output logic        tq_valid,
+  input  logic        tq_ready,
+  output tq_op_t      tq_op,
+  output logic [47:0] tq_mac,
+  output logic [15:0] tq_seq,
+  output logic        tq_fwd,
+  output logic        tq_deliver,
+  input  logic        ta_valid,
+  input  logic        ta_hit,
+  input  logic        ta_fwd_seen,
+  input  logic        ta_delivered,
+  input  logic        ta_granted,
+
+  // cut-through path, ring ports only (a LAN port leaves these open and ties the inputs low)
+  //   pass_valid..pass_last  every admitted beat, one cycle after it is accepted
+  //   pass_bad               two cycles after a frame's last beat: FCS, length or LSDU failed
+  //   pass_request*          every table request as it is loaded, in issue order
+  //   pass_resolve*          a frame routed to wait has been committed (queued: to reader 2)
+  //   pass_busy              pt_busy, registered here
+  //   pass_route_*           one route per admitted frame, in order (neither bit: not forwarded)
+  output logic        pass_valid,
+  output logic [63:0] pass_data,
+  output logic [7:0]  pass_keep,
+  output logic        pass_first,
+  output logic        pass_last,
+  output logic        pass_bad,
+  output logic        pass_request,
+  output logic        pass_request_head,
+  output logic        pass_request_lookup,
+  output logic        pass_resolve,
+  output logic        pass_resolve_queued,
+  output logic        pass_busy,
+  input  logic        pass_route_valid,
+  input  logic        pass_route_cut,
+  input  logic        pass_route_wait,
+
+  // events
+  output logic [7:0]  ev
+);
+
+  localparam bit RING = (PORT < 2);
+  localparam int FRAMES = 8;
+  localparam int KINDS = 16;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  // ---------------------------------------------------------------------------
+  // Receive control
+
+  logic        ready_q;
+  logic        in_frame_q;
+  logic        sync_q;
+  logic        take_q;
+  logic [7:0]  beat_q;
+  logic [2:0]  frame_slot_q;
+  logic        accept;
+  logic        first_beat;
+  logic [7:0]  beat_index;
+  logic        room;
+  logic        admit;
+  logic        take;
+  logic        cut;
+  logic        in_frame_next;
+  logic        drop_frame;
+  logic [2:0]  this_slot;
+
+  // frame slots, pointers carry one wrap bit
+  logic [3:0]  adm_ptr;
+  logic [3:0]  end_ptr;
+  logic [3:0]  status_ptr;
+  logic [3:0]  route_ptr;
+  logic [3:0]  head_ptr;
+  logic [3:0]  answer_ptr;
+  logic [3:0]  a_ptr;
+  logic [3:0]  b_ptr;
+
+  assign rx_tready = ready_q;
+  assign accept = rx_tvalid & ready_q;
+  assign first_beat = ~in_frame_q;
+  assign beat_index = first_beat ? 8'd0 : beat_q;
+  assign room = (adm_ptr[2:0] != b_ptr[2:0]) | (adm_ptr[3] == b_ptr[3]);
+  assign admit = ~sync_q & room;
+  assign take = accept & (first_beat ? admit : take_q);
+  assign drop_frame = accept & first_beat & ~sync_q & ~room;
+  assign this_slot = first_beat ? adm_ptr[2:0] : frame_slot_q;
+
+  // end the offer at the 192nd beat and discard the rest, so no offered frame exceeds 192 beats
+  assign cut = take & (beat_index == 8'(MAX_FRAME_BEATS)) & ~rx_tlast;
+
+  assign in_frame_next = accept ? ~rx_tlast : in_frame_q;
+
+  // track frame boundaries and admission
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      in_frame_q <= 1'b0;
+      sync_q <= 1'b1;
+      take_q <= 1'b0;
+      beat_q <= '0;
+      frame_slot_q <= '0;
+      adm_ptr <= '0;
+    end else if (clear) begin
+      ready_q <= 1'b0;
+      in_frame_q <= 1'b0;
+      sync_q <= 1'b1;
+      take_q <= 1'b0;
+      beat_q <= '0;
+      frame_slot_q <= '0;
+      adm_ptr <= '0;
+    end else begin
+      ready_q <= port_open & (in_frame_next | ~close_req);
+      in_frame_q <= in_frame_next;
+      if (!port_open) begin
+        sync_q <= 1'b1;
+      end else if (accept && rx_tlast) begin
+        sync_q <= 1'b0;
+      end
+      if (accept) begin
+        take_q <= take & ~rx_tlast & ~cut;
+        beat_q <= beat_index + 8'd1;
+      end
+      if (take && first_beat) begin
+        frame_slot_q <= adm_ptr[2:0];
+        adm_ptr <= adm_ptr + 4'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: accepted beat
+
+  logic        r_valid;
+  logic        r_first;
+  logic        r_last;
+  logic        r_user;
+  logic        r_cut;
+  logic [7:0]  r_index;
+  logic [63:0] r_data;
+  logic [7:0]  r_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_first <= 1'b0;
+      r_last <= 1'b0;
+      r_user <= 1'b0;
+      r_cut <= 1'b0;
+      r_index <= '0;
+    end else if (clear) begin
+      r_valid <= 1'b0;
+      r_first <= 1'b0;
+      r_last <= 1'b0;
+      r_user <= 1'b0;
+      r_cut <= 1'b0;
+      r_index <= '0;
+    end else begin
+      r_valid <= take;
+      r_first <= take & first_beat;
+      r_last <= take & (rx_tlast | cut);
+      r_user <= take & rx_tlast & rx_tuser;
+      r_cut <= cut;
+      if (take) begin
+        r_index <= beat_index;
+      end
+    end
+  end
+
+  // hold the last taken beat across gaps, since the tag parse reads it
+  always_ff @(posedge clk) begin
+    if (take) begin
+      r_data <= rx_tdata;
+      r_keep <= rx_tkeep;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Header parse
+
+  logic [15:0] sa_high_q;
+  logic [47:0] frame_mac_q;
+  logic        frame_vlan_q;
+  logic        frame_tag_q;
+  logic        frame_own_q;
+  logic [11:0] frame_lsdu_q;
+  logic [15:0] beat1_type;
+  logic        beat1_vlan;
+  logic [47:0] head_mac_ring;
+  logic [15:0] head_seq_ring;
+  logic [3:0]  head_path_ring;
+  logic [11:0] head_lsdu_ring;
+  logic        head_tag_ring;
+  logic        head_own_ring;
+
+  // keep source MAC bytes 6 and 7 from beat 0, and the key and VLAN flag from beat 1
+  always_ff @(posedge clk) begin
+    if (r_valid && r_first) begin
+      sa_high_q <= {r_data[55:48], r_data[63:56]};
+    end
+    if (r_valid && r_index == 8'd1) begin
+      frame_mac_q <= {sa_high_q, r_data[7:0], r_data[15:8], r_data[23:16], r_data[31:24]};
+      frame_vlan_q <= ({r_data[39:32], r_data[47:40]} == ETH_VLAN);
+    end
+  end
+
+  // parse the HSR tag from beat 1 (stage 1) and beat 2 (at the port)
+  assign beat1_type = {r_data[39:32], r_data[47:40]};
+  assign beat1_vlan = (beat1_type == ETH_VLAN);
+  assign head_mac_ring = {sa_high_q, r_data[7:0], r_data[15:8], r_data[23:16], r_data[31:24]};
+
+  always_comb begin
+    if (beat1_vlan) begin
+      head_tag_ring = ({rx_tdata[7:0], rx_tdata[15:8]} == ETH_HSR);
+      head_path_ring = rx_tdata[23:20];
+      head_lsdu_ring = {rx_tdata[19:16], rx_tdata[31:24]};
+      head_seq_ring = {rx_tdata[39:32], rx_tdata[47:40]};
+    end else begin
+      head_tag_ring = (beat1_type == ETH_HSR);
+      head_path_ring = r_data[55:52];
+      head_lsdu_ring = {r_data[51:48], r_data[63:56]};
+      head_seq_ring = {rx_tdata[7:0], rx_tdata[15:8]};
+    end
+  end
+
+  assign head_own_ring = head_tag_ring & (head_path_ring[3:1] == cfg_netid);
+
+  // hold the ring tag of the frame in flight; a fragment keeps the cleared values
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_tag_q <= 1'b0;
+      frame_own_q <= 1'b0;
+      frame_lsdu_q <= '0;
+    end else if (clear) begin
+      frame_tag_q <= 1'b0;
+      frame_own_q <= 1'b0;
+      frame_lsdu_q <= '0;
+    end else if (take && first_beat) begin
+      frame_tag_q <= 1'b0;
+      frame_own_q <= 1'b0;
+    end else if (take && beat_index == 8'd2) begin
+      frame_tag_q <= head_tag_ring;
+      frame_own_q <= head_own_ring;
+      frame_lsdu_q <= head_lsdu_ring;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: CRC, length and trailer
+
+  logic [31:0]  crc_q;
+  logic [31:0]  crc_next;
+  logic [63:0]  hist1_q;
+  logic [63:0]  hist2_q;
+  logic [3:0]   keep_count;
+  logic [191:0] window;
+  logic [47:0]  trailer;
+
+  rbx_crc64 u_crc (
+    .crc_in  (r_first ? 32'hFFFFFFFF : crc_q),
+    .data    (r_data),
+    .keep    (r_keep),
+    .crc_out (crc_next)
+  );
+
+  // run the CRC over every taken beat
+  always_ff @(posedge clk) begin
+    if (r_valid) begin
+      crc_q <= crc_next;
+      hist1_q <= r_data;
+      hist2_q <= hist1_q;
+    end
+  end
+
+  // count the bytes of the last beat
+  always_comb begin
+    keep_count = 4'd8;
+    for (int width = 7; width >= 1; width--) begin
+      if (r_keep == (8'hFF >> (8 - width))) begin
+        keep_count = 4'(width);
+      end
+    end
+  end
+
+  // pick the six trailer bytes before the FCS, which may start in either of the two previous beats
+  assign window = {r_data, hist1_q, hist2_q};
+
+  always_comb begin
+    trailer = window[8*7 +: 48];
+    for (int width = 2; width <= 8; width++) begin
+      if (keep_count == 4'(width)) begin
+        trailer = window[8*(width+6) +: 48];
+      end
+    end
+  end
+
+  logic        s2_valid;
+  logic        s2_first;
+  logic        s2_last;
+  logic        s2_user;
+  logic        s2_cut;
+  logic [63:0] s2_data;
+  logic [7:0]  s2_keep;
+  logic [10:0] s2_bytes;
+  logic        s2_tag;
+  logic        s2_own;
+  logic        s2_vlan;
+  logic [11:0] s2_lsdu;
+  logic [47:0] s2_trailer;
+  logic [47:0] s2_mac;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_first <= 1'b0;
+      s2_last <= 1'b0;
+      s2_user <= 1'b0;
+      s2_cut <= 1'b0;
+    end else if (clear) begin
+      s2_valid <= 1'b0;
+      s2_first <= 1'b0;
+      s2_last <= 1'b0;
+      s2_user <= 1'b0;
+      s2_cut <= 1'b0;
+    end else begin
+      s2_valid <= r_valid;
+      s2_first <= r_first;
+      s2_last <= r_last;
+      s2_user <= r_user;
+      s2_cut <= r_cut;
+    end
+  end
+
+  // take the frame's length and header facts with its last beat
+  always_ff @(posedge clk) begin
+    if (r_valid) begin
+      s2_data <= r_data;
+      s2_keep <= r_keep;
+    end
+    if (r_valid && r_last) begin
+      s2_bytes <= {r_index, 3'b000} + 11'(keep_count);
+      s2_tag <= frame_tag_q;
+      s2_own <= frame_own_q;
+      s2_vlan <= frame_vlan_q;
+      s2_lsdu <= RING ? frame_lsdu_q : {trailer[19:16], trailer[31:24]};
+      s2_trailer <= trailer;
+      s2_mac <= frame_mac_q;
+    end
+  end
+
+  // check FCS, length and tag or trailer
+  logic [11:0] lsdu_expected;
+  logic        fcs_bad;
+  logic        length_bad;
+  logic        malformed;
+  logic        own;
+  logic        abort;
+  logic        trailer_ok;
+
+  assign lsdu_expected = 12'(s2_bytes) - 12'd16 - (s2_vlan ? 12'd4 : 12'd0);
+  assign fcs_bad = (crc_q != CRC_RESIDUE) | s2_user;
+  assign length_bad = s2_cut | (s2_bytes < 11'(MIN_FRAME_BYTES)) | (s2_bytes > 11'(MAX_FRAME_BYTES));
+  assign trailer_ok = ({s2_trailer[39:32], s2_trailer[47:40]} == PRP_SUFFIX)
+                    & ((s2_trailer[23:20] == LAN_ID_A) | (s2_trailer[23:20] == LAN_ID_B));
+
+  always_comb begin
+    if (RING) begin
+      malformed = ~s2_tag | (s2_lsdu != lsdu_expected);
+      own = s2_tag & s2_own;
+    end else begin
+      malformed = ~trailer_ok | (s2_lsdu != lsdu_expected);
+      own = 1'b0;
+    end
+  end
+
+  assign abort = fcs_bad | length_bad | malformed | own;
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: buffer write and frame verdict
+
+  logic        v_valid;
+  logic        v_fcs_bad;
+  logic        v_length_bad;
+  logic        v_malformed;
+  logic        v_own;
+  logic [10:0] v_bytes;
+  logic        v_vlan;
+  logic [15:0] v_seq;
+  logic        v_lan_b;
+  logic [47:0] v_mac;
+  logic        v_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bw_valid <= 1'b0;
+      bw_first <= 1'b0;
+      bw_last <= 1'b0;
+      bw_abort <= 1'b0;
+      v_valid <= 1'b0;
+      v_fcs_bad <= 1'b0;
+      v_length_bad <= 1'b0;
+      v_malformed <= 1'b0;
+      v_own <= 1'b0;
+    end else if (clear) begin
+      bw_valid <= 1'b0;
+      bw_first <= 1'b0;
+      bw_last <= 1'b0;
+      bw_abort <= 1'b0;
+      v_valid <= 1'b0;
+      v_fcs_bad <= 1'b0;
+      v_length_bad <= 1'b0;
+      v_malformed <= 1'b0;
+      v_own <= 1'b0;
+    end else begin
+      bw_valid <= s2_valid;
+      bw_first <= s2_first;
+      bw_last <= s2_last;
+      bw_abort <= s2_valid & s2_last & abort;
+      v_valid <= s2_valid & s2_last;
+      v_fcs_bad <= fcs_bad;
+      v_length_bad <= length_bad;
+      v_malformed <= malformed;
+      v_own <= own;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      bw_data <= s2_data;
+      bw_keep <= s2_keep;
+    end
+    if (s2_valid && s2_last) begin
+      v_bytes <= s2_bytes;
+      v_vlan <= s2_vlan;
+      v_seq <= {s2_trailer[7:0], s2_trailer[15:8]};
+      v_lan_b <= (s2_trailer[23:20] == LAN_ID_B);
+      v_mac <= s2_mac;
+    end
+  end
+
+  assign v_good = ~v_fcs_bad & ~v_length_bad & ~v_malformed;
+
+  // ---------------------------------------------------------------------------
+  // Frame store, one slot per admitted frame
+
+  logic [47:0] slot_mac       [FRAMES];
+  logic [15:0] slot_seq       [FRAMES];
+  logic [3:0]  slot_path      [FRAMES];
+  logic        slot_vlan      [FRAMES];
+  logic [10:0] slot_bytes     [FRAMES];
+  logic        slot_lookup    [FRAMES];
+  logic        slot_fcs_bad   [FRAMES];
+  logic        slot_length_bad[FRAMES];
+  logic        slot_malformed [FRAMES];
+  logic        slot_own       [FRAMES];
+  logic        slot_stored    [FRAMES];
+  logic [2:0]  slot_room      [FRAMES];
+  logic        slot_cut       [FRAMES];
+  logic        slot_wait      [FRAMES];
+  logic        slot_fwd_seen  [FRAMES];
+  logic        slot_delivered [FRAMES];
+  logic        slot_queue_wait[FRAMES];
+  logic        slot_deliver   [FRAMES];
+  logic        slot_lost_wait [FRAMES];
+  logic [FRAMES-1:0] head_ready;
+
+  // head request: ring at beat 2 or at the end of a shorter fragment, LAN at the verdict
+  logic        head_gen;
+  logic [2:0]  head_slot;
+  logic        head_lookup;
+  logic [47:0] head_mac;
+  logic [15:0] head_seq;
+
+  always_comb begin
+    if (RING) begin
+      head_gen = take & ((beat_index == 8'd2) | (rx_tlast & (beat_index < 8'd2)));
+      head_slot = this_slot;
+      head_lookup = (beat_index == 8'd2) & head_tag_ring & ~head_own_ring;
+      head_mac = head_mac_ring;
+      head_seq = head_seq_ring;
+    end else begin
+      head_gen = v_valid;
+      head_slot = end_ptr[2:0];
+      head_lookup = v_good;
+      head_mac = v_mac;
+      head_seq = v_seq;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table requests: heads in frame order first, then commits
+
+  logic        tq_free;
+  logic        head_stored;
+  logic        head_new;
+  logic        load_head;
+  logic        load_commit;
+  logic        head_soon;
+  logic        a_ready;
+  logic        a_fire;
+  logic [2:0]  a_slot;
+  logic        a_good;
+  logic        a_eligible;
+  logic        a_queue_wait;
+  logic        a_forward;
+  logic        a_deliver;
+  logic        a_lost_wait;
+  logic [2:0]  h_slot;
+
+  assign tq_free = ~tq_valid | tq_ready;
+  assign h_slot = head_ptr[2:0];
+  assign head_stored = head_ready[h_slot];
+  assign head_new = head_gen & ~head_stored;
+  assign load_head = tq_free & (head_stored | head_new);
+
+  // decide the oldest frame once its verdict, status, route and head answer are in
+  assign a_slot = a_ptr[2:0];
+  assign a_ready = (a_ptr != end_ptr) & (a_ptr != status_ptr) & (a_ptr != answer_ptr)
+                 & (!RING || a_ptr != route_ptr);
+  assign a_good = slot_lookup[a_slot] & ~slot_fcs_bad[a_slot] & ~slot_length_bad[a_slot] & ~slot_malformed[a_slot];
+  assign a_eligible = slot_lookup[a_slot] & ~slot_fwd_seen[a_slot];
+  assign a_queue_wait = RING & slot_wait[a_slot] & a_eligible & a_good & slot_stored[a_slot] & slot_room[a_slot][2];
+  assign a_lost_wait = RING & slot_wait[a_slot] & a_eligible & a_good & ~a_queue_wait;
+  assign a_forward = RING & a_good & (slot_cut[a_slot] | a_queue_wait);
+  assign a_deliver = a_good & ~slot_delivered[a_slot] & slot_stored[a_slot] & (slot_room[a_slot][0] | slot_room[a_slot][1]);
+  // keep the request register free for a ring head due within two cycles, since a commit
+  // that waits for tq_ready there would make the lookup late and send the frame to the buffer
+  assign head_soon = RING & ((take & first_beat) | (take_q & (beat_q <= 8'd2)));
+  assign load_commit = tq_free & ~load_head & ~head_soon & a_ready & slot_lookup[a_slot];
+  assign a_fire = a_ready & (slot_lookup[a_slot] ? load_commit : 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tq_valid <= 1'b0;
+      tq_op <= TQ_NULL;
+      tq_fwd <= 1'b0;
+      tq_deliver <= 1'b0;
+      head_ptr <= '0;
+      a_ptr <= '0;
+      head_ready <= '0;
+    end else if (clear) begin
+      tq_valid <= 1'b0;
+      tq_op <= TQ_NULL;
+      tq_fwd <= 1'b0;
+      tq_deliver <= 1'b0;
+      head_ptr <= '0;
+      a_ptr <= '0;
+      head_ready <= '0;
+    end else begin
+      if (load_head) begin
+        tq_valid <= 1'b1;
+        tq_op <= (head_stored ? slot_lookup[h_slot] : head_lookup) ? TQ_LOOKUP : TQ_NULL;
+        tq_fwd <= 1'b0;
+        tq_deliver <= 1'b0;
+        head_ptr <= head_ptr + 4'd1;
+      end else if (load_commit) begin
+        tq_valid <= 1'b1;
+        tq_op <= TQ_COMMIT;
+        tq_fwd <= a_forward;
+        tq_deliver <= a_deliver;
+      end else if (tq_ready) begin
+        tq_valid <= 1'b0;
+      end
+      if (a_fire) begin
+        a_ptr <= a_ptr + 4'd1;
+      end
+      if (head_gen && !(load_head && !head_stored)) begin
+        head_ready[head_slot] <= 1'b1;
+      end
+      if (load_head && head_stored) begin
+        head_ready[h_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      tq_mac <= head_stored ? slot_mac[h_slot] : head_mac;
+      tq_seq <= head_stored ? slot_seq[h_slot] : head_seq;
+    end else if (load_commit) begin
+      tq_mac <= slot_mac[a_slot];
+      tq_seq <= slot_seq[a_slot];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Answers, matched to requests by a queue of request kinds
+
+  logic [KINDS-1:0] kind_head;
+  logic [4:0]  kind_wr;
+  logic [4:0]  kind_rd;
+  logic        ans_valid_q;
+  logic        ans_fwd_seen_q;
+  logic        ans_delivered_q;
+  logic        ans_granted_q;
+  logic        ans_head;
+  logic [7:0]  granted_q;
+  logic [3:0]  granted_wr;
+  logic [3:0]  granted_rd;
+
+  assign ans_head = kind_head[kind_rd[3:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ans_valid_q <= 1'b0;
+      kind_wr <= '0;
+      kind_rd <= '0;
+      answer_ptr <= '0;
+      granted_wr <= '0;
+    end else if (clear) begin
+      ans_valid_q <= 1'b0;
+      kind_wr <= '0;
+      kind_rd <= '0;
+      answer_ptr <= '0;
+      granted_wr <= '0;
+    end else begin
+      ans_valid_q <= ta_valid;
+      if (load_head || load_commit) begin
+        kind_wr <= kind_wr + 5'd1;
+      end
+      if (ans_valid_q) begin
+        kind_rd <= kind_rd + 5'd1;
+        if (ans_head) begin
+          answer_ptr <= answer_ptr + 4'd1;
+        end else begin
+          granted_wr <= granted_wr + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ans_fwd_seen_q <= ta_fwd_seen;
+    ans_delivered_q <= ta_delivered;
+    ans_granted_q <= ta_granted;
+    if (load_head || load_commit) begin
+      kind_head[kind_wr[3:0]] <= load_head;
+    end
+    if (ans_valid_q && !ans_head) begin
+      granted_q[granted_wr[2:0]] <= ans_granted_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer status and routes from the cut-through path
+
+  logic       status_valid_q;
+  logic       status_stored_q;
+  logic [2:0] status_room_q;
+  logic       route_valid_q;
+  logic       route_cut_q;
+  logic       route_wait_q;
+  logic       busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid_q <= 1'b0;
+      route_valid_q <= 1'b0;
+      busy_q <= 1'b0;
+      status_ptr <= '0;
+      route_ptr <= '0;
+      end_ptr <= '0;
+    end else if (clear) begin
+      status_valid_q <= 1'b0;
+      route_valid_q <= 1'b0;
+      busy_q <= 1'b0;
+      status_ptr <= '0;
+      route_ptr <= '0;
+      end_ptr <= '0;
+    end else begin
+      status_valid_q <= bs_valid;
+      route_valid_q <= RING & pass_route_valid;
+      busy_q <= RING & pt_busy;
+      if (status_valid_q) begin
+        status_ptr <= status_ptr + 4'd1;
+      end
+      if (route_valid_q) begin
+        route_ptr <= route_ptr + 4'd1;
+      end
+      if (v_valid) begin
+        end_ptr <= end_ptr + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_stored_q <= bs_stored;
+    status_room_q <= bs_room;
+    route_cut_q <= pass_route_cut;
+    route_wait_q <= pass_route_wait;
+  end
+
+  // write the frame store
+  always_ff @(posedge clk) begin
+    if (RING && take && beat_index == 8'd2) begin
+      slot_mac[this_slot] <= head_mac_ring;
+      slot_seq[this_slot] <= head_seq_ring;
+      slot_path[this_slot] <= head_path_ring;
+      slot_vlan[this_slot] <= beat1_vlan;
+    end
+    if (RING && head_gen) begin
+      slot_lookup[head_slot] <= head_lookup;
+    end
+    if (v_valid) begin
+      slot_bytes[end_ptr[2:0]] <= v_bytes;
+      slot_fcs_bad[end_ptr[2:0]] <= v_fcs_bad;
+      slot_length_bad[end_ptr[2:0]] <= v_length_bad;
+      slot_malformed[end_ptr[2:0]] <= v_malformed;
+      slot_own[end_ptr[2:0]] <= v_own;
+      if (!RING) begin
+        slot_mac[end_ptr[2:0]] <= v_mac;
+        slot_seq[end_ptr[2:0]] <= v_seq;
+        slot_path[end_ptr[2:0]] <= {cfg_netid, v_lan_b};
+        slot_vlan[end_ptr[2:0]] <= v_vlan;
+        slot_lookup[end_ptr[2:0]] <= v_good;
+      end
+    end
+    if (status_valid_q) begin
+      slot_stored[status_ptr[2:0]] <= status_stored_q;
+      slot_room[status_ptr[2:0]] <= status_room_q;
+    end
+    if (route_valid_q) begin
+      slot_cut[route_ptr[2:0]] <= route_cut_q;
+      slot_wait[route_ptr[2:0]] <= route_wait_q;
+    end
+    if (ans_valid_q && ans_head) begin
+      slot_fwd_seen[answer_ptr[2:0]] <= ans_fwd_seen_q;
+      slot_delivered[answer_ptr[2:0]] <= ans_delivered_q;
+    end
+    if (a_fire) begin
+      slot_queue_wait[a_slot] <= a_queue_wait;
+      slot_deliver[a_slot] <= a_deliver;
+      slot_lost_wait[a_slot] <= a_lost_wait;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit to the buffer, in frame order
+
+  logic        b_ready;
+  logic [2:0]  b_slot;
+  logic        b_granted;
+  logic        b_good;
+  logic        b_dup;
+  logic        b_overflow;
+  logic [1:0]  b_lan_mask;
+  logic [3:0]  drop_pending;
+
+  assign b_slot = b_ptr[2:0];
+  assign b_ready = (b_ptr != a_ptr) & (~slot_lookup[b_slot] | (granted_rd != granted_wr));
+  assign b_granted = slot_lookup[b_slot] & granted_q[granted_rd[2:0]];
+  assign b_good = slot_lookup[b_slot] & ~slot_fcs_bad[b_slot] & ~slot_length_bad[b_slot] & ~slot_malformed[b_slot];
+  assign b_lan_mask = (slot_deliver[b_slot] & b_granted) ? slot_room[b_slot][1:0] : 2'b00;
+  assign b_dup = b_good & (slot_delivered[b_slot] | (slot_deliver[b_slot] & ~b_granted));
+  assign b_overflow = b_good & ~b_dup & (~slot_deliver[b_slot] | slot_lost_wait[b_slot]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_valid <= 1'b0;
+      bc_mask <= '0;
+      b_ptr <= '0;
+      granted_rd <= '0;
+      ev <= '0;
+      drop_pending <= '0;
+      pass_resolve <= 1'b0;
+      pass_resolve_queued <= 1'b0;
+      rx_idle <= 1'b0;
+    end else if (clear) begin
+      bc_valid <= 1'b0;
+      bc_mask <= '0;
+      b_ptr <= '0;
+      granted_rd <= '0;
+      ev <= '0;
+      drop_pending <= '0;
+      pass_resolve <= 1'b0;
+      pass_resolve_queued <= 1'b0;
+      rx_idle <= 1'b0;
+    end else begin
+      bc_valid <= b_ready;
+      bc_mask <= b_ready ? {slot_queue_wait[b_slot], b_lan_mask} : 3'b000;
+      pass_resolve <= RING & b_ready & slot_wait[b_slot];
+      pass_resolve_queued <= RING & b_ready & slot_queue_wait[b_slot];
+      if (b_ready) begin
+        b_ptr <= b_ptr + 4'd1;
+        if (slot_lookup[b_slot]) begin
+          granted_rd <= granted_rd + 4'd1;
+        end
+      end
+
+      // count each frame once, with at most one reason
+      ev <= '0;
+      if (b_ready) begin
+        ev[EV_RX_FRAME] <= 1'b1;
+        if (slot_length_bad[b_slot]) begin
+          ev[EV_RX_MALFORMED] <= 1'b1;
+        end else if (slot_fcs_bad[b_slot]) begin
+          ev[EV_RX_FCS] <= 1'b1;
+        end else if (slot_malformed[b_slot]) begin
+          ev[EV_RX_MALFORMED] <= 1'b1;
+        end else if (slot_own[b_slot]) begin
+          ev[EV_RX_OWN] <= 1'b1;
+        end else if (b_dup) begin
+          ev[EV_RX_DUP] <= 1'b1;
+        end else if (b_overflow) begin
+          ev[EV_RX_OVERFLOW] <= 1'b1;
+        end
+      end else if (drop_pending != 4'd0) begin
+        ev[EV_RX_FRAME] <= 1'b1;
+        ev[EV_RX_OVERFLOW] <= 1'b1;
+      end
+
+      // frames refused at admission are counted in cycles without a commit
+      drop_pending <= drop_pending + ((drop_frame && drop_pending != 4'd15) ? 4'd1 : 4'd0)
+                    - ((!b_ready && drop_pending != 4'd0) ? 4'd1 : 4'd0);
+
+      rx_idle <= ~in_frame_q & (adm_ptr == b_ptr) & ~r_valid & ~s2_valid & ~v_valid & (drop_pending == 4'd0);
+    end
+  end
+
+  // describe the frame for its readers
+  always_ff @(posedge clk) begin
+    if (b_ready) begin
+      bc_meta.bytes <= slot_bytes[b_slot];
+      bc_meta.seq <= slot_seq[b_slot];
+      bc_meta.path <= slot_path[b_slot];
+      bc_meta.lsdu <= 12'(slot_bytes[b_slot]) - 12'd16 - (slot_vlan[b_slot] ? 12'd4 : 12'd0);
+      bc_meta.vlan <= slot_vlan[b_slot];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cut-through path
+
+  always_comb begin
+    pass_valid = RING & r_valid;
+    pass_data = r_data;
+    pass_keep = r_keep;
+    pass_first = RING & r_first;
+    pass_last = RING & r_last;
+    pass_bad = RING & v_valid & (v_fcs_bad | v_length_bad | v_malformed);
+    pass_busy = busy_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_request <= 1'b0;
+      pass_request_head <= 1'b0;
+      pass_request_lookup <= 1'b0;
+    end else if (clear) begin
+      pass_request <= 1'b0;
+      pass_request_head <= 1'b0;
+      pass_request_lookup <= 1'b0;
+    end else begin
+      pass_request <= RING & (load_head | load_commit);
+      pass_request_head <= load_head;
+      pass_request_lookup <= load_head & (head_stored ? slot_lookup[h_slot] : head_lookup);
+    end
+  end
+
+endmodule
