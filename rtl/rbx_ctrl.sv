@@ -28,7 +28,9 @@ module rbx_ctrl (
 );
 
   // Core reset follows rst_req by this many cycles, so that every transmit port
-  // has had its closing beat taken before its logic is reset.
+  // has had its closing beat taken before its logic is reset. Both edges of the
+  // core reset fall on clk edges, so rst_n must stay low for at least 8 clk
+  // cycles with clk running; the core reset then lasts as long.
   localparam int CLOSE_CYCLES = 8;
 
   // Cycles for close_req to reach every unit and for their idle flags to come back.
@@ -43,9 +45,6 @@ module rbx_ctrl (
 
   // Cycles that clear is held high.
   localparam int CLEAR_CYCLES = 4;
-
-  // Cycles after clear_start within which both tables must show clear_busy.
-  localparam int CLEAR_TIMEOUT = 16;
 
   typedef enum logic [3:0] {
     TABLE_CLEAR,
@@ -68,9 +67,9 @@ module rbx_ctrl (
   logic [13:0] idle_q;
   logic [1:0]  clear_busy_q;
   logic [1:0]  clear_seen;
-  logic        clear_late;
   logic        mbist_busy_q;
   logic        mbist_seen;
+  logic        mbist_accept;
 
   // synchronize the reset request, both edges on clk
   rbx_reset_sync #(
@@ -110,6 +109,7 @@ module rbx_ctrl (
   end
 
   assign all_idle = &idle_q;
+  assign mbist_accept = (mbist_request_reg | mbist_request_tap) & ~mbist_active;
   assign table_clearing = |clear_busy_q;
 
   // sequence reset exit and MBIST
@@ -126,38 +126,34 @@ module rbx_ctrl (
       mbist_start <= 1'b0;
       mbist_active <= 1'b0;
       clear_seen <= '0;
-      clear_late <= 1'b0;
       mbist_seen <= 1'b0;
     end else begin
       clear_start <= 1'b0;
       mbist_start <= 1'b0;
       count <= count + 5'd1;
 
-      // hold one request until the sequence can take it
-      if ((mbist_request_reg || mbist_request_tap) && !mbist_active) begin
+      // hold one request until the sequence can take it, and show it as busy
+      if (mbist_accept) begin
         pending <= 1'b1;
+        mbist_active <= 1'b1;
       end
 
       case (state)
         TABLE_CLEAR: begin
           clear_start <= 1'b1;
           clear_seen <= '0;
-          clear_late <= 1'b0;
-          count <= '0;
+              count <= '0;
           state <= TABLE_WAIT;
         end
 
         TABLE_WAIT: begin
-          // wait for both tables to start and finish, or for a late start to become impossible
+          // wait for both tables to start and then finish
           clear_seen <= clear_seen | clear_busy_q;
-          if (count == 5'(CLEAR_TIMEOUT - 1)) begin
-            clear_late <= 1'b1;
-          end
-          if ((&clear_seen || clear_late) && !table_clearing) begin
+          if (&clear_seen && !table_clearing) begin
             state <= OPEN;
             port_open <= 1'b1;
             close_req <= 1'b0;
-            mbist_active <= 1'b0;
+            mbist_active <= pending | mbist_accept;
           end
         end
 
@@ -165,7 +161,6 @@ module rbx_ctrl (
           if (pending) begin
             state <= CLOSING;
             pending <= 1'b0;
-            mbist_active <= 1'b1;
             close_req <= 1'b1;
             count <= '0;
           end

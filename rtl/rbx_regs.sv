@@ -67,6 +67,7 @@ module rbx_regs
   logic        aw_full;
   logic        w_full;
   logic        ar_full;
+  logic        aw_stale;
   logic [9:0]  aw_index;
   logic [23:0] w_data;
   logic [2:0]  w_strb;
@@ -79,16 +80,21 @@ module rbx_regs
   logic        read_waiting;
   logic        take_write;
   logic        take_read;
-  logic        accept;
+  logic        drop_write;
+  logic        drop_read;
+  logic        address_open;
 
   // core-side handshake flops, read directly as related-clock paths
+  logic        core_fresh;
   logic        core_ready;
   logic        wr_done;
   logic        rd_busy;
   logic        rd_done;
   logic [31:0] rd_data;
 
-  // assert and release the AXI reset at axil_clk edges
+  // Assert and release the AXI reset at axil_clk edges, so it never changes a
+  // signal that the core is sampling. axil_rst_n must stay low for at least
+  // 4 axil_clk cycles with axil_clk running.
   rbx_reset_sync #(
     .STAGES      (2),
     .SYNC_ASSERT (1'b1)
@@ -99,20 +105,25 @@ module rbx_regs
     .rst_n     (axil_reset_n)
   );
 
-  // take no transfer while either side is in reset
-  assign accept = live & core_ready_axil;
-  assign axil_awready = accept & ~aw_full;
-  assign axil_wready = accept & ~w_full;
-  assign axil_arready = accept & ~ar_full;
+  // take no address while either side is in reset
+  assign address_open = live & core_ready_axil;
+  assign axil_awready = address_open & ~aw_full;
+  assign axil_arready = address_open & ~ar_full;
+  assign axil_wready = live & ~w_full;
   assign axil_bresp = 2'b00;
   assign axil_rresp = 2'b00;
 
   // serve one transfer at a time, alternating when both wait
   assign channel_free = ~wr_req & ~rd_req & ~wr_done & ~rd_busy & ~rd_done & core_ready_axil;
-  assign write_waiting = aw_full & w_full & ~axil_bvalid;
+  assign write_waiting = aw_full & w_full & ~aw_stale & ~axil_bvalid;
   assign read_waiting = ar_full & ~axil_rvalid;
   assign take_write = channel_free & write_waiting & (~read_waiting | ~last_write);
   assign take_read = channel_free & read_waiting & (~write_waiting | last_write);
+
+  // Answer a transfer whose address was taken before a core reset without
+  // touching the core, since the reset restores every register anyway.
+  assign drop_write = aw_full & w_full & ~wr_req & ~axil_bvalid & (aw_stale | ~core_ready_axil);
+  assign drop_read = ar_full & ~rd_req & ~axil_rvalid & ~core_ready_axil;
 
   // hold addresses and data, no reset
   always_ff @(posedge axil_clk) begin
@@ -128,7 +139,7 @@ module rbx_regs
     end
     if (rd_req && rd_done) begin
       axil_rdata <= rd_data;
-    end else if (rd_req && !core_ready_axil) begin
+    end else if ((rd_req && !core_ready_axil) || drop_read) begin
       axil_rdata <= '0;
     end
   end
@@ -141,6 +152,7 @@ module rbx_regs
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
+      aw_stale <= 1'b0;
       wr_req <= 1'b0;
       rd_req <= 1'b0;
       last_write <= 1'b0;
@@ -160,6 +172,9 @@ module rbx_regs
       if (axil_arready && axil_arvalid) begin
         ar_full <= 1'b1;
       end
+      if (aw_full && !core_ready_axil) begin
+        aw_stale <= 1'b1;
+      end
 
       // issue to the core
       if (take_write) begin
@@ -170,17 +185,22 @@ module rbx_regs
       end
 
       // complete, or answer alone when the core goes into reset
-      if (wr_req && (wr_done || !core_ready_axil)) begin
+      if ((wr_req && (wr_done || !core_ready_axil)) || drop_write) begin
         wr_req <= 1'b0;
         aw_full <= 1'b0;
         w_full <= 1'b0;
+        aw_stale <= 1'b0;
         axil_bvalid <= 1'b1;
+      end
+      if (wr_req && wr_done) begin
         last_write <= 1'b1;
       end
-      if (rd_req && (rd_done || !core_ready_axil)) begin
+      if ((rd_req && (rd_done || !core_ready_axil)) || drop_read) begin
         rd_req <= 1'b0;
         ar_full <= 1'b0;
         axil_rvalid <= 1'b1;
+      end
+      if (rd_req && rd_done) begin
         last_write <= 1'b0;
       end
 
@@ -208,12 +228,15 @@ module rbx_regs
   assign wr_take = wr_req & ~wr_done;
   assign strobe_mask = {{8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
-  // mark the core ready one cycle before its reset can start
+  // Drop ready with rst_req, which leads the core reset, and raise it again only
+  // once that reset has passed, so the AXI side sees even a short reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      core_fresh <= 1'b1;
       core_ready <= 1'b0;
     end else begin
-      core_ready <= ~rst_req;
+      core_fresh <= 1'b0;
+      core_ready <= (core_fresh | core_ready) & ~rst_req;
     end
   end
 

@@ -64,7 +64,9 @@ module rbx_tap #(
   logic                   start_req_core;
   logic                   start_ack;
 
-  // release the TAP reset on tck
+  // Release the TAP reset on tck. tap_trst_n must stay low for at least 50 ns,
+  // and TMS must be high at the two tck rising edges after it rises, since the
+  // controller stays in Test-Logic-Reset for those edges.
   rbx_reset_sync #(
     .STAGES      (2),
     .SYNC_ASSERT (1'b0)
@@ -94,7 +96,6 @@ module rbx_tap #(
       PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
       EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
       UPDATE_IR: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
-      default: state_next = TEST_LOGIC_RESET;
     endcase
   end
 

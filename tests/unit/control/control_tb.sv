@@ -483,6 +483,15 @@ module control_tb;
 
   // ------------------------------------------------------------ AXI4-Lite master
 
+  realtime last_aw_time = 0;
+  realtime last_core_release = 0;
+
+  always @(posedge axil_clk) begin
+    if (axil_awvalid && axil_awready) last_aw_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) last_core_release = $realtime;
+
   task automatic axil_step();
     @(posedge axil_clk);
     #0.5;
@@ -652,6 +661,50 @@ module control_tb;
     tap_clock(1'b1, 1'b0, unused);
     tap_clock(1'b0, 1'b0, unused);
     if (tdo_en) fail_check("tdo_en high outside a shift state");
+  endtask
+
+  // DR scan that pauses after the first part, then resumes
+  task automatic tap_dr_paused(input int length, input int first, input logic [31:0] data_in, output logic [31:0] data_out);
+    logic unused;
+    logic bit_out;
+    data_out = '0;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == first - 1 || i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == first - 1) begin
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        if (tdo_en) fail_check("tdo_en high in Pause-DR");
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+      end
+    end
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // IR scan with a pause after two bits
+  task automatic tap_ir_paused(input logic [3:0] ir, output logic [3:0] captured);
+    logic unused;
+    logic bit_out;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 1 || i == 3, ir[i], bit_out);
+      captured[i] = bit_out;
+      if (i == 1) begin
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+      end
+    end
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
   endtask
 
   // ------------------------------------------------------------ sequences
@@ -990,22 +1043,81 @@ module control_tb;
     check_counters("after core reset");
 
     progress("core reset inside AXI transfers");
-    for (int offset = 0; offset < 12; offset++) begin
-      fork
-        begin
-          axi_write(A_STALL, 32'h0000_0100 + 32'(offset));
+    begin
+      int performed = 0;
+      int discarded = 0;
+      // the reset starts up to 16 cycles after the write, or the write up to 24 cycles after the reset
+      for (int offset = -24; offset < 16; offset++) begin
+        logic [31:0] ctrl_got;
+        int write_delay = offset < 0 ? -offset : 0;
+        int reset_delay = offset > 0 ? offset : 0;
+        fork
+          begin
+            repeat (write_delay) @(posedge clk);
+            axi_write(A_STALL, 32'h0000_0100 + 32'(offset & 'hFF));
+          end
+          begin
+            repeat (write_delay + reset_delay / 2) @(posedge clk);
+            axi_read(A_CTRL, ctrl_got);
+          end
+          begin
+            repeat (reset_delay) @(posedge clk);
+            pulse_core_reset();
+          end
+        join
+        wait_clk(2 * CORE_RESET_CYCLES + 4);
+        wait_ports_open(400, "core reset in a write");
+        model_reset_cfg();
+        // a write whose address was taken before the core reset ended leaves no trace
+        if (last_aw_time > last_core_release) begin
+          cfg_model[3] = 32'h0000_0100 + 32'(offset & 'hFF);
+          performed++;
+        end else begin
+          discarded++;
         end
-        begin
-          repeat (offset) @(posedge clk);
-          pulse_core_reset();
+        if (ctrl_got !== 32'h0 && ctrl_got !== 32'h1) begin
+          fail_check($sformatf("read across a core reset returned 0x%08x", ctrl_got));
         end
-      join
-      wait_ports_open(400, "core reset in a write");
+        check_cfg($sformatf("core reset offset %0d", offset));
+      end
+      progress($sformatf("  writes across a core reset: %0d discarded, %0d taken after it", discarded, performed));
+      if (performed == 0 || discarded == 0) fail_check("the core reset sweep did not reach both outcomes");
+    end
+
+    progress("write address before a core reset, data after it");
+    begin
+      bit aw_done = 1'b0;
+      bit b_seen = 1'b0;
+      @(negedge clk);
+      axil_awaddr = A_FORGET;
+      axil_awvalid = 1'b1;
+      while (!aw_done) begin
+        @(posedge axil_clk);
+        if (axil_awready) aw_done = 1'b1;
+      end
+      #0.5;
+      axil_awvalid = 1'b0;
+      pulse_core_reset();
+      wait_clk(2 * CORE_RESET_CYCLES + 4);
+      @(negedge clk);
+      axil_wdata = 32'h5;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+      axil_bready = 1'b1;
+      repeat (20) begin
+        bit w_taken;
+        @(posedge axil_clk);
+        w_taken = axil_wvalid && axil_wready;
+        if (axil_bvalid) b_seen = 1'b1;
+        #0.5;
+        if (w_taken) axil_wvalid = 1'b0;
+      end
+      axil_wvalid = 1'b0;
+      axil_bready = 1'b0;
+      if (!b_seen) fail_check("no response for a write cut by a core reset");
+      wait_ports_open(400, "write cut by a core reset");
       model_reset_cfg();
-      axi_read(A_STALL, got);
-      if (got !== 32'h1000 && got !== 32'h0000_0100 + 32'(offset)) fail_check($sformatf("STALL = 0x%08x after a core reset in a write", got));
-      if (got !== 32'h1000) cfg_model[3] = got;
-      check_cfg($sformatf("core reset offset %0d", offset));
+      check_cfg("write cut by a core reset");
     end
 
     progress("scan mode takes the core reset from its port");
@@ -1080,6 +1192,16 @@ module control_tb;
     tap_ir(4'h1, captured);
     tap_dr(32, '0, value);
     if (value !== 32'h10A5D0C3) fail_check($sformatf("IDCODE by IR = 0x%08x", value));
+
+    progress("TAP: scans through Pause-IR and Pause-DR");
+    tap_ir_paused(4'hF, captured);
+    if (captured !== 4'b0001) fail_check($sformatf("IR captured %b across a pause", captured));
+    tap_ir_paused(4'h1, captured);
+    tap_dr_paused(32, 13, 32'h0, value);
+    if (value !== 32'h10A5D0C3) fail_check($sformatf("IDCODE across a pause = 0x%08x", value));
+    tap_ir(4'hF, captured);
+    tap_dr_paused(12, 5, 32'h0000_0A5C, value);
+    if (value[11:0] !== 12'h4B8) fail_check($sformatf("BYPASS across a pause shifted 0x%03x", value[11:0]));
 
     progress("TAP: Test-Logic-Reset by TMS restores IDCODE");
     tap_ir(4'hF, captured);
@@ -1179,6 +1301,12 @@ module control_tb;
     model_reset_cfg();
     wait_clk(40);
     if (!table_clearing) fail_check("no table clear after core reset");
+    axi_write(A_MBIST_CTRL, 32'h1);
+    begin
+      logic [31:0] status;
+      axi_read(A_STATUS, status);
+      if (status[3:0] !== 4'b0110) fail_check($sformatf("STATUS 0x%02x for a start held behind the table clear", status));
+    end
     run_mbist_from_register('0);
     event_pulses = 1'b0;
     traffic = 1'b0;
