@@ -125,7 +125,7 @@ module rbx_ingress
   assign this_slot = first_beat ? adm_ptr[2:0] : frame_slot_q;
 
   // end the offer at the 192nd beat and discard the rest, so no offered frame exceeds 192 beats
-  assign cut = take & (beat_index == 8'(MAX_FRAME_BEATS)) & ~rx_tlast;
+  assign cut = take & (beat_index == 8'(MAX_FRAME_BEATS));
 
   assign in_frame_next = accept ? ~rx_tlast : in_frame_q;
 
@@ -206,10 +206,11 @@ module rbx_ingress
   end
 
   // hold the last taken beat across gaps, since the tag parse reads it
+  // The 192nd beat of an over-long frame becomes a closing beat.
   always_ff @(posedge clk) begin
     if (take) begin
       r_data <= rx_tdata;
-      r_keep <= rx_tkeep;
+      r_keep <= cut ? 8'h01 : rx_tkeep;
     end
   end
 
@@ -790,7 +791,7 @@ module rbx_ingress
   assign b_good = slot_lookup[b_slot] & ~slot_fcs_bad[b_slot] & ~slot_length_bad[b_slot] & ~slot_malformed[b_slot];
   assign b_lan_mask = (slot_deliver[b_slot] & b_granted) ? slot_room[b_slot][1:0] : 2'b00;
   assign b_dup = b_good & (slot_delivered[b_slot] | (slot_deliver[b_slot] & ~b_granted));
-  assign b_overflow = b_good & ~b_dup & (~slot_deliver[b_slot] | slot_lost_wait[b_slot]);
+  assign b_overflow = b_good & ~b_dup & (~slot_deliver[b_slot] | (slot_room[b_slot][1:0] != 2'b11) | slot_lost_wait[b_slot]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

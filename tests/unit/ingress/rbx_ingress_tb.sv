@@ -871,12 +871,12 @@ module rbx_ingress_tb;
       expect_int("maximum frame good", passed[1].user, 0);
       expect_int("maximum frame length", passed[1].bytes.size(), 1528);
       expect_int("too long marked bad", passed[2].user, 1);
-      expect_int("oversize cut at 192 beats", passed[3].bytes.size(), 1536);
+      expect_int("oversize: 191 beats and a closing beat", passed[3].bytes.size(), 1529);
       expect_int("oversize marked bad", passed[3].user, 1);
       expect_passed("vlan", frame, 4, 1'b0);
     end
     if (offered[0].size() == 7) begin
-      expect_int("oversize offer cut", offered[0][5].bytes.size(), 1536);
+      expect_int("oversize offer cut", offered[0][5].bytes.size(), 1529);
       expect_int("oversize aborted", offered[0][5].abort, 1);
     end
     if (requests[0].size() == 14) begin
@@ -958,7 +958,7 @@ module rbx_ingress_tb;
     expect_ops("rooms", 0, "LFd LF LF");
     masks = '{3'b001, 3'b000, 3'b000};
     expect_masks("rooms", 0, masks);
-    expect_int("rooms: overflow events", ring_events[EV_RX_OVERFLOW], 2);
+    expect_int("rooms: overflow events", ring_events[EV_RX_OVERFLOW], 3);
   endtask
 
   task automatic test_line_rate();
