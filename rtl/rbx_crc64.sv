@@ -36,9 +36,19 @@ module rbx_crc64 (
 
   localparam fold_matrix_t FOLD = fold_matrix();
 
+  logic [7:0]  gap;
   logic [63:0] mixed;
   logic [63:0] aligned;
   logic [31:0] carry;
+
+  // find the number of unused bytes from the last kept one
+  // keep is a run from bit 0, so one gate per case is enough.
+  always_comb begin
+    gap[0] = keep[7];
+    for (int unused = 1; unused < 8; unused++) begin
+      gap[unused] = keep[7 - unused] & ~keep[8 - unused];
+    end
+  end
 
   // merge the register into the first four bytes
   assign mixed = data ^ {32'h0, crc_in};
@@ -47,12 +57,12 @@ module rbx_crc64 (
   // Zero bytes folded into a zero register leave it zero, so the leading gap costs nothing.
   // Register bytes beyond a beat of fewer than four bytes are never merged and only shift down.
   always_comb begin
-    aligned = mixed;
+    aligned = '0;
     carry = '0;
-    for (int gap = 1; gap < 8; gap++) begin
-      if (keep == (8'hFF >> gap)) begin
-        aligned = mixed << (8 * gap);
-        carry = (gap > 4) ? (crc_in >> (8 * (8 - gap))) : 32'h0;
+    for (int unused = 0; unused < 8; unused++) begin
+      aligned = aligned | ({64{gap[unused]}} & (mixed << (8 * unused)));
+      if (unused > 4) begin
+        carry = carry | ({32{gap[unused]}} & (crc_in >> (8 * (8 - unused))));
       end
     end
   end

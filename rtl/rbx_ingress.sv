@@ -218,7 +218,6 @@ module rbx_ingress
   // Header parse
 
   logic [15:0] sa_high_q;
-  logic [47:0] frame_mac_q;
   logic        frame_vlan_q;
   logic        frame_tag_q;
   logic        frame_own_q;
@@ -232,13 +231,12 @@ module rbx_ingress
   logic        head_tag_ring;
   logic        head_own_ring;
 
-  // keep source MAC bytes 6 and 7 from beat 0, and the key and VLAN flag from beat 1
+  // keep source MAC bytes 6 and 7 from beat 0, and the VLAN flag from beat 1
   always_ff @(posedge clk) begin
     if (r_valid && r_first) begin
       sa_high_q <= {r_data[55:48], r_data[63:56]};
     end
     if (r_valid && r_index == 8'd1) begin
-      frame_mac_q <= {sa_high_q, r_data[7:0], r_data[15:8], r_data[23:16], r_data[31:24]};
       frame_vlan_q <= ({r_data[39:32], r_data[47:40]} == ETH_VLAN);
     end
   end
@@ -346,7 +344,6 @@ module rbx_ingress
   logic        s2_vlan;
   logic [11:0] s2_lsdu;
   logic [47:0] s2_trailer;
-  logic [47:0] s2_mac;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,7 +380,6 @@ module rbx_ingress
       s2_vlan <= frame_vlan_q;
       s2_lsdu <= RING ? frame_lsdu_q : {trailer[19:16], trailer[31:24]};
       s2_trailer <= trailer;
-      s2_mac <= frame_mac_q;
     end
   end
 
@@ -426,7 +422,6 @@ module rbx_ingress
   logic        v_vlan;
   logic [15:0] v_seq;
   logic        v_lan_b;
-  logic [47:0] v_mac;
   logic        v_good;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -473,7 +468,6 @@ module rbx_ingress
       v_vlan <= s2_vlan;
       v_seq <= {s2_trailer[7:0], s2_trailer[15:8]};
       v_lan_b <= (s2_trailer[23:20] == LAN_ID_B);
-      v_mac <= s2_mac;
     end
   end
 
@@ -521,7 +515,7 @@ module rbx_ingress
       head_gen = v_valid;
       head_slot = end_ptr[2:0];
       head_lookup = v_good;
-      head_mac = v_mac;
+      head_mac = slot_mac[end_ptr[2:0]];
       head_seq = v_seq;
     end
   end
@@ -731,6 +725,9 @@ module rbx_ingress
 
   // write the frame store
   always_ff @(posedge clk) begin
+    if (!RING && r_valid && r_index == 8'd1) begin
+      slot_mac[frame_slot_q] <= {sa_high_q, r_data[7:0], r_data[15:8], r_data[23:16], r_data[31:24]};
+    end
     if (RING && take && beat_index == 8'd2) begin
       slot_mac[this_slot] <= head_mac_ring;
       slot_seq[this_slot] <= head_seq_ring;
@@ -747,7 +744,6 @@ module rbx_ingress
       slot_malformed[end_ptr[2:0]] <= v_malformed;
       slot_own[end_ptr[2:0]] <= v_own;
       if (!RING) begin
-        slot_mac[end_ptr[2:0]] <= v_mac;
         slot_seq[end_ptr[2:0]] <= v_seq;
         slot_path[end_ptr[2:0]] <= {cfg_netid, v_lan_b};
         slot_vlan[end_ptr[2:0]] <= v_vlan;
