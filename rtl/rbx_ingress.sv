@@ -863,6 +863,16 @@ module rbx_ingress
     end
   end
 
+  // every answer, status and route belongs to an admitted frame or request
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!ans_valid_q || kind_wr != kind_rd);
+      assert (!status_valid_q || status_ptr != adm_ptr);
+      assert (!route_valid_q || route_ptr != adm_ptr);
+      assert (!v_valid || end_ptr != adm_ptr);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Cut-through path
 

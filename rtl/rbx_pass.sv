@@ -327,6 +327,16 @@ module rbx_pass
     end
   end
 
+  // every answer matches a request, no answer is lost for lack of space, and one decision path holds a head
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!ta_valid || kind_wr != kind_rd);
+      assert (!(answer_head && owed_q == 4'd0 && !(consume && saved_empty))
+              || (saved_wr[2:0] != saved_rd[2:0]) || (saved_wr[3] == saved_rd[3]));
+      assert (!(short_request && deep_request));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Output register, fed from stage 8 (short) or stage 9 (deep)
 
