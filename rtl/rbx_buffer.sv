@@ -1,0 +1,563 @@
+// Port frame buffer
+
+module rbx_buffer
+  import rbx_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                clear,
+  // ingress write
+  input  logic                bw_valid,
+  input  logic [63:0]         bw_data,
+  input  logic [7:0]          bw_keep,
+  input  logic                bw_first,
+  input  logic                bw_last,
+  input  logic                bw_abort,
+  output logic                bs_valid,
+  output logic                bs_stored,
+  output logic [2:0]          bs_room,
+  input  logic                bc_valid,
+  input  logic [2:0]          bc_mask,
+  input  frame_meta_t         bc_meta,
+  output logic                pt_busy,
+  // reader words and frames to the crossbar
+  output logic [2:0]          rd_word_valid,
+  output logic [2:0][127:0]   rd_word,
+  output logic [2:0]          rd_frame_valid,
+  output frame_meta_t [2:0]   rd_frame_meta,
+  output logic [2:0]          rd_frame_shared,
+  output logic [2:0]          rd_frame_half,
+  input  logic [2:0]          rd_word_credit,
+  input  logic [2:0]          rd_frame_credit,
+  input  logic [2:0]          rd_frame_done,
+  // SRAM control and test
+  input  logic                func_en,
+  input  logic                scan_mode,
+  input  bist_step_t          bist_step,
+  output logic [3:0]          bist_fail,
+  output logic                idle
+);
+
+  localparam bit RING = PORT < 2;
+  localparam logic [2:0] READER_MASK = RING ? 3'b111 : 3'b011;
+  localparam int ENTRIES = 32;
+  // Lag limit of 120 words: 32 entries of minimum frames (4 words) less two frames in flight.
+  localparam logic [10:0] LAG_BEATS = 11'd240;
+  // Credits match the crossbar's per-reader word and descriptor FIFOs.
+  localparam int WORD_CREDITS = 8;
+  localparam int FRAME_CREDITS = 3;
+  localparam int STATUS_DEPTH = 8;
+
+  // writer
+  logic         write_valid;
+  logic [7:0]   write_word;
+  logic [1:0]   write_halves;
+  logic [127:0] write_data;
+  logic         touch_high;
+  logic         touch_low;
+  logic [7:0]   touch_high_word;
+  logic [7:0]   touch_low_word;
+  logic         end_valid;
+  logic         end_stored;
+  logic [7:0]   end_beats;
+  logic [10:0]  end_bytes;
+  logic [9:0]   end_pos;
+  logic         rollback;
+  logic [9:0]   write_pos;
+  logic         write_busy;
+
+  // descriptors
+  logic [ENTRIES-1:0][10:0] entry_bytes;
+  logic [ENTRIES-1:0][32:0] entry_info;
+  logic [ENTRIES-1:0][2:0]  entry_mask;
+  logic [5:0]   alloc_ptr;
+  logic [5:0]   commit_ptr;
+  logic [5:0]   release_ptr;
+  logic [9:0]   release_pos;
+  logic [9:0]   commit_end;
+  logic         entry_free;
+  logic         release_ok;
+  logic [10:0]  release_bytes;
+  logic [7:0]   release_beats;
+
+  // status to commit queue
+  logic [STATUS_DEPTH-1:0]       status_stored;
+  logic [STATUS_DEPTH-1:0][9:0]  status_end;
+  logic [3:0]   status_wr;
+  logic [3:0]   status_rd;
+  logic         status_empty;
+  logic         commit_stored;
+
+  // readers
+  logic [2:0]        request;
+  logic [2:0][7:0]   request_word;
+  logic [2:0]        grant;
+  logic [2:0]        frame_first;
+  logic [2:0]        frame_shared;
+  logic [2:0]        frame_half;
+  logic [2:0][5:0]   walk_ptr;
+  logic [2:0]        walk_queued;
+  logic [2:0][10:0]  walk_bytes;
+  logic [2:0][5:0]   frame_ptr;
+  logic [2:0][5:0]   finish_ptr;
+  logic [2:0][9:0]   oldest_pos;
+  logic [2:0][9:0]   backlog;
+  logic [2:0]        room;
+  logic [2:0][5:0]   outstanding;
+  logic [2:0]        word_credit_in;
+  logic [2:0]        frame_credit_in;
+  logic [2:0]        done_in;
+
+  // arbiter
+  logic [1:0]   turn;
+  logic         grant_b;
+  logic         grant_a;
+  logic [1:0]   reader_b;
+  logic [1:0]   reader_a;
+  logic [1:0]   last_reader;
+
+  // SRAM pins and read tags
+  logic [3:0]   a_men_q;
+  logic         a_wen_q;
+  logic         a_ren_q;
+  logic [7:0]   a_addr_q;
+  logic [127:0] a_din_q;
+  logic         b_men_q;
+  logic [7:0]   b_addr_q;
+  logic [2:0]   tag_a_valid;
+  logic [2:0][1:0] tag_a_reader;
+  logic [2:0]   tag_b_valid;
+  logic [2:0][1:0] tag_b_reader;
+  logic [127:0] q_a;
+  logic [127:0] q_b;
+
+  // BIST pins shared by the group
+  logic         bist_en;
+  logic         bist_a_men;
+  logic         bist_a_wen;
+  logic         bist_a_ren;
+  logic [7:0]   bist_a_addr;
+  logic [31:0]  bist_a_din;
+  logic [31:0]  bist_a_bm;
+  logic         bist_b_men;
+  logic         bist_b_wen;
+  logic         bist_b_ren;
+  logic [7:0]   bist_b_addr;
+  logic [31:0]  bist_b_din;
+  logic [31:0]  bist_b_bm;
+
+  rbx_buffer_writer u_writer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .bw_valid     (bw_valid),
+    .bw_data      (bw_data),
+    .bw_keep      (bw_keep),
+    .bw_first     (bw_first),
+    .bw_last      (bw_last),
+    .bw_abort     (bw_abort),
+    .release_pos  (release_pos),
+    .entry_free   (entry_free),
+    .write_valid  (write_valid),
+    .write_word   (write_word),
+    .write_halves (write_halves),
+    .write_data      (write_data),
+    .touch_high      (touch_high),
+    .touch_low       (touch_low),
+    .touch_high_word (touch_high_word),
+    .touch_low_word  (touch_low_word),
+    .end_valid    (end_valid),
+    .end_stored   (end_stored),
+    .end_beats    (end_beats),
+    .end_bytes    (end_bytes),
+    .end_pos      (end_pos),
+    .rollback     (rollback),
+    .write_pos    (write_pos),
+    .busy         (write_busy)
+  );
+
+  // allocate a descriptor entry for every frame stored whole
+  assign entry_free = ~((alloc_ptr[5] != release_ptr[5]) & (alloc_ptr[4:0] == release_ptr[4:0]));
+
+  always_ff @(posedge clk) begin
+    if (end_valid & end_stored) begin
+      entry_bytes[alloc_ptr[4:0]] <= end_bytes;
+    end
+    if (bc_valid & commit_stored) begin
+      entry_info[commit_ptr[4:0]] <= bc_meta[32:0];
+      entry_mask[commit_ptr[4:0]] <= bc_mask & READER_MASK;
+    end
+  end
+
+  // queue the stored flag of each ended frame until its commit
+  assign status_empty = status_wr == status_rd;
+  assign commit_stored = status_stored[status_rd[2:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_wr <= '0;
+      status_rd <= '0;
+    end else if (clear) begin
+      status_wr <= '0;
+      status_rd <= '0;
+    end else begin
+      if (end_valid) begin
+        status_wr <= status_wr + 4'd1;
+      end
+      if (bc_valid) begin
+        status_rd <= status_rd + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_valid) begin
+      status_stored[status_wr[2:0]] <= end_stored;
+      status_end[status_wr[2:0]] <= end_pos;
+    end
+  end
+
+  // answer each ended frame: stored, and room per reader by the lag rule
+  // The backlog runs from the reader's oldest unfinished frame to the end of the
+  // committed frames, as it stood one cycle earlier.
+  for (genvar r = 0; r < 3; r++) begin : g_room
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        backlog[r] <= '0;
+      end else if (clear) begin
+        backlog[r] <= '0;
+      end else begin
+        backlog[r] <= commit_end - oldest_pos[r];
+      end
+    end
+
+    assign room[r] = ({1'b0, backlog[r]} + {3'd0, end_beats}) <= LAG_BEATS;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bs_valid <= 1'b0;
+      bs_stored <= 1'b0;
+      bs_room <= '0;
+    end else if (clear) begin
+      bs_valid <= 1'b0;
+      bs_stored <= 1'b0;
+      bs_room <= '0;
+    end else begin
+      bs_valid <= end_valid;
+      bs_stored <= end_stored;
+      bs_room <= room & READER_MASK & {3{end_stored}};
+    end
+  end
+
+  // release the oldest frame once every reader has passed it
+  assign release_bytes = entry_bytes[release_ptr[4:0]];
+  assign release_beats = release_bytes[10:3] + {7'd0, release_bytes[2:0] != 3'd0};
+  assign release_ok = (release_ptr != commit_ptr) & (finish_ptr[0] != release_ptr) &
+                      (finish_ptr[1] != release_ptr) & (finish_ptr[2] != release_ptr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_ptr <= '0;
+      commit_ptr <= '0;
+      release_ptr <= '0;
+      release_pos <= '0;
+      commit_end <= '0;
+    end else if (clear) begin
+      alloc_ptr <= '0;
+      commit_ptr <= '0;
+      release_ptr <= '0;
+      release_pos <= '0;
+      commit_end <= '0;
+    end else begin
+      if (end_valid & end_stored) begin
+        alloc_ptr <= alloc_ptr + 6'd1;
+      end
+      if (bc_valid & commit_stored) begin
+        commit_ptr <= commit_ptr + 6'd1;
+        commit_end <= status_end[status_rd[2:0]];
+      end
+      if (release_ok) begin
+        release_ptr <= release_ptr + 6'd1;
+        release_pos <= release_pos + {2'd0, release_beats};
+      end
+    end
+  end
+
+  // register the crossbar's credits and frame completions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_credit_in <= '0;
+      frame_credit_in <= '0;
+      done_in <= '0;
+    end else if (clear) begin
+      word_credit_in <= '0;
+      frame_credit_in <= '0;
+      done_in <= '0;
+    end else begin
+      word_credit_in <= rd_word_credit & READER_MASK;
+      frame_credit_in <= rd_frame_credit & READER_MASK;
+      done_in <= rd_frame_done & READER_MASK;
+    end
+  end
+
+  // readers
+  for (genvar r = 0; r < 3; r++) begin : g_reader
+    if (READER_MASK[r]) begin : g_used
+      assign walk_queued[r] = entry_mask[walk_ptr[r][4:0]][r];
+      assign walk_bytes[r] = entry_bytes[walk_ptr[r][4:0]];
+
+      rbx_buffer_reader #(
+        .WORD_CREDITS  (WORD_CREDITS),
+        .FRAME_CREDITS (FRAME_CREDITS)
+      ) u_reader (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .clear        (clear),
+        .commit_ptr   (commit_ptr),
+        .walk_ptr     (walk_ptr[r]),
+        .walk_queued  (walk_queued[r]),
+        .walk_bytes   (walk_bytes[r]),
+        .frame_ptr    (frame_ptr[r]),
+        .finish_ptr   (finish_ptr[r]),
+        .oldest_pos   (oldest_pos[r]),
+        .touch_high      (touch_high),
+        .touch_low       (touch_low),
+        .touch_high_word (touch_high_word),
+        .touch_low_word  (touch_low_word),
+        .write_pos    (write_pos),
+        .rollback     (rollback),
+        .request      (request[r]),
+        .request_word (request_word[r]),
+        .grant        (grant[r]),
+        .frame_first  (frame_first[r]),
+        .frame_shared (frame_shared[r]),
+        .frame_half   (frame_half[r]),
+        .word_credit  (word_credit_in[r]),
+        .frame_credit (frame_credit_in[r])
+      );
+    end else begin : g_unused
+      assign walk_queued[r] = 1'b0;
+      assign walk_bytes[r] = '0;
+      assign walk_ptr[r] = commit_ptr;
+      assign frame_ptr[r] = '0;
+      assign finish_ptr[r] = commit_ptr;
+      assign oldest_pos[r] = commit_end;
+      assign request[r] = 1'b0;
+      assign request_word[r] = '0;
+      assign frame_first[r] = 1'b0;
+      assign frame_shared[r] = 1'b0;
+      assign frame_half[r] = 1'b0;
+    end
+  end
+
+  // count frames queued per reader until the crossbar has finished them
+  for (genvar r = 0; r < 3; r++) begin : g_outstanding
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        outstanding[r] <= '0;
+      end else if (clear) begin
+        outstanding[r] <= '0;
+      end else begin
+        outstanding[r] <= outstanding[r]
+                          + {5'd0, bc_valid & commit_stored & bc_mask[r] & READER_MASK[r]}
+                          - {5'd0, done_in[r]};
+      end
+    end
+  end
+
+  // grant port B, then port A when it does not write, in turn among the readers
+  always_comb begin
+    logic [2:0] sum;
+    logic [1:0] index;
+    grant_b = 1'b0;
+    grant_a = 1'b0;
+    reader_b = 2'd0;
+    reader_a = 2'd0;
+    last_reader = turn;
+    for (int k = 0; k < 3; k++) begin
+      sum = {1'b0, turn} + 3'(k);
+      index = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+      if (request[index]) begin
+        if (!grant_b) begin
+          grant_b = 1'b1;
+          reader_b = index;
+          last_reader = index;
+        end else if (!grant_a && !write_valid) begin
+          grant_a = 1'b1;
+          reader_a = index;
+          last_reader = index;
+        end
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : g_grant
+    assign grant[r] = (grant_b & (reader_b == 2'(r))) | (grant_a & (reader_a == 2'(r)));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 2'd0;
+    end else if (clear) begin
+      turn <= 2'd0;
+    end else if (grant_b) begin
+      turn <= (last_reader == 2'd2) ? 2'd0 : last_reader + 2'd1;
+    end
+  end
+
+  // drive the SRAM pins from registers: port A writes or reads, port B reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_men_q <= '0;
+      a_wen_q <= 1'b0;
+      a_ren_q <= 1'b0;
+      b_men_q <= 1'b0;
+      tag_a_valid <= '0;
+      tag_b_valid <= '0;
+    end else if (clear) begin
+      a_men_q <= '0;
+      a_wen_q <= 1'b0;
+      a_ren_q <= 1'b0;
+      b_men_q <= 1'b0;
+      tag_a_valid <= '0;
+      tag_b_valid <= '0;
+    end else begin
+      a_men_q <= write_valid ? {{2{write_halves[1]}}, {2{write_halves[0]}}} : {4{grant_a}};
+      a_wen_q <= write_valid;
+      a_ren_q <= ~write_valid & grant_a;
+      b_men_q <= grant_b;
+      tag_a_valid <= {tag_a_valid[1:0], grant_a};
+      tag_b_valid <= {tag_b_valid[1:0], grant_b};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_addr_q <= write_valid ? write_word : request_word[reader_a];
+    b_addr_q <= request_word[reader_b];
+    tag_a_reader <= {tag_a_reader[1:0], reader_a};
+    tag_b_reader <= {tag_b_reader[1:0], reader_b};
+    if (write_valid) begin
+      a_din_q <= write_data;
+    end
+  end
+
+  // four SRAMs side by side make one 128-bit word
+  for (genvar k = 0; k < 4; k++) begin : g_sram
+    rbx_sram_2p u_sram (
+      .clk         (clk),
+      .func_en     (func_en),
+      .scan_mode   (scan_mode),
+      .a_men       (a_men_q[k]),
+      .a_wen       (a_wen_q),
+      .a_ren       (a_ren_q),
+      .a_addr      (a_addr_q),
+      .a_din       (a_din_q[32*k +: 32]),
+      .a_bm        (32'hFFFFFFFF),
+      .a_q         (q_a[32*k +: 32]),
+      .b_men       (b_men_q),
+      .b_wen       (1'b0),
+      .b_ren       (1'b1),
+      .b_addr      (b_addr_q),
+      .b_din       (32'd0),
+      .b_bm        (32'd0),
+      .b_q         (q_b[32*k +: 32]),
+      .bist_en     (bist_en),
+      .a_bist_men  (bist_a_men),
+      .a_bist_wen  (bist_a_wen),
+      .a_bist_ren  (bist_a_ren),
+      .a_bist_addr (bist_a_addr),
+      .a_bist_din  (bist_a_din),
+      .a_bist_bm   (bist_a_bm),
+      .b_bist_men  (bist_b_men),
+      .b_bist_wen  (bist_b_wen),
+      .b_bist_ren  (bist_b_ren),
+      .b_bist_addr (bist_b_addr),
+      .b_bist_din  (bist_b_din),
+      .b_bist_bm   (bist_b_bm)
+    );
+  end
+
+  rbx_bist_collar #(
+    .SRAMS    (4),
+    .WIDTH    (32),
+    .TWO_PORT (1'b1)
+  ) u_collar (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .step    (bist_step),
+    .fail    (bist_fail),
+    .bist_en (bist_en),
+    .a_men   (bist_a_men),
+    .a_wen   (bist_a_wen),
+    .a_ren   (bist_a_ren),
+    .a_addr  (bist_a_addr),
+    .a_din   (bist_a_din),
+    .a_bm    (bist_a_bm),
+    .b_men   (bist_b_men),
+    .b_wen   (bist_b_wen),
+    .b_ren   (bist_b_ren),
+    .b_addr  (bist_b_addr),
+    .b_din   (bist_b_din),
+    .b_bm    (bist_b_bm),
+    .a_q     (q_a),
+    .b_q     (q_b)
+  );
+
+  // launch read words and frame descriptors toward the crossbar
+  // The read tag reaches its third stage in the cycle the wrapper shows the word.
+  for (genvar r = 0; r < 3; r++) begin : g_launch
+    logic from_a;
+    logic from_b;
+
+    assign from_a = tag_a_valid[2] & (tag_a_reader[2] == 2'(r));
+    assign from_b = tag_b_valid[2] & (tag_b_reader[2] == 2'(r));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_word_valid[r] <= 1'b0;
+        rd_frame_valid[r] <= 1'b0;
+      end else if (clear) begin
+        rd_word_valid[r] <= 1'b0;
+        rd_frame_valid[r] <= 1'b0;
+      end else begin
+        rd_word_valid[r] <= from_a | from_b;
+        rd_frame_valid[r] <= grant[r] & frame_first[r];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (from_a | from_b) begin
+        rd_word[r] <= from_a ? q_a : q_b;
+      end
+      if (grant[r] & frame_first[r]) begin
+        rd_frame_meta[r] <= {entry_bytes[frame_ptr[r][4:0]], entry_info[frame_ptr[r][4:0]]};
+        rd_frame_shared[r] <= frame_shared[r];
+        rd_frame_half[r] <= frame_half[r];
+      end
+    end
+  end
+
+  // check the status queue against the ingress commits
+  assert property (@(posedge clk) disable iff (!rst_n || clear) !(bc_valid && status_empty));
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+                   !(end_valid && !bc_valid && (status_wr - status_rd) == 4'(STATUS_DEPTH)));
+
+  // report waiting pass-through frames and an empty buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_busy <= 1'b0;
+      idle <= 1'b1;
+    end else if (clear) begin
+      pt_busy <= 1'b0;
+      idle <= 1'b1;
+    end else begin
+      pt_busy <= RING & (outstanding[2] != 6'd0);
+      idle <= (alloc_ptr == release_ptr) & status_empty & ~write_busy &
+              (outstanding[0] == 6'd0) & (outstanding[1] == 6'd0) & (outstanding[2] == 6'd0);
+    end
+  end
+
+endmodule
