@@ -1,0 +1,949 @@
+// Buffer and read crossbar unit testbench
+
+`timescale 1ns/1ps
+
+module rbx_buffer_tb;
+  import rbx_pkg::*;
+
+  // design sizes the checks depend on
+  localparam int CAPACITY_BEATS = 512;
+  localparam int ENTRIES = 32;
+  localparam int LAG_BEATS = 240;
+  localparam int WORD_CREDITS = 8;
+
+  localparam int STOP = 0;
+  localparam int TAKE = 1;
+  localparam int DROP = 2;
+
+  typedef struct {
+    int       port;
+    int       id;
+    int       beats;
+    int       last_bytes;
+    bit       abort;
+    int       gap;
+    bit [2:0] mask;
+    bit       use_room;
+    int       delay;
+  } tx_t;
+
+  typedef struct {
+    tx_t      frame;
+    bit       stored;
+    bit [2:0] mask;
+    longint   due;
+  } commit_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic clear = 1'b0;
+  longint cycle = 0;
+
+  always #3.2 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // write side
+  logic        bw_valid [4];
+  logic [63:0] bw_data [4];
+  logic [7:0]  bw_keep [4];
+  logic        bw_first [4];
+  logic        bw_last [4];
+  logic        bw_abort [4];
+  logic        bs_valid [4];
+  logic        bs_stored [4];
+  logic [2:0]  bs_room [4];
+  logic        bc_valid [4];
+  logic [2:0]  bc_mask [4];
+  frame_meta_t bc_meta [4];
+  logic        pt_busy [4];
+  logic        idle [4];
+  logic [3:0]  bist_fail [4];
+
+  // buffer to crossbar
+  logic [2:0]         rd_word_valid [4];
+  logic [2:0][127:0]  rd_word [4];
+  logic [2:0]         rd_frame_valid [4];
+  frame_meta_t [2:0]  rd_frame_meta [4];
+  logic [2:0]         rd_frame_shared [4];
+  logic [2:0]         rd_frame_half [4];
+  logic [2:0]         rd_word_credit [4];
+  logic [2:0]         rd_frame_credit [4];
+  logic [2:0]         rd_frame_done [4];
+
+  // crossbar to egress, [egress][source]
+  logic        s_valid [4][3];
+  logic [63:0] s_data [4][3];
+  logic [7:0]  s_keep [4][3];
+  logic        s_first [4][3];
+  logic        s_last [4][3];
+  frame_meta_t s_meta [4][3];
+  logic        s_ready [4][3];
+  logic        s_drop [4][3];
+
+  // bench state shared by the processes
+  // Queues are plain rings: Verilator mishandles arrays of queues.
+  localparam int SLOTS = 4096;
+  tx_t      tx_queue [4][SLOTS];
+  int       tx_head [4];
+  int       tx_tail [4];
+  tx_t      sent [4][SLOTS];
+  int       sent_head [4];
+  int       sent_tail [4];
+  commit_t  commits [4][SLOTS];
+  int       commit_head [4];
+  int       commit_tail [4];
+  tx_t      expected [12][SLOTS];
+  int       expected_head [12];
+  int       expected_tail [12];
+  bit       stored_of [int];
+  bit [2:0] room_of [int];
+  int       status_count [4];
+  int       consumer_mode [4];
+  bit       consumer_busy [4];
+  int       frames_taken [4];
+  int       frames_dropped [4];
+  int       beats_taken [4];
+  bit       window_open;
+  int       window_idle [4];
+  int       window_beats [4];
+  int       errors = 0;
+  int       next_id = 1;
+  int       inject_id = -1;
+  bit       pt_busy_seen;
+  int       backlog_max;
+
+  // source of each egress channel: buffer and reader
+  function automatic int source_buffer(int egress, int source);
+    case (egress)
+      0: return (source == 0) ? RING_B : (source == 1) ? LAN_A : LAN_B;
+      1: return (source == 0) ? RING_A : (source == 1) ? LAN_A : LAN_B;
+      default: return (source == 0) ? RING_A : RING_B;
+    endcase
+  endfunction
+
+  function automatic int source_reader(int egress, int source);
+    case (egress)
+      0: return (source == 0) ? 2 : 0;
+      1: return (source == 0) ? 2 : 1;
+      2: return 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int source_count(int egress);
+    return (egress < 2) ? 3 : 2;
+  endfunction
+
+  // frame content
+  function automatic logic [63:0] beat_data(int port, int id, int beat);
+    logic [31:0] mix;
+    mix = (32'(id) * 32'h9E3779B1) ^ (32'(beat) * 32'h85EBCA6B) ^ (32'(port) * 32'hC2B2AE35);
+    return {4'(port), 20'(id), 8'(beat), mix};
+  endfunction
+
+  function automatic logic [7:0] last_keep(int last_bytes);
+    return 8'hFF >> (8 - last_bytes);
+  endfunction
+
+  function automatic frame_meta_t meta_of(tx_t frame);
+    frame_meta_t meta;
+    meta.bytes = 11'((frame.beats - 1) * 8 + frame.last_bytes);
+    meta.seq = 16'(frame.id);
+    meta.path = 4'(frame.id >> 16);
+    meta.lsdu = 12'(frame.beats * 8 - 20);
+    meta.vlan = frame.id[0];
+    return meta;
+  endfunction
+
+  task automatic fail(string text);
+    if (errors < 20) begin
+      $display("  error at cycle %0d: %s", cycle, text);
+    end
+    errors++;
+  endtask
+
+  // read crossbar
+  rbx_read_xbar dut_xbar (
+    .clk (clk),
+    .rst_n (rst_n),
+    .clear (clear),
+    .ring_a_rd_word_valid (rd_word_valid[0]),
+    .ring_a_rd_word (rd_word[0]),
+    .ring_a_rd_frame_valid (rd_frame_valid[0]),
+    .ring_a_rd_frame_meta (rd_frame_meta[0]),
+    .ring_a_rd_frame_shared (rd_frame_shared[0]),
+    .ring_a_rd_frame_half (rd_frame_half[0]),
+    .ring_a_rd_word_credit (rd_word_credit[0]),
+    .ring_a_rd_frame_credit (rd_frame_credit[0]),
+    .ring_a_rd_frame_done (rd_frame_done[0]),
+    .ring_b_rd_word_valid (rd_word_valid[1]),
+    .ring_b_rd_word (rd_word[1]),
+    .ring_b_rd_frame_valid (rd_frame_valid[1]),
+    .ring_b_rd_frame_meta (rd_frame_meta[1]),
+    .ring_b_rd_frame_shared (rd_frame_shared[1]),
+    .ring_b_rd_frame_half (rd_frame_half[1]),
+    .ring_b_rd_word_credit (rd_word_credit[1]),
+    .ring_b_rd_frame_credit (rd_frame_credit[1]),
+    .ring_b_rd_frame_done (rd_frame_done[1]),
+    .lan_a_rd_word_valid (rd_word_valid[2]),
+    .lan_a_rd_word (rd_word[2]),
+    .lan_a_rd_frame_valid (rd_frame_valid[2]),
+    .lan_a_rd_frame_meta (rd_frame_meta[2]),
+    .lan_a_rd_frame_shared (rd_frame_shared[2]),
+    .lan_a_rd_frame_half (rd_frame_half[2]),
+    .lan_a_rd_word_credit (rd_word_credit[2]),
+    .lan_a_rd_frame_credit (rd_frame_credit[2]),
+    .lan_a_rd_frame_done (rd_frame_done[2]),
+    .lan_b_rd_word_valid (rd_word_valid[3]),
+    .lan_b_rd_word (rd_word[3]),
+    .lan_b_rd_frame_valid (rd_frame_valid[3]),
+    .lan_b_rd_frame_meta (rd_frame_meta[3]),
+    .lan_b_rd_frame_shared (rd_frame_shared[3]),
+    .lan_b_rd_frame_half (rd_frame_half[3]),
+    .lan_b_rd_word_credit (rd_word_credit[3]),
+    .lan_b_rd_frame_credit (rd_frame_credit[3]),
+    .lan_b_rd_frame_done (rd_frame_done[3]),
+    .ring_a_from_ring_b_s_valid (s_valid[0][0]),
+    .ring_a_from_ring_b_s_data (s_data[0][0]),
+    .ring_a_from_ring_b_s_keep (s_keep[0][0]),
+    .ring_a_from_ring_b_s_first (s_first[0][0]),
+    .ring_a_from_ring_b_s_last (s_last[0][0]),
+    .ring_a_from_ring_b_s_meta (s_meta[0][0]),
+    .ring_a_from_ring_b_s_ready (s_ready[0][0]),
+    .ring_a_from_ring_b_s_drop (s_drop[0][0]),
+    .ring_a_from_lan_a_s_valid (s_valid[0][1]),
+    .ring_a_from_lan_a_s_data (s_data[0][1]),
+    .ring_a_from_lan_a_s_keep (s_keep[0][1]),
+    .ring_a_from_lan_a_s_first (s_first[0][1]),
+    .ring_a_from_lan_a_s_last (s_last[0][1]),
+    .ring_a_from_lan_a_s_meta (s_meta[0][1]),
+    .ring_a_from_lan_a_s_ready (s_ready[0][1]),
+    .ring_a_from_lan_a_s_drop (s_drop[0][1]),
+    .ring_a_from_lan_b_s_valid (s_valid[0][2]),
+    .ring_a_from_lan_b_s_data (s_data[0][2]),
+    .ring_a_from_lan_b_s_keep (s_keep[0][2]),
+    .ring_a_from_lan_b_s_first (s_first[0][2]),
+    .ring_a_from_lan_b_s_last (s_last[0][2]),
+    .ring_a_from_lan_b_s_meta (s_meta[0][2]),
+    .ring_a_from_lan_b_s_ready (s_ready[0][2]),
+    .ring_a_from_lan_b_s_drop (s_drop[0][2]),
+    .ring_b_from_ring_a_s_valid (s_valid[1][0]),
+    .ring_b_from_ring_a_s_data (s_data[1][0]),
+    .ring_b_from_ring_a_s_keep (s_keep[1][0]),
+    .ring_b_from_ring_a_s_first (s_first[1][0]),
+    .ring_b_from_ring_a_s_last (s_last[1][0]),
+    .ring_b_from_ring_a_s_meta (s_meta[1][0]),
+    .ring_b_from_ring_a_s_ready (s_ready[1][0]),
+    .ring_b_from_ring_a_s_drop (s_drop[1][0]),
+    .ring_b_from_lan_a_s_valid (s_valid[1][1]),
+    .ring_b_from_lan_a_s_data (s_data[1][1]),
+    .ring_b_from_lan_a_s_keep (s_keep[1][1]),
+    .ring_b_from_lan_a_s_first (s_first[1][1]),
+    .ring_b_from_lan_a_s_last (s_last[1][1]),
+    .ring_b_from_lan_a_s_meta (s_meta[1][1]),
+    .ring_b_from_lan_a_s_ready (s_ready[1][1]),
+    .ring_b_from_lan_a_s_drop (s_drop[1][1]),
+    .ring_b_from_lan_b_s_valid (s_valid[1][2]),
+    .ring_b_from_lan_b_s_data (s_data[1][2]),
+    .ring_b_from_lan_b_s_keep (s_keep[1][2]),
+    .ring_b_from_lan_b_s_first (s_first[1][2]),
+    .ring_b_from_lan_b_s_last (s_last[1][2]),
+    .ring_b_from_lan_b_s_meta (s_meta[1][2]),
+    .ring_b_from_lan_b_s_ready (s_ready[1][2]),
+    .ring_b_from_lan_b_s_drop (s_drop[1][2]),
+    .lan_a_from_ring_a_s_valid (s_valid[2][0]),
+    .lan_a_from_ring_a_s_data (s_data[2][0]),
+    .lan_a_from_ring_a_s_keep (s_keep[2][0]),
+    .lan_a_from_ring_a_s_first (s_first[2][0]),
+    .lan_a_from_ring_a_s_last (s_last[2][0]),
+    .lan_a_from_ring_a_s_meta (s_meta[2][0]),
+    .lan_a_from_ring_a_s_ready (s_ready[2][0]),
+    .lan_a_from_ring_a_s_drop (s_drop[2][0]),
+    .lan_a_from_ring_b_s_valid (s_valid[2][1]),
+    .lan_a_from_ring_b_s_data (s_data[2][1]),
+    .lan_a_from_ring_b_s_keep (s_keep[2][1]),
+    .lan_a_from_ring_b_s_first (s_first[2][1]),
+    .lan_a_from_ring_b_s_last (s_last[2][1]),
+    .lan_a_from_ring_b_s_meta (s_meta[2][1]),
+    .lan_a_from_ring_b_s_ready (s_ready[2][1]),
+    .lan_a_from_ring_b_s_drop (s_drop[2][1]),
+    .lan_b_from_ring_a_s_valid (s_valid[3][0]),
+    .lan_b_from_ring_a_s_data (s_data[3][0]),
+    .lan_b_from_ring_a_s_keep (s_keep[3][0]),
+    .lan_b_from_ring_a_s_first (s_first[3][0]),
+    .lan_b_from_ring_a_s_last (s_last[3][0]),
+    .lan_b_from_ring_a_s_meta (s_meta[3][0]),
+    .lan_b_from_ring_a_s_ready (s_ready[3][0]),
+    .lan_b_from_ring_a_s_drop (s_drop[3][0]),
+    .lan_b_from_ring_b_s_valid (s_valid[3][1]),
+    .lan_b_from_ring_b_s_data (s_data[3][1]),
+    .lan_b_from_ring_b_s_keep (s_keep[3][1]),
+    .lan_b_from_ring_b_s_first (s_first[3][1]),
+    .lan_b_from_ring_b_s_last (s_last[3][1]),
+    .lan_b_from_ring_b_s_meta (s_meta[3][1]),
+    .lan_b_from_ring_b_s_ready (s_ready[3][1]),
+    .lan_b_from_ring_b_s_drop (s_drop[3][1])
+  );
+
+  // four buffers
+  for (genvar p = 0; p < 4; p++) begin : g_buffer
+    rbx_buffer #(.PORT(p)) dut_buffer (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .clear           (clear),
+      .bw_valid        (bw_valid[p]),
+      .bw_data         (bw_data[p]),
+      .bw_keep         (bw_keep[p]),
+      .bw_first        (bw_first[p]),
+      .bw_last         (bw_last[p]),
+      .bw_abort        (bw_abort[p]),
+      .bs_valid        (bs_valid[p]),
+      .bs_stored       (bs_stored[p]),
+      .bs_room         (bs_room[p]),
+      .bc_valid        (bc_valid[p]),
+      .bc_mask         (bc_mask[p]),
+      .bc_meta         (bc_meta[p]),
+      .pt_busy         (pt_busy[p]),
+      .rd_word_valid   (rd_word_valid[p]),
+      .rd_word         (rd_word[p]),
+      .rd_frame_valid  (rd_frame_valid[p]),
+      .rd_frame_meta   (rd_frame_meta[p]),
+      .rd_frame_shared (rd_frame_shared[p]),
+      .rd_frame_half   (rd_frame_half[p]),
+      .rd_word_credit  (rd_word_credit[p]),
+      .rd_frame_credit (rd_frame_credit[p]),
+      .rd_frame_done   (rd_frame_done[p]),
+      .func_en         (1'b1),
+      .scan_mode       (1'b0),
+      .bist_step       ('0),
+      .bist_fail       (bist_fail[p]),
+      .idle            (idle[p])
+    );
+  end
+
+  // ingress model: offer queued frames, then commit each on its status
+  for (genvar p = 0; p < 4; p++) begin : g_ingress
+    tx_t    current;
+    bit     active = 1'b0;
+    int     beat = 0;
+    int     gap_left = 0;
+
+    initial begin
+      bw_valid[p] = 1'b0;
+      bw_first[p] = 1'b0;
+      bw_last[p] = 1'b0;
+      bw_abort[p] = 1'b0;
+      bw_keep[p] = '0;
+      bw_data[p] = '0;
+      bc_valid[p] = 1'b0;
+      bc_mask[p] = '0;
+      bc_meta[p] = '0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n || clear) begin
+        bw_valid[p] <= 1'b0;
+        active = 1'b0;
+        gap_left = 0;
+      end else begin
+        if (!active && gap_left == 0 && tx_tail[p] != tx_head[p]) begin
+          current = tx_queue[p][tx_head[p] % SLOTS];
+          tx_head[p]++;
+          active = 1'b1;
+          beat = 0;
+        end
+        if (gap_left > 0) begin
+          bw_valid[p] <= 1'b0;
+          gap_left--;
+        end else if (active) begin
+          bw_valid[p] <= 1'b1;
+          bw_data[p] <= beat_data(p, current.id, beat) ^ ((current.id == inject_id && beat == 3) ? 64'd1 : 64'd0);
+          bw_first[p] <= beat == 0;
+          bw_last[p] <= beat == current.beats - 1;
+          bw_keep[p] <= (beat == current.beats - 1) ? last_keep(current.last_bytes) : 8'hFF;
+          bw_abort[p] <= (beat == current.beats - 1) && current.abort;
+          if (beat == current.beats - 1) begin
+            active = 1'b0;
+            gap_left = current.gap;
+            sent[p][sent_tail[p] % SLOTS] = current;
+            sent_tail[p]++;
+          end
+          beat++;
+        end else begin
+          bw_valid[p] <= 1'b0;
+        end
+      end
+    end
+
+    always @(posedge clk) begin
+      tx_t     frame;
+      commit_t item;
+      if (!rst_n || clear) begin
+        bc_valid[p] <= 1'b0;
+      end else begin
+        if (bs_valid[p]) begin
+          if (sent_tail[p] == sent_head[p]) begin
+            fail($sformatf("port %0d: status without a frame", p));
+          end else begin
+            frame = sent[p][sent_head[p] % SLOTS];
+            sent_head[p]++;
+            stored_of[frame.id] = bs_stored[p];
+            room_of[frame.id] = bs_room[p];
+            status_count[p]++;
+            item.frame = frame;
+            item.stored = bs_stored[p];
+            item.mask = bs_stored[p] ? (frame.mask & (frame.use_room ? bs_room[p] : 3'b111) & ((p < 2) ? 3'b111 : 3'b011)) : 3'b000;
+            item.due = cycle + frame.delay;
+            commits[p][commit_tail[p] % SLOTS] = item;
+            commit_tail[p]++;
+          end
+        end
+        if (commit_tail[p] != commit_head[p] && commits[p][commit_head[p] % SLOTS].due <= cycle) begin
+          item = commits[p][commit_head[p] % SLOTS];
+          commit_head[p]++;
+          bc_valid[p] <= 1'b1;
+          bc_mask[p] <= item.mask;
+          bc_meta[p] <= meta_of(item.frame);
+          for (int r = 0; r < 3; r++) begin
+            if (item.stored && item.mask[r]) begin
+              expected[3 * p + r][expected_tail[3 * p + r] % SLOTS] = item.frame;
+              expected_tail[3 * p + r]++;
+            end
+          end
+        end else begin
+          bc_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // egress model: pick a source, take whole frames or drop them, check every beat
+  for (genvar e = 0; e < 4; e++) begin : g_egress
+    logic in_frame = 1'b0;
+    int   current = 0;
+    int   turn = 1;
+    int   pick;
+    tx_t  frame;
+    int   beat;
+
+    always_comb begin
+      pick = -1;
+      for (int i = 0; i < 3; i++) begin
+        s_ready[e][i] = 1'b0;
+        s_drop[e][i] = 1'b0;
+      end
+      if (in_frame) begin
+        s_ready[e][current] = 1'b1;
+      end else if (consumer_mode[e] == TAKE) begin
+        if (e < 2 && s_valid[e][0] && s_first[e][0]) begin
+          pick = 0;
+        end else begin
+          for (int k = 0; k < 3; k++) begin
+            int i;
+            i = (turn + k) % source_count(e);
+            if (pick < 0 && (e >= 2 || i != 0) && s_valid[e][i] && s_first[e][i]) begin
+              pick = i;
+            end
+          end
+        end
+        if (pick >= 0) begin
+          s_ready[e][pick] = 1'b1;
+        end
+      end else if (consumer_mode[e] == DROP) begin
+        for (int i = 0; i < source_count(e); i++) begin
+          s_drop[e][i] = s_valid[e][i] & s_first[e][i];
+        end
+      end
+    end
+
+    assign consumer_busy[e] = in_frame;
+
+    always @(posedge clk) begin
+      bit taken;
+      tx_t gone;
+      int buffer;
+      int reader;
+      taken = 1'b0;
+      if (rst_n && !clear) begin
+        for (int i = 0; i < source_count(e); i++) begin
+          buffer = source_buffer(e, i);
+          reader = source_reader(e, i);
+          if (s_valid[e][i] && s_drop[e][i]) begin
+            if (!s_first[e][i]) begin
+              fail($sformatf("egress %0d source %0d: drop without a first beat", e, i));
+            end
+            if (expected_tail[3 * buffer + reader] == expected_head[3 * buffer + reader]) begin
+              fail($sformatf("egress %0d source %0d: dropped a frame that was never queued", e, i));
+            end else begin
+              gone = expected[3 * buffer + reader][expected_head[3 * buffer + reader] % SLOTS];
+              expected_head[3 * buffer + reader]++;
+              if (s_meta[e][i].seq != 16'(gone.id)) begin
+                fail($sformatf("egress %0d source %0d: dropped seq %0h, expected frame %0d", e, i, s_meta[e][i].seq, gone.id));
+              end
+              frames_dropped[e]++;
+            end
+          end else if (s_valid[e][i] && s_ready[e][i]) begin
+            taken = 1'b1;
+            if (s_first[e][i]) begin
+              if (expected_tail[3 * buffer + reader] == expected_head[3 * buffer + reader]) begin
+                fail($sformatf("egress %0d source %0d: frame that was never queued", e, i));
+                frame.id = -1;
+              end else begin
+                frame = expected[3 * buffer + reader][expected_head[3 * buffer + reader] % SLOTS];
+                expected_head[3 * buffer + reader]++;
+                if (s_meta[e][i] != meta_of(frame)) begin
+                  fail($sformatf("egress %0d source %0d: meta %h, expected %h for frame %0d", e, i, s_meta[e][i], meta_of(frame), frame.id));
+                end
+              end
+              beat = 0;
+              current <= i;
+              if (i != 0 || e >= 2) begin
+                turn <= i + 1;
+              end
+            end else if (!in_frame || current != i) begin
+              fail($sformatf("egress %0d source %0d: beat outside a frame", e, i));
+            end
+            if (frame.id >= 0) begin
+              if (s_data[e][i] !== beat_data(frame.port, frame.id, beat)) begin
+                fail($sformatf("egress %0d source %0d: frame %0d beat %0d data %h, expected %h", e, i, frame.id, beat, s_data[e][i], beat_data(frame.port, frame.id, beat)));
+              end
+              if (s_last[e][i] != (beat == frame.beats - 1)) begin
+                fail($sformatf("egress %0d source %0d: frame %0d last at beat %0d of %0d", e, i, frame.id, beat, frame.beats));
+              end
+              if (s_keep[e][i] != ((beat == frame.beats - 1) ? last_keep(frame.last_bytes) : 8'hFF)) begin
+                fail($sformatf("egress %0d source %0d: frame %0d beat %0d keep %h", e, i, frame.id, beat, s_keep[e][i]));
+              end
+            end
+            beat++;
+            beats_taken[e]++;
+            in_frame <= !s_last[e][i];
+            if (s_last[e][i]) begin
+              frames_taken[e]++;
+            end
+          end
+        end
+        if (in_frame && !s_valid[e][current]) begin
+          fail($sformatf("egress %0d source %0d: no beat inside a frame", e, current));
+        end
+        if (window_open) begin
+          window_beats[e] += taken ? 1 : 0;
+          window_idle[e] += taken ? 0 : 1;
+        end
+      end else begin
+        in_frame <= 1'b0;
+      end
+    end
+  end
+
+  // record that waiting pass-through frames were reported, and their largest backlog
+  always @(posedge clk) begin
+    if (pt_busy[RING_A] || pt_busy[RING_B]) begin
+      pt_busy_seen <= 1'b1;
+    end
+    if (window_open && queued(3 * RING_A + 2) > backlog_max) begin
+      backlog_max <= queued(3 * RING_A + 2);
+    end
+  end
+
+  // queue one frame on a port
+  task automatic offer(int port, int beats, int last_bytes, int gap, bit [2:0] mask, bit use_room,
+                       int delay, bit abort, output int id);
+    tx_t frame;
+    frame.port = port;
+    frame.id = next_id;
+    frame.beats = beats;
+    frame.last_bytes = last_bytes;
+    frame.abort = abort;
+    frame.gap = gap;
+    frame.mask = mask;
+    frame.use_room = use_room;
+    frame.delay = delay;
+    id = next_id;
+    next_id++;
+    tx_queue[port][tx_tail[port] % SLOTS] = frame;
+    tx_tail[port]++;
+  endtask
+
+  function automatic int queued(int index);
+    return expected_tail[index] - expected_head[index];
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_quiet();
+    for (int p = 0; p < 4; p++) begin
+      if (tx_tail[p] != tx_head[p] || sent_tail[p] != sent_head[p] || commit_tail[p] != commit_head[p]) return 1'b0;
+      if (!idle[p] || bw_valid[p] || consumer_busy[p]) return 1'b0;
+      for (int r = 0; r < 3; r++) begin
+        if (expected_tail[3 * p + r] != expected_head[3 * p + r]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // wait until every frame is through and every buffer is idle
+  task automatic wait_drain(string step, int limit);
+    int quiet;
+    int spent;
+    quiet = 0;
+    spent = 0;
+    while (quiet < 20 && spent < limit) begin
+      @(posedge clk);
+      quiet = all_quiet() ? quiet + 1 : 0;
+      spent++;
+    end
+    if (quiet < 20) begin
+      fail($sformatf("%s: not drained after %0d cycles", step, limit));
+      for (int p = 0; p < 4; p++) begin
+        $display("  port %0d: idle %0d, to send %0d, waiting status %0d, queued %0d %0d %0d",
+                 p, idle[p], tx_tail[p] - tx_head[p], sent_tail[p] - sent_head[p],
+                 queued(3 * p), queued(3 * p + 1), queued(3 * p + 2));
+      end
+    end else begin
+      $display("  %s: drained, every buffer idle", step);
+    end
+  endtask
+
+  task automatic wait_status(int port, int count, int limit);
+    int spent;
+    spent = 0;
+    while (status_count[port] < count && spent < limit) begin
+      @(posedge clk);
+      spent++;
+    end
+    if (status_count[port] < count) begin
+      fail($sformatf("port %0d: %0d of %0d statuses", port, status_count[port], count));
+    end
+  endtask
+
+  task automatic set_modes(int ring_a, int ring_b, int lan_a, int lan_b);
+    consumer_mode[RING_A] = ring_a;
+    consumer_mode[RING_B] = ring_b;
+    consumer_mode[LAN_A] = lan_a;
+    consumer_mode[LAN_B] = lan_b;
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    set_modes(STOP, STOP, STOP, STOP);
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // frames that fill the buffer: beat packing holds 13 of 39 beats, word packing 12
+  task automatic test_packing();
+    int ids [14];
+    int stored;
+    int id;
+    $display("packing: 14 frames of 39 beats into ring A with every reader stopped");
+    set_modes(STOP, STOP, STOP, STOP);
+    for (int k = 0; k < 14; k++) begin
+      offer(RING_A, 39, 1 + k % 8, 0, 3'b111, 1'b0, 2, 1'b0, ids[k]);
+    end
+    inject_id = $test$plusargs("inject") ? ids[4] : -1;
+    wait_status(RING_A, 14, 2000);
+    wait_cycles(50);
+    stored = 0;
+    for (int k = 0; k < 14; k++) begin
+      stored += stored_of[ids[k]];
+      if (stored_of[ids[k]] != (k < 13)) begin
+        fail($sformatf("packing: frame %0d stored %0d", k + 1, stored_of[ids[k]]));
+      end
+    end
+    $display("  stored %0d of 14 (%0d beats of %0d), frame 14 dropped whole", stored, stored * 39, CAPACITY_BEATS);
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain("packing", 3000);
+
+    $display("packing: 50 frames per port, 8 to 191 beats, gaps of 0 to 3 cycles");
+    for (int k = 0; k < 50; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        int beats;
+        beats = ($urandom_range(0, 9) == 0) ? 191 : $urandom_range(8, 40);
+        offer(p, beats, $urandom_range(1, 8), $urandom_range(0, 3), 3'b111, 1'b1, 2 + p, 1'b0, id);
+      end
+    end
+    wait_drain("mixed traffic", 40000);
+    $display("  frames taken: ring A %0d, ring B %0d, LAN A %0d, LAN B %0d",
+             frames_taken[RING_A], frames_taken[RING_B], frames_taken[LAN_A], frames_taken[LAN_B]);
+
+    $display("packing: aborted and single-beat frames between good ones");
+    for (int k = 0; k < 30; k++) begin
+      offer(LAN_B, $urandom_range(1, 12), $urandom_range(1, 8), $urandom_range(0, 1), 3'b011, 1'b0, 3,
+            $urandom_range(0, 3) == 0, id);
+    end
+    wait_drain("aborts", 5000);
+  endtask
+
+  // minimum frames run out of descriptor entries before words
+  task automatic test_entries();
+    int ids [40];
+    int stored;
+    $display("entries: 40 frames of 8 beats into LAN A with both readers stopped");
+    set_modes(STOP, STOP, STOP, STOP);
+    for (int k = 0; k < 40; k++) begin
+      offer(LAN_A, 8, 8, 0, 3'b011, 1'b0, 2, 1'b0, ids[k]);
+    end
+    wait_status(LAN_A, 40, 2000);
+    wait_cycles(50);
+    // Each reader reads its word credits ahead, which finishes the first two frames.
+    stored = 0;
+    for (int k = 0; k < 40; k++) begin
+      stored += stored_of[ids[k]];
+      if (stored_of[ids[k]] != (k < ENTRIES + 2)) begin
+        fail($sformatf("entries: frame %0d stored %0d", k + 1, stored_of[ids[k]]));
+      end
+    end
+    $display("  stored %0d of 40 (%0d entries and 2 frames read ahead)", stored, ENTRIES);
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain("entries", 3000);
+  endtask
+
+  // room per reader from its backlog, counted from its oldest unfinished frame
+  task automatic test_room();
+    int ids [10];
+    int id;
+    $display("room: LAN A egress stopped, 10 frames of 39 beats into ring A");
+    set_modes(TAKE, TAKE, STOP, TAKE);
+    for (int k = 0; k < 10; k++) begin
+      offer(RING_A, 39, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[k]);
+    end
+    wait_status(RING_A, 10, 2000);
+    wait_cycles(20);
+    for (int k = 0; k < 10; k++) begin
+      bit [2:0] want;
+      want[0] = 39 * (k + 1) <= LAG_BEATS;
+      want[1] = 1'b1;
+      want[2] = 1'b1;
+      if (room_of[ids[k]] != want) begin
+        fail($sformatf("room: frame %0d room %b, expected %b", k + 1, room_of[ids[k]], want));
+      end
+    end
+    $display("  room for LAN A on frames 1 to %0d of 10, LAN B and ring B on all", LAG_BEATS / 39);
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain("room", 3000);
+
+    $display("room: backlog gone, three more frames");
+    for (int k = 0; k < 3; k++) begin
+      offer(RING_A, 39, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[k]);
+    end
+    wait_drain("room again", 3000);
+    for (int k = 0; k < 3; k++) begin
+      if (room_of[ids[k]] != 3'b111) begin
+        fail($sformatf("room: frame %0d after the drain has room %b", k + 1, room_of[ids[k]]));
+      end
+    end
+  endtask
+
+  // three readers of ring A at line rate while ring B's egress first sends one LAN frame
+  task automatic line_rate(string step, int frames, int lan_beats, bit random_length, int gap);
+    int ids [];
+    int id;
+    int refused;
+    ids = new[frames];
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    offer(LAN_A, lan_beats, 8, 0, 3'b010, 1'b0, 2, 1'b0, id);
+    for (int t = 0; t < lan_beats + 100 && !consumer_busy[RING_B]; t++) begin
+      @(posedge clk);
+    end
+    if (!consumer_busy[RING_B]) begin
+      fail($sformatf("%s: ring B egress never took the LAN frame", step));
+    end
+    for (int k = 0; k < frames; k++) begin
+      offer(RING_A, random_length ? $urandom_range(8, 17) : 9, $urandom_range(1, 8), gap, 3'b111, 1'b1, 4, 1'b0, ids[k]);
+    end
+    wait_cycles(lan_beats + 100);
+    for (int e = 0; e < 4; e++) begin
+      window_idle[e] = 0;
+      window_beats[e] = 0;
+    end
+    backlog_max = 0;
+    window_open = 1'b1;
+    while (tx_tail[RING_A] - tx_head[RING_A] > 40) begin
+      @(posedge clk);
+    end
+    window_open = 1'b0;
+    wait_drain(step, 20000);
+    refused = 0;
+    for (int k = 0; k < frames; k++) begin
+      refused += (room_of[ids[k]] != 3'b111) ? 1 : 0;
+    end
+    $display("  %s: %0d frames, %0d refused a reader, up to %0d waiting for ring B egress",
+             step, frames, refused, backlog_max);
+    $display("  %s: idle cycles in %0d: ring B egress %0d, LAN A egress %0d, LAN B egress %0d",
+             step, window_idle[RING_B] + window_beats[RING_B],
+             window_idle[RING_B], window_idle[LAN_A], window_idle[LAN_B]);
+    if (refused != 0) begin
+      fail($sformatf("%s: %0d frames found no room", step, refused));
+    end
+    if (!random_length && gap == 0 && window_idle[RING_B] != 0) begin
+      fail($sformatf("%s: ring B egress idle for %0d cycles with pass-through frames waiting", step, window_idle[RING_B]));
+    end
+  endtask
+
+  task automatic test_line_rate();
+    $display("line rate: 9-beat frames, LAN A, LAN B and ring B egress all read ring A");
+    line_rate("9-beat frames", 1500, 191, 1'b0, 0);
+    if (!pt_busy_seen) begin
+      fail("line rate: pass-through busy never seen");
+    end
+    if (pt_busy[RING_A]) begin
+      fail("line rate: pass-through busy after the drain");
+    end
+    $display("line rate: 8 to 17 beats, back to back");
+    line_rate("mixed lengths", 1000, 120, 1'b1, 0);
+    $display("line rate: 9-beat frames with one idle cycle between them");
+    line_rate("gapped frames", 300, 60, 1'b0, 1);
+  endtask
+
+  // a stalled LAN B egress drops its frames, which frees them
+  task automatic test_drop();
+    int id;
+    $display("drop: LAN B egress stopped, 40 frames of 9 beats into ring A");
+    set_modes(TAKE, TAKE, TAKE, STOP);
+    for (int k = 0; k < 40; k++) begin
+      offer(RING_A, 9, $urandom_range(1, 8), 0, 3'b111, 1'b1, 3, 1'b0, id);
+    end
+    wait_status(RING_A, 40, 2000);
+    wait_cycles(200);
+    if (idle[RING_A]) begin
+      fail("drop: ring A idle while LAN B holds frames");
+    end
+    $display("  LAN B holds %0d frames, the others have taken theirs", queued(3 * RING_A + 1));
+    $display("drop: LAN B egress drops every frame shown");
+    consumer_mode[LAN_B] = DROP;
+    wait_drain("drop", 3000);
+    $display("  LAN B dropped %0d frames", frames_dropped[LAN_B]);
+    $display("drop: 30 more frames while LAN B keeps dropping");
+    for (int k = 0; k < 30; k++) begin
+      offer(RING_A, $urandom_range(8, 12), $urandom_range(1, 8), $urandom_range(0, 1), 3'b111, 1'b1, 3, 1'b0, id);
+      offer(RING_B, 9, $urandom_range(1, 8), 0, 3'b111, 1'b1, 3, 1'b0, id);
+    end
+    wait_drain("dropping", 5000);
+    $display("drop: LAN B egress takes frames again");
+    consumer_mode[LAN_B] = TAKE;
+    for (int k = 0; k < 30; k++) begin
+      offer(RING_A, 9, $urandom_range(1, 8), 0, 3'b111, 1'b1, 3, 1'b0, id);
+    end
+    wait_drain("after drops", 5000);
+  endtask
+
+  // frames leave in arrival order: an old frame for a stopped reader holds the rest
+  task automatic test_release();
+    int ids [16];
+    int id;
+    $display("release: frame 1 for ring A egress (stopped), frames 2 to 16 for ring B egress");
+    set_modes(STOP, TAKE, TAKE, TAKE);
+    offer(LAN_A, 39, 8, 0, 3'b001, 1'b0, 2, 1'b0, ids[0]);
+    for (int k = 1; k < 16; k++) begin
+      offer(LAN_A, 39, 8, 0, 3'b010, 1'b0, 2, 1'b0, ids[k]);
+    end
+    wait_status(LAN_A, 16, 2000);
+    wait_cycles(100);
+    for (int k = 0; k < 16; k++) begin
+      if (stored_of[ids[k]] != (k < 13)) begin
+        fail($sformatf("release: frame %0d stored %0d", k + 1, stored_of[ids[k]]));
+      end
+    end
+    $display("  ring B egress took %0d frames, yet frames 14 to 16 were dropped", frames_taken[RING_B]);
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain("release", 3000);
+    for (int k = 0; k < 4; k++) begin
+      offer(LAN_A, 39, 8, 0, 3'b011, 1'b0, 2, 1'b0, ids[k]);
+    end
+    wait_drain("release again", 3000);
+    for (int k = 0; k < 4; k++) begin
+      if (!stored_of[ids[k]]) begin
+        fail("release: frame dropped after the buffer emptied");
+      end
+    end
+  endtask
+
+  // random traffic on every port while the egress ports stop, drop and take
+  task automatic test_random();
+    int id;
+    int mode_timer [4];
+    $display("random: 30000 cycles of traffic on all ports, egress ports change mode");
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    for (int e = 0; e < 4; e++) begin
+      mode_timer[e] = $urandom_range(200, 2000);
+    end
+    for (int t = 0; t < 30000; t++) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (tx_tail[p] - tx_head[p] < 2) begin
+          int beats;
+          int kind;
+          kind = $urandom_range(0, 99);
+          beats = (kind < 60) ? $urandom_range(8, 20) : (kind < 85) ? $urandom_range(21, 80) :
+                  (kind < 95) ? $urandom_range(81, 191) : $urandom_range(1, 7);
+          offer(p, beats, $urandom_range(1, 8), ($urandom_range(0, 2) == 0) ? $urandom_range(0, 6) : 0,
+                3'($urandom_range(0, 7)), $urandom_range(0, 3) != 0, $urandom_range(0, 6),
+                $urandom_range(0, 19) == 0, id);
+        end
+      end
+      for (int e = 0; e < 4; e++) begin
+        mode_timer[e]--;
+        if (mode_timer[e] == 0) begin
+          int pick;
+          pick = $urandom_range(0, 9);
+          consumer_mode[e] = (pick < 6) ? TAKE : (pick < 8) ? STOP : DROP;
+          mode_timer[e] = $urandom_range(100, 3000);
+        end
+      end
+    end
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain("random", 20000);
+    $display("  frames taken: ring A %0d, ring B %0d, LAN A %0d, LAN B %0d; dropped %0d %0d %0d %0d",
+             frames_taken[RING_A], frames_taken[RING_B], frames_taken[LAN_A], frames_taken[LAN_B],
+             frames_dropped[RING_A], frames_dropped[RING_B], frames_dropped[LAN_A], frames_dropped[LAN_B]);
+  endtask
+
+  // watchdog
+  initial begin
+    #(6.4 * 400000);
+    fail("watchdog");
+    $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "packing";
+    end
+    for (int p = 0; p < 4; p++) begin
+      consumer_mode[p] = STOP;
+    end
+    window_open = 1'b0;
+    pt_busy_seen = 1'b0;
+    reset_all();
+    case (name)
+      "packing": test_packing();
+      "entries": test_entries();
+      "room": test_room();
+      "line_rate": test_line_rate();
+      "drop": test_drop();
+      "release": test_release();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    for (int p = 0; p < 4; p++) begin
+      if (bist_fail[p] != 4'd0) begin
+        fail($sformatf("port %0d: BIST fail bits set", p));
+      end
+    end
+    if (errors == 0) begin
+      $display("PASS: %s", name);
+    end else begin
+      $display("FAIL: %s, %0d errors", name, errors);
+    end
+    $finish;
+  end
+
+endmodule
