@@ -282,6 +282,21 @@ module rbx_ingress
     end
   end
 
+  // note a cycle without a beat inside an admitted frame, which ends a cut-through copy early
+  logic frame_gap_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_gap_q <= 1'b0;
+    end else if (clear) begin
+      frame_gap_q <= 1'b0;
+    end else if (take && first_beat) begin
+      frame_gap_q <= 1'b0;
+    end else if (take_q && !rx_tvalid) begin
+      frame_gap_q <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Stage 2: CRC, length and trailer
 
@@ -341,6 +356,7 @@ module rbx_ingress
   logic [10:0] s2_bytes;
   logic        s2_tag;
   logic        s2_own;
+  logic        s2_gap;
   logic        s2_vlan;
   logic [11:0] s2_lsdu;
   logic [47:0] s2_trailer;
@@ -377,6 +393,7 @@ module rbx_ingress
       s2_bytes <= {r_index, 3'b000} + 11'(keep_count);
       s2_tag <= frame_tag_q;
       s2_own <= frame_own_q;
+      s2_gap <= frame_gap_q;
       s2_vlan <= frame_vlan_q;
       s2_lsdu <= RING ? frame_lsdu_q : {trailer[19:16], trailer[31:24]};
       s2_trailer <= trailer;
@@ -418,6 +435,7 @@ module rbx_ingress
   logic        v_length_bad;
   logic        v_malformed;
   logic        v_own;
+  logic        v_gap;
   logic [10:0] v_bytes;
   logic        v_vlan;
   logic [15:0] v_seq;
@@ -467,6 +485,7 @@ module rbx_ingress
       v_bytes <= s2_bytes;
       v_vlan <= s2_vlan;
       v_seq <= {s2_trailer[7:0], s2_trailer[15:8]};
+      v_gap <= s2_gap;
       v_lan_b <= (s2_trailer[23:20] == LAN_ID_B);
     end
   end
@@ -486,6 +505,7 @@ module rbx_ingress
   logic        slot_length_bad[FRAMES];
   logic        slot_malformed [FRAMES];
   logic        slot_own       [FRAMES];
+  logic        slot_gap       [FRAMES];
   logic        slot_stored    [FRAMES];
   logic [2:0]  slot_room      [FRAMES];
   logic        slot_cut       [FRAMES];
@@ -554,7 +574,7 @@ module rbx_ingress
   assign a_eligible = slot_lookup[a_slot] & ~slot_fwd_seen[a_slot];
   assign a_queue_wait = RING & slot_wait[a_slot] & a_eligible & a_good & slot_stored[a_slot] & slot_room[a_slot][2];
   assign a_lost_wait = RING & slot_wait[a_slot] & a_eligible & a_good & ~a_queue_wait;
-  assign a_forward = RING & a_good & (slot_cut[a_slot] | a_queue_wait);
+  assign a_forward = RING & a_good & ((slot_cut[a_slot] & ~slot_gap[a_slot]) | a_queue_wait);
   assign a_deliver = a_good & ~slot_delivered[a_slot] & slot_stored[a_slot] & (slot_room[a_slot][0] | slot_room[a_slot][1]);
   // keep the request register free for a ring head due within two cycles, since a commit
   // that waits for tq_ready there would make the lookup late and send the frame to the buffer
@@ -743,6 +763,7 @@ module rbx_ingress
       slot_length_bad[end_ptr[2:0]] <= v_length_bad;
       slot_malformed[end_ptr[2:0]] <= v_malformed;
       slot_own[end_ptr[2:0]] <= v_own;
+      slot_gap[end_ptr[2:0]] <= v_gap;
       if (!RING) begin
         slot_seq[end_ptr[2:0]] <= v_seq;
         slot_path[end_ptr[2:0]] <= {cfg_netid, v_lan_b};

@@ -269,6 +269,8 @@ module rbx_ingress_tb;
     end
   endtask
 
+  int gap_after = -1;
+
   task automatic drive_frame(input int side, input bytes_t bytes, input bit user);
     int beats;
     logic [63:0] data;
@@ -291,6 +293,12 @@ module rbx_ingress_tb;
         errors++;
       end
       if (beat == 0 && side == 0) ring_first_cycle.push_back(cycle);
+      if (beat == gap_after) begin
+        @(negedge clk);
+        if (side == 0) ring_rx_tvalid = 1'b0;
+        else lan_rx_tvalid = 1'b0;
+        @(posedge clk);
+      end
     end
   endtask
 
@@ -935,6 +943,18 @@ module rbx_ingress_tb;
     answer_extra = 0;
     expect_int("too late: passed", passed.size(), 0);
     expect_int("too late: queued to reader 2", (commits[0].size() == 1) ? commits[0][0].mask : 0, 3'b111);
+
+    // a deep request that the egress refuses also waits
+    clear_logs();
+    answer_extra = 1;
+    refusals = 1;
+    send_ring(hsr_frame(64, 48'h0A0000000051, 16'h0504, 3'd1, 1'b0));
+    idle_stream(0);
+    settle();
+    answer_extra = 0;
+    expect_int("deep refused: passed", passed.size(), 0);
+    expect_int("deep refused: queued to reader 2", (commits[0].size() == 1) ? commits[0][0].mask : 0, 3'b111);
+    expect_ops("deep refused", 0, "LFd");
   endtask
 
   task automatic test_rooms();
@@ -1044,6 +1064,30 @@ module rbx_ingress_tb;
     expect_int("cross: dup events", ring_events[EV_RX_DUP], 1);
   endtask
 
+  task automatic test_gap();
+    bytes_t frame;
+    $display("ingress: a gap inside a received frame ends its cut-through copy with a closing beat");
+    reset_all();
+    frame = hsr_frame(120, 48'h0A0000000091, 16'h0B00, 3'd1, 1'b0);
+    gap_after = 6;
+    send_ring(frame);
+    gap_after = -1;
+    idle_stream(0);
+    settle();
+    expect_int("gap: passed", passed.size(), 1);
+    if (passed.size() == 1) begin
+      expect_int("gap: cut after seven beats and a closing beat", passed[0].bytes.size(), 57);
+      expect_int("gap: marked bad", passed[0].user, 1);
+    end
+    expect_ops("gap: stored copy delivered, no forward mark", 0, "LCd");
+    if (offered[0].size() == 1) begin
+      if (offered[0][0].bytes != frame) begin
+        $display("  ERROR: gap: stored copy differs");
+        errors++;
+      end
+    end
+  endtask
+
   task automatic test_close();
     bytes_t frame;
     $display("ingress: close at a frame boundary and report idle");
@@ -1091,6 +1135,7 @@ module rbx_ingress_tb;
     test_rooms();
     test_line_rate();
     test_lan();
+    test_gap();
     test_close();
 
     if (errors == 0) begin
