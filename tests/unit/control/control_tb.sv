@@ -258,11 +258,20 @@ module control_tb;
     .b_q     (bb_b_q)
   );
 
+  // Delay func_en to the SRAMs by the deepest receive pipeline that the guard
+  // cycles allow for.
+  localparam int FUNC_EN_DELAY = 6;
+  logic [FUNC_EN_DELAY-1:0] func_en_pipe;
+  logic                     sram_func_en;
+
+  always @(posedge clk) func_en_pipe <= {func_en_pipe[FUNC_EN_DELAY-2:0], func_en};
+  assign sram_func_en = func_en_pipe[FUNC_EN_DELAY-1];
+
   // functional pins read all the time, so func_en alone keeps them off the macro
   for (genvar s = 0; s < 2; s++) begin : g_buffer
     rbx_sram_2p u_sram (
       .clk         (clk),
-      .func_en     (func_en),
+      .func_en     (sram_func_en),
       .scan_mode   (scan_mode),
       .a_men       (1'b1),
       .a_wen       (1'b0),
@@ -333,7 +342,7 @@ module control_tb;
   for (genvar s = 0; s < 2; s++) begin : g_table
     rbx_sram_1p u_sram (
       .clk       (clk),
-      .func_en   (func_en),
+      .func_en   (sram_func_en),
       .scan_mode (scan_mode),
       .men       (1'b1),
       .wen       (1'b0),
@@ -352,9 +361,60 @@ module control_tb;
     );
   end
 
+  // bench-side LAN table way with an optional coupling fault: a rising write of
+  // bit 0 at AGGRESSOR sets bit 0 at VICTIM, which only a descending element finds
+  localparam logic [7:0] VICTIM = 8'h21;
+  localparam logic [7:0] AGGRESSOR = 8'h5A;
+  bit          coupling_fault = 1'b0;
+  logic        ll_en;
+  logic        ll_men;
+  logic        ll_wen;
+  logic        ll_ren;
+  logic [7:0]  ll_addr;
+  logic [63:0] ll_din;
+  logic [63:0] ll_bm;
+  logic [63:0] ll_dout;
+  logic [63:0] ll_q;
+  logic [0:0]  ll_fail;
+  logic [63:0] ll_mem [256];
+
+  rbx_bist_collar #(.SRAMS(1), .WIDTH(64), .TWO_PORT(1'b0)) u_lan_collar (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .step    (step),
+    .fail    (ll_fail),
+    .bist_en (ll_en),
+    .a_men   (ll_men),
+    .a_wen   (ll_wen),
+    .a_ren   (ll_ren),
+    .a_addr  (ll_addr),
+    .a_din   (ll_din),
+    .a_bm    (ll_bm),
+    .b_men   (),
+    .b_wen   (),
+    .b_ren   (),
+    .b_addr  (),
+    .b_din   (),
+    .b_bm    (),
+    .a_q     (ll_q),
+    .b_q     ('0)
+  );
+
+  always @(posedge clk) begin
+    if (ll_en && ll_men && ll_wen) begin
+      if (coupling_fault && ll_addr == AGGRESSOR && !ll_mem[AGGRESSOR][0] && ll_din[0] && ll_bm[0]) begin
+        ll_mem[VICTIM][0] <= 1'b1;
+      end
+      ll_mem[ll_addr] <= (ll_mem[ll_addr] & ~ll_bm) | (ll_din & ll_bm);
+    end else if (ll_en && ll_men && ll_ren) begin
+      ll_dout <= ll_mem[ll_addr];
+    end
+    ll_q <= ll_dout;
+  end
+
   assign buffer_fail = {14'd0, bb_fail};
   assign ring_table_fail = {1'b0, tt_fail};
-  assign lan_table_fail = '0;
+  assign lan_table_fail = {2'b00, ll_fail};
 
   // ------------------------------------------------------------ SRAM enable rule
 
@@ -365,7 +425,7 @@ module control_tb;
   int         bist_en_changes = 0;
 
   always @(posedge clk) begin
-    func_hist <= {func_hist[1:0], func_en & ~scan_mode};
+    func_hist <= {func_hist[1:0], sram_func_en & ~scan_mode};
     bist_men_hist <= {bist_men_hist[1:0], bb_a_men | bb_b_men | tt_men};
     bist_en_hist <= {bist_en_hist[1:0], bb_en};
     if (checks_on && core_rst_n && bist_en_hist[2] != bist_en_hist[1]) begin
@@ -381,6 +441,33 @@ module control_tb;
       fail_check("collars disagree on BIST_EN");
     end
   end
+
+  // count March operations at the BIST pins
+  int ops_a_read = 0;
+  int ops_a_write = 0;
+  int ops_b_read = 0;
+  int ops_b_write = 0;
+  int ops_table = 0;
+
+  always @(posedge clk) begin
+    if (bb_en && bb_a_men) begin
+      if (bb_a_wen) ops_a_write++;
+      else if (bb_a_ren) ops_a_read++;
+    end
+    if (bb_en && bb_b_men) begin
+      if (bb_b_wen) ops_b_write++;
+      else if (bb_b_ren) ops_b_read++;
+    end
+    if (tt_en && tt_men) ops_table++;
+  end
+
+  task automatic check_march_length();
+    // March C- is 5N reads and 5N writes per port, and the single-port ways repeat it
+    if (ops_a_read != 1280 || ops_a_write != 1280 || ops_b_read != 1280 || ops_b_write != 1280 || ops_table != 5120) begin
+      fail_check($sformatf("March operations A %0d/%0d, B %0d/%0d, table %0d; expected 1280 each and 5120",
+        ops_a_read, ops_a_write, ops_b_read, ops_b_write, ops_table));
+    end
+  endtask
 
   // ------------------------------------------------------------ datapath model
 
@@ -744,6 +831,14 @@ module control_tb;
     tap_reset_tms();
     wait_ports_open(400, "power-up");
     axil_step();
+    // a four-state simulator leaves X here where a reset is missing
+    if ($isunknown({core_rst_n, rst_req, port_open, close_req, clear, clear_start, func_en, mbist_start,
+                    mbist_active, table_clearing, mbist_busy, mbist_done, mbist_fail, step,
+                    axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, axil_bresp, axil_rresp,
+                    cfg_netid, cfg_age_tick, cfg_forget, cfg_stall, mbist_request_reg, mbist_request_tap,
+                    tdo_en, bb_fail, tt_fail, bb_en, tt_en})) begin
+      fail_check("control output unknown after reset");
+    end
   endtask
 
   // order of events in one MBIST pass, in clk cycles
@@ -1278,13 +1373,17 @@ module control_tb;
       port_b_din_stuck0 = 32'h0000_0008;
     end
     if (with_fault) begin
+      coupling_fault = 1'b1;
       expected[1] = 1'b1;
+      expected[16 + WAYS] = 1'b1;
     end
-    progress(with_fault ? "MBIST from the register, port B fault in buffer SRAM 1" : "MBIST from the register in mid-traffic");
+    progress(with_fault ? "MBIST from the register, port B fault in buffer SRAM 1, coupling fault in LAN way 0" : "MBIST from the register in mid-traffic");
     event_pulses = 1'b0;
     run_mbist_from_register(expected);
     check_mbist_order();
+    check_march_length();
     port_b_din_stuck0 = '0;
+    coupling_fault = 1'b0;
     tap_mbist_status(status);
     if (status[FAIL_BITS+2:0] !== {1'b0, 1'b1, |expected, expected}) fail_check($sformatf("TAP status 0x%07x", status));
     progress("MBIST kept configuration and counters");
