@@ -30,7 +30,13 @@ module rbx_reset_sync #(
     end
   endgenerate
 
-  // take the reset straight from the port in scan
-  assign rst_n = scan_mode ? arst_n : chain[STAGES-1];
+  // Take the reset straight from the port in scan, through a multiplexer cell
+  // so that the reset net never sees a gate-level hazard.
+  sg13g2_mux2_1 u_scan_bypass (
+    .X  (rst_n),
+    .A0 (chain[STAGES-1]),
+    .A1 (arst_n),
+    .S  (scan_mode)
+  );
 
 endmodule

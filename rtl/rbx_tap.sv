@@ -137,7 +137,7 @@ module rbx_tap #(
 
   // shift TDI in at the top of the selected length
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 31; i++) begin
       if (i == int'(dr_length) - 1) begin
         dr_next[i] = tdi;
       end else if (i < int'(dr_length) - 1) begin
@@ -146,6 +146,7 @@ module rbx_tap #(
         dr_next[i] = 1'b0;
       end
     end
+    dr_next[31] = (dr_length == 6'd32) ? tdi : 1'b0;
   end
 
   // capture, shift and update the data registers

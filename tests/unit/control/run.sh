@@ -5,11 +5,12 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/control"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 mkdir -p "$out"
 
 echo "building the control testbench"
 verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   +define+FUNCTIONAL -I"$sram" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module control_tb -Mdir "$out/obj" -o control_tb \
@@ -27,6 +28,8 @@ verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$cells/sg13g2_udp.v" \
+  "$cells/sg13g2_stdcell.v" \
   "$root/tests/unit/control/control_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "FAIL: build"; exit 1; }
 
