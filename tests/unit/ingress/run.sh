@@ -11,11 +11,11 @@ rtl="$root/rtl/rbx_pkg.sv $root/rtl/rbx_crc64.sv"
 tests="$root/tests/unit/ingress"
 
 echo "run.sh: building the CRC testbench"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module rbx_crc64_tb \
+verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style --top-module rbx_crc64_tb \
   -Mdir crc $rtl "$tests/rbx_crc64_tb.sv" > crc_build.log 2>&1 || { cat crc_build.log; exit 1; }
 
 echo "run.sh: building the ingress testbench"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --output-split 0 --top-module rbx_ingress_tb \
+verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style --assert --output-split 0 --top-module rbx_ingress_tb \
   -Mdir ingress $rtl "$root/rtl/rbx_ingress.sv" "$root/rtl/rbx_pass.sv" "$tests/rbx_ingress_tb.sv" \
   > ingress_build.log 2>&1 || { cat ingress_build.log; exit 1; }
 
