@@ -350,7 +350,7 @@ module thomsonite_rbx
     .mbist_request  (mbist_request_reg),
     .ports_open     (port_open),
     .table_clearing (table_clearing),
-    .mbist_busy     (mbist_busy),
+    .mbist_busy     (mbist_active),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
     .rx_ev          (rx_ev),
@@ -371,7 +371,7 @@ module thomsonite_rbx
     .clk           (clk),
     .rst_n         (core_rst_n),
     .mbist_request (mbist_request_tap),
-    .mbist_busy    (mbist_busy),
+    .mbist_busy    (mbist_active),
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail)
   );
