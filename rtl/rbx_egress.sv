@@ -1,0 +1,415 @@
+// Egress re-framer
+
+module rbx_egress
+  import rbx_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              clear,
+  input  logic              close_req,
+  output logic              tx_idle,
+  input  logic              rst_req,
+  input  logic [2:0]        cfg_netid,
+  input  logic [15:0]       cfg_stall,
+  // MAC transmit
+  output logic [63:0]       tx_tdata,
+  output logic [7:0]        tx_tkeep,
+  output logic              tx_tlast,
+  output logic              tx_tuser,
+  output logic              tx_tvalid,
+  input  logic              tx_tready,
+  // buffered sources
+  input  logic [2:0]        s_valid,
+  input  logic [2:0][63:0]  s_data,
+  input  logic [2:0][7:0]   s_keep,
+  input  logic [2:0]        s_first,
+  input  logic [2:0]        s_last,
+  input  frame_meta_t [2:0] s_meta,
+  output logic [2:0]        s_ready,
+  output logic [2:0]        s_drop,
+  // cut-through
+  input  logic              ct_req,
+  output logic              ct_gnt,
+  input  logic              ct_valid,
+  input  logic [63:0]       ct_data,
+  input  logic [7:0]        ct_keep,
+  input  logic              ct_first,
+  input  logic              ct_last,
+  input  logic              ct_user,
+  output logic [7:0]        ev
+);
+
+  localparam bit RING = (PORT < 2);
+  localparam int LATENCY = RING ? 3 : 4;
+  localparam logic [2:0] USED = RING ? 3'b111 : 3'b011;
+  localparam logic [3:0] LAN_ID = (PORT == LAN_B) ? LAN_ID_B : LAN_ID_A;
+  localparam int HOLD_DEPTH = 4;
+
+  logic        reset_seen;
+  logic        clear_seen;
+  logic        close_seen;
+  logic [2:0]  netid;
+  logic [15:0] stall_limit;
+  logic        flush;
+
+  logic [2:0]  offer;
+  logic [1:0]  pick;
+  logic        lan_turn;
+  logic        frame_active;
+  logic [1:0]  sel;
+  logic [1:0]  sel_now;
+  logic        take;
+  logic        commit;
+  logic        room;
+  logic [4:0]  backlog;
+  logic [1:0]  frame_beats;
+  logic [3:0]  port_beats;
+  logic        grant;
+  logic [2:0]  drop_from;
+
+  logic        ct_pending;
+  logic        ct_run;
+  logic        ct_cut;
+  logic        ct_behind;
+  logic [7:0]  ct_index;
+  logic        ct_head;
+  logic        ct_beat;
+  logic        ct_pen;
+  logic        ct_end;
+  logic        ct_cut_now;
+  logic        ct_send;
+  logic [2:0]  ct_more;
+  logic        vlan_seen;
+  logic        length_have;
+  logic        length_vlan;
+  logic [11:0] length_lsdu;
+  logic [12:0] length_bytes;
+  logic        length_ok;
+  logic [7:0]  last_index;
+  logic [7:0]  pen_index;
+
+  logic        frame_valid;
+  logic [63:0] frame_data;
+  logic [7:0]  frame_keep;
+  logic        frame_first;
+  logic        frame_last;
+
+  logic        q_valid;
+  logic [63:0] q_data;
+  logic [7:0]  q_keep;
+  logic        q_first;
+  logic        q_last;
+  logic        q_user;
+  logic        q_closing;
+
+  logic        show;
+  logic        stalled;
+  logic        port_idle;
+  logic        sent;
+  logic        closed;
+
+  // register control and settings from the far end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      clear_seen <= 1'b0;
+      close_seen <= 1'b0;
+      netid <= '0;
+      stall_limit <= 16'hFFFF;
+    end else begin
+      reset_seen <= rst_req;
+      clear_seen <= clear;
+      close_seen <= close_req;
+      netid <= cfg_netid;
+      stall_limit <= cfg_stall;
+    end
+  end
+
+  assign flush = reset_seen | clear_seen;
+
+  // choose among frame heads on offer
+  // The ring side serves waiting pass-through first, then LAN A and LAN B in turn.
+  assign offer = s_valid & s_first & USED;
+
+  always_comb begin
+    pick = 2'd0;
+    if (RING) begin
+      if (offer[0]) begin
+        pick = 2'd0;
+      end else if (offer[1] && (!offer[2] || !lan_turn)) begin
+        pick = 2'd1;
+      end else if (offer[2]) begin
+        pick = 2'd2;
+      end
+    end else begin
+      if (offer[0] && (!offer[1] || !lan_turn)) begin
+        pick = 2'd0;
+      end else if (offer[1]) begin
+        pick = 2'd1;
+      end
+    end
+  end
+
+  // start a frame only when it can follow the beats ahead without a gap or an overlap
+  assign backlog = 5'(frame_beats) + 5'(port_beats);
+
+  always_comb begin
+    if (!ct_run || ct_cut) begin
+      ct_more = 3'd0;
+    end else if (ct_beat && (ct_last || ct_cut_now)) begin
+      ct_more = 3'd1;
+    end else if (ct_pen) begin
+      ct_more = 3'd2;
+    end else begin
+      ct_more = 3'd7;
+    end
+  end
+
+  assign room = (backlog + 5'(ct_more) <= 5'(LATENCY));
+
+  assign grant = RING & ct_req & ~frame_active & ~ct_pending & ~show & ~close_seen & ~flush
+               & (backlog <= 5'(LATENCY));
+  assign commit = ~frame_active & ~ct_pending & ~show & ~close_seen & ~flush & room
+                & (offer != 3'b000) & ~grant;
+  assign ct_gnt = grant;
+
+  // follow the chosen source to its last beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active <= 1'b0;
+      sel <= '0;
+      lan_turn <= 1'b0;
+    end else if (flush) begin
+      frame_active <= 1'b0;
+      sel <= '0;
+      lan_turn <= 1'b0;
+    end else if (commit) begin
+      frame_active <= ~s_last[pick];
+      sel <= pick;
+      if (RING && pick != 2'd0) begin
+        lan_turn <= (pick == 2'd1);
+      end else if (!RING) begin
+        lan_turn <= (pick == 2'd0);
+      end
+    end else if (frame_active && s_valid[sel] && s_last[sel]) begin
+      frame_active <= 1'b0;
+    end
+  end
+
+  assign sel_now = frame_active ? sel : pick;
+  assign take = frame_active ? s_valid[sel] : commit;
+
+  always_comb begin
+    for (int source = 0; source < 3; source++) begin
+      s_ready[source] = USED[source] & ((frame_active & (sel == 2'(source))) | (commit & (pick == 2'(source))));
+    end
+  end
+
+  // skip queued frames while the MAC is stalled, one a cycle
+  assign drop_from = offer & ~({2'b00, frame_active} << sel);
+
+  always_comb begin
+    s_drop = 3'b000;
+    if (stalled && show && !flush) begin
+      if (drop_from[0]) begin
+        s_drop[0] = 1'b1;
+      end else if (drop_from[1]) begin
+        s_drop[1] = 1'b1;
+      end else if (drop_from[2]) begin
+        s_drop[2] = 1'b1;
+      end
+    end
+  end
+
+  // swap tag and trailer and renew the FCS
+  rbx_egress_reframe #(
+    .RING   (RING),
+    .LAN_ID (LAN_ID)
+  ) u_reframe (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush),
+    .netid      (netid),
+    .take       (take),
+    .start      (commit),
+    .in_data    (s_data[sel_now]),
+    .in_keep    (s_keep[sel_now]),
+    .in_first   (s_first[sel_now]),
+    .in_last    (s_last[sel_now]),
+    .meta       (s_meta[pick]),
+    .meta_xlate (pick != 2'd0),
+    .meta_lan_b (pick == 2'd2),
+    .out_valid  (frame_valid),
+    .out_data   (frame_data),
+    .out_keep   (frame_keep),
+    .out_first  (frame_first),
+    .out_last   (frame_last),
+    .beats      (frame_beats)
+  );
+
+  // track granted cut-through frames
+  assign ct_head = RING & ct_valid & ct_first & ct_pending;
+  assign ct_beat = RING & ct_valid & ct_run & ~ct_first;
+  assign ct_pen = ct_beat & length_ok & (ct_index == pen_index);
+  assign ct_end = ct_beat & length_ok & (ct_index == last_index);
+  assign ct_cut_now = ct_end & ~ct_last & ct_behind & ~ct_cut;
+  assign ct_send = (ct_head | ct_beat) & ~ct_cut;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ct_pending <= 1'b0;
+      ct_run <= 1'b0;
+      ct_cut <= 1'b0;
+      ct_behind <= 1'b0;
+      ct_index <= '0;
+    end else if (flush) begin
+      ct_pending <= 1'b0;
+      ct_run <= 1'b0;
+      ct_cut <= 1'b0;
+      ct_behind <= 1'b0;
+      ct_index <= '0;
+    end else begin
+      if (grant) begin
+        ct_pending <= 1'b1;
+      end else if (ct_head) begin
+        ct_pending <= 1'b0;
+      end
+
+      if (ct_head) begin
+        ct_run <= ~ct_last;
+      end else if (ct_beat && ct_last) begin
+        ct_run <= 1'b0;
+      end
+
+      if (ct_head) begin
+        ct_index <= 8'd1;
+      end else if (ct_beat && ct_index != 8'hFF) begin
+        ct_index <= ct_index + 8'd1;
+      end
+
+      if (ct_head || (ct_beat && ct_last)) begin
+        ct_cut <= 1'b0;
+      end else if (ct_cut_now) begin
+        ct_cut <= 1'b1;
+      end
+
+      if (ct_head) begin
+        ct_behind <= 1'b0;
+      end else if (commit && ct_run) begin
+        ct_behind <= 1'b1;
+      end
+    end
+  end
+
+  // read the length of a cut-through frame from its HSR tag
+  // A buffered frame may then start while the cut-through frame is still arriving.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vlan_seen <= 1'b0;
+      length_have <= 1'b0;
+      length_vlan <= 1'b0;
+      length_lsdu <= '0;
+      length_ok <= 1'b0;
+      last_index <= '0;
+      pen_index <= '0;
+    end else begin
+      if (ct_head || flush) begin
+        vlan_seen <= 1'b0;
+        length_have <= 1'b0;
+      end else if (ct_beat && ct_index == 8'd1) begin
+        if ({ct_data[39:32], ct_data[47:40]} == ETH_HSR) begin
+          length_have <= 1'b1;
+          length_vlan <= 1'b0;
+          length_lsdu <= {ct_data[51:48], ct_data[63:56]};
+        end else if ({ct_data[39:32], ct_data[47:40]} == ETH_VLAN) begin
+          vlan_seen <= 1'b1;
+        end
+      end else if (ct_beat && ct_index == 8'd2 && vlan_seen) begin
+        if ({ct_data[7:0], ct_data[15:8]} == ETH_HSR) begin
+          length_have <= 1'b1;
+          length_vlan <= 1'b1;
+          length_lsdu <= {ct_data[19:16], ct_data[31:24]};
+        end
+      end
+
+      length_ok <= length_have & ~ct_head & ~flush
+                 & (length_bytes >= 13'(MIN_FRAME_BYTES)) & (length_bytes <= 13'(MAX_FRAME_BYTES));
+      last_index <= 8'((length_bytes - 13'd1) >> 3);
+      pen_index <= 8'((length_bytes - 13'd1) >> 3) - 8'd1;
+    end
+  end
+
+  assign length_bytes = 13'(length_lsdu) + 13'd16 + (length_vlan ? 13'd4 : 13'd0);
+
+  // merge buffered and cut-through beats toward the port
+  assign q_valid = frame_valid | ct_send;
+
+  always_comb begin
+    if (frame_valid) begin
+      q_data = frame_data;
+      q_keep = frame_keep;
+      q_first = frame_first;
+      q_last = frame_last;
+      q_user = 1'b0;
+      q_closing = 1'b0;
+    end else begin
+      q_data = ct_cut_now ? 64'h0 : ct_data;
+      q_keep = ct_cut_now ? 8'h01 : ct_keep;
+      q_first = ct_head;
+      q_last = ct_last | ct_cut_now;
+      q_user = (ct_last & ct_user) | ct_cut_now;
+      q_closing = ct_cut_now;
+    end
+  end
+
+  rbx_egress_port #(
+    .DEPTH (HOLD_DEPTH)
+  ) u_port (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (flush),
+    .stall_limit (stall_limit),
+    .in_valid    (q_valid),
+    .in_data     (q_data),
+    .in_keep     (q_keep),
+    .in_first    (q_first),
+    .in_last     (q_last),
+    .in_user     (q_user),
+    .in_closing  (q_closing),
+    .tx_tdata    (tx_tdata),
+    .tx_tkeep    (tx_tkeep),
+    .tx_tlast    (tx_tlast),
+    .tx_tuser    (tx_tuser),
+    .tx_tvalid   (tx_tvalid),
+    .tx_tready   (tx_tready),
+    .show        (show),
+    .stalled     (stalled),
+    .beats       (port_beats),
+    .idle        (port_idle),
+    .sent        (sent),
+    .closed      (closed)
+  );
+
+  // report events and idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev <= '0;
+      tx_idle <= 1'b0;
+    end else begin
+      ev <= '0;
+      ev[EV_TX_FRAME] <= sent;
+      ev[EV_TX_SKIP] <= closed | (s_drop != 3'b000);
+      tx_idle <= port_idle & (frame_beats == 2'd0) & ~frame_active & ~ct_pending & ~ct_run;
+    end
+  end
+
+  // a buffered beat and a cut-through beat never meet at the port
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_valid && ct_send));
+    end
+  end
+
+endmodule
