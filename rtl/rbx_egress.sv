@@ -55,11 +55,16 @@ module rbx_egress
   logic        flush;
 
   logic [2:0]  offer;
-  logic [1:0]  pick;
+  logic [2:0]  pick;
   logic        lan_turn;
   logic        frame_active;
-  logic [1:0]  sel;
-  logic [1:0]  sel_now;
+  logic [2:0]  sel;
+  logic [2:0]  sel_now;
+  logic [63:0] in_data;
+  logic [7:0]  in_keep;
+  logic        in_first;
+  logic        in_last;
+  frame_meta_t in_meta;
   logic        take;
   logic        commit;
   logic        room;
@@ -134,20 +139,20 @@ module rbx_egress
   assign offer = s_valid & s_first & USED;
 
   always_comb begin
-    pick = 2'd0;
+    pick = 3'b000;
     if (RING) begin
       if (offer[0]) begin
-        pick = 2'd0;
+        pick = 3'b001;
       end else if (offer[1] && (!offer[2] || !lan_turn)) begin
-        pick = 2'd1;
+        pick = 3'b010;
       end else if (offer[2]) begin
-        pick = 2'd2;
+        pick = 3'b100;
       end
     end else begin
       if (offer[0] && (!offer[1] || !lan_turn)) begin
-        pick = 2'd0;
+        pick = 3'b001;
       end else if (offer[1]) begin
-        pick = 2'd1;
+        pick = 3'b010;
       end
     end
   end
@@ -186,29 +191,45 @@ module rbx_egress
       sel <= '0;
       lan_turn <= 1'b0;
     end else if (commit) begin
-      frame_active <= ~s_last[pick];
+      frame_active <= ~in_last;
       sel <= pick;
-      if (RING && pick != 2'd0) begin
-        lan_turn <= (pick == 2'd1);
+      if (RING && !pick[0]) begin
+        lan_turn <= pick[1];
       end else if (!RING) begin
-        lan_turn <= (pick == 2'd0);
+        lan_turn <= pick[0];
       end
-    end else if (frame_active && s_valid[sel] && s_last[sel]) begin
+    end else if (frame_active && take && in_last) begin
       frame_active <= 1'b0;
     end
   end
 
+  // pass the chosen source's beat on, one-hot select
   assign sel_now = frame_active ? sel : pick;
-  assign take = frame_active ? s_valid[sel] : commit;
+  assign take = frame_active ? ((s_valid & sel) != 3'b000) : commit;
 
   always_comb begin
+    in_data = '0;
+    in_keep = '0;
+    in_first = 1'b0;
+    in_last = 1'b0;
+    in_meta = '0;
     for (int source = 0; source < 3; source++) begin
-      s_ready[source] = USED[source] & ((frame_active & (sel == 2'(source))) | (commit & (pick == 2'(source))));
+      if (sel_now[source]) begin
+        in_data = in_data | s_data[source];
+        in_keep = in_keep | s_keep[source];
+        in_first = in_first | s_first[source];
+        in_last = in_last | s_last[source];
+      end
+      if (pick[source]) begin
+        in_meta = in_meta | s_meta[source];
+      end
     end
   end
 
+  assign s_ready = USED & ((frame_active ? sel : 3'b000) | (commit ? pick : 3'b000));
+
   // skip queued frames while the MAC is stalled, one a cycle
-  assign drop_from = offer & ~({2'b00, frame_active} << sel);
+  assign drop_from = offer & ~(frame_active ? sel : 3'b000);
 
   always_comb begin
     s_drop = 3'b000;
@@ -234,13 +255,13 @@ module rbx_egress
     .netid      (netid),
     .take       (take),
     .start      (commit),
-    .in_data    (s_data[sel_now]),
-    .in_keep    (s_keep[sel_now]),
-    .in_first   (s_first[sel_now]),
-    .in_last    (s_last[sel_now]),
-    .meta       (s_meta[pick]),
-    .meta_xlate (pick != 2'd0),
-    .meta_lan_b (pick == 2'd2),
+    .in_data    (in_data),
+    .in_keep    (in_keep),
+    .in_first   (in_first),
+    .in_last    (in_last),
+    .meta       (in_meta),
+    .meta_xlate (~pick[0]),
+    .meta_lan_b (pick[2]),
     .out_valid  (frame_valid),
     .out_data   (frame_data),
     .out_keep   (frame_keep),

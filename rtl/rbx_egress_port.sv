@@ -157,12 +157,14 @@ module rbx_egress_port #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_tvalid <= 1'b0;
+      tx_tkeep <= '0;
       tx_tlast <= 1'b0;
       tx_tuser <= 1'b0;
       head <= 1'b0;
       closing <= 1'b0;
     end else if (!hold) begin
       tx_tvalid <= cut | pass | begin_frame;
+      tx_tkeep <= cut ? 8'h01 : next.keep;
       tx_tlast <= cut | next.last;
       tx_tuser <= cut | next.user;
       head <= begin_frame;
@@ -173,7 +175,6 @@ module rbx_egress_port #(
   always_ff @(posedge clk) begin
     if (!hold) begin
       tx_tdata <= cut ? 64'h0 : next.data;
-      tx_tkeep <= cut ? 8'h01 : next.keep;
     end
   end
 
