@@ -1,0 +1,99 @@
+# Timing ECO on the routed layout
+
+source flow/settings.tcl
+source flow/backend.tcl
+read_stage_corners 5_2_route
+read_tree_constraints
+set_routing_layers -signal $signal_layers
+read_corner_spefs 5_2_route
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Keep the SRAMs' wider hold margin
+set_sram_hold_margin
+
+# Leave a layout that meets everything as it is
+set misses [count_misses]
+puts "ECO: on the routed layout $misses"
+if {[dict get $misses setup] >= 0 && [dict get $misses hold] >= 0 && [dict get $misses slew] == 0 &&
+    [dict get $misses capacitance] == 0 && [dict get $misses fanout] == 0} {
+  puts "ECO: nothing to mend"
+  write_stage 5_3_eco
+  exit
+}
+
+# Note each cell's master and place and each net's pins, to find what the repair touches
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair limits, setup and hold on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells only, around the cells that stayed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved, so that it is routed anew
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $touched [lindex $pin 0]]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $touched] cells new, resized or moved, $rerouted nets routed anew"
+
+# Route the changes, protect their gates, and fill again
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+check_antennas
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_stage 5_3_eco
