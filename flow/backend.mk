@@ -1,0 +1,77 @@
+# Clock tree, routing, ECO, GDS, hand-off views and sign-off
+
+include tools/layout.mk
+
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+VIEWS := $(BUILD_DIR)/views
+CORNERS := slow typical fast
+PICTURE := doc/layout.png
+
+# Checks of the project's own that sign-off runs after the command
+PROJECT_CHECKS ?= check-floorplan
+
+BACKEND := $(call stamped,flow/backend.tcl) $(SETTINGS) $(CONSTRAINTS)
+
+.PHONY: cts route eco finish gds views picture signoff
+
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+picture: $(PICTURE)
+
+# Clock trees, then setup and hold repair against the built trees
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(call stamped,flow/cts.tcl) $(BACKEND) | $(LOGS)
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# Global route, antenna diodes, fill and detailed route
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/4_cts.odb $(call stamped,flow/route.tcl) $(BACKEND) | $(LOGS)
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Parasitics of the routed layout, one file a corner, for the ECO
+$(BUILD_DIR)/5_2_route.slow.spef: $(BUILD_DIR)/5_2_route.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
+	STAGE=5_2_route $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_extract.log
+
+# Timing ECO on the extracted layout
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+# Final database, DEF, netlist, parasitics and constraints
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_3_eco.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+# GDS with the kit's layouts of the cells and SRAMs
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(call stamped,flow/merge_gds.py) | $(LOGS)
+	$(KLAYOUT) -zz -r flow/merge_gds.py \
+	  -rd design=$(DESIGN) \
+	  -rd def_file=$(BUILD_DIR)/final.def \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(KIT_PLATFORM)/sg13g2.lyt \
+	  -rd map_file=$(KIT_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)" \
+	  -rd gds_files="$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)" \
+	  2>&1 | tee $(LOGS)/6_gds.log
+
+# Timing model of each corner in a session of its own; the slow one also writes the abstract,
+# netlist, parasitics and constraints
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(call stamped,flow/views.tcl) $(BACKEND) | $(LOGS)
+	CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
+
+# Small picture of the layout for the README
+$(PICTURE): $(BUILD_DIR)/final.odb $(call stamped,flow/picture.tcl) | $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/7_picture.log
+
+# Rebuild every stage to GDS and the views, then run the sign-off command and the project's checks.
+# Every part runs, and the target fails if any of them failed.
+signoff: | $(LOGS)
+	$(MAKE) -B gds views picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
