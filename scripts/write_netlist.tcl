@@ -1,0 +1,10 @@
+# Netlist from a layout
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $kit_ref/sg13g2_sram/lef/$buffer_sram.lef
+read_lef $kit_ref/sg13g2_sram/lef/$table_sram.lef
+read_def $::env(LAYOUT_DEF)
+write_verilog $::env(NETLIST_OUT)
+puts "Netlist: wrote $::env(NETLIST_OUT) from $::env(LAYOUT_DEF)"
