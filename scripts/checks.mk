@@ -1,0 +1,31 @@
+# Project checks beside the sign-off command
+
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+FINAL_DEF ?= $(BUILD_DIR)/final.def
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+# The chains are stitched at placement, so the scan check reads the placed layout until the final one exists
+SCAN_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD_DIR)/3_place.def)
+
+# RTL and the final netlist; RESET_LEVELS=rtl runs the RTL alone
+RESET_LEVELS ?= rtl netlist
+
+.PHONY: checks check-scan check-reset check-em check-clock-slew
+
+checks: check-scan check-reset check-em check-clock-slew
+
+# Shift through every chain of the stitched netlist
+check-scan: | $(LOGS)
+	LAYOUT_DEF=$(SCAN_DEF) CHECK_DIR=$(CHECKS_DIR) scripts/check_scan.sh 2>&1 | tee $(LOGS)/check_scan.log
+
+# No control output unknown after each reset, in four states
+check-reset: | $(LOGS)
+	LAYOUT_DEF=$(FINAL_DEF) CHECK_DIR=$(CHECKS_DIR) RESET_LEVELS="$(RESET_LEVELS)" tools/check_reset.sh 2>&1 | tee $(LOGS)/check_reset.log
+
+# Current density in the grid, from the files of the sign-off drop analysis
+check-em: | $(LOGS)
+	IR_DIR=$(SIGNOFF_OUT)/ir tclsh scripts/check_em.tcl 2>&1 | tee $(LOGS)/check_em.log
+
+# Clock-path slew at every mode and corner, from the sign-off parasitics
+check-clock-slew: | $(LOGS)
+	LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_DIR=$(CHECKS_DIR) scripts/check_clock_slew.sh 2>&1 | tee $(LOGS)/check_clock_slew.log
