@@ -45,7 +45,7 @@ module rbx_egress
   localparam int LATENCY = RING ? 3 : 4;
   localparam logic [2:0] USED = RING ? 3'b111 : 3'b011;
   localparam logic [3:0] LAN_ID = (PORT == LAN_B) ? LAN_ID_B : LAN_ID_A;
-  localparam int HOLD_DEPTH = 4;
+  localparam int HOLD_DEPTH = RING ? 8 : 4;
 
   logic        reset_seen;
   logic        clear_seen;
@@ -72,6 +72,7 @@ module rbx_egress
   logic [1:0]  frame_beats;
   logic [3:0]  port_beats;
   logic        grant;
+  logic        pause;
   logic [2:0]  drop_from;
 
   logic        ct_pending;
@@ -111,6 +112,8 @@ module rbx_egress
 
   logic        show;
   logic        stalled;
+  logic        closing_owed;
+  logic [3:0]  queue_count;
   logic        port_idle;
   logic        sent;
   logic        closed;
@@ -203,9 +206,15 @@ module rbx_egress
     end
   end
 
+  // hold the source while the MAC keeps a frame head waiting and the hold queue is filling
+  // A buffered frame then survives any wait short of a stall. Cut-through frames can't be
+  // held, so they get the deeper queue on the ring side.
+  assign pause = show & ~closing_owed
+               & (5'(queue_count) + 5'(frame_beats) + 5'd1 > 5'(HOLD_DEPTH));
+
   // pass the chosen source's beat on, one-hot select
   assign sel_now = frame_active ? sel : pick;
-  assign take = frame_active ? ((s_valid & sel) != 3'b000) : commit;
+  assign take = frame_active ? (((s_valid & sel) != 3'b000) & ~pause) : commit;
 
   always_comb begin
     in_data = '0;
@@ -226,7 +235,7 @@ module rbx_egress
     end
   end
 
-  assign s_ready = USED & ((frame_active ? sel : 3'b000) | (commit ? pick : 3'b000));
+  assign s_ready = USED & ((frame_active & ~pause ? sel : 3'b000) | (commit ? pick : 3'b000));
 
   // skip queued frames while the MAC is stalled, one a cycle
   assign drop_from = offer & ~(frame_active ? sel : 3'b000);
@@ -388,29 +397,31 @@ module rbx_egress
   rbx_egress_port #(
     .DEPTH (HOLD_DEPTH)
   ) u_port (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .flush       (flush),
-    .stall_limit (stall_limit),
-    .in_valid    (q_valid),
-    .in_data     (q_data),
-    .in_keep     (q_keep),
-    .in_first    (q_first),
-    .in_last     (q_last),
-    .in_user     (q_user),
-    .in_closing  (q_closing),
-    .tx_tdata    (tx_tdata),
-    .tx_tkeep    (tx_tkeep),
-    .tx_tlast    (tx_tlast),
-    .tx_tuser    (tx_tuser),
-    .tx_tvalid   (tx_tvalid),
-    .tx_tready   (tx_tready),
-    .show        (show),
-    .stalled     (stalled),
-    .beats       (port_beats),
-    .idle        (port_idle),
-    .sent        (sent),
-    .closed      (closed)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (flush),
+    .stall_limit  (stall_limit),
+    .in_valid     (q_valid),
+    .in_data      (q_data),
+    .in_keep      (q_keep),
+    .in_first     (q_first),
+    .in_last      (q_last),
+    .in_user      (q_user),
+    .in_closing   (q_closing),
+    .tx_tdata     (tx_tdata),
+    .tx_tkeep     (tx_tkeep),
+    .tx_tlast     (tx_tlast),
+    .tx_tuser     (tx_tuser),
+    .tx_tvalid    (tx_tvalid),
+    .tx_tready    (tx_tready),
+    .show         (show),
+    .stalled      (stalled),
+    .closing_owed (closing_owed),
+    .queue_count  (queue_count),
+    .beats        (port_beats),
+    .idle         (port_idle),
+    .sent         (sent),
+    .closed       (closed)
   );
 
   // report events and idle

@@ -25,6 +25,8 @@ module rbx_egress_port #(
   // state for the source choice
   output logic        show,
   output logic        stalled,
+  output logic        closing_owed,
+  output logic [3:0]  queue_count,
   output logic [3:0]  beats,
   output logic        idle,
   output logic        sent,
@@ -201,6 +203,8 @@ module rbx_egress_port #(
   end
 
   // report
+  assign closing_owed = trunc;
+  assign queue_count = 4'(count);
   assign beats = 4'(tx_tvalid) + 4'(tx_tvalid & trunc) + 4'(count);
   assign idle = ~queued & ~open & (~tx_tvalid | (show & trunc));
   assign sent = taken & tx_tlast & ~closing;

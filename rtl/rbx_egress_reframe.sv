@@ -129,13 +129,14 @@ module rbx_egress_reframe
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= take & ~flush;
+      held_valid <= (take | (held_valid & ~produce)) & ~flush;
     end
   end
 
   // pick the beat that is sent this cycle
   // Ring: output beat k is built from input beats k-1 and k, so it leaves with input beat k.
-  // LAN: output beat k needs input beat k+1, so it leaves one cycle after input beat k.
+  // LAN: output beat k needs input beat k+1, so it leaves when that beat is taken, or at once
+  // for the last beat. Either way a pause of the source holds the window as it is.
   always_comb begin
     if (RING) begin
       produce = take;
@@ -147,7 +148,7 @@ module rbx_egress_reframe
       cur_last = in_last;
       near_data = in_data;
     end else begin
-      produce = held_valid;
+      produce = held_valid & (take | held_last);
       cur_index = index;
       cur_left = left;
       cur_xlate = 1'b1;

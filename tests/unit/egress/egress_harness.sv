@@ -114,6 +114,8 @@ module egress_harness
   // MAC
   mac_mode_t mac_mode;
   bit        in_frame;
+  bit        mac_busy;
+  int        hold_max;
   bytes_t    received;
   int        received_beats;
   bit        head_seen;
@@ -196,8 +198,8 @@ module egress_harness
           first_drop_cycle = cycle;
         end
         expected[f.list].remove(f);
-      end else if (s_valid[source] && source_beat[source] > 0 && !rst_req) begin
-        fail($sformatf("source %0d lost s_ready inside a frame", source));
+      end else if (s_valid[source] && source_beat[source] > 0 && !rst_req && !(tx_tvalid && !mac_busy)) begin
+        fail($sformatf("source %0d lost s_ready inside a frame with no frame head waiting", source));
       end else if (s_drop[source] && !(s_valid[source] && s_first[source])) begin
         fail($sformatf("source %0d sees s_drop without a frame head", source));
       end
@@ -381,7 +383,7 @@ module egress_harness
         received_beats = 0;
         frame_head_cycle = head_cycle;
         head_seen = 1'b0;
-        hold_target = $urandom_range(0, 4);
+        hold_target = $urandom_range(0, hold_max);
         hold_waits = 0;
       end
       if (!tx_tlast && tx_tkeep != 8'hFF) begin
@@ -445,6 +447,8 @@ module egress_harness
     if ((ev & ~((8'h1 << EV_TX_FRAME) | (8'h1 << EV_TX_SKIP))) != 8'h00) begin
       fail($sformatf("unexpected event bits %02h", ev));
     end
+
+    mac_busy <= in_frame;
 
     // ready for the next cycle
     if (in_frame) begin
@@ -610,6 +614,7 @@ module egress_harness
     int ready;
     allow_closing = 1'b0;
     mac_mode = MAC_HOLDS;
+    hold_max = 30;
     for (int source = 0; source < SOURCES; source++) begin
       ready = cycle + 5;
       for (int n = 0; n < 60; n++) begin
@@ -621,7 +626,8 @@ module egress_harness
     end
     wait_drained("holds", 100000);
     mac_mode = MAC_READY;
-    $display("[%s] holds: %0d frames whole with the MAC waiting up to 4 cycles at each head", name, intact);
+    hold_max = 4;
+    $display("[%s] holds: %0d frames whole with the MAC waiting up to 30 cycles at each head", name, intact);
     check_events("holds");
   endtask
 
@@ -743,6 +749,48 @@ module egress_harness
     end
     $display("[%s] cut-through: a frame longer than its tag says is closed after 7 beats", name);
     check_events("cut-through long");
+
+    // the MAC may keep a cut-through head waiting up to 8 cycles
+    clear_counts();
+    allow_closing = 1'b0;
+    ct_must_grant = 1'b1;
+    ct_granted = 0;
+    mac_mode = MAC_HOLDS;
+    hold_max = 8;
+    for (int n = 0; n < 20; n++) begin
+      bit vlan;
+      vlan = $urandom_range(0, 1);
+      ct_waiting.push_back(new_frame(CT_LIST, pick_length(n + 17, vlan), vlan));
+    end
+    ct_mode = CT_IDLE;
+    ct_next_at = cycle + 2;
+    wait_drained("cut-through held", 40000);
+    mac_mode = MAC_READY;
+    hold_max = 4;
+    $display("[%s] cut-through: %0d frames whole with the MAC waiting up to 8 cycles at each head", name, intact);
+    check_events("cut-through held");
+
+    // a longer wait closes a cut-through frame, which has no way to pause
+    clear_counts();
+    allow_closing = 1'b1;
+    f = new_frame(CT_LIST, 300, 1'b0);
+    f.cut_beats = 1;
+    ct_waiting.push_back(f);
+    mac_mode = MAC_STALL;
+    ct_next_at = cycle + 2;
+    while (!(tx_tvalid && !tx_tready)) begin
+      step(1);
+    end
+    step(12);
+    mac_mode = MAC_READY;
+    wait_drained("cut-through held long", 20000);
+    ct_mode = CT_OFF;
+    ct_must_grant = 1'b0;
+    if (closings != 1) begin
+      fail("cut-through held long: the frame was not closed");
+    end
+    $display("[%s] cut-through: a head held 12 cycles is closed after it", name);
+    check_events("cut-through held long");
     allow_closing = 1'b0;
   endtask
 
@@ -803,7 +851,7 @@ module egress_harness
              first_drop_cycle - shown_at);
     check_events("stall");
 
-    // a wait past the hold queue but short of a stall closes only the shown frame
+    // a wait one cycle short of a stall loses nothing
     clear_counts();
     for (int n = 0; n < 6; n++) begin
       offer(new_frame(0, 200, 1'b0), cycle + 2);
@@ -813,13 +861,13 @@ module egress_harness
     while (!(tx_tvalid && !tx_tready && !in_frame)) begin
       step(1);
     end
-    step(12);
+    step(39);
     mac_mode = MAC_READY;
     wait_drained("long wait", 20000);
-    if (closings != 1 || drops != 0) begin
-      fail($sformatf("long wait: %0d closed and %0d skipped, expected 1 and 0", closings, drops));
+    if (closings != 0 || drops != 0) begin
+      fail($sformatf("long wait: %0d closed and %0d skipped, expected none", closings, drops));
     end
-    $display("[%s] stall: a 12-cycle wait at a head closes that frame and skips nothing", name);
+    $display("[%s] stall: a head held 40 cycles, the stall limit, goes out whole and nothing is skipped", name);
     check_events("long wait");
     cfg_stall = 16'h1000;
     allow_closing = 1'b0;
@@ -933,6 +981,7 @@ module egress_harness
     cycle = 0;
     next_id = 1;
     mac_mode = MAC_READY;
+    hold_max = 4;
     ct_mode = CT_OFF;
     ct_sending = null;
     ct_free_at = 0;
