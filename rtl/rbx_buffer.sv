@@ -46,8 +46,8 @@ module rbx_buffer
   // Lag limit of 120 words: 32 entries of minimum frames (4 words) less two frames in flight.
   localparam logic [10:0] LAG_BEATS = 11'd240;
   // Credits match the crossbar's per-reader word and descriptor FIFOs.
-  localparam int WORD_CREDITS = 8;
-  localparam int FRAME_CREDITS = 3;
+  localparam int WORD_CREDITS = 7;
+  localparam int FRAME_CREDITS = 2;
   localparam int STATUS_DEPTH = 8;
 
   // writer
@@ -55,10 +55,6 @@ module rbx_buffer
   logic [7:0]   write_word;
   logic [1:0]   write_halves;
   logic [127:0] write_data;
-  logic         touch_high;
-  logic         touch_low;
-  logic [7:0]   touch_high_word;
-  logic [7:0]   touch_low_word;
   logic         end_valid;
   logic         end_stored;
   logic [7:0]   end_beats;
@@ -70,7 +66,9 @@ module rbx_buffer
 
   // descriptors
   logic [ENTRIES-1:0][10:0] entry_bytes;
-  logic [ENTRIES-1:0][32:0] entry_info;
+  logic [ENTRIES-1:0][15:0] entry_seq;
+  logic [ENTRIES-1:0][3:0]  entry_path;
+  logic [ENTRIES-1:0]       entry_vlan;
   logic [ENTRIES-1:0][2:0]  entry_mask;
   logic [5:0]   alloc_ptr;
   logic [5:0]   commit_ptr;
@@ -80,7 +78,6 @@ module rbx_buffer
   logic         entry_free;
   logic         release_ok;
   logic [10:0]  release_bytes;
-  logic [7:0]   release_beats;
 
   // status to commit queue
   logic [STATUS_DEPTH-1:0]       status_stored;
@@ -114,17 +111,41 @@ module rbx_buffer
   logic [1:0]   turn;
   logic         grant_b;
   logic         grant_a;
+  logic         read_b;
+  logic         read_a;
+  logic         collide;
   logic [1:0]   reader_b;
   logic [1:0]   reader_a;
   logic [1:0]   last_reader;
+
+  // frame descriptor launch
+  logic [2:0]        meta_wait;
+  logic [2:0][4:0]   meta_entry;
+  logic [2:0]        meta_shared;
+  logic [2:0]        meta_half;
+  logic [1:0]        meta_turn;
+  logic [1:0]        meta_pick;
+  logic              meta_any;
+  logic              pick_valid;
+  logic [1:0]        pick_reader;
+  logic [10:0]       pick_bytes;
+  logic [15:0]       pick_seq;
+  logic [3:0]        pick_path;
+  logic              pick_vlan;
+  logic              pick_shared;
+  logic              pick_half;
+  logic              launch_valid;
+  logic [1:0]        launch_reader;
+  frame_meta_t       launch_meta;
+  logic              launch_shared;
+  logic              launch_half;
 
   // SRAM pins and read tags
   logic [3:0]   a_men_q;
   logic         a_wen_q;
   logic         a_ren_q;
   logic [7:0]   a_addr_q;
-  logic [127:0] a_din_q;
-  logic         b_men_q;
+  logic [3:0]   b_men_q;
   logic [7:0]   b_addr_q;
   logic [2:0]   tag_a_valid;
   logic [2:0][1:0] tag_a_reader;
@@ -163,11 +184,7 @@ module rbx_buffer
     .write_valid  (write_valid),
     .write_word   (write_word),
     .write_halves (write_halves),
-    .write_data      (write_data),
-    .touch_high      (touch_high),
-    .touch_low       (touch_low),
-    .touch_high_word (touch_high_word),
-    .touch_low_word  (touch_low_word),
+    .write_data   (write_data),
     .end_valid    (end_valid),
     .end_stored   (end_stored),
     .end_beats    (end_beats),
@@ -186,7 +203,9 @@ module rbx_buffer
       entry_bytes[alloc_ptr[4:0]] <= end_bytes;
     end
     if (bc_valid & commit_stored) begin
-      entry_info[commit_ptr[4:0]] <= bc_meta[32:0];
+      entry_seq[commit_ptr[4:0]] <= bc_meta.seq;
+      entry_path[commit_ptr[4:0]] <= bc_meta.path;
+      entry_vlan[commit_ptr[4:0]] <= bc_meta.vlan;
       entry_mask[commit_ptr[4:0]] <= bc_mask & READER_MASK;
     end
   end
@@ -254,7 +273,6 @@ module rbx_buffer
 
   // release the oldest frame once every reader has passed it
   assign release_bytes = entry_bytes[release_ptr[4:0]];
-  assign release_beats = release_bytes[10:3] + {7'd0, release_bytes[2:0] != 3'd0};
   assign release_ok = (release_ptr != commit_ptr) & (finish_ptr[0] != release_ptr) &
                       (finish_ptr[1] != release_ptr) & (finish_ptr[2] != release_ptr);
 
@@ -281,7 +299,7 @@ module rbx_buffer
       end
       if (release_ok) begin
         release_ptr <= release_ptr + 6'd1;
-        release_pos <= release_pos + {2'd0, release_beats};
+        release_pos <= release_pos + {2'd0, release_bytes[10:3]} + {9'd0, release_bytes[2:0] != 3'd0};
       end
     end
   end
@@ -323,10 +341,6 @@ module rbx_buffer
         .frame_ptr    (frame_ptr[r]),
         .finish_ptr   (finish_ptr[r]),
         .oldest_pos   (oldest_pos[r]),
-        .touch_high      (touch_high),
-        .touch_low       (touch_low),
-        .touch_high_word (touch_high_word),
-        .touch_low_word  (touch_low_word),
         .write_pos    (write_pos),
         .rollback     (rollback),
         .request      (request[r]),
@@ -335,6 +349,7 @@ module rbx_buffer
         .frame_first  (frame_first[r]),
         .frame_shared (frame_shared[r]),
         .frame_half   (frame_half[r]),
+        .frame_wait   (meta_wait[r]),
         .word_credit  (word_credit_in[r]),
         .frame_credit (frame_credit_in[r])
       );
@@ -394,8 +409,17 @@ module rbx_buffer
     end
   end
 
+  // keep port B off the SRAMs that port A writes at the same address
+  // The macro has no read-write conflict handling. A read can meet a write of the same
+  // word only when the upper half of a frame's last word is written for the next frame
+  // after a gap; the reader then needs the lower half alone, and the next frame reads
+  // the word again.
+  assign collide = write_valid & (write_word == request_word[reader_b]);
+  assign read_b = grant_b;
+  assign read_a = grant_a;
+
   for (genvar r = 0; r < 3; r++) begin : g_grant
-    assign grant[r] = (grant_b & (reader_b == 2'(r))) | (grant_a & (reader_a == 2'(r)));
+    assign grant[r] = (read_b & (reader_b == 2'(r))) | (read_a & (reader_a == 2'(r)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -414,23 +438,23 @@ module rbx_buffer
       a_men_q <= '0;
       a_wen_q <= 1'b0;
       a_ren_q <= 1'b0;
-      b_men_q <= 1'b0;
+      b_men_q <= '0;
       tag_a_valid <= '0;
       tag_b_valid <= '0;
     end else if (clear) begin
       a_men_q <= '0;
       a_wen_q <= 1'b0;
       a_ren_q <= 1'b0;
-      b_men_q <= 1'b0;
+      b_men_q <= '0;
       tag_a_valid <= '0;
       tag_b_valid <= '0;
     end else begin
-      a_men_q <= write_valid ? {{2{write_halves[1]}}, {2{write_halves[0]}}} : {4{grant_a}};
+      a_men_q <= write_valid ? {{2{write_halves[1]}}, {2{write_halves[0]}}} : {4{read_a}};
       a_wen_q <= write_valid;
-      a_ren_q <= ~write_valid & grant_a;
-      b_men_q <= grant_b;
-      tag_a_valid <= {tag_a_valid[1:0], grant_a};
-      tag_b_valid <= {tag_b_valid[1:0], grant_b};
+      a_ren_q <= ~write_valid & read_a;
+      b_men_q <= {4{read_b}} & ~({4{collide}} & {{2{write_halves[1]}}, {2{write_halves[0]}}});
+      tag_a_valid <= {tag_a_valid[1:0], read_a};
+      tag_b_valid <= {tag_b_valid[1:0], read_b};
     end
   end
 
@@ -439,9 +463,6 @@ module rbx_buffer
     b_addr_q <= request_word[reader_b];
     tag_a_reader <= {tag_a_reader[1:0], reader_a};
     tag_b_reader <= {tag_b_reader[1:0], reader_b};
-    if (write_valid) begin
-      a_din_q <= write_data;
-    end
   end
 
   // four SRAMs side by side make one 128-bit word
@@ -454,10 +475,10 @@ module rbx_buffer
       .a_wen       (a_wen_q),
       .a_ren       (a_ren_q),
       .a_addr      (a_addr_q),
-      .a_din       (a_din_q[32*k +: 32]),
+      .a_din       (write_data[32*k +: 32]),
       .a_bm        (32'hFFFFFFFF),
       .a_q         (q_a[32*k +: 32]),
-      .b_men       (b_men_q),
+      .b_men       (b_men_q[k]),
       .b_wen       (1'b0),
       .b_ren       (1'b1),
       .b_addr      (b_addr_q),
@@ -506,39 +527,104 @@ module rbx_buffer
     .b_q     (q_b)
   );
 
-  // launch read words and frame descriptors toward the crossbar
-  // The read tag reaches its third stage in the cycle the wrapper shows the word.
+  // note each reader's frame start, then launch one descriptor a cycle, in turn
+  // A reader starts no further frame until its descriptor is launched.
+  for (genvar r = 0; r < 3; r++) begin : g_meta
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        meta_wait[r] <= 1'b0;
+      end else if (clear) begin
+        meta_wait[r] <= 1'b0;
+      end else if (grant[r] & frame_first[r]) begin
+        meta_wait[r] <= 1'b1;
+      end else if (meta_any && meta_pick == 2'(r)) begin
+        meta_wait[r] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant[r] & frame_first[r]) begin
+        meta_entry[r] <= frame_ptr[r][4:0];
+        meta_shared[r] <= frame_shared[r];
+        meta_half[r] <= frame_half[r];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [2:0] sum;
+    logic [1:0] index;
+    meta_any = 1'b0;
+    meta_pick = 2'd0;
+    for (int k = 0; k < 3; k++) begin
+      sum = {1'b0, meta_turn} + 3'(k);
+      index = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+      if (meta_wait[index] && !meta_any) begin
+        meta_any = 1'b1;
+        meta_pick = index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_turn <= 2'd0;
+      pick_valid <= 1'b0;
+      launch_valid <= 1'b0;
+    end else if (clear) begin
+      meta_turn <= 2'd0;
+      pick_valid <= 1'b0;
+      launch_valid <= 1'b0;
+    end else begin
+      if (meta_any) begin
+        meta_turn <= (meta_pick == 2'd2) ? 2'd0 : meta_pick + 2'd1;
+      end
+      pick_valid <= meta_any;
+      launch_valid <= pick_valid;
+    end
+  end
+
+  // read the descriptor, then make the LSDU size from the stored length
+  always_ff @(posedge clk) begin
+    logic [4:0] entry;
+    entry = meta_entry[meta_pick];
+    pick_reader <= meta_pick;
+    pick_bytes <= entry_bytes[entry];
+    pick_seq <= entry_seq[entry];
+    pick_path <= entry_path[entry];
+    pick_vlan <= entry_vlan[entry];
+    pick_shared <= meta_shared[meta_pick];
+    pick_half <= meta_half[meta_pick];
+    launch_reader <= pick_reader;
+    launch_meta.bytes <= pick_bytes;
+    launch_meta.seq <= pick_seq;
+    launch_meta.path <= pick_path;
+    launch_meta.lsdu <= 12'(pick_bytes) - 12'd16 - {9'd0, pick_vlan, 2'd0};
+    launch_meta.vlan <= pick_vlan;
+    launch_shared <= pick_shared;
+    launch_half <= pick_half;
+  end
+
+  // drive each reader's buses from the shared registers
+  // The words come straight from the wrappers' capture registers, whose read tag
+  // reaches its third stage in the cycle the wrapper shows the word.
   for (genvar r = 0; r < 3; r++) begin : g_launch
     logic from_a;
     logic from_b;
 
     assign from_a = tag_a_valid[2] & (tag_a_reader[2] == 2'(r));
     assign from_b = tag_b_valid[2] & (tag_b_reader[2] == 2'(r));
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        rd_word_valid[r] <= 1'b0;
-        rd_frame_valid[r] <= 1'b0;
-      end else if (clear) begin
-        rd_word_valid[r] <= 1'b0;
-        rd_frame_valid[r] <= 1'b0;
-      end else begin
-        rd_word_valid[r] <= from_a | from_b;
-        rd_frame_valid[r] <= grant[r] & frame_first[r];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (from_a | from_b) begin
-        rd_word[r] <= from_a ? q_a : q_b;
-      end
-      if (grant[r] & frame_first[r]) begin
-        rd_frame_meta[r] <= {entry_bytes[frame_ptr[r][4:0]], entry_info[frame_ptr[r][4:0]]};
-        rd_frame_shared[r] <= frame_shared[r];
-        rd_frame_half[r] <= frame_half[r];
-      end
-    end
+    assign rd_word_valid[r] = READER_MASK[r] & (from_a | from_b);
+    assign rd_word[r] = from_a ? q_a : q_b;
+    assign rd_frame_valid[r] = READER_MASK[r] & launch_valid & (launch_reader == 2'(r));
+    assign rd_frame_meta[r] = launch_meta;
+    assign rd_frame_shared[r] = launch_shared;
+    assign rd_frame_half[r] = launch_half;
   end
+
+  // check that a read never meets a write of the lower half it needs
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+                   !(read_b && collide && write_halves[0]));
 
   // check the status queue against the ingress commits
   assert property (@(posedge clk) disable iff (!rst_n || clear) !(bc_valid && status_empty));

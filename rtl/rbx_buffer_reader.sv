@@ -1,8 +1,8 @@
 // Buffer reader queue
 
 module rbx_buffer_reader #(
-  parameter int WORD_CREDITS = 8,
-  parameter int FRAME_CREDITS = 3
+  parameter int WORD_CREDITS = 7,
+  parameter int FRAME_CREDITS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,10 +17,6 @@ module rbx_buffer_reader #(
   output logic [5:0]  finish_ptr,
   output logic [9:0]  oldest_pos,
   // writer state
-  input  logic        touch_high,
-  input  logic        touch_low,
-  input  logic [7:0]  touch_high_word,
-  input  logic [7:0]  touch_low_word,
   input  logic [9:0]  write_pos,
   input  logic        rollback,
   // read slot
@@ -30,31 +26,48 @@ module rbx_buffer_reader #(
   output logic        frame_first,
   output logic        frame_shared,
   output logic        frame_half,
+  input  logic        frame_wait,
   // credits from the crossbar
   input  logic        word_credit,
   input  logic        frame_credit
 );
 
+  // walk
   logic [9:0] walk_pos;
   logic       walk_gap;
-  logic [7:0] walk_beats;
-  logic       walk_step;
+  logic       fetch;
+  logic       look_valid;
+  logic [5:0] look_ptr;
+  logic       look_queued;
+  logic [10:0] look_bytes;
+  logic [7:0] look_beats;
+  logic       look_step;
   logic       capture;
 
-  logic [8:0] walk_sum;
-  logic [7:0] walk_span;
-
+  // captured frame
   logic       next_valid;
   logic [5:0] next_ptr;
   logic [9:0] next_start;
-  logic [7:0] next_word;
-  logic [7:0] next_word_after;
-  logic [7:0] next_span;
-  logic [7:0] next_span_less;
-  logic       next_can_share;
-  logic       next_end_low;
-  logic       next_shared;
+  logic [7:0] next_beats;
+  logic       next_adjacent;
+  logic [8:0] next_sum;
+  logic       next_move;
 
+  // frame ready to read
+  logic       ready_valid;
+  logic [5:0] ready_ptr;
+  logic [9:0] ready_start;
+  logic [7:0] ready_word;
+  logic [7:0] ready_word_after;
+  logic [7:0] ready_span;
+  logic [7:0] ready_span_less;
+  logic       ready_one;
+  logic       ready_one_less;
+  logic       ready_can_share;
+  logic       ready_end_low;
+  logic       ready_shared;
+
+  // frame being read
   logic       active;
   logic [5:0] cur_ptr;
   logic [7:0] cur_word;
@@ -73,54 +86,99 @@ module rbx_buffer_reader #(
   logic       load;
 
   logic [3:0] word_credits;
+  logic [3:0] word_credits_up;
+  logic [3:0] word_credits_down;
   logic [1:0] frame_credits;
+  logic [1:0] frame_credits_up;
+  logic [1:0] frame_credits_down;
   logic       word_credit_ok;
   logic       frame_credit_ok;
-  logic       conflict;
 
   // walk the committed descriptors, skipping frames not queued here
-  assign walk_beats = walk_bytes[10:3] + {7'd0, walk_bytes[2:0] != 3'd0};
-  assign walk_sum = {8'd0, walk_pos[0]} + {1'b0, walk_beats} + 9'd1;
-  assign walk_span = walk_sum[8:1];
-  assign walk_step = (walk_ptr != commit_ptr) & (~next_valid | load);
-  assign capture = walk_step & walk_queued;
+  // A descriptor is fetched into a register first, so that its length does not
+  // follow the entry multiplexer within one cycle. Each stage moves on only into an
+  // empty stage, which keeps the grant out of the walk's timing paths.
+  assign look_beats = look_bytes[10:3] + {7'd0, look_bytes[2:0] != 3'd0};
+  assign look_step = look_valid & (~look_queued | ~next_valid);
+  assign capture = look_step & look_queued;
+  assign fetch = (walk_ptr != commit_ptr) & (~look_valid | look_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_ptr <= '0;
       walk_pos <= '0;
       walk_gap <= 1'b1;
+      look_valid <= 1'b0;
       next_valid <= 1'b0;
     end else if (clear) begin
       walk_ptr <= '0;
       walk_pos <= '0;
       walk_gap <= 1'b1;
+      look_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      if (walk_step) begin
+      if (fetch) begin
         walk_ptr <= walk_ptr + 6'd1;
-        walk_pos <= walk_pos + {2'd0, walk_beats};
-        walk_gap <= ~walk_queued;
+      end
+      if (fetch) begin
+        look_valid <= 1'b1;
+      end else if (look_step) begin
+        look_valid <= 1'b0;
+      end
+      if (look_step) begin
+        walk_pos <= walk_pos + {2'd0, look_bytes[10:3]} + {9'd0, look_bytes[2:0] != 3'd0};
+        walk_gap <= ~look_queued;
       end
       if (capture) begin
         next_valid <= 1'b1;
-      end else if (load) begin
+      end else if (next_move) begin
         next_valid <= 1'b0;
       end
     end
   end
 
-  // prepare both starts of the captured frame: from its first word, or past a shared one
   always_ff @(posedge clk) begin
+    if (fetch) begin
+      look_ptr <= walk_ptr;
+      look_queued <= walk_queued;
+      look_bytes <= walk_bytes;
+    end
     if (capture) begin
-      next_ptr <= walk_ptr;
+      next_ptr <= look_ptr;
       next_start <= walk_pos;
-      next_word <= walk_pos[8:1];
-      next_word_after <= walk_pos[8:1] + 8'd1;
-      next_span <= walk_span;
-      next_span_less <= walk_span - 8'd1;
-      next_can_share <= ~walk_gap & walk_pos[0] & (walk_beats != 8'd1);
-      next_end_low <= walk_pos[0] ^ walk_beats[0];
+      next_beats <= look_beats;
+      next_adjacent <= ~walk_gap;
+    end
+  end
+
+  // prepare both starts of the frame: from its first word, or past a shared one
+  assign next_move = next_valid & ~ready_valid;
+  assign next_sum = {8'd0, next_start[0]} + {1'b0, next_beats} + 9'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+    end else if (clear) begin
+      ready_valid <= 1'b0;
+    end else if (next_move) begin
+      ready_valid <= 1'b1;
+    end else if (load) begin
+      ready_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_move) begin
+      ready_ptr <= next_ptr;
+      ready_start <= next_start;
+      ready_word <= next_start[8:1];
+      ready_word_after <= next_start[8:1] + 8'd1;
+      ready_span <= next_sum[8:1];
+      ready_span_less <= next_sum[8:1] - 8'd1;
+      ready_one <= next_sum[8:1] == 8'd1;
+      ready_one_less <= next_sum[8:1] == 8'd2;
+      ready_can_share <= next_adjacent & next_start[0] & (next_beats != 8'd1);
+      ready_end_low <= next_start[0] ^ next_beats[0];
     end
   end
 
@@ -142,8 +200,8 @@ module rbx_buffer_reader #(
 
   // start the next queued frame right after the last read of the current one
   assign cur_free = ~active | last_grant;
-  assign load = cur_free & next_valid;
-  assign next_shared = next_can_share & held_now & ~rollback;
+  assign load = cur_free & ready_valid;
+  assign ready_shared = ready_can_share & held_now & ~rollback;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,15 +217,15 @@ module rbx_buffer_reader #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      cur_ptr <= next_ptr;
-      cur_word <= next_shared ? next_word_after : next_word;
-      cur_left <= next_shared ? next_span_less : next_span;
-      cur_last <= next_shared ? (next_span_less == 8'd1) : (next_span == 8'd1);
+      cur_ptr <= ready_ptr;
+      cur_word <= ready_shared ? ready_word_after : ready_word;
+      cur_left <= ready_shared ? ready_span_less : ready_span;
+      cur_last <= ready_shared ? ready_one_less : ready_one;
       cur_first <= 1'b1;
-      cur_shared <= next_shared;
-      cur_half <= next_start[0];
-      cur_end_low <= next_end_low;
-      cur_start <= next_start;
+      cur_shared <= ready_shared;
+      cur_half <= ready_start[0];
+      cur_end_low <= ready_end_low;
+      cur_start <= ready_start;
     end else if (grant) begin
       cur_word <= cur_word + 8'd1;
       cur_left <= cur_left - 8'd1;
@@ -185,25 +243,39 @@ module rbx_buffer_reader #(
       word_credits <= 4'(WORD_CREDITS);
       frame_credits <= 2'(FRAME_CREDITS);
     end else begin
-      word_credits <= word_credits + {3'd0, word_credit} - {3'd0, grant};
-      frame_credits <= frame_credits + {1'd0, frame_credit} - {1'd0, grant & cur_first};
+      word_credits <= grant ? word_credits_down : word_credits_up;
+      frame_credits <= (grant & cur_first) ? frame_credits_down : frame_credits_up;
     end
   end
+
+  assign word_credits_up = word_credits + {3'd0, word_credit};
+  assign word_credits_down = word_credits_up - 4'd1;
+  assign frame_credits_up = frame_credits + {1'd0, frame_credit};
+  assign frame_credits_down = frame_credits_up - 2'd1;
 
   assign word_credit_ok = (word_credits != 4'd0) | word_credit;
   assign frame_credit_ok = (frame_credits != 2'd0) | frame_credit;
 
-  // request a slot, never for a word the writer may write in this cycle
-  assign conflict = (touch_high & (touch_high_word == cur_word)) | (touch_low & (touch_low_word == cur_word));
-  assign request = active & word_credit_ok & (~cur_first | frame_credit_ok) & ~conflict;
+  // request a slot
+  assign request = active & word_credit_ok & (~cur_first | (frame_credit_ok & ~frame_wait));
   assign request_word = cur_word;
   assign frame_first = cur_first;
   assign frame_shared = cur_shared;
   assign frame_half = cur_half;
 
-  // report the oldest frame still held for this reader
+  // report the oldest frame still held for this reader, its start one cycle late
   assign frame_ptr = cur_ptr;
-  assign finish_ptr = active ? cur_ptr : (next_valid ? next_ptr : walk_ptr);
-  assign oldest_pos = active ? cur_start : (next_valid ? next_start : walk_pos);
+  assign finish_ptr = active ? cur_ptr : (ready_valid ? ready_ptr : (next_valid ? next_ptr :
+                      (look_valid ? look_ptr : walk_ptr)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_pos <= '0;
+    end else if (clear) begin
+      oldest_pos <= '0;
+    end else begin
+      oldest_pos <= active ? cur_start : (ready_valid ? ready_start : (next_valid ? next_start : walk_pos));
+    end
+  end
 
 endmodule

@@ -4,7 +4,7 @@ module rbx_buffer_writer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
-  // ingress beats
+  // ingress beats, from the ingress's output registers
   input  logic         bw_valid,
   input  logic [63:0]  bw_data,
   input  logic [7:0]   bw_keep,
@@ -14,15 +14,11 @@ module rbx_buffer_writer (
   // free space and descriptor entries
   input  logic [9:0]   release_pos,
   input  logic         entry_free,
-  // SRAM write in this cycle, and the words it may touch
+  // SRAM write decided in this cycle; its data is in write_data one cycle later
   output logic         write_valid,
   output logic [7:0]   write_word,
   output logic [1:0]   write_halves,
   output logic [127:0] write_data,
-  output logic         touch_high,
-  output logic         touch_low,
-  output logic [7:0]   touch_high_word,
-  output logic [7:0]   touch_low_word,
   // frame end in this cycle
   output logic         end_valid,
   output logic         end_stored,
@@ -35,70 +31,44 @@ module rbx_buffer_writer (
   output logic         busy
 );
 
-  logic        in_valid;
-  logic [63:0] in_data;
-  logic [7:0]  in_keep;
-  logic        in_first;
-  logic        in_last;
-  logic        in_abort;
-
   logic [9:0]  pos;
   logic [9:0]  frame_start;
   logic [7:0]  frame_beats;
   logic        frame_over;
+  logic        frame_long;
   logic        in_frame;
   logic        space;
   logic        low_valid;
-  logic [63:0] low_data;
-  logic [7:0]  low_word;
 
   logic [9:0]  start_now;
   logic [7:0]  beats_now;
+  logic [7:0]  beats_next;
   logic        over_before;
-  logic [9:0]  used_now;
-  logic [9:0]  used_next;
-  logic [9:0]  used_start;
-  logic        space_next;
   logic        place;
   logic        over_now;
   logic        frame_end;
   logic        stored;
   logic        drop;
+  logic [9:0]  used_now;
+  logic [9:0]  used_next;
+  logic [9:0]  used_start;
+  logic        space_next;
   logic        write_high;
-  logic        flush;
-  logic [3:0]  last_bytes;
-
-  // register the ingress beat
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_first <= 1'b0;
-      in_last <= 1'b0;
-      in_abort <= 1'b0;
-    end else if (clear) begin
-      in_valid <= 1'b0;
-      in_first <= 1'b0;
-      in_last <= 1'b0;
-      in_abort <= 1'b0;
-    end else begin
-      in_valid <= bw_valid;
-      in_first <= bw_first;
-      in_last <= bw_last;
-      in_abort <= bw_abort;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_data <= bw_data;
-    in_keep <= bw_keep;
-  end
+  logic [2:0]  last_bytes;
 
   // place the beat at the next position while the buffer has space
-  assign start_now = in_first ? pos : frame_start;
-  assign beats_now = in_first ? 8'd0 : frame_beats;
-  assign over_before = in_first ? 1'b0 : frame_over;
-  assign place = in_valid & ~over_before & space & (beats_now != 8'd255);
-  assign over_now = over_before | (in_valid & ~place);
+  // A frame stops at 255 beats, which the byte count can hold.
+  assign start_now = bw_first ? pos : frame_start;
+  assign beats_now = bw_first ? 8'd0 : frame_beats;
+  assign beats_next = beats_now + {7'd0, place};
+  assign over_before = bw_first ? 1'b0 : frame_over;
+  assign place = bw_valid & space & (bw_first | ~(frame_over | frame_long));
+  assign over_now = over_before | (bw_valid & ~place);
+
+  // end the frame, stored whole or dropped
+  assign frame_end = bw_valid & bw_last;
+  assign stored = frame_end & ~over_now & ~bw_abort & entry_free;
+  assign drop = frame_end & ~stored;
 
   // look at the space for the next cycle's beat
   // The release position is taken one cycle late, which only understates the space.
@@ -107,40 +77,30 @@ module rbx_buffer_writer (
   assign used_start = start_now - release_pos;
   assign space_next = drop ? ~used_start[9] : (place ? ~used_next[9] : ~used_now[9]);
 
-  // end the frame, stored whole or dropped
-  assign frame_end = in_valid & in_last;
-  assign stored = frame_end & ~over_now & ~in_abort & entry_free;
-  assign drop = frame_end & ~stored;
-
-  // count the bytes of the last beat
+  // count the bytes of the last beat, whose keep is a run from bit 0
   always_comb begin
-    last_bytes = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      last_bytes = last_bytes + {3'd0, in_keep[i]};
+    last_bytes = 3'd0;
+    for (int i = 0; i < 7; i++) begin
+      if (bw_keep[i]) begin
+        last_bytes = 3'(i + 1);
+      end
     end
   end
 
   assign end_valid = frame_end;
   assign end_stored = stored;
   assign end_beats = beats_now + 8'd1;
-  assign end_bytes = {beats_now, 3'd0} + {7'd0, last_bytes};
+  assign end_bytes = bw_keep[7] ? {end_beats, 3'd0} : {beats_now, last_bytes};
   assign end_pos = pos + 10'd1;
   assign rollback = drop;
 
   // write a word when its upper half arrives, or a lone lower half one cycle late
   // A lower half waits one cycle so that back-to-back frames share one write per word.
+  // After a lower half the position is at the upper half of the same word.
   assign write_high = place & pos[0];
-  assign flush = low_valid & ~write_high;
-  assign write_valid = write_high | flush;
-  assign write_word = write_high ? pos[8:1] : low_word;
-  assign write_halves = write_high ? {1'b1, low_valid} : 2'b01;
-  assign write_data = {in_data, low_data};
-
-  // name the words that a write in this cycle can touch, from registers only
-  assign touch_high = in_valid & pos[0];
-  assign touch_high_word = pos[8:1];
-  assign touch_low = low_valid;
-  assign touch_low_word = low_word;
+  assign write_valid = write_high | low_valid;
+  assign write_word = pos[8:1];
+  assign write_halves = {write_high, low_valid};
 
   // advance the position, or return to the frame start on a drop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,6 +109,7 @@ module rbx_buffer_writer (
       frame_start <= '0;
       frame_beats <= '0;
       frame_over <= 1'b0;
+      frame_long <= 1'b0;
       in_frame <= 1'b0;
       space <= 1'b1;
       low_valid <= 1'b0;
@@ -157,34 +118,41 @@ module rbx_buffer_writer (
       frame_start <= '0;
       frame_beats <= '0;
       frame_over <= 1'b0;
+      frame_long <= 1'b0;
       in_frame <= 1'b0;
       space <= 1'b1;
       low_valid <= 1'b0;
     end else begin
-      space <= space_next;
       if (drop) begin
         pos <= start_now;
       end else if (place) begin
         pos <= pos + 10'd1;
       end
-      if (in_valid) begin
+      if (bw_valid) begin
         frame_start <= start_now;
-        frame_beats <= beats_now + {7'd0, place};
+        frame_beats <= beats_next;
         frame_over <= over_now;
-        in_frame <= ~in_last;
+        frame_long <= beats_next == 8'd255;
+        in_frame <= ~bw_last;
       end
+      space <= space_next;
       low_valid <= place & ~pos[0] & ~drop;
     end
   end
 
+  // assemble the word in the SRAM's data register
+  // The SRAM takes the word at the edge after the write is decided, and a new beat
+  // only lands in the half that is not being written.
   always_ff @(posedge clk) begin
     if (place & ~pos[0]) begin
-      low_data <= in_data;
-      low_word <= pos[8:1];
+      write_data[63:0] <= bw_data;
+    end
+    if (place & pos[0]) begin
+      write_data[127:64] <= bw_data;
     end
   end
 
   assign write_pos = pos;
-  assign busy = in_valid | in_frame | low_valid;
+  assign busy = in_frame | low_valid;
 
 endmodule

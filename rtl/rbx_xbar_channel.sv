@@ -6,7 +6,7 @@ module rbx_xbar_channel
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
-  // from the buffer reader
+  // words and descriptors from the buffer reader
   input  logic         word_valid,
   input  logic [127:0] word,
   input  logic         frame_valid,
@@ -31,43 +31,35 @@ module rbx_xbar_channel
   // the shared word kept, each reader needs 4.5 words in 9 cycles, 13.5 in all, and the
   // ports give exactly that: port B a word every cycle, port A every other cycle.
   // Start rule: readers are granted in turn, so a reader that always asks is at most
-  // 2 cycles behind one grant every 2 cycles. A word arrives here 6 cycles after its grant
+  // 2 cycles behind one grant every 2 cycles. A word arrives here 4 cycles after its grant
   // and word k of a frame must be here one cycle before the egress takes beat 2k-h
   // (h = 1 if the frame starts in an upper half). With START_WORDS words here when the
   // frame is shown, word k arrives by 2k-2*START_WORDS+4 cycles after the first beat,
   // so 2*START_WORDS >= 5+h gives 3 words.
-  // Depth: a credit returns 8 cycles after its grant (6 to get here, 2 to go back), which
-  // is 4 words at line rate, plus the 3 start words and 1 word for the 2-cycle wait.
-  // The words and START_WORDS must match the buffer reader's credits.
-  localparam int WORDS = 8;
-  localparam int FRAMES = 3;
+  // Depth: a credit returns 6 cycles after its grant (4 to get here, 2 to go back), which
+  // is 3 words at line rate, plus the 3 start words and 1 word for the 2-cycle wait.
+  // WORDS and FRAMES equal the buffer reader's credits.
+  localparam int WORDS = 7;
+  localparam int FRAMES = 2;
   localparam logic [7:0] START_WORDS = 8'd3;
-
-  // receive registers
-  logic         rx_word_valid;
-  logic [127:0] rx_word;
-  logic         rx_frame_valid;
-  frame_meta_t  rx_meta;
-  logic         rx_shared;
-  logic         rx_half;
-  logic [7:0]   rx_beats;
-  logic [8:0]   rx_sum;
-  logic [7:0]   rx_span;
-  logic [1:0]   rx_need;
 
   // word and descriptor FIFOs
   logic [WORDS-1:0][127:0]  words;
-  logic [3:0]               word_wr;
-  logic [3:0]               word_rd;
+  logic [2:0]               word_wr;
+  logic [2:0]               word_rd;
   logic [3:0]               word_count;
   frame_meta_t [FRAMES-1:0] frame_metas;
+  logic [FRAMES-1:0][7:0]   frame_beat_counts;
+  logic [FRAMES-1:0][1:0]   frame_needs;
   logic [FRAMES-1:0]        frame_shareds;
   logic [FRAMES-1:0]        frame_halves;
-  logic [FRAMES-1:0][7:0]   frame_beats;
-  logic [FRAMES-1:0][1:0]   frame_needs;
-  logic [1:0]               frame_wr;
-  logic [1:0]               frame_rd;
+  logic                     frame_wr;
+  logic                     frame_rd;
   logic [1:0]               frame_count;
+  logic [7:0]               in_beats;
+  logic [8:0]               in_sum;
+  logic [7:0]               in_span;
+  logic [1:0]               in_need;
 
   // head of the FIFOs
   logic [127:0] head_word;
@@ -103,42 +95,24 @@ module rbx_xbar_channel
   logic [7:0]   left_next;
   logic [1:0]   discard_beats;
 
-  // register everything that arrives over the long wires
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_word_valid <= 1'b0;
-      rx_frame_valid <= 1'b0;
-    end else if (clear) begin
-      rx_word_valid <= 1'b0;
-      rx_frame_valid <= 1'b0;
-    end else begin
-      rx_word_valid <= word_valid;
-      rx_frame_valid <= frame_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rx_word <= word;
-    rx_meta <= frame_meta;
-    rx_shared <= frame_shared;
-    rx_half <= frame_half;
-  end
-
-  // count the frame's beats and the words it needs before it is shown
-  assign rx_beats = rx_meta.bytes[10:3] + {7'd0, rx_meta.bytes[2:0] != 3'd0};
-  assign rx_sum = {8'd0, rx_half} + {1'b0, rx_beats} + 9'd1;
-  assign rx_span = rx_sum[8:1];
-  assign rx_need = (rx_span < START_WORDS) ? rx_span[1:0] : START_WORDS[1:0];
+  // count the beats of an arriving frame and the words it needs before it is shown
+  assign in_beats = frame_meta.bytes[10:3] + {7'd0, frame_meta.bytes[2:0] != 3'd0};
+  assign in_sum = {8'd0, frame_half} + {1'b0, in_beats} + 9'd1;
+  assign in_span = in_sum[8:1];
+  assign in_need = (in_span < START_WORDS) ? in_span[1:0] : START_WORDS[1:0];
 
   // look at the heads
   assign word_ready = word_count != 4'd0;
-  assign head_word = words[word_rd[2:0]];
+  assign head_word = words[word_rd];
   assign head_meta = frame_metas[frame_rd];
+  assign head_beats = frame_beat_counts[frame_rd];
+  assign head_need = frame_needs[frame_rd];
   assign head_shared = frame_shareds[frame_rd];
   assign head_half = frame_halves[frame_rd];
-  assign head_beats = frame_beats[frame_rd];
-  assign head_need = frame_needs[frame_rd];
   assign head_keep = (head_meta.bytes[2:0] == 3'd0) ? 8'hFF : (8'hFF >> (4'd8 - {1'b0, head_meta.bytes[2:0]}));
+
+  // pick the half that the next beat comes from, from registers alone
+  assign beat_high = cursor_high | (~loading & head_half);
 
   // egress handshake
   assign drop_now = s_valid & s_first & s_drop;
@@ -153,7 +127,6 @@ module rbx_xbar_channel
     pop_frame = 1'b0;
     show_next = 1'b0;
     show_start = 1'b0;
-    beat_high = cursor_high;
     done = take & s_last;
     underflow = 1'b0;
     cursor_next = cursor_high;
@@ -196,7 +169,6 @@ module rbx_xbar_channel
       end else if (out_free && (word_count >= {2'd0, head_need})) begin
         show_start = 1'b1;
         pop_frame = 1'b1;
-        beat_high = cursor_high | head_half;
         pop_word = beat_high;
         cursor_next = ~beat_high;
         left_next = head_beats - 8'd1;
@@ -205,15 +177,15 @@ module rbx_xbar_channel
     end
   end
 
-  // fill the FIFOs; credits keep them from overflowing
+  // fill the FIFOs straight from the long wires; credits keep them from overflowing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_wr <= '0;
       word_rd <= '0;
+      word_count <= '0;
       frame_wr <= '0;
       frame_rd <= '0;
       frame_count <= '0;
-      word_count <= '0;
     end else if (clear) begin
       word_wr <= '0;
       word_rd <= '0;
@@ -222,33 +194,33 @@ module rbx_xbar_channel
       frame_rd <= '0;
       frame_count <= '0;
     end else begin
-      if (rx_word_valid) begin
-        word_wr <= word_wr + 4'd1;
+      if (word_valid) begin
+        word_wr <= (word_wr == 3'(WORDS - 1)) ? 3'd0 : word_wr + 3'd1;
       end
       if (pop_word) begin
-        word_rd <= word_rd + 4'd1;
+        word_rd <= (word_rd == 3'(WORDS - 1)) ? 3'd0 : word_rd + 3'd1;
       end
-      if (rx_frame_valid) begin
-        frame_wr <= (frame_wr == 2'(FRAMES - 1)) ? 2'd0 : frame_wr + 2'd1;
+      word_count <= word_count + {3'd0, word_valid} - {3'd0, pop_word};
+      if (frame_valid) begin
+        frame_wr <= ~frame_wr;
       end
       if (pop_frame) begin
-        frame_rd <= (frame_rd == 2'(FRAMES - 1)) ? 2'd0 : frame_rd + 2'd1;
+        frame_rd <= ~frame_rd;
       end
-      frame_count <= frame_count + {1'b0, rx_frame_valid} - {1'b0, pop_frame};
-      word_count <= word_count + {3'd0, rx_word_valid} - {3'd0, pop_word};
+      frame_count <= frame_count + {1'b0, frame_valid} - {1'b0, pop_frame};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rx_word_valid) begin
-      words[word_wr[2:0]] <= rx_word;
+    if (word_valid) begin
+      words[word_wr] <= word;
     end
-    if (rx_frame_valid) begin
-      frame_metas[frame_wr] <= rx_meta;
-      frame_shareds[frame_wr] <= rx_shared;
-      frame_halves[frame_wr] <= rx_half;
-      frame_beats[frame_wr] <= rx_beats;
-      frame_needs[frame_wr] <= rx_need;
+    if (frame_valid) begin
+      frame_metas[frame_wr] <= frame_meta;
+      frame_beat_counts[frame_wr] <= in_beats;
+      frame_needs[frame_wr] <= in_need;
+      frame_shareds[frame_wr] <= frame_shared;
+      frame_halves[frame_wr] <= frame_half;
     end
   end
 
@@ -330,8 +302,8 @@ module rbx_xbar_channel
   // check the credit and start rules
   assert property (@(posedge clk) disable iff (!rst_n || clear) !underflow);
   assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   !(rx_word_valid && word_count == 4'(WORDS) && !pop_word));
+                   !(word_valid && word_count == 4'(WORDS) && !pop_word));
   assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   !(rx_frame_valid && frame_count == 2'(FRAMES) && !pop_frame));
+                   !(frame_valid && frame_count == 2'(FRAMES) && !pop_frame));
 
 endmodule

@@ -9,7 +9,7 @@ module rbx_buffer_tb;
   localparam int CAPACITY_BEATS = 512;
   localparam int ENTRIES = 32;
   localparam int LAG_BEATS = 240;
-  localparam int WORD_CREDITS = 8;
+  localparam int WORD_CREDITS = 7;
 
   localparam int STOP = 0;
   localparam int TAKE = 1;
@@ -153,8 +153,8 @@ module rbx_buffer_tb;
     meta.bytes = 11'((frame.beats - 1) * 8 + frame.last_bytes);
     meta.seq = 16'(frame.id);
     meta.path = 4'(frame.id >> 16);
-    meta.lsdu = 12'(frame.beats * 8 - 20);
     meta.vlan = frame.id[0];
+    meta.lsdu = 12'(meta.bytes) - 12'd16 - (meta.vlan ? 12'd4 : 12'd0);
     return meta;
   endfunction
 
@@ -691,15 +691,15 @@ module rbx_buffer_tb;
     end
     wait_status(LAN_A, 40, 2000);
     wait_cycles(50);
-    // Each reader reads its word credits ahead, which finishes the first two frames.
+    // Each reader reads its word credits ahead, which finishes the first frames.
     stored = 0;
     for (int k = 0; k < 40; k++) begin
       stored += stored_of[ids[k]];
-      if (stored_of[ids[k]] != (k < ENTRIES + 2)) begin
+      if (stored_of[ids[k]] != (k < ENTRIES + WORD_CREDITS / 4)) begin
         fail($sformatf("entries: frame %0d stored %0d", k + 1, stored_of[ids[k]]));
       end
     end
-    $display("  stored %0d of 40 (%0d entries and 2 frames read ahead)", stored, ENTRIES);
+    $display("  stored %0d of 40 (%0d entries and %0d frames read ahead)", stored, ENTRIES, WORD_CREDITS / 4);
     set_modes(TAKE, TAKE, TAKE, TAKE);
     wait_drain("entries", 3000);
   endtask
