@@ -87,7 +87,7 @@ set ways {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {$master eq $buffer_sram && [regexp {u_buf_(ring_a|ring_b|lan_a|lan_b)\..*\[(\d+)\][^\[]*$} $name -> port index]} {
+  if {$master eq $buffer_sram && [regexp {u_buffer_(ring_a|ring_b|lan_a|lan_b)\..*\[(\d+)\][^\[]*$} $name -> port index]} {
     dict set buffers $port $index $inst
   } elseif {$master eq $table_sram && [regexp {u_ddt_(ring|lan)\..*\[(\d+)\][^\[]*$} $name -> side index]} {
     dict set ways $side $index $inst

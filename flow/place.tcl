@@ -25,15 +25,3 @@ repair_timing -setup
 detailed_placement
 check_placement
 write_stage 3_place
-
-# Report timing at the slow corner, with scan flops, derates and uncertainty in
-estimate_parasitics -placement
-set reports $build_dir/reports
-file mkdir $reports
-report_worst_slack -max -digits 3 > $reports/3_place_wns.txt
-report_tns -digits 3 >> $reports/3_place_wns.txt
-report_worst_slack -min -digits 3 >> $reports/3_place_wns.txt
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $reports/3_place_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/3_place_hold.txt
-report_design_area > $reports/3_place_area.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt

@@ -99,7 +99,7 @@ set ways {}
 foreach macro $macros {
   set name [string map {\\ {}} [$macro getName]]
   set box [$macro getBBox]
-  if {[regexp {u_buf_(ring_a|ring_b|lan_a|lan_b)\..*\[(\d+)\][^\[]*$} $name -> port index]} {
+  if {[regexp {u_buffer_(ring_a|ring_b|lan_a|lan_b)\..*\[(\d+)\][^\[]*$} $name -> port index]} {
     set expected [expr {$index < 2 ? "R0" : "MX"}]
     if {[$macro getOrient] ne $expected} {
       lappend wrong "$name is [$macro getOrient], not $expected"
