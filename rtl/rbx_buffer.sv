@@ -111,8 +111,6 @@ module rbx_buffer
   logic [1:0]   turn;
   logic         grant_b;
   logic         grant_a;
-  logic         read_b;
-  logic         read_a;
   logic         collide;
   logic [1:0]   reader_b;
   logic [1:0]   reader_a;
@@ -272,9 +270,11 @@ module rbx_buffer
   end
 
   // release the oldest frame once every reader has passed it
+  // No descriptor may wait for its launch, so that an entry is never reused before it is read.
   assign release_bytes = entry_bytes[release_ptr[4:0]];
   assign release_ok = (release_ptr != commit_ptr) & (finish_ptr[0] != release_ptr) &
-                      (finish_ptr[1] != release_ptr) & (finish_ptr[2] != release_ptr);
+                      (finish_ptr[1] != release_ptr) & (finish_ptr[2] != release_ptr) &
+                      (meta_wait == 3'b000);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -415,11 +415,9 @@ module rbx_buffer
   // after a gap; the reader then needs the lower half alone, and the next frame reads
   // the word again.
   assign collide = write_valid & (write_word == request_word[reader_b]);
-  assign read_b = grant_b;
-  assign read_a = grant_a;
 
   for (genvar r = 0; r < 3; r++) begin : g_grant
-    assign grant[r] = (read_b & (reader_b == 2'(r))) | (read_a & (reader_a == 2'(r)));
+    assign grant[r] = (grant_b & (reader_b == 2'(r))) | (grant_a & (reader_a == 2'(r)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -449,12 +447,12 @@ module rbx_buffer
       tag_a_valid <= '0;
       tag_b_valid <= '0;
     end else begin
-      a_men_q <= write_valid ? {{2{write_halves[1]}}, {2{write_halves[0]}}} : {4{read_a}};
+      a_men_q <= write_valid ? {{2{write_halves[1]}}, {2{write_halves[0]}}} : {4{grant_a}};
       a_wen_q <= write_valid;
-      a_ren_q <= ~write_valid & read_a;
-      b_men_q <= {4{read_b}} & ~({4{collide}} & {{2{write_halves[1]}}, {2{write_halves[0]}}});
-      tag_a_valid <= {tag_a_valid[1:0], read_a};
-      tag_b_valid <= {tag_b_valid[1:0], read_b};
+      a_ren_q <= ~write_valid & grant_a;
+      b_men_q <= {4{grant_b}} & ~({4{collide}} & {{2{write_halves[1]}}, {2{write_halves[0]}}});
+      tag_a_valid <= {tag_a_valid[1:0], grant_a};
+      tag_b_valid <= {tag_b_valid[1:0], grant_b};
     end
   end
 
@@ -624,7 +622,7 @@ module rbx_buffer
 
   // check that a read never meets a write of the lower half it needs
   assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   !(read_b && collide && write_halves[0]));
+                   !(grant_b && collide && write_halves[0]));
 
   // check the status queue against the ingress commits
   assert property (@(posedge clk) disable iff (!rst_n || clear) !(bc_valid && status_empty));

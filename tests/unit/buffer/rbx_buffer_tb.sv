@@ -636,7 +636,7 @@ module rbx_buffer_tb;
     wait_cycles(2);
   endtask
 
-  // frames that fill the buffer: beat packing holds 13 of 39 beats, word packing 12
+  // frames that fill the buffer: beat packing holds 13 frames of 39 beats, word packing 12
   task automatic test_packing();
     int ids [14];
     int stored;
@@ -699,7 +699,8 @@ module rbx_buffer_tb;
         fail($sformatf("entries: frame %0d stored %0d", k + 1, stored_of[ids[k]]));
       end
     end
-    $display("  stored %0d of 40 (%0d entries and %0d frames read ahead)", stored, ENTRIES, WORD_CREDITS / 4);
+    $display("  stored %0d of 40: %0d entries in use, %0d frame(s) finished by the read-ahead",
+             stored, ENTRIES, WORD_CREDITS / 4);
     set_modes(TAKE, TAKE, TAKE, TAKE);
     wait_drain("entries", 3000);
   endtask

@@ -8,7 +8,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 echo "building the buffer testbench"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -fno-inline -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module rbx_buffer_tb -Mdir "$build/obj" -o rbx_buffer_tb \
   rtl/rbx_pkg.sv rtl/rbx_sram_2p.sv rtl/rbx_bist_collar.sv \
   rtl/rbx_buffer_writer.sv rtl/rbx_buffer_reader.sv rtl/rbx_buffer.sv \
