@@ -1,0 +1,1582 @@
+// Thomsonite-RBX top-level testbench
+`timescale 1ns/1ps
+
+module thomsonite_rbx_tb;
+  import rbx_tb_pkg::*;
+
+  // reset lengths, the specification's minimums
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXIL_RESET_CYCLES = 4;
+  localparam int TAP_RESET_TCKS = 2;
+
+  localparam real TCK_PERIOD_NS = 50.0;
+  localparam int WATCHDOG_CYCLES = 600000;
+
+  real   period_ns;
+  string test;
+  int    seed;
+  bit    checks_on;
+  bit    expect_no_overflow;
+  bit    expect_no_skip;
+  int    seq_counter;
+  int    avoid_netid;
+  int    set_lo;
+  int    set_hi;
+
+  // clocks and resets
+  logic clk;
+  logic axil_clk;
+  logic tap_tck;
+  logic rst_n;
+
+  // streams, indexed by port number
+  logic [63:0] rx_tdata [4];
+  logic [7:0]  rx_tkeep [4];
+  logic        rx_tlast [4];
+  logic        rx_tuser [4];
+  logic        rx_tvalid [4];
+  logic        rx_tready [4];
+  logic [63:0] tx_tdata [4];
+  logic [7:0]  tx_tkeep [4];
+  logic        tx_tlast [4];
+  logic        tx_tuser [4];
+  logic        tx_tvalid [4];
+  logic        tx_tready [4];
+
+  // AXI4-Lite
+  logic        axil_rst_n;
+  logic [11:0] axil_awaddr;
+  logic        axil_awvalid;
+  logic        axil_awready;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_wvalid;
+  logic        axil_wready;
+  logic [1:0]  axil_bresp;
+  logic        axil_bvalid;
+  logic        axil_bready;
+  logic [11:0] axil_araddr;
+  logic        axil_arvalid;
+  logic        axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+  logic        axil_rvalid;
+  logic        axil_rready;
+
+  // TAP and scan
+  logic        tap_tms;
+  logic        tap_tdi;
+  logic        tap_tdo;
+  logic        tap_tdo_en;
+  logic        tap_trst_n;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // background traffic per receive port
+  bit traffic_on [4];
+  int traffic_load [4];
+  int traffic_min [4];
+  int traffic_max [4];
+  int traffic_vlan [4];
+
+  thomsonite_rbx dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ring_a_rx_tdata   (rx_tdata[0]),
+    .ring_a_rx_tkeep   (rx_tkeep[0]),
+    .ring_a_rx_tlast   (rx_tlast[0]),
+    .ring_a_rx_tuser   (rx_tuser[0]),
+    .ring_a_rx_tvalid  (rx_tvalid[0]),
+    .ring_a_rx_tready  (rx_tready[0]),
+    .ring_a_tx_tdata   (tx_tdata[0]),
+    .ring_a_tx_tkeep   (tx_tkeep[0]),
+    .ring_a_tx_tlast   (tx_tlast[0]),
+    .ring_a_tx_tuser   (tx_tuser[0]),
+    .ring_a_tx_tvalid  (tx_tvalid[0]),
+    .ring_a_tx_tready  (tx_tready[0]),
+    .ring_b_rx_tdata   (rx_tdata[1]),
+    .ring_b_rx_tkeep   (rx_tkeep[1]),
+    .ring_b_rx_tlast   (rx_tlast[1]),
+    .ring_b_rx_tuser   (rx_tuser[1]),
+    .ring_b_rx_tvalid  (rx_tvalid[1]),
+    .ring_b_rx_tready  (rx_tready[1]),
+    .ring_b_tx_tdata   (tx_tdata[1]),
+    .ring_b_tx_tkeep   (tx_tkeep[1]),
+    .ring_b_tx_tlast   (tx_tlast[1]),
+    .ring_b_tx_tuser   (tx_tuser[1]),
+    .ring_b_tx_tvalid  (tx_tvalid[1]),
+    .ring_b_tx_tready  (tx_tready[1]),
+    .lan_a_rx_tdata    (rx_tdata[2]),
+    .lan_a_rx_tkeep    (rx_tkeep[2]),
+    .lan_a_rx_tlast    (rx_tlast[2]),
+    .lan_a_rx_tuser    (rx_tuser[2]),
+    .lan_a_rx_tvalid   (rx_tvalid[2]),
+    .lan_a_rx_tready   (rx_tready[2]),
+    .lan_a_tx_tdata    (tx_tdata[2]),
+    .lan_a_tx_tkeep    (tx_tkeep[2]),
+    .lan_a_tx_tlast    (tx_tlast[2]),
+    .lan_a_tx_tuser    (tx_tuser[2]),
+    .lan_a_tx_tvalid   (tx_tvalid[2]),
+    .lan_a_tx_tready   (tx_tready[2]),
+    .lan_b_rx_tdata    (rx_tdata[3]),
+    .lan_b_rx_tkeep    (rx_tkeep[3]),
+    .lan_b_rx_tlast    (rx_tlast[3]),
+    .lan_b_rx_tuser    (rx_tuser[3]),
+    .lan_b_rx_tvalid   (rx_tvalid[3]),
+    .lan_b_rx_tready   (rx_tready[3]),
+    .lan_b_tx_tdata    (tx_tdata[3]),
+    .lan_b_tx_tkeep    (tx_tkeep[3]),
+    .lan_b_tx_tlast    (tx_tlast[3]),
+    .lan_b_tx_tuser    (tx_tuser[3]),
+    .lan_b_tx_tvalid   (tx_tvalid[3]),
+    .lan_b_tx_tready   (tx_tready[3]),
+    .axil_clk          (axil_clk),
+    .axil_rst_n        (axil_rst_n),
+    .axil_awaddr       (axil_awaddr),
+    .axil_awvalid      (axil_awvalid),
+    .axil_awready      (axil_awready),
+    .axil_wdata        (axil_wdata),
+    .axil_wstrb        (axil_wstrb),
+    .axil_wvalid       (axil_wvalid),
+    .axil_wready       (axil_wready),
+    .axil_bresp        (axil_bresp),
+    .axil_bvalid       (axil_bvalid),
+    .axil_bready       (axil_bready),
+    .axil_araddr       (axil_araddr),
+    .axil_arvalid      (axil_arvalid),
+    .axil_arready      (axil_arready),
+    .axil_rdata        (axil_rdata),
+    .axil_rresp        (axil_rresp),
+    .axil_rvalid       (axil_rvalid),
+    .axil_rready       (axil_rready),
+    .tap_tck           (tap_tck),
+    .tap_tms           (tap_tms),
+    .tap_tdi           (tap_tdi),
+    .tap_tdo           (tap_tdo),
+    .tap_tdo_en        (tap_tdo_en),
+    .tap_trst_n        (tap_trst_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // MACs, register master and TAP driver
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    rbx_tb_source u_source (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .checks_on (checks_on),
+      .port      (2'(p)),
+      .tdata     (rx_tdata[p]),
+      .tkeep     (rx_tkeep[p]),
+      .tlast     (rx_tlast[p]),
+      .tuser     (rx_tuser[p]),
+      .tvalid    (rx_tvalid[p]),
+      .tready    (rx_tready[p])
+    );
+
+    rbx_tb_sink u_sink (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .checks_on (checks_on),
+      .port      (2'(p)),
+      .tdata     (tx_tdata[p]),
+      .tkeep     (tx_tkeep[p]),
+      .tlast     (tx_tlast[p]),
+      .tuser     (tx_tuser[p]),
+      .tvalid    (tx_tvalid[p]),
+      .tready    (tx_tready[p])
+    );
+  end
+
+  rbx_tb_axil u_axil (
+    .clk        (axil_clk),
+    .core_rst_n (rst_n),
+    .checks_on  (checks_on),
+    .rst_n      (axil_rst_n),
+    .awaddr     (axil_awaddr),
+    .awvalid    (axil_awvalid),
+    .awready    (axil_awready),
+    .wdata      (axil_wdata),
+    .wstrb      (axil_wstrb),
+    .wvalid     (axil_wvalid),
+    .wready     (axil_wready),
+    .bresp      (axil_bresp),
+    .bvalid     (axil_bvalid),
+    .bready     (axil_bready),
+    .araddr     (axil_araddr),
+    .arvalid    (axil_arvalid),
+    .arready    (axil_arready),
+    .rdata      (axil_rdata),
+    .rresp      (axil_rresp),
+    .rvalid     (axil_rvalid),
+    .rready     (axil_rready)
+  );
+
+  rbx_tb_tap u_tap (
+    .tck    (tap_tck),
+    .tms    (tap_tms),
+    .tdi    (tap_tdi),
+    .trst_n (tap_trst_n),
+    .tdo    (tap_tdo),
+    .tdo_en (tap_tdo_en)
+  );
+
+  // core clock with the register clock at half rate on alternate rising edges
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.4;
+    clk = 1'b0;
+    axil_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axil_clk = !axil_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // TCK, asynchronous to both
+  initial begin
+    tap_tck = 1'b0;
+    #(17.3);
+    forever #(TCK_PERIOD_NS / 2.0) tap_tck = !tap_tck;
+  end
+
+  // core cycle count, stable at every rising edge
+  always @(negedge clk) begin
+    if (env != null) env.cyc++;
+  end
+
+  // keep each enabled port supplied with unique frames
+  always @(posedge clk) begin
+    if (env != null) begin
+      for (int p = 0; p < 4; p++) begin
+        if (traffic_on[p] && env.stim_q[p].size() < 2) begin
+          env.push(p, unique_frame(p, int'(env.range(traffic_min[p], traffic_max[p])),
+                                   int'(env.range(1, 100)) <= traffic_vlan[p], traffic_load[p]));
+        end
+      end
+    end
+  end
+
+  // frame construction
+
+  function automatic int beats_of(int len);
+    return (len + 7) / 8;
+  endfunction
+
+  function automatic int gap_for(int len, int load);
+    int idle;
+    if (load >= 100) return 0;
+    idle = beats_of(len) * (100 - load) / load;
+    return int'(env.range(idle / 2, idle + idle / 2));
+  endfunction
+
+  function automatic int other_netid();
+    int n;
+    do begin
+      n = int'(env.range(1, 7));
+    end while (n == env.netid || n == avoid_netid);
+    return n;
+  endfunction
+
+  function automatic logic [15:0] ether_type();
+    case (env.rand32() % 4)
+      0: return 16'h0800;
+      1: return 16'h88B8;
+      2: return 16'h86DD;
+      default: return 16'h0806;
+    endcase
+  endfunction
+
+  // next unique key, with the table set chosen from set_lo to set_hi
+  function automatic void next_key(int p, output logic [47:0] sa, output logic [15:0] seq);
+    logic [7:0] set;
+    seq = seq_counter[15:0];
+    set = 8'(env.range(set_lo, set_hi));
+    sa = {8'h02, 8'h1B, 8'(seq_counter >> 16), 8'(p), 8'(env.rand32()), set ^ seq[7:0]};
+    seq_counter++;
+  endfunction
+
+  function automatic logic [47:0] dest();
+    return {8'(env.rand32() & 32'hFE), 8'h80, 32'(env.rand32())};
+  endfunction
+
+  function automatic bytes_t ring_bytes(int p, int len, bit vlan);
+    logic [47:0] sa;
+    logic [15:0] seq;
+    next_key(p, sa, seq);
+    return build_hsr(dest(), sa, vlan, 16'(env.rand32()) & 16'hEFFF, {3'(other_netid()), 1'(env.rand32())}, seq,
+                     ether_type(), len, env.rand32());
+  endfunction
+
+  function automatic bytes_t lan_bytes(int p, int len, bit vlan);
+    logic [47:0] sa;
+    logic [15:0] seq;
+    next_key(p, sa, seq);
+    return build_prp(dest(), sa, vlan, 16'(env.rand32()) & 16'hEFFF, (p == LAN_A) ? 4'hA : 4'hB, seq,
+                     ether_type(), len, env.rand32());
+  endfunction
+
+  // arguments go through variables, since Verilator loses a function's result passed straight
+  // to a constructor
+  function automatic Stim unique_frame(int p, int len, bit vlan, int load);
+    Stim s;
+    bytes_t data;
+    int idle;
+    if (p == RING_A || p == RING_B) data = ring_bytes(p, len, vlan);
+    else data = lan_bytes(p, len, vlan);
+    idle = gap_for(len, load);
+    s = new(data, idle);
+    return s;
+  endfunction
+
+  // the LAN B copy of a LAN A frame
+  function automatic bytes_t other_lan_copy(bytes_t f);
+    bytes_t r;
+    int n;
+    r = f;
+    n = r.size();
+    r[n-8] = {(r[n-8][7:4] == 4'hA) ? 4'hB : 4'hA, r[n-8][3:0]};
+    return with_fcs(r);
+  endfunction
+
+  function automatic bytes_t refresh(bytes_t f);
+    return with_fcs(f);
+  endfunction
+
+  // helpers
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic push_at(input int p, input bytes_t f, input int when, input bit user = 0, input int must = -1);
+    Stim s;
+    s = new(f, 0, user);
+    s.not_before = when;
+    s.must = must;
+    env.push(p, s);
+  endtask
+
+  task automatic push_now(input int p, input bytes_t f, input int idle = 0, input bit user = 0);
+    Stim s;
+    s = new(f, idle, user);
+    env.push(p, s);
+  endtask
+
+  task automatic traffic(input int p, input int load, input int min_len, input int max_len, input int vlan_pct);
+    traffic_load[p] = load;
+    traffic_min[p] = min_len;
+    traffic_max[p] = max_len;
+    traffic_vlan[p] = vlan_pct;
+    traffic_on[p] = 1;
+  endtask
+
+  task automatic traffic_off();
+    for (int p = 0; p < 4; p++) traffic_on[p] = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    bit done;
+    int used;
+    u_axil.write(addr, data, 0, done, used);
+    if (!done) env.error($sformatf("register write to %03h did not complete", addr));
+    if (addr == REG_CTRL) env.netid = int'(data[2:0]);
+    if (addr == REG_STALL) env.stall_limit = int'(data[15:0]);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit done;
+    int used;
+    u_axil.read(addr, data, 0, done, used);
+    if (!done) env.error($sformatf("register read of %03h did not complete", addr));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) env.error($sformatf("register %s (%03h) reads %08h, expected %08h", name, addr, data, value));
+  endtask
+
+  function automatic logic [11:0] counter_address(int p, int k);
+    return REG_COUNTER + 12'(32 * p + 4 * k);
+  endfunction
+
+  task automatic wait_ports_open(input int limit = 6000);
+    int waited;
+    waited = 0;
+    while (!(rx_tready[0] === 1'b1 && rx_tready[1] === 1'b1 && rx_tready[2] === 1'b1 && rx_tready[3] === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        env.error($sformatf("receive ports still closed %0d cycles after reset or MBIST (rx_tready %b%b%b%b)", limit,
+                            rx_tready[0], rx_tready[1], rx_tready[2], rx_tready[3]));
+        return;
+      end
+    end
+  endtask
+
+  // wait until nothing is offered and every frame due has been sent
+  task automatic drain(input int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!env.sources_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(250);
+    while (env.pending_must() != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) env.error($sformatf("traffic not drained after %0d cycles, %0d frames still due", limit, env.pending_must()));
+    cycles(400);
+  endtask
+
+  // one small frame per port, taken as the first frame after a reset and so discarded
+  task automatic send_primers();
+    for (int p = 0; p < 4; p++) begin
+      push_now(p, (p < 2) ? ring_bytes(p, 64, 0) : lan_bytes(p, 64, 0));
+    end
+    cycles(40);
+  endtask
+
+  // core reset of the given length, released at a register clock edge
+  task automatic core_reset(input int length);
+    @(posedge axil_clk);
+    rst_n <= 1'b0;
+    env.core_reset_begin();
+    repeat (length) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic core_reset_done();
+    cycles(2);
+    env.core_reset_end();
+  endtask
+
+  // every reset at its minimum, then wait for the ports
+  task automatic bring_up();
+    checks_on = 1;
+    env.core_reset_begin();
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      u_axil.reset_pulse(AXIL_RESET_CYCLES);
+      begin
+        u_tap.reset_pin(TAP_RESET_TCKS);
+        u_tap.idle(2);
+      end
+    join
+    core_reset_done();
+    wait_ports_open();
+  endtask
+
+  // counters against the bench's own counts since the last core reset
+  task automatic check_counters(input string when);
+    logic [31:0] v [4][8];
+    int lan_dups;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8; k++) reg_read(counter_address(p, k), v[p][k]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      string n;
+      n = port_name(p);
+      if (v[p][EV_RX_FRAME] != env.cnt[p][EV_RX_FRAME] && v[p][EV_RX_FRAME] != env.rx_all[p]) begin
+        env.error($sformatf("%s: %s RX_FRAME counter %0d, expected %0d good frames or %0d frames in all",
+                            when, n, v[p][EV_RX_FRAME], env.cnt[p][EV_RX_FRAME], env.rx_all[p]));
+      end
+      if (v[p][EV_RX_FCS] != env.cnt[p][EV_RX_FCS]) begin
+        env.error($sformatf("%s: %s RX_FCS counter %0d, expected %0d", when, n, v[p][EV_RX_FCS], env.cnt[p][EV_RX_FCS]));
+      end
+      if (v[p][EV_RX_MALFORMED] != env.cnt[p][EV_RX_MALFORMED]) begin
+        env.error($sformatf("%s: %s RX_MALFORMED counter %0d, expected %0d", when, n, v[p][EV_RX_MALFORMED],
+                            env.cnt[p][EV_RX_MALFORMED]));
+      end
+      if (v[p][EV_RX_OWN] != env.cnt[p][EV_RX_OWN]) begin
+        env.error($sformatf("%s: %s RX_OWN counter %0d, expected %0d", when, n, v[p][EV_RX_OWN], env.cnt[p][EV_RX_OWN]));
+      end
+      if (p >= LAN_A && (v[p][EV_RX_DUP] < env.dup_lo[p] || v[p][EV_RX_DUP] > env.dup_hi[p])) begin
+        env.error($sformatf("%s: %s RX_DUP counter %0d, expected %0d to %0d", when, n, v[p][EV_RX_DUP], env.dup_lo[p], env.dup_hi[p]));
+      end
+      if (p < LAN_A && v[p][EV_RX_DUP] > env.ring_dup_cand[p]) begin
+        env.error($sformatf("%s: %s RX_DUP counter %0d, but only %0d frames were copies", when, n, v[p][EV_RX_DUP],
+                            env.ring_dup_cand[p]));
+      end
+      if (expect_no_overflow && v[p][EV_RX_OVERFLOW] != 0) begin
+        env.error($sformatf("%s: %s RX_OVERFLOW counter %0d, expected 0", when, n, v[p][EV_RX_OVERFLOW]));
+      end
+      if (v[p][EV_TX_FRAME] != env.tx_good[p] && v[p][EV_TX_FRAME] != env.tx_all[p]
+          && v[p][EV_TX_FRAME] != env.tx_all[p] - env.closing_seen[p]) begin
+        env.error($sformatf("%s: %s TX_FRAME counter %0d, expected %0d good frames or %0d frames in all",
+                            when, n, v[p][EV_TX_FRAME], env.tx_good[p], env.tx_all[p]));
+      end
+      if (expect_no_skip && v[p][EV_TX_SKIP] != 0) begin
+        env.error($sformatf("%s: %s TX_SKIP counter %0d, expected 0", when, n, v[p][EV_TX_SKIP]));
+      end
+      $display("NOTE %s: %s counters %0d %0d %0d %0d %0d %0d %0d %0d", when, n, v[p][0], v[p][1], v[p][2], v[p][3],
+               v[p][4], v[p][5], v[p][6], v[p][7]);
+    end
+    lan_dups = int'(v[LAN_A][EV_RX_DUP] + v[LAN_B][EV_RX_DUP]);
+    if (lan_dups != env.lan_dup_total) begin
+      env.error($sformatf("%s: LAN RX_DUP counters add to %0d, expected %0d", when, lan_dups, env.lan_dup_total));
+    end
+  endtask
+
+  // MBIST status through the TAP: busy, done, fail and the fail bits
+  task automatic tap_mbist_status(output logic [24:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    u_tap.ir_scan(4'h9, captured);
+    u_tap.dr_scan(25, 64'd0, out);
+    status = out[24:0];
+  endtask
+
+  task automatic tap_idcode_check(input string when);
+    logic [63:0] out;
+    u_tap.dr_scan(32, 64'hFFFF_FFFF, out);
+    if (out[31:0] !== IDCODE_VALUE) begin
+      env.error($sformatf("%s: IDCODE reads %08h, expected %08h", when, out[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  // wait for MBIST to end through the status register
+  task automatic wait_mbist_register(input string how, input int limit);
+    logic [31:0] status;
+    logic [31:0] fails;
+    int polls;
+    int open_busy;
+    bit busy_seen;
+    polls = 0;
+    busy_seen = 0;
+    open_busy = 0;
+    do begin
+      cycles(200);
+      reg_read(REG_STATUS, status);
+      if (status[2]) busy_seen = 1;
+
+      // ports close at the next frame boundary, so they may still show open at one poll
+      open_busy = (status[2] && status[0]) ? open_busy + 1 : 0;
+      if (open_busy == 2) env.error($sformatf("%s: STATUS shows PORTS_OPEN with MBIST_BUSY over 200 cycles (%08h)", how, status));
+      polls++;
+    end while ((status[2] || !status[3]) && polls < limit);
+    if (polls >= limit) begin
+      env.error($sformatf("%s: MBIST not done after %0d polls (STATUS %08h)", how, polls, status));
+      return;
+    end
+    if (status[4]) env.error($sformatf("%s: STATUS shows MBIST_FAIL (%08h)", how, status));
+    reg_read(REG_MBIST_FAIL, fails);
+    if (fails !== 32'd0) env.error($sformatf("%s: MBIST_FAIL reads %08h, expected 0 with fault-free memories", how, fails));
+    $display("NOTE %s: MBIST done, STATUS %08h, busy %s", how, status, busy_seen ? "seen" : "not seen between polls");
+  endtask
+
+  // finish with a verdict as the last line
+  task automatic finish_run();
+    env.final_check();
+    $display("NOTE %s: %0d frames matched, %0d errors", test, env.matched_total, env.errors);
+    $display("FIGURE cycles %0d", env.cyc);
+    if (env.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test, env.errors);
+    $finish;
+  endtask
+
+  // runs
+
+  // minimum frames at line rate on every port, every frame unique
+  task automatic run_workload();
+    real start_ns;
+    real end_ns;
+    real pct;
+    real lowest;
+    bring_up();
+    env.lan_must = 0;
+    env.ring_must = 0;
+    expect_no_overflow = 0;
+    expect_no_skip = 0;
+    send_primers();
+    for (int p = 0; p < 4; p++) traffic(p, 100, 64, 64, 0);
+    env.window_start = env.cyc + 400;
+    env.window_end = env.window_start + 2400;
+    while (env.cyc < env.window_start) @(posedge clk);
+    start_ns = $realtime;
+    while (env.cyc < env.window_end) @(posedge clk);
+    end_ns = $realtime;
+    traffic_off();
+    lowest = 100.0;
+    for (int p = 0; p < 4; p++) begin
+      pct = 100.0 * env.busy[p] / (env.window_end - env.window_start);
+      $display("NOTE %s transmit occupancy %0.2f%% (%0d of %0d cycles)", port_name(p), pct, env.busy[p],
+               env.window_end - env.window_start);
+      if (pct < lowest) lowest = pct;
+    end
+    $display("FIGURE line_rate_pct %0.2f", lowest);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+    if (lowest < 99.0) env.error($sformatf("lowest transmit occupancy %0.2f%% is under the 99%% goal", lowest));
+    drain();
+    check_counters("after the workload");
+  endtask
+
+  // ring to ring with no contention, then single translated frames
+  task automatic run_latency();
+    int lengths [8];
+    int worst [2];
+    lengths = '{64, 64, 65, 72, 128, 333, 1528, 64};
+    bring_up();
+    send_primers();
+    cycles(100);
+    for (int x = 0; x < 2; x++) begin
+      env.latency_max = 0;
+      env.latency_samples = 0;
+      env.latency_on = 1;
+      for (int i = 0; i < 8; i++) begin
+        push_now(x, ring_bytes(x, lengths[i], i == 3));
+        cycles(beats_of(lengths[i]) + 120);
+      end
+      env.latency_on = 0;
+      cycles(100);
+      worst[x] = env.latency_max;
+      if (env.latency_samples != 8) env.error($sformatf("%s to %s: %0d of 8 frames seen for the latency",
+                                                         port_name(x), port_name(1 - x), env.latency_samples));
+      $display("NOTE %s to %s pass-through %0d cycles at most", port_name(x), port_name(1 - x), worst[x]);
+    end
+    $display("FIGURE passthrough_cycles %0d", (worst[0] > worst[1]) ? worst[0] : worst[1]);
+    if (worst[0] > 11 || worst[1] > 11) env.error($sformatf("pass-through %0d cycles is over the 11-cycle goal",
+                                                              (worst[0] > worst[1]) ? worst[0] : worst[1]));
+
+    // translation both ways, with and without VLAN, short to longest
+    for (int i = 0; i < 8; i++) begin
+      push_now(LAN_A, lan_bytes(LAN_A, lengths[i], i % 2), 30);
+      push_now(LAN_B, lan_bytes(LAN_B, lengths[7 - i], i % 3 == 0), 30);
+      push_now(RING_A, ring_bytes(RING_A, lengths[7 - i], i % 2), 30);
+      push_now(RING_B, ring_bytes(RING_B, lengths[i], i % 3 == 1), 30);
+    end
+    drain();
+    check_counters("after single frames");
+  endtask
+
+  // copies of one frame from both sides, in either order and in the same cycle
+  task automatic run_duplicates();
+    int base;
+    int offset;
+    int step;
+    int len;
+    bytes_t f;
+    bytes_t g;
+    bring_up();
+    send_primers();
+    cycles(60);
+
+    // ring copies, relative start from -12 to +12 cycles and back
+    $display("NOTE ring copies at every relative cycle");
+    base = env.cyc + 30;
+    offset = -12;
+    step = 1;
+    for (int i = 0; i < 100; i++) begin
+      len = (i % 7 == 3) ? 128 : 64;
+      f = ring_bytes(RING_A, len, i % 5 == 2);
+      push_at(RING_A, f, base + 13);
+      push_at(RING_B, f, base + 13 + offset);
+      base = base + beats_of(len) + 6;
+      if (offset == 12) step = -1;
+      if (offset == -12) step = 1;
+      offset = offset + step;
+    end
+    drain();
+
+    // LAN copies, racing and with a clear winner
+    $display("NOTE LAN copies at every relative cycle");
+    base = env.cyc + 30;
+    offset = -12;
+    step = 1;
+    for (int i = 0; i < 60; i++) begin
+      len = (i % 4 == 1) ? 200 : 64;
+      f = lan_bytes(LAN_A, len, i % 6 == 0);
+      g = other_lan_copy(f);
+      if (i % 10 == 9) begin
+        push_at(LAN_A, f, base + 70);
+        push_at(LAN_B, g, base + 70 + ((i % 20 == 9) ? 60 : -60));
+        base = base + 140;
+      end
+      else begin
+        push_at(LAN_A, f, base + 13);
+        push_at(LAN_B, g, base + 13 + offset);
+        base = base + 2 * beats_of(len) + 14;
+      end
+      if (offset == 12) step = -1;
+      if (offset == -12) step = 1;
+      offset = offset + step;
+    end
+    drain();
+
+    // copies across sides, far apart
+    $display("NOTE copies across the ring and LAN sides");
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] path;
+      int t;
+      f = lan_bytes((i % 2) ? LAN_B : LAN_A, 64 + 8 * i, i == 4);
+      push_now((i % 2) ? LAN_B : LAN_A, f);
+      cycles(300);
+      t = (get16(f, 12) == 16'h8100) ? 16 : 12;
+      path = {3'(other_netid()), 1'(i % 2)};
+      g = build_hsr(get48(f, 0), get48(f, 6), t == 16, get16(f, 14), path, get16(f, f.size() - 10), 16'h0800,
+                    f.size(), 77 + i);
+      push_now((i < 3) ? RING_A : RING_B, g);
+      cycles(300);
+      g = ring_bytes(RING_A, 96, 0);
+      push_now((i % 2) ? RING_B : RING_A, g);
+      cycles(300);
+      t = (get16(g, 12) == 16'h8100) ? 16 : 12;
+      f = build_prp(get48(g, 0), get48(g, 6), 0, 16'd0, (i < 3) ? 4'hA : 4'hB, get16(g, t + 4), 16'h0800,
+                    g.size(), 99 + i);
+      push_now((i < 3) ? LAN_A : LAN_B, f);
+      cycles(300);
+      push_now((i % 2) ? RING_B : RING_A, g);
+      cycles(300);
+    end
+    drain();
+
+    // same-cycle ring copies on both rings at full rate
+    $display("NOTE same-cycle ring copies at line rate");
+    env.lan_must = 0;
+    expect_no_overflow = 0;
+    expect_no_skip = 0;
+    base = env.cyc + 20;
+    for (int i = 0; i < 80; i++) begin
+      f = ring_bytes(RING_A, 64, 0);
+      push_at(RING_A, f, base);
+      push_at(RING_B, f, base);
+      base = base + 8;
+    end
+    drain();
+    env.lan_must = 1;
+    check_counters("after duplicates");
+  endtask
+
+  // own frames back after long laps into a full table, then short laps and expiry
+  task automatic run_returning();
+    bytes_t f;
+    bytes_t aged [$];
+    int stop;
+    bring_up();
+    send_primers();
+    cycles(60);
+
+    // LAN frames leave on both rings and return on the other ring port
+    $display("NOTE own frames on 1500-cycle laps while the tables fill");
+    env.loop_on = 1;
+    env.loop_own_only = 1;
+    env.loop_lap = 1500;
+    set_lo = 0;
+    set_hi = 255;
+    env.lan_must = 0;
+    env.ring_must = 0;
+    expect_no_overflow = 0;
+    expect_no_skip = 0;
+    traffic(RING_A, 50, 64, 64, 0);
+    traffic(RING_B, 50, 64, 64, 0);
+    traffic(LAN_A, 20, 64, 96, 10);
+    traffic(LAN_B, 20, 64, 96, 10);
+    cycles(6000);
+    traffic_off();
+    stop = env.cyc + env.loop_lap + 400;
+    while (env.cyc < stop) @(posedge clk);
+    env.loop_on = 0;
+    drain();
+    $display("NOTE %0d frames sent round the ring", env.looped);
+    if (env.looped < 100) env.error($sformatf("only %0d frames returned round the ring", env.looped));
+    env.lan_must = 1;
+    env.ring_must = 1;
+
+    // ring frames return after a short lap into sets that nothing else writes
+    $display("NOTE ring frames on 200-cycle laps");
+    env.loop_on = 1;
+    env.loop_own_only = 0;
+    env.loop_lap = 200;
+    for (int i = 0; i < 60; i++) begin
+      set_lo = 128 + i;
+      set_hi = 128 + i;
+      push_now((i % 2) ? RING_B : RING_A, ring_bytes((i % 2) ? RING_B : RING_A, 64 + 4 * (i % 9), i % 7 == 0), 12);
+    end
+    set_lo = 0;
+    set_hi = 127;
+    traffic(LAN_A, 10, 64, 64, 0);
+    traffic(LAN_B, 10, 64, 64, 0);
+    cycles(1200);
+    traffic_off();
+    cycles(400);
+    env.loop_on = 0;
+    drain();
+    set_lo = 0;
+    set_hi = 255;
+
+    // entries are forgotten after FORGET age ticks, and held before that
+    $display("NOTE expiry with a 64-cycle age tick");
+    reg_write(REG_AGE_TICK, 32'd64);
+    reg_write(REG_FORGET, 32'd3);
+    cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      f = (i < 4) ? ring_bytes(RING_A, 64, 0) : lan_bytes(LAN_B, 64, 0);
+      aged.push_back(f);
+      push_now((i < 4) ? RING_A : LAN_B, f, 10);
+      push_now((i < 4) ? RING_A : LAN_B, f, 10);
+      cycles(60);
+      push_now((i < 4) ? RING_B : LAN_A, (i < 4) ? f : other_lan_copy(f), 10);
+      cycles(20);
+    end
+    cycles(2600);
+    env.keys.delete();
+    foreach (aged[i]) push_now((i < 4) ? RING_A : LAN_B, aged[i], 10);
+    drain();
+    reg_write(REG_AGE_TICK, AGE_TICK_RESET);
+    reg_write(REG_FORGET, FORGET_RESET);
+    check_counters("after returning frames");
+  endtask
+
+  // frames with errors, each followed at once by good frames
+  task automatic run_errors();
+    bytes_t f;
+    bytes_t g;
+    int t;
+    int n;
+    bring_up();
+    send_primers();
+    cycles(60);
+    for (int x = 0; x < 2; x++) begin
+      $display("NOTE bad frames on %s", port_name(x));
+
+      // bad FCS and tuser: forwarded marked bad, not committed, so the good twin is delivered
+      f = ring_bytes(x, 100, 0);
+      g = f;
+      g[g.size() - 1] = g[g.size() - 1] ^ 8'h5A;
+      push_now(x, g);
+      push_now(x, ring_bytes(x, 64, 0), 20);
+      push_now(1 - x, f, 40);
+      f = ring_bytes(x, 64, 1);
+      push_now(x, f, 0, 1);
+      push_now(x, ring_bytes(x, 64, 0), 20);
+      push_now(x, f, 40);
+
+      // length and LSDU errors
+      push_now(x, build_hsr(dest(), 48'h021B_0000_0001 + 48'(x), 0, 16'd0, 4'h4, 16'h1000, 16'h0800, 60, 5));
+      push_now(x, ring_bytes(x, 64, 0));
+      push_now(x, build_hsr(dest(), 48'h021B_0000_0011 + 48'(x), 0, 16'd0, 4'h4, 16'h1001, 16'h0800, 40, 6));
+      push_now(x, ring_bytes(x, 64, 0));
+      push_now(x, build_hsr(dest(), 48'h021B_0000_0021 + 48'(x), 1, 16'd7, 4'h6, 16'h1002, 16'h0800, 1532, 7));
+      push_now(x, ring_bytes(x, 64, 0));
+      push_now(x, build_hsr(dest(), 48'h021B_0000_0031 + 48'(x), 0, 16'd0, 4'h6, 16'h1003, 16'h0800, 1600, 8));
+      push_now(x, ring_bytes(x, 64, 0), 20);
+      f = ring_bytes(x, 64, 0);
+      f[15] = f[15] + 8'd1;
+      push_now(x, refresh(f));
+      push_now(x, ring_bytes(x, 64, 0));
+      f = ring_bytes(x, 200, 1);
+      f[19] = f[19] - 8'd1;
+      push_now(x, refresh(f));
+      push_now(x, ring_bytes(x, 64, 0), 20);
+
+      // no HSR tag, plain and behind a VLAN tag
+      f = ring_bytes(x, 64, 0);
+      f[12] = 8'h08;
+      f[13] = 8'h00;
+      push_now(x, refresh(f));
+      push_now(x, ring_bytes(x, 64, 0));
+      f = ring_bytes(x, 80, 1);
+      f[16] = 8'h08;
+      f[17] = 8'h00;
+      push_now(x, refresh(f));
+      push_now(x, ring_bytes(x, 64, 0), 20);
+
+      // fragments that end before the tag, back to back with good frames
+      for (int k = 0; k < 4; k++) begin
+        push_now(x, truncate(ring_bytes(x, 64, 0), 8 + 4 * k));
+        push_now(x, ring_bytes(x, 64, 0));
+      end
+      push_now(x, truncate(ring_bytes(x, 64, 0), 8));
+      push_now(x, truncate(ring_bytes(x, 64, 0), 16));
+      push_now(x, ring_bytes(x, 64, 0), 20);
+
+      // own NetId
+      f = build_hsr(dest(), 48'h021B_0000_0041 + 48'(x), 0, 16'd0, {3'(env.netid), 1'b1}, 16'h2000 + 16'(x), 16'h0800, 64, 9);
+      push_now(x, f);
+      push_now(x, ring_bytes(x, 64, 0), 40);
+      drain();
+    end
+
+    for (int l = LAN_A; l <= LAN_B; l++) begin
+      $display("NOTE bad frames on %s", port_name(l));
+
+      // bad FCS and tuser: dropped, the later good copy still goes out
+      f = lan_bytes(l, 100, 0);
+      g = f;
+      g[30] = g[30] ^ 8'h01;
+      push_now(l, g);
+      push_now(l, lan_bytes(l, 64, 0), 20);
+      push_now(l, f, 60);
+      f = lan_bytes(l, 64, 1);
+      push_now(l, f, 0, 1);
+      push_now(l, lan_bytes(l, 64, 0), 20);
+      push_now((l == LAN_A) ? LAN_B : LAN_A, other_lan_copy(f), 60);
+
+      // length, trailer and LSDU errors
+      push_now(l, lan_bytes(l, 60, 0));
+      push_now(l, lan_bytes(l, 64, 0));
+      push_now(l, lan_bytes(l, 1532, 1));
+      push_now(l, lan_bytes(l, 64, 0));
+      f = lan_bytes(l, 64, 0);
+      n = f.size();
+      f[n-5] = 8'hFA;
+      push_now(l, refresh(f));
+      push_now(l, lan_bytes(l, 64, 0));
+      f = lan_bytes(l, 70, 0);
+      n = f.size();
+      f[n-8] = {4'hC, f[n-8][3:0]};
+      push_now(l, refresh(f));
+      push_now(l, lan_bytes(l, 64, 0));
+      f = lan_bytes(l, 70, 1);
+      n = f.size();
+      f[n-8] = {4'h0, f[n-8][3:0]};
+      push_now(l, refresh(f));
+      push_now(l, lan_bytes(l, 64, 0));
+      f = lan_bytes(l, 90, 0);
+      n = f.size();
+      f[n-7] = f[n-7] + 8'd2;
+      push_now(l, refresh(f));
+      push_now(l, lan_bytes(l, 64, 0));
+      f = lan_bytes(l, 90, 0);
+      n = f.size();
+      f[n-6] = 8'h08;
+      f[n-5] = 8'h00;
+      push_now(l, refresh(f));
+      push_now(l, lan_bytes(l, 64, 0), 20);
+
+      // fragments back to back with good frames
+      for (int k = 0; k < 3; k++) begin
+        push_now(l, truncate(lan_bytes(l, 64, 0), 8 + 8 * k));
+        push_now(l, lan_bytes(l, 64, 0));
+      end
+
+      // a valid frame whose trailer names the other LAN
+      f = lan_bytes(l, 80, 0);
+      push_now(l, other_lan_copy(f), 20);
+      drain();
+    end
+    check_counters("after bad frames");
+  endtask
+
+  // a port's buffer overflows while the twin arrives whole on the other side
+  task automatic run_overflow();
+    bytes_t k;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    key_t key;
+    bring_up();
+    send_primers();
+    cycles(60);
+    expect_no_overflow = 0;
+    reg_write(REG_STALL, 32'hFFFF);
+
+    for (int side = 0; side < 2; side++) begin
+      int from;
+      int twin;
+      int out0;
+      int out1;
+      from = side ? LAN_A : RING_A;
+      twin = side ? LAN_B : RING_B;
+      out0 = side ? RING_A : LAN_A;
+      out1 = side ? RING_B : LAN_B;
+      $display("NOTE %s buffer overflow with %s blocked", port_name(from), side ? "both rings" : "both LANs");
+      env.tx_hold[out0] = 1;
+      env.tx_hold[out1] = 1;
+      env.may_egress[out0] = 1;
+      env.may_egress[out1] = 1;
+
+      // fill the buffer with longest frames; the first fits and must still go out
+      for (int i = 0; i < 5; i++) begin
+        Stim s;
+        bytes_t filler;
+        filler = side ? lan_bytes(from, 1528, 0) : ring_bytes(from, 1528, 0);
+        s = new(filler, 2);
+        if (i == 0) s.must = 1;
+        env.push(from, s);
+      end
+      drain(8000);
+      reg_read(counter_address(from, EV_RX_OVERFLOW), overflow_before);
+
+      // the copy that meets the full buffer
+      k = side ? lan_bytes(from, 1528, 0) : ring_bytes(from, 1528, 0);
+      push_now(from, k);
+      cycles(beats_of(1528) + 60);
+      reg_read(counter_address(from, EV_RX_OVERFLOW), overflow_after);
+      if (overflow_after == overflow_before) begin
+        env.error($sformatf("%s: overflow not reached, RX_OVERFLOW stayed %0d with the buffer full", port_name(from), overflow_after));
+      end
+      else begin
+        if (side) void'(prp_key(k, key));
+        else void'(hsr_key(k, key));
+        env.frame_dropped(from, key);
+      end
+
+      // the twin arrives whole and must reach both outputs exactly once
+      env.may_egress[out0] = 0;
+      env.may_egress[out1] = 0;
+      if (side) push_now(twin, other_lan_copy(k));
+      else push_now(twin, k);
+      cycles(beats_of(1528) + 200);
+      env.tx_hold[out0] = 0;
+      env.tx_hold[out1] = 0;
+      drain();
+      $display("NOTE %s RX_OVERFLOW went from %0d to %0d", port_name(from), overflow_before, overflow_after);
+    end
+    reg_write(REG_STALL, STALL_RESET);
+    check_counters("after overflow");
+  endtask
+
+  // a MAC holds its first beat past the stall limit while the others keep flowing
+  task automatic run_stall();
+    logic [31:0] skips;
+    int unmatched;
+    bring_up();
+    send_primers();
+    cycles(60);
+    reg_write(REG_STALL, 32'd40);
+
+    // short holds under the limit on every port: nothing lost
+    $display("NOTE random holds under the stall limit");
+    for (int p = 0; p < 4; p++) env.tx_backoff_pct[p] = 30;
+    traffic(RING_A, 30, 64, 300, 20);
+    traffic(RING_B, 30, 64, 300, 20);
+    traffic(LAN_A, 10, 64, 200, 20);
+    traffic(LAN_B, 10, 64, 200, 20);
+    cycles(2000);
+    for (int p = 0; p < 4; p++) env.tx_backoff_pct[p] = 0;
+
+    // LAN A, then ring B, held for ten times the limit
+    expect_no_skip = 0;
+    for (int k = 0; k < 2; k++) begin
+      int held;
+      held = k ? RING_B : LAN_A;
+      $display("NOTE %s held past the stall limit", port_name(held));
+      env.may_egress[held] = 1;
+      foreach (env.expect_q[held][i]) env.expect_q[held][i].must = 0;
+      env.stall_ctx[held] = 1;
+      env.tx_hold[held] = 1;
+      cycles(400);
+      env.tx_hold[held] = 0;
+      cycles(200);
+      env.may_egress[held] = 0;
+      env.stall_ctx[held] = 0;
+      cycles(600);
+      if (env.closing_seen[held] == 0) env.error($sformatf("%s: no closing beat after the stall", port_name(held)));
+    end
+    traffic_off();
+    drain();
+
+    // skipped frames are those that were due and never sent
+    for (int k = 0; k < 2; k++) begin
+      int held;
+      held = k ? RING_B : LAN_A;
+      unmatched = 0;
+      foreach (env.expect_q[held][i]) begin
+        if (env.expect_q[held][i].choice == 0 && !env.expect_q[held][i].dead && !env.expect_q[held][i].bad_ok) unmatched++;
+      end
+      reg_read(counter_address(held, EV_TX_SKIP), skips);
+      $display("NOTE %s TX_SKIP %0d, frames due and not sent %0d", port_name(held), skips, unmatched);
+      if (skips == 0) env.error($sformatf("%s: TX_SKIP is 0 after a stall", port_name(held)));
+      if (int'(skips) != unmatched) env.error($sformatf("%s: TX_SKIP %0d, but %0d frames were due and not sent",
+                                                        port_name(held), skips, unmatched));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (p != LAN_A && p != RING_B) begin
+        reg_read(counter_address(p, EV_TX_SKIP), skips);
+        if (skips != 0) env.error($sformatf("%s: TX_SKIP %0d on a port that never stalled", port_name(p), skips));
+      end
+    end
+    reg_write(REG_STALL, STALL_RESET);
+    check_counters("after stalls");
+  endtask
+
+  // ring buffers with their third reader busy: ring order and loss under load
+  task automatic run_third_reader();
+    bring_up();
+    send_primers();
+    cycles(60);
+    // LAN frames wait behind a 75% cut-through load, so their buffers may overflow
+    $display("NOTE ring A at 75%% with 10%% LAN traffic toward the rings");
+    env.ring_must = 0;
+    expect_no_overflow = 0;
+    traffic(RING_A, 75, 64, 400, 15);
+    traffic(LAN_A, 10, 64, 300, 15);
+    traffic(LAN_B, 10, 64, 300, 15);
+    cycles(4000);
+    traffic_off();
+    drain();
+    $display("NOTE both rings at 75%% with 10%% LAN traffic");
+    env.lan_must = 0;
+    expect_no_overflow = 0;
+    expect_no_skip = 0;
+    traffic(RING_A, 75, 64, 400, 15);
+    traffic(RING_B, 75, 64, 400, 15);
+    traffic(LAN_A, 10, 64, 300, 15);
+    traffic(LAN_B, 10, 64, 300, 15);
+    cycles(3000);
+    traffic_off();
+    drain();
+    check_counters("after third reader load");
+  endtask
+
+  // each reset alone and together in mid-traffic, at minimum length
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] counter_before;
+    logic [63:0] out;
+    logic [3:0] captured;
+    bit done;
+    int used;
+    int closings;
+
+    // random start: no reset yet, inputs moving
+    $display("NOTE random start");
+    checks_on = 0;
+    #1;
+    rst_n = 1'b1;
+    u_axil.rst_n = 1'b1;
+    u_tap.trst_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      env.tx_backoff_pct[p] = 50;
+      for (int i = 0; i < 6; i++) begin
+        bytes_t junk;
+        junk = new[env.range(8, 200)];
+        foreach (junk[j]) junk[j] = 8'(env.rand32());
+        push_now(p, junk, int'(env.range(0, 5)));
+      end
+    end
+    repeat (int'(env.range(20, 60))) begin
+      logic o;
+      logic e;
+      u_tap.step(env.rand32() % 2, env.rand32() % 2, o, e);
+    end
+
+    // all three resets together from there
+    $display("NOTE all resets together from the random start");
+    checks_on = 1;
+    for (int p = 0; p < 4; p++) env.tx_backoff_pct[p] = 0;
+    env.stim_q[0].delete();
+    env.stim_q[1].delete();
+    env.stim_q[2].delete();
+    env.stim_q[3].delete();
+    fork
+      begin
+        core_reset(CORE_RESET_CYCLES);
+        core_reset_done();
+      end
+      u_axil.reset_pulse(AXIL_RESET_CYCLES);
+      begin
+        u_tap.reset_pin(TAP_RESET_TCKS);
+        u_tap.idle(1);
+        tap_idcode_check("first TCK cycle after the TAP reset");
+      end
+    join
+    wait_ports_open();
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    send_primers();
+
+    // traffic on every port, long frames so that transmit ports are mid-frame
+    reg_write(REG_AGE_TICK, 32'h0012_3456);
+    reg_write(REG_FORGET, 32'd12);
+    reg_write(REG_STALL, 32'h2345);
+    avoid_netid = 6;
+    traffic(RING_A, 70, 64, 700, 20);
+    traffic(RING_B, 70, 64, 700, 20);
+    traffic(LAN_A, 30, 64, 400, 20);
+    traffic(LAN_B, 30, 64, 400, 20);
+    cycles(600);
+
+    // core reset alone, at successive offsets, with a read in the first cycle after it
+    for (int i = 0; i < 9; i++) begin
+      $display("NOTE core reset alone, round %0d", i);
+      cycles(int'(env.range(150, 400)) + i);
+      core_reset(CORE_RESET_CYCLES);
+      fork
+        u_axil.read(REG_CTRL, data, 0, done, used);
+        core_reset_done();
+      join
+      if (!done || data !== CTRL_RESET) begin
+        env.error($sformatf("read of CTRL issued in the first cycle after the core reset gave %08h (done %0b), expected %08h",
+                            data, done, CTRL_RESET));
+      end
+      expect_reg(REG_AGE_TICK, AGE_TICK_RESET, "AGE_TICK after core reset");
+      expect_reg(REG_FORGET, FORGET_RESET, "FORGET after core reset");
+      expect_reg(REG_STALL, STALL_RESET, "STALL after core reset");
+      expect_reg(counter_address(RING_A, EV_TX_FRAME), 32'd0, "ring_a TX_FRAME after core reset");
+      wait_ports_open();
+      reg_write(REG_AGE_TICK, 32'h0012_3456);
+      reg_write(REG_FORGET, 32'd12);
+      reg_write(REG_STALL, 32'h2345);
+    end
+    closings = 0;
+    for (int p = 0; p < 4; p++) closings += env.closing_seen[p];
+    $display("NOTE %0d closing beats seen over the core resets", closings);
+    if (closings == 0) env.error("no transmit port was inside a frame at any core reset, so the closing beat went unchecked");
+
+    // AXI reset alone: configuration, counters and traffic carry on
+    $display("NOTE AXI reset alone");
+    cycles(300);
+    reg_read(counter_address(RING_A, EV_RX_FRAME), counter_before);
+    u_axil.reset_pulse(AXIL_RESET_CYCLES);
+    u_axil.read(REG_ID, data, 0, done, used);
+    if (!done || data !== ID_VALUE) env.error($sformatf("read of ID in the first cycle after the AXI reset gave %08h", data));
+    expect_reg(REG_AGE_TICK, 32'h0012_3456, "AGE_TICK after AXI reset");
+    expect_reg(REG_FORGET, 32'd12, "FORGET after AXI reset");
+    expect_reg(REG_STALL, 32'h2345, "STALL after AXI reset");
+    reg_read(counter_address(RING_A, EV_RX_FRAME), data);
+    if (data < counter_before) env.error($sformatf("ring_a RX_FRAME went from %0d to %0d across the AXI reset", counter_before, data));
+
+    // AXI reset in the middle of a read
+    u_axil.read(REG_STALL, data, 2, done, used);
+    u_axil.read(REG_STALL, data, 0, done, used);
+    if (!done || data !== 32'h2345) env.error($sformatf("STALL read after an AXI reset inside a read gave %08h", data));
+
+    // TAP reset alone, in the middle of a scan
+    $display("NOTE TAP reset alone");
+    u_tap.ir_scan(4'hF, captured);
+    fork
+      u_tap.dr_scan(40, 64'hA5A5_5A5A_A5A5, out);
+      begin
+        repeat (12) @(posedge tap_tck);
+        u_tap.reset_pin(TAP_RESET_TCKS);
+      end
+    join_any
+    disable fork;
+    u_tap.drive_now = 1;
+    u_tap.idle(1);
+    tap_idcode_check("first TCK cycle after a TAP reset in a scan");
+    u_tap.ir_scan(4'hF, captured);
+    if (captured !== 4'b0001) env.error($sformatf("IR capture after TAP reset %b, expected 0001", captured));
+    u_tap.logic_reset();
+    u_tap.idle(1);
+
+    // all three together in mid-traffic, NetId changed beforehand
+    $display("NOTE all resets together in mid-traffic");
+    traffic_off();
+    drain();
+    reg_write(REG_CTRL, 32'd6);
+    traffic(RING_A, 70, 64, 700, 20);
+    traffic(RING_B, 70, 64, 700, 20);
+    traffic(LAN_A, 30, 64, 400, 20);
+    traffic(LAN_B, 30, 64, 400, 20);
+    cycles(int'(env.range(300, 500)));
+    fork
+      begin
+        core_reset(CORE_RESET_CYCLES);
+        core_reset_done();
+      end
+      begin
+        @(posedge axil_clk);
+        u_axil.reset_now(AXIL_RESET_CYCLES);
+        u_axil.read(REG_ID, data, 0, done, used);
+        if (!done || data !== ID_VALUE) env.error($sformatf("read of ID in the first cycle after both resets gave %08h", data));
+      end
+      begin
+        u_tap.reset_pin(TAP_RESET_TCKS);
+        u_tap.idle(1);
+        tap_idcode_check("first TCK cycle after all resets");
+      end
+    join
+    expect_reg(REG_CTRL, CTRL_RESET, "CTRL after all resets");
+    wait_ports_open();
+    cycles(2000);
+    traffic_off();
+    drain();
+    avoid_netid = 0;
+    check_counters("after resets");
+  endtask
+
+  // AXI reset asserted in each cycle of a register write
+  task automatic run_axil_reset();
+    logic [31:0] data;
+    logic [31:0] values [4];
+    logic [11:0] names [4];
+    logic [31:0] target_value;
+    bit done;
+    int used;
+    int length;
+    int target;
+    bring_up();
+    send_primers();
+    traffic(RING_A, 30, 64, 256, 20);
+    traffic(RING_B, 30, 64, 256, 20);
+    traffic(LAN_A, 15, 64, 256, 20);
+    traffic(LAN_B, 15, 64, 256, 20);
+    names = '{REG_CTRL, REG_AGE_TICK, REG_FORGET, REG_STALL};
+    values = '{CTRL_RESET, 32'h0000_4000, 32'd9, 32'h0000_3001};
+    for (int r = 1; r < 4; r++) reg_write(names[r], values[r]);
+
+    // length of an undisturbed write
+    u_axil.write(REG_STALL, values[3], 0, done, length);
+    $display("NOTE an undisturbed write takes %0d register cycles", length);
+
+    for (int k = 1; k <= length + 1; k++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        target = pick ? 3 : 2;
+        target_value = pick ? (32'h0000_1235 + 32'(2 * k)) : 32'(2 + (k % 12));
+        u_axil.write(names[target], target_value, k, done, used);
+        u_axil.read(REG_ID, data, 0, done, used);
+        if (!done || data !== ID_VALUE) begin
+          env.error($sformatf("read of ID in the first cycle after an AXI reset at write cycle %0d gave %08h", k, data));
+        end
+        for (int r = 0; r < 4; r++) begin
+          reg_read(names[r], data);
+          if (r == target) begin
+            if (data !== values[r] && data !== target_value) begin
+              env.error($sformatf("AXI reset at write cycle %0d: register %03h reads %08h, expected old %08h or new %08h",
+                                  k, names[r], data, values[r], target_value));
+            end
+            values[r] = data;
+            if (r == 3) env.stall_limit = int'(data[15:0]);
+          end
+          else if (data !== values[r]) begin
+            env.error($sformatf("AXI reset at write cycle %0d to %03h: register %03h changed to %08h, expected %08h",
+                                k, names[target], names[r], data, values[r]));
+          end
+        end
+        expect_reg(REG_MBIST_CTRL, 32'd0, "MBIST_CTRL");
+        reg_read(REG_STATUS, data);
+        if (data[2]) env.error($sformatf("AXI reset at write cycle %0d started MBIST (STATUS %08h)", k, data));
+      end
+    end
+    traffic_off();
+    drain();
+    check_counters("after AXI resets");
+  endtask
+
+  // MBIST from the register and from the TAP in mid-traffic
+  task automatic run_mbist();
+    logic [31:0] data;
+    logic [24:0] status;
+    logic [3:0] captured;
+    logic [63:0] out;
+    bytes_t earlier [$];
+    int polls;
+    bring_up();
+    send_primers();
+    cycles(60);
+    reg_write(REG_CTRL, 32'd5);
+
+    // frames that will be sent again once the tables are cleared
+    for (int i = 0; i < 6; i++) begin
+      earlier.push_back(ring_bytes(i % 2, 64 + 16 * i, 0));
+      push_now(i % 2, earlier[i], 20);
+    end
+    cycles(300);
+
+    $display("NOTE MBIST from the register in mid-traffic");
+    traffic(RING_A, 50, 64, 300, 20);
+    traffic(RING_B, 50, 64, 300, 20);
+    traffic(LAN_A, 20, 64, 300, 20);
+    traffic(LAN_B, 20, 64, 300, 20);
+    cycles(800);
+    env.mbist_begin();
+    reg_write(REG_MBIST_CTRL, 32'd1);
+    expect_reg(REG_MBIST_CTRL, 32'd0, "MBIST_CTRL after start");
+    wait_mbist_register("register start", 400);
+    wait_ports_open();
+    cycles(600);
+    traffic_off();
+    drain();
+    if (env.mbist_exits != 1) env.error($sformatf("%0d port reopenings seen after one MBIST", env.mbist_exits));
+    expect_reg(REG_CTRL, 32'd5, "CTRL after MBIST");
+
+    // tables were cleared, so the same frames are new again
+    foreach (earlier[i]) push_now(i % 2, earlier[i], 20);
+    drain();
+
+    $display("NOTE MBIST from the TAP in mid-traffic, with a TAP reset while it runs");
+    traffic(RING_A, 50, 64, 300, 20);
+    traffic(RING_B, 50, 64, 300, 20);
+    traffic(LAN_A, 20, 64, 300, 20);
+    traffic(LAN_B, 20, 64, 300, 20);
+    cycles(800);
+    u_tap.ir_scan(4'h8, captured);
+    env.mbist_begin();
+    u_tap.dr_scan(1, 64'd1, out);
+    tap_mbist_status(status);
+    $display("NOTE TAP MBIST_STATUS right after start %07h", status);
+    u_tap.reset_pin(TAP_RESET_TCKS);
+    u_tap.idle(1);
+    tap_idcode_check("first TCK cycle after a TAP reset during MBIST");
+    polls = 0;
+    do begin
+      repeat (20) @(posedge tap_tck);
+      tap_mbist_status(status);
+      polls++;
+    end while ((status[24] || !status[23]) && polls < 400);
+    if (polls >= 400) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %07h)", polls, status));
+    if (status[22] || status[21:0] != 0) env.error($sformatf("TAP start: MBIST status %07h shows a failure", status));
+    $display("NOTE TAP MBIST_STATUS at the end %07h", status);
+    reg_read(REG_STATUS, data);
+    if (!data[3] || data[4]) env.error($sformatf("STATUS %08h after the TAP-started MBIST, expected done without fail", data));
+    wait_ports_open();
+    cycles(600);
+    traffic_off();
+    drain();
+    if (env.mbist_exits != 2) env.error($sformatf("%0d port reopenings seen after two MBIST runs", env.mbist_exits));
+    foreach (earlier[i]) push_now(i % 2, earlier[i], 20);
+    drain();
+    check_counters("after MBIST");
+  endtask
+
+  // TAP instructions, registers and counters
+  task automatic run_tap_regs();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [63:0] pattern;
+    logic [31:0] data;
+    logic [11:0] unmapped [6];
+    bytes_t f;
+    bring_up();
+
+    // IDCODE after Test-Logic-Reset, IR capture, BYPASS and codes that act as BYPASS
+    $display("NOTE TAP instructions");
+    tap_idcode_check("IDCODE after the TAP reset");
+    u_tap.logic_reset();
+    u_tap.idle(3);
+    tap_idcode_check("IDCODE after Test-Logic-Reset by TMS");
+    u_tap.ir_scan(4'h1, captured);
+    if (captured !== 4'b0001) env.error($sformatf("IR capture %b, expected 0001", captured));
+    tap_idcode_check("IDCODE instruction");
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] code;
+      code = (c == 0) ? 4'hF : (c == 1) ? 4'h0 : (c == 2) ? 4'h3 : 4'hC;
+      u_tap.ir_scan(code, captured);
+      if (captured !== 4'b0001) env.error($sformatf("IR capture %b before code %h, expected 0001", captured, code));
+      pattern = {env.rand32(), env.rand32()};
+      u_tap.dr_scan(33, pattern, out);
+      if (out[0] !== 1'b0 || out[32:1] !== pattern[31:0]) begin
+        env.error($sformatf("IR %h: 33 bits through BYPASS gave %09h for %09h, expected one bit of delay after a 0",
+                            code, out[32:0], pattern[32:0]));
+      end
+    end
+    u_tap.ir_scan(4'h9, captured);
+    u_tap.dr_scan(25, 64'd0, out);
+    if (out[24] !== 1'b0 || out[22:0] !== 23'd0) env.error($sformatf("MBIST_STATUS %07h before any MBIST", out[24:0]));
+    u_tap.logic_reset();
+    u_tap.idle(1);
+
+    // reset values, field widths, read-only and unmapped addresses
+    $display("NOTE registers");
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CTRL, CTRL_RESET, "CTRL");
+    expect_reg(REG_AGE_TICK, AGE_TICK_RESET, "AGE_TICK");
+    expect_reg(REG_FORGET, FORGET_RESET, "FORGET");
+    expect_reg(REG_STALL, STALL_RESET, "STALL");
+    expect_reg(REG_MBIST_CTRL, 32'd0, "MBIST_CTRL");
+    expect_reg(REG_MBIST_FAIL, 32'd0, "MBIST_FAIL");
+    reg_read(REG_STATUS, data);
+    if (data[4:0] !== 5'b00001) env.error($sformatf("STATUS %08h after reset, expected PORTS_OPEN alone", data));
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_CTRL, 32'hFFFF_FFFA);
+    expect_reg(REG_CTRL, 32'h0000_0002, "CTRL with bits outside NETID written");
+    reg_write(REG_AGE_TICK, 32'hFFAB_CDEF);
+    expect_reg(REG_AGE_TICK, 32'h00AB_CDEF, "AGE_TICK with bits outside its field written");
+    reg_write(REG_FORGET, 32'hFFFF_FFF5);
+    expect_reg(REG_FORGET, 32'h0000_0005, "FORGET with bits outside its field written");
+    reg_write(REG_STALL, 32'hFFFF_1234);
+    expect_reg(REG_STALL, 32'h0000_1234, "STALL with bits outside its field written");
+    reg_write(REG_MBIST_FAIL, 32'hFFFF_FFFF);
+    expect_reg(REG_MBIST_FAIL, 32'd0, "MBIST_FAIL after a write");
+    unmapped = '{12'h020, 12'h0FC, 12'h180, 12'h200, 12'h804, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hDEAD_BEEF);
+      expect_reg(unmapped[i], 32'd0, "unmapped address");
+    end
+    reg_write(counter_address(LAN_B, EV_RX_FCS), 32'h1234_5678);
+    expect_reg(counter_address(LAN_B, EV_RX_FCS), 32'd0, "counter after a write");
+    expect_reg(REG_CTRL, 32'h0000_0002, "CTRL after the unmapped writes");
+    expect_reg(REG_AGE_TICK, 32'h00AB_CDEF, "AGE_TICK after the unmapped writes");
+    expect_reg(REG_FORGET, 32'h0000_0005, "FORGET after the unmapped writes");
+    expect_reg(REG_STALL, 32'h0000_1234, "STALL after the unmapped writes");
+    reg_write(REG_AGE_TICK, AGE_TICK_RESET);
+    reg_write(REG_FORGET, FORGET_RESET);
+    reg_write(REG_STALL, STALL_RESET);
+
+    // every counter event with known counts
+    $display("NOTE counters");
+    send_primers();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 3 + p; i++) push_now(p, (p < 2) ? ring_bytes(p, 64 + 8 * i, i == 1) : lan_bytes(p, 64 + 8 * i, i == 2), 4);
+    end
+    for (int x = 0; x < 2; x++) begin
+      f = ring_bytes(x, 80, 0);
+      f[f.size() - 2] = f[f.size() - 2] ^ 8'h10;
+      push_now(x, f, 4);
+      push_now(x, truncate(ring_bytes(x, 64, 0), 40), 4);
+      push_now(x, build_hsr(dest(), 48'h021B_0000_0051 + 48'(x), 0, 16'd0, {3'(env.netid), 1'b0}, 16'h3000 + 16'(x), 16'h0800, 64, 3), 4);
+      f = ring_bytes(x, 64, 0);
+      push_now(x, f, 30);
+      push_now(1 - x, f, 30);
+    end
+    for (int l = LAN_A; l <= LAN_B; l++) begin
+      push_now(l, lan_bytes(l, 64, 0), 4, 1);
+      push_now(l, lan_bytes(l, 1600, 0), 4);
+      f = lan_bytes(l, 64, 0);
+      push_now(l, f, 60);
+      push_now((l == LAN_A) ? LAN_B : LAN_A, other_lan_copy(f), 60);
+    end
+    drain();
+    check_counters("after counted events");
+  endtask
+
+  // run selection and watchdog
+  initial begin
+    rst_n = 1'b0;
+    checks_on = 0;
+    expect_no_overflow = 1;
+    expect_no_skip = 1;
+    seq_counter = 1;
+    avoid_netid = 0;
+    set_lo = 0;
+    set_hi = 255;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < 4; p++) traffic_on[p] = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    env = new(seed);
+    u_axil.reset_cycles = AXIL_RESET_CYCLES;
+    $display("NOTE run %s, seed %0d", test, seed);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "duplicates": run_duplicates();
+      "returning": run_returning();
+      "errors": run_errors();
+      "overflow": run_overflow();
+      "stall": run_stall();
+      "third_reader": run_third_reader();
+      "resets": run_resets();
+      "axil_reset": run_axil_reset();
+      "mbist": run_mbist();
+      "tap_regs": run_tap_regs();
+      default: env.error($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(WATCHDOG_CYCLES * period_ns);
+    env.error($sformatf("watchdog: run %s still going after %0d cycles", test, WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+endmodule
