@@ -119,8 +119,6 @@ module rbx_buffer_reader #(
     end else begin
       if (fetch) begin
         walk_ptr <= walk_ptr + 6'd1;
-      end
-      if (fetch) begin
         look_valid <= 1'b1;
       end else if (look_step) begin
         look_valid <= 1'b0;

@@ -38,6 +38,7 @@ module rbx_xbar_channel
   // so 2*START_WORDS >= 5+h gives 3 words.
   // Depth: a credit returns 6 cycles after its grant (4 to get here, 2 to go back), which
   // is 3 words at line rate, plus the 3 start words and 1 word for the 2-cycle wait.
+  // Two descriptors suffice, since two frames of 8 beats or more fill the 7 words.
   // WORDS and FRAMES equal the buffer reader's credits.
   localparam int WORDS = 7;
   localparam int FRAMES = 2;

@@ -100,6 +100,8 @@ module rbx_buffer_tb;
   int       expected_tail [12];
   bit       stored_of [int];
   bit [2:0] room_of [int];
+  longint   commit_cycle_of [int];
+  longint   start_cycle_of [int];
   int       status_count [4];
   int       consumer_mode [4];
   bit       consumer_busy [4];
@@ -407,6 +409,7 @@ module rbx_buffer_tb;
           bc_valid[p] <= 1'b1;
           bc_mask[p] <= item.mask;
           bc_meta[p] <= meta_of(item.frame);
+          commit_cycle_of[item.frame.id] = cycle;
           for (int r = 0; r < 3; r++) begin
             if (item.stored && item.mask[r]) begin
               expected[3 * p + r][expected_tail[3 * p + r] % SLOTS] = item.frame;
@@ -494,6 +497,7 @@ module rbx_buffer_tb;
               end else begin
                 frame = expected[3 * buffer + reader][expected_head[3 * buffer + reader] % SLOTS];
                 expected_head[3 * buffer + reader]++;
+                start_cycle_of[frame.id] = cycle;
                 if (s_meta[e][i] != meta_of(frame)) begin
                   fail($sformatf("egress %0d source %0d: meta %h, expected %h for frame %0d", e, i, s_meta[e][i], meta_of(frame), frame.id));
                 end
@@ -788,6 +792,12 @@ module rbx_buffer_tb;
   endtask
 
   task automatic test_line_rate();
+    int id;
+    $display("latency: one 9-beat frame into an idle ring A buffer");
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    offer(RING_A, 9, 8, 0, 3'b111, 1'b0, 0, 1'b0, id);
+    wait_drain("latency", 500);
+    $display("  commit to first beat taken: %0d cycles", start_cycle_of[id] - commit_cycle_of[id]);
     $display("line rate: 9-beat frames, LAN A, LAN B and ring B egress all read ring A");
     line_rate("9-beat frames", 1500, 191, 1'b0, 0);
     if (!pt_busy_seen) begin
