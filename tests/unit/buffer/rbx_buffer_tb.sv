@@ -105,6 +105,8 @@ module rbx_buffer_tb;
   int       status_count [4];
   int       consumer_mode [4];
   bit       consumer_busy [4];
+  bit       consumer_pause [4];
+  int       pause_percent = 0;
   int       frames_taken [4];
   int       frames_dropped [4];
   int       beats_taken [4];
@@ -439,7 +441,7 @@ module rbx_buffer_tb;
         s_drop[e][i] = 1'b0;
       end
       if (in_frame) begin
-        s_ready[e][current] = 1'b1;
+        s_ready[e][current] = !consumer_pause[e];
       end else if (consumer_mode[e] == TAKE) begin
         if (e < 2 && s_valid[e][0] && s_first[e][0]) begin
           pick = 0;
@@ -463,6 +465,11 @@ module rbx_buffer_tb;
     end
 
     assign consumer_busy[e] = in_frame;
+
+    // pause inside a frame now and then, as an egress may while its MAC holds a frame head
+    always @(posedge clk) begin
+      consumer_pause[e] <= $urandom_range(0, 99) < pause_percent;
+    end
 
     always @(posedge clk) begin
       bit taken;
@@ -879,8 +886,9 @@ module rbx_buffer_tb;
   task automatic test_random();
     int id;
     int mode_timer [4];
-    $display("random: 30000 cycles of traffic on all ports, egress ports change mode");
+    $display("random: 30000 cycles of traffic on all ports, egress ports change mode and pause in frames");
     set_modes(TAKE, TAKE, TAKE, TAKE);
+    pause_percent = 5;
     for (int e = 0; e < 4; e++) begin
       mode_timer[e] = $urandom_range(200, 2000);
     end
@@ -909,6 +917,7 @@ module rbx_buffer_tb;
       end
     end
     set_modes(TAKE, TAKE, TAKE, TAKE);
+    pause_percent = 0;
     wait_drain("random", 20000);
     $display("  frames taken: ring A %0d, ring B %0d, LAN A %0d, LAN B %0d; dropped %0d %0d %0d %0d",
              frames_taken[RING_A], frames_taken[RING_B], frames_taken[LAN_A], frames_taken[LAN_B],
