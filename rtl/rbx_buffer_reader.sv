@@ -91,6 +91,8 @@ module rbx_buffer_reader #(
   logic [1:0] frame_credits;
   logic [1:0] frame_credits_up;
   logic [1:0] frame_credits_down;
+  logic       word_credits_some;
+  logic       frame_credits_some;
   logic       word_credit_ok;
   logic       frame_credit_ok;
 
@@ -232,27 +234,33 @@ module rbx_buffer_reader #(
     end
   end
 
-  // count credits for crossbar words and frame descriptors
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_credits <= 4'(WORD_CREDITS);
-      frame_credits <= 2'(FRAME_CREDITS);
-    end else if (clear) begin
-      word_credits <= 4'(WORD_CREDITS);
-      frame_credits <= 2'(FRAME_CREDITS);
-    end else begin
-      word_credits <= grant ? word_credits_down : word_credits_up;
-      frame_credits <= (grant & cur_first) ? frame_credits_down : frame_credits_up;
-    end
-  end
-
+  // count credits for crossbar words and frame descriptors, and note ahead whether any is left
   assign word_credits_up = word_credits + {3'd0, word_credit};
   assign word_credits_down = word_credits_up - 4'd1;
   assign frame_credits_up = frame_credits + {1'd0, frame_credit};
   assign frame_credits_down = frame_credits_up - 2'd1;
 
-  assign word_credit_ok = (word_credits != 4'd0) | word_credit;
-  assign frame_credit_ok = (frame_credits != 2'd0) | frame_credit;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_credits <= 4'(WORD_CREDITS);
+      word_credits_some <= 1'b1;
+      frame_credits <= 2'(FRAME_CREDITS);
+      frame_credits_some <= 1'b1;
+    end else if (clear) begin
+      word_credits <= 4'(WORD_CREDITS);
+      word_credits_some <= 1'b1;
+      frame_credits <= 2'(FRAME_CREDITS);
+      frame_credits_some <= 1'b1;
+    end else begin
+      word_credits <= grant ? word_credits_down : word_credits_up;
+      word_credits_some <= grant ? (word_credits_down != 4'd0) : (word_credits_up != 4'd0);
+      frame_credits <= (grant & cur_first) ? frame_credits_down : frame_credits_up;
+      frame_credits_some <= (grant & cur_first) ? (frame_credits_down != 2'd0) : (frame_credits_up != 2'd0);
+    end
+  end
+
+  assign word_credit_ok = word_credits_some | word_credit;
+  assign frame_credit_ok = frame_credits_some | frame_credit;
 
   // request a slot
   assign request = active & word_credit_ok & (~cur_first | (frame_credit_ok & ~frame_wait));
