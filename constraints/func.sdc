@@ -18,8 +18,8 @@ if {![info exists ::scan_free] || !$::scan_free} {
 set budget {ring 2.3 lan 2.6 axil 7.0 tap 20.0 other 3.2}
 source constraints/interfaces.sdc
 
-# With scan_en free, its paths into the TAP's flops would be timed between asynchronous clocks.
-# Shift mode times them at the shift rate.
+# With scan_en free in the layout flow, time its paths at the shift rate of shift mode only, not at
+# the core rate, which a tree across the die can't meet and no operation needs. Hold stays timed.
 if {[info exists ::scan_free] && $::scan_free} {
-  set_false_path -from [get_ports scan_en] -to [get_clocks tap_tck]
+  set_false_path -setup -from [get_ports scan_en]
 }
