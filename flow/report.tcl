@@ -24,8 +24,10 @@ set depth [open $reports/${stage}_paths.txt w]
 puts $depth [format "%-9s %-6s %s" slack_ns levels "start -> end"]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
   set pins [[$path_end path] pins]
-  set first [lsearch -exact [lmap pin $pins { get_full_name $pin }] [get_full_name [$path_end startpoint]]]
-  set pins [lrange $pins [expr {max(0, $first)}] end]
+  set names [lmap pin $pins { get_full_name $pin }]
+  set first [lsearch -exact $names [get_full_name [$path_end startpoint]]]
+  set last [lsearch -exact $names [get_full_name [$path_end endpoint]]]
+  set pins [lrange $pins [expr {min($first, $last)}] [expr {max($first, $last)}]]
   set ends [list [get_full_name [[$path_end startpoint] instance]] [get_full_name [[$path_end endpoint] instance]]]
   set cells {}
   set levels 0

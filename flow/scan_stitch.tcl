@@ -85,8 +85,9 @@ proc first_stage {inst} {
   expr {[string match *_sync.first_stage* $name] || [string match *_sync.*chain\[0\]* $name]}
 }
 
-# Sort the scan flops into clock domains
+# Sort the scan flops into clock domains, and note those on the falling edge
 set domains {clk {} axil_clk {} tap_tck {}}
+set falling {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
@@ -95,10 +96,25 @@ foreach inst [$block getInsts] {
   if {![dict exists $domains $port]} {
     error "Scan stitch: [$inst getName] is clocked from '$port', no scan domain"
   }
-  if {$inverted} {
-    error "Scan stitch: [$inst getName] takes the falling edge of $port"
-  }
   dict lappend domains $port $inst
+  if {$inverted} {
+    dict set falling $inst 1
+  }
+}
+
+# Put a chain's falling-edge flops ahead of its rising-edge ones. A falling-edge flop behind a
+# rising-edge one would take the new bit in the same cycle, and the chain would lose a bit.
+proc edges_first {flops} {
+  set early {}
+  set late {}
+  foreach flop $flops {
+    if {[dict exists $::falling $flop]} {
+      lappend early $flop
+    } else {
+      lappend late $flop
+    }
+  }
+  concat [u_turn $early] [u_turn $late]
 }
 
 # Cut the core domain into equal bands from south to north
@@ -108,12 +124,12 @@ set total [llength $core_flops]
 for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
   set first [expr {$chain * $total / $scan_chains_core}]
   set last [expr {($chain + 1) * $total / $scan_chains_core - 1}]
-  lappend chains [u_turn [lrange $core_flops $first $last]]
+  lappend chains [edges_first [lrange $core_flops $first $last]]
 }
 
 # One chain for each of the other two domains
-lappend chains [u_turn [dict get $domains axil_clk]]
-lappend chains [u_turn [dict get $domains tap_tck]]
+lappend chains [edges_first [dict get $domains axil_clk]]
+lappend chains [edges_first [dict get $domains tap_tck]]
 
 # End no chain on a synchronizer's first stage, since its output would then leave the block
 set ordered {}
@@ -189,4 +205,4 @@ foreach flops $ordered {
 set lengths [lmap flops $ordered { llength $flops }]
 set core_lengths [lrange $lengths 0 [expr {$scan_chains_core - 1}]]
 set spread [expr {double([tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]) / [tcl::mathfunc::min {*}$core_lengths]}]
-puts "Scan stitch: [llength $ordered] chains of $lengths flops, core chains within [format %.2f [expr {100 * $spread}]]%"
+puts "Scan stitch: [llength $ordered] chains of $lengths flops, core chains within [format %.2f [expr {100 * $spread}]]%, [dict size $falling] on the falling edge"

@@ -20,6 +20,7 @@ set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set die_height 1250.0
 set trial_die_width 5000.0
 set target_utilization 0.62
+set placement_growth 1.06
 set macro_halo 20.0
 set signal_layers Metal1-Metal5
 
