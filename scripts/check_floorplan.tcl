@@ -161,6 +161,32 @@ foreach column [lsort -real -unique [lmap way $ways { lindex $way 0 }]] {
 verdict macros [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? "[llength $wrong] faults, first: [lindex $wrong 0]" : "16 buffer SRAMs and $table_ways ways per table as planned"}]
 
+# Read capture: every flop of an SRAM wrapper within 50 um of the SRAM's pin edge
+set wrappers {}
+foreach macro $macros {
+  dict set wrappers [string range [$macro getName] 0 [string last . [$macro getName]]] $macro
+}
+set far {}
+set captures 0
+foreach inst $cells {
+  set name [$inst getName]
+  set prefix [string range $name 0 [string last . $name]]
+  if {![dict exists $wrappers $prefix] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr captures
+  set macro [dict get $wrappers $prefix]
+  set box [$macro getBBox]
+  set cb [$inst getBBox]
+  set y [expr {([$cb yMin] + [$cb yMax]) / 2}]
+  set edge [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $y : $y - [$box yMax]}]
+  if {[microns $edge] < 0 || [microns $edge] > 50.0 || [$cb xMax] < [$box xMin] || [$cb xMin] > [$box xMax]} {
+    lappend far "[string map {\\ {}} $name] at [format %.0f [microns $edge]] um"
+  }
+}
+verdict capture [expr {[llength $far] == 0 && $captures > 0}] \
+  [expr {[llength $far] ? "[llength $far] flops away from their SRAM, first: [lindex $far 0]" : "$captures read capture flops within 50 um of their SRAM's pins"}]
+
 # Pins: the side of each group and the order within it
 set sides {}
 foreach bterm [$block getBTerms] {
@@ -300,15 +326,16 @@ proc reached {net} {
   return $found
 }
 
-# Follow a clock pin back to its port
+# Follow a clock pin back to its port, and tell whether it arrives inverted
 proc clock_port {iterm} {
+  set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return {}
     }
     if {[llength [$net getBTerms]]} {
-      return [string map {\\ {}} [[lindex [$net getBTerms] 0] getName]]
+      return [list [string map {\\ {}} [[lindex [$net getBTerms] 0] getName]] $inverted]
     }
     set driver {}
     foreach candidate [$net getITerms] {
@@ -320,7 +347,11 @@ proc clock_port {iterm} {
       return {}
     }
     set inst [$driver getInst]
-    set iterm [$inst findITerm [expr {[string match *gcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set iterm [$inst findITerm [expr {[string match *gcp* $master] ? "CLK" : "A"}]]
     if {$iterm eq "NULL"} {
       return {}
     }
@@ -336,6 +367,7 @@ set domains {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set rising 0
   set clocks {}
   set last {}
   while {1} {
@@ -366,7 +398,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     dict set seen [$flop getName] $chain
-    dict set clocks [clock_port [$flop findITerm CLK]] 1
+    lassign [clock_port [$flop findITerm CLK]] port inverted
+    dict set clocks $port 1
+    if {$inverted && $rising} {
+      lappend chain_faults "chain $chain has the falling-edge [$flop getName] behind a rising-edge flop"
+    }
+    set rising [expr {$rising || !$inverted}]
     set last [string map {\\ {}} [$flop getName]]
     incr length
     set net [[$flop findITerm Q] getNet]
