@@ -5,8 +5,9 @@ source flow/settings.tcl
 # Read the netlist
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $kit_ref/sg13g2_sram/lef/$buffer_sram.lef
-read_lef $kit_ref/sg13g2_sram/lef/$table_sram.lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 read_slow_libs
 read_verilog $::env(NETLIST)
 link_design $design_name

@@ -5,7 +5,7 @@ set stage $::env(STAGE)
 read_stage $stage
 set ::scan_free 0
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set reports $build_dir/reports
 file mkdir $reports

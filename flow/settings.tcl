@@ -5,16 +5,22 @@ set build_dir $::env(BUILD_DIR)
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
-# Views
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Views: the flow platform's, as sign-off reads them, and the kit's where the platform has none
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set buffer_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set table_sram RM_IHPSG13_1P_256x64_c2_bm_bist
+proc view {kind kit_folder file} {
+  set platform $::platform_dir/$kind/$file
+  expr {[file exists $platform] ? $platform : "$::kit_ref/$kit_folder/$kind/$file"}
+}
+set tech_lef [view lef sg13g2_stdcell sg13g2_tech.lef]
+set cell_lef [view lef sg13g2_stdcell sg13g2_stdcell.lef]
+set sram_lefs [list [view lef sg13g2_sram $buffer_sram.lef] [view lef sg13g2_sram $table_sram.lef]]
 set slow_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_ref/sg13g2_sram/lib/${buffer_sram}_slow_1p08V_125C.lib \
-  $kit_ref/sg13g2_sram/lib/${table_sram}_slow_1p08V_125C.lib]
-set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  [view lib sg13g2_stdcell sg13g2_stdcell_slow_1p08V_125C.lib] \
+  [view lib sg13g2_sram ${buffer_sram}_slow_1p08V_125C.lib] \
+  [view lib sg13g2_sram ${table_sram}_slow_1p08V_125C.lib]]
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # Outline and keep-outs
 set die_height 1250.0
@@ -60,6 +66,6 @@ proc write_stage {name} {
 proc read_flow_constraints {} {
   set ::scan_free 1
   read_sdc constraints/func.sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
