@@ -2,18 +2,19 @@
 
 set build_dir $::env(BUILD_DIR)
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(THREADS)
 
-# Slow corner, cells first for the units, then the SRAMs
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Slow corner, cells first for the units, then the SRAMs, as the layout reads them
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit_ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Wires from the process, not the library's wire load model
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $kit_ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-read_lef $kit_ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Keep out scan flops, which the layout swaps in, hold delay cells, three-state drivers and the
 # clock gates that the RTL does not instantiate
