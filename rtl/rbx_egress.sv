@@ -439,9 +439,7 @@ module rbx_egress
 
   // a buffered beat and a cut-through beat never meet at the port
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(frame_valid && ct_send));
-    end
+    assert (!(frame_valid && ct_send));
   end
 
 endmodule
