@@ -8,7 +8,7 @@ out="$root/build/egress"
 mkdir -p "$out"
 
 echo "building the egress testbench"
-verilator --binary --timing -j 2 --assert \
+verilator --binary --timing -j 2 --assert -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module rbx_egress_tb -Mdir "$out/obj" -o rbx_egress_tb \
   "$root/rtl/rbx_pkg.sv" \
