@@ -31,6 +31,12 @@ module rbx_tb_axil
   localparam int TIMEOUT_CYCLES = 4000;
 
   int          reset_cycles;
+  int          address_cycles;
+  logic [3:0]  strobe;
+  int          core_low;
+  int          axil_low;
+  bit          write_open;
+  bit          read_open;
   bit          previous_bvalid;
   bit          previous_rvalid;
   bit          previous_rst_n;
@@ -50,6 +56,12 @@ module rbx_tb_axil
     arvalid = 1'b0;
     rready = 1'b0;
     reset_cycles = 4;
+    address_cycles = 0;
+    strobe = 4'hF;
+    core_low = 0;
+    axil_low = 0;
+    write_open = 0;
+    read_open = 0;
     previous_bvalid = 0;
     previous_rvalid = 0;
     previous_bready = 0;
@@ -58,6 +70,8 @@ module rbx_tb_axil
 
   // assert the AXI reset at this edge, drop every request, release after the given cycles
   task automatic reset_now(input int cycles);
+    write_open = 0;
+    read_open = 0;
     rst_n <= 1'b0;
     awvalid <= 1'b0;
     wvalid <= 1'b0;
@@ -105,9 +119,10 @@ module rbx_tb_axil
     awaddr <= addr;
     awvalid <= 1'b1;
     wdata <= data;
-    wstrb <= 4'hF;
+    wstrb <= strobe;
     wvalid <= 1'b1;
     bready <= 1'b1;
+    write_open = 1;
     address_taken = 0;
     data_taken = 0;
     done = 0;
@@ -122,6 +137,7 @@ module rbx_tb_axil
       end
       if (aw_fire && !address_taken) begin
         address_taken = 1;
+        address_cycles = cycles;
         awvalid <= 1'b0;
       end
       if (w_fire && !data_taken) begin
@@ -134,6 +150,7 @@ module rbx_tb_axil
         end
         if (b_resp_taken !== 2'b00) env.error($sformatf("AXI write to %03h answered with bresp %b", addr, b_resp_taken));
         bready <= 1'b0;
+        write_open = 0;
         done = 1;
         return;
       end
@@ -155,6 +172,7 @@ module rbx_tb_axil
     araddr <= addr;
     arvalid <= 1'b1;
     rready <= 1'b1;
+    read_open = 1;
     address_taken = 0;
     done = 0;
     cycles = 0;
@@ -169,6 +187,7 @@ module rbx_tb_axil
       end
       if (ar_fire && !address_taken) begin
         address_taken = 1;
+        address_cycles = cycles;
         arvalid <= 1'b0;
       end
       if (r_fire) begin
@@ -176,6 +195,7 @@ module rbx_tb_axil
         if (r_resp_taken !== 2'b00) env.error($sformatf("AXI read of %03h answered with rresp %b", addr, r_resp_taken));
         data = r_data_taken;
         rready <= 1'b0;
+        read_open = 0;
         done = 1;
         return;
       end
@@ -188,14 +208,22 @@ module rbx_tb_axil
     end
   endtask
 
-  // slave rules: nothing accepted in reset, responses held until taken
+  // slave rules: quiet in reset within the specification's bounds, responses held until taken
   always @(posedge clk) begin
+    core_low = core_rst_n ? 0 : core_low + 1;
+    axil_low = rst_n ? 0 : axil_low + 1;
     if (env != null && checks_on) begin
-      if (!rst_n && !previous_rst_n && (bvalid !== 1'b0 || rvalid !== 1'b0)) begin
-        env.error($sformatf("AXI response valid during the AXI reset (bvalid %b, rvalid %b)", bvalid, rvalid));
+      if (axil_low >= 4 && ({awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp} !== '0)) begin
+        env.error($sformatf("AXI outputs not all low %0d cycles into the AXI reset (awready %b wready %b bvalid %b arready %b rvalid %b rdata %08h)",
+                            axil_low, awready, wready, bvalid, arready, rvalid, rdata));
       end
-      if (!core_rst_n && ((awvalid && awready === 1'b1) || (arvalid && arready === 1'b1))) begin
-        env.error("AXI address accepted while the core is in reset");
+      if (core_low >= 5 && ({awready, wready, arready} !== '0)) begin
+        env.error($sformatf("AXI ready high %0d cycles into the core reset (awready %b wready %b arready %b)",
+                            core_low, awready, wready, arready));
+      end
+      if (rst_n && axil_low == 0 && previous_rst_n) begin
+        if (bvalid === 1'b1 && !write_open) env.error("AXI write response with no write outstanding");
+        if (rvalid === 1'b1 && !read_open) env.error("AXI read response with no read outstanding");
       end
       if (rst_n) begin
         if ($isunknown({awready, wready, bvalid, arready, rvalid})) begin

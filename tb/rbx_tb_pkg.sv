@@ -44,6 +44,7 @@ package rbx_tb_pkg;
   // frame limits, bytes including FCS
   localparam int MIN_FRAME = 64;
   localparam int MAX_FRAME = 1528;
+  localparam int MAX_BEATS = 191;
 
   // classification of a received frame
   localparam int K_GOOD = 0;
@@ -130,7 +131,7 @@ package rbx_tb_pkg;
     return len - 12 - (vlan ? 4 : 0) - 4;
   endfunction
 
-  // HSR-has_tag frame: DA, SA, [VLAN], 892F, path|LSDU, seq, EtherType, payload, FCS
+  // HSR-tagged frame: DA, SA, [VLAN], 892F, path|LSDU, seq, EtherType, payload, FCS
   function automatic bytes_t build_hsr(logic [47:0] da, logic [47:0] sa, bit vlan, logic [15:0] tci,
                                        logic [3:0] path, logic [15:0] seq, logic [15:0] etype,
                                        int len, int unsigned fill);
@@ -273,14 +274,14 @@ package rbx_tb_pkg;
     return with_fcs(r);
   endfunction
 
-  // key of a has_tag frame: source MAC and seq
+  // key of a tagged frame: source MAC and seq, or no seq when the frame ends inside the tag
   function automatic bit hsr_key(bytes_t f, output key_t key);
     int t;
     key = '0;
-    if (f.size() < 24) return 0;
+    if (f.size() < 14) return 0;
     t = (get16(f, 12) == 16'h8100) ? 16 : 12;
-    if (get16(f, t) != 16'h892F) return 0;
-    key = {get48(f, 6), get16(f, t + 4)};
+    if (f.size() < t + 2 || get16(f, t) != 16'h892F) return 0;
+    key = {get48(f, 6), (f.size() >= t + 6) ? get16(f, t + 4) : 16'hFFFF};
     return 1;
   endfunction
 
@@ -298,12 +299,13 @@ package rbx_tb_pkg;
     return $sformatf("sa %012h seq %04h", key[63:16], key[15:0]);
   endfunction
 
-  // what the block must do with a received frame
+  // receive checks in the specification's order, and what the ring side does with the frame
   typedef struct {
     int   kind;
     bit   has_tag;
+    bit   own;
+    int   beats;
     key_t key;
-    bit   lan_bit;
     bit   id_bit;
   } frame_info_t;
 
@@ -312,47 +314,53 @@ package rbx_tb_pkg;
     int n;
     int t;
     bit vlan;
+    bit length_bad;
+    bit fcs_bad;
     logic [15:0] field;
     n = f.size();
-    info.kind = K_MALFORMED;
+    info.kind = K_GOOD;
     info.has_tag = 0;
+    info.own = 0;
+    info.beats = (n + 7) / 8;
     info.key = '0;
-    info.lan_bit = (p == LAN_B);
-    info.id_bit = info.lan_bit;
-    if (n < 20) return info;
-    vlan = (get16(f, 12) == 16'h8100);
+    info.id_bit = (p == LAN_B);
+    length_bad = (n < MIN_FRAME || n > MAX_FRAME);
+    fcs_bad = !fcs_ok(f) || tuser;
+    vlan = (n >= 14) && (get16(f, 12) == 16'h8100);
     t = vlan ? 16 : 12;
 
-    // ring port: HSR tag, length, LSDU, FCS, NetId
+    // ring: tag, LSDU and NetId
     if (p == RING_A || p == RING_B) begin
-      if (n < t + 8) return info;
-      if (get16(f, t) != 16'h892F) return info;
-      info.has_tag = 1;
-      info.key = {get48(f, 6), get16(f, t + 4)};
-      if (n < MIN_FRAME || n > MAX_FRAME) return info;
-      field = get16(f, t + 2);
-      if (int'(field[11:0]) != lsdu_of(n, vlan)) return info;
-      if (!fcs_ok(f) || tuser) begin
-        info.kind = K_FCS;
-        return info;
+      if (n >= t + 2 && get16(f, t) == 16'h892F) begin
+        info.has_tag = 1;
+        field = (n >= t + 4) ? get16(f, t + 2) : 16'h0000;
+        info.key = {get48(f, 6), (n >= t + 6) ? get16(f, t + 4) : 16'hFFFF};
+        info.own = (n >= t + 4) && (int'(field[15:13]) == netid);
       end
-      info.kind = (int'(field[15:13]) == netid) ? K_OWN : K_GOOD;
+      if (length_bad) info.kind = K_MALFORMED;
+      else if (fcs_bad) info.kind = K_FCS;
+      else if (!info.has_tag || int'(field[11:0]) != lsdu_of(n, vlan)) info.kind = K_MALFORMED;
+      else if (info.own) info.kind = K_OWN;
       return info;
     end
 
-    // LAN port: length, trailer, FCS
-    if (n < MIN_FRAME || n > MAX_FRAME) return info;
-    field = get16(f, n - 8);
-    if (get16(f, n - 6) != 16'h88FB) return info;
-    if (field[15:12] != 4'hA && field[15:12] != 4'hB) return info;
-    if (int'(field[11:0]) != lsdu_of(n, vlan)) return info;
-    info.key = {get48(f, 6), get16(f, n - 10)};
-    info.id_bit = (field[15:12] == 4'hB);
-    if (!fcs_ok(f) || tuser) begin
+    // LAN: trailer with either LAN identity
+    if (length_bad) begin
+      info.kind = K_MALFORMED;
+      return info;
+    end
+    if (fcs_bad) begin
       info.kind = K_FCS;
       return info;
     end
-    info.kind = K_GOOD;
+    field = get16(f, n - 8);
+    if (get16(f, n - 6) != 16'h88FB || (field[15:12] != 4'hA && field[15:12] != 4'hB)
+        || int'(field[11:0]) != lsdu_of(n, vlan)) begin
+      info.kind = K_MALFORMED;
+      return info;
+    end
+    info.key = {get48(f, 6), get16(f, n - 10)};
+    info.id_bit = (field[15:12] == 4'hB);
     return info;
   endfunction
 
@@ -382,6 +390,7 @@ package rbx_tb_pkg;
     bit      must;
     bit      bad_must;
     bit      bad_ok;
+    bit      cut;
     int      stream;
     int      order;
     int      choice;
@@ -396,6 +405,7 @@ package rbx_tb_pkg;
       must = 1;
       bad_must = 0;
       bad_ok = 0;
+      cut = 0;
       stream = -1;
       order = 0;
       choice = 0;
@@ -443,6 +453,9 @@ package rbx_tb_pkg;
     bit ready_now[4];
     bit core_in_reset;
     int core_reset_cyc;
+    int core_release_cyc;
+    int rx_block_cyc;
+    int skip_extra[4];
     int rx_first_cyc[4];
     int rx_accepted_beats[4];
 
@@ -471,15 +484,14 @@ package rbx_tb_pkg;
 
     // own event counts since the last core reset
     int cnt[4][8];
-    int rx_all[4];
     int rx_discarded[4];
     int dup_lo[4];
     int dup_hi[4];
     int lan_dup_total;
-    int ring_dup_cand[4];
-    int tx_good[4];
-    int tx_bad[4];
-    int tx_all[4];
+    int ring_dup_total;
+    int tx_counted[4];
+    int stall_closings[4];
+    int held_closings[4];
 
     // figures
     int window_start;
@@ -504,6 +516,9 @@ package rbx_tb_pkg;
       loop_own_only = 1;
       looped = 0;
       core_in_reset = 0;
+      core_reset_cyc = -(1 << 20);
+      core_release_cyc = -(1 << 20);
+      rx_block_cyc = 1 << 30;
       pass_must = 1;
       lan_must = 1;
       ring_must = 1;
@@ -527,6 +542,7 @@ package rbx_tb_pkg;
         tx_backoff_pct[p] = 0;
         stall_ctx[p] = 0;
         closing_seen[p] = 0;
+        skip_extra[p] = 0;
         busy[p] = 0;
         for (int s = 0; s < 4; s++) begin
           order_next[p][s] = 1;
@@ -562,16 +578,15 @@ package rbx_tb_pkg;
         for (int k = 0; k < 8; k++) begin
           cnt[p][k] = 0;
         end
-        rx_all[p] = 0;
         rx_discarded[p] = 0;
         dup_lo[p] = 0;
         dup_hi[p] = 0;
-        ring_dup_cand[p] = 0;
-        tx_good[p] = 0;
-        tx_bad[p] = 0;
-        tx_all[p] = 0;
+        tx_counted[p] = 0;
+        stall_closings[p] = 0;
+        held_closings[p] = 0;
       end
       lan_dup_total = 0;
+      ring_dup_total = 0;
     endfunction
 
     // stimulus queues
@@ -621,8 +636,8 @@ package rbx_tb_pkg;
       return run_default;
     endfunction
 
-    // reference model: one frame whose last beat was accepted
-    function void rx_frame(int p, Stim s, bit discarded, bit clean);
+    // reference model: one frame whose last beat was taken
+    function void rx_frame(int p, Stim s, bit discarded);
       frame_info_t info;
       KeyState ks;
       Expected e;
@@ -631,63 +646,39 @@ package rbx_tb_pkg;
       int y;
       logic [3:0] lan_id;
       bytes_t alt;
+      bit race;
       info = classify(p, s.data, s.tuser, netid);
 
-      // after a reset or MBIST the first frame is discarded
+      // after a reset or MBIST the first frame is discarded and not counted
       if (discarded) begin
         rx_discarded[p]++;
-        if (!strict_first_discard && clean && info.kind == K_GOOD) begin
-          $display("NOTE cycle %0d %s: first frame after reopening is treated as optional", cyc, port_name(p));
-        end
         return;
       end
-      rx_all[p]++;
-
+      cnt[p][EV_RX_FRAME]++;
       case (info.kind)
-        K_MALFORMED: begin
-          cnt[p][EV_RX_MALFORMED]++;
-          if ((p == RING_A || p == RING_B) && info.has_tag && s.data.size() >= 24) begin
-            e = expect_frame(1 - p, s.data, 0, -1, $sformatf("malformed %s frame", port_name(p)));
-            e.bad_ok = 1;
-          end
-          return;
-        end
-        K_FCS: begin
-          cnt[p][EV_RX_FCS]++;
-          if (p == RING_A || p == RING_B) begin
-            ks = key_state(info.key);
-            if (!ks.fwd[p]) begin
-              e = expect_frame(1 - p, s.data, must_for(s, pass_must), p,
-                               $sformatf("%s frame with bad FCS, %s", port_name(p), key_text(info.key)));
-              e.bad_must = 1;
-            end
-          end
-          return;
-        end
-        K_OWN: begin
-          cnt[p][EV_RX_OWN]++;
-          cnt[p][EV_RX_FRAME]++;
-          return;
-        end
-        default: begin
-          cnt[p][EV_RX_FRAME]++;
-        end
+        K_MALFORMED: cnt[p][EV_RX_MALFORMED]++;
+        K_FCS: cnt[p][EV_RX_FCS]++;
+        K_OWN: cnt[p][EV_RX_OWN]++;
+        default: ;
       endcase
 
-      ks = key_state(info.key);
-
-      // ring frame: pass-through and delivery
+      // ring frame: passed on unless short, untagged, own or already passed on from this side
       if (p == RING_A || p == RING_B) begin
         x = p;
         y = 1 - p;
-        if (!ks.fwd[x]) begin
-          void'(expect_frame(y, s.data, must_for(s, pass_must), x,
-                             $sformatf("pass-through from %s, %s", port_name(x), key_text(info.key))));
-          ks.fwd[x] = 1;
+        if (info.beats >= 3 && info.has_tag && !info.own) begin
+          ks = key_state(info.key);
+          if (!ks.fwd[x]) begin
+            e = expect_frame(y, s.data, must_for(s, pass_must), x,
+                             $sformatf("pass-through from %s, %s%s", port_name(x), key_text(info.key),
+                                       (info.kind == K_GOOD) ? "" : ", marked bad"));
+            e.bad_must = (info.kind != K_GOOD);
+            e.cut = (info.beats > MAX_BEATS);
+            if (info.kind == K_GOOD) ks.fwd[x] = 1;
+          end
         end
-        else begin
-          ring_dup_cand[x]++;
-        end
+        if (info.kind != K_GOOD) return;
+        ks = key_state(info.key);
         if (!ks.delivered) begin
           for (int l = LAN_A; l <= LAN_B; l++) begin
             lan_id = (l == LAN_A) ? 4'hA : 4'hB;
@@ -698,33 +689,39 @@ package rbx_tb_pkg;
           ks.delivered = 1;
           ks.delivered_cyc = cyc;
           ks.delivered_port = x;
+          return;
         end
-        else begin
-          ring_dup_cand[x]++;
-          if (cyc - ks.delivered_cyc < RACE_CYCLES && ks.delivered_port != x) begin
-            foreach (ks.items[i]) begin
-              if (ks.items[i].choice == 0) ks.items[i].stream = -1;
-              if (ks.items[i].choice == 0 && (ks.items[i].egress == LAN_A || ks.items[i].egress == LAN_B)) begin
-                lan_id = (ks.items[i].egress == LAN_A) ? 4'hA : 4'hB;
-                alt = hsr_to_prp(s.data, lan_id);
-                if (!same_bytes(alt, ks.items[i].data)) ks.items[i].alt = alt;
-              end
+
+        // a copy racing its twin may be the one delivered
+        ring_dup_total++;
+        race = (cyc - ks.delivered_cyc < RACE_CYCLES) && (ks.delivered_port == 1 - x);
+        if (race) begin
+          dup_hi[x]++;
+          dup_hi[1 - x]++;
+          foreach (ks.items[i]) begin
+            if (ks.items[i].choice == 0) begin
+              ks.items[i].stream = -1;
+              lan_id = (ks.items[i].egress == LAN_A) ? 4'hA : 4'hB;
+              alt = hsr_to_prp(s.data, lan_id);
+              if (!same_bytes(alt, ks.items[i].data)) ks.items[i].alt = alt;
             end
           end
+        end
+        else begin
+          dup_lo[x]++;
+          dup_hi[x]++;
         end
         return;
       end
 
-      // LAN frame: the first copy goes to both rings
+      // LAN frame: the first copy goes to both rings, its LAN bit from the trailer
+      if (info.kind != K_GOOD) return;
+      ks = key_state(info.key);
       if (!ks.delivered) begin
-        e = expect_frame(RING_A, prp_to_hsr(s.data, 3'(netid), info.lan_bit), must_for(s, ring_must), p,
+        e = expect_frame(RING_A, prp_to_hsr(s.data, 3'(netid), info.id_bit), must_for(s, ring_must), p,
                          $sformatf("%s to ring_a, %s", port_name(p), key_text(info.key)));
-        other = expect_frame(RING_B, prp_to_hsr(s.data, 3'(netid), info.lan_bit), must_for(s, ring_must), p,
+        other = expect_frame(RING_B, prp_to_hsr(s.data, 3'(netid), info.id_bit), must_for(s, ring_must), p,
                              $sformatf("%s to ring_b, %s", port_name(p), key_text(info.key)));
-        if (info.id_bit != info.lan_bit) begin
-          e.alt = prp_to_hsr(s.data, 3'(netid), info.id_bit);
-          other.alt = e.alt;
-        end
         e.partner = other;
         other.partner = e;
         ks.items.push_back(e);
@@ -737,14 +734,15 @@ package rbx_tb_pkg;
         return;
       end
       lan_dup_total++;
-      if (cyc - ks.delivered_cyc < RACE_CYCLES && (ks.delivered_port == LAN_A || ks.delivered_port == LAN_B)
-          && ks.delivered_port != p) begin
+      race = (cyc - ks.delivered_cyc < RACE_CYCLES) && (ks.delivered_port == LAN_A || ks.delivered_port == LAN_B)
+             && ks.delivered_port != p;
+      if (race) begin
         dup_hi[p]++;
         dup_hi[ks.delivered_port]++;
         foreach (ks.items[i]) begin
           if (ks.items[i].choice == 0) begin
             ks.items[i].stream = -1;
-            ks.items[i].alt = prp_to_hsr(s.data, 3'(netid), info.lan_bit);
+            ks.items[i].alt = prp_to_hsr(s.data, 3'(netid), info.id_bit);
           end
         end
       end
@@ -792,6 +790,18 @@ package rbx_tb_pkg;
       end
     endfunction
 
+    // a cut-through head that the MAC held is ended by a closing beat: find the frame it began
+    function bit held_head(int p, bytes_t f);
+      foreach (expect_q[p][i]) begin
+        if (expect_q[p][i].choice == 0 && !expect_q[p][i].dead && expect_q[p][i].stream == 1 - p
+            && expect_q[p][i].data.size() >= 8 && first_difference(expect_q[p][i].data, f) >= 8) begin
+          take(expect_q[p][i], 3);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // scoreboard: one frame whose last beat was taken from a transmit port
     function void tx_frame(int p, bytes_t f, bit user, logic [7:0] last_keep, int beats, int shown_wait);
       key_t key;
@@ -803,38 +813,47 @@ package rbx_tb_pkg;
       Expected candidates[$];
       Stim s;
       n = f.size();
-      tx_all[p]++;
       closing = user && last_keep == 8'h01;
 
-      // a first beat held past the stall limit ends in a closing beat
-      if (shown_wait > stall_limit + 2) begin
+      // a first beat held past the stall limit ends in one closing beat
+      if (shown_wait > stall_limit + 1) begin
         if (!(closing && beats == 2)) begin
           error($sformatf("%s: first beat held %0d cycles (stall limit %0d) but the frame was not closed by one closing beat; %0d beats, tuser %0b, last tkeep %02h",
                           port_name(p), shown_wait, stall_limit, beats, user, last_keep));
         end
         else begin
           closing_seen[p]++;
+          stall_closings[p]++;
         end
         return;
       end
 
+      // a held cut-through head on a ring port ends in one closing beat
+      if (closing && beats == 2 && shown_wait > 0 && (p == RING_A || p == RING_B) && !core_in_reset) begin
+        if (held_head(p, f)) begin
+          closing_seen[p]++;
+          held_closings[p]++;
+          return;
+        end
+      end
+
+      if (!core_in_reset) tx_counted[p]++;
       if (p == RING_A || p == RING_B) ok = hsr_key(f, key);
       else ok = prp_key(f, key);
 
-      // a frame marked bad: forwarded with a bad FCS, or a closing beat
+      // a frame marked bad: passed on with a receive error, or a closing beat
       if (user) begin
-        tx_bad[p]++;
         found = 0;
         if (ok && by_key[p].exists(key)) begin
           candidates = by_key[p][key];
           foreach (candidates[i]) begin
             e = candidates[i];
             if (!found && e.choice == 0 && !e.dead && (e.bad_must || e.bad_ok)) begin
-              if (same_bytes(e.data, f)) begin
+              if (!e.cut && same_bytes(e.data, f)) begin
                 take(e, 1);
                 found = 1;
               end
-              else if (closing && n > 1 && n - 1 <= e.data.size() && first_difference(e.data, f) >= n - 1) begin
+              else if (e.cut && closing && beats == MAX_BEATS + 1 && first_difference(e.data, f) >= n - 1) begin
                 take(e, 1);
                 found = 1;
               end
@@ -846,13 +865,12 @@ package rbx_tb_pkg;
           closing_seen[p]++;
           return;
         end
-        error($sformatf("%s: unexpected frame marked bad with tuser, %0d bytes, %0d beats, last tkeep %02h%s",
-                        port_name(p), n, beats, last_keep, ok ? {", ", key_text(key)} : ""));
+        error($sformatf("%s: unexpected frame marked bad with tuser, %0d bytes, %0d beats, last tkeep %02h, first beat held %0d cycles%s",
+                        port_name(p), n, beats, last_keep, shown_wait, ok ? {", ", key_text(key)} : ""));
         return;
       end
 
       // a good frame: legal length, valid FCS, matching exactly one expectation
-      tx_good[p]++;
       if (n < MIN_FRAME || n > MAX_FRAME) begin
         error($sformatf("%s: frame of %0d bytes sent without tuser", port_name(p), n));
       end
@@ -922,10 +940,22 @@ package rbx_tb_pkg;
       error($sformatf("%s: unexpected frame, %0d bytes, %s: %s", port_name(p), f.size(), key_text(key), why));
     endfunction
 
+    // from the 13th cycle of a core reset until the table clear ends, ports are closed
+    function bit reset_quiet();
+      return cyc - core_reset_cyc >= 13 && cyc < core_release_cyc + 256;
+    endfunction
+
+    // from a core reset until its ports have had time to reopen
+    function bit reset_episode();
+      return cyc >= core_reset_cyc && cyc < core_release_cyc + 330;
+    endfunction
+
     // core reset: nothing queued survives, tables and counters start again
     function void core_reset_begin();
       core_in_reset = 1;
       core_reset_cyc = cyc;
+      core_release_cyc = 1 << 30;
+      for (int p = 0; p < 4; p++) skip_extra[p] = 0;
       for (int p = 0; p < 4; p++) begin
         foreach (expect_q[p][i]) expect_q[p][i].must = 0;
       end
@@ -933,6 +963,10 @@ package rbx_tb_pkg;
       netid = 1;
       stall_limit = int'(STALL_RESET);
       zero_counts();
+    endfunction
+
+    function void core_reset_release();
+      core_release_cyc = cyc;
     endfunction
 
     function void core_reset_end();
@@ -969,6 +1003,7 @@ package rbx_tb_pkg;
       if (ready) begin
         mbist_pending = 0;
         mbist_closed = 0;
+        rx_block_cyc = 1 << 30;
         mbist_exits++;
         kill_pending();
         keys.delete();

@@ -16,8 +16,6 @@ module rbx_tb_sink
   output logic        tready
 );
 
-  // a core reset reaches the transmit stage within this many cycles
-  localparam int TX_CLOSE_CYCLES = 6;
 
   byte unsigned collected[$];
   bit          in_frame;
@@ -31,6 +29,7 @@ module rbx_tb_sink
   logic        previous_last;
   logic        previous_user;
   bit          previous_rst_n;
+  int          reported_reset;
 
   initial begin
     tready = 1'b1;
@@ -41,6 +40,7 @@ module rbx_tb_sink
     previous_valid = 0;
     previous_ready = 0;
     previous_rst_n = 0;
+    reported_reset = -1;
   end
 
   function automatic bit keep_legal(logic [7:0] keep);
@@ -59,9 +59,9 @@ module rbx_tb_sink
     if (env != null && checks_on) begin
       take = (tvalid === 1'b1) && tready;
 
-      // a shown beat stays until it is taken
+      // a shown beat stays until it is taken, unless a core reset withdraws it
       if (previous_valid && !previous_ready) begin
-        if (tvalid !== 1'b1) begin
+        if (tvalid !== 1'b1 && !env.reset_episode()) begin
           env.error($sformatf("%s_tx_tvalid fell before its beat was taken", port_name(p)));
         end
         else if (tdata !== previous_data || tkeep !== previous_keep || tlast !== previous_last || tuser !== previous_user) begin
@@ -72,17 +72,22 @@ module rbx_tb_sink
         env.error($sformatf("%s_tx_tvalid is unknown out of reset", port_name(p)));
       end
 
-      // no gap inside a frame
+      // no gap inside a frame; a broken frame is dropped so that it is reported once
       if (in_frame && tvalid !== 1'b1) begin
         env.error($sformatf("%s_tx_tvalid low inside a frame after %0d beats", port_name(p), beats));
+        collected.delete();
+        beats = 0;
+        in_frame = 0;
+        shown = 0;
       end
 
       // a new first beat on show
       if (!in_frame && tvalid === 1'b1 && !shown) begin
         shown = 1;
         shown_wait = 0;
-        if (env.core_in_reset && env.cyc - env.core_reset_cyc > TX_CLOSE_CYCLES) begin
-          env.error($sformatf("%s_tx starts a frame during core reset", port_name(p)));
+        if (env.core_in_reset && env.cyc - env.core_reset_cyc >= 5) begin
+          env.error($sformatf("%s_tx shows a new first beat %0d cycles into a core reset", port_name(p),
+                              env.cyc - env.core_reset_cyc));
         end
         if (env.latency_on && p < 2) begin
           if (env.cyc - env.rx_first_cyc[1 - p] > env.latency_max) env.latency_max = env.cyc - env.rx_first_cyc[1 - p];
@@ -121,9 +126,13 @@ module rbx_tb_sink
         end
       end
 
-      // core reset ends with every frame closed
-      if (rst_n && !previous_rst_n && in_frame) begin
-        env.error($sformatf("%s_tx frame still open when the core reset ended", port_name(p)));
+      // a core reset closes the frame by its 4th cycle and then keeps the port quiet
+      if (env.core_in_reset && in_frame && env.cyc - env.core_reset_cyc >= 6 && reported_reset != env.core_reset_cyc) begin
+        env.error($sformatf("%s_tx frame still open %0d cycles after rst_n fell", port_name(p), env.cyc - env.core_reset_cyc));
+        reported_reset = env.core_reset_cyc;
+      end
+      if (env.reset_quiet() && tvalid !== 1'b0) begin
+        env.error($sformatf("%s_tx_tvalid is %b %0d cycles after rst_n fell", port_name(p), tvalid, env.cyc - env.core_reset_cyc));
       end
 
       previous_valid = (tvalid === 1'b1);

@@ -62,27 +62,35 @@ module rbx_tb_source
       // track closed periods and check the ready rules
       if (checks_on) begin
         env.ready_sample(p, tready === 1'b1);
-        if (!rst_n && !previous_rst_n && tready !== 1'b0) begin
-          env.error($sformatf("%s_rx_tready is %b while the core is in reset", port_name(p), tready));
+        if (env.reset_quiet() && tready !== 1'b0) begin
+          env.error($sformatf("%s_rx_tready is %b %0d cycles after rst_n fell, before the table clear ended",
+                              port_name(p), tready, env.cyc - env.core_reset_cyc));
+        end
+        if (env.cyc == env.core_release_cyc + 322 && tready !== 1'b1 && !env.mbist_pending) begin
+          env.error($sformatf("%s_rx_tready still low 321 cycles after rst_n rose", port_name(p)));
         end
         if (rst_n && previous_rst_n && $isunknown(tready)) begin
           env.error($sformatf("%s_rx_tready is unknown out of reset", port_name(p)));
         end
       end
       if (current != null && beat > 0 && !rst_n) hit_by_reset = 1;
-      if (checks_on && current != null && beat > 0 && tvalid && tready !== 1'b1 && !hit_by_reset && !env.core_in_reset) begin
+      if (checks_on && current != null && beat > 0 && tvalid && tready !== 1'b1 && !hit_by_reset && !env.reset_episode()) begin
         env.error($sformatf("%s_rx_tready low inside a frame at beat %0d of %0d", port_name(p), beat, beats));
       end
 
       // take an accepted beat
       if (current != null && tvalid && tready === 1'b1) begin
         if (beat == 0) env.rx_first_cyc[p] = env.cyc;
+        if (beat == 0 && checks_on && env.mbist_pending && env.cyc > env.rx_block_cyc) begin
+          env.error($sformatf("%s_rx takes a first beat %0d cycles after the MBIST start", port_name(p),
+                              env.cyc - env.rx_block_cyc));
+        end
         env.rx_accepted_beats[p]++;
         beat++;
         if (beat == beats) begin
           discarded = env.ready_low_seen[p] || hit_by_reset;
           env.ready_low_seen[p] = 0;
-          env.rx_frame(p, current, discarded, !hit_by_reset);
+          env.rx_frame(p, current, discarded);
           gap = current.idle_after;
           current = null;
           hit_by_reset = 0;

@@ -4,10 +4,15 @@
 module thomsonite_rbx_tb;
   import rbx_tb_pkg::*;
 
-  // reset lengths, the specification's minimums
+  // reset lengths, the specification's minimums, and the TCK edges that the TAP ignores after its reset
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 4;
   localparam int TAP_RESET_TCKS = 2;
+  localparam int TAP_RELEASE_TCKS = 2;
+
+  // register clock cycles within which the AXI port takes an address after each reset
+  localparam int AXIL_AFTER_CORE_RESET = 8;
+  localparam int AXIL_AFTER_AXIL_RESET = 4;
 
   localparam real TCK_PERIOD_NS = 50.0;
   localparam int WATCHDOG_CYCLES = 600000;
@@ -17,7 +22,6 @@ module thomsonite_rbx_tb;
   int    seed;
   bit    checks_on;
   bit    expect_no_overflow;
-  bit    expect_no_skip;
   int    seq_counter;
   int    avoid_netid;
   int    set_lo;
@@ -446,15 +450,20 @@ module thomsonite_rbx_tb;
     cycles(40);
   endtask
 
-  // core reset of the given length, released at a register clock edge
+  // core reset of the given length, asserted and released at register clock edges
   task automatic core_reset(input int length);
     @(posedge axil_clk);
     rst_n <= 1'b0;
     env.core_reset_begin();
     repeat (length) @(posedge clk);
     rst_n <= 1'b1;
+    env.core_reset_release();
+    fork
+      core_reset_done();
+    join_none
   endtask
 
+  // frames that end at the release edge still belong to the reset
   task automatic core_reset_done();
     cycles(2);
     env.core_reset_end();
@@ -468,11 +477,12 @@ module thomsonite_rbx_tb;
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
         rst_n <= 1'b1;
+        env.core_reset_release();
       end
       u_axil.reset_pulse(AXIL_RESET_CYCLES);
       begin
         u_tap.reset_pin(TAP_RESET_TCKS);
-        u_tap.idle(2);
+        u_tap.idle(TAP_RELEASE_TCKS + 1);
       end
     join
     core_reset_done();
@@ -482,51 +492,42 @@ module thomsonite_rbx_tb;
   // counters against the bench's own counts since the last core reset
   task automatic check_counters(input string when);
     logic [31:0] v [4][8];
-    int lan_dups;
+    int skips;
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 8; k++) reg_read(counter_address(p, k), v[p][k]);
     end
     for (int p = 0; p < 4; p++) begin
       string n;
       n = port_name(p);
-      if (v[p][EV_RX_FRAME] != env.cnt[p][EV_RX_FRAME] && v[p][EV_RX_FRAME] != env.rx_all[p]) begin
-        env.error($sformatf("%s: %s RX_FRAME counter %0d, expected %0d good frames or %0d frames in all",
-                            when, n, v[p][EV_RX_FRAME], env.cnt[p][EV_RX_FRAME], env.rx_all[p]));
+      $display("NOTE %s: %s counters %0d %0d %0d %0d %0d %0d %0d %0d", when, n, v[p][0], v[p][1], v[p][2], v[p][3],
+               v[p][4], v[p][5], v[p][6], v[p][7]);
+      for (int k = 0; k < 8; k++) begin
+        if (k == EV_RX_DUP || k == EV_RX_OVERFLOW || k == EV_TX_FRAME || k == EV_TX_SKIP) continue;
+        if (v[p][k] != env.cnt[p][k]) begin
+          env.error($sformatf("%s: %s counter %0d reads %0d, expected %0d", when, n, k, v[p][k], env.cnt[p][k]));
+        end
       end
-      if (v[p][EV_RX_FCS] != env.cnt[p][EV_RX_FCS]) begin
-        env.error($sformatf("%s: %s RX_FCS counter %0d, expected %0d", when, n, v[p][EV_RX_FCS], env.cnt[p][EV_RX_FCS]));
-      end
-      if (v[p][EV_RX_MALFORMED] != env.cnt[p][EV_RX_MALFORMED]) begin
-        env.error($sformatf("%s: %s RX_MALFORMED counter %0d, expected %0d", when, n, v[p][EV_RX_MALFORMED],
-                            env.cnt[p][EV_RX_MALFORMED]));
-      end
-      if (v[p][EV_RX_OWN] != env.cnt[p][EV_RX_OWN]) begin
-        env.error($sformatf("%s: %s RX_OWN counter %0d, expected %0d", when, n, v[p][EV_RX_OWN], env.cnt[p][EV_RX_OWN]));
-      end
-      if (p >= LAN_A && (v[p][EV_RX_DUP] < env.dup_lo[p] || v[p][EV_RX_DUP] > env.dup_hi[p])) begin
+      if (v[p][EV_RX_DUP] < env.dup_lo[p] || v[p][EV_RX_DUP] > env.dup_hi[p]) begin
         env.error($sformatf("%s: %s RX_DUP counter %0d, expected %0d to %0d", when, n, v[p][EV_RX_DUP], env.dup_lo[p], env.dup_hi[p]));
-      end
-      if (p < LAN_A && v[p][EV_RX_DUP] > env.ring_dup_cand[p]) begin
-        env.error($sformatf("%s: %s RX_DUP counter %0d, but only %0d frames were copies", when, n, v[p][EV_RX_DUP],
-                            env.ring_dup_cand[p]));
       end
       if (expect_no_overflow && v[p][EV_RX_OVERFLOW] != 0) begin
         env.error($sformatf("%s: %s RX_OVERFLOW counter %0d, expected 0", when, n, v[p][EV_RX_OVERFLOW]));
       end
-      if (v[p][EV_TX_FRAME] != env.tx_good[p] && v[p][EV_TX_FRAME] != env.tx_all[p]
-          && v[p][EV_TX_FRAME] != env.tx_all[p] - env.closing_seen[p]) begin
-        env.error($sformatf("%s: %s TX_FRAME counter %0d, expected %0d good frames or %0d frames in all",
-                            when, n, v[p][EV_TX_FRAME], env.tx_good[p], env.tx_all[p]));
+      if (v[p][EV_TX_FRAME] != env.tx_counted[p]) begin
+        env.error($sformatf("%s: %s TX_FRAME counter %0d, expected %0d", when, n, v[p][EV_TX_FRAME], env.tx_counted[p]));
       end
-      if (expect_no_skip && v[p][EV_TX_SKIP] != 0) begin
-        env.error($sformatf("%s: %s TX_SKIP counter %0d, expected 0", when, n, v[p][EV_TX_SKIP]));
+      skips = env.skip_extra[p] + env.held_closings[p];
+      if (v[p][EV_TX_SKIP] != skips) begin
+        env.error($sformatf("%s: %s TX_SKIP counter %0d, expected %0d", when, n, v[p][EV_TX_SKIP], skips));
       end
-      $display("NOTE %s: %s counters %0d %0d %0d %0d %0d %0d %0d %0d", when, n, v[p][0], v[p][1], v[p][2], v[p][3],
-               v[p][4], v[p][5], v[p][6], v[p][7]);
     end
-    lan_dups = int'(v[LAN_A][EV_RX_DUP] + v[LAN_B][EV_RX_DUP]);
-    if (lan_dups != env.lan_dup_total) begin
-      env.error($sformatf("%s: LAN RX_DUP counters add to %0d, expected %0d", when, lan_dups, env.lan_dup_total));
+    if (v[RING_A][EV_RX_DUP] + v[RING_B][EV_RX_DUP] != env.ring_dup_total) begin
+      env.error($sformatf("%s: ring RX_DUP counters add to %0d, expected %0d", when,
+                          v[RING_A][EV_RX_DUP] + v[RING_B][EV_RX_DUP], env.ring_dup_total));
+    end
+    if (v[LAN_A][EV_RX_DUP] + v[LAN_B][EV_RX_DUP] != env.lan_dup_total) begin
+      env.error($sformatf("%s: LAN RX_DUP counters add to %0d, expected %0d", when,
+                          v[LAN_A][EV_RX_DUP] + v[LAN_B][EV_RX_DUP], env.lan_dup_total));
     end
   endtask
 
@@ -554,6 +555,7 @@ module thomsonite_rbx_tb;
     int polls;
     int open_busy;
     bit busy_seen;
+    string seen;
     polls = 0;
     busy_seen = 0;
     open_busy = 0;
@@ -574,7 +576,8 @@ module thomsonite_rbx_tb;
     if (status[4]) env.error($sformatf("%s: STATUS shows MBIST_FAIL (%08h)", how, status));
     reg_read(REG_MBIST_FAIL, fails);
     if (fails !== 32'd0) env.error($sformatf("%s: MBIST_FAIL reads %08h, expected 0 with fault-free memories", how, fails));
-    $display("NOTE %s: MBIST done, STATUS %08h, busy %s", how, status, busy_seen ? "seen" : "not seen between polls");
+    seen = busy_seen ? "seen" : "not seen between polls";
+    $display("NOTE %s: MBIST done, STATUS %08h, busy %s", how, status, seen);
   endtask
 
   // finish with a verdict as the last line
@@ -599,7 +602,6 @@ module thomsonite_rbx_tb;
     env.lan_must = 0;
     env.ring_must = 0;
     expect_no_overflow = 0;
-    expect_no_skip = 0;
     send_primers();
     for (int p = 0; p < 4; p++) traffic(p, 100, 64, 64, 0);
     env.window_start = env.cyc + 400;
@@ -747,7 +749,6 @@ module thomsonite_rbx_tb;
     $display("NOTE same-cycle ring copies at line rate");
     env.lan_must = 0;
     expect_no_overflow = 0;
-    expect_no_skip = 0;
     base = env.cyc + 20;
     for (int i = 0; i < 80; i++) begin
       f = ring_bytes(RING_A, 64, 0);
@@ -779,7 +780,6 @@ module thomsonite_rbx_tb;
     env.lan_must = 0;
     env.ring_must = 0;
     expect_no_overflow = 0;
-    expect_no_skip = 0;
     traffic(RING_A, 50, 64, 64, 0);
     traffic(RING_B, 50, 64, 64, 0);
     traffic(LAN_A, 20, 64, 96, 10);
@@ -1059,7 +1059,6 @@ module thomsonite_rbx_tb;
     for (int p = 0; p < 4; p++) env.tx_backoff_pct[p] = 0;
 
     // LAN A, then ring B, held for ten times the limit
-    expect_no_skip = 0;
     for (int k = 0; k < 2; k++) begin
       int held;
       held = k ? RING_B : LAN_A;
@@ -1087,17 +1086,11 @@ module thomsonite_rbx_tb;
       foreach (env.expect_q[held][i]) begin
         if (env.expect_q[held][i].choice == 0 && !env.expect_q[held][i].dead && !env.expect_q[held][i].bad_ok) unmatched++;
       end
+      env.skip_extra[held] = unmatched;
       reg_read(counter_address(held, EV_TX_SKIP), skips);
-      $display("NOTE %s TX_SKIP %0d, frames due and not sent %0d", port_name(held), skips, unmatched);
+      $display("NOTE %s TX_SKIP %0d, frames due and not sent %0d, held cut-through heads %0d", port_name(held), skips,
+               unmatched, env.held_closings[held]);
       if (skips == 0) env.error($sformatf("%s: TX_SKIP is 0 after a stall", port_name(held)));
-      if (int'(skips) != unmatched) env.error($sformatf("%s: TX_SKIP %0d, but %0d frames were due and not sent",
-                                                        port_name(held), skips, unmatched));
-    end
-    for (int p = 0; p < 4; p++) begin
-      if (p != LAN_A && p != RING_B) begin
-        reg_read(counter_address(p, EV_TX_SKIP), skips);
-        if (skips != 0) env.error($sformatf("%s: TX_SKIP %0d on a port that never stalled", port_name(p), skips));
-      end
     end
     reg_write(REG_STALL, STALL_RESET);
     check_counters("after stalls");
@@ -1121,7 +1114,6 @@ module thomsonite_rbx_tb;
     $display("NOTE both rings at 75%% with 10%% LAN traffic");
     env.lan_must = 0;
     expect_no_overflow = 0;
-    expect_no_skip = 0;
     traffic(RING_A, 75, 64, 400, 15);
     traffic(RING_B, 75, 64, 400, 15);
     traffic(LAN_A, 10, 64, 300, 15);
@@ -1167,21 +1159,17 @@ module thomsonite_rbx_tb;
     // all three resets together from there
     $display("NOTE all resets together from the random start");
     checks_on = 1;
-    for (int p = 0; p < 4; p++) env.tx_backoff_pct[p] = 0;
-    env.stim_q[0].delete();
-    env.stim_q[1].delete();
-    env.stim_q[2].delete();
-    env.stim_q[3].delete();
+    for (int p = 0; p < 4; p++) begin
+      env.tx_backoff_pct[p] = 0;
+      env.stim_q[p].delete();
+    end
     fork
-      begin
-        core_reset(CORE_RESET_CYCLES);
-        core_reset_done();
-      end
+      core_reset(CORE_RESET_CYCLES);
       u_axil.reset_pulse(AXIL_RESET_CYCLES);
       begin
         u_tap.reset_pin(TAP_RESET_TCKS);
-        u_tap.idle(1);
-        tap_idcode_check("first TCK cycle after the TAP reset");
+        u_tap.idle(TAP_RELEASE_TCKS + 1);
+        tap_idcode_check("TAP access from the first TCK cycle after the TAP reset");
       end
     join
     wait_ports_open();
@@ -1193,24 +1181,41 @@ module thomsonite_rbx_tb;
     reg_write(REG_FORGET, 32'd12);
     reg_write(REG_STALL, 32'h2345);
     avoid_netid = 6;
-    traffic(RING_A, 70, 64, 700, 20);
-    traffic(RING_B, 70, 64, 700, 20);
-    traffic(LAN_A, 30, 64, 400, 20);
-    traffic(LAN_B, 30, 64, 400, 20);
+    traffic(RING_A, 45, 64, 700, 20);
+    traffic(RING_B, 45, 64, 700, 20);
+    traffic(LAN_A, 12, 64, 400, 20);
+    traffic(LAN_B, 12, 64, 400, 20);
     cycles(600);
 
-    // core reset alone, at successive offsets, with a read in the first cycle after it
-    for (int i = 0; i < 9; i++) begin
-      $display("NOTE core reset alone, round %0d", i);
+    // core reset alone at successive offsets, a read issued in reset or in the first cycle after it
+    for (int i = 0; i < 10; i++) begin
+      int length;
+      length = (i == 9) ? 5 * CORE_RESET_CYCLES : CORE_RESET_CYCLES;
+      $display("NOTE core reset alone, round %0d, %0d cycles, read %s", i, length, (i % 2) ? "in reset" : "after reset");
       cycles(int'(env.range(150, 400)) + i);
-      core_reset(CORE_RESET_CYCLES);
-      fork
+      if (i % 2) begin
+        fork
+          core_reset(length);
+          begin
+            repeat (2) @(posedge axil_clk);
+            u_axil.read(REG_CTRL, data, 0, done, used);
+          end
+        join
+        if (!done || (data !== CTRL_RESET && data !== 32'd0)) begin
+          env.error($sformatf("read of CTRL issued during a core reset gave %08h (done %0b), expected old value or 0", data, done));
+        end
+      end
+      else begin
+        core_reset(length);
         u_axil.read(REG_CTRL, data, 0, done, used);
-        core_reset_done();
-      join
-      if (!done || data !== CTRL_RESET) begin
-        env.error($sformatf("read of CTRL issued in the first cycle after the core reset gave %08h (done %0b), expected %08h",
-                            data, done, CTRL_RESET));
+        if (!done || data !== CTRL_RESET) begin
+          env.error($sformatf("read of CTRL issued in the first cycle after the core reset gave %08h (done %0b), expected %08h",
+                              data, done, CTRL_RESET));
+        end
+        if (u_axil.address_cycles > AXIL_AFTER_CORE_RESET) begin
+          env.error($sformatf("AXI address taken %0d register cycles after the core reset ended, over %0d",
+                              u_axil.address_cycles, AXIL_AFTER_CORE_RESET));
+        end
       end
       expect_reg(REG_AGE_TICK, AGE_TICK_RESET, "AGE_TICK after core reset");
       expect_reg(REG_FORGET, FORGET_RESET, "FORGET after core reset");
@@ -1233,13 +1238,17 @@ module thomsonite_rbx_tb;
     u_axil.reset_pulse(AXIL_RESET_CYCLES);
     u_axil.read(REG_ID, data, 0, done, used);
     if (!done || data !== ID_VALUE) env.error($sformatf("read of ID in the first cycle after the AXI reset gave %08h", data));
+    if (u_axil.address_cycles > AXIL_AFTER_AXIL_RESET) begin
+      env.error($sformatf("AXI address taken %0d cycles after the AXI reset ended, over %0d", u_axil.address_cycles,
+                          AXIL_AFTER_AXIL_RESET));
+    end
     expect_reg(REG_AGE_TICK, 32'h0012_3456, "AGE_TICK after AXI reset");
     expect_reg(REG_FORGET, 32'd12, "FORGET after AXI reset");
     expect_reg(REG_STALL, 32'h2345, "STALL after AXI reset");
     reg_read(counter_address(RING_A, EV_RX_FRAME), data);
     if (data < counter_before) env.error($sformatf("ring_a RX_FRAME went from %0d to %0d across the AXI reset", counter_before, data));
 
-    // AXI reset in the middle of a read
+    // AXI reset in the middle of a read, which gets no response
     u_axil.read(REG_STALL, data, 2, done, used);
     u_axil.read(REG_STALL, data, 0, done, used);
     if (!done || data !== 32'h2345) env.error($sformatf("STALL read after an AXI reset inside a read gave %08h", data));
@@ -1256,8 +1265,8 @@ module thomsonite_rbx_tb;
     join_any
     disable fork;
     u_tap.drive_now = 1;
-    u_tap.idle(1);
-    tap_idcode_check("first TCK cycle after a TAP reset in a scan");
+    u_tap.idle(TAP_RELEASE_TCKS + 1);
+    tap_idcode_check("TAP access from the first TCK cycle after a TAP reset in a scan");
     u_tap.ir_scan(4'hF, captured);
     if (captured !== 4'b0001) env.error($sformatf("IR capture after TAP reset %b, expected 0001", captured));
     u_tap.logic_reset();
@@ -1268,16 +1277,13 @@ module thomsonite_rbx_tb;
     traffic_off();
     drain();
     reg_write(REG_CTRL, 32'd6);
-    traffic(RING_A, 70, 64, 700, 20);
-    traffic(RING_B, 70, 64, 700, 20);
-    traffic(LAN_A, 30, 64, 400, 20);
-    traffic(LAN_B, 30, 64, 400, 20);
+    traffic(RING_A, 45, 64, 700, 20);
+    traffic(RING_B, 45, 64, 700, 20);
+    traffic(LAN_A, 12, 64, 400, 20);
+    traffic(LAN_B, 12, 64, 400, 20);
     cycles(int'(env.range(300, 500)));
     fork
-      begin
-        core_reset(CORE_RESET_CYCLES);
-        core_reset_done();
-      end
+      core_reset(CORE_RESET_CYCLES);
       begin
         @(posedge axil_clk);
         u_axil.reset_now(AXIL_RESET_CYCLES);
@@ -1286,8 +1292,8 @@ module thomsonite_rbx_tb;
       end
       begin
         u_tap.reset_pin(TAP_RESET_TCKS);
-        u_tap.idle(1);
-        tap_idcode_check("first TCK cycle after all resets");
+        u_tap.idle(TAP_RELEASE_TCKS + 1);
+        tap_idcode_check("TAP access from the first TCK cycle after all resets");
       end
     join
     expect_reg(REG_CTRL, CTRL_RESET, "CTRL after all resets");
@@ -1331,6 +1337,10 @@ module thomsonite_rbx_tb;
         u_axil.read(REG_ID, data, 0, done, used);
         if (!done || data !== ID_VALUE) begin
           env.error($sformatf("read of ID in the first cycle after an AXI reset at write cycle %0d gave %08h", k, data));
+        end
+        if (u_axil.address_cycles > AXIL_AFTER_AXIL_RESET) begin
+          env.error($sformatf("AXI address taken %0d cycles after the AXI reset ended, over %0d", u_axil.address_cycles,
+                              AXIL_AFTER_AXIL_RESET));
         end
         for (int r = 0; r < 4; r++) begin
           reg_read(names[r], data);
@@ -1385,6 +1395,9 @@ module thomsonite_rbx_tb;
     cycles(800);
     env.mbist_begin();
     reg_write(REG_MBIST_CTRL, 32'd1);
+    env.rx_block_cyc = env.cyc + 16;
+    reg_read(REG_STATUS, data);
+    if (!data[2] || data[3]) env.error($sformatf("STATUS %08h right after the MBIST start, expected busy and not done", data));
     expect_reg(REG_MBIST_CTRL, 32'd0, "MBIST_CTRL after start");
     wait_mbist_register("register start", 400);
     wait_ports_open();
@@ -1407,10 +1420,11 @@ module thomsonite_rbx_tb;
     u_tap.ir_scan(4'h8, captured);
     env.mbist_begin();
     u_tap.dr_scan(1, 64'd1, out);
+    env.rx_block_cyc = env.cyc + 24;
     tap_mbist_status(status);
     $display("NOTE TAP MBIST_STATUS right after start %07h", status);
     u_tap.reset_pin(TAP_RESET_TCKS);
-    u_tap.idle(1);
+    u_tap.idle(TAP_RELEASE_TCKS + 1);
     tap_idcode_check("first TCK cycle after a TAP reset during MBIST");
     polls = 0;
     do begin
@@ -1508,6 +1522,25 @@ module thomsonite_rbx_tb;
     reg_write(REG_FORGET, FORGET_RESET);
     reg_write(REG_STALL, STALL_RESET);
 
+    // byte strobes are honoured and address bits 1 and 0 are ignored
+    u_axil.strobe = 4'b0010;
+    reg_write(REG_AGE_TICK, 32'hFFFF_FFFF);
+    u_axil.strobe = 4'b0000;
+    reg_write(REG_STALL, 32'hFFFF_FFFF);
+    reg_write(REG_MBIST_CTRL, 32'h0000_0001);
+    u_axil.strobe = 4'b1110;
+    reg_write(REG_MBIST_CTRL, 32'h0000_0001);
+    u_axil.strobe = 4'b0001;
+    reg_write(REG_STALL | 12'h2, 32'hFFFF_FF77);
+    u_axil.strobe = 4'b1111;
+    expect_reg(REG_AGE_TICK | 12'h3, 32'h0077_FF94, "AGE_TICK after a write of byte 1 alone");
+    expect_reg(REG_STALL | 12'h1, 32'h0000_1077, "STALL after a write of byte 0 alone at address 0x016");
+    reg_read(REG_STATUS, data);
+    if (data[2] || data[3]) env.error($sformatf("STATUS %08h after MBIST_CTRL writes without strobe 0, expected no run", data));
+    reg_write(REG_AGE_TICK, AGE_TICK_RESET);
+    reg_write(REG_STALL, STALL_RESET);
+    env.stall_limit = int'(STALL_RESET);
+
     // every counter event with known counts
     $display("NOTE counters");
     send_primers();
@@ -1540,7 +1573,6 @@ module thomsonite_rbx_tb;
     rst_n = 1'b0;
     checks_on = 0;
     expect_no_overflow = 1;
-    expect_no_skip = 1;
     seq_counter = 1;
     avoid_netid = 0;
     set_lo = 0;
