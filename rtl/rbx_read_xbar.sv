@@ -129,7 +129,9 @@ module rbx_read_xbar
   output logic              lan_b_from_ring_b_s_last,
   output frame_meta_t       lan_b_from_ring_b_s_meta,
   input  logic              lan_b_from_ring_b_s_ready,
-  input  logic              lan_b_from_ring_b_s_drop
+  input  logic              lan_b_from_ring_b_s_drop,
+  // clock gate test enable
+  input  logic              scan_en
 );
 
   // one channel per reader, placed beside the egress that it feeds
@@ -153,7 +155,8 @@ module rbx_read_xbar
     .s_last       (ring_a_from_ring_b_s_last),
     .s_meta       (ring_a_from_ring_b_s_meta),
     .s_ready      (ring_a_from_ring_b_s_ready),
-    .s_drop       (ring_a_from_ring_b_s_drop)
+    .s_drop       (ring_a_from_ring_b_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_ring_a_from_lan_a (
@@ -176,7 +179,8 @@ module rbx_read_xbar
     .s_last       (ring_a_from_lan_a_s_last),
     .s_meta       (ring_a_from_lan_a_s_meta),
     .s_ready      (ring_a_from_lan_a_s_ready),
-    .s_drop       (ring_a_from_lan_a_s_drop)
+    .s_drop       (ring_a_from_lan_a_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_ring_a_from_lan_b (
@@ -199,7 +203,8 @@ module rbx_read_xbar
     .s_last       (ring_a_from_lan_b_s_last),
     .s_meta       (ring_a_from_lan_b_s_meta),
     .s_ready      (ring_a_from_lan_b_s_ready),
-    .s_drop       (ring_a_from_lan_b_s_drop)
+    .s_drop       (ring_a_from_lan_b_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_ring_b_from_ring_a (
@@ -222,7 +227,8 @@ module rbx_read_xbar
     .s_last       (ring_b_from_ring_a_s_last),
     .s_meta       (ring_b_from_ring_a_s_meta),
     .s_ready      (ring_b_from_ring_a_s_ready),
-    .s_drop       (ring_b_from_ring_a_s_drop)
+    .s_drop       (ring_b_from_ring_a_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_ring_b_from_lan_a (
@@ -245,7 +251,8 @@ module rbx_read_xbar
     .s_last       (ring_b_from_lan_a_s_last),
     .s_meta       (ring_b_from_lan_a_s_meta),
     .s_ready      (ring_b_from_lan_a_s_ready),
-    .s_drop       (ring_b_from_lan_a_s_drop)
+    .s_drop       (ring_b_from_lan_a_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_ring_b_from_lan_b (
@@ -268,7 +275,8 @@ module rbx_read_xbar
     .s_last       (ring_b_from_lan_b_s_last),
     .s_meta       (ring_b_from_lan_b_s_meta),
     .s_ready      (ring_b_from_lan_b_s_ready),
-    .s_drop       (ring_b_from_lan_b_s_drop)
+    .s_drop       (ring_b_from_lan_b_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_lan_a_from_ring_a (
@@ -291,7 +299,8 @@ module rbx_read_xbar
     .s_last       (lan_a_from_ring_a_s_last),
     .s_meta       (lan_a_from_ring_a_s_meta),
     .s_ready      (lan_a_from_ring_a_s_ready),
-    .s_drop       (lan_a_from_ring_a_s_drop)
+    .s_drop       (lan_a_from_ring_a_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_lan_a_from_ring_b (
@@ -314,7 +323,8 @@ module rbx_read_xbar
     .s_last       (lan_a_from_ring_b_s_last),
     .s_meta       (lan_a_from_ring_b_s_meta),
     .s_ready      (lan_a_from_ring_b_s_ready),
-    .s_drop       (lan_a_from_ring_b_s_drop)
+    .s_drop       (lan_a_from_ring_b_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_lan_b_from_ring_a (
@@ -337,7 +347,8 @@ module rbx_read_xbar
     .s_last       (lan_b_from_ring_a_s_last),
     .s_meta       (lan_b_from_ring_a_s_meta),
     .s_ready      (lan_b_from_ring_a_s_ready),
-    .s_drop       (lan_b_from_ring_a_s_drop)
+    .s_drop       (lan_b_from_ring_a_s_drop),
+    .scan_en      (scan_en)
   );
 
   rbx_xbar_channel u_lan_b_from_ring_b (
@@ -360,7 +371,8 @@ module rbx_read_xbar
     .s_last       (lan_b_from_ring_b_s_last),
     .s_meta       (lan_b_from_ring_b_s_meta),
     .s_ready      (lan_b_from_ring_b_s_ready),
-    .s_drop       (lan_b_from_ring_b_s_drop)
+    .s_drop       (lan_b_from_ring_b_s_drop),
+    .scan_en      (scan_en)
   );
 
   // LAN buffers have no third reader

@@ -2,7 +2,10 @@
 
 module rbx_xbar_channel
   import rbx_pkg::*;
-(
+#(
+  parameter int WORDS = 7,
+  parameter int START_WORDS = 3
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
@@ -24,7 +27,9 @@ module rbx_xbar_channel
   output logic         s_last,
   output frame_meta_t  s_meta,
   input  logic         s_ready,
-  input  logic         s_drop
+  input  logic         s_drop,
+  // clock gate test enable
+  input  logic         scan_en
 );
 
   // Size the FIFO for three readers of one buffer at line rate. With 9-beat frames and
@@ -40,35 +45,36 @@ module rbx_xbar_channel
   // is 3 words at line rate, plus the 3 start words and 1 word for the 2-cycle wait.
   // Two descriptors suffice, since two frames of 8 beats or more fill the 7 words.
   // WORDS and FRAMES equal the buffer reader's credits.
-  localparam int WORDS = 7;
   localparam int FRAMES = 2;
-  localparam logic [7:0] START_WORDS = 8'd3;
+  localparam int POINTER_W = $clog2(WORDS);
+  localparam int COUNT_W = $clog2(WORDS + 1);
+  localparam int NEED_W = $clog2(START_WORDS + 1);
+
+  typedef struct packed {
+    frame_meta_t       meta;
+    logic [7:0]        beats;
+    logic [NEED_W-1:0] need;
+    logic              shared;
+    logic              half;
+  } frame_entry_t;
 
   // word and descriptor FIFOs
-  logic [WORDS-1:0][127:0]  words;
-  logic [2:0]               word_wr;
-  logic [2:0]               word_rd;
-  logic [3:0]               word_count;
-  frame_meta_t [FRAMES-1:0] frame_metas;
-  logic [FRAMES-1:0][7:0]   frame_beat_counts;
-  logic [FRAMES-1:0][1:0]   frame_needs;
-  logic [FRAMES-1:0]        frame_shareds;
-  logic [FRAMES-1:0]        frame_halves;
-  logic                     frame_wr;
-  logic                     frame_rd;
-  logic [1:0]               frame_count;
-  logic [7:0]               in_beats;
-  logic [8:0]               in_sum;
-  logic [7:0]               in_span;
-  logic [1:0]               in_need;
+  logic [WORDS-1:0][127:0]   words;
+  logic [POINTER_W-1:0]      word_wr;
+  logic [POINTER_W-1:0]      word_rd;
+  logic [COUNT_W-1:0]        word_count;
+  frame_entry_t [FRAMES-1:0] frames;
+  frame_entry_t              frame_in;
+  logic                      frame_wr;
+  logic                      frame_rd;
+  logic [1:0]                frame_count;
+  logic [7:0]                in_beats;
+  logic [8:0]                in_sum;
+  logic [7:0]                in_span;
 
   // head of the FIFOs
   logic [127:0] head_word;
-  frame_meta_t  head_meta;
-  logic         head_shared;
-  logic         head_half;
-  logic [7:0]   head_beats;
-  logic [1:0]   head_need;
+  frame_entry_t head;
   logic [7:0]   head_keep;
 
   // beat cursor and frame state
@@ -76,7 +82,6 @@ module rbx_xbar_channel
   logic         loading;
   logic         discard;
   logic [7:0]   left;
-  logic [7:0]   last_keep;
 
   // actions in this cycle
   logic         drop_now;
@@ -96,24 +101,39 @@ module rbx_xbar_channel
   logic [7:0]   left_next;
   logic [1:0]   discard_beats;
 
+  // gated clocks of the output register
+  logic         beat_clk;
+  logic         meta_clk;
+
+  function automatic logic [7:0] keep_of(logic [2:0] tail);
+    return (tail == 3'd0) ? 8'hFF : (8'hFF >> (4'd8 - {1'b0, tail}));
+  endfunction
+
   // count the beats of an arriving frame and the words it needs before it is shown
   assign in_beats = frame_meta.bytes[10:3] + {7'd0, frame_meta.bytes[2:0] != 3'd0};
   assign in_sum = {8'd0, frame_half} + {1'b0, in_beats} + 9'd1;
   assign in_span = in_sum[8:1];
-  assign in_need = (in_span < START_WORDS) ? in_span[1:0] : START_WORDS[1:0];
+
+  assign frame_in.meta = frame_meta;
+  assign frame_in.beats = in_beats;
+  assign frame_in.need = (in_span < 8'(START_WORDS)) ? NEED_W'(in_span) : NEED_W'(START_WORDS);
+  assign frame_in.shared = frame_shared;
+  assign frame_in.half = frame_half;
 
   // look at the heads
-  assign word_ready = word_count != 4'd0;
-  assign head_word = words[word_rd];
-  assign head_meta = frame_metas[frame_rd];
-  assign head_beats = frame_beat_counts[frame_rd];
-  assign head_need = frame_needs[frame_rd];
-  assign head_shared = frame_shareds[frame_rd];
-  assign head_half = frame_halves[frame_rd];
-  assign head_keep = (head_meta.bytes[2:0] == 3'd0) ? 8'hFF : (8'hFF >> (4'd8 - {1'b0, head_meta.bytes[2:0]}));
+  assign word_ready = word_count != '0;
+  assign head = frames[frame_rd];
+  assign head_keep = keep_of(head.meta.bytes[2:0]);
+
+  always_comb begin
+    head_word = '0;
+    for (int e = 0; e < WORDS; e++) begin
+      head_word |= words[e] & {128{word_rd == POINTER_W'(e)}};
+    end
+  end
 
   // pick the half that the next beat comes from, from registers alone
-  assign beat_high = cursor_high | (~loading & head_half);
+  assign beat_high = cursor_high | (~loading & head.half);
 
   // egress handshake
   assign drop_now = s_valid & s_first & s_drop;
@@ -164,16 +184,16 @@ module rbx_xbar_channel
         end
       end
     end else if (frame_count != 2'd0) begin
-      if (cursor_high && !head_shared) begin
+      if (cursor_high && !head.shared) begin
         pop_word = 1'b1;
         cursor_next = 1'b0;
-      end else if (out_free && (word_count >= {2'd0, head_need})) begin
+      end else if (out_free && (word_count >= COUNT_W'(head.need))) begin
         show_start = 1'b1;
         pop_frame = 1'b1;
         pop_word = beat_high;
         cursor_next = ~beat_high;
-        left_next = head_beats - 8'd1;
-        loading_next = head_beats != 8'd1;
+        left_next = head.beats - 8'd1;
+        loading_next = head.beats != 8'd1;
       end
     end
   end
@@ -196,12 +216,12 @@ module rbx_xbar_channel
       frame_count <= '0;
     end else begin
       if (word_valid) begin
-        word_wr <= (word_wr == 3'(WORDS - 1)) ? 3'd0 : word_wr + 3'd1;
+        word_wr <= (word_wr == POINTER_W'(WORDS - 1)) ? '0 : word_wr + 1'b1;
       end
       if (pop_word) begin
-        word_rd <= (word_rd == 3'(WORDS - 1)) ? 3'd0 : word_rd + 3'd1;
+        word_rd <= (word_rd == POINTER_W'(WORDS - 1)) ? '0 : word_rd + 1'b1;
       end
-      word_count <= word_count + {3'd0, word_valid} - {3'd0, pop_word};
+      word_count <= word_count + COUNT_W'(word_valid) - COUNT_W'(pop_word);
       if (frame_valid) begin
         frame_wr <= ~frame_wr;
       end
@@ -212,17 +232,41 @@ module rbx_xbar_channel
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      words[word_wr] <= word;
+  // clock each FIFO entry only when it is written
+  for (genvar e = 0; e < WORDS; e++) begin : g_word
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    rbx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (word_valid & (word_wr == POINTER_W'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= word;
     end
-    if (frame_valid) begin
-      frame_metas[frame_wr] <= frame_meta;
-      frame_beat_counts[frame_wr] <= in_beats;
-      frame_needs[frame_wr] <= in_need;
-      frame_shareds[frame_wr] <= frame_shared;
-      frame_halves[frame_wr] <= frame_half;
+
+    assign words[e] = entry;
+  end
+
+  for (genvar e = 0; e < FRAMES; e++) begin : g_frame
+    logic         entry_clk;
+    frame_entry_t entry;
+
+    rbx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (frame_valid & (frame_wr == 1'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= frame_in;
     end
+
+    assign frames[e] = entry;
   end
 
   // hold the frame state
@@ -260,7 +304,7 @@ module rbx_xbar_channel
     end else if (show_start) begin
       s_valid <= 1'b1;
       s_first <= 1'b1;
-      s_last <= head_beats == 8'd1;
+      s_last <= head.beats == 8'd1;
     end else if (show_next) begin
       s_valid <= 1'b1;
       s_first <= 1'b0;
@@ -270,17 +314,33 @@ module rbx_xbar_channel
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (show_start | show_next) begin
-      s_data <= beat_high ? head_word[127:64] : head_word[63:0];
-    end
+  // clock the beat and the meta only when they change
+  // The last keep comes from the shown meta, which holds until the next frame starts.
+  rbx_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (show_start | show_next),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  rbx_clock_gate u_meta_gate (
+    .clk     (clk),
+    .enable  (show_start),
+    .scan_en (scan_en),
+    .gclk    (meta_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    s_data <= beat_high ? head_word[127:64] : head_word[63:0];
     if (show_start) begin
-      s_meta <= head_meta;
-      s_keep <= (head_beats == 8'd1) ? head_keep : 8'hFF;
-      last_keep <= head_keep;
-    end else if (show_next) begin
-      s_keep <= (left == 8'd1) ? last_keep : 8'hFF;
+      s_keep <= (head.beats == 8'd1) ? head_keep : 8'hFF;
+    end else begin
+      s_keep <= (left == 8'd1) ? keep_of(s_meta.bytes[2:0]) : 8'hFF;
     end
+  end
+
+  always_ff @(posedge meta_clk) begin
+    s_meta <= head.meta;
   end
 
   // return credits and completions to the buffer
@@ -303,7 +363,7 @@ module rbx_xbar_channel
   // check the credit and start rules
   assert property (@(posedge clk) disable iff (!rst_n || clear) !underflow);
   assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   !(word_valid && word_count == 4'(WORDS) && !pop_word));
+                   !(word_valid && word_count == COUNT_W'(WORDS) && !pop_word));
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    !(frame_valid && frame_count == 2'(FRAMES) && !pop_frame));
 

@@ -289,7 +289,8 @@ module rbx_buffer_tb;
     .lan_b_from_ring_b_s_last (s_last[3][1]),
     .lan_b_from_ring_b_s_meta (s_meta[3][1]),
     .lan_b_from_ring_b_s_ready (s_ready[3][1]),
-    .lan_b_from_ring_b_s_drop (s_drop[3][1])
+    .lan_b_from_ring_b_s_drop (s_drop[3][1]),
+    .scan_en (1'b0)
   );
 
   // four buffers
@@ -433,6 +434,14 @@ module rbx_buffer_tb;
     int   pick;
     tx_t  frame;
     int   beat;
+    int   mode = STOP;
+
+    // take a new mode between clock edges, as a registered egress would
+    // The clock gates latch their enables while the clock is low, so an input that
+    // changes at the edge itself would reach the gated and the plain registers apart.
+    always @(negedge clk) begin
+      mode <= consumer_mode[e];
+    end
 
     always_comb begin
       pick = -1;
@@ -442,7 +451,7 @@ module rbx_buffer_tb;
       end
       if (in_frame) begin
         s_ready[e][current] = !consumer_pause[e];
-      end else if (consumer_mode[e] == TAKE) begin
+      end else if (mode == TAKE) begin
         if (e < 2 && s_valid[e][0] && s_first[e][0]) begin
           pick = 0;
         end else begin
@@ -457,7 +466,7 @@ module rbx_buffer_tb;
         if (pick >= 0) begin
           s_ready[e][pick] = 1'b1;
         end
-      end else if (consumer_mode[e] == DROP) begin
+      end else if (mode == DROP) begin
         for (int i = 0; i < source_count(e); i++) begin
           s_drop[e][i] = s_valid[e][i] & s_first[e][i];
         end

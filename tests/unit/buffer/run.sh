@@ -10,7 +10,7 @@ mkdir -p "$build"
 echo "building the buffer testbench"
 verilator --binary --timing --assert -j 2 -fno-inline -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module rbx_buffer_tb -Mdir "$build/obj" -o rbx_buffer_tb \
-  rtl/rbx_pkg.sv rtl/rbx_sram_2p.sv rtl/rbx_bist_collar.sv \
+  rtl/rbx_pkg.sv rtl/rbx_clock_gate.sv tests/unit/buffer/sg13g2_slgcp_1.sv rtl/rbx_sram_2p.sv rtl/rbx_bist_collar.sv \
   rtl/rbx_buffer_writer.sv rtl/rbx_buffer_reader.sv rtl/rbx_buffer.sv \
   rtl/rbx_xbar_channel.sv rtl/rbx_read_xbar.sv \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
