@@ -32,6 +32,8 @@ module rbx_buffer
   input  logic [2:0]          rd_word_credit,
   input  logic [2:0]          rd_frame_credit,
   input  logic [2:0]          rd_frame_done,
+  // clock gate test enable
+  input  logic                scan_en,
   // SRAM control and test
   input  logic                func_en,
   input  logic                scan_mode,
@@ -190,22 +192,65 @@ module rbx_buffer
     .end_pos      (end_pos),
     .rollback     (rollback),
     .write_pos    (write_pos),
-    .busy         (write_busy)
+    .busy         (write_busy),
+    .scan_en      (scan_en)
   );
 
   // allocate a descriptor entry for every frame stored whole
   assign entry_free = ~((alloc_ptr[5] != release_ptr[5]) & (alloc_ptr[4:0] == release_ptr[4:0]));
 
-  always_ff @(posedge clk) begin
-    if (end_valid & end_stored) begin
-      entry_bytes[alloc_ptr[4:0]] <= end_bytes;
+  // clock each entry's length at its frame end and the rest at its commit
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        length_clk;
+    logic        commit_clk;
+    logic [10:0] bytes;
+    logic [15:0] seq;
+    logic [3:0]  path;
+    logic        vlan;
+
+    rbx_clock_gate u_length_gate (
+      .clk     (clk),
+      .enable  (end_valid & end_stored & (alloc_ptr[4:0] == 5'(e))),
+      .scan_en (scan_en),
+      .gclk    (length_clk)
+    );
+
+    rbx_clock_gate u_commit_gate (
+      .clk     (clk),
+      .enable  (bc_valid & commit_stored & (commit_ptr[4:0] == 5'(e))),
+      .scan_en (scan_en),
+      .gclk    (commit_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      bytes <= end_bytes;
     end
-    if (bc_valid & commit_stored) begin
-      entry_seq[commit_ptr[4:0]] <= bc_meta.seq;
-      entry_path[commit_ptr[4:0]] <= bc_meta.path;
-      entry_vlan[commit_ptr[4:0]] <= bc_meta.vlan;
-      entry_mask[commit_ptr[4:0]] <= bc_mask & READER_MASK;
+
+    always_ff @(posedge commit_clk) begin
+      seq <= bc_meta.seq;
+      path <= bc_meta.path;
+      vlan <= bc_meta.vlan;
     end
+
+    // keep a queued mark only for the readers that this buffer has
+    for (genvar r = 0; r < 3; r++) begin : g_mask
+      if (READER_MASK[r]) begin : g_used
+        logic queued;
+
+        always_ff @(posedge commit_clk) begin
+          queued <= bc_mask[r];
+        end
+
+        assign entry_mask[e][r] = queued;
+      end else begin : g_unused
+        assign entry_mask[e][r] = 1'b0;
+      end
+    end
+
+    assign entry_bytes[e] = bytes;
+    assign entry_seq[e] = seq;
+    assign entry_path[e] = path;
+    assign entry_vlan[e] = vlan;
   end
 
   // queue the stored flag of each ended frame until its commit
@@ -229,11 +274,25 @@ module rbx_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_valid) begin
-      status_stored[status_wr[2:0]] <= end_stored;
-      status_end[status_wr[2:0]] <= end_pos;
+  for (genvar e = 0; e < STATUS_DEPTH; e++) begin : g_status
+    logic       entry_clk;
+    logic       stored;
+    logic [9:0] end_at;
+
+    rbx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (end_valid & (status_wr[2:0] == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= end_stored;
+      end_at <= end_pos;
     end
+
+    assign status_stored[e] = stored;
+    assign status_end[e] = end_at;
   end
 
   // answer each ended frame: stored, and room per reader by the lag rule
@@ -351,7 +410,8 @@ module rbx_buffer
         .frame_half   (frame_half[r]),
         .frame_wait   (meta_wait[r]),
         .word_credit  (word_credit_in[r]),
-        .frame_credit (frame_credit_in[r])
+        .frame_credit (frame_credit_in[r]),
+        .scan_en      (scan_en)
       );
     end else begin : g_unused
       assign walk_queued[r] = 1'b0;
@@ -540,13 +600,27 @@ module rbx_buffer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (grant[r] & frame_first[r]) begin
-        meta_entry[r] <= frame_ptr[r][4:0];
-        meta_shared[r] <= frame_shared[r];
-        meta_half[r] <= frame_half[r];
-      end
+    logic       start_clk;
+    logic [4:0] entry;
+    logic       shared;
+    logic       half;
+
+    rbx_clock_gate u_start_gate (
+      .clk     (clk),
+      .enable  (grant[r] & frame_first[r]),
+      .scan_en (scan_en),
+      .gclk    (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      entry <= frame_ptr[r][4:0];
+      shared <= frame_shared[r];
+      half <= frame_half[r];
     end
+
+    assign meta_entry[r] = entry;
+    assign meta_shared[r] = shared;
+    assign meta_half[r] = half;
   end
 
   always_comb begin

@@ -29,7 +29,9 @@ module rbx_buffer_reader #(
   input  logic        frame_wait,
   // credits from the crossbar
   input  logic        word_credit,
-  input  logic        frame_credit
+  input  logic        frame_credit,
+  // clock gate test enable
+  input  logic        scan_en
 );
 
   // walk
@@ -96,6 +98,13 @@ module rbx_buffer_reader #(
   logic       word_credit_ok;
   logic       frame_credit_ok;
 
+  // gated clocks of the walk, queue and cursor registers
+  logic       look_clk;
+  logic       next_clk;
+  logic       ready_clk;
+  logic       load_clk;
+  logic       step_clk;
+
   // walk the committed descriptors, skipping frames not queued here
   // A descriptor is fetched into a register first, so that its length does not
   // follow the entry multiplexer within one cycle. Each stage moves on only into an
@@ -137,18 +146,31 @@ module rbx_buffer_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      look_ptr <= walk_ptr;
-      look_queued <= walk_queued;
-      look_bytes <= walk_bytes;
-    end
-    if (capture) begin
-      next_ptr <= look_ptr;
-      next_start <= walk_pos;
-      next_beats <= look_beats;
-      next_adjacent <= ~walk_gap;
-    end
+  rbx_clock_gate u_look_gate (
+    .clk     (clk),
+    .enable  (fetch),
+    .scan_en (scan_en),
+    .gclk    (look_clk)
+  );
+
+  rbx_clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    look_ptr <= walk_ptr;
+    look_queued <= walk_queued;
+    look_bytes <= walk_bytes;
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_ptr <= look_ptr;
+    next_start <= walk_pos;
+    next_beats <= look_beats;
+    next_adjacent <= ~walk_gap;
   end
 
   // prepare both starts of the frame: from its first word, or past a shared one
@@ -167,19 +189,24 @@ module rbx_buffer_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_move) begin
-      ready_ptr <= next_ptr;
-      ready_start <= next_start;
-      ready_word <= next_start[8:1];
-      ready_word_after <= next_start[8:1] + 8'd1;
-      ready_span <= next_sum[8:1];
-      ready_span_less <= next_sum[8:1] - 8'd1;
-      ready_one <= next_sum[8:1] == 8'd1;
-      ready_one_less <= next_sum[8:1] == 8'd2;
-      ready_can_share <= next_adjacent & next_start[0] & (next_beats != 8'd1);
-      ready_end_low <= next_start[0] ^ next_beats[0];
-    end
+  rbx_clock_gate u_ready_gate (
+    .clk     (clk),
+    .enable  (next_move),
+    .scan_en (scan_en),
+    .gclk    (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    ready_ptr <= next_ptr;
+    ready_start <= next_start;
+    ready_word <= next_start[8:1];
+    ready_word_after <= next_start[8:1] + 8'd1;
+    ready_span <= next_sum[8:1];
+    ready_span_less <= next_sum[8:1] - 8'd1;
+    ready_one <= next_sum[8:1] == 8'd1;
+    ready_one_less <= next_sum[8:1] == 8'd2;
+    ready_can_share <= next_adjacent & next_start[0] & (next_beats != 8'd1);
+    ready_end_low <= next_start[0] ^ next_beats[0];
   end
 
   // keep the last word of a frame that ends in its lower half
@@ -215,18 +242,36 @@ module rbx_buffer_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the frame's fixed fields at its load, the cursor also at each grant
+  rbx_clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  rbx_clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (load | grant),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    cur_ptr <= ready_ptr;
+    cur_shared <= ready_shared;
+    cur_half <= ready_start[0];
+    cur_end_low <= ready_end_low;
+    cur_start <= ready_start;
+  end
+
+  always_ff @(posedge step_clk) begin
     if (load) begin
-      cur_ptr <= ready_ptr;
       cur_word <= ready_shared ? ready_word_after : ready_word;
       cur_left <= ready_shared ? ready_span_less : ready_span;
       cur_last <= ready_shared ? ready_one_less : ready_one;
       cur_first <= 1'b1;
-      cur_shared <= ready_shared;
-      cur_half <= ready_start[0];
-      cur_end_low <= ready_end_low;
-      cur_start <= ready_start;
-    end else if (grant) begin
+    end else begin
       cur_word <= cur_word + 8'd1;
       cur_left <= cur_left - 8'd1;
       cur_last <= cur_left == 8'd2;

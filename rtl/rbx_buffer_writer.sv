@@ -28,7 +28,9 @@ module rbx_buffer_writer (
   output logic         rollback,
   // state for the readers and idle
   output logic [9:0]   write_pos,
-  output logic         busy
+  output logic         busy,
+  // clock gate test enable
+  input  logic         scan_en
 );
 
   logic [9:0]  pos;
@@ -55,6 +57,10 @@ module rbx_buffer_writer (
   logic        space_next;
   logic        write_high;
   logic [2:0]  last_bytes;
+  logic        low_clk;
+  logic        high_clk;
+  logic [63:0] data_low;
+  logic [63:0] data_high;
 
   // place the beat at the next position while the buffer has space
   // A frame stops at 255 beats, which the byte count can hold.
@@ -143,14 +149,29 @@ module rbx_buffer_writer (
   // assemble the word in the SRAM's data register
   // The SRAM takes the word at the edge after the write is decided, and a new beat
   // only lands in the half that is not being written.
-  always_ff @(posedge clk) begin
-    if (place & ~pos[0]) begin
-      write_data[63:0] <= bw_data;
-    end
-    if (place & pos[0]) begin
-      write_data[127:64] <= bw_data;
-    end
+  rbx_clock_gate u_low_gate (
+    .clk     (clk),
+    .enable  (place & ~pos[0]),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  rbx_clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (write_high),
+    .scan_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    data_low <= bw_data;
   end
+
+  always_ff @(posedge high_clk) begin
+    data_high <= bw_data;
+  end
+
+  assign write_data = {data_high, data_low};
 
   assign write_pos = pos;
   assign busy = in_frame | low_valid;

@@ -321,6 +321,7 @@ module rbx_buffer_tb;
       .rd_word_credit  (rd_word_credit[p]),
       .rd_frame_credit (rd_frame_credit[p]),
       .rd_frame_done   (rd_frame_done[p]),
+      .scan_en         (1'b0),
       .func_en         (1'b1),
       .scan_mode       (1'b0),
       .bist_step       ('0),
