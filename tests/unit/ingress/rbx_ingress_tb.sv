@@ -140,7 +140,7 @@ module rbx_ingress_tb;
     .pass_valid, .pass_data, .pass_keep, .pass_first, .pass_last, .pass_bad,
     .pass_request, .pass_request_head, .pass_request_lookup, .pass_resolve, .pass_resolve_queued, .pass_busy,
     .pass_route_valid (route_valid), .pass_route_cut (route_cut), .pass_route_wait (route_wait),
-    .ev (ring_ev)
+    .scan_en (1'b0), .ev (ring_ev)
   );
 
   rbx_pass #(.FROM(RING_A)) pass (
@@ -171,7 +171,7 @@ module rbx_ingress_tb;
     .pass_bad (), .pass_request (), .pass_request_head (), .pass_request_lookup (), .pass_resolve (),
     .pass_resolve_queued (), .pass_busy (),
     .pass_route_valid (1'b0), .pass_route_cut (1'b0), .pass_route_wait (1'b0),
-    .ev (lan_ev)
+    .scan_en (1'b0), .ev (lan_ev)
   );
 
   // ---------------------------------------------------------------------------
@@ -351,7 +351,10 @@ module rbx_ingress_tb;
   request_t requests [2][$];
   answer_t  answers [2][$];
   int       answer_extra = 0;
+  int       answer_delay = 0;
   int       ready_mode = 0;
+  int       shown_at [2] = '{0, 0};
+  bit       shown_open [2] = '{0, 0};
   int       last_due [2] = '{0, 0};
   bit       ring_ready_refused = 1'b0;
 
@@ -382,10 +385,17 @@ module rbx_ingress_tb;
     return answer;
   endfunction
 
-  // accept requests and answer them, no earlier than the third cycle after the handshake
+  // accept requests and answer them, no earlier than the third cycle after the handshake, or
+  // answer_delay cycles after the request first showed
   task automatic table_side(input int side);
     request_t request;
     answer_t answer;
+    logic valid;
+    valid = (side == 0) ? ring_tq_valid : lan_tq_valid;
+    if (valid && !shown_open[side]) begin
+      shown_at[side] = cycle;
+      shown_open[side] = 1'b1;
+    end
     if (side == 0) begin
       if (!(ring_tq_valid && ring_tq_ready)) return;
       request = '{op: ring_tq_op, mac: ring_tq_mac, seq: ring_tq_seq, fwd: ring_tq_fwd, deliver: ring_tq_deliver};
@@ -393,9 +403,11 @@ module rbx_ingress_tb;
       if (!(lan_tq_valid && lan_tq_ready)) return;
       request = '{op: lan_tq_op, mac: lan_tq_mac, seq: lan_tq_seq, fwd: lan_tq_fwd, deliver: lan_tq_deliver};
     end
+    shown_open[side] = 1'b0;
     requests[side].push_back(request);
     answer = serve(side, request);
     answer.due = cycle + 3 + answer_extra;
+    if (answer_delay > 0) answer.due = shown_at[side] + answer_delay;
     if (answer.due <= last_due[side]) answer.due = last_due[side] + 1;
     last_due[side] = answer.due;
     answers[side].push_back(answer);
@@ -1021,6 +1033,42 @@ module rbx_ingress_tb;
     end
   endtask
 
+  task automatic test_slow_table();
+    int delivered [2];
+    $display("ingress: 60 minimum frames per port at line rate, every answer %0d cycles after its request",
+             answer_delay);
+    fork
+      for (int i = 0; i < 60; i++) send_ring(hsr_frame(64, 48'h0A00000000C1, 16'(16'h0C00 + i), 3'd1, 1'b0));
+      for (int i = 0; i < 60; i++) send_lan(prp_frame(64, 48'h0B00000000C1, 16'(16'h0C00 + i), LAN_ID_A, 1'b0,
+                                                      PRP_SUFFIX, 0));
+    join
+    idle_stream(0);
+    idle_stream(1);
+    settle();
+    for (int side = 0; side < 2; side++) begin
+      delivered[side] = 0;
+      foreach (commits[side][i]) delivered[side] += int'(commits[side][i].mask[1:0] == 2'b11);
+    end
+    $display("ingress: %0d ring and %0d LAN frames delivered, %0d and %0d overflows",
+             delivered[0], delivered[1], ring_events[EV_RX_OVERFLOW], lan_events[EV_RX_OVERFLOW]);
+    expect_int("slow table: ring delivered", delivered[0], 60);
+    expect_int("slow table: LAN delivered", delivered[1], 60);
+    expect_int("slow table: ring overflow events", ring_events[EV_RX_OVERFLOW], 0);
+    expect_int("slow table: LAN overflow events", lan_events[EV_RX_OVERFLOW], 0);
+  endtask
+
+  task automatic test_slow();
+    reset_all();
+    ready_mode = 1;
+    answer_delay = $test$plusargs("late_answers") ? 17 : 16;
+    if (answer_delay > 16) begin
+      $display("ingress: answering one cycle past the bound, the answer assertion must fail");
+    end
+    test_slow_table();
+    answer_delay = 0;
+    ready_mode = 0;
+  endtask
+
   task automatic test_lan();
     logic [2:0] masks[$];
     bytes_t duplicate;
@@ -1134,6 +1182,7 @@ module rbx_ingress_tb;
     test_late();
     test_rooms();
     test_line_rate();
+    test_slow();
     test_lan();
     test_gap();
     test_close();
