@@ -54,6 +54,7 @@ module rbx_ingress
 
   // cut-through path, ring ports only (a LAN port leaves these open and ties the inputs low)
   //   pass_valid..pass_last  every admitted beat, one cycle after it is accepted
+  //   pass_data, pass_keep   the same beat two cycles later, from the buffer-write register
   //   pass_bad               two cycles after a frame's last beat: FCS, length or LSDU failed
   //   pass_request*          every table request as it is loaded, in issue order
   //   pass_resolve*          a frame routed to wait has been committed (queued: to reader 2)
@@ -1131,8 +1132,8 @@ module rbx_ingress
 
   always_comb begin
     pass_valid = RING & r_valid;
-    pass_data = r_data;
-    pass_keep = r_keep;
+    pass_data = bw_data;
+    pass_keep = bw_keep;
     pass_first = RING & r_first;
     pass_last = RING & r_last;
     pass_bad = RING & v_valid & (v_fcs_bad | v_length_bad | v_malformed);

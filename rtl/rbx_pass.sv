@@ -10,6 +10,7 @@ module rbx_pass
   input  logic        clear,
 
   // from the ingress of ring FROM (the pass_* outputs of rbx_ingress)
+  // in_data and in_keep come from the ingress's buffer-write register, as stage 3 of the line.
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic [7:0]  in_keep,
@@ -38,12 +39,18 @@ module rbx_pass
   output logic [7:0]  ct_keep,
   output logic        ct_first,
   output logic        ct_last,
-  output logic        ct_user
+  output logic        ct_user,
+
+  // test
+  input  logic        scan_en
 );
 
   localparam int FIRST = 2;
+  localparam int FIRST_DATA = 4;
   localparam int LAST = 9;
-  localparam int KINDS = 16;
+  // requests the ingress can have open, one per frame slot and commit entry
+  localparam int KINDS = 8;
+  localparam int KW = $clog2(KINDS);
   localparam int ANSWERS = 8;
 
   // hold cut-through off this long after a waiting frame is queued, until the buffer's pt_busy arrives
@@ -56,8 +63,8 @@ module rbx_pass
   logic [LAST:FIRST] stage_first;
   logic [LAST:FIRST] stage_last;
   logic [LAST:FIRST] stage_user;
-  logic [63:0]       stage_data [FIRST:LAST];
-  logic [7:0]        stage_keep [FIRST:LAST];
+  logic [63:0]       stage_data [FIRST_DATA:LAST];
+  logic [7:0]        stage_keep [FIRST_DATA:LAST];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,9 +88,9 @@ module rbx_pass
   end
 
   always_ff @(posedge clk) begin
-    stage_data[FIRST] <= in_data;
-    stage_keep[FIRST] <= in_keep;
-    for (int k = FIRST + 1; k <= LAST; k++) begin
+    stage_data[FIRST_DATA] <= in_data;
+    stage_keep[FIRST_DATA] <= in_keep;
+    for (int k = FIRST_DATA + 1; k <= LAST; k++) begin
       stage_data[k] <= stage_data[k-1];
       stage_keep[k] <= stage_keep[k-1];
     end
@@ -94,8 +101,8 @@ module rbx_pass
 
   logic [KINDS-1:0] kind_head;
   logic [KINDS-1:0] kind_lookup;
-  logic [4:0]  kind_wr;
-  logic [4:0]  kind_rd;
+  logic [KW:0] kind_wr;
+  logic [KW:0] kind_rd;
   logic        request_q;
   logic        request_head_q;
   logic        request_lookup_q;
@@ -114,10 +121,10 @@ module rbx_pass
     end else begin
       request_q <= request_valid;
       if (request_q) begin
-        kind_wr <= kind_wr + 5'd1;
+        kind_wr <= kind_wr + (KW + 1)'(1);
       end
       if (ta_valid) begin
-        kind_rd <= kind_rd + 5'd1;
+        kind_rd <= kind_rd + (KW + 1)'(1);
       end
     end
   end
@@ -126,13 +133,13 @@ module rbx_pass
     request_head_q <= request_head;
     request_lookup_q <= request_lookup;
     if (request_q) begin
-      kind_head[kind_wr[3:0]] <= request_head_q;
-      kind_lookup[kind_wr[3:0]] <= request_lookup_q;
+      kind_head[kind_wr[KW-1:0]] <= request_head_q;
+      kind_lookup[kind_wr[KW-1:0]] <= request_lookup_q;
     end
   end
 
-  assign answer_head = ta_valid & kind_head[kind_rd[3:0]];
-  assign answer_eligible = kind_lookup[kind_rd[3:0]] & ~ta_fwd_seen;
+  assign answer_head = ta_valid & kind_head[kind_rd[KW-1:0]];
+  assign answer_eligible = kind_lookup[kind_rd[KW-1:0]] & ~ta_fwd_seen;
 
   // ---------------------------------------------------------------------------
   // Head answers waiting for their frame, and answers owed to heads that left without one
@@ -331,6 +338,7 @@ module rbx_pass
   always_ff @(posedge clk) begin
     if (rst_n && !clear) begin
       assert (!ta_valid || kind_wr != kind_rd);
+      assert (!request_q || kind_wr[KW-1:0] != kind_rd[KW-1:0] || kind_wr[KW] == kind_rd[KW]);
       assert (!(answer_head && owed_q == 4'd0 && !(consume && saved_empty))
               || (saved_wr[2:0] != saved_rd[2:0]) || (saved_wr[3] == saved_rd[3]));
       assert (!(short_request && deep_request));
@@ -395,14 +403,18 @@ module rbx_pass
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_out) begin
-      ct_data <= tap_data;
-      ct_keep <= tap_keep;
-    end else if (closing) begin
-      ct_data <= '0;
-      ct_keep <= 8'h01;
-    end
+  logic       out_clk;
+
+  rbx_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (beat_out | closing),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    ct_data <= beat_out ? tap_data : 64'h0;
+    ct_keep <= beat_out ? tap_keep : 8'h01;
   end
 
 endmodule

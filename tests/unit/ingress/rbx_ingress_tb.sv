@@ -151,7 +151,8 @@ module rbx_ingress_tb;
     .resolve_valid (pass_resolve), .resolve_queued (pass_resolve_queued), .busy (pass_busy),
     .route_valid, .route_cut, .route_wait,
     .ta_valid (ring_ta_valid), .ta_fwd_seen (ring_ta_fwd_seen),
-    .ct_req, .ct_gnt, .ct_valid, .ct_data, .ct_keep, .ct_first, .ct_last, .ct_user
+    .ct_req, .ct_gnt, .ct_valid, .ct_data, .ct_keep, .ct_first, .ct_last, .ct_user,
+    .scan_en (1'b0)
   );
 
   rbx_ingress #(.PORT(LAN_A)) lan_ingress (
