@@ -38,6 +38,8 @@ module rbx_egress
   input  logic              ct_first,
   input  logic              ct_last,
   input  logic              ct_user,
+  // test
+  input  logic              scan_en,
   output logic [7:0]        ev
 );
 
@@ -261,6 +263,7 @@ module rbx_egress
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (flush),
+    .scan_en    (scan_en),
     .netid      (netid),
     .take       (take),
     .start      (commit),
@@ -400,6 +403,7 @@ module rbx_egress
     .clk          (clk),
     .rst_n        (rst_n),
     .flush        (flush),
+    .scan_en      (scan_en),
     .stall_limit  (stall_limit),
     .in_valid     (q_valid),
     .in_data      (q_data),

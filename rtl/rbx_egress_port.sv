@@ -6,6 +6,7 @@ module rbx_egress_port #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        scan_en,
   input  logic [15:0] stall_limit,
   // beats to send, one a cycle at most
   input  logic        in_valid,
@@ -129,10 +130,23 @@ module rbx_egress_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_ptr] <= incoming;
+  // write each entry on its own gated clock
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic  entry_clk;
+    beat_t stored;
+
+    rbx_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (push & (write_ptr == PW'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= incoming;
     end
+
+    assign queue[entry] = stored;
   end
 
   // drop the rest of a frame that was closed early
@@ -174,10 +188,18 @@ module rbx_egress_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      tx_tdata <= cut ? 64'h0 : next.data;
-    end
+  // hold the data while the MAC holds the beat
+  logic data_clk;
+
+  rbx_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (~hold),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    tx_tdata <= cut ? 64'h0 : next.data;
   end
 
   assign show = tx_tvalid & head;

@@ -9,6 +9,7 @@ module rbx_egress_reframe
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        scan_en,
   input  logic [2:0]  netid,
   // beats taken from the chosen source
   input  logic        take,
@@ -93,11 +94,18 @@ module rbx_egress_reframe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      frame_seq <= meta.seq;
-      frame_lsdu <= meta.lsdu;
-    end
+  logic start_clk;
+
+  rbx_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    frame_seq <= meta.seq;
+    frame_lsdu <= meta.lsdu;
   end
 
   // count output beats and the bytes left from each
@@ -116,13 +124,20 @@ module rbx_egress_reframe
   end
 
   // keep the beat beside the one on the input
-  always_ff @(posedge clk) begin
-    if (take) begin
-      held_data <= in_data;
-      held_keep <= in_keep;
-      held_first <= in_first;
-      held_last <= in_last;
-    end
+  logic take_clk;
+
+  rbx_clock_gate u_take_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    held_data <= in_data;
+    held_keep <= in_keep;
+    held_first <= in_first;
+    held_last <= in_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -86,6 +86,7 @@ module egress_harness
     .ct_first  (ct_first),
     .ct_last   (ct_last),
     .ct_user   (ct_user),
+    .scan_en   (1'b0),
     .ev        (ev)
   );
 

@@ -13,6 +13,8 @@ verilator --binary --timing -j 2 --assert -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 
   --top-module rbx_egress_tb -Mdir "$out/obj" -o rbx_egress_tb \
   "$root/rtl/rbx_pkg.sv" \
   "$root/rtl/rbx_crc64.sv" \
+  "$root/rtl/rbx_clock_gate.sv" \
+  "$here/sg13g2_slgcp_1.sv" \
   "$root/rtl/rbx_egress_reframe.sv" \
   "$root/rtl/rbx_egress_port.sv" \
   "$root/rtl/rbx_egress.sv" \
