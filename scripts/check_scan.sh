@@ -41,12 +41,12 @@ if [ "$trace_status" -ne 0 ] && ! grep -q '^Scan trace: [0-9]* faults' "$out/tra
   fail "trace stopped with status $trace_status, see $out/trace.log"
 fi
 
-# Give each chain's length and inversion to the testbench; a chain that did not trace gets none and fails there
+# Give each chain's shift cycles and inversion to the testbench; a chain that did not trace gets none and fails there
 plusargs=()
-while IFS=$'\t' read -r chain clock length inverted fault; do
+while IFS=$'\t' read -r chain clock flops falling cycles inverted fault; do
   [ "$chain" = chain ] && continue
   if [ "$fault" = none ]; then
-    plusargs+=("+length$chain=$length" "+inverted$chain=$inverted")
+    plusargs+=("+length$chain=$cycles" "+inverted$chain=$inverted")
   fi
 done < "$out/chains.tsv"
 [ ${#plusargs[@]} -gt 0 ] || fail "no chain traced"

@@ -67,6 +67,43 @@ proc flop_loads {flop} {
   return $found
 }
 
+# Follow a flop's clock back through buffers, inverters and clock gates to its port.
+# Returns the port and whether the flop takes its falling edge, or an empty list.
+proc clock_of {flop} {
+  set iterm [$flop findITerm CLK]
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    if {[llength [$net getBTerms]]} {
+      return [list [string map {\\ {}} [[lindex [$net getBTerms] 0] getName]] $inverted]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set through [pass_through $master]
+    if {[llength $through]} {
+      set inverted [expr {$inverted ^ [lindex $through 2]}]
+      set iterm [$inst findITerm [lindex $through 0]]
+    } elseif {[string match sg13g2_*gcp_* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
 # Follow one chain from its scan input to a scan output.
 # Returns the flops in shift order, the inversion from scan_in to scan_out and a fault, empty if none.
 proc trace_chain {chain} {
@@ -111,16 +148,27 @@ proc trace_all {} {
   set faults 0
   for {set chain 0} {$chain < $::chain_count} {incr chain} {
     lassign [trace_chain $chain] flops inverted fault
+    set clock [lindex $::chain_clocks $chain]
+
+    # Count the shift cycles in half periods: a rising-edge flop takes its bit at the next rising
+    # edge, a falling-edge flop at the next falling edge, so a falling-edge flop behind a
+    # rising-edge one adds no cycle
+    set time -1
+    set falling 0
     foreach flop $flops {
       if {[dict exists $owner [$flop getName]]} {
         set fault "shares [$flop getName] with chain [dict get $owner [$flop getName]]"
       }
       dict set owner [$flop getName] $chain
+      lassign [clock_of $flop] port edge
+      if {$port ne $clock && $fault eq {}} {
+        set fault "holds [$flop getName], clocked by '$port', not $clock"
+      }
+      incr falling $edge
+      set time [expr {$time + (($time % 2 == 0) == $edge ? 1 : 2)}]
     }
-    if {$fault ne {}} {
-      incr faults
-    }
-    lappend chains [list $flops $inverted $fault]
+    set cycles [expr {($time + 2) / 2}]
+    lappend chains [list $flops $inverted $fault $falling $cycles]
   }
   set off_chain {}
   foreach inst [$::block getInsts] {
@@ -163,14 +211,15 @@ if {$fault_kind ne ""} {
 
 # Write the chain table and the netlist
 set table [open $::env(CHAINS_OUT) w]
-puts $table "chain\tclock\tlength\tinverted\tfault"
+puts $table "chain\tclock\tflops\tfalling\tcycles\tinverted\tfault"
 set faults 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lassign [lindex $chains $chain] flops inverted fault
+  lassign [lindex $chains $chain] flops inverted fault falling cycles
   set clock [lindex $chain_clocks $chain]
-  puts $table [join [list $chain $clock [llength $flops] $inverted [expr {$fault eq {} ? "none" : $fault}]] \t]
+  puts $table [join [list $chain $clock [llength $flops] $falling $cycles $inverted [expr {$fault eq {} ? "none" : $fault}]] \t]
   if {$fault eq {}} {
-    puts [format "Scan trace: chain %2d on %-8s %5d flops%s" $chain $clock [llength $flops] [expr {$inverted ? ", inverted" : ""}]]
+    puts [format "Scan trace: chain %2d on %-8s %5d flops, %d on the falling edge, %5d shift cycles%s" \
+      $chain $clock [llength $flops] $falling $cycles [expr {$inverted ? ", inverted" : ""}]]
   } else {
     puts [format "Scan trace: chain %2d on %-8s FAULT: %s" $chain $clock $fault]
     incr faults

@@ -38,9 +38,9 @@ module scan_shift_tb;
   int first_wrong [CHAINS];
   int failures = 0;
 
-  // Pulse the clock of one domain: 0 clk, 1 axil_clk, 2 tap_tck
+  // Finish the low phase and pulse the clock of one domain: 0 clk, 1 axil_clk, 2 tap_tck
   task automatic pulse(int clock);
-    #(HALF_PERIOD);
+    #(HALF_PERIOD / 2);
     case (clock)
       0: clk = 1'b1;
       1: axil_clk = 1'b1;
@@ -53,7 +53,7 @@ module scan_shift_tb;
   endtask
 
   // Shift random bits through the chains of one domain, only its own clock running,
-  // and compare each scan output with the bit shifted in its chain's length earlier
+  // and compare each scan output with the bit shifted in as many cycles earlier as the chain takes
   task automatic shift_domain(int clock, string name);
     int cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -62,7 +62,10 @@ module scan_shift_tb;
       end
     end
     $display("scan: shifting %0d cycles on %s", cycles, name);
+
+    // Sample and drive a quarter period after the falling edge, so that neither races a falling-edge flop
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      #(HALF_PERIOD / 2);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (domain[chain] != clock) begin
           continue;
@@ -104,10 +107,10 @@ module scan_shift_tb;
         failures++;
         $display("scan: chain %2d  FAIL: not traced, so not shifted", chain);
       end else if (wrong[chain] == 0 && compared[chain] >= EXTRA_CYCLES) begin
-        $display("scan: chain %2d  %5d flops  %4d bits out as shifted in", chain, length[chain], compared[chain]);
+        $display("scan: chain %2d  %5d cycles  %4d bits out as shifted in", chain, length[chain], compared[chain]);
       end else begin
         failures++;
-        $display("scan: chain %2d  %5d flops  FAIL: %0d of %0d bits wrong, first at cycle %0d",
+        $display("scan: chain %2d  %5d cycles  FAIL: %0d of %0d bits wrong, first at cycle %0d",
                  chain, length[chain], wrong[chain], compared[chain], first_wrong[chain]);
       end
     end
