@@ -706,6 +706,7 @@ module rbx_ingress
   logic          a_lost_wait;
   logic [SW-1:0] h_slot;
   logic [SW-1:0] read_slot;
+  logic          key_from_port;
   logic          commit_room;
   logic          request_clk;
 
@@ -733,6 +734,10 @@ module rbx_ingress
 
   // a stored head and a commit never load together, so they share one read of the key
   assign read_slot = head_stored ? h_slot : a_slot;
+
+  // A new ring head with a key loads only in the cycle of beat 2, when no commit may load, so the
+  // key source is chosen from registers alone and not from rx_tvalid.
+  assign key_from_port = RING & ~head_stored & take_q & (beat_q == 8'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -786,8 +791,8 @@ module rbx_ingress
   );
 
   always_ff @(posedge request_clk) begin
-    tq_mac <= head_new ? head_mac_ring : slot_mac[read_slot];
-    tq_seq <= head_new ? head_seq_ring : slot_seq[read_slot];
+    tq_mac <= key_from_port ? head_mac_ring : slot_mac[read_slot];
+    tq_seq <= key_from_port ? head_seq_ring : slot_seq[read_slot];
   end
 
   // ---------------------------------------------------------------------------
