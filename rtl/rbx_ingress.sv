@@ -363,7 +363,7 @@ module rbx_ingress
   logic [191:0] window;
   logic [47:0]  trailer;
   logic         step_clk;
-  logic         end_clk;
+  logic         last_clk;
 
   rbx_crc64 u_crc (
     .crc_in  (r_first ? 32'hFFFFFFFF : crc_q),
@@ -446,14 +446,14 @@ module rbx_ingress
   end
 
   // take the frame's length and header facts with its last beat
-  rbx_clock_gate u_end_gate (
+  rbx_clock_gate u_last_gate (
     .clk     (clk),
     .enable  (r_valid & r_last),
     .scan_en (scan_en),
-    .gclk    (end_clk)
+    .gclk    (last_clk)
   );
 
-  always_ff @(posedge end_clk) begin
+  always_ff @(posedge last_clk) begin
     s2_bytes <= {beat_q, 3'b000} - 11'(4'd8 - keep_count);
     s2_tag <= frame_tag_q;
     s2_own <= frame_own_q;
