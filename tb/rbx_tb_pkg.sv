@@ -437,6 +437,7 @@ package rbx_tb_pkg;
     int cyc;
     int errors;
     int error_prints;
+    bit verbose;
     int netid;
     int stall_limit;
 
@@ -509,6 +510,7 @@ package rbx_tb_pkg;
       cyc = 0;
       errors = 0;
       error_prints = 0;
+      verbose = 0;
       netid = 1;
       stall_limit = int'(STALL_RESET);
       loop_lap = 1000;
@@ -647,7 +649,13 @@ package rbx_tb_pkg;
       logic [3:0] lan_id;
       bytes_t alt;
       bit race;
+      string marked;
       info = classify(p, s.data, s.tuser, netid);
+      if (verbose) begin
+        marked = discarded ? ", discarded" : (s.tuser ? ", with tuser" : "");
+        $display("NOTE cycle %0d %s takes %0d bytes, %s, kind %0d%s", cyc, port_name(p), s.data.size(),
+                 key_text(info.key), info.kind, marked);
+      end
 
       // after a reset or MBIST the first frame is discarded and not counted
       if (discarded) begin
@@ -669,9 +677,9 @@ package rbx_tb_pkg;
         if (info.beats >= 3 && info.has_tag && !info.own) begin
           ks = key_state(info.key);
           if (!ks.fwd[x]) begin
+            marked = (info.kind == K_GOOD) ? "" : ", marked bad";
             e = expect_frame(y, s.data, must_for(s, pass_must), x,
-                             $sformatf("pass-through from %s, %s%s", port_name(x), key_text(info.key),
-                                       (info.kind == K_GOOD) ? "" : ", marked bad"));
+                             $sformatf("pass-through from %s, %s%s", port_name(x), key_text(info.key), marked));
             e.bad_must = (info.kind != K_GOOD);
             e.cut = (info.beats > MAX_BEATS);
             if (info.kind == K_GOOD) ks.fwd[x] = 1;

@@ -653,12 +653,14 @@ module thomsonite_rbx_tb;
     if (worst[0] > 11 || worst[1] > 11) env.error($sformatf("pass-through %0d cycles is over the 11-cycle goal",
                                                               (worst[0] > worst[1]) ? worst[0] : worst[1]));
 
-    // translation both ways, with and without VLAN, short to longest
+    // translation both ways, with and without VLAN, short to longest, one round at a time
+    // so that no egress port is asked for more than it can send
     for (int i = 0; i < 8; i++) begin
       push_now(LAN_A, lan_bytes(LAN_A, lengths[i], i % 2), 30);
       push_now(LAN_B, lan_bytes(LAN_B, lengths[7 - i], i % 3 == 0), 30);
       push_now(RING_A, ring_bytes(RING_A, lengths[7 - i], i % 2), 30);
       push_now(RING_B, ring_bytes(RING_B, lengths[i], i % 3 == 1), 30);
+      cycles(3 * beats_of(lengths[i] > lengths[7 - i] ? lengths[i] : lengths[7 - i]) + 80);
     end
     drain();
     check_counters("after single frames");
@@ -863,6 +865,14 @@ module thomsonite_rbx_tb;
       push_now(x, f, 0, 1);
       push_now(x, ring_bytes(x, 64, 0), 20);
       push_now(x, f, 40);
+
+      // a bad frame that must wait in the buffer behind a LAN frame on the other ring's egress
+      push_now((x == RING_A) ? LAN_A : LAN_B, lan_bytes((x == RING_A) ? LAN_A : LAN_B, 600, 0));
+      cycles(40);
+      g = ring_bytes(x, 90, 0);
+      g[40] = g[40] ^ 8'h08;
+      push_now(x, g);
+      push_now(x, ring_bytes(x, 64, 0), 120);
 
       // length and LSDU errors
       push_now(x, build_hsr(dest(), 48'h021B_0000_0001 + 48'(x), 0, 16'd0, 4'h4, 16'h1000, 16'h0800, 60, 5));
@@ -1584,6 +1594,7 @@ module thomsonite_rbx_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     env = new(seed);
+    env.verbose = $test$plusargs("verbose");
     u_axil.reset_cycles = AXIL_RESET_CYCLES;
     $display("NOTE run %s, seed %0d", test, seed);
     case (test)

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Build the top-level testbench once and run every bench run.
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/tb
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$build"
+
+# sources and runs as the design description lists them
+mapfile -t rtl < <(jq -r '.files[]' design.json)
+mapfile -t bench < <(jq -r '.bench.files[]' design.json)
+mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
+period=$(jq -r '.clocks[0].period_ns' design.json)
+top=$(jq -r '.bench.top' design.json)
+
+echo "building $top from ${#rtl[@]} design files and ${#bench[@]} bench files"
+start=$(date +%s)
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+  --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --top-module "$top" -Mdir "$build/obj" -o bench \
+  "${rtl[@]}" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${bench[@]}" > "$build/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
+  grep -m 10 '%Error' "$build/build.log"
+  echo "build failed, see $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+passed=0
+failed=0
+total=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/run.$name.log"
+  read -r -a args <<< "$plusargs"
+  begin=$(date +%s.%N)
+  timeout 600 "$build/obj/bench" +verilator+seed+1 "${args[@]}" "+period_ns=$period" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  grep '^FIGURE' "$log" | grep -v '^FIGURE cycles' | sed 's/^/  /'
+  if [ "$code" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf '%-20s PASS  %6.1f s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-20s FAIL  %6.1f s  %s\n' "$name" "$seconds" "${verdict:-no verdict, exit $code}"
+    grep -m 5 '^ERROR' "$log" | cut -c1-220 | sed 's/^/  /'
+  fi
+done
+printf 'all runs took %.1f s of simulation\n' "$total"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
