@@ -449,7 +449,8 @@ module thomsonite_rbx
     .pass_route_valid    (pass_route_valid[0]),
     .pass_route_cut      (pass_route_cut[0]),
     .pass_route_wait     (pass_route_wait[0]),
-    .ev                  (rx_ev[0])
+    .ev                  (rx_ev[0]),
+    .scan_en             (scan_en)
   );
 
   // ring b receive slice
@@ -509,7 +510,8 @@ module thomsonite_rbx
     .pass_route_valid    (pass_route_valid[1]),
     .pass_route_cut      (pass_route_cut[1]),
     .pass_route_wait     (pass_route_wait[1]),
-    .ev                  (rx_ev[1])
+    .ev                  (rx_ev[1]),
+    .scan_en             (scan_en)
   );
 
   // LAN a receive slice
@@ -569,7 +571,8 @@ module thomsonite_rbx
     .pass_route_valid    (1'b0),
     .pass_route_cut      (1'b0),
     .pass_route_wait     (1'b0),
-    .ev                  (rx_ev[2])
+    .ev                  (rx_ev[2]),
+    .scan_en             (scan_en)
   );
 
   // LAN b receive slice
@@ -629,7 +632,8 @@ module thomsonite_rbx
     .pass_route_valid    (1'b0),
     .pass_route_cut      (1'b0),
     .pass_route_wait     (1'b0),
-    .ev                  (rx_ev[3])
+    .ev                  (rx_ev[3]),
+    .scan_en             (scan_en)
   );
 
   // cut-through path from ring a to ring b
@@ -663,7 +667,8 @@ module thomsonite_rbx
     .ct_keep        (ct_keep[0]),
     .ct_first       (ct_first[0]),
     .ct_last        (ct_last[0]),
-    .ct_user        (ct_user[0])
+    .ct_user        (ct_user[0]),
+    .scan_en        (scan_en)
   );
 
   // cut-through path from ring b to ring a
@@ -697,7 +702,8 @@ module thomsonite_rbx
     .ct_keep        (ct_keep[1]),
     .ct_first       (ct_first[1]),
     .ct_last        (ct_last[1]),
-    .ct_user        (ct_user[1])
+    .ct_user        (ct_user[1]),
+    .scan_en        (scan_en)
   );
 
   // ring-side duplicate-discard table
@@ -811,7 +817,8 @@ module thomsonite_rbx
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
     .bist_fail       (buffer_fail[3:0]),
-    .idle            (buffer_idle[0])
+    .idle            (buffer_idle[0]),
+    .scan_en         (scan_en)
   );
 
   // ring b buffer
@@ -847,7 +854,8 @@ module thomsonite_rbx
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
     .bist_fail       (buffer_fail[7:4]),
-    .idle            (buffer_idle[1])
+    .idle            (buffer_idle[1]),
+    .scan_en         (scan_en)
   );
 
   // LAN a buffer
@@ -883,7 +891,8 @@ module thomsonite_rbx
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
     .bist_fail       (buffer_fail[11:8]),
-    .idle            (buffer_idle[2])
+    .idle            (buffer_idle[2]),
+    .scan_en         (scan_en)
   );
 
   // LAN b buffer
@@ -919,7 +928,8 @@ module thomsonite_rbx
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
     .bist_fail       (buffer_fail[15:12]),
-    .idle            (buffer_idle[3])
+    .idle            (buffer_idle[3]),
+    .scan_en         (scan_en)
   );
 
   // read crossbar from the buffers to the egress ports
@@ -1042,7 +1052,8 @@ module thomsonite_rbx
     .lan_b_from_ring_b_s_last   (s_last[3][1]),
     .lan_b_from_ring_b_s_meta   (s_meta[3][1]),
     .lan_b_from_ring_b_s_ready  (s_ready[3][1]),
-    .lan_b_from_ring_b_s_drop   (s_drop[3][1])
+    .lan_b_from_ring_b_s_drop   (s_drop[3][1]),
+    .scan_en                    (scan_en)
   );
 
   // unused third source of the LAN egress ports
@@ -1093,7 +1104,8 @@ module thomsonite_rbx
     .ct_first  (ct_first[1]),
     .ct_last   (ct_last[1]),
     .ct_user   (ct_user[1]),
-    .ev        (tx_ev[0])
+    .ev        (tx_ev[0]),
+    .scan_en   (scan_en)
   );
 
   // ring b transmit re-framer
@@ -1130,7 +1142,8 @@ module thomsonite_rbx
     .ct_first  (ct_first[0]),
     .ct_last   (ct_last[0]),
     .ct_user   (ct_user[0]),
-    .ev        (tx_ev[1])
+    .ev        (tx_ev[1]),
+    .scan_en   (scan_en)
   );
 
   // LAN a transmit re-framer
@@ -1167,7 +1180,8 @@ module thomsonite_rbx
     .ct_first  (1'b0),
     .ct_last   (1'b0),
     .ct_user   (1'b0),
-    .ev        (tx_ev[2])
+    .ev        (tx_ev[2]),
+    .scan_en   (scan_en)
   );
 
   // LAN b transmit re-framer
@@ -1204,7 +1218,8 @@ module thomsonite_rbx
     .ct_first  (1'b0),
     .ct_last   (1'b0),
     .ct_user   (1'b0),
-    .ev        (tx_ev[3])
+    .ev        (tx_ev[3]),
+    .scan_en   (scan_en)
   );
 
 endmodule
