@@ -296,7 +296,7 @@ dict for {name pin} $sides {
 verdict layers [expr {$signal_layers eq "Metal1-Metal5" && [llength $outside] == 0}] \
   [expr {[llength $outside] ? "[llength $outside] pins off the signal layers, first: [lindex $outside 0]" : "signals on $signal_layers"}]
 
-# Follow a net through buffers and inverters to the pins that it finally reaches
+# Follow a net through buffers, delay cells and inverters to the pins that it finally reaches
 proc reached {net} {
   set found {}
   set queue [list $net]
@@ -314,8 +314,8 @@ proc reached {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
-        set out [$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]]
+      if {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} $master]} {
+        set out [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
         if {[$out getNet] ne "NULL"} {
           lappend queue [$out getNet]
         }
@@ -461,7 +461,7 @@ while {[llength $queue]} {
   foreach iterm $loads {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_\d+$} $master]} {
+    if {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
       lappend queue [list [[$inst findITerm X] getNet] $parity]
     } elseif {[regexp {^sg13g2_inv_\d+$} $master]} {
       lappend queue [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
