@@ -3,7 +3,9 @@
 module rbx_buffer
   import rbx_pkg::*;
 #(
-  parameter int PORT = 0
+  parameter int PORT = 0,
+  parameter int RING_WORDS = 6,
+  parameter int LAN_WORDS = 5
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -47,8 +49,9 @@ module rbx_buffer
   localparam int ENTRIES = 32;
   // Lag limit of 120 words: 32 entries of minimum frames (4 words) less two frames in flight.
   localparam logic [10:0] LAG_BEATS = 11'd240;
-  // Credits match the crossbar's per-reader word and descriptor FIFOs.
-  localparam int WORD_CREDITS = 7;
+  // Credits match the crossbar's per-reader word and descriptor FIFOs, which are sized
+  // by the buffer that they read.
+  localparam int WORD_CREDITS = RING ? RING_WORDS : LAN_WORDS;
   localparam int FRAME_CREDITS = 2;
   localparam int STATUS_DEPTH = 8;
 

@@ -2,7 +2,12 @@
 
 module rbx_read_xbar
   import rbx_pkg::*;
-(
+#(
+  parameter int RING_WORDS = 6,
+  parameter int RING_START_WORDS = 3,
+  parameter int LAN_WORDS = 5,
+  parameter int LAN_START_WORDS = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              clear,
@@ -135,7 +140,18 @@ module rbx_read_xbar
 );
 
   // one channel per reader, placed beside the egress that it feeds
-  rbx_xbar_channel u_ring_a_from_ring_b (
+  // Sizes follow the channel's rules, with D the longest wait for a slot and L the lag.
+  // The three readers of a ring buffer take exactly what its ports give at line rate. Writes
+  // then come every other cycle, so a refused reader is served in the next cycle (D = 1).
+  // After an input gap, a lone lower half and the next frame's first beat are written in
+  // two cycles running, and the start rule covers the lag that this can cause (L = 2):
+  // 3 start words and 6 words.
+  // Port B alone serves the two readers of a LAN buffer, and a refused reader is first in
+  // turn in the next cycle whatever the writes (D = 1, L = 0): 2 start words and 5 words.
+  rbx_xbar_channel #(
+    .WORDS       (RING_WORDS),
+    .START_WORDS (RING_START_WORDS)
+  ) u_ring_a_from_ring_b (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -159,7 +175,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_ring_a_from_lan_a (
+  rbx_xbar_channel #(
+    .WORDS       (LAN_WORDS),
+    .START_WORDS (LAN_START_WORDS)
+  ) u_ring_a_from_lan_a (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -183,7 +202,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_ring_a_from_lan_b (
+  rbx_xbar_channel #(
+    .WORDS       (LAN_WORDS),
+    .START_WORDS (LAN_START_WORDS)
+  ) u_ring_a_from_lan_b (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -207,7 +229,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_ring_b_from_ring_a (
+  rbx_xbar_channel #(
+    .WORDS       (RING_WORDS),
+    .START_WORDS (RING_START_WORDS)
+  ) u_ring_b_from_ring_a (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -231,7 +256,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_ring_b_from_lan_a (
+  rbx_xbar_channel #(
+    .WORDS       (LAN_WORDS),
+    .START_WORDS (LAN_START_WORDS)
+  ) u_ring_b_from_lan_a (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -255,7 +283,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_ring_b_from_lan_b (
+  rbx_xbar_channel #(
+    .WORDS       (LAN_WORDS),
+    .START_WORDS (LAN_START_WORDS)
+  ) u_ring_b_from_lan_b (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -279,7 +310,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_lan_a_from_ring_a (
+  rbx_xbar_channel #(
+    .WORDS       (RING_WORDS),
+    .START_WORDS (RING_START_WORDS)
+  ) u_lan_a_from_ring_a (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -303,7 +337,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_lan_a_from_ring_b (
+  rbx_xbar_channel #(
+    .WORDS       (RING_WORDS),
+    .START_WORDS (RING_START_WORDS)
+  ) u_lan_a_from_ring_b (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -327,7 +364,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_lan_b_from_ring_a (
+  rbx_xbar_channel #(
+    .WORDS       (RING_WORDS),
+    .START_WORDS (RING_START_WORDS)
+  ) u_lan_b_from_ring_a (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
@@ -351,7 +391,10 @@ module rbx_read_xbar
     .scan_en      (scan_en)
   );
 
-  rbx_xbar_channel u_lan_b_from_ring_b (
+  rbx_xbar_channel #(
+    .WORDS       (RING_WORDS),
+    .START_WORDS (RING_START_WORDS)
+  ) u_lan_b_from_ring_b (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),

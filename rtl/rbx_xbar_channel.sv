@@ -3,7 +3,7 @@
 module rbx_xbar_channel
   import rbx_pkg::*;
 #(
-  parameter int WORDS = 7,
+  parameter int WORDS = 6,
   parameter int START_WORDS = 3
 ) (
   input  logic         clk,
@@ -32,18 +32,18 @@ module rbx_xbar_channel
   input  logic         scan_en
 );
 
-  // Size the FIFO for three readers of one buffer at line rate. With 9-beat frames and
-  // the shared word kept, each reader needs 4.5 words in 9 cycles, 13.5 in all, and the
-  // ports give exactly that: port B a word every cycle, port A every other cycle.
-  // Start rule: readers are granted in turn, so a reader that always asks is at most
-  // 2 cycles behind one grant every 2 cycles. A word arrives here 4 cycles after its grant
-  // and word k of a frame must be here one cycle before the egress takes beat 2k-h
-  // (h = 1 if the frame starts in an upper half). With START_WORDS words here when the
-  // frame is shown, word k arrives by 2k-2*START_WORDS+4 cycles after the first beat,
-  // so 2*START_WORDS >= 5+h gives 3 words.
-  // Depth: a credit returns 6 cycles after its grant (4 to get here, 2 to go back), which
-  // is 3 words at line rate, plus the 3 start words and 1 word for the 2-cycle wait.
-  // Two descriptors suffice, since two frames of 8 beats or more fill the 7 words.
+  // Size the FIFO for the readers of one buffer at line rate. A word arrives here 4 cycles
+  // after its grant and leaves as its upper beat is loaded into the output register, and its
+  // credit is back at the reader 2 cycles later. D is the longest wait for a slot, and a
+  // reader that keeps asking is granted once every 2 cycles, at most L cycles late.
+  // Start rule: with START_WORDS words here when a frame's first beat is loaded, the next
+  // word arrives within 2 + L cycles, and its first beat is loaded 2 * START_WORDS - h cycles
+  // after the frame's (h = 1 if the frame starts in an upper half), so 2 * START_WORDS >= 3 + L.
+  // Depth: the word fetched with a returned credit arrives 6 + D cycles after the word that
+  // freed it left, and is needed 2 * WORDS - 1 cycles after that, so 2 * WORDS >= 7 + D.
+  // Frames follow without a gap only if the next frame's START_WORDS words are here when its
+  // first beat is loaded, which needs 2 * WORDS >= 2 * START_WORDS + 5 + D.
+  // Two descriptors suffice, since two frames of 8 beats or more fill the words.
   // WORDS and FRAMES equal the buffer reader's credits.
   localparam int FRAMES = 2;
   localparam int POINTER_W = $clog2(WORDS);
@@ -360,11 +360,11 @@ module rbx_xbar_channel
     end
   end
 
-  // check the credit and start rules
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !underflow);
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   !(word_valid && word_count == COUNT_W'(WORDS) && !pop_word));
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   !(frame_valid && frame_count == 2'(FRAMES) && !pop_frame));
+  // check the start rule and the credits
+  start_rule: assert property (@(posedge clk) disable iff (!rst_n || clear) !underflow);
+  word_credits: assert property (@(posedge clk) disable iff (!rst_n || clear)
+                                 !(word_valid && word_count == COUNT_W'(WORDS) && !pop_word));
+  frame_credits: assert property (@(posedge clk) disable iff (!rst_n || clear)
+                                  !(frame_valid && frame_count == 2'(FRAMES) && !pop_frame));
 
 endmodule

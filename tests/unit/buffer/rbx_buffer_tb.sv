@@ -2,14 +2,21 @@
 
 `timescale 1ns/1ps
 
-module rbx_buffer_tb;
+module rbx_buffer_tb #(
+  // crossbar FIFO sizes, which the build of each smaller size sets one below the design's
+  parameter int RING_WORDS = 6,
+  parameter int RING_START_WORDS = 3,
+  parameter int LAN_WORDS = 5,
+  parameter int LAN_START_WORDS = 2
+);
   import rbx_pkg::*;
 
   // design sizes the checks depend on
   localparam int CAPACITY_BEATS = 512;
   localparam int ENTRIES = 32;
   localparam int LAG_BEATS = 240;
-  localparam int WORD_CREDITS = 7;
+  // commit to first beat in an idle buffer is 15 cycles
+  localparam int LATE_CYCLES = 30;
 
   localparam int STOP = 0;
   localparam int TAKE = 1;
@@ -113,6 +120,7 @@ module rbx_buffer_tb;
   bit       window_open;
   int       window_idle [4];
   int       window_beats [4];
+  int       late_idle [4];
   int       errors = 0;
   int       next_id = 1;
   int       inject_id = -1;
@@ -134,6 +142,15 @@ module rbx_buffer_tb;
       1: return (source == 0) ? 2 : 1;
       2: return 0;
       default: return 1;
+    endcase
+  endfunction
+
+  function automatic string port_name(int port);
+    case (port)
+      RING_A: return "ring A";
+      RING_B: return "ring B";
+      LAN_A: return "LAN A";
+      default: return "LAN B";
     endcase
   endfunction
 
@@ -170,7 +187,12 @@ module rbx_buffer_tb;
   endtask
 
   // read crossbar
-  rbx_read_xbar dut_xbar (
+  rbx_read_xbar #(
+    .RING_WORDS       (RING_WORDS),
+    .RING_START_WORDS (RING_START_WORDS),
+    .LAN_WORDS        (LAN_WORDS),
+    .LAN_START_WORDS  (LAN_START_WORDS)
+  ) dut_xbar (
     .clk (clk),
     .rst_n (rst_n),
     .clear (clear),
@@ -295,7 +317,11 @@ module rbx_buffer_tb;
 
   // four buffers
   for (genvar p = 0; p < 4; p++) begin : g_buffer
-    rbx_buffer #(.PORT(p)) dut_buffer (
+    rbx_buffer #(
+      .PORT       (p),
+      .RING_WORDS (RING_WORDS),
+      .LAN_WORDS  (LAN_WORDS)
+    ) dut_buffer (
       .clk             (clk),
       .rst_n           (rst_n),
       .clear           (clear),
@@ -553,11 +579,27 @@ module rbx_buffer_tb;
           window_beats[e] += taken ? 1 : 0;
           window_idle[e] += taken ? 0 : 1;
         end
+        if (!taken && mode == TAKE && waiting_long(e)) begin
+          late_idle[e]++;
+        end
       end else begin
         in_frame <= 1'b0;
       end
     end
   end
+
+  // a frame for this egress was committed long enough ago to be shown
+  function automatic bit waiting_long(int egress);
+    for (int i = 0; i < source_count(egress); i++) begin
+      int index;
+      index = 3 * source_buffer(egress, i) + source_reader(egress, i);
+      if (expected_tail[index] != expected_head[index] &&
+          commit_cycle_of[expected[index][expected_head[index] % SLOTS].id] + LATE_CYCLES <= cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // record that waiting pass-through frames were reported, and their largest backlog
   always @(posedge clk) begin
@@ -716,12 +758,12 @@ module rbx_buffer_tb;
     stored = 0;
     for (int k = 0; k < 40; k++) begin
       stored += stored_of[ids[k]];
-      if (stored_of[ids[k]] != (k < ENTRIES + WORD_CREDITS / 4)) begin
+      if (stored_of[ids[k]] != (k < ENTRIES + LAN_WORDS / 4)) begin
         fail($sformatf("entries: frame %0d stored %0d", k + 1, stored_of[ids[k]]));
       end
     end
     $display("  stored %0d of 40: %0d entries in use, %0d frame(s) finished by the read-ahead",
-             stored, ENTRIES, WORD_CREDITS / 4);
+             stored, ENTRIES, LAN_WORDS / 4);
     set_modes(TAKE, TAKE, TAKE, TAKE);
     wait_drain("entries", 3000);
   endtask
@@ -827,6 +869,81 @@ module rbx_buffer_tb;
     line_rate("mixed lengths", 1000, 120, 1'b1, 0);
     $display("line rate: 9-beat frames with one idle cycle between them");
     line_rate("gapped frames", 300, 60, 1'b0, 1);
+    $display("line rate: 9-beat frames, all three readers of ring A from a backlog");
+    backlog_rate("9-beat backlog", RING_A, 1000, 9, 9, 0);
+    $display("line rate: 8 to 17 beats, all three readers from a backlog");
+    backlog_rate("mixed backlog", RING_A, 600, 8, 17, 0);
+  endtask
+
+  // every reader of one buffer at line rate, working off a backlog while the writer keeps its pace
+  task automatic backlog_rate(string step, int port, int frames, int beats_min, int beats_max, int gap);
+    int       ids [];
+    int       refused;
+    int       readers [$];
+    bit [2:0] all;
+    ids = new[frames];
+    all = (port < 2) ? 3'b111 : 3'b011;
+    readers = (port == RING_A) ? '{RING_B, LAN_A, LAN_B} : '{RING_A, RING_B};
+    if (port == RING_A) begin
+      set_modes(TAKE, STOP, STOP, STOP);
+    end else begin
+      set_modes(STOP, STOP, TAKE, TAKE);
+    end
+    for (int k = 0; k < frames; k++) begin
+      offer(port, $urandom_range(beats_min, beats_max), $urandom_range(1, 8), $urandom_range(0, gap), all, 1'b1, 2,
+            1'b0, ids[k]);
+    end
+    wait_cycles(150);
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    for (int e = 0; e < 4; e++) begin
+      late_idle[e] = 0;
+    end
+    wait_cycles(100);
+    for (int e = 0; e < 4; e++) begin
+      window_idle[e] = 0;
+      window_beats[e] = 0;
+    end
+    window_open = 1'b1;
+    while (tx_tail[port] - tx_head[port] > 5) begin
+      @(posedge clk);
+    end
+    window_open = 1'b0;
+    wait_drain(step, 20000);
+    refused = 0;
+    for (int k = 0; k < frames; k++) begin
+      refused += (room_of[ids[k]] != all) ? 1 : 0;
+    end
+    $display("  %s: %0d frames, %0d refused a reader", step, frames, refused);
+    foreach (readers[i]) begin
+      $display("  %s: %s egress idle %0d of %0d cycles, %0d of them with a frame committed %0d cycles before",
+               step, port_name(readers[i]), window_idle[readers[i]], window_idle[readers[i]] + window_beats[readers[i]],
+               late_idle[readers[i]], LATE_CYCLES);
+      if (late_idle[readers[i]] != 0 || (gap == 0 && window_idle[readers[i]] != 0)) begin
+        fail($sformatf("%s: %s egress idle with frames waiting", step, port_name(readers[i])));
+      end
+    end
+    if (refused != 0) begin
+      fail($sformatf("%s: %0d frames found no room", step, refused));
+    end
+  endtask
+
+  task automatic test_lan_rate();
+    int id;
+    $display("LAN rate: 9-beat frames, ring A and ring B egress read LAN A from a backlog");
+    backlog_rate("9-beat frames", LAN_A, 1000, 9, 9, 0);
+    $display("LAN rate: 8-beat frames");
+    backlog_rate("8-beat frames", LAN_A, 600, 8, 8, 0);
+    $display("LAN rate: 8 to 17 beats, with gaps of up to 2 cycles");
+    backlog_rate("mixed lengths", LAN_A, 600, 8, 17, 2);
+    // Ring A egress then often starts a frame in the upper half of a word whose lower half
+    // it skips, right after the frame's commit, which is where a second start word is needed.
+    $display("LAN rate: frames for ring B egress alone between frames for both, read as they commit");
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    for (int k = 0; k < 600; k++) begin
+      offer(LAN_A, $urandom_range(8, 17), $urandom_range(1, 8), 0, (k % 2 == 0) ? 3'b010 : 3'b011, 1'b1,
+            $urandom_range(0, 6), 1'b0, id);
+    end
+    wait_drain("alternate frames", 20000);
   endtask
 
   // a stalled LAN B egress drops its frames, which frees them
@@ -958,6 +1075,7 @@ module rbx_buffer_tb;
       "entries": test_entries();
       "room": test_room();
       "line_rate": test_line_rate();
+      "lan_rate": test_lan_rate();
       "drop": test_drop();
       "release": test_release();
       "random": test_random();

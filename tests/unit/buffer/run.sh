@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the buffer unit testbench once and run each test.
+# Build the buffer unit testbench, run each test, then check that smaller FIFOs fail.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
@@ -7,50 +7,85 @@ build=build/unit/buffer
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
+# build one testbench; the arguments after its folder set its parameters
+build_bench() {
+  local dir=$1
+  shift
+  verilator --binary --timing --assert -j 2 -fno-inline -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
+    +define+FUNCTIONAL --top-module rbx_buffer_tb -Mdir "$build/$dir" -o rbx_buffer_tb "$@" \
+    rtl/rbx_pkg.sv rtl/rbx_clock_gate.sv tests/unit/buffer/sg13g2_slgcp_1.sv rtl/rbx_sram_2p.sv \
+    rtl/rbx_bist_collar.sv rtl/rbx_buffer_writer.sv rtl/rbx_buffer_reader.sv rtl/rbx_buffer.sv \
+    rtl/rbx_xbar_channel.sv rtl/rbx_read_xbar.sv \
+    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    tests/unit/buffer/rbx_buffer_tb.sv > "$build/$dir.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -30 "$build/$dir.log"
+    echo "FAIL: build of $dir"
+    exit 1
+  fi
+}
+
 echo "building the buffer testbench"
-verilator --binary --timing --assert -j 2 -fno-inline -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
-  +define+FUNCTIONAL --top-module rbx_buffer_tb -Mdir "$build/obj" -o rbx_buffer_tb \
-  rtl/rbx_pkg.sv rtl/rbx_clock_gate.sv tests/unit/buffer/sg13g2_slgcp_1.sv rtl/rbx_sram_2p.sv rtl/rbx_bist_collar.sv \
-  rtl/rbx_buffer_writer.sv rtl/rbx_buffer_reader.sv rtl/rbx_buffer.sv \
-  rtl/rbx_xbar_channel.sv rtl/rbx_read_xbar.sv \
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  tests/unit/buffer/rbx_buffer_tb.sv > "$build/build.log" 2>&1
-if [ $? -ne 0 ]; then
-  tail -30 "$build/build.log"
-  echo "FAIL: build"
-  exit 1
-fi
+build_bench obj
 
 passed=0
 failed=0
 run() {
-  local name=$1
-  shift
+  local dir=$1
+  local name=$2
+  shift 2
   echo "running $name"
-  "$build/obj/rbx_buffer_tb" "$@" > "$build/$name.log" 2>&1
+  "$build/$dir/rbx_buffer_tb" "$@" > "$build/$name.log" 2>&1
   grep -v '^- ' "$build/$name.log" | sed 's/^/  /'
   if [ "$(grep -E '^(PASS|FAIL)' "$build/$name.log" | tail -1 | cut -d: -f1)" = "PASS" ]; then
-    passed=$((passed + 1))
     return 0
   fi
   return 1
 }
 
-for test in packing entries room line_rate drop release random; do
-  if ! run "$test" "+test=$test" "+verilator+seed+7"; then
+# a run that must fail, and fail for the stated reason
+expect_failure() {
+  local dir=$1
+  local name=$2
+  local reason=$3
+  local pattern=$4
+  shift 4
+  if run "$dir" "$name" "$@"; then
+    failed=$((failed + 1))
+    echo "  $reason went unnoticed"
+  elif grep -qE "$pattern" "$build/$name.log"; then
+    passed=$((passed + 1))
+    echo "  $reason was caught, as it must be"
+  else
+    failed=$((failed + 1))
+    echo "  the run failed, but not for $reason"
+  fi
+}
+
+for test in packing entries room line_rate lan_rate drop release random; do
+  if run obj "$test" "+test=$test" "+verilator+seed+7"; then
+    passed=$((passed + 1))
+  else
     failed=$((failed + 1))
   fi
 done
 
 # the bench must catch one corrupted beat
-if run inject "+test=packing" "+inject" "+verilator+seed+7"; then
-  passed=$((passed - 1))
-  failed=$((failed + 1))
-  echo "  the corrupted beat went unnoticed"
-else
-  passed=$((passed + 1))
-  echo "  the corrupted beat was caught, as it must be"
-fi
+expect_failure obj inject "the corrupted beat" "frame [0-9]+ beat 3 data" "+test=packing" "+inject" "+verilator+seed+7"
+
+# one word less in each channel leaves the egress idle between frames at line rate
+echo "building the testbench with one word less in every channel"
+build_bench less_words -GRING_WORDS=5 -GLAN_WORDS=4
+expect_failure less_words ring_less_words "idle at line rate with 5 words from a ring buffer" \
+  "9-beat backlog: .* egress idle with frames waiting" "+test=line_rate" "+verilator+seed+7"
+expect_failure less_words lan_less_words "idle at line rate with 4 words from a LAN buffer" \
+  "9-beat frames: ring . egress idle with frames waiting" "+test=lan_rate" "+verilator+seed+7"
+
+# one start word less lets a LAN channel run dry inside a frame
+echo "building the testbench with one start word less from the LAN buffers"
+build_bench less_start -GLAN_START_WORDS=1
+expect_failure less_start lan_less_start "a LAN channel running dry with 1 start word" \
+  "Assertion failed in .*_from_lan_.\.start_rule" "+test=lan_rate" "+verilator+seed+7"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
