@@ -4,15 +4,13 @@ include tools/layout.mk
 
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEWS := $(BUILD_DIR)/views
 CORNERS := slow typical fast
 PICTURE := doc/layout.png
 
 # Checks of the project's own that sign-off runs after the command
-PROJECT_CHECKS ?= check-floorplan
+PROJECT_CHECKS ?= check-floorplan checks
 
 BACKEND := $(call stamped,flow/backend.tcl) $(SETTINGS) $(CONSTRAINTS)
 
@@ -46,7 +44,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.slow.spef $(call stamped,flow/e
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_3_eco.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
-# GDS with the kit's layouts of the cells and SRAMs
+# GDS with the layouts of the cells and SRAMs, from the views that the final stage lists
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(call stamped,flow/merge_gds.py) | $(LOGS)
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
 	  -rd design=$(DESIGN) \
@@ -54,8 +52,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(call stamped,flow/merge_gds.py)
 	  -rd out_file=$@ \
 	  -rd tech_file=$(KIT_PLATFORM)/sg13g2.lyt \
 	  -rd map_file=$(KIT_PLATFORM)/sg13g2.map \
-	  -rd lef_files="$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)" \
-	  -rd gds_files="$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)" \
+	  -rd views_file=$(BUILD_DIR)/final_views.txt \
+	  -rd cuts="Via1 Via2 Via3 Via4 TopVia1" \
 	  2>&1 | tee $(LOGS)/6_gds.log
 
 # Timing model of each corner in a session of its own; the slow one also writes the abstract,

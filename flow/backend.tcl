@@ -1,17 +1,14 @@
 # Back-end sessions
 
-# Views of the fast and typical corners
+# Views of the fast and typical corners, from the same folders as the slow ones
 set fast_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_ref/sg13g2_sram/lib/${buffer_sram}_fast_1p32V_m55C.lib \
-  $kit_ref/sg13g2_sram/lib/${table_sram}_fast_1p32V_m55C.lib]
+  [view lib sg13g2_stdcell sg13g2_stdcell_fast_1p32V_m40C.lib] \
+  [view lib sg13g2_sram ${buffer_sram}_fast_1p32V_m55C.lib] \
+  [view lib sg13g2_sram ${table_sram}_fast_1p32V_m55C.lib]]
 set typical_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit_ref/sg13g2_sram/lib/${buffer_sram}_typ_1p20V_25C.lib \
-  $kit_ref/sg13g2_sram/lib/${table_sram}_typ_1p20V_25C.lib]
-set sram_lefs [list \
-  $kit_ref/sg13g2_sram/lef/$buffer_sram.lef \
-  $kit_ref/sg13g2_sram/lef/$table_sram.lef]
+  [view lib sg13g2_stdcell sg13g2_stdcell_typ_1p20V_25C.lib] \
+  [view lib sg13g2_sram ${buffer_sram}_typ_1p20V_25C.lib] \
+  [view lib sg13g2_sram ${table_sram}_typ_1p20V_25C.lib]]
 
 # Read a checkpoint with setup timed at the slow corner and hold at the slow and fast ones
 proc read_stage_corners {name} {

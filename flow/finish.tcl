@@ -14,6 +14,16 @@ drt::check_drc -output_file $build_dir/reports/final_drc.rpt
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
+
+# List the LEF and GDS views for the GDS merge, the same that the layout was made with
+set views [open $build_dir/final_views.txt w]
+foreach lef [list $tech_lef $cell_lef {*}$sram_lefs] {
+  puts $views "lef $lef"
+}
+foreach gds [list [view gds sg13g2_stdcell sg13g2_stdcell.gds] [view gds sg13g2_sram $buffer_sram.gds] [view gds sg13g2_sram $table_sram.gds]] {
+  puts $views "gds $gds"
+}
+close $views
 write_corner_spefs final
 
 # Time the functional mode as sign-off does, scan held off, on the extracted wires

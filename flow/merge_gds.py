@@ -10,8 +10,10 @@ def_file = globals()["def_file"]
 out_file = globals()["out_file"]
 tech_file = globals()["tech_file"]
 map_file = globals()["map_file"]
-lef_files = globals()["lef_files"].split()
-gds_files = globals()["gds_files"].split()
+with open(globals()["views_file"]) as views:
+    listed = [line.split() for line in views if line.strip()]
+lef_files = [path for kind, path in listed if kind == "lef"]
+gds_files = [path for kind, path in listed if kind == "gds"]
 
 
 # Stop with an error code, which sys.exit with a message does not give under KLayout
@@ -54,6 +56,23 @@ for index in top.each_child_cell():
         empty.append(cell.name)
 if empty:
     fail(f"no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
+
+# Fail on a cut layer that the layout uses but the GDS holds no via on, since a via that the
+# reader could not resolve is dropped with only a warning
+cut_layers = {}
+with open(map_file) as text:
+    for line in text:
+        fields = line.split()
+        if len(fields) == 4 and fields[1] == "VIA" and fields[0] in globals()["cuts"].split():
+            cut_layers[fields[0]] = (int(fields[2]), int(fields[3]))
+unvia = [name for name in globals()["cuts"].split() if name not in cut_layers]
+wiring = [top] + [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]
+for name, (number, datatype) in cut_layers.items():
+    index = layout.find_layer(number, datatype)
+    if index is None or all(cell.shapes(index).is_empty() for cell in wiring):
+        unvia.append(name)
+if unvia:
+    fail(f"no vias on {' '.join(unvia)}")
 
 # Keep only the design and what it calls
 for cell in list(layout.top_cells()):
