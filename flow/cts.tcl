@@ -35,15 +35,28 @@ foreach clock [all_clocks] {
 read_tree_constraints
 estimate_parasitics -placement
 
+# Find the clock pins of the flops that a pin drives, through buffers and inverters
+proc capture_clock_pins {pin} {
+  set found {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set clock [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $clock]} {
+      lappend found {*}$clock
+    } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer] || [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
+      lappend found {*}[capture_clock_pins [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  return $found
+}
+
 # Report each SRAM's clock arrival against that of the flops that capture its read data
 set sram_lag 0.0
 foreach sram [get_cells -filter "is_memory || is_macro"] {
   set clock_pins [get_pins -of_objects $sram -filter "direction == input && is_clock"]
   set captures {}
   foreach dout [get_pins -of_objects $sram -filter "direction == output"] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $dout] -filter "direction == input"] {
-      lappend captures [get_pins -of_objects [get_cells -of_objects $load] -filter "is_clock"]
-    }
+    lappend captures {*}[capture_clock_pins $dout]
   }
   if {[llength $clock_pins] == 0 || [llength $captures] == 0} {
     continue
