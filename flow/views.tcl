@@ -42,6 +42,7 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design_name.v
   file copy -force $build_dir/final.sdc $views/$design_name.sdc
   foreach spef_corner {slow typical fast} {
-    file copy -force $build_dir/final.$spef_corner.spef $views/$design_name.$spef_corner.spef
+    file delete $views/$design_name.$spef_corner.spef
+    file link -hard $views/$design_name.$spef_corner.spef $build_dir/final.$spef_corner.spef
   }
 }
