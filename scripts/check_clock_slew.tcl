@@ -6,17 +6,29 @@ set corner $::env(CORNER)
 set sdc_file $::env(SDC_FILE)
 set spef_file $::env(SPEF_FILE)
 
+# Find an SRAM's view at the corner's process and supply. Its fast view is characterized at
+# -55 C where the cells' is at -40 C, so the temperature is left out of the match.
+proc sram_lib {name} {
+  regexp {^([a-z]+_[0-9p]+V)_} $::corner -> supply
+  foreach folder [list $::platform_dir/lib $::kit_ref/sg13g2_sram/lib] {
+    set found [glob -nocomplain $folder/${name}_${supply}_*.lib]
+    if {[llength $found] == 1} {
+      return [lindex $found 0]
+    }
+  }
+  puts "Clock slew: FAIL: no single view of $name for $::corner"
+  exit 1
+}
+
 # Read the corner's Liberty, the layout and the mode's constraints with the clocks propagated
-foreach lib [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
-  $kit_ref/sg13g2_sram/lib/${buffer_sram}_$corner.lib \
-  $kit_ref/sg13g2_sram/lib/${table_sram}_$corner.lib] {
+foreach lib [list [view lib sg13g2_stdcell sg13g2_stdcell_$corner.lib] [sram_lib $buffer_sram] [sram_lib $table_sram]] {
   read_liberty $lib
 }
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $kit_ref/sg13g2_sram/lef/$buffer_sram.lef
-read_lef $kit_ref/sg13g2_sram/lef/$table_sram.lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 read_def $::env(LAYOUT_DEF)
 
 # Note each clock-path limit as the constraints set it, then let the timer take it as usual

@@ -3,8 +3,9 @@
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $kit_ref/sg13g2_sram/lef/$buffer_sram.lef
-read_lef $kit_ref/sg13g2_sram/lef/$table_sram.lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 set layout_def $::env(LAYOUT_DEF)
 read_def $layout_def
 set block [ord::get_db_block]

@@ -3,8 +3,9 @@
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $kit_ref/sg13g2_sram/lef/$buffer_sram.lef
-read_lef $kit_ref/sg13g2_sram/lef/$table_sram.lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
 read_def $::env(LAYOUT_DEF)
 write_verilog $::env(NETLIST_OUT)
 puts "Netlist: wrote $::env(NETLIST_OUT) from $::env(LAYOUT_DEF)"
