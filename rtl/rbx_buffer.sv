@@ -63,14 +63,15 @@ module rbx_buffer
   logic         end_valid;
   logic         end_stored;
   logic [7:0]   end_beats;
-  logic [10:0]  end_bytes;
+  logic [2:0]   end_tail;
   logic [9:0]   end_pos;
   logic         rollback;
   logic [9:0]   write_pos;
   logic         write_busy;
 
   // descriptors
-  logic [ENTRIES-1:0][10:0] entry_bytes;
+  logic [ENTRIES-1:0][7:0]  entry_beats;
+  logic [ENTRIES-1:0][2:0]  entry_tail;
   logic [ENTRIES-1:0][15:0] entry_seq;
   logic [ENTRIES-1:0][3:0]  entry_path;
   logic [ENTRIES-1:0]       entry_vlan;
@@ -82,7 +83,7 @@ module rbx_buffer
   logic [9:0]   commit_end;
   logic         entry_free;
   logic         release_ok;
-  logic [10:0]  release_bytes;
+  logic [7:0]   release_beats;
 
   // status to commit queue
   logic [STATUS_DEPTH-1:0]       status_stored;
@@ -101,7 +102,7 @@ module rbx_buffer
   logic [2:0]        frame_half;
   logic [2:0][5:0]   walk_ptr;
   logic [2:0]        walk_queued;
-  logic [2:0][10:0]  walk_bytes;
+  logic [2:0][7:0]   walk_beats;
   logic [2:0][5:0]   frame_ptr;
   logic [2:0][5:0]   finish_ptr;
   logic [2:0][9:0]   oldest_pos;
@@ -131,6 +132,8 @@ module rbx_buffer
   logic              meta_any;
   logic              pick_valid;
   logic [1:0]        pick_reader;
+  logic [7:0]        pick_beats;
+  logic [2:0]        pick_tail;
   logic [10:0]       pick_bytes;
   logic [15:0]       pick_seq;
   logic [3:0]        pick_path;
@@ -139,7 +142,10 @@ module rbx_buffer
   logic              pick_half;
   logic              launch_valid;
   logic [1:0]        launch_reader;
-  frame_meta_t       launch_meta;
+  logic [10:0]       launch_bytes;
+  logic [15:0]       launch_seq;
+  logic [3:0]        launch_path;
+  logic              launch_vlan;
   logic              launch_shared;
   logic              launch_half;
 
@@ -191,7 +197,7 @@ module rbx_buffer
     .end_valid    (end_valid),
     .end_stored   (end_stored),
     .end_beats    (end_beats),
-    .end_bytes    (end_bytes),
+    .end_tail     (end_tail),
     .end_pos      (end_pos),
     .rollback     (rollback),
     .write_pos    (write_pos),
@@ -203,10 +209,13 @@ module rbx_buffer
   assign entry_free = ~((alloc_ptr[5] != release_ptr[5]) & (alloc_ptr[4:0] == release_ptr[4:0]));
 
   // clock each entry's length at its frame end and the rest at its commit
+  // The length is kept as beats and the bytes of the last beat, since the readers and the
+  // release step through beats.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic        length_clk;
     logic        commit_clk;
-    logic [10:0] bytes;
+    logic [7:0]  beats;
+    logic [2:0]  tail;
     logic [15:0] seq;
     logic [3:0]  path;
     logic        vlan;
@@ -226,7 +235,8 @@ module rbx_buffer
     );
 
     always_ff @(posedge length_clk) begin
-      bytes <= end_bytes;
+      beats <= end_beats;
+      tail <= end_tail;
     end
 
     always_ff @(posedge commit_clk) begin
@@ -250,7 +260,8 @@ module rbx_buffer
       end
     end
 
-    assign entry_bytes[e] = bytes;
+    assign entry_beats[e] = beats;
+    assign entry_tail[e] = tail;
     assign entry_seq[e] = seq;
     assign entry_path[e] = path;
     assign entry_vlan[e] = vlan;
@@ -333,7 +344,7 @@ module rbx_buffer
 
   // release the oldest frame once every reader has passed it
   // No descriptor may wait for its launch, so that an entry is never reused before it is read.
-  assign release_bytes = entry_bytes[release_ptr[4:0]];
+  assign release_beats = entry_beats[release_ptr[4:0]];
   assign release_ok = (release_ptr != commit_ptr) & (finish_ptr[0] != release_ptr) &
                       (finish_ptr[1] != release_ptr) & (finish_ptr[2] != release_ptr) &
                       (meta_wait == 3'b000);
@@ -361,7 +372,7 @@ module rbx_buffer
       end
       if (release_ok) begin
         release_ptr <= release_ptr + 6'd1;
-        release_pos <= release_pos + {2'd0, release_bytes[10:3]} + {9'd0, release_bytes[2:0] != 3'd0};
+        release_pos <= release_pos + {2'd0, release_beats};
       end
     end
   end
@@ -387,7 +398,7 @@ module rbx_buffer
   for (genvar r = 0; r < 3; r++) begin : g_reader
     if (READER_MASK[r]) begin : g_used
       assign walk_queued[r] = entry_mask[walk_ptr[r][4:0]][r];
-      assign walk_bytes[r] = entry_bytes[walk_ptr[r][4:0]];
+      assign walk_beats[r] = entry_beats[walk_ptr[r][4:0]];
 
       rbx_buffer_reader #(
         .WORD_CREDITS  (WORD_CREDITS),
@@ -399,7 +410,7 @@ module rbx_buffer
         .commit_ptr   (commit_ptr),
         .walk_ptr     (walk_ptr[r]),
         .walk_queued  (walk_queued[r]),
-        .walk_bytes   (walk_bytes[r]),
+        .walk_beats   (walk_beats[r]),
         .frame_ptr    (frame_ptr[r]),
         .finish_ptr   (finish_ptr[r]),
         .oldest_pos   (oldest_pos[r]),
@@ -418,7 +429,7 @@ module rbx_buffer
       );
     end else begin : g_unused
       assign walk_queued[r] = 1'b0;
-      assign walk_bytes[r] = '0;
+      assign walk_beats[r] = '0;
       assign walk_ptr[r] = commit_ptr;
       assign frame_ptr[r] = '0;
       assign finish_ptr[r] = commit_ptr;
@@ -591,39 +602,46 @@ module rbx_buffer
   // note each reader's frame start, then launch one descriptor a cycle, in turn
   // A reader starts no further frame until its descriptor is launched.
   for (genvar r = 0; r < 3; r++) begin : g_meta
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        meta_wait[r] <= 1'b0;
-      end else if (clear) begin
-        meta_wait[r] <= 1'b0;
-      end else if (grant[r] & frame_first[r]) begin
-        meta_wait[r] <= 1'b1;
-      end else if (meta_any && meta_pick == 2'(r)) begin
-        meta_wait[r] <= 1'b0;
+    if (READER_MASK[r]) begin : g_used
+      logic       start_clk;
+      logic [4:0] entry;
+      logic       shared;
+      logic       half;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          meta_wait[r] <= 1'b0;
+        end else if (clear) begin
+          meta_wait[r] <= 1'b0;
+        end else if (grant[r] & frame_first[r]) begin
+          meta_wait[r] <= 1'b1;
+        end else if (meta_any && meta_pick == 2'(r)) begin
+          meta_wait[r] <= 1'b0;
+        end
       end
+
+      rbx_clock_gate u_start_gate (
+        .clk     (clk),
+        .enable  (grant[r] & frame_first[r]),
+        .scan_en (scan_en),
+        .gclk    (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        entry <= frame_ptr[r][4:0];
+        shared <= frame_shared[r];
+        half <= frame_half[r];
+      end
+
+      assign meta_entry[r] = entry;
+      assign meta_shared[r] = shared;
+      assign meta_half[r] = half;
+    end else begin : g_unused
+      assign meta_wait[r] = 1'b0;
+      assign meta_entry[r] = '0;
+      assign meta_shared[r] = 1'b0;
+      assign meta_half[r] = 1'b0;
     end
-
-    logic       start_clk;
-    logic [4:0] entry;
-    logic       shared;
-    logic       half;
-
-    rbx_clock_gate u_start_gate (
-      .clk     (clk),
-      .enable  (grant[r] & frame_first[r]),
-      .scan_en (scan_en),
-      .gclk    (start_clk)
-    );
-
-    always_ff @(posedge start_clk) begin
-      entry <= frame_ptr[r][4:0];
-      shared <= frame_shared[r];
-      half <= frame_half[r];
-    end
-
-    assign meta_entry[r] = entry;
-    assign meta_shared[r] = shared;
-    assign meta_half[r] = half;
   end
 
   always_comb begin
@@ -659,23 +677,26 @@ module rbx_buffer
     end
   end
 
-  // read the descriptor, then make the LSDU size from the stored length
+  // read the descriptor, then make the byte count from the stored length
+  // The crossbar makes the LSDU size from the byte count, so the bus carries none.
+  assign pick_bytes = {pick_beats - {7'd0, pick_tail != 3'd0}, pick_tail};
+
   always_ff @(posedge clk) begin
     logic [4:0] entry;
     entry = meta_entry[meta_pick];
     pick_reader <= meta_pick;
-    pick_bytes <= entry_bytes[entry];
+    pick_beats <= entry_beats[entry];
+    pick_tail <= entry_tail[entry];
     pick_seq <= entry_seq[entry];
     pick_path <= entry_path[entry];
     pick_vlan <= entry_vlan[entry];
     pick_shared <= meta_shared[meta_pick];
     pick_half <= meta_half[meta_pick];
     launch_reader <= pick_reader;
-    launch_meta.bytes <= pick_bytes;
-    launch_meta.seq <= pick_seq;
-    launch_meta.path <= pick_path;
-    launch_meta.lsdu <= 12'(pick_bytes) - 12'd16 - {9'd0, pick_vlan, 2'd0};
-    launch_meta.vlan <= pick_vlan;
+    launch_bytes <= pick_bytes;
+    launch_seq <= pick_seq;
+    launch_path <= pick_path;
+    launch_vlan <= pick_vlan;
     launch_shared <= pick_shared;
     launch_half <= pick_half;
   end
@@ -692,7 +713,11 @@ module rbx_buffer
     assign rd_word_valid[r] = READER_MASK[r] & (from_a | from_b);
     assign rd_word[r] = from_a ? q_a : q_b;
     assign rd_frame_valid[r] = READER_MASK[r] & launch_valid & (launch_reader == 2'(r));
-    assign rd_frame_meta[r] = launch_meta;
+    assign rd_frame_meta[r].bytes = launch_bytes;
+    assign rd_frame_meta[r].seq = launch_seq;
+    assign rd_frame_meta[r].path = launch_path;
+    assign rd_frame_meta[r].lsdu = 12'd0;
+    assign rd_frame_meta[r].vlan = launch_vlan;
     assign rd_frame_shared[r] = launch_shared;
     assign rd_frame_half[r] = launch_half;
   end

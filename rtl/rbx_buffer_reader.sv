@@ -1,7 +1,7 @@
 // Buffer reader queue
 
 module rbx_buffer_reader #(
-  parameter int WORD_CREDITS = 7,
+  parameter int WORD_CREDITS = 6,
   parameter int FRAME_CREDITS = 2
 ) (
   input  logic        clk,
@@ -11,7 +11,7 @@ module rbx_buffer_reader #(
   input  logic [5:0]  commit_ptr,
   output logic [5:0]  walk_ptr,
   input  logic        walk_queued,
-  input  logic [10:0] walk_bytes,
+  input  logic [7:0]  walk_beats,
   // frame being read, oldest unfinished frame
   output logic [5:0]  frame_ptr,
   output logic [5:0]  finish_ptr,
@@ -34,6 +34,8 @@ module rbx_buffer_reader #(
   input  logic        scan_en
 );
 
+  localparam int CREDIT_W = $clog2(WORD_CREDITS + 1);
+
   // walk
   logic [9:0] walk_pos;
   logic       walk_gap;
@@ -41,7 +43,6 @@ module rbx_buffer_reader #(
   logic       look_valid;
   logic [5:0] look_ptr;
   logic       look_queued;
-  logic [10:0] look_bytes;
   logic [7:0] look_beats;
   logic       look_step;
   logic       capture;
@@ -77,7 +78,6 @@ module rbx_buffer_reader #(
   logic       cur_last;
   logic       cur_first;
   logic       cur_shared;
-  logic       cur_half;
   logic       cur_end_low;
   logic [9:0] cur_start;
 
@@ -87,9 +87,9 @@ module rbx_buffer_reader #(
   logic       cur_free;
   logic       load;
 
-  logic [3:0] word_credits;
-  logic [3:0] word_credits_up;
-  logic [3:0] word_credits_down;
+  logic [CREDIT_W-1:0] word_credits;
+  logic [CREDIT_W-1:0] word_credits_up;
+  logic [CREDIT_W-1:0] word_credits_down;
   logic [1:0] frame_credits;
   logic [1:0] frame_credits_up;
   logic [1:0] frame_credits_down;
@@ -109,7 +109,6 @@ module rbx_buffer_reader #(
   // A descriptor is fetched into a register first, so that its length does not
   // follow the entry multiplexer within one cycle. Each stage moves on only into an
   // empty stage, which keeps the grant out of the walk's timing paths.
-  assign look_beats = look_bytes[10:3] + {7'd0, look_bytes[2:0] != 3'd0};
   assign look_step = look_valid & (~look_queued | ~next_valid);
   assign capture = look_step & look_queued;
   assign fetch = (walk_ptr != commit_ptr) & (~look_valid | look_step);
@@ -135,7 +134,7 @@ module rbx_buffer_reader #(
         look_valid <= 1'b0;
       end
       if (look_step) begin
-        walk_pos <= walk_pos + {2'd0, look_bytes[10:3]} + {9'd0, look_bytes[2:0] != 3'd0};
+        walk_pos <= walk_pos + {2'd0, look_beats};
         walk_gap <= ~look_queued;
       end
       if (capture) begin
@@ -163,7 +162,7 @@ module rbx_buffer_reader #(
   always_ff @(posedge look_clk) begin
     look_ptr <= walk_ptr;
     look_queued <= walk_queued;
-    look_bytes <= walk_bytes;
+    look_beats <= walk_beats;
   end
 
   always_ff @(posedge next_clk) begin
@@ -260,7 +259,6 @@ module rbx_buffer_reader #(
   always_ff @(posedge load_clk) begin
     cur_ptr <= ready_ptr;
     cur_shared <= ready_shared;
-    cur_half <= ready_start[0];
     cur_end_low <= ready_end_low;
     cur_start <= ready_start;
   end
@@ -280,25 +278,25 @@ module rbx_buffer_reader #(
   end
 
   // count credits for crossbar words and frame descriptors, and note ahead whether any is left
-  assign word_credits_up = word_credits + {3'd0, word_credit};
-  assign word_credits_down = word_credits_up - 4'd1;
+  assign word_credits_up = word_credits + CREDIT_W'(word_credit);
+  assign word_credits_down = word_credits_up - 1'b1;
   assign frame_credits_up = frame_credits + {1'd0, frame_credit};
   assign frame_credits_down = frame_credits_up - 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_credits <= 4'(WORD_CREDITS);
+      word_credits <= CREDIT_W'(WORD_CREDITS);
       word_credits_some <= 1'b1;
       frame_credits <= 2'(FRAME_CREDITS);
       frame_credits_some <= 1'b1;
     end else if (clear) begin
-      word_credits <= 4'(WORD_CREDITS);
+      word_credits <= CREDIT_W'(WORD_CREDITS);
       word_credits_some <= 1'b1;
       frame_credits <= 2'(FRAME_CREDITS);
       frame_credits_some <= 1'b1;
     end else begin
       word_credits <= grant ? word_credits_down : word_credits_up;
-      word_credits_some <= grant ? (word_credits_down != 4'd0) : (word_credits_up != 4'd0);
+      word_credits_some <= grant ? (word_credits_down != '0) : (word_credits_up != '0);
       frame_credits <= (grant & cur_first) ? frame_credits_down : frame_credits_up;
       frame_credits_some <= (grant & cur_first) ? (frame_credits_down != 2'd0) : (frame_credits_up != 2'd0);
     end
@@ -312,7 +310,7 @@ module rbx_buffer_reader #(
   assign request_word = cur_word;
   assign frame_first = cur_first;
   assign frame_shared = cur_shared;
-  assign frame_half = cur_half;
+  assign frame_half = cur_start[0];
 
   // report the oldest frame still held for this reader, its start one cycle late
   assign frame_ptr = cur_ptr;

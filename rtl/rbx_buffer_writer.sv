@@ -23,7 +23,7 @@ module rbx_buffer_writer (
   output logic         end_valid,
   output logic         end_stored,
   output logic [7:0]   end_beats,
-  output logic [10:0]  end_bytes,
+  output logic [2:0]   end_tail,
   output logic [9:0]   end_pos,
   output logic         rollback,
   // state for the readers and idle
@@ -96,7 +96,7 @@ module rbx_buffer_writer (
   assign end_valid = frame_end;
   assign end_stored = stored;
   assign end_beats = beats_now + 8'd1;
-  assign end_bytes = bw_keep[7] ? {end_beats, 3'd0} : {beats_now, last_bytes};
+  assign end_tail = bw_keep[7] ? 3'd0 : last_bytes;
   assign end_pos = pos + 10'd1;
   assign rollback = drop;
 

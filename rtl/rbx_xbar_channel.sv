@@ -50,8 +50,13 @@ module rbx_xbar_channel
   localparam int COUNT_W = $clog2(WORDS + 1);
   localparam int NEED_W = $clog2(START_WORDS + 1);
 
+  // The byte count is kept as beats and the bytes of the last beat, and the LSDU size is
+  // made from it as the frame is shown.
   typedef struct packed {
-    frame_meta_t       meta;
+    logic [15:0]       seq;
+    logic [3:0]        path;
+    logic              vlan;
+    logic [2:0]        tail;
     logic [7:0]        beats;
     logic [NEED_W-1:0] need;
     logic              shared;
@@ -76,6 +81,7 @@ module rbx_xbar_channel
   logic [127:0] head_word;
   frame_entry_t head;
   logic [7:0]   head_keep;
+  logic [10:0]  head_bytes;
 
   // beat cursor and frame state
   logic         cursor_high;
@@ -114,7 +120,10 @@ module rbx_xbar_channel
   assign in_sum = {8'd0, frame_half} + {1'b0, in_beats} + 9'd1;
   assign in_span = in_sum[8:1];
 
-  assign frame_in.meta = frame_meta;
+  assign frame_in.seq = frame_meta.seq;
+  assign frame_in.path = frame_meta.path;
+  assign frame_in.vlan = frame_meta.vlan;
+  assign frame_in.tail = frame_meta.bytes[2:0];
   assign frame_in.beats = in_beats;
   assign frame_in.need = (in_span < 8'(START_WORDS)) ? NEED_W'(in_span) : NEED_W'(START_WORDS);
   assign frame_in.shared = frame_shared;
@@ -123,7 +132,8 @@ module rbx_xbar_channel
   // look at the heads
   assign word_ready = word_count != '0;
   assign head = frames[frame_rd];
-  assign head_keep = keep_of(head.meta.bytes[2:0]);
+  assign head_keep = keep_of(head.tail);
+  assign head_bytes = {head.beats - {7'd0, head.tail != 3'd0}, head.tail};
 
   always_comb begin
     head_word = '0;
@@ -340,7 +350,11 @@ module rbx_xbar_channel
   end
 
   always_ff @(posedge meta_clk) begin
-    s_meta <= head.meta;
+    s_meta.bytes <= head_bytes;
+    s_meta.seq <= head.seq;
+    s_meta.path <= head.path;
+    s_meta.lsdu <= 12'(head_bytes) - 12'd16 - {9'd0, head.vlan, 2'd0};
+    s_meta.vlan <= head.vlan;
   end
 
   // return credits and completions to the buffer
