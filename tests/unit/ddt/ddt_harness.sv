@@ -1,0 +1,922 @@
+// Table unit harness
+
+`timescale 1ns/1ps
+
+module ddt_harness
+  import rbx_pkg::*;
+#(
+  parameter int SIDE = 0,
+  parameter int WAYS = 3
+) (
+  input  logic  clk,
+  input  string test,
+  output int    errors,
+  output bit    done
+);
+
+  // ---------------------------------------------------------------------------
+  // Table under test
+
+  logic              rst_n;
+  logic              clear;
+  logic [1:0]        tq_valid;
+  logic [1:0]        tq_ready;
+  tq_op_t [1:0]      tq_op;
+  logic [1:0][47:0]  tq_mac;
+  logic [1:0][15:0]  tq_seq;
+  logic [1:0]        tq_fwd;
+  logic [1:0]        tq_deliver;
+  logic [1:0]        ta_valid;
+  logic [1:0]        ta_hit;
+  logic [1:0]        ta_fwd_seen;
+  logic [1:0]        ta_delivered;
+  logic [1:0]        ta_granted;
+  logic              xo_valid;
+  logic [47:0]       xo_mac;
+  logic [15:0]       xo_seq;
+  logic              xo_ready;
+  logic              xi_valid;
+  logic [47:0]       xi_mac;
+  logic [15:0]       xi_seq;
+  logic              xi_ready;
+  logic              clear_start;
+  logic              clear_busy;
+  logic              idle;
+  logic [23:0]       cfg_age_tick;
+  logic [3:0]        cfg_forget;
+  logic              func_en;
+  bist_step_t        bist_step;
+  logic [WAYS-1:0]   bist_fail;
+
+  rbx_ddt #(
+    .SIDE (SIDE),
+    .WAYS (WAYS)
+  ) dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .tq_valid     (tq_valid),
+    .tq_ready     (tq_ready),
+    .tq_op        (tq_op),
+    .tq_mac       (tq_mac),
+    .tq_seq       (tq_seq),
+    .tq_fwd       (tq_fwd),
+    .tq_deliver   (tq_deliver),
+    .ta_valid     (ta_valid),
+    .ta_hit       (ta_hit),
+    .ta_fwd_seen  (ta_fwd_seen),
+    .ta_delivered (ta_delivered),
+    .ta_granted   (ta_granted),
+    .xo_valid     (xo_valid),
+    .xo_mac       (xo_mac),
+    .xo_seq       (xo_seq),
+    .xo_ready     (xo_ready),
+    .xi_valid     (xi_valid),
+    .xi_mac       (xi_mac),
+    .xi_seq       (xi_seq),
+    .xi_ready     (xi_ready),
+    .clear_start  (clear_start),
+    .clear_busy   (clear_busy),
+    .idle         (idle),
+    .cfg_age_tick (cfg_age_tick),
+    .cfg_forget   (cfg_forget),
+    .func_en      (func_en),
+    .scan_mode    (1'b0),
+    .bist_step    (bist_step),
+    .bist_fail    (bist_fail)
+  );
+
+  string name;
+  initial name = (SIDE == 0) ? "ring" : "lan";
+
+  // ---------------------------------------------------------------------------
+  // Keys: {mac, seq}; a key in set s is made from an identity n
+
+  function automatic logic [63:0] key_in_set(int n, int s);
+    logic [47:0] mac;
+    logic [15:0] seq;
+    seq = 16'(n * 40503 + 17);
+    mac = {8'h02, 24'(n * 2654435761), 8'h00, 8'(s) ^ seq[7:0]};
+    return {mac, seq};
+  endfunction
+
+  function automatic int set_of(logic [63:0] key);
+    return int'(key[23:16] ^ key[7:0]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle count and checks
+
+  int cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(string text);
+    $display("ERROR %s t=%0d: %s", name, cycle, text);
+    errors++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clients: requests wait in a queue, are shown until taken, then wait for their answer
+
+  typedef struct {
+    tq_op_t      op;
+    logic [63:0] key;
+    bit          fwd;
+    bit          deliver;
+    int          id;
+  } request_t;
+
+  typedef struct {
+    tq_op_t      op;
+    logic [63:0] key;
+    bit          fwd;
+    bit          deliver;
+    int          id;
+    int          lookup_id;
+    int          accept;
+    bit          collided;
+  } open_t;
+
+  typedef struct {
+    bit          answered;
+    bit          committed;
+    logic [63:0] key;
+    bit          hit;
+    bit          fwd_seen;
+    bit          delivered;
+    bit          pend;
+    int          answer;
+  } lookup_t;
+
+  request_t    pending   [2][$];
+  open_t       waiting   [2][$];
+  int          uncommitted [2][$];
+  lookup_t     lookups   [int];
+  int          next_id;
+  bit          granted_of [int];
+  bit          answered_commit [int];
+  int          answers_seen [2];
+
+  task automatic push(int c, tq_op_t op, logic [63:0] key, bit fwd, bit deliver, output int id);
+    request_t r;
+    r.op = op;
+    r.key = key;
+    r.fwd = fwd;
+    r.deliver = deliver;
+    r.id = next_id;
+    id = next_id;
+    next_id++;
+    pending[c].push_back(r);
+  endtask
+
+  // show requests, note what is taken
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tq_valid <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (tq_valid[c] && tq_ready[c]) begin
+          open_t o;
+          request_t r;
+          r = pending[c].pop_front();
+          o.op = r.op;
+          o.key = r.key;
+          o.fwd = r.fwd;
+          o.deliver = r.deliver;
+          o.id = r.id;
+          o.lookup_id = -1;
+          o.accept = cycle;
+          o.collided = (c == 1) && tq_valid[0] && tq_ready[0] && tq_op[0] == TQ_LOOKUP && tq_op[1] == TQ_LOOKUP;
+          if (r.op == TQ_LOOKUP) begin
+            lookup_t l;
+            l.answered = 0;
+            l.committed = 0;
+            l.key = r.key;
+            l.pend = 0;
+            lookups[r.id] = l;
+            uncommitted[c].push_back(r.id);
+          end else if (r.op == TQ_COMMIT) begin
+            if (uncommitted[c].size() == 0) begin
+              fail($sformatf("client %0d commit with no lookup", c));
+            end else begin
+              o.lookup_id = uncommitted[c].pop_front();
+              o.key = lookups[o.lookup_id].key;
+              lookups[o.lookup_id].committed = 1;
+            end
+          end
+          waiting[c].push_back(o);
+        end
+        if (!tq_valid[c] || tq_ready[c]) begin
+          tq_valid[c] <= pending[c].size() != 0;
+          if (pending[c].size() != 0) begin
+            tq_op[c] <= pending[c][0].op;
+            tq_mac[c] <= pending[c][0].key[63:16];
+            tq_seq[c] <= pending[c][0].key[15:0];
+            tq_fwd[c] <= pending[c][0].fwd;
+            tq_deliver[c] <= pending[c][0].deliver;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference: key marks, pending forwards, events replayed four cycles late in table order
+
+  typedef enum int { EV_LOOKUP, EV_COMMIT, EV_XI } event_kind_t;
+
+  typedef struct {
+    event_kind_t kind;
+    int          client;
+    logic [63:0] key;
+    int          lookup_id;
+    bit          fwd;
+    bit          deliver;
+    bit          granted;
+  } event_t;
+
+  event_t      events    [int][$];
+  logic [2:0]  marks     [logic [63:0]];
+  bit          pend      [2][logic [63:0]];
+  bit          untracked [logic [63:0]];
+  logic [63:0] xo_expected [$];
+  int          xo_count;
+  bit          strict_latency;
+
+  function automatic logic [2:0] marks_of(logic [63:0] key);
+    if (marks.exists(key)) begin
+      return marks[key];
+    end
+    return 3'b000;
+  endfunction
+
+  function automatic bit pend_of(int c, logic [63:0] key);
+    if (pend[c].exists(key)) begin
+      return pend[c][key];
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic replay(event_t e);
+    logic [2:0] m;
+    bit seen;
+    bit delivered;
+    bit hit;
+    bit grant;
+    m = marks_of(e.key);
+    case (e.kind)
+      EV_LOOKUP: begin
+        seen = (SIDE == 0) && (m[e.client] || pend_of(e.client, e.key));
+        delivered = m[2];
+        hit = (m != 0) || pend_of(0, e.key) || pend_of(1, e.key);
+        if (!untracked.exists(e.key)) begin
+          if (lookups[e.lookup_id].fwd_seen !== seen || lookups[e.lookup_id].delivered !== delivered
+              || lookups[e.lookup_id].hit !== hit) begin
+            fail($sformatf("client %0d lookup of %h answered hit %0b fwd_seen %0b delivered %0b, expected %0b %0b %0b",
+                           e.client, e.key, lookups[e.lookup_id].hit, lookups[e.lookup_id].fwd_seen,
+                           lookups[e.lookup_id].delivered, hit, seen, delivered));
+          end
+        end
+        if (SIDE == 0 && !lookups[e.lookup_id].fwd_seen) begin
+          pend[e.client][e.key] = 1;
+          lookups[e.lookup_id].pend = 1;
+        end
+      end
+      EV_COMMIT: begin
+        grant = e.deliver && !m[2];
+        if (!untracked.exists(e.key) && e.granted !== grant) begin
+          fail($sformatf("client %0d commit of %h granted %0b, expected %0b", e.client, e.key, e.granted, grant));
+        end
+        if (lookups[e.lookup_id].pend) begin
+          pend[e.client][e.key] = 0;
+        end
+        m[2] = m[2] | e.granted;
+        if (SIDE == 0) begin
+          m[e.client] = m[e.client] | e.fwd;
+        end
+        marks[e.key] = m;
+      end
+      default: begin
+        marks[e.key] = m | ((SIDE == 0) ? 3'b111 : 3'b100);
+      end
+    endcase
+  endtask
+
+  // answers: order, latency and fields, then the event for the replay
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        if (ta_valid[c]) begin
+          open_t o;
+          event_t e;
+          int expected_latency;
+          if (waiting[c].size() == 0) begin
+            fail($sformatf("client %0d answer with no request open", c));
+          end else begin
+            o = waiting[c].pop_front();
+            answers_seen[c]++;
+            expected_latency = o.collided ? 4 : 3;
+            if (cycle - o.accept != expected_latency) begin
+              fail($sformatf("client %0d answer after %0d cycles, expected %0d", c, cycle - o.accept, expected_latency));
+            end
+            e.client = c;
+            e.key = o.key;
+            e.lookup_id = o.lookup_id;
+            e.fwd = o.fwd;
+            e.deliver = o.deliver;
+            e.granted = ta_granted[c];
+            case (o.op)
+              TQ_LOOKUP: begin
+                if (ta_granted[c]) begin
+                  fail($sformatf("client %0d lookup answered granted", c));
+                end
+                lookups[o.id].answered = 1;
+                lookups[o.id].hit = ta_hit[c];
+                lookups[o.id].fwd_seen = ta_fwd_seen[c];
+                lookups[o.id].delivered = ta_delivered[c];
+                lookups[o.id].answer = cycle;
+                e.kind = EV_LOOKUP;
+                e.lookup_id = o.id;
+                events[cycle - 1].push_back(e);
+              end
+              TQ_COMMIT: begin
+                if (o.lookup_id < 0) begin
+                  if (ta_granted[c] || ta_hit[c] || ta_fwd_seen[c] || ta_delivered[c]) begin
+                    fail($sformatf("client %0d commit with no lookup was not answered with zeros", c));
+                  end
+                end else begin
+                  if (ta_hit[c] || ta_fwd_seen[c] || ta_delivered[c]) begin
+                    fail($sformatf("client %0d commit answered more than a grant", c));
+                  end
+                  granted_of[o.id] = ta_granted[c];
+                  if (ta_granted[c]) begin
+                    xo_expected.push_back(o.key);
+                  end
+                  answered_commit[o.id] = 1;
+                  e.kind = EV_COMMIT;
+                  events[o.accept].push_back(e);
+                end
+              end
+              default: begin
+                if (ta_granted[c] || ta_hit[c] || ta_fwd_seen[c] || ta_delivered[c]) begin
+                  fail($sformatf("client %0d null answered with a one", c));
+                end
+              end
+            endcase
+          end
+        end
+      end
+    end
+  end
+
+  // cross-inserts in, taken at xi_ready
+  logic [63:0] xi_queue [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      xi_valid <= 1'b0;
+    end else begin
+      if (xi_valid && xi_ready) begin
+        event_t e;
+        e.kind = EV_XI;
+        e.client = 0;
+        e.key = {xi_mac, xi_seq};
+        e.lookup_id = -1;
+        events[cycle].push_back(e);
+        void'(xi_queue.pop_front());
+      end
+      if (!xi_valid || xi_ready) begin
+        if (xi_queue.size() != 0) begin
+          xi_valid <= 1'b1;
+          xi_mac <= xi_queue[0][63:16];
+          xi_seq <= xi_queue[0][15:0];
+        end else begin
+          xi_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // replay in table order: the lookup compared in a cycle, then commits, then the cross-insert
+  always @(posedge clk) begin
+    if (rst_n && events.exists(cycle - 4)) begin
+      event_t list [$];
+      list = events[cycle - 4];
+      for (int pass = 0; pass < 3; pass++) begin
+        foreach (list[i]) begin
+          if ((pass == 0 && list[i].kind == EV_LOOKUP) || (pass == 2 && list[i].kind == EV_XI)) begin
+            replay(list[i]);
+          end
+          if (pass == 1 && list[i].kind == EV_COMMIT && list[i].client == 0) begin
+            replay(list[i]);
+          end
+        end
+        if (pass == 1) begin
+          foreach (list[i]) begin
+            if (list[i].kind == EV_COMMIT && list[i].client == 1) begin
+              replay(list[i]);
+            end
+          end
+        end
+      end
+      events.delete(cycle - 4);
+    end
+  end
+
+  // cross-inserts out: one for each grant, in grant order, matched as both arrive
+  logic [63:0] xo_seen [$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (xo_valid && xo_ready) begin
+        xo_count++;
+        xo_seen.push_back({xo_mac, xo_seq});
+      end
+      while (xo_seen.size() != 0 && xo_expected.size() != 0) begin
+        if (xo_seen[0] !== xo_expected[0]) begin
+          fail($sformatf("cross-insert %h, expected %h", xo_seen[0], xo_expected[0]));
+        end
+        void'(xo_seen.pop_front());
+        void'(xo_expected.pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+
+  task automatic step(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic settle();
+    int guard;
+    guard = 0;
+    while ((pending[0].size() || pending[1].size() || waiting[0].size() || waiting[1].size()
+            || xi_queue.size() || events.size() != 0
+            || (!idle && uncommitted[0].size() == 0 && uncommitted[1].size() == 0)) && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    step(8);
+    if (guard >= 20000) begin
+      fail($sformatf("table did not settle: requests %0d %0d, open %0d %0d, cross-inserts %0d, idle %0b, events %0d",
+                     pending[0].size(), pending[1].size(), waiting[0].size(), waiting[1].size(),
+                     xi_queue.size(), idle, events.size()));
+    end
+  endtask
+
+  task automatic reset_table(int tick, int forget);
+    rst_n <= 1'b0;
+    clear <= 1'b0;
+    clear_start <= 1'b0;
+    func_en <= 1'b1;
+    xo_ready <= 1'b1;
+    cfg_age_tick <= 24'(tick);
+    cfg_forget <= 4'(forget);
+    bist_step <= '0;
+    step(3);
+    rst_n <= 1'b1;
+    step(2);
+    clear_start <= 1'b1;
+    step(1);
+    clear_start <= 1'b0;
+    step(1);
+    while (clear_busy) begin
+      step(1);
+    end
+    step(2);
+    marks.delete();
+    pend[0].delete();
+    pend[1].delete();
+    untracked.delete();
+  endtask
+
+  // a lookup and its answer, then the commit
+  task automatic lookup(int c, logic [63:0] key, output int id);
+    push(c, TQ_LOOKUP, key, 0, 0, id);
+  endtask
+
+  task automatic wait_answer(int id);
+    int guard;
+    guard = 0;
+    while (!lookups[id].answered && guard < 1000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!lookups[id].answered) begin
+      fail($sformatf("lookup %0d not answered", id));
+    end
+  endtask
+
+  task automatic commit(int c, bit fwd, bit deliver, output int id);
+    push(c, TQ_COMMIT, 64'h0, fwd, deliver, id);
+  endtask
+
+  task automatic wait_commit(int id);
+    int guard;
+    guard = 0;
+    while (!answered_commit.exists(id) && guard < 1000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!answered_commit.exists(id)) begin
+      fail($sformatf("commit %0d not answered", id));
+    end
+  endtask
+
+  task automatic expect_lookup(int id, bit hit, bit fwd_seen, bit delivered, string what);
+    wait_answer(id);
+    if (lookups[id].hit !== hit || lookups[id].fwd_seen !== fwd_seen || lookups[id].delivered !== delivered) begin
+      fail($sformatf("%s: answered hit %0b fwd_seen %0b delivered %0b, expected %0b %0b %0b", what,
+                     lookups[id].hit, lookups[id].fwd_seen, lookups[id].delivered, hit, fwd_seen, delivered));
+    end
+  endtask
+
+  task automatic expect_grant(int id, bit granted, string what);
+    wait_commit(id);
+    if (granted_of[id] !== granted) begin
+      fail($sformatf("%s: granted %0b, expected %0b", what, granted_of[id], granted));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed tests
+
+  // first copy, later copy, both copies at once, a dropped copy and its twin
+  task automatic test_basic();
+    logic [63:0] k;
+    int l0;
+    int l1;
+    int c0;
+    int c1;
+    bit fwd;
+
+    fwd = (SIDE == 0);
+    $display("[%s] first copy commits, later copies see its marks", name);
+    k = key_in_set(1, 10);
+    lookup(0, k, l0);
+    expect_lookup(l0, 0, 0, 0, "first lookup");
+    commit(0, fwd, 1, c0);
+    expect_grant(c0, 1, "first commit");
+    lookup(1, k, l1);
+    expect_lookup(l1, 1, 0, 1, "twin lookup");
+    commit(1, fwd, 1, c1);
+    expect_grant(c1, 0, "twin commit");
+    lookup(0, k, l0);
+    expect_lookup(l0, 1, fwd, 1, "return lookup");
+    commit(0, 0, 0, c0);
+    settle();
+
+    $display("[%s] both copies in flight, one grant", name);
+    k = key_in_set(2, 11);
+    lookup(0, k, l0);
+    lookup(1, k, l1);
+    wait_answer(l0);
+    wait_answer(l1);
+    commit(0, fwd, 1, c0);
+    commit(1, fwd, 1, c1);
+    wait_commit(c0);
+    wait_commit(c1);
+    if (granted_of[c0] + granted_of[c1] != 1) begin
+      fail($sformatf("both copies in flight: %0d grants", granted_of[c0] + granted_of[c1]));
+    end
+    settle();
+
+    $display("[%s] a copy with no room never suppresses its twin", name);
+    k = key_in_set(3, 12);
+    lookup(0, k, l0);
+    wait_answer(l0);
+    commit(0, fwd, 0, c0);
+    expect_grant(c0, 0, "dropped copy");
+    lookup(1, k, l1);
+    expect_lookup(l1, fwd, 0, 0, "twin after dropped copy");
+    commit(1, fwd, 1, c1);
+    expect_grant(c1, 1, "twin of dropped copy");
+    settle();
+
+    $display("[%s] both lookups in one cycle: ring B waits one cycle", name);
+    k = key_in_set(4, 13);
+    lookup(0, k, l0);
+    lookup(1, key_in_set(5, 13), l1);
+    wait_answer(l0);
+    wait_answer(l1);
+    if (lookups[l1].answer - lookups[l0].answer != 1) begin
+      fail($sformatf("collision: answers %0d cycles apart", lookups[l1].answer - lookups[l0].answer));
+    end
+    commit(0, 0, 0, c0);
+    commit(1, 0, 0, c1);
+    settle();
+  endtask
+
+  // A copy returns on its own port before its first pass has committed. Without the pending
+  // forward it would be forwarded a second time.
+  task automatic test_pending();
+    logic [63:0] k;
+    int l1;
+    int l2;
+    int c1;
+    int c2;
+    int l3;
+    if (SIDE != 0) begin
+      return;
+    end
+    $display("[%s] a copy back on its port before its commit is not forwarded again", name);
+    k = key_in_set(6, 20);
+    lookup(1, k, l1);
+    expect_lookup(l1, 0, 0, 0, "first pass");
+    lookup(1, k, l2);
+    expect_lookup(l2, 1, 1, 0, "return before the commit");
+    commit(1, 1, 0, c1);
+    commit(1, 0, 0, c2);
+    expect_grant(c1, 0, "first pass commit");
+    expect_grant(c2, 0, "return commit");
+    lookup(1, k, l3);
+    expect_lookup(l3, 1, 1, 0, "later return");
+    commit(1, 0, 0, c1);
+    settle();
+  endtask
+
+  // X is in some way of set S and its second copy holds that way. Cross-inserts into S then
+  // take every way in turn, X's way among them, before the second copy commits.
+  task automatic test_hazard();
+    logic [63:0] x;
+    logic [63:0] y [4];
+    int l0;
+    int l1;
+    int c0;
+    int c1;
+    int ly;
+    $display("[%s] a way taken under an open lookup: the update becomes an insert", name);
+    x = key_in_set(7, 30);
+    lookup(0, x, l0);
+    wait_answer(l0);
+    commit(0, SIDE == 0, 1, c0);
+    expect_grant(c0, 1, "X first copy");
+    settle();
+    lookup(1, x, l1);
+    expect_lookup(l1, 1, 0, 1, "X second copy");
+    for (int i = 0; i < WAYS; i++) begin
+      y[i] = key_in_set(100 + i, 30);
+      xi_queue.push_back(y[i]);
+    end
+    settle();
+    commit(1, SIDE == 0, 1, c1);
+    expect_grant(c1, 0, "X second copy");
+    settle();
+    // X went back in at the pointer, over the oldest cross-insert, which is a normal eviction
+    untracked[y[0]] = 1;
+    for (int i = 1; i < WAYS; i++) begin
+      lookup(0, y[i], ly);
+      expect_lookup(ly, 1, SIDE == 0, 1, $sformatf("cross-insert %0d after X's commit", i));
+      commit(0, 0, 0, c0);
+    end
+    lookup(0, x, ly);
+    expect_lookup(ly, 1, SIDE == 0, 1, "X after its commit");
+    commit(0, 0, 0, c0);
+    settle();
+  endtask
+
+  // Every set is filled, its entries then expire at once, and fresh keys go in, one per set and
+  // pass, while the sweep walks the same sets. A fresh key must never be swept.
+  task automatic test_sweep();
+    logic [63:0] k;
+    int ly;
+    int c0;
+    $display("[%s] the sweep never clears a way written after its read", name);
+    for (int s = 0; s < 256; s++) begin
+      for (int i = 0; i < WAYS; i++) begin
+        k = key_in_set(1000 + s * 4 + i, s);
+        untracked[k] = 1;
+        xi_queue.push_back(k);
+      end
+    end
+    settle();
+    // one age tick later the whole fill expires when the forget time drops to zero, and the
+    // tick is stretched so that the fresh keys stay young
+    step(2100);
+    cfg_age_tick <= 24'hFFFFFF;
+    cfg_forget <= 4'd0;
+    for (int pass = 0; pass < WAYS; pass++) begin
+      for (int s = 0; s < 256; s++) begin
+        xi_queue.push_back(key_in_set(5000 + pass * 256 + s, s));
+      end
+    end
+    settle();
+    for (int pass = 0; pass < WAYS; pass++) begin
+      for (int s = 0; s < 256; s++) begin
+        k = key_in_set(5000 + pass * 256 + s, s);
+        untracked[k] = 1;
+        lookup(0, k, ly);
+        commit(0, 0, 0, c0);
+        wait_answer(ly);
+        if (lookups[ly].delivered !== 1'b1) begin
+          fail($sformatf("fresh key %0d in set %0d was swept", pass, s));
+        end
+      end
+    end
+    settle();
+  endtask
+
+  // clear timing and a cleared table
+  task automatic test_clear();
+    logic [63:0] k;
+    int l0;
+    int c0;
+    int busy;
+    $display("[%s] clear takes 256 cycles and empties every set", name);
+    for (int s = 0; s < 8; s++) begin
+      xi_queue.push_back(key_in_set(200 + s, s * 32));
+    end
+    settle();
+    clear_start <= 1'b1;
+    step(1);
+    clear_start <= 1'b0;
+    step(1);
+    busy = 1;
+    while (clear_busy) begin
+      if (tq_ready != 0 || xi_ready) begin
+        fail("a request was taken during the clear");
+      end
+      busy++;
+      step(1);
+    end
+    if (busy != 256) begin
+      fail($sformatf("clear took %0d cycles", busy));
+    end
+    marks.delete();
+    for (int s = 0; s < 8; s++) begin
+      lookup(0, key_in_set(200 + s, s * 32), l0);
+      expect_lookup(l0, 0, 0, 0, "after the clear");
+      commit(0, 0, 0, c0);
+    end
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic against the reference: one key per set, so no key is ever evicted
+
+  task automatic test_random(int cycles);
+    int ly;
+    int id;
+    int c;
+    int key_count;
+    logic [63:0] pool [32];
+    $display("[%s] random lookups, commits, nulls and cross-inserts for %0d cycles", name, cycles);
+    for (int t = 0; t < cycles; t++) begin
+      // a new key for every set of the pool every 1000 cycles; a set keeps one key in use
+      if (t % 1000 == 0) begin
+        for (int i = 0; i < 32; i++) begin
+          pool[i] = key_in_set(300 + t + i, i * 8 + 1);
+        end
+      end
+      xo_ready <= ($urandom_range(0, 9) < 7);
+      for (c = 0; c < 2; c++) begin
+        if (pending[c].size() < 2) begin
+          int choice;
+          choice = $urandom_range(0, 99);
+          if (choice < 12 && uncommitted[c].size() + pending[c].size() < 3) begin
+            lookup(c, pool[$urandom_range(0, 7 + 8 * (t / 4000 % 4))], ly);
+          end else if (choice < 30) begin
+            // commit the oldest open lookup once it is answered, in order
+            int open_count;
+            open_count = 0;
+            foreach (pending[c][i]) begin
+              if (pending[c][i].op == TQ_COMMIT) open_count++;
+            end
+            if (uncommitted[c].size() > open_count) begin
+              int target;
+              target = uncommitted[c][open_count];
+              if (lookups[target].answered) begin
+                bit fwd;
+                fwd = (SIDE == 0) && !lookups[target].fwd_seen && ($urandom_range(0, 3) != 0);
+                commit(c, fwd, $urandom_range(0, 1), id);
+              end
+            end
+          end else if (choice < 33) begin
+            push(c, TQ_NULL, 64'h0, 0, 0, id);
+          end
+        end
+      end
+      if (xi_queue.size() < 2 && $urandom_range(0, 99) < 15) begin
+        xi_queue.push_back(pool[$urandom_range(0, 31)]);
+      end
+      step(1);
+    end
+    // close every open lookup
+    for (c = 0; c < 2; c++) begin
+      while (uncommitted[c].size() > 0 || pending[c].size() > 0) begin
+        int open_count;
+        open_count = 0;
+        foreach (pending[c][i]) begin
+          if (pending[c][i].op == TQ_COMMIT) open_count++;
+        end
+        if (uncommitted[c].size() > open_count) begin
+          commit(c, 0, 0, id);
+        end
+        step(1);
+      end
+    end
+    xo_ready <= 1'b1;
+    settle();
+    if (xo_expected.size() != 0 || xo_seen.size() != 0) begin
+      fail($sformatf("%0d grants and %0d cross-inserts left unmatched", xo_expected.size(), xo_seen.size()));
+    end
+    $display("[%s] %0d answers on ring A side, %0d on ring B side, %0d cross-inserts out",
+             name, answers_seen[0], answers_seen[1], xo_count);
+  endtask
+
+  // peak workload: per 8 cycles two lookups, two commits and two cross-inserts, never stalled
+  task automatic test_peak();
+    int ly;
+    int id;
+    int stalls;
+    int taken;
+    $display("[%s] peak: two lookups, two commits, two cross-inserts every 8 cycles", name);
+    stalls = 0;
+    taken = 0;
+    for (int frame = 0; frame < 400; frame++) begin
+      for (int c = 0; c < 2; c++) begin
+        lookup(c, key_in_set(10000 + frame * 2 + c, (frame * 2 + c) % 256), ly);
+        if (uncommitted[c].size() + pending[c].size() > 3) begin
+          commit(c, SIDE == 0, 1, id);
+        end
+      end
+      xi_queue.push_back(key_in_set(20000 + frame * 2, (frame * 7) % 256));
+      xi_queue.push_back(key_in_set(20001 + frame * 2, (frame * 7 + 3) % 256));
+      for (int i = 0; i < 8; i++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (tq_valid[c] && !tq_ready[c] && tq_op[c] == TQ_LOOKUP) begin
+            stalls++;
+          end
+        end
+        step(1);
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      while (uncommitted[c].size() > 0) begin
+        commit(c, 0, 0, id);
+        step(8);
+      end
+    end
+    settle();
+    // a lookup held one cycle behind the other client's is the only wait allowed
+    if (stalls > 400) begin
+      fail($sformatf("lookups waited %0d cycles at peak", stalls));
+    end
+    $display("[%s] peak: lookups waited %0d cycles in 400 frame times", name, stalls);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    errors = 0;
+    done = 0;
+    next_id = 0;
+    xo_count = 0;
+    tq_valid = '0;
+    tq_op = '{default: TQ_NULL};
+    tq_mac = '0;
+    tq_seq = '0;
+    tq_fwd = '0;
+    tq_deliver = '0;
+    xi_valid = 1'b0;
+    xi_mac = '0;
+    xi_seq = '0;
+    step(1);
+    case (test)
+      "basic": begin
+        reset_table(1000000, 14);
+        test_basic();
+        test_pending();
+        test_clear();
+      end
+      "hazard": begin
+        reset_table(1000000, 14);
+        test_hazard();
+      end
+      "sweep": begin
+        reset_table(2048, 14);
+        test_sweep();
+      end
+      "random": begin
+        reset_table(1000000, 14);
+        test_random(40000);
+      end
+      "peak": begin
+        reset_table(1000000, 14);
+        test_peak();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+    settle();
+    done = 1;
+  end
+
+endmodule

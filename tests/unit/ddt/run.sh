@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# Table unit testbench: builds at each way count, runs every test, then checks that broken tables fail
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here="$root/tests/unit/ddt"
+out="$root/build/ddt"
+sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+mkdir -p "$out"
+
+# Build the bench for one way count from the given table source
+build() {
+  local name=$1 ways=$2 table=$3
+  verilator --binary --timing -j 2 --assert -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+    +define+FUNCTIONAL -GWAYS=$ways \
+    --top-module rbx_ddt_tb -Mdir "$out/$name" -o rbx_ddt_tb \
+    "$root/rtl/rbx_pkg.sv" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$root/rtl/rbx_sram_1p.sv" \
+    "$root/rtl/rbx_bist_collar.sv" \
+    "$table" \
+    "$here/ddt_harness.sv" \
+    "$here/rbx_ddt_tb.sv" > "$out/$name.build.log" 2>&1
+}
+
+# Run one test, print its progress lines and verdict
+run() {
+  local name=$1 test=$2 seed=$3
+  local log="$out/$name.$test.log"
+  local start
+  start=$(date +%s.%N)
+  "$out/$name/rbx_ddt_tb" +test=$test +verilator+seed+$seed > "$log" 2>&1
+  local seconds
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  grep -E "^\[" "$log"
+  grep -E "^ERROR|Assertion failed" "$log" | head -5
+  if grep -q "^PASS $test$" "$log" && ! grep -q -E "^ERROR|Assertion failed" "$log"; then
+    printf "pass  %-7s %-7s %5.1f s\n" "$name" "$test" "$seconds"
+    return 0
+  fi
+  printf "FAIL  %-7s %-7s %5.1f s  (see %s)\n" "$name" "$test" "$seconds" "$log"
+  return 1
+}
+
+failed=0
+
+for ways in 3 2 4; do
+  echo "building the table testbench, $ways ways"
+  if ! build "ways$ways" $ways "$root/rtl/rbx_ddt.sv"; then
+    tail -30 "$out/ways$ways.build.log"
+    echo "FAIL: build at $ways ways"
+    failed=1
+    continue
+  fi
+done
+
+seed=1
+for test in basic hazard sweep random peak; do
+  run ways3 $test $seed || failed=1
+  seed=$((seed + 1))
+done
+for ways in 2 4; do
+  for test in basic hazard; do
+    run ways$ways $test $seed || failed=1
+    seed=$((seed + 1))
+  done
+done
+
+# Each broken table, made from a copy in /tmp, must be caught
+broken() {
+  local name=$1 test=$2 expression=$3
+  local copy="/tmp/rbx_ddt_$name.sv"
+  sed "$expression" "$root/rtl/rbx_ddt.sv" > "$copy"
+  if cmp -s "$copy" "$root/rtl/rbx_ddt.sv"; then
+    echo "FAIL  broken table $name: the edit matched nothing"
+    failed=1
+    return
+  fi
+  echo "building the broken table $name"
+  if ! build "$name" 3 "$copy"; then
+    tail -20 "$out/$name.build.log"
+    echo "FAIL  broken table $name does not build"
+    failed=1
+    return
+  fi
+  if run "$name" $test 1 > "$out/$name.verdict" 2>&1; then
+    echo "FAIL  broken table $name passed $test"
+    failed=1
+  else
+    echo "pass  broken table $name is caught by $test: $(grep -m1 -E '^ERROR' "$out/$name.$test.log")"
+  fi
+}
+
+broken no-compare-set random 's/others_marks\[s\] = others_marks\[s\] | slot_marks\[t\];/others_marks[s] = others_marks[s];/'
+broken no-way-track hazard 's/^      end else if (write_same_place\[s\]) begin/      end else if (1'"'"'b0) begin/'
+broken no-sweep-cancel sweep 's/^      expired\[w\] = way_q\[w\]\[E_VALID\] \& ~entry_live\[w\] \& ~stale_now\[w\];/      expired[w] = way_q[w][E_VALID] \& ~entry_live[w];/; s/^          end else if (write_now \&\& write_set == sweep_set) begin/          end else if (1'"'"'b0) begin/; s/^          if (sweep_clear_now || (sweep_mask \& .*/          if (sweep_clear_now) begin/'
+
+if [ $failed = 0 ]; then
+  echo "PASS"
+else
+  echo "FAIL"
+fi
+exit $failed
