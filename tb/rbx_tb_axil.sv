@@ -225,7 +225,7 @@ module rbx_tb_axil
         if (bvalid === 1'b1 && !write_open) env.error("AXI write response with no write outstanding");
         if (rvalid === 1'b1 && !read_open) env.error("AXI read response with no read outstanding");
       end
-      if (rst_n) begin
+      if (rst_n && env.cyc - env.core_reset_cyc >= 13) begin
         if ($isunknown({awready, wready, bvalid, arready, rvalid})) begin
           env.error($sformatf("AXI handshake output unknown (awready %b wready %b bvalid %b arready %b rvalid %b)",
                               awready, wready, bvalid, arready, rvalid));

@@ -15,6 +15,12 @@ mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
 period=$(jq -r '.clocks[0].period_ns' design.json)
 top=$(jq -r '.bench.top' design.json)
 
+# the same list for other simulators
+printf '%s\n' +define+FUNCTIONAL "${rtl[@]}" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+  "${bench[@]}" > "$build/files.f"
+
 echo "building $top from ${#rtl[@]} design files and ${#bench[@]} bench files"
 start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

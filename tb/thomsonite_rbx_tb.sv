@@ -15,7 +15,7 @@ module thomsonite_rbx_tb;
   localparam int AXIL_AFTER_AXIL_RESET = 4;
 
   localparam real TCK_PERIOD_NS = 50.0;
-  localparam int WATCHDOG_CYCLES = 600000;
+  localparam int WATCHDOG_CYCLES = 300000;
 
   real   period_ns;
   string test;
@@ -411,7 +411,7 @@ module thomsonite_rbx_tb;
     return REG_COUNTER + 12'(32 * p + 4 * k);
   endfunction
 
-  task automatic wait_ports_open(input int limit = 6000);
+  task automatic wait_ports_open(input int limit = 2000);
     int waited;
     waited = 0;
     while (!(rx_tready[0] === 1'b1 && rx_tready[1] === 1'b1 && rx_tready[2] === 1'b1 && rx_tready[3] === 1'b1)) begin
@@ -426,7 +426,7 @@ module thomsonite_rbx_tb;
   endtask
 
   // wait until nothing is offered and every frame due has been sent
-  task automatic drain(input int limit = 30000);
+  task automatic drain(input int limit = 8000);
     int waited;
     waited = 0;
     while (!env.sources_idle() && waited < limit) begin
@@ -1409,7 +1409,7 @@ module thomsonite_rbx_tb;
     reg_read(REG_STATUS, data);
     if (!data[2] || data[3]) env.error($sformatf("STATUS %08h right after the MBIST start, expected busy and not done", data));
     expect_reg(REG_MBIST_CTRL, 32'd0, "MBIST_CTRL after start");
-    wait_mbist_register("register start", 400);
+    wait_mbist_register("register start", 100);
     wait_ports_open();
     cycles(600);
     traffic_off();
@@ -1441,8 +1441,8 @@ module thomsonite_rbx_tb;
       repeat (20) @(posedge tap_tck);
       tap_mbist_status(status);
       polls++;
-    end while ((status[24] || !status[23]) && polls < 400);
-    if (polls >= 400) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %07h)", polls, status));
+    end while ((status[24] || !status[23]) && polls < 100);
+    if (polls >= 100) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %07h)", polls, status));
     if (status[22] || status[21:0] != 0) env.error($sformatf("TAP start: MBIST status %07h shows a failure", status));
     $display("NOTE TAP MBIST_STATUS at the end %07h", status);
     reg_read(REG_STATUS, data);
