@@ -70,6 +70,10 @@ module rbx_buffer
   logic         write_busy;
 
   // descriptors
+  logic         length_valid;
+  logic [4:0]   length_entry;
+  logic [7:0]   length_beats;
+  logic [2:0]   length_tail;
   logic [ENTRIES-1:0][7:0]  entry_beats;
   logic [ENTRIES-1:0][2:0]  entry_tail;
   logic [ENTRIES-1:0][15:0] entry_seq;
@@ -84,6 +88,7 @@ module rbx_buffer
   logic         entry_free;
   logic         release_ok;
   logic [7:0]   release_beats;
+  logic         release_clk;
 
   // status to commit queue
   logic [STATUS_DEPTH-1:0]       status_stored;
@@ -208,7 +213,26 @@ module rbx_buffer
   // allocate a descriptor entry for every frame stored whole
   assign entry_free = ~((alloc_ptr[5] != release_ptr[5]) & (alloc_ptr[4:0] == release_ptr[4:0]));
 
-  // clock each entry's length at its frame end and the rest at its commit
+  // hold a stored frame's length for a cycle before it goes to its entry
+  // The write then fans out to the entries from registers, apart from the room check on the
+  // frame end's path. No reader looks at the entry before its commit, which comes later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_valid <= 1'b0;
+    end else if (clear) begin
+      length_valid <= 1'b0;
+    end else begin
+      length_valid <= end_valid & end_stored;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    length_entry <= alloc_ptr[4:0];
+    length_beats <= end_beats;
+    length_tail <= end_tail;
+  end
+
+  // clock each entry's length after its frame end and the rest at its commit
   // The length is kept as beats and the bytes of the last beat, since the readers and the
   // release step through beats.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -222,7 +246,7 @@ module rbx_buffer
 
     rbx_clock_gate u_length_gate (
       .clk     (clk),
-      .enable  (end_valid & end_stored & (alloc_ptr[4:0] == 5'(e))),
+      .enable  (length_valid & (length_entry == 5'(e))),
       .scan_en (scan_en),
       .gclk    (length_clk)
     );
@@ -235,8 +259,8 @@ module rbx_buffer
     );
 
     always_ff @(posedge length_clk) begin
-      beats <= end_beats;
-      tail <= end_tail;
+      beats <= length_beats;
+      tail <= length_tail;
     end
 
     always_ff @(posedge commit_clk) begin
@@ -353,14 +377,10 @@ module rbx_buffer
     if (!rst_n) begin
       alloc_ptr <= '0;
       commit_ptr <= '0;
-      release_ptr <= '0;
-      release_pos <= '0;
       commit_end <= '0;
     end else if (clear) begin
       alloc_ptr <= '0;
       commit_ptr <= '0;
-      release_ptr <= '0;
-      release_pos <= '0;
       commit_end <= '0;
     end else begin
       if (end_valid & end_stored) begin
@@ -370,10 +390,28 @@ module rbx_buffer
         commit_ptr <= commit_ptr + 6'd1;
         commit_end <= status_end[status_rd[2:0]];
       end
-      if (release_ok) begin
-        release_ptr <= release_ptr + 6'd1;
-        release_pos <= release_pos + {2'd0, release_beats};
-      end
+    end
+  end
+
+  // step the release through a clock gate, so that the late release decision does not
+  // reach the position's adder
+  rbx_clock_gate u_release_gate (
+    .clk     (clk),
+    .enable  (release_ok | clear),
+    .scan_en (scan_en),
+    .gclk    (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_ptr <= '0;
+      release_pos <= '0;
+    end else if (clear) begin
+      release_ptr <= '0;
+      release_pos <= '0;
+    end else begin
+      release_ptr <= release_ptr + 6'd1;
+      release_pos <= release_pos + {2'd0, release_beats};
     end
   end
 

@@ -68,10 +68,12 @@ module rbx_xbar_channel
   logic [POINTER_W-1:0]      word_wr;
   logic [POINTER_W-1:0]      word_rd;
   logic [COUNT_W-1:0]        word_count;
-  frame_entry_t [FRAMES-1:0] frames;
   frame_entry_t              frame_in;
-  logic                      frame_wr;
-  logic                      frame_rd;
+  frame_entry_t              frame_next;
+  logic                      head_load;
+  logic                      next_load;
+  logic                      head_clk;
+  logic                      next_clk;
   logic [1:0]                frame_count;
   logic [7:0]                in_beats;
   logic [8:0]                in_sum;
@@ -131,7 +133,6 @@ module rbx_xbar_channel
 
   // look at the heads
   assign word_ready = word_count != '0;
-  assign head = frames[frame_rd];
   assign head_keep = keep_of(head.tail);
   assign head_bytes = {head.beats - {7'd0, head.tail != 3'd0}, head.tail};
 
@@ -214,15 +215,11 @@ module rbx_xbar_channel
       word_wr <= '0;
       word_rd <= '0;
       word_count <= '0;
-      frame_wr <= '0;
-      frame_rd <= '0;
       frame_count <= '0;
     end else if (clear) begin
       word_wr <= '0;
       word_rd <= '0;
       word_count <= '0;
-      frame_wr <= '0;
-      frame_rd <= '0;
       frame_count <= '0;
     end else begin
       if (word_valid) begin
@@ -232,12 +229,6 @@ module rbx_xbar_channel
         word_rd <= (word_rd == POINTER_W'(WORDS - 1)) ? '0 : word_rd + 1'b1;
       end
       word_count <= word_count + COUNT_W'(word_valid) - COUNT_W'(pop_word);
-      if (frame_valid) begin
-        frame_wr <= ~frame_wr;
-      end
-      if (pop_frame) begin
-        frame_rd <= ~frame_rd;
-      end
       frame_count <= frame_count + {1'b0, frame_valid} - {1'b0, pop_frame};
     end
   end
@@ -261,22 +252,32 @@ module rbx_xbar_channel
     assign words[e] = entry;
   end
 
-  for (genvar e = 0; e < FRAMES; e++) begin : g_frame
-    logic         entry_clk;
-    frame_entry_t entry;
+  // keep the oldest descriptor in the head entry, so that the start logic reads it from
+  // registers; the second entry moves up when the head is shown
+  assign head_load = (frame_valid & ((frame_count == 2'd0) | ((frame_count == 2'd1) & pop_frame))) |
+                     ((frame_count == 2'd2) & pop_frame);
+  assign next_load = frame_valid & (frame_count != 2'd0) & ~((frame_count == 2'd1) & pop_frame);
 
-    rbx_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (frame_valid & (frame_wr == 1'(e))),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
+  rbx_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry <= frame_in;
-    end
+  rbx_clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (next_load),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
 
-    assign frames[e] = entry;
+  always_ff @(posedge head_clk) begin
+    head <= (frame_count == 2'd2) ? frame_next : frame_in;
+  end
+
+  always_ff @(posedge next_clk) begin
+    frame_next <= frame_in;
   end
 
   // hold the frame state
