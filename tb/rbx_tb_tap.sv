@@ -31,7 +31,7 @@ module rbx_tb_tap
     drive_now = 0;
     tms = mode;
     tdi = data;
-    #(SAMPLE_DELAY_NS);
+    #SAMPLE_DELAY_NS;
     out = tdo;
     enable = tdo_en;
     @(posedge tck);

@@ -231,23 +231,27 @@ module thomsonite_rbx_tb;
 
   // core clock with the register clock at half rate on alternate rising edges
   initial begin
+    real half;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.4;
+    half = period_ns / 2.0;
     clk = 1'b0;
     axil_clk = 1'b0;
     forever begin
-      #(period_ns / 2.0);
+      #half;
       clk = 1'b1;
       axil_clk = !axil_clk;
-      #(period_ns / 2.0);
+      #half;
       clk = 1'b0;
     end
   end
 
   // TCK, asynchronous to both
   initial begin
+    real half;
+    half = TCK_PERIOD_NS / 2.0;
     tap_tck = 1'b0;
-    #(17.3);
-    forever #(TCK_PERIOD_NS / 2.0) tap_tck = !tap_tck;
+    #17.3;
+    forever #half tap_tck = !tap_tck;
   end
 
   // core cycle count, stable at every rising edge
@@ -1616,8 +1620,10 @@ module thomsonite_rbx_tb;
   end
 
   initial begin
+    real limit;
     #1;
-    #(WATCHDOG_CYCLES * period_ns);
+    limit = WATCHDOG_CYCLES * period_ns;
+    #limit;
     env.error($sformatf("watchdog: run %s still going after %0d cycles", test, WATCHDOG_CYCLES));
     finish_run();
   end
