@@ -337,14 +337,18 @@ module rbx_buffer
   // The backlog runs from the reader's oldest unfinished frame to the end of the
   // committed frames, as it stood one cycle earlier.
   for (genvar r = 0; r < 3; r++) begin : g_room
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        backlog[r] <= '0;
-      end else if (clear) begin
-        backlog[r] <= '0;
-      end else begin
-        backlog[r] <= commit_end - oldest_pos[r];
+    if (READER_MASK[r]) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          backlog[r] <= '0;
+        end else if (clear) begin
+          backlog[r] <= '0;
+        end else begin
+          backlog[r] <= commit_end - oldest_pos[r];
+        end
       end
+    end else begin : g_unused
+      assign backlog[r] = '0;
     end
 
     assign room[r] = ({1'b0, backlog[r]} + {3'd0, end_beats}) <= LAG_BEATS;
@@ -416,19 +420,27 @@ module rbx_buffer
   end
 
   // register the crossbar's credits and frame completions
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_credit_in <= '0;
-      frame_credit_in <= '0;
-      done_in <= '0;
-    end else if (clear) begin
-      word_credit_in <= '0;
-      frame_credit_in <= '0;
-      done_in <= '0;
-    end else begin
-      word_credit_in <= rd_word_credit & READER_MASK;
-      frame_credit_in <= rd_frame_credit & READER_MASK;
-      done_in <= rd_frame_done & READER_MASK;
+  for (genvar r = 0; r < 3; r++) begin : g_return
+    if (READER_MASK[r]) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_credit_in[r] <= 1'b0;
+          frame_credit_in[r] <= 1'b0;
+          done_in[r] <= 1'b0;
+        end else if (clear) begin
+          word_credit_in[r] <= 1'b0;
+          frame_credit_in[r] <= 1'b0;
+          done_in[r] <= 1'b0;
+        end else begin
+          word_credit_in[r] <= rd_word_credit[r];
+          frame_credit_in[r] <= rd_frame_credit[r];
+          done_in[r] <= rd_frame_done[r];
+        end
+      end
+    end else begin : g_unused
+      assign word_credit_in[r] = 1'b0;
+      assign frame_credit_in[r] = 1'b0;
+      assign done_in[r] = 1'b0;
     end
   end
 
@@ -482,16 +494,18 @@ module rbx_buffer
 
   // count frames queued per reader until the crossbar has finished them
   for (genvar r = 0; r < 3; r++) begin : g_outstanding
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        outstanding[r] <= '0;
-      end else if (clear) begin
-        outstanding[r] <= '0;
-      end else begin
-        outstanding[r] <= outstanding[r]
-                          + {5'd0, bc_valid & commit_stored & bc_mask[r] & READER_MASK[r]}
-                          - {5'd0, done_in[r]};
+    if (READER_MASK[r]) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          outstanding[r] <= '0;
+        end else if (clear) begin
+          outstanding[r] <= '0;
+        end else begin
+          outstanding[r] <= outstanding[r] + {5'd0, bc_valid & commit_stored & bc_mask[r]} - {5'd0, done_in[r]};
+        end
       end
+    end else begin : g_unused
+      assign outstanding[r] = '0;
     end
   end
 
