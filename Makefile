@@ -73,3 +73,9 @@ check-floorplan: $(BUILD_DIR)/3_place.odb | $(LOGS)
 # Constraints and taps on the placed design
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
+
+# Clock tree to GDS, hand-off views and sign-off
+include flow/backend.mk
+
+# Checks of the project's own
+include scripts/checks.mk
