@@ -44,8 +44,7 @@ module rbx_xbar_channel
   // Frames follow without a gap only if the next frame's START_WORDS words are here when its
   // first beat is loaded, which needs 2 * WORDS >= 2 * START_WORDS + 5 + D.
   // Two descriptors suffice, since two frames of 8 beats or more fill the words.
-  // WORDS and FRAMES equal the buffer reader's credits.
-  localparam int FRAMES = 2;
+  // WORDS and the two descriptors equal the buffer reader's credits.
   localparam int POINTER_W = $clog2(WORDS);
   localparam int COUNT_W = $clog2(WORDS + 1);
   localparam int NEED_W = $clog2(START_WORDS + 1);
@@ -74,7 +73,8 @@ module rbx_xbar_channel
   logic                      next_load;
   logic                      head_clk;
   logic                      next_clk;
-  logic [1:0]                frame_count;
+  logic                      head_valid;
+  logic                      next_valid;
   logic [7:0]                in_beats;
   logic [8:0]                in_sum;
   logic [7:0]                in_span;
@@ -194,7 +194,7 @@ module rbx_xbar_channel
           underflow = 1'b1;
         end
       end
-    end else if (frame_count != 2'd0) begin
+    end else if (head_valid) begin
       if (cursor_high && !head.shared) begin
         pop_word = 1'b1;
         cursor_next = 1'b0;
@@ -215,12 +215,14 @@ module rbx_xbar_channel
       word_wr <= '0;
       word_rd <= '0;
       word_count <= '0;
-      frame_count <= '0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
     end else if (clear) begin
       word_wr <= '0;
       word_rd <= '0;
       word_count <= '0;
-      frame_count <= '0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
       if (word_valid) begin
         word_wr <= (word_wr == POINTER_W'(WORDS - 1)) ? '0 : word_wr + 1'b1;
@@ -229,7 +231,8 @@ module rbx_xbar_channel
         word_rd <= (word_rd == POINTER_W'(WORDS - 1)) ? '0 : word_rd + 1'b1;
       end
       word_count <= word_count + COUNT_W'(word_valid) - COUNT_W'(pop_word);
-      frame_count <= frame_count + {1'b0, frame_valid} - {1'b0, pop_frame};
+      head_valid <= head_valid ? ~pop_frame : (next_valid | frame_valid);
+      next_valid <= head_valid ? (next_valid | frame_valid) : (next_valid & frame_valid);
     end
   end
 
@@ -253,10 +256,11 @@ module rbx_xbar_channel
   end
 
   // keep the oldest descriptor in the head entry, so that the start logic reads it from
-  // registers; the second entry moves up when the head is shown
-  assign head_load = (frame_valid & ((frame_count == 2'd0) | ((frame_count == 2'd1) & pop_frame))) |
-                     ((frame_count == 2'd2) & pop_frame);
-  assign next_load = frame_valid & (frame_count != 2'd0) & ~((frame_count == 2'd1) & pop_frame);
+  // registers, and refill the head in the cycle after it is shown
+  // The refill waits for the cycle after the show so that the egress's ready reaches no
+  // clock gate; a frame of 2 beats or more hides the wait.
+  assign head_load = ~head_valid & (next_valid | frame_valid);
+  assign next_load = frame_valid & (head_valid | next_valid);
 
   rbx_clock_gate u_head_gate (
     .clk     (clk),
@@ -273,7 +277,7 @@ module rbx_xbar_channel
   );
 
   always_ff @(posedge head_clk) begin
-    head <= (frame_count == 2'd2) ? frame_next : frame_in;
+    head <= next_valid ? frame_next : frame_in;
   end
 
   always_ff @(posedge next_clk) begin
@@ -380,6 +384,6 @@ module rbx_xbar_channel
   word_credits: assert property (@(posedge clk) disable iff (!rst_n || clear)
                                  !(word_valid && word_count == COUNT_W'(WORDS) && !pop_word));
   frame_credits: assert property (@(posedge clk) disable iff (!rst_n || clear)
-                                  !(frame_valid && frame_count == 2'(FRAMES) && !pop_frame));
+                                  !(frame_valid && head_valid && next_valid));
 
 endmodule
