@@ -178,7 +178,7 @@ set bands {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set prefix [string range $name 0 [string last . $name]]
-  if {[dict exists $wrappers $prefix] && [[$inst getMaster] isSequential]} {
+  if {[dict exists $wrappers $prefix] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
     dict lappend bands $prefix $inst
   }
 }

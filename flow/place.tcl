@@ -13,6 +13,16 @@ global_placement -timing_driven -density $place_density
 # Stitch the chains on the placed flops
 source flow/scan_stitch.tcl
 
+# Release the capture bands now that their flops stand in them, so that repair buffers and
+# legalization may use the channels too
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Buffer scan_en, the chains and the long nets, then legalize
 estimate_parasitics -placement
 repair_design

@@ -180,9 +180,12 @@ foreach inst $cells {
   set box [$macro getBBox]
   set cb [$inst getBBox]
   set y [expr {([$cb yMin] + [$cb yMax]) / 2}]
+  set x [expr {([$cb xMin] + [$cb xMax]) / 2}]
   set edge [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $y : $y - [$box yMax]}]
-  if {[microns $edge] < 0 || [microns $edge] > 50.0 || [$cb xMax] < [$box xMin] || [$cb xMin] > [$box xMax]} {
-    lappend far "[string map {\\ {}} $name] at [format %.0f [microns $edge]] um"
+  set aside [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+  set distance [microns [expr {max($edge, $aside)}]]
+  if {$edge < 0 || $distance > 50.0} {
+    lappend far "[string map {\\ {}} $name] at [format %.0f $distance] um"
   }
 }
 verdict capture [expr {[llength $far] == 0 && $captures > 0}] \
