@@ -102,23 +102,52 @@ module rbx_ddt
   // Age ticks
 
   logic [23:0] age_count;
+  logic [23:0] age_limit;
   logic [3:0]  now;
   logic        tick;
+  logic        carry_low;
+  logic        carry_mid;
+  logic        age_every;
 
-  assign tick = ({1'b0, age_count} + 25'd1) >= {1'b0, cfg_age_tick};
+  // Count from 1 to the limit in three 8-bit pieces. The carry into each piece is registered a
+  // cycle ahead and the end is found by equality, so that no carry runs the whole 24 bits in one
+  // cycle. A limit lowered below the count lets it run once round its 24 bits.
+  assign tick = (age_count == age_limit) | age_every;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age_count <= '0;
+      age_count <= 24'd1;
+      age_limit <= '0;
+      age_every <= 1'b1;
+      carry_low <= 1'b0;
+      carry_mid <= 1'b0;
       now <= '0;
     end else if (clear) begin
-      age_count <= '0;
+      age_count <= 24'd1;
+      age_limit <= '0;
+      age_every <= 1'b1;
+      carry_low <= 1'b0;
+      carry_mid <= 1'b0;
       now <= '0;
-    end else if (tick) begin
-      age_count <= '0;
-      now <= now + 4'd1;
     end else begin
-      age_count <= age_count + 24'd1;
+      age_limit <= cfg_age_tick;
+      age_every <= cfg_age_tick <= 24'd1;
+      if (tick) begin
+        age_count <= 24'd1;
+        carry_low <= 1'b0;
+        carry_mid <= 1'b0;
+        now <= now + 4'd1;
+      end else begin
+        age_count[7:0] <= age_count[7:0] + 8'd1;
+        if (carry_low) begin
+          age_count[15:8] <= age_count[15:8] + 8'd1;
+        end
+        if (carry_mid) begin
+          age_count[23:16] <= age_count[23:16] + 8'd1;
+        end
+        carry_low <= age_count[7:0] == 8'hFE;
+        carry_mid <= (age_count[7:0] == 8'hFE) & (age_count[15:8] == 8'hFF);
+      end
     end
   end
 
@@ -174,24 +203,33 @@ module rbx_ddt
   // Ready depends on the table's registers and the client's own request only. A ring B
   // lookup that meets ring A's in the same cycle waits one cycle in the skid register, and
   // ring B takes nothing else meanwhile, so its answers stay in order.
+  logic [1:0] lookup_ok;
+  logic [1:0] commit_ok;
+  logic [1:0] commit_open;
+  logic [1:0] other_ok;
+
+  // what each client may do, from registers alone
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       alloc_slot[c] = SW'(c * DEPTH) + SW'(alloc_ptr[c]);
       commit_slot[c] = SW'(c * DEPTH) + SW'(commit_ptr[c]);
       tq_set[c] = tq_mac[c][7:0] ^ tq_seq[c][7:0];
+      other_ok[c] = run & ~((c == 1) & skid_valid);
+      lookup_ok[c] = run & ~skid_valid & (slot_state[alloc_slot[c]] == SLOT_FREE);
+      commit_open[c] = slot_state[commit_slot[c]] == SLOT_LOOKED;
+      commit_ok[c] = other_ok[c] & ((commit_open[c] & xo_room) | (slot_state[commit_slot[c]] == SLOT_FREE));
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
       case (tq_op[c])
-        TQ_LOOKUP:
-          tq_ready[c] = run & ~skid_valid & (slot_state[alloc_slot[c]] == SLOT_FREE);
-        TQ_COMMIT:
-          tq_ready[c] = run & ~(c == 1 & skid_valid)
-                      & ((slot_state[commit_slot[c]] == SLOT_LOOKED & xo_room)
-                         | slot_state[commit_slot[c]] == SLOT_FREE);
-        default:
-          tq_ready[c] = run & ~(c == 1 & skid_valid);
+        TQ_LOOKUP: tq_ready[c] = lookup_ok[c];
+        TQ_COMMIT: tq_ready[c] = commit_ok[c];
+        default:   tq_ready[c] = other_ok[c];
       endcase
-      take_lookup[c] = tq_valid[c] & tq_ready[c] & (tq_op[c] == TQ_LOOKUP);
-      take_commit[c] = tq_valid[c] & tq_ready[c] & (tq_op[c] == TQ_COMMIT)
-                     & (slot_state[commit_slot[c]] == SLOT_LOOKED);
+      take_lookup[c] = tq_valid[c] & (tq_op[c] == TQ_LOOKUP) & lookup_ok[c];
+      take_commit[c] = tq_valid[c] & (tq_op[c] == TQ_COMMIT) & commit_ok[c] & commit_open[c];
       take_null[c] = tq_valid[c] & tq_ready[c] & ~take_lookup[c] & ~take_commit[c];
     end
   end
@@ -240,29 +278,45 @@ module rbx_ddt
     end
   end
 
-  // pick the writer from registers: the cross-insert, then the lowest client slot
+  // The write register holds the next write, taken from a slot that is already waiting: the
+  // cross-insert first, then the lowest client slot. Nothing else writes while it waits, so its
+  // copy of the slot's set, way and marks stays true.
+  logic          w_valid;
+  logic [SW-1:0] w_slot;
+  logic [7:0]    w_set;
+  logic [1:0]    w_way;
+  logic          w_insert;
+  logic [55:0]   w_tag;
+  logic [2:0]    w_marks;
+  logic          cand_valid;
+  logic [SW-1:0] cand;
+  logic          w_load;
+
   always_comb begin
-    write_pending = 1'b0;
-    writer = SW'(XI);
-    if (slot_state[XI] == SLOT_WRITE) begin
-      write_pending = 1'b1;
+    cand_valid = 1'b0;
+    cand = SW'(XI);
+    if (slot_state[XI] == SLOT_WRITE && !(w_valid && w_slot == SW'(XI))) begin
+      cand_valid = 1'b1;
     end else begin
       for (int s = XI - 1; s >= 0; s--) begin
-        if (slot_state[s] == SLOT_WRITE) begin
-          write_pending = 1'b1;
-          writer = SW'(s);
+        if (slot_state[s] == SLOT_WRITE && !(w_valid && w_slot == SW'(s))) begin
+          cand_valid = 1'b1;
+          cand = SW'(s);
         end
       end
     end
   end
 
-  assign write_set = slot_set[writer];
-  assign write_insert = ~slot_has_way[writer];
-  assign write_way = slot_has_way[writer] ? slot_way[writer] : slot_insert_way[writer];
-  assign write_marks = slot_marks[writer];
-  assign write_tag = slot_tag[writer];
-  assign write_now = run & ~lookup_read & write_pending;
-  assign sweep_clear_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_CLEAR);
+  assign write_pending = w_valid;
+  assign writer = w_slot;
+  assign write_set = w_set;
+  assign write_insert = w_insert;
+  assign write_way = w_way;
+  assign write_marks = w_marks;
+  assign write_tag = w_tag;
+  assign write_now = run & ~lookup_read & w_valid;
+  assign w_load = cand_valid & (~w_valid | write_now);
+  assign sweep_clear_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_CLEAR) & (|sweep_mask);
   assign sweep_read_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_IDLE);
 
   always_comb begin
@@ -426,6 +480,7 @@ module rbx_ddt
   logic            lookup_done;
   logic            lookup_client;
   logic [WAYS-1:0] expired;
+  logic [WAYS-1:0] expired_any;
 
   always_comb begin
     read_marks = '0;
@@ -435,7 +490,8 @@ module rbx_ddt
       entry_live[w] = way_q[w][E_VALID] & (4'(now - way_q[w][4:1]) <= cfg_forget);
       entry_match[w] = entry_live[w] & (way_q[w][63:8] == slot_tag[rd2_slot]);
       entry_place[w] = entry_match[w] & ~stale_now[w];
-      expired[w] = way_q[w][E_VALID] & ~entry_live[w] & ~stale_now[w];
+      expired_any[w] = way_q[w][E_VALID] & ~entry_live[w];
+      expired[w] = expired_any[w] & ~stale_now[w];
       if (entry_match[w]) begin
         read_marks = read_marks | {way_q[w][E_DEL], way_q[w][E_FWD1], way_q[w][E_FWD0]};
       end
@@ -476,6 +532,9 @@ module rbx_ddt
   logic [1:0]       pointer_value;
   logic [1:0]       pointer      [256];
   logic [1:0]       pointer_read [2];
+  logic             pointer_late;
+  logic [7:0]       pointer_late_set;
+  logic [1:0]       pointer_late_value;
   logic             xi_take;
   logic [7:0]       xi_set;
 
@@ -504,19 +563,48 @@ module rbx_ddt
   end
 
   // replacement pointer: an insert moves it past its way, a sweep clear to the first way it frees
+  logic [1:0] insert_next_way;
+  logic       pointer_by_write;
+  logic       pointer_by_sweep;
+
+  assign insert_next_way = (w_way == 2'(WAYS - 1)) ? 2'd0 : w_way + 2'd1;
+  assign pointer_by_write = write_now & write_insert;
+  assign pointer_by_sweep = sweep_clear_now;
+
   always_comb begin
-    pointer_write = 1'b0;
-    pointer_set = write_set;
-    pointer_value = (write_way == 2'(WAYS - 1)) ? 2'd0 : write_way + 2'd1;
-    if (write_now && write_insert) begin
-      pointer_write = 1'b1;
-    end else if (sweep_clear_now) begin
-      pointer_write = 1'b1;
-      pointer_set = sweep_set;
-      pointer_value = sweep_first;
+    pointer_write = pointer_by_write | pointer_by_sweep;
+    pointer_set = pointer_by_write ? write_set : sweep_set;
+    pointer_value = pointer_by_write ? insert_next_way : sweep_first;
+    pointer_read[0] = pointer[rd2_set];
+    if (pointer_late && pointer_late_set == rd2_set) begin
+      pointer_read[0] = pointer_late_value;
     end
-    pointer_read[0] = (pointer_write && pointer_set == rd2_set) ? pointer_value : pointer[rd2_set];
-    pointer_read[1] = (pointer_write && pointer_set == xi_set) ? pointer_value : pointer[xi_set];
+    if (pointer_write && pointer_set == rd2_set) begin
+      pointer_read[0] = pointer_value;
+    end
+    pointer_read[1] = pointer[xi_set];
+    if (pointer_late && pointer_late_set == xi_set) begin
+      pointer_read[1] = pointer_late_value;
+    end
+    if (pointer_write && pointer_set == xi_set) begin
+      pointer_read[1] = pointer_value;
+    end
+  end
+
+  // The array takes a pointer change one cycle late, to keep the grant decision off its
+  // write enables, and a read meanwhile takes the change from the holding register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_late <= 1'b0;
+      pointer_late_set <= '0;
+      pointer_late_value <= '0;
+    end else if (flush) begin
+      pointer_late <= 1'b0;
+    end else begin
+      pointer_late <= pointer_write;
+      pointer_late_set <= pointer_set;
+      pointer_late_value <= pointer_value;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -528,8 +616,8 @@ module rbx_ddt
       for (int i = 0; i < 256; i++) begin
         pointer[i] <= '0;
       end
-    end else if (pointer_write) begin
-      pointer[pointer_set] <= pointer_value;
+    end else if (pointer_late) begin
+      pointer[pointer_late_set] <= pointer_late_value;
     end
   end
 
@@ -577,8 +665,11 @@ module rbx_ddt
       end else if (write_same_place[s]) begin
         has_way_next[s] = 1'b0;
       end
-      if (pointer_write && slot_set[s] == pointer_set) begin
-        insert_way_next[s] = pointer_value;
+      if (pointer_by_write && slot_set[s] == w_set) begin
+        insert_way_next[s] = insert_next_way;
+      end
+      if (pointer_by_sweep && slot_set[s] == sweep_set) begin
+        insert_way_next[s] = sweep_first;
       end
 
       // a commit leaves the slot to its write, or frees it when there is nothing to write
@@ -677,12 +768,99 @@ module rbx_ddt
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+    end else if (flush) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= (w_valid & ~write_now) | w_load;
+    end
+  end
+
+  // A waiting slot changes only by this cycle's write and pointer change, so the write register
+  // takes its fields through those alone.
+  logic       cand_has_way;
+  logic [1:0] cand_way;
+  logic [1:0] cand_insert_way;
+  logic [2:0] cand_marks;
+
+  always_comb begin
+    cand_has_way = slot_has_way[cand];
+    cand_way = slot_way[cand];
+    cand_insert_way = slot_insert_way[cand];
+    cand_marks = slot_marks[cand];
+    if (write_same_key[cand]) begin
+      cand_has_way = 1'b1;
+      cand_way = write_way;
+      cand_marks = cand_marks | write_marks;
+    end else if (write_same_place[cand]) begin
+      cand_has_way = 1'b0;
+    end
+    if (pointer_by_write && slot_set[cand] == w_set) begin
+      cand_insert_way = insert_next_way;
+    end
+    if (pointer_by_sweep && slot_set[cand] == sweep_set) begin
+      cand_insert_way = sweep_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      w_slot <= cand;
+      w_set <= slot_set[cand];
+      w_insert <= ~cand_has_way;
+      w_way <= cand_has_way ? cand_way : cand_insert_way;
+      w_tag <= slot_tag[cand];
+      w_marks <= cand_marks;
+    end
+  end
+
+  // Key equality between slots is registered. A pair whose keys stay keeps its bit, and a new
+  // key is compared from the request ports straight, so that no compare waits for the grant.
+  logic [1:0]  key_source [SLOTS];
+  logic [63:0] key_port   [3];
+  logic        port_eq_slot [3][SLOTS];
+  logic        port_eq_port [3][3];
+
+  always_comb begin
+    key_port[0] = {tq_mac[0][47:8], tq_seq[0], tq_set[0]};
+    key_port[1] = {tq_mac[1][47:8], tq_seq[1], tq_set[1]};
+    key_port[2] = {xi_mac[47:8], xi_seq, xi_set};
+    for (int p = 0; p < 3; p++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        port_eq_slot[p][t] = key_port[p] == {slot_tag[t], slot_set[t]};
+      end
+      for (int q = 0; q < 3; q++) begin
+        port_eq_port[p][q] = key_port[p] == key_port[q];
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      key_source[s] = 2'd3;
+      if (take_lookup[0] && alloc_slot[0] == SW'(s)) begin
+        key_source[s] = 2'd0;
+      end
+      if (take_lookup[1] && alloc_slot[1] == SW'(s)) begin
+        key_source[s] = 2'd1;
+      end
+      if (xi_take && s == XI) begin
+        key_source[s] = 2'd2;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_tag[s] <= tag_next[s];
       slot_set[s] <= set_next[s];
       for (int t = 0; t < SLOTS; t++) begin
-        slot_eq[s][t] <= (tag_next[s] == tag_next[t]) & (set_next[s] == set_next[t]);
+        if (key_source[s] != 2'd3 && key_source[t] != 2'd3) begin
+          slot_eq[s][t] <= port_eq_port[key_source[s]][key_source[t]];
+        end else if (key_source[s] != 2'd3) begin
+          slot_eq[s][t] <= port_eq_slot[key_source[s]][t];
+        end else if (key_source[t] != 2'd3) begin
+          slot_eq[s][t] <= port_eq_slot[key_source[t]][s];
+        end
       end
     end
   end
@@ -708,7 +886,7 @@ module rbx_ddt
         end
         SWEEP_READ: begin
           if (rd2_valid && rd2_sweep) begin
-            if (|expired) begin
+            if (|expired_any) begin
               sweep_state <= SWEEP_CLEAR;
               sweep_mask <= expired;
             end else begin
@@ -719,7 +897,7 @@ module rbx_ddt
         end
         default: begin
           // a write into a way before the clear cancels that way's clear
-          if (sweep_clear_now || (sweep_mask & ~((write_now && write_set == sweep_set) ? write_onehot : '0)) == '0) begin
+          if (sweep_clear_now || sweep_mask == '0) begin
             sweep_state <= SWEEP_IDLE;
             sweep_set <= sweep_set + 8'd1;
             sweep_mask <= '0;

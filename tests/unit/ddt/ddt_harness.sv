@@ -93,10 +93,12 @@ module ddt_harness
   // Keys: {mac, seq}; a key in set s is made from an identity n
 
   function automatic logic [63:0] key_in_set(int n, int s);
+    logic [31:0] hash;
     logic [47:0] mac;
     logic [15:0] seq;
-    seq = 16'(n * 40503 + 17);
-    mac = {8'h02, 24'(n * 2654435761), 8'h00, 8'(s) ^ seq[7:0]};
+    hash = 32'(n) * 32'h9E3779B1;
+    seq = hash[31:16] ^ 16'(n);
+    mac = {8'h02, hash[23:0], 8'h00, 8'(s) ^ seq[7:0]};
     return {mac, seq};
   endfunction
 
@@ -680,45 +682,51 @@ module ddt_harness
     settle();
   endtask
 
-  // Every set is filled, its entries then expire at once, and fresh keys go in, one per set and
-  // pass, while the sweep walks the same sets. A fresh key must never be swept.
-  task automatic test_sweep();
+  // Every set is filled and the fill then expires at once. Fresh keys go in, all ways of one set
+  // after another, while the sweep walks the same sets and so meets the stream at some set. The
+  // meeting's phase differs from round to round. A fresh key must never be swept.
+  task automatic test_sweep(int rounds);
     logic [63:0] k;
     int ly;
     int c0;
-    $display("[%s] the sweep never clears a way written after its read", name);
-    for (int s = 0; s < 256; s++) begin
-      for (int i = 0; i < WAYS; i++) begin
-        k = key_in_set(1000 + s * 4 + i, s);
-        untracked[k] = 1;
-        xi_queue.push_back(k);
-      end
-    end
-    settle();
-    // one age tick later the whole fill expires when the forget time drops to zero, and the
-    // tick is stretched so that the fresh keys stay young
-    step(2100);
-    cfg_age_tick <= 24'hFFFFFF;
-    cfg_forget <= 4'd0;
-    for (int pass = 0; pass < WAYS; pass++) begin
+    int first;
+    $display("[%s] the sweep never clears a way written after its read, %0d rounds", name, rounds);
+    for (int round = 0; round < rounds; round++) begin
+      reset_table(2048, 14);
       for (int s = 0; s < 256; s++) begin
-        xi_queue.push_back(key_in_set(5000 + pass * 256 + s, s));
-      end
-    end
-    settle();
-    for (int pass = 0; pass < WAYS; pass++) begin
-      for (int s = 0; s < 256; s++) begin
-        k = key_in_set(5000 + pass * 256 + s, s);
-        untracked[k] = 1;
-        lookup(0, k, ly);
-        commit(0, 0, 0, c0);
-        wait_answer(ly);
-        if (lookups[ly].delivered !== 1'b1) begin
-          fail($sformatf("fresh key %0d in set %0d was swept", pass, s));
+        for (int i = 0; i < WAYS; i++) begin
+          k = key_in_set(1000 + s * 4 + i, s);
+          untracked[k] = 1;
+          xi_queue.push_back(k);
         end
       end
+      settle();
+      // one age tick later the whole fill expires when the forget time drops to zero, and the
+      // tick is stretched so that the fresh keys stay young
+      step(2100 + round * 5);
+      cfg_age_tick <= 24'hFFFFFF;
+      cfg_forget <= 4'd0;
+      first = (round * 37) % 256;
+      for (int n = 0; n < 256; n++) begin
+        for (int i = 0; i < WAYS; i++) begin
+          xi_queue.push_back(key_in_set(5000 + i * 256 + (first + n) % 256, (first + n) % 256));
+        end
+      end
+      settle();
+      for (int i = 0; i < WAYS; i++) begin
+        for (int s = 0; s < 256; s++) begin
+          k = key_in_set(5000 + i * 256 + s, s);
+          untracked[k] = 1;
+          lookup(0, k, ly);
+          commit(0, 0, 0, c0);
+          wait_answer(ly);
+          if (lookups[ly].delivered !== 1'b1) begin
+            fail($sformatf("round %0d: fresh key %0d in set %0d was swept (hit %0b)", round, i, s, lookups[ly].hit));
+          end
+        end
+      end
+      settle();
     end
-    settle();
   endtask
 
   // clear timing and a cleared table
@@ -900,8 +908,7 @@ module ddt_harness
         test_hazard();
       end
       "sweep": begin
-        reset_table(2048, 14);
-        test_sweep();
+        test_sweep(6);
       end
       "random": begin
         reset_table(1000000, 14);
