@@ -32,6 +32,12 @@ $(STAMPS)/%.sum: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 stamped = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+# Rewrite the options' stamp only when an option that changes the results changes
+OPTIONS := TABLE_WAYS=$(TABLE_WAYS) DIE_WIDTH=$(DIE_WIDTH)
+$(STAMPS)/options: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(OPTIONS)" | cmp -s - $@ || echo "$(OPTIONS)" > $@
 CONSTRAINTS := $(call stamped,$(wildcard constraints/*.sdc))
 SETTINGS := $(call stamped,flow/settings.tcl)
 
@@ -44,11 +50,11 @@ $(BUILD_DIR)/rtl.f: $(call stamped,design.json)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 
 # Synthesis
-$(BUILD_DIR)/synth.v: $(BUILD_DIR)/rtl.f $(call stamped,$(wildcard rtl/*.sv)) $(call stamped,tools/synth.tcl) $(CONSTRAINTS) | $(LOGS)
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/rtl.f $(STAMPS)/options $(call stamped,$(wildcard rtl/*.sv)) $(call stamped,tools/synth.tcl) $(CONSTRAINTS) | $(LOGS)
 	RTL_LIST=$(BUILD_DIR)/rtl.f $(SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
 
 # Floorplan, scan flops and power grid
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/synth.v $(call stamped,flow/floorplan.tcl) $(SETTINGS) $(CONSTRAINTS) | $(LOGS)
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/options $(call stamped,flow/floorplan.tcl) $(SETTINGS) $(CONSTRAINTS) | $(LOGS)
 	NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
 $(BUILD_DIR)/2_2_scan_swap.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call stamped,flow/scan_swap.tcl) $(SETTINGS) | $(LOGS)
@@ -58,7 +64,7 @@ $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan_swap.odb $(call stamped,flow/pdn
 	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
 # Placement with scan stitching and repair
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(call stamped,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl) $(SETTINGS) $(CONSTRAINTS) | $(LOGS)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(call stamped,flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/report.tcl) $(SETTINGS) $(CONSTRAINTS) | $(LOGS)
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	STAGE=3_place $(LAYOUT) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_report.log
 

@@ -165,60 +165,6 @@ puts "Floorplan: buffer channel [format %.1f $buffer_channel] um, table channel 
 # Keep rows out of the halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Hold each SRAM's read capture flops in a band just outside the halo on its pin side, since the
-# read leaves about 0.25 ns for wire. A band takes at most half the channel that it shares.
-set capture_depth 30.0
-set wrappers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set wrappers [string range [$inst getName] 0 [string last . [$inst getName]]] $inst
-  }
-}
-set bands {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set prefix [string range $name 0 [string last . $name]]
-  if {[dict exists $wrappers $prefix] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-    dict lappend bands $prefix $inst
-  }
-}
-foreach {prefix flops} $bands {
-  set macro [dict get $wrappers $prefix]
-  set box [$macro getBBox]
-  set x0 [ord::dbu_to_microns [$box xMin]]
-  set x1 [ord::dbu_to_microns [$box xMax]]
-  set bottom [ord::dbu_to_microns [$box yMin]]
-  set top [ord::dbu_to_microns [$box yMax]]
-  set facing [expr {[$macro getOrient] eq "R0" ? $bottom - $macro_halo : $top + $macro_halo}]
-  set other {}
-  foreach neighbour [dict values $wrappers] {
-    set nb [$neighbour getBBox]
-    if {[$nb xMin] < [$box xMax] && [$nb xMax] > [$box xMin] && $neighbour ne $macro} {
-      lappend other [expr {[$macro getOrient] eq "R0" ? [ord::dbu_to_microns [$nb yMax]] + $macro_halo : [ord::dbu_to_microns [$nb yMin]] - $macro_halo}]
-    }
-  }
-  set depth $capture_depth
-  foreach edge $other {
-    set gap [expr {[$macro getOrient] eq "R0" ? $facing - $edge : $edge - $facing}]
-    if {$gap > 0} {
-      set depth [expr {min($depth, $gap / 2)}]
-    }
-  }
-  if {[$macro getOrient] eq "R0"} {
-    set y0 [snap_y [expr {$facing - $depth}] up]
-    set y1 [snap_y $facing down]
-  } else {
-    set y0 [snap_y $facing up]
-    set y1 [snap_y [expr {$facing + $depth}] down]
-  }
-  set region [odb::dbRegion_create $block "capture_[llength [$block getRegions]]"]
-  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $y0] [$box xMax] [ord::microns_to_dbu $y1]
-  $region setRegionType INCLUSIVE
-  foreach flop $flops {
-    $region addInst $flop
-  }
-}
-puts "Floorplan: [dict size $bands] capture bands of at most $capture_depth um"
 
 # Order each stream port as its MAC does: receive group, then transmit group, bit 0 first
 proc stream_pins {port} {

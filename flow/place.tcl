@@ -5,23 +5,19 @@ read_stage 2_3_pdn
 read_flow_constraints
 set_routing_layers -signal $signal_layers
 
-# Place the cells with the ports' buffers, timing-driven
+# Place the cells with the ports' buffers, timing-driven, round the read capture flops
 set place_density 0.70
 buffer_ports -inputs -outputs
+source flow/capture.tcl
 global_placement -timing_driven -density $place_density
+
+# Let legalization and repair move the capture flops again
+foreach flop $capture_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # Stitch the chains on the placed flops
 source flow/scan_stitch.tcl
-
-# Release the capture bands now that their flops stand in them, so that repair buffers and
-# legalization may use the channels too
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  foreach inst [$region getRegionInsts] {
-    $region removeInst $inst
-  }
-  odb::dbRegion_destroy $region
-}
 
 # Buffer scan_en, the chains and the long nets, then legalize
 estimate_parasitics -placement

@@ -16,7 +16,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set region [$inst getRegion]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -29,9 +28,6 @@ foreach inst [$block getInsts] {
     [$twin findITerm $pin] connect $net
   }
   [$twin findITerm SCE] connect $scan_enable
-  if {$region ne "NULL"} {
-    $region addInst $twin
-  }
   incr swapped
 }
 
