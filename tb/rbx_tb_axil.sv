@@ -213,9 +213,10 @@ module rbx_tb_axil
     core_low = core_rst_n ? 0 : core_low + 1;
     axil_low = rst_n ? 0 : axil_low + 1;
     if (env != null && checks_on) begin
-      if (axil_low >= 4 && ({awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp} !== '0)) begin
-        env.error($sformatf("AXI outputs not all low %0d cycles into the AXI reset (awready %b wready %b bvalid %b arready %b rvalid %b rdata %08h)",
-                            axil_low, awready, wready, bvalid, arready, rvalid, rdata));
+      // rdata, rresp and bresp carry no reset and are free while their valid is low
+      if (axil_low >= 4 && ({awready, wready, bvalid, arready, rvalid} !== '0)) begin
+        env.error($sformatf("AXI valid or ready not low %0d cycles into the AXI reset (awready %b wready %b bvalid %b arready %b rvalid %b)",
+                            axil_low, awready, wready, bvalid, arready, rvalid));
       end
       if (core_low >= 5 && ({awready, wready, arready} !== '0)) begin
         env.error($sformatf("AXI ready high %0d cycles into the core reset (awready %b wready %b arready %b)",

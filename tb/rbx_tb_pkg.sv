@@ -371,6 +371,7 @@ package rbx_tb_pkg;
     int     not_before;
     int     idle_after;
     int     must;
+    bit     waits;
     string  label;
 
     function new(bytes_t d, int idle = 0, bit user = 0);
@@ -379,6 +380,7 @@ package rbx_tb_pkg;
       not_before = 0;
       idle_after = idle;
       must = -1;
+      waits = 0;
       label = "";
     endfunction
   endclass
@@ -670,11 +672,12 @@ package rbx_tb_pkg;
         default: ;
       endcase
 
-      // ring frame: passed on unless short, untagged, own or already passed on from this side
+      // ring frame: passed on unless short, untagged, own or already passed on from this side.
+      // A bad frame that waits in the buffer is freed there, since only cut-through can mark it bad.
       if (p == RING_A || p == RING_B) begin
         x = p;
         y = 1 - p;
-        if (info.beats >= 3 && info.has_tag && !info.own) begin
+        if (info.beats >= 3 && info.has_tag && !info.own && !(s.waits && info.kind != K_GOOD)) begin
           ks = key_state(info.key);
           if (!ks.fwd[x]) begin
             marked = (info.kind == K_GOOD) ? "" : ", marked bad";

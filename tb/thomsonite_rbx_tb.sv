@@ -371,9 +371,10 @@ module thomsonite_rbx_tb;
     env.push(p, s);
   endtask
 
-  task automatic push_now(input int p, input bytes_t f, input int idle = 0, input bit user = 0);
+  task automatic push_now(input int p, input bytes_t f, input int idle = 0, input bit user = 0, input bit waits = 0);
     Stim s;
     s = new(f, idle, user);
+    s.waits = waits;
     env.push(p, s);
   endtask
 
@@ -870,12 +871,13 @@ module thomsonite_rbx_tb;
       push_now(x, ring_bytes(x, 64, 0), 20);
       push_now(x, f, 40);
 
-      // a bad frame that must wait in the buffer behind a LAN frame on the other ring's egress
+      // a bad frame that must wait in the buffer behind a LAN frame on the other ring's egress:
+      // freed and counted, never passed on
       push_now((x == RING_A) ? LAN_A : LAN_B, lan_bytes((x == RING_A) ? LAN_A : LAN_B, 600, 0));
       cycles(40);
       g = ring_bytes(x, 90, 0);
       g[40] = g[40] ^ 8'h08;
-      push_now(x, g);
+      push_now(x, g, 0, 0, 1);
       push_now(x, ring_bytes(x, 64, 0), 120);
 
       // length and LSDU errors
@@ -1561,11 +1563,13 @@ module thomsonite_rbx_tb;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 3 + p; i++) push_now(p, (p < 2) ? ring_bytes(p, 64 + 8 * i, i == 1) : lan_bytes(p, 64 + 8 * i, i == 2), 4);
     end
+    // The bad ring frames follow back-to-back frames while LAN frames keep the ring egress busy,
+    // so they wait in the buffer and are only counted.
     for (int x = 0; x < 2; x++) begin
       f = ring_bytes(x, 80, 0);
       f[f.size() - 2] = f[f.size() - 2] ^ 8'h10;
-      push_now(x, f, 4);
-      push_now(x, truncate(ring_bytes(x, 64, 0), 40), 4);
+      push_now(x, f, 4, 0, 1);
+      push_now(x, truncate(ring_bytes(x, 64, 0), 40), 4, 0, 1);
       push_now(x, build_hsr(dest(), 48'h021B_0000_0051 + 48'(x), 0, 16'd0, {3'(env.netid), 1'b0}, 16'h3000 + 16'(x), 16'h0800, 64, 3), 4);
       f = ring_bytes(x, 64, 0);
       push_now(x, f, 30);
