@@ -31,12 +31,18 @@ as it enters and the ring-side table lookup starts one cycle later.
 The path field of the tag carries the NetId of the RedBox through which a
 PRP frame entered the ring. A frame with this block's own NetId came from its
 own PRP network and has been round the ring, so it is removed. It is neither
-passed on nor delivered. Any other frame is passed on to ring B unchanged, unless the
-table shows that a copy from ring A has already been forwarded toward ring B.
-Passing on is cut-through. The frame goes through a delay line to ring B's
-egress and leaves before its end has arrived, so a frame whose FCS then fails
-is marked bad with ``tuser`` on its last beat. When ring B's egress is busy
-the frame waits in the ring A buffer instead, and ring B reads it from there.
+passed on nor delivered. Any other frame is passed on to ring B unchanged,
+unless the table shows that a copy from ring A has already been forwarded
+toward ring B. Passing on is normally cut-through. The frame goes through a
+delay line to ring B's egress and leaves before its end has arrived, so a
+frame whose FCS then fails is marked bad with ``tuser`` on its last beat.
+
+When ring B's egress cannot take the frame, it waits in the ring A buffer
+instead, and ring B reads it from there after its commit. A waiting frame is
+therefore sent only if it is good. A waiting frame that fails its FCS or any
+other receive check is freed and counted, and never passed on, because the
+buffer path carries no ``tuser``. Only cut-through frames are passed on marked
+bad.
 
 At the end of a frame with a good FCS the ingress commits it to the table.
 The ring-forward mark for ring A is set if the frame was passed on. Delivery
@@ -75,21 +81,22 @@ What each egress port sends
 A ring egress port has three sources besides cut-through: the other ring's
 buffer (frames that had to wait) and the two LAN buffers. A LAN egress port
 has two: the two ring buffers. The choice is fixed. A cut-through frame goes
-first, then a waiting pass-through frame, then the LAN buffers (or, on a LAN
-port, the ring buffers) in turn. While a pass-through frame waits in the other
-ring's buffer, cut-through stays off, so that frames from one ring never
-overtake each other. The next frame starts in the cycle after the last beat
-of the previous one whenever a source is ready, so that a loaded port sends
-a beat in every cycle.
+first, then a waiting pass-through frame with strict priority, then LAN A and
+LAN B alternately (or, on a LAN port, ring A and ring B alternately). While a
+pass-through frame waits in the other ring's buffer, cut-through from that
+ring stays off, so that frames from one ring never overtake each other. The
+next frame starts in the cycle after the last beat of the previous one
+whenever a source is ready, so that a loaded port sends a beat in every cycle.
 
 Frames that are not passed on
 -----------------------------
 
-Every frame that enters an ingress gets exactly one table answer, in order. A
-fragment that ends before beat 2 gets an answer that reads "no entry, do not
-commit", so the answers never slip against the frames. After any reset and
-after MBIST each ingress discards beats up to the first ``tlast``, because it
-may join a frame in the middle.
+Every frame that enters an ingress makes exactly one request sequence with
+its table, in order: a NULL request, or a LOOKUP followed by a COMMIT. A
+fragment that ends before beat 2 sends a NULL, whose answer reads "no entry,
+do not commit", so the answers never slip against the frames. After any reset
+and after MBIST each ingress discards beats up to the first ``tlast``, because
+it may join a frame in the middle.
 
 Receive streams are never held back. A frame that no reader has room for is
 freed at its commit and counted. A transmitting MAC may hold ``tx_tready`` low
@@ -224,22 +231,47 @@ leaves 1.5 B read slots, while three readers need 1.5 B words. Three readers
 at full rate therefore use every slot, and they can only do that because the
 shared word is read once. Without that, a frame of 9 beats spans 5 words, and
 three readers would need 15 words in 9 cycles against 13.5 slots. Each reader
-keeps its words in a small FIFO, so the order of the slots does not matter,
-and it shows the first beat of a frame to its egress only when the FIFO holds
-enough words to cover the longest wait that the slot order can give it. From
-then on it never leaves a gap inside the frame.
+keeps its words in a small FIFO in the read crossbar, so the order of the
+slots does not matter. The FIFOs are sized for the slot order of their buffer
+kind (three readers on a ring buffer, two on a LAN buffer), and a reader shows
+the first beat of a frame to its egress only when its FIFO holds enough words
+to cover the longest wait that the slot order can give it. From then on it
+never leaves a gap inside the frame. While a MAC holds the first beat of a
+frame, its egress may hold ``s_ready`` low inside that frame, and the channel
+waits.
 
-The pass-through reader may read a frame that is still being written, and it
-stays at least one word behind the writer, because the macro has no handling
-for a read and write of one address in the same cycle.
+Readers read committed frames only, and this includes the waiting
+pass-through reader. The macro has no handling for a read and a write of one
+address in the same cycle, so when a port B read meets a port A write of the
+same word, port B stays off the half being written.
 
-Frames leave a buffer in arrival order, once every reader that they were
-queued for has read or skipped them. A reader may lag the write pointer by at
-most 160 words, that is, the buffer's 256 words less the 96 words that a
-maximum frame (191 beats) takes. A reader whose lag would pass that limit at
-the end of a frame has no room for the frame. A lagging reader can therefore
-hold at most 160 words, and the writer always has space for the frame it is
-writing. After the commit, frames are skipped only for a stalled MAC.
+Storage and release
+-------------------
+
+Frames are packed beat by beat. A buffer holds at most 512 beats and 32
+frames, and a frame of at most 255 beats. A frame is stored only if every beat
+finds space and a descriptor is free at its end, and the ingress can abort a
+frame at any beat. The buffer reports a frame's status one cycle after its
+last beat, and up to 8 frames can wait between their status and their commit.
+
+Frames leave a buffer in arrival order, once every reader has issued the
+frame's last read or skipped it, and no descriptor is waiting to be sent. A
+frame that a stalled port drops is read out and discarded in the crossbar, and
+then freed the same way. After the commit, frames are skipped only for a
+stalled MAC.
+
+Lag limit
+---------
+
+A reader has room for a frame if its backlog plus the frame is at most 240
+beats (120 words). The backlog runs from the start of the reader's oldest
+unfinished committed frame to the end of the committed frames, so it includes
+frames that were not queued for that reader. It is sampled two cycles before
+the status, and frames awaiting their commit are not counted. The limit
+follows from the descriptors. Thirty minimum frames of 8 beats make 240 beats
+and leave two of the 32 descriptors for frames in flight. At the limit, 272
+of the 512 beats remain for the frames being written or awaiting their commit,
+more than a maximum frame of 191 beats.
 
 Tables
 ------
@@ -322,14 +354,16 @@ reads, so its data and mask pins are tied) and 272 on each table SRAM. They take
 collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
 are tied to 1.
 
-Pass-through latency
-====================
+Pass-through
+============
+
+Latency
+-------
 
 The bound is 11 cycles from the cycle in which ring A's first word is accepted
-to the cycle in which ring B shows it, with ring B idle. The design reaches
-it in 9 cycles. When both ring lookups arrive in the same cycle, ring A's goes
-first and ring B's waits one cycle, so the path from ring B to ring A then
-takes 10.
+to the cycle in which ring B shows it, with ring B idle. The design shows word
+0 on ``ring_b_tx`` in cycle 10, or in cycle 11 when the table's answer comes
+one cycle late.
 
 .. list-table::
    :header-rows: 1
@@ -340,24 +374,109 @@ takes 10.
    * - 0
      - Word 0 accepted at ``ring_a_rx``
    * - 2
-     - Word 2 accepted, key and set index formed from it and registered
+     - Word 2 accepted, key and LOOKUP loaded into the request register
    * - 3
-     - Request at the ring-side table, granted, address at the SRAMs
+     - Request at the ring-side table (registered), granted, address at the
+       SRAMs
    * - 4
      - SRAM read, ``DOUT`` captured at the pins
    * - 5
-     - Way compare and compare-set check, answer registered
+     - Way compare and compare-set check, answer registered at the table
    * - 6
-     - Answer at ring B's egress, source chosen
+     - Answer registered at the cut-through path, which decides with word 0
+       at delay stage 6
    * - 7
-     - Re-framer stage
+     - ``ct_req`` at ring B's egress, ``ct_gnt`` back
    * - 8
-     - Output register
+     - Word 0 loaded into the cut-through path's output register
    * - 9
+     - Word 0 at the egress input
+   * - 10
      - Word 0 shows at ``ring_b_tx``
 
-The data words travel east along the north band in a delay line one stage
-deeper than this table needs. The latency testbench run measures the figure.
+Cycle 9 is not reached because no combinational path runs through two
+units. The table's answer is registered on arrival at the cut-through path
+(cycle 6). The path's decision reaches ring B's egress as a registered
+``ct_req``, and the grant comes back in cycle 7. Sending the decision straight
+into the egress's grant logic in cycle 6 would make a path from the cut-through
+path's answer register through both units, which lie at opposite ends of the
+block. Word 0 then leaves the path from its output register (cycle 8) and is
+registered at the egress input (cycle 9) before the output register (cycle
+10). One cycle of the bound remains for a late answer.
+
+When both ring lookups arrive in the same cycle, ring A's takes the SRAM and
+ring B's waits one cycle in a skid register, so its answer comes one cycle
+late. The path then moves the head to its extra delay stage, and word 0 shows
+in cycle 11. An answer later than that, or a refused grant, sends the frame to
+wait in the buffer, where the other ring's egress reads it as reader 2. The
+latency testbench run measures the figure.
+
+Cut-through and waiting frames
+------------------------------
+
+Ring B's egress grants cut-through only when no buffered frame is being read,
+no first beat is waiting at its MAC, no grant is pending and at most 3 beats
+lie ahead of the port. A refused frame waits in the ring A buffer.
+
+Cut-through from ring A stays off while any ring A frame routed to wait is
+uncommitted, for 8 cycles after each such frame is queued, and while the
+buffer's ``pt_busy`` is high. ``pt_busy`` rises 2 cycles after a commit that
+queues a frame for the pass-through reader, and falls 4 cycles after ring B's
+egress takes that frame's last beat or drops it. Ring frames are therefore
+never reordered. Once one ring frame waits, back-to-back followers wait too
+until the line goes idle, and they see store-and-forward latency meanwhile.
+
+A waiting frame is read only after its commit, and a frame that fails a check
+is not committed. It is freed and counted by its receive event, and it is
+never passed on. A cut-through frame that fails a check is passed on with
+``tuser`` on its last beat, because it has left before its end arrived. Three
+kinds of frame are handled apart on the cut-through path:
+
+* A gap inside a received ring frame ends its copy with a closing beat, and
+  the frame sets no forward mark. Receive streams have no gaps inside a frame
+  in normal use.
+* A frame over 191 beats leaves as its first 191 beats and a closing beat.
+* A short tagged frame of 3 beats or more is passed on whole and marked bad.
+
+Egress
+======
+
+From ``ct_gnt`` to the first beat at the MAC takes 3 cycles, the output
+register included. From a source's first beat taken in the read crossbar to
+the MAC it takes 3 cycles on a ring port and 4 on a LAN port. Every control
+input of the egress (``rst_req``, ``clear``, ``close_req`` and the settings)
+is registered on arrival.
+
+A buffered frame survives any hold of its first beat that is shorter than a
+stall. A cut-through frame survives a hold of up to 8 cycles in the egress's
+hold queue. A longer hold ends it with a closing beat once its first beat is
+taken, and it counts EV_TX_SKIP.
+
+A port is stalled in the (STALL+1)th cycle that a first beat is held. From the
+next cycle it skips one queued frame per cycle with ``s_drop``, and when the
+MAC finally takes the held first beat one closing beat follows. While a held
+first beat is already closed in this way and nothing else remains, the port
+reports itself idle, so MBIST entry never waits for a MAC that does not take
+its beat.
+
+To start a buffered frame right behind a cut-through frame with no idle
+cycle, the egress predicts the end of the cut-through frame from the LSDU size
+in its HSR tag. A frame that turns out longer than its tag says is cut at the
+predicted end with a closing beat and counts EV_TX_SKIP. Without a valid tag,
+one idle cycle follows the cut-through frame.
+
+EV_TX_SKIP counts skipped frames and every frame that the egress ends with its
+own closing beat. EV_TX_FRAME counts every other frame that the MAC takes,
+cut-through frames marked bad included.
+
+The metadata of a stored frame gives its whole length with the FCS. For a LAN
+frame it also gives the path of the tag to insert, the configured NetId and
+the LAN bit of the RCT's LAN identity (1 for 0xB).
+
+After ``rst_req`` the egress sends its closing beat 2 cycles later, within the
+8 cycles that the control unit leaves before the core reset. A first beat that
+is shown but not taken stays shown until it is taken, and then gets a closing
+beat, or until the core reset withdraws it.
 
 Duplicate discard
 =================
@@ -367,10 +486,11 @@ Keys and entries
 
 A frame's key is its source MAC address and its sequence number (the HSR
 tag's on the ring side, the RCT's on the LAN side). A copy that crosses sides
-keeps both, so one key names a frame in both tables. The set index is source
-MAC bits 7 to 0 XOR sequence bits 7 to 0. The entry holds source MAC bits 47
-to 8 and the sequence number, so index and entry together give the whole key
-and no two keys can match one entry.
+keeps both, so one key names a frame in both tables. The source MAC is frame
+bytes 6 to 11 read big-endian, so byte 11 is MAC bits 7 to 0. The set index
+is source MAC bits 7 to 0 XOR sequence bits 7 to 0. The entry holds source
+MAC bits 47 to 8 and the sequence number, so index and entry together give
+the whole key and no two keys can match one entry.
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +528,26 @@ forward mark if the frame was passed on, and asks for delivery under the room
 rule below. The LAN-side table is looked up and committed at the end of a LAN
 frame, both in the same request pair.
 
+Each frame sends either a NULL or a LOOKUP followed by a COMMIT. A frame that
+is bad, malformed, a duplicate or without room still sends its COMMIT, with
+neither the forward nor the delivery bit, which only releases its key. The
+next frame's LOOKUP may come before this frame's COMMIT, because the commit
+waits for the buffer's status.
+
+An ingress keeps each frame in a slot from its first beat to its commit's
+answer: 4 slots on a ring port and 5 on a LAN port, whose lookup waits for
+the frame's end, with a 4-entry commit queue. The counts follow from minimum
+frames 8 cycles apart and a table that answers within 16 cycles of each
+request, which an assertion in the ingress checks. A frame that finds no slot
+is dropped and counts EV_RX_FRAME and EV_RX_OVERFLOW.
+
 A grant is decided at the commit and counts the compare set, that is, every
 key from its lookup grant until its SRAM write is done. Both copies of one
 frame can be in flight together, one from each port of a side, and exactly one
 of them is granted. A granted commit sends its key to the other table as a
 cross-insert. A cross-insert writes the delivery mark (into the LAN table) or
-both forward marks and the delivery mark (into the ring table), keeping any
-marks already there.
+both forward marks and the delivery mark (into the ring table) as a new entry,
+and a lookup joins the marks of every entry of its key in the set.
 
 The room rule
 -------------
@@ -488,36 +621,125 @@ and not age ends entries.
 Table protocol decisions
 ------------------------
 
-The rules below are those that the table protocol must keep, as the unit
-interfaces and the design above set them. The results of the table-pipeline
-and message models, what they leave out, and the choices made where these
-rules leave room will be added to this section with the table's RTL.
+Two Murphi models check the table protocol, as the document Duplicate-discard
+protocol models describes. The messages model follows one key through the four
+ingress slices and both tables, with each table atomic per request. It leaves
+out a frame that enters from both sides within the cross-insert latency, an
+entry lost while copies of its frame are in flight, and more than one key. The
+pipeline model runs one table cycle by cycle, with one set of two ways, two
+keys, two clients and the cross-insert register. It leaves out a lookup and a
+commit taken in the same cycle, a second set, three or four ways, the skid
+cycle of a ring B lookup that meets ring A's, and an entry that expires while
+its own key is in flight. To finish within five minutes it runs once with one
+slot per client, the sweep and ageing, and once with two slots per client and
+without the sweep, ageing and cross-inserts. With the rules below both models
+end without error, and each of the four rules found by the models makes its
+model fail when it is taken out.
 
-**To be completed with the model results.**
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-* Answers come back per client in request order. NULL answers all zeros in
-  order and touches nothing. A fragment's NULL keeps its port's answers in
-  step.
-* LOOKUP reads the set and answers hit, ``fwd_seen`` (the forward mark of the
-  client's index) and ``delivered``. The key then stays in the compare set
-  until its commit's write is done.
-* COMMIT writes a mark update to the way found, or an insert at the set's
-  replacement pointer, and answers ``granted`` when delivery was asked for and
-  no delivery mark exists in the SRAM or the compare set. A granted commit
-  sends its key on the cross-insert output.
-* A cross-insert in is one write that adds marks, and is seen by every lookup
-  and commit accepted after it.
-* Ring lookups have fixed priority over every other access, ring A's first,
-  so that the pass-through bound holds.
-* Mark updates and sweep clears track the set and way they will write. When
-  another write takes that way first, a pending clear is cancelled and a
-  pending mark update becomes an insert, so that no write lands on an entry
-  that now holds another key.
-* The replacement pointer moves on every insert. The reference model assumes
-  an insert at the pointer followed by a step to the next way, and an age
-  stamp set at insert and kept by mark updates.
+   * - Rule
+     - Failing case without it
+     - Rule kept
+   * - Pending forward
+     - A copy returns on its own ring port before its first pass has
+       committed, finds no forward mark and is passed on a second time
+     - A lookup answers ``fwd_seen`` also when a lookup of the same key and
+       client is still waiting for its commit and was answered without
+       ``fwd_seen``
+   * - Delivery only with room
+     - A copy dropped for lack of space asks for delivery, takes the delivery
+       mark, and its good twin is then discarded
+     - Delivery is asked only for a copy that was stored whole and has a
+       reader with room (see The room rule)
+   * - Way tracking
+     - A key's mark update lands on the way that it looked up, after
+       cross-inserts have put another key there, and erases that key
+     - Every write clears the way that any slot holds for another key in the
+       same set and way, so that slot's update becomes an insert at the
+       pointer
+   * - Sweep cancel
+     - The sweep reads a set with an expired entry at the pointer's way, a
+       cross-insert writes that way, and the clear then removes the new key
+     - Any write into a way of the set that the sweep has read cancels that
+       way's clear, from the read on
+
+The protocol then follows these rules.
+
+* Each frame sends a NULL, or a LOOKUP and later its COMMIT. Answers come back
+  per client in request order, never earlier than 2 cycles after the request
+  is taken and within 16 cycles. A NULL answers all zeros and touches nothing.
+* Each client has four slots in the table. A lookup needs a free slot, taken
+  in turn, and the slot is free again once its commit's write is done, or at
+  once for a commit with nothing to write.
+* ``tq_ready`` depends only on the table's registers and the client's own
+  request. A commit is taken once its lookup has been answered and the
+  cross-insert queue has room for two.
+* A lookup is granted in the cycle it is shown unless ring A's lookup takes
+  the SRAM in that cycle. Ring B's then waits one cycle in a skid register and
+  is answered one cycle later, and ring B's next request waits meanwhile. The
+  SRAM goes to a lookup first, then to the cross-insert write, a commit write,
+  the sweep clear and the sweep read.
+* The compare set is the table's slots. A slot holds its key from the lookup's
+  grant until its write is done. Every write tells every slot its key, set and
+  way.
+* The read data are taken at the grant and compared two cycles later. A way
+  written in between still gives its marks if it holds the key, but not its
+  place.
+* At most one commit per client is taken per cycle. Its grant is decided in
+  the cycle it is taken: granted means delivery was asked for and neither its
+  own slot nor any slot of the same key carries the delivery mark. When both
+  clients commit one key in one cycle, client 0's is granted first (ring A, or
+  LAN A). A lookup answered in the same cycle does not see that commit.
+* A write is a whole entry: the key, the slot's marks, the current age tick
+  and the valid bit. It goes to the way that the slot knows for its key (from
+  its lookup, or from a write of the same key since), or else to the pointer's
+  way as an insert. A commit with no forward mark, no grant and no entry writes
+  nothing.
+* A cross-insert needs no lookup and always inserts at the pointer. It can
+  leave a second entry of its key in the set, and a lookup then joins the
+  marks of every matching way.
+* The pointer moves only on an insert, to the next way, and on a sweep clear,
+  to the first way cleared. A mark update leaves it.
+* The sweep takes cycles that no lookup and no write wants, one set at a time.
+  It reads a set in one free cycle and clears its expired ways in another.
 * The clear after reset and MBIST writes every set in all ways at once, in 256
   cycles, before ``rx_tready`` rises.
+
+The outcome of each collision follows from these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Collision
+     - Outcome
+   * - Lookups from ring A and ring B in one cycle
+     - Ring A's is granted. Ring B's is answered one cycle late, so its frame
+       shows in cycle 11 if it cuts through
+   * - Commits of one key from both clients in one cycle
+     - Client 0's is granted. The other is not, and its frame counts
+       EV_RX_DUP
+   * - A lookup and a commit of one key in one cycle
+     - The lookup does not see the commit. Its own commit later sees the
+       first one's slot or entry, so it is not granted
+   * - A second lookup of one key from one client before the first commits
+     - Answered with ``fwd_seen``, so the second copy is not passed on,
+       whatever the first commit brings
+   * - A write into the way that a slot holds for another key
+     - The slot's mark update becomes an insert at the pointer. Both keys
+       keep an entry unless the insert evicts one in the usual way
+   * - A write into a way of a set that the sweep has read
+     - That way's clear is cancelled
+   * - A cross-insert of a key that already has an entry
+     - A second entry at the pointer. Lookups join the marks of both
+   * - A write between a lookup's read and its compare
+     - The written way gives its marks to the lookup if it holds the key, but
+       the slot does not take its way
+   * - A commit while the cross-insert queue has room for fewer than two
+     - The commit waits. Lookups go on
 
 Floorplan
 =========
@@ -879,7 +1101,7 @@ says.
      - Alone, it
      - Length covers
    * - ``rst_n``
-     - 8 ``clk`` cycles (51.2 ns)
+     - 8 ``clk`` cycles (51.2 ns), with ``clk`` running
      - Ends every transmit frame in progress with a closing beat, then resets
        the core: traffic, buffers, counters, configuration and MBIST state.
        It then clears both tables before any ``rx_tready`` rises. The AXI
@@ -887,27 +1109,33 @@ says.
      - Two cycles of synchronizer, one closing beat, and four ``axil_clk``
        cycles for the AXI side to see the reset
    * - ``axil_rst_n``
-     - 4 ``axil_clk`` cycles (51.2 ns)
-     - Ends the AXI transaction in progress without a response. It is
-       asserted at an ``axil_clk`` edge and the AXI-side address and data
-       registers carry no reset, so it never changes a signal that the core
-       is sampling. Configuration, counters and traffic are kept.
+     - 4 ``axil_clk`` cycles (51.2 ns), with ``axil_clk`` running
+     - Drops or completes the transfer in progress, without a response, and
+       changes nothing else. It is asserted at an ``axil_clk`` edge and the
+       AXI-side address and data registers carry no reset, so it never
+       changes a signal that the core is sampling. For the same reason
+       ``axil_rdata``, ``axil_rresp`` and ``axil_bresp`` are undefined while
+       their valid is low. Configuration, counters and traffic are kept.
      - Two cycles of synchronizer and two cycles for the core side to see
        the request lines fall
    * - ``tap_trst_n``
-     - 2 ``tap_tck`` cycles (100 ns)
+     - 50 ns, ``tap_tck`` need not run
      - Returns the TAP to Test-Logic-Reset with IDCODE selected. An MBIST run
        and its results are kept.
-     - The release synchronizer on ``tap_tck``. The request and acknowledge
-       settle in the core domain within two ``clk`` cycles
+     - The asynchronous assertion. The release passes a two-flop synchronizer
+       on ``tap_tck``, so ``tap_tms`` must be high at the first two
+       ``tap_tck`` rising edges after it. The request and acknowledge settle
+       in the core domain within two ``clk`` cycles
 
-``clk`` and ``axil_clk`` must run during a core or AXI reset, and ``tap_tck``
-during a TAP reset, because every reset is released through synchronizers. A
-core reset is seen after two ``clk`` cycles. The transmit ports then close
-their frames, and the core is reset eight cycles later so that every closing
-beat has been taken. After ``rst_n`` rises the core leaves reset through the
-same path, and the table clear takes 256 cycles before ports open. The
-interface specification gives the cycle bounds that the testbench checks.
+``clk`` and ``axil_clk`` must run during a core or AXI reset, because both
+edges of these resets fall on clock edges. A core reset is seen after two
+``clk`` cycles as ``rst_req``. The transmit ports then close their frames,
+and the core reset is asserted at a ``clk`` edge eight cycles after
+``rst_req``, so that every closing beat has been taken. In scan mode the core
+reset comes straight from the port. After ``rst_n`` rises the core leaves
+reset through the same path, and the table clear takes 256 cycles before
+ports open. The interface specification gives the cycle bounds that the
+testbench checks.
 
 MBIST
 =====
@@ -924,33 +1152,42 @@ only with the ports closed.
    * - Step
      - Action
    * - 1
-     - The request is taken (one run at a time). Status shows MBIST busy, and
-       the previous results are cleared.
+     - The request is taken and status shows MBIST busy at once. A request
+       during the table clear after a reset or a run waits until the ports
+       open, and a request while MBIST is busy is ignored.
    * - 2
      - Every receive port finishes the frame it is taking and then holds
        ``rx_tready`` low. Every transmit port finishes the frame it is
-       sending and then holds ``tx_tvalid`` low.
+       sending and then holds ``tx_tvalid`` low. A port whose MAC holds a
+       first beat past the stall limit counts as idle once that beat is
+       closed (see Egress).
    * - 3
      - Once every ingress, egress, buffer and table is idle, the ports are
        closed and the functional SRAM enables are held off. Frames still in
        the buffers are dropped.
    * - 4
-     - After at least one cycle, ``*_BIST_EN`` is raised and the March test
-       runs. The functional enables stay off for at least one cycle on each
-       side of each ``*_BIST_EN`` change, as the SRAM datasheet requires.
+     - After 8 guard cycles, ``*_BIST_EN`` is raised, the previous results
+       and MBIST done are cleared, and the March test runs. It runs fully on
+       port A and then fully on port B of each two-port SRAM, and twice on
+       port A of each single-port SRAM, with a solid data background only.
    * - 5
-     - The results are latched, status shows MBIST done, and ``*_BIST_EN``
-       falls.
+     - The results are latched and ``*_BIST_EN`` falls. After 8 guard cycles
+       status shows MBIST done, while MBIST busy stays set.
    * - 6
-     - The datapath gets ``clear`` for at least two cycles, and both tables
-       are cleared in 256 cycles, as after a core reset.
+     - The datapath gets ``clear`` for 4 cycles. The functional enables then
+       rise, before the table clear starts, because the clear writes the
+       SRAMs. After 8 guard cycles both tables are cleared in 256 cycles, as
+       after a core reset.
    * - 7
-     - The ports open. Each ingress discards beats up to the first
-       ``tlast``.
+     - The ports open and MBIST busy falls. Each ingress discards beats up to
+       the first ``tlast``.
 
-A run takes about 5,400 core cycles (35 us) for March C- (10 operations on
-256 words, on both ports of the two-port SRAMs) and the clear, plus the time
-to finish the frames in flight, at most one maximum frame (191 cycles).
+The functional enables stay off for 8 cycles on each side of each
+``*_BIST_EN`` change, where the SRAM datasheet asks for one. A run takes about
+5,550 core cycles (35.5 us) for March C- (10 operations on 256 words, on port
+A and port B), the guards and the clear. Before it comes the time to finish
+the frames in flight, at most one maximum frame (191 cycles), or the stall
+limit for a MAC that holds a first beat.
 
 Scan test
 =========
@@ -995,7 +1232,10 @@ received frames. It takes the frames in the order of their last beats, which
 is the order of their commits, with the room that each reader had as an input
 of each frame. It leaves out timing, so it says nothing about the order of
 frames from different sources at one port, about stalls, or about closing
-beats other than that of a frame that is too long. Its own tests run with
+beats other than that of a frame that is too long. Nor can it tell whether a
+ring frame cut through or waited, so it passes every bad tagged ring frame on
+marked bad, and the testbench states for each bad ring frame of its stimulus
+whether it waits. Its own tests run with
 ``python3 -m unittest`` in ``model/``. The self-checking
 testbench is written from this specification and the interface specification
 by an author other than the RTL's. Its workload run offers minimum-size frames
