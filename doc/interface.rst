@@ -148,7 +148,7 @@ AXI4-Lite
    * - ``axil_bresp``
      - out
      - 2
-     - Always 0 (OKAY)
+     - 0 (OKAY) while ``axil_bvalid`` is high, undefined while it is low
    * - ``axil_bvalid``, ``axil_bready``
      - out, in
      - 1, 1
@@ -164,11 +164,11 @@ AXI4-Lite
    * - ``axil_rdata``
      - out
      - 32
-     - Read data
+     - Read data, undefined while ``axil_rvalid`` is low
    * - ``axil_rresp``
      - out
      - 2
-     - Always 0 (OKAY)
+     - 0 (OKAY) while ``axil_rvalid`` is high, undefined while it is low
    * - ``axil_rvalid``, ``axil_rready``
      - out, in
      - 1, 1
@@ -260,7 +260,10 @@ MBIST the port discards every beat up to and including the first ``tlast``
 that it takes, since it may have joined a frame in the middle. That frame is
 not counted, and it is discarded even if it began with the first beat taken.
 ``rx_tuser`` on the last beat marks a frame that the MAC saw as bad, and the
-block treats it like an FCS error.
+block treats it like an FCS error. Receive streams normally have no gap
+inside a frame. If a ring frame that is being passed on has one, the copy
+sent to the other ring port ends with a closing beat at the gap, and the
+frame sets no forward mark (D24).
 
 Transmit
 --------
@@ -270,13 +273,24 @@ it high in every cycle up to ``tlast``. The MAC may hold ``tx_tready`` low only
 while the first beat of a frame is shown, or while ``tx_tvalid`` is low. Once
 it has taken the first beat it takes one beat in every cycle up to ``tlast``.
 When a source is ready, the next frame's first beat follows the previous
-frame's last beat in the next cycle. ``tx_tuser`` on the last beat marks a
-frame as bad.
+frame's last beat in the next cycle. The one exception is a cut-through frame
+without a valid HSR tag, which is followed by one idle cycle (D25).
+``tx_tuser`` on the last beat marks a frame as bad.
 
 A closing beat is a beat with ``tlast`` and ``tuser`` set and ``tkeep`` 8'h01.
 Its data byte has no meaning. The block ends a frame early with a closing beat
-in four cases: a core reset, a stalled port, a cut-through frame whose first
-beat the MAC held (D10), and a ring frame that is too long (D5).
+in these cases:
+
+* a core reset (see Resets at the ports),
+* a stalled port (see Stalled MAC),
+* a cut-through frame whose first beat the MAC holds for more than 8 cycles
+  (D10),
+* a ring frame that is too long (D5),
+* a cut-through frame that is longer than its tag's LSDU size says (D25),
+* a gap inside a received ring frame that is being passed on (D24).
+
+To avoid the third case, a ring port's MAC should keep ``tx_tready`` high
+whenever it can take a frame.
 
 Stalled MAC
 -----------
@@ -407,13 +421,13 @@ more receive event, by the first rule that applies (D1).
    * - 2
      - FCS wrong, or ``rx_tuser`` with ``tlast``
      - EV_RX_FCS
-     - Ring: marked bad
+     - Ring: marked bad if cut through (D22)
    * - 3
      - Ring: no HSR tag (0x892F at byte 12, or at 16 behind 0x8100), or an
        LSDU size that disagrees with n. LAN: no valid RCT (suffix 0x88FB, LAN
        identity 0xA or 0xB, LSDU size that agrees with n)
      - EV_RX_MALFORMED
-     - Ring with a tag: marked bad
+     - Ring with a tag: marked bad if cut through (D22)
    * - 4
      - Ring: path NetId equal to CTRL.NETID
      - EV_RX_OWN
@@ -426,6 +440,10 @@ more receive event, by the first rule that applies (D1).
      - Not all of its readers could take it (see Room), judged at the commit
      - EV_RX_OVERFLOW
      -
+   * -
+     - Found no frame slot in its ingress (D30), instead of rules 1 to 6
+     - EV_RX_OVERFLOW
+     - Never
 
 A LAN port takes an RCT with either LAN identity, whichever port it arrives
 on (D7). A LAN frame that fails rules 1 to 3 is dropped.
@@ -437,13 +455,16 @@ Room
 ----
 
 A frame is queued only for the readers that have room for it. A reader has
-room when, with this frame, it would lag the write pointer of its buffer by
-at most 160 of the buffer's 256 words of 16 bytes (D3). A minimum frame takes
-4 words and a maximum frame 96. Readers of a ring buffer are LAN A, LAN B and
-the other ring's egress (for a frame that waits), and readers of a LAN buffer
-are ring A and ring B. A reader falls behind when its egress port sends less
-than its buffer receives, because the MAC holds first beats or other sources
-share the port, so you can create the case by holding ``tx_tready`` low.
+room when its backlog plus this frame is at most 240 beats (D3). The backlog
+runs from the start of the reader's oldest unfinished committed frame to the
+end of the committed frames of its buffer, including frames that were not
+queued for this reader, and frames still awaiting their commit are not
+counted. A minimum frame takes 8 beats and a maximum frame 191. Readers of a
+ring buffer are LAN A, LAN B and the other ring's egress (for a frame that
+waits), and readers of a LAN buffer are ring A and ring B. A reader falls
+behind when its egress port sends less than its buffer receives, because the
+MAC holds first beats or other sources share the port, so you can create the
+case by holding ``tx_tready`` low.
 
 Ring frames
 -----------
@@ -464,12 +485,17 @@ For a frame that arrives on ring port X, with Y the other ring port:
      - Removed, neither passed on nor delivered
    * - Tagged, and a copy from X was already passed on (forward mark of X)
      - Not passed on again
-   * - Any other tagged frame of 3 beats or more
-     - Passed on to Y unchanged, bit for bit, with ``tuser`` on its last beat
-       if it then fails rule 1, 2 or 3 of the receive checks. When Y is
-       busy it waits in X's buffer and goes out as soon as Y is free. If X's
-       buffer has no room for it to wait, it is lost and counts EV_RX_OVERFLOW
-       (if good)
+   * - Tagged, and an earlier copy from X is still waiting for its commit
+     - Not passed on, whatever the earlier copy's outcome (D26)
+   * - Any other tagged frame of 3 beats or more, when Y can take it at once
+     - Passed on to Y cut-through, unchanged, bit for bit, with ``tuser`` on
+       its last beat if it then fails rule 1, 2 or 3 of the receive checks
+   * - Any other tagged frame of 3 beats or more, when Y cannot take it
+     - Waits in X's buffer and goes out after its commit, unchanged, as soon
+       as Y is free, only if it passes every receive check. A waiting frame
+       that fails one is freed and counted by its receive event, and never
+       sent (D22). If X's buffer has no room for it to wait, it is lost and
+       counts EV_RX_OVERFLOW (if good)
    * - Good frame, stored whole, key without delivery mark
      - Delivered to every LAN port whose reader has room. EV_RX_OVERFLOW if
        one of them had none, or if neither did (then it is not delivered and
@@ -477,10 +503,18 @@ For a frame that arrives on ring port X, with Y the other ring port:
    * - Good frame, key with delivery mark
      - Not delivered, EV_RX_DUP
 
-A ring frame of 3 beats or more but under 64 bytes that carries a tag is
-passed on and marked bad (D6). A ring frame longer than 191 beats that is
-being passed on reaches Y as its first 191 beats followed by a closing beat,
-and the rest of it is discarded at X (D5).
+Y can take a frame at once when its egress is not reading a buffered frame,
+has no first beat waiting at its MAC, has no cut-through grant pending and
+has at most 3 beats ahead of the port, when the table's answer comes no more
+than one cycle late, and when no earlier frame from X still waits (see Source
+choice). A ring frame of 3 beats or more but under 64 bytes that carries a tag
+and cuts through is passed on and marked bad (D6). A ring frame longer than
+191 beats that cuts through reaches Y as its first 191 beats followed by a
+closing beat, and the rest of it is discarded at X (D5).
+
+With Y idle, the first word of a cut-through frame shows at Y 10 cycles after
+X takes it, or 11 when both ring ports start a lookup in the same cycle and
+this one is ring B's.
 
 LAN frames
 ----------
@@ -533,10 +567,16 @@ A ring egress port sends, in order of priority: a cut-through frame from the
 other ring, a frame waiting in the other ring's buffer, then frames from the
 LAN A and LAN B buffers in turn. A LAN egress port takes frames from the ring
 A and ring B buffers in turn. In turn means that when both are ready, the
-source that did not send the last frame of the two goes first (D12). While a
-frame from ring X waits in X's buffer, cut-through from X stays off and every
-later frame from X follows through the buffer, so frames from one ring are
-never reordered. The order of frames from different sources is otherwise free.
+source that did not send the last frame of the two goes first (D12).
+
+Cut-through from ring X stays off while a frame from X that was routed to wait
+is not yet committed, for 8 cycles after each such frame is queued, and until
+4 cycles after Y's egress has taken the last beat of the last waiting frame
+(or dropped it). Every later frame from X follows through the buffer
+meanwhile, so frames from one ring are never reordered. Once one frame waits,
+back-to-back followers wait too until the line goes idle, and they see
+store-and-forward latency. The order of frames from different sources is
+otherwise free.
 
 Counters
 ========
@@ -568,19 +608,23 @@ and are cleared by the core reset alone.
      - EV_RX_OVERFLOW
      - Good frames, not duplicates, that a reader they were meant for could
        not take (a LAN reader or the waiting pass-through reader on a ring
-       port, a ring reader on a LAN port)
+       port, a ring reader on a LAN port), and frames that found no frame
+       slot (D30)
    * - 5
      - EV_RX_OWN
      - Good ring frames with the own NetId (ring ports only)
    * - 6
      - EV_TX_FRAME
      - Frames whose last beat is taken on p's transmit stream, frames marked
-       bad included, except those ended by a stall or held-beat closing beat
-       (D4)
+       bad and frames closed early by the cut-through path (D5, D24)
+       included, except those that the transmit port ends with its own
+       closing beat (D4)
    * - 7
      - EV_TX_SKIP
-     - Frames skipped while p was stalled, and frames ended by a closing beat
-       after a stall or a held cut-through first beat
+     - Frames skipped while p was stalled, and frames that the transmit port
+       ends with its own closing beat: after a stall, after a cut-through
+       first beat held for more than 8 cycles, and at the end that the tag
+       predicts (D25)
 
 Frames lost in a core reset or dropped at MBIST entry are not counted (D13).
 
@@ -653,10 +697,13 @@ domain and are cleared by the core reset only.
 
 Unused bits read 0. In STATUS, PORTS_OPEN is 1 while the receive ports may
 take frames. TABLE_CLEARING is 1 during a table clear. MBIST_BUSY is 1 from
-the cycle that a start is taken until the March test ends (D15). MBIST_DONE
-is 1 from the end of a run until the next start. MBIST_FAIL is the OR of the
-MBIST_FAIL register's bits, and both hold the last run's result while
-MBIST_DONE is 1 and read 0 otherwise.
+the cycle that a start is taken until the ports reopen after the run, so it
+covers the closing, the guard cycles, the March test and the table clear
+(D15). MBIST_DONE rises 8 guard cycles after a run's March test has latched
+its results, and falls when the next run's March test begins. MBIST_FAIL is
+the OR of the MBIST_FAIL register's bits. The fail bits are cleared when a
+March test begins and hold its results from the cycle they are latched, so
+they are valid whenever MBIST_DONE is 1.
 
 Values outside the stated ranges (NETID 0, FORGET 0 or 15, AGE_TICK 0) are
 stored and read back, but the traffic behaviour with them is not specified and
@@ -737,24 +784,33 @@ domain's clock after the reset input changes (D19).
        again within 8 ``axil_clk`` cycles, during the table clear. Registers
        and counters read their reset values.
    * - ``axil_rst_n`` falls
-     - By the 3rd ``axil_clk`` cycle every AXI output is low, and a
-       transaction in progress gets no response. Traffic goes on.
+     - By the 3rd ``axil_clk`` cycle ``axil_awready``, ``axil_wready``,
+       ``axil_bvalid``, ``axil_arready`` and ``axil_rvalid`` are low.
+       ``axil_rdata``, ``axil_rresp`` and ``axil_bresp`` are undefined
+       whenever their valid is low, in this reset as at any other time,
+       because the AXI-side data registers carry no reset (D23). The transfer
+       in progress is dropped or completed without a response, and nothing
+       else changes. Traffic goes on.
    * - ``axil_rst_n`` rises
      - The AXI port takes addresses within 4 ``axil_clk`` cycles.
    * - ``tap_trst_n`` falls
      - The TAP is in Test-Logic-Reset at once, with IDCODE selected and
        ``tap_tdo_en`` low.
    * - ``tap_trst_n`` rises
-     - The TAP stays in Test-Logic-Reset for 2 ``tap_tck`` rising edges and
-       follows ``tap_tms`` from the third.
+     - Hold ``tap_tms`` high at the first 2 ``tap_tck`` rising edges, because
+       the release passes a two-flop synchronizer and the TAP may leave reset
+       at either edge. The TAP follows ``tap_tms`` from the third.
 
 MBIST at the ports
 ==================
 
 A start is taken from a MBIST_CTRL write of 1 with ``wstrb[0]`` set, or from a
 TAP Update-DR of MBIST_START with 1, when no run is in progress and the core
-is out of reset. Otherwise it is ignored. A STATUS read whose address is taken
-after the start write's response shows MBIST_BUSY 1 and MBIST_DONE 0.
+is out of reset. Otherwise it is ignored. A start during the table clear after
+a reset or a run is held, and the run begins once the ports have opened
+(D29). A STATUS read whose address is taken after the start write's response
+shows MBIST_BUSY 1. MBIST_DONE and the results of an earlier run stay until
+the new March test begins.
 
 * Every receive port finishes the frame it is taking and then holds
   ``rx_tready`` low. No receive port takes a first beat later than 16 core
@@ -762,15 +818,15 @@ after the start write's response shows MBIST_BUSY 1 and MBIST_DONE 0.
   Update-DR that starts MBIST.
 * Every transmit port finishes the frame it has started, with its own last
   beat, and then holds ``tx_tvalid`` low. A first beat that a MAC holds is
-  waited for, so a MAC that never takes it keeps MBIST from starting until a
-  core reset (D20).
+  waited for until the port is stalled. The port then counts as closed, and
+  the beat stays shown through MBIST until the MAC takes it, followed by a
+  closing beat (D20).
 * Frames still in the block are dropped, or sent whole before the ports
   close. Which of them are sent is free, but none is cut short, corrupted or
   sent twice.
-* At the end of the March test MBIST_BUSY falls, MBIST_DONE rises and the
-  results are valid, in the same cycle. The tables are then cleared and the
-  ports reopen with the post-reset discard. Counters and configuration are
-  kept.
+* After the March test MBIST_DONE rises with valid results. The tables are
+  then cleared, and the ports reopen with the post-reset discard as
+  MBIST_BUSY falls. Counters and configuration are kept.
 
 Where requests meet
 ===================
@@ -787,6 +843,14 @@ Where requests meet
        both commit in one cycle. Each copy is passed on by its own forward
        mark. The other copy counts EV_RX_DUP. Each LAN port receives the
        frame once (if its reader had room)
+   * - Lookups of two ring frames started in the same cycle on ring A and
+       ring B
+     - Ring A's is answered first. Ring B's is answered one cycle later, so
+       its frame shows at ring A in cycle 11 rather than 10 if it cuts
+       through
+   * - A copy of a ring frame that returns to the port it came from before
+       the earlier copy has committed
+     - Not passed on again, whatever the earlier copy's outcome (D26)
    * - Both copies of a LAN frame in the pipeline at once
      - Exactly one is sent to the ring ports, the first to commit, or LAN
        A's in a tie. The other counts EV_RX_DUP
@@ -808,16 +872,17 @@ Where requests meet
    * - A cut-through head while a pass-through frame waits for the same
        egress
      - Cut-through is refused, and the new frame follows the waiting one
-       through the buffer
-   * - An AXI write and read of one register accepted in the same cycle, or
-       a read accepted before the write's response
-     - They are served in either order, so the read returns the whole old or
-       the whole new value. A read whose address is taken after the write's
-       response returns the new value
+       through the buffer. It is sent only if it is good (D22)
+   * - An AXI write and an AXI read waiting together
+     - Transfers are served one at a time, alternating between a waiting
+       write and a waiting read. A read of the register being written returns
+       the new value, unless the previous transfer was a write. Then the read
+       goes first and returns the old value (D27). A read whose address is
+       taken after the write's response returns the new value
    * - A counter read while the counter counts
-     - The value read is one cycle's count, between the count in the cycle
-       the read address is taken and the count when ``axil_rvalid`` rises. No
-       event is lost
+     - The value read is the count at one ``clk`` edge between the cycle the
+       read address is taken and the cycle ``axil_rvalid`` rises, and it
+       includes every event registered before that edge. No event is lost
    * - A register write while frames flow
      - See the rules under Registers
    * - MBIST start, from either source, during traffic
@@ -834,12 +899,16 @@ Where requests meet
    * - An AXI reset during MBIST
      - No effect on the run
    * - An AXI access during a core reset
-     - No address is taken. A transaction taken before the reset completes
-       with OKAY. A write then leaves the register at its reset value, and a
-       read returns the old value or 0
+     - No address is taken while the core is in reset. A transfer whose
+       address was taken before the core reset ended is answered OKAY with no
+       effect, so a write leaves the register at its reset value and a read
+       returns 0. One taken after the reset ended is performed (D28)
    * - An AXI reset during a register write
-     - No response. The register holds its old or its new value, and no other
-       register changes
+     - No response. The write is dropped or completed, so the register holds
+       its old or its new value, and no other register changes
+   * - A MBIST start during the table clear after a reset or a run
+     - MBIST_BUSY shows at once, and the run begins once the ports have
+       opened (D29)
 
 Decisions taken by this specification
 =====================================
@@ -860,20 +929,22 @@ Decisions taken by this specification
        commit's answer
      - ingress, table
    * - D3
-     - A reader may lag the writer by at most 160 words, so the writer always
-       has space for a maximum frame
+     - A reader has room when its backlog of committed frames plus the frame
+       is at most 240 beats, which leaves descriptors and space for the
+       frames in flight
      - buffer
    * - D4
-     - EV_TX_FRAME counts frames marked bad, and not frames ended by a stall
-       or held-beat closing beat
+     - EV_TX_FRAME counts frames marked bad, and not frames that the transmit
+       port ends with its own closing beat
      - egress
    * - D5
      - A ring frame longer than 191 beats that is being passed on goes out as
        191 beats and a closing beat. The rest is discarded at the ingress
      - ingress, pass, egress
    * - D6
-     - A tagged ring frame of 3 to 8 beats and under 64 bytes is passed on and
-       marked bad. A frame of fewer than 3 beats is not
+     - A tagged ring frame of 3 to 8 beats and under 64 bytes that cuts
+       through is passed on and marked bad. A frame of fewer than 3 beats is
+       not
      - ingress, pass
    * - D7
      - A LAN port takes an RCT with LAN identity 0xA or 0xB on either port
@@ -886,8 +957,9 @@ Decisions taken by this specification
        core reset acts, which withdraws it
      - egress, control
    * - D10
-     - A cut-through frame whose first beat the MAC holds is ended with a
-       closing beat once the beat is taken, and counts EV_TX_SKIP
+     - A cut-through frame survives a hold of its first beat of up to 8
+       cycles. A longer hold ends it with a closing beat once the beat is
+       taken, and it counts EV_TX_SKIP
      - egress
    * - D11
      - A port is stalled from the cycle after ``tx_tready`` has been low for
@@ -905,8 +977,9 @@ Decisions taken by this specification
      - Address bits 1 and 0 are ignored and byte strobes are honoured
      - registers
    * - D15
-     - MBIST_BUSY is 1 from the start being taken to the end of the March
-       test, and the start clears MBIST_DONE, MBIST_FAIL and the fail bits
+     - MBIST_BUSY is 1 from the start being taken until the ports reopen.
+       MBIST_DONE, MBIST_FAIL and the fail bits are cleared when the March
+       test begins
      - control, MBIST, registers
    * - D16
      - Out-of-range register values are stored and read back, with no
@@ -924,9 +997,47 @@ Decisions taken by this specification
        addresses during the table clear
      - control, registers
    * - D20
-     - MBIST entry waits for a held first beat without limit
+     - MBIST entry waits for a held first beat only until its port is
+       stalled, and the beat then stays shown through MBIST
      - control, egress
    * - D21
      - A cross-insert is seen by commits 8 or more cycles after the granting
        commit
      - table
+   * - D22
+     - A ring frame that waits in the buffer is sent only if it passes every
+       receive check. Only cut-through frames are sent marked bad
+     - ingress, buffer
+   * - D23
+     - ``axil_rdata``, ``axil_rresp`` and ``axil_bresp`` are undefined while
+       their valid is low, since the AXI-side data registers carry no reset
+     - registers
+   * - D24
+     - A gap inside a received ring frame ends its cut-through copy with a
+       closing beat, and the frame sets no forward mark
+     - ingress, pass
+   * - D25
+     - The egress predicts a cut-through frame's end from its tag's LSDU
+       size, cuts a longer frame there with a closing beat, and leaves one
+       idle cycle after a frame without a valid tag
+     - egress
+   * - D26
+     - A lookup answers with the forward mark while an earlier lookup of the
+       same key from the same port waits for its commit
+     - table
+   * - D27
+     - AXI transfers are served one at a time, alternating between a waiting
+       write and a waiting read
+     - registers
+   * - D28
+     - A transfer whose address was taken before a core reset ended is
+       answered OKAY with no effect, and a read returns 0
+     - registers
+   * - D29
+     - A MBIST start during the table clear is held until the ports open,
+       with MBIST_BUSY shown at once
+     - control
+   * - D30
+     - A frame that finds no frame slot in its ingress is dropped and counts
+       EV_RX_OVERFLOW
+     - ingress
