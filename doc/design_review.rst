@@ -6,10 +6,14 @@ Before design work began, the plan was given with the requirements to
 reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults they could show. Rows R1 to
 R16 are the result. Rows R17 to R21 come from a second review, after the unit
-interfaces had been fixed. Every fix is in the specification. The last column
-names the testbench run or the check that covers the case. Run names are the
-top-level testbench's (workload, latency, duplicates, returning, errors,
-overflow, stall, third_reader, resets, axil_reset, mbist, tap_regs).
+interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
+table protocol models found before the table's RTL was written. Every fix is
+in the specification. The last column names the testbench run or the check
+that covers the case. Run names are the top-level testbench's (workload,
+latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
+axil_reset, mbist, tap_regs). The table's unit testbench has the tests basic,
+hazard, sweep, random and peak. A model named with a missing rule is the run,
+described in Duplicate-discard protocol models, that must fail without it.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +31,8 @@ overflow, stall, third_reader, resets, axil_reset, mbist, tap_regs).
        frames are lost or, when cut-through resumes, reordered
      - High
      - Port A reads in the cycles it does not write (1.5 words per cycle per
-       buffer). The pass-through reader stays a word behind the writer, and
-       cut-through stays off while a frame waits
+       buffer). The pass-through reader reads a waiting frame once it is
+       committed, and cut-through stays off while a frame waits
      - third_reader
    * - R2
      - With one key register per port, copy A's commit waits behind three
@@ -174,8 +178,8 @@ overflow, stall, third_reader, resets, axil_reset, mbist, tap_regs).
      - High
      - The table tracks the set and way of every outstanding update and
        clear, cancels a clear and turns an update into an insert when another
-       write took the way
-     - Murphi models, duplicates
+       write took the way (see R24 and R25)
+     - Murphi models, table unit tests hazard and sweep, duplicates
    * - R19
      - Skipping the frame that a stalled MAC is being offered sends mixed data
        under a valid FCS
@@ -197,3 +201,38 @@ overflow, stall, third_reader, resets, axil_reset, mbist, tap_regs).
      - At most 150 ps of skew in the integration notes, added to the setup
        and hold uncertainty of every path between the two clocks, both ways
      - early sign-off
+   * - R22
+     - A ring copy returns on its own port before its first pass has
+       committed, since the commit waits for the buffer status. The forward
+       mark is not written yet, so the returning copy is passed on a second
+       time
+     - High
+     - A lookup also answers ``fwd_seen`` while a lookup of the same key and
+       client waits for its commit after an answer without ``fwd_seen``
+     - messages model with no pending forward, table unit test basic
+   * - R23
+     - A copy dropped for lack of space asks for delivery and takes the
+       delivery mark, so its good twin is discarded and no LAN gets the frame
+     - High
+     - Delivery is asked only for a copy that was stored whole and has a
+       reader with room
+     - messages model with delivery asked for a dropped copy, table unit
+       test basic, overflow
+   * - R24
+     - Ring A inserts X at way w of a set and ring B looks X up, holding way
+       w. Cross-inserts then take every way of the set, way w last, before
+       ring B commits, and its mark update erases the key written there
+     - High
+     - Every write clears the way of any slot that holds the same set and way
+       for another key, so that slot's update becomes an insert at the
+       pointer
+     - pipeline model with no way tracking, table unit test hazard at 2, 3
+       and 4 ways
+   * - R25
+     - The sweep reads a set with an expired entry at the pointer's way, a
+       cross-insert writes that way in the next cycle, and the sweep's clear
+       then removes the new key
+     - High
+     - Any write into a way of the set that the sweep has read cancels that
+       way's clear, from the read on
+     - pipeline model with no sweep cancel, table unit test sweep
