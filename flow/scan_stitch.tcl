@@ -82,7 +82,7 @@ proc u_turn {flops} {
 # First stages of the two-flop and reset synchronizers
 proc first_stage {inst} {
   set name [string map {\\ {}} [$inst getName]]
-  expr {[string match *_sync.first_stage* $name] || [string match *_sync.*chain\[0\]* $name]}
+  expr {[string match *_sync.first_stage* $name] || [string match {*_sync.*chain\[0\]*} $name]}
 }
 
 # Sort the scan flops into clock domains, and note those on the falling edge

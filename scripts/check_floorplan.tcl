@@ -418,7 +418,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   lappend lengths $length
   lappend domains [dict keys $clocks]
-  if {[string match *_sync.first_stage* $last] || [string match *_sync.chain\[0\]* $last]} {
+  if {[string match *_sync.first_stage* $last] || [string match {*_sync.*chain\[0\]*} $last]} {
     lappend chain_faults "chain $chain ends on the synchronizer stage $last"
   }
 }
