@@ -45,6 +45,9 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 
+# Mend the slews of long wires that hold buffers now drive
+repair_design
+
 # Legalize the new and resized cells only, around the cells that stayed
 set locked {}
 foreach inst [$block getInsts] {
