@@ -1,7 +1,6 @@
 # Layout picture
 
 source flow/settings.tcl
-source flow/backend.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
@@ -9,5 +8,10 @@ foreach lef $sram_lefs {
 }
 read_def $build_dir/final.def
 
-# Draw the whole die about 800 pixels wide, without the power grid, which would hide the rest
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# Draw cells and SRAMs without the wires, at 2 um a pixel, since smaller scales leave the
+# cells out, then scale the picture down to 800 pixels wide
+set full $build_dir/reports/final_layout.png
+save_image -resolution 2 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $full
+exec convert $full -resize 800x $::env(PICTURE)
