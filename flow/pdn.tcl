@@ -38,18 +38,25 @@ set metal5_width [expr {0.1 * ceil(10 * $metal5_per_rail / $metal5_count)}]
 set metal5_spacing [expr {5 * $row_height - $metal5_width}]
 puts "Power grid: Metal5 [format %.1f $metal5_per_rail] um per rail, $metal5_count straps of [format %.1f $metal5_width] um at [format %.2f $metal5_pitch] um"
 
+# Round a place or pitch in x to twice the manufacturing grid, so that its half stays on the grid
+set x_grid [expr {2 * [ord::dbu_to_microns [$tech getManufacturingGrid]]}]
+proc on_grid {x} {
+  expr {$::x_grid * round($x / $::x_grid)}
+}
+
 # TopMetal1 pairs every W/50, placed between the taps
 set topmetal_width 2.2
 set topmetal_spacing 2.0
-set topmetal_pitch [expr {$die_width / 50}]
+set topmetal_pitch [on_grid [expr {$die_width / 50}]]
 
 # Tap straps under the chip's TopMetal2 straps at W/10, 3W/10, 5W/10, 7W/10 and 9W/10, VDD west of VSS.
 # The centre tap sits over the table column, where few rows run, so its straps are the widest.
 set tap_spacing 4.0
 set taps {}
 foreach share {0.1 0.3 0.5 0.7 0.9} {
-  lappend taps [expr {$share * $die_width}] [expr {$share == 0.5 ? 20.0 : 10.0}]
+  lappend taps [on_grid [expr {$share * $die_width}]] [expr {$share == 0.5 ? 20.0 : 10.0}]
 }
+puts "Power grid: taps at x = [join [lmap {tap_x tap_width} $taps { format %.2f $tap_x }] {, }] um, TopMetal1 pitch [format %.2f $topmetal_pitch] um"
 
 # Draw the TopMetal1 straps and taps of one grid
 proc add_topmetal {grid} {
