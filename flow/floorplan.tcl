@@ -32,23 +32,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive the width from the utilization target, never below the trial outline that the macros need.
-# The target holds for the placed design, whose port buffers, scan enable tree and repair added 6%
-# to the scan netlist's area on the first placement.
+# Derive the outline from the utilization target, four times as wide as high and never below the
+# trial outline that the macros need. The target holds for the placed design, whose port buffers,
+# scan enable tree and repair added 6% to the scan netlist's area on the first placement.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set rows [expr {int(($die_height - 2 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set needed_width [expr {($placement_growth * $cell_area / $target_utilization + $macro_halo_area) / $core_height + 2 * $margin_x}]
-if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne "auto"} {
-  set die_width $::env(DIE_WIDTH)
-} else {
-  set die_width [expr {max($trial_die_width, 10.0 * ceil($needed_width / 10.0))}]
+set needed_area [expr {$placement_growth * $cell_area / $target_utilization + $macro_halo_area}]
+
+# Size the die by whole rows, with the width on the sites
+proc outline {rows} {
+  set height [expr {2 * $::margin_y + $rows * $::row_height}]
+  set width [expr {$::site_width * round($::aspect_ratio * $height / $::site_width)}]
+  list $width $height [expr {($width - 2 * $::margin_x) * $rows * $::row_height}]
 }
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne "auto"} {
+  set rows [expr {round(($::env(DIE_WIDTH) / $aspect_ratio - 2 * $margin_y) / $row_height)}]
+} else {
+  set rows [expr {int(ceil(($trial_die_width / $aspect_ratio - 2 * $margin_y) / $row_height))}]
+  while {[lindex [outline $rows] 2] < $needed_area} {
+    incr rows
+  }
+}
+lassign [outline $rows] die_width die_height core_area
+set core_height [expr {$rows * $row_height}]
 puts "Floorplan: cells [format %.0f $cell_area] um2 with scan, macros and halos [format %.0f $macro_halo_area] um2"
-puts "Floorplan: [format %.0f $needed_width] um wide at [expr {round(100 * $target_utilization)}]% utilization, die [format %.0f $die_width] x [format %.0f $die_height] um"
+puts "Floorplan: [format %.0f $needed_area] um2 of core needed at [expr {round(100 * $target_utilization)}]% utilization"
+puts "Floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, $rows rows, core [format %.0f $core_area] um2"
 
 # Make the die, the rows and the tracks
 initialize_floorplan -site CoreSite \
@@ -108,16 +119,21 @@ if {$table_ways < 2 || $table_ways > 4 || [dict size [dict get $ways lan]] != $t
   error "Floorplan: the tables hold [dict size [dict get $ways ring]] and [dict size [dict get $ways lan]] ways"
 }
 
-# Buffer blocks: SRAMs 0 and 1 on top (R0, pins down), 2 and 3 below (MX, pins up), around the channel
+# Scale the plan's regions from the trial outline; the macros keep their size, so the channels grow
+set scale_x [expr {$die_width / $trial_die_width}]
+set scale_y [expr {$aspect_ratio * $die_height / $trial_die_width}]
+
+# Buffer blocks: SRAMs 0 and 1 on top (R0, pins down), 2 and 3 below (MX, pins up), around the channel.
+# The ring blocks stand under the north band and the LAN blocks over the south band.
 set buffer_width [ord::dbu_to_microns [[$db findMaster $buffer_sram] getWidth]]
 set buffer_height [ord::dbu_to_microns [[$db findMaster $buffer_sram] getHeight]]
 set row_gap 60.0
 set buffer_channel 120.0
 set block_width [expr {2 * $buffer_width + $row_gap}]
 set block_height [expr {2 * $buffer_height + $buffer_channel}]
-set west_x 360.0
+set west_x [expr {360.0 * $scale_x}]
 set east_x [expr {$die_width - $west_x - $block_width}]
-set band_height 210.0
+set band_height [expr {210.0 * $scale_y}]
 set ring_y [expr {$die_height - $band_height - $block_height}]
 set lan_y $band_height
 foreach {port x y} [list ring_a $west_x $ring_y ring_b $east_x $ring_y lan_a $west_x $lan_y lan_b $east_x $lan_y] {
@@ -144,7 +160,7 @@ for {set way [expr {$table_ways - 1}]} {$way >= 0} {incr way -1} {
 set pairs [expr {[llength $order] / 2}]
 set columns [expr {$pairs > 3 ? 2 : 1}]
 set pairs_per_column [expr {$pairs / $columns}]
-set column_band 98.0
+set column_band [expr {98.0 * $scale_y}]
 set column_bottom [expr {$column_band + $macro_halo}]
 set column_top [expr {$die_height - $column_bottom}]
 set pair_pitch [expr {$row_height * floor(($column_top - $column_bottom + 2 * $macro_halo) / $pairs_per_column / $row_height)}]
@@ -160,11 +176,11 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   place_sram [lindex $order [expr {2 * $pair + 1}]] $x $lower_y MX
 }
 set table_channel [expr {$first_y - ([snap_y [expr {$first_y - $way_height - $table_channel}] up] + $way_height)}]
+puts "Floorplan: buffers at x = [format %.1f $west_x] and [format %.1f $east_x] um, bands [format %.1f $band_height] um"
 puts "Floorplan: buffer channel [format %.1f $buffer_channel] um, table channel [format %.1f $table_channel] um, $table_ways ways"
 
 # Keep rows out of the halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
 
 # Order each stream port as its MAC does: receive group, then transmit group, bit 0 first
 proc stream_pins {port} {

@@ -23,7 +23,7 @@ set slow_libs [list \
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # Outline and keep-outs
-set die_height 1250.0
+set aspect_ratio 4.0
 set trial_die_width 5000.0
 set target_utilization 0.62
 set placement_growth 1.06
