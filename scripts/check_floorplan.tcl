@@ -29,6 +29,15 @@ set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
+# Outline: four times as wide as high, to one row of rounding, in the settings and the layout
+set required_aspect 4.0
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set height_error [expr {$die_height - $die_width / $required_aspect}]
+verdict outline [expr {$aspect_ratio == $required_aspect && abs($height_error) <= $row_height}] \
+  [format "die %.2f x %.2f um, %.0f um2, %.3f:1 against %g:1 (settings %g:1), height %+.2f um off width / %g" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+    $required_aspect $aspect_ratio $height_error $required_aspect]
+
 # Utilization: cells over the core less the macros and their halos
 set cell_area 0.0
 set macros {}
@@ -53,8 +62,10 @@ foreach macro $macros {
 }
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $kept_out}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict utilization [expr {abs($utilization - 100 * $target_utilization) <= 2.0}] \
-  [format "%.1f%% of %.0f um2 left by %d macros and halos, target %.0f%% +-2" $utilization $free_area [llength $macros] [expr {100 * $target_utilization}]]
+set required_utilization 62.0
+verdict utilization [expr {abs(100 * $target_utilization - $required_utilization) < 0.01 && abs($utilization - $required_utilization) <= 2.0}] \
+  [format "%.1f%% of %.0f um2 left by %d macros and halos, target %.0f%% +-2 (settings %.0f%%)" \
+    $utilization $free_area [llength $macros] $required_utilization [expr {100 * $target_utilization}]]
 
 # Halos: no cell and no row within the halo of a macro, and no two halos overlapping a macro
 set intruders {}
