@@ -10,3 +10,4 @@ rtl_place_4,place,-0.732,-18.156,-0.635,,,5157711
 rtl_place_5,place,0.319,0.000,-0.646,,,4962405
 rtl_place_6_ways3,place,0.293,0.000,-0.636,,,5232522
 rtl_place_7,place,0.159,0.000,-0.637,,,5052702
+rtl_place_8_outline_4to1,place,0.315,0.000,-0.633,,,5058798
