@@ -108,17 +108,19 @@ module rbx_ddt
   logic        carry_low;
   logic        carry_mid;
   logic        age_every;
+  logic        age_over;
 
   // Count from 1 to the limit in three 8-bit pieces. The carry into each piece is registered a
   // cycle ahead and the end is found by equality, so that no carry runs the whole 24 bits in one
-  // cycle. A limit lowered below the count lets it run once round its 24 bits.
-  assign tick = (age_count == age_limit) | age_every;
+  // cycle. A count already past a lowered limit ends one cycle late, through a registered compare.
+  assign tick = (age_count == age_limit) | age_every | age_over;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_count <= 24'd1;
       age_limit <= '0;
       age_every <= 1'b1;
+      age_over <= 1'b0;
       carry_low <= 1'b0;
       carry_mid <= 1'b0;
       now <= '0;
@@ -126,12 +128,14 @@ module rbx_ddt
       age_count <= 24'd1;
       age_limit <= '0;
       age_every <= 1'b1;
+      age_over <= 1'b0;
       carry_low <= 1'b0;
       carry_mid <= 1'b0;
       now <= '0;
     end else begin
       age_limit <= cfg_age_tick;
       age_every <= cfg_age_tick <= 24'd1;
+      age_over <= ~tick & (age_count > age_limit);
       if (tick) begin
         age_count <= 24'd1;
         carry_low <= 1'b0;
@@ -171,7 +175,7 @@ module rbx_ddt
     end else if (clear_start) begin
       clearing <= 1'b1;
       clear_set <= '0;
-    end else if (clearing && func_en) begin
+    end else if (clearing && func_en_q) begin
       clear_set <= clear_set + 8'd1;
       if (clear_set == 8'hFF) begin
         clearing <= 1'b0;
@@ -197,7 +201,20 @@ module rbx_ddt
   logic [1:0]    granted;
   logic [7:0]    tq_set      [2];
 
-  assign run = ~clearing & func_en;
+  // Work only one cycle after func_en rises, and stop one cycle after it falls, from a local copy,
+  // since the enable comes from across the block. The controller lowers it only after the table
+  // has been idle for several cycles, and the SRAM wrappers gate their enables with it directly.
+  logic func_en_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      func_en_q <= 1'b0;
+    end else begin
+      func_en_q <= func_en;
+    end
+  end
+
+  assign run = ~clearing & func_en_q;
   assign xo_room = xo_count <= 3'(XO_DEPTH - 2);
 
   // Ready depends on the table's registers and the client's own request only. A ring B
@@ -257,6 +274,7 @@ module rbx_ddt
   logic [WAYS-1:0] sweep_mask;
   logic          sweep_clear_now;
   logic          sweep_read_now;
+  logic          sweep_cleared;
   logic [1:0]    sweep_first;
 
   assign read_skid = skid_valid;
@@ -316,8 +334,12 @@ module rbx_ddt
   assign write_tag = w_tag;
   assign write_now = run & ~lookup_read & w_valid;
   assign w_load = cand_valid & (~w_valid | write_now);
-  assign sweep_clear_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_CLEAR) & (|sweep_mask);
-  assign sweep_read_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_IDLE);
+  // The sweep moves on in the cycle after its read or clear is issued, from registers, so that a
+  // lookup's grant reaches only the SRAM pins and not the sweep's state.
+  assign sweep_clear_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_CLEAR) & (|sweep_mask)
+                         & ~sweep_cleared;
+  assign sweep_read_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_IDLE)
+                        & ~(rd1_valid & rd1_sweep);
 
   always_comb begin
     sweep_first = '0;
@@ -357,7 +379,7 @@ module rbx_ddt
     for (int w = 0; w < WAYS; w++) begin
       way_wen[w] = (write_now & (write_way == 2'(w)))
                  | (sweep_clear_now & sweep_mask[w])
-                 | (clearing & func_en);
+                 | (clearing & func_en_q);
       way_men[w] = way_ren | way_wen[w];
     end
     if (lookup_read) begin
@@ -873,14 +895,17 @@ module rbx_ddt
       sweep_state <= SWEEP_IDLE;
       sweep_set <= '0;
       sweep_mask <= '0;
+      sweep_cleared <= 1'b0;
     end else if (flush) begin
       sweep_state <= SWEEP_IDLE;
       sweep_set <= '0;
       sweep_mask <= '0;
+      sweep_cleared <= 1'b0;
     end else begin
+      sweep_cleared <= sweep_clear_now;
       case (sweep_state)
         SWEEP_IDLE: begin
-          if (sweep_read_now) begin
+          if (rd1_valid && rd1_sweep) begin
             sweep_state <= SWEEP_READ;
           end
         end
@@ -897,7 +922,7 @@ module rbx_ddt
         end
         default: begin
           // a write into a way before the clear cancels that way's clear
-          if (sweep_clear_now || sweep_mask == '0) begin
+          if (sweep_cleared || sweep_mask == '0) begin
             sweep_state <= SWEEP_IDLE;
             sweep_set <= sweep_set + 8'd1;
             sweep_mask <= '0;

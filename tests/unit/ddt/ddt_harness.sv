@@ -764,6 +764,33 @@ module ddt_harness
     settle();
   endtask
 
+  // entries age out, also when the tick is shortened below the running count
+  task automatic test_age();
+    logic [63:0] k;
+    int l0;
+    int c0;
+    $display("[%s] an entry is a miss once older than the forget time", name);
+    k = key_in_set(400, 77);
+    untracked[k] = 1;
+    xi_queue.push_back(k);
+    settle();
+    lookup(0, k, l0);
+    expect_lookup(l0, 1, SIDE == 0, 1, "young entry");
+    commit(0, 0, 0, c0);
+    settle();
+    cfg_age_tick <= 24'd16;
+    cfg_forget <= 4'd2;
+    // the count is far past 16 here, so the next tick must come at once, then every 16 cycles
+    step(16 * 4 + 8);
+    lookup(0, k, l0);
+    expect_lookup(l0, 0, 0, 0, "entry older than the forget time");
+    commit(0, 0, 0, c0);
+    settle();
+    cfg_age_tick <= 24'd1000000;
+    cfg_forget <= 4'd14;
+    step(2);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Random traffic against the reference: one key per set, so no key is ever evicted
 
@@ -902,6 +929,7 @@ module ddt_harness
         test_basic();
         test_pending();
         test_clear();
+        test_age();
       end
       "hazard": begin
         reset_table(1000000, 14);
