@@ -87,7 +87,7 @@ module ddt_harness
   );
 
   string name;
-  initial name = (SIDE == 0) ? "ring" : "lan";
+  initial name = (SIDE == 0) ? $sformatf("ring%0d", WAYS) : $sformatf("lan%0d", WAYS);
 
   // ---------------------------------------------------------------------------
   // Keys: {mac, seq}; a key in set s is made from an identity n
@@ -860,7 +860,7 @@ module ddt_harness
     if (xo_expected.size() != 0 || xo_seen.size() != 0) begin
       fail($sformatf("%0d grants and %0d cross-inserts left unmatched", xo_expected.size(), xo_seen.size()));
     end
-    $display("[%s] %0d answers on ring A side, %0d on ring B side, %0d cross-inserts out",
+    $display("[%s] %0d answers to client 0, %0d to client 1, %0d cross-inserts out",
              name, answers_seen[0], answers_seen[1], xo_count);
   endtask
 

@@ -5,11 +5,9 @@
 module rbx_ddt_tb;
   import rbx_pkg::*;
 
-  parameter int WAYS = 3;
-
   logic  clk;
-  int    errors[2];
-  bit    done[2];
+  int    errors[6];
+  bit    done[6];
   string test;
 
   initial begin
@@ -23,23 +21,30 @@ module rbx_ddt_tb;
     end
   end
 
-  // the ring-side and the LAN-side table, side by side
-  ddt_harness #(.SIDE(0), .WAYS(WAYS)) u_ring (.clk(clk), .test(test), .errors(errors[0]), .done(done[0]));
-  ddt_harness #(.SIDE(1), .WAYS(WAYS)) u_lan  (.clk(clk), .test(test), .errors(errors[1]), .done(done[1]));
+  // ring-side and LAN-side tables at 3 ways, the planned size, and at 2 and 4
+  ddt_harness #(.SIDE(0), .WAYS(3)) u_ring3 (.clk(clk), .test(test), .errors(errors[0]), .done(done[0]));
+  ddt_harness #(.SIDE(1), .WAYS(3)) u_lan3  (.clk(clk), .test(test), .errors(errors[1]), .done(done[1]));
+  ddt_harness #(.SIDE(0), .WAYS(2)) u_ring2 (.clk(clk), .test(test), .errors(errors[2]), .done(done[2]));
+  ddt_harness #(.SIDE(1), .WAYS(2)) u_lan2  (.clk(clk), .test(test), .errors(errors[3]), .done(done[3]));
+  ddt_harness #(.SIDE(0), .WAYS(4)) u_ring4 (.clk(clk), .test(test), .errors(errors[4]), .done(done[4]));
+  ddt_harness #(.SIDE(1), .WAYS(4)) u_lan4  (.clk(clk), .test(test), .errors(errors[5]), .done(done[5]));
 
   initial begin
     int total;
     #1;
-    $display("table unit test %s, %0d ways", test, WAYS);
+    $display("table unit test %s, 2, 3 and 4 ways", test);
     fork
-      wait (done[0] && done[1]);
+      wait (done[0] && done[1] && done[2] && done[3] && done[4] && done[5]);
       begin
         #5ms;
         $display("ERROR watchdog: test %s did not finish", test);
         errors[0]++;
       end
     join_any
-    total = errors[0] + errors[1];
+    total = 0;
+    foreach (errors[i]) begin
+      total += errors[i];
+    end
     if (total == 0) begin
       $display("PASS %s", test);
     end else begin

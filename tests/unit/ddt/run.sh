@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Table unit testbench: builds at each way count, runs every test, then checks that broken tables fail
+# Table unit testbench: builds once, runs every test at 2, 3 and 4 ways; with --broken it also
+# checks that tables with one rule taken out fail
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,12 +9,12 @@ out="$root/build/ddt"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$out"
 
-# Build the bench for one way count from the given table source
+# Build the bench from the given table source
 build() {
-  local name=$1 ways=$2 table=$3
+  local name=$1 table=$2
   verilator --binary --timing -j 2 --assert -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-    +define+FUNCTIONAL -GWAYS=$ways \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-INITIALDLY \
+    +define+FUNCTIONAL \
     --top-module rbx_ddt_tb -Mdir "$out/$name" -o rbx_ddt_tb \
     "$root/rtl/rbx_pkg.sv" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -25,7 +26,7 @@ build() {
     "$here/rbx_ddt_tb.sv" > "$out/$name.build.log" 2>&1
 }
 
-# Run one test, print its progress lines and verdict
+# Run one test, print the 3-way tables' progress lines and the verdict
 run() {
   local name=$1 test=$2 seed=$3
   local log="$out/$name.$test.log"
@@ -34,38 +35,29 @@ run() {
   "$out/$name/rbx_ddt_tb" +test=$test +verilator+seed+$seed > "$log" 2>&1
   local seconds
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  grep -E "^\[" "$log"
+  grep -E "^\[(ring|lan)3\]" "$log"
   grep -E "^ERROR|Assertion failed" "$log" | head -5
   if grep -q "^PASS $test$" "$log" && ! grep -q -E "^ERROR|Assertion failed" "$log"; then
-    printf "pass  %-7s %-7s %5.1f s\n" "$name" "$test" "$seconds"
+    printf "pass  %-7s %5.1f s\n" "$test" "$seconds"
     return 0
   fi
-  printf "FAIL  %-7s %-7s %5.1f s  (see %s)\n" "$name" "$test" "$seconds" "$log"
+  printf "FAIL  %-7s %5.1f s  (see %s)\n" "$test" "$seconds" "$log"
   return 1
 }
 
 failed=0
 
-for ways in 3 2 4; do
-  echo "building the table testbench, $ways ways"
-  if ! build "ways$ways" $ways "$root/rtl/rbx_ddt.sv"; then
-    tail -30 "$out/ways$ways.build.log"
-    echo "FAIL: build at $ways ways"
-    failed=1
-    continue
-  fi
-done
+echo "building the table testbench"
+if ! build table "$root/rtl/rbx_ddt.sv"; then
+  tail -30 "$out/table.build.log"
+  echo "FAIL: build"
+  exit 1
+fi
 
 seed=1
 for test in basic hazard sweep random peak; do
-  run ways3 $test $seed || failed=1
+  run table $test $seed || failed=1
   seed=$((seed + 1))
-done
-for ways in 2 4; do
-  for test in basic hazard; do
-    run ways$ways $test $seed || failed=1
-    seed=$((seed + 1))
-  done
 done
 
 # Each broken table, made from a copy in /tmp, must be caught
@@ -79,7 +71,7 @@ broken() {
     return
   fi
   echo "building the broken table $name"
-  if ! build "$name" 3 "$copy"; then
+  if ! build "$name" "$copy"; then
     tail -20 "$out/$name.build.log"
     echo "FAIL  broken table $name does not build"
     failed=1
@@ -93,10 +85,12 @@ broken() {
   fi
 }
 
-broken no-compare-set random 's/others_marks\[s\] = others_marks\[s\] | slot_marks\[t\];/others_marks[s] = others_marks[s];/'
-broken no-way-track hazard 's/^      end else if (write_same_place\[s\]) begin/      end else if (1'"'"'b0) begin/'
-broken no-late-tick basic 's/^  assign tick = (age_count == age_limit) | age_every | age_over;/  assign tick = (age_count == age_limit) | age_every;/'
-broken no-sweep-cancel sweep 's/^      expired\[w\] = expired_any\[w\] \& ~stale_now\[w\];/      expired[w] = expired_any[w];/; s/^          end else if (write_now \&\& write_set == sweep_set) begin/          end else if (1'"'"'b0) begin/'
+if [ "${1:-}" = "--broken" ]; then
+  broken no-compare-set random 's/others_marks\[s\] = others_marks\[s\] | slot_marks\[t\];/others_marks[s] = others_marks[s];/'
+  broken no-way-track hazard 's/^      end else if (write_same_place\[s\]) begin/      end else if (1'"'"'b0) begin/'
+  broken no-late-tick basic 's/^  assign tick = (age_count == age_limit) | age_every | age_over;/  assign tick = (age_count == age_limit) | age_every;/'
+  broken no-sweep-cancel sweep 's/^      expired\[w\] = expired_any\[w\] \& ~stale_now\[w\];/      expired[w] = expired_any[w];/; s/^          end else if (write_now \&\& write_set == sweep_set) begin/          end else if (1'"'"'b0) begin/'
+fi
 
 if [ $failed = 0 ]; then
   echo "PASS"
