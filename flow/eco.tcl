@@ -38,11 +38,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair limits, setup and hold on the extracted wires
+# Repair limits, setup and hold on the extracted wires. Setup aims 50 ps past zero, since the
+# rerouted nets are timed by estimate until the next extraction.
+set eco_setup_margin 0.05
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Mend the slews of long wires that hold buffers now drive
