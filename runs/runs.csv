@@ -11,3 +11,12 @@ rtl_place_5,place,0.319,0.000,-0.646,,,4962405
 rtl_place_6_ways3,place,0.293,0.000,-0.636,,,5232522
 rtl_place_7,place,0.159,0.000,-0.637,,,5052702
 rtl_place_8_outline_4to1,place,0.315,0.000,-0.633,,,5058798
+first_layout,cts,0.004,0.000,0.050,,,5296113
+first_layout,grt,-0.216,-2.030,-0.023,0,,5321849
+first_layout,route,-0.706,,-0.017,0,5767,
+first_layout,final,-0.065,-0.333,0.079,0,5767,5327815
+two_way_1,cts,0.032,0.000,0.050,,,5177449
+two_way_1,grt,-0.334,-1.468,0.034,0,,5218252
+two_way_1,route,-0.376,,0.022,0,6101,
+two_way_1,final,-0.010,-0.010,0.099,0,6101,5223221
+two_way_2,final,0.043,0.000,0.099,0,6101,5223243
