@@ -87,14 +87,20 @@ module rbx_ingress
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
   // frames in flight
-  // Minimum frames start 8 cycles apart, and the table answers within ANSWER_CYCLES of a request
-  // (asserted below). A slot holds a frame from its first beat to its commit request: a ring
-  // lookup shows in cycle 3, so the commit loads by cycle 22 (3 frames); a LAN lookup shows in
-  // cycle 12, after the verdict, so by cycle 31 (4 frames). The commit queue then holds it for
-  // 19 cycles, to its buffer commit (3 frames). Each store has one entry more than that.
+  // The table answers within ANSWER_CYCLES of a request (asserted below). A slot holds a frame
+  // from its first beat to its commit request: a ring lookup shows in cycle 3, so the commit
+  // loads by cycle 22; a LAN lookup shows in cycle 12, after the verdict, so by cycle 31. The
+  // commit queue then holds it for 19 cycles, to its buffer commit. Minimum frames 8 cycles apart
+  // need 4 ring slots, 5 LAN slots and 4 commit entries. A fragment takes a slot and an entry as
+  // well and may follow a frame with no gap. The stores are sized for a minimum frame followed by
+  // two one-beat fragments every 10 cycles: up to 7 frames start in the 23 cycles of a ring slot
+  // at the answer bound (8 slots), and 7 in the 20 cycles of a commit entry (8 entries). A LAN
+  // slot at the bound would need 11, so the 10 LAN slots cover that pattern at the table's usual
+  // latency of a few cycles.
   localparam int ANSWER_CYCLES = 16;
-  localparam int SLOTS = RING ? 4 : 5;
-  localparam int COMMITS = 4;
+  localparam int TABLE_KEYS = 4;
+  localparam int SLOTS = RING ? 8 : 10;
+  localparam int COMMITS = 8;
   localparam int SW = $clog2(SLOTS);
   localparam int CW = $clog2(COMMITS);
 
@@ -693,6 +699,7 @@ module rbx_ingress
 
   logic          tq_free;
   logic          load_head;
+  logic          head_held;
   logic          load_commit;
   logic          head_soon;
   logic          a_ready;
@@ -713,7 +720,29 @@ module rbx_ingress
   assign tq_free = ~tq_valid | tq_ready;
   assign h_slot = head_ptr[SW-1:0];
   assign head_stored = head_ready[h_slot];
-  assign load_head = tq_free & (head_stored | head_new);
+  assign load_head = tq_free & (head_stored | head_new) & ~head_held;
+
+  // hold a lookup while TABLE_KEYS lookups await their commits
+  // The table keeps that many keys per client until their commits, and a lookup that it refuses
+  // would keep those commits out of the request register. A new head is held whatever its kind,
+  // so that the hold depends on registers alone, and loads from its slot later.
+  logic [2:0] lookups_open;
+  logic       lookups_full;
+
+  assign lookups_full = lookups_open == 3'(TABLE_KEYS);
+  assign head_held = lookups_full & (~head_stored | slot_lookup[h_slot]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookups_open <= '0;
+    end else if (clear) begin
+      lookups_open <= '0;
+    end else if (load_head && (head_stored ? slot_lookup[h_slot] : head_lookup)) begin
+      lookups_open <= lookups_open + 3'd1;
+    end else if (load_commit) begin
+      lookups_open <= lookups_open - 3'd1;
+    end
+  end
 
   // decide the oldest frame once its verdict, status, route and head answer are in
   assign a_slot = a_ptr[SW-1:0];
@@ -733,7 +762,7 @@ module rbx_ingress
   assign a_fire = a_ready & (slot_lookup[a_slot] ? load_commit : 1'b1);
 
   // a stored head and a commit never load together, so they share one read of the key
-  assign read_slot = head_stored ? h_slot : a_slot;
+  assign read_slot = (head_stored & ~head_held) ? h_slot : a_slot;
 
   // A new ring head with a key loads only in the cycle of beat 2, when no commit may load, so the
   // key source is chosen from registers alone and not from rx_tvalid.
@@ -1106,6 +1135,8 @@ module rbx_ingress
       assert (!(load_head || load_commit) || kind_wr[KW-1:0] != kind_rd[KW-1:0] || kind_wr[KW] == kind_rd[KW]);
       assert (!(ans_valid_q && !ans_head) || granted_wr[CW-1:0] != granted_rd[CW-1:0]
               || granted_wr[CW] == granted_rd[CW]);
+      assert (!load_commit || lookups_open != 3'd0);
+      assert (lookups_open <= 3'(TABLE_KEYS));
     end
   end
 

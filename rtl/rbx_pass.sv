@@ -49,7 +49,7 @@ module rbx_pass
   localparam int FIRST_DATA = 4;
   localparam int LAST = 9;
   // requests the ingress can have open, one per frame slot and commit entry
-  localparam int KINDS = 8;
+  localparam int KINDS = 16;
   localparam int KW = $clog2(KINDS);
   localparam int ANSWERS = 8;
 

@@ -359,6 +359,10 @@ module rbx_ingress_tb;
   int       last_due [2] = '{0, 0};
   bit       ring_ready_refused = 1'b0;
 
+  // the table holds four keys per client from a lookup to its commit, and refuses a fifth lookup
+  localparam int TABLE_KEYS = 4;
+  int       keys_held [2] = '{0, 0};
+
   function automatic answer_t serve(input int side, input request_t request);
     answer_t answer;
     logic [63:0] key;
@@ -405,6 +409,8 @@ module rbx_ingress_tb;
       request = '{op: lan_tq_op, mac: lan_tq_mac, seq: lan_tq_seq, fwd: lan_tq_fwd, deliver: lan_tq_deliver};
     end
     shown_open[side] = 1'b0;
+    if (request.op == TQ_LOOKUP) keys_held[side]++;
+    if (request.op == TQ_COMMIT) keys_held[side]--;
     requests[side].push_back(request);
     answer = serve(side, request);
     answer.due = cycle + 3 + answer_extra;
@@ -440,6 +446,7 @@ module rbx_ingress_tb;
     if (ready_mode == 1 && side == 0 && ring_tq_valid && ring_tq_op == TQ_LOOKUP) begin
       ready = ring_ready_refused;
     end
+    if (((side == 0) ? ring_tq_op : lan_tq_op) == TQ_LOOKUP && keys_held[side] >= TABLE_KEYS) ready = 1'b0;
     if (side == 0) ring_ready_refused = ring_tq_valid && !ready;
     if (side == 0) begin
       ring_ta_valid = valid;
@@ -758,6 +765,7 @@ module rbx_ingress_tb;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    keys_held = '{0, 0};
     table_entries[0].delete();
     table_entries[1].delete();
     answers[0] = {};
@@ -788,6 +796,7 @@ module rbx_ingress_tb;
     @(negedge clk);
     rst_n = 1'b1;
     ring_port_open = 1'b1;
+    keys_held = '{0, 0};
     clear_logs();
     // the MAC is in the middle of a frame when rx_tready rises
     frame = hsr_frame(100, 48'h0A0000000011, 16'h0100, 3'd1, 1'b0);
@@ -907,6 +916,140 @@ module rbx_ingress_tb;
       expect_int("vlan meta", commits[0][6].meta.vlan, 1);
       expect_int("vlan lsdu", commits[0][6].meta.lsdu, 70);
     end
+  endtask
+
+  task automatic test_fragment_burst();
+    bytes_t frame;
+    bytes_t sent[$];
+    logic [2:0] masks[$];
+    $display("ingress: fragments of one to three beats back to back with minimum frames");
+    reset_all();
+    for (int k = 0; k < 4; k++) begin
+      frame = hsr_frame(64, 48'h0A00000000D1, 16'(16'h0D00 + 2 * k), 3'd1, 1'b0);
+      send_ring(frame[0:8 + 4 * k - 1]);
+      sent.push_back(hsr_frame(64, 48'h0A00000000D1, 16'(16'h0D01 + 2 * k), 3'd1, 1'b0));
+      send_ring(sent[$]);
+    end
+    frame = hsr_frame(64, 48'h0A00000000D1, 16'h0D08, 3'd1, 1'b0);
+    send_ring(frame[0:7]);
+    send_ring(frame[0:15]);
+    sent.push_back(hsr_frame(64, 48'h0A00000000D1, 16'h0D09, 3'd1, 1'b0));
+    send_ring(sent[$]);
+    idle_stream(0);
+    settle();
+    expect_ops("fragment burst", 0, "N LFd N LFd N LFd LC LFd N N LFd");
+    masks = '{3'b000, 3'b011, 3'b000, 3'b011, 3'b000, 3'b011, 3'b000, 3'b011, 3'b000, 3'b000, 3'b011};
+    expect_masks("fragment burst", 0, masks);
+    expect_int("fragment burst: frame events", ring_events[EV_RX_FRAME], 11);
+    expect_int("fragment burst: malformed events", ring_events[EV_RX_MALFORMED], 6);
+    expect_int("fragment burst: overflow events", ring_events[EV_RX_OVERFLOW], 0);
+    expect_int("fragment burst: passed", passed.size(), 6);
+    if (passed.size() == 6) begin
+      expect_int("fragment burst: tagged fragment marked bad", passed[3].user, 1);
+      for (int i = 0; i < 5; i++) begin
+        expect_passed("fragment burst", sent[i], (i < 3) ? i : i + 1, 1'b0);
+      end
+    end
+  endtask
+
+  // runs of up to two fragments between good frames, all back to back on both ports
+  // With dense set every run is two fragments of one beat, otherwise runs and lengths are random.
+  // With slow set every answer comes 16 cycles after its request and the table refuses at random.
+  task automatic test_fragment_mix(input bit dense, input bit slow);
+    bytes_t sent[$];
+    int fragments [2];
+    int long_fragments;
+    int count [2];
+    int mismatch;
+    int next;
+    string runs;
+    string speed;
+    runs = dense ? "two one-beat fragments" : "runs of up to two fragments";
+    speed = slow ? "slow" : "fast";
+    $display("ingress: 300 good frames per port with %s between them, %s table", runs, speed);
+    reset_all();
+    if (slow) begin
+      ready_mode = 1;
+      answer_delay = 16;
+    end
+    fragments = '{0, 0};
+    long_fragments = 0;
+    fork
+      begin
+        int in_row;
+        int beats;
+        bytes_t frame;
+        for (int i = 0; i < 300; i++) begin
+          in_row = 0;
+          while (in_row < 2 && (dense || $urandom_range(0, 9) < 5)) begin
+            beats = dense ? 1 : $urandom_range(1, 7);
+            frame = hsr_frame(64, 48'h0A00000000E1, 16'(16'h8000 + fragments[0]), 3'd1, 1'b0);
+            send_ring(frame[0:8 * beats - 1]);
+            fragments[0]++;
+            long_fragments += int'(beats >= 3);
+            in_row++;
+          end
+          sent.push_back(hsr_frame($urandom_range(0, 3) == 0 ? 72 : 64, 48'h0A00000000E1, 16'(16'h0E00 + i),
+                                   3'd1, 1'b0));
+          send_ring(sent[$]);
+        end
+        idle_stream(0);
+      end
+      begin
+        int in_row;
+        int beats;
+        bytes_t frame;
+        for (int i = 0; i < 300; i++) begin
+          in_row = 0;
+          while (in_row < 2 && (dense || $urandom_range(0, 9) < 5)) begin
+            beats = dense ? 1 : $urandom_range(1, 7);
+            frame = prp_frame(64, 48'h0B00000000E1, 16'(16'h8000 + fragments[1]), LAN_ID_A, 1'b0, PRP_SUFFIX, 0);
+            send_lan(frame[0:8 * beats - 1]);
+            fragments[1]++;
+            in_row++;
+          end
+          send_lan(prp_frame($urandom_range(0, 3) == 0 ? 72 : 64, 48'h0B00000000E1, 16'(16'h0E00 + i), LAN_ID_A,
+                             1'b0, PRP_SUFFIX, 0));
+        end
+        idle_stream(1);
+      end
+    join
+    settle();
+    ready_mode = 0;
+    answer_delay = 0;
+    for (int side = 0; side < 2; side++) begin
+      count[side] = 0;
+      foreach (commits[side][i]) count[side] += int'(commits[side][i].mask[1:0] == 2'b11);
+    end
+    $display("ingress: %0d ring fragments, %0d of three beats or more, %0d LAN fragments", fragments[0],
+             long_fragments, fragments[1]);
+    expect_int("fragment mix: ring frame events", ring_events[EV_RX_FRAME], 300 + fragments[0]);
+    expect_int("fragment mix: ring malformed events", ring_events[EV_RX_MALFORMED], fragments[0]);
+    expect_int("fragment mix: ring overflow events", ring_events[EV_RX_OVERFLOW], 0);
+    expect_int("fragment mix: ring delivered", count[0], 300);
+    expect_int("fragment mix: LAN frame events", lan_events[EV_RX_FRAME], 300 + fragments[1]);
+    expect_int("fragment mix: LAN malformed events", lan_events[EV_RX_MALFORMED], fragments[1]);
+    expect_int("fragment mix: LAN overflow events", lan_events[EV_RX_OVERFLOW], 0);
+    expect_int("fragment mix: LAN delivered", count[1], 300);
+    // every good ring frame is passed on, cut-through in arrival order or queued to wait
+    count[0] = 0;
+    foreach (commits[0][i]) count[0] += int'(commits[0][i].mask[2] && !commits[0][i].abort);
+    mismatch = -1;
+    next = 0;
+    foreach (passed[i]) begin
+      if (!passed[i].user) begin
+        while (next < sent.size() && passed[i].bytes != sent[next]) next++;
+        if (mismatch < 0 && next == sent.size()) mismatch = i;
+        next++;
+        count[0]++;
+      end
+    end
+    if (mismatch >= 0) begin
+      $display("  ERROR: fragment mix: cut-through frame %0d out of order or with other bytes", mismatch);
+      errors++;
+    end
+    $display("ingress: %0d of them cut-through", passed.size());
+    expect_int("fragment mix: good frames passed on", count[0], 300);
   endtask
 
   task automatic test_wait();
@@ -1179,6 +1322,10 @@ module rbx_ingress_tb;
     test_sync();
     test_ring_basic();
     test_fragments();
+    test_fragment_burst();
+    test_fragment_mix(1'b0, 1'b0);
+    test_fragment_mix(1'b1, 1'b0);
+    test_fragment_mix(1'b0, 1'b1);
     test_wait();
     test_late();
     test_rooms();
