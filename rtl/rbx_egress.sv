@@ -273,7 +273,7 @@ module rbx_egress
     .in_last    (in_last),
     .meta       (in_meta),
     .meta_xlate (~pick[0]),
-    .meta_lan_b (pick[2]),
+    .meta_lan_b (in_meta.path[0]),
     .out_valid  (frame_valid),
     .out_data   (frame_data),
     .out_keep   (frame_keep),

@@ -475,14 +475,17 @@ module egress_harness
   function automatic Frame new_frame(int list, int len, bit vlan);
     Frame f;
     int id;
+    logic [3:0] lan_id;
     id = next_id;
     next_id++;
     if (list == CT_LIST || (RING && list == 0) || !RING) begin
       f = make_hsr(list, id, len, vlan, {3'($urandom_range(1, 7)), 1'($urandom())}, 16'($urandom()));
       f.wanted = RING ? f.data : hsr_to_prp(f.data, OWN_LAN_ID);
     end else begin
-      f = make_prp(list, id, len, vlan, (list == 1) ? LAN_ID_A : LAN_ID_B, 16'($urandom()));
-      f.wanted = prp_to_hsr(f.data, cfg_netid, list == 2);
+      // either LAN identity from either LAN buffer, since the LAN bit follows the trailer
+      lan_id = $urandom_range(0, 1) ? LAN_ID_B : LAN_ID_A;
+      f = make_prp(list, id, len, vlan, lan_id, 16'($urandom()));
+      f.wanted = prp_to_hsr(f.data, cfg_netid, lan_id == LAN_ID_B);
     end
     return f;
   endfunction

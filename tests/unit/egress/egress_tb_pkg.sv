@@ -155,7 +155,9 @@ package egress_tb_pkg;
     f.list = list;
     f.id = id;
     f.vlan = vlan;
-    f.meta = '{bytes: 11'(len), seq: seq, path: lan_id, lsdu: lsdu, vlan: vlan};
+    // the receive slice's path: a NetId, which the egress replaces, and the trailer's LAN bit
+    f.meta = '{bytes: 11'(len), seq: seq, path: {3'($urandom_range(1, 7)), lan_id == LAN_ID_B}, lsdu: lsdu,
+               vlan: vlan};
     return f;
   endfunction
 
