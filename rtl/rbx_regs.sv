@@ -105,11 +105,11 @@ module rbx_regs
     .rst_n     (axil_reset_n)
   );
 
-  // take no address while either side is in reset
+  // take no address or data while either side is in reset
   assign address_open = live & core_ready_axil;
   assign axil_awready = address_open & ~aw_full;
   assign axil_arready = address_open & ~ar_full;
-  assign axil_wready = live & ~w_full;
+  assign axil_wready = address_open & ~w_full;
   assign axil_bresp = 2'b00;
   assign axil_rresp = 2'b00;
 

@@ -1101,6 +1101,7 @@ module control_tb;
     wait_clk(100);
 
     // rst_req leads the core reset by the closing window
+    // Every ready is low from the 4th axil_clk cycle after rst_n falls until the core reset ends.
     fork
       pulse_core_reset();
       begin
@@ -1108,6 +1109,19 @@ module control_tb;
         req_cycle = cycle;
         @(negedge core_rst_n);
         reset_cycle = cycle;
+      end
+      begin
+        @(negedge rst_n);
+        repeat (4) @(posedge axil_clk);
+        #0.5;
+        while (!rst_n || !core_rst_n || rst_req) begin
+          if (axil_awready || axil_wready || axil_arready) begin
+            fail_check($sformatf("ready high in the core reset (awready %b wready %b arready %b)",
+                                 axil_awready, axil_wready, axil_arready));
+          end
+          @(posedge axil_clk);
+          #0.5;
+        end
       end
     join
     if (reset_cycle - req_cycle < 7) fail_check($sformatf("core reset only %0d cycles after rst_req", reset_cycle - req_cycle));
@@ -1118,13 +1132,18 @@ module control_tb;
       begin
         axil_awaddr = A_CTRL;
         axil_awvalid = 1'b1;
+        axil_wdata = 32'h7;
+        axil_wstrb = 4'hF;
+        axil_wvalid = 1'b1;
         while (!core_rst_n || rst_req) begin
           @(posedge axil_clk);
           if (axil_awready) fail_check("awready high while the core is in reset");
+          if (axil_wready) fail_check("wready high while the core is in reset");
           if (axil_arready) fail_check("arready high while the core is in reset");
           #0.5;
         end
         axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
       end
     join
     model_reset_cfg();
