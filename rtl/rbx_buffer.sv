@@ -113,10 +113,10 @@ module rbx_buffer
   logic [2:0][9:0]   oldest_pos;
   logic [2:0][9:0]   backlog;
   logic [2:0]        room;
-  logic [2:0][5:0]   outstanding;
+  logic [5:0]        waiting;
   logic [2:0]        word_credit_in;
   logic [2:0]        frame_credit_in;
-  logic [2:0]        done_in;
+  logic              waiting_done;
 
   // arbiter
   logic [1:0]   turn;
@@ -419,28 +419,24 @@ module rbx_buffer
     end
   end
 
-  // register the crossbar's credits and frame completions
+  // register the crossbar's credits
   for (genvar r = 0; r < 3; r++) begin : g_return
     if (READER_MASK[r]) begin : g_used
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           word_credit_in[r] <= 1'b0;
           frame_credit_in[r] <= 1'b0;
-          done_in[r] <= 1'b0;
         end else if (clear) begin
           word_credit_in[r] <= 1'b0;
           frame_credit_in[r] <= 1'b0;
-          done_in[r] <= 1'b0;
         end else begin
           word_credit_in[r] <= rd_word_credit[r];
           frame_credit_in[r] <= rd_frame_credit[r];
-          done_in[r] <= rd_frame_done[r];
         end
       end
     end else begin : g_unused
       assign word_credit_in[r] = 1'b0;
       assign frame_credit_in[r] = 1'b0;
-      assign done_in[r] = 1'b0;
     end
   end
 
@@ -492,21 +488,23 @@ module rbx_buffer
     end
   end
 
-  // count frames queued per reader until the crossbar has finished them
-  for (genvar r = 0; r < 3; r++) begin : g_outstanding
-    if (READER_MASK[r]) begin : g_used
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          outstanding[r] <= '0;
-        end else if (clear) begin
-          outstanding[r] <= '0;
-        end else begin
-          outstanding[r] <= outstanding[r] + {5'd0, bc_valid & commit_stored & bc_mask[r]} - {5'd0, done_in[r]};
-        end
+  // count waiting pass-through frames until the crossbar has finished them
+  if (RING) begin : g_waiting
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting_done <= 1'b0;
+        waiting <= '0;
+      end else if (clear) begin
+        waiting_done <= 1'b0;
+        waiting <= '0;
+      end else begin
+        waiting_done <= rd_frame_done[2];
+        waiting <= waiting + {5'd0, bc_valid & commit_stored & bc_mask[2]} - {5'd0, waiting_done};
       end
-    end else begin : g_unused
-      assign outstanding[r] = '0;
     end
+  end else begin : g_no_waiting
+    assign waiting_done = 1'b0;
+    assign waiting = '0;
   end
 
   // grant port B, then port A when it does not write, in turn among the readers
@@ -783,7 +781,9 @@ module rbx_buffer
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    !(end_valid && !bc_valid && (status_wr - status_rd) == 4'(STATUS_DEPTH)));
 
-  // report waiting pass-through frames and an empty buffer
+  // report waiting pass-through frames, and idle once no frame is written or awaits its commit
+  // Frames still queued for the readers don't count, since the transmit ports are closed when
+  // MBIST waits for idle and the clear at its end drops them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pt_busy <= 1'b0;
@@ -792,9 +792,8 @@ module rbx_buffer
       pt_busy <= 1'b0;
       idle <= 1'b1;
     end else begin
-      pt_busy <= RING & (outstanding[2] != 6'd0);
-      idle <= (alloc_ptr == release_ptr) & status_empty & ~write_busy &
-              (outstanding[0] == 6'd0) & (outstanding[1] == 6'd0) & (outstanding[2] == 6'd0);
+      pt_busy <= RING & (waiting != 6'd0);
+      idle <= status_empty & ~write_busy;
     end
   end
 

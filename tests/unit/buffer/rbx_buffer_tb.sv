@@ -956,10 +956,29 @@ module rbx_buffer_tb #(
     end
     wait_status(RING_A, 40, 2000);
     wait_cycles(200);
-    if (idle[RING_A]) begin
-      fail("drop: ring A idle while LAN B holds frames");
-    end
     $display("  LAN B holds %0d frames, the others have taken theirs", queued(3 * RING_A + 1));
+
+    // idle counts frames being written or awaiting their commit, not frames queued for a reader,
+    // so that MBIST entry never waits for a closed transmit port
+    if (!idle[RING_A]) begin
+      fail("drop: ring A not idle with nothing written or to commit, while LAN B holds frames");
+    end
+    offer(RING_A, 60, 8, 0, 3'b111, 1'b1, 40, 1'b0, id);
+    while (!bw_valid[RING_A]) @(posedge clk);
+    wait_cycles(30);
+    if (idle[RING_A]) begin
+      fail("drop: ring A idle while a frame is written");
+    end
+    wait_status(RING_A, 41, 200);
+    wait_cycles(20);
+    if (idle[RING_A]) begin
+      fail("drop: ring A idle while a frame awaits its commit");
+    end
+    wait_cycles(30);
+    if (!idle[RING_A]) begin
+      fail("drop: ring A not idle after the last commit");
+    end
+    $display("  ring A idle with LAN B's frames queued, busy while a frame is written and committed");
     $display("drop: LAN B egress drops every frame shown");
     consumer_mode[LAN_B] = DROP;
     wait_drain("drop", 3000);
