@@ -772,13 +772,28 @@ module rbx_buffer
     assign rd_frame_half[r] = launch_half;
   end
 
+  // check only once the reset has acted
+  // The reset sets the flag. Before it a four-state simulator shows the reset, the flag and every
+  // state as unknown, so the guards compare with 1 and 0 exactly.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check that a read never meets a write of the lower half it needs
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk)
+                   disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
                    !(grant_b && collide && write_halves[0]));
 
   // check the status queue against the ingress commits
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !(bc_valid && status_empty));
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk)
+                   disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
+                   !(bc_valid && status_empty));
+  assert property (@(posedge clk)
+                   disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
                    !(end_valid && !bc_valid && (status_wr - status_rd) == 4'(STATUS_DEPTH)));
 
   // report waiting pass-through frames, and idle once no frame is written or awaits its commit

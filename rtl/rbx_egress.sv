@@ -441,9 +441,22 @@ module rbx_egress
     end
   end
 
+  // check only once the reset has acted
+  // The reset sets the flag. Before it a four-state simulator shows the reset, the flag and every
+  // state as unknown, so the guards compare with 1 and 0 exactly.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a buffered beat and a cut-through beat never meet at the port
   always_ff @(posedge clk) begin
-    assert (!(frame_valid && ct_send));
+    if (rst_n === 1'b1 && checks_on === 1'b1 && clear === 1'b0) begin
+      assert (!(frame_valid && ct_send));
+    end
   end
 
 endmodule

@@ -1125,9 +1125,20 @@ module rbx_ingress
   // ---------------------------------------------------------------------------
   // Contracts
 
+  // check only once the reset has acted
+  // The reset sets the flag. Before it a four-state simulator shows the reset, the flag and every
+  // state as unknown, so the guards compare with 1 and 0 exactly.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // every answer, status and route belongs to an admitted frame or request, and no queue overflows
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_n === 1'b1 && checks_on === 1'b1 && clear === 1'b0) begin
       assert (!ans_valid_q || kind_wr != kind_rd);
       assert (!status_valid_q || status_ptr != adm_ptr);
       assert (!route_valid_q || route_ptr != adm_ptr);
@@ -1158,7 +1169,7 @@ module rbx_ingress
     if (load_head || load_commit) begin
       kind_stamp[kind_wr[KW-1:0]] <= answer_clock + 8'd1;
     end
-    if (rst_n && !clear && kind_wr != kind_rd) begin
+    if (rst_n === 1'b1 && checks_on === 1'b1 && clear === 1'b0 && kind_wr != kind_rd) begin
       assert (8'(answer_clock - kind_stamp[kind_rd[KW-1:0]]) <= 8'(ANSWER_CYCLES + 1));
     end
   end

@@ -334,9 +334,20 @@ module rbx_pass
     end
   end
 
+  // check only once the reset has acted
+  // The reset sets the flag. Before it a four-state simulator shows the reset, the flag and every
+  // state as unknown, so the guards compare with 1 and 0 exactly.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // every answer matches a request, no answer is lost for lack of space, and one decision path holds a head
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_n === 1'b1 && checks_on === 1'b1 && clear === 1'b0) begin
       assert (!ta_valid || kind_wr != kind_rd);
       assert (!request_q || kind_wr[KW-1:0] != kind_rd[KW-1:0] || kind_wr[KW] == kind_rd[KW]);
       assert (!(answer_head && owed_q == 4'd0 && !(consume && saved_empty))

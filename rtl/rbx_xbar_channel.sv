@@ -379,11 +379,26 @@ module rbx_xbar_channel
     end
   end
 
+  // check only once the reset has acted
+  // The reset sets the flag. Before it a four-state simulator shows the reset, the flag and every
+  // state as unknown, so the guards compare with 1 and 0 exactly.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check the start rule and the credits
-  start_rule: assert property (@(posedge clk) disable iff (!rst_n || clear) !underflow);
-  word_credits: assert property (@(posedge clk) disable iff (!rst_n || clear)
+  start_rule: assert property (@(posedge clk)
+                               disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
+                               !underflow);
+  word_credits: assert property (@(posedge clk)
+                                 disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
                                  !(word_valid && word_count == COUNT_W'(WORDS) && !pop_word));
-  frame_credits: assert property (@(posedge clk) disable iff (!rst_n || clear)
+  frame_credits: assert property (@(posedge clk)
+                                  disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
                                   !(frame_valid && head_valid && next_valid));
 
 endmodule
