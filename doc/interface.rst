@@ -687,8 +687,7 @@ domain and are cleared by the core reset only.
      - MBIST_FAIL
      - RO
      - 0
-     - [21:0] one bit per SRAM: 4 p + k for buffer SRAM k of port p, 16 + w
-       for ring table way w, 16 + TABLE_WAYS + w for LAN table way w
+     - One fail bit per SRAM, 16 + 2 TABLE_WAYS bits in all (see below)
    * - 0x100 to 0x17C
      - Counters
      - RO
@@ -704,6 +703,27 @@ its results, and falls when the next run's March test begins. MBIST_FAIL is
 the OR of the MBIST_FAIL register's bits. The fail bits are cleared when a
 March test begins and hold its results from the cycle they are latched, so
 they are valid whenever MBIST_DONE is 1.
+
+MBIST_FAIL holds one bit per SRAM in bits 16 + 2 TABLE_WAYS - 1 to 0, where
+TABLE_WAYS is the number of ways of each duplicate-discard table. The block is
+built with two ways, so the fail bits are [19:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Bit
+     - At two ways
+     - SRAM
+   * - 4 p + k
+     - 0 to 15
+     - Buffer SRAM k (0 to 3) of port p (0 ring A, 1 ring B, 2 LAN A, 3 LAN B)
+   * - 16 + w
+     - 16, 17
+     - Ring-side table, way w
+   * - 16 + TABLE_WAYS + w
+     - 18, 19
+     - LAN-side table, way w
 
 Values outside the stated ranges (NETID 0, FORGET 0 or 15, AGE_TICK 0) are
 stored and read back, but the traffic behaviour with them is not specified and
@@ -743,13 +763,35 @@ Test-Logic-Reset. Registers shift least significant bit first, from
        register does
    * - 0x9
      - MBIST_STATUS
-     - 19 + 2 TABLE_WAYS (25)
-     - Captures [24] busy, [23] done, [22] fail, [21:0] fail bits, as in
-       STATUS and MBIST_FAIL
+     - 19 + 2 TABLE_WAYS (23)
+     - Captures busy, done, fail and the fail bits, as in STATUS and
+       MBIST_FAIL (see below)
    * - other
      - BYPASS
      - 1
      - Captures 0
+
+With F = 16 + 2 TABLE_WAYS fail bits, MBIST_STATUS is F + 3 bits long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - At two ways
+     - Content
+   * - [F + 2]
+     - [22]
+     - MBIST_BUSY
+   * - [F + 1]
+     - [21]
+     - MBIST_DONE
+   * - [F]
+     - [20]
+     - MBIST_FAIL, the OR of the fail bits
+   * - [F - 1:0]
+     - [19:0]
+     - The fail bits, laid out as in the MBIST_FAIL register
 
 The status crosses from the core as a copy that changes only under a
 handshake, so a capture never mixes bits of two states. It may lag the core by
@@ -795,7 +837,7 @@ domain's clock after the reset input changes (D19).
      - The AXI port takes addresses within 4 ``axil_clk`` cycles.
    * - ``tap_trst_n`` falls
      - The TAP is in Test-Logic-Reset at once, with IDCODE selected and
-       ``tap_tdo_en`` low.
+       ``tap_tdo_en`` low, whether ``tap_tck`` runs or not.
    * - ``tap_trst_n`` rises
      - Hold ``tap_tms`` high at the first 2 ``tap_tck`` rising edges, because
        the release passes a two-flop synchronizer and the TAP may leave reset
@@ -823,7 +865,9 @@ the new March test begins.
   closing beat (D20).
 * Frames still in the block are dropped, or sent whole before the ports
   close. Which of them are sent is free, but none is cut short, corrupted or
-  sent twice.
+  sent twice. A frame still queued for a transmit port that has closed is
+  never sent, because the run overwrites the buffers and the clear at its end
+  empties the queues.
 * After the March test MBIST_DONE rises with valid results. The tables are
   then cleared, and the ports reopen with the post-reset discard as
   MBIST_BUSY falls. Counters and configuration are kept.
@@ -950,7 +994,8 @@ Decisions taken by this specification
      - A LAN port takes an RCT with LAN identity 0xA or 0xB on either port
      - ingress
    * - D8
-     - The LAN bit of the inserted tag comes from the RCT's LAN identity
+     - The LAN bit of the inserted tag comes from the frame's own RCT LAN
+       identity, not from the LAN port on which the frame arrived
      - egress
    * - D9
      - At a core reset a shown first beat is kept until taken or until the
