@@ -10,7 +10,8 @@ direction. The block has four Ethernet ports (ring A, ring B, LAN A and LAN B).
 Each port is a 64-bit AXI4-Stream per direction to a MAC outside the block,
 and all eight streams move one word per cycle at 156.25 MHz, which is 10 Gb/s
 each. The block is built in IHP SG13G2 as one flat level, ``thomsonite_rbx``,
-of about 100,000 cells and 22 SRAMs at the planned three table ways.
+of about 115,000 cells and 20 SRAMs, with two ways in each duplicate-discard
+table.
 
 The ports, stream rules, frame formats, registers and TAP are specified in the
 Thomsonite-RBX interface specification. This document explains how the block
@@ -181,8 +182,14 @@ Memories
      - Four per port in a 2x2 block, 256 words of 128 bits
    * - Table ways
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um
-     - 2 x ``TABLE_WAYS``
+     - 2 x ``TABLE_WAYS``, 4 as built
      - One per way and table, 256 sets of one 64-bit entry
+
+``TABLE_WAYS`` is 2, the default of the RTL. Trial synthesis gave 115,486
+cells with two ways, 115,703 with three and 116,783 with four, so the count
+hardly depends on it, and two ways come nearest the planned 100,000 cells
+with two SRAMs fewer than three. The ring size that two ways serve is derived
+under `Capacity and the ring it serves`_.
 
 Buffers
 -------
@@ -348,10 +355,10 @@ Address and write data have more than 3 ns of slack and may come from across
 the block. Hold into the SRAM is about 0.85 ns on address and 1.0 to 1.1 ns on
 data and mask pins at the slow corner, on the functional and BIST pins alike.
 One ``sg13g2_dlygate4sd3_1`` (0.58 to 0.7 ns at slow, 0.27 to 0.35 ns at
-fast) covers most pins. About 5,200 delay cells follow, one for each driven
+fast) covers most pins. About 4,700 delay cells follow, one for each driven
 data, mask and address pin. That is 224 on each buffer SRAM (port B only
-reads, so its data and mask pins are tied) and 272 on each table SRAM. They take about 0.085 mm2 and are counted in the cell estimate. Each
-collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
+reads, so its data and mask pins are tied) and 272 on each table SRAM. They
+take about 0.076 mm2 and are counted in the cell area. Each collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
 are tied to 1.
 
 Pass-through
@@ -471,7 +478,9 @@ cut-through frames marked bad included.
 
 The metadata of a stored frame gives its whole length with the FCS. For a LAN
 frame it also gives the path of the tag to insert, the configured NetId and
-the LAN bit of the RCT's LAN identity (1 for 0xB).
+the LAN bit of the frame's own RCT LAN identity (1 for 0xB). The LAN bit does
+not depend on the LAN buffer that holds the frame, so a frame from LAN A whose
+RCT names LAN B is sent with LAN bit 1.
 
 After ``rst_req`` the egress sends its closing beat 2 cycles later, within the
 8 cycles that the control unit leaves before the core reset. A first beat that
@@ -534,12 +543,30 @@ neither the forward nor the delivery bit, which only releases its key. The
 next frame's LOOKUP may come before this frame's COMMIT, because the commit
 waits for the buffer's status.
 
-An ingress keeps each frame in a slot from its first beat to its commit's
-answer: 4 slots on a ring port and 5 on a LAN port, whose lookup waits for
-the frame's end, with a 4-entry commit queue. The counts follow from minimum
-frames 8 cycles apart and a table that answers within 16 cycles of each
-request, which an assertion in the ingress checks. A frame that finds no slot
-is dropped and counts EV_RX_FRAME and EV_RX_OVERFLOW.
+An ingress keeps each frame in a slot from its first beat to its commit
+request, and then in a commit entry until the buffer takes the commit. A ring
+port has 8 slots and a LAN port 10, and both have 8 commit entries. The table
+answers within 16 cycles of a request, which an assertion in the ingress
+checks. A ring lookup is shown in cycle 3 of its frame, so the commit loads by
+cycle 22. A LAN lookup waits for the frame's verdict and is shown in cycle 12,
+so its commit loads by cycle 31. A commit entry then holds the frame for up to
+20 cycles.
+
+Minimum frames 8 cycles apart would need only 4 ring slots, 5 LAN slots and 4
+commit entries. A fragment, however, takes a slot and a commit entry like any
+frame and may follow a frame with no gap. The stores are therefore sized for
+a minimum frame followed by two one-beat fragments every 10 cycles. Up to 7
+frames then start in the 23 cycles that a ring slot is held at the answer
+bound, and 7 in the 20 cycles of a commit entry. A LAN slot at the bound would
+need 11, so the 10 LAN slots cover that pattern only at the table's usual
+latency of a few cycles. A frame that finds no slot is dropped and counts
+EV_RX_FRAME and EV_RX_OVERFLOW.
+
+An ingress holds a new lookup while four of its lookups still await their
+commits. The table keeps four keys per client in its compare set, and a
+lookup that it refused would wait in the ingress's request register and keep
+out the very commits that free those keys. The ingress's limit and the
+table's keys per client must therefore change together.
 
 A grant is decided at the commit and counts the compare set, that is, every
 key from its lookup grant until its SRAM write is done. Both copies of one
@@ -562,18 +589,19 @@ stalled.
 Capacity and the ring it serves
 -------------------------------
 
-Each table holds 256 x ``TABLE_WAYS`` entries, 768 at three ways. At the peak
-workload every port receives a new frame every 8 cycles, so each table takes
-two commits of new keys and two cross-inserts per 8 cycles, an insert rate of
-0.5 per cycle (78 million per second). Spread over 256 sets, a set takes an
-insert every 512 cycles on average. With round-robin replacement an entry is
-overwritten by the third insert after it into its set, so its mean life at
-peak is 3 x 512 = 1,536 cycles (9.8 us).
+Each table holds 256 x ``TABLE_WAYS`` entries, 512 at the two ways built. At
+the peak workload every port receives a new frame every 8 cycles, so each
+table takes two commits of new keys and two cross-inserts per 8 cycles, an
+insert rate of 0.5 per cycle (78 million per second). Spread over 256 sets, a
+set takes an insert every 512 cycles on average. With round-robin replacement
+an entry is overwritten by the ``TABLE_WAYS``-th insert after it into its set,
+the second at two ways, so its mean life at peak is 2 x 512 = 1,024 cycles
+(6.6 us).
 
 The second copy of a ring frame reaches this block at most about one ring lap
-after the first. Its entry is still present unless three more inserts have
-hit its set in between, which has a Poisson probability with mean t/512 for
-a delay of t cycles. The table below gives the longest delay between the
+after the first. Its entry is still present unless ``TABLE_WAYS`` more
+inserts, two as built, have hit its set in between, which has a Poisson
+probability with mean t/512 for a delay of t cycles. The table below gives the longest delay between the
 copies for a chosen miss probability at peak, and the number of hops that
 delay covers if a hop costs only this block's 11-cycle bound (70.4 ns). Links,
 PHYs and MACs add to each hop, so real rings are shorter.
@@ -587,35 +615,37 @@ PHYs and MACs add to each hop, so real rings are shorter.
      - Miss chance
      - Copy delay
      - Hops at 70.4 ns
-   * - 2
+   * - 2 (built)
      - 512
      - 1%
      - 76 cycles, 0.49 us
      - 6
+   * - 2 (built)
+     - 512
+     - 0.1%
+     - 23 cycles, 0.15 us
+     - 2
    * - 3
      - 768
      - 1%
      - 223 cycles, 1.43 us
      - 20
-   * - 3
-     - 768
-     - 0.1%
-     - 98 cycles, 0.62 us
-     - 8
    * - 4
      - 1024
      - 1%
      - 422 cycles, 2.70 us
      - 38
 
-The covered delay scales inversely with the insert rate, so at a tenth of the
-peak load three ways cover 14.3 us at 1%. A second copy that misses is
-delivered to the LANs a second time, with the same sequence number. Frames
-with the own NetId never depend on the table.
+As built, the block therefore serves a ring of about 6 hops at the peak
+workload with a 1% chance that a second copy misses. The covered delay scales
+inversely with the insert rate, so at a tenth of the peak load two ways cover
+4.9 us (69 hops) at 1%. A second copy that misses is delivered to the LANs a
+second time, with the same sequence number. Frames with the own NetId never
+depend on the table.
 
 The forget time (8 ticks of 50 ms, 400 ms, by default) bounds an entry's life
 at low load. A table keeps every key for the whole forget time only while new
-keys arrive at under 768 / 0.4 s = 1,920 per second. Above that rate, capacity
+keys arrive at under 512 / 0.4 s = 1,280 per second. Above that rate, capacity
 and not age ends entries.
 
 Table protocol decisions
@@ -749,7 +779,10 @@ Outline
 
 The block is a 4:1 strip between the ring MAC block to the north and the
 interlink MAC block to the south. Its outline follows from 62% utilization of
-the area that the macros and their 20 um halos leave.
+the area that the macros and their 20 um halos leave. The floorplan step sums
+the synthesized netlist's cell area, with every flop at the size of its scan
+flop, and grows it by 6% for the port buffers, the scan enable tree and
+repair, which is what the first placement of the full RTL added.
 
 .. list-table::
    :header-rows: 1
@@ -759,30 +792,51 @@ the area that the macros and their 20 um halos leave.
      - Area
    * - 16 buffer SRAMs with halos, 742.83 x 176.97 um each
      - 2.103 mm2
-   * - 6 table SRAMs with halos, 824.48 x 158.78 um each
-     - 0.785 mm2
+   * - 4 table SRAMs with halos, 824.48 x 158.78 um each
+     - 0.524 mm2
    * - Macros with halos
-     - 2.889 mm2
-   * - Cells, estimate: 20,000 scan flops at 63.5 um2, 5,200 delay cells at
-       16.3 um2, about 75,000 other cells at 8.6 um2
-     - 2.0 mm2
-   * - Core needed, 2.889 + 2.0 / 0.62
-     - 6.115 mm2
+     - 2.627 mm2
+   * - Cells of the two-way netlist (119,246 cells) with scan flops
+     - 2.960 mm2
+   * - Cells as placed, 6% more
+     - 3.137 mm2
+   * - Core needed, 2.627 + 3.137 / 0.62
+     - 7.687 mm2
 
 The core is inset from the die by 20 sites (9.6 um) at each end and two rows
-(7.56 um) at top and bottom. A 1250 um die then holds 326 rows, a core
-height of 1232.28 um, and the core needs 6.115 mm2 / 1232.28 um = 4,962 um of
-width, or a die of 4,981 um. The trial outline is therefore 5000 x 1250 um. It
-holds up to (4980.8 x 1232.28 um - 2.889 mm2) x 0.62 = 2.014 mm2 of cells at
-62%. The final outline is set at RTL freeze from the measured cell area, at
-the scan size of every flop, by the same sum, and the supply taps move with
-it.
+(7.56 um) at top and bottom. With n rows of 3.78 um the die is 3.78 n + 15.12
+um high and four times as wide, rounded to the 0.48 um sites, and the core is
+(4 x height - 19.2 um) x 3.78 n. The smallest n whose core holds 7.687 mm2 is
+366, since 365 rows give 7.672 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die
+     - 5594.40 x 1398.60 um, 7,824,328 um2
+   * - Core
+     - 5575.20 x 1383.48 um, 366 rows, 7.713 mm2
+   * - Core left by the macros and halos
+     - 5.086 mm2
+   * - Utilization of that area after placement
+     - 61.8%
+
+Before the RTL existed, the same sum with an estimated 2.0 mm2 of cells and
+the 22 SRAMs of three table ways (2.889 mm2 with halos) gave a trial outline
+of 5000 x 1250 um. The regions were planned on that outline and are scaled
+from it. The outline is derived again whenever the netlist changes, and the
+supply taps move with it.
 
 Regions
 -------
 
-Coordinates are for the trial outline, with x from west to east and y from
-south to north.
+The regions of the trial outline are scaled by 5594.40 / 5000 = 1.119 in both
+directions, while the macros keep their size, and then snapped to the rows and
+sites. Coordinates are in um, with x from west to east and y from south to
+north.
 
 .. list-table::
    :header-rows: 1
@@ -793,37 +847,37 @@ south to north.
      - y (um)
      - Contents
    * - Control column
-     - 0 to 280
+     - 0 to 313
      - all
      - AXI4-Lite, registers, TAP, MBIST controller, reset synchronizers, scan
        ports
    * - West buffers
-     - 360 to 1825.66
-     - ring A 646.06 to 1040, LAN A 210 to 603.94
+     - 402.7 to 1868.3
+     - ring A 771.1 to 1165.1, LAN A 234.4 to 628.4
      - Two 2x2 blocks
    * - Table column
-     - 2107.76 to 2892.24
-     - 118 to 1132
+     - 2404.8 to 3189.3
+     - 139.9 to 1267.9
      - Both tables, ways stacked
    * - East buffers
-     - 3174.34 to 4640
+     - 3725.8 to 5191.8
      - as west
      - Ring B and LAN B blocks
    * - North band
-     - 280 to 5000
-     - 1040 to 1250 (1152 to 1250 over the table column)
+     - 313 to 5594.4
+     - 1165.1 to 1398.6 (1287.9 to 1398.6 over the table column)
      - Ring ingress and egress, cut-through path, ring-table requests
    * - South band
-     - 280 to 5000
-     - 0 to 210 (0 to 98 under the table column)
+     - 313 to 5594.4
+     - 0 to 234.4 (0 to 119.9 under the table column)
      - LAN ingress and egress, LAN-table requests
 
 A buffer block is 2 x 702.83 + 60 = 1465.66 um wide and 2 x 136.97 + 120 =
 393.94 um tall. The ring blocks sit right under the north band and the LAN
-blocks right over the south band, 42 um apart, so that the halos of the two
-blocks do not overlap and each ingress writes its own buffer over a short
-path. The bands are 210 um tall, and the part outside the halos and the
-core inset holds 47 rows.
+blocks right over the south band, 143 um apart (42 um on the trial outline),
+so that the halos of the two blocks do not overlap and each ingress writes
+its own buffer over a short path. The bands are about 234 um tall, and the
+part outside the halos and the core inset holds 54 rows.
 
 Macro placement
 ---------------
@@ -832,16 +886,15 @@ Every SRAM has its pins on one long edge. In each buffer block the upper pair
 is placed R0, pins facing down, and the lower pair MX, pins facing up, around
 a 120 um channel. The two SRAMs of a row stand 60 um apart.
 
-The table column stacks three pairs, each an R0 way over an MX way around a
-channel. From north to south they are ring ways 0 and 1, then ring way 2 over
-LAN way 2, then LAN ways 1 and 0. The column spans 118 to 1132 um, and each
-pair takes (1014 + 40) / 3 = 351.3 um, less 40 um of halo between pairs. Snapped
-to whole rows the pair pitch is 347.76 um, which leaves each table channel
-347.76 - 2 x 118.78 - 40 = 70.2 um. Way 2's read data is captured at its pins
-in the middle channel and cannot cross the SRAMs above or below it, so it runs
-out to a side channel and back, 1.2 to 1.9 mm, which still fits in the next
-cycle. With two or four ways per table the column is rearranged, and four
-ways take two columns side by side and a larger outline.
+The table column stacks one pair per table, each an R0 way over an MX way
+around the table's own channel. From north to south they are ring ways 0 and
+1, then LAN ways 1 and 0. The column keeps the scaled band (110 um) and the
+halo clear at its top and bottom, and the pairs stand 585.90 um (155 rows)
+apart, which leaves each table channel 304.6 um tall between its two SRAMs.
+Each way's read data is captured at its pins in its own table's channel, so
+no read path runs round another SRAM. With three ways the column would stack
+three pairs, with ring way 2 over LAN way 2 in the middle, and four ways would
+take two columns side by side and a larger outline.
 
 Channels
 --------
@@ -849,9 +902,9 @@ Channels
 An SRAM blocks Metal1 to Metal4, so over it only east-west signals on Metal5
 can pass, beside the grid's Metal5 straps. North-south streams (LAN to ring
 and back, table requests and answers) run in the vertical channels instead:
-beside the control column (80 um), in the side channels on both sides of the
-table column (282 um, 242 um clear of halos), at the east end (360 um), and in
-the 60 um gaps inside each block.
+beside the control column (about 90 um), in the side channels on both sides
+of the table column (536.5 um, 496.5 um clear of halos), at the east end
+(402.6 um), and in the 60 um gaps inside each block.
 
 .. list-table::
    :header-rows: 1
@@ -866,12 +919,11 @@ the 60 um gaps inside each block.
      - 80 um
      - Write registers, hold delay cells and read-capture flops of four SRAMs,
        about 30% of the clear area
-   * - Table pair
-     - 70.2 um
-     - 30.2 um (7 rows)
-     - Read-capture flops (128) and pin drivers of two ways, about 33% of the
-       clear area. Their hold delay cells sit in the side channels, where
-       address and data arrive with over 3 ns of slack
+   * - Table
+     - 304.6 um
+     - 264.6 um (69 rows)
+     - Read-capture flops (128) and pin drivers of one table's two ways,
+       about 4% of the clear area, and other logic of the table
 
 Pins
 ----
@@ -885,15 +937,15 @@ Pins
      - Pins, in order
    * - North
      - Metal2
-     - Ring A over the west buffers (x 360 to 1825.66), ring B over the east
-       buffers (x 3174.34 to 4640)
+     - Ring A over the west buffers (x 402.8 to 1868.5), ring B over the east
+       buffers (x 3725.9 to 5191.6)
    * - South
      - Metal2
      - LAN A over the west buffers, LAN B over the east buffers, ``clk`` and
-       ``rst_n`` at the centre (x 2490 to 2510)
+       ``rst_n`` at the centre (x 2787.2 to 2807.2)
    * - West
      - Metal3
-     - From north to south: AXI4-Lite, TAP, scan, between y 1190 and 60
+     - From north to south: AXI4-Lite, TAP, scan, between y 1338.6 and 60
 
 Each stream port keeps its MAC's pin order, the receive group first and the
 transmit group second, each as ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
@@ -916,8 +968,11 @@ Taps
 ----
 
 Supply enters only at five VDD and five VSS taps, where the chip's TopMetal2
-straps cross the strip, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 (500,
-1500, 2500, 3500 and 4500 um at the trial width). The block's supply pins are
+straps cross the strip, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die
+width W. At W = 5594.40 um they are 559.44, 1678.32, 2797.20, 3916.08 and
+5034.96 um. The tap places and the TopMetal1 pitch (W/50, 111.89 um) are
+rounded to 0.01 um so that they stay on the manufacturing grid. The block's
+supply pins are
 TopMetal1 shapes under those straps only, the full height of the core, VDD
 west of VSS with 4 um between them. Each is 10 um wide, and 20 um at the
 centre tap, which falls on the table column where few rows run. TopMetal1
@@ -986,26 +1041,27 @@ Metal5 straps
 -------------
 
 Because TopMetal1 runs north-south, the current along the strip flows in
-Metal5 and the Metal1 rails, over up to W/10 = 500 um either side of a tap.
-Static drop, not current density, sets the Metal5 width. The estimate below
-takes an estimated peak power of 270 mW at 1.20 V, spread evenly along the
-strip, and neglects the Metal1 rails.
+Metal5 and the Metal1 rails, over up to W/10 = 559.44 um either side of a
+tap. Static drop, not current density, sets the Metal5 width. The estimate
+below takes an estimated peak power of 270 mW at 1.20 V, spread evenly along
+the strip, and neglects the Metal1 rails.
 
 * Each rail carries 270 mW / 1.20 V = 225 mA, so each tap feeds 45 mA, 22.5 mA
   each way.
-* A current fed evenly along a run of length L drops I R L / (2 W), with the
+* A current fed evenly along a run of length L drops I R L / (2 S), with the
   sheet resistance R of Metal5 (0.103 ohm per square in the LEF) and the total
-  strap width W of one rail across the strip.
+  strap width S of one rail across the strip.
 * Of the 19.2 mV limit, 1.0% of the supply (12 mV) is given to Metal5 and the
-  rest to vias, rails and TopMetal1. Then W = 22.5 mA x 0.103 ohm x 500 um /
-  (2 x 12 mV) = 48.3 um per rail.
-* Straps every 12 rows (45.36 um) give 27 straps per rail, so each is 1.8 um
-  wide, 48.6 um per rail. The two rails take about 97 um of the 1232 um core
-  height, 8% of Metal5's tracks.
+  rest to vias, rails and TopMetal1. Then S = 22.5 mA x 0.103 ohm x 559.44 um
+  / (2 x 12 mV) = 54.0 um per rail.
+* Straps every 12 rows (45.36 um) give 30 straps per rail over the 1383.48 um
+  core height, so each is 1.9 um wide, rounded up to 0.1 um, and a rail has
+  57 um. The two rails take 114 um of the core height, 8% of Metal5's
+  tracks.
 
 This width is an estimate, to be checked by the drop analysis of each layout.
-At that width the Metal5 current density near a tap is 22.5 mA / 48.6 um =
-0.46 mA/um, well under the 1.12 mA/um limit. A tap carries 56 mA at 1.25 times
+At that width the Metal5 current density near a tap is 22.5 mA / 57 um =
+0.39 mA/um, well under the 1.12 mA/um limit. A tap carries 56 mA at 1.25 times
 peak, which needs 5.4 um of TopMetal1 at the 70% limit and at least 58
 TopVia1 cuts, both well inside a 10 um tap. If the measured power needs much
 more Metal5, TopMetal1 is turned east-west by script, with Metal4 straps down
@@ -1163,8 +1219,11 @@ only with the ports closed.
        closed (see Egress).
    * - 3
      - Once every ingress, egress, buffer and table is idle, the ports are
-       closed and the functional SRAM enables are held off. Frames still in
-       the buffers are dropped.
+       closed and the functional SRAM enables are held off. A buffer counts
+       as idle once no frame is being written into it and no status or
+       commit is pending, so frames still queued for the closed transmit
+       ports do not hold MBIST off. They are lost, because the March test
+       overwrites the SRAMs, and the clear in step 6 empties their queues.
    * - 4
      - After 8 guard cycles, ``*_BIST_EN`` is raised, the previous results
        and MBIST done are cleared, and the March test runs. It runs fully on
@@ -1189,6 +1248,15 @@ A and port B), the guards and the clear. Before it comes the time to finish
 the frames in flight, at most one maximum frame (191 cycles), or the stall
 limit for a MAC that holds a first beat.
 
+The results hold one fail bit per SRAM, 16 + 2 ``TABLE_WAYS`` bits in all
+and 20 as built: bit 4 p + k for SRAM k of port p's buffer, 16 + w for way w
+of the ring-side table and 16 + ``TABLE_WAYS`` + w for way w of the LAN-side
+table. The MBIST_FAIL register shows them in its low bits. The TAP's
+MBIST_STATUS register is 19 + 2 ``TABLE_WAYS`` bits long, 23 as built, and
+holds them in its low bits under MBIST_FAIL, MBIST_DONE and MBIST_BUSY (bits
+20, 21 and 22 at two ways). The interface specification gives both
+registers.
+
 Scan test
 =========
 
@@ -1204,18 +1272,18 @@ by location after placement.
      - Content
    * - 0 to 13
      - ``clk``
-     - The core domain, about 1,400 flops per chain, the longest at most 5%
+     - The core domain, about 2,240 flops per chain, the longest at most 5%
        longer than the shortest
    * - 14
      - ``axil_clk``
-     - The whole AXI-side domain, about 150 flops
+     - The whole AXI-side domain, about 90 flops
    * - 15
      - ``tap_tck``
-     - The whole TAP domain, about 100 flops
+     - The whole TAP domain, about 100 flops, two of them on the falling edge
 
 The 5% balance applies to the 14 core chains only, since the other two domains
-are far smaller than a core chain. A shift pattern takes about 1,450 cycles,
-58 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
+are far smaller than a core chain. A shift pattern takes about 2,240 cycles,
+90 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
 ``rbx_clock_gate``, with the test enable on ``scan_en``. ``scan_mode`` holds
 the SRAM enables off, bypasses the reset synchronizers and lets the scan
 clocks through. RTL ties ``scan_out`` to 0, and the layout connects each chain
