@@ -2,12 +2,27 @@
 Thomsonite-RBX integration notes
 ==================================
 
-Thomsonite-RBX is a hard block, a 4:1 strip of 5000 x 1250 um on the trial
-outline, placed between the ring MAC block to the north and the interlink MAC
-block to the south. It uses Metal1 to Metal5 for signals and Metal5 and
-TopMetal1 for its grid, and leaves TopMetal2 to the chip. These notes give
-what the chip must provide and what it receives. The outline is final at RTL
-freeze, and the LEF then gives the exact pin and tap positions.
+Thomsonite-RBX is a hard block, a 4:1 strip of 5594.40 x 1398.60 um
+(7,824,328 um2), placed between the ring MAC block to the north and the
+interlink MAC block to the south. It uses Metal1 to Metal5 for signals and
+Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip. These
+notes give what the chip must provide and what it receives. The LEF gives the
+exact pin and tap positions.
+
+Outline
+=======
+
+The outline follows from the netlist. The cells of the synthesized netlist,
+every flop at its scan size, take 2.960 mm2, and placement adds 6% for port
+buffers, the scan enable tree and repair. The 20 SRAMs with their 20 um halos
+take 2.627 mm2. At 62% utilization of the area that the SRAMs leave, the core
+needs 2.627 + 1.06 x 2.960 / 0.62 = 7.687 mm2. The core is inset 9.6 um from
+the die at each end and 7.56 um at top and bottom, and the die is four times
+as wide as it is high. The smallest whole number of 3.78 um rows that holds
+the core is 366, which gives the die above and a core of 5575.20 x 1383.48
+um. The regions inside were planned on a trial outline of 5000 x 1250 um and
+are scaled to this one by 1.119. If the netlist changes, the outline is
+derived again in the same way, and the pins and taps below move with it.
 
 Pins
 ====
@@ -21,14 +36,14 @@ Pins
      - Pins
    * - North
      - Metal2
-     - Ring A over x 360 to 1826 um, ring B over x 3174 to 4640 um
+     - Ring A over x 403 to 1868 um, ring B over x 3726 to 5192 um
    * - South
      - Metal2
-     - LAN A over x 360 to 1826 um, LAN B over x 3174 to 4640 um, ``clk``
-       and ``rst_n`` at the centre (x 2490 to 2510 um)
+     - LAN A over x 403 to 1868 um, LAN B over x 3726 to 5192 um, ``clk``
+       and ``rst_n`` at the centre (x 2787 to 2807 um)
    * - West
      - Metal3
-     - From north to south, between y 1190 and 60 um: AXI4-Lite, TAP, scan
+     - From north to south, between y 1339 and 60 um: AXI4-Lite, TAP, scan
 
 Each stream port keeps its MAC's pin order, with the receive group first and
 then the transmit group. Each group runs ``tdata[0]`` to ``tdata[63]``,
@@ -106,7 +121,7 @@ Resets
 ``rst_n``, ``axil_rst_n`` and ``tap_trst_n`` are active low and may be
 asserted at any time. Each is released through a synchronizer in the block,
 so its release needs no timing against the clock. Hold each reset for at least
-its minimum length, with its clock running.
+its minimum length, with the clocks that the table names running.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +137,13 @@ its minimum length, with its clock running.
      - 4 cycles of ``axil_clk``
      - ``axil_clk`` and ``clk``
    * - ``tap_trst_n``
-     - 2 cycles of ``tap_tck``
-     - ``tap_tck``
+     - 50 ns
+     - None, ``tap_tck`` need not run
+
+Because ``tap_trst_n`` is released through two flops on ``tap_tck``, the TAP
+may leave reset at either of the first two ``tap_tck`` rising edges after the
+release. Hold ``tap_tms`` high at both edges, and the TAP then follows
+``tap_tms`` from the third.
 
 After ``rst_n`` rises the block clears its tables for 256 cycles, and
 ``rx_tready`` rises within 320 cycles. A transmit port that is inside a frame
@@ -136,8 +156,8 @@ Supply
 ======
 
 Supply enters only at five VDD and five VSS taps under the chip's TopMetal2
-straps, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 (500, 1500, 2500, 3500 and
-4500 um at the trial width of 5000 um). At each tap the block has one VDD and
+straps, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die width W, which
+is x = 559.44, 1678.32, 2797.20, 3916.08 and 5034.96 um. At each tap the block has one VDD and
 one VSS pin on TopMetal1 over the full core height, VDD to the west with 4 um
 between them, each 10 um wide (20 um at the centre tap). The chip's TopMetal2
 straps must cover these pins and connect to them with TopVia2 along their
@@ -173,6 +193,41 @@ Hand-off views
      - Parasitics of the routed block
 
 The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 13
-are on ``clk``, chain 14 on ``axil_clk`` and chain 15 on ``tap_tck``. The
-block's TAP serves its own MBIST only, so the chip's TAP keeps the
-boundary-scan instructions.
+are on ``clk``, chain 14 on ``axil_clk`` and chain 15 on ``tap_tck``.
+
+Test access
+===========
+
+The block's TAP serves its own MBIST only, so the chip's TAP keeps the
+boundary-scan instructions. If the chip reaches the block's TAP through its
+own, it must know the lengths below. The block has two ways in each
+duplicate-discard table (``TABLE_WAYS`` = 2), so 20 SRAMs and 20 fail bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Length
+     - Content
+   * - Instruction
+     - 4
+     - Captures 0b0001. IDCODE 0x1, MBIST_START 0x8, MBIST_STATUS 0x9,
+       BYPASS for every other code
+   * - IDCODE
+     - 32
+     - 0x10A5D0C3
+   * - MBIST_START
+     - 1
+     - Update-DR with 1 starts MBIST
+   * - MBIST_STATUS
+     - 19 + 2 ``TABLE_WAYS``, so 23
+     - [22] busy, [21] done, [20] fail, [19:0] fail bits. In general, with
+       F = 16 + 2 ``TABLE_WAYS`` fail bits, [F + 2] busy, [F + 1] done,
+       [F] fail and [F - 1:0] the fail bits
+
+Fail bit 4 p + k is SRAM k of the buffer of port p (ring A, ring B, LAN A,
+LAN B for p = 0 to 3), bit 16 + w is way w of the ring-side table, and bit
+16 + ``TABLE_WAYS`` + w (18 + w as built) is way w of the LAN-side table. The
+MBIST_FAIL register at 0x01C holds the same bits. The interface specification
+gives the full register set.
