@@ -75,6 +75,17 @@ clock slew (ps)     152 (slow)  85.6 (typical)
 Electrical failed one item, outside the layout stages: scan_in[15] reaches its first flop
 with no port buffer, since the chains are stitched after the ports are buffered.
 
+``--only routing,antenna,placement,grid,macros`` then passed all five checks. Sign-off's
+router checker does not count the grid's TopVia1 markers, but the kit's KLayout deck does.
+On a 40 um clip around one TopMetal1 strap it reported the cut spacing rule at the crossing
+where the rails' stack meets the Metal5 strap's array, 0.31 um apart:
+
+::
+
+    TV1.b  edge-pair: (58.77,33.5;59.19,33.5)|(59.19,33.81;58.77,33.81)
+
+so the drc check will fail on the whole layout until the grid is mended.
+
 What failed or went unchecked
 -----------------------------
 
@@ -82,4 +93,4 @@ What failed or went unchecked
 - The false capacitance misses on the table SRAMs' read data (256 here).
 - The hold repair on global routes added 4,184 cells, and the final layout keeps 99 ps of
   hold where sign-off needs none. Whether a smaller margin there would serve was not tried.
-- DRC, LVS, antenna, power and drop were not run by the sign-off command.
+- The sign-off command's drc, lvs, power and ir checks were not run.
