@@ -50,8 +50,9 @@ proc capture_clock_pins {pin} {
   return $found
 }
 
-# Report each SRAM's clock arrival against that of the flops that capture its read data
-set sram_lag 0.0
+# Report how far each SRAM's clock leads the flops that capture its read data, since the
+# read path has only about 0.25 ns to spare and a lagging SRAM clock takes from it
+set leads {}
 foreach sram [get_cells -filter "is_memory || is_macro"] {
   set clock_pins [get_pins -of_objects $sram -filter "direction == input && is_clock"]
   set captures {}
@@ -64,11 +65,12 @@ foreach sram [get_cells -filter "is_memory || is_macro"] {
   set sram_arrival [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
   set capture_arrivals [lmap pin $captures { get_property $pin arrival_max_rise }]
   set capture_arrival [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
-  set lag [expr {$sram_arrival - $capture_arrival}]
-  set sram_lag [expr {max($sram_lag, $lag)}]
+  lappend leads [expr {$capture_arrival - $sram_arrival}]
   puts [format "Clock tree: %-48s clock %.3f ns, its %d capture flops %.3f ns" [get_full_name $sram] $sram_arrival [llength $captures] $capture_arrival]
 }
-puts [format "Clock tree: SRAM clocks at most %.3f ns after their capture flops" $sram_lag]
+if {[llength $leads]} {
+  puts [format "Clock tree: SRAM clocks lead their capture flops by %.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
 
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin 0.0
