@@ -780,6 +780,8 @@ module rbx_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
+    end else begin
+      checks_on <= checks_on;
     end
   end
 

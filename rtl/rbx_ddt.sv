@@ -161,6 +161,7 @@ module rbx_ddt
   logic       clearing;
   logic [7:0] clear_set;
   logic       flush;
+  logic       func_en_q;
 
   assign clear_busy = clearing;
   assign flush = clear | clear_start;
@@ -204,7 +205,6 @@ module rbx_ddt
   // Work only one cycle after func_en rises, and stop one cycle after it falls, from a local copy,
   // since the enable comes from across the block. The controller lowers it only after the table
   // has been idle for several cycles, and the SRAM wrappers gate their enables with it directly.
-  logic func_en_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,6 +324,19 @@ module rbx_ddt
       end
     end
   end
+
+  // read pipeline stages
+  logic            rd1_valid;
+  logic            rd1_sweep;
+  logic [SW-1:0]   rd1_slot;
+  logic [7:0]      rd1_set;
+  logic            rd2_valid;
+  logic            rd2_sweep;
+  logic [SW-1:0]   rd2_slot;
+  logic [7:0]      rd2_set;
+  logic [WAYS-1:0] rd2_stale;
+  logic [WAYS-1:0] write_onehot;
+  logic [WAYS-1:0] stale_now;
 
   assign write_pending = w_valid;
   assign writer = w_slot;
@@ -446,17 +459,6 @@ module rbx_ddt
   // ---------------------------------------------------------------------------
   // Read pipeline: address in the grant cycle, SRAM read, compare
 
-  logic            rd1_valid;
-  logic            rd1_sweep;
-  logic [SW-1:0]   rd1_slot;
-  logic [7:0]      rd1_set;
-  logic            rd2_valid;
-  logic            rd2_sweep;
-  logic [SW-1:0]   rd2_slot;
-  logic [7:0]      rd2_set;
-  logic [WAYS-1:0] rd2_stale;
-  logic [WAYS-1:0] write_onehot;
-  logic [WAYS-1:0] stale_now;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
