@@ -15,20 +15,19 @@ module rbx_tb_tap
   // TDO is read a quarter TCK period after the falling edge, clear of both edges
   localparam real SAMPLE_DELAY_NS = 12.5;
 
-  // next step drives at the current falling edge, right after a reset release
-  bit drive_now;
+  // Reset pulses start this long after a falling edge, so that a 50 ns pulse also ends clear of the
+  // rising edges.
+  localparam real RESET_OFFSET_NS = 5.0;
 
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
     trst_n = 1'b0;
-    drive_now = 0;
   end
 
   // one TCK cycle: drive on the falling edge, sample midway to the rising edge
   task automatic step(input bit mode, input bit data, output logic out, output logic enable);
-    if (!drive_now) @(negedge tck);
-    drive_now = 0;
+    @(negedge tck);
     tms = mode;
     tdi = data;
     #SAMPLE_DELAY_NS;
@@ -37,14 +36,25 @@ module rbx_tb_tap
     @(posedge tck);
   endtask
 
-  // hold the TAP reset for the given TCK cycles, released on a falling edge
-  task automatic reset_pin(input int tcks);
-    @(negedge tck);
+  // pulse the TAP reset for the given time, whether TCK runs or not
+  task automatic pulse(input real length_ns);
     trst_n = 1'b0;
     tms = 1'b1;
-    repeat (tcks) @(negedge tck);
+    #length_ns;
     trst_n = 1'b1;
-    drive_now = 1;
+  endtask
+
+  // pulse the TAP reset a little after a falling TCK edge
+  task automatic reset_pin(input real length_ns);
+    @(negedge tck);
+    #RESET_OFFSET_NS;
+    pulse(length_ns);
+  endtask
+
+  // hold TMS high at the first rising edges after a release, which the reset synchronizer may take
+  task automatic release_edges(input int tcks);
+    tms = 1'b1;
+    repeat (tcks) @(posedge tck);
   endtask
 
   // Test-Logic-Reset by five TMS ones

@@ -4,11 +4,20 @@
 module thomsonite_rbx_tb;
   import rbx_tb_pkg::*;
 
-  // reset lengths, the specification's minimums, and the TCK edges that the TAP ignores after its reset
+  // reset lengths, the specification's minimums, and the TCK edges after a TAP reset that need TMS high
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXIL_RESET_CYCLES = 4;
-  localparam int TAP_RESET_TCKS = 2;
+  localparam real TAP_RESET_NS = 50.0;
   localparam int TAP_RELEASE_TCKS = 2;
+
+  // table ways of the design as built, which the bench cannot read from the design, and the MBIST
+  // result widths that follow
+  localparam int TABLE_WAYS = 2;
+  localparam int FAIL_BITS = 16 + 2 * TABLE_WAYS;
+  localparam int MBIST_STATUS_BITS = FAIL_BITS + 3;
+  localparam int STATUS_FAIL = FAIL_BITS;
+  localparam int STATUS_DONE = FAIL_BITS + 1;
+  localparam int STATUS_BUSY = FAIL_BITS + 2;
 
   // register clock cycles within which the AXI port takes an address after each reset
   localparam int AXIL_AFTER_CORE_RESET = 8;
@@ -32,6 +41,8 @@ module thomsonite_rbx_tb;
   logic axil_clk;
   logic tap_tck;
   logic rst_n;
+  bit   tck_stopped;
+  int   tck_rises;
 
   // streams, indexed by port number
   logic [63:0] rx_tdata [4];
@@ -245,14 +256,19 @@ module thomsonite_rbx_tb;
     end
   end
 
-  // TCK, asynchronous to both
+  // TCK, asynchronous to both, held low while stopped
   initial begin
     real half;
     half = TCK_PERIOD_NS / 2.0;
     tap_tck = 1'b0;
     #17.3;
-    forever #half tap_tck = !tap_tck;
+    forever begin
+      #half;
+      if (tap_tck || !tck_stopped) tap_tck = !tap_tck;
+    end
   end
+
+  always @(posedge tap_tck) tck_rises++;
 
   // core cycle count, stable at every rising edge
   always @(negedge clk) begin
@@ -486,8 +502,9 @@ module thomsonite_rbx_tb;
       end
       u_axil.reset_pulse(AXIL_RESET_CYCLES);
       begin
-        u_tap.reset_pin(TAP_RESET_TCKS);
-        u_tap.idle(TAP_RELEASE_TCKS + 1);
+        u_tap.reset_pin(TAP_RESET_NS);
+        u_tap.release_edges(TAP_RELEASE_TCKS);
+        u_tap.idle(1);
       end
     join
     core_reset_done();
@@ -537,12 +554,36 @@ module thomsonite_rbx_tb;
   endtask
 
   // MBIST status through the TAP: busy, done, fail and the fail bits
-  task automatic tap_mbist_status(output logic [24:0] status);
+  task automatic tap_mbist_status(output logic [MBIST_STATUS_BITS-1:0] status);
     logic [3:0] captured;
     logic [63:0] out;
     u_tap.ir_scan(4'h9, captured);
-    u_tap.dr_scan(25, 64'd0, out);
-    status = out[24:0];
+    u_tap.dr_scan(MBIST_STATUS_BITS, 64'd0, out);
+    status = out[MBIST_STATUS_BITS-1:0];
+  endtask
+
+  // the SRAMs named by a set of fail bits
+  function automatic string failed_srams(logic [FAIL_BITS-1:0] bits);
+    string names;
+    names = "";
+    for (int b = 0; b < FAIL_BITS; b++) begin
+      if (!bits[b]) continue;
+      if (b < 16) names = {names, $sformatf(" %s buffer SRAM %0d", port_name(b / 4), b % 4)};
+      else if (b < 16 + TABLE_WAYS) names = {names, $sformatf(" ring table way %0d", b - 16)};
+      else names = {names, $sformatf(" LAN table way %0d", b - 16 - TABLE_WAYS)};
+    end
+    return names;
+  endfunction
+
+  // MBIST_FAIL: no bit above the fail bits, and no failure with fault-free memories
+  task automatic check_fail_register(input string how, output logic [31:0] fails);
+    reg_read(REG_MBIST_FAIL, fails);
+    if (fails[31:FAIL_BITS] !== '0) begin
+      env.error($sformatf("%s: MBIST_FAIL reads %08h, with bits set above its %0d fail bits", how, fails, FAIL_BITS));
+    end
+    if (fails[FAIL_BITS-1:0] !== '0) begin
+      env.error($sformatf("%s: MBIST_FAIL reads %08h, failing%s", how, fails, failed_srams(fails[FAIL_BITS-1:0])));
+    end
   endtask
 
   task automatic tap_idcode_check(input string when);
@@ -579,8 +620,7 @@ module thomsonite_rbx_tb;
       return;
     end
     if (status[4]) env.error($sformatf("%s: STATUS shows MBIST_FAIL (%08h)", how, status));
-    reg_read(REG_MBIST_FAIL, fails);
-    if (fails !== 32'd0) env.error($sformatf("%s: MBIST_FAIL reads %08h, expected 0 with fault-free memories", how, fails));
+    check_fail_register(how, fails);
     seen = busy_seen ? "seen" : "not seen between polls";
     $display("NOTE %s: MBIST done, STATUS %08h, busy %s", how, status, seen);
   endtask
@@ -1183,9 +1223,10 @@ module thomsonite_rbx_tb;
       core_reset(CORE_RESET_CYCLES);
       u_axil.reset_pulse(AXIL_RESET_CYCLES);
       begin
-        u_tap.reset_pin(TAP_RESET_TCKS);
-        u_tap.idle(TAP_RELEASE_TCKS + 1);
-        tap_idcode_check("TAP access from the first TCK cycle after the TAP reset");
+        u_tap.reset_pin(TAP_RESET_NS);
+        u_tap.release_edges(TAP_RELEASE_TCKS);
+        u_tap.idle(1);
+        tap_idcode_check("TAP access from the third TCK edge after the TAP reset");
       end
     join
     wait_ports_open();
@@ -1276,15 +1317,32 @@ module thomsonite_rbx_tb;
       u_tap.dr_scan(40, 64'hA5A5_5A5A_A5A5, out);
       begin
         repeat (12) @(posedge tap_tck);
-        u_tap.reset_pin(TAP_RESET_TCKS);
+        u_tap.reset_pin(TAP_RESET_NS);
       end
     join_any
     disable fork;
-    u_tap.drive_now = 1;
-    u_tap.idle(TAP_RELEASE_TCKS + 1);
-    tap_idcode_check("TAP access from the first TCK cycle after a TAP reset in a scan");
+    u_tap.release_edges(TAP_RELEASE_TCKS);
+    u_tap.idle(1);
+    tap_idcode_check("TAP access from the third TCK edge after a TAP reset in a scan");
     u_tap.ir_scan(4'hF, captured);
     if (captured !== 4'b0001) env.error($sformatf("IR capture after TAP reset %b, expected 0001", captured));
+
+    // TAP reset alone with TCK stopped low, BYPASS selected so that IDCODE shows the reset acted
+    $display("NOTE TAP reset alone with tap_tck stopped");
+    tck_stopped = 1;
+    wait (tap_tck === 1'b0);
+    #TCK_PERIOD_NS;
+    begin
+      int rises;
+      rises = tck_rises;
+      u_tap.pulse(TAP_RESET_NS);
+      #TCK_PERIOD_NS;
+      if (tck_rises != rises) env.error("tap_tck ran during the TAP reset that was meant to have it stopped");
+    end
+    tck_stopped = 0;
+    u_tap.release_edges(TAP_RELEASE_TCKS);
+    u_tap.idle(1);
+    tap_idcode_check("TAP access after a TAP reset with tap_tck stopped");
     u_tap.logic_reset();
     u_tap.idle(1);
 
@@ -1307,9 +1365,10 @@ module thomsonite_rbx_tb;
         if (!done || data !== ID_VALUE) env.error($sformatf("read of ID in the first cycle after both resets gave %08h", data));
       end
       begin
-        u_tap.reset_pin(TAP_RESET_TCKS);
-        u_tap.idle(TAP_RELEASE_TCKS + 1);
-        tap_idcode_check("TAP access from the first TCK cycle after all resets");
+        u_tap.reset_pin(TAP_RESET_NS);
+        u_tap.release_edges(TAP_RELEASE_TCKS);
+        u_tap.idle(1);
+        tap_idcode_check("TAP access from the third TCK edge after all resets");
       end
     join
     expect_reg(REG_CTRL, CTRL_RESET, "CTRL after all resets");
@@ -1386,7 +1445,8 @@ module thomsonite_rbx_tb;
   // MBIST from the register and from the TAP in mid-traffic
   task automatic run_mbist();
     logic [31:0] data;
-    logic [24:0] status;
+    logic [31:0] fails;
+    logic [MBIST_STATUS_BITS-1:0] status;
     logic [3:0] captured;
     logic [63:0] out;
     bytes_t earlier [$];
@@ -1438,21 +1498,29 @@ module thomsonite_rbx_tb;
     u_tap.dr_scan(1, 64'd1, out);
     env.rx_block_cyc = env.cyc + 24;
     tap_mbist_status(status);
-    $display("NOTE TAP MBIST_STATUS right after start %07h", status);
-    u_tap.reset_pin(TAP_RESET_TCKS);
-    u_tap.idle(TAP_RELEASE_TCKS + 1);
-    tap_idcode_check("first TCK cycle after a TAP reset during MBIST");
+    $display("NOTE TAP MBIST_STATUS right after start %06h", status);
+    if (!status[STATUS_BUSY]) env.error($sformatf("TAP MBIST_STATUS %06h right after the start, expected busy", status));
+    u_tap.reset_pin(TAP_RESET_NS);
+    u_tap.release_edges(TAP_RELEASE_TCKS);
+    u_tap.idle(1);
+    tap_idcode_check("third TCK edge after a TAP reset during MBIST");
     polls = 0;
     do begin
       repeat (20) @(posedge tap_tck);
       tap_mbist_status(status);
       polls++;
-    end while ((status[24] || !status[23]) && polls < 100);
-    if (polls >= 100) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %07h)", polls, status));
-    if (status[22] || status[21:0] != 0) env.error($sformatf("TAP start: MBIST status %07h shows a failure", status));
-    $display("NOTE TAP MBIST_STATUS at the end %07h", status);
+    end while ((status[STATUS_BUSY] || !status[STATUS_DONE]) && polls < 100);
+    if (polls >= 100) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %06h)", polls, status));
+    if (status[STATUS_FAIL] || status[FAIL_BITS-1:0] != 0) begin
+      env.error($sformatf("TAP start: MBIST status %06h shows a failure:%s", status, failed_srams(status[FAIL_BITS-1:0])));
+    end
+    $display("NOTE TAP MBIST_STATUS at the end %06h", status);
     reg_read(REG_STATUS, data);
     if (!data[3] || data[4]) env.error($sformatf("STATUS %08h after the TAP-started MBIST, expected done without fail", data));
+    check_fail_register("TAP start", fails);
+    if (fails[FAIL_BITS-1:0] !== status[FAIL_BITS-1:0]) begin
+      env.error($sformatf("MBIST_FAIL reads %08h, but the TAP's fail bits are %05h", fails, status[FAIL_BITS-1:0]));
+    end
     wait_ports_open();
     cycles(600);
     traffic_off();
@@ -1494,9 +1562,16 @@ module thomsonite_rbx_tb;
                             code, out[32:0], pattern[32:0]));
       end
     end
+
+    // check that MBIST_STATUS is all zeros before any run and exactly MBIST_STATUS_BITS long
     u_tap.ir_scan(4'h9, captured);
-    u_tap.dr_scan(25, 64'd0, out);
-    if (out[24] !== 1'b0 || out[22:0] !== 23'd0) env.error($sformatf("MBIST_STATUS %07h before any MBIST", out[24:0]));
+    pattern = {env.rand32(), env.rand32()};
+    u_tap.dr_scan(MBIST_STATUS_BITS + 8, pattern, out);
+    if (out[MBIST_STATUS_BITS-1:0] !== '0) env.error($sformatf("MBIST_STATUS %06h before any MBIST", out[MBIST_STATUS_BITS-1:0]));
+    if (out[MBIST_STATUS_BITS +: 8] !== pattern[7:0]) begin
+      env.error($sformatf("MBIST_STATUS is not %0d bits long: TDI bits %02h came back as %02h after %0d shifts",
+                          MBIST_STATUS_BITS, pattern[7:0], out[MBIST_STATUS_BITS +: 8], MBIST_STATUS_BITS));
+    end
     u_tap.logic_reset();
     u_tap.idle(1);
 
