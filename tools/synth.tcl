@@ -43,7 +43,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Keep every instantiated clock gate, also one whose enable is constant
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -effort high
+# Write the inner stages beside the netlist, for the equivalence check. They leave the netlist as it is.
+synthesize -effort high -stages $build_dir/synth_stages
 report_results
 stat > $build_dir/synth_stat.txt
 report_cell_usage > $build_dir/synth_cells.txt
