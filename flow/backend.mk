@@ -66,10 +66,10 @@ $(PICTURE): $(BUILD_DIR)/final.odb $(call stamped,flow/picture.tcl) | $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/7_picture.log
 
 # Rebuild every stage to GDS and the views, then run the sign-off command and the project's checks.
-# Every part runs, and the target fails if any of them failed.
+# Every part runs, and the target fails if any of them failed. The sign-off line holds no $(MAKE),
+# so that make -n only prints it.
 signoff: | $(LOGS)
 	$(MAKE) -B gds views picture
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
+	$(MAKE) -k $(PROJECT_CHECKS); echo $$? > $(LOGS)/checks.status
+	test "$$(cat $(LOGS)/signoff.status)" = 0 && test "$$(cat $(LOGS)/checks.status)" = 0
