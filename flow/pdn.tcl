@@ -77,10 +77,11 @@ add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
 add_topmetal rails
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
 
-# Metal5 east-west under TopMetal1 north-south
+# Metal5 east-west under TopMetal1 north-south. The offset places a strap's centre line, not its
+# lower edge.
 define_pdn_grid -name straps -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid straps -layer Metal5 -width $metal5_width -spacing $metal5_spacing \
-  -pitch $metal5_pitch -offset [expr {2 * $row_height - $metal5_width / 2}] -starts_with GROUND
+  -pitch $metal5_pitch -offset [expr {2 * $row_height}] -starts_with GROUND
 add_topmetal straps
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
@@ -89,6 +90,95 @@ define_pdn_grid -name sram -macro -cells [list $buffer_sram $table_sram] -grid_o
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen -dont_add_pins
+
+# Check that every Metal5 strap is centred on a rail of its own net
+set metal5 [$tech findLayer Metal5]
+set row_dbu [ord::microns_to_dbu $row_height]
+set metal5_width_dbu [ord::microns_to_dbu $metal5_width]
+foreach net_name {VSS VDD} parity {0 1} {
+  set straps 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $metal5 || [$wire getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set rows [expr {double([$wire yMin] + [$wire yMax] - 2 * [$core yMin]) / (2 * $row_dbu)}]
+      if {[$wire getDY] != $metal5_width_dbu || $rows != round($rows) || round($rows) % 2 != $parity} {
+        error "Power grid: $net_name Metal5 strap at y = [ord::dbu_to_microns [$wire yMin]] to [ord::dbu_to_microns [$wire yMax]] um, x = [ord::dbu_to_microns [$wire xMin]] to [ord::dbu_to_microns [$wire xMax]] um, is not centred on a $net_name rail"
+      }
+      incr straps
+    }
+  }
+  puts "Power grid: $straps $net_name straps on Metal5, each centred on a $net_name rail"
+}
+
+# Cut array of a TopVia1 via: lower left and upper right corners, and the number of cuts
+proc cut_array {wire} {
+  set params [[$wire getBlockVia] getViaParams]
+  set rows [$params getNumCutRows]
+  set columns [$params getNumCutCols]
+  set width [expr {$columns * [$params getXCutSize] + ($columns - 1) * [$params getXCutSpacing]}]
+  set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+  lassign [$wire getViaXY] x y
+  set x [expr {$x + [$params getXOrigin] - $width / 2}]
+  set y [expr {$y + [$params getYOrigin] - $height / 2}]
+  list $x $y [expr {$x + $width}] [expr {$y + $height}] [expr {$rows * $columns}]
+}
+
+# Drop each rail stack's TopVia1 array that comes closer than the kit's cut spacing (TV1.b) to a
+# strap's array of the same net on the same TopMetal1 strap. The strap's array already joins that
+# crossing to TopMetal1, and the rail keeps its stack up to the strap on Metal5. Arrays of two
+# nets that meet stop the grid.
+set cut_spacing [ord::microns_to_dbu 0.42]
+set columns {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] && [[[$wire getBlockVia] getBottomLayer] getName] eq "Metal5"} {
+        set area [expr {[$wire getDX] * [$wire getDY]}]
+        dict lappend columns [lindex [$wire getViaXY] 0] [list {*}[cut_array $wire] $area $net_name $wire]
+      }
+    }
+  }
+}
+set dropped 0
+set clashes 0
+set arrays 0
+dict for {x column} $columns {
+  set column [lsort -integer -index 1 $column]
+  set gone {}
+  for {set first 0} {$first < [llength $column]} {incr first} {
+    incr arrays
+    for {set second [expr {$first + 1}]} {$second < [llength $column]} {incr second} {
+      lassign [lindex $column $first] x1 y1 x2 y2 cuts area net wire
+      lassign [lindex $column $second] u1 v1 u2 v2 other_cuts other_area other_net other_wire
+      if {$v1 >= $y2 + $cut_spacing} {
+        break
+      }
+      if {[dict exists $gone $first] || [dict exists $gone $second]} {
+        continue
+      }
+      set gap_x [expr {max(0, $u1 - $x2, $x1 - $u2)}]
+      set gap_y [expr {max(0, $v1 - $y2, $y1 - $v2)}]
+      if {hypot($gap_x, $gap_y) >= $cut_spacing} {
+        continue
+      }
+      if {$net ne $other_net} {
+        incr clashes
+        puts "Power grid: TopVia1 of $net and $other_net meet at x = [ord::dbu_to_microns $x], y = [ord::dbu_to_microns $y1] um"
+        continue
+      }
+      set smaller [expr {$cuts < $other_cuts || ($cuts == $other_cuts && $area <= $other_area) ? $first : $second}]
+      dict set gone $smaller 1
+      odb::dbSBox_destroy [lindex $column $smaller 7]
+      incr dropped
+    }
+  }
+}
+puts "Power grid: $dropped TopVia1 arrays dropped beside a larger one of their net, [expr {$arrays - $dropped}] left"
+if {$clashes} {
+  error "Power grid: $clashes TopVia1 arrays of two nets closer than [ord::dbu_to_microns $cut_spacing] um"
+}
 
 # Supply pins only under the taps, as TopMetal1 shapes over the whole height of the strap
 set topmetal [$tech findLayer TopMetal1]
