@@ -155,6 +155,33 @@ proc output_net {iterm} {
   return $net
 }
 
+# Place a port buffer at the core's west edge, level with its port; legalization moves it later
+proc port_buffer {name bterm} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [[$::block getCoreArea] xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Return the net that a scan input drives through its port buffer. The ports were buffered
+# before the chains existed, so the scan inputs have no buffer of their own yet.
+proc buffered_input {index} {
+  set bterm [$::block findBTerm "scan_in\[$index\]"]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $::block "scan_in\[$index\]"]
+    $bterm connect $port_net
+  } elseif {[llength [$port_net getITerms]] > 0} {
+    error "Scan stitch: scan_in\[$index\] already drives [llength [$port_net getITerms]] pins"
+  }
+  set buffer [port_buffer "scan_in_buffer_$index" $bterm]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $::block "scan_in_net_$index"]
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
 # Free a scan output from its tie, then drive it from the chain's last flop through a port buffer
 proc drive_port {index net} {
   set bterm [$::block findBTerm "scan_out\[$index\]"]
@@ -174,31 +201,28 @@ proc drive_port {index net} {
       odb::dbNet_destroy $old
     }
   }
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [[$::block getCoreArea] xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  set buffer [port_buffer "scan_out_buffer_$index" $bterm]
   [$buffer findITerm A] connect $net
   set port_net [odb::dbNet_create $::block "scan_out_net_$index"]
   [$buffer findITerm X] connect $port_net
   $bterm connect $port_net
 }
 
-# Stitch each chain from scan_in[k] to scan_out[k]
+# Stitch each chain from scan_in[k] to scan_out[k], with a buffer at each port
 set index 0
 foreach flops $ordered {
-  set port [$block findBTerm "scan_in\[$index\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $port connect $previous
-  }
+  set previous [buffered_input $index]
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
     set previous [output_net [$flop findITerm Q]]
   }
   drive_port $index $previous
   incr index
+}
+
+# Keep the scan ports' buffers through repair, which otherwise removes buffers placed by script
+for {set index 0} {$index < [llength $ordered]} {incr index} {
+  set_dont_touch [list scan_in_buffer_$index scan_out_buffer_$index]
 }
 
 # Report the chains and the balance of the core domain
