@@ -20,3 +20,8 @@ two_way_1,grt,-0.334,-1.468,0.034,0,,5218252
 two_way_1,route,-0.376,,0.022,0,6101,
 two_way_1,final,-0.010,-0.010,0.099,0,6101,5223221
 two_way_2,final,0.043,0.000,0.099,0,6101,5223243
+grid_fix,place,0.135,0.000,-0.623,,,5142714
+grid_fix,cts,0.025,0.000,0.051,,,5292390
+grid_fix,grt,-1.907,-2.910,0.035,0,,5335957
+grid_fix,route,-0.847,,0.013,0,0,
+grid_fix,final,0.058,0.000,0.096,0,0,5344859
