@@ -24,9 +24,11 @@ sdc = ["constraints/mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/rbx_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/rbx_sram_models.sv"]
 
 # scan flops and chains are added in the layout; the RTL ties the scan outputs low
 [[inserted]]

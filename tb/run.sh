@@ -4,7 +4,6 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/tb
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
@@ -15,10 +14,16 @@ mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
 period=$(jq -r '.clocks[0].period_ns' design.json)
 top=$(jq -r '.bench.top' design.json)
 
+# the SRAM macros' own models, as the sign-off configuration names them
+mapfile -t models < <(sed -n 's/^model = \[\(.*\)\]/\1/p' signoff/thomsonite_rbx.toml | tr -d '", ' | tr ',' '\n' | sort -u)
+if [ "${#models[@]}" -eq 0 ]; then
+  echo "no SRAM model named in signoff/thomsonite_rbx.toml"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
 # the same list for other simulators
-printf '%s\n' +define+FUNCTIONAL "${rtl[@]}" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+printf '%s\n' +define+FUNCTIONAL "${models[@]}" "${rtl[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "${bench[@]}" > "$build/files.f"
 
 echo "building $top from ${#rtl[@]} design files and ${#bench[@]} bench files"
@@ -27,9 +32,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
   --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module "$top" -Mdir "$build/obj" -o bench \
-  "${rtl[@]}" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${bench[@]}" > "$build/build.log" 2>&1
+  "${models[@]}" "${rtl[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${bench[@]}" > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
   grep -m 10 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
