@@ -19,6 +19,10 @@ module thomsonite_rbx_tb;
   localparam int STATUS_DONE = FAIL_BITS + 1;
   localparam int STATUS_BUSY = FAIL_BITS + 2;
 
+  // SRAMs that get a stuck cell in the mbist run: ring A buffer SRAM 2, LAN A buffer SRAM 1 and
+  // way 1 of the LAN-side table
+  localparam logic [FAIL_BITS-1:0] FAULTY_SRAMS = FAIL_BITS'((1 << 2) | (1 << 9) | (1 << (16 + TABLE_WAYS + 1)));
+
   // register clock cycles within which the AXI port takes an address after each reset
   localparam int AXIL_AFTER_CORE_RESET = 8;
   localparam int AXIL_AFTER_AXIL_RESET = 4;
@@ -572,17 +576,33 @@ module thomsonite_rbx_tb;
       else if (b < 16 + TABLE_WAYS) names = {names, $sformatf(" ring table way %0d", b - 16)};
       else names = {names, $sformatf(" LAN table way %0d", b - 16 - TABLE_WAYS)};
     end
-    return names;
+    return (names == "") ? " none" : names;
   endfunction
 
-  // MBIST_FAIL: no bit above the fail bits, and no failure with fault-free memories
-  task automatic check_fail_register(input string how, output logic [31:0] fails);
+  // the part of an SRAM's instance path that the macro model matches for a fail bit
+  function automatic string sram_path(int b);
+    if (b < 16) return $sformatf("u_buffer_%s.g_sram[%0d]", port_name(b / 4), b % 4);
+    if (b < 16 + TABLE_WAYS) return $sformatf("u_ddt_ring.g_way[%0d]", b - 16);
+    return $sformatf("u_ddt_lan.g_way[%0d]", b - 16 - TABLE_WAYS);
+  endfunction
+
+  // give the SRAMs of these fail bits a stuck cell, or take every fault away
+  task automatic set_sram_faults(input logic [FAIL_BITS-1:0] bits);
+    rbx_sram_fault_pkg::fault_paths.delete();
+    for (int b = 0; b < FAIL_BITS; b++) begin
+      if (bits[b]) rbx_sram_fault_pkg::fault_paths.push_back(sram_path(b));
+    end
+  endtask
+
+  // MBIST_FAIL: no bit above the fail bits, and exactly the failures expected
+  task automatic check_fail_register(input string how, input logic [FAIL_BITS-1:0] expected, output logic [31:0] fails);
     reg_read(REG_MBIST_FAIL, fails);
     if (fails[31:FAIL_BITS] !== '0) begin
       env.error($sformatf("%s: MBIST_FAIL reads %08h, with bits set above its %0d fail bits", how, fails, FAIL_BITS));
     end
-    if (fails[FAIL_BITS-1:0] !== '0) begin
-      env.error($sformatf("%s: MBIST_FAIL reads %08h, failing%s", how, fails, failed_srams(fails[FAIL_BITS-1:0])));
+    if (fails[FAIL_BITS-1:0] !== expected) begin
+      env.error($sformatf("%s: MBIST_FAIL reads %08h, failing%s, expected%s", how, fails,
+                          failed_srams(fails[FAIL_BITS-1:0]), failed_srams(expected)));
     end
   endtask
 
@@ -594,21 +614,55 @@ module thomsonite_rbx_tb;
     end
   endtask
 
+  // MBIST status seen at one poll of a run: DONE falls when the March test begins and rises with
+  // the results, and after that BUSY covers only the guard cycles and the table clear
+  localparam int DONE_BUSY_CYCLES = 400;
+
+  typedef struct {
+    bit cleared;
+    int done_busy_since;
+  } mbist_watch_t;
+
+  function automatic void mbist_poll(string how, inout mbist_watch_t watch, input bit busy, input bit done,
+                                     input bit fail, input logic [FAIL_BITS-1:0] bits,
+                                     input logic [FAIL_BITS-1:0] expected);
+    if (!done) watch.cleared = 1;
+    if (done && watch.cleared && (bits !== expected || fail !== (expected != '0))) begin
+      env.error($sformatf("%s: MBIST_DONE with fail bits%s (MBIST_FAIL %0b), expected%s", how, failed_srams(bits),
+                          fail, failed_srams(expected)));
+    end
+    if (!(busy && done)) begin
+      watch.done_busy_since = -1;
+    end
+    else if (watch.done_busy_since < 0) begin
+      watch.done_busy_since = env.cyc;
+    end
+    else if (env.cyc - watch.done_busy_since > DONE_BUSY_CYCLES) begin
+      env.error($sformatf("%s: MBIST_DONE and MBIST_BUSY both high for %0d cycles", how, env.cyc - watch.done_busy_since));
+      watch.done_busy_since = env.cyc;
+    end
+  endfunction
+
   // wait for MBIST to end through the status register
-  task automatic wait_mbist_register(input string how, input int limit);
+  task automatic wait_mbist_register(input string how, input int limit, input logic [FAIL_BITS-1:0] expected);
     logic [31:0] status;
     logic [31:0] fails;
     int polls;
     int open_busy;
     bit busy_seen;
     string seen;
+    mbist_watch_t watch;
     polls = 0;
     busy_seen = 0;
     open_busy = 0;
+    watch.cleared = 0;
+    watch.done_busy_since = -1;
     do begin
       cycles(200);
       reg_read(REG_STATUS, status);
       if (status[2]) busy_seen = 1;
+      if (status[3]) reg_read(REG_MBIST_FAIL, fails);
+      mbist_poll(how, watch, status[2], status[3], status[4], fails[FAIL_BITS-1:0], expected);
 
       // ports close at the next frame boundary, so they may still show open at one poll
       open_busy = (status[2] && status[0]) ? open_busy + 1 : 0;
@@ -619,10 +673,11 @@ module thomsonite_rbx_tb;
       env.error($sformatf("%s: MBIST not done after %0d polls (STATUS %08h)", how, polls, status));
       return;
     end
-    if (status[4]) env.error($sformatf("%s: STATUS shows MBIST_FAIL (%08h)", how, status));
-    check_fail_register(how, fails);
+    if (!watch.cleared) env.error($sformatf("%s: MBIST_DONE never fell while the March test ran", how));
+    if (status[4] !== (expected != '0)) env.error($sformatf("%s: STATUS %08h, expected MBIST_FAIL %0b", how, status, expected != '0));
+    check_fail_register(how, expected, fails);
     seen = busy_seen ? "seen" : "not seen between polls";
-    $display("NOTE %s: MBIST done, STATUS %08h, busy %s", how, status, seen);
+    $display("NOTE %s: MBIST done, STATUS %08h, MBIST_FAIL %08h, busy %s", how, status, fails, seen);
   endtask
 
   // finish with a verdict as the last line
@@ -1451,6 +1506,7 @@ module thomsonite_rbx_tb;
     logic [63:0] out;
     bytes_t earlier [$];
     int polls;
+    mbist_watch_t watch;
     bring_up();
     send_primers();
     cycles(60);
@@ -1475,7 +1531,7 @@ module thomsonite_rbx_tb;
     reg_read(REG_STATUS, data);
     if (!data[2] || data[3]) env.error($sformatf("STATUS %08h right after the MBIST start, expected busy and not done", data));
     expect_reg(REG_MBIST_CTRL, 32'd0, "MBIST_CTRL after start");
-    wait_mbist_register("register start", 100);
+    wait_mbist_register("register start", 100, '0);
     wait_ports_open();
     cycles(600);
     traffic_off();
@@ -1487,6 +1543,32 @@ module thomsonite_rbx_tb;
     foreach (earlier[i]) push_now(i % 2, earlier[i], 20);
     drain();
 
+    // Stuck cells in three SRAMs, set while no frame is in flight: the results name exactly those
+    // SRAMs, and frames flow again once the faults are taken away.
+    $display("NOTE MBIST from the register with a stuck cell in%s", failed_srams(FAULTY_SRAMS));
+    set_sram_faults(FAULTY_SRAMS);
+    env.mbist_begin();
+    reg_write(REG_MBIST_CTRL, 32'd1);
+    env.rx_block_cyc = env.cyc + 16;
+    wait_mbist_register("start with stuck cells", 100, FAULTY_SRAMS);
+    tap_mbist_status(status);
+    $display("NOTE TAP MBIST_STATUS with stuck cells %06h", status);
+    if (status[STATUS_BUSY] || !status[STATUS_DONE] || !status[STATUS_FAIL] || status[FAIL_BITS-1:0] !== FAULTY_SRAMS) begin
+      env.error($sformatf("TAP MBIST_STATUS %06h after the run with stuck cells, expected done, MBIST_FAIL and failing%s",
+                          status, failed_srams(FAULTY_SRAMS)));
+    end
+    set_sram_faults('0);
+    wait_ports_open();
+    traffic(RING_A, 50, 64, 300, 20);
+    traffic(RING_B, 50, 64, 300, 20);
+    traffic(LAN_A, 20, 64, 300, 20);
+    traffic(LAN_B, 20, 64, 300, 20);
+    cycles(600);
+    traffic_off();
+    drain();
+    if (env.mbist_exits != 2) env.error($sformatf("%0d port reopenings seen after two MBIST runs", env.mbist_exits));
+
+    // the next run clears the earlier results when its March test begins
     $display("NOTE MBIST from the TAP in mid-traffic, with a TAP reset while it runs");
     traffic(RING_A, 50, 64, 300, 20);
     traffic(RING_B, 50, 64, 300, 20);
@@ -1505,19 +1587,24 @@ module thomsonite_rbx_tb;
     u_tap.idle(1);
     tap_idcode_check("third TCK edge after a TAP reset during MBIST");
     polls = 0;
+    watch.cleared = 0;
+    watch.done_busy_since = -1;
     do begin
       repeat (20) @(posedge tap_tck);
       tap_mbist_status(status);
+      mbist_poll("TAP start", watch, status[STATUS_BUSY], status[STATUS_DONE], status[STATUS_FAIL],
+                 status[FAIL_BITS-1:0], '0);
       polls++;
     end while ((status[STATUS_BUSY] || !status[STATUS_DONE]) && polls < 100);
     if (polls >= 100) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %06h)", polls, status));
+    if (!watch.cleared) env.error("TAP start: MBIST_DONE never fell while the March test ran");
     if (status[STATUS_FAIL] || status[FAIL_BITS-1:0] != 0) begin
       env.error($sformatf("TAP start: MBIST status %06h shows a failure:%s", status, failed_srams(status[FAIL_BITS-1:0])));
     end
     $display("NOTE TAP MBIST_STATUS at the end %06h", status);
     reg_read(REG_STATUS, data);
     if (!data[3] || data[4]) env.error($sformatf("STATUS %08h after the TAP-started MBIST, expected done without fail", data));
-    check_fail_register("TAP start", fails);
+    check_fail_register("TAP start", '0, fails);
     if (fails[FAIL_BITS-1:0] !== status[FAIL_BITS-1:0]) begin
       env.error($sformatf("MBIST_FAIL reads %08h, but the TAP's fail bits are %05h", fails, status[FAIL_BITS-1:0]));
     end
@@ -1525,7 +1612,7 @@ module thomsonite_rbx_tb;
     cycles(600);
     traffic_off();
     drain();
-    if (env.mbist_exits != 2) env.error($sformatf("%0d port reopenings seen after two MBIST runs", env.mbist_exits));
+    if (env.mbist_exits != 3) env.error($sformatf("%0d port reopenings seen after three MBIST runs", env.mbist_exits));
     foreach (earlier[i]) push_now(i % 2, earlier[i], 20);
     drain();
     check_counters("after MBIST");
