@@ -763,6 +763,19 @@ module thomsonite_rbx_tb;
       cycles(3 * beats_of(lengths[i] > lengths[7 - i] ? lengths[i] : lengths[7 - i]) + 80);
     end
     drain();
+
+    // Frames of 9, 139, 10 and 139 beats: whatever the first one's position, one of the long frames
+    // starts in the upper half of the buffer word where the frame before it ends, and is read from
+    // past that word. The second long frame comes 40 cycles late, so that its readers have finished
+    // the first and have room for it, but are still behind the frame before it.
+    $display("NOTE frames of 9, 139, 10 and 139 beats on every port");
+    lengths = '{72, 1112, 80, 1105, 0, 0, 0, 0};
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        push_now(p, (p < 2) ? ring_bytes(p, lengths[i], i == 3) : lan_bytes(p, lengths[i], i == 1), (i == 2) ? 40 : 0);
+      end
+      drain();
+    end
     check_counters("after single frames");
   endtask
 
