@@ -1159,6 +1159,22 @@ module thomsonite_rbx_tb;
       drain();
       $display("NOTE %s RX_OVERFLOW went from %0d to %0d", port_name(from), overflow_before, overflow_after);
     end
+
+    // Ring A's MAC holds the first longest frame from LAN A, so its buffer can free nothing while
+    // ring B takes the rest, and the later longest frames find no space. Once ring A takes its
+    // frame, the next LAN A frames are stored again and reach both rings.
+    $display("NOTE %s buffer out of space with ring_a held and ring_b taking frames", port_name(LAN_A));
+    env.tx_hold[RING_A] = 1;
+    env.may_egress[RING_A] = 1;
+    env.may_egress[RING_B] = 1;
+    for (int i = 0; i < 6; i++) push_now(LAN_A, lan_bytes(LAN_A, 1528, 0), 2);
+    drain(8000);
+    env.tx_hold[RING_A] = 0;
+    cycles(beats_of(1528) + 200);
+    env.may_egress[RING_A] = 0;
+    env.may_egress[RING_B] = 0;
+    for (int i = 0; i < 4; i++) push_now(LAN_A, lan_bytes(LAN_A, 64 + 24 * i, i == 2), 4);
+    drain();
     reg_write(REG_STALL, STALL_RESET);
     check_counters("after overflow");
   endtask
