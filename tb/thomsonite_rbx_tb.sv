@@ -950,6 +950,42 @@ module thomsonite_rbx_tb;
     env.keys.delete();
     foreach (aged[i]) push_now((i < 4) ? RING_A : LAN_B, aged[i], 10);
     drain();
+
+    // An entry's age stamp wraps after 16 ticks, so an expired entry that the sweep left in place
+    // would look fresh again. Keys in sets 0 to 63 are sent once. Both LAN ports then carry new
+    // keys in sets 128 to 255 at line rate for 13 ticks, so that their lookups contend with the
+    // sweep, and copies of the first keys that arrive 18 ticks after them must be new.
+    $display("NOTE copies 18 age ticks after the first, with a 128-cycle age tick and lookups at line rate");
+    reg_write(REG_AGE_TICK, 32'd128);
+    reg_write(REG_FORGET, 32'd4);
+    cycles(300);
+    aged.delete();
+    for (int i = 0; i < 72; i++) begin
+      set_lo = i;
+      set_hi = i;
+      if (i < 64) f = lan_bytes(LAN_A + i % 2, 64 + 4 * (i % 5), i % 7 == 3);
+      else f = ring_bytes(i % 2, 64 + 8 * (i % 4), i == 69);
+      aged.push_back(f);
+      push_now((i < 64) ? LAN_A + i % 2 : i % 2, f, 2);
+    end
+    stop = env.cyc + 18 * 128;
+    env.lan_must = 0;
+    env.ring_must = 0;
+    set_lo = 128;
+    set_hi = 255;
+    cycles(400);
+    traffic(LAN_A, 100, 64, 80, 0);
+    traffic(LAN_B, 100, 64, 80, 0);
+    while (env.cyc < stop - 5 * 128) @(posedge clk);
+    traffic_off();
+    while (env.cyc < stop) @(posedge clk);
+    set_lo = 0;
+    set_hi = 255;
+    env.lan_must = 1;
+    env.ring_must = 1;
+    env.keys.delete();
+    foreach (aged[i]) push_now((i < 64) ? LAN_A + i % 2 : i % 2, aged[i], 2);
+    drain();
     reg_write(REG_AGE_TICK, AGE_TICK_RESET);
     reg_write(REG_FORGET, FORGET_RESET);
     check_counters("after returning frames");
