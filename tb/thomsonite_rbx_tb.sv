@@ -1715,6 +1715,23 @@ module thomsonite_rbx_tb;
       end
     end
 
+    // IDCODE is 32 bits long, and MBIST_START one bit that captures 0; its last TDI bit is 0, so
+    // that its Update-DR starts nothing
+    u_tap.ir_scan(4'h1, captured);
+    pattern = {env.rand32(), env.rand32()};
+    u_tap.dr_scan(40, pattern, out);
+    if (out[31:0] !== IDCODE_VALUE || out[39:32] !== pattern[7:0]) begin
+      env.error($sformatf("IDCODE: 40 bits gave %010h for TDI %010h, expected the IDCODE and then TDI after 32 bits",
+                          out[39:0], pattern[39:0]));
+    end
+    u_tap.ir_scan(4'h8, captured);
+    pattern = {env.rand32(), env.rand32()} & ~(64'd1 << 32);
+    u_tap.dr_scan(33, pattern, out);
+    if (out[0] !== 1'b0 || out[32:1] !== pattern[31:0]) begin
+      env.error($sformatf("MBIST_START: 33 bits gave %09h for %09h, expected one bit of delay after a 0",
+                          out[32:0], pattern[32:0]));
+    end
+
     // check that MBIST_STATUS is all zeros before any run and exactly MBIST_STATUS_BITS long
     u_tap.ir_scan(4'h9, captured);
     pattern = {env.rand32(), env.rand32()};
