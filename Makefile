@@ -85,3 +85,6 @@ include flow/backend.mk
 
 # Checks of the project's own
 include scripts/checks.mk
+
+# Equivalence of the latest netlist to the RTL
+include tools/equiv.mk
