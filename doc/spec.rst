@@ -10,7 +10,7 @@ direction. The block has four Ethernet ports (ring A, ring B, LAN A and LAN B).
 Each port is a 64-bit AXI4-Stream per direction to a MAC outside the block,
 and all eight streams move one word per cycle at 156.25 MHz, which is 10 Gb/s
 each. The block is built in IHP SG13G2 as one flat level, ``thomsonite_rbx``,
-of about 115,000 cells and 20 SRAMs, with two ways in each duplicate-discard
+of about 121,000 cells and 20 SRAMs, with two ways in each duplicate-discard
 table.
 
 The ports, stream rules, frame formats, registers and TAP are specified in the
@@ -778,11 +778,12 @@ Outline
 -------
 
 The block is a 4:1 strip between the ring MAC block to the north and the
-interlink MAC block to the south. Its outline follows from 62% utilization of
-the area that the macros and their 20 um halos leave. The floorplan step sums
-the synthesized netlist's cell area, with every flop at the size of its scan
-flop, and grows it by 6% for the port buffers, the scan enable tree and
-repair, which is what the first placement of the full RTL added.
+interlink MAC block to the south. Its outline was derived from the netlist of
+the frozen RTL (see `RTL freeze`_) at 62% utilization of the area that the
+macros and their 20 um halos leave. The floorplan step sums the synthesized
+netlist's cell area, with every flop at the size of its scan flop, and grows
+it by 6% for the port buffers, the scan enable tree and repair, which is what
+the first placement of the full RTL added.
 
 .. list-table::
    :header-rows: 1
@@ -796,18 +797,18 @@ repair, which is what the first placement of the full RTL added.
      - 0.524 mm2
    * - Macros with halos
      - 2.627 mm2
-   * - Cells of the two-way netlist (119,246 cells) with scan flops
-     - 2.960 mm2
+   * - Cells of the two-way netlist (120,909 cells) with scan flops
+     - 3.043 mm2
    * - Cells as placed, 6% more
-     - 3.137 mm2
-   * - Core needed, 2.627 + 3.137 / 0.62
-     - 7.687 mm2
+     - 3.226 mm2
+   * - Core needed, 2.627 + 3.226 / 0.62
+     - 7.830 mm2
 
 The core is inset from the die by 20 sites (9.6 um) at each end and two rows
 (7.56 um) at top and bottom. With n rows of 3.78 um the die is 3.78 n + 15.12
 um high and four times as wide, rounded to the 0.48 um sites, and the core is
-(4 x height - 19.2 um) x 3.78 n. The smallest n whose core holds 7.687 mm2 is
-366, since 365 rows give 7.672 mm2.
+(4 x height - 19.2 um) x 3.78 n. The smallest n whose core holds 7.830 mm2 is
+369, since 368 rows give 7.797 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -816,27 +817,32 @@ um high and four times as wide, rounded to the 0.48 um sites, and the core is
    * - Figure
      - Value
    * - Die
-     - 5594.40 x 1398.60 um, 7,824,328 um2
+     - 5639.52 x 1409.94 um, 7,951,385 um2
    * - Core
-     - 5575.20 x 1383.48 um, 366 rows, 7.713 mm2
+     - 5620.32 x 1394.82 um, 369 rows, 7.839 mm2
    * - Core left by the macros and halos
-     - 5.086 mm2
+     - 5.212 mm2
    * - Utilization of that area after placement
-     - 61.8%
+     - 62.0%
+
+The build fixes the die width at 5639.52 um (make variable ``DIE_WIDTH``),
+and the floorplan step takes the number of rows whose die height comes
+nearest a quarter of that width, which is 369. The outline therefore does not
+follow the cell area of a later netlist. With ``DIE_WIDTH=auto`` it is
+derived from the netlist again as above.
 
 Before the RTL existed, the same sum with an estimated 2.0 mm2 of cells and
 the 22 SRAMs of three table ways (2.889 mm2 with halos) gave a trial outline
 of 5000 x 1250 um. The regions were planned on that outline and are scaled
-from it. The outline is derived again whenever the netlist changes, and the
-supply taps move with it.
+from it.
 
 Regions
 -------
 
-The regions of the trial outline are scaled by 5594.40 / 5000 = 1.119 in both
-directions, while the macros keep their size, and then snapped to the rows and
-sites. Coordinates are in um, with x from west to east and y from south to
-north.
+The regions of the trial outline are scaled in x by the die width over
+5000 um (1.1279) and in y by the die height over 1250 um (1.1280), while the
+macros keep their size, and then snapped to the rows and sites. Coordinates
+are in um, with x from west to east and y from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -847,37 +853,37 @@ north.
      - y (um)
      - Contents
    * - Control column
-     - 0 to 313
+     - 0 to 316
      - all
      - AXI4-Lite, registers, TAP, MBIST controller, reset synchronizers, scan
        ports
    * - West buffers
-     - 402.7 to 1868.3
-     - ring A 771.1 to 1165.1, LAN A 234.4 to 628.4
+     - 406.1 to 1871.6
+     - ring A 778.7 to 1172.7, LAN A 238.1 to 632.2
      - Two 2x2 blocks
    * - Table column
-     - 2404.8 to 3189.3
-     - 139.9 to 1267.9
+     - 2427.4 to 3211.8
+     - 136.1 to 1279.2
      - Both tables, ways stacked
    * - East buffers
-     - 3725.8 to 5191.8
+     - 3768.0 to 5233.6
      - as west
      - Ring B and LAN B blocks
    * - North band
-     - 313 to 5594.4
-     - 1165.1 to 1398.6 (1287.9 to 1398.6 over the table column)
+     - 316 to 5639.5
+     - 1172.7 to 1409.9 (1299.2 to 1409.9 over the table column)
      - Ring ingress and egress, cut-through path, ring-table requests
    * - South band
-     - 313 to 5594.4
-     - 0 to 234.4 (0 to 119.9 under the table column)
+     - 316 to 5639.5
+     - 0 to 238.1 (0 to 116.1 under the table column)
      - LAN ingress and egress, LAN-table requests
 
 A buffer block is 2 x 702.83 + 60 = 1465.66 um wide and 2 x 136.97 + 120 =
 393.94 um tall. The ring blocks sit right under the north band and the LAN
-blocks right over the south band, 143 um apart (42 um on the trial outline),
+blocks right over the south band, 146.5 um apart (42 um on the trial outline),
 so that the halos of the two blocks do not overlap and each ingress writes
-its own buffer over a short path. The bands are about 234 um tall, and the
-part outside the halos and the core inset holds 54 rows.
+its own buffer over a short path. The bands are about 237 um tall, and the
+part outside the halos and the core inset holds 55 rows.
 
 Macro placement
 ---------------
@@ -888,9 +894,9 @@ a 120 um channel. The two SRAMs of a row stand 60 um apart.
 
 The table column stacks one pair per table, each an R0 way over an MX way
 around the table's own channel. From north to south they are ring ways 0 and
-1, then LAN ways 1 and 0. The column keeps the scaled band (110 um) and the
-halo clear at its top and bottom, and the pairs stand 585.90 um (155 rows)
-apart, which leaves each table channel 304.6 um tall between its two SRAMs.
+1, then LAN ways 1 and 0. The column keeps the scaled band (110.5 um) and the
+halo clear at its top and bottom, and the pairs stand 593.46 um (157 rows)
+apart, which leaves each table channel 312.1 um tall between its two SRAMs.
 Each way's read data is captured at its pins in its own table's channel, so
 no read path runs round another SRAM. With three ways the column would stack
 three pairs, with ring way 2 over LAN way 2 in the middle, and four ways would
@@ -903,8 +909,8 @@ An SRAM blocks Metal1 to Metal4, so over it only east-west signals on Metal5
 can pass, beside the grid's Metal5 straps. North-south streams (LAN to ring
 and back, table requests and answers) run in the vertical channels instead:
 beside the control column (about 90 um), in the side channels on both sides
-of the table column (536.5 um, 496.5 um clear of halos), at the east end
-(402.6 um), and in the 60 um gaps inside each block.
+of the table column (about 556 um, 516 um clear of halos), at the east end
+(406.0 um), and in the 60 um gaps inside each block.
 
 .. list-table::
    :header-rows: 1
@@ -920,8 +926,8 @@ of the table column (536.5 um, 496.5 um clear of halos), at the east end
      - Write registers, hold delay cells and read-capture flops of four SRAMs,
        about 30% of the clear area
    * - Table
-     - 304.6 um
-     - 264.6 um (69 rows)
+     - 312.1 um
+     - 272.1 um (71 rows)
      - Read-capture flops (128) and pin drivers of one table's two ways,
        about 4% of the clear area, and other logic of the table
 
@@ -937,15 +943,15 @@ Pins
      - Pins, in order
    * - North
      - Metal2
-     - Ring A over the west buffers (x 402.8 to 1868.5), ring B over the east
-       buffers (x 3725.9 to 5191.6)
+     - Ring A over the west buffers (x 406.1 to 1871.5), ring B over the east
+       buffers (x 3768.0 to 5233.4)
    * - South
      - Metal2
      - LAN A over the west buffers, LAN B over the east buffers, ``clk`` and
-       ``rst_n`` at the centre (x 2787.2 to 2807.2)
+       ``rst_n`` at the centre (x 2809.9 to 2829.6)
    * - West
      - Metal3
-     - From north to south: AXI4-Lite, TAP, scan, between y 1338.6 and 60
+     - From north to south: AXI4-Lite, TAP, scan, between y 1349.9 and 60.1
 
 Each stream port keeps its MAC's pin order, the receive group first and the
 transmit group second, each as ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
@@ -969,16 +975,15 @@ Taps
 
 Supply enters only at five VDD and five VSS taps, where the chip's TopMetal2
 straps cross the strip, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die
-width W. At W = 5594.40 um they are 559.44, 1678.32, 2797.20, 3916.08 and
-5034.96 um. The tap places and the TopMetal1 pitch (W/50, 111.89 um) are
+width W. At W = 5639.52 um they are 563.95, 1691.86, 2819.76, 3947.66 and
+5075.57 um. The tap places and the TopMetal1 pitch (W/50, 112.79 um) are
 rounded to 0.01 um so that they stay on the manufacturing grid. The block's
-supply pins are
-TopMetal1 shapes under those straps only, the full height of the core, VDD
-west of VSS with 4 um between them. Each is 10 um wide, and 20 um at the
-centre tap, which falls on the table column where few rows run. TopMetal1
-straps run north-south at a fixed pitch between the taps, Metal5 straps east
-to west, with vias at every crossing, down to the Metal1 rails and to the
-SRAMs' Metal4 supply pins.
+supply pins are TopMetal1 shapes under those straps only, the full height of
+the core, VDD west of VSS with 4 um between them. Each is 10 um wide, and 20
+um at the centre tap, which falls on the table column where few rows run.
+TopMetal1 straps run north-south at a fixed pitch between the taps, Metal5
+straps east to west, with vias at every crossing, down to the Metal1 rails and
+to the SRAMs' Metal4 supply pins.
 
 Drop limit
 ----------
@@ -1041,7 +1046,7 @@ Metal5 straps
 -------------
 
 Because TopMetal1 runs north-south, the current along the strip flows in
-Metal5 and the Metal1 rails, over up to W/10 = 559.44 um either side of a
+Metal5 and the Metal1 rails, over up to W/10 = 563.95 um either side of a
 tap. Static drop, not current density, sets the Metal5 width. The estimate
 below takes an estimated peak power of 270 mW at 1.20 V, spread evenly along
 the strip, and neglects the Metal1 rails.
@@ -1052,16 +1057,17 @@ the strip, and neglects the Metal1 rails.
   sheet resistance R of Metal5 (0.103 ohm per square in the LEF) and the total
   strap width S of one rail across the strip.
 * Of the 19.2 mV limit, 1.0% of the supply (12 mV) is given to Metal5 and the
-  rest to vias, rails and TopMetal1. Then S = 22.5 mA x 0.103 ohm x 559.44 um
-  / (2 x 12 mV) = 54.0 um per rail.
-* Straps every 12 rows (45.36 um) give 30 straps per rail over the 1383.48 um
-  core height, so each is 1.9 um wide, rounded up to 0.1 um, and a rail has
-  57 um. The two rails take 114 um of the core height, 8% of Metal5's
+  rest to vias, rails and TopMetal1. Then S = 22.5 mA x 0.103 ohm x 563.95 um
+  / (2 x 12 mV) = 54.5 um per rail.
+* Straps every 12 rows (45.36 um) fit 30 whole pitches in the 1394.82 um core
+  height, so each strap is 54.5 / 30 um rounded up to 0.1 um, which is 1.9 um.
+  The grid draws 31 straps per rail, one more than the pitches, so a rail has
+  58.9 um. The two rails take 117.8 um of the core height, 8% of Metal5's
   tracks.
 
 This width is an estimate, to be checked by the drop analysis of each layout.
-At that width the Metal5 current density near a tap is 22.5 mA / 57 um =
-0.39 mA/um, well under the 1.12 mA/um limit. A tap carries 56 mA at 1.25 times
+At that width the Metal5 current density near a tap is 22.5 mA / 58.9 um =
+0.38 mA/um, well under the 1.12 mA/um limit. A tap carries 56 mA at 1.25 times
 peak, which needs 5.4 um of TopMetal1 at the 70% limit and at least 58
 TopVia1 cuts, both well inside a 10 um tap. If the measured power needs much
 more Metal5, TopMetal1 is turned east-west by script, with Metal4 straps down
@@ -1315,3 +1321,17 @@ from both sides, own-NetId and returning frames, errors and malformed frames,
 overflow, a stalled MAC, the pass-through reader, each reset alone and
 together in mid-traffic, MBIST entry and exit during traffic, and the TAP and
 registers. The design review lists which run covers each fault found.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9291cb4, and the outline is fixed from it, as
+derived under `Outline`_. The die is 5639.52 um wide and 1409.94 um high, and
+its area is 7,951,385 um2 (``die_area_um2``).
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and its commit message must give that reason. The outline stays
+as it is, so a changed RTL must fit it. The floorplan check holds the placed
+cells to 62% of the 5.212 mm2 that the macros and halos leave, give or take
+2 points, which is 3.127 to 3.336 mm2 of cells. The frozen RTL places
+3.230 mm2, so a change has about 0.1 mm2 of room either way.
