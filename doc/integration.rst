@@ -2,8 +2,8 @@
 Thomsonite-RBX integration notes
 ==================================
 
-Thomsonite-RBX is a hard block, a 4:1 strip of 5594.40 x 1398.60 um
-(7,824,328 um2), placed between the ring MAC block to the north and the
+Thomsonite-RBX is a hard block, a 4:1 strip of 5639.52 x 1409.94 um
+(7,951,385 um2), placed between the ring MAC block to the north and the
 interlink MAC block to the south. It uses Metal1 to Metal5 for signals and
 Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip. These
 notes give what the chip must provide and what it receives. The LEF gives the
@@ -12,17 +12,18 @@ exact pin and tap positions.
 Outline
 =======
 
-The outline follows from the netlist. The cells of the synthesized netlist,
-every flop at its scan size, take 2.960 mm2, and placement adds 6% for port
-buffers, the scan enable tree and repair. The 20 SRAMs with their 20 um halos
-take 2.627 mm2. At 62% utilization of the area that the SRAMs leave, the core
-needs 2.627 + 1.06 x 2.960 / 0.62 = 7.687 mm2. The core is inset 9.6 um from
-the die at each end and 7.56 um at top and bottom, and the die is four times
-as wide as it is high. The smallest whole number of 3.78 um rows that holds
-the core is 366, which gives the die above and a core of 5575.20 x 1383.48
-um. The regions inside were planned on a trial outline of 5000 x 1250 um and
-are scaled to this one by 1.119. If the netlist changes, the outline is
-derived again in the same way, and the pins and taps below move with it.
+The outline was derived from the netlist of the frozen RTL and is now fixed.
+The cells of that netlist, every flop at its scan size, take 3.043 mm2, and
+placement adds 6% for port buffers, the scan enable tree and repair. The 20
+SRAMs with their 20 um halos take 2.627 mm2. At 62% utilization of the area
+that the SRAMs leave, the core needs 2.627 + 1.06 x 3.043 / 0.62 = 7.830 mm2.
+The core is inset 9.6 um from the die at each end and 7.56 um at top and
+bottom, and the die is four times as wide as it is high. The smallest whole
+number of 3.78 um rows that holds the core is 369, which gives the die above
+and a core of 5620.32 x 1394.82 um. The regions inside were planned on a
+trial outline of 5000 x 1250 um and are scaled to this one by 1.128. A later
+netlist must fit this outline, so the pins and taps below stay where they
+are.
 
 Pins
 ====
@@ -36,14 +37,14 @@ Pins
      - Pins
    * - North
      - Metal2
-     - Ring A over x 403 to 1868 um, ring B over x 3726 to 5192 um
+     - Ring A over x 406 to 1872 um, ring B over x 3768 to 5233 um
    * - South
      - Metal2
-     - LAN A over x 403 to 1868 um, LAN B over x 3726 to 5192 um, ``clk``
-       and ``rst_n`` at the centre (x 2787 to 2807 um)
+     - LAN A over x 406 to 1872 um, LAN B over x 3768 to 5233 um, ``clk``
+       and ``rst_n`` at the centre (x 2810 to 2830 um)
    * - West
      - Metal3
-     - From north to south, between y 1339 and 60 um: AXI4-Lite, TAP, scan
+     - From north to south, between y 1350 and 60 um: AXI4-Lite, TAP, scan
 
 Each stream port keeps its MAC's pin order, with the receive group first and
 then the transmit group. Each group runs ``tdata[0]`` to ``tdata[63]``,
@@ -157,12 +158,12 @@ Supply
 
 Supply enters only at five VDD and five VSS taps under the chip's TopMetal2
 straps, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die width W, which
-is x = 559.44, 1678.32, 2797.20, 3916.08 and 5034.96 um. At each tap the block has one VDD and
-one VSS pin on TopMetal1 over the full core height, VDD to the west with 4 um
-between them, each 10 um wide (20 um at the centre tap). The chip's TopMetal2
-straps must cover these pins and connect to them with TopVia2 along their
-length. The LEF shows the pins. ``VDDARRAY!`` of the SRAMs is joined to VDD
-inside the block.
+is x = 563.95, 1691.86, 2819.76, 3947.66 and 5075.57 um. At each tap the block
+has one VDD and one VSS pin on TopMetal1 over the full core height, VDD to the
+west with 4 um between them, each 10 um wide (20 um at the centre tap). The
+chip's TopMetal2 straps must cover these pins and connect to them with TopVia2
+along their length. The LEF shows the pins. ``VDDARRAY!`` of the SRAMs is
+joined to VDD inside the block.
 
 The block's static drop is held to 1.6% of 1.20 V (19.2 mV) per rail at peak
 power, measured from these pins. The chip's own grid down to the pins adds to
