@@ -67,3 +67,21 @@ scheme = "static"
 from = ["rst_n", "axil_rst_n", "tap_trst_n"]
 modes = ["shift"]
 reason = "every reset is held released while the chains shift, and scan_mode takes it around its synchronizer"
+
+# every register access is answered OKAY, as the register map states
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "the register map answers every access, mapped or not, with OKAY"
+
+# registers are 32-bit words at word addresses
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is ignored"
+
+# no register has a field in the top byte
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "the widest field, AGE_TICK, ends at bit 23, so write data bits 31 to 24 and their byte strobe reach no register"
