@@ -22,9 +22,11 @@ check-scan: | $(LOGS)
 check-reset: | $(LOGS)
 	LAYOUT_DEF=$(FINAL_DEF) CHECK_DIR=$(CHECKS_DIR) RESET_LEVELS="$(RESET_LEVELS)" tools/check_reset.sh 2>&1 | tee $(LOGS)/check_reset.log
 
-# Current density in the grid, from the files of the sign-off drop analysis
+# Current density in the grid, from the files of the sign-off drop analysis and the final layout
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+EM_DEF ?= $(FINAL_DEF)
 check-em: | $(LOGS)
-	IR_DIR=$(SIGNOFF_OUT)/ir tclsh scripts/check_em.tcl 2>&1 | tee $(LOGS)/check_em.log
+	python3 scripts/check_em.py --ir-dir $(IR_DIR) --def $(EM_DEF) 2>&1 | tee $(LOGS)/check_em.log
 
 # Clock-path slew at every mode and corner, from the sign-off parasitics
 check-clock-slew: | $(LOGS)
