@@ -18,6 +18,7 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 WORST_SHOWN = 3
 LISTED_MISSES = 10
+LISTED_OVERS = 20
 
 # The solver merges the nodes of a via into nearby nodes of the same shape, at most half its
 # node pitch away (10 um at most), so a via row is matched to an array within this distance.
@@ -611,6 +612,7 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
     worst = {}
     counts = {}
     over = {}
+    overs = []
     misses = []
     via_rows = []
     reaches = {}
@@ -646,7 +648,7 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
                 width, kind = found
                 density = 1000.0 * LOAD_SCALE * current / (width / dbu)
                 record((layer0, kind), density, (reader.line_num, row, f"{kind} {width / dbu:.3f} um wide"),
-                       limits, worst, counts, over)
+                       limits, worst, counts, over, overs)
                 continue
 
             # Match a via to the nearest array of its cut layer
@@ -676,7 +678,7 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
         array = arrays[number]
         density = 1000.0 * LOAD_SCALE * current * array["rows"] / array["cuts"]
         detail = f"{array['name']}, {array['cuts']} cuts in {array['rows']} rows"
-        record((cut, "via array"), density, (line, row, detail), limits, worst, counts, over)
+        record((cut, "via array"), density, (line, row, detail), limits, worst, counts, over, overs)
 
     rows = sum(counts.values()) + len(misses)
     if not rows:
@@ -696,6 +698,8 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
         farthest = sorted(reaches.items(), key=lambda item: level[item[0]])
         say(f"{name}: via nodes lie at most "
             + ", ".join(f"{distance / dbu:.2f} um ({cut})" for cut, distance in farthest) + " from their arrays")
+    for density, layer, (line, row, detail) in sorted(overs, key=lambda entry: -entry[0])[:LISTED_OVERS]:
+        say(f"{name}: over: {density:6.3f} {limits[layer][1]:<6} line {line}: {where(row)}, {detail}")
     for line, row, reason in misses[:LISTED_MISSES]:
         say(f"{name}: not matched: line {line}: {where(row)} {reason}")
     return sum(over.values()), len(misses)
@@ -711,7 +715,7 @@ def outside(x, y, rect):
     return max(rect[0] - x, x - rect[2], rect[1] - y, y - rect[3], 0)
 
 
-def record(key, density, detail, limits, worst, counts, over):
+def record(key, density, detail, limits, worst, counts, over, overs):
     if key[0] not in limits:
         raise CheckError(f"the technology LEF gives {key[0]} no current limit")
     counts[key] = counts.get(key, 0) + 1
@@ -723,6 +727,7 @@ def record(key, density, detail, limits, worst, counts, over):
         heapq.heapreplace(heap, entry)
     if density > limits[key[0]][0]:
         over[key] = over.get(key, 0) + 1
+        overs.append((density, key[0], detail))
 
 
 def describe(error):
