@@ -24,8 +24,10 @@ with make once ``scripts/checks.mk`` is included, and each writes its log to
      - the RTL, and the netlist of the final layout
      - RTL passes; the netlist level waits for a final layout
    * - ``check-em``
-     - ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the sign-off run
-     - Waits for a drop analysis; passes and fails on the hand-written cases
+     - ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the sign-off run,
+       and the final DEF
+     - Fails on the first drop analysis, with Metal1 over its limit; passes
+       and fails on the cases in ``tests/cases/em``
    * - ``check-clock-slew``
      - the final layout and the sign-off parasitics of each corner
      - Passes: the constraints set no clock-path limit
@@ -48,7 +50,8 @@ break an input on purpose, so that you can see a check fail.
      - ``RESET_SKIP=rst_n`` (or ``axil_rst_n``, ``tap_trst_n``) leaves that
        reset out of the first sequence
    * - ``check-em``
-     - ``IR_DIR=tests/cases/em/over``
+     - ``IR_DIR=tests/cases/em/over EM_DEF=tests/cases/em/grid.def``, and
+       ``stray``, ``torn`` or ``columns`` in place of ``over``
    * - ``check-clock-slew``
      - ``SDC_DIR=tests/cases/clock_slew SPEF_DIR=tests/cases/clock_slew/heavy
        LAYOUT_DEF=tests/cases/clock_slew/clock_tree.def CLOCK_SLEW_MODES=func
@@ -154,26 +157,56 @@ netlist is therefore caught at the RTL level only.
 Grid current density
 ====================
 
-The check scales each row of the drop analysis' current files to 1.25 times
-the workload and compares wires in mA per um of width and vias in mA per cut
-with 70% of the technology LEF's ``DCCURRENTDENSITY AVERAGE`` (Metal1 0.70,
-Metal2 to Metal5 1.40, TopMetal1 10.5 mA/um; Via1 to Via4 0.28, TopVia1
-0.98, TopVia2 7.0 mA per cut). The sign-off documentation gives only the unit
-of these files (amperes) and that each segment and via has a row. The check
-therefore takes the columns ``layer``, ``width_um``, ``current_a`` and,
-where present, ``cuts``, with vias named by their cut layer, and stops with
-the header it found when one is missing. A via row without a cut count is
-taken as one cut.
+The drop analysis writes ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+with one row for each resistor of the net's network: the layer and place of
+its two nodes and its current in amperes. A row between two nodes on one
+layer is a wire segment, and a row between two layers is a via. The files
+give no width and no cut count, so the check takes both from the final DEF
+and from the LEF views that the layout settings choose (the flow platform's,
+else the kit's).
 
-No drop analysis has run yet. On the hand-written files in
-``tests/cases/em`` it passes on ``under`` (worst TopVia1 at 79.7% of its
-limit) and fails on ``over``:
+Every current is scaled to 1.25 times the analysed load and compared with
+70% of the technology LEF's ``DCCURRENTDENSITY AVERAGE``, per um of width
+for metal and per cut for vias.
 
-::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-    EM: VDD line 4: Metal5 2.125 mA/um over 1.400
-    EM: VDD line 5: TopVia1 1.562 mA/cut over 0.980
-    EM: FAIL: 2 segments and vias over the limit
+   * - Layer
+     - LEF limit
+     - Checked against
+   * - Metal1
+     - 1.0 mA/um
+     - 0.70 mA/um
+   * - Metal2 to Metal5
+     - 2.0 mA/um
+     - 1.40 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - Via1 to Via4
+     - 0.4 mA/cut
+     - 0.28 mA/cut
+   * - TopVia1
+     - 1.4 mA/cut
+     - 0.98 mA/cut
+
+A wire segment must lie within the net's own shapes on its layer: the
+special wires (rails, straps and fill), the metal of the via arrays, the
+SRAMs' Metal4 supply pins and the supply pins of the standard cells. Its
+width is the narrowest cross-section of these shapes along the segment,
+taken across the segment's main direction, where at each point the widest
+shape there counts. A via row is matched to the nearest array of the cut
+layer between its two layers, within 5 um, which is the farthest that the
+solver moves a via's node when it merges nearby nodes of one shape. The
+solver splits an array wider than its node pitch into several rows, so the
+cuts of an array are shared evenly among the rows matched to it.
+
+The check fails on a row over its limit, on a row that it cannot match, and
+on a missing file, a header other than the analysis' own, a line that it
+cannot parse or a layer without a limit. It prints the worst three rows of
+each layer and kind of shape, and runs the two nets in two processes.
 
 Clock-path slew
 ===============
@@ -202,6 +235,175 @@ Not yet run
 
 * The scan and reset checks on the final, routed netlist, and the reset check
   on any netlist of the complete RTL.
-* The current density check on a real current file, whose column names are
-  an assumption until then.
 * The clock-slew check on the real layout, which has no limit to measure.
+
+Grid current density on the first drop analysis
+===============================================
+
+The first drop analysis of the final layout (209 mW on VDD, 0.52% drop)
+wrote 983,708 rows for VDD and 954,814 for VSS. The earlier form of the check
+stopped on its first line, since it expected columns that the analysis does
+not write:
+
+::
+
+    EM: FAIL: .../ir/VDD.current.csv has no column 'layer' (header: Node0 Layer,Node0 X location,...,Current)
+
+The check now matches every row of both files to the final DEF and fails on
+Metal1 alone. The run took 36 s in two processes, with at most 0.55 GB in
+one process. Each net lists its worst 20 rows over the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 20 20 16
+
+   * - Layer and shape
+     - Checked against
+     - VDD worst
+     - VSS worst
+     - Rows over
+   * - Metal1 rail
+     - 0.70 mA/um
+     - 0.807 (115%)
+     - 0.979 (140%)
+     - 16 and 43
+   * - Metal1 cell pin
+     - 0.70 mA/um
+     - 1.232 (176%)
+     - 1.387 (198%)
+     - 39 and 56
+   * - Via1
+     - 0.28 mA/cut
+     - 0.041 (15%)
+     - 0.055 (20%)
+     - none
+   * - Metal2 via metal
+     - 1.40 mA/um
+     - 0.153 (11%)
+     - 0.181 (13%)
+     - none
+   * - Via2
+     - 0.28 mA/cut
+     - 0.029 (10%)
+     - 0.029 (10%)
+     - none
+   * - Metal3 via metal
+     - 1.40 mA/um
+     - 0.041 (3%)
+     - 0.058 (4%)
+     - none
+   * - Via3
+     - 0.28 mA/cut
+     - 0.028 (10%)
+     - 0.029 (10%)
+     - none
+   * - Metal4 SRAM pin
+     - 1.40 mA/um
+     - 0.334 (24%)
+     - 0.411 (29%)
+     - none
+   * - Metal4 via metal
+     - 1.40 mA/um
+     - 0.030 (2%)
+     - 0.030 (2%)
+     - none
+   * - Via4
+     - 0.28 mA/cut
+     - 0.042 (15%)
+     - 0.054 (19%)
+     - none
+   * - Metal5 strap
+     - 1.40 mA/um
+     - 0.798 (57%)
+     - 0.576 (41%)
+     - none
+   * - Metal5 fill
+     - 1.40 mA/um
+     - 0.042 (3%)
+     - 0.043 (3%)
+     - none
+   * - TopVia1
+     - 0.98 mA/cut
+     - 0.245 (25%)
+     - 0.214 (22%)
+     - none
+   * - TopMetal1 strap
+     - 10.5 mA/um
+     - 0.384 (4%)
+     - 0.392 (4%)
+     - none
+
+::
+
+    EM: VSS Metal1    rail       418836 rows  worst  0.979 of  0.700 mA/um  139.8%  43 over
+    EM:      0.979 mA/um  line 100754: Metal1 (504.6700 461.1600) to (505.8150 461.1600), rail 0.440 um wide
+    EM: VSS Metal1    cell pin   454171 rows  worst  1.387 of  0.700 mA/um  198.1%  56 over
+    EM:      1.387 mA/um  line 456067: Metal1 (2893.2050 1390.5450) to (2893.4550 1391.0400), cell pin 0.260 um wide
+    EM: VSS: via nodes lie at most 1.95 um (Via1), 0.00 um (Via2), 0.00 um (Via3), 1.52 um (Via4), 4.00 um (TopVia1) from their arrays
+    EM: FAIL: 154 segments and vias over the limit, 0 not matched to the layout
+
+The rail rows over the limit lie on three VDD and seven VSS rails, in two
+regions. Near the centre tap (x = 2800 to 3040 um) they are the VDD rails at
+y = 1130.22 and 1394.82 um and the VSS rails at y = 1126.44, 1134.00, 1391.04
+and 1398.60 um. At the west end (x = 390 to 560 um) they are the VSS rails at
+y = 408.24, 461.16 and 960.12 um. The VDD rail at y = 540.54 um is over from
+x = 2590 to 2760 um. These rails carry 0.25 to 0.35 mA at the workload's
+power, which their 0.44 um cannot take at 1.25 times the load. More current
+has to leave them through the grid above, or the rails have to be wider,
+and that is a change to the power grid.
+
+The cell-pin rows come from the way the solver models a cell. It joins all
+shapes of a cell's supply pin at one node of the instance, so part of a
+rail's current leaves the rail at one finger of the pin, crosses that node
+and returns at another shape of the same pin. At x = 542.4 um, y = 948.8 um,
+0.21 mA runs this way through a 0.26 um finger of a scan flop whose own
+power is 7.5 uW. In the layout that current flows along the rail. The rail
+rows beside such a cell therefore understate the rail's current, and the
+finger rows overstate the finger's. Both kinds count as over, because the
+file alone cannot tell them from a real excess.
+
+The cases in ``tests/cases/em`` share ``grid.def``, which holds rails, two
+cells, via stacks from Metal1 to TopMetal1, straps, a fill patch and an SRAM
+placed FS with its Metal4 pins and Via4 arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Case
+     - Input
+     - Result
+   * - ``under``
+     - every kind of shape, one via node moved 0.54 um off its array
+     - PASS, worst TopVia1 at 41.5% of its limit
+   * - ``over``
+     - a rail, a TopVia1 array, an SRAM pin, its Via4 array and a strap over
+     - FAIL, 5 over
+   * - ``stray``
+     - a Metal1 segment between rails and a TopVia1 row with no array
+     - FAIL, 2 not matched
+   * - ``torn``
+     - last line cut off
+     - FAIL on the line
+   * - ``columns``
+     - the earlier hand-written files
+     - FAIL on the header
+   * - ``missing``
+     - no such folder
+     - FAIL, no current file
+
+::
+
+    EM: VDD TopVia1   via array       1 rows  worst  1.062 of  0.980 mA/cut 108.4%  1 over
+    EM: VSS Metal5    strap           2 rows  worst  3.947 of  1.400 mA/um  282.0%  1 over
+    EM: FAIL: 5 segments and vias over the limit, 0 not matched to the layout
+
+    EM: VDD: not matched: line 20: Metal1 (40.0000 13.0000) to (41.0000 13.0000) leaves the shapes of VDD on Metal1
+    EM: VDD: not matched: line 21: Metal5 (40.0000 20.0000) to TopMetal1 (40.0000 20.0000) has no TopVia1 array within 5 um
+
+Some points are not checked. The solver's own split of an array's cuts among
+its rows is not in the file, so an even share is assumed. If each row had a
+single cut, Via1 to Via3 and TopVia1 would still pass (0.13 and 0.59 mA/cut
+at most) and only Via4 would not (0.94 mA/cut). The wiring inside the SRAMs
+and the standard cells is seen only where the analysis puts segments on
+their pins. TopMetal2 and TopVia2 carry no grid and have no rows.
