@@ -25,3 +25,4 @@ grid_fix,cts,0.025,0.000,0.051,,,5292390
 grid_fix,grt,-1.907,-2.910,0.035,0,,5335957
 grid_fix,route,-0.847,,0.013,0,0,
 grid_fix,final,0.058,0.000,0.096,0,0,5344859
+signoff_first,signoff,0.075,0.000,0.074,0,0,5344859

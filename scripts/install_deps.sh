@@ -1,13 +1,18 @@
 #!/usr/bin/env bash
-# Install the Debian packages that the checks use
+# Install the Debian packages that the checks and scripts use
 set -euo pipefail
 
+# command and the package that gives it
+needed=(make:make python3:python3 sha256sum:coreutils jq:jq)
 packages=()
-for tool in make python3 sha256sum; do
-  command -v "$tool" >/dev/null || packages+=("$tool")
+for pair in "${needed[@]}"; do
+  command -v "${pair%%:*}" >/dev/null || packages+=("${pair#*:}")
 done
-[ ${#packages[@]} -eq 0 ] && { echo "install: every package is present"; exit 0; }
+if [ ${#packages[@]} -eq 0 ]; then
+  echo "install: every package is present"
+  exit 0
+fi
 
 echo "install: ${packages[*]}"
 apt-get update -q
-apt-get install -y -q make python3 coreutils
+apt-get install -y -q "${packages[@]}"
