@@ -33,7 +33,7 @@ the sign-off command's bench check in that run.
 | Outline | 4:1 | 5639.52 x 1409.94 um, 4.000:1 | `make check-floorplan` |
 | Static IR drop per rail at peak (2% at 1.25 x peak) | 1.6% | 0.53% (VSS), 0.52% (VDD) | sign-off `ir` |
 | Grid current density at 1.25 x peak | 70% of the LEF limit | over on Metal1 rails: 0.979 mA/um against 0.70 (open) | `make check-em`, [runs/checks.rst](runs/checks.rst) |
-| Power at the typical corner, workload run | (estimate 270 mW) | 209 mW | sign-off `power` |
+| Power at the typical corner, workload run | none (the plan estimated 270 mW) | 209 mW | sign-off `power` |
 | Synthesized cells | about 100,000 | 120,909 | [runs/trial_synthesis.rst](runs/trial_synthesis.rst) |
 | Router DRC markers | 0 | 0 | layout of commit fccbd1b |
 
