@@ -39,9 +39,9 @@ constrained  PASS
 clocks       PASS    33 of 33
 sdc          PASS    34 of 34
 routing      PASS    6 of 6, no router marker
-drc          OPEN    the kit's main deck found nothing; its extra rule sets were still running
-rtl          OPEN    still running when this record was written
-mutants      OPEN    see ``mutants.rst``: 25 of 30 on the same RTL in a run of its own
+drc          OPEN    the kit's main deck found nothing; five of its six extra rule sets did not finish
+rtl          OPEN    did not finish
+mutants      OPEN    did not finish here; ``mutants.rst`` gives 25 of 30 on the same RTL
 ===========  ======  ===================================================================
 
 The slack figures are the worst over the modes' reports; setup binds at the LAN table's way
@@ -66,6 +66,7 @@ current over more rails, which was not tried.
 What was not run or not finished
 --------------------------------
 
-- The kit's extra DRC rule sets, the ``rtl`` check and the mutant check had not finished when
-  this record was written; the verdicts above for them are open, not passed.
+- The run was stopped after 55 minutes to free the machine for the landing checks. By then the
+  kit's main DRC deck had finished clean, but five of its six extra rule sets, the ``rtl`` check
+  and the mutant check had not, so their verdicts are open, not passed.
 - The ``record`` check has no ``runs/signoff.csv`` to compare with yet.
