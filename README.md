@@ -82,7 +82,8 @@ testbenches, the sign-off command's function checks (`lock`, `design`, `bench`, 
 `mutants`), the layout at full size to the final routed layout, the floorplan check, the early
 sign-off on the placement, the sign-off command's layout and timing checks on the routed layout,
 the equivalence of the last netlist to the RTL, the scan shift through every chain and the
-four-state reset check, and closes with `N passed, N failed`.
+four-state reset check, and closes with `N passed, N failed`. From a clean clone of commit 1e46d05 with an empty HOME
+it ended `15 passed, 0 failed` in 43 minutes on this machine ([runs/landing_checks.rst](runs/landing_checks.rst)).
 
 | Command | What it does |
 |---|---|
