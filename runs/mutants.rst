@@ -34,6 +34,7 @@ Run           whole draw      control draw
 ============  ==============  =====================
 first         20 of 30        14 of 20
 second        25 of 30        15 of 20 (4 proved)
+third         25 of 30        15 of 20 (4 proved)
 bar           26              14
 ============  ==============  =====================
 
@@ -56,3 +57,55 @@ ports, so the check stays open with them:
 
 Whether a test could still be found for any of them was not settled. The check stays in the
 pending list until it passes.
+
+Survivors worked through
+------------------------
+
+Each of the five was then followed through the RTL around its change and run on the bench built
+from the mutant check's own mutated design. None changes anything that the interface
+specification states at the ports, so no check was added and the bench is as it was. The mutant
+check, run again on that bench, gave the third row of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Survivor
+     - Difference at the ports
+   * - Transmit port idle with its last beat shown (``u_egress_ring_b``)
+     - MBIST entry begins one cycle earlier when that port is the last unit to go idle. A held
+       first beat keeps the port's frame open, so the change shows only while a last or closing
+       beat is shown, and the MAC must take that beat in the same cycle.
+   * - Saved cut-through answers read at a wrong index
+     - None. An answer is saved only if it arrives before its head reaches delay stage 6, or
+       while an older saved answer is still unused. Lookup answers arrive at stage 6 at the
+       earliest and one per cycle in request order, so only the NULL answers of fragments under
+       three beats are ever saved, and they are never eligible.
+   * - TAP data register length compare
+     - None. The changed compare (``7 < length`` for ``7 < length - 1``) differs only at a
+       length of 8, where the branch before it decides. The selected length is always 1, 23 or
+       32.
+   * - Sweep-cleared flag without reset
+     - None. The flag is loaded on every clock edge, with 0 while the reset holds the sweep
+       idle, and it is read only in the sweep's clear state.
+   * - Reader frame credit inverted (ring A buffer, LAN A reader)
+     - A first-word request now and then waits one cycle. The six word credits still keep a
+       third descriptor out, because two frames of 8 beats or more fill them.
+
+For the first survivor, a test that holds ``tx_tready`` low on a last beat would break the
+transmit rules of the interface specification, which let a MAC hold only a first beat, and the
+block's answer to that is not specified. The entry time itself is given nowhere to the cycle.
+
+For the last survivor, single frames from ring A on an idle block were timed from the last beat
+taken at ring A to the first beat shown at LAN A. All 200 took 29 cycles, and with the mutant
+147 took 29 and 53 took 30. The specifications give a latency only for cut-through (10 cycles,
+11 with a late answer) and give no figure or bound for a stored frame, so a check of 29 cycles
+would test a number of the bench's own. Under load the figure is not fixed even without the
+mutant. With ring A at line rate and mixed lengths (64 to 200 bytes), the unmutated design took
+28 to 30 cycles and left a few idle cycles at LAN A, and the mutant left about as many. With a
+single frame length, LAN A sent a beat in every cycle with and without the mutant.
+
+The two survivors that change timing could be caught only if the interface specification stated
+the store-and-forward latency of an idle path or the MBIST entry time after the last transmit
+beat. The other three are equivalent at the ports. The whole draw therefore stays one short of
+its bar with the default seed.
