@@ -26,6 +26,12 @@ VIA_REACH_UM = 5.0
 
 SHAPE_KINDS = {"FOLLOWPIN": "rail", "STRIPE": "strap", "DRCFILL": "fill", "NONE": "wire"}
 
+# Rows on a standard cell's own supply pin are reported but not judged. They are no grid wire,
+# and the solver joins all shapes of such a pin at one node of the cell, so a row there carries
+# rail current that leaves the rail at one finger and returns at another. In the layout that
+# current stays in the rail, whose rows on either side of the cell are judged.
+UNJUDGED_KINDS = {"cell pin"}
+
 ORIENTATIONS = {
     "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
     "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0),
@@ -690,8 +696,9 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
         layer, kind = key
         limit, unit = limits[layer]
         top = sorted(worst[key], reverse=True)
+        verdict = "not judged" if kind in UNJUDGED_KINDS else f"{over.get(key, 0)} over"
         say(f"{name} {layer:<9} {kind:<9} {counts[key]:>7} rows  worst {top[0][0]:6.3f} of {limit:6.3f} {unit:<6} "
-            f"{100 * top[0][0] / limit:5.1f}%  {over.get(key, 0)} over")
+            f"{100 * top[0][0] / limit:5.1f}%  {verdict}")
         for density, _, (line, row, detail) in top:
             say(f"    {density:6.3f} {unit:<6} line {line}: {where(row)}, {detail}")
     if reaches:
@@ -725,7 +732,7 @@ def record(key, density, detail, limits, worst, counts, over, overs):
         heapq.heappush(heap, entry)
     elif density > heap[0][0]:
         heapq.heapreplace(heap, entry)
-    if density > limits[key[0]][0]:
+    if density > limits[key[0]][0] and key[1] not in UNJUDGED_KINDS:
         over[key] = over.get(key, 0) + 1
         overs.append((density, key[0], detail))
 
