@@ -85,3 +85,10 @@ reason = "every register is a 32-bit word, so the byte offset within the word is
 what = "unread_input"
 names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "the widest field, AGE_TICK, ends at bit 23, so write data bits 31 to 24 and their byte strobe reach no register"
+
+# synthesis keeps the tables' slot arrays and the lookup opcodes, but names their bits in a way
+# that the RTL check cannot pair with the RTL's flattened arrays; the equivalence check proves
+# the final netlist equal to the RTL with them
+[[retimed]]
+registers = ["u_ddt_ring.*", "u_ddt_lan.*", "tq_op"]
+reason = "synthesis names the bits of the tables' slot arrays by slot and bit, and the lookup opcodes after the ingress ports that drive them, where the RTL check reads flattened arrays and the top-level nets; make equiv proves these registers equal to the RTL"
