@@ -514,7 +514,8 @@ closing beat, and the rest of it is discarded at X (D5).
 
 With Y idle, the first word of a cut-through frame shows at Y 10 cycles after
 X takes it, or 11 when both ring ports start a lookup in the same cycle and
-this one is ring B's.
+this one is ring B's. Frames that go through a buffer are given under
+Latency.
 
 LAN frames
 ----------
@@ -577,6 +578,43 @@ meanwhile, so frames from one ring are never reordered. Once one frame waits,
 back-to-back followers wait too until the line goes idle, and they see
 store-and-forward latency. The order of frames from different sources is
 otherwise free.
+
+Latency
+-------
+
+A frame that goes through a buffer leaves only after its commit. On an idle
+block (no other frame inside and every MAC ready) its first word shows at the
+destination port a fixed number of cycles after the source port took its last
+word, whatever the frame's length and VLAN tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Path
+     - Cycles from the last word taken to the first word shown
+   * - Ring port to LAN A and to LAN B
+     - 29
+   * - LAN port to ring A
+     - 31
+   * - LAN port to ring B
+     - 31, or 32 when the frame starts in the upper half of a buffer word
+   * - Ring X to ring Y, for a frame that waits
+     - 29, and 30 at LAN A and 31 at LAN B for its copies
+
+A LAN frame starts in the upper half of a word when the beats that its port
+has stored since the last core reset or MBIST add up to an odd number. A
+frame of n bytes is n / 8 beats, rounded up, and every frame that passes
+receive checks 1 to 4 and finds space is stored, duplicates included. The
+figures of a waiting frame hold once a frame from X has cut through since the
+last core reset or MBIST, and when Y has finished its earlier frame before the
+waiting frame ends. Until then a waiting frame and its copies all take 30
+cycles.
+
+Under load a frame also waits for the frames ahead of it at its port, for a
+MAC that holds a first beat and for the source choice, so these figures are
+the idle values and not bounds. A frame whose reader is still busy with an
+earlier frame at the commit can show one cycle sooner.
 
 Counters
 ========

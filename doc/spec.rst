@@ -418,6 +418,57 @@ in cycle 11. An answer later than that, or a refused grant, sends the frame to
 wait in the buffer, where the other ring's egress reads it as reader 2. The
 latency testbench run measures the figure.
 
+Store-and-forward latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that goes through a buffer is read only after its commit, so its
+latency is counted from the cycle in which the source port takes its last word
+to the cycle in which the destination port shows its first word. On an idle
+block (one frame inside, every MAC ready, the tables in their normal state)
+the figures below are exact. They do not depend on the frame's length, its
+VLAN tag or the bytes in its last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Cycles
+   * - Ring A or ring B to LAN A and to LAN B
+     - 29
+   * - LAN A or LAN B to ring A
+     - 31
+   * - LAN A or LAN B to ring B
+     - 31, or 32 for a frame that starts in the upper half of a buffer word
+   * - Ring X to ring Y, waiting in the ring X buffer
+     - 29
+   * - LAN A and LAN B copies of a waiting ring frame
+     - 30 and 31
+
+Port B serves the two ring readers of a LAN buffer, ring A's first, so ring
+B's reader gets each word one cycle after ring A's. A frame that starts in
+the upper half of a word, whose first word therefore holds a single beat of
+it, shows one cycle later at ring B. Frames are packed without gaps, so this
+happens when the beats that the buffer has stored since the last reset or
+MBIST add up to an odd number. A frame of n bytes takes n / 8 beats, rounded
+up. Frames that fail their length, FCS, tag or trailer checks, ring frames
+with the own NetId and frames that find no space are not stored.
+
+A waiting ring frame has three readers in its buffer, and they start in turn:
+the pass-through reader, then LAN A, then LAN B. This order is set by the
+first frame from that ring that cuts through after a reset or MBIST. Before
+such a frame all three take 30 cycles. The waiting figure holds when ring Y
+has finished its earlier frame by the time the waiting frame's last word
+arrives.
+
+Under load the figures are not fixed. A frame waits while its destination
+port sends earlier frames, while the MAC holds a first beat, and while the
+source choice serves cut-through and waiting frames first. A reader that is
+still reading an earlier frame at the commit can also start one cycle sooner
+(28 cycles on a ring-to-LAN path). The latency testbench run sends single
+frames of 8 to 191 beats, starting in both halves of a buffer word, on each
+path of the table and fails if any figure differs.
+
 Cut-through and waiting frames
 ------------------------------
 
