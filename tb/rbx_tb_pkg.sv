@@ -460,7 +460,9 @@ package rbx_tb_pkg;
     int rx_block_cyc;
     int skip_extra[4];
     int rx_first_cyc[4];
+    int rx_last_cyc[4];
     int rx_accepted_beats[4];
+    int stored_beats[4];
 
     // transmit side
     bit tx_hold[4];
@@ -504,6 +506,8 @@ package rbx_tb_pkg;
     int latency_max;
     int latency_min;
     int latency_samples;
+    bit shown_on;
+    int shown_cyc[4][$];
     int matched_total;
 
     function new(int unsigned seed);
@@ -536,10 +540,13 @@ package rbx_tb_pkg;
       latency_max = 0;
       latency_min = 1 << 30;
       latency_samples = 0;
+      shown_on = 0;
       matched_total = 0;
       for (int p = 0; p < 4; p++) begin
         ready_low_seen[p] = 1;
         rx_first_cyc[p] = 0;
+        rx_last_cyc[p] = 0;
+        stored_beats[p] = 0;
         rx_accepted_beats[p] = 0;
         tx_hold[p] = 0;
         may_egress[p] = 0;
@@ -665,6 +672,10 @@ package rbx_tb_pkg;
         return;
       end
       cnt[p][EV_RX_FRAME]++;
+
+      // Beats of the port's own buffer, which packs every good frame whole. The count holds only
+      // while every good frame finds room there.
+      if (info.kind == K_GOOD) stored_beats[p] += info.beats;
       case (info.kind)
         K_MALFORMED: cnt[p][EV_RX_MALFORMED]++;
         K_FCS: cnt[p][EV_RX_FCS]++;
@@ -967,6 +978,7 @@ package rbx_tb_pkg;
       core_reset_cyc = cyc;
       core_release_cyc = 1 << 30;
       for (int p = 0; p < 4; p++) skip_extra[p] = 0;
+      for (int p = 0; p < 4; p++) stored_beats[p] = 0;
       for (int p = 0; p < 4; p++) begin
         foreach (expect_q[p][i]) expect_q[p][i].must = 0;
       end
@@ -1016,6 +1028,7 @@ package rbx_tb_pkg;
         mbist_closed = 0;
         rx_block_cyc = 1 << 30;
         mbist_exits++;
+        for (int q = 0; q < 4; q++) stored_beats[q] = 0;
         kill_pending();
         keys.delete();
         $display("NOTE cycle %0d: ports reopen after MBIST", cyc);

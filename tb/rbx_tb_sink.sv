@@ -96,6 +96,7 @@ module rbx_tb_sink
           $display("NOTE cycle %0d: %s to %s first word after %0d cycles", env.cyc, port_name(1 - p), port_name(p),
                    env.cyc - env.rx_first_cyc[1 - p]);
         end
+        if (env.shown_on) env.shown_cyc[p].push_back(env.cyc);
       end
       if (shown && !in_frame && tvalid === 1'b1 && !tready) shown_wait++;
 

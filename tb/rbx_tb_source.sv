@@ -88,6 +88,7 @@ module rbx_tb_source
         env.rx_accepted_beats[p]++;
         beat++;
         if (beat == beats) begin
+          env.rx_last_cyc[p] = env.cyc;
           discarded = env.ready_low_seen[p] || hit_by_reset;
           env.ready_low_seen[p] = 0;
           env.rx_frame(p, current, discarded);

@@ -726,6 +726,82 @@ module thomsonite_rbx_tb;
     check_counters("after the workload");
   endtask
 
+  // Store-and-forward latency on an idle block, from the cycle the last word is taken to the
+  // cycle the first word shows. LAN to ring B takes one cycle more for a frame that starts in the
+  // upper half of a buffer word. The LAN copies of a waiting ring frame take one and two cycles
+  // more than the waiting frame, once a frame from that ring has cut through since the reset.
+  localparam int RING_TO_LAN_CYCLES = 29;
+  localparam int LAN_TO_RING_CYCLES = 31;
+  localparam int WAITING_CYCLES = 29;
+
+  // check the given first word that port p showed while they were recorded
+  function automatic void expect_shown(int p, int from, int count, int which, int cycles_expected, string what);
+    int seen;
+    if (env.shown_cyc[p].size() != count) begin
+      env.error($sformatf("%s: %0d first words shown at %s, expected %0d", what, env.shown_cyc[p].size(), port_name(p),
+                          count));
+      return;
+    end
+    seen = env.shown_cyc[p][which] - env.rx_last_cyc[from];
+    $display("NOTE %s: first word at %s %0d cycles after the last word at %s", what, port_name(p), seen,
+             port_name(from));
+    if (seen != cycles_expected) begin
+      env.error($sformatf("%s: first word at %s %0d cycles after the last word at %s, expected %0d", what,
+                          port_name(p), seen, port_name(from), cycles_expected));
+    end
+  endfunction
+
+  // one frame through its source's buffer, alone in the block
+  task automatic stored_latency(input int src, input int len, input bit vlan);
+    string what;
+    bit upper;
+    upper = env.stored_beats[src] % 2;
+    what = $sformatf("%0d bytes from %s", len, port_name(src));
+    if (upper) what = {what, ", upper half"};
+    for (int p = 0; p < 4; p++) env.shown_cyc[p].delete();
+    env.shown_on = 1;
+    push_now(src, (src < 2) ? ring_bytes(src, len, vlan) : lan_bytes(src, len, vlan));
+    cycles(2 * beats_of(len) + 80);
+    env.shown_on = 0;
+    if (src == RING_A || src == RING_B) begin
+      expect_shown(LAN_A, src, 1, 0, RING_TO_LAN_CYCLES, what);
+      expect_shown(LAN_B, src, 1, 0, RING_TO_LAN_CYCLES, what);
+    end
+    else begin
+      expect_shown(RING_A, src, 1, 0, LAN_TO_RING_CYCLES, what);
+      expect_shown(RING_B, src, 1, 0, LAN_TO_RING_CYCLES + int'(upper), what);
+    end
+  endtask
+
+  // A ring frame that waits: a short LAN frame keeps the other ring's egress busy when the ring
+  // frame's head arrives, and has left before the ring frame ends.
+  task automatic waiting_latency(input int x, input int len);
+    localparam int BLOCKER = 96;
+    string what;
+    string blocker_what;
+    int l;
+    bit upper;
+    l = LAN_A + x;
+    upper = env.stored_beats[l] % 2;
+    what = $sformatf("%0d bytes from %s, waiting", len, port_name(x));
+    blocker_what = $sformatf("%0d bytes from %s", BLOCKER, port_name(l));
+    if (upper) blocker_what = {blocker_what, ", upper half"};
+    for (int p = 0; p < 4; p++) env.shown_cyc[p].delete();
+    env.shown_on = 1;
+    push_now(l, lan_bytes(l, BLOCKER, 0));
+
+    // start the ring frame so that the LAN frame shows at ring Y about 3 cycles after its head
+    cycles(beats_of(BLOCKER) + 27);
+    push_now(x, ring_bytes(x, len, 0));
+    cycles(2 * beats_of(len) + 80);
+    env.shown_on = 0;
+    expect_shown(x, l, 1, 0, LAN_TO_RING_CYCLES + ((x == RING_B) ? int'(upper) : 0), blocker_what);
+    expect_shown(1 - x, l, 2, 0, LAN_TO_RING_CYCLES + ((x == RING_A) ? int'(upper) : 0), blocker_what);
+    expect_shown(1 - x, x, 2, 1, WAITING_CYCLES, what);
+    expect_shown(LAN_A, x, 1, 0, WAITING_CYCLES + 1, what);
+    expect_shown(LAN_B, x, 1, 0, WAITING_CYCLES + 2, what);
+  endtask
+
   // ring to ring with no contention, then single translated frames
   task automatic run_latency();
     int lengths [8];
@@ -776,6 +852,20 @@ module thomsonite_rbx_tb;
       end
       drain();
     end
+
+    // Single frames on every buffered path, short to longest. The odd beat counts move the next
+    // frame's start between the halves of a buffer word.
+    $display("NOTE store-and-forward latency of single frames");
+    lengths = '{64, 65, 72, 200, 333, 256, 1521, 1520};
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 8; i++) stored_latency(p, lengths[i], i == 4);
+      stored_latency(p, 1528, 1);
+    end
+    lengths = '{64, 65, 200, 1528, 0, 0, 0, 0};
+    for (int x = 0; x < 2; x++) begin
+      for (int i = 0; i < 4; i++) waiting_latency(x, lengths[i]);
+    end
+    drain();
     check_counters("after single frames");
   endtask
 
