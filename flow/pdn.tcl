@@ -29,14 +29,24 @@ set metal5_drop [expr {0.01 * $supply}]
 set side_current [expr {$power_estimate / $supply / 5 / 2}]
 set metal5_per_rail [expr {$side_current * $metal5_sheet * ($die_width / 10) / (2 * $metal5_drop)}]
 
-# Centre each Metal5 strap on a rail of its own net, VSS on even row edges and VDD on odd ones,
-# so that the stacks from the rails to TopMetal1 pass no strap of the other net
+# Size Metal5 for the rails' current density too. The Metal1 rails run beside the straps and share
+# the current along the strip with them in proportion to width over sheet resistance. Straps with
+# three times the conductance of a net's rails leave the rails a quarter of it, which keeps the
+# rails near the taps under their limit.
 set row_height 3.78
-set metal5_pitch [expr {12 * $row_height}]
+set rail_width 0.44
+set metal1_sheet 0.135
+set rails_per_net [expr {round($core_height / $row_height) / 2.0}]
+set metal5_for_rails [expr {3 * $rails_per_net * $rail_width / $metal1_sheet * $metal5_sheet}]
+
+# Centre each Metal5 strap on a rail of its own net, VSS on even row edges and VDD on odd ones,
+# so that the stacks from the rails to TopMetal1 pass no strap of the other net. Straps every six
+# rows spread the current over twice as many rails as every twelve.
+set metal5_pitch [expr {6 * $row_height}]
 set metal5_count [expr {floor($core_height / $metal5_pitch)}]
-set metal5_width [expr {0.1 * ceil(10 * $metal5_per_rail / $metal5_count)}]
-set metal5_spacing [expr {5 * $row_height - $metal5_width}]
-puts "Power grid: Metal5 [format %.1f $metal5_per_rail] um per rail, $metal5_count straps of [format %.1f $metal5_width] um at [format %.2f $metal5_pitch] um"
+set metal5_width [expr {0.1 * ceil(10 * max($metal5_per_rail, $metal5_for_rails) / $metal5_count)}]
+set metal5_spacing [expr {3 * $row_height - $metal5_width}]
+puts "Power grid: Metal5 [format %.1f $metal5_per_rail] um per rail for drop, [format %.1f $metal5_for_rails] um for the rails, $metal5_count straps of [format %.1f $metal5_width] um at [format %.2f $metal5_pitch] um"
 
 # Round a place or pitch in x to twice the manufacturing grid, so that its half stays on the grid
 set x_grid [expr {2 * [ord::dbu_to_microns [$tech getManufacturingGrid]]}]
@@ -73,7 +83,7 @@ proc add_topmetal {grid} {
 # Rails on Metal1, tied up to TopMetal1. Metal5 runs parallel to the rails and has a grid of its own,
 # since the rails' channel repair stops on a parallel strap layer (PDN-0179).
 define_pdn_grid -name rails -voltage_domains CORE -starts_with GROUND
-add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid rails -layer Metal1 -width $rail_width -followpins
 add_topmetal rails
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
 

@@ -5,15 +5,17 @@ read_stage 2_3_pdn
 read_flow_constraints
 set_routing_layers -signal $signal_layers
 
-# Place the cells with the ports' buffers, timing-driven, round the read capture flops
+# Place the cells with the ports' buffers, timing-driven, round the read capture flops and the
+# port buffers held beside their pins
 set place_density 0.70
 buffer_ports -inputs -outputs
 source flow/capture.tcl
+source flow/port_buffers.tcl
 global_placement -timing_driven -density $place_density
 
-# Let legalization and repair move the capture flops again
-foreach flop $capture_flops {
-  $flop setPlacementStatus PLACED
+# Let legalization and repair move the capture flops and port buffers again
+foreach inst [concat $capture_flops $port_buffers] {
+  $inst setPlacementStatus PLACED
 }
 
 # Stitch the chains on the placed flops
