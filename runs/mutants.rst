@@ -109,3 +109,60 @@ The two survivors that change timing could be caught only if the interface speci
 the store-and-forward latency of an idle path or the MBIST entry time after the last transmit
 beat. The other three are equivalent at the ports. The whole draw therefore stays one short of
 its bar with the default seed.
+
+Store-and-forward latency
+-------------------------
+
+The specification now gives the latency of every buffered path on an idle
+block, from the last word taken to the first word shown: 29 cycles from a ring
+port to each LAN port, 31 from a LAN port to ring A, 31 or 32 to ring B by
+the half of the buffer word in which the frame starts, and 29 for a ring frame
+that waits for the other ring, with its LAN copies at 30 and 31. The figures
+were measured over single frames of 64 to 1528 bytes on every path, and
+they did not depend on length, VLAN tag or the bytes of the last beat. The
+``latency`` run now sends 9 frames of 8 to 191 beats from each port and 4
+waiting frames from each ring, with the buffer half of each frame's start
+predicted from the beats stored since the reset, and fails on any figure that
+differs. Its other checks and figures are as they were, and the run takes
+under 3 s.
+
+The reader mutant with its frame credit inverted is now caught by the
+``latency`` run. Both draws were run again on the RTL of commit 9291cb4 and the
+bench of commit bdca990 with
+``signoff run signoff/thomsonite_rbx.toml --only mutants --out
+build/signoff/mut_lat -j 4``::
+
+    all      pass  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  pass  75 % (at least 70), 15 of 20 caught (4 others proved equivalent)
+    27,all,caught,test=latency,"rtl/rbx_buffer_reader.sv:283: u_buffer_ring_a.g_reader[0].g_used.u_reader.frame_credit inverted in 'frame_credits + {1'd0, frame_credit}', in the logic of u_buffer_ring_a.g_reader[0].g_used.u_reader.frame_credits_up"
+
+============  ==============  =====================
+Run           whole draw      control draw
+============  ==============  =====================
+third         25 of 30        15 of 20 (4 proved)
+fourth        26 of 30        15 of 20 (4 proved)
+bar           26              14
+============  ==============  =====================
+
+Both draws now pass their bars. The check still reports a failure, because the
+pending list holds a row for the whole draw that nothing fails under any
+longer, and that row has to be removed before the check can pass.
+
+The four survivors of the whole draw are those argued above: the transmit
+port idle with its last beat shown, which is visible only if a MAC holds a
+last beat against the transmit rules, and the saved cut-through answers, the
+TAP length compare and the sweep-cleared flag, which are equivalent at the
+ports. The five survivors of the control draw were not worked through:
+
+- ``rbx_ctrl.sv:204``, the guard count's compare stuck at 0
+- ``rbx_ingress.sv:237``, ``take`` stuck at 1 in the ring A ingress's last-beat term
+- ``rbx_ddt.sv:349``, the LAN-side table's ``w_valid`` stuck at 0 in its load term
+- ``rbx_egress.sv:182``, ring B's ``~flush`` stuck at 1 in the grant
+- ``rbx_regs.sv:233``, ``core_fresh`` stuck at 1
+
+The bench and coverage checks pass on the same bench (``--only
+bench,coverage --out build/signoff/bench_lat``), with all twelve runs passing,
+98.985% of lines (2,439 of 2,464) and 97.003% of branches (971 of 1,001).
+The bench does not check the 30 cycles that a waiting frame and its copies
+take before any frame from that ring has cut through after a reset, or the
+figures after MBIST.
