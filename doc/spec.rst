@@ -1011,6 +1011,14 @@ westmost. The 152 pins of a port are spread evenly over its buffer's span,
 9.7 um apart. The west edge carries 148 pins in the order of the port tables
 of the interface specification.
 
+Every port has a buffer, placed in the first four rows inside the core beside
+its pin and held there through global placement. The placer puts ring B's
+transmit registers near the centre, between ring A's cut-through path and the
+buffers that they read. Left free, their port buffers gathered by the centre
+tap and drove 2 mm wires from a few rows, and the current of those rows crowded
+the Metal1 rails. Held at the pins, the long wires are repeated inside the
+core, and the pins see the same buffer on every port.
+
 Routing layers
 --------------
 
@@ -1098,9 +1106,11 @@ Metal5 straps
 
 Because TopMetal1 runs north-south, the current along the strip flows in
 Metal5 and the Metal1 rails, over up to W/10 = 563.95 um either side of a
-tap. Static drop, not current density, sets the Metal5 width. The estimate
-below takes an estimated peak power of 270 mW at 1.20 V, spread evenly along
-the strip, and neglects the Metal1 rails.
+tap. Two conditions size the Metal5 straps, and the current density of the
+rails sets them.
+
+Static drop gives the first. The estimate takes a peak power of 270 mW at
+1.20 V, spread evenly along the strip.
 
 * Each rail carries 270 mW / 1.20 V = 225 mA, so each tap feeds 45 mA, 22.5 mA
   each way.
@@ -1110,19 +1120,30 @@ the strip, and neglects the Metal1 rails.
 * Of the 19.2 mV limit, 1.0% of the supply (12 mV) is given to Metal5 and the
   rest to vias, rails and TopMetal1. Then S = 22.5 mA x 0.103 ohm x 563.95 um
   / (2 x 12 mV) = 54.5 um per rail.
-* Straps every 12 rows (45.36 um) fit 30 whole pitches in the 1394.82 um core
-  height, so each strap is 54.5 / 30 um rounded up to 0.1 um, which is 1.9 um.
-  The grid draws 31 straps per rail, one more than the pitches, so a rail has
-  58.9 um. The two rails take 117.8 um of the core height, 8% of Metal5's
-  tracks.
 
-This width is an estimate, to be checked by the drop analysis of each layout.
-At that width the Metal5 current density near a tap is 22.5 mA / 58.9 um =
-0.38 mA/um, well under the 1.12 mA/um limit. A tap carries 56 mA at 1.25 times
-peak, which needs 5.4 um of TopMetal1 at the 70% limit and at least 58
-TopVia1 cuts, both well inside a 10 um tap. If the measured power needs much
-more Metal5, TopMetal1 is turned east-west by script, with Metal4 straps down
-to the rails.
+The rails give the second. They run beside the straps, so the current along
+the strip divides between them in proportion to width over sheet resistance.
+A net has 184.5 rails of 0.44 um on Metal1 (0.135 ohm per square), which
+conduct as much as 185.8 / 3 um of Metal5. Where Metal5 conducted about as
+much as the rails, the first drop analysis found rails near the taps at 0.979
+mA/um, 140% of their limit at 1.25 times the workload. The straps are therefore
+given three times the rails' conductance, which leaves the rails a quarter of
+the current along the strip.
+
+* S = 3 x 184.5 x 0.44 um / 0.135 x 0.103 = 185.8 um per rail, which exceeds
+  the 54.5 um that drop needs.
+* Straps every six rows (22.68 um) fit 61 whole pitches in the 1394.82 um core
+  height, so each strap is 185.8 / 61 um rounded up to 0.1 um, which is 3.1 um.
+  The two rails take 2 x 61 x 3.1 = 378 um of the core height, 27% of
+  Metal5's tracks.
+
+Each strap is centred on a rail of its own net, VSS on even row edges and VDD
+on odd ones, so that the stacks from the rails to TopMetal1 pass no strap of
+the other net. The drop analysis of each layout checks the estimate, and the
+project's current-density check judges every grid wire and via (see the run
+records). A tap carries 56 mA at 1.25 times peak, which needs 5.4 um of
+TopMetal1 at the 70% limit and at least 58 TopVia1 cuts, both well inside a
+10 um tap.
 
 Clocks and modes
 ================
