@@ -56,7 +56,11 @@ module rbx_tb_sink
     bit next_in_frame;
     bytes_t frame;
     p = int'(port);
-    if (env != null && checks_on) begin
+
+    // Skip the first edge. The core reset is low from time zero, so a simulation gives the reset
+    // synchronizers no falling edge, and a netlist started at random shows its random outputs
+    // until this edge clears them.
+    if (env != null && checks_on && env.cyc > 0) begin
       take = (tvalid === 1'b1) && tready;
 
       // a shown beat stays until it is taken, unless a core reset withdraws it
