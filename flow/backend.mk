@@ -9,6 +9,10 @@ VIEWS := $(BUILD_DIR)/views
 CORNERS := slow typical fast
 PICTURE := doc/layout.png
 
+# Jobs of the sign-off command. At the default of one a core, its DRC, LVS and drop analysis of
+# this block together outgrew 47 GB.
+SIGNOFF_JOBS ?= 8
+
 # Checks of the project's own that sign-off runs after the command
 PROJECT_CHECKS ?= check-floorplan checks
 
@@ -70,6 +74,6 @@ $(PICTURE): $(BUILD_DIR)/final.odb $(call stamped,flow/picture.tcl) | $(LOGS)
 # so that make -n only prints it.
 signoff: | $(LOGS)
 	$(MAKE) -B gds views picture
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS); echo $$? > $(LOGS)/checks.status
 	test "$$(cat $(LOGS)/signoff.status)" = 0 && test "$$(cat $(LOGS)/checks.status)" = 0
