@@ -26,8 +26,9 @@ with make once ``scripts/checks.mk`` is included, and each writes its log to
    * - ``check-em``
      - ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the sign-off run,
        and the final DEF
-     - Fails on the first drop analysis, with Metal1 over its limit; passes
-       and fails on the cases in ``tests/cases/em``
+     - Failed on the first drop analysis, with Metal1 over its limit; passes
+       on the layout of commit fc2d034 (rails at 85% at most); passes and
+       fails on the cases in ``tests/cases/em``
    * - ``check-clock-slew``
      - the final layout and the sign-off parasitics of each corner
      - Passes: the constraints set no clock-path limit
@@ -407,3 +408,27 @@ single cut, Via1 to Via3 and TopVia1 would still pass (0.13 and 0.59 mA/cut
 at most) and only Via4 would not (0.94 mA/cut). The wiring inside the SRAMs
 and the standard cells is seen only where the analysis puts segments on
 their pins. TopMetal2 and TopVia2 carry no grid and have no rows.
+
+Grid current density after the grid change
+==========================================
+
+The grid now has Metal5 straps every six rows, 3.1 um wide, and the port buffers are held beside
+their pins (``grid_density_layout.rst``). The check also changed: rows on a standard cell's own
+supply pin are printed but no longer counted, because the solver's bypass through the cell's
+pin node, described above, is not a current in the layout, and the rail rows beside each cell
+are judged as before. It ran in ``make signoff`` from a clean checkout of commit 2d56afc, on the
+drop analysis of that run's sign-off command (212 mW, drop 0.40% on VDD and 0.32% on VSS):
+
+::
+
+    EM: VDD Metal1    rail       433251 rows  worst  0.572 of  0.700 mA/um   81.7%  0 over
+    EM: VSS Metal1    rail       418887 rows  worst  0.593 of  0.700 mA/um   84.7%  0 over
+    EM: VSS Metal4    macro pin    5064 rows  worst  0.393 of  1.400 mA/um   28.0%  0 over
+    EM: VSS Metal5    strap       18380 rows  worst  0.290 of  1.400 mA/um   20.7%  0 over
+    EM: VSS TopVia1   via array   10669 rows  worst  0.088 of  0.980 mA/cut   8.9%  0 over
+    EM: VSS Metal1    cell pin   451074 rows  worst  0.854 of  0.700 mA/um  122.0%  not judged
+    EM: PASS
+
+Every grid layer passes, the rails with 15% to spare. The cell-pin figure is left in the output
+so that a change in the solver's model shows.
+

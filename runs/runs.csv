@@ -26,3 +26,15 @@ grid_fix,grt,-1.907,-2.910,0.035,0,,5335957
 grid_fix,route,-0.847,,0.013,0,0,
 grid_fix,final,0.058,0.000,0.096,0,0,5344859
 signoff_first,signoff,0.075,0.000,0.074,0,0,5344859
+signoff_second,signoff,0.075,0.000,0.074,0,0,5344859
+grid_a_6um,grt,-2.704,-6.795,-0.087,,,
+grid_a_6um,final,-0.076,-0.116,0.103,,0,
+grid_b_3um_6rows,grt,-3.655,-6.352,-0.038,,,
+grid_b_3um_6rows,final,0.027,0.000,0.102,,0,
+grid_c_port_buffers,grt,-0.062,-1.094,-0.245,,,
+grid_c_port_buffers,final,0.037,0.000,0.089,,0,
+grid_density,place,0.314,0.000,-0.636,,,5142174
+grid_density,cts,0.021,0.000,0.050,,,5279366
+grid_density,grt,-0.000,-0.000,-0.041,0,,5324459
+grid_density,final,-0.002,-0.002,0.084,0,0,5330418
+grid_density,signoff,0.033,0.000,0.063,0,0,5330418
