@@ -38,3 +38,4 @@ grid_density,cts,0.021,0.000,0.050,,,5279366
 grid_density,grt,-0.000,-0.000,-0.041,0,,5324459
 grid_density,final,-0.002,-0.002,0.084,0,0,5330418
 grid_density,signoff,0.033,0.000,0.063,0,0,5330418
+signoff_third,signoff,0.033,0.000,0.063,0,0,5330418
