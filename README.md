@@ -13,33 +13,38 @@ strip.
 
 ![Layout of the routed block](doc/layout.png)
 
-The picture shows the routed layout of commit fccbd1b: the four 2x2 buffer blocks, ring buffers
-to the north and LAN buffers to the south, and the two table pairs in the centre column.
+The picture shows the routed layout of commit fc2d034, which later commits rebuild to the same
+bits: the four 2x2 buffer blocks, ring buffers to the north and LAN buffers to the south, and the
+two table pairs in the centre column.
 
 ## Targets and results
 
-Figures come from the layout of commit fccbd1b (RTL of commit 9291cb4), recorded in
-[runs/grid_fix_layout.rst](runs/grid_fix_layout.rst), and from the sign-off run on it recorded in
-[runs/signoff_first.rst](runs/signoff_first.rst), unless the row names another run. Bench figures come from
-the sign-off command's bench check in that run.
+Figures come from `make signoff` run from a clean checkout of commit 2d56afc and from the whole
+sign-off run repeated on that build, recorded in [runs/signoff_third.rst](runs/signoff_third.rst),
+unless the row names another run. The layout is recorded in
+[runs/grid_density_layout.rst](runs/grid_density_layout.rst). Bench figures come from the sign-off
+command's bench check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.075 ns | sign-off `slack` |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.074 ns | sign-off `slack` |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.033 ns | sign-off `slack` |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.063 ns | sign-off `slack` |
 | Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` |
 | Transmit occupancy under the peak workload, lowest port | at least 99% | 100% | bench run `workload` |
 | Utilization of the area left by macros and 20 um halos | 62% | 62.0% | `make check-floorplan` |
 | Outline | 4:1 | 5639.52 x 1409.94 um, 4.000:1 | `make check-floorplan` |
-| Static IR drop per rail at peak (2% at 1.25 x peak) | 1.6% | 0.53% (VSS), 0.52% (VDD) | sign-off `ir` |
-| Grid current density at 1.25 x peak | 70% of the LEF limit | over on Metal1 rails: 0.979 mA/um against 0.70 (open) | `make check-em`, [runs/checks.rst](runs/checks.rst) |
-| Power at the typical corner, workload run | none (the plan estimated 270 mW) | 209 mW | sign-off `power` |
+| Static IR drop per rail at peak (2% at 1.25 x peak) | 1.6% | 0.40% (VDD), 0.32% (VSS) | sign-off `ir` |
+| Grid current density at 1.25 x peak | 70% of the LEF limit | 85% of it at most (Metal1 rails, VSS) | `make check-em`, [runs/checks.rst](runs/checks.rst) |
+| Power at the typical corner, workload run | none (the plan estimated 270 mW) | 212 mW | sign-off `power` |
 | Synthesized cells | about 100,000 | 120,909 | [runs/trial_synthesis.rst](runs/trial_synthesis.rst) |
-| Router DRC markers | 0 | 0 | layout of commit fccbd1b |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
+| Line and branch coverage | 90% each | 99.0%, 97.0% | sign-off `coverage` |
+| Router DRC markers | 0 | 0 | final layout |
 
 ## What is closed and what is open
 
-The design is **not signed off**: no run has given `SIGNOFF PASS` yet.
+The design is **not signed off**: no run has given `SIGNOFF PASS` yet, because no whole run has
+let the kit's maximal DRC rule set finish (see below).
 
 Closed:
 
@@ -48,32 +53,47 @@ Closed:
   (`make model`), and their findings are rules of the specification and cases of the table's
   unit testbench.
 - The whole RTL at full size passes all twelve runs of the top-level testbench under Verilator
-  and under the four-state simulator, with 98.9% line and 96.9% branch coverage. The first
-  synthesis gave 142,150 cells without the tables; after the clock-gating and sizing work the
-  complete RTL gives 120,909 cells at two table ways, the count nearest the planned 100,000
-  ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
+  and under the four-state simulator, and the gate-level runs of the synthesized and final
+  netlists. The specification now gives the store-and-forward latency of every buffered path,
+  and the latency run checks it, which brought the mutant check to 26 of 30
+  ([runs/mutants.rst](runs/mutants.rst)).
 - The RTL is frozen at commit 9291cb4, and the outline is fixed from it: 5639.52 x 1409.94 um,
   die_area_um2 7,951,385 (see the specification, section RTL freeze).
-- The layout goes from synthesis to GDS and the hand-off views in one make call. In the first
-  whole sign-off run every finished check passed but the structure check, whose misses are
-  intended and are now listed: timing in all three modes at every corner, electrical limits,
-  clocks, constraints, crossings, equivalence, gate-level simulation, routing, antennas, the
-  grid, drop, power, LVS and the kit's main DRC deck.
-- The project's own checks pass: floorplan and scan targets, scan shift through all 16 chains,
-  the four-state reset check on the RTL and the final netlist, and the clock-path slew check
-  (no clock-path slew limit is set). The last netlist is proved equal to the RTL.
+- The grid's Metal5 is now sized for the rails' current density as well as for drop, and every
+  port buffer is held beside its pin; every grid wire and via is under 70% of the LEF limit at
+  1.25 times the workload ([runs/grid_density_layout.rst](runs/grid_density_layout.rst)).
+- `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, and
+  its project checks all pass. In the sign-off runs on that build every check that finished
+  passed: timing in all three modes at every corner,
+  electrical limits, clocks, constraints, exceptions, crossings, structure, equivalence, the RTL
+  check, gate-level simulation, bench, coverage, mutants, placement, macros, the grid, routing,
+  antennas, parasitics, power, drop and LVS ([runs/signoff_third.rst](runs/signoff_third.rst)).
+- The RTL check passes with the tables' slot arrays and the lookup opcodes listed under
+  `[[retimed]]`: synthesis names their bits in a way that the check cannot pair with the RTL,
+  so 2% of its compare points rest on random cycles, and `make equiv` proves them
+  ([runs/signoff_second.rst](runs/signoff_second.rst)).
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure):
+Open:
 
-- Mutants: 25 of 30 caught, against 26 ([runs/mutants.rst](runs/mutants.rst)).
-- Grid current density: Metal1 rails near the centre tap and the west end exceed 70% of the
-  LEF limit at 1.25 times peak current ([runs/checks.rst](runs/checks.rst)).
-- The kit's extra DRC rule sets and the sign-off command's `rtl` check had not finished in the
-  first whole run, so their verdicts are unknown.
-- `make signoff` has not yet been run from a clean checkout in one go; its stages and the
-  sign-off command were each run on the same commits.
-- The clock tree's skew is 380 ps, over the 300 ps that the tree builder was given, though the
-  sign-off clock checks pass.
+- DRC: on the layout before the grid change the kit's main deck and extra rule sets 1 to 5
+  were clean, but the maximal rule set (181 rules on one core) has not finished in any run; the
+  longest ran 1 h 48 min. On the current layout the back-end and well rules and extra sets 1, 2,
+  4 and 5 are clean, and the whole run was stopped with the front-end deck, the latch-up set and
+  the maximal set unfinished (see [runs/signoff_third.rst](runs/signoff_third.rst)). So no run has been a whole
+  sign-off yet.
+- `make signoff` ran in one go from a clean checkout through the layout and the project's
+  checks, but its sign-off command was killed for memory; the command was repeated on the same
+  build. The make target now limits the command to eight jobs, which that repeat used.
+- CI was not run again from a clean clone in this session; each of its parts was run on the
+  current commits (function checks, the flow, the layout checks, equivalence, scan and reset).
+- The lock check reads N/A in a clone that has no locked limits beside it; it passed in the
+  working tree.
+- The clock tree's register skew was 380 ps on the first layout, over the 300 ps that the tree
+  builder was given, and was not measured again on this one; the sign-off clock checks pass.
+- Found by a probe, outside the required workload: with ring A at line rate with 1528-byte
+  frames, the 240-beat lag rule of the specification drops about every other frame to the
+  LANs, and LAN A then idles about half the time. The block does what the specification says,
+  but the rule may be too tight for such traffic.
 
 ## Building and testing
 
