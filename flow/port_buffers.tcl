@@ -6,14 +6,17 @@
 # crowds the Metal1 rails. Held at the pin, the long wire is repeated inside the core instead.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set site_width 0.48
-set row_height 3.78
+# Site and row sizes come from the rows that the floorplan made
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set row_count [expr {round(($core_y1 - $core_y0) / $row_height)}]
 set port_buffers {}
+set unplaced {}
 
 # Collect each port buffer with its pin
 set wanted {}
@@ -73,6 +76,7 @@ foreach item [lsort -real -index 1 $wanted] {
     set placed [take_site $row $x $width]
   }
   if {!$placed} {
+    lappend unplaced [$inst getName]
     continue
   }
   set y [expr {$core_y0 + $row * $row_height}]
@@ -82,3 +86,7 @@ foreach item [lsort -real -index 1 $wanted] {
   lappend port_buffers $inst
 }
 puts "Port buffers: [llength $port_buffers] of [llength $wanted] held beside their pins"
+# A buffer left free would be pulled away from its pin again: stop rather than go on without it
+if {[llength $unplaced] > 0} {
+  error "no free site beside the pin for [llength $unplaced] port buffers: [lrange $unplaced 0 9]"
+}
