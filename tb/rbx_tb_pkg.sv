@@ -479,6 +479,7 @@ package rbx_tb_pkg;
     bit mbist_pending;
     bit mbist_closed;
     int mbist_exits;
+    int mbist_exit_cyc;
 
     // reference table and scoreboard
     KeyState keys[key_t];
@@ -534,6 +535,7 @@ package rbx_tb_pkg;
       mbist_pending = 0;
       mbist_closed = 0;
       mbist_exits = 0;
+      mbist_exit_cyc = 0;
       window_start = 0;
       window_end = 0;
       latency_on = 0;
@@ -1028,6 +1030,7 @@ package rbx_tb_pkg;
         mbist_closed = 0;
         rx_block_cyc = 1 << 30;
         mbist_exits++;
+        mbist_exit_cyc = cyc;
         for (int q = 0; q < 4; q++) stored_beats[q] = 0;
         kill_pending();
         keys.delete();

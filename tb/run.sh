@@ -3,14 +3,22 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb
+# RBX_RTL names a copy of rtl/ and RBX_BUILD another build directory, for trying a changed design
+build=${RBX_BUILD:-build/tb}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
 # sources and runs as the design description lists them
 mapfile -t rtl < <(jq -r '.files[]' design.json)
+if [ -n "${RBX_RTL:-}" ]; then
+  rtl=("${rtl[@]/#rtl\//$RBX_RTL/}")
+fi
 mapfile -t bench < <(jq -r '.bench.files[]' design.json)
 mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
+# RBX_RUNS keeps only the runs whose plusargs match this pattern
+if [ -n "${RBX_RUNS:-}" ]; then
+  mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E -- "$RBX_RUNS")
+fi
 period=$(jq -r '.clocks[0].period_ns' design.json)
 top=$(jq -r '.bench.top' design.json)
 

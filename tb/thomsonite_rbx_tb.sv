@@ -618,6 +618,11 @@ module thomsonite_rbx_tb;
   // the results, and after that BUSY covers only the guard cycles and the table clear
   localparam int DONE_BUSY_CYCLES = 400;
 
+  // After MBIST_DONE rises the datapath clear (4 cycles), the guard (8) and the table clear (256)
+  // come before the ports reopen. The bench allows 16 cycles more for the control unit's own guard
+  // after the March test and the registers on its inputs.
+  localparam int DONE_OPEN_CYCLES = 4 + 8 + 256 + 16;
+
   typedef struct {
     bit cleared;
     int done_busy_since;
@@ -644,33 +649,50 @@ module thomsonite_rbx_tb;
   endfunction
 
   // wait for MBIST to end through the status register
+  // Once the March test runs, STATUS is read back to back, so that the rise of MBIST_DONE is
+  // bracketed closely enough to time the ports' reopening from it.
   task automatic wait_mbist_register(input string how, input int limit, input logic [FAIL_BITS-1:0] expected);
     logic [31:0] status;
     logic [31:0] fails;
-    int polls;
-    int open_busy;
+    int begin_cyc;
+    int poll_start;
+    int open_busy_since;
+    int done_low_start;
+    int done_high_end;
     bit busy_seen;
     string seen;
     mbist_watch_t watch;
-    polls = 0;
+    begin_cyc = env.cyc;
     busy_seen = 0;
-    open_busy = 0;
+    open_busy_since = -1;
+    done_low_start = -1;
+    done_high_end = -1;
     watch.cleared = 0;
     watch.done_busy_since = -1;
     do begin
-      cycles(200);
+      cycles(watch.cleared ? 0 : 200);
+      poll_start = env.cyc;
       reg_read(REG_STATUS, status);
+      if (!status[3]) done_low_start = poll_start;
+      if (status[3] && watch.cleared && done_high_end < 0) done_high_end = env.cyc;
       if (status[2]) busy_seen = 1;
       if (status[3]) reg_read(REG_MBIST_FAIL, fails);
       mbist_poll(how, watch, status[2], status[3], status[4], fails[FAIL_BITS-1:0], expected);
 
       // ports close at the next frame boundary, so they may still show open at one poll
-      open_busy = (status[2] && status[0]) ? open_busy + 1 : 0;
-      if (open_busy == 2) env.error($sformatf("%s: STATUS shows PORTS_OPEN with MBIST_BUSY over 200 cycles (%08h)", how, status));
-      polls++;
-    end while ((status[2] || !status[3]) && polls < limit);
-    if (polls >= limit) begin
-      env.error($sformatf("%s: MBIST not done after %0d polls (STATUS %08h)", how, polls, status));
+      if (!(status[2] && status[0])) begin
+        open_busy_since = -1;
+      end
+      else if (open_busy_since < 0) begin
+        open_busy_since = poll_start;
+      end
+      else if (env.cyc - open_busy_since > 200) begin
+        env.error($sformatf("%s: STATUS shows PORTS_OPEN with MBIST_BUSY over 200 cycles (%08h)", how, status));
+        open_busy_since = poll_start;
+      end
+    end while ((status[2] || !status[3]) && env.cyc - begin_cyc < 200 * limit);
+    if (status[2] || !status[3]) begin
+      env.error($sformatf("%s: MBIST not done after %0d cycles (STATUS %08h)", how, env.cyc - begin_cyc, status));
       return;
     end
     if (!watch.cleared) env.error($sformatf("%s: MBIST_DONE never fell while the March test ran", how));
@@ -678,6 +700,21 @@ module thomsonite_rbx_tb;
     check_fail_register(how, expected, fails);
     seen = busy_seen ? "seen" : "not seen between polls";
     $display("NOTE %s: MBIST done, STATUS %08h, MBIST_FAIL %08h, busy %s", how, status, fails, seen);
+
+    // time the reopening from the rise of MBIST_DONE, which came after the last poll that showed
+    // it low and no later than the end of the first that showed it high
+    wait_ports_open();
+    if (done_high_end < 0 || done_low_start < 0) begin
+      env.error($sformatf("%s: the rise of MBIST_DONE was not seen between two polls", how));
+    end
+    else begin
+      $display("NOTE %s: ports reopen %0d to %0d cycles after MBIST_DONE rises", how,
+               env.mbist_exit_cyc - done_high_end, env.mbist_exit_cyc - done_low_start);
+      if (env.mbist_exit_cyc - done_high_end > DONE_OPEN_CYCLES) begin
+        env.error($sformatf("%s: ports reopen at least %0d cycles after MBIST_DONE rises, more than %0d", how,
+                            env.mbist_exit_cyc - done_high_end, DONE_OPEN_CYCLES));
+      end
+    end
   endtask
 
   // finish with a verdict as the last line
@@ -963,6 +1000,55 @@ module thomsonite_rbx_tb;
     end
     drain();
     env.lan_must = 1;
+
+    // A ring frame's cross-insert and a LAN A commit of a new key in the same LAN-side set, both
+    // waiting while a LAN B lookup takes the table SRAM. The cross-insert is written first, so
+    // the next insert into the set overwrites its entry and keeps the LAN A key. The LAN B
+    // frame is moved by a cycle either way to cover a one-cycle change in the block's timing.
+    $display("NOTE a cross-insert and a LAN commit waiting together in one LAN-side set");
+    for (int shift = -1; shift <= 1; shift++) begin
+      bytes_t crossed;
+      bytes_t committed;
+      key_t key;
+      int t;
+      set_lo = 40 + 2 * (shift + 1);
+      set_hi = set_lo;
+      crossed = ring_bytes(RING_A, 64, 0);
+      committed = lan_bytes(LAN_A, 64, 0);
+      set_lo = set_lo + 1;
+      set_hi = set_lo;
+      f = lan_bytes(LAN_B, 64, 0);
+      base = env.cyc + 20;
+      push_at(LAN_A, committed, base);
+      push_at(RING_A, crossed, base + 2);
+      push_at(LAN_B, f, base + 7 + shift);
+      cycles(300);
+
+      // insert new keys into the set's other ways, so that the cross-insert's entry goes
+      set_lo = set_lo - 1;
+      set_hi = set_lo;
+      for (int i = 0; i < TABLE_WAYS - 1; i++) begin
+        push_now(RING_A, ring_bytes(RING_A, 64, 0));
+        cycles(300);
+      end
+
+      // the model keeps every key, so forget the one that the table no longer holds
+      void'(hsr_key(crossed, key));
+      env.keys.delete(key);
+
+      // the LAN B copy of the LAN A frame is still a duplicate, and a LAN frame with the
+      // cross-inserted key is new
+      push_now(LAN_B, other_lan_copy(committed));
+      cycles(300);
+      t = (get16(crossed, 12) == 16'h8100) ? 16 : 12;
+      g = build_prp(get48(crossed, 0), get48(crossed, 6), 0, 16'd0, 4'hA, get16(crossed, t + 4), 16'h0800,
+                    crossed.size(), 55 + shift);
+      push_now(LAN_A, g);
+      cycles(300);
+    end
+    set_lo = 0;
+    set_hi = 255;
+    drain();
     check_counters("after duplicates");
   endtask
 
