@@ -166,3 +166,95 @@ bench,coverage --out build/signoff/bench_lat``), with all twelve runs passing,
 The bench does not check the 30 cycles that a waiting frame and its copies
 take before any frame from that ring has cut through after a reset, or the
 figures after MBIST.
+
+Control survivors
+-----------------
+
+The five survivors of the control draw were then worked through in the same
+way, each tried by hand on a copy of the RTL with ``RBX_RTL`` (see the
+testbench README). Two gained a test and three change nothing at the ports
+under the interface rules.
+
+The guard count's compare stuck at 0 (``rbx_ctrl.sv:204``) leaves the count
+running out of the guard after the March test, so the datapath clear lasts 28
+cycles instead of 4 and the ports reopen 24 cycles late (307 cycles after
+MBIST_DONE rises instead of 283). The ``mbist`` run now reads STATUS back to
+back while the March test runs, so that two reads 12 cycles apart bracket the
+rise of MBIST_DONE. After each register start it fails if the ports reopen
+more than 284 cycles after the end of the first read that shows MBIST_DONE.
+That bound is the clear, guard and table clear of the specification's MBIST
+steps (268 cycles) and 16 cycles that the bench allows for the control unit's
+own guard and registers. The measured figure is 273 and 275 on the design and
+297 and 299 with the mutant.
+
+The LAN-side table's write register reloaded while it waits
+(``rbx_ddt.sv:349``) lets a commit write jump ahead of a cross-insert that is
+already waiting, against the table's write order (cross-insert first, then a
+commit), so two new keys of one set land in the opposite ways. The
+``duplicates`` run now times a ring A frame, a LAN A frame of the same set and
+a LAN B frame so that the cross-insert and the LAN A commit wait together
+while the LAN B lookup takes the SRAM, with the LAN B frame moved by one cycle
+either way. One more insert into the set then overwrites the older entry. A
+LAN B copy of the LAN A frame must be discarded, and a LAN frame with the ring
+frame's key must reach both rings. With the mutant the copy is sent to both
+rings again and the LAN RX_DUP counters come one short.
+
+Both checks were seen to fail on their mutant and pass on the design. The
+mutant check was run again with ``signoff run signoff/thomsonite_rbx.toml
+--only mutants --out build/signoff/mut3_1 -j 2``::
+
+    all      pass  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  pass  85 % (at least 70), 17 of 20 caught (4 others proved equivalent)
+    93,control,caught,test=mbist,"rtl/rbx_ctrl.sv:204: the case match for 'if (count == 5'(GUARD_CYCLES - 1)) begin' stuck at 0, in the logic of u_ctrl.count"
+    99,control,caught,test=duplicates,"rtl/rbx_ddt.sv:349: u_ddt_lan.w_valid stuck at 0 in '~w_valid', in the logic of u_ddt_lan.w_load"
+
+============  ==============  =====================
+Run           whole draw      control draw
+============  ==============  =====================
+fourth        26 of 30        15 of 20 (4 proved)
+fifth         26 of 30        17 of 20 (4 proved)
+bar           26              14
+============  ==============  =====================
+
+The bench and coverage checks pass on the same bench (``--only
+bench,coverage --out build/signoff/bench3_1``), with all twelve runs passing
+in 21.6 s of simulation, 98.985% of lines (2,439 of 2,464) and 97.003% of
+branches (971 of 1,001). The bench figures are unchanged (line rate 100%,
+pass-through 10 cycles).
+
+The three control survivors that remain are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Survivor
+     - Difference at the ports
+   * - ``take`` stuck at 1 in ring A's last-beat term (``rbx_ingress.sv:237``)
+     - None. ``r_last`` is then also set in a cycle with ``rx_tlast`` and no
+       beat taken, but every reader qualifies it with a valid: the last-beat
+       clock gate, the verdict and abort terms, the buffer writer's frame end
+       and frame flag, and the cut-through path, whose output only reads the
+       last flag of a valid delay stage.
+   * - Ring B's grant without ``~flush`` (``rbx_egress.sv:182``)
+     - None. Flush is high only from ``rst_req`` to the core reset and during
+       the clear after MBIST. In the first case the same flush keeps the
+       egress's ``ct_pending`` and ``ct_run`` clear, so a granted frame never
+       reaches the port, and all that the grant changes in the cut-through
+       path and ring A's ingress is reset 8 cycles later, before any port or
+       counter sees it. In the second, ``close_req`` is still high and blocks
+       the grant.
+   * - ``core_fresh`` stuck at 1 (``rbx_regs.sv:233``)
+     - Only for a core reset shorter than its minimum. The register side's
+       ready then follows ``rst_req`` alone, which differs only if
+       ``rst_req`` falls before the core reset is asserted 8 cycles after it
+       rises, that is with ``rst_n`` low for 7 ``clk`` cycles or fewer. The
+       specification's Resets section asks for 8.
+
+The MBIST exit bound rests on an allowance of the bench's own, because the
+interface specification gives no bound for the reopening after MBIST, and
+the design's 283 cycles include a second 8-cycle guard after MBIST_DONE that
+the specification's MBIST steps put before it. The write order test depends
+on the block's fixed timing on an idle block. If that timing moved by more
+than one cycle, the two writes would no longer wait together and the test
+would pass without testing the order.
