@@ -40,3 +40,4 @@ grid_density,final,-0.002,-0.002,0.084,0,0,5330418
 grid_density,signoff,0.033,0.000,0.063,0,0,5330418
 signoff_third,signoff,0.033,0.000,0.063,0,0,5330418
 signoff_fourth,signoff,0.033,0.000,0.063,0,0,5330418
+signoff_record,signoff,0.033,0.000,0.063,0,0,5330418

@@ -53,3 +53,26 @@ The clock tree of this build reports for ``clk``::
     [INFO CTS-0901]  Latency 1876.5 - 2178.8 ps, skew 302.3 ps, largest slew at a register 119.3 ps, wire 1179428 um
 
 so the register skew is 302 ps against the 300 ps that the tree builder was given.
+
+Whole run that recorded the figures
+-----------------------------------
+
+``signoff run signoff/thomsonite_rbx.toml -j 8 --record`` then ran on commit 6fa8334, in the
+working tree beside the locked limits, on a build whose synthesized netlist and final DEF are
+bit for bit those above (placement rebuilt after the port-buffer script's change, with the same
+DEF). The bench is that of commit 5962c46, which adds the reopening check to the ``mbist`` run
+and the write-order check to the ``duplicates`` run. The run wrote its figures to
+``runs/signoff.csv``, which later runs' ``record`` check holds them to, and ended in 2 h 33 min::
+
+    PASS  drc          3 of 3 items passed, 9199 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS thomsonite_rbx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check gave the figures of the run above (setup +0.033 ns, hold +0.063 ns, 212 mW, the
+same 18 recorded figures). The mutant check caught 26 of 30 and 17 of 20 with the new bench, and
+all DRC rule sets were again clean, the maximal set last. The run's largest memory use left
+4.4 GB of the machine's 47 GB free while the router's checker, LVS and four DRC sets ran side by
+side, so a whole run must have the machine to itself.
