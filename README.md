@@ -19,9 +19,10 @@ two table pairs in the centre column.
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout of commit 2d56afc and from the whole
-sign-off run repeated on that build, recorded in [runs/signoff_third.rst](runs/signoff_third.rst),
-unless the row names another run. The layout is recorded in
+Figures come from the whole sign-off run that recorded `runs/signoff.csv`, on commit 6fa8334,
+whose synthesized netlist and final DEF are bit for bit those that `make signoff` rebuilt from a
+clean checkout of commit 77136e6. Both runs are recorded in
+[runs/signoff_fourth.rst](runs/signoff_fourth.rst). Rows that name another run come from it. The layout is recorded in
 [runs/grid_density_layout.rst](runs/grid_density_layout.rst). Bench figures come from the sign-off
 command's bench check.
 
@@ -37,14 +38,16 @@ command's bench check.
 | Grid current density at 1.25 x peak | 70% of the LEF limit | 85% of it at most (Metal1 rails, VSS) | `make check-em`, [runs/checks.rst](runs/checks.rst) |
 | Power at the typical corner, workload run | none (the plan estimated 270 mW) | 212 mW | sign-off `power` |
 | Synthesized cells | about 100,000 | 120,909 | [runs/trial_synthesis.rst](runs/trial_synthesis.rst) |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
 | Line and branch coverage | 90% each | 99.0%, 97.0% | sign-off `coverage` |
 | Router DRC markers | 0 | 0 | final layout |
+| DRC markers, the kit's deck with every extra rule set | 0 | 0 | sign-off `drc` |
+| LVS against the database | clean | 11 of 11 items | sign-off `lvs` |
 
 ## What is closed and what is open
 
-The design is **not signed off**: no run has given `SIGNOFF PASS` yet, because no whole run has
-let the kit's maximal DRC rule set finish (see below).
+The design is **signed off**: the whole sign-off run on commit 6fa8334, with every mode, corner
+and DRC rule set, gave `SIGNOFF PASS` ([runs/signoff_fourth.rst](runs/signoff_fourth.rst)).
 
 Closed:
 
@@ -54,20 +57,19 @@ Closed:
   unit testbench.
 - The whole RTL at full size passes all twelve runs of the top-level testbench under Verilator
   and under the four-state simulator, and the gate-level runs of the synthesized and final
-  netlists. The specification now gives the store-and-forward latency of every buffered path,
-  and the latency run checks it, which brought the mutant check to 26 of 30
-  ([runs/mutants.rst](runs/mutants.rst)).
+  netlists. The mutant check catches 26 of 30 and 17 of 20; the seven survivors are argued in
+  [runs/mutants.rst](runs/mutants.rst).
 - The RTL is frozen at commit 9291cb4, and the outline is fixed from it: 5639.52 x 1409.94 um,
   die_area_um2 7,951,385 (see the specification, section RTL freeze).
-- The grid's Metal5 is now sized for the rails' current density as well as for drop, and every
+- The grid's Metal5 is sized for the rails' current density as well as for drop, and every
   port buffer is held beside its pin; every grid wire and via is under 70% of the LEF limit at
   1.25 times the workload ([runs/grid_density_layout.rst](runs/grid_density_layout.rst)).
-- `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, and
-  its project checks all pass. In the sign-off runs on that build every check that finished
-  passed: timing in all three modes at every corner,
-  electrical limits, clocks, constraints, exceptions, crossings, structure, equivalence, the RTL
-  check, gate-level simulation, bench, coverage, mutants, placement, macros, the grid, routing,
-  antennas, parasitics, power, drop and LVS ([runs/signoff_third.rst](runs/signoff_third.rst)).
+- `make signoff` ran in one go from a clean checkout of commit 77136e6: it rebuilt every stage
+  to GDS and the views in 5 minutes, and every sign-off check passed, the kit's DRC deck with all
+  its extra rule sets among them (the maximal set ran 2 h 28 min on one core), except `record`,
+  since no figures had been recorded yet. The project's checks all passed.
+- The whole run that recorded the figures then gave `SIGNOFF PASS` on the same layout, with the
+  bench of commit 6fa8334.
 - The RTL check passes with the tables' slot arrays and the lookup opcodes listed under
   `[[retimed]]`: synthesis names their bits in a way that the check cannot pair with the RTL,
   so 2% of its compare points rest on random cycles, and `make equiv` proves them
@@ -75,21 +77,23 @@ Closed:
 
 Open:
 
-- DRC: on the layout before the grid change the kit's main deck and extra rule sets 1 to 5
-  were clean, but the maximal rule set (181 rules on one core) has not finished in any run; the
-  longest ran 1 h 48 min. On the current layout the back-end and well rules and extra sets 1, 2,
-  4 and 5 are clean, and the whole run was stopped with the front-end deck, the latch-up set and
-  the maximal set unfinished (see [runs/signoff_third.rst](runs/signoff_third.rst)). So no run has been a whole
-  sign-off yet.
-- `make signoff` ran in one go from a clean checkout through the layout and the project's
-  checks, but its sign-off command was killed for memory; the command was repeated on the same
-  build. The make target now limits the command to eight jobs, which that repeat used.
-- CI was not run again from a clean clone in this session; each of its parts was run on the
-  current commits (function checks, the flow, the layout checks, equivalence, scan and reset).
-- The lock check reads N/A in a clone that has no locked limits beside it; it passed in the
-  working tree.
-- The clock tree's register skew was 380 ps on the first layout, over the 300 ps that the tree
-  builder was given, and was not measured again on this one; the sign-off clock checks pass.
+- The kit's metal density rules were not run: the block carries no fill, which is left to the
+  chip, and the sign-off command's density setting is off.
+- `make signoff` was not run again from a clean checkout after `runs/signoff.csv` was committed
+  (it takes 2 h 50 min); its only failure before was that missing file.
+- The clock tree's register skew is 302 ps on this layout, 2 ps over the 300 ps bound that the
+  tree builder was given (this is the builder's setting, not a requirement; the sign-off clock
+  checks pass).
+- The `mbist` run's bound on the reopening after MBIST (284 cycles after MBIST_DONE rises) is the
+  bench's own: the interface specification gives no figure for it. The design reopens 283 cycles
+  after MBIST_DONE rises, 15 more than the clear, guard and table clear of the specification's
+  MBIST steps add up to (268). The control unit waits 8 guard cycles of its own after the MBIST
+  engine's done, so MBIST_DONE rises ahead of a guard that the steps do not have.
+- Found by reasoning while the LAN table's write-order test was written, and not shown by a
+  failing test: the table's write commands are loaded a cycle ahead, so a commit that was loaded
+  before a cross-insert arrives is still written first when a lookup delays both, against the
+  write order of the table protocol in the specification. The write-order test avoids that case,
+  and depends on the block's idle timing to within one cycle.
 - Found by a probe, outside the required workload: with ring A at line rate with 1528-byte
   frames, the 240-beat lag rule of the specification drops about every other frame to the
   LANs, and LAN A then idles about half the time. The block does what the specification says,
@@ -103,7 +107,8 @@ testbenches, the sign-off command's function checks (`lock`, `design`, `bench`, 
 sign-off on the placement, the sign-off command's layout and timing checks on the routed layout,
 the equivalence of the last netlist to the RTL, the scan shift through every chain and the
 four-state reset check, and closes with `N passed, N failed`. From a clean clone of commit 1e46d05 with an empty HOME
-it ended `15 passed, 0 failed` in 43 minutes on this machine ([runs/landing_checks.rst](runs/landing_checks.rst)).
+it ended `15 passed, 0 failed` in 43 minutes on this machine ([runs/landing_checks.rst](runs/landing_checks.rst)),
+and it passed in 35 minutes when commit 77136e6 landed.
 
 | Command | What it does |
 |---|---|
@@ -116,6 +121,7 @@ it ended `15 passed, 0 failed` in 43 minutes on this machine ([runs/landing_chec
 | `make equiv` | equivalence of the flow's last netlist to the RTL |
 | `make model` | the Murphi models of the duplicate-discard protocol (needs the Debian package `rumur`; not in CI) |
 | `make signoff` | every stage to GDS and the views, then the sign-off command and the project's own checks |
+| `signoff run signoff/thomsonite_rbx.toml -j 8 --record` | a whole sign-off run that writes its figures to `runs/signoff.csv`, which later runs are held to |
 | `bash tb/run.sh` | the top-level testbench, every run |
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
