@@ -3,7 +3,7 @@
 module thomsonite_rbx
   import rbx_pkg::*;
 #(
-  parameter int TABLE_WAYS = 2
+  parameter int TABLE_WAYS = 3
 ) (
   // core clock and reset
   input  logic        clk,
