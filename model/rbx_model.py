@@ -25,6 +25,24 @@ MIN_FRAME_BYTES = 64
 MAX_FRAME_BYTES = 1528
 BEAT_BYTES = 8
 SETS = 256
+TABLE_WAYS = 3
+
+# MBIST exit, in clk edges from the rise of MBIST_DONE to the rise of rx_tready on every port
+# The table clear writes every way of a set at once, so no step depends on the ways.
+MBIST_REOPEN_STEPS = (
+    ("control unit registers the MBIST controller's busy and leaves its wait", 2),
+    ("control unit's guard after BIST_EN falls", 8),
+    ("datapath clear", 4),
+    ("guard before the table clear", 8),
+    ("table clear start, sent and taken", 2),
+    ("table clear, one set a cycle", SETS),
+    ("control unit registers the end of the clear and opens the ports", 2),
+    ("ingress ready register", 1),
+)
+
+# STATUS.PORTS_OPEN rises one edge before rx_tready
+MBIST_REOPEN_CYCLES = 283
+MBIST_PORTS_OPEN_CYCLES = MBIST_REOPEN_CYCLES - 1
 
 CRC_POLY = 0xEDB88320
 
@@ -214,7 +232,7 @@ Out = namedtuple("Out", "source data bad closed")
 
 
 class Model:
-    def __init__(self, netid=1, ways=3, forget=8):
+    def __init__(self, netid=1, ways=TABLE_WAYS, forget=8):
         self.netid = netid
         self.ring = Table(ways, forget)
         self.lan = Table(ways, forget)
@@ -331,6 +349,6 @@ class Model:
             self.send(RING_A if reader == 0 else RING_B, port, prp_to_hsr(data, self.netid))
 
 
-def run(frames, netid=1, ways=3, forget=8):
+def run(frames, netid=1, ways=TABLE_WAYS, forget=8):
     """Feed frames in order; return the frames sent per port and the counters."""
     return Model(netid, ways, forget).run(frames)

@@ -8,7 +8,7 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rbx_model as m
 
-# Break the model on purpose (RBX_MODEL_FAULT=crc or dup) to see the tests fail
+# Break the model on purpose (RBX_MODEL_FAULT=crc, dup or guard) to see the tests fail
 FAULT = os.environ.get("RBX_MODEL_FAULT", "")
 if FAULT == "crc":
     def crc32_zero_init(data):
@@ -21,6 +21,8 @@ if FAULT == "crc":
     m.crc32 = crc32_zero_init
 elif FAULT == "dup":
     m.Table.lookup = lambda self, key, now: None
+elif FAULT == "guard":
+    m.MBIST_REOPEN_STEPS = tuple(step for step in m.MBIST_REOPEN_STEPS if not step[0].startswith("control unit's guard"))
 elif FAULT:
     raise SystemExit("unknown RBX_MODEL_FAULT " + FAULT)
 
@@ -215,6 +217,28 @@ class Traffic(Progress):
         self.assertEqual(count[m.RING_B][m.EV_RX_DUP], 1)
         out, count = m.run([m.Frame(m.RING_A, frame, time=0), m.Frame(m.RING_B, frame, time=8)], forget=8)
         self.assertEqual(len(out[m.LAN_A]), 2)
+
+
+class MbistExit(Progress):
+    def test_reopening_steps_add_up(self):
+        self.assertEqual(sum(cycles for _, cycles in m.MBIST_REOPEN_STEPS), m.MBIST_REOPEN_CYCLES)
+        self.assertEqual(m.MBIST_REOPEN_CYCLES, 283)
+        self.assertEqual(m.MBIST_PORTS_OPEN_CYCLES, 282)
+
+    def test_reopening_includes_both_guards_and_the_clear(self):
+        cycles = dict(m.MBIST_REOPEN_STEPS)
+        self.assertEqual(cycles["control unit's guard after BIST_EN falls"], 8)
+        self.assertEqual(cycles["guard before the table clear"], 8)
+        self.assertEqual(cycles["datapath clear"], 4)
+        self.assertEqual(cycles["table clear, one set a cycle"], m.SETS)
+
+
+class Build(Progress):
+    def test_three_ways_by_default(self):
+        self.assertEqual(m.TABLE_WAYS, 3)
+        model = m.Model()
+        self.assertEqual((model.ring.ways, model.lan.ways), (3, 3))
+        self.assertEqual(len(model.ring.sets[0]), 3)
 
 
 if __name__ == "__main__":
