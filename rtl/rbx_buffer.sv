@@ -47,7 +47,8 @@ module rbx_buffer
   localparam bit RING = PORT < 2;
   localparam logic [2:0] READER_MASK = RING ? 3'b111 : 3'b011;
   localparam int ENTRIES = 32;
-  // Lag limit of 120 words: 32 entries of minimum frames (4 words) less two frames in flight.
+  // Lag limit of 120 words: a longest frame and the store-and-forward delay at line rate, and
+  // at most 30 entries held behind a reader at its limit.
   localparam logic [10:0] LAG_BEATS = 11'd240;
   // Credits match the crossbar's per-reader word and descriptor FIFOs, which are sized
   // by the buffer that they read.
@@ -110,7 +111,7 @@ module rbx_buffer
   logic [2:0][7:0]   walk_beats;
   logic [2:0][5:0]   frame_ptr;
   logic [2:0][5:0]   finish_ptr;
-  logic [2:0][9:0]   oldest_pos;
+  logic [2:0][9:0]   read_pos;
   logic [2:0][9:0]   backlog;
   logic [2:0]        room;
   logic [5:0]        waiting;
@@ -334,8 +335,8 @@ module rbx_buffer
   end
 
   // answer each ended frame: stored, and room per reader by the lag rule
-  // The backlog runs from the reader's oldest unfinished frame to the end of the
-  // committed frames, as it stood one cycle earlier.
+  // The backlog runs from the reader's read position to the end of the committed frames,
+  // as they stood one cycle earlier, and takes in frames not queued for the reader.
   for (genvar r = 0; r < 3; r++) begin : g_room
     if (READER_MASK[r]) begin : g_used
       always_ff @(posedge clk or negedge rst_n) begin
@@ -344,7 +345,7 @@ module rbx_buffer
         end else if (clear) begin
           backlog[r] <= '0;
         end else begin
-          backlog[r] <= commit_end - oldest_pos[r];
+          backlog[r] <= commit_end - read_pos[r];
         end
       end
     end else begin : g_unused
@@ -459,7 +460,7 @@ module rbx_buffer
         .walk_beats   (walk_beats[r]),
         .frame_ptr    (frame_ptr[r]),
         .finish_ptr   (finish_ptr[r]),
-        .oldest_pos   (oldest_pos[r]),
+        .read_pos     (read_pos[r]),
         .write_pos    (write_pos),
         .rollback     (rollback),
         .request      (request[r]),
@@ -479,7 +480,7 @@ module rbx_buffer
       assign walk_ptr[r] = commit_ptr;
       assign frame_ptr[r] = '0;
       assign finish_ptr[r] = commit_ptr;
-      assign oldest_pos[r] = commit_end;
+      assign read_pos[r] = commit_end;
       assign request[r] = 1'b0;
       assign request_word[r] = '0;
       assign frame_first[r] = 1'b0;

@@ -12,10 +12,10 @@ module rbx_buffer_reader #(
   output logic [5:0]  walk_ptr,
   input  logic        walk_queued,
   input  logic [7:0]  walk_beats,
-  // frame being read, oldest unfinished frame
+  // frame being read, oldest unfinished frame, read position
   output logic [5:0]  frame_ptr,
   output logic [5:0]  finish_ptr,
-  output logic [9:0]  oldest_pos,
+  output logic [9:0]  read_pos,
   // writer state
   input  logic [9:0]  write_pos,
   input  logic        rollback,
@@ -80,6 +80,7 @@ module rbx_buffer_reader #(
   logic       cur_shared;
   logic       cur_end_low;
   logic [9:0] cur_start;
+  logic       cur_wrap;
 
   logic       held;
   logic       held_now;
@@ -312,18 +313,24 @@ module rbx_buffer_reader #(
   assign frame_shared = cur_shared;
   assign frame_half = cur_start[0];
 
-  // report the oldest frame still held for this reader, its start one cycle late
+  // report the oldest frame still held for this reader
   assign frame_ptr = cur_ptr;
   assign finish_ptr = active ? cur_ptr : (ready_valid ? ready_ptr : (next_valid ? next_ptr :
                       (look_valid ? look_ptr : walk_ptr)));
 
+  // report the read position one cycle late: the next word to read, or the start of the next frame
+  // A frame spans under 256 words, so a word below its first word has wrapped past the buffer end.
+  // A frame that starts in an upper half counts the beat before it, which only overstates the backlog.
+  assign cur_wrap = cur_start[9] ^ (cur_word < cur_start[8:1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_pos <= '0;
+      read_pos <= '0;
     end else if (clear) begin
-      oldest_pos <= '0;
+      read_pos <= '0;
     end else begin
-      oldest_pos <= active ? cur_start : (ready_valid ? ready_start : (next_valid ? next_start : walk_pos));
+      read_pos <= active ? {cur_wrap, cur_word, 1'b0} :
+                  (ready_valid ? ready_start : (next_valid ? next_start : walk_pos));
     end
   end
 
