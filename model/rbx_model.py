@@ -352,3 +352,156 @@ class Model:
 def run(frames, netid=1, ways=TABLE_WAYS, forget=8):
     """Feed frames in order; return the frames sent per port and the counters."""
     return Model(netid, ways, forget).run(frames)
+
+
+
+# Port buffer and lag rule
+
+BUFFER_BEATS = 512
+BUFFER_FRAMES = 32
+LAG_BEATS = 240
+
+
+class Reader:
+    """One reader of a buffer and the egress source that it feeds.
+
+    ahead is how many beats it may read before its egress takes them (its crossbar words).
+    After each of its frames the egress sends another source's frame of share beats, and
+    an egress that never takes is stopped.
+    """
+
+    def __init__(self, ahead=12, share=0, stopped=False):
+        self.ahead = ahead
+        self.share = share
+        self.stopped = stopped
+        self.frames = []
+        self.read_index = 0
+        self.read_done = 0
+        self.read_total = 0
+        self.out_index = 0
+        self.out_done = 0
+        self.taken = 0
+        self.other = 0
+
+    def position(self, commit_end, start_rule=False):
+        # Give the next beat to read, or the end of the committed frames once all are read.
+        if self.read_index < len(self.frames):
+            start = self.frames[self.read_index][0]
+            return start if start_rule else start + self.read_done
+        return commit_end
+
+    def finished(self, index):
+        return index < self.read_index
+
+    def step(self, now):
+        # Take a beat at the egress once a frame's first words are in, then read a word.
+        if self.other:
+            self.other -= 1
+        elif self.out_index < len(self.frames) and not self.stopped:
+            beats = self.frames[self.out_index][1]
+            if self.out_done or self.read_total - self.taken >= min(self.ahead // 2, beats):
+                self.out_done += 1
+                self.taken += 1
+                if self.out_done == beats:
+                    self.out_index += 1
+                    self.out_done = 0
+                    self.other = self.share
+        for _ in range(2):
+            if self.read_index == len(self.frames) or self.frames[self.read_index][2] > now:
+                break
+            if self.read_total - self.taken >= self.ahead:
+                break
+            self.read_done += 1
+            self.read_total += 1
+            if self.read_done == self.frames[self.read_index][1]:
+                self.read_index += 1
+                self.read_done = 0
+
+    def busy(self):
+        return self.out_index < len(self.frames) and not self.stopped
+
+
+class Buffer:
+    """One port buffer at beat level: its writer, the lag rule, its readers and the release.
+
+    Frames are (beats, gap) pairs that arrive one beat a cycle. A frame's room is judged at
+    its last beat against the committed frames, and it is committed commit_cycles later. A
+    reader may read it start_cycles after its commit. start_rule counts each backlog from
+    the start of the reader's oldest unfinished frame, as an earlier rule did.
+    """
+
+    def __init__(self, readers, commit_cycles=10, start_cycles=5, start_rule=False):
+        self.readers = readers
+        self.commit_cycles = commit_cycles
+        self.start_cycles = start_cycles
+        self.start_rule = start_rule
+        self.most_beats = 0
+        self.most_frames = 0
+        self.most_lag = 0
+
+    def room(self, commit_end, beats):
+        rooms = []
+        for reader in self.readers:
+            backlog = commit_end - reader.position(commit_end, self.start_rule)
+            self.most_lag = max(self.most_lag, backlog + beats)
+            rooms.append(backlog + beats <= LAG_BEATS)
+        return tuple(rooms)
+
+    def run(self, frames):
+        """Return (stored, room per reader) for every frame, in order."""
+        results = []
+        queue = list(frames)
+        pending = []
+        held = []
+        pos = 0
+        commit_end = 0
+        release_pos = 0
+        current = None
+        gap = 0
+        now = 0
+        while queue or current or pending or any(r.busy() for r in self.readers):
+            # commit frames whose table answer is back
+            while pending and pending[0][0] <= now:
+                _, start, beats, room = pending.pop(0)
+                commit_end = start + beats
+                marks = []
+                for reader, queued in zip(self.readers, room):
+                    if queued:
+                        reader.frames.append((start, beats, now + self.start_cycles))
+                    marks.append((reader, len(reader.frames) - 1) if queued else None)
+                held.append((start, beats, marks))
+
+            # release the oldest frames that every reader has finished
+            while held and all(mark is None or mark[0].finished(mark[1]) for mark in held[0][2]):
+                start, beats, _ = held.pop(0)
+                release_pos = start + beats
+
+            # write a beat while the buffer has space, and judge the frame at its end
+            if current is None and gap:
+                gap -= 1
+            elif current is None and queue:
+                beats, gap = queue.pop(0)
+                current = [pos, beats, 0, False]
+            if current is not None:
+                start, beats, written, over = current
+                if not over and pos - release_pos < BUFFER_BEATS:
+                    pos += 1
+                else:
+                    over = True
+                current = [start, beats, written + 1, over]
+                if written + 1 == beats:
+                    stored = not over and len(held) + len(pending) < BUFFER_FRAMES
+                    room = self.room(commit_end, beats) if stored else (False,) * len(self.readers)
+                    results.append((stored, room))
+                    if stored:
+                        pending.append((now + self.commit_cycles, start, beats, room))
+                        self.most_frames = max(self.most_frames, len(held) + len(pending))
+                    else:
+                        pos = start
+                    current = None
+            self.most_beats = max(self.most_beats, pos - release_pos)
+
+            for reader in self.readers:
+                reader.step(now)
+            now += 1
+        return results

@@ -1,6 +1,7 @@
 # Thomsonite-RBX frame model tests
 
 import os
+import random
 import sys
 import unittest
 import zlib
@@ -8,7 +9,7 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rbx_model as m
 
-# Break the model on purpose (RBX_MODEL_FAULT=crc, dup or guard) to see the tests fail
+# Break the model on purpose (RBX_MODEL_FAULT=crc, dup, guard or lag) to see the tests fail
 FAULT = os.environ.get("RBX_MODEL_FAULT", "")
 if FAULT == "crc":
     def crc32_zero_init(data):
@@ -21,6 +22,9 @@ if FAULT == "crc":
     m.crc32 = crc32_zero_init
 elif FAULT == "dup":
     m.Table.lookup = lambda self, key, now: None
+elif FAULT == "lag":
+    reader_position = m.Reader.position
+    m.Reader.position = lambda self, commit_end, start_rule=False: reader_position(self, commit_end, True)
 elif FAULT == "guard":
     m.MBIST_REOPEN_STEPS = tuple(step for step in m.MBIST_REOPEN_STEPS if not step[0].startswith("control unit's guard"))
 elif FAULT:
@@ -239,6 +243,53 @@ class Build(Progress):
         model = m.Model()
         self.assertEqual((model.ring.ways, model.lan.ways), (3, 3))
         self.assertEqual(len(model.ring.sets[0]), 3)
+
+
+class Lag(Progress):
+    def judge(self, frames, readers, **options):
+        buffer = m.Buffer(readers, **options)
+        results = buffer.run(frames)
+        refused = [sum(1 for stored, room in results if not room[r]) for r in range(len(readers))]
+        return buffer, results, refused
+
+    def test_longest_frames_at_line_rate(self):
+        for ahead, commit in ((12, 10), (10, 12)):
+            buffer, results, refused = self.judge([(191, 0)] * 40, [m.Reader(ahead), m.Reader(ahead)],
+                                                  commit_cycles=commit)
+            self.assertTrue(all(stored for stored, _ in results))
+            self.assertEqual(refused, [0, 0])
+            self.assertLessEqual(buffer.most_lag, 220)
+
+    def test_mixed_frames_at_line_rate(self):
+        draw = random.Random(1)
+        frames = [(draw.randint(8, 191), 0) for _ in range(500)]
+        for ahead, commit in ((12, 10), (10, 12)):
+            buffer, results, refused = self.judge(frames, [m.Reader(ahead), m.Reader(ahead)], commit_cycles=commit)
+            self.assertTrue(all(stored for stored, _ in results))
+            self.assertEqual(refused, [0, 0])
+
+    def test_count_from_frame_start_skips_every_other_frame(self):
+        buffer, results, refused = self.judge([(191, 0)] * 40, [m.Reader(), m.Reader()], start_rule=True)
+        self.assertEqual(refused, [20, 20])
+        self.assertEqual(buffer.most_lag, 382)
+
+    def test_stopped_reader_limit(self):
+        # The stopped reader has read 12 beats ahead, so 8 * (k - 1) - 12 + 8 <= 240 up to frame 31
+        buffer, results, refused = self.judge([(8, 0)] * 40, [m.Reader(12, stopped=True), m.Reader(12)],
+                                              commit_cycles=2)
+        self.assertEqual([k + 1 for k, (_, room) in enumerate(results) if room[0]], list(range(1, 32)))
+        self.assertEqual(refused[1], sum(1 for stored, _ in results if not stored))
+        self.assertLessEqual(buffer.most_frames, m.BUFFER_FRAMES)
+
+    def test_slow_reader_is_refused_not_the_others(self):
+        # LAN A's egress sends a frame from the other ring after each of these
+        draw = random.Random(2)
+        frames = [(draw.randint(8, 40), 0) for _ in range(500)]
+        buffer, results, refused = self.judge(frames, [m.Reader(share=8), m.Reader()])
+        self.assertTrue(all(stored for stored, _ in results))
+        self.assertEqual(refused[1], 0)
+        self.assertGreater(refused[0], 50)
+        self.assertLess(buffer.most_beats, m.BUFFER_BEATS)
 
 
 if __name__ == "__main__":
