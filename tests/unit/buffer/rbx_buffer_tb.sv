@@ -601,6 +601,33 @@ module rbx_buffer_tb #(
     return 1'b0;
   endfunction
 
+  // note the largest backlog plus frame that a status of the measured port was judged on
+  int lag_port = RING_A;
+  int lag_max;
+
+  always @(posedge clk) begin
+    int sum;
+    sum = 0;
+    case (lag_port)
+      RING_A: begin
+        if (g_buffer[0].dut_buffer.end_valid) begin
+          for (int r = 0; r < 3; r++) begin
+            sum = int'(g_buffer[0].dut_buffer.backlog[r]) + int'(g_buffer[0].dut_buffer.end_beats);
+            lag_max = (sum > lag_max) ? sum : lag_max;
+          end
+        end
+      end
+      default: begin
+        if (g_buffer[2].dut_buffer.end_valid) begin
+          for (int r = 0; r < 2; r++) begin
+            sum = int'(g_buffer[2].dut_buffer.backlog[r]) + int'(g_buffer[2].dut_buffer.end_beats);
+            lag_max = (sum > lag_max) ? sum : lag_max;
+          end
+        end
+      end
+    endcase
+  end
+
   // record that waiting pass-through frames were reported, and their largest backlog
   always @(posedge clk) begin
     if (pt_busy[RING_A] || pt_busy[RING_B]) begin
@@ -768,27 +795,35 @@ module rbx_buffer_tb #(
     wait_drain("entries", 3000);
   endtask
 
-  // room per reader from its backlog, counted from its oldest unfinished frame
+  // room per reader from its backlog, counted from its read position
+  // The stopped LAN A reader has read its word credits ahead into the crossbar, and those
+  // beats no longer count. Counted from the frame start, frame 6 would find no room.
   task automatic test_room();
     int ids [10];
     int id;
-    $display("room: LAN A egress stopped, 10 frames of 39 beats into ring A");
+    int ahead;
+    int last;
+    $display("room: LAN A egress stopped, 10 frames of 42 beats into ring A");
     set_modes(TAKE, TAKE, STOP, TAKE);
     for (int k = 0; k < 10; k++) begin
-      offer(RING_A, 39, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[k]);
+      offer(RING_A, 42, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[k]);
     end
     wait_status(RING_A, 10, 2000);
     wait_cycles(20);
+    ahead = 2 * RING_WORDS;
+    last = 0;
     for (int k = 0; k < 10; k++) begin
       bit [2:0] want;
-      want[0] = 39 * (k + 1) <= LAG_BEATS;
+      want[0] = 42 * (k + 1) - ahead <= LAG_BEATS;
       want[1] = 1'b1;
       want[2] = 1'b1;
+      last = want[0] ? k + 1 : last;
       if (room_of[ids[k]] != want) begin
         fail($sformatf("room: frame %0d room %b, expected %b", k + 1, room_of[ids[k]], want));
       end
     end
-    $display("  room for LAN A on frames 1 to %0d of 10, LAN B and ring B on all", LAG_BEATS / 39);
+    $display("  room for LAN A on frames 1 to %0d of 10 (%0d beats read ahead), LAN B and ring B on all",
+             last, ahead);
     set_modes(TAKE, TAKE, TAKE, TAKE);
     wait_drain("room", 3000);
 
@@ -873,6 +908,67 @@ module rbx_buffer_tb #(
     backlog_rate("9-beat backlog", RING_A, 1000, 9, 9, 0);
     $display("line rate: 8 to 17 beats, all three readers from a backlog");
     backlog_rate("mixed backlog", RING_A, 600, 8, 17, 0);
+  endtask
+
+  // one port at line rate with every reader's egress taking its frames as they come
+  task automatic full_rate(string step, int port, int frames, int beats_min, int beats_max, bit [2:0] mask);
+    int ids [];
+    int refused;
+    int readers [$];
+    ids = new[frames];
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    lag_port = port;
+    lag_max = 0;
+    for (int k = 0; k < frames; k++) begin
+      offer(port, $urandom_range(beats_min, beats_max), $urandom_range(1, 8), 0, mask, 1'b1, 10, 1'b0, ids[k]);
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (mask[r]) begin
+        readers.push_back((port == RING_A) ? ((r == 0) ? LAN_A : (r == 1) ? LAN_B : RING_B) : ((r == 0) ? RING_A : RING_B));
+      end
+    end
+    wait_cycles(600);
+    for (int e = 0; e < 4; e++) begin
+      window_idle[e] = 0;
+      window_beats[e] = 0;
+      late_idle[e] = 0;
+    end
+    window_open = 1'b1;
+    while (tx_tail[port] - tx_head[port] > 3) begin
+      @(posedge clk);
+    end
+    window_open = 1'b0;
+    wait_drain(step, 40000);
+    refused = 0;
+    for (int k = 0; k < frames; k++) begin
+      refused += ((room_of[ids[k]] & mask) != mask || !stored_of[ids[k]]) ? 1 : 0;
+    end
+    $display("  %s: %0d frames, %0d refused a reader or not stored, largest backlog plus frame %0d of %0d",
+             step, frames, refused, lag_max, LAG_BEATS);
+    foreach (readers[i]) begin
+      $display("  %s: %s egress idle %0d of %0d cycles, %0d of them with a frame committed %0d cycles before",
+               step, port_name(readers[i]), window_idle[readers[i]], window_idle[readers[i]] + window_beats[readers[i]],
+               late_idle[readers[i]], LATE_CYCLES);
+      if (late_idle[readers[i]] != 0) begin
+        fail($sformatf("%s: %s egress idle with frames waiting", step, port_name(readers[i])));
+      end
+    end
+    if (refused != 0) begin
+      fail($sformatf("%s: %0d frames lost a reader", step, refused));
+    end
+  endtask
+
+  task automatic test_full_rate();
+    $display("full rate: 191-beat frames into ring A, both LAN egress ports reading");
+    full_rate("ring, longest frames", RING_A, 60, 191, 191, 3'b011);
+    $display("full rate: 8 to 191 beats into ring A, both LAN egress ports reading");
+    full_rate("ring, mixed lengths", RING_A, 400, 8, 191, 3'b011);
+    $display("full rate: 191-beat frames into LAN A, both ring egress ports reading");
+    full_rate("LAN, longest frames", LAN_A, 60, 191, 191, 3'b011);
+    $display("full rate: 8 to 191 beats into LAN A, both ring egress ports reading");
+    full_rate("LAN, mixed lengths", LAN_A, 400, 8, 191, 3'b011);
+    $display("full rate: 191-beat frames into ring A, all three readers");
+    full_rate("ring, three readers", RING_A, 60, 191, 191, 3'b111);
   endtask
 
   // every reader of one buffer at line rate, working off a backlog while the writer keeps its pace
@@ -1095,6 +1191,7 @@ module rbx_buffer_tb #(
       "room": test_room();
       "line_rate": test_line_rate();
       "lan_rate": test_lan_rate();
+      "full_rate": test_full_rate();
       "drop": test_drop();
       "release": test_release();
       "random": test_random();

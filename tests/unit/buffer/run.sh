@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-build=build/unit/buffer
+build=${RBX_UNIT_BUILD:-build/unit/buffer}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -62,7 +62,7 @@ expect_failure() {
   fi
 }
 
-for test in packing entries room line_rate lan_rate drop release random; do
+for test in packing entries room line_rate lan_rate full_rate drop release random; do
   if run obj "$test" "+test=$test" "+verilator+seed+7"; then
     passed=$((passed + 1))
   else
