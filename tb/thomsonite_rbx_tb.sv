@@ -12,16 +12,17 @@ module thomsonite_rbx_tb;
 
   // table ways of the design as built, which the bench cannot read from the design, and the MBIST
   // result widths that follow
-  localparam int TABLE_WAYS = 2;
+  localparam int TABLE_WAYS = 3;
   localparam int FAIL_BITS = 16 + 2 * TABLE_WAYS;
   localparam int MBIST_STATUS_BITS = FAIL_BITS + 3;
   localparam int STATUS_FAIL = FAIL_BITS;
   localparam int STATUS_DONE = FAIL_BITS + 1;
   localparam int STATUS_BUSY = FAIL_BITS + 2;
 
-  // SRAMs that get a stuck cell in the mbist run: ring A buffer SRAM 2, LAN A buffer SRAM 1 and
-  // way 1 of the LAN-side table
-  localparam logic [FAIL_BITS-1:0] FAULTY_SRAMS = FAIL_BITS'((1 << 2) | (1 << 9) | (1 << (16 + TABLE_WAYS + 1)));
+  // SRAMs that get a stuck cell in the mbist run: ring A buffer SRAM 2, LAN A buffer SRAM 1, the
+  // last way of the ring-side table and way 1 of the LAN-side table
+  localparam logic [FAIL_BITS-1:0] FAULTY_SRAMS = FAIL_BITS'((1 << 2) | (1 << 9) | (1 << (16 + TABLE_WAYS - 1))
+                                                             | (1 << (16 + TABLE_WAYS + 1)));
 
   // register clock cycles within which the AXI port takes an address after each reset
   localparam int AXIL_AFTER_CORE_RESET = 8;
@@ -1003,7 +1004,7 @@ module thomsonite_rbx_tb;
 
     // A ring frame's cross-insert and a LAN A commit of a new key in the same LAN-side set, both
     // waiting while a LAN B lookup takes the table SRAM. The cross-insert is written first, so
-    // the next insert into the set overwrites its entry and keeps the LAN A key. The LAN B
+    // the inserts that follow into the set overwrite its entry before the LAN A key's. The LAN B
     // frame is moved by a cycle either way to cover a one-cycle change in the block's timing.
     $display("NOTE a cross-insert and a LAN commit waiting together in one LAN-side set");
     for (int shift = -1; shift <= 1; shift++) begin
@@ -1793,9 +1794,9 @@ module thomsonite_rbx_tb;
     env.rx_block_cyc = env.cyc + 16;
     wait_mbist_register("start with stuck cells", 100, FAULTY_SRAMS);
     tap_mbist_status(status);
-    $display("NOTE TAP MBIST_STATUS with stuck cells %06h", status);
+    $display("NOTE TAP MBIST_STATUS with stuck cells %07h", status);
     if (status[STATUS_BUSY] || !status[STATUS_DONE] || !status[STATUS_FAIL] || status[FAIL_BITS-1:0] !== FAULTY_SRAMS) begin
-      env.error($sformatf("TAP MBIST_STATUS %06h after the run with stuck cells, expected done, MBIST_FAIL and failing%s",
+      env.error($sformatf("TAP MBIST_STATUS %07h after the run with stuck cells, expected done, MBIST_FAIL and failing%s",
                           status, failed_srams(FAULTY_SRAMS)));
     end
     set_sram_faults('0);
@@ -1821,8 +1822,8 @@ module thomsonite_rbx_tb;
     u_tap.dr_scan(1, 64'd1, out);
     env.rx_block_cyc = env.cyc + 24;
     tap_mbist_status(status);
-    $display("NOTE TAP MBIST_STATUS right after start %06h", status);
-    if (!status[STATUS_BUSY]) env.error($sformatf("TAP MBIST_STATUS %06h right after the start, expected busy", status));
+    $display("NOTE TAP MBIST_STATUS right after start %07h", status);
+    if (!status[STATUS_BUSY]) env.error($sformatf("TAP MBIST_STATUS %07h right after the start, expected busy", status));
     u_tap.reset_pin(TAP_RESET_NS);
     u_tap.release_edges(TAP_RELEASE_TCKS);
     u_tap.idle(1);
@@ -1837,17 +1838,17 @@ module thomsonite_rbx_tb;
                  status[FAIL_BITS-1:0], '0);
       polls++;
     end while ((status[STATUS_BUSY] || !status[STATUS_DONE]) && polls < 100);
-    if (polls >= 100) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %06h)", polls, status));
+    if (polls >= 100) env.error($sformatf("TAP start: MBIST not done after %0d polls (status %07h)", polls, status));
     if (!watch.cleared) env.error("TAP start: MBIST_DONE never fell while the March test ran");
     if (status[STATUS_FAIL] || status[FAIL_BITS-1:0] != 0) begin
-      env.error($sformatf("TAP start: MBIST status %06h shows a failure:%s", status, failed_srams(status[FAIL_BITS-1:0])));
+      env.error($sformatf("TAP start: MBIST status %07h shows a failure:%s", status, failed_srams(status[FAIL_BITS-1:0])));
     end
-    $display("NOTE TAP MBIST_STATUS at the end %06h", status);
+    $display("NOTE TAP MBIST_STATUS at the end %07h", status);
     reg_read(REG_STATUS, data);
     if (!data[3] || data[4]) env.error($sformatf("STATUS %08h after the TAP-started MBIST, expected done without fail", data));
     check_fail_register("TAP start", '0, fails);
     if (fails[FAIL_BITS-1:0] !== status[FAIL_BITS-1:0]) begin
-      env.error($sformatf("MBIST_FAIL reads %08h, but the TAP's fail bits are %05h", fails, status[FAIL_BITS-1:0]));
+      env.error($sformatf("MBIST_FAIL reads %08h, but the TAP's fail bits are %06h", fails, status[FAIL_BITS-1:0]));
     end
     wait_ports_open();
     cycles(600);
@@ -1912,7 +1913,7 @@ module thomsonite_rbx_tb;
     u_tap.ir_scan(4'h9, captured);
     pattern = {env.rand32(), env.rand32()};
     u_tap.dr_scan(MBIST_STATUS_BITS + 8, pattern, out);
-    if (out[MBIST_STATUS_BITS-1:0] !== '0) env.error($sformatf("MBIST_STATUS %06h before any MBIST", out[MBIST_STATUS_BITS-1:0]));
+    if (out[MBIST_STATUS_BITS-1:0] !== '0) env.error($sformatf("MBIST_STATUS %07h before any MBIST", out[MBIST_STATUS_BITS-1:0]));
     if (out[MBIST_STATUS_BITS +: 8] !== pattern[7:0]) begin
       env.error($sformatf("MBIST_STATUS is not %0d bits long: TDI bits %02h came back as %02h after %0d shifts",
                           MBIST_STATUS_BITS, pattern[7:0], out[MBIST_STATUS_BITS +: 8], MBIST_STATUS_BITS));
