@@ -510,6 +510,7 @@ package rbx_tb_pkg;
     bit shown_on;
     int shown_cyc[4][$];
     int matched_total;
+    int matched[4];
 
     function new(int unsigned seed);
       rng = seed * 32'h9E37_79B9 + 32'h1234_5679;
@@ -557,6 +558,7 @@ package rbx_tb_pkg;
         closing_seen[p] = 0;
         skip_extra[p] = 0;
         busy[p] = 0;
+        matched[p] = 0;
         for (int s = 0; s < 4; s++) begin
           order_next[p][s] = 1;
           order_last[p][s] = 0;
@@ -808,6 +810,7 @@ package rbx_tb_pkg;
     function void take(Expected e, int choice);
       e.choice = choice;
       matched_total++;
+      matched[e.egress]++;
       check_order(e);
       if (e.partner != null && e.partner.choice != 0 && e.partner.choice != choice) begin
         error($sformatf("%s: %s sent a different LAN copy than its partner port", port_name(e.egress), e.origin));

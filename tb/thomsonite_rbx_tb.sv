@@ -1449,11 +1449,83 @@ module thomsonite_rbx_tb;
     check_counters("after stalls");
   endtask
 
-  // ring buffers with their third reader busy: ring order and loss under load
+  // One port at line rate with the others idle and every MAC ready. No egress gets more than its
+  // own line rate, so every frame must reach every egress it is due at, with no TX_SKIP and no
+  // RX_OVERFLOW.
+  task automatic line_rate_case(input int src, input int min_len, input int max_len, input int frames);
+    logic [31:0] skips_before [4];
+    logic [31:0] skips_after [4];
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int taken_before;
+    int matched_before [4];
+    int taken;
+    int sent [4];
+    bit due [4];
+    string what;
+    string figures;
+    bit missed;
+    what = (min_len == max_len) ? $sformatf("%s at line rate, %0d-byte frames", port_name(src), max_len)
+                                : $sformatf("%s at line rate, %0d to %0d bytes", port_name(src), min_len, max_len);
+    $display("NOTE %s", what);
+    for (int p = 0; p < 4; p++) begin
+      due[p] = (src == RING_A || src == RING_B) ? (p != src) : (p == RING_A || p == RING_B);
+      reg_read(counter_address(p, EV_TX_SKIP), skips_before[p]);
+      matched_before[p] = env.matched[p];
+    end
+    reg_read(counter_address(src, EV_RX_OVERFLOW), overflow_before);
+    taken_before = env.cnt[src][EV_RX_FRAME];
+
+    // back-to-back frames
+    for (int i = 0; i < frames; i++) begin
+      int len;
+      len = int'(env.range(min_len, max_len));
+      push_now(src, (src < 2) ? ring_bytes(src, len, i % 5 == 2) : lan_bytes(src, len, i % 5 == 2));
+    end
+    while (!env.sources_idle()) @(posedge clk);
+    cycles(2 * MAX_BEATS + 60);
+
+    // frames taken against frames sent at each egress, and the skip and overflow counters
+    taken = env.cnt[src][EV_RX_FRAME] - taken_before;
+    if (taken != frames) env.error($sformatf("%s: %0d of %0d frames taken at %s", what, taken, frames, port_name(src)));
+    reg_read(counter_address(src, EV_RX_OVERFLOW), overflow_after);
+    figures = $sformatf("%0d frames taken, sent at", taken);
+    missed = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(counter_address(p, EV_TX_SKIP), skips_after[p]);
+      sent[p] = env.matched[p] - matched_before[p];
+      if (due[p]) figures = {figures, $sformatf(" %s %0d", port_name(p), sent[p])};
+      if (sent[p] != (due[p] ? taken : 0)) begin
+        env.error($sformatf("%s: %s sent %0d frames, expected %0d", what, port_name(p), sent[p], due[p] ? taken : 0));
+        missed = 1;
+      end
+      if (skips_after[p] != skips_before[p]) begin
+        env.error($sformatf("%s: %s TX_SKIP went from %0d to %0d", what, port_name(p), skips_before[p], skips_after[p]));
+      end
+    end
+    figures = {figures, $sformatf(", TX_SKIP %0d %0d %0d %0d, %s RX_OVERFLOW %0d", skips_after[0] - skips_before[0],
+                                  skips_after[1] - skips_before[1], skips_after[2] - skips_before[2],
+                                  skips_after[3] - skips_before[3], port_name(src), overflow_after - overflow_before)};
+    $display("NOTE %s: %s", what, figures);
+    if (overflow_after != overflow_before) begin
+      env.error($sformatf("%s: %s RX_OVERFLOW went from %0d to %0d", what, port_name(src), overflow_before, overflow_after));
+    end
+
+    // frames already counted as missing are not due again in the rest of the run
+    if (missed) env.kill_pending();
+  endtask
+
+  // one port at line rate, then ring buffers with their third reader busy: ring order and loss
+  // under load
   task automatic run_third_reader();
     bring_up();
     send_primers();
     cycles(60);
+    line_rate_case(RING_A, MAX_FRAME, MAX_FRAME, 12);
+    line_rate_case(RING_B, MIN_FRAME, MAX_FRAME, 24);
+    line_rate_case(LAN_A, MAX_FRAME, MAX_FRAME, 12);
+    line_rate_case(LAN_B, MIN_FRAME, MAX_FRAME, 24);
+
     // LAN frames wait behind a 75% cut-through load, so their buffers may overflow
     $display("NOTE ring A at 75%% with 10%% LAN traffic toward the rings");
     env.ring_must = 0;
