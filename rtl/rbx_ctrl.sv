@@ -1,11 +1,14 @@
 // Reset and mode sequencing
 
-module rbx_ctrl (
+module rbx_ctrl #(
+  parameter int CONTROL_STAGES = 8
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_mode,
   // resets
   output logic       core_rst_n,
+  output logic       control_rst_n,
   output logic       rst_req,
   // datapath control
   output logic       port_open,
@@ -95,9 +98,21 @@ module rbx_ctrl (
     .rst_n     (core_rst_n)
   );
 
+  // Release the control column after every region of the strip, so that the table clear
+  // starts and register writes are taken only once every unit is out of reset.
+  rbx_reset_sync #(
+    .STAGES      (CONTROL_STAGES),
+    .SYNC_ASSERT (1'b0)
+  ) u_reset_control (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (control_rst_n)
+  );
+
   // register the status inputs on arrival
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       idle_q <= '0;
       clear_busy_q <= '0;
       mbist_busy_q <= 1'b0;
@@ -113,8 +128,8 @@ module rbx_ctrl (
   assign table_clearing = |clear_busy_q;
 
   // sequence reset exit and MBIST
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       state <= TABLE_CLEAR;
       count <= '0;
       pending <= 1'b0;

@@ -96,8 +96,16 @@ module thomsonite_rbx
 
   localparam int FAIL_BITS = 16 + 2 * TABLE_WAYS;
 
+  // Flops in each region's reset stage. The control column is released last, one stage
+  // after the east buffers.
+  localparam int REGION_STAGES = 2;
+
   // reset and mode control
   logic                 core_rst_n;
+  logic                 west_rst_n;
+  logic                 table_rst_n;
+  logic                 east_rst_n;
+  logic                 control_rst_n;
   logic                 rst_req;
   logic                 port_open;
   logic                 close_req;
@@ -292,11 +300,14 @@ module thomsonite_rbx
   assign scan_out = '0;
 
   // reset and mode sequencing
-  rbx_ctrl u_ctrl (
+  rbx_ctrl #(
+    .CONTROL_STAGES (4 * REGION_STAGES)
+  ) u_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_mode         (scan_mode),
     .core_rst_n        (core_rst_n),
+    .control_rst_n     (control_rst_n),
     .rst_req           (rst_req),
     .port_open         (port_open),
     .close_req         (close_req),
@@ -316,12 +327,45 @@ module thomsonite_rbx
     .table_clearing    (table_clearing)
   );
 
+  // Retime the core reset release region by region along the strip, west buffers, table
+  // column, east buffers, so that no recovery or removal path spans more than one region.
+  // Each stage asserts at once and releases after its own flops.
+  rbx_reset_sync #(
+    .STAGES      (REGION_STAGES),
+    .SYNC_ASSERT (1'b0)
+  ) u_reset_west (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (west_rst_n)
+  );
+
+  rbx_reset_sync #(
+    .STAGES      (REGION_STAGES),
+    .SYNC_ASSERT (1'b0)
+  ) u_reset_table (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .arst_n    (west_rst_n),
+    .rst_n     (table_rst_n)
+  );
+
+  rbx_reset_sync #(
+    .STAGES      (REGION_STAGES),
+    .SYNC_ASSERT (1'b0)
+  ) u_reset_east (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .arst_n    (table_rst_n),
+    .rst_n     (east_rst_n)
+  );
+
   // registers and counters
   rbx_regs #(
     .WAYS (TABLE_WAYS)
   ) u_regs (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (control_rst_n),
     .rst_req        (rst_req),
     .scan_mode      (scan_mode),
     .axil_clk       (axil_clk),
@@ -369,7 +413,7 @@ module thomsonite_rbx
     .tdo_en        (tap_tdo_en),
     .scan_mode     (scan_mode),
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (control_rst_n),
     .mbist_request (mbist_request_tap),
     .mbist_busy    (mbist_active),
     .mbist_done    (mbist_done),
@@ -381,7 +425,7 @@ module thomsonite_rbx
     .WAYS (TABLE_WAYS)
   ) u_mbist (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (control_rst_n),
     .start           (mbist_start),
     .step            (bist_step),
     .buffer_fail     (buffer_fail),
@@ -397,7 +441,7 @@ module thomsonite_rbx
     .PORT (RING_A)
   ) u_ingress_ring_a (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (west_rst_n),
     .clear               (clear),
     .port_open           (port_open),
     .close_req           (close_req),
@@ -458,7 +502,7 @@ module thomsonite_rbx
     .PORT (RING_B)
   ) u_ingress_ring_b (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (east_rst_n),
     .clear               (clear),
     .port_open           (port_open),
     .close_req           (close_req),
@@ -519,7 +563,7 @@ module thomsonite_rbx
     .PORT (LAN_A)
   ) u_ingress_lan_a (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (west_rst_n),
     .clear               (clear),
     .port_open           (port_open),
     .close_req           (close_req),
@@ -580,7 +624,7 @@ module thomsonite_rbx
     .PORT (LAN_B)
   ) u_ingress_lan_b (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (east_rst_n),
     .clear               (clear),
     .port_open           (port_open),
     .close_req           (close_req),
@@ -641,7 +685,7 @@ module thomsonite_rbx
     .FROM (RING_A)
   ) u_pass_ring_a (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
     .clear          (clear),
     .in_valid       (pass_valid[0]),
     .in_data        (pass_data[0]),
@@ -676,7 +720,7 @@ module thomsonite_rbx
     .FROM (RING_B)
   ) u_pass_ring_b (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (east_rst_n),
     .clear          (clear),
     .in_valid       (pass_valid[1]),
     .in_data        (pass_data[1]),
@@ -712,7 +756,7 @@ module thomsonite_rbx
     .WAYS (TABLE_WAYS)
   ) u_ddt_ring (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (table_rst_n),
     .clear        (clear),
     .tq_valid     (tq_valid[1:0]),
     .tq_ready     (tq_ready[1:0]),
@@ -751,7 +795,7 @@ module thomsonite_rbx
     .WAYS (TABLE_WAYS)
   ) u_ddt_lan (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (table_rst_n),
     .clear        (clear),
     .tq_valid     (tq_valid[3:2]),
     .tq_ready     (tq_ready[3:2]),
@@ -789,7 +833,7 @@ module thomsonite_rbx
     .PORT (RING_A)
   ) u_buffer_ring_a (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .clear           (clear),
     .bw_valid        (bw_valid[0]),
     .bw_data         (bw_data[0]),
@@ -826,7 +870,7 @@ module thomsonite_rbx
     .PORT (RING_B)
   ) u_buffer_ring_b (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .clear           (clear),
     .bw_valid        (bw_valid[1]),
     .bw_data         (bw_data[1]),
@@ -863,7 +907,7 @@ module thomsonite_rbx
     .PORT (LAN_A)
   ) u_buffer_lan_a (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .clear           (clear),
     .bw_valid        (bw_valid[2]),
     .bw_data         (bw_data[2]),
@@ -900,7 +944,7 @@ module thomsonite_rbx
     .PORT (LAN_B)
   ) u_buffer_lan_b (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .clear           (clear),
     .bw_valid        (bw_valid[3]),
     .bw_data         (bw_data[3]),
@@ -935,7 +979,7 @@ module thomsonite_rbx
   // read crossbar from the buffers to the egress ports
   rbx_read_xbar u_read_xbar (
     .clk                        (clk),
-    .rst_n                      (core_rst_n),
+    .rst_n                      (table_rst_n),
     .clear                      (clear),
     .ring_a_rd_word_valid       (rd_word_valid[0]),
     .ring_a_rd_word             (rd_word[0]),
@@ -1075,7 +1119,7 @@ module thomsonite_rbx
     .PORT (RING_A)
   ) u_egress_ring_a (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (west_rst_n),
     .clear     (clear),
     .close_req (close_req),
     .tx_idle   (tx_idle[0]),
@@ -1113,7 +1157,7 @@ module thomsonite_rbx
     .PORT (RING_B)
   ) u_egress_ring_b (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_rst_n),
     .clear     (clear),
     .close_req (close_req),
     .tx_idle   (tx_idle[1]),
@@ -1151,7 +1195,7 @@ module thomsonite_rbx
     .PORT (LAN_A)
   ) u_egress_lan_a (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (west_rst_n),
     .clear     (clear),
     .close_req (close_req),
     .tx_idle   (tx_idle[2]),
@@ -1189,7 +1233,7 @@ module thomsonite_rbx
     .PORT (LAN_B)
   ) u_egress_lan_b (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_rst_n),
     .clear     (clear),
     .close_req (close_req),
     .tx_idle   (tx_idle[3]),
