@@ -4,7 +4,7 @@ set -uo pipefail
 
 levels=${RESET_LEVELS:-rtl netlist}
 layout_def=${LAYOUT_DEF:-}
-out=${CHECK_DIR:-build/thomsonite_rbx/checks}/reset${RESET_SKIP:+_skip_$RESET_SKIP}
+out=${CHECK_DIR:-build/thomsonite_rbx/checks}/reset${RESET_SKIP:+_skip_$RESET_SKIP}${RESET_WRONG_ORDER:+_wrong_order}
 kit_ref=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 export THREADS=${THREADS:-2}
 export BUILD_DIR=${BUILD_DIR:-build/thomsonite_rbx}
@@ -34,15 +34,20 @@ mkdir -p "$out"
 
 # Run the reset testbench on one level's sources. Assertions are left out: before the first reset
 # their disable conditions are unknown, and the four-state start fails them where no output is judged.
+# The netlist keeps the reset tree's names flat, so the testbench reads them there by another path.
+# RESET_WRONG_ORDER=1 expects a wrong release order, to show that the check fails.
 simulate() {
   local level=$1
   local list=$out/$level.f
   local log=$out/$level.log
+  local defines=(+define+FUNCTIONAL)
+  [ "$level" = netlist ] && defines+=(+define+RESET_NETLIST)
   printf '%s\n' "${models[@]}" >> "$list"
   echo "reset: simulating the $level"
-  timeout 900 poppy sim -nospecify --no-assert +define+FUNCTIONAL --seed 1 \
+  timeout 900 poppy sim -nospecify --no-assert "${defines[@]}" --seed 1 \
     --threads "$THREADS" --build-threads "$THREADS" --top reset_check_tb \
-    -f "$list" scripts/reset_check_tb.sv ${RESET_SKIP:++skip=$RESET_SKIP} > "$log" 2>&1
+    -f "$list" scripts/reset_check_tb.sv ${RESET_SKIP:++skip=$RESET_SKIP} \
+    ${RESET_WRONG_ORDER:++wrong_order} > "$log" 2>&1
   local status=$?
   grep -E '^(reset|RESET)' "$log"
   local verdict
