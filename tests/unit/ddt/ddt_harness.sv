@@ -161,6 +161,7 @@ module ddt_harness
   bit          granted_of [int];
   bit          answered_commit [int];
   int          answers_seen [2];
+  int          accept_at [int];
 
   task automatic push(int c, tq_op_t op, logic [63:0] key, bit fwd, bit deliver, output int id);
     request_t r;
@@ -191,6 +192,7 @@ module ddt_harness
           o.id = r.id;
           o.lookup_id = -1;
           o.accept = cycle;
+          accept_at[r.id] = cycle;
           o.collided = (c == 1) && tq_valid[0] && tq_ready[0] && tq_op[0] == TQ_LOOKUP && tq_op[1] == TQ_LOOKUP;
           if (r.op == TQ_LOOKUP) begin
             lookup_t l;
@@ -376,6 +378,7 @@ module ddt_harness
 
   // cross-inserts in, taken at xi_ready
   logic [63:0] xi_queue [$];
+  int          xi_taken_at [logic [63:0]];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -388,6 +391,7 @@ module ddt_harness
         e.key = {xi_mac, xi_seq};
         e.lookup_id = -1;
         events[cycle].push_back(e);
+        xi_taken_at[e.key] = cycle;
         void'(xi_queue.pop_front());
       end
       if (!xi_valid || xi_ready) begin
@@ -906,6 +910,138 @@ module ddt_harness
   endtask
 
   // ---------------------------------------------------------------------------
+  // Write order: a commit and a cross-insert of new keys in one set, with lookups between
+
+  // Predict which of the two writes goes first from the cycles their requests were taken. Either
+  // write can go two cycles after its request, a lookup's read takes the SRAM in its grant cycle,
+  // and of two waiting writes the cross-insert goes first.
+  function automatic bit cross_first(int commit_at, int cross_at, int reads_at [$]);
+    int t;
+    t = ((commit_at < cross_at) ? commit_at : cross_at) + 2;
+    forever begin
+      bit read;
+      read = 1'b0;
+      foreach (reads_at[i]) begin
+        read |= reads_at[i] == t;
+      end
+      if (!read) begin
+        if (t >= cross_at + 2) begin
+          return 1'b1;
+        end
+        if (t >= commit_at + 2) begin
+          return 1'b0;
+        end
+      end
+      t++;
+    end
+  endfunction
+
+  // Each run takes a fresh set. Client 0 looks up C and commits it with delivery while a
+  // cross-insert of X arrives dx cycles later and client 1 looks up keys of another set at the
+  // offsets of one pattern. WAYS - 1 later inserts into the set then evict whichever of C and X
+  // was written first. The case of the finding is the commit ready first, held by a lookup, and
+  // the cross-insert ready by the next free cycle; at least one run must make it.
+  task automatic test_order();
+    int patterns [6][$];
+    int made;
+    int runs;
+    $display("[%s] a commit and a cross-insert waiting together: the cross-insert is written first", name);
+    patterns[0] = {};
+    patterns[1] = {1};
+    patterns[2] = {2};
+    patterns[3] = {3};
+    patterns[4] = {2, 3};
+    patterns[5] = {1, 2, 3};
+    made = 0;
+    runs = 0;
+    for (int dx = -1; dx <= 3; dx++) begin
+      for (int p = 0; p < 6; p++) begin
+        logic [63:0] c;
+        logic [63:0] x;
+        int set;
+        int lc;
+        int cc;
+        int ids [$];
+        int reads [$];
+        int id;
+        int lx;
+        int ly;
+        bit expect_cross;
+        string where;
+
+        set = 40 + runs;
+        c = key_in_set(600 + runs * 8, set);
+        x = key_in_set(601 + runs * 8, set);
+        lookup(0, c, lc);
+        expect_lookup(lc, 0, 0, 0, "commit's lookup");
+        step(4);
+
+        // show the commit at 0, the cross-insert at dx and the other set's lookups at the offsets
+        ids = {};
+        for (int t = -1; t <= 4; t++) begin
+          if (t == 0) begin
+            commit(0, SIDE == 0, 1, cc);
+          end
+          if (t == dx) begin
+            xi_queue.push_back(x);
+          end
+          foreach (patterns[p][i]) begin
+            if (patterns[p][i] == t) begin
+              lookup(1, key_in_set(602 + runs * 8 + i, 160 + runs), id);
+              ids.push_back(id);
+            end
+          end
+          step(1);
+        end
+        foreach (ids[i]) begin
+          commit(1, 0, 0, id);
+        end
+        expect_grant(cc, 1, "commit of C");
+        settle();
+
+        reads = {};
+        foreach (ids[i]) begin
+          reads.push_back(accept_at[ids[i]]);
+        end
+        expect_cross = cross_first(accept_at[cc], xi_taken_at[x], reads);
+        where = $sformatf("dx %0d, pattern %0d: commit taken at %0d, cross-insert at %0d, reads at", dx, p,
+                          accept_at[cc], xi_taken_at[x]);
+        foreach (reads[i]) begin
+          where = $sformatf("%s %0d", where, reads[i]);
+        end
+        if (accept_at[cc] < xi_taken_at[x] && expect_cross) begin
+          made++;
+        end
+
+        // evict the first of the two
+        for (int i = 0; i < WAYS - 1; i++) begin
+          xi_queue.push_back(key_in_set(5000 + runs * 8 + i, set));
+        end
+        settle();
+        untracked[c] = 1;
+        untracked[x] = 1;
+        lookup(0, x, lx);
+        lookup(0, c, ly);
+        commit(0, 0, 0, id);
+        commit(0, 0, 0, id);
+        if (expect_cross) begin
+          expect_lookup(lx, 0, 0, 0, {"X, written first, after the inserts (", where, ")"});
+          expect_lookup(ly, 1, SIDE == 0, 1, {"C after the inserts (", where, ")"});
+        end else begin
+          expect_lookup(lx, 1, SIDE == 0, 1, {"X after the inserts (", where, ")"});
+          expect_lookup(ly, 0, 0, 0, {"C, written first, after the inserts (", where, ")"});
+        end
+        settle();
+        runs++;
+      end
+    end
+    if (made == 0) begin
+      fail("no run held the commit behind a lookup until the cross-insert was ready");
+    end
+    $display("[%s] write order: %0d runs, %0d with the commit held until the cross-insert was ready", name, runs, made);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -945,6 +1081,10 @@ module ddt_harness
       "peak": begin
         reset_table(1000000, 14);
         test_peak();
+      end
+      "order": begin
+        reset_table(1000000, 14);
+        test_order();
       end
       default: begin
         fail($sformatf("unknown test %s", test));

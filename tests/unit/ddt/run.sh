@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/ddt"
-out="$root/build/ddt"
+out="${DDT_BUILD:-$root/build/ddt}"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$out"
 
@@ -55,7 +55,7 @@ if ! build table "$root/rtl/rbx_ddt.sv"; then
 fi
 
 seed=1
-for test in basic hazard sweep random peak; do
+for test in basic hazard sweep random peak order; do
   run table $test $seed || failed=1
   seed=$((seed + 1))
 done
