@@ -298,7 +298,9 @@ module rbx_ddt
 
   // The write register holds the next write, taken from a slot that is already waiting: the
   // cross-insert first, then the lowest client slot. Nothing else writes while it waits, so its
-  // copy of the slot's set, way and marks stays true.
+  // copy of the slot's set, way and marks stays true. A cross-insert that starts waiting while
+  // the register holds a commit held back by a lookup takes the register over, so that it is
+  // still written first. The commit's slot keeps waiting and is loaded again after it.
   logic          w_valid;
   logic [SW-1:0] w_slot;
   logic [7:0]    w_set;
@@ -307,13 +309,16 @@ module rbx_ddt
   logic [55:0]   w_tag;
   logic [2:0]    w_marks;
   logic          cand_valid;
+  logic          cand_cross;
   logic [SW-1:0] cand;
   logic          w_load;
+
+  assign cand_cross = (slot_state[XI] == SLOT_WRITE) & ~(w_valid & (w_slot == SW'(XI)));
 
   always_comb begin
     cand_valid = 1'b0;
     cand = SW'(XI);
-    if (slot_state[XI] == SLOT_WRITE && !(w_valid && w_slot == SW'(XI))) begin
+    if (cand_cross) begin
       cand_valid = 1'b1;
     end else begin
       for (int s = XI - 1; s >= 0; s--) begin
@@ -346,7 +351,7 @@ module rbx_ddt
   assign write_marks = w_marks;
   assign write_tag = w_tag;
   assign write_now = run & ~lookup_read & w_valid;
-  assign w_load = cand_valid & (~w_valid | write_now);
+  assign w_load = (cand_valid & (~w_valid | write_now)) | cand_cross;
   // The sweep moves on in the cycle after its read or clear is issued, from registers, so that a
   // lookup's grant reaches only the SRAM pins and not the sweep's state.
   assign sweep_clear_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_CLEAR) & (|sweep_mask)

@@ -89,6 +89,7 @@ if [ "${1:-}" = "--broken" ]; then
   broken no-compare-set random 's/others_marks\[s\] = others_marks\[s\] | slot_marks\[t\];/others_marks[s] = others_marks[s];/'
   broken no-way-track hazard 's/^      end else if (write_same_place\[s\]) begin/      end else if (1'"'"'b0) begin/'
   broken no-late-tick basic 's/^  assign tick = (age_count == age_limit) | age_every | age_over;/  assign tick = (age_count == age_limit) | age_every;/'
+  broken no-cross-first order 's/^  assign w_load = (cand_valid \& (~w_valid | write_now)) | cand_cross;/  assign w_load = cand_valid \& (~w_valid | write_now);/'
   broken no-sweep-cancel sweep 's/^      expired\[w\] = expired_any\[w\] \& ~stale_now\[w\];/      expired[w] = expired_any[w];/; s/^          end else if (write_now \&\& write_set == sweep_set) begin/          end else if (1'"'"'b0) begin/'
 fi
 
