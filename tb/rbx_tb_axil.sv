@@ -98,6 +98,10 @@ module rbx_tb_axil
   logic [31:0] r_data_taken;
   logic [1:0]  r_resp_taken;
 
+  // core cycles of the last read's address and response handshakes
+  int          read_address_cyc;
+  int          read_response_cyc;
+
   always @(posedge clk) begin
     aw_fire = awvalid && awready === 1'b1;
     w_fire = wvalid && wready === 1'b1;
@@ -107,6 +111,8 @@ module rbx_tb_axil
     b_resp_taken = bresp;
     r_data_taken = rdata;
     r_resp_taken = rresp;
+    if (env != null && ar_fire) read_address_cyc = env.cyc;
+    if (env != null && r_fire) read_response_cyc = env.cyc;
   end
 
   // one write, driven from the next falling edge; reset_at asserts the AXI reset at the rising edge

@@ -454,6 +454,7 @@ package rbx_tb_pkg;
     // receive side
     bit ready_low_seen[4];
     bit ready_now[4];
+    int ready_rise_cyc[4];
     bit core_in_reset;
     int core_reset_cyc;
     int core_release_cyc;
@@ -548,6 +549,7 @@ package rbx_tb_pkg;
       for (int p = 0; p < 4; p++) begin
         ready_low_seen[p] = 1;
         rx_first_cyc[p] = 0;
+        ready_rise_cyc[p] = 0;
         rx_last_cyc[p] = 0;
         stored_beats[p] = 0;
         rx_accepted_beats[p] = 0;
@@ -1022,6 +1024,7 @@ package rbx_tb_pkg;
     // MBIST counts as closed once every port is closed, and ends when one reopens
     function void ready_sample(int p, bit ready);
       if (!ready) ready_low_seen[p] = 1;
+      if (ready && !ready_now[p]) ready_rise_cyc[p] = cyc;
       ready_now[p] = ready;
       if (!mbist_pending) return;
       if (!mbist_closed) begin

@@ -30,6 +30,15 @@ if [ "${#models[@]}" -eq 0 ]; then
   exit 1
 fi
 
+# the bench's MBIST reopening figure must be the reference model's
+model_reopen=$(python3 -c 'import sys; sys.path.insert(0, "model"); import rbx_model; print(rbx_model.MBIST_REOPEN_CYCLES)' 2>/dev/null)
+bench_reopen=$(sed -n 's/^ *localparam int MBIST_REOPEN_CYCLES = \([0-9]*\);.*/\1/p' tb/thomsonite_rbx_tb.sv)
+if [ -z "$model_reopen" ] || [ "$model_reopen" != "$bench_reopen" ]; then
+  echo "MBIST reopening figure: ${bench_reopen:-none} in the bench, ${model_reopen:-none} in the reference model"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
 # the same list for other simulators
 printf '%s\n' +define+FUNCTIONAL "${models[@]}" "${rtl[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "${bench[@]}" > "$build/files.f"

@@ -619,10 +619,12 @@ module thomsonite_rbx_tb;
   // the results, and after that BUSY covers only the guard cycles and the table clear
   localparam int DONE_BUSY_CYCLES = 400;
 
-  // After MBIST_DONE rises the datapath clear (4 cycles), the guard (8) and the table clear (256)
-  // come before the ports reopen. The bench allows 16 cycles more for the control unit's own guard
-  // after the March test and the registers on its inputs.
-  localparam int DONE_OPEN_CYCLES = 4 + 8 + 256 + 16;
+  // Core cycles from the edge at which MBIST_DONE rises to the edge at which every rx_tready
+  // rises, as the interface specification and the reference model give them. STATUS.PORTS_OPEN
+  // rises and MBIST_BUSY falls one edge before rx_tready. tb/run.sh compares the first figure
+  // with the model's MBIST_REOPEN_CYCLES.
+  localparam int MBIST_REOPEN_CYCLES = 283;
+  localparam int PORTS_OPEN_LEAD = 1;
 
   typedef struct {
     bit cleared;
@@ -649,36 +651,79 @@ module thomsonite_rbx_tb;
     end
   endfunction
 
+  // the edges at which a bit of STATUS may have risen, given the address edge of the last read
+  // that showed it low and the response edge of the first that showed it high
+  function automatic void check_status_rise(string how, string what, int low_address, int high_response, int lead);
+    int earliest;
+    int latest;
+    int rise;
+    if (low_address < 0 || high_response < 0) begin
+      env.error($sformatf("%s: the rise of %s was not seen between two STATUS reads", how, what));
+      return;
+    end
+
+    // A read shows STATUS as it was at one edge from its address handshake to its response, and
+    // the bench widens that by an edge on each side, since the specification names no exact edge.
+    earliest = env.mbist_exit_cyc - 1 - (high_response - 1);
+    latest = env.mbist_exit_cyc - 1 - (low_address - 1);
+    $display("NOTE %s: the reads place the rise of %s %0d to %0d cycles before rx_tready, expected %0d", how, what,
+             earliest, latest, lead);
+    if (lead < earliest || lead > latest) begin
+      env.error($sformatf("%s: %s rose %0d to %0d cycles before rx_tready, not %0d", how, what, earliest, latest, lead));
+    end
+  endfunction
+
   // wait for MBIST to end through the status register
-  // Once the March test runs, STATUS is read back to back, so that the rise of MBIST_DONE is
-  // bracketed closely enough to time the ports' reopening from it.
+  // Once the March test runs, STATUS is read back to back, so that the rises of MBIST_DONE and
+  // PORTS_OPEN are each placed between two reads.
   task automatic wait_mbist_register(input string how, input int limit, input logic [FAIL_BITS-1:0] expected);
     logic [31:0] status;
     logic [31:0] fails;
     int begin_cyc;
     int poll_start;
     int open_busy_since;
-    int done_low_start;
-    int done_high_end;
+    int done_low_address;
+    int done_high_response;
+    int open_low_address;
+    int open_high_response;
     bit busy_seen;
     string seen;
     mbist_watch_t watch;
     begin_cyc = env.cyc;
     busy_seen = 0;
     open_busy_since = -1;
-    done_low_start = -1;
-    done_high_end = -1;
+    done_low_address = -1;
+    done_high_response = -1;
+    open_low_address = -1;
+    open_high_response = -1;
     watch.cleared = 0;
     watch.done_busy_since = -1;
     do begin
       cycles(watch.cleared ? 0 : 200);
       poll_start = env.cyc;
       reg_read(REG_STATUS, status);
-      if (!status[3]) done_low_start = poll_start;
-      if (status[3] && watch.cleared && done_high_end < 0) done_high_end = env.cyc;
       if (status[2]) busy_seen = 1;
-      if (status[3]) reg_read(REG_MBIST_FAIL, fails);
+
+      // edges around the rises of MBIST_DONE and then PORTS_OPEN
+      if (!status[3]) done_low_address = u_axil.read_address_cyc;
+      if (status[3] && watch.cleared && done_high_response < 0) begin
+        done_high_response = u_axil.read_response_cyc;
+        reg_read(REG_MBIST_FAIL, fails);
+      end
+      else if (status[3] && !watch.cleared) begin
+        reg_read(REG_MBIST_FAIL, fails);
+      end
+      if (watch.cleared && !status[0]) open_low_address = u_axil.read_address_cyc;
+      if (watch.cleared && status[0] && open_low_address >= 0 && open_high_response < 0) begin
+        open_high_response = u_axil.read_response_cyc;
+      end
       mbist_poll(how, watch, status[2], status[3], status[4], fails[FAIL_BITS-1:0], expected);
+
+      // PORTS_OPEN and MBIST_BUSY change at one edge after the March test
+      if (watch.cleared && status[3] && status[0] == status[2]) begin
+        env.error($sformatf("%s: STATUS %08h after MBIST_DONE shows PORTS_OPEN %0b with MBIST_BUSY %0b", how, status,
+                            status[0], status[2]));
+      end
 
       // ports close at the next frame boundary, so they may still show open at one poll
       if (!(status[2] && status[0])) begin
@@ -702,20 +747,16 @@ module thomsonite_rbx_tb;
     seen = busy_seen ? "seen" : "not seen between polls";
     $display("NOTE %s: MBIST done, STATUS %08h, MBIST_FAIL %08h, busy %s", how, status, fails, seen);
 
-    // time the reopening from the rise of MBIST_DONE, which came after the last poll that showed
-    // it low and no later than the end of the first that showed it high
+    // every rx_tready rises at one edge, exactly the specified cycles after MBIST_DONE
     wait_ports_open();
-    if (done_high_end < 0 || done_low_start < 0) begin
-      env.error($sformatf("%s: the rise of MBIST_DONE was not seen between two polls", how));
-    end
-    else begin
-      $display("NOTE %s: ports reopen %0d to %0d cycles after MBIST_DONE rises", how,
-               env.mbist_exit_cyc - done_high_end, env.mbist_exit_cyc - done_low_start);
-      if (env.mbist_exit_cyc - done_high_end > DONE_OPEN_CYCLES) begin
-        env.error($sformatf("%s: ports reopen at least %0d cycles after MBIST_DONE rises, more than %0d", how,
-                            env.mbist_exit_cyc - done_high_end, DONE_OPEN_CYCLES));
+    for (int p = 0; p < 4; p++) begin
+      if (env.ready_rise_cyc[p] != env.mbist_exit_cyc) begin
+        env.error($sformatf("%s: %s_rx_tready rose %0d cycles after the first port reopened", how, port_name(p),
+                            env.ready_rise_cyc[p] - env.mbist_exit_cyc));
       end
     end
+    check_status_rise(how, "MBIST_DONE", done_low_address, done_high_response, MBIST_REOPEN_CYCLES);
+    check_status_rise(how, "PORTS_OPEN", open_low_address, open_high_response, PORTS_OPEN_LEAD);
   endtask
 
   // finish with a verdict as the last line
