@@ -1,4 +1,4 @@
-# Clock margins and port budgets shared by every mode
+# Clock margins, transition limits and port budgets shared by every mode
 
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -14,6 +14,12 @@ set_clock_uncertainty -setup 0.35 -from [get_clocks clk] -to [get_clocks axil_cl
 set_clock_uncertainty -setup 0.35 -from [get_clocks axil_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 0.2 -from [get_clocks clk] -to [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.2 -from [get_clocks axil_clk] -to [get_clocks clk]
+
+# Transition limits at every corner
+# Hold the clock trees' edges to 150 ps, the sign-off limit at clock pins, so that insertion and skew track across corners
+set_max_transition 0.15 -clock_path [all_clocks]
+# Hold every other pin to 1.5 ns, 60% of where the cell tables end, so that no delay is extrapolated past them
+set_max_transition 1.5 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
