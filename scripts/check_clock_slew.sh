@@ -20,10 +20,7 @@ fail() {
 # Look for a clock-path limit in the constraints, continued lines joined
 ls "$sdc_dir"/*.sdc >/dev/null 2>&1 || fail "no constraints in $sdc_dir"
 limits=$(sed -e ':join' -e '/\\$/N; s/\\\n//; tjoin' "$sdc_dir"/*.sdc | sed -e 's/#.*//' | grep -E 'set_max_transition.*-clock_path' || true)
-if [ -z "$limits" ]; then
-  echo "clock slew: $sdc_dir/*.sdc set no set_max_transition -clock_path, so there is no clock-path slew limit to measure"
-  exit 0
-fi
+[ -n "$limits" ] || fail "$sdc_dir/*.sdc set no set_max_transition -clock_path, so there is no clock-path limit to judge by"
 echo "clock slew: limits in $sdc_dir:"
 echo "$limits" | sed 's/^ */  /'
 
@@ -47,7 +44,13 @@ for mode in $modes; do
       timeout 1800 openroad -exit -no_init -no_splash scripts/check_clock_slew.tcl > "$log" 2>&1
     status=$?
     grep -E '^Clock slew' "$log"
-    if [ "$status" -ne 0 ] || ! grep -qE '^Clock slew: (.* PASS|.* sets no clock-path limit)$' "$log"; then
+
+    # Accept only a session that ends cleanly with its summary and verdict, and no line of another form
+    summary="^Clock slew: $mode $corner: [0-9]+ pin edges checked, 0 without a limit, worst .* against [0-9.]+ ns$"
+    over="^Clock slew: $mode $corner: .* [0-9.]+ ns over [0-9.]+ ns$"
+    verdict="^Clock slew: $mode $corner PASS$"
+    unparsed=$(grep -E '^Clock slew' "$log" | grep -vE "$summary|$over|$verdict" || true)
+    if [ "$status" -ne 0 ] || [ -n "$unparsed" ] || ! grep -qE "$summary" "$log" || ! grep -qE "$verdict" "$log"; then
       echo "clock slew: $mode $corner FAIL: status $status, see $log"
       failed=1
     fi

@@ -51,8 +51,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $spef_file
 if {[llength $clock_limits] == 0} {
-  puts "Clock slew: $mode: [file tail $sdc_file] sets no clock-path limit"
-  exit 0
+  puts "Clock slew: FAIL: $mode: [file tail $sdc_file] sets no clock-path limit"
+  exit 1
 }
 
 # Find the tightest limit on each edge for a pin's clocks
@@ -116,6 +116,10 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $over] 0 9] {
 }
 if {[llength $over]} {
   puts "Clock slew: FAIL: $mode $corner: [llength $over] pin edges over the limit"
+  exit 1
+}
+if {$unlimited} {
+  puts "Clock slew: FAIL: $mode $corner: $unlimited pin edges on clocks without a limit"
   exit 1
 }
 puts "Clock slew: $mode $corner PASS"
