@@ -171,6 +171,69 @@ it, so the two shares must together stay within the chip's budget. At an
 estimated 270 mW peak each tap carries about 45 mA per rail, 56 mA at 1.25
 times peak.
 
+Metal fill
+==========
+
+The block carries no metal fill on any layer. The chip's fill must cover the
+block's area too, so that the chip meets the kit's density rules with the
+block in it. The block was timed without fill, so the wire capacitance that
+fill adds is in neither its SPEF nor its Liberty.
+
+The table gives the block's own drawn metal as a share of its die area, from
+the GDS of the routed two-way layout of commit 29e241e (``make density``
+writes it again for a later layout). The windows are the kit's 800 x 800 um
+windows at 400 um steps, 42 of them in the die. The last two columns give
+what fill must add over the block, in points of its area, to reach the
+global minimum (M1.j and M2.j to M5.j 35%, TM1.c and TM2.c 25%) and the
+window minimum (M1Fil.h to M5Fil.h 25%) in the sparsest window. No layer is
+over a maximum (M1.k and M2.k to M5.k 60%, TM1.d and TM2.d 70%, M1Fil.k to
+M5Fil.k 75% in a window). TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - Layer
+     - Die
+     - Windows
+     - Fill to the global minimum
+     - Fill to the window minimum
+   * - Metal1
+     - 30.5%
+     - 29.3 to 32.3%
+     - 4.5
+     - 0
+   * - Metal2
+     - 17.0%
+     - 14.0 to 24.3%
+     - 18.1
+     - 11.0
+   * - Metal3
+     - 24.2%
+     - 18.9 to 33.6%
+     - 10.9
+     - 6.1
+   * - Metal4
+     - 16.7%
+     - 12.8 to 25.4%
+     - 18.3
+     - 12.2
+   * - Metal5
+     - 34.0%
+     - 28.5 to 40.3%
+     - 1.0
+     - 0
+   * - TopMetal1
+     - 6.0%
+     -
+     - 19.0
+     -
+   * - TopMetal2
+     - 0
+     -
+     - 25.0
+     -
+
 Hand-off views
 ==============
 

@@ -10,9 +10,9 @@ SCAN_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD_DIR)/3_place.def)
 # RTL and the final netlist; RESET_LEVELS=rtl runs the RTL alone
 RESET_LEVELS ?= rtl netlist
 
-.PHONY: checks check-scan check-reset check-em check-clock-slew
+.PHONY: checks check-scan check-reset check-em check-clock-slew density
 
-checks: check-scan check-reset check-em check-clock-slew
+checks: check-scan check-reset check-em check-clock-slew density
 
 # Shift through every chain of the stitched netlist
 check-scan: | $(LOGS)
@@ -31,3 +31,9 @@ check-em: | $(LOGS)
 # Clock-path slew at every mode and corner, from the sign-off parasitics
 check-clock-slew: | $(LOGS)
 	LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_DIR=$(CHECKS_DIR) scripts/check_clock_slew.sh 2>&1 | tee $(LOGS)/check_clock_slew.log
+
+# Metal density per layer of the final GDS, for the chip's fill. The block draws no TopMetal2.
+DENSITY_GDS ?= $(BUILD_DIR)/final.gds
+DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+density: | $(LOGS)
+	$(DENSITY_PYTHON) scripts/density_report.py --gds $(DENSITY_GDS) --empty TopMetal2 --report $(CHECKS_DIR)/density.txt 2>&1 | tee $(LOGS)/density.log
