@@ -1,6 +1,7 @@
 # Layout tool options beyond OpenROAD's
 
 # Bound the clock trees' skew, the router's reserve included, since laypnr's tree builder
-# otherwise spends skew on timing. 300 ps keeps the registers within sign-off's 300 ps of
-# the mean arrival on port paths.
-export CTS_TOOL_ARGS := -max_skew 0.3
+# otherwise spends skew on timing. 150 ps within each tree keeps the registers well inside
+# sign-off's 300 ps of the mean arrival on port paths, and the trunk and region taps of
+# flow/cts.tcl leave the builder only the leaves to balance.
+export CTS_TOOL_ARGS := -max_skew 0.15
