@@ -9,7 +9,7 @@ THREADS ?= 8
 # Table ways as the RTL's default unless given
 TABLE_WAYS ?=
 # Die width in um, fixed at RTL freeze from the 62% utilization target; auto derives it again
-DIE_WIDTH ?= 5639.52
+DIE_WIDTH ?= 5745.60
 
 DESIGN := thomsonite_rbx
 BUILD_DIR := build/$(DESIGN)
