@@ -92,3 +92,42 @@ reason = "the widest field, AGE_TICK, ends at bit 23, so write data bits 31 to 2
 [[retimed]]
 registers = ["u_ddt_ring.*", "u_ddt_lan.*", "tq_op"]
 reason = "synthesis names the bits of the tables' slot arrays by slot and bit, and the lookup opcodes after the ingress ports that drive them, where the RTL check reads flattened arrays and the top-level nets; make equiv proves these registers equal to the RTL"
+
+# Planted faults that each of the project's own checks must catch. -o keeps make from
+# placing the copy again, since the floorplan check reads the placed layout as built.
+# A fault's copy holds no sign-off run folder, so the current density and clock-slew
+# faults read the run's files where tests/faults/keep_signoff_results.sh keeps them.
+[[fault]]
+name = "floorplan_pin_order"
+build = "python3 tests/faults/swap_pins.py"
+command = "make -o build/thomsonite_rbx/3_place.odb check-floorplan"
+says = "ring_a_rx_tdata[1] is out of order"
+needs = ["build/thomsonite_rbx/3_place.def"]
+
+[[fault]]
+name = "grid_current_tripled"
+build = "python3 tests/faults/scale_current.py"
+command = "make check-em SIGNOFF_OUT=build/faults/signoff"
+says = "segments and vias over the limit"
+needs = ["build/thomsonite_rbx/final.def", "build/faults/signoff/ir/VDD.current.csv", "build/faults/signoff/ir/VSS.current.csv"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/cut_scan_link.py"
+command = "make check-scan THREADS=2"
+says = "reaches no scan input"
+needs = ["build/thomsonite_rbx/final.def"]
+
+[[fault]]
+name = "reset_dropped"
+build = "python3 tests/faults/drop_reset.py"
+command = "make check-reset RESET_LEVELS=netlist THREADS=2"
+says = "axil_awready is unknown"
+needs = ["build/thomsonite_rbx/final.def"]
+
+[[fault]]
+name = "clock_buffer_weakened"
+build = "python3 tests/faults/weaken_clock_buffer.py"
+command = "make check-clock-slew SIGNOFF_OUT=build/faults/signoff CLOCK_SLEW_MODES=func CLOCK_SLEW_CORNERS=fast_1p32V_m40C"
+says = "pin edges over the limit"
+needs = ["build/thomsonite_rbx/final.def", "build/faults/signoff/parasitics/fast_1p32V_m40C.spef"]
