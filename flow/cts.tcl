@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/backend.tcl
 read_stage_corners 3_place
 read_flow_constraints
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Aim the tree's edges at 150 ps at the slow corner, the sign-off limit at clock pins at typical

@@ -2,10 +2,12 @@
 
 source flow/settings.tcl
 source flow/backend.tcl
-read_stage_corners 5_2_route
+set from_stage $::env(ECO_FROM)
+set to_stage $::env(ECO_TO)
+read_stage_corners $from_stage
 read_tree_constraints
-set_routing_layers -signal $signal_layers
-read_corner_spefs 5_2_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_corner_spefs $from_stage
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -19,7 +21,7 @@ puts "ECO: on the routed layout $misses"
 if {[dict get $misses setup] >= 0 && [dict get $misses hold] >= 0 && [dict get $misses slew] == 0 &&
     [dict get $misses capacitance] == 0 && [dict get $misses fanout] == 0} {
   puts "ECO: nothing to mend"
-  write_stage 5_3_eco
+  write_stage $to_stage
   exit
 }
 
@@ -43,12 +45,12 @@ foreach net [$block getNets] {
 set eco_setup_margin 0.05
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Mend the slews of long wires that hold buffers now drive
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Legalize the new and resized cells only, around the cells that stayed
 set locked {}
@@ -93,12 +95,12 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $touched] cells new, resized or moved, $rerouted nets routed anew"
 
 # Route the changes, protect their gates, and fill again
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${to_stage}_congestion.rpt
 repair_antennas sg13g2_antennanp -ratio_margin 10
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1
 check_antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-write_stage 5_3_eco
+write_stage $to_stage

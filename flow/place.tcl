@@ -23,7 +23,7 @@ source flow/scan_stitch.tcl
 
 # Buffer scan_en, the chains and the long nets, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement
 

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/backend.tcl
 read_stage_corners 4_cts
 read_tree_constraints
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -23,10 +23,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Mend hold where the routes changed it, leaving setup to the extracted timing after detailed routing
+# Mend setup and hold where the routes changed them. Hold cells move their neighbours, so setup
+# goes first and keeps a margin for the wires that the incremental routing changes again.
 set_sram_hold_margin
-if {[sta::worst_slack -min] < 0.0} {
+if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt

@@ -30,6 +30,14 @@ set placement_growth 1.06
 set macro_halo 20.0
 set signal_layers Metal1-Metal5
 
+# Clock nets route above the pins and rails that crowd Metal1 and Metal2, so that the global
+# routes of the tree's leaves keep the delays the tree was balanced on
+set clock_layers Metal3-Metal5
+
+# Repair keeps data slews within half their limit, since a weak cell on a long net near the limit
+# costs over a nanosecond that setup repair does not win back after routing
+set slew_margin 50
+
 # Scan flops that replace each plain flop
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
