@@ -948,6 +948,95 @@ module thomsonite_rbx_tb;
     check_counters("after single frames");
   endtask
 
+  // write-order trials: offsets of the ring A frame and of the LAN B frame from the LAN A frame
+  localparam int NO_LOOKUP = -1000;
+  localparam int ORDER_RING_FIRST = -6;
+  localparam int ORDER_RING_LAST = 10;
+  localparam int ORDER_LOOKUP_FIRST = 0;
+  localparam int ORDER_LOOKUP_LAST = 14;
+
+  // Each trial sends a LAN A frame and a ring A frame of new keys in one set, and a LAN B frame
+  // of a key in the next set unless its offset is NO_LOOKUP. TABLE_WAYS - 1 new keys then go
+  // into each set, which evicts the key written first. A LAN B copy of the LAN A frame is then
+  // a duplicate if the cross-insert was written first and new if the commit was, and the
+  // outcome is 1 or 0 for these. Only one key is probed, because a new probe is itself inserted
+  // and evicts the other key.
+  task automatic write_order_trials(input int ring_offsets [$], input int lookup_offsets [$], input int first_set,
+                                    output int outcome [$]);
+    bytes_t committed [$];
+    bytes_t f;
+    key_t lan_key [$];
+    key_t key;
+    Stim s;
+    int base;
+    int set;
+    outcome.delete();
+
+    // trials far enough apart that each finds the table idle
+    foreach (ring_offsets[i]) begin
+      set = first_set + 2 * i;
+      set_lo = set;
+      set_hi = set;
+      f = lan_bytes(LAN_A, 64, 0);
+      committed.push_back(f);
+      base = env.cyc + 20;
+      push_at(LAN_A, f, base);
+      push_at(RING_A, ring_bytes(RING_A, 64, 0), base + ring_offsets[i]);
+      if (lookup_offsets[i] != NO_LOOKUP) begin
+        set_lo = set + 1;
+        set_hi = set + 1;
+        push_at(LAN_B, lan_bytes(LAN_B, 64, 0), base + lookup_offsets[i]);
+      end
+      cycles(140);
+    end
+
+    // evict the key written first in each set
+    foreach (ring_offsets[i]) begin
+      set_lo = first_set + 2 * i;
+      set_hi = set_lo;
+      for (int k = 0; k < TABLE_WAYS - 1; k++) push_now(RING_A, ring_bytes(RING_A, 64, 0), 16);
+    end
+    drain();
+
+    // the bench's model forgets the LAN A keys, so each probe may or may not be sent
+    foreach (ring_offsets[i]) begin
+      void'(prp_key(committed[i], key));
+      lan_key.push_back(key);
+      env.keys.delete(key);
+      f = other_lan_copy(committed[i]);
+      s = new(f, 30);
+      s.must = 0;
+      env.push(LAN_B, s);
+    end
+    drain();
+    foreach (ring_offsets[i]) outcome.push_back(probe_sent(lan_key[i], LAN_B) ? 0 : 1);
+    set_lo = 0;
+    set_hi = 255;
+  endtask
+
+  // whether the probe with this key from port p reached both rings, and its duplicate count if not,
+  // which the model did not make
+  function automatic bit probe_sent(key_t key, int p);
+    KeyState ks;
+    bit sent;
+    if (!env.keys.exists(key) || env.keys[key].items.size() != 2) begin
+      env.error($sformatf("write order: the probe with %s from %s was not taken as a new frame", key_text(key),
+                          port_name(p)));
+      return 0;
+    end
+    ks = env.keys[key];
+    sent = ks.items[0].choice != 0;
+    if ((ks.items[1].choice != 0) != sent) begin
+      env.error($sformatf("write order: the probe with %s from %s reached one ring only", key_text(key), port_name(p)));
+    end
+    if (!sent) begin
+      env.lan_dup_total++;
+      env.dup_lo[p]++;
+      env.dup_hi[p]++;
+    end
+    return sent;
+  endfunction
+
   // copies of one frame from both sides, in either order and in the same cycle
   task automatic run_duplicates();
     int base;
@@ -1043,50 +1132,67 @@ module thomsonite_rbx_tb;
     drain();
     env.lan_must = 1;
 
-    // A ring frame's cross-insert and a LAN A commit of a new key in the same LAN-side set, both
-    // waiting while a LAN B lookup takes the table SRAM. The cross-insert is written first, so
-    // the inserts that follow into the set overwrite its entry before the LAN A key's. The LAN B
-    // frame is moved by a cycle either way to cover a one-cycle change in the block's timing.
-    $display("NOTE a cross-insert and a LAN commit waiting together in one LAN-side set");
-    for (int shift = -1; shift <= 1; shift++) begin
-      bytes_t crossed;
-      bytes_t committed;
-      key_t key;
-      int t;
-      set_lo = 40 + 2 * (shift + 1);
-      set_hi = set_lo;
-      crossed = ring_bytes(RING_A, 64, 0);
-      committed = lan_bytes(LAN_A, 64, 0);
-      set_lo = set_lo + 1;
-      set_hi = set_lo;
-      f = lan_bytes(LAN_B, 64, 0);
-      base = env.cyc + 20;
-      push_at(LAN_A, committed, base);
-      push_at(RING_A, crossed, base + 2);
-      push_at(LAN_B, f, base + 7 + shift);
-      cycles(300);
-
-      // insert new keys into the set's other ways, so that the cross-insert's entry goes
-      set_lo = set_lo - 1;
-      set_hi = set_lo;
-      for (int i = 0; i < TABLE_WAYS - 1; i++) begin
-        push_now(RING_A, ring_bytes(RING_A, 64, 0));
-        cycles(300);
+    // The table writes a waiting cross-insert before a waiting commit. A ring frame's cross-insert
+    // and a LAN A frame's commit of new keys go into one LAN-side set, and which of the two keys
+    // later inserts evict first shows which was written first. Without other lookups, moving the
+    // ring frame later makes the commit go first from some offset on. With the ring frame one
+    // cycle past that offset, a LAN B lookup that holds the SRAM while the commit waits must let
+    // the cross-insert go first, so somewhere in a sweep of the LAN B frame the order turns.
+    $display("NOTE the order of a cross-insert and a LAN commit in one LAN-side set");
+    begin
+      int ring_offsets [$];
+      int lookup_offsets [$];
+      int outcome [$];
+      int turn;
+      int turned;
+      string pattern;
+      for (int o = ORDER_RING_FIRST; o <= ORDER_RING_LAST; o++) begin
+        ring_offsets.push_back(o);
+        lookup_offsets.push_back(NO_LOOKUP);
       end
+      write_order_trials(ring_offsets, lookup_offsets, 40, outcome);
 
-      // the model keeps every key, so forget the one that the table no longer holds
-      void'(hsr_key(crossed, key));
-      env.keys.delete(key);
-
-      // the LAN B copy of the LAN A frame is still a duplicate, and a LAN frame with the
-      // cross-inserted key is new
-      push_now(LAN_B, other_lan_copy(committed));
-      cycles(300);
-      t = (get16(crossed, 12) == 16'h8100) ? 16 : 12;
-      g = build_prp(get48(crossed, 0), get48(crossed, 6), 0, 16'd0, 4'hA, get16(crossed, t + 4), 16'h0800,
-                    crossed.size(), 55 + shift);
-      push_now(LAN_A, g);
-      cycles(300);
+      // cross-insert first up to some offset and the commit first after it
+      turn = ORDER_RING_FIRST - 1;
+      pattern = "";
+      foreach (outcome[i]) begin
+        pattern = {pattern, (outcome[i] == 1) ? "x" : (outcome[i] == 0) ? "c" : "?"};
+        if (outcome[i] == 1) turn = ring_offsets[i];
+      end
+      $display("NOTE ring frame %0d to %0d cycles after the LAN A frame, first written: %s", ORDER_RING_FIRST,
+               ORDER_RING_LAST, pattern);
+      foreach (outcome[i]) begin
+        if (outcome[i] != ((ring_offsets[i] <= turn) ? 1 : 0)) begin
+          env.error($sformatf("write order: with the ring frame %0d cycles after the LAN A frame the %s was written first, but later ring frames give %s (%s)",
+                              ring_offsets[i], (outcome[i] == 0) ? "commit" : "cross-insert",
+                              (outcome[i] == 0) ? "the cross-insert" : "the commit", pattern));
+        end
+      end
+      if (turn < ORDER_RING_FIRST || turn >= ORDER_RING_LAST) begin
+        env.error($sformatf("write order: no offset from %0d to %0d where the commit starts to go first (%s)",
+                            ORDER_RING_FIRST, ORDER_RING_LAST, pattern));
+      end
+      else begin
+        ring_offsets.delete();
+        lookup_offsets.delete();
+        for (int q = ORDER_LOOKUP_FIRST; q <= ORDER_LOOKUP_LAST; q++) begin
+          ring_offsets.push_back(turn + 1);
+          lookup_offsets.push_back(q);
+        end
+        write_order_trials(ring_offsets, lookup_offsets, 100, outcome);
+        pattern = "";
+        turned = 0;
+        foreach (outcome[i]) begin
+          pattern = {pattern, (outcome[i] == 1) ? "x" : (outcome[i] == 0) ? "c" : "?"};
+          if (outcome[i] == 1) turned++;
+        end
+        $display("NOTE ring frame %0d cycles after, LAN B frame %0d to %0d cycles after the LAN A frame, first written: %s",
+                 turn + 1, ORDER_LOOKUP_FIRST, ORDER_LOOKUP_LAST, pattern);
+        if (turned == 0) begin
+          env.error($sformatf("write order: no LAN B lookup let the waiting cross-insert go before the waiting commit (%s)",
+                              pattern));
+        end
+      end
     end
     set_lo = 0;
     set_hi = 255;
