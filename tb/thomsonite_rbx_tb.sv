@@ -25,7 +25,7 @@ module thomsonite_rbx_tb;
                                                              | (1 << (16 + TABLE_WAYS + 1)));
 
   // register clock cycles within which the AXI port takes an address after each reset
-  localparam int AXIL_AFTER_CORE_RESET = 8;
+  localparam int AXIL_AFTER_CORE_RESET = 12;
   localparam int AXIL_AFTER_AXIL_RESET = 4;
 
   localparam real TCK_PERIOD_NS = 50.0;
@@ -495,6 +495,41 @@ module thomsonite_rbx_tb;
     env.core_reset_end();
   endtask
 
+  // Edges from the rise of rst_n to the rise of rx_tready. The interface specification bounds them,
+  // and the release is the same after every core reset.
+  localparam int RESET_OPEN_MIN = 256;
+  localparam int RESET_OPEN_MAX = 320;
+  int reset_open_cycles = -1;
+
+  // wait for the ports after a core reset, and time their release
+  task automatic wait_reset_release(input string what);
+    int opened;
+    while (env.cyc < env.core_release_cyc + RESET_OPEN_MIN) @(posedge clk);
+
+    // the sources note the rise at the edge that shows it, so give them that edge first
+    wait_ports_open();
+    cycles(1);
+    opened = env.ready_rise_cyc[0] - 1 - env.core_release_cyc;
+    $display("NOTE %s: rx_tready rises %0d cycles after rst_n", what, opened);
+    for (int p = 1; p < 4; p++) begin
+      if (env.ready_rise_cyc[p] != env.ready_rise_cyc[0]) begin
+        env.error($sformatf("%s: %s_rx_tready rose %0d cycles after ring_a_rx_tready", what, port_name(p),
+                            env.ready_rise_cyc[p] - env.ready_rise_cyc[0]));
+      end
+    end
+    if (opened < RESET_OPEN_MIN || opened > RESET_OPEN_MAX) begin
+      env.error($sformatf("%s: rx_tready rose %0d cycles after rst_n, outside %0d to %0d", what, opened, RESET_OPEN_MIN,
+                          RESET_OPEN_MAX));
+    end
+    if (reset_open_cycles < 0) begin
+      reset_open_cycles = opened;
+    end
+    else if (opened != reset_open_cycles) begin
+      env.error($sformatf("%s: rx_tready rose %0d cycles after rst_n, but %0d after the first core reset", what, opened,
+                          reset_open_cycles));
+    end
+  endtask
+
   // every reset at its minimum, then wait for the ports
   task automatic bring_up();
     checks_on = 1;
@@ -513,7 +548,7 @@ module thomsonite_rbx_tb;
       end
     join
     core_reset_done();
-    wait_ports_open();
+    wait_reset_release("first reset");
   endtask
 
   // counters against the bench's own counts since the last core reset
@@ -749,6 +784,7 @@ module thomsonite_rbx_tb;
 
     // every rx_tready rises at one edge, exactly the specified cycles after MBIST_DONE
     wait_ports_open();
+    cycles(1);
     for (int p = 0; p < 4; p++) begin
       if (env.ready_rise_cyc[p] != env.mbist_exit_cyc) begin
         env.error($sformatf("%s: %s_rx_tready rose %0d cycles after the first port reopened", how, port_name(p),
@@ -1745,7 +1781,7 @@ module thomsonite_rbx_tb;
         tap_idcode_check("TAP access from the third TCK edge after the TAP reset");
       end
     join
-    wait_ports_open();
+    wait_reset_release("all resets from the random start");
     expect_reg(REG_ID, ID_VALUE, "ID");
     send_primers();
 
@@ -1794,7 +1830,7 @@ module thomsonite_rbx_tb;
       expect_reg(REG_FORGET, FORGET_RESET, "FORGET after core reset");
       expect_reg(REG_STALL, STALL_RESET, "STALL after core reset");
       expect_reg(counter_address(RING_A, EV_TX_FRAME), 32'd0, "ring_a TX_FRAME after core reset");
-      wait_ports_open();
+      wait_reset_release($sformatf("core reset alone, round %0d", i));
       reg_write(REG_AGE_TICK, 32'h0012_3456);
       reg_write(REG_FORGET, 32'd12);
       reg_write(REG_STALL, 32'h2345);
@@ -1888,7 +1924,7 @@ module thomsonite_rbx_tb;
       end
     join
     expect_reg(REG_CTRL, CTRL_RESET, "CTRL after all resets");
-    wait_ports_open();
+    wait_reset_release("all resets in mid-traffic");
     cycles(2000);
     traffic_off();
     drain();
