@@ -744,23 +744,23 @@ they are valid whenever MBIST_DONE is 1.
 
 MBIST_FAIL holds one bit per SRAM in bits 16 + 2 TABLE_WAYS - 1 to 0, where
 TABLE_WAYS is the number of ways of each duplicate-discard table. The block is
-built with two ways, so the fail bits are [19:0].
+built with three ways, so the fail bits are [21:0].
 
 .. list-table::
    :header-rows: 1
    :widths: 26 26 48
 
    * - Bit
-     - At two ways
+     - At three ways
      - SRAM
    * - 4 p + k
      - 0 to 15
      - Buffer SRAM k (0 to 3) of port p (0 ring A, 1 ring B, 2 LAN A, 3 LAN B)
    * - 16 + w
-     - 16, 17
+     - 16 to 18
      - Ring-side table, way w
    * - 16 + TABLE_WAYS + w
-     - 18, 19
+     - 19 to 21
      - LAN-side table, way w
 
 Values outside the stated ranges (NETID 0, FORGET 0 or 15, AGE_TICK 0) are
@@ -801,7 +801,7 @@ Test-Logic-Reset. Registers shift least significant bit first, from
        register does
    * - 0x9
      - MBIST_STATUS
-     - 19 + 2 TABLE_WAYS (23)
+     - 19 + 2 TABLE_WAYS (25)
      - Captures busy, done, fail and the fail bits, as in STATUS and
        MBIST_FAIL (see below)
    * - other
@@ -816,19 +816,19 @@ With F = 16 + 2 TABLE_WAYS fail bits, MBIST_STATUS is F + 3 bits long.
    :widths: 20 20 60
 
    * - Bits
-     - At two ways
+     - At three ways
      - Content
    * - [F + 2]
-     - [22]
+     - [24]
      - MBIST_BUSY
    * - [F + 1]
-     - [21]
+     - [23]
      - MBIST_DONE
    * - [F]
-     - [20]
+     - [22]
      - MBIST_FAIL, the OR of the fail bits
    * - [F - 1:0]
-     - [19:0]
+     - [21:0]
      - The fail bits, laid out as in the MBIST_FAIL register
 
 The status crosses from the core as a copy that changes only under a
@@ -861,7 +861,7 @@ domain's clock after the reset input changes (D19).
    * - ``rst_n`` rises
      - ``rx_tready`` rises between 256 and 320 cycles later, when the table
        clear has ended, with STATUS.PORTS_OPEN. The AXI port takes addresses
-       again within 8 ``axil_clk`` cycles, during the table clear. Registers
+       again within 12 ``axil_clk`` cycles, during the table clear. Registers
        and counters read their reset values.
    * - ``axil_rst_n`` falls
      - By the 3rd ``axil_clk`` cycle ``axil_awready``, ``axil_wready``,
@@ -909,6 +909,15 @@ the new March test begins.
 * After the March test MBIST_DONE rises with valid results. The tables are
   then cleared, and the ports reopen with the post-reset discard as
   MBIST_BUSY falls. Counters and configuration are kept.
+* ``rx_tready`` rises on every receive port exactly 283 core cycles after
+  MBIST_DONE rises, counted from the ``clk`` edge at which MBIST_DONE rises to
+  the edge at which ``rx_tready`` rises. The first beat can be taken at the
+  next edge. STATUS.PORTS_OPEN rises and MBIST_BUSY falls
+  one cycle earlier, 282 cycles after MBIST_DONE. The 283 cycles are the
+  control unit's 2 cycles to see the end of the test, its 8 guard cycles, the
+  4-cycle datapath clear, 8 more guard cycles, 2 cycles to start the table
+  clear, the 256-cycle table clear, 2 cycles to see its end and 1 cycle to
+  the port. The figure is the same at any number of table ways.
 
 Where requests meet
 ===================

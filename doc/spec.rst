@@ -10,7 +10,7 @@ direction. The block has four Ethernet ports (ring A, ring B, LAN A and LAN B).
 Each port is a 64-bit AXI4-Stream per direction to a MAC outside the block,
 and all eight streams move one word per cycle at 156.25 MHz, which is 10 Gb/s
 each. The block is built in IHP SG13G2 as one flat level, ``thomsonite_rbx``,
-of about 121,000 cells and 20 SRAMs, with two ways in each duplicate-discard
+of about 121,000 cells and 22 SRAMs, with three ways in each duplicate-discard
 table.
 
 The ports, stream rules, frame formats, registers and TAP are specified in the
@@ -182,14 +182,15 @@ Memories
      - Four per port in a 2x2 block, 256 words of 128 bits
    * - Table ways
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um
-     - 2 x ``TABLE_WAYS``, 4 as built
+     - 2 x ``TABLE_WAYS``, 6 as built
      - One per way and table, 256 sets of one 64-bit entry
 
-``TABLE_WAYS`` is 2, the default of the RTL. Trial synthesis gave 115,486
-cells with two ways, 115,703 with three and 116,783 with four, so the count
-hardly depends on it, and two ways come nearest the planned 100,000 cells
-with two SRAMs fewer than three. The ring size that two ways serve is derived
-under `Capacity and the ring it serves`_.
+``TABLE_WAYS`` is 3, the default of the RTL, which gives the planned 22
+SRAMs. Trial synthesis gave 115,486 cells with two ways, 115,703 with three
+and 116,783 with four. The count hardly depends on the ways, so it does not
+choose between them. The ways set the ring that the block serves, about 20
+hops at three ways against 6 at two (see `Capacity and the ring it
+serves`_).
 
 Buffers
 -------
@@ -261,24 +262,62 @@ finds space and a descriptor is free at its end, and the ingress can abort a
 frame at any beat. The buffer reports a frame's status one cycle after its
 last beat, and up to 8 frames can wait between their status and their commit.
 
+Each reader reads the frames queued for it in order and walks past the
+others. Its read position is the next word that it will read, or, between
+frames, the start of its next frame. Words that it has read ahead into its
+crossbar FIFO (at most 6 from a ring buffer and 5 from a LAN buffer) count as
+read.
+
 Frames leave a buffer in arrival order, once every reader has issued the
 frame's last read or skipped it, and no descriptor is waiting to be sent. A
-frame that a stalled port drops is read out and discarded in the crossbar, and
-then freed the same way. After the commit, frames are skipped only for a
-stalled MAC.
+reader therefore holds the frame that it is in whole, the part it has read
+included, and with it every later frame. A frame that a stalled port drops is
+read out and discarded in the crossbar, and then freed the same way. After the
+commit, frames are skipped only for a stalled MAC.
 
 Lag limit
 ---------
 
 A reader has room for a frame if its backlog plus the frame is at most 240
-beats (120 words). The backlog runs from the start of the reader's oldest
-unfinished committed frame to the end of the committed frames, so it includes
-frames that were not queued for that reader. It is sampled two cycles before
-the status, and frames awaiting their commit are not counted. The limit
-follows from the descriptors. Thirty minimum frames of 8 beats make 240 beats
-and leave two of the 32 descriptors for frames in flight. At the limit, 272
-of the 512 beats remain for the frames being written or awaiting their commit,
-more than a maximum frame of 191 beats.
+beats (120 words). The backlog runs from the reader's read position to the end
+of the committed frames. It counts the beats that the reader has not read yet,
+frames that were not queued for it included, and leaves out the part of its
+current frame that it has read. A frame that starts in the upper half of a
+word adds the beat before it. The backlog is sampled two cycles before the
+status, and frames awaiting their commit are not counted.
+
+The limit meets three needs.
+
+* Line rate. A reader whose egress keeps up with its source must never be
+  refused. Its port shows a frame's first word at most 32 cycles after the
+  frame's last word arrives (29 from a ring buffer, 31 or 32 from a LAN
+  buffer) and then sends a beat in every cycle, as fast as the writer writes.
+  The port is therefore at most one frame and 32 beats behind the writer, and
+  the read position is ahead of the port. At a status, the backlog plus the
+  frame is at most 191 + 32 = 223 beats, within the limit for any mix of
+  frame sizes. Counted from the start of the reader's current frame instead,
+  it would reach 382 beats with 191-beat frames, and every second frame would
+  be skipped.
+* Descriptors. A reader at the limit has at least one beat of its current
+  frame unread, so at most 239 beats of whole frames, the new one included,
+  lie behind that beat. That is 29 minimum frames of 8 beats, or 30 frames
+  with the current one, which leaves two of the 32 descriptors for frames in
+  flight.
+* Space. A reader that waits for its egress has read at most 6 words ahead.
+  At its limit it holds at most 240 + 12 = 252 beats, and 260 of the 512
+  remain for the frames being written or awaiting their commit, more than a
+  maximum frame of 191 beats. A reader that is reading a frame sends it at
+  line rate and finishes it before the writer has added as many beats, so the
+  frames it holds peak at 191 + 240 = 431 beats, and 81 remain for frames
+  awaiting their commit.
+
+A reader whose port is slower than its source, because the port also sends
+other sources' frames or its MAC holds first beats, reaches the limit and is
+refused frames, while the other readers of the buffer keep theirs. Because
+frames are freed in arrival order, such a reader still holds the frames after
+its current one until it finishes it. Refusing every reader once the buffer
+holds many beats would not help, since it moves the loss onto the readers that
+keep up.
 
 Tables
 ------
@@ -355,10 +394,10 @@ Address and write data have more than 3 ns of slack and may come from across
 the block. Hold into the SRAM is about 0.85 ns on address and 1.0 to 1.1 ns on
 data and mask pins at the slow corner, on the functional and BIST pins alike.
 One ``sg13g2_dlygate4sd3_1`` (0.58 to 0.7 ns at slow, 0.27 to 0.35 ns at
-fast) covers most pins. About 4,700 delay cells follow, one for each driven
+fast) covers most pins. About 5,200 delay cells follow, one for each driven
 data, mask and address pin. That is 224 on each buffer SRAM (port B only
 reads, so its data and mask pins are tied) and 272 on each table SRAM. They
-take about 0.076 mm2 and are counted in the cell area. Each collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
+take about 0.085 mm2 and are counted in the cell area. Each collar shares its BIST data nets ahead of the delay cells. The ``*_DLY`` pins
 are tied to 1.
 
 Pass-through
@@ -640,18 +679,18 @@ stalled.
 Capacity and the ring it serves
 -------------------------------
 
-Each table holds 256 x ``TABLE_WAYS`` entries, 512 at the two ways built. At
-the peak workload every port receives a new frame every 8 cycles, so each
+Each table holds 256 x ``TABLE_WAYS`` entries, 768 at the three ways built.
+At the peak workload every port receives a new frame every 8 cycles, so each
 table takes two commits of new keys and two cross-inserts per 8 cycles, an
 insert rate of 0.5 per cycle (78 million per second). Spread over 256 sets, a
 set takes an insert every 512 cycles on average. With round-robin replacement
 an entry is overwritten by the ``TABLE_WAYS``-th insert after it into its set,
-the second at two ways, so its mean life at peak is 2 x 512 = 1,024 cycles
-(6.6 us).
+the third as built, so its mean life at peak is 3 x 512 = 1,536 cycles
+(9.8 us).
 
 The second copy of a ring frame reaches this block at most about one ring lap
 after the first. Its entry is still present unless ``TABLE_WAYS`` more
-inserts, two as built, have hit its set in between, which has a Poisson
+inserts, three as built, have hit its set in between, which has a Poisson
 probability with mean t/512 for a delay of t cycles. The table below gives the longest delay between the
 copies for a chosen miss probability at peak, and the number of hops that
 delay covers if a hop costs only this block's 11-cycle bound (70.4 ns). Links,
@@ -666,37 +705,37 @@ PHYs and MACs add to each hop, so real rings are shorter.
      - Miss chance
      - Copy delay
      - Hops at 70.4 ns
-   * - 2 (built)
+   * - 2
      - 512
      - 1%
      - 76 cycles, 0.49 us
      - 6
-   * - 2 (built)
-     - 512
-     - 0.1%
-     - 23 cycles, 0.15 us
-     - 2
-   * - 3
+   * - 3 (built)
      - 768
      - 1%
      - 223 cycles, 1.43 us
      - 20
+   * - 3 (built)
+     - 768
+     - 0.1%
+     - 97 cycles, 0.62 us
+     - 8
    * - 4
      - 1024
      - 1%
-     - 422 cycles, 2.70 us
+     - 421 cycles, 2.69 us
      - 38
 
-As built, the block therefore serves a ring of about 6 hops at the peak
+As built, the block therefore serves a ring of about 20 hops at the peak
 workload with a 1% chance that a second copy misses. The covered delay scales
-inversely with the insert rate, so at a tenth of the peak load two ways cover
-4.9 us (69 hops) at 1%. A second copy that misses is delivered to the LANs a
-second time, with the same sequence number. Frames with the own NetId never
-depend on the table.
+inversely with the insert rate, so at a tenth of the peak load three ways
+cover 14.3 us (202 hops) at 1%. A second copy that misses is delivered to the
+LANs a second time, with the same sequence number. Frames with the own NetId
+never depend on the table.
 
 The forget time (8 ticks of 50 ms, 400 ms, by default) bounds an entry's life
 at low load. A table keeps every key for the whole forget time only while new
-keys arrive at under 512 / 0.4 s = 1,280 per second. Above that rate, capacity
+keys arrive at under 768 / 0.4 s = 1,920 per second. Above that rate, capacity
 and not age ends entries.
 
 Table protocol decisions
@@ -844,22 +883,22 @@ the first placement of the full RTL added.
      - Area
    * - 16 buffer SRAMs with halos, 742.83 x 176.97 um each
      - 2.103 mm2
-   * - 4 table SRAMs with halos, 824.48 x 158.78 um each
-     - 0.524 mm2
+   * - 6 table SRAMs with halos, 824.48 x 158.78 um each
+     - 0.785 mm2
    * - Macros with halos
-     - 2.627 mm2
-   * - Cells of the two-way netlist (120,909 cells) with scan flops
-     - 3.043 mm2
+     - 2.889 mm2
+   * - Cells of the three-way netlist (120,799 cells) with scan flops
+     - 3.053 mm2
    * - Cells as placed, 6% more
-     - 3.226 mm2
-   * - Core needed, 2.627 + 3.226 / 0.62
-     - 7.830 mm2
+     - 3.236 mm2
+   * - Core needed, 2.889 + 3.236 / 0.62
+     - 8.109 mm2
 
 The core is inset from the die by 20 sites (9.6 um) at each end and two rows
 (7.56 um) at top and bottom. With n rows of 3.78 um the die is 3.78 n + 15.12
 um high and four times as wide, rounded to the 0.48 um sites, and the core is
-(4 x height - 19.2 um) x 3.78 n. The smallest n whose core holds 7.830 mm2 is
-369, since 368 rows give 7.797 mm2.
+(4 x height - 19.2 um) x 3.78 n. The smallest n whose core holds 8.109 mm2 is
+376, since 375 rows give 8.096 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -868,17 +907,17 @@ um high and four times as wide, rounded to the 0.48 um sites, and the core is
    * - Figure
      - Value
    * - Die
-     - 5639.52 x 1409.94 um, 7,951,385 um2
+     - 5745.60 x 1436.40 um, 8,252,980 um2
    * - Core
-     - 5620.32 x 1394.82 um, 369 rows, 7.839 mm2
+     - 5726.40 x 1421.28 um, 376 rows, 8.139 mm2
    * - Core left by the macros and halos
-     - 5.212 mm2
+     - 5.250 mm2
    * - Utilization of that area after placement
      - 62.0%
 
-The build fixes the die width at 5639.52 um (make variable ``DIE_WIDTH``),
+The build fixes the die width at 5745.60 um (make variable ``DIE_WIDTH``),
 and the floorplan step takes the number of rows whose die height comes
-nearest a quarter of that width, which is 369. The outline therefore does not
+nearest a quarter of that width, which is 376. The outline therefore does not
 follow the cell area of a later netlist. With ``DIE_WIDTH=auto`` it is
 derived from the netlist again as above.
 
@@ -943,15 +982,18 @@ Every SRAM has its pins on one long edge. In each buffer block the upper pair
 is placed R0, pins facing down, and the lower pair MX, pins facing up, around
 a 120 um channel. The two SRAMs of a row stand 60 um apart.
 
-The table column stacks one pair per table, each an R0 way over an MX way
-around the table's own channel. From north to south they are ring ways 0 and
-1, then LAN ways 1 and 0. The column keeps the scaled band (110.5 um) and the
-halo clear at its top and bottom, and the pairs stand 593.46 um (157 rows)
-apart, which leaves each table channel 312.1 um tall between its two SRAMs.
-Each way's read data is captured at its pins in its own table's channel, so
-no read path runs round another SRAM. With three ways the column would stack
-three pairs, with ring way 2 over LAN way 2 in the middle, and four ways would
-take two columns side by side and a larger outline.
+The table column stacks the six table SRAMs as three pairs, each an R0 SRAM
+over an MX SRAM around a channel between them. The north pair holds ring ways
+0 and 1 around a ring-table channel, and the south pair holds LAN ways 1 and 0
+around a LAN-table channel. The middle pair is ring way 2 over LAN way 2,
+whose channel is shared by the two tables. Ring ways are therefore counted
+from the north and LAN ways from the south, and every ring way lies north of
+every LAN way, on the side of the north band that drives the ring table's
+requests. The column keeps the scaled band and the halo clear at its top and
+bottom, and the pairs are spread evenly over the rest of its height. Each
+way's read data is captured at its pins in the channel it faces, so no read
+path runs round another SRAM. Four ways would take two columns side by side
+and a larger outline.
 
 Channels
 --------
@@ -979,8 +1021,8 @@ of the table column (about 556 um, 516 um clear of halos), at the east end
    * - Table
      - 312.1 um
      - 272.1 um (71 rows)
-     - Read-capture flops (128) and pin drivers of one table's two ways,
-       about 4% of the clear area, and other logic of the table
+     - Read-capture flops (128) and pin drivers of the two ways that face
+       it, about 4% of the clear area, and other table logic
 
 Pins
 ----
@@ -1216,6 +1258,21 @@ The status for MBIST_STATUS crosses as a copy that only changes under the
 same kind of handshake, so a capture never mixes two states. Every crossing
 path is bounded by ``set_max_delay`` 6.4 ns.
 
+Transition limits
+-----------------
+
+Every mode sets two transition limits, and both hold at every corner. A pin on
+a clock path (the tree's buffers and inverters, the clock gates and the clock
+pins of flops and SRAMs) must switch within 150 ps. That is sign-off's limit
+at clock pins at the typical corner, and the clock tree is built to meet it at
+the slow corner too, so that insertion delay and skew change little between
+corners. Every other pin must switch within 1.5 ns, which is 60% of the
+2.507 ns where the cell library's delay tables end (its own
+``max_transition``). The margin covers the difference between the router's
+estimate and the extracted wiring, so that no delay is read beyond the
+tables, and 1.5 ns is under a quarter of the core period. The SRAM inputs keep
+their own Liberty limit of 0.595 ns, which is tighter.
+
 Resets
 ======
 
@@ -1267,9 +1324,80 @@ edges of these resets fall on clock edges. A core reset is seen after two
 and the core reset is asserted at a ``clk`` edge eight cycles after
 ``rst_req``, so that every closing beat has been taken. In scan mode the core
 reset comes straight from the port. After ``rst_n`` rises the core leaves
-reset through the same path, and the table clear takes 256 cycles before
-ports open. The interface specification gives the cycle bounds that the
-testbench checks.
+reset through the same path and then through the reset tree below, and the
+table clear takes 256 cycles before ports open. The interface specification
+gives the cycle bounds that the testbench checks.
+
+Core reset tree
+---------------
+
+The core reset synchronizer sits in the control column at the west end of the
+strip, 5.6 mm from the east end, which is too far for a recovery path of one
+core cycle. Its release is therefore retimed by a stage of flops in each
+region, so that no recovery or removal path runs further than from one region
+into the next. Each stage is a reset synchronizer (``rbx_reset_sync``) fed by
+the stage before it. It asserts its output at once, in the same cycle as the
+core reset, and releases it after its own flops. The west, table and east
+stages form a chain along the strip, with two flops each. The control
+column's stage is fed by the synchronizer beside it and has eight flops, so
+the control column is released last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 44 10 10
+
+   * - Stage
+     - Region
+     - Units reset
+     - Release after the synchronizer
+     - Release after ``rst_n`` rises
+   * - ``u_ctrl.u_core_sync``
+     - Control column
+     - None directly. It feeds the west and control stages
+     - 0
+     - 10
+   * - ``u_reset_west``
+     - West buffers
+     - ``u_ingress_ring_a``, ``u_ingress_lan_a``, ``u_pass_ring_a``,
+       ``u_buffer_ring_a``, ``u_buffer_lan_a``, ``u_egress_ring_a``,
+       ``u_egress_lan_a``
+     - 2
+     - 12
+   * - ``u_reset_table``
+     - Table column
+     - ``u_ddt_ring``, ``u_ddt_lan``, ``u_read_xbar``
+     - 4
+     - 14
+   * - ``u_reset_east``
+     - East buffers
+     - ``u_ingress_ring_b``, ``u_ingress_lan_b``, ``u_pass_ring_b``,
+       ``u_buffer_ring_b``, ``u_buffer_lan_b``, ``u_egress_ring_b``,
+       ``u_egress_lan_b``
+     - 6
+     - 16
+   * - ``u_ctrl.u_reset_control``
+     - Control column
+     - The sequencer in ``u_ctrl``, ``u_regs``, ``u_tap`` (its core side),
+       ``u_mbist``
+     - 8
+     - 18
+
+The ring and LAN units of each half take their buffer region's stage,
+although their ingress and egress logic lies in the north and south bands.
+The read crossbar's channels run from the buffers of both halves to the
+egress ports, so the crossbar takes the table column's stage, which is one
+region from every channel. Each stage's flops must be placed in its region.
+
+The control column comes last because the sequencer starts the table clear
+in its first cycle and the registers pass on MBIST requests, so every unit
+must be out of reset before either acts. The tree adds 8 ``clk`` cycles to
+the release: the ports open 8 cycles later and the AXI port takes addresses 4
+``axil_clk`` cycles later than with the synchronizer alone. Assertion is not
+delayed. In scan mode each stage passes its input through its bypass
+multiplexer, as the synchronizer does, so every reset net follows ``rst_n``
+directly. The four-state reset check reads every stage's output and fails
+unless the release follows the table above, cycle for cycle, after every core
+reset, and every stage follows ``rst_n`` in scan mode.
 
 MBIST
 =====
@@ -1301,38 +1429,94 @@ only with the ports closed.
        as idle once no frame is being written into it and no status or
        commit is pending, so frames still queued for the closed transmit
        ports do not hold MBIST off. They are lost, because the March test
-       overwrites the SRAMs, and the clear in step 6 empties their queues.
+       overwrites the SRAMs, and the clear in step 7 empties their queues.
    * - 4
      - After 8 guard cycles, ``*_BIST_EN`` is raised, the previous results
        and MBIST done are cleared, and the March test runs. It runs fully on
        port A and then fully on port B of each two-port SRAM, and twice on
        port A of each single-port SRAM, with a solid data background only.
    * - 5
-     - The results are latched and ``*_BIST_EN`` falls. After 8 guard cycles
-       status shows MBIST done, while MBIST busy stays set.
+     - The results are latched and ``*_BIST_EN`` falls. After the MBIST
+       controller's 8 guard cycles status shows MBIST done, while MBIST busy
+       stays set.
    * - 6
+     - The control unit sees the MBIST controller finish and holds the
+       functional enables off for its own 8 guard cycles.
+   * - 7
      - The datapath gets ``clear`` for 4 cycles. The functional enables then
        rise, before the table clear starts, because the clear writes the
        SRAMs. After 8 guard cycles both tables are cleared in 256 cycles, as
        after a core reset.
-   * - 7
+   * - 8
      - The ports open and MBIST busy falls. Each ingress discards beats up to
        the first ``tlast``.
 
 The functional enables stay off for 8 cycles on each side of each
-``*_BIST_EN`` change, where the SRAM datasheet asks for one. A run takes about
-5,550 core cycles (35.5 us) for March C- (10 operations on 256 words, on port
-A and port B), the guards and the clear. Before it comes the time to finish
-the frames in flight, at most one maximum frame (191 cycles), or the stall
-limit for a MAC that holds a first beat.
+``*_BIST_EN`` change, where the SRAM datasheet asks for one. Both the MBIST
+controller and the control unit keep such a guard after the test, and the
+two guards follow each other.
+
+The ports reopen exactly 283 cycles after MBIST done rises. The figure is
+counted from the ``clk`` edge at which MBIST_DONE rises to the edge at which
+``rx_tready`` rises on every receive port, and the first beat can be taken at
+the next edge. STATUS.PORTS_OPEN rises and MBIST busy falls
+one edge earlier, 282 cycles after MBIST done. The figure does not depend on
+``TABLE_WAYS``, because the clear writes every way of a set in the same
+cycle. The steps add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Edge after MBIST done
+     - Cycles
+     - Event
+   * - 0
+     -
+     - MBIST done rises and the MBIST controller's busy falls
+   * - 2
+     - 2
+     - The control unit registers the busy and leaves its wait, and its guard
+       starts
+   * - 10
+     - 8
+     - The guard ends and ``clear`` rises
+   * - 14
+     - 4
+     - ``clear`` falls and the functional enables rise
+   * - 22
+     - 8
+     - The guard ends
+   * - 23
+     - 1
+     - The control unit sends the table clear start
+   * - 24
+     - 1
+     - Both tables start clearing
+   * - 280
+     - 256
+     - Both tables have cleared their 256 sets, one a cycle
+   * - 282
+     - 2
+     - The control unit registers the end of the clear and opens the ports.
+       STATUS.PORTS_OPEN rises and MBIST busy falls
+   * - 283
+     - 1
+     - ``rx_tready`` rises on every receive port
+
+A run with idle ports takes about 5,460 core cycles (34.9 us) from the start
+to the ports reopening, most of it for March C- (10 operations on 256 words,
+on port A and port B). Before it comes the time to finish the frames in
+flight, at most one maximum frame (191 cycles), or the stall limit for a MAC
+that holds a first beat.
 
 The results hold one fail bit per SRAM, 16 + 2 ``TABLE_WAYS`` bits in all
-and 20 as built: bit 4 p + k for SRAM k of port p's buffer, 16 + w for way w
+and 22 as built: bit 4 p + k for SRAM k of port p's buffer, 16 + w for way w
 of the ring-side table and 16 + ``TABLE_WAYS`` + w for way w of the LAN-side
 table. The MBIST_FAIL register shows them in its low bits. The TAP's
-MBIST_STATUS register is 19 + 2 ``TABLE_WAYS`` bits long, 23 as built, and
+MBIST_STATUS register is 19 + 2 ``TABLE_WAYS`` bits long, 25 as built, and
 holds them in its low bits under MBIST_FAIL, MBIST_DONE and MBIST_BUSY (bits
-20, 21 and 22 at two ways). The interface specification gives both
+22, 23 and 24 at three ways). The interface specification gives both
 registers.
 
 Scan test
