@@ -456,10 +456,13 @@ Room
 
 A frame is queued only for the readers that have room for it. A reader has
 room when its backlog plus this frame is at most 240 beats (D3). The backlog
-runs from the start of the reader's oldest unfinished committed frame to the
-end of the committed frames of its buffer, including frames that were not
-queued for this reader, and frames still awaiting their commit are not
-counted. A minimum frame takes 8 beats and a maximum frame 191. Readers of a
+runs from the reader's read position (the next word it will read, so words
+already read ahead into the crossbar count as read) to the end of the
+committed frames of its buffer, including frames that were not queued for
+this reader, and frames still awaiting their commit are not counted. A
+minimum frame takes 8 beats and a maximum frame 191. A reader whose egress
+keeps up with its source is never refused, whatever the frame sizes, so one
+port at line rate reaches every egress it is due at. Readers of a
 ring buffer are LAN A, LAN B and the other ring's egress (for a frame that
 waits), and readers of a LAN buffer are ring A and ring B. A reader falls
 behind when its egress port sends less than its buffer receives, because the
@@ -1020,9 +1023,9 @@ Decisions taken by this specification
        commit's answer
      - ingress, table
    * - D3
-     - A reader has room when its backlog of committed frames plus the frame
-       is at most 240 beats, which leaves descriptors and space for the
-       frames in flight
+     - A reader has room when its backlog of committed frames, counted from
+       its read position, plus the frame is at most 240 beats, which leaves
+       descriptors and space for the frames in flight
      - buffer
    * - D4
      - EV_TX_FRAME counts frames marked bad, and not frames that the transmit
