@@ -29,7 +29,7 @@ views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 picture: $(PICTURE)
 
 # Clock trees, then setup and hold repair against the built trees
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(call stamped,flow/cts.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(call stamped,flow/cts.tcl flow/regions.tcl) $(BACKEND) | $(LOGS)
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 # Global route, antenna diodes, fill and detailed route

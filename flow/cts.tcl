@@ -7,8 +7,9 @@ read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Aim the tree's edges at 150 ps at the slow corner, the sign-off limit at clock pins at typical
-set clock_slew 0.15
+# Aim the tree's edges at 110 ps at the slow corner. The limit is 150 ps at every corner, and
+# routing slowed the inner edges of the SRAM leaves and the gates' subtrees by up to 50 ps.
+set clock_slew 0.11
 set_max_transition $clock_slew -clock_path [all_clocks]
 
 # Find the clock pins of the flops that a pin drives, through buffers and inverters
@@ -50,47 +51,8 @@ proc centroid {pins} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# Find the macro columns: west and east buffer blocks and the table column
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
-set west_left $die_width
-set west_right 0.0
-set east_left $die_width
-set table_left $die_width
-set table_right 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  set left [ord::dbu_to_microns [$box xMin]]
-  set right [ord::dbu_to_microns [$box xMax]]
-  if {$master eq $buffer_sram && $right < $die_width / 2} {
-    set west_left [expr {min($west_left, $left)}]
-    set west_right [expr {max($west_right, $right)}]
-  } elseif {$master eq $buffer_sram} {
-    set east_left [expr {min($east_left, $left)}]
-  } elseif {$master eq $table_sram} {
-    set table_left [expr {min($table_left, $left)}]
-    set table_right [expr {max($table_right, $right)}]
-  }
-}
-
-# Split the strip into regions halfway between the macro columns; each band goes with the
-# macros below or above it
-set region_names {control west table east}
-set region_bounds [list 0.0 \
-  [expr {$west_left - $macro_halo}] \
-  [expr {($west_right + $table_left) / 2}] \
-  [expr {($table_right + $east_left) / 2}] \
-  $die_width]
-proc region_of {x} {
-  for {set index 1} {$index < [llength $::region_bounds]} {incr index} {
-    if {$x < [lindex $::region_bounds $index]} {
-      return [lindex $::region_names [expr {$index - 1}]]
-    }
-  }
-  return [lindex $::region_names end]
-}
+# Find the regions along the strip
+source flow/regions.tcl
 puts [format "Clock tree: region bounds %s um" [lmap bound $region_bounds { format %.1f $bound }]]
 
 set clock_net [get_nets -of_objects [get_ports clk]]
@@ -124,7 +86,7 @@ foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
 }
 foreach region $region_names {
   set pins [dict get $sinks_by_region $region]
-  set x [expr {([lindex $region_bounds [lsearch $region_names $region]] + [lindex $region_bounds [expr {[lsearch $region_names $region] + 1}]]) / 2}]
+  set x [region_middle $region]
   set inst [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list $x [expr {$die_height / 2}]] \
     -buffer_name clk_tap_$region -net_name clk_$region]
   lappend hand_cells $inst

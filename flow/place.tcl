@@ -6,20 +6,26 @@ read_flow_constraints
 set_routing_layers -signal $signal_layers
 
 # Place the cells with the ports' buffers, timing-driven, round the read capture flops and the
-# port buffers held beside their pins
+# port buffers held beside their pins and the reset stages held in their regions
 set place_density 0.70
+source flow/tie_constants.tcl
 buffer_ports -inputs -outputs
 source flow/capture.tcl
 source flow/port_buffers.tcl
+source flow/reset_stages.tcl
 global_placement -timing_driven -density $place_density
 
-# Let legalization and repair move the capture flops and port buffers again
-foreach inst [concat $capture_flops $port_buffers] {
+# Let legalization and repair move the held cells again
+foreach inst [concat $capture_flops $port_buffers $reset_flops] {
   $inst setPlacementStatus PLACED
 }
 
 # Stitch the chains on the placed flops
 source flow/scan_stitch.tcl
+
+# Give every tied pin a tie cell of its own beside it. A tie net shared across the block is never
+# timed, so repair leaves its slews alone, while sign-off reads them against the limit.
+repair_tie_fanout -separation 1
 
 # Buffer scan_en, the chains and the long nets, then legalize
 estimate_parasitics -placement
