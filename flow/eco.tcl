@@ -40,9 +40,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair limits, setup and hold on the extracted wires. Setup aims 50 ps past zero, since the
-# rerouted nets are timed by estimate until the next extraction.
-set eco_setup_margin 0.05
+# Repair limits, setup and hold on the extracted wires. Setup aims 100 ps past zero, since the
+# rerouted nets are timed by estimate until the next extraction, and sign-off's own extraction
+# found 60 ps less than the flow's on the three-way layout.
+set eco_setup_margin 0.1
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
@@ -51,6 +52,45 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Mend the slews of long wires that hold buffers now drive
 repair_design -slew_margin $slew_margin
+
+# Upsize the drivers of clock nets whose edges come within 10% of the clock-path limit. The tree
+# was sized on estimated wires, and repair leaves it alone.
+set clock_edge_aim [expr {0.9 * 0.15}]
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+for {set round 0} {$round < 3} {incr round} {
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_net_slew $net] <= $clock_edge_aim} {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} [[$driver getMaster] getName] -> family size] || $size >= 16} {
+      puts "ECO: clock net [$net getName] at [format %.3f [clock_net_slew $net]] ns has no stronger driver"
+      continue
+    }
+    set cell [get_cells [$driver getName]]
+    set kept [$driver isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch $cell
+    }
+    replace_cell $cell $family[expr {2 * $size}]
+    if {$kept} {
+      set_dont_touch $cell
+    }
+    incr upsized
+  }
+  puts "ECO: round $round upsized $upsized clock drivers"
+  if {$upsized == 0} {
+    break
+  }
+}
 
 # Legalize the new and resized cells only, around the cells that stayed
 set locked {}
