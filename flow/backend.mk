@@ -13,6 +13,11 @@ PICTURE := doc/layout.png
 # this block together outgrew 47 GB.
 SIGNOFF_JOBS ?= 8
 
+# The faults planted in the current-density and clock-slew checks read this layout's currents and
+# extracted wires, which a fault's copy of the project does not take from a sign-off run's folder.
+# A run of those two items keeps them apart first.
+FAULT_INPUTS := build/signoff/fault_inputs
+
 # Checks of the project's own that sign-off runs after the command
 PROJECT_CHECKS ?= check-floorplan checks
 
@@ -81,6 +86,8 @@ $(PICTURE): $(BUILD_DIR)/final.odb $(call stamped,flow/picture.tcl) | $(LOGS)
 # so that make -n only prints it.
 signoff: | $(LOGS)
 	$(MAKE) -B gds views picture
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,ir -j $(SIGNOFF_JOBS) --out $(FAULT_INPUTS) 2>&1 | tee $(LOGS)/signoff_fault_inputs.log
+	bash tests/faults/keep_signoff_results.sh $(FAULT_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS); echo $$? > $(LOGS)/checks.status
 	test "$$(cat $(LOGS)/signoff.status)" = 0 && test "$$(cat $(LOGS)/checks.status)" = 0
