@@ -46,12 +46,12 @@ foreach net [$block getNets] {
 set eco_setup_margin 0.1
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Mend the slews of long wires that hold buffers now drive
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Upsize the drivers of clock nets whose edges come within 10% of the clock-path limit. The tree
 # was sized on estimated wires, and repair leaves it alone.

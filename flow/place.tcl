@@ -29,7 +29,7 @@ repair_tie_fanout -separation 1
 
 # Buffer scan_en, the chains and the long nets, then legalize
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement
 

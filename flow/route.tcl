@@ -28,7 +28,7 @@ report_worst_slack -min -digits 3
 set_sram_hold_margin
 if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -35,8 +35,11 @@ set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
 
 # Repair keeps data slews within half their limit, since a weak cell on a long net near the limit
-# costs over a nanosecond that setup repair does not win back after routing
+# costs over a nanosecond that setup repair does not win back after routing. Loads are kept within
+# half of each driver's limit too, which also mends the nets that are never timed, such as the
+# buffered tie nets of the flops without reset.
 set slew_margin 50
+set cap_margin 50
 
 # Scan flops that replace each plain flop
 set scan_twins {
