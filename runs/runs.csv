@@ -41,3 +41,14 @@ grid_density,signoff,0.033,0.000,0.063,0,0,5330418
 signoff_third,signoff,0.033,0.000,0.063,0,0,5330418
 signoff_fourth,signoff,0.033,0.000,0.063,0,0,5330418
 signoff_record,signoff,0.033,0.000,0.063,0,0,5330418
+w3_place,place,0.317,0.000,-0.636,,,5352919
+w3_cts,cts,0.017,0.000,0.050,,,5494237
+wt1_final,final,-0.326,-6.850,0.064,0,0,5534591
+wt3_final,final,-0.215,-10.943,0.072,0,,5527117
+wt5_final,final,0.048,0.000,0.071,0,,5568052
+wt6_final,final,-0.104,,0.029,0,,
+wtb2_final,final,0.102,0.000,0.070,0,,
+wtb4_final,final,0.090,0.000,0.065,0,,5602277
+main3_place,place,0.312,0.000,-0.641,,,
+main3_cts,cts,0.254,0.000,0.050,,,
+main3_final,final,0.039,0.000,0.067,0,0,5584801

@@ -1,0 +1,112 @@
+Three-way layout to closure
+===========================
+
+These runs took the three-way block from its first placement to a final layout that the flow
+and sign-off's timing pass. Each run is the whole flow at THREADS=8 from the netlist of the
+commit named, and each change was made at the cause that the paths, the congestion map and the
+reports of the run before it showed.
+
+Outline
+-------
+
+Synthesis of commit 72d9bb8 (``TABLE_WAYS`` = 3) gave 120,799 cells and 3.053 mm2 with scan
+flops. The floorplan's rule with ``DIE_WIDTH=auto`` gave 376 rows and a die of 5745.60 x
+1436.40 um (8,252,980 um2, under the 8.45 mm2 ceiling), which the build now fixes:
+
+::
+
+    Floorplan: cells 3053267 um2 with scan, macros and halos 2888804 um2
+    Floorplan: 8108905 um2 of core needed at 62% utilization
+    Floorplan: die 5745.60 x 1436.40 um, 376 rows, core 8138818 um2
+    Floorplan: buffer channel 120.0 um, table channel 119.4 um, 3 ways
+
+Three pairs of table SRAMs leave each table channel 119.4 um tall, against 312 um at two ways.
+
+Runs
+----
+
+=====  ================================================  =======  =======  =================  ================
+Run    Change                                            Place    Tree     Global route       Final
+=====  ================================================  =======  =======  =================  ================
+w3     72d9bb8, the builder's default tree               +0.317   +0.017
+wt1    all RTL fixes, tree built from the floorplan      +0.258   +0.221   -0.212 / -1.488    -0.326
+wt3    clocks on Metal3-Metal5, setup repaired there               +0.153   -0.264 / -1.238    -0.215
+wt4    a second ECO round                                                                     -0.216
+wt5    limits in the SDC, data slews to half the limit   +0.275   +0.132   -0.466 / -0.832    +0.048
+wt6    tie cells per load, ECO aims 100 ps                +0.293   +0.229   -0.445 / -0.381    -0.104
+wtb2   reset stages held in their regions                +0.221   +0.122   -0.245 / -0.554    +0.102
+wtb4   constants tied at their loads, tree aims at       +0.313   +0.171   -0.500 / -0.473    +0.090
+       110 ps, ECO upsizes clock drivers
+wtb5   loads within half the driver's limit, placement   +0.313            / -0.473           +0.098
+main3  the same in every repair (853ba1c)                +0.312   +0.254   -0.170 / -0.756    +0.039
+=====  ================================================  =======  =======  =================  ================
+
+Setup slack in ns at the slow corner by the flow's own timing: placement and tree by estimate,
+global route before and after its repair, final on the extracted layout. Hold ended between
++0.023 and +0.072 ns in every run from wt1 on.
+
+Cause and fix
+-------------
+
+**Table column.** The congestion map of the global routes put nearly all of the over-capacity
+gcell edges in the table column (x 2400 to 3600 um), where three SRAM pairs leave 23% less room
+for east-west wires than two did, and in the gap inside the east blocks. Wires detoured there,
+and the global routes fell 0.4 to 0.6 ns short of the placement estimate. On the extracted
+layout of wt1, weak cells drove long detoured nets at 1.3 to 1.5 ns of slew, for example a
+``nand2_1`` with 1.26 ns of delay on a table path. Repair now keeps data slews within half of
+their 1.5 ns limit (wt5), which took the first ECO round from -0.892 ns to +0.013 ns.
+
+**Hold cells on the global routes.** The route stage repaired hold alone, with about 4,000
+cells, and setup then fell to -1.49 ns. It now repairs setup first, with 50 ps in hand, and the
+ECO runs twice on the re-extracted layout.
+
+**Clock nets on the lower layers.** At wt1 a clock net behind a gate took 0.9 ns on its global
+route, and hold fell to -0.742 ns on the global routes. Clock nets now route on Metal3 to
+Metal5, and the worst hold there became -0.253 ns.
+
+**Reset stages.** Left free, the placer strung the region reset stages along their chain (the
+east stage's flops at x 332 and 2002 um). Held in the middle of their regions they release only
+their own region, and the final slack rose from -0.104 (wt6) to +0.102 ns (wtb2).
+
+**Constant nets.** Sign-off's electrical check on wt5 found 58 reset pins at 1.873 ns of slew
+against 1.5. They hung on a tie net that synthesis had buffered across the block, which the
+flow never timed and repair never mended. The 20 buffers and inverters on constant nets are now
+replaced by tie cells, and every tied pin gets its own (wtb4). The timing-driven placement
+still buffered the tie nets of the 31,000 flops without reset into trees that the flow cannot
+time, and sign-off found 6 reset pins at 1.64 ns (wtb4) and 1.718 ns (wtb5). Every repair now
+keeps a driver's load within half of its capacitance limit, which catches those weak drivers by
+load alone (main3).
+
+**Clock-path slew.** At wt5 and wt6 the inner edges of the SRAM leaves and gate subtrees reached
+0.18 to 0.20 ns at the slow corner against the 150 ps limit. The tree now aims at 110 ps, and
+the ECO upsizes the driver of any clock net within 10% of the limit (16 drivers at wtb4). Two
+nets stay at 0.143 and 0.148 ns, driven by a clock gate and a 16x inverter.
+
+Clock tree of the final layout
+------------------------------
+
+::
+
+    Clock tree: region control  tap at x 196.9 um, 2399 sinks
+    Clock tree: region west     tap at x 1286.9 um, 2521 sinks
+    Clock tree: region table    tap at x 2872.9 um, 2886 sinks
+    Clock tree: region east     tap at x 4655.7 um, 2771 sinks
+    [INFO CTS-0901]  Latency 2205.7 - 2331.2 ps, skew 125.4 ps, largest slew at a register 84.6 ps
+    Clock tree: axil_clk delayed by 13 buffers, mean arrival 2.362 ns against clk 2.389 ns
+    Clock tree: clk       west      10085 pins, insertion 2.332 to 2.448 ns, skew 0.116 ns
+    Clock tree: clk       east      14165 pins, insertion 2.332 to 2.447 ns, skew 0.115 ns
+    Clock tree: clk       table      6943 pins, insertion 2.316 to 2.446 ns, skew 0.130 ns
+    Clock tree: clk       control    3054 pins, insertion 2.333 to 2.427 ns, skew 0.094 ns
+    Clock tree: axil_clk  control      92 pins, insertion 2.361 to 2.364 ns, skew 0.002 ns
+    Clock tree: tap_tck   control     101 pins, insertion 0.485 to 0.492 ns, skew 0.007 ns
+    Clock tree: capture flops clocked -0.001 to 0.063 ns after their SRAM
+
+The register skew of ``clk`` is 132 ps over the whole block, against 302 ps with the builder's
+default tree at two ways, and every SRAM is within 63 ps of its capture flops, against 150 to
+300 ps. The tree stage costs 0.058 ns of setup (placement +0.312, tree +0.254 ns), within the
+0.1 ns aimed at. The ECO upsized 31 clock drivers in its two rounds. Sign-off on this layout
+(``--only slack,electrical,clocks``) passed slack (57 of 57, +0.057 ns setup at func and mbist
+slow, +0.064 ns hold at shift fast) and electrical (28 of 28).
+
+Not checked here: the layout's DRC, LVS, drop and the other sign-off checks, which the whole
+run covers (see the sign-off record).
