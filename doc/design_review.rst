@@ -7,7 +7,8 @@ reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults they could show. Rows R1 to
 R16 are the result. Rows R17 to R21 come from a second review, after the unit
 interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
-table protocol models found before the table's RTL was written. Every fix is
+table protocol models found before the table's RTL was written. Rows R26 to
+R33 come from a review of the block as first signed off at two table ways. Every fix is
 in the specification. The last column names the testbench run or the check
 that covers the case. Run names are the top-level testbench's (workload,
 latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
@@ -236,3 +237,71 @@ described in Duplicate-discard protocol models, that must fail without it.
      - Any write into a way of the set that the sweep has read cancels that
        way's clear, from the read on
      - pipeline model with no sweep cancel, table unit test sweep
+   * - R26
+     - Two table ways were built for the cell count, yet trial synthesis gave
+       only 217 more cells (0.2%) at three, and the capacity table gives a
+       ring of 6 hops at two ways against 20 at three (peak load, 1% miss)
+     - Medium
+     - Three ways, 22 SRAMs, as planned. The outline is derived again from
+       the three-way RTL by the floorplan's rule: 5745.60 x 1436.40 um
+     - ``make check-floorplan``, the mbist and tap_regs runs at 22 fail bits,
+       table unit tests at 2, 3 and 4 ways
+   * - R27
+     - Ring A at line rate with 1528-byte frames, other ports idle: the
+       backlog, counted from the start of the LAN reader's frame, is about
+       382 beats when the next status comes, so every second frame is
+       skipped for both LANs, although no egress is oversubscribed
+     - High
+     - The backlog counts from the reader's read position. At line rate the
+       backlog plus a frame stays within 223 beats, and the descriptor and
+       space bounds are derived again
+     - third_reader (line-rate cases from every port), buffer unit test
+       full_rate, reference model tests
+   * - R28
+     - A LAN table commit loaded into the write register a cycle ahead is
+       written before a cross-insert that became ready first, when a lookup
+       holds both, against the table protocol's write order
+     - Medium
+     - A waiting cross-insert takes the write register over from a held
+       commit
+     - table unit test order at 2, 3 and 4 ways, duplicates (by outcome,
+       independent of idle timing)
+   * - R29
+     - The ports reopen 283 cycles after MBIST_DONE, while the MBIST steps
+       add up to 268: the control unit's 8-cycle guard after the engine's
+       done is missing, and the bench checked a bound of its own
+     - Low
+     - Both specifications and the reference model give the whole sequence,
+       both guards included, and the exact 283 cycles
+     - mbist, reference model tests
+   * - R30
+     - The release of the core reset runs from the synchronizer in the
+       control column to the east end, 5.6 mm in one cycle, and was the
+       layout's last timing miss
+     - High
+     - A retiming stage per region (west, table, east, control last), held
+       in its region by the placement; 8 more cycles to the ports opening
+     - four-state reset check (release order), resets, sign-off ``slack``
+   * - R31
+     - The clock tree was the builder's default: 2.2 ns of insertion, 302 ps
+       of skew, SRAMs 150 to 300 ps off their capture flops, and 0.29 ns of
+       setup lost to the tree
+     - Medium
+     - A leaf per SRAM with its capture flops, a tap per region on the
+       strip's axis, a trunk on a wider spacing rule, axil_clk delayed to
+       the core clock's arrival, skew bounded at 150 ps
+     - clock tree stage report, sign-off ``clocks`` and ``slack``
+   * - R32
+     - No mode set a clock-path transition limit, so the clock-slew check
+       found no limit and passed
+     - Medium
+     - 150 ps on clock paths and 1.5 ns elsewhere in every mode; the check
+       fails where it finds no limit
+     - clock-slew check, its cases no_limit and mode_without_limit
+   * - R33
+     - The integration notes do not say that the block carries no metal
+       fill, nor what the chip's fill must bring
+     - Low
+     - The notes state it, with the block's density per layer measured on
+       its GDS
+     - ``make density``

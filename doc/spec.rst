@@ -1273,6 +1273,47 @@ estimate and the extracted wiring, so that no delay is read beyond the
 tables, and 1.5 ns is under a quarter of the core period. The SRAM inputs keep
 their own Liberty limit of 0.595 ns, which is tighter.
 
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge and reaches about 34,300 sinks:
+11,300 flops and 634 clock gates on the port's net, the flops behind the
+gates, and the 76 clock pins of the SRAMs. The tree follows the data flow in
+three levels, which ``flow/cts.tcl`` builds by finding every object by query.
+
+* Leaves. Each SRAM's clock pins share one leaf net with the flops that
+  capture its read data, driven from a buffer placed at their centre. The read
+  path has about 0.25 ns to spare (see `SRAM timing`_), so the SRAM and its
+  capture flops must see the same edge. A tree that balances the SRAM against
+  the whole block instead leaves it 150 to 300 ps off its capture flops.
+* Regions. The strip is cut into four regions halfway between the macro
+  columns: the control column, the west buffers, the table column and the east
+  buffers, each band going with the macros beside it. Every other sink of the
+  port's net, the SRAM leaves included, hangs from a tap buffer on the strip's
+  axis in the middle of its region, and the tree builder balances the tree
+  behind each tap within 150 ps.
+* Trunk. The tree builder buffers the net from the port to the four taps,
+  and its top levels (20 nets) are routed on a non-default rule with twice
+  the spacing, since its wires run up to 2.9 mm. A wider wire was not tried.
+
+Clock nets are routed on Metal3 to Metal5, above the pins and rails that
+crowd the lower layers, so that the routed tree keeps the delays it was
+balanced on. The tree's edges aim at 110 ps at the slow corner, since routing slows the inner
+edges of the SRAM leaves and gate subtrees by up to 50 ps, and the ECO upsizes the driver of
+any clock net whose edges come within 10% of the 150 ps limit.
+
+``axil_clk`` reaches only the AXI4-Lite side of the registers in the control
+column. Every one of its edges is a ``clk`` edge, so a tree of its own, about
+0.5 ns deep against about 2.3 ns for ``clk``, would only put hold delay cells
+on every path between the two. A chain of buffers at its port therefore
+delays it to the mean arrival of ``clk`` at its registers, within 60 ps.
+``tap_tck`` is asynchronous and keeps a small tree of its own.
+
+The clock tree stage reports insertion delay and skew for every clock and
+region, how far each SRAM's clock lies from its capture flops, and setup
+before and after the tree. The figures of the signed-off layout are in its
+run record.
+
 Resets
 ======
 
@@ -1581,13 +1622,43 @@ registers. The design review lists which run covers each fault found.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 9291cb4, and the outline is fixed from it, as
-derived under `Outline`_. The die is 5639.52 um wide and 1409.94 um high, and
-its area is 7,951,385 um2 (``die_area_um2``).
+The RTL was first frozen at commit 9291cb4 with two table ways. It is frozen
+again at commit 72d9bb8 with three ways, the planned size, and the outline is
+fixed from that RTL, as derived under `Outline`_. The die is 5745.60 um wide
+and 1436.40 um high, and its area is 8,252,980 um2 (``die_area_um2``).
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and its commit message must give that reason. The outline stays
 as it is, so a changed RTL must fit it. The floorplan check holds the placed
-cells to 62% of the 5.212 mm2 that the macros and halos leave, give or take
-2 points, which is 3.127 to 3.336 mm2 of cells. The frozen RTL places
-3.230 mm2, so a change has about 0.1 mm2 of room either way.
+cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
+2 points, which is 3.150 to 3.360 mm2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Commit
+     - Change
+     - Reason
+   * - 72d9bb8
+     - ``TABLE_WAYS`` = 3, 22 SRAMs
+     - The planned size. The 217 cells between two and three ways (0.2%) do
+       not choose between them, and three ways serve a ring of 20 hops at
+       peak load and 1% miss, against 6 at two (`Capacity and the ring it
+       serves`_)
+   * - 46600fc
+     - Lag backlog counted from each reader's read position
+     - With 1528-byte frames at line rate from one port, every second frame
+       was lost at the egress ports fed from that buffer (buffer unit test
+       ``full_rate``, testbench run ``third_reader``)
+   * - d34e025
+     - Core reset release retimed per region
+     - The layout's last timing miss was a recovery path of 5.6 mm in one
+       cycle from the core reset synchronizer to ``u_ingress_ring_b``
+       (`Core reset tree`_)
+   * - 5711ff4
+     - A waiting cross-insert takes the table's write register over from a
+       held commit
+     - The table unit test ``order`` failed at two, three and four ways: a
+       commit loaded a cycle ahead was written before a cross-insert that
+       was ready first, against the table protocol's write order
