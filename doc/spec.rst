@@ -1631,7 +1631,8 @@ After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and its commit message must give that reason. The outline stays
 as it is, so a changed RTL must fit it. The floorplan check holds the placed
 cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
-2 points, which is 3.150 to 3.360 mm2 of cells.
+2 points, which is 3.150 to 3.360 mm2 of cells. The layout of commit 853ba1c places
+3.287 mm2 (62.6%), so a change has about 0.07 mm2 of room upward.
 
 .. list-table::
    :header-rows: 1
