@@ -180,14 +180,14 @@ block in it. The block was timed without fill, so the wire capacitance that
 fill adds is in neither its SPEF nor its Liberty.
 
 The table gives the block's own drawn metal as a share of its die area, from
-the GDS of the routed two-way layout of commit 29e241e (``make density``
-writes it again for a later layout). The windows are the kit's 800 x 800 um
-windows at 400 um steps, 42 of them in the die. The last two columns give
-what fill must add over the block, in points of its area, to reach the
-global minimum (M1.j and M2.j to M5.j 35%, TM1.c and TM2.c 25%) and the
-window minimum (M1Fil.h to M5Fil.h 25%) in the sparsest window. No layer is
-over a maximum (M1.k and M2.k to M5.k 60%, TM1.d and TM2.d 70%, M1Fil.k to
-M5Fil.k 75% in a window). TopMetal2 is left to the chip.
+the GDS of the routed three-way layout of commit 853ba1c (``make density``).
+The windows are the kit's 800 x 800 um windows at 400 um steps, 42 of them in
+the die. The last two columns give what fill must add over the block, in
+points of its area, to reach the global minimum (M1.j and M2.j to M5.j 35%,
+TM1.c and TM2.c 25%) and the window minimum (M1Fil.h to M5Fil.h 25%) in the
+sparsest window. No layer is over a maximum (M1.k and M2.k to M5.k 60%, TM1.d
+and TM2.d 70%, M1Fil.k to M5Fil.k 75% in a window). TopMetal2 is left to the
+chip.
 
 .. list-table::
    :header-rows: 1
@@ -199,34 +199,34 @@ M5Fil.k 75% in a window). TopMetal2 is left to the chip.
      - Fill to the global minimum
      - Fill to the window minimum
    * - Metal1
-     - 30.5%
-     - 29.3 to 32.3%
-     - 4.5
+     - 30.7%
+     - 29.1 to 32.7%
+     - 4.3
      - 0
    * - Metal2
-     - 17.0%
-     - 14.0 to 24.3%
-     - 18.1
-     - 11.0
+     - 17.4%
+     - 13.4 to 25.0%
+     - 17.6
+     - 11.6
    * - Metal3
-     - 24.2%
-     - 18.9 to 33.6%
-     - 10.9
-     - 6.1
+     - 25.0%
+     - 19.1 to 33.9%
+     - 10.0
+     - 5.9
    * - Metal4
-     - 16.7%
-     - 12.8 to 25.4%
-     - 18.3
-     - 12.2
+     - 17.3%
+     - 11.8 to 29.8%
+     - 17.8
+     - 13.2
    * - Metal5
-     - 34.0%
-     - 28.5 to 40.3%
-     - 1.0
+     - 33.9%
+     - 28.6 to 39.9%
+     - 1.1
      - 0
    * - TopMetal1
-     - 6.0%
+     - 5.9%
      -
-     - 19.0
+     - 19.1
      -
    * - TopMetal2
      - 0
