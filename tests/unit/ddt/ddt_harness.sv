@@ -1042,6 +1042,71 @@ module ddt_harness
   endtask
 
   // ---------------------------------------------------------------------------
+  // Capacity: every way of a set holds a key, and each further insert evicts the oldest
+
+  // insert a new key by a granted commit of client 0 or by a cross-insert
+  task automatic insert_key(logic [63:0] k, bit by_commit);
+    int l0;
+    int c0;
+    untracked[k] = 1;
+    if (by_commit) begin
+      lookup(0, k, l0);
+      wait_answer(l0);
+      commit(0, SIDE == 0, 1, c0);
+      expect_grant(c0, 1, "new key");
+    end else begin
+      xi_queue.push_back(k);
+    end
+    settle();
+  endtask
+
+  // look up a key and release it, then check whether the set still holds it
+  task automatic expect_held(logic [63:0] k, bit held, string what);
+    int l0;
+    int c0;
+    lookup(0, k, l0);
+    commit(0, 0, 0, c0);
+    if (held) begin
+      expect_lookup(l0, 1, SIDE == 0, 1, what);
+    end else begin
+      expect_lookup(l0, 0, 0, 0, what);
+    end
+    settle();
+  endtask
+
+  // Each set starts with its pointer moved by a different number of fillers, so that the first
+  // new key goes to every way in turn. WAYS new keys must all be held, and each of WAYS more
+  // inserts must evict exactly the oldest key still held.
+  task automatic test_ways();
+    logic [63:0] k [8];
+    int set;
+    $display("[%s] every way of a set holds a key, and inserts evict the oldest first", name);
+    for (int start = 0; start < WAYS; start++) begin
+      set = 60 + start;
+      for (int i = 0; i < start; i++) begin
+        insert_key(key_in_set(7000 + start * 16 + i, set), i % 2);
+      end
+      for (int i = 0; i < 2 * WAYS; i++) begin
+        k[i] = key_in_set(7100 + start * 16 + i, set);
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        insert_key(k[i], (i + start) % 2);
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        expect_held(k[i], 1, $sformatf("set %0d, pointer moved %0d: key %0d of %0d inserted", set, start, i, WAYS));
+      end
+      for (int n = 0; n < WAYS; n++) begin
+        insert_key(k[WAYS + n], n % 2);
+        for (int i = 0; i <= WAYS + n; i++) begin
+          expect_held(k[i], i > n,
+                      $sformatf("set %0d, pointer moved %0d: key %0d after %0d inserts", set, start, i, WAYS + n + 1));
+        end
+      end
+    end
+    $display("[%s] capacity: %0d sets, %0d inserts each past the fill", name, WAYS, WAYS);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -1085,6 +1150,10 @@ module ddt_harness
       "order": begin
         reset_table(1000000, 14);
         test_order();
+      end
+      "ways": begin
+        reset_table(1000000, 14);
+        test_ways();
       end
       default: begin
         fail($sformatf("unknown test %s", test));

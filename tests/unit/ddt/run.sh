@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Table unit testbench: builds once, runs every test at 2, 3 and 4 ways; with --broken it also
-# checks that tables with one rule taken out fail
+# checks that tables with one rule taken out, or one planted fault, fail
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -55,7 +55,7 @@ if ! build table "$root/rtl/rbx_ddt.sv"; then
 fi
 
 seed=1
-for test in basic hazard sweep random peak order; do
+for test in basic hazard sweep random peak order ways; do
   run table $test $seed || failed=1
   seed=$((seed + 1))
 done
@@ -90,6 +90,8 @@ if [ "${1:-}" = "--broken" ]; then
   broken no-way-track hazard 's/^      end else if (write_same_place\[s\]) begin/      end else if (1'"'"'b0) begin/'
   broken no-late-tick basic 's/^  assign tick = (age_count == age_limit) | age_every | age_over;/  assign tick = (age_count == age_limit) | age_every;/'
   broken no-cross-first order 's/^  assign w_load = (cand_valid \& (~w_valid | write_now)) | cand_cross;/  assign w_load = cand_valid \& (~w_valid | write_now);/'
+  broken no-way-2 ways 's/^      w_way <= cand_has_way ? cand_way : cand_insert_way;/      w_way <= {1'"'"'b0, cand_has_way ? cand_way[0] : cand_insert_way[0]};/'
+  broken reload-while-waiting order 's/^  assign w_load = (cand_valid \& (~w_valid | write_now)) | cand_cross;/  assign w_load = cand_valid | cand_cross;/'
   broken no-sweep-cancel sweep 's/^      expired\[w\] = expired_any\[w\] \& ~stale_now\[w\];/      expired[w] = expired_any[w];/; s/^          end else if (write_now \&\& write_set == sweep_set) begin/          end else if (1'"'"'b0) begin/'
 fi
 
