@@ -2,8 +2,8 @@
 Thomsonite-RBX integration notes
 ==================================
 
-Thomsonite-RBX is a hard block, a 4:1 strip of 5639.52 x 1409.94 um
-(7,951,385 um2), placed between the ring MAC block to the north and the
+Thomsonite-RBX is a hard block, a 4:1 strip of 5745.60 x 1436.40 um
+(8,252,980 um2), placed between the ring MAC block to the north and the
 interlink MAC block to the south. It uses Metal1 to Metal5 for signals and
 Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip. These
 notes give what the chip must provide and what it receives. The LEF gives the
@@ -12,16 +12,17 @@ exact pin and tap positions.
 Outline
 =======
 
-The outline was derived from the netlist of the frozen RTL and is now fixed.
-The cells of that netlist, every flop at its scan size, take 3.043 mm2, and
-placement adds 6% for port buffers, the scan enable tree and repair. The 20
-SRAMs with their 20 um halos take 2.627 mm2. At 62% utilization of the area
-that the SRAMs leave, the core needs 2.627 + 1.06 x 3.043 / 0.62 = 7.830 mm2.
-The core is inset 9.6 um from the die at each end and 7.56 um at top and
-bottom, and the die is four times as wide as it is high. The smallest whole
-number of 3.78 um rows that holds the core is 369, which gives the die above
-and a core of 5620.32 x 1394.82 um. The regions inside were planned on a
-trial outline of 5000 x 1250 um and are scaled to this one by 1.128. A later
+The outline was derived from the netlist of the frozen three-way RTL and is
+now fixed. The cells of that netlist, every flop at its scan size, take
+3.053 mm2, and placement adds 6% for port buffers, the scan enable tree and
+repair. The 22 SRAMs with their 20 um halos take 2.889 mm2. At 62%
+utilization of the area that the SRAMs leave, the core needs
+2.889 + 1.06 x 3.053 / 0.62 = 8.109 mm2. The core is inset 9.6 um from the
+die at each end and 7.56 um at top and bottom, and the die is four times as
+wide as it is high. The smallest whole number of 3.78 um rows that holds the
+core is 376, which gives the die above and a core of 5726.40 x 1421.28 um.
+The regions inside were planned on a trial outline of 5000 x 1250 um and are
+scaled to this one by 1.149. A later
 netlist must fit this outline, so the pins and taps below stay where they
 are.
 
@@ -37,14 +38,14 @@ Pins
      - Pins
    * - North
      - Metal2
-     - Ring A over x 406 to 1872 um, ring B over x 3768 to 5233 um
+     - Ring A over x 414 to 1879 um, ring B over x 3866 to 5332 um
    * - South
      - Metal2
-     - LAN A over x 406 to 1872 um, LAN B over x 3768 to 5233 um, ``clk``
-       and ``rst_n`` at the centre (x 2810 to 2830 um)
+     - LAN A over x 414 to 1879 um, LAN B over x 3866 to 5332 um, ``clk``
+       and ``rst_n`` at the centre (x 2863 and 2883 um)
    * - West
      - Metal3
-     - From north to south, between y 1350 and 60 um: AXI4-Lite, TAP, scan
+     - From north to south, between y 1376 and 60 um: AXI4-Lite, TAP, scan
 
 Each stream port keeps its MAC's pin order, with the receive group first and
 then the transmit group. Each group runs ``tdata[0]`` to ``tdata[63]``,
@@ -116,6 +117,13 @@ and hold uncertainty of every path between ``clk`` and ``axil_clk``. If the
 chip cannot meet it, the block must be signed off again with the larger
 figure. In scan shift every clock runs at 25 MHz from its own port.
 
+Inside the block ``clk`` reaches its registers 2.32 to 2.45 ns after its port,
+and ``axil_clk`` is delayed to the same mean arrival (2.36 ns), so the two stay
+as related at the registers as at the ports. ``tap_tck`` arrives after about
+0.49 ns. These are the clock tree stage's figures for the layout of commit
+853ba1c (runs/three_way_layout.rst). The timing model gives the latency of
+each clock pin at each corner.
+
 Resets
 ======
 
@@ -146,8 +154,10 @@ may leave reset at either of the first two ``tap_tck`` rising edges after the
 release. Hold ``tap_tms`` high at both edges, and the TAP then follows
 ``tap_tms`` from the third.
 
-After ``rst_n`` rises the block clears its tables for 256 cycles, and
-``rx_tready`` rises within 320 cycles. A transmit port that is inside a frame
+After ``rst_n`` rises the core's release passes a retiming stage in each
+region of the strip, west, table and east, with the control column last, 18
+``clk`` cycles in all. The block then clears its tables for 256 cycles, and
+``rx_tready`` rises within 320 cycles (278 in the testbench's resets run). A transmit port that is inside a frame
 when ``rst_n`` falls ends it with one beat that has ``tlast`` and ``tuser``
 set, so the MAC sees a bad frame rather than a cut one. A ring MAC should keep
 ``tx_tready`` high whenever it can take a frame, because a cut-through frame
@@ -264,8 +274,8 @@ Test access
 
 The block's TAP serves its own MBIST only, so the chip's TAP keeps the
 boundary-scan instructions. If the chip reaches the block's TAP through its
-own, it must know the lengths below. The block has two ways in each
-duplicate-discard table (``TABLE_WAYS`` = 2), so 20 SRAMs and 20 fail bits.
+own, it must know the lengths below. The block has three ways in each
+duplicate-discard table (``TABLE_WAYS`` = 3), so 22 SRAMs and 22 fail bits.
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +295,13 @@ duplicate-discard table (``TABLE_WAYS`` = 2), so 20 SRAMs and 20 fail bits.
      - 1
      - Update-DR with 1 starts MBIST
    * - MBIST_STATUS
-     - 19 + 2 ``TABLE_WAYS``, so 23
-     - [22] busy, [21] done, [20] fail, [19:0] fail bits. In general, with
+     - 19 + 2 ``TABLE_WAYS``, so 25
+     - [24] busy, [23] done, [22] fail, [21:0] fail bits. In general, with
        F = 16 + 2 ``TABLE_WAYS`` fail bits, [F + 2] busy, [F + 1] done,
        [F] fail and [F - 1:0] the fail bits
 
 Fail bit 4 p + k is SRAM k of the buffer of port p (ring A, ring B, LAN A,
 LAN B for p = 0 to 3), bit 16 + w is way w of the ring-side table, and bit
-16 + ``TABLE_WAYS`` + w (18 + w as built) is way w of the LAN-side table. The
+16 + ``TABLE_WAYS`` + w (19 + w as built) is way w of the LAN-side table. The
 MBIST_FAIL register at 0x01C holds the same bits. The interface specification
 gives the full register set.
