@@ -1073,6 +1073,43 @@ module thomsonite_rbx_tb;
     return sent;
   endfunction
 
+  // A set holds TABLE_WAYS keys, and the next insert evicts the oldest. New keys from ring A, or
+  // LAN A, fill one set, and copies of them from the other port of the side must all be
+  // discarded. One more new key then evicts only the first, so that a further copy of the second
+  // key is still a duplicate and one of the first is new. The second key goes first, because the
+  // first key's copy is itself inserted and evicts the second.
+  task automatic set_capacity(input int first, input int set);
+    bytes_t sent [$];
+    bytes_t copies [$];
+    key_t key;
+    int second;
+    second = (first == RING_A) ? RING_B : LAN_B;
+    set_lo = set;
+    set_hi = set;
+    for (int k = 0; k <= TABLE_WAYS; k++) begin
+      sent.push_back((first == RING_A) ? ring_bytes(RING_A, 64, 0) : lan_bytes(LAN_A, 64, 0));
+      copies.push_back((first == RING_A) ? sent[k] : other_lan_copy(sent[k]));
+    end
+    set_lo = 0;
+    set_hi = 255;
+
+    // fill the set, then send a copy of every key
+    for (int k = 0; k < TABLE_WAYS; k++) push_now(first, sent[k], 16);
+    drain();
+    for (int k = 0; k < TABLE_WAYS; k++) push_now(second, copies[k], 16);
+    drain();
+
+    // evict the first key
+    push_now(first, sent[TABLE_WAYS], 16);
+    drain();
+    if (first == RING_A) void'(hsr_key(sent[0], key));
+    else void'(prp_key(sent[0], key));
+    env.keys.delete(key);
+    push_now(second, copies[1], 16);
+    push_now(second, copies[0], 16);
+    drain();
+  endtask
+
   // copies of one frame from both sides, in either order and in the same cycle
   task automatic run_duplicates();
     int base;
@@ -1168,6 +1205,10 @@ module thomsonite_rbx_tb;
     drain();
     env.lan_must = 1;
 
+    $display("NOTE %0d keys in one ring-side set and in one LAN-side set, then one more", TABLE_WAYS);
+    set_capacity(RING_A, 230);
+    set_capacity(LAN_A, 240);
+
     // The table writes a waiting cross-insert before a waiting commit. A ring frame's cross-insert
     // and a LAN A frame's commit of new keys go into one LAN-side set, and which of the two keys
     // later inserts evict first shows which was written first. Without other lookups, moving the
@@ -1227,6 +1268,31 @@ module thomsonite_rbx_tb;
         if (turned == 0) begin
           env.error($sformatf("write order: no LAN B lookup let the waiting cross-insert go before the waiting commit (%s)",
                               pattern));
+        end
+
+        // With the ring frame at the offset or one cycle before it, the cross-insert waits no later
+        // than the commit, so a LAN B lookup in any cycle must leave it first.
+        ring_offsets.delete();
+        lookup_offsets.delete();
+        for (int o = turn - 1; o <= turn; o++) begin
+          for (int q = ORDER_LOOKUP_FIRST; q <= ORDER_LOOKUP_LAST; q++) begin
+            ring_offsets.push_back(o);
+            lookup_offsets.push_back(q);
+          end
+        end
+        write_order_trials(ring_offsets, lookup_offsets, 160, outcome);
+        pattern = "";
+        foreach (outcome[i]) begin
+          if (i == ORDER_LOOKUP_LAST - ORDER_LOOKUP_FIRST + 1) pattern = {pattern, " "};
+          pattern = {pattern, (outcome[i] == 1) ? "x" : (outcome[i] == 0) ? "c" : "?"};
+        end
+        $display("NOTE ring frame %0d and %0d cycles after, LAN B frame %0d to %0d cycles after the LAN A frame, first written: %s",
+                 turn - 1, turn, ORDER_LOOKUP_FIRST, ORDER_LOOKUP_LAST, pattern);
+        foreach (outcome[i]) begin
+          if (outcome[i] != 1) begin
+            env.error($sformatf("write order: with the ring frame %0d and the LAN B frame %0d cycles after the LAN A frame the commit was written before the cross-insert that waited no later (%s)",
+                                ring_offsets[i], lookup_offsets[i], pattern));
+          end
         end
       end
     end
