@@ -258,3 +258,114 @@ the specification's MBIST steps put before it. The write order test depends
 on the block's fixed timing on an idle block. If that timing moved by more
 than one cycle, the two writes would no longer wait together and the test
 would pass without testing the order.
+
+Three table ways
+----------------
+
+On the three-way RTL (commit adb1995) the sign-off run's mutant check passed
+both bars with 26 of 30 in the whole draw and 15 of 20 in control logic (2
+proved). Two control survivors were new, and both sit in the write register of
+a duplicate-discard table.
+
+Bit 1 of the ring-side table's write way stuck at 0 (``rbx_ddt.sv:837``)
+sends every write meant for way 2 to way 0, and an insert there moves the
+set's pointer to way 1. Each set then uses two of its three ways, so the third
+new key in a set evicts the first. The specification's Capacity section keeps
+an entry until the third insert after it, so a ring copy that follows its twin
+after two other keys of its set is delivered to the LANs a second time. At two
+ways the fault changes nothing, which is why it first survived here.
+
+The LAN-side table's write register reloaded while its write waits
+(``rbx_ddt.sv:354``) swaps the waiting cross-insert and a waiting commit in
+every cycle that a lookup holds the SRAM. Since commit 5711ff4 a cross-insert
+takes the register from a waiting commit in any case, so the fault shows only
+when a lookup takes the SRAM while the cross-insert sits in the register and a
+commit also waits. The register then takes the commit, which is written first
+if the SRAM is free in the next cycle, against the table protocol's order, and
+two new keys of one set land in the opposite ways. The ``duplicates`` run's two write-order sweeps never make that
+case.
+
+Both now have tests:
+
+- The table unit testbench has a ``ways`` test. From every pointer start, a
+  set must hold all its ways' keys, and each further insert must evict exactly
+  the oldest key still held. ``run.sh --broken`` plants both faults. The
+  ``ways`` test catches the first at three and four ways, where the first key
+  of a filled set is already a miss, and the existing ``order`` test catches
+  the second.
+- The ``duplicates`` run fills one ring-side and one LAN-side set with three
+  new keys, whose copies must all be discarded. A fourth key follows, after
+  which a copy of the second key must still be discarded and one of the first
+  must be new. A third write-order sweep places the ring frame at the turning
+  offset and one cycle before it, where the cross-insert waits no later than
+  the commit, and every LAN B offset from 0 to 14 must leave the cross-insert
+  first.
+
+On the design the third sweep gives ``xxxxxxxxxxxxxxx xxxxxxxxxxxxxxx``, and
+with the second fault, on the mutant check's own mutated design, it gives
+``xxxxxxxcxxxxxxx xxxxxxxxcxxxxxx``. With the first fault the three copies
+in the ring-side set are delivered again. Planted in both tables through
+``RBX_RTL``, the same fault also fails the LAN-side set. All twelve runs pass
+with ``bash tb/run.sh`` in 23.3 s of simulation (the ``duplicates`` run takes
+5.3 s, from 4.2 s), and the unit testbench passes with all seven planted
+faults caught.
+
+The mutant check was run again on commit cfbfb22 with ``signoff run
+signoff/thomsonite_rbx.toml --only mutants -j 4 --out build/mutants4/so``::
+
+    all      pass  86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  pass  85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+    92,control,caught,test=duplicates,"rtl/rbx_ddt.sv:837: u_ddt_ring.w_way[1] stuck at 0 (Yosys's $dff, pin Q, bit 1 of 2)"
+    101,control,caught,test=duplicates,"rtl/rbx_ddt.sv:354: u_ddt_lan.w_valid stuck at 0 in '~w_valid', in the logic of u_ddt_lan.w_load"
+
+================  ==============  =====================
+Run               whole draw      control draw
+================  ==============  =====================
+three ways        26 of 30        15 of 20 (2 proved)
+with the tests    26 of 30        17 of 20 (2 proved)
+bar               26              14
+================  ==============  =====================
+
+The seven survivors that remain are the ones argued above for two ways. Since
+then the RTL changed in the table's write register, the buffers' lag rule, the
+control unit and the core reset tree. Of the modules that hold a survivor only
+the table changed, in its write register, which the sweep-cleared flag does
+not use. Each argument was checked again against the present RTL by reading
+it, without a new simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Survivor
+     - Why the argument still holds
+   * - Transmit port idle with its last beat shown (``rbx_egress_port.sv:231``)
+     - Unchanged. It is visible only if a MAC holds a last beat, and the
+       interface specification's transmit rules still let a MAC hold only a
+       first beat.
+   * - Saved cut-through answers (``rbx_pass.sv:157``)
+     - Unchanged. The table's answer latency did not move, so only the NULL
+       answers of fragments under three beats are saved.
+   * - TAP length compare (``rbx_tap.sv:143``)
+     - Unchanged. The changed compare still differs only at a length of 8,
+       where the branch before it decides, and the lengths selected are now
+       1, 25 and 32.
+   * - Sweep-cleared flag without reset (``rbx_ddt.sv:900``)
+     - In reset the sweep is idle and ``func_en_q`` is 0, so the flag still
+       loads 0 at the first clock edge, and it is read only in the clear
+       state.
+   * - ``take`` stuck at 1 in ring A's last-beat term (``rbx_ingress.sv:237``)
+     - The lag fix changed only the buffers' backlog, and every reader of
+       ``r_last`` still qualifies it with a valid.
+   * - Ring B's grant without ``~flush`` (``rbx_egress.sv:182``)
+     - The region reset stages assert at once with the core reset, 8
+       cycles after ``rst_req``, and delay only the release, so the granted
+       frame is still reset before any port or counter sees it.
+   * - ``core_fresh`` stuck at 1 (``rbx_regs.sv:233``)
+     - The registers now take the control column's reset, which also asserts
+       at once with the core reset, 8 cycles after ``rst_req`` rises. The
+       mutant still differs only for ``rst_n`` low for 7 cycles or fewer,
+       below the Resets section's minimum of 8.
+
+No test was added for these seven. The check's whole draw stays exactly at
+its bar, so one new survivor there would fail it.
