@@ -108,5 +108,32 @@ default tree at two ways, and every SRAM is within 63 ps of its capture flops, a
 (``--only slack,electrical,clocks``) passed slack (57 of 57, +0.057 ns setup at func and mbist
 slow, +0.064 ns hold at shift fast) and electrical (28 of 28).
 
+Project checks on the final layout
+----------------------------------
+
+========================  ======  ==================================================================
+Check                     Result  Figures
+========================  ======  ==================================================================
+``make check-floorplan``  PASS    62.6% of 5.250 mm2, 4.000:1, 1,408 capture flops within 50 um
+``make check-em``         PASS    VDD Metal1 rails at 75.0% of the limit (0.525 of 0.700 mA/um) at
+                                  1.25 times the workload, from the drop analysis of this layout
+``make density``          report  see the integration notes, section Metal fill
+clock-path slew           FAIL    23 pin edges over 150 ps at the slow corner in every mode, worst
+                                  ``clkbuf_leaf_1__001970_/A`` 0.185 ns; typical worst 0.149 ns,
+                                  fast 0.127 ns, both pass
+scan shift, reset         PASS    in the landing checks of commit 0919100, whose flow builds this
+                                  layout bit for bit
+========================  ======  ==================================================================
+
+The clock-path slew misses at the slow corner on five pins: the inputs of two trunk buffers of
+``clk`` (``clkbuf_5_1_0_clk``, ``clkbuf_5_2_0_clk``), two leaves of the gate behind
+``_001970_`` and one buffer behind ``_001717_``. The flow's own extraction put the same edges
+under 137 ps, so the ECO's aim of 90% of the limit did not reach them. Two ECOs that aimed
+lower were tried. Aiming at 70% and splitting the loads of the largest drivers changed 6,004
+cells, and detailed routing then left 17 violations and the extraction refused the layout.
+Aiming at 80% without splitting single loads routed clean and ended at +0.008 ns by the flow,
+but its clock edges were not measured by the sign-off extraction. The miss is open. Sign-off's
+own clock check (33 of 33) passes on this layout.
+
 Not checked here: the layout's DRC, LVS, drop and the other sign-off checks, which the whole
 run covers (see the sign-off record).
