@@ -31,7 +31,9 @@ with make once ``scripts/checks.mk`` is included, and each writes its log to
        fails on the cases in ``tests/cases/em``
    * - ``check-clock-slew``
      - the final layout and the sign-off parasitics of each corner
-     - Passes: the constraints set no clock-path limit
+     - Fails on the three-way layout of commit 853ba1c: 23 pin edges over
+       150 ps at the slow corner (worst 0.185 ns), typical and fast pass;
+       fails on a constraint set without a limit (``tests/cases/clock_slew/no_limit``)
 
 Each check stops with a non-zero status on a miss, and also when a tool,
 file, column or verdict is missing. The switches in the last column below
@@ -212,14 +214,10 @@ each layer and kind of shape, and runs the two nets in two processes.
 Clock-path slew
 ===============
 
-The constraints in ``constraints/*.sdc`` set no ``set_max_transition
--clock_path``, so the check says so and passes:
-
-::
-
-    clock slew: constraints/*.sdc set no set_max_transition -clock_path, so there is no clock-path slew limit to measure
-
-Where a limit is set, it reads the final DEF, the corner's Liberty and the
+Every mode now sets ``set_max_transition 0.15 -clock_path``. A constraint set
+without a clock-path limit, or a mode whose own file sets none, fails the
+check, since it cannot judge (cases ``no_limit`` and ``mode_without_limit``).
+With the limits set, it reads the final DEF, the corner's Liberty and the
 sign-off SPEF of that corner, one session for each mode and corner, and
 compares the rise and fall slew at every pin on the clock nets with the
 tightest limit of the pin's clocks. On the three-flop tree in
@@ -236,7 +234,8 @@ Not yet run
 
 * The scan and reset checks on the final, routed netlist, and the reset check
   on any netlist of the complete RTL.
-* The clock-slew check on the real layout, which has no limit to measure.
+* The clock-slew check passes at no layout yet at the slow corner; see the
+  three-way layout's record.
 
 Grid current density on the first drop analysis
 ===============================================
