@@ -229,13 +229,12 @@ tightest limit of the pin's clocks. On the three-flop tree in
     Clock slew: func slow_1p08V_125C: 14 pin edges checked, 0 without a limit, worst root/X rise 1.935 ns against 0.400 ns
     Clock slew: FAIL: func slow_1p08V_125C: 8 pin edges over the limit
 
-Not yet run
-===========
+Open
+====
 
-* The scan and reset checks on the final, routed netlist, and the reset check
-  on any netlist of the complete RTL.
-* The clock-slew check passes at no layout yet at the slow corner; see the
-  three-way layout's record.
+The clock-slew check passes at no layout yet at the slow corner; see the
+three-way layout's record. The scan and reset checks ran on the final netlist
+of the three-way layout in the landing checks of commit 0919100 and passed.
 
 Grid current density on the first drop analysis
 ===============================================
