@@ -4,10 +4,10 @@ Thomsonite-RBX integration notes
 
 Thomsonite-RBX is a hard block, a 4:1 strip of 5745.60 x 1436.40 um
 (8,252,980 um2), placed between the ring MAC block to the north and the
-interlink MAC block to the south. It uses Metal1 to Metal5 for signals and
-Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the chip. These
-notes give what the chip must provide and what it receives. The LEF gives the
-exact pin and tap positions.
+interlink MAC block to the south. These notes give what the chip must provide
+and what it receives. Unless a figure names another run, it comes from the
+layout of commit 853ba1c, the final layout at three table ways. Positions are
+in um from the block's lower left corner, as in its LEF.
 
 Outline
 =======
@@ -24,7 +24,14 @@ core is 376, which gives the die above and a core of 5726.40 x 1421.28 um.
 The regions inside were planned on a trial outline of 5000 x 1250 um and are
 scaled to this one by 1.149. A later
 netlist must fit this outline, so the pins and taps below stay where they
-are.
+are. The floorplan check of the layout of commit 853ba1c finds this outline
+at 4.000:1.
+
+The chip places the block as drawn (R0), with its north edge against the ring
+MAC block, its south edge against the interlink MAC block and its west end,
+which carries the control, test and scan ports, towards the rest of the chip.
+The LEF declares no symmetry, so the block must not be flipped or rotated.
+The pin orders below hold for this orientation only.
 
 Pins
 ====
@@ -45,17 +52,27 @@ Pins
        and ``rst_n`` at the centre (x 2863 and 2883 um)
    * - West
      - Metal3
-     - From north to south, between y 1376 and 60 um: AXI4-Lite, TAP, scan
+     - From north to south: AXI4-Lite over y 1376.34 to 418.32 um, TAP over
+       409.08 to 364.56 um, scan over 355.32 to 60.06 um
 
 Each stream port keeps its MAC's pin order, with the receive group first and
 then the transmit group. Each group runs ``tdata[0]`` to ``tdata[63]``,
 ``tkeep[0]`` to ``tkeep[7]``, ``tlast``, ``tuser``, ``tvalid``, ``tready``,
-bit 0 westmost, and the 152 pins of a port are spread evenly, about 9.7 um
-apart. On the west edge the order is ``axil_clk``, ``axil_rst_n``, the write
-address, write data, write response, read address and read data channels (each
-bus bit 0 first), then ``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``,
-``tap_tdo_en``, ``tap_trst_n``, then ``scan_en``, ``scan_mode``,
-``scan_in[0]`` to ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``.
+bit 0 westmost, and the 152 pins of a port are spread evenly, 9.60 or
+10.08 um apart (9.70 um on average) on the 0.48 um sites. On the west edge the
+order is ``axil_clk``, ``axil_rst_n``, the write address, write data, write
+response, read address and read data channels (each bus bit 0 first), then
+``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``,
+``tap_trst_n``, then ``scan_en``, ``scan_mode``, ``scan_in[0]`` to
+``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``. These 148 pins are
+8.82 or 9.24 um apart (8.95 um on average).
+
+The block has 758 signal pins, 304 on the north edge, 306 on the south edge
+and 148 on the west edge, and none on the east edge. Each is a 0.20 x 0.72 um
+shape at the die edge, on Metal2 at the north and south edges and on Metal3 at
+the west edge. These are the pins of the placed layout of commit 853ba1c,
+which the final layout and the LEF keep unchanged, and its floorplan check
+finds every edge in order.
 
 The block's timing assumes these budgets outside it.
 
@@ -90,6 +107,25 @@ The block's timing assumes these budgets outside it.
 
 Every input is taken as driven by ``sg13g2_buf_4``.
 
+Routing layers
+==============
+
+Metal1 to Metal5 carry the block's signals, and its clock nets run on Metal3
+to Metal5. No signal wire of the final layout uses TopMetal1 or TopMetal2. The
+grid uses Metal1 rails in every row, Metal5 straps east to west (62 VDD and 63
+VSS straps of 3.1 um, every six rows at 22.68 um), and TopMetal1 straps north
+to south in pairs of 2.2 um every 114.91 um (W/50), with the supply pins on
+TopMetal1 as given under Supply. Via stacks join the rails to TopMetal1 and
+the Metal5 straps to the SRAMs' Metal4 supply pins. These are the figures of
+the power grid stage of the layout of commit 853ba1c.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip must
+route nothing over the block below TopMetal2. TopMetal2 is the chip's, and its
+supply straps cross the block over the taps. The chip may route its own
+signals on TopMetal2 over the block, but the block's parasitics hold nothing
+above TopMetal1, so the coupling of such wires is in neither its SPEF nor its
+Liberty.
+
 Clocks
 ======
 
@@ -112,24 +148,31 @@ Clocks
      - 50 ns or more
      - Asynchronous to both
 
-The 150 ps skew limit is part of the block's timing, since it is added to the setup
-and hold uncertainty of every path between ``clk`` and ``axil_clk``. If the
-chip cannot meet it, the block must be signed off again with the larger
-figure. In scan shift every clock runs at 25 MHz from its own port.
+``clk`` enters at the middle of the south edge, beside ``rst_n``.
+``axil_clk`` enters at the north end of the west edge (y 1376.34 um) and
+``tap_tck`` on the west edge at y 409.08 um, at the head of the TAP's pins.
+
+The 150 ps skew limit is part of the block's timing, since it is added to the
+setup and hold uncertainty of every path between ``clk`` and ``axil_clk``,
+which gives 0.35 ns for setup and 0.20 ns for hold on those paths. If the chip
+cannot meet it, the block must be signed off again with the larger figure.
+``tap_tck`` needs no relation to the other two, because every path between
+the TAP and the core crosses through a synchronizer or a handshake.
 
 Inside the block ``clk`` reaches its registers 2.32 to 2.45 ns after its port,
 and ``axil_clk`` is delayed to the same mean arrival (2.36 ns), so the two stay
 as related at the registers as at the ports. ``tap_tck`` arrives after about
 0.49 ns. These are the clock tree stage's figures for the layout of commit
-853ba1c (runs/three_way_layout.rst). The timing model gives the latency of
-each clock pin at each corner.
+853ba1c, from the run record Three-way layout to closure. The timing model
+gives the latency of each clock pin at each corner.
 
 Resets
 ======
 
 ``rst_n``, ``axil_rst_n`` and ``tap_trst_n`` are active low and may be
 asserted at any time. Each is released through a synchronizer in the block,
-so its release needs no timing against the clock. Hold each reset for at least
+so its release needs no timing against the clock. The three are independent
+and may be released in any order. Hold each reset for at least
 its minimum length, with the clocks that the table names running.
 
 .. list-table::
@@ -157,29 +200,173 @@ release. Hold ``tap_tms`` high at both edges, and the TAP then follows
 After ``rst_n`` rises the core's release passes a retiming stage in each
 region of the strip, west, table and east, with the control column last, 18
 ``clk`` cycles in all. The block then clears its tables for 256 cycles, and
-``rx_tready`` rises within 320 cycles (278 in the testbench's resets run). A transmit port that is inside a frame
-when ``rst_n`` falls ends it with one beat that has ``tlast`` and ``tuser``
-set, so the MAC sees a bad frame rather than a cut one. A ring MAC should keep
+``rx_tready`` rises within 320 cycles. It rose after 278 cycles in the
+testbench's resets run and in sign-off's workload run on the final netlist of
+commit 853ba1c. A transmit port that is inside a frame when ``rst_n`` falls
+ends it with one beat that has ``tlast`` and ``tuser`` set, so the MAC sees a
+bad frame rather than a cut one. A ring MAC should keep
 ``tx_tready`` high whenever it can take a frame, because a cut-through frame
 whose first beat it holds is ended the same way.
+
+Scan test
+=========
+
+The block is full scan with 16 chains, each within one clock domain and
+stitched by location after placement. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. The table gives the chains of the layout of commit 853ba1c,
+as its scan stitch step and its floorplan check report them, 34,402 scan
+flops in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - 0 to 13
+     - ``clk``
+     - 2,443 in the even chains and 2,444 in the odd ones
+   * - 14
+     - ``axil_clk``
+     - 92, the whole AXI-side domain
+   * - 15
+     - ``tap_tck``
+     - 101, the whole TAP domain, with its 2 falling-edge flops first
+
+For shift, hold ``scan_mode`` and ``scan_en`` at 1 and the three resets high,
+and run every clock at 25 MHz from its own port. A load of the longest chain
+then takes 2,444 cycles, 97.8 us. The scan ports of each chain are timed
+against that chain's clock, with the budget that the table under Pins gives.
+
+``scan_mode`` holds the SRAM enables off, bypasses the reset synchronizers and
+the core's region stages, so that every reset follows its port, and lets the
+test clocks through. ``scan_en`` selects shift at every scan flop and is the
+test enable of every clock gate. It reaches 35,036 pins through a buffer tree,
+and every mode holds it constant, so no mode times a change of ``scan_en``.
+Change it only while the clocks are stopped. Capture cycles, with ``scan_en``
+low, have no constraint mode of their own. Both pins must be 0 in functional
+operation and during MBIST.
+
+Power
+=====
+
+Sign-off's drop analysis of the layout of commit 853ba1c puts the block at
+221.7 mW in the func mode at the typical corner (1.20 V, 25 C), the default
+corner of its power check. It reads the activity of every pin from the
+workload run on the final netlist of commit 853ba1c, which offers
+minimum-size frames at line rate on all four receive streams, and the wires
+extracted from that layout. The activity is averaged over the whole run of
+4,169 ``clk`` cycles (26.7 us). That run includes the reset, the table clear
+and the drain after the traffic besides its 2,400 cycles at full line rate, so
+the power at full line rate alone is somewhat higher. The groups below add up
+the analysis's power per instance by cell, leaving out the fill cells, which
+draw none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - Count
+     - Power
+   * - Flops
+     - 34,402
+     - 109.5 mW
+   * - Clock tree buffers and clock gates
+     - 9,417
+     - 48.8 mW
+   * - SRAMs
+     - 22
+     - 38.5 mW
+   * - Other logic
+     - 124,488
+     - 24.9 mW
+   * - Total
+     -
+     - 221.7 mW
+
+Of the total, 170.1 mW is internal power, 51.6 mW is switching power and
+0.05 mW is leakage. Each rail carries 221.7 mW / 1.20 V = 184.7 mA. This
+power is taken as the block's peak in the figures under Supply.
 
 Supply
 ======
 
 Supply enters only at five VDD and five VSS taps under the chip's TopMetal2
-straps, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die width W, which
-is x = 563.95, 1691.86, 2819.76, 3947.66 and 5075.57 um. At each tap the block
-has one VDD and one VSS pin on TopMetal1 over the full core height, VDD to the
-west with 4 um between them, each 10 um wide (20 um at the centre tap). The
-chip's TopMetal2 straps must cover these pins and connect to them with TopVia2
-along their length. The LEF shows the pins. ``VDDARRAY!`` of the SRAMs is
-joined to VDD inside the block.
+straps. At each tap the block has one VDD and one VSS pin on TopMetal1, VDD to
+the west with 4 um between them, each 10 um wide and 20 um at the centre tap.
+The VDD pins run from y 10.71 to 1425.69 um and the VSS pins from y 6.93 to
+1429.47 um, nearly the full core height. A pair lies 5 um west of W/10, 3W/10,
+7W/10 and 9W/10 of the die width W, and 10 um west of W/2, measured to the
+middle of its gap.
+
+The table gives each pin's place and the current that enters at it. The
+currents come from the same drop analysis, which feeds each rail at its five
+pins with the power above. Each is the sum of the currents through the
+TopVia1 cuts under its pin. For each rail the five add up to 184.7 mA, the
+whole supply current. The last two columns scale them by 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 19 19 13 13 14 14
+
+   * - Tap
+     - VDD pin x (um)
+     - VSS pin x (um)
+     - VDD (mA)
+     - VSS (mA)
+     - VDD at 1.25 times (mA)
+     - VSS at 1.25 times (mA)
+   * - 1
+     - 557.56 to 567.56
+     - 571.56 to 581.56
+     - 39.8
+     - 39.9
+     - 49.8
+     - 49.8
+   * - 2
+     - 1706.68 to 1716.68
+     - 1720.68 to 1730.68
+     - 33.9
+     - 34.0
+     - 42.3
+     - 42.5
+   * - 3
+     - 2840.80 to 2860.80
+     - 2864.80 to 2884.80
+     - 44.6
+     - 45.1
+     - 55.8
+     - 56.3
+   * - 4
+     - 4004.92 to 4014.92
+     - 4018.92 to 4028.92
+     - 35.0
+     - 34.5
+     - 43.7
+     - 43.1
+   * - 5
+     - 5154.04 to 5164.04
+     - 5168.04 to 5178.04
+     - 31.5
+     - 31.3
+     - 39.4
+     - 39.2
+
+The chip's TopMetal2 straps must lie over these pins and connect to them with
+TopVia2 along their length. A strap need not cover the whole width of its pin.
+The kit's TM2.bR asks for 5 um between TopMetal2 lines wider than 5 um that
+run side by side for over 50 um, and the two pins of a pair are only 4 um
+apart. The chip must therefore draw the two straps of a pair at least 5 um
+apart, which leaves at least 1 um of the pins' inner edges uncovered.
+``VDDARRAY!`` of the SRAMs is joined to VDD inside the block.
 
 The block's static drop is held to 1.6% of 1.20 V (19.2 mV) per rail at peak
-power, measured from these pins. The chip's own grid down to the pins adds to
-it, so the two shares must together stay within the chip's budget. At an
-estimated 270 mW peak each tap carries about 45 mA per rail, 56 mA at 1.25
-times peak.
+power, measured from these pins. The same drop analysis finds at most 4.11 mV
+(0.34%) on VDD and 4.23 mV (0.35%) on VSS, which become 5.14 and 5.29 mV at
+1.25 times the power. The chip's own grid down to the pins adds to this drop,
+so the two shares must together stay within the chip's budget.
 
 Metal fill
 ==========
@@ -262,12 +449,19 @@ Hand-off views
    * - SDC
      - One per mode: ``func``, ``shift`` and ``mbist``
    * - Liberty
-     - Timing model of the block at slow, typical and fast, one per corner
+     - Timing model of the func mode at slow, typical and fast, one per
+       corner
    * - SPEF
      - Parasitics of the routed block
 
-The scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 13
-are on ``clk``, chain 14 on ``axil_clk`` and chain 15 on ``tap_tck``.
+``make views`` builds a Liberty timing model of the func mode for each of the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
+from the final layout of commit 853ba1c and its parasitics extracted at that
+corner. The models hold every one of the 758 signal pins. The driving cells of
+the constraints are left out of them, so the chip's own drivers apply. The
+models of this layout are built but not yet committed. No model covers the
+shift and mbist modes, so the chip times the scan ports in shift against the
+budgets under Pins.
 
 Test access
 ===========
@@ -305,3 +499,18 @@ LAN B for p = 0 to 3), bit 16 + w is way w of the ring-side table, and bit
 16 + ``TABLE_WAYS`` + w (19 + w as built) is way w of the LAN-side table. The
 MBIST_FAIL register at 0x01C holds the same bits. The interface specification
 gives the full register set.
+
+MBIST runs March C- on all 22 SRAMs at once, at the core rate, so ``clk``
+must run at 6.4 ns throughout, as in the mbist mode's constraints. Start it
+through the TAP with an Update-DR of 1 in MBIST_START, or through the
+registers by writing 1 to MBIST_CTRL (0x018) bit 0 with ``axil_wstrb[0]``
+set. Each port finishes the frame it is on and then closes. Frames still
+queued for transmit are lost, and the tables are cleared before the ports
+reopen. With idle ports a run takes about 5,460 ``clk`` cycles (34.9 us) from
+the start to the ports reopening, and frames in flight can add up to one
+maximum frame (191 cycles). The ports reopen 283 cycles after MBIST_DONE
+rises. Read the result from STATUS (0x008), where bit 2 is MBIST_BUSY, bit 3
+MBIST_DONE and bit 4 MBIST_FAIL, and the fail bits from MBIST_FAIL, or capture
+MBIST_STATUS through the TAP. These durations are the specification's figures
+(section MBIST). No gate-level MBIST run on the final netlist of commit 853ba1c
+is recorded yet.
