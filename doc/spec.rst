@@ -1076,9 +1076,12 @@ Taps
 
 Supply enters only at five VDD and five VSS taps, where the chip's TopMetal2
 straps cross the strip, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die
-width W. At W = 5639.52 um they are 563.95, 1691.86, 2819.76, 3947.66 and
-5075.57 um. The tap places and the TopMetal1 pitch (W/50, 112.79 um) are
-rounded to 0.01 um so that they stay on the manufacturing grid. The block's
+width W. At W = 5745.60 um they are 574.56, 1723.68, 2872.80, 4021.92 and
+5171.04 um. The tap places and the TopMetal1 pitch (W/50, 114.91 um) are
+rounded to 0.01 um so that they stay on the manufacturing grid. In the
+layout of commit 853ba1c the pin pairs lie 5 um west of these places (10 um
+at the centre tap), since the grid step places a pair's strap centre where a
+lower edge was meant; the integration notes give the pins as built. The block's
 supply pins are TopMetal1 shapes under those straps only, the full height of
 the core, VDD west of VSS with 4 um between them. Each is 10 um wide, and 20
 um at the centre tap, which falls on the table column where few rows run.
@@ -1575,8 +1578,8 @@ by location after placement.
      - Content
    * - 0 to 13
      - ``clk``
-     - The core domain, about 2,240 flops per chain, the longest at most 5%
-       longer than the shortest
+     - The core domain, 2,443 or 2,444 flops per chain in the layout of
+       commit 853ba1c, the longest at most 5% longer than the shortest
    * - 14
      - ``axil_clk``
      - The whole AXI-side domain, about 90 flops
@@ -1585,8 +1588,8 @@ by location after placement.
      - The whole TAP domain, about 100 flops, two of them on the falling edge
 
 The 5% balance applies to the 14 core chains only, since the other two domains
-are far smaller than a core chain. A shift pattern takes about 2,240 cycles,
-90 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
+are far smaller than a core chain. A shift pattern takes 2,444 cycles,
+97.8 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` behind
 ``rbx_clock_gate``, with the test enable on ``scan_en``. ``scan_mode`` holds
 the SRAM enables off, bypasses the reset synchronizers and lets the scan
 clocks through. RTL ties ``scan_out`` to 0, and the layout connects each chain
