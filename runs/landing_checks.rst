@@ -25,3 +25,33 @@ signoff-function    (beside)  lock, design, bench, coverage pass; mutants open (
 The routed layout came out the same as the one of commit fccbd1b (same slack to the picosecond),
 since the flow runs at a fixed thread count. The mutant check's miss is the one that
 ``signoff/pending`` lists, so the function checks end PARTIAL with that item open.
+
+Three table ways
+----------------
+
+The landing checks ran again on a fresh clone of commit 0919100 with an empty HOME. They ended
+``15 passed, 0 failed`` in 36 minutes, while a drop analysis and a logic check ran beside them.
+The flow rebuilt the final DEF of the three-way layout bit for bit as in the build of commit
+853ba1c.
+
+==================  ========  ==========================================================
+Check               Time (s)  Result
+==================  ========  ==========================================================
+unit-buffer         80        pass, with the deliberate failures it requires
+unit-control        10        pass
+unit-ddt            46        pass
+unit-egress         14        pass
+unit-ingress        17        pass
+flow                396       synthesis to the final routed layout
+floorplan-check     18        pass
+signoff-early       134       PARTIAL, nothing failed
+signoff-layout      1373      13 checks pass; ``clocks`` alone took 1,108 s
+equivalence         33        the final netlist equals the RTL
+scan-shift          172       16 chains
+reset-four-state    11        RTL and final netlist, with the reset tree's release order
+signoff-function    (beside)  lock, design, bench, coverage and mutants pass
+==================  ========  ==========================================================
+
+The top-level bench and the table's unit bench changed after this run (commits cfbfb22 and
+9058d54). The bench's sign-off checks passed in the whole run on commit 90ec151, and the
+table's unit bench passed there too, but the landing checks as a whole were not run again.
