@@ -52,3 +52,4 @@ wtb4_final,final,0.090,0.000,0.065,0,,5602277
 main3_place,place,0.312,0.000,-0.641,,,
 main3_cts,cts,0.254,0.000,0.050,,,
 main3_final,final,0.039,0.000,0.067,0,0,5584801
+signoff_fifth,signoff,0.057,0.000,0.064,0,0,
