@@ -18,9 +18,10 @@ to the north and LAN buffers to the south, and the three table pairs in the cent
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit 90ec151, whose layout is that of commit
-853ba1c ([runs/three_way_layout.rst](runs/three_way_layout.rst)), from the checks that had
-finished when this was written. Rows that name another run come from it. Bench figures come
+Figures come from the whole sign-off run with `--record` on commit 90ec151, recorded in
+[runs/signoff_fifth.rst](runs/signoff_fifth.rst) and `runs/signoff.csv`, whose layout is that of
+commit 853ba1c ([runs/three_way_layout.rst](runs/three_way_layout.rst)). Rows that name another
+run come from it. Bench figures come
 from the sign-off command's bench check.
 
 | Target | Limit | Measured | Run |
@@ -36,21 +37,20 @@ from the sign-off command's bench check.
 | Grid current density at 1.25 x the workload | 70% of the LEF limit | 75.0% of it at most (Metal1 rails, VDD) | `make check-em` on this layout's drop analysis |
 | Clock-path slew at every clock pin, every corner | 150 ps | 0.185 ns at slow (5 pins over), 0.149 ns typical, 0.127 ns fast | project clock-slew check, [runs/three_way_layout.rst](runs/three_way_layout.rst) |
 | Clock tree's cost in setup | under 0.1 ns (aim) | 0.058 ns, register skew 132 ps | [runs/three_way_layout.rst](runs/three_way_layout.rst) |
-| Power at the typical corner, workload run | none (the plan estimated 270 mW) | 222 mW | sign-off `power` |
-| Synthesized cells | about 100,000 | 120,894 | synthesis of commit 853ba1c |
+| Power at the typical corner, workload run | none (the plan estimated 270 mW) | 221.7 mW | sign-off `power` |
+| Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
 | Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
 | Line and branch coverage | 90% each | 3 of 3 items pass | sign-off `coverage` |
 | Router DRC markers | 0 | 0 | final layout |
-| DRC markers, the kit's deck with every extra rule set | 0 | not finished (see below) | sign-off `drc` |
+| DRC markers, the kit's deck with every extra rule set | 0 | 0 (3 of 3 items) | sign-off `drc` |
 | LVS against the database | clean | 11 of 11 items | sign-off `lvs` |
 
 ## What is closed and what is open
 
-The three-way block is **not yet signed off**. The whole sign-off run with `--record` on commit
-90ec151 had passed 27 checks, with no check failed, when this was written: every mode and
-corner of slack, electrical, clocks, IR, LVS (11 of 11), gatesim, rtl, equiv and mutants among
-them. The kit's DRC deck, the planted faults, the goals and the record were still running, so
-`runs/signoff.csv` still holds the figures of the two-way layout.
+The three-way block is **signed off**: the whole sign-off run with `--record` on commit 90ec151,
+with every mode, corner and DRC rule set, gave `SIGNOFF PASS` with 30 checks passed, the five
+planted faults among them ([runs/signoff_fifth.rst](runs/signoff_fifth.rst)). The project's own
+clock-path slew check still fails at the slow corner (below).
 
 Closed:
 
