@@ -102,8 +102,8 @@ Open:
   than before. In the reference model, a reader at about half rate with 8 to 40-beat frames made
   the fast reader lose 2 of 500 frames, where the old rule lost none.
 - The hand-off views are built by `make views` but not committed or compared by sign-off, and
-  the integration notes do not yet give every figure of the final layout (current per tap,
-  power at the workload, the timing model's corners).
+  the gate-level MBIST and TAP runs on the final netlist are not recorded. The integration
+  notes give the final layout's figures (runs named there).
 - The landing checks take 36 minutes, over the 30 aimed at.
 - The kit's metal density rules were not run by sign-off, since the block carries no fill.
 
