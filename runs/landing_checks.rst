@@ -55,3 +55,20 @@ signoff-function    (beside)  lock, design, bench, coverage and mutants pass
 The top-level bench and the table's unit bench changed after this run (commits cfbfb22 and
 9058d54). The bench's sign-off checks passed in the whole run on commit 90ec151, and the
 table's unit bench passed there too, but the landing checks as a whole were not run again.
+
+Checks beside the layout
+------------------------
+
+From commit c20fb0b, ``.ci/run`` keeps the same fifteen checks and verdict rules, but runs the
+short and single-threaded ones beside the long ones. While the flow builds the layout, the
+reference model's tests and the five unit benches run one after another in the background,
+beside the function checks of the sign-off command (``-j 4``). Once the final layout exists,
+the routed layout's sign-off checks start in the background (``-j 10``), and the floorplan
+check, the early sign-off (``-j 4``), equivalence, scan shift and the four-state reset check run
+in turn beside them.
+
+Each background check writes its output and exit status to ``build/ci/beside``. At the end the
+script prints each of those logs and counts its verdict, so the last line still reads
+``N passed, N failed``, and a check that left no status counts as failed. The script also
+prints the largest memory in use, sampled every 10 s, and its own time. No run of the new order
+has been recorded yet.
