@@ -9,3 +9,6 @@ LAYOUT = laypnr -exit
 # Simulation and equivalence
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
+
+# Testbench runs on a netlist: Poppy with the kit's cell models
+SIMULATE_NETLIST = tools/simulate_netlist.sh
