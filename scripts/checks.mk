@@ -10,9 +10,9 @@ SCAN_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD_DIR)/3_place.def)
 # RTL and the final netlist; RESET_LEVELS=rtl runs the RTL alone
 RESET_LEVELS ?= rtl netlist
 
-.PHONY: checks check-scan check-reset check-em check-clock-slew density
+.PHONY: checks check-scan check-reset check-em check-clock-slew density gate-runs
 
-checks: check-scan check-reset check-em check-clock-slew density
+checks: check-scan check-reset check-em check-clock-slew density gate-runs
 
 # Shift through every chain of the stitched netlist
 check-scan: | $(LOGS)
@@ -21,6 +21,13 @@ check-scan: | $(LOGS)
 # No control output unknown after each reset, in four states
 check-reset: | $(LOGS)
 	LAYOUT_DEF=$(FINAL_DEF) CHECK_DIR=$(CHECKS_DIR) RESET_LEVELS="$(RESET_LEVELS)" tools/check_reset.sh 2>&1 | tee $(LOGS)/check_reset.log
+
+# Testbench runs on the final netlist, with scan_en and scan_mode held at 0. An empty GATE_RUNS
+# takes every run of the design description.
+FINAL_NETLIST ?= $(BUILD_DIR)/final.v
+GATE_RUNS ?=
+gate-runs: | $(LOGS)
+	NETLIST=$(FINAL_NETLIST) CHECK_DIR=$(CHECKS_DIR) GATE_RUNS="$(GATE_RUNS)" GATE_SIMULATE=$(SIMULATE_NETLIST) scripts/gate_runs.sh 2>&1 | tee $(LOGS)/gate_runs.log
 
 # Current density in the grid, from the files of the sign-off drop analysis and the final layout
 IR_DIR ?= $(SIGNOFF_OUT)/ir
