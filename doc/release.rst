@@ -1,0 +1,359 @@
+============================
+Thomsonite-RBX release 1.0
+============================
+
+Release 1.0 hands over ``thomsonite_rbx``, the HSR-PRP coupling RedBox, as one
+flat hard block in IHP SG13G2. It has about 121,000 cells and 22 SRAMs, with
+three ways in each duplicate-discard table (``TABLE_WAYS`` = 3), on a
+5745.60 x 1436.40 um strip. The layout is that of commit 853ba1c. The whole
+sign-off run with ``--record`` on commit 90ec151 passed on it
+(``SIGNOFF PASS``, 30 checks), and the project's own clock-path slew check
+fails at the slow corner (see `Clock-path slew`_).
+
+How to place, clock, supply and test the block is in the integration notes,
+and what you see at its ports and registers is in the interface
+specification.
+
+Views
+=====
+
+The LEF, the timing models and the constraints are committed under
+``views/``, so you can integrate the block without running the flow. The GDS,
+the netlist and the parasitics are large and are built from the final layout.
+Sign-off's rebuilt check compares each committed view with the one that
+``make views`` builds from the layout and fails unless they are equal
+(Liberty figures within 1% or 0.5 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 14 46
+
+   * - View
+     - File
+     - Source
+     - Content
+   * - LEF
+     - ``views/thomsonite_rbx.lef``
+     - committed
+     - Outline, the 758 signal pins, a VDD and a VSS pin on TopMetal1 at
+       each of the five taps and nowhere else, and obstructions on Metal1
+       to TopMetal1 over the whole outline
+   * - Liberty
+     - ``views/thomsonite_rbx_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - committed
+     - Timing model of the func mode at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C)
+   * - SDC
+     - ``views/thomsonite_rbx_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - committed
+     - One file per mode that stands alone: it sources no other file, and
+       the port budgets are given as numbers
+   * - GDS
+     - ``build/thomsonite_rbx/final.gds``
+     - ``make views``
+     - The routed block merged with the kit's cells and SRAMs, with no
+       metal fill
+   * - Netlist
+     - ``build/thomsonite_rbx/views/thomsonite_rbx.v``
+     - ``make views``
+     - Scan-inserted, with the 16 chains stitched and no fill cells
+   * - SPEF
+     - ``build/thomsonite_rbx/views/thomsonite_rbx.slow.spef``, ``.typical``,
+       ``.fast``
+     - ``make views``
+     - Parasitics of the routed block at each corner
+
+The timing model covers the func mode only. No model covers shift or mbist,
+so time the scan ports in shift against the budgets that the integration
+notes give (section Pins). The models leave out the driving cells of the
+constraints, so your own drivers apply. Neither the SPEF nor the Liberty
+holds the capacitance of your metal fill or of your TopMetal2 wires over the
+block. The block's timing assumes that ``clk`` and ``axil_clk`` reach its
+ports within 150 ps of each other (integration notes, sections Clocks and
+Metal fill).
+
+Building the views
+------------------
+
+``make views`` builds all six views, the GDS included, from the final layout
+in ``build/thomsonite_rbx``. It reads each constraint file back alone and
+fails unless the file gives the same slack at each corner as the project's
+constraints of that mode. In a clean checkout it first runs the stages before
+it, from synthesis on, with the IHP SG13G2 kit under ``$PDK_ROOT`` and the tools
+that the tools README names. ``make signoff`` rebuilds every stage to the GDS
+and the views, runs the sign-off command, which compares the committed views,
+and then runs the project's own checks. When the layout changes, the
+committed views are built again and copied into ``views/`` as `Thomsonite-RBX
+hand-off views <../views/README.rst>`_ describes.
+
+Figures against the targets
+===========================
+
+Unless a row names another run, a figure comes from the whole sign-off run
+with ``--record`` on commit 90ec151, on the layout of commit 853ba1c, as
+recorded in `Whole sign-off at three table ways
+<../runs/signoff_fifth.rst>`_ and ``runs/signoff.csv``. The Run column names
+the sign-off check, the testbench run within the sign-off command's bench
+check, or the other run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 30 22
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Run
+   * - Sign-off, every mode, corner and DRC rule set
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 30 checks
+     - the whole run
+   * - Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV
+     - slack >= 0 at 6.4 ns
+     - +0.057 ns (func and mbist), +5.638 ns (shift)
+     - ``slack``
+   * - Hold at slow and fast, every mode, 50 ps uncertainty
+     - slack >= 0
+     - +0.064 ns (shift, fast)
+     - ``slack``
+   * - Ring-to-ring pass-through, first word in to first word out
+     - at most 11 cycles
+     - 10 cycles
+     - ``bench``, run ``latency``
+   * - Transmit occupancy at the peak workload, lowest port
+     - at least 99%
+     - 100%
+     - ``bench``, run ``workload``
+   * - Line rate from one port, 1528-byte and mixed frames
+     - every frame at every egress it is due at
+     - every frame, no skip or overflow
+     - ``bench``, run ``third_reader``
+   * - MBIST and the TAP in simulation on the final netlist
+     - pass
+     - runs ``mbist`` and ``tap_regs`` pass from three random starts and
+       from all ones
+     - ``gatesim`` (24 of 24)
+   * - Utilization of the area left by macros and 20 um halos
+     - 62%
+     - 62.6%
+     - floorplan check, `Three-way layout to closure
+       <../runs/three_way_layout.rst>`__
+   * - Outline
+     - 4:1, at most 8.45 mm2
+     - 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2
+     - floorplan check, ``goals``
+   * - Static IR drop per rail at the workload
+     - 1.6% (2% at 1.25 times)
+     - 0.34% VDD, 0.35% VSS
+     - ``ir``
+   * - Grid current density at 1.25 times the workload
+     - 70% of the LEF limit
+     - Metal1 rails on VDD at 0.525 of 0.700 mA/um, 75% of the 70% limit
+     - current-density check, `Three-way layout to closure
+       <../runs/three_way_layout.rst>`__
+   * - Clock-path slew at every clock pin, every mode and corner
+     - 150 ps
+     - 0.185 ns at slow (5 pins over), 0.149 ns typical, 0.127 ns fast
+     - clock-slew check, `Three-way layout to closure
+       <../runs/three_way_layout.rst>`__
+   * - Power at the typical corner, workload run
+     - none
+     - 221.7 mW
+     - ``power``
+   * - Synthesized cells
+     - about 100,000
+     - 120,872
+     - ``size``
+   * - Mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 26 of 30, 17 of 20
+     - ``mutants``
+   * - Line and branch coverage
+     - 90% each
+     - 3 of 3 items pass
+     - ``coverage``
+   * - Router DRC markers
+     - 0
+     - 0
+     - runs table, run ``main3_final``
+   * - DRC, the kit's deck with every extra rule set
+     - 0
+     - 0 (3 of 3 items)
+     - ``drc``
+   * - LVS against the database
+     - clean
+     - 11 of 11 items
+     - ``lvs``
+   * - Landing checks
+     - 30 minutes (aim)
+     - 36 minutes, 15 passed
+     - `Landing checks from a clean clone <../runs/landing_checks.rst>`_,
+       commit 0919100
+
+Known limits
+============
+
+Traffic and the lag limit
+-------------------------
+
+Each port buffer has a reader for each egress port that it feeds: LAN A,
+LAN B and the other ring's egress (for a frame that waits) on a ring buffer,
+ring A and ring B on a LAN buffer. A frame is queued for a reader only if the
+reader has room, that is, if its backlog plus the frame is at most 240 beats.
+The backlog counts the beats from the reader's read position to the end of
+the committed frames of the buffer, frames not queued for that reader
+included, and leaves out the part of its current frame that it has already
+read. A frame refused to one reader still goes to the readers that have room
+and counts EV_RX_OVERFLOW. The interface specification, section Room, gives
+the rule exactly.
+
+The specification derives the following bounds from the limit (section Lag
+limit). A buffer holds 512 beats and 32 frames, and a frame is at most
+191 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Reader
+     - Bound
+     - Result
+   * - Its port keeps up with its source
+     - The port is at most one frame and 32 beats behind the writer, so the
+       backlog plus the frame is at most 191 + 32 = 223 beats
+     - Never refused, for any mix of frame sizes
+   * - At the limit
+     - At most 239 beats of whole frames lie behind its unread beat, which
+       is 30 minimum frames with the current one
+     - 2 of the 32 descriptors remain for frames in flight
+   * - Waiting for its egress
+     - It holds at most 240 + 12 = 252 beats
+     - 260 beats remain, more than a maximum frame
+   * - Busy reading a frame
+     - It holds at most 191 + 240 = 431 beats
+     - 81 beats remain for frames being written or awaiting their commit
+
+A reader falls behind when its port sends less than its buffer receives,
+because the port also sends frames from other sources or its MAC holds first
+beats. It then reaches the limit and is refused frames, while the other
+readers of the buffer keep theirs.
+
+The last row is the cost of counting from the read position. A slow reader
+that is busy reading a long frame can fall up to one frame further behind
+than a count from the start of its frame would let it, and because frames
+leave the buffer in arrival order, the buffer is then left with less than a
+maximum frame of space. A frame that finds no space is stored for no reader.
+The reference model's buffer model was run on commit 0b66130 with 500 frames
+of 8 to 40 beats (random seed 2) and one reader at about half rate, whose
+port sends a 24-beat frame from another source after each of its own. Two of
+the 500 frames found no space, so the reader that kept up lost them too. The
+same case counted from the frame start lost none, but that count refuses
+every second maximum frame at line rate, which is why the ``third_reader``
+run failed on commit 72d9bb8. The loss needs a reader whose port stays slower
+than its sources, so keep the traffic for each egress port within its line
+rate and its MAC taking frames.
+
+The MAC's transmit rule
+-----------------------
+
+Your MACs must keep one rule on every transmit stream: ``tx_tready`` may be
+low only while ``tx_tvalid`` is low or while the first beat of a frame is
+shown. Once the MAC has taken a first beat it must take a beat in every cycle
+up to ``tlast``, because the block sends a frame without gaps (interface
+specification, section Transmit). The interface specification gives no
+outcome for a MAC that lowers ``tx_tready`` inside a frame. The peak workload
+of the targets assumes that all four MACs take frames at line rate.
+
+A held first beat costs frames as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - First beat held
+     - Outcome
+   * - Cut-through frame (ring ports), up to 8 cycles
+     - Sent whole
+   * - Cut-through frame, longer
+     - Ended with a closing beat (``tlast`` and ``tuser`` set, ``tkeep``
+       8'h01) once the beat is taken, and counted as EV_TX_SKIP
+   * - Buffered frame, up to STALL cycles
+     - Sent whole, while its reader falls behind under the lag limit
+   * - Any frame, more than STALL cycles
+     - The port is stalled. Every frame queued for it is skipped, one a
+       cycle, and counted as EV_TX_SKIP. When the MAC takes the held beat, a
+       closing beat follows
+
+STALL is the register at 0x014, 0x1000 (4,096 cycles, 26.2 us) after reset.
+A ring port's MAC should therefore keep ``tx_tready`` high whenever it can
+take a frame.
+
+Table capacity
+--------------
+
+Each table holds 256 sets of three ways, 768 entries. At the peak workload a
+table takes an insert every two cycles, and an entry is overwritten by the
+third insert into its set, on average 1,536 cycles (9.8 us) after it was
+written. The second copy of a ring frame is discarded only if its entry is
+still there. The specification (section Capacity and the ring it serves)
+gives the delay between the copies that a chosen miss chance allows at peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Second copy misses
+     - Delay between the copies
+     - Hops at 70.4 ns each
+   * - 1%
+     - 223 cycles, 1.43 us
+     - 20
+   * - 0.1%
+     - 97 cycles, 0.62 us
+     - 8
+
+A hop is costed at this block's 11-cycle pass-through bound alone. Links,
+PHYs and MACs add to each hop, so the ring that you can serve is shorter. The
+delay covered grows as the load falls: at a tenth of the peak, three ways
+cover 14.3 us (202 hops) at 1%. A second copy that misses is delivered to
+both LANs again, with the same sequence number. At low load the forget time
+ends an entry (FORGET, 8 ticks of 50 ms, 400 ms after reset), and a table
+keeps every key that long only while new keys arrive at under 1,920 a second.
+
+MBIST
+-----
+
+MBIST runs March C- with a solid data background on all 22 SRAMs at once and
+reports one fail bit per SRAM, with no failing address or bit. The
+``mbist`` testbench run sees MBIST_DONE and PORTS_OPEN only through STATUS
+reads about 20 cycles apart, so it checks the 283 cycles from MBIST_DONE to
+``rx_tready`` only to within about 10 cycles (Thomsonite-RBX top-level
+testbench, section MBIST reopening). The edge at which ``rx_tready`` rises is
+checked exactly, and it must be the same edge on all four ports. Gate-level
+MBIST and TAP runs of their own on the final netlist are not recorded yet.
+Sign-off's gatesim check ran both, with the other ten testbench runs, on the
+final netlist (see the figures above).
+
+Clock-path slew
+---------------
+
+The clock-path slew misses 150 ps at the slow corner on five pins of the
+clock tree (23 pin edges, worst 0.185 ns), in every mode. Typical
+(0.149 ns) and fast pass. The project's clock-slew check therefore fails,
+and so would the project checks that ``make signoff`` runs after the sign-off
+command. Sign-off's own clock and electrical checks pass. Two ECOs that aimed
+lower were tried, and `Three-way layout to closure
+<../runs/three_way_layout.rst>`__ records them.
+
+Open items
+----------
+
+* ``make signoff`` has not been run from a clean checkout at three ways.
+* The landing checks take 36 minutes, over the 30 aimed at.
+* Sign-off did not run the kit's metal density rules, since the block carries
+  no fill. Your fill must cover the block's area, and the integration notes
+  give its metal density per layer (section Metal fill).
+* The 221.7 mW is averaged over the whole workload run, reset, table clear
+  and drain included, so the power at full line rate alone is somewhat
+  higher. The drop and the current density at 1.25 times rest on that figure
+  (integration notes, section Power).
