@@ -93,6 +93,19 @@ reason = "the widest field, AGE_TICK, ends at bit 23, so write data bits 31 to 2
 registers = ["u_ddt_ring.*", "u_ddt_lan.*", "tq_op"]
 reason = "synthesis names the bits of the tables' slot arrays by slot and bit, and the lookup opcodes after the ingress ports that drive them, where the RTL check reads flattened arrays and the top-level nets; make equiv proves these registers equal to the RTL"
 
+# Hand-off views, committed under views/ from make views
+[[rebuilt]]
+committed = "views/thomsonite_rbx.lef"
+built = "build/thomsonite_rbx/views/thomsonite_rbx.lef"
+
+[[rebuilt]]
+committed = "views/thomsonite_rbx_*.lib"
+built = "build/thomsonite_rbx/views/thomsonite_rbx_*.lib"
+
+[[rebuilt]]
+committed = "views/thomsonite_rbx_*.sdc"
+built = "build/thomsonite_rbx/views/thomsonite_rbx_*.sdc"
+
 # Planted faults that each of the project's own checks must catch. -o keeps make from
 # placing the copy again, since the floorplan check reads the placed layout as built.
 # A fault's copy holds no sign-off run folder, so the current density and clock-slew
