@@ -10,7 +10,7 @@ SCAN_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD_DIR)/3_place.def)
 # RTL and the final netlist; RESET_LEVELS=rtl runs the RTL alone
 RESET_LEVELS ?= rtl netlist
 
-.PHONY: checks check-scan check-reset check-em check-clock-slew density gate-runs
+.PHONY: checks check-scan check-reset check-em check-clock-slew density gate-runs tap-currents
 
 checks: check-scan check-reset check-em check-clock-slew density gate-runs
 
@@ -34,6 +34,10 @@ IR_DIR ?= $(SIGNOFF_OUT)/ir
 EM_DEF ?= $(FINAL_DEF)
 check-em: | $(LOGS)
 	python3 scripts/check_em.py --ir-dir $(IR_DIR) --def $(EM_DEF) 2>&1 | tee $(LOGS)/check_em.log
+
+# Current entering at each supply pin, from the same files
+tap-currents: | $(LOGS)
+	python3 scripts/tap_currents.py --ir-dir $(IR_DIR) --def $(EM_DEF) 2>&1 | tee $(LOGS)/tap_currents.log
 
 # Clock-path slew at every mode and corner, from the sign-off parasitics
 check-clock-slew: | $(LOGS)
