@@ -97,8 +97,10 @@ detailed_placement
 
 # Build the trunk from the port to the taps, then the trees behind each tap and leaf. The cell
 # library allows a fanout of 8, on clock nets too. The trunk's root level gets the wider rule,
-# since its wires run millimetres. The skew bound comes with the tool's own options.
-set tree_args [list -sink_clustering_size 8 -apply_ndr root_only]
+# since its wires run millimetres. No tree wire runs over 350 um unbuffered: runs of 700 to 900 um
+# along the axis, behind full-size drivers, reached 0.2 ns edges at the slow corner once their
+# vias were extracted. The skew bound comes with the tool's own options.
+set tree_args [list -sink_clustering_size 8 -apply_ndr root_only -distance_between_buffers 350]
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   lappend tree_args {*}$::env(CTS_TOOL_ARGS)
 }

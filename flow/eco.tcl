@@ -41,8 +41,7 @@ foreach net [$block getNets] {
 }
 
 # Repair limits, setup and hold on the extracted wires. Setup aims 100 ps past zero, since the
-# rerouted nets are timed by estimate until the next extraction, and sign-off's own extraction
-# found 60 ps less than the flow's on the three-way layout.
+# rerouted nets are timed by estimate until the next extraction.
 set eco_setup_margin 0.1
 remove_fillers
 global_route -start_incremental
