@@ -171,6 +171,28 @@ Bad input                      Result
 
 A missing netlist, and a netlist without the probed flops, also failed the target.
 
+Layout of commit d557ba4
+------------------------
+
+The final layout was rebuilt from commit d557ba4, whose clock tree is buffered every 350 um and
+whose ECO times the extracted vias. Its netlist (sha256 974aa280b832242f..., final DEF
+d7b8d2fb77edc7b2...) has 169,095 cell instances against 168,329. ``make gate-runs`` on it at
+commit 76b7a0c took 63 s and gave the same results and figures, cycle for cycle:
+
+======================================  ===================  ===================
+Figure                                  853ba1c              d557ba4
+======================================  ===================  ===================
+Runs passed, listed misses, failed      10, 2, 0             10, 2, 0
+MBIST request to MBIST_DONE             5,179, 5,174, 5,195  5,179, 5,174, 5,195
+March test                              5,152                5,152
+``rx_tready`` after MBIST_DONE          283, 283, 283        283, 283, 283
+MBIST_FAIL with stuck cells             00140204             00140204
+MBIST_STATUS with stuck cells, at end   0d40204, 0800000     0d40204, 0800000
+IDCODE reads in ``tap_regs``            4, 0x10A5D0C3        4, 0x10A5D0C3
+Ports open after ``rst_n``              279 cycles           279 cycles
+Line rate, pass-through                 100.00%, 10 cycles   100.00%, 10 cycles
+======================================  ===================  ===================
+
 Not checked
 -----------
 
