@@ -1296,14 +1296,20 @@ three levels, which ``flow/cts.tcl`` builds by finding every object by query.
   axis in the middle of its region, and the tree builder balances the tree
   behind each tap within 150 ps.
 * Trunk. The tree builder buffers the net from the port to the four taps,
-  and its top levels (20 nets) are routed on a non-default rule with twice
-  the spacing, since its wires run up to 2.9 mm. A wider wire was not tried.
+  and its top levels are routed on a non-default rule with twice the
+  spacing. No wire of the tree runs more than 350 um between two of its
+  cells. Runs of 700 to 900 um along the axis, behind the largest inverters,
+  gave edges of up to 0.2 ns at the slow corner. A rule with three times the
+  width was tried on those nets and came out slower after extraction.
 
 Clock nets are routed on Metal3 to Metal5, above the pins and rails that
 crowd the lower layers, so that the routed tree keeps the delays it was
 balanced on. The tree's edges aim at 110 ps at the slow corner, since routing slows the inner
 edges of the SRAM leaves and gate subtrees by up to 50 ps, and the ECO upsizes the driver of
-any clock net whose edges come within 10% of the 150 ps limit.
+any clock net whose edges come within 10% of the 150 ps limit. The ECO times the routed layout
+on parasitics extracted with the technology's via resistances, as sign-off extracts them. The
+estimates before routing give each via a tenth of that, which hides up to a third of the
+resistance of a clock net with many vias.
 
 ``axil_clk`` reaches only the AXI4-Lite side of the registers in the control
 column. Every one of its edges is a ``clk`` edge, so a tree of its own, about

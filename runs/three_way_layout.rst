@@ -137,3 +137,76 @@ own clock check (33 of 33) passes on this layout.
 
 Not checked here: the layout's DRC, LVS, drop and the other sign-off checks, which the whole
 run covers (see the sign-off record).
+
+Clock-path slew closed (commit d557ba4)
+---------------------------------------
+
+The five pins that missed were all behind long clock wires, and the ECO had judged them on the
+flow's extraction. That extraction took the vias' resistance from the platform's estimate
+figures, which give each via 2 ohm against the technology LEF's 20 ohm (Via1 to Via4). The
+trunk net ``clknet_4_1_0_clk`` came out at 475 ohm in the flow and 839 ohm in sign-off, with the
+same capacitance. The flow's extraction now sets each cut layer's resistance from the
+technology LEF first, as sign-off does, so the ECO sees the wires as sign-off will.
+
+With the vias extracted, the ECO upsized 51 clock drivers, and eleven nets stayed over its aim
+behind drivers already at full size: the trunk's runs of 700 to 900 um along the strip's axis,
+up to 0.184 ns. Four trials from the same placement followed, each taken to the final layout
+or stopped when it could not converge:
+
+=====  ==========================================  ===========================================
+Run    Change                                      Outcome
+=====  ==========================================  ===========================================
+a      extraction with the LEF's via resistances   30 pin edges over 150 ps at slow in func,
+                                                   worst ``clkbuf_5_0_0_clk/A`` 0.201 ns;
+                                                   setup +0.072, hold +0.027 ns (flow)
+b      a, and the slow nets routed on a rule of    the widened nets came out slower after
+       three times the width in the ECO            extraction (up to 0.524 ns); setup -0.179,
+                                                   hold -0.096 ns after the first ECO; stopped
+c2     a, and the tree built at a 0.1 ns slew aim  nine nets up to 0.221 ns behind full-size
+                                                   drivers after the ECO's upsizing; stopped
+c3     a, and no tree wire over 500 um             18 nets up to 0.212 ns after the second
+                                                   ECO; stopped
+c1     a, and no tree wire over 350 um             two nets at 0.140 and 0.141 ns after the
+                                                   first ECO, none after the second
+=====  ==========================================  ===========================================
+
+Run c1 is now the flow (``-distance_between_buffers 350`` in ``flow/cts.tcl``), and ``make
+finish`` on commit d557ba4 rebuilt its final DEF bit for bit (md5 38ec6cea...). Its stages:
+
+=====================  ========  ========  ====================================================
+Stage                  Setup     Hold      Notes
+=====================  ========  ========  ====================================================
+placement              +0.312    n/a       as before
+clock tree             +0.211    +0.050    insertion 2.60 to 2.79 ns, skew up to 170 ps in a
+                                           region, 188 ps over the block
+routed                 -0.586    +0.051    flow extraction with the LEF's vias
+first ECO              +0.019    +0.051    3,086 cells new or changed, 26 clock drivers upsized
+final                  +0.076    +0.071    446 cells new or changed, 7 clock drivers upsized
+=====================  ========  ========  ====================================================
+
+::
+
+    Clock tree: axil_clk delayed by 17 buffers, mean arrival 2.811 ns against clk 2.705 ns
+    Clock tree: clk       west      10086 pins, insertion 2.598 to 2.768 ns, skew 0.170 ns
+    Clock tree: clk       east      14165 pins, insertion 2.618 to 2.786 ns, skew 0.169 ns
+    Clock tree: clk       table      6942 pins, insertion 2.637 to 2.778 ns, skew 0.141 ns
+    Clock tree: clk       control    3054 pins, insertion 2.651 to 2.756 ns, skew 0.105 ns
+    Clock tree: capture flops clocked 0.024 to 0.073 ns after their SRAM
+
+The repeaters cost the tree depth and skew. The tree stage now costs 0.101 ns of setup (0.058
+ns before), just over the 0.1 ns aimed at, and the last ``axil_clk`` delay buffer put its
+registers 106 ps after the mean arrival of ``clk``, where the previous tree gave 27 ps.
+Every SRAM is still within 73 ps of its capture flops.
+
+The clock-slew check on run c1's final layout, with its own parasitics (the same extraction as
+sign-off's), passed in all nine sessions:
+
+::
+
+    Clock slew: func slow_1p08V_125C: 107796 pin edges checked, 0 without a limit, worst clkbuf_15_7_0_clk_east57932/A rise 0.141 ns against 0.150 ns
+    Clock slew: func typ_1p20V_25C: 107796 pin edges checked, 0 without a limit, worst clkbuf_5_4__f__001995_/A rise 0.111 ns against 0.150 ns
+    Clock slew: func fast_1p32V_m40C: 107796 pin edges checked, 0 without a limit, worst clkbuf_2_1_0_clk_table57931/A rise 0.099 ns against 0.150 ns
+    clock slew: PASS
+
+Shift and mbist gave the same figures. The check on sign-off's own parasitics runs in ``make
+signoff`` after the sign-off command (see the sign-off record of this layout).
