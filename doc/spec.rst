@@ -1313,9 +1313,12 @@ resistance of a clock net with many vias.
 
 ``axil_clk`` reaches only the AXI4-Lite side of the registers in the control
 column. Every one of its edges is a ``clk`` edge, so a tree of its own, about
-0.5 ns deep against about 2.3 ns for ``clk``, would only put hold delay cells
+0.5 ns deep against about 2.7 ns for ``clk``, would only put hold delay cells
 on every path between the two. A chain of buffers at its port therefore
-delays it to the mean arrival of ``clk`` at its registers, within 60 ps.
+delays it until it reaches its registers no earlier than 60 ps before the
+mean arrival of ``clk``. The last buffer can overshoot by up to its own delay
+(106 ps late on the final layout). Sign-off times that offset with the
+propagated clocks, on top of the 150 ps that the chip may add at the ports.
 ``tap_tck`` is asynchronous and keeps a small tree of its own.
 
 The clock tree stage reports insertion delay and skew for every clock and
