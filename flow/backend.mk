@@ -22,6 +22,9 @@ FAULT_INPUTS := build/signoff/fault_inputs
 # Checks of the project's own that sign-off runs after the command
 PROJECT_CHECKS ?= check-floorplan checks
 
+# Options of the whole sign-off run, such as --release --record for a release
+SIGNOFF_FLAGS ?=
+
 BACKEND := $(call stamped,flow/backend.tcl) $(SETTINGS) $(CONSTRAINTS)
 
 .PHONY: cts route eco finish gds views picture signoff
@@ -95,6 +98,6 @@ signoff: | $(LOGS)
 	$(MAKE) -B gds views picture
 	signoff run $(SIGNOFF_CONFIG) --only parasitics,ir -j $(SIGNOFF_JOBS) --out $(FAULT_INPUTS) 2>&1 | tee $(LOGS)/signoff_fault_inputs.log
 	bash tests/faults/keep_signoff_results.sh $(FAULT_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS); echo $$? > $(LOGS)/checks.status
 	test "$$(cat $(LOGS)/signoff.status)" = 0 && test "$$(cat $(LOGS)/checks.status)" = 0
