@@ -126,6 +126,38 @@ All                       184.7     230.9                                 184.7 
 These are the same currents, pin by pin, as the integration notes' table of taps, which was
 taken from the same drop analysis of this layout.
 
+Layout of commit d557ba4
+------------------------
+
+The final layout was rebuilt from commit d557ba4 (final DEF d7b8d2fb77edc7b2...), with the
+clock tree buffered every 350 um. ``signoff run signoff/thomsonite_rbx.toml --only
+parasitics,ir -j 4 --out build/gatesim/so_ir_d557ba4`` took 28 minutes, and ``make check-em``
+and ``make tap-currents`` with ``IR_DIR=build/gatesim/so_ir_d557ba4/ir`` passed at commit
+e08e639. The supply current rose from 184.7 to 185.6 mA per rail (222.7 mW).
+
+=============================================  ===================  ===================
+Figure at 1.25 times peak                      853ba1c              d557ba4
+=============================================  ===================  ===================
+Drop, VDD                                      5.14 mV (0.428%)     5.08 mV (0.423%)
+Drop, VSS                                      5.29 mV (0.441%)     5.17 mV (0.431%)
+Metal1 rail, VDD and VSS (mA/um)               0.525, 0.484         0.549, 0.522
+Worst share of the LEF limit (Metal1 rail)     52.5%                54.9%
+Metal4 SRAM pin, VDD and VSS (mA/um)           0.254, 0.355         0.251, 0.354
+Metal5 strap, VDD and VSS (mA/um)              0.279, 0.223         0.275, 0.222
+TopVia1, VDD and VSS (mA/cut)                  0.072, 0.087         0.074, 0.086
+Unjudged cell pin rows, VDD and VSS (mA/um)    0.614, 0.636         0.636, 0.735
+Tap pins, VDD (mA)                             49.8, 42.3, 55.8,    50.0, 42.3, 55.7,
+                                               43.7, 39.4           44.2, 39.7
+Tap pins, VSS (mA)                             49.8, 42.5, 56.3,    50.1, 42.6, 56.2,
+                                               43.1, 39.2           43.6, 39.5
+=============================================  ===================  ===================
+
+No judged wire or via is over on the new layout. One row on a cell's own VSS pin now reaches
+0.735 mA/um at 1.25 times, over the 0.700 mA/um bar, and is not judged, for the reason given
+under Current density. The per-tap currents moved by at most 0.4 mA at peak (tap 4), so the
+integration notes' table, taken from the layout of commit 853ba1c, no longer matches this
+layout exactly.
+
 Not checked
 -----------
 
