@@ -6,8 +6,11 @@ Thomsonite-RBX is a hard block, a 4:1 strip of 5745.60 x 1436.40 um
 (8,252,980 um2), placed between the ring MAC block to the north and the
 interlink MAC block to the south. These notes give what the chip must provide
 and what it receives. Unless a figure names another run, it comes from the
-layout of commit 853ba1c, the final layout at three table ways. Positions are
-in um from the block's lower left corner, as in its LEF.
+final layout of commit d557ba4, whose clock tree is buffered every 350 um.
+That layout was built from the floorplan, power grid and placement of the
+earlier layout of commit 853ba1c and changed only the clock tree and the
+stages after it, so the figures of those three stages hold for both.
+Positions are in um from the block's lower left corner, as in its LEF.
 
 Outline
 =======
@@ -24,8 +27,8 @@ core is 376, which gives the die above and a core of 5726.40 x 1421.28 um.
 The regions inside were planned on a trial outline of 5000 x 1250 um and are
 scaled to this one by 1.149. A later
 netlist must fit this outline, so the pins and taps below stay where they
-are. The floorplan check of the layout of commit 853ba1c finds this outline
-at 4.000:1.
+are. The floorplan check finds this outline at 4.000:1 (run record
+Three-way layout to closure, section Project checks on the final layout).
 
 The chip places the block as drawn (R0), with its north edge against the ring
 MAC block, its south edge against the interlink MAC block and its west end,
@@ -70,9 +73,10 @@ response, read address and read data channels (each bus bit 0 first), then
 The block has 758 signal pins, 304 on the north edge, 306 on the south edge
 and 148 on the west edge, and none on the east edge. Each is a 0.20 x 0.72 um
 shape at the die edge, on Metal2 at the north and south edges and on Metal3 at
-the west edge. These are the pins of the placed layout of commit 853ba1c,
-which the final layout and the LEF keep unchanged, and its floorplan check
-finds every edge in order.
+the west edge. These are the pins of the placed layout, and the final layout
+of commit d557ba4 and its LEF keep them unchanged (the PINS sections of the
+placed and final DEFs are identical). The floorplan check finds every edge in
+order.
 
 The block's timing assumes these budgets outside it.
 
@@ -111,13 +115,14 @@ Routing layers
 ==============
 
 Metal1 to Metal5 carry the block's signals, and its clock nets run on Metal3
-to Metal5. No signal wire of the final layout uses TopMetal1 or TopMetal2. The
+to Metal5. No signal wire of the final layout of commit d557ba4 uses
+TopMetal1 or TopMetal2 (its DEF has none in its NETS section). The
 grid uses Metal1 rails in every row, Metal5 straps east to west (62 VDD and 63
 VSS straps of 3.1 um, every six rows at 22.68 um), and TopMetal1 straps north
 to south in pairs of 2.2 um every 114.91 um (W/50), with the supply pins on
 TopMetal1 as given under Supply. Via stacks join the rails to TopMetal1 and
 the Metal5 straps to the SRAMs' Metal4 supply pins. These are the figures of
-the power grid stage of the layout of commit 853ba1c.
+the power grid stage, which the layouts of commits 853ba1c and d557ba4 share.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip must
 route nothing over the block below TopMetal2. TopMetal2 is the chip's, and its
@@ -159,12 +164,68 @@ cannot meet it, the block must be signed off again with the larger figure.
 ``tap_tck`` needs no relation to the other two, because every path between
 the TAP and the core crosses through a synchronizer or a handshake.
 
-Inside the block ``clk`` reaches its registers 2.32 to 2.45 ns after its port,
-and ``axil_clk`` is delayed to the same mean arrival (2.36 ns), so the two stay
-as related at the registers as at the ports. ``tap_tck`` arrives after about
-0.49 ns. These are the clock tree stage's figures for the layout of commit
-853ba1c, from the run record Three-way layout to closure. The timing model
-gives the latency of each clock pin at each corner.
+The table gives the insertion delay from each clock port to the clock pins
+of each region, as the clock tree stage of the layout of commit d557ba4
+reports it from its wire estimates (run record Three-way layout to closure,
+section Clock-path slew closed). No wire of the tree runs more than 350 um
+without a buffer. The timing model gives the latency of each clock pin at
+each corner on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 30 22
+
+   * - Clock
+     - Region
+     - Clock pins
+     - Insertion delay
+     - Skew
+   * - ``clk``
+     - West
+     - 10,086
+     - 2.598 to 2.768 ns
+     - 170 ps
+   * - ``clk``
+     - Table
+     - 6,942
+     - 2.637 to 2.778 ns
+     - 141 ps
+   * - ``clk``
+     - East
+     - 14,165
+     - 2.618 to 2.786 ns
+     - 169 ps
+   * - ``clk``
+     - Control
+     - 3,054
+     - 2.651 to 2.756 ns
+     - 105 ps
+   * - ``axil_clk``
+     - Control
+     - 92
+     - 2.810 to 2.812 ns
+     - 3 ps
+   * - ``tap_tck``
+     - Control
+     - 101
+     - 0.485 to 0.492 ns
+     - 7 ps
+
+Over the whole block ``clk`` arrives within 188 ps, with a mean of 2.705 ns.
+A chain of 17 buffers at the ``axil_clk`` port delays it until it reaches
+its registers no earlier than 60 ps before the mean arrival of ``clk``, so
+that paths between the two need no hold delay. The last buffer can overshoot
+by up to its own delay, and on this layout ``axil_clk`` reaches its
+registers 106 ps after the mean arrival of ``clk`` (2.811 against 2.705 ns).
+Sign-off times that offset with the propagated clocks, on top of the 150 ps
+that the chip may add at the ports, so the chip has only the 150 ps limit to
+meet. ``tap_tck`` has a small tree of its own.
+
+Every clock pin of the final layout sees a slew within 150 ps, the limit that
+each mode sets on its clock paths. The clock-slew check on that layout and
+its parasitics, extracted as sign-off extracts them, found the worst at
+0.141 ns at the slow corner, 0.111 ns at typical and 0.099 ns at fast, alike
+in the func, shift and mbist modes (same run record and section).
 
 Resets
 ======
@@ -200,9 +261,12 @@ release. Hold ``tap_tms`` high at both edges, and the TAP then follows
 After ``rst_n`` rises the core's release passes a retiming stage in each
 region of the strip, west, table and east, with the control column last, 18
 ``clk`` cycles in all. The block then clears its tables for 256 cycles, and
-``rx_tready`` rises within 320 cycles. It rose after 278 cycles in the
-testbench's resets run and in sign-off's workload run on the final netlist of
-commit 853ba1c. A transmit port that is inside a frame when ``rst_n`` falls
+``rx_tready`` rises within 320 cycles. In every gate-level run on the final
+netlist of commit d557ba4 it rose 279 cycles after ``rst_n`` (run record
+Gate-level runs on the final netlist). The RTL gives the same count in that
+four-state simulator and 278 cycles in the testbench's own two-state runs,
+because the two simulators apply the bench's release of ``rst_n`` one cycle
+apart. A transmit port that is inside a frame when ``rst_n`` falls
 ends it with one beat that has ``tlast`` and ``tuser`` set, so the MAC sees a
 bad frame rather than a cut one. A ring MAC should keep
 ``tx_tready`` high whenever it can take a frame, because a cut-through frame
@@ -213,9 +277,9 @@ Scan test
 
 The block is full scan with 16 chains, each within one clock domain and
 stitched by location after placement. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The table gives the chains of the layout of commit 853ba1c,
-as its scan stitch step and its floorplan check report them, 34,402 scan
-flops in all.
+``scan_out[n]``. The table gives the chains as the scan stitch step of the
+placed layout and the floorplan check report them, 34,402 scan flops in all.
+The final netlist of commit d557ba4 holds the same 34,402 scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +351,9 @@ draw none.
      - 221.7 mW
 
 Of the total, 170.1 mW is internal power, 51.6 mW is switching power and
-0.05 mW is leakage. Each rail carries 221.7 mW / 1.20 V = 184.7 mA. This
-power is taken as the block's peak in the figures under Supply.
+0.05 mW is leakage. Each rail carries 221.7 mW / 1.20 V = 184.7 mA. The
+figures under Supply take as the block's peak the power of the same analysis
+on the final layout of commit d557ba4.
 
 Supply
 ======
@@ -302,10 +367,14 @@ The VDD pins run from y 10.71 to 1425.69 um and the VSS pins from y 6.93 to
 middle of its gap.
 
 The table gives each pin's place and the current that enters at it. The
-currents come from the same drop analysis, which feeds each rail at its five
-pins with the power above. Each is the sum of the currents through the
-TopVia1 cuts under its pin. For each rail the five add up to 184.7 mA, the
-whole supply current. The last two columns scale them by 1.25.
+currents come from sign-off's static drop analysis of the layout of commit
+d557ba4, which puts the block at 222.7 mW with the activity of the workload
+run on its final netlist and feeds each rail at its five pins. Each is the
+sum of the currents through the TopVia1 cuts under its pin, as ``make
+tap-currents`` adds them, and for each rail the five add up to 185.6 mA, the
+whole supply current. The last two columns scale them by 1.25 (run record
+Supply drop and current density at 1.25 times peak, section Layout of commit
+d557ba4).
 
 .. list-table::
    :header-rows: 1
@@ -321,38 +390,45 @@ whole supply current. The last two columns scale them by 1.25.
    * - 1
      - 557.56 to 567.56
      - 571.56 to 581.56
-     - 39.8
-     - 39.9
-     - 49.8
-     - 49.8
+     - 40.0
+     - 40.0
+     - 50.0
+     - 50.1
    * - 2
      - 1706.68 to 1716.68
      - 1720.68 to 1730.68
      - 33.9
      - 34.0
      - 42.3
-     - 42.5
+     - 42.6
    * - 3
      - 2840.80 to 2860.80
      - 2864.80 to 2884.80
      - 44.6
-     - 45.1
-     - 55.8
-     - 56.3
+     - 45.0
+     - 55.7
+     - 56.2
    * - 4
      - 4004.92 to 4014.92
      - 4018.92 to 4028.92
-     - 35.0
-     - 34.5
-     - 43.7
-     - 43.1
+     - 35.4
+     - 34.9
+     - 44.2
+     - 43.6
    * - 5
      - 5154.04 to 5164.04
      - 5168.04 to 5178.04
-     - 31.5
-     - 31.3
-     - 39.4
-     - 39.2
+     - 31.7
+     - 31.6
+     - 39.7
+     - 39.5
+   * - All
+     -
+     -
+     - 185.6
+     - 185.6
+     - 232.0
+     - 232.0
 
 The chip's TopMetal2 straps must lie over these pins and connect to them with
 TopVia2 along their length. A strap need not cover the whole width of its pin.
@@ -363,10 +439,11 @@ apart, which leaves at least 1 um of the pins' inner edges uncovered.
 ``VDDARRAY!`` of the SRAMs is joined to VDD inside the block.
 
 The block's static drop is held to 1.6% of 1.20 V (19.2 mV) per rail at peak
-power, measured from these pins. The same drop analysis finds at most 4.11 mV
-(0.34%) on VDD and 4.23 mV (0.35%) on VSS, which become 5.14 and 5.29 mV at
-1.25 times the power. The chip's own grid down to the pins adds to this drop,
-so the two shares must together stay within the chip's budget.
+power, measured from these pins. The same drop analysis finds at most 4.06 mV
+(0.34%) on VDD and 4.13 mV (0.34%) on VSS, which become 5.08 and 5.17 mV at
+1.25 times the power, against 24 mV (2%) there. The chip's own grid down to
+the pins adds to this drop, so the two shares must together stay within the
+chip's budget.
 
 Metal fill
 ==========
@@ -377,8 +454,8 @@ block in it. The block was timed without fill, so the wire capacitance that
 fill adds is in neither its SPEF nor its Liberty.
 
 The table gives the block's own drawn metal as a share of its die area, from
-the GDS of the routed three-way layout of commit 853ba1c (``make density``).
-The windows are the kit's 800 x 800 um windows at 400 um steps, 42 of them in
+the GDS of the final layout of commit d557ba4 (``make density``). The
+windows are the kit's 800 x 800 um windows at 400 um steps, 42 of them in
 the die. The last two columns give what fill must add over the block, in
 points of its area, to reach the global minimum (M1.j and M2.j to M5.j 35%,
 TM1.c and TM2.c 25%) and the window minimum (M1Fil.h to M5Fil.h 25%) in the
@@ -396,43 +473,49 @@ chip.
      - Fill to the global minimum
      - Fill to the window minimum
    * - Metal1
-     - 30.7%
-     - 29.1 to 32.7%
-     - 4.3
+     - 30.82%
+     - 29.21 to 32.80%
+     - 4.18
      - 0
    * - Metal2
-     - 17.4%
-     - 13.4 to 25.0%
-     - 17.6
-     - 11.6
+     - 17.38%
+     - 13.67 to 24.89%
+     - 17.62
+     - 11.33
    * - Metal3
-     - 25.0%
-     - 19.1 to 33.9%
-     - 10.0
-     - 5.9
+     - 24.95%
+     - 19.11 to 33.73%
+     - 10.05
+     - 5.89
    * - Metal4
-     - 17.3%
-     - 11.8 to 29.8%
-     - 17.8
-     - 13.2
+     - 17.30%
+     - 11.82 to 29.93%
+     - 17.70
+     - 13.18
    * - Metal5
-     - 33.9%
-     - 28.6 to 39.9%
-     - 1.1
+     - 33.92%
+     - 28.61 to 39.94%
+     - 1.08
      - 0
    * - TopMetal1
-     - 5.9%
+     - 5.92%
      -
-     - 19.1
+     - 19.08
      -
    * - TopMetal2
      - 0
      -
-     - 25.0
+     - 25.00
      -
 
 Hand-off views
 ==============
+
+``make views`` builds every view from the final layout in
+``build/thomsonite_rbx/views``, and the GDS beside it. The LEF, the three
+timing models and the three constraint files are committed under ``views/``,
+and sign-off's rebuilt check compares each with the one just built. The
+committed files come from the final layout of commit d557ba4.
 
 .. list-table::
    :header-rows: 1
@@ -443,25 +526,39 @@ Hand-off views
    * - GDS
      - The routed block, merged with the kit's cells and SRAMs
    * - LEF
-     - Outline, pins, supply taps and obstructions on Metal1 to TopMetal1
+     - ``views/thomsonite_rbx.lef``: outline, signal pins, the VDD and VSS
+       pins on TopMetal1 at the five taps, and obstructions on Metal1 to
+       TopMetal1
    * - Netlist
      - Scan-inserted, with the 16 chains stitched
    * - SDC
-     - One per mode: ``func``, ``shift`` and ``mbist``
+     - ``views/thomsonite_rbx_func.sdc``, ``views/thomsonite_rbx_shift.sdc``
+       and ``views/thomsonite_rbx_mbist.sdc``, one for each mode
    * - Liberty
-     - Timing model of the func mode at slow, typical and fast, one per
-       corner
+     - ``views/thomsonite_rbx_slow.lib``, ``views/thomsonite_rbx_typical.lib``
+       and ``views/thomsonite_rbx_fast.lib``, the func mode at each corner
    * - SPEF
-     - Parasitics of the routed block
+     - Parasitics of the routed block at each corner
 
-``make views`` builds a Liberty timing model of the func mode for each of the
-slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
-from the final layout of commit 853ba1c and its parasitics extracted at that
-corner. The models hold every one of the 758 signal pins. The driving cells of
-the constraints are left out of them, so the chip's own drivers apply. The
-models of this layout are built but not yet committed. No model covers the
-shift and mbist modes, so the chip times the scan ports in shift against the
-budgets under Pins.
+The timing models cover the func mode at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C) corners. Each holds every one of the
+758 signal pins and is written with only its own corner's libraries and
+parasitics loaded. The driving cells of the constraints are left out of them,
+so the chip's own drivers apply. No model covers the shift and mbist modes, so
+the chip times the scan ports in shift against the budgets under Pins, which
+``views/thomsonite_rbx_shift.sdc`` also gives.
+
+Each constraint file holds the whole mode, with no other file sourced, and
+gives the port budgets as numbers. A budget counts from the clock pin of the
+register nearest the mean clock arrival at the slow corner
+(``-reference_pin``). ``make views`` reads each file back alone at that corner
+and fails unless it gives the slack of the project's own constraints of that
+mode. At the typical and fast corners the block's own constraints count from
+the register nearest that corner's mean, so slacks on port paths read with
+these files can differ from the block's there. On the earlier layout of
+commit 853ba1c they differed by up to 33 ps at typical and 69 ps at fast, the
+worst setup slack by at most 21 ps and the worst hold slack by 1 ps. These
+differences were not measured again on the layout of commit d557ba4.
 
 Test access
 ===========
@@ -506,11 +603,41 @@ through the TAP with an Update-DR of 1 in MBIST_START, or through the
 registers by writing 1 to MBIST_CTRL (0x018) bit 0 with ``axil_wstrb[0]``
 set. Each port finishes the frame it is on and then closes. Frames still
 queued for transmit are lost, and the tables are cleared before the ports
-reopen. With idle ports a run takes about 5,460 ``clk`` cycles (34.9 us) from
-the start to the ports reopening, and frames in flight can add up to one
-maximum frame (191 cycles). The ports reopen 283 cycles after MBIST_DONE
-rises. Read the result from STATUS (0x008), where bit 2 is MBIST_BUSY, bit 3
+reopen. Read the result from STATUS (0x008), where bit 2 is MBIST_BUSY, bit 3
 MBIST_DONE and bit 4 MBIST_FAIL, and the fail bits from MBIST_FAIL, or capture
-MBIST_STATUS through the TAP. These durations are the specification's figures
-(section MBIST). No gate-level MBIST run on the final netlist of commit 853ba1c
-is recorded yet.
+MBIST_STATUS through the TAP.
+
+A run closes the ports, runs the March test for 5,152 ``clk`` cycles
+(33.0 us) and reopens the ports 283 cycles after MBIST_DONE rises. With idle
+ports it takes about 5,460 cycles (34.9 us) from the start to the ports
+reopening, and frames in flight can add up to one maximum frame (191 cycles)
+to the closing. The gate-level runs on the final netlist of commit d557ba4
+gave the 5,152 and 283 cycles exactly in every MBIST run (run record
+Gate-level runs on the final netlist). Their ``mbist`` run started MBIST
+three times in mid-traffic, twice through MBIST_CTRL and once through the
+TAP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Start
+     - MBIST_DONE after the start
+     - Ports open after MBIST_DONE
+     - Ports open after the start
+   * - MBIST_CTRL
+     - 5,179 cycles
+     - 283 cycles
+     - 5,462 cycles
+   * - MBIST_CTRL, stuck cells in four SRAMs
+     - 5,174 cycles
+     - 283 cycles
+     - 5,457 cycles
+   * - TAP, with a TAP reset during the run
+     - 5,195 cycles
+     - 283 cycles
+     - 5,478 cycles
+
+The run with stuck cells read exactly the four faulty SRAMs' fail bits
+(MBIST_FAIL 0x00140204) through the registers and the TAP. The ``tap_regs``
+run read IDCODE 0x10A5D0C3 and the register lengths in the table above.
