@@ -6,9 +6,11 @@ The sign-off command leaves four measurements to the project: the scan shift
 through every chain, the four-state reset check, the current density in the
 grid, and the clock-path slew where the constraints limit it. Utilization
 against 62% of the area left by macros and halos is already judged by the
-floorplan check, so it has no script of its own here. You run each check
-with make once ``scripts/checks.mk`` is included, and each writes its log to
-``build/thomsonite_rbx/logs``.
+floorplan check, so it has no script of its own here. Two more targets serve
+the hand-off: ``gate-runs`` runs the testbench on the final netlist, and
+``tap-currents`` adds up the supply current that enters at each tap pin. You
+run each check with make once ``scripts/checks.mk`` is included, and each
+writes its log to ``build/thomsonite_rbx/logs``.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,7 @@ with make once ``scripts/checks.mk`` is included, and each writes its log to
      - Passes on a full-size trial placement; fails on both broken copies
    * - ``check-reset``
      - the RTL, and the netlist of the final layout
-     - RTL passes; the netlist level waits for a final layout
+     - RTL passes; the final netlist of the three-way layout passes
    * - ``check-em``
      - ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the sign-off run,
        and the final DEF
@@ -33,7 +35,18 @@ with make once ``scripts/checks.mk`` is included, and each writes its log to
      - the final layout and the sign-off parasitics of each corner
      - Fails on the three-way layout of commit 853ba1c: 23 pin edges over
        150 ps at the slow corner (worst 0.185 ns), typical and fast pass;
-       fails on a constraint set without a limit (``tests/cases/clock_slew/no_limit``)
+       passes on the layout of commit d557ba4 with its own parasitics,
+       extracted as sign-off extracts them (worst 0.141 ns at slow); fails
+       on a constraint set without a limit (``tests/cases/clock_slew/no_limit``)
+   * - ``gate-runs``
+     - the final netlist, the testbench and its list of misses
+     - 10 runs pass and the 2 listed misses fail as listed on the final
+       netlists of commits 853ba1c and d557ba4; fails on the three bad
+       inputs below
+   * - ``tap-currents``
+     - the same current files as ``check-em``, and the final DEF
+     - Gives each tap's current on the layouts of commits 853ba1c and
+       d557ba4; fails on the bad inputs below
 
 Each check stops with a non-zero status on a miss, and also when a tool,
 file, column or verdict is missing. The switches in the last column below
@@ -59,6 +72,16 @@ break an input on purpose, so that you can see a check fail.
      - ``SDC_DIR=tests/cases/clock_slew SPEF_DIR=tests/cases/clock_slew/heavy
        LAYOUT_DEF=tests/cases/clock_slew/clock_tree.def CLOCK_SLEW_MODES=func
        CLOCK_SLEW_CORNERS=slow_1p08V_125C``
+   * - ``gate-runs``
+     - ``GATE_FAULT=compare`` ties the data input of the fail flop of ring
+       A's buffer SRAM 2 to 0 in a copy of the netlist;
+       ``GATE_REOPEN_CYCLES=284`` and ``GATE_IDCODE=10A5D0C4`` expect a
+       wrong reopening and a wrong IDCODE; each with
+       ``GATE_RUNS="mbist tap_regs"``
+   * - ``tap-currents``
+     - ``IR_DIR=tests/cases/em/torn`` (or ``columns``) gives a torn line or
+       a foreign header; ``IR_DIR=tests/cases/em/under`` has no via row
+       under a tap pin; ``EM_DEF=tests/cases/em/grid.def`` has no pins
 
 Scan shift
 ==========
@@ -229,12 +252,61 @@ tightest limit of the pin's clocks. On the three-flop tree in
     Clock slew: func slow_1p08V_125C: 14 pin edges checked, 0 without a limit, worst root/X rise 1.935 ns against 0.400 ns
     Clock slew: FAIL: func slow_1p08V_125C: 8 pin edges over the limit
 
+Gate-level runs
+===============
+
+The target runs every testbench run of the design description on the final
+netlist in the four-state simulator, with the kit's cell models and no
+delays, and a monitor beside the bench times each MBIST run and follows the
+TAP from its pins. A run passes only if the bench and the monitor both pass.
+Two runs, ``resets`` and ``axil_reset``, fail in that simulator on the RTL as
+on the netlist, from faults of the bench. ``scripts/gate_runs_misses.tsv``
+lists them with their error text, and the target fails if a listed run
+passes or prints another error. The record Gate-level runs on the final
+netlist gives the runs, their figures and the three bad inputs:
+
+::
+
+    gate: mbist FAIL in 7 s: status 0, BENCH FAIL mbist: 26 errors, GATE PASS
+    GATE ERROR: MBIST run 1 reopened the ports 283 cycles after MBIST_DONE, expected 284
+    GATE ERROR: IDCODE reads 10a5d0c3 at clk edge 569, expected 10a5d0c4
+
+A missing netlist, and a netlist without the probed flops, also fail the
+target.
+
+Supply current per tap
+======================
+
+The target reads the VDD and VSS pins from the PINS section of the final DEF
+and, for each pin, adds up the current of the via rows of the drop analysis
+whose upper node lies on it. It prints each tap's current at the analysed
+load and at 1.25 times, and the sum per net. It fails on a missing DEF or
+current file, a DEF without the net's pins, a header other than the
+analysis' own, a line that it cannot parse and a pin with no via row under
+it. It judges no current, since ``check-em`` judges every row. With the
+final DEF of commit d557ba4 and the inputs below, ``make tap-currents``
+failed each time:
+
+::
+
+    taps: FAIL: tests/cases/em/torn/VDD.current.csv:19: 5 fields, not 7
+    taps: FAIL: tests/cases/em/columns/VDD.current.csv: header is ['layer', 'width_um', 'current_a', 'cuts', 'x0_um', 'y0_um', 'x1_um', 'y1_um']
+    taps: FAIL: VDD tap 1: no via row under the pin at x 557.56 um
+    taps: FAIL: tests/cases/em/grid.def has no PINS section
+
+The last line is from ``EM_DEF=tests/cases/em/grid.def`` with the ``under``
+case. A folder with no current file also failed. The record Supply drop and
+current density at 1.25 times peak gives the currents of both layouts.
+
 Open
 ====
 
-The clock-slew check passes at no layout yet at the slow corner; see the
-three-way layout's record. The scan and reset checks ran on the final netlist
-of the three-way layout in the landing checks of commit 0919100 and passed.
+The clock-slew check passes on the layout of commit d557ba4 with that
+layout's own parasitics (see the three-way layout's record, section
+Clock-path slew closed). Its run on sign-off's own parasitics of that layout
+comes in ``make signoff``, after the sign-off command. The scan and reset
+checks ran on the final netlist of the three-way layout in the landing
+checks of commit 0919100 and passed.
 
 Grid current density on the first drop analysis
 ===============================================
