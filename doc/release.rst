@@ -5,10 +5,15 @@ Thomsonite-RBX release 1.0
 Release 1.0 hands over ``thomsonite_rbx``, the HSR-PRP coupling RedBox, as one
 flat hard block in IHP SG13G2. It has about 121,000 cells and 22 SRAMs, with
 three ways in each duplicate-discard table (``TABLE_WAYS`` = 3), on a
-5745.60 x 1436.40 um strip. The layout is that of commit 853ba1c. The whole
-sign-off run with ``--record`` on commit 90ec151 passed on it
-(``SIGNOFF PASS``, 30 checks), and the project's own clock-path slew check
-fails at the slow corner (see `Clock-path slew`_).
+5745.60 x 1436.40 um strip. The layout is that of commit d557ba4, whose
+clock tree is buffered every 350 um and whose flow extracts the vias with
+the technology LEF's resistances. It keeps the floorplan, power grid and
+placement of the earlier layout of commit 853ba1c, on which the whole
+sign-off run with ``--record`` on commit 90ec151 passed (``SIGNOFF PASS``,
+30 checks). The whole sign-off of the layout of commit d557ba4, with
+``--release --record``, is not yet recorded. The clock-path slew, which
+missed 150 ps at the slow corner on the earlier layout, is within it on this
+one (see `Clock-path slew`_).
 
 How to place, clock, supply and test the block is in the integration notes,
 and what you see at its ports and registers is in the interface
@@ -18,7 +23,8 @@ Views
 =====
 
 The LEF, the timing models and the constraints are committed under
-``views/``, so you can integrate the block without running the flow. The GDS,
+``views/``, so you can integrate the block without running the flow. The
+committed files come from the final layout of commit d557ba4. The GDS,
 the netlist and the parasitics are large and are built from the final layout.
 Sign-off's rebuilt check compares each committed view with the one that
 ``make views`` builds from the layout and fails unless they are equal
@@ -92,9 +98,10 @@ Figures against the targets
 Unless a row names another run, a figure comes from the whole sign-off run
 with ``--record`` on commit 90ec151, on the layout of commit 853ba1c, as
 recorded in `Whole sign-off at three table ways
-<../runs/signoff_fifth.rst>`_ and ``runs/signoff.csv``. The Run column names
-the sign-off check, the testbench run within the sign-off command's bench
-check, or the other run.
+<../runs/signoff_fifth.rst>`_ and ``runs/signoff.csv``. A row that names the
+layout of commit d557ba4 comes from the run it names on that layout. The Run
+column names the sign-off check, the testbench run within the sign-off
+command's bench check, or the other run.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +140,14 @@ check, or the other run.
      - runs ``mbist`` and ``tap_regs`` pass from three random starts and
        from all ones
      - ``gatesim`` (24 of 24)
+   * - MBIST and the TAP in four states on the final netlist of commit
+       d557ba4
+     - pass
+     - ``mbist`` and ``tap_regs`` pass, March test 5,152 cycles and ports
+       open 283 cycles after MBIST_DONE in each of three runs, IDCODE
+       0x10A5D0C3
+     - ``make gate-runs``, `Gate-level runs on the final netlist
+       <../runs/gate_level.rst>`__
    * - Utilization of the area left by macros and 20 um halos
      - 62%
      - 62.6%
@@ -146,16 +161,25 @@ check, or the other run.
      - 1.6% (2% at 1.25 times)
      - 0.34% VDD, 0.35% VSS
      - ``ir``
-   * - Grid current density at 1.25 times the workload
+   * - Static drop per rail at 1.25 times the workload, layout of commit
+       d557ba4, fed at the five taps
+     - 2%
+     - 5.08 mV (0.423%) VDD, 5.17 mV (0.431%) VSS
+     - sign-off's ``ir`` check run alone, `Supply drop and current density
+       at 1.25 times peak <../runs/grid_at_peak.rst>`__
+   * - Grid current density at 1.25 times the workload, layout of commit
+       d557ba4
      - 70% of the LEF limit
-     - Metal1 rails on VDD at 0.525 of 0.700 mA/um, 75% of the 70% limit
-     - current-density check, `Three-way layout to closure
-       <../runs/three_way_layout.rst>`__
-   * - Clock-path slew at every clock pin, every mode and corner
+     - Metal1 rails at 0.549 (VDD) and 0.522 (VSS) of 0.700 mA/um, 54.9%
+       of the LEF limit
+     - current-density check, `Supply drop and current density at 1.25
+       times peak <../runs/grid_at_peak.rst>`__
+   * - Clock-path slew at every clock pin, every mode and corner, layout of
+       commit d557ba4
      - 150 ps
-     - 0.185 ns at slow (5 pins over), 0.149 ns typical, 0.127 ns fast
-     - clock-slew check, `Three-way layout to closure
-       <../runs/three_way_layout.rst>`__
+     - 0.141 ns at slow, 0.111 ns typical, 0.099 ns fast
+     - clock-slew check on the layout's own parasitics, `Three-way layout
+       to closure <../runs/three_way_layout.rst>`__
    * - Power at the typical corner, workload run
      - none
      - 221.7 mW
@@ -172,10 +196,10 @@ check, or the other run.
      - 90% each
      - 3 of 3 items pass
      - ``coverage``
-   * - Router DRC markers
+   * - Router DRC markers, layout of commit d557ba4
      - 0
      - 0
-     - runs table, run ``main3_final``
+     - the DRC check of ``make finish`` on commit d557ba4
    * - DRC, the kit's deck with every extra rule set
      - 0
      - 0 (3 of 3 items)
@@ -329,25 +353,71 @@ reports one fail bit per SRAM, with no failing address or bit. The
 reads about 20 cycles apart, so it checks the 283 cycles from MBIST_DONE to
 ``rx_tready`` only to within about 10 cycles (Thomsonite-RBX top-level
 testbench, section MBIST reopening). The edge at which ``rx_tready`` rises is
-checked exactly, and it must be the same edge on all four ports. Gate-level
-MBIST and TAP runs of their own on the final netlist are not recorded yet.
-Sign-off's gatesim check ran both, with the other ten testbench runs, on the
-final netlist (see the figures above).
+checked exactly, and it must be the same edge on all four ports. The
+gate-level runs on the final netlist time MBIST exactly instead, with a
+monitor on the netlist's own MBIST and control flops. On the final netlist
+of commit d557ba4 the March test took 5,152 cycles and the ports reopened
+283 cycles after MBIST_DONE in all three MBIST runs (`Gate-level runs on the
+final netlist <../runs/gate_level.rst>`__). Those runs have no cell or wire
+delays, so they show the netlist's function and not its timing.
+
+Four-state testbench misses
+---------------------------
+
+Two testbench runs, ``resets`` and ``axil_reset``, fail in the four-state
+simulator on the RTL and the netlist alike, at the same cycles with the same
+errors, so ``make gate-runs`` lists them as misses. ``resets`` reports the
+unknown start state for two cycles before the first reset, because the
+bench's check of unknown outputs is on before ``rst_n`` has fallen.
+``axil_reset`` reports a write response with no write outstanding where the
+AXI reset is asserted at the edge of the response, because the bench's write
+task runs before its AXI checker at that edge in this simulator. Both are
+faults of the bench, not of the block. Sign-off's gatesim check, which runs
+the bench in two states, passed both runs on the final netlist of commit
+853ba1c from three random starts and from all ones.
 
 Clock-path slew
 ---------------
 
-The clock-path slew misses 150 ps at the slow corner on five pins of the
-clock tree (23 pin edges, worst 0.185 ns), in every mode. Typical
-(0.149 ns) and fast pass. The project's clock-slew check therefore fails,
-and so would the project checks that ``make signoff`` runs after the sign-off
-command. Sign-off's own clock and electrical checks pass. Two ECOs that aimed
-lower were tried, and `Three-way layout to closure
-<../runs/three_way_layout.rst>`__ records them.
+On the earlier layout of commit 853ba1c the clock-path slew missed 150 ps at
+the slow corner on five pins behind long clock wires (worst 0.185 ns),
+because the flow took each via's resistance as 2 ohm against the LEF's
+20 ohm and its ECO did not see the slow edges. The flow now extracts the
+vias as sign-off does, and the clock tree has a buffer on every 350 um of
+wire at most. On the layout of commit d557ba4 the worst clock-pin slew is
+0.141 ns at slow, 9 ps inside the limit, 0.111 ns at typical and 0.099 ns at
+fast, in every mode, on the layout's own parasitics, which are extracted as
+sign-off extracts them (`Three-way layout to closure
+<../runs/three_way_layout.rst>`__, section Clock-path slew closed). The
+check on sign-off's own parasitics of this layout runs in ``make signoff``
+after the sign-off command, and its result is not yet recorded.
+
+The repeaters deepened the tree. ``clk`` now reaches its registers 2.60 to
+2.79 ns after its port, and the last buffer of the ``axil_clk`` delay chain
+puts its registers 106 ps after the mean arrival of ``clk``, where the
+earlier tree put them 27 ps before it. Sign-off times that offset with the
+propagated clocks, and the chip still needs to keep only the 150 ps between
+the two clocks at the ports.
+
+Current density on cell supply pins
+-----------------------------------
+
+The drop analysis joins every shape of a cell's supply pin at one node, so
+rows on a cell's own pin carry rail current that in the layout stays in the
+rail beside the cell. The current-density check reports these rows but does
+not judge them, and judges the rail rows instead. On the layout of commit
+d557ba4 one such row on a VSS pin reaches 0.735 mA/um at 1.25 times the
+workload (73.5% of the LEF limit), over the 0.700 mA/um bar, and the check
+passes only because it does not judge that row (`Supply drop and current
+density at 1.25 times peak <../runs/grid_at_peak.rst>`__). Every judged wire
+and via is within its bar.
 
 Open items
 ----------
 
+* The whole sign-off of the layout of commit d557ba4 with ``--release
+  --record`` is not yet recorded. Until it is, the sign-off figures in the
+  table above are those of the earlier layout of commit 853ba1c.
 * ``make signoff`` has not been run from a clean checkout at three ways.
 * The landing checks take 36 minutes, over the 30 aimed at.
 * Sign-off did not run the kit's metal density rules, since the block carries
@@ -355,5 +425,6 @@ Open items
   give its metal density per layer (section Metal fill).
 * The 221.7 mW is averaged over the whole workload run, reset, table clear
   and drain included, so the power at full line rate alone is somewhat
-  higher. The drop and the current density at 1.25 times rest on that figure
-  (integration notes, section Power).
+  higher. The drop and the current density at 1.25 times rest on the same
+  average, 222.7 mW in the drop analysis of the layout of commit d557ba4
+  (integration notes, sections Power and Supply).
