@@ -70,5 +70,32 @@ in turn beside them.
 Each background check writes its output and exit status to ``build/ci/beside``. At the end the
 script prints each of those logs and counts its verdict, so the last line still reads
 ``N passed, N failed``, and a check that left no status counts as failed. The script also
-prints the largest memory in use, sampled every 10 s, and its own time. No run of the new order
-has been recorded yet.
+prints the largest memory in use, sampled every 10 s, and its own time.
+
+The new order ran on a fresh clone of commit c31a329 with an empty HOME. It ended ``15 passed,
+0 failed`` in 2,611 s (43.5 minutes), with at most 29.8 GB in use. It did not have the machine
+to itself: a drop analysis of the same layout ran beside it for its first 20 minutes, and the
+synthesis and layout of a sign-off run of commit 1cde081 for its last 14.
+
+==================  ========  ==========================================================
+Check               Time (s)  Result
+==================  ========  ==========================================================
+flow                849       synthesis to the final layout of commit d557ba4, whose
+                              first ECO now takes about 8 minutes
+floorplan-check     23        pass
+signoff-early       350       PARTIAL, nothing failed (beside the layout's checks)
+equivalence         43        the final netlist equals the RTL
+scan-shift          164       16 chains
+reset-four-state    15        RTL and final netlist
+model-tests         0         beside the flow
+unit benches        230       five benches in turn, beside the flow
+signoff-function    1,606     from the start, beside the flow: lock, design, bench,
+                              coverage and mutants pass
+signoff-layout      1,762     13 checks pass, ``slack`` after 712 s, ``clocks`` after
+                              1,438 s and ``routing`` last, after 1,759 s
+==================  ========  ==========================================================
+
+The critical path is now the flow and the routed layout's checks (849 + 1,762 s), and the
+checks that left it save about nine minutes. The layout's checks took 389 s longer than at
+commit 0919100 while they shared the machine, and the flow 453 s longer, mostly in the first
+ECO, which now routes about 1,800 nets anew. The 30 minutes aimed at are not reached.
