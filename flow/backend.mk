@@ -22,7 +22,8 @@ FAULT_INPUTS := build/signoff/fault_inputs
 # Checks of the project's own that sign-off runs after the command
 PROJECT_CHECKS ?= check-floorplan checks
 
-# Options of the whole sign-off run, such as --release --record for a release
+# Options of the whole sign-off run, such as --release. A run with --record is one of its own,
+# since sign-off compares a release with the record.
 SIGNOFF_FLAGS ?=
 
 BACKEND := $(call stamped,flow/backend.tcl) $(SETTINGS) $(CONSTRAINTS)
