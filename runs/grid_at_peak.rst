@@ -154,9 +154,8 @@ Tap pins, VSS (mA)                             49.8, 42.5, 56.3,    50.1, 42.6, 
 
 No judged wire or via is over on the new layout. One row on a cell's own VSS pin now reaches
 0.735 mA/um at 1.25 times, over the 0.700 mA/um bar, and is not judged, for the reason given
-under Current density. The per-tap currents moved by at most 0.4 mA at peak (tap 4), so the
-integration notes' table, taken from the layout of commit 853ba1c, no longer matches this
-layout exactly.
+under Current density. The per-tap currents moved by at most 0.4 mA at peak (tap 4), and the
+integration notes' table now gives this layout's.
 
 Not checked
 -----------
