@@ -315,45 +315,37 @@ operation and during MBIST.
 Power
 =====
 
-Sign-off's drop analysis of the layout of commit 853ba1c puts the block at
-221.7 mW in the func mode at the typical corner (1.20 V, 25 C), the default
-corner of its power check. It reads the activity of every pin from the
-workload run on the final netlist of commit 853ba1c, which offers
-minimum-size frames at line rate on all four receive streams, and the wires
-extracted from that layout. The activity is averaged over the whole run of
-4,169 ``clk`` cycles (26.7 us). That run includes the reset, the table clear
-and the drain after the traffic besides its 2,400 cycles at full line rate, so
-the power at full line rate alone is somewhat higher. The groups below add up
-the analysis's power per instance by cell, leaving out the fill cells, which
-draw none.
+Sign-off's power check in the release run puts the block at 222.7 mW in the
+func mode at the typical corner (1.20 V, 25 C), the default corner of the
+check (`Release sign-off <../runs/signoff_release.rst>`__). It reads the
+activity of every pin from the workload run on the final netlist of commit
+d557ba4, which offers minimum-size frames at line rate on all four receive
+streams, and the wires extracted from that layout. The activity is averaged
+over the whole run of 4,169 ``clk`` cycles (26.7 us). That run includes the
+reset, the table clear and the drain after the traffic besides its 2,400
+cycles at full line rate, so the power at full line rate alone is somewhat
+higher. The groups below are the check's own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
-   * - Cells
-     - Count
+   * - Group
      - Power
-   * - Flops
-     - 34,402
+   * - Sequential cells (34,402 flops)
      - 109.5 mW
-   * - Clock tree buffers and clock gates
-     - 9,417
-     - 48.8 mW
-   * - SRAMs
-     - 22
+   * - Clock network (tree buffers and clock gates)
+     - 50.4 mW
+   * - SRAMs (22)
      - 38.5 mW
-   * - Other logic
-     - 124,488
-     - 24.9 mW
+   * - Combinational logic
+     - 24.3 mW
    * - Total
-     -
-     - 221.7 mW
+     - 222.7 mW
 
-Of the total, 170.1 mW is internal power, 51.6 mW is switching power and
-0.05 mW is leakage. Each rail carries 221.7 mW / 1.20 V = 184.7 mA. The
-figures under Supply take as the block's peak the power of the same analysis
-on the final layout of commit d557ba4.
+Of the total, 170.8 mW is internal power, 51.8 mW is switching power and
+0.05 mW is leakage. Each rail carries 222.7 mW / 1.20 V = 185.6 mA, the
+peak that the figures under Supply take.
 
 Supply
 ======

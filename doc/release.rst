@@ -7,13 +7,11 @@ flat hard block in IHP SG13G2. It has about 121,000 cells and 22 SRAMs, with
 three ways in each duplicate-discard table (``TABLE_WAYS`` = 3), on a
 5745.60 x 1436.40 um strip. The layout is that of commit d557ba4, whose
 clock tree is buffered every 350 um and whose flow extracts the vias with
-the technology LEF's resistances. It keeps the floorplan, power grid and
-placement of the earlier layout of commit 853ba1c, on which the whole
-sign-off run with ``--record`` on commit 90ec151 passed (``SIGNOFF PASS``,
-30 checks). The whole sign-off of the layout of commit d557ba4, with
-``--release --record``, is not yet recorded. The clock-path slew, which
-missed 150 ps at the slow corner on the earlier layout, is within it on this
-one (see `Clock-path slew`_).
+the technology LEF's resistances. Release 1.0 is commit 9757c31: the release
+run of the sign-off command on it (``--release``) ended ``SIGNOFF PASS``
+with 32 checks passed and nothing pending, held to the record of this
+layout, and the project's own checks pass on the same layout (`Release
+sign-off <../runs/signoff_release.rst>`__).
 
 How to place, clock, supply and test the block is in the integration notes,
 and what you see at its ports and registers is in the interface
@@ -95,13 +93,12 @@ hand-off views <../views/README.rst>`_ describes.
 Figures against the targets
 ===========================
 
-Unless a row names another run, a figure comes from the whole sign-off run
-with ``--record`` on commit 90ec151, on the layout of commit 853ba1c, as
-recorded in `Whole sign-off at three table ways
-<../runs/signoff_fifth.rst>`_ and ``runs/signoff.csv``. A row that names the
-layout of commit d557ba4 comes from the run it names on that layout. The Run
-column names the sign-off check, the testbench run within the sign-off
-command's bench check, or the other run.
+Every figure is of the layout of commit d557ba4. Unless a row names another
+run, it comes from the release run on commit 9757c31, recorded in `Release
+sign-off <../runs/signoff_release.rst>`__, whose timing, power and area
+figures equal those that the record run on commit 1cde081 wrote to
+``runs/signoff.csv``. The Run column names the sign-off check, the testbench
+run within the sign-off command's bench check, or the other run.
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +108,17 @@ command's bench check, or the other run.
      - Limit
      - Release 1.0
      - Run
-   * - Sign-off, every mode, corner and DRC rule set
-     - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 30 checks
-     - the whole run
+   * - Release sign-off, every mode and corner, the kit's main DRC deck
+     - ``SIGNOFF PASS``, nothing pending
+     - ``SIGNOFF PASS``, 32 checks
+     - the release run
    * - Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV
      - slack >= 0 at 6.4 ns
-     - +0.057 ns (func and mbist), +5.638 ns (shift)
+     - +0.122 ns (func and mbist), +5.663 ns (shift)
      - ``slack``
    * - Hold at slow and fast, every mode, 50 ps uncertainty
      - slack >= 0
-     - +0.064 ns (shift, fast)
+     - +0.072 ns (every mode, fast)
      - ``slack``
    * - Ring-to-ring pass-through, first word in to first word out
      - at most 11 cycles
@@ -159,7 +156,7 @@ command's bench check, or the other run.
      - floorplan check, ``goals``
    * - Static IR drop per rail at the workload
      - 1.6% (2% at 1.25 times)
-     - 0.34% VDD, 0.35% VSS
+     - 0.34% (4.06 mV VDD, 4.13 mV VSS)
      - ``ir``
    * - Static drop per rail at 1.25 times the workload, layout of commit
        d557ba4, fed at the five taps
@@ -177,12 +174,11 @@ command's bench check, or the other run.
    * - Clock-path slew at every clock pin, every mode and corner, layout of
        commit d557ba4
      - 150 ps
-     - 0.141 ns at slow, 0.111 ns typical, 0.099 ns fast
-     - clock-slew check on the layout's own parasitics, `Three-way layout
-       to closure <../runs/three_way_layout.rst>`__
+     - 0.141 ns at slow, 0.111 ns typical, 0.100 ns fast
+     - clock-slew check on sign-off's parasitics, after the release run
    * - Power at the typical corner, workload run
      - none
-     - 221.7 mW
+     - 222.7 mW
      - ``power``
    * - Synthesized cells
      - about 100,000
@@ -194,25 +190,29 @@ command's bench check, or the other run.
      - ``mutants``
    * - Line and branch coverage
      - 90% each
-     - 3 of 3 items pass
+     - 99.0% of lines, 97.0% of branches
      - ``coverage``
    * - Router DRC markers, layout of commit d557ba4
      - 0
      - 0
      - the DRC check of ``make finish`` on commit d557ba4
-   * - DRC, the kit's deck with every extra rule set
+   * - DRC, the kit's main deck
      - 0
      - 0 (3 of 3 items)
      - ``drc``
+   * - DRC, the kit's extra rule sets
+     - 0
+     - not run on this layout; 0 on the layout of commit 853ba1c
+     - ``drc`` in the whole run on commit 90ec151 (a release leaves them out)
    * - LVS against the database
      - clean
      - 11 of 11 items
      - ``lvs``
    * - Landing checks
      - 30 minutes (aim)
-     - 36 minutes, 15 passed
+     - 43.5 minutes, 15 passed, on a shared machine
      - `Landing checks from a clean clone <../runs/landing_checks.rst>`_,
-       commit 0919100
+       commit c31a329
 
 Known limits
 ============
@@ -374,7 +374,7 @@ AXI reset is asserted at the edge of the response, because the bench's write
 task runs before its AXI checker at that edge in this simulator. Both are
 faults of the bench, not of the block. Sign-off's gatesim check, which runs
 the bench in two states, passed both runs on the final netlist of commit
-853ba1c from three random starts and from all ones.
+d557ba4 from three random starts and from all ones in the release run.
 
 Clock-path slew
 ---------------
@@ -389,8 +389,8 @@ wire at most. On the layout of commit d557ba4 the worst clock-pin slew is
 fast, in every mode, on the layout's own parasitics, which are extracted as
 sign-off extracts them (`Three-way layout to closure
 <../runs/three_way_layout.rst>`__, section Clock-path slew closed). The
-check on sign-off's own parasitics of this layout runs in ``make signoff``
-after the sign-off command, and its result is not yet recorded.
+check on sign-off's own parasitics of this layout, after the release run,
+gave the same figures (0.100 ns at fast).
 
 The repeaters deepened the tree. ``clk`` now reaches its registers 2.60 to
 2.79 ns after its port, and the last buffer of the ``axil_clk`` delay chain
@@ -415,16 +415,17 @@ and via is within its bar.
 Open items
 ----------
 
-* The whole sign-off of the layout of commit d557ba4 with ``--release
-  --record`` is not yet recorded. Until it is, the sign-off figures in the
-  table above are those of the earlier layout of commit 853ba1c.
-* ``make signoff`` has not been run from a clean checkout at three ways.
-* The landing checks take 36 minutes, over the 30 aimed at.
+* ``make signoff`` ran from a clean checkout of commit 1cde081 through every
+  build stage and the drop analysis, but its sign-off step stopped at once,
+  since sign-off writes the record only in a run of its own. The record run,
+  the release run and the project's checks then ran by hand in the same
+  checkout.
+* The landing checks took 43.5 minutes on a shared machine, over the 30
+  aimed at. The flow and the routed layout's checks are the critical path.
 * Sign-off did not run the kit's metal density rules, since the block carries
   no fill. Your fill must cover the block's area, and the integration notes
   give its metal density per layer (section Metal fill).
-* The 221.7 mW is averaged over the whole workload run, reset, table clear
+* The 222.7 mW is averaged over the whole workload run, reset, table clear
   and drain included, so the power at full line rate alone is somewhat
   higher. The drop and the current density at 1.25 times rest on the same
-  average, 222.7 mW in the drop analysis of the layout of commit d557ba4
-  (integration notes, sections Power and Supply).
+  average (integration notes, sections Power and Supply).

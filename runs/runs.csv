@@ -53,3 +53,9 @@ main3_place,place,0.312,0.000,-0.641,,,
 main3_cts,cts,0.254,0.000,0.050,,,
 main3_final,final,0.039,0.000,0.067,0,0,5584801
 signoff_fifth,signoff,0.057,0.000,0.064,0,0,
+vias_a_final,final,0.072,0.000,0.027,0,0,
+buf350_cts,cts,0.211,0.000,0.050,,,
+buf350_route,route,-0.586,,0.051,,,
+buf350_final,final,0.076,0.000,0.071,0,0,5593327
+record_d557ba4,signoff,0.122,0.000,0.072,0,0,
+release_1_0,signoff,0.122,0.000,0.072,0,0,
