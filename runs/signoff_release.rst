@@ -141,5 +141,7 @@ Not run on this layout
 The release leaves out the kit's extra DRC rule sets, and no whole run with them was made on this
 layout. The earlier layout of commit 853ba1c, with the same floorplan, grid and placement, passed
 every set in the whole run on commit 90ec151. A run of the ``drc`` check alone with the extra
-sets (``--only drc -j 2``) started on this layout at 14:45; its longest set took 2 h 35 min
-on one core in that earlier run, and the run had not finished when this record was written.
+sets (``--only drc -j 2``) started on this layout at 14:45 beside the release run. At two jobs
+it ran every extra set in one process, about 5 hours on one core by the earlier run's times, so
+it was stopped at 15:25 with only the main deck's front and wells sets done, to leave the machine
+to the landing checks.

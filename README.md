@@ -94,7 +94,7 @@ Open:
 - The kit's extra DRC rule sets were not run on this layout by the release, since sign-off leaves
   them out at a release of over 10,000 cells. The earlier layout of commit 853ba1c, which shares
   this one's floorplan, grid and placement, passed every set in the whole run on commit 90ec151.
-  A run of the extra sets alone on this layout had not finished when release 1.0 landed.
+  A run of the extra sets alone on this layout was started and then stopped unfinished.
 - `make signoff` ran from a clean checkout of commit 1cde081 through every build stage and the
   drop analysis, but its sign-off step stopped at once, since sign-off writes the record only in
   a run of its own. The record run, the release run and the project's checks then ran by hand in
