@@ -210,9 +210,9 @@ run within the sign-off command's bench check, or the other run.
      - ``lvs``
    * - Landing checks
      - 30 minutes (aim)
-     - 43.5 minutes, 15 passed, on a shared machine
+     - 31.5 minutes, 15 passed
      - `Landing checks from a clean clone <../runs/landing_checks.rst>`_,
-       commit c31a329
+       commit d364833
 
 Known limits
 ============
@@ -420,8 +420,8 @@ Open items
   since sign-off writes the record only in a run of its own. The record run,
   the release run and the project's checks then ran by hand in the same
   checkout.
-* The landing checks took 43.5 minutes on a shared machine, over the 30
-  aimed at. The flow and the routed layout's checks are the critical path.
+* The landing checks take 31.5 minutes, 1.5 minutes over the 30 aimed at.
+  The flow and the routed layout's checks are the critical path.
 * Sign-off did not run the kit's metal density rules, since the block carries
   no fill. Your fill must cover the block's area, and the integration notes
   give its metal density per layer (section Metal fill).

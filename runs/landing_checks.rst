@@ -99,3 +99,29 @@ The critical path is now the flow and the routed layout's checks (849 + 1,762 s)
 checks that left it save about nine minutes. The layout's checks took 389 s longer than at
 commit 0919100 while they shared the machine, and the flow 453 s longer, mostly in the first
 ECO, which now routes about 1,800 nets anew. The 30 minutes aimed at are not reached.
+
+Release 1.0
+-----------
+
+``bash .ci/run`` ran again on a fresh clone of commit d364833 (release 1.0 with its records)
+with an empty HOME. It ended ``15 passed, 0 failed`` in 1,891 s (31.5 minutes), with at most
+24.8 GB in use. Nothing else ran for its first 21 minutes; for its last 10 the synthesis and
+layout of a ``make signoff`` in another clone ran beside it.
+
+==================  ========  ==========================================================
+Check               Time (s)  Result
+==================  ========  ==========================================================
+flow                610       synthesis to the final layout of commit d557ba4
+floorplan-check     17        pass
+signoff-early       255       PARTIAL, nothing failed (beside the layout's checks)
+equivalence         31        the final netlist equals the RTL
+scan-shift          134       16 chains
+reset-four-state    12        RTL and final netlist
+model-tests         1         beside the flow
+unit benches        198       five benches in turn, beside the flow
+signoff-function    1,344     from the start: lock, design, bench, coverage and mutants
+signoff-layout      1,281     13 checks pass, ``clocks`` after 1,013 s
+==================  ========  ==========================================================
+
+The critical path is the flow and the routed layout's checks, 610 + 1,281 s. The landing checks
+are now 1.5 minutes over the 30 aimed at, against 36 to 45 minutes before.

@@ -100,11 +100,8 @@ Open:
   a run of its own. The record run, the release run and the project's checks then ran by hand in
   the same checkout ([runs/signoff_release.rst](runs/signoff_release.rst)); `make signoff
   SIGNOFF_FLAGS=--release` was not run again as one piece.
-- The landing checks took 43.5 minutes on commit c31a329 while other jobs shared the machine,
-  over the 30 aimed at. The flow (14 minutes, 8 of them in the first ECO) and the routed
-  layout's checks (29 minutes) are now the whole critical path. The commits after c31a329 change
-  only records, documents and the flags of `make signoff`, and the landing checks were not run on
-  them.
+- The landing checks take 31.5 minutes (commit d364833), 1.5 minutes over the 30 aimed at. The
+  flow (10 minutes) and the routed layout's checks (21 minutes) are the whole critical path.
 - The testbench's `mbist` run places MBIST_DONE between STATUS reads about 20 cycles apart, so on
   the RTL it checks the 283-cycle figure only to within about 10 cycles. `make gate-runs` times
   it to the cycle on the final netlist.
@@ -135,8 +132,8 @@ testbenches and the sign-off command's function checks (`lock`, `design`, `bench
 layout and timing checks run in the background, beside the floorplan check, the early sign-off
 on the placement, the equivalence of the last netlist to the RTL, the scan shift through every
 chain and the four-state reset check. It closes with `N passed, N failed`. From a clean clone of
-commit c31a329 with an empty HOME it ended `15 passed, 0 failed` in 43.5 minutes, on a machine
-shared with other jobs ([runs/landing_checks.rst](runs/landing_checks.rst)).
+commit d364833 with an empty HOME it ended `15 passed, 0 failed` in 31.5 minutes on this machine
+([runs/landing_checks.rst](runs/landing_checks.rst)).
 
 | Command | What it does |
 |---|---|
