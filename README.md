@@ -45,7 +45,7 @@ that name another run come from it. Bench figures come from the release run's be
 | Static IR drop per rail at the workload (1.25 x peak within 2%) | 1.6% | 0.34% (4.13 mV) | sign-off `ir` |
 | Grid current density at 1.25 x the workload | 70% of the LEF limit | 54.9% of it at most (Metal1 rails) | `make check-em`, [runs/grid_at_peak.rst](runs/grid_at_peak.rst) |
 | Clock-path slew at every clock pin, every corner and mode | 150 ps | 0.141 ns at slow, 0.111 ns typical, 0.100 ns fast (worst pin, every mode) | project clock-slew check |
-| Clock tree's cost in setup | under 0.1 ns (aim) | 0.101 ns, register skew 188 ps | [runs/three_way_layout.rst](runs/three_way_layout.rst) |
+| Clock tree's cost in setup | under 0.1 ns (aim) | 0.101 ns, register skew 188 ps at the tree stage | [runs/three_way_layout.rst](runs/three_way_layout.rst) |
 | Power at the typical corner, workload run | none (the plan estimated 270 mW) | 222.7 mW | sign-off `power` |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
 | Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
@@ -95,6 +95,9 @@ Open:
   them out at a release of over 10,000 cells. The earlier layout of commit 853ba1c, which shares
   this one's floorplan, grid and placement, passed every set in the whole run on commit 90ec151.
   A run of the extra sets alone on this layout was started and then stopped unfinished.
+- No whole sign-off run with `--record` was made on this layout. The record comes from a run of
+  the seven checks whose figures the layout moves (`--record --only`), and the release run, a
+  whole run itself, was held to it.
 - `make signoff` ran from a clean checkout of commit 1cde081 through every build stage and the
   drop analysis, but its sign-off step stopped at once, since sign-off writes the record only in
   a run of its own. The record run, the release run and the project's checks then ran by hand in
