@@ -415,11 +415,10 @@ and via is within its bar.
 Open items
 ----------
 
-* ``make signoff`` ran from a clean checkout of commit 1cde081 through every
-  build stage and the drop analysis, but its sign-off step stopped at once,
-  since sign-off writes the record only in a run of its own. The record run,
-  the release run and the project's checks then ran by hand in the same
-  checkout.
+* The record comes from a run of the seven checks whose figures the layout
+  moves, not from a whole run with ``--record``. ``make signoff
+  SIGNOFF_FLAGS=--release`` from a clean checkout of commit 9a1281d passed as
+  one piece, held to that record.
 * The landing checks take 31.5 minutes, 1.5 minutes over the 30 aimed at.
   The flow and the routed layout's checks are the critical path.
 * Sign-off did not run the kit's metal density rules, since the block carries

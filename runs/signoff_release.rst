@@ -135,6 +135,30 @@ Check                     Result  Figures
 ``gate-runs``             PASS    ten runs pass, ``resets`` and ``axil_reset`` fail as listed
 ========================  ======  ==================================================================
 
+``make signoff`` as one piece
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` then ran on a fresh clone of commit 9a1281d,
+with ``build/`` a link to an empty folder, from 15:46 to 17:31. It built every stage in
+10 minutes, with the final DEF again equal to the main build's (md5 38ec6cea...), ran the
+parasitics and drop items for the planted faults, then the release run (3 of 3 DRC items,
+SIGNOFF PASS, 32 checks passed, 53 minutes), then the project's checks, and the target ended
+with status 0:
+
+::
+
+    SIGNOFF PASS thomsonite_rbx: 32 passed; not applicable: frozen, levels
+    Floorplan check: all passed
+    scan: PASS
+    reset: PASS (rtl netlist)
+    EM: PASS
+    clock slew: PASS
+    gate: PASS
+
+Its figures equal the README's: setup +0.122 ns, hold +0.072 ns, power 222.7 mW, drop 0.34%,
+clock-path slew 0.141, 0.111 and 0.100 ns, and the record check found every figure within 2%
+of ``runs/signoff.csv``.
+
 Not run on this layout
 ----------------------
 

@@ -81,6 +81,9 @@ Closed:
   (`make check-em`, `make tap-currents`, [runs/grid_at_peak.rst](runs/grid_at_peak.rst)).
 - The integration notes give every figure of the final layout with its run, and the release
   notes list the views, figures and known limits.
+- `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 9a1281d rebuilt the
+  layout bit for bit and ended with status 0: `SIGNOFF PASS` (32 checks) and every project check,
+  with the figures of the table above ([runs/signoff_release.rst](runs/signoff_release.rst)).
 - Each of the project's own checks has a planted fault under `[[fault]]` in the sign-off
   configuration (tests/faults/), which sign-off's faults check plants in a copy.
 - The tables have three ways, 768 entries a table, the lag limit counts a reader's backlog from
@@ -98,11 +101,6 @@ Open:
 - No whole sign-off run with `--record` was made on this layout. The record comes from a run of
   the seven checks whose figures the layout moves (`--record --only`), and the release run, a
   whole run itself, was held to it.
-- `make signoff` ran from a clean checkout of commit 1cde081 through every build stage and the
-  drop analysis, but its sign-off step stopped at once, since sign-off writes the record only in
-  a run of its own. The record run, the release run and the project's checks then ran by hand in
-  the same checkout ([runs/signoff_release.rst](runs/signoff_release.rst)); `make signoff
-  SIGNOFF_FLAGS=--release` was not run again as one piece.
 - The landing checks take 31.5 minutes (commit d364833), 1.5 minutes over the 30 aimed at. The
   flow (10 minutes) and the routed layout's checks (21 minutes) are the whole critical path.
 - The testbench's `mbist` run places MBIST_DONE between STATUS reads about 20 cycles apart, so on
