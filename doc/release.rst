@@ -156,7 +156,7 @@ run within the sign-off command's bench check, or the other run.
      - floorplan check, ``goals``
    * - Static IR drop per rail at the workload
      - 1.6% (2% at 1.25 times)
-     - 0.34% (4.06 mV VDD, 4.13 mV VSS)
+     - 0.34% (4.13 mV, the worse rail)
      - ``ir``
    * - Static drop per rail at 1.25 times the workload, layout of commit
        d557ba4, fed at the five taps
@@ -419,6 +419,10 @@ Open items
   moves, not from a whole run with ``--record``. ``make signoff
   SIGNOFF_FLAGS=--release`` from a clean checkout of commit 9a1281d passed as
   one piece, held to that record.
+* The kit's extra DRC rule sets were not run on this layout, since a release
+  of over 10,000 cells leaves them out. The earlier layout of commit 853ba1c,
+  with the same floorplan, grid and placement, passed every set; a run of
+  them alone on this layout was stopped unfinished.
 * The landing checks take 31.5 minutes, 1.5 minutes over the 30 aimed at.
   The flow and the routed layout's checks are the critical path.
 * Sign-off did not run the kit's metal density rules, since the block carries

@@ -31,7 +31,9 @@ and its known limits are in the [release notes](doc/release.rst), and the commit
 Timing, power and area figures come from the run of the figure-bearing checks with `--record` on
 commit 1cde081 (`runs/signoff.csv`), which the release run on commit 9757c31 was held to; both
 ran on the layout of commit d557ba4 ([runs/signoff_release.rst](runs/signoff_release.rst)). Rows
-that name another run come from it. Bench figures come from the release run's bench check.
+that name another run come from it. Bench figures come from the release run's bench check, and
+the project checks' figures (`make check-floorplan`, the clock-slew check) from their run after
+the release run, in the same checkout and on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ that name another run come from it. Bench figures come from the release run's be
 | Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan`, sign-off `goals` |
 | Static IR drop per rail at the workload (1.25 x peak within 2%) | 1.6% | 0.34% (4.13 mV) | sign-off `ir` |
 | Grid current density at 1.25 x the workload | 70% of the LEF limit | 54.9% of it at most (Metal1 rails) | `make check-em`, [runs/grid_at_peak.rst](runs/grid_at_peak.rst) |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | 0.141 ns at slow, 0.111 ns typical, 0.100 ns fast (worst pin, every mode) | project clock-slew check |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | 0.141 ns at slow, 0.111 ns typical, 0.100 ns fast (worst pin, every mode) | project clock-slew check on sign-off's parasitics, [runs/signoff_release.rst](runs/signoff_release.rst) |
 | Clock tree's cost in setup | under 0.1 ns (aim) | 0.101 ns, register skew 188 ps at the tree stage | [runs/three_way_layout.rst](runs/three_way_layout.rst) |
 | Power at the typical corner, workload run | none (the plan estimated 270 mW) | 222.7 mW | sign-off `power` |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
