@@ -799,6 +799,16 @@ module rbx_buffer
                    disable iff (rst_n !== 1'b1 || checks_on !== 1'b1 || clear !== 1'b0)
                    !(end_valid && !bc_valid && (status_wr - status_rd) == 4'(STATUS_DEPTH)));
 
+  // check the reader numbers that index the readers' signals
+  // The two round-robin loops index request and meta_wait by turn or meta_turn plus 0 to 2, taken
+  // modulo 3, so each loop index names a reader whenever its turn does. The arrays are read in
+  // clear cycles too, so these checks run then as well.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) turn < 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) meta_turn < 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) reader_a < 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) reader_b < 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) meta_pick < 2'd3);
+
   // report waiting pass-through frames, and idle once no frame is written or awaits its commit
   // Frames still queued for the readers don't count, since the transmit ports are closed when
   // MBIST waits for idle and the clear at its end drops them.

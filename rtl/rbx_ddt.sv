@@ -1077,4 +1077,32 @@ module rbx_ddt
     end
   end
 
+  // check only once the reset has acted
+  // The reset sets the flag. Before it a four-state simulator shows the reset, the flag and every
+  // state as unknown, so the guard compares with 1 exactly.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end else begin
+      checks_on <= checks_on;
+    end
+  end
+
+  // check the slot indices that read the compare set
+  // skid_slot and w_slot carry no reset, and what they read counts only while skid_valid or w_valid
+  // is set, so their checks wait for those. The port compares are read only where key_source is
+  // not 3 (no new key), so that check can fail only on an unknown source.
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && checks_on === 1'b1) begin
+      assert (rd2_slot < SW'(SLOTS));
+      assert (!skid_valid || skid_slot < SW'(SLOTS));
+      assert (!w_valid || w_slot < SW'(SLOTS));
+      for (int s = 0; s < SLOTS; s++) begin
+        assert (key_source[s] == 2'd3 || key_source[s] < 2'd3);
+      end
+    end
+  end
+
 endmodule

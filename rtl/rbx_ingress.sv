@@ -1153,6 +1153,18 @@ module rbx_ingress
     end
   end
 
+  // check the slot indices that read the slot arrays
+  // A LAN port has 10 slots behind a 4-bit index, so a pointer that missed its wrap would read past
+  // the arrays, which gives x in simulation and any value in the netlist. The arrays are read in
+  // clear cycles too, so these checks run then as well.
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && checks_on === 1'b1) begin
+      assert (int'(h_slot) < SLOTS);
+      assert (int'(a_slot) < SLOTS);
+      assert (int'(read_slot) < SLOTS);
+    end
+  end
+
   // time every request from the cycle it shows on tq_valid to its answer
   // A request is stamped at its load with the cycle in which it shows, and its answer is counted
   // one cycle after it arrives, so the oldest open request may be ANSWER_CYCLES + 1 cycles old.
