@@ -45,7 +45,8 @@ printf '%s\n' +define+FUNCTIONAL "${models[@]}" "${rtl[@]}" "$cells/sg13g2_udp.v
 
 echo "building $top from ${#rtl[@]} design files and ${#bench[@]} bench files"
 start=$(date +%s)
-verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+# ask for assertions, which older Verilator releases leave off by default
+verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
   --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module "$top" -Mdir "$build/obj" -o bench \
