@@ -60,18 +60,20 @@ module rbx_tb_axil
     strobe = 4'hF;
     core_low = 0;
     axil_low = 0;
-    write_open = 0;
-    read_open = 0;
+    write_open <= 0;
+    read_open <= 0;
     previous_bvalid = 0;
     previous_rvalid = 0;
     previous_bready = 0;
     previous_rready = 0;
   end
 
-  // assert the AXI reset at this edge, drop every request, release after the given cycles
+  // Assert the AXI reset at this edge, drop every request, release after the given cycles. The open
+  // flags are cleared after the edge, as the pins are, so that the checker at this edge still sees the
+  // transfer that the edge may answer.
   task automatic reset_now(input int cycles);
-    write_open = 0;
-    read_open = 0;
+    write_open <= 0;
+    read_open <= 0;
     rst_n <= 1'b0;
     awvalid <= 1'b0;
     wvalid <= 1'b0;
@@ -128,7 +130,7 @@ module rbx_tb_axil
     wstrb <= strobe;
     wvalid <= 1'b1;
     bready <= 1'b1;
-    write_open = 1;
+    write_open <= 1;
     address_taken = 0;
     data_taken = 0;
     done = 0;
@@ -156,7 +158,7 @@ module rbx_tb_axil
         end
         if (b_resp_taken !== 2'b00) env.error($sformatf("AXI write to %03h answered with bresp %b", addr, b_resp_taken));
         bready <= 1'b0;
-        write_open = 0;
+        write_open <= 0;
         done = 1;
         return;
       end
@@ -178,7 +180,7 @@ module rbx_tb_axil
     araddr <= addr;
     arvalid <= 1'b1;
     rready <= 1'b1;
-    read_open = 1;
+    read_open <= 1;
     address_taken = 0;
     done = 0;
     cycles = 0;
@@ -201,7 +203,7 @@ module rbx_tb_axil
         if (r_resp_taken !== 2'b00) env.error($sformatf("AXI read of %03h answered with rresp %b", addr, r_resp_taken));
         data = r_data_taken;
         rready <= 1'b0;
-        read_open = 0;
+        read_open <= 0;
         done = 1;
         return;
       end
@@ -232,7 +234,7 @@ module rbx_tb_axil
         if (bvalid === 1'b1 && !write_open) env.error("AXI write response with no write outstanding");
         if (rvalid === 1'b1 && !read_open) env.error("AXI read response with no read outstanding");
       end
-      if (rst_n && env.cyc - env.core_reset_cyc >= 13) begin
+      if (rst_n && env.outputs_known()) begin
         if ($isunknown({awready, wready, bvalid, arready, rvalid})) begin
           env.error($sformatf("AXI handshake output unknown (awready %b wready %b bvalid %b arready %b rvalid %b)",
                               awready, wready, bvalid, arready, rvalid));

@@ -456,6 +456,7 @@ package rbx_tb_pkg;
     bit ready_now[4];
     int ready_rise_cyc[4];
     bit core_in_reset;
+    bit core_reset_released;
     int core_reset_cyc;
     int core_release_cyc;
     int rx_block_cyc;
@@ -527,6 +528,7 @@ package rbx_tb_pkg;
       loop_own_only = 1;
       looped = 0;
       core_in_reset = 0;
+      core_reset_released = 0;
       core_reset_cyc = -(1 << 20);
       core_release_cyc = -(1 << 20);
       rx_block_cyc = 1 << 30;
@@ -997,6 +999,13 @@ package rbx_tb_pkg;
 
     function void core_reset_release();
       core_release_cyc = cyc;
+      core_reset_released = 1;
+    endfunction
+
+    // Check outputs for unknowns from the 13th cycle of a core reset, and only once a core reset has
+    // been released, because a four-state start leaves them unknown until the first reset acts.
+    function bit outputs_known();
+      return core_reset_released && cyc - core_reset_cyc >= 13;
     endfunction
 
     function void core_reset_end();

@@ -72,7 +72,7 @@ module rbx_tb_sink
           env.error($sformatf("%s_tx beat changed while waiting for tready", port_name(p)));
         end
       end
-      if (rst_n && env.cyc - env.core_reset_cyc >= 13 && $isunknown(tvalid)) begin
+      if (rst_n && env.outputs_known() && $isunknown(tvalid)) begin
         env.error($sformatf("%s_tx_tvalid is unknown out of reset", port_name(p)));
       end
 

@@ -69,7 +69,7 @@ module rbx_tb_source
         if (env.cyc == env.core_release_cyc + 322 && tready !== 1'b1 && !env.mbist_pending) begin
           env.error($sformatf("%s_rx_tready still low 321 cycles after rst_n rose", port_name(p)));
         end
-        if (rst_n && env.cyc - env.core_reset_cyc >= 13 && $isunknown(tready)) begin
+        if (rst_n && env.outputs_known() && $isunknown(tready)) begin
           env.error($sformatf("%s_rx_tready is unknown out of reset", port_name(p)));
         end
       end
