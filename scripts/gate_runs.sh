@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
-# Testbench runs on the final netlist
+# Testbench runs on the final netlist or the RTL
 set -uo pipefail
 
 netlist=${NETLIST:-}
+level=${GATE_LEVEL:-netlist}
+fault=${GATE_FAULT:-}
 runs=${GATE_RUNS:-}
 simulate=${GATE_SIMULATE:-}
-out=${CHECK_DIR:-build/thomsonite_rbx/checks}/gate_runs${GATE_FAULT:+_$GATE_FAULT}
+suffix=${fault:+_$fault}
+[ "$level" = rtl ] && suffix=_rtl
+out=${CHECK_DIR:-build/thomsonite_rbx/checks}/gate_runs$suffix
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 export THREADS=${THREADS:-2}
 
@@ -20,13 +24,22 @@ for tool in python3 sha256sum; do
 done
 [ -n "$simulate" ] || fail "GATE_SIMULATE names no simulation command"
 [ -x "$simulate" ] || fail "simulation command $simulate is not executable"
-[ -n "$netlist" ] || fail "NETLIST is not set"
-[ -f "$netlist" ] || fail "no netlist at $netlist"
+case "$level" in
+  netlist)
+    [ -n "$netlist" ] || fail "NETLIST is not set"
+    [ -f "$netlist" ] || fail "no netlist at $netlist"
+    ;;
+  rtl)
+    [ -z "$fault" ] || fail "GATE_FAULT plants its fault in the netlist, not in the RTL"
+    ;;
+  *)
+    fail "unknown GATE_LEVEL '$level', expected netlist or rtl"
+    ;;
+esac
 for model in "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
   [ -f "$model" ] || fail "no cell model $model"
 done
 mkdir -p "$out"
-echo "gate: netlist $netlist, sha256 $(sha256sum "$netlist" | cut -c1-16), work in $out"
 
 # Take the SRAM models that the sign-off configuration names and the bench files of the design description
 mapfile -t sram_models < <(sed -n 's/^model = \[\(.*\)\]/\1/p' signoff/thomsonite_rbx.toml | tr -d '", ' | tr ',' '\n' | sort -u)
@@ -37,6 +50,19 @@ for file in "${sram_models[@]}" "${bench[@]}" scripts/gate_runs_tb.sv; do
   [ -f "$file" ] || fail "no source $file"
 done
 
+# Take the design as the RTL of the design description or as the netlist
+if [ "$level" = rtl ]; then
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  [ ${#design[@]} -gt 0 ] || fail "no RTL files in design.json"
+  for file in "${design[@]}"; do
+    [ -f "$file" ] || fail "no source $file"
+  done
+  echo "gate: RTL of design.json, ${#design[@]} files, work in $out"
+else
+  design=("$netlist")
+  echo "gate: netlist $netlist, sha256 $(sha256sum "$netlist" | cut -c1-16), work in $out"
+fi
+
 # Take the expected figures from the reference model and the bench package unless given
 reopen=${GATE_REOPEN_CYCLES:-$(python3 -c 'import sys; sys.path.insert(0, "model"); import rbx_model; print(rbx_model.MBIST_REOPEN_CYCLES)' 2>/dev/null)}
 idcode=${GATE_IDCODE:-$(sed -n "s/.*IDCODE_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" tb/rbx_tb_pkg.sv | tr -d _)}
@@ -44,33 +70,42 @@ idcode=${GATE_IDCODE:-$(sed -n "s/.*IDCODE_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p
 [ -n "$idcode" ] || fail "no IDCODE in tb/rbx_tb_pkg.sv"
 echo "gate: expecting the ports to reopen $reopen cycles after MBIST_DONE and IDCODE $idcode"
 
-# GATE_FAULT=compare ties off the sticky fail flop of ring A's buffer SRAM 2 in a copy of the netlist,
-# so that its miscompares never register
-if [ -n "${GATE_FAULT:-}" ]; then
-  [ "$GATE_FAULT" = compare ] || fail "unknown GATE_FAULT '$GATE_FAULT', expected compare"
-  python3 - "$netlist" "$out/netlist.v" <<'PYTHON' || fail "fault not planted"
+# GATE_FAULT=NAME ties one pin of one flop to a constant in a copy of the netlist, as the table of
+# faults gives it
+faults_file=${GATE_FAULTS:-tests/cases/gate_runs_faults.tsv}
+if [ -n "$fault" ]; then
+  [ -f "$faults_file" ] || fail "no table of faults at $faults_file"
+  row=$(awk -F '\t' -v name="$fault" '$1 == name' "$faults_file")
+  [ -n "$row" ] || fail "unknown GATE_FAULT '$fault', expected one of: $(awk -F '\t' '$1 !~ /^#/ && NF >= 5 {printf "%s ", $1}' "$faults_file")"
+  IFS=$'\t' read -r _ flop pin value effect <<< "$row"
+  [ -n "$flop" ] && [ -n "$pin" ] && [ -n "$value" ] && [ -n "$effect" ] || fail "$faults_file: row $fault is incomplete"
+  echo "gate: fault $fault: $effect"
+  python3 - "$netlist" "$out/netlist.v" "$flop" "$pin" "$value" <<'PYTHON' || fail "fault $fault not planted"
 import re
 import sys
 
-source, target = sys.argv[1:]
+source, target, flop, pin, value = sys.argv[1:]
 text = open(source).read()
-instance = re.escape("\\u_buffer_ring_a.u_collar.fail[2]$_") + r"\S*\s+\("
-found = re.search(instance, text)
-if not found:
-    sys.exit("no fail flop of ring A's buffer SRAM 2 in the netlist")
-end = text.index(";", found.end())
-cell = text[found.start():end]
-tied, count = re.subn(r"\.D\([^()]*\)", ".D(1'b0)", cell)
+instance = re.escape(flop) + r"\S*\s+\("
+found = list(re.finditer(instance, text))
+if len(found) != 1:
+    sys.exit(f"{len(found)} flops named {flop}* in the netlist, expected 1")
+begin = found[0].start()
+end = text.index(";", found[0].end())
+cell = text[begin:end]
+tied, count = re.subn(r"\." + re.escape(pin) + r"\([^()]*\)", f".{pin}({value})", cell)
 if count != 1:
-    sys.exit(f"{count} data inputs on the fail flop")
-open(target, "w").write(text[:found.start()] + tied + text[end:])
-print(f"gate: fault: {cell.split()[0]} has its data input tied to 0")
+    sys.exit(f"{count} pins {pin} on {flop}")
+open(target, "w").write(text[:begin] + tied + text[end:])
+print(f"gate: fault: {cell.split()[0]} has its {pin} pin tied to {value}")
 PYTHON
-  netlist=$out/netlist.v
+  design=("$out/netlist.v")
 fi
 
 # List the sources
-printf '%s\n' +define+FUNCTIONAL "${sram_models[@]}" "$netlist" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+defines=(+define+FUNCTIONAL)
+[ "$level" = rtl ] && defines+=(+define+GATE_RTL)
+printf '%s\n' "${defines[@]}" "${sram_models[@]}" "${design[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "${bench[@]}" scripts/gate_runs_tb.sv > "$out/files.f"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 

@@ -38,11 +38,17 @@ module gate_runs_tb;
   int busy_fall_edge [MAX_MBIST_RUNS];
   int ready_edge [MAX_MBIST_RUNS];
 
-  // The netlist keeps the RTL's register names, flattened, so the MBIST controller and the control
-  // unit are probed by those names. A netlist without them does not compile here.
+  // The MBIST controller and the control unit are probed by their register names, which the netlist
+  // keeps flattened. A netlist without them does not compile here.
+`ifdef GATE_RTL
+  wire active = bench.dut.u_ctrl.mbist_active;
+  wire march = bench.dut.u_mbist.busy;
+  wire done = bench.dut.u_mbist.done;
+`else
   wire active = bench.dut.\u_ctrl.mbist_active ;
   wire march = bench.dut.\u_mbist.busy ;
   wire done = bench.dut.\u_mbist.done ;
+`endif
   wire ready = bench.rx_tready[0] & bench.rx_tready[1] & bench.rx_tready[2] & bench.rx_tready[3];
 
   initial begin
