@@ -1,26 +1,29 @@
 Gate-level runs on the final netlist
 ====================================
 
-The block's MBIST and TAP were run in simulation on the final netlist of the layout of commit
-853ba1c (``build/thomsonite_rbx/final.v``, sha256 8f25fbcc7028ea0d..., from the final DEF
-79afb795f80a7984... that the whole sign-off of commit 90ec151 judged). This is the scan-inserted
-routed netlist with 34,402 scan flops and the 22 SRAM macros. You run it with::
+The block's testbench was run in simulation on the final netlist of the layout of commit d557ba4
+(``build/thomsonite_rbx/final.v``, sha256 974aa280b832242f..., from the final DEF
+d7b8d2fb77edc7b2...) and on the RTL. The netlist is the scan-inserted routed netlist with 169,095
+cell instances, 34,402 scan flops among them, and the 22 SRAM macros. You run it with::
 
     make gate-runs
+    make gate-runs GATE_LEVEL=rtl
 
-The target runs every testbench run of the design description on that netlist in the
-four-state simulator, with the kit's cell models, no cell delays and two threads, from an
-unknown start. The SRAMs use the models that the sign-off configuration names, as in the
-bench's own runs, and the bench holds ``scan_en`` and ``scan_mode`` at 0. A monitor
-(``scripts/gate_runs_tb.sv``) wraps the bench without changing it. It times each MBIST run by
-core clock edges from the netlist's own MBIST controller and control unit flops, follows the TAP
-controller from the pins and reads every IDCODE scan, and checks that both scan pins stay 0. A
-run passes only if the bench ends with ``BENCH PASS`` and the monitor with ``GATE PASS``. The
-expected reopening (283 cycles) comes from the reference model and the IDCODE (0x10A5D0C3) from
-the bench package.
+The target runs every testbench run of the design description in the four-state simulator, with
+the kit's cell models, no cell delays and two threads, from an unknown start. The first command
+takes the final netlist and the second the RTL of the design description. The SRAMs use the
+models that the sign-off configuration names, as in the bench's own runs, and the bench holds
+``scan_en`` and ``scan_mode`` at 0. A monitor (``scripts/gate_runs_tb.sv``) wraps the bench
+without changing it. It times each MBIST run by core clock edges from the MBIST controller and
+control unit flops, which it probes by their flattened names in the netlist and by their
+hierarchical names in the RTL. It follows the TAP controller from the pins, reads every IDCODE
+scan, and checks that both scan pins stay 0. A run passes only if the bench ends with ``BENCH
+PASS`` and the monitor with ``GATE PASS``. The expected reopening (283 cycles) comes from the
+reference model and the IDCODE (0x10A5D0C3) from the bench package.
 
-The run below was made at commit 2b4c93a. All 12 runs took 63 s, each 2 to 10 s. Ten passed and
-the two listed misses failed as listed (see Listed misses).
+The runs below were made at commit 48b2a80. All 12 runs passed on the netlist and on the RTL, with
+no listed misses, and the MBIST, TAP and reset figures below are the same on both, cycle for
+cycle.
 
 MBIST
 -----
@@ -83,120 +86,195 @@ four times, each 0x10A5D0C3.
 Every run
 ---------
 
-=================  =======  ======  =================================================
-Run                Result   Time    Figures
-=================  =======  ======  =================================================
-``workload``       pass     3 s     line rate 100.00%
-``latency``        pass     8 s     pass-through 10 cycles
-``duplicates``     pass     10 s
-``returning``      pass     6 s
-``errors``         pass     4 s
-``overflow``       pass     4 s
-``stall``          pass     3 s
-``third_reader``   pass     8 s
-``resets``         miss     6 s     16 errors before the first reset, as listed
-``axil_reset``     miss     3 s     2 errors, as listed
-``mbist``          pass     5 s     see MBIST
-``tap_regs``       pass     2 s     see TAP
-=================  =======  ======  =================================================
+=================  =======  ===========  =====  =================================================
+Run                Result   Netlist      RTL    Figures
+=================  =======  ===========  =====  =================================================
+``workload``       pass     3 s          2 s    line rate 100.00%
+``latency``        pass     7 s          1 s    pass-through 10 cycles
+``duplicates``     pass     9 s          3 s
+``returning``      pass     6 s          3 s
+``errors``         pass     3 s          1 s
+``overflow``       pass     5 s          2 s
+``stall``          pass     3 s          1 s
+``third_reader``   pass     8 s          3 s
+``resets``         pass     6 s          1 s
+``axil_reset``     pass     3 s          2 s
+``mbist``          pass     8 s          1 s    see MBIST
+``tap_regs``       pass     4 s          2 s    see TAP
+=================  =======  ===========  =====  =================================================
 
-After every core reset of every run the ports opened 279 cycles after ``rst_n`` rose. The RTL
-and this netlist both give 279 in this simulator and 278 in Verilator, so the difference lies in
+The whole target took about a minute on the netlist and 23 s on the RTL. After every core reset
+of every run the ports opened 279 cycles after ``rst_n`` rose, 46 times at each level. The RTL
+and the netlist both give 279 in this simulator and 278 in Verilator, so the difference lies in
 where each simulator applies the bench's release of ``rst_n``. Both figures are within the
 interface specification's 256 to 320 cycles.
 
-Listed misses
--------------
+Reset checks in four states
+---------------------------
 
-Two runs fail in the four-state simulator on the RTL as on the netlist, at the same cycles with
-the same errors, so the netlist is not their cause. ``scripts/gate_runs_misses.tsv`` lists
-each with its error text. A listed run counts as a miss only if every bench error it prints has
-that text and the monitor passes, and the target fails if a listed run passes.
+Before commit 0f754b2, ``resets`` and ``axil_reset`` failed in this simulator on the RTL and the
+netlist alike and stood in ``scripts/gate_runs_misses.tsv`` as listed misses. Both were faults of
+the testbench, and both are fixed there. The list now holds only its header. The target still
+fails when a listed run passes, as the list of commit ae5fadd (given as ``GATE_MISS_LIST``) showed
+on the fixed bench::
 
-``resets`` prints 16 errors at cycles 234 and 235, before the first reset of the run:
+    gate: resets FAIL in 5 s: passes, but build/bench11/old_misses.tsv lists it as a miss; take it off the list
 
-::
+``resets`` starts without any reset and turns its checks on one ``axil_clk`` edge before
+``rst_n`` falls. The bench's checks of unknown ``rx_tready``, ``tx_tvalid`` and AXI handshake
+outputs counted from the last core reset, and the bench took the start of the run as a reset long
+past, so the unknown start state was reported for two cycles. The check is now armed once the
+first core reset has been released, and counts from the 13th cycle of the last core reset as
+before, so every check after the first reset is unchanged. In two states the start is random but known, which is
+why the run passed in Verilator::
 
     ERROR 1494.4 ns cycle 234: ring_a_rx_tready is unknown out of reset
 
-The run starts without any reset, and the bench turns its checks on before ``rst_n`` falls at
-the next ``axil_clk`` edge. Its check of unknown outputs counts from the last core reset, and
-none has been asserted yet, so the unknown start state of the four-state simulator is reported
-for two cycles. In two states the start is random but known and the check stays quiet.
-
-``axil_reset`` prints 2 errors where the AXI reset is asserted at the edge that carries the
-write response:
-
-::
+``axil_reset`` asserts the AXI reset at the edge that carries a write response. The write task
+and the AXI checker both wake at that edge, and the task cleared its open-write flag at once. In
+this simulator the task ran first, so the checker saw ``bvalid`` with no write open. The task
+now clears the open-transfer flags with nonblocking assignments, as it drives the pins, so the
+checker at that edge reads the flags as they stood before the edge, whichever process the
+simulator runs first::
 
     ERROR 5046.4 ns cycle 789: AXI write response with no write outstanding
     ERROR 5724.8 ns cycle 895: AXI write response with no write outstanding
 
-The bench's write task and its AXI checker both wake at that edge. The task clears
-``write_open`` as it asserts the reset, and in this simulator it runs before the checker, which
-then sees ``bvalid`` with no write open. In Verilator the checker evidently runs first, since
-the run passes there. Both misses are faults of the bench, and sign-off's gatesim check passes
-both runs on the same final netlist in Verilator from three random starts and from all ones.
+===================================  ==========================  ==========================
+Figure                               Commit ae5fadd              Commit 48b2a80
+===================================  ==========================  ==========================
+Runs passed, listed misses, failed   10, 2, 0                    12, 0, 0 (netlist and RTL)
+``resets``                           16 errors at cycles 234     pass
+                                     and 235
+``axil_reset``                       2 errors at cycles 789      pass
+                                     and 895
+===================================  ==========================  ==========================
 
-The RTL was run with::
+The runs of commit ae5fadd repeated the two misses with the same errors. Its other ten figures
+are those of commit 76b7a0c, since neither the bench nor the RTL changed between the two. The
+fixed bench also passed every run in Verilator (``tb/run.sh``, 12 passed in 26.1 s of
+simulation) and in sign-off's ``bench`` check (``signoff run signoff/thomsonite_rbx.toml --only
+bench -j 2``, 17 of 17 items).
 
-    tools/simulate_netlist.sh build/gatesim/rtl/files.f thomsonite_rbx_tb build/gatesim/rtl/resets.log +test=resets +period_ns=6.4
+The checks failing
+------------------
 
-where ``files.f`` holds the RTL source list that ``tb/run.sh`` writes.
+Every bad input below is a fault that ``scripts/gate_runs.sh`` plants in a copy of the final
+netlist, with one pin of one flop tied to a constant, as ``tests/cases/gate_runs_faults.tsv``
+lists them. You plant one by its name, for example::
 
-The check failing
------------------
+    make gate-runs GATE_FAULT=unreset_tvalid GATE_RUNS="workload resets"
 
-Each bad input below made ``make gate-runs GATE_RUNS="mbist tap_regs"`` fail.
+Each made the target fail except ``unreset_ready``, which shows a limit of the check.
 
-=============================  ================================================================
-Bad input                      Result
-=============================  ================================================================
-``GATE_FAULT=compare``         ``mbist`` fails with 26 bench errors. The copy of the netlist has
-                               the D input of the fail flop of ring A's buffer SRAM 2 tied to
-                               0, so the stuck-cell run reads MBIST_FAIL 00140200 and
-                               MBIST_STATUS 0d40200. ``tap_regs`` passes.
-``GATE_REOPEN_CYCLES=284``     ``mbist`` fails in the monitor on all three MBIST runs
-``GATE_IDCODE=10A5D0C4``       ``mbist`` and ``tap_regs`` fail in the monitor on every IDCODE
-                               scan
-=============================  ================================================================
+==================  ======================  ==================================================
+Bad input           Runs                    Result
+==================  ======================  ==================================================
+``unreset_tvalid``  ``workload``,           Both fail. ``lan_b_tx_tvalid is unknown out of
+                    ``resets``              reset`` at cycle 13 of ``workload``, the first
+                                            edge at which the check is armed, and at cycle 248
+                                            of ``resets``, 13 cycles after its first core
+                                            reset fell. 47,750 and 100,498 errors.
+``unreset_ports``   all 12                  All fail, with ``rx_tready`` unknown from cycle 22
+                                            on ring A and LAN A and from cycle 26 on ring B
+                                            and LAN B (257 and 261 in ``resets``). 2,016
+                                            errors in each run, 12,620 in ``resets``.
+``unreset_ready``   ``workload``,           Both pass. The flop loads 0 while ``port_open``
+                    ``resets``              is in reset, so no unknown reaches the pin.
+``unreset_bvalid``  ``workload``,           Both fail. ``AXI handshake output unknown`` at
+                    ``resets``              cycle 13 and at cycle 249, 13 cycles after the
+                                            first core reset of ``resets`` fell. 2,082 and
+                                            1,576,957 errors.
+``stray_response``  ``workload``,           Both fail with ``AXI write response with no write
+                    ``axil_reset``          outstanding`` from cycle 17, the second edge after
+                                            the AXI side leaves reset. 2,078 and 1,028 errors.
+``compare``         ``mbist``,              ``mbist`` fails with 26 bench errors. Ring A's
+                    ``tap_regs``            buffer SRAM 2 is missing from the fail bits, so
+                                            the stuck-cell run reads MBIST_FAIL 00140200.
+                                            ``tap_regs`` passes.
+==================  ======================  ==================================================
 
-::
+The first lines of each::
 
-    gate: fault: \u_buffer_ring_a.u_collar.fail[2]$_DFFE_PN0P_ has its data input tied to 0
+    gate: fault: \u_egress_lan_b.u_port.tx_tvalid$_DFFE_PN0P_ has its RESET_B pin tied to 1'b1
+      ERROR 80.0 ns cycle 13: lan_b_tx_tvalid is unknown out of reset
+    gate: fault: \u_ctrl.port_open$_DFFE_PN0P_ has its RESET_B pin tied to 1'b1
+      ERROR 137.6 ns cycle 22: ring_a_rx_tready is unknown out of reset
+    gate: fault: \u_regs.axil_bvalid$_DFFE_PN0P_ has its RESET_B pin tied to 1'b1
+      ERROR 80.0 ns cycle 13: AXI handshake output unknown (awready 0 wready 0 bvalid x arready 0 rvalid 0)
+    gate: fault: \u_regs.axil_bvalid$_DFFE_PN0P_ has its D pin tied to 1'b1
+      ERROR 105.6 ns cycle 17: AXI write response with no write outstanding
+    gate: fault: \u_buffer_ring_a.u_collar.fail[2]$_DFFE_PN0P_ has its D pin tied to 1'b0
       ERROR 91875.2 ns cycle 14356: start with stuck cells: MBIST_DONE with fail bits lan_a buffer SRAM 1 ring table way 2 LAN table way 1 (MBIST_FAIL 1), expected ring_a buffer SRAM 2 lan_a buffer SRAM 1 ring table way 2 LAN table way 1
-    gate: mbist FAIL in 7 s: status 0, BENCH FAIL mbist: 26 errors, GATE PASS
+
+To show that the fixed checks are as strong as before, the same planted netlists were run with the
+four bench files of commit ae5fadd in place of the fixed ones (``tools/simulate_netlist.sh`` on a
+copy of each run's ``files.f``). The fixed bench gave the same first error after the first reset,
+and the same error counts less the 16 unknown outputs before the first reset in ``resets`` and the
+2 raced responses in ``axil_reset``.
+
+==================================  ===============  ===============  ===================
+Bad input and run                   Errors, ae5fadd  Errors, 48b2a80  First error, 48b2a80
+==================================  ===============  ===============  ===================
+``unreset_tvalid``, ``workload``    47,750           47,750           cycle 13
+``unreset_tvalid``, ``resets``      100,514          100,498          cycle 248
+``unreset_bvalid``, ``workload``    2,082            2,082            cycle 13
+``unreset_bvalid``, ``resets``      1,576,973        1,576,957        cycle 249
+``stray_response``, ``workload``    2,078            2,078            cycle 17
+``stray_response``, ``axil_reset``  1,030            1,028            cycle 17
+==================================  ===============  ===============  ===================
+
+The monitor's own checks failed as before on the given figures, with ``GATE_RUNS="mbist
+tap_regs"``. ``GATE_REOPEN_CYCLES=284`` failed ``mbist`` in the monitor on all three MBIST runs,
+and ``GATE_IDCODE=10A5D0C4`` failed both runs in the monitor on every IDCODE scan::
+
     GATE ERROR: MBIST run 1 reopened the ports 283 cycles after MBIST_DONE, expected 284
     GATE ERROR: IDCODE reads 10a5d0c3 at clk edge 569, expected 10a5d0c4
 
-A missing netlist, and a netlist without the probed flops, also failed the target.
+A missing netlist (``FINAL_NETLIST=build/bench11/none.v``) and a netlist without the probed
+flops (an empty ``thomsonite_rbx`` module) also failed the target.
 
-Layout of commit d557ba4
-------------------------
+Earlier runs
+------------
 
-The final layout was rebuilt from commit d557ba4, whose clock tree is buffered every 350 um and
-whose ECO times the extracted vias. Its netlist (sha256 974aa280b832242f..., final DEF
-d7b8d2fb77edc7b2...) has 169,095 cell instances against 168,329. ``make gate-runs`` on it at
-commit 76b7a0c took 63 s and gave the same results and figures, cycle for cycle:
+The layout of commit 853ba1c and the rebuilt layout of commit d557ba4, whose clock tree is
+buffered every 350 um and whose ECO times the extracted vias, were run with the bench as it was
+at commit 76b7a0c. The netlist of d557ba4 has 169,095 cell instances against 168,329. Every
+figure other than the two former misses is the same on both layouts and on the fixed bench, cycle
+for cycle.
 
-======================================  ===================  ===================
-Figure                                  853ba1c              d557ba4
-======================================  ===================  ===================
-Runs passed, listed misses, failed      10, 2, 0             10, 2, 0
-MBIST request to MBIST_DONE             5,179, 5,174, 5,195  5,179, 5,174, 5,195
-March test                              5,152                5,152
-``rx_tready`` after MBIST_DONE          283, 283, 283        283, 283, 283
-MBIST_FAIL with stuck cells             00140204             00140204
-MBIST_STATUS with stuck cells, at end   0d40204, 0800000     0d40204, 0800000
-IDCODE reads in ``tap_regs``            4, 0x10A5D0C3        4, 0x10A5D0C3
-Ports open after ``rst_n``              279 cycles           279 cycles
-Line rate, pass-through                 100.00%, 10 cycles   100.00%, 10 cycles
-======================================  ===================  ===================
+======================================  ===================  ===================  ===================
+Figure                                  853ba1c, bench at    d557ba4, bench at    d557ba4, bench at
+                                        76b7a0c              76b7a0c              48b2a80
+======================================  ===================  ===================  ===================
+Runs passed, listed misses, failed      10, 2, 0             10, 2, 0             12, 0, 0
+MBIST request to MBIST_DONE             5,179, 5,174, 5,195  5,179, 5,174, 5,195  5,179, 5,174, 5,195
+March test                              5,152                5,152                5,152
+``rx_tready`` after MBIST_DONE          283, 283, 283        283, 283, 283        283, 283, 283
+MBIST_FAIL with stuck cells             00140204             00140204             00140204
+MBIST_STATUS with stuck cells, at end   0d40204, 0800000     0d40204, 0800000     0d40204, 0800000
+IDCODE reads in ``tap_regs``            4, 0x10A5D0C3        4, 0x10A5D0C3        4, 0x10A5D0C3
+Ports open after ``rst_n``              279 cycles           279 cycles           279 cycles
+Line rate, pass-through                 100.00%, 10 cycles   100.00%, 10 cycles   100.00%, 10 cycles
+======================================  ===================  ===================  ===================
 
 Not checked
 -----------
 
 The runs have no cell or wire delays, so they show the function of the netlist, not its timing,
 which sign-off's slack check judges with the extracted parasitics. Each run used seed 1 only.
-Scan shift and capture are not exercised here: the scan check (``make check-scan``) shifts
-every chain of the same netlist.
+Scan shift and capture are not exercised here. The scan check (``make check-scan``) shifts every
+chain of the same netlist.
+
+No output is judged for unknowns before the first core reset has been released, because nothing
+defines them there. After it, the bench judges ``rx_tready``, ``tx_tvalid`` and the AXI handshake
+outputs at the pins only, so a flop left without reset that loads a known value in reset passes
+(``unreset_ready``). The four-state reset check (``make check-reset``) covers the other control
+outputs.
+
+At the edge that asserts a second or later core reset, the bench notes the reset in the same time
+step in which the checkers run. Whether the unknown-output check looks at that one edge therefore
+depends on the simulator's order. The outputs there are those that the earlier reset defined.
+
+The faults were planted in the netlist only. The RTL was run without a fault, and sign-off's
+gate-level check of the fixed bench in Verilator was not part of these runs.
