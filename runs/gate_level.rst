@@ -153,8 +153,10 @@ Runs passed, listed misses, failed   10, 2, 0                    12, 0, 0 (netli
 The runs of commit ae5fadd repeated the two misses with the same errors. Its other ten figures
 are those of commit 76b7a0c, since neither the bench nor the RTL changed between the two. The
 fixed bench also passed every run in Verilator (``tb/run.sh``, 12 passed in 26.1 s of
-simulation) and in sign-off's ``bench`` check (``signoff run signoff/thomsonite_rbx.toml --only
-bench -j 2``, 17 of 17 items).
+simulation), in sign-off's ``bench`` check (``signoff run signoff/thomsonite_rbx.toml --only
+bench -j 2``, 17 of 17 items) and in its ``gatesim`` check (``--only gatesim -j 2``, 24 of 24
+items in 1,202 s, every run on the synthesized netlist and on the final netlist of d557ba4 from
+three random starts and from all ones).
 
 The checks failing
 ------------------
@@ -276,5 +278,6 @@ At the edge that asserts a second or later core reset, the bench notes the reset
 step in which the checkers run. Whether the unknown-output check looks at that one edge therefore
 depends on the simulator's order. The outputs there are those that the earlier reset defined.
 
-The faults were planted in the netlist only. The RTL was run without a fault, and sign-off's
-gate-level check of the fixed bench in Verilator was not part of these runs.
+The faults were planted in the netlist only, and the RTL was run without a fault. Sign-off's
+``mutants`` check was not run on the fixed bench. Its runs are two-state, so the unknown-output
+check cannot fire there, but a mutant's verdict on the AXI checks was not measured.
