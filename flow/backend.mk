@@ -8,6 +8,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS := $(BUILD_DIR)/views
 CORNERS := slow typical fast
 MODES := func shift mbist
+VIEW_CASES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 PICTURE := doc/layout.png
 
 # Jobs of the sign-off command. At the default of one a core, its DRC, LVS and drop analysis of
@@ -35,7 +36,7 @@ route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+views: $(BUILD_DIR)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).sdc $(VIEWS)/check/$(case).compared.txt)
 picture: $(PICTURE)
 
 # Clock trees, then setup and hold repair against the built trees
@@ -77,15 +78,19 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(call stamped,flow/merge_gds.py)
 	  -rd cuts="Via1 Via2 Via3 Via4 TopVia1" \
 	  2>&1 | tee $(LOGS)/6_gds.log
 
-# Constraints of each mode that stand alone, written at the slow corner. The second session reads
-# the file alone and fails unless it gives the slack of the mode's own constraints.
+# Constraints of each mode and corner that stand alone, each written in a session with that corner
+# alone, since the register that the port budgets count from differs between corners
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD_DIR)/final.odb $(call stamped,flow/views.tcl) $(BACKEND) | $(LOGS)
-	MODE=$* CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
-	MODE=$* CORNER=slow READ_BACK=1 $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*_read_back.log
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
 
-# Timing model of each corner in a session of its own, from the func constraints without their
-# driving cells; the slow one also writes the abstract, netlist and parasitics
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc $(BUILD_DIR)/final.odb $(call stamped,flow/views.tcl) $(BACKEND) | $(LOGS)
+# Read each file back alone at its corner. The session fails unless every port's setup and hold
+# slack is within 1 ps of the mode's own constraints.
+$(VIEWS)/check/%.compared.txt: $(VIEWS)/$(DESIGN)_%.sdc | $(LOGS)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) READ_BACK=1 $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*_read_back.log
+
+# Timing model of each corner in a session of its own, from that corner's checked func constraints
+# without their driving cells; the slow one also writes the abstract, netlist and parasitics
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/check/func_%.compared.txt $(BUILD_DIR)/final.odb $(call stamped,flow/views.tcl) $(BACKEND) | $(LOGS)
 	CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$*.log
 
 # Small picture of the layout for the README
