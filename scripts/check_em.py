@@ -26,11 +26,12 @@ VIA_REACH_UM = 5.0
 
 SHAPE_KINDS = {"FOLLOWPIN": "rail", "STRIPE": "strap", "DRCFILL": "fill", "NONE": "wire"}
 
-# Rows on a standard cell's own supply pin are reported but not judged. They are no grid wire,
-# and the solver joins all shapes of such a pin at one node of the cell, so a row there carries
-# rail current that leaves the rail at one finger and returns at another. In the layout that
-# current stays in the rail, whose rows on either side of the cell are judged.
-UNJUDGED_KINDS = {"cell pin"}
+# The solver cuts a rail into pieces wherever a cell's supply pin overlaps it, and joins the
+# pieces through nodes on the pin's fingers, so rail current and the cell's own current run in
+# rows on a 0.26 um finger. In the layout the pin and the rail are one piece of metal. A row that
+# runs along a rail is therefore judged by all the current that crosses the rail at its place,
+# over the rail's width, and a row that runs straight up a finger by the finger's own width.
+ALONG_RAIL = {"rail", "cell pin"}
 
 ORIENTATIONS = {
     "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
@@ -431,6 +432,83 @@ class Cells:
                 index += 1
         return found
 
+    def holding(self, layer, x, y):
+        """Left and right edges of the cells whose pin shape on the layer holds the point"""
+        low = bisect.bisect_left(self.row_ys, y - self.max_height - self.reach_y)
+        high = bisect.bisect_right(self.row_ys, y + self.reach_y)
+        found = set()
+        for row_y in self.row_ys[low:high]:
+            rights, row = self.rows[row_y]
+            index = bisect.bisect_left(rights, x - self.reach_x)
+            while index < len(row) and row[index][0] <= x + self.reach_x:
+                x_left, x_right, rects = row[index]
+                if any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in rects.get(layer, ())):
+                    found.add((x_left, x_right))
+                index += 1
+        return found
+
+
+class Rails:
+    """Followpin rails of one net, by layer and centre line"""
+
+    def __init__(self, wires):
+        pieces = {}
+        for layer, width, shape, start, end in wires:
+            if shape == "FOLLOWPIN" and start[1] == end[1]:
+                left, right = sorted((start, end))
+                pieces.setdefault(layer, {}).setdefault(start[1], []).append(
+                    (left[0] - left[2], right[0] + right[2], width))
+        self.lines = {}
+        self.reach = {}
+        for layer, by_y in pieces.items():
+            ys = sorted(by_y)
+            self.lines[layer] = (ys, [sorted(by_y[y]) for y in ys])
+            gaps = [upper - lower for lower, upper in zip(ys, ys[1:])]
+            self.reach[layer] = min(gaps, default=0) / 2
+
+    def band(self, layer, y0, y1):
+        """Centre line of the rail whose half-pitch band holds both ends, or None"""
+        if layer not in self.lines:
+            return None
+        ys = self.lines[layer][0]
+        middle = (y0 + y1) / 2
+        index = bisect.bisect_left(ys, middle)
+        nearest = min((ys[i] for i in (index - 1, index) if 0 <= i < len(ys)), key=lambda y: abs(y - middle))
+        reach = self.reach[layer] or float("inf")
+        if abs(y0 - nearest) >= reach or abs(y1 - nearest) >= reach:
+            return None
+        return nearest
+
+    def width(self, layer, y, low, high):
+        """Narrowest rail width over low to high on the line at y, or None where no rail runs"""
+        ys, pieces = self.lines[layer]
+        narrowest_width = None
+        reached = low
+        for left, right, width in pieces[bisect.bisect_left(ys, y)]:
+            if left > reached:
+                break
+            if right > low and left < high:
+                narrowest_width = width if narrowest_width is None else min(narrowest_width, width)
+            reached = max(reached, right)
+            if reached >= high:
+                return narrowest_width
+        return None
+
+
+def rail_cuts(intervals):
+    """Current across the rail in each stretch between nodes: the sum over the rows that span it"""
+    steps = {}
+    for low, high, current in intervals:
+        steps[low] = steps.get(low, 0.0) + current
+        steps[high] = steps.get(high, 0.0) - current
+    xs = sorted(steps)
+    totals = []
+    running = 0.0
+    for x in xs[:-1]:
+        running += steps[x]
+        totals.append(running)
+    return xs, totals
+
 
 def clip(x0, y0, x1, y1, rect):
     """Part of the segment inside a closed rectangle, as a range of 0 to 1 along it"""
@@ -554,7 +632,7 @@ def build_net(name, layout, lef, dbu, net_pins):
                 macro_pins += 1
 
     say(f"{name}: {len(net['wires'])} wires, {len(arrays)} via arrays, {macro_pins} macro pin shapes")
-    return grid, arrays
+    return grid, arrays, Rails(net["wires"])
 
 
 def bounding(rects):
@@ -603,7 +681,7 @@ def build_cells(layout, lef, dbu, net_pins):
     return cells
 
 
-def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
+def check_net(name, path, lef, limits, grid, arrays, rails, cells, dbu):
     started = time.time()
     level = {layer: number for number, layer in enumerate(lef["order"])}
     reach = VIA_REACH_UM * dbu
@@ -620,8 +698,11 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
     over = {}
     overs = []
     misses = []
+    opens = []
     via_rows = []
     reaches = {}
+    crossings = {}
+    along = []
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -653,6 +734,20 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
                     continue
                 width, kind = found
                 density = 1000.0 * LOAD_SCALE * current / (width / dbu)
+
+                # Keep the rows along a rail for the current across it
+                band = rails.band(layer0, y0, y1)
+                if band is not None and x0 != x1:
+                    crossings.setdefault((layer0, band), []).append((box[0], box[2], current))
+                    if kind in ALONG_RAIL:
+                        sides = cells.holding(layer0, x0, y0) | cells.holding(layer0, x1, y1) if kind == "cell pin" else ()
+                        along.append((layer0, band, box[0], box[2], kind, density, width, sides, reader.line_num, row))
+                        continue
+                if kind == "cell pin":
+                    if x0 != x1:
+                        opens.append((reader.line_num, row, "runs across a cell pin outside every rail"))
+                        continue
+                    kind = "pin finger"
                 record((layer0, kind), density, (reader.line_num, row, f"{kind} {width / dbu:.3f} um wide"),
                        limits, worst, counts, over, overs)
                 continue
@@ -679,6 +774,42 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
             reaches[cut] = max(reaches.get(cut, 0), best[0])
             via_rows.append((cut, current, best[2], reader.line_num, row))
 
+    # Judge a row along a rail by the current across the rail over its stretch, on the rail's width.
+    # A row on a cell's pin takes the rail's current on either side of the cell too, since the
+    # solver also joins the pin's shapes through the instance, which the file does not list.
+    cuts = {key: rail_cuts(intervals) for key, intervals in crossings.items()}
+    alone = None
+    for layer, band, low, high, kind, own, own_width, sides, line, row in along:
+        xs, totals = cuts[(layer, band)]
+        first = bisect.bisect_left(xs, low)
+        last = bisect.bisect_left(xs, high)
+        across = max(totals[first:last])
+        rail_width = rails.width(layer, band, low, high)
+        if rail_width is None:
+            opens.append((line, row, f"runs off the rail at y {band / dbu:.3f} um"))
+            continue
+        west = east = 0.0
+        for x_left, x_right in sides:
+            beside = bisect.bisect_right(xs, x_left - 1) - 1
+            west = max(west, totals[beside] if 0 <= beside < len(totals) else 0.0)
+            beside = bisect.bisect_right(xs, x_right + 1) - 1
+            east = max(east, totals[beside] if 0 <= beside < len(totals) else 0.0)
+        if kind == "rail":
+            west = totals[first - 1] if first > 0 else 0.0
+            east = totals[last] if last < len(totals) else 0.0
+        else:
+            across = max(across, west, east)
+        density = 1000.0 * LOAD_SCALE * across / (rail_width / dbu)
+        detail = f"{kind}, {1000.0 * LOAD_SCALE * across:.3f} mA on the {rail_width / dbu:.3f} um rail"
+        if kind == "cell pin":
+            detail += f" (row alone {own:.3f} mA/um on {own_width / dbu:.3f} um), rail either side of the cell"
+        else:
+            detail += ", rail either side"
+        detail += f" {1000.0 * LOAD_SCALE * west:.3f} and {1000.0 * LOAD_SCALE * east:.3f} mA"
+        if kind == "cell pin" and (alone is None or own > alone[0]):
+            alone = (own, density, line, row, detail)
+        record((layer, kind), density, (line, row, detail), limits, worst, counts, over, overs)
+
     # Share the cuts of an array evenly among its rows, since the solver splits a large array into several
     for cut, current, number, line, row in via_rows:
         array = arrays[number]
@@ -686,7 +817,7 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
         detail = f"{array['name']}, {array['cuts']} cuts in {array['rows']} rows"
         record((cut, "via array"), density, (line, row, detail), limits, worst, counts, over, overs)
 
-    rows = sum(counts.values()) + len(misses)
+    rows = sum(counts.values()) + len(misses) + len(opens)
     if not rows:
         raise CheckError(f"{path} holds no segment")
     say(f"{name}: {rows} rows of {path} read in {time.time() - started:.0f} s")
@@ -696,11 +827,13 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
         layer, kind = key
         limit, unit = limits[layer]
         top = sorted(worst[key], reverse=True)
-        verdict = "not judged" if kind in UNJUDGED_KINDS else f"{over.get(key, 0)} over"
-        say(f"{name} {layer:<9} {kind:<9} {counts[key]:>7} rows  worst {top[0][0]:6.3f} of {limit:6.3f} {unit:<6} "
-            f"{100 * top[0][0] / limit:5.1f}%  {verdict}")
+        say(f"{name} {layer:<9} {kind:<10} {counts[key]:>7} rows  worst {top[0][0]:6.3f} of {limit:6.3f} {unit:<6} "
+            f"{100 * top[0][0] / limit:5.1f}%  {over.get(key, 0)} over")
         for density, _, (line, row, detail) in top:
             say(f"    {density:6.3f} {unit:<6} line {line}: {where(row)}, {detail}")
+    if alone:
+        say(f"{name}: highest cell pin row on its own shape, judged at {alone[1]:.3f} mA/um: "
+            f"line {alone[2]}: {where(alone[3])}, {alone[4]}")
     if reaches:
         farthest = sorted(reaches.items(), key=lambda item: level[item[0]])
         say(f"{name}: via nodes lie at most "
@@ -709,7 +842,9 @@ def check_net(name, path, lef, limits, grid, arrays, cells, dbu):
         say(f"{name}: over: {density:6.3f} {limits[layer][1]:<6} line {line}: {where(row)}, {detail}")
     for line, row, reason in misses[:LISTED_MISSES]:
         say(f"{name}: not matched: line {line}: {where(row)} {reason}")
-    return sum(over.values()), len(misses)
+    for line, row, reason in opens[:LISTED_MISSES]:
+        say(f"{name}: open: line {line}: {where(row)} {reason}")
+    return sum(over.values()), len(misses), len(opens)
 
 
 def where(row):
@@ -732,7 +867,7 @@ def record(key, density, detail, limits, worst, counts, over, overs):
         heapq.heappush(heap, entry)
     elif density > heap[0][0]:
         heapq.heapreplace(heap, entry)
-    if density > limits[key[0]][0] and key[1] not in UNJUDGED_KINDS:
+    if density > limits[key[0]][0]:
         over[key] = over.get(key, 0) + 1
         overs.append((density, key[0], detail))
 
@@ -747,13 +882,13 @@ def run_net(net):
     layout, lef = STATE["layout"], STATE["lef"]
     try:
         pins = layout["nets"][net]["pins"] or [net]
-        grid, arrays = build_net(net, layout, lef, layout["dbu"], pins)
+        grid, arrays, rails = build_net(net, layout, lef, layout["dbu"], pins)
         cells = build_cells(layout, lef, layout["dbu"], pins)
         path = os.path.join(STATE["ir_dir"], f"{net}.current.csv")
-        over, misses = check_net(net, path, lef, STATE["limits"], grid, arrays, cells, layout["dbu"])
-        return OUTPUT, over, misses, None
+        over, misses, opens = check_net(net, path, lef, STATE["limits"], grid, arrays, rails, cells, layout["dbu"])
+        return OUTPUT, over, misses, opens, None
     except (CheckError, OSError) as error:
-        return OUTPUT, 0, 0, describe(error)
+        return OUTPUT, 0, 0, 0, describe(error)
 
 
 def main():
@@ -814,20 +949,23 @@ def main():
         STATE.update(layout=layout, lef=lef, limits=limits, ir_dir=arguments.ir_dir)
         overs = 0
         misses = 0
+        opens = 0
         with multiprocessing.get_context("fork").Pool(min(2, len(arguments.nets))) as pool:
-            for lines, net_over, net_misses, error in pool.imap(run_net, arguments.nets):
+            for lines, net_over, net_misses, net_opens, error in pool.imap(run_net, arguments.nets):
                 print("\n".join(lines), flush=True)
                 if error:
                     raise CheckError(error)
                 overs += net_over
                 misses += net_misses
+                opens += net_opens
     except (CheckError, OSError) as error:
         say(f"FAIL: {describe(error)}")
         return 1
 
     say(f"{time.time() - started:.0f} s in all")
-    if overs or misses:
-        say(f"FAIL: {overs} segments and vias over the limit, {misses} not matched to the layout")
+    if overs or misses or opens:
+        say(f"FAIL: {overs} segments and vias over the limit, {misses} not matched to the layout, "
+            f"{opens} rows that can't be judged")
         return 1
     say("PASS")
     return 0
