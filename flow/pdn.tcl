@@ -19,14 +19,17 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Size Metal5 for static drop. Supply enters at five taps, so Metal5 carries a fifth of the current
-# of each rail, half each way, spread evenly over W/10 either side of a tap. A drop of 1% of the
-# supply is left to Metal5 out of the 1.6% limit; the rest is for vias, rails and TopMetal1.
-set power_estimate 0.27
+# Size Metal5 for static drop at 1.25 times the peak. The peak is the power over the workload's
+# line-rate window, 264.8 mW on the layout of commit d557ba4, against 222.7 mW over the whole run.
+# Supply enters at five taps, so Metal5 carries a fifth of the current of each rail, half each
+# way, spread evenly over W/10 either side of a tap. A drop of 1.25% of the supply is left to
+# Metal5 out of the 2% limit; the rest is for vias, rails and TopMetal1.
+set peak_power 0.2648
+set load_margin 1.25
 set supply 1.2
 set metal5_sheet 0.103
-set metal5_drop [expr {0.01 * $supply}]
-set side_current [expr {$power_estimate / $supply / 5 / 2}]
+set metal5_drop [expr {0.0125 * $supply}]
+set side_current [expr {$load_margin * $peak_power / $supply / 5 / 2}]
 set metal5_per_rail [expr {$side_current * $metal5_sheet * ($die_width / 10) / (2 * $metal5_drop)}]
 
 # Size Metal5 for the rails' current density too. The Metal1 rails run beside the straps and share
