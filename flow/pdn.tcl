@@ -88,7 +88,13 @@ proc add_topmetal {grid} {
 define_pdn_grid -name rails -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid rails -layer Metal1 -width $rail_width -followpins
 add_topmetal rails
-add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
+
+# Give each rail's stack five cuts a level under the taps too, as under every other strap. A rail
+# needs no more for its own cells, and the current along the strip then stays in Metal5. With
+# stacks as wide as a tap, the rails beside each tap took that current instead, since the drop
+# analysis joins every cell's pin shapes through the instance, so a row of cells conducts like a
+# far wider rail.
+add_pdn_connect -grid rails -layers {Metal1 TopMetal1} -max_columns 5
 
 # Metal5 east-west under TopMetal1 north-south. The offset places a strap's centre line, not its
 # lower edge.
