@@ -65,29 +65,7 @@ proc report_stage {stage} {
 # Extract the routed wires and write one SPEF a corner. The extraction rules are nominal, so the
 # slow and fast files scale capacitance by the spread of the kit's other rule sets, as sign-off does.
 set rc_spread {slow 1.12 typical 1.0 fast 0.88}
-# Take each via's resistance from the technology LEF before extraction. The platform's layer
-# figures for the estimates give vias a tenth of it, which hid up to a third of the resistance of
-# via-heavy clock nets from the ECO's slew and setup repair.
-proc set_cut_resistances {} {
-  set file [open $::tech_lef]
-  set layer ""
-  set cut 0
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      puts "Extraction: $layer $ohms ohm a cut"
-    }
-  }
-  close $file
-}
-
+# Each via's resistance comes from the technology LEF (see read_flow_constraints).
 proc write_corner_spefs {stage} {
   set_cut_resistances
   extract_parasitics -ext_model_file $::rc_rules

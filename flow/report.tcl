@@ -6,6 +6,8 @@ read_stage $stage
 set ::scan_free 0
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+set_cut_resistances
+set_extraction_rules_file $rc_rules
 estimate_parasitics -placement
 set reports $build_dir/reports
 file mkdir $reports

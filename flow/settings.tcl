@@ -73,10 +73,39 @@ proc write_stage {name} {
   write_def $::build_dir/$name.def
 }
 
-# Read the functional constraints with scan left free
+# Take each via's resistance from the technology LEF, for estimates and extraction alike. The
+# platform's figures give vias a tenth of it, which hid up to a third of the resistance of via-heavy
+# clock nets from the ECO's slew and setup repair.
+proc set_cut_resistances {} {
+  set file [open $::tech_lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      if {[string match *Via* $layer]} {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      }
+    }
+  }
+  close $file
+}
+
+# Read the functional constraints with scan left free. Estimates take the extraction rules and the
+# LEF's via resistances, as extraction does: with the platform's fitted layer figures the routed
+# layout lost 0.8 ns of setup slack against the clock tree stage.
 proc read_flow_constraints {} {
   set ::scan_free 1
   read_sdc constraints/func.sdc
   source $::platform_dir/setRC.tcl
+  set_cut_resistances
+  set_extraction_rules_file $::rc_rules
   set_dont_use $::dont_use_cells
 }
