@@ -5,18 +5,19 @@ read_stage 2_3_pdn
 read_flow_constraints
 set_routing_layers -signal $signal_layers
 
-# Place the cells with the ports' buffers, timing-driven, round the read capture flops and the
-# port buffers held beside their pins and the reset stages held in their regions
+# Place the cells with the ports' buffers, timing-driven, round the read capture flops, the port
+# buffers and port registers held beside their pins and the reset stages held in their regions
 set place_density 0.70
 source flow/tie_constants.tcl
 buffer_ports -inputs -outputs
 source flow/capture.tcl
 source flow/port_buffers.tcl
 source flow/reset_stages.tcl
+source flow/port_registers.tcl
 global_placement -timing_driven -density $place_density
 
 # Let legalization and repair move the held cells again
-foreach inst [concat $capture_flops $port_buffers $reset_flops] {
+foreach inst [concat $capture_flops $port_buffers $reset_flops $port_registers] {
   $inst setPlacementStatus PLACED
 }
 

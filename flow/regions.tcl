@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
 }
 
 # Split the strip into regions halfway between the macro columns; each band goes with the
-# macros below or above it
+# macros below or above it. The control column keeps the 200 um that its units fill to about half.
+set control_width 200.0
 set region_names {control west table east}
 set region_bounds [list 0.0 \
-  [expr {$west_left - $macro_halo}] \
+  $control_width \
   [expr {($west_right + $table_left) / 2}] \
   [expr {($table_right + $east_left) / 2}] \
   $die_width]
