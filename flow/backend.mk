@@ -33,7 +33,7 @@ BACKEND := $(call stamped,flow/backend.tcl) $(SETTINGS) $(CONSTRAINTS)
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_4_eco.odb
+eco: $(BUILD_DIR)/5_6_hold.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).sdc $(VIEWS)/check/$(case).compared.txt)
@@ -51,8 +51,8 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/4_cts.odb $(call stamped,flow/route.tcl
 $(BUILD_DIR)/5_2_route.slow.spef: $(BUILD_DIR)/5_2_route.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
 	STAGE=5_2_route $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_extract.log
 
-# Timing ECO on the extracted layout, twice: the second round repairs what the first one's new
-# wires changed
+# Timing ECO on the extracted layout, three times: each round repairs what the one before's new
+# wires changed, and a round with nothing to mend leaves the layout as it is
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
 	ECO_FROM=5_2_route ECO_TO=5_3_eco $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
@@ -63,7 +63,20 @@ $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.slow.spef $(call stamped,flow/eco
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
 # Final database, DEF, netlist, parasitics and constraints
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_4_eco.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_4_eco.slow.spef: $(BUILD_DIR)/5_4_eco.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
+	STAGE=5_4_eco $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
+
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
+
+$(BUILD_DIR)/5_5_eco.slow.spef: $(BUILD_DIR)/5_5_eco.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
+	STAGE=5_5_eco $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_5_extract.log
+
+# Delay cells before the SRAM inputs that still miss hold
+$(BUILD_DIR)/5_6_hold.odb: $(BUILD_DIR)/5_5_eco.slow.spef $(call stamped,flow/hold_eco.tcl) $(BACKEND) | $(LOGS)
+	ECO_FROM=5_5_eco ECO_TO=5_6_hold $(LAYOUT) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_6_hold.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_6_hold.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # GDS with the layouts of the cells and SRAMs, from the views that the final stage lists
