@@ -64,7 +64,7 @@ $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan_swap.odb $(call stamped,flow/pdn
 	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
 # Placement with scan stitching and repair
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(call stamped,flow/place.tcl flow/capture.tcl flow/port_buffers.tcl flow/port_registers.tcl flow/reset_stages.tcl flow/regions.tcl flow/tie_constants.tcl flow/scan_stitch.tcl flow/report.tcl) $(SETTINGS) $(CONSTRAINTS) | $(LOGS)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(call stamped,flow/place.tcl flow/capture.tcl flow/port_buffers.tcl flow/port_registers.tcl flow/control_region.tcl flow/reset_stages.tcl flow/regions.tcl flow/tie_constants.tcl flow/scan_stitch.tcl flow/report.tcl) $(SETTINGS) $(CONSTRAINTS) | $(LOGS)
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	STAGE=3_place $(LAYOUT) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_report.log
 

@@ -14,7 +14,9 @@ source flow/capture.tcl
 source flow/port_buffers.tcl
 source flow/reset_stages.tcl
 source flow/port_registers.tcl
+source flow/control_region.tcl
 global_placement -timing_driven -density $place_density
+release_control_region
 
 # Let legalization and repair move the held cells again
 foreach inst [concat $capture_flops $port_buffers $reset_flops $port_registers] {
