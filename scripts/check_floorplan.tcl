@@ -488,6 +488,206 @@ while {[llength $queue]} {
 verdict "scan enable" [expr {[llength $overloaded] == 0 && $sce >= $scan_flops && $inverted == 0}] \
   [expr {[llength $overloaded] ? "[llength $overloaded] nets over fanout 8, first: [lindex $overloaded 0]" : "$sce scan enables behind a buffer tree, $inverted inverted"}]
 
+# Known misses of the port register and reset stage checks, listed in scripts/floorplan_misses.tsv:
+# a port by name, or a reset stage's loads by stage, unit and region. A listed miss is reported as
+# such, and one that the layout no longer shows fails the check, so that the list stays true.
+set misses {}
+set miss_file scripts/floorplan_misses.tsv
+if {![file exists $miss_file]} {
+  error "Floorplan check: no list of misses $miss_file"
+}
+set stream [open $miss_file]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string match "check\t*" $line]} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 5 || [lindex $fields 0] ni {port reset}} {
+    error "Floorplan check: line of $miss_file not a port or reset miss in five fields: $line"
+  }
+  lappend misses [lrange $fields 0 3]
+}
+close $stream
+set missed [dict create]
+
+# Port registers: the register that launches each output or captures each input lies within
+# 100 um of its pin. A port whose nearest logic reaches more than eight registers, such as a ready
+# input, is judged by its nearest register.
+set port_reach 100.0
+set skipped_ports {clk axil_clk tap_tck rst_n axil_rst_n tap_trst_n scan_en scan_mode}
+proc is_register {inst} {
+  regexp {^sg13g2_s?df} [[$inst getMaster] getName]
+}
+proc register_cone {net depth forward} {
+  set found {}
+  if {$net eq "NULL" || [llength [$net getITerms]] > 17} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$forward && [$iterm isInputSignal]} {
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        }
+      } elseif {$depth > 0} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend found {*}[register_cone [$out getNet] [expr {$depth - 1}] 1]
+          }
+        }
+      }
+    } elseif {!$forward && [$iterm isOutputSignal]} {
+      if {[is_register $inst]} {
+        lappend found $inst
+      } elseif {$depth > 0} {
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "SIGNAL"} {
+            lappend found {*}[register_cone [$in getNet] [expr {$depth - 1}] 0]
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+# Step over the port's buffers to the net inside
+proc inner_net {net} {
+  for {set step 0} {$step < 4} {incr step} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_buf_\d+$} $master]} {
+        set other [[$iterm getInst] findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
+        if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [llength [$net getITerms]] == 1} {
+          set next [$other getNet]
+        }
+      }
+    }
+    if {$next eq {}} {
+      break
+    }
+    set net $next
+  }
+  return $net
+}
+set far_ports {}
+set port_count 0
+set port_distances {}
+foreach bterm [$block getBTerms] {
+  set name [string map {\\ {}} [$bterm getName]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $skipped_ports $name] >= 0 || [string match scan_* $name]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set inner [inner_net $net]
+  set registers {}
+  for {set depth 0} {$depth <= 2 && [llength $registers] == 0} {incr depth} {
+    set registers [register_cone $inner $depth $forward]
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set distances {}
+  foreach register $registers {
+    set rbox [$register getBBox]
+    set x [microns [expr {([$rbox xMin] + [$rbox xMax]) / 2}]]
+    set y [microns [expr {([$rbox yMin] + [$rbox yMax]) / 2}]]
+    lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+  set judged [expr {[llength $registers] > 8 ? [tcl::mathfunc::min {*}$distances] : [tcl::mathfunc::max {*}$distances]}]
+  lappend port_distances $judged
+  incr port_count
+  if {$judged > $port_reach} {
+    if {[lsearch -exact $misses [list port $name - -]] >= 0} {
+      dict set missed [list port $name - -] 1
+      puts [format "  port register listed as a miss: %s %.0f um" $name $judged]
+    } else {
+      lappend far_ports [format "%s %.0f um" $name $judged]
+    }
+  }
+}
+foreach line [lrange $far_ports 0 9] {
+  puts "  far port register: $line"
+}
+set port_distances [lsort -real $port_distances]
+foreach miss $misses {
+  if {[lindex $miss 0] eq "port" && ![dict exists $missed $miss]} {
+    lappend far_ports "listed miss no longer seen: [lindex $miss 1]"
+  }
+}
+verdict "port registers" [expr {$port_count > 600 && [llength $far_ports] == 0}] \
+  [format "%d ports, register to pin median %.0f um, worst %.0f um (at most %.0f, %d listed misses)%s" $port_count \
+    [lindex $port_distances [expr {[llength $port_distances] / 2}]] [lindex $port_distances end] $port_reach \
+    [llength [lsearch -all -index 0 $misses port]] \
+    [expr {[llength $far_ports] ? ", [llength $far_ports] far, first: [lindex $far_ports 0]" : ""}]]
+
+# Reset stages: every load of a region's reset stage lies in that region or the next one along the
+# strip, so that no recovery or removal path runs further than into the neighbouring region
+source flow/regions.tcl
+set stage_faults {}
+set stage_notes {}
+set missed [dict create]
+foreach {stage region} {u_reset_west west u_reset_table table u_reset_east east u_ctrl.u_reset_control control} {
+  set mux [$block findInst $stage.u_scan_bypass]
+  if {$mux eq "NULL"} {
+    lappend stage_faults "$stage has no output multiplexer"
+    continue
+  }
+  set home [lsearch -exact $region_names $region]
+  set loads 0
+  set low 1e9
+  set high -1e9
+  foreach item [reached [[$mux findITerm X] getNet]] {
+    if {[lindex $item 0] eq "port"} {
+      continue
+    }
+    set inst [[lindex $item 0] getInst]
+    set lbox [$inst getBBox]
+    set x [microns [expr {([$lbox xMin] + [$lbox xMax]) / 2}]]
+    set low [expr {min($low, $x)}]
+    set high [expr {max($high, $x)}]
+    incr loads
+    set place [region_of $x]
+    if {abs([lsearch -exact $region_names $place] - $home) <= 1} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set unit [lindex [split $name .] 0]
+    if {[lsearch -exact $misses [list reset $stage $unit $place]] >= 0} {
+      dict incr missed [list reset $stage $unit $place]
+    } else {
+      lappend stage_faults [format "%s releases %s at x %.0f um in the %s region" $stage $name $x $place]
+    }
+  }
+  if {$loads == 0} {
+    lappend stage_faults "$stage drives no load"
+  }
+  lappend stage_notes [format "%s %d loads x %.0f to %.0f" [lindex [split $stage .] end] $loads $low $high]
+}
+foreach miss $misses {
+  if {[lindex $miss 0] eq "reset" && ![dict exists $missed $miss]} {
+    lappend stage_faults "listed miss no longer seen: [join [lrange $miss 1 end] { }]"
+  }
+}
+foreach line [lrange $stage_faults 0 9] {
+  puts "  reset load: $line"
+}
+dict for {miss count} $missed {
+  if {[lindex $miss 0] eq "reset"} {
+    puts "  reset load listed as a miss: [join [lrange $miss 1 end] { }], $count loads"
+  }
+}
+verdict "reset stages" [expr {[llength $stage_faults] == 0}] \
+  [expr {[llength $stage_faults] ? "[llength $stage_faults] loads out of reach, first: [lindex $stage_faults 0]" : "[join $stage_notes {; }]; [llength [lsearch -all -index 0 $misses reset]] listed misses"}]
+
 if {$failures} {
   puts "Floorplan check: $failures failed"
   exit 1

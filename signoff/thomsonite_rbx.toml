@@ -103,8 +103,16 @@ committed = "views/thomsonite_rbx_*.lib"
 built = "build/thomsonite_rbx/views/thomsonite_rbx_*.lib"
 
 [[rebuilt]]
-committed = "views/thomsonite_rbx_*.sdc"
-built = "build/thomsonite_rbx/views/thomsonite_rbx_*.sdc"
+committed = "views/thomsonite_rbx_func_*.sdc"
+built = "build/thomsonite_rbx/views/thomsonite_rbx_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/thomsonite_rbx_shift_*.sdc"
+built = "build/thomsonite_rbx/views/thomsonite_rbx_shift_*.sdc"
+
+[[rebuilt]]
+committed = "views/thomsonite_rbx_mbist_*.sdc"
+built = "build/thomsonite_rbx/views/thomsonite_rbx_mbist_*.sdc"
 
 # Planted faults that each of the project's own checks must catch. -o keeps make from
 # placing the copy again, since the floorplan check reads the placed layout as built.
@@ -115,6 +123,20 @@ name = "floorplan_pin_order"
 build = "python3 tests/faults/swap_pins.py"
 command = "make -o build/thomsonite_rbx/3_place.odb check-floorplan"
 says = "ring_a_rx_tdata[1] is out of order"
+needs = ["build/thomsonite_rbx/3_place.def"]
+
+[[fault]]
+name = "floorplan_port_register_far"
+build = "python3 tests/faults/move_cell.py port_register"
+command = "make -o build/thomsonite_rbx/3_place.odb check-floorplan"
+says = "far port register: ring_a_tx_tdata[0]"
+needs = ["build/thomsonite_rbx/3_place.def"]
+
+[[fault]]
+name = "floorplan_reset_load_out_of_reach"
+build = "python3 tests/faults/move_cell.py reset_load"
+command = "make -o build/thomsonite_rbx/3_place.odb check-floorplan"
+says = "u_reset_east releases u_egress_ring_b.reset_seen"
 needs = ["build/thomsonite_rbx/3_place.def"]
 
 [[fault]]
