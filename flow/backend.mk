@@ -33,7 +33,7 @@ BACKEND := $(call stamped,flow/backend.tcl) $(SETTINGS) $(CONSTRAINTS)
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_6_hold.odb
+eco: $(BUILD_DIR)/5_7_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case).sdc $(VIEWS)/check/$(case).compared.txt)
@@ -76,7 +76,14 @@ $(BUILD_DIR)/5_5_eco.slow.spef: $(BUILD_DIR)/5_5_eco.odb $(call stamped,flow/ext
 $(BUILD_DIR)/5_6_hold.odb: $(BUILD_DIR)/5_5_eco.slow.spef $(call stamped,flow/hold_eco.tcl) $(BACKEND) | $(LOGS)
 	ECO_FROM=5_5_eco ECO_TO=5_6_hold $(LAYOUT) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_6_hold.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_6_hold.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)
+# A last timing round after the delay cells, for the setup that their routes moved
+$(BUILD_DIR)/5_6_hold.slow.spef: $(BUILD_DIR)/5_6_hold.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
+	STAGE=5_6_hold $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_6_extract.log
+
+$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_hold.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+	ECO_FROM=5_6_hold ECO_TO=5_7_eco ECO_SCAN_HELD=1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_7_eco.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_7_eco.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # GDS with the layouts of the cells and SRAMs, from the views that the final stage lists

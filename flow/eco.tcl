@@ -5,15 +5,53 @@ source flow/backend.tcl
 set from_stage $::env(ECO_FROM)
 set to_stage $::env(ECO_TO)
 read_stage_corners $from_stage
-read_tree_constraints
+
+# The last round times the functional mode as sign-off does, scan held off, with the port budgets
+# counted from the register nearest the mean clock arrival on the extracted wires. Read before the
+# parasitics, the budgets count from another register, and a port path 21 ps short at sign-off
+# read 86 ps over.
+if {[info exists ::env(ECO_SCAN_HELD)]} {
+  set ::clock_tree_built 1
+  set ::scan_free 0
+  read_corner_spefs $from_stage
+  read_sdc constraints/func.sdc
+  source $::platform_dir/setRC.tcl
+  set_cut_resistances
+  set_extraction_rules_file $::rc_rules
+  set_dont_use $::dont_use_cells
+} else {
+  read_tree_constraints
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_corner_spefs $from_stage
+if {![info exists ::env(ECO_SCAN_HELD)]} {
+  read_corner_spefs $from_stage
+}
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
 # Keep the SRAMs' wider hold margin
 set_sram_hold_margin
+
+# In the last round, repair the paths from the input ports 150 ps past their setup. Their budgets
+# count from the register nearest the mean clock arrival, which another extraction picks among
+# hundreds within half a picosecond of the mean: sign-off's pick timed a ring input path 0.13 ns
+# shorter than this session's.
+if {[info exists ::env(ECO_SCAN_HELD)]} {
+  set port_ends {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -slack_max 0.3 -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pins] > 0} {
+      lappend port_ends {*}$clock_pins
+    }
+  }
+  if {[llength $port_ends] > 0} {
+    set_clock_uncertainty -setup 0.35 $port_ends
+  }
+  puts "ECO: [llength $port_ends] registers that input ports reach within 0.3 ns of setup get 150 ps more"
+}
 
 # Leave a layout that meets everything as it is
 set misses [count_misses]

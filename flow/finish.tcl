@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/backend.tcl
-read_stage_corners 5_6_hold
+read_stage_corners 5_7_eco
 set block [ord::get_db_block]
 
 # Check the cells, antennas and wires once more
