@@ -8,8 +8,8 @@ recomputed its budgets, and reported only faults they could show. Rows R1 to
 R16 are the result. Rows R17 to R21 come from a second review, after the unit
 interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
 table protocol models found before the table's RTL was written. Rows R26 to
-R33 come from a review of the block as first signed off at two table ways. Every fix is
-in the specification. The last column names the testbench run or the check
+R33 come from a review of the block as first signed off at two table ways, and rows R34 to R40
+from a review of release 1.0. Every fix is in the specification. The last column names the testbench run or the check
 that covers the case. Run names are the top-level testbench's (workload,
 latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
 axil_reset, mbist, tap_regs). The table's unit testbench has the tests basic,
@@ -305,3 +305,91 @@ described in Duplicate-discard protocol models, that must fail without it.
      - The notes state it, with the block's density per layer measured on
        its GDS
      - ``make density``
+   * - R34
+     - On the final layout of release 1.0 the transmit registers of ring A,
+       ring B and LAN A lie 1.5 to 1.8 mm from their pins (medians), the
+       egress units of those ports sit in the table column, 571 of the ring
+       table's flops sit in the control column, and the east reset stage
+       releases flops from x 218 to 4,996 um, so R30 does not hold in the
+       layout
+     - High
+     - Every port register is held beside its pin through global placement,
+       and the control units in the control column with every other cell
+       kept out. Holding the ingress, egress and buffer units in their
+       bands or quarters was tried in 14 placements: each one's crossings
+       of the table column overflowed its channels or failed the first
+       ECO's routing. The egress units of ring A, ring B and LAN B stay
+       near the table column, and their reset loads two regions from their
+       stages are listed misses of the floorplan check (open)
+     - ``make check-floorplan`` (port registers, reset stages), faults
+       ``floorplan_port_register_far`` and
+       ``floorplan_reset_load_out_of_reach``, record "Units held in
+       regions: placement trials"
+   * - R35
+     - The drop and current density were judged at the whole workload run's
+       average power, 222.7 mW, while only its 2,400-cycle window runs at
+       line rate; rows on a cell's supply pin were not judged, one at
+       0.735 mA/um; Metal5 was sized from the plan's 270 mW
+     - High
+     - Sign-off's power check takes the line-rate window (264.8 mW on the
+       layout of release 1.0, 19% over the average). Metal5 is sized from
+       it at 1.25 times, the rails' stacks under the taps have five cuts a
+       level, as at every other strap, and each cell-pin row is judged by
+       the rail current across and beside its cell, a row off every rail
+       failing as open
+     - sign-off ``power`` and ``ir``, ``make check-em`` with its cases
+       ``pin_over`` and ``pin_open``, ``make tap-currents``
+   * - R36
+     - The kit's extra DRC rule sets never ran on the GDS handed over: a
+       release run of over 10,000 cells runs the main deck only, and the
+       run of the extra sets on the layout of release 1.0 was stopped
+     - High
+     - A whole sign-off run with ``--record``, which runs every rule set,
+       on the layout of release 1.1
+     - sign-off ``drc`` in the whole run, record "Release 1.1 sign-off"
+   * - R37
+     - The testbench runs ``resets`` and ``axil_reset`` fail in the
+       four-state simulator on the RTL and the netlist: the unknown-output
+       check is armed before any reset has acted, and the AXI write task
+       clears its open flag at the edge that asserts the AXI reset before
+       the checker reads it
+     - Medium
+     - The check is armed once the first core reset has been released; the
+       open flags are cleared after the edge. Planted netlist faults (an
+       output left unreset, a write response with no write open) fail it
+       as before
+     - resets, axil_reset, ``make gate-runs`` and ``GATE_FAULT``
+   * - R38
+     - Synthesis warns that 32 reads can pass the end of arrays of 10 (LAN
+       ingress slots), 9 (table compare set) and 3 entries (table port
+       keys, buffer readers); simulation then reads an unknown, the netlist
+       any value, and nothing showed the indices stay in range
+     - Medium
+     - An assertion on each of the 12 index signals behind the 55 reads,
+       armed after reset. None fired, so the logic is unchanged and
+       synthesis gives the released netlist byte for byte
+     - every top-level, sign-off bench and unit run of the ingress, table
+       and buffer, and the planted cases under tests/cases/array_bounds
+       (record "Array reads past the end")
+   * - R39
+     - Each standalone SDC counts its port budgets from the slow corner's
+       reference register; read alone at typical and fast, port slacks
+       differ from the block's own by up to 118.7 and 60.0 ps (layout of
+       release 1.0)
+     - Medium
+     - One SDC per mode and corner, each written with only its corner
+       loaded; ``make views`` reads each back alone and fails unless every
+       port's setup and hold slack matches the block's own within 1 ps.
+       Sign-off picks its reference register otherwise, so single port
+       slacks can still differ from sign-off's by up to 165 ps (open)
+     - ``make views``, sign-off ``rebuilt``
+   * - R40
+     - The final layout of release 1.0 lost 0.80 ns of setup between the
+       clock tree stage (+0.211 ns) and routing (-0.586 ns), and its first
+       ECO changed 3,086 cells, while only extraction used the LEF's via
+       resistances
+     - Low
+     - Placement, the tree and routing estimate from the extraction rules
+       with the LEF's via resistances. The difference is recorded in the
+       release 1.1 record (aim under 0.25 ns)
+     - stage reports of the flow, record "Release 1.1 sign-off"

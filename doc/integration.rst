@@ -505,9 +505,9 @@ Hand-off views
 
 ``make views`` builds every view from the final layout in
 ``build/thomsonite_rbx/views``, and the GDS beside it. The LEF, the three
-timing models and the three constraint files are committed under ``views/``,
+timing models and the nine constraint files are committed under ``views/``,
 and sign-off's rebuilt check compares each with the one just built. The
-committed files come from the final layout of commit d557ba4.
+committed files come from the final layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +524,8 @@ committed files come from the final layout of commit d557ba4.
    * - Netlist
      - Scan-inserted, with the 16 chains stitched
    * - SDC
-     - ``views/thomsonite_rbx_func.sdc``, ``views/thomsonite_rbx_shift.sdc``
-       and ``views/thomsonite_rbx_mbist.sdc``, one for each mode
+     - ``views/thomsonite_rbx_MODE_CORNER.sdc``, one for each of the func,
+       shift and mbist modes at each of the slow, typical and fast corners
    * - Liberty
      - ``views/thomsonite_rbx_slow.lib``, ``views/thomsonite_rbx_typical.lib``
        and ``views/thomsonite_rbx_fast.lib``, the func mode at each corner
@@ -538,19 +538,21 @@ The timing models cover the func mode at the slow (1.08 V, 125 C), typical
 parasitics loaded. The driving cells of the constraints are left out of them,
 so the chip's own drivers apply. No model covers the shift and mbist modes, so
 the chip times the scan ports in shift against the budgets under Pins, which
-``views/thomsonite_rbx_shift.sdc`` also gives.
+``views/thomsonite_rbx_shift_*.sdc`` also give.
 
-Each constraint file holds the whole mode, with no other file sourced, and
-gives the port budgets as numbers. A budget counts from the clock pin of the
-register nearest the mean clock arrival at the slow corner
-(``-reference_pin``). ``make views`` reads each file back alone at that corner
-and fails unless it gives the slack of the project's own constraints of that
-mode. At the typical and fast corners the block's own constraints count from
-the register nearest that corner's mean, so slacks on port paths read with
-these files can differ from the block's there. On the earlier layout of
-commit 853ba1c they differed by up to 33 ps at typical and 69 ps at fast, the
-worst setup slack by at most 21 ps and the worst hold slack by 1 ps. These
-differences were not measured again on the layout of commit d557ba4.
+Each constraint file holds one mode at one corner, with no other file sourced,
+and gives the port budgets as numbers. A budget counts from the clock pin of
+the register nearest that corner's mean clock arrival (``-reference_pin``), a
+different register at each corner, so read the file of the corner that you
+time. ``make views`` writes each file with only its corner loaded, reads it
+back alone, and fails unless every port's setup and hold slack, and the
+block's worst, is within 1 ps of the project's own constraints of that mode.
+On the layout of commit d557ba4 all nine agreed to within 0.1 ps, where the
+single file written at slow differed by up to 118.7 ps at typical and 60.0
+ps at fast. Sign-off picks its reference register in its own way, and on that
+layout its pick moved single port slacks by up to 165 ps at slow (28 ps at
+typical, 25 ps at fast), so a port slack read with these files can differ
+from sign-off's report by that much.
 
 Test access
 ===========

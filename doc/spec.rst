@@ -975,6 +975,18 @@ so that the halos of the two blocks do not overlap and each ingress writes
 its own buffer over a short path. The bands are about 237 um tall, and the
 part outside the halos and the core inset holds 55 rows.
 
+Placement holds the control units (``u_regs``, ``u_tap``, ``u_mbist``,
+``u_ctrl``) in the control column, 200 um from the west edge of the die, and
+keeps every other cell out of it. The reset stages' regions split the strip
+at 200 um, halfway between the west buffers and the table column, and halfway
+between the table column and the east buffers (2,180 and 3,585 um in release
+1.1). The other units are placed by timing: holding each port's ingress,
+egress and buffer in its band or quarter overflowed the table column's
+channels in every one of 14 trials (the record of the units held in regions),
+since with three ways the column's channels are about 80 um clear and the
+crossings between the halves concentrate in them. The egress units of ring
+A, ring B and LAN B therefore stay near the table column in release 1.1.
+
 Macro placement
 ---------------
 
@@ -1060,6 +1072,16 @@ buffers that they read. Left free, their port buffers gathered by the centre
 tap and drove 2 mm wires from a few rows, and the current of those rows crowded
 the Metal1 rails. Held at the pins, the long wires are repeated inside the
 core, and the pins see the same buffer on every port.
+
+Every port's register, the flop that launches an output or captures an
+input (through at most two gates, and at most eight registers for one pin),
+is placed in the eight rows inside the port buffers' rows, on the free site
+nearest its pin, and held there through global placement like the buffers.
+Left free in release 1.0, the transmit registers of ring A, ring B and LAN A
+sat 1.5 to 1.8 mm from their pins (medians), so the MAC's transmit budget
+went on the block's own wire. The floorplan check holds every port's register
+within 100 um of its pin; a port whose logic reaches more than eight
+registers, such as a transmit ready, is judged by its nearest one.
 
 Routing layers
 --------------
@@ -1154,17 +1176,20 @@ Metal5 and the Metal1 rails, over up to W/10 = 563.95 um either side of a
 tap. Two conditions size the Metal5 straps, and the current density of the
 rails sets them.
 
-Static drop gives the first. The estimate takes a peak power of 270 mW at
-1.20 V, spread evenly along the strip.
+Static drop gives the first. The peak is the power of the workload's
+line-rate window, which sign-off's power check takes from the run's
+``window_start_ns`` and ``window_end_ns``: 264.8 mW at 1.20 V on the layout of
+release 1.0, 19% over the 222.7 mW average of the whole run. Sized at 1.25
+times it and spread evenly along the strip:
 
-* Each rail carries 270 mW / 1.20 V = 225 mA, so each tap feeds 45 mA, 22.5 mA
-  each way.
+* Each rail carries 1.25 x 264.8 mW / 1.20 V = 275.8 mA, so each tap feeds
+  55.2 mA, 27.6 mA each way.
 * A current fed evenly along a run of length L drops I R L / (2 S), with the
   sheet resistance R of Metal5 (0.103 ohm per square in the LEF) and the total
   strap width S of one rail across the strip.
-* Of the 19.2 mV limit, 1.0% of the supply (12 mV) is given to Metal5 and the
-  rest to vias, rails and TopMetal1. Then S = 22.5 mA x 0.103 ohm x 563.95 um
-  / (2 x 12 mV) = 54.5 um per rail.
+* Of the 24 mV limit at 1.25 times, 1.25% of the supply (15 mV) is given to
+  Metal5 and the rest to vias, rails and TopMetal1. Then S = 27.6 mA x 0.103
+  ohm x 574.56 um / (2 x 15 mV) = 54.4 um per rail.
 
 The rails give the second. They run beside the straps, so the current along
 the strip divides between them in proportion to width over sheet resistance.
@@ -1184,11 +1209,19 @@ the current along the strip.
 
 Each strap is centred on a rail of its own net, VSS on even row edges and VDD
 on odd ones, so that the stacks from the rails to TopMetal1 pass no strap of
-the other net. The drop analysis of each layout checks the estimate, and the
-project's current-density check judges every grid wire and via (see the run
-records). A tap carries 56 mA at 1.25 times peak, which needs 5.4 um of
-TopMetal1 at the 70% limit and at least 58 TopVia1 cuts, both well inside a
-10 um tap.
+the other net. Every rail is tied up to TopMetal1 by stacks of five cuts a
+level, under the taps as under the other straps. The drop analysis joins
+each cell's supply-pin shapes through the cell, so a row of cells conducts
+about twelve times as well as its bare rail; with stacks as wide as a tap the
+rails beside each tap took the strip's current, 0.657 mA/um at 1.25 times the
+window's power, where five cuts leave 0.429 mA/um (the record of the drop and
+current density at 1.25 times peak). The drop analysis of each layout checks
+the estimate, and the project's current-density check judges every grid wire
+and via, and every row on a cell's supply pin by the rail current across and
+beside its cell (a row off every rail fails as open). A tap carries up to
+57.8 mA at 1.25 times the window's power (64.2 mA at the 20 um centre tap),
+which needs 5.5 um of TopMetal1 at the 70% limit and 59 TopVia1 cuts, both
+inside a 10 um tap.
 
 Clocks and modes
 ================
@@ -1307,9 +1340,10 @@ crowd the lower layers, so that the routed tree keeps the delays it was
 balanced on. The tree's edges aim at 110 ps at the slow corner, since routing slows the inner
 edges of the SRAM leaves and gate subtrees by up to 50 ps, and the ECO upsizes the driver of
 any clock net whose edges come within 10% of the 150 ps limit. The ECO times the routed layout
-on parasitics extracted with the technology's via resistances, as sign-off extracts them. The
-estimates before routing give each via a tenth of that, which hides up to a third of the
-resistance of a clock net with many vias.
+on parasitics extracted with the technology's via resistances, as sign-off extracts them.
+Placement, the tree and routing repair estimate wires from the same extraction rules and via
+resistances; with the platform's fitted layer figures, which give each via a tenth of its
+resistance, release 1.0 lost 0.80 ns of setup between the tree stage and routing.
 
 ``axil_clk`` reaches only the AXI4-Lite side of the registers in the control
 column. Every one of its edges is a ``clk`` edge, so a tree of its own, about
@@ -1439,7 +1473,13 @@ The ring and LAN units of each half take their buffer region's stage,
 although their ingress and egress logic lies in the north and south bands.
 The read crossbar's channels run from the buffers of both halves to the
 egress ports, so the crossbar takes the table column's stage, which is one
-region from every channel. Each stage's flops must be placed in its region.
+region from every channel. Each stage's flops are placed in its region, and the
+floorplan check holds every load of a stage to its region or the next one
+along the strip. In release 1.1 the west stage still releases flops of
+``u_egress_ring_a`` in the east region, and the east stage flops of the B
+ports' egress and ingress in the west region; the check lists these as
+misses by stage, unit and region, and fails on any other, or on a listed miss
+that no load shows any more.
 
 The control column comes last because the sequencer starts the table clear
 in its first cycle and the registers pass on MBIST requests, so every unit
@@ -1675,3 +1715,9 @@ cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
      - The table unit test ``order`` failed at two, three and four ways: a
        commit loaded a cycle ahead was written before a cross-insert that
        was ready first, against the table protocol's write order
+   * - e14e026
+     - Range assertions on the slot and reader indices of the ingress slices,
+       tables and buffers
+     - Synthesis warned of 32 reads that can pass the end of arrays of 3, 9
+       and 10 entries (design review R38). The assertions add no logic, and
+       synthesis gives the released netlist byte for byte

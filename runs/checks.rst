@@ -67,14 +67,24 @@ break an input on purpose, so that you can see a check fail.
        reset out of the first sequence
    * - ``check-em``
      - ``IR_DIR=tests/cases/em/over EM_DEF=tests/cases/em/grid.def``, and
-       ``stray``, ``torn`` or ``columns`` in place of ``over``
+       ``stray``, ``torn`` or ``columns`` in place of ``over``;
+       ``IR_DIR=tests/cases/em/pin_over`` has a cell pin over a rail that
+       carries too much, and ``IR_DIR=tests/cases/em/pin_open
+       EM_DEF=tests/cases/em/pin_open/grid.def`` a pin beyond the rail's end
    * - ``check-clock-slew``
      - ``SDC_DIR=tests/cases/clock_slew SPEF_DIR=tests/cases/clock_slew/heavy
        LAYOUT_DEF=tests/cases/clock_slew/clock_tree.def CLOCK_SLEW_MODES=func
        CLOCK_SLEW_CORNERS=slow_1p08V_125C``
+   * - ``check-floorplan``
+     - the planted faults ``floorplan_port_register_far`` (a transmit
+       register moved 1.7 mm from its pin) and
+       ``floorplan_reset_load_out_of_reach`` (a flop of the east stage moved
+       into the control column), with ``tests/faults/move_cell.py``
    * - ``gate-runs``
      - ``GATE_FAULT=compare`` ties the data input of the fail flop of ring
-       A's buffer SRAM 2 to 0 in a copy of the netlist;
+       A's buffer SRAM 2 to 0 in a copy of the netlist; ``GATE_FAULT`` also
+       takes ``unreset_tvalid``, ``unreset_ports``, ``unreset_bvalid`` and
+       ``stray_response`` from tests/cases/gate_runs_faults.tsv;
        ``GATE_REOPEN_CYCLES=284`` and ``GATE_IDCODE=10A5D0C4`` expect a
        wrong reopening and a wrong IDCODE; each with
        ``GATE_RUNS="mbist tap_regs"``
