@@ -1,6 +1,120 @@
-============================
-Thomsonite-RBX release 1.0
-============================
+==============================
+Thomsonite-RBX releases
+==============================
+
+Release 1.1
+===========
+
+Release 1.1 re-lays out the frozen netlist of release 1.0 and judges it against the locked
+limits, which now take the power over the workload's line-rate window. It is not signed off:
+one ring B receive path misses setup by about 21 ps at sign-off and stands in the pending list,
+so the release run (``--release``), which allows nothing open, was not made. Release 1.0 (commit
+9757c31) stays the signed-off release. The runs that judged release 1.1 are in the record of
+the release 1.1 sign-off (``runs/signoff_release_1_1.rst``).
+
+What changed and why
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Change
+     - Why
+     - Design review
+   * - Every port register held beside its pin; the control units held in the control column
+     - The transmit registers of three ports lay 1.5 to 1.8 mm from their pins, the MBIST
+       controller sat in the table column and a quarter of the ring table's flops in the control
+       column
+     - R34
+   * - Estimates from the extraction rules and the LEF's via resistances
+     - Release 1.0 lost 0.80 ns of setup between the tree stage and routing
+     - R40
+   * - Four timing rounds on the extracted layout and a hold stage at the SRAM pins
+     - One SRAM input kept its hold miss through every round, and port paths read differently
+       with scan held off
+     - R34, R40
+   * - Grid judged at the line-rate window's power; five-cut stacks under the taps; cell-pin rows
+       judged
+     - The peak was the run's average; the rails beside the taps were the grid's tightest spot
+     - R35
+   * - Every DRC rule set of the kit run on the handed-off GDS
+     - The release run leaves the extra sets out
+     - R36
+   * - Standalone SDC per mode and corner
+     - One file per mode, counted at slow, read differently at typical and fast
+     - R39
+   * - Bench fixes for ``resets`` and ``axil_reset`` in four states; range assertions on every
+       warned array index
+     - Two bench runs failed in four states; 32 reads could pass an array's end unseen
+     - R37, R38
+
+Figures before and after
+------------------------
+
+Release 1.0's figures are those of its release run on the layout of commit d557ba4; release 1.1's
+come from the runs in the record of the release 1.1 sign-off on the layout built by the flow of
+commit edf717c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Sign-off verdict
+     - ``SIGNOFF PASS``, release run
+     - setup open (pending), no release run
+   * - Setup at slow, every mode
+     - +0.122 ns
+     - -0.021 ns (ring B receive path)
+   * - Hold, every mode
+     - +0.072 ns
+     - +0.067 ns
+   * - Transmit register to pin, ring A, ring B, LAN A (median)
+     - 1,842, 1,506, 1,665 um
+     - 28, 28, 28 um
+   * - Reset loads two regions from their stage
+     - east stage from x 218 um; 571 ring table flops in the control column
+     - 188 flops in seven listed groups; none in the control column
+   * - Power at typical
+     - 222.7 mW, whole run
+     - 267.4 mW, line-rate window
+   * - Worst Metal1 rail at 1.25 times the window's power
+     - 65.7% of the LEF limit
+     - 42.9% on the grid's trial layout; not run on this layout
+   * - Loss from the tree stage to the extracted routed layout
+     - 1.41 ns
+     - 0.31 ns
+   * - Cells changed by the first ECO round
+     - 3,086
+     - 2,455
+   * - Utilization of the area left by the macros
+     - 62.6%
+     - 62.5%
+   * - Standalone SDC against the block's port slacks
+     - up to 118.7 ps apart (typical)
+     - within 0.1 ps (nine files)
+   * - Four-state bench runs passing, RTL and netlist
+     - 10 of 12
+     - 12 of 12
+
+Open in release 1.1
+-------------------
+
+- The setup miss of the ring B receive path, about 21 ps at slow in the func and mbist modes
+  (``signoff/pending``), so no release run.
+- The egress units of ring A, ring B and LAN B, and some event, stall and MBIST-enable flops of the
+  B ports, lie two regions from their reset stages (listed misses of the floorplan check).
+- The drop analysis, current density, gate-level runs and the project checks other than the
+  floorplan check were not run on this layout, nor a whole run with ``--record``.
+- The tree-to-routed loss of 0.31 ns is over the 0.25 ns aimed at.
+- Single port slacks read with the standalone SDCs can differ from sign-off's by up to 165 ps,
+  since sign-off picks its reference register otherwise.
+
+Release 1.0
+===========
 
 Release 1.0 hands over ``thomsonite_rbx``, the HSR-PRP coupling RedBox, as one
 flat hard block in IHP SG13G2. It has about 121,000 cells and 22 SRAMs, with

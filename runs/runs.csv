@@ -59,3 +59,12 @@ buf350_route,route,-0.586,,0.051,,,
 buf350_final,final,0.076,0.000,0.071,0,0,5593327
 record_d557ba4,signoff,0.122,0.000,0.072,0,0,
 release_1_0,signoff,0.122,0.000,0.072,0,0,
+region_trial_1,place (stopped at global route),-0.896,,,1453 nets into a 664-track channel,,
+region_trial_2,route (stopped at global route),-0.063,-0.127,-0.641,3288 nets across 2864 tracks,,
+region_trial_5,global route (stopped),,,,3669 nets across 2859 tracks,,
+region_trial_7,global route (stopped),-0.295,,,1814 nets into a 716-track channel,,
+region_trial_8,global route (stopped),-1.176,,,1678 nets into a 674-track channel,,
+region_trial_10,route (stopped at route repair),-1.662,,,7862 tracks over 115%,,
+region_trial_11,final,-0.020,,-0.016,0,0,
+region_trial_14,eco (stopped: 79 shorts),-0.108,,,177 gcell edges over,,
+release_1_1_final,final,-0.047,,0.068,0,0,

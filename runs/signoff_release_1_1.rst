@@ -1,0 +1,86 @@
+Release 1.1 sign-off
+====================
+
+The layout of release 1.1 is built by the flow of commit edf717c from the netlist of release 1.0
+(final DEF md5 5e26ee63e89ac992...; the hand-off views of commit f553fc8 come from it). These runs
+judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Run
+     - Commit
+     - Gave
+   * - ``make finish gds views picture THREADS=8``, from the placement on
+     - edf717c
+     - the layout, its views and picture; stage figures below
+   * - ``signoff run signoff/thomsonite_rbx.toml --record --only
+       placement,slack,power,routing,constrained,exceptions,size -j 6``
+     - edf717c
+     - @RECORD@
+   * - ``signoff run signoff/thomsonite_rbx.toml --only drc -j 4``, every rule set of the kit
+     - edf717c
+     - @DRC@
+   * - ``bash .ci/run`` from a clean clone, empty HOME
+     - @CICOMMIT@
+     - @CI@
+
+Not run on this layout: the whole sign-off run with ``--record``, the release run and ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout. The release run allows nothing open,
+and the pending list holds the setup miss below; the whole run's other checks are those that the
+landing checks and the runs above make, each named with its result.
+
+Timing along the flow
+---------------------
+
+Worst setup and hold slack at the slow corner by the flow's own timing (the stage reports), with
+release 1.0's layout of commit d557ba4 beside it. The estimates before routing now take the
+extraction rules and the LEF's via resistances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Stage
+     - Release 1.0 (setup, hold)
+     - Release 1.1 (setup, hold)
+   * - Placement, after repair
+     - +0.312, -0.641 ns
+     - -0.207, -0.653 ns
+   * - Clock tree, after repair
+     - +0.211, +0.050 ns
+     - 0.000, +0.051 ns
+   * - Routing stage, after global route and after its repair
+     - +0.111 and -0.586, -0.136 and +0.051 ns
+     - -1.056 and -0.398, -0.024 and +0.052 ns
+   * - Routed layout, extracted, before the first ECO
+     - -1.196, -0.018 ns
+     - -0.314, +0.015 ns
+   * - First ECO round
+     - 3,086 cells new, resized or moved
+     - 2,455 cells
+   * - Later rounds
+     - 446 cells
+     - 365, 78, a hold stage with nothing to mend, 43 cells
+   * - Final, flow's timing
+     - +0.076, +0.071 ns
+     - -0.047, +0.068 ns
+
+From the tree stage to the extracted routed layout release 1.1 loses 0.314 ns, against 1.407 ns
+in release 1.0, and 0.398 ns to the routing stage after its repair, against 0.797 ns: the aim of
+0.25 ns is not met. The tree stage itself ends at 0.000 ns, where release 1.0's ended 0.211 ns
+over, so part of the gain is a tree stage that now reads its wires as extraction will.
+
+The setup miss
+--------------
+
+Sign-off's slack check finds two endpoints short, in the func and mbist modes at slow: the ring B
+receive path from ``ring_b_rx_tdata[21]`` through the lookup compare to
+``u_ingress_ring_b.lookups_open[1]`` and ``[2]``. Its delay lies in two repeated wires of about a
+millimetre each, before and after the compare; the port's budget (2.3 ns) counts from the register
+nearest the mean clock arrival, which sign-off and the flow pick differently on their own
+extractions (the flow's last ECO round read the path 86 ps over with scan_en free, 13 ps short
+with 150 ps of extra margin, and its final report 47 ps short). No ECO round shortened the wires.
+The miss stands in ``signoff/pending`` for both modes. Placement must bring the lookup compare
+nearer the pins to close it.

@@ -13,119 +13,98 @@ memory BIST on every SRAM and an IEEE 1149.1 TAP. It is built in IHP SG13G2 as o
 
 ![Layout of the routed block](doc/layout.png)
 
-The picture shows the routed layout of commit d557ba4: the four 2x2 buffer blocks, ring buffers
-to the north and LAN buffers to the south, and the three table pairs in the centre column.
+The picture shows the routed layout of release 1.1: the four 2x2 buffer blocks, ring buffers to
+the north and LAN buffers to the south, and the three table pairs in the centre column.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9757c31, as sign-off judged it; the commits after it on main add only its
-records and documents. Its layout is that of commit d557ba4, which `make signoff` rebuilt bit for
-bit from a clean checkout of commit 1cde081. The release sign-off run
-(`signoff run signoff/thomsonite_rbx.toml --release`) on commit 9757c31 ended `SIGNOFF PASS`, 32 checks passed with
-nothing pending ([runs/signoff_release.rst](runs/signoff_release.rst)). What the release hands over
-and its known limits are in the [release notes](doc/release.rst), and the committed views are in
-[views/](views/).
+Release 1.1 re-lays the frozen netlist out with every port register beside its pin, the control
+units held in the control column, placement and routing estimated as extraction measures, the
+grid judged at the power of the workload's line-rate window with five-cut rail stacks under the
+taps, hand-off constraints for every mode and corner, the four-state bench fixed and range
+assertions on every array index that synthesis warned of. Its layout is built by the flow of
+commit edf717c (final DEF md5 5e26ee63). What changed, why, and the figures before and after
+are in the [release notes](doc/release.rst); the runs that judged it are in
+[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst).
+
+Release 1.0 is commit 9757c31, whose layout is that of commit d557ba4; its figures are in the
+release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Timing, power and area figures come from the run of the figure-bearing checks with `--record` on
-commit 1cde081 (`runs/signoff.csv`), which the release run on commit 9757c31 was held to; both
-ran on the layout of commit d557ba4 ([runs/signoff_release.rst](runs/signoff_release.rst)). Rows
-that name another run come from it. Bench figures come from the release run's bench check, and
-the project checks' figures (`make check-floorplan`, the clock-slew check) from their run after
-the release run, in the same checkout and on the same layout.
+Figures come from the runs on the layout of release 1.1 (flow commit edf717c, final DEF md5
+5e26ee63...), recorded in [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst): timing,
+power and area from the run with `--record` of the figure-bearing checks (`runs/signoff.csv`),
+the floorplan figures from `make check-floorplan` on the same build. Rows that name another run
+or layout come from it; release 1.0's figures are in the [release notes](doc/release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.122 ns | sign-off `slack` |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.072 ns | sign-off `slack` |
-| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` |
-| Transmit occupancy under the peak workload, lowest port | at least 99% | 100% | bench run `workload` |
-| Line rate from one port, 1528-byte and mixed frames | every frame at every egress it is due at | all, no skip or overflow | bench run `third_reader` |
-| Utilization of the area left by macros and 20 um halos | 62% | 62.6% | `make check-floorplan` |
-| Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan`, sign-off `goals` |
-| Static IR drop per rail at the workload (1.25 x peak within 2%) | 1.6% | 0.34% (4.13 mV) | sign-off `ir` |
-| Grid current density at 1.25 x the workload | 70% of the LEF limit | 54.9% of it at most (Metal1 rails) | `make check-em`, [runs/grid_at_peak.rst](runs/grid_at_peak.rst) |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | 0.141 ns at slow, 0.111 ns typical, 0.100 ns fast (worst pin, every mode) | project clock-slew check on sign-off's parasitics, [runs/signoff_release.rst](runs/signoff_release.rst) |
-| Clock tree's cost in setup | under 0.1 ns (aim) | 0.101 ns, register skew 188 ps at the tree stage | [runs/three_way_layout.rst](runs/three_way_layout.rst) |
-| Power at the typical corner, workload run | none (the plan estimated 270 mW) | 222.7 mW | sign-off `power` |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | -0.021 ns: **missed** by the ring B receive path (pending) | sign-off `slack` |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.067 ns | sign-off `slack` |
+| Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 62 um; `lan_b_tx_tready`'s nearest register 199 um (listed miss) | `make check-floorplan` |
+| Reset stage loads in their region or the next | every load | all but 7 listed unit groups (188 flops) of the egress and port logic | `make check-floorplan` |
+| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` (RTL unchanged) |
+| Utilization of the area left by macros and 20 um halos | 62% | 62.5% | `make check-floorplan` |
+| Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan` |
+| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 267.4 mW in the window (the whole run averaged 222.7 mW on release 1.0's layout) | sign-off `power` |
+| Static IR drop and grid current density at 1.25 x the window's power | 2% drop; 70% of the LEF limit | not run on this layout; 6.6 mV and 42.9% of the LEF limit (Metal1 rails) on the grid's trial layout | [runs/grid_at_peak.rst](runs/grid_at_peak.rst) |
+| DRC, every rule set of the kit | 0 | running at the time of writing (`--only drc` on commit edf717c); see the record | sign-off `drc` alone |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
-| Line and branch coverage | 90% each | 99.0% of lines, 97.0% of branches | sign-off `coverage` |
-| MBIST and TAP on the final netlist | pass | pass; ports reopen 283 cycles after MBIST_DONE | `make gate-runs`, [runs/gate_level.rst](runs/gate_level.rst) |
-| Router DRC markers | 0 | 0 | final layout |
-| DRC markers, the kit's main deck | 0 | 0 (3 of 3 items) | sign-off `drc` (release) |
-| LVS against the database | clean | 11 of 11 items | sign-off `lvs` |
-| Committed views equal the rebuilt ones | equal | 7 of 7 | sign-off `rebuilt` |
+| Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
+| Testbench in four states, RTL and final netlist | pass | 12 of 12 on each (netlist of release 1.0) | `make gate-runs`, [runs/gate_level.rst](runs/gate_level.rst) |
+| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` |
 
 ## What is closed and what is open
 
-The block is **signed off as release 1.0**: the release run on commit 9757c31 gave `SIGNOFF
-PASS` with 32 checks passed and nothing pending, the five planted faults and the rebuilt views
-among them, and the project's own checks pass on the same layout
+Release 1.1 is **not signed off**. Release 1.0 (commit 9757c31) stays the signed-off release: its
+release run gave `SIGNOFF PASS` with 32 checks and nothing pending
 ([runs/signoff_release.rst](runs/signoff_release.rst)).
 
-Closed:
+Closed in release 1.1:
 
-- The clock-path slew is within 150 ps at every clock pin, in every mode and corner. The flow's
-  extraction now takes each via's resistance from the technology LEF, as sign-off does, so the
-  ECO sees the clock wires as sign-off will, and the tree buffers every clock wire over 350 um.
-  Four trials led there ([runs/three_way_layout.rst](runs/three_way_layout.rst)).
-- The hand-off views: `make views` builds the GDS, the LEF with the five supply taps, the
-  func-mode timing model at slow, typical and fast (each in a session of its own), the
-  scan-inserted netlist, SPEF at each corner and a standalone SDC for each mode. The LEF, the
-  three models and the three SDCs are committed under [views/](views/), and sign-off's rebuilt
-  check compares each with the one just built.
-- MBIST and the TAP pass on the final netlist in four-state simulation (`make gate-runs`): the
-  March test takes 5,152 cycles and the ports reopen exactly 283 cycles after MBIST_DONE in all
-  three MBIST runs; IDCODE reads 0x10A5D0C3 ([runs/gate_level.rst](runs/gate_level.rst)).
-- The drop and current density at 1.25 times peak from the five taps, with each tap's current
-  (`make check-em`, `make tap-currents`, [runs/grid_at_peak.rst](runs/grid_at_peak.rst)).
-- The integration notes give every figure of the final layout with its run, and the release
-  notes list the views, figures and known limits.
-- `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 9a1281d rebuilt the
-  layout bit for bit and ended with status 0: `SIGNOFF PASS` (32 checks) and every project check,
-  with the figures of the table above ([runs/signoff_release.rst](runs/signoff_release.rst)).
-- Each of the project's own checks has a planted fault under `[[fault]]` in the sign-off
-  configuration (tests/faults/), which sign-off's faults check plants in a copy.
-- The tables have three ways, 768 entries a table, the lag limit counts a reader's backlog from
-  its read position, the table's write order, the 283-cycle MBIST reopening, the core reset tree
-  and the transition limits, each as the specification and
-  [runs/three_way_layout.rst](runs/three_way_layout.rst) give them; the design review's cases R26
-  to R33 name the test or run for each.
+- Every port register lies within 100 um of its pin (median 28 um), against 1.5 to 1.8 mm for the
+  transmit registers of three ports in release 1.0; the control units stay in the control column
+  and no table flop enters it. The floorplan check holds both, with two planted faults.
+- The grid is judged at the power of the workload's line-rate window (the locked limits'
+  `[power]` window); Metal5 is sized from it, the rails' stacks under the taps have five cuts, and
+  `make check-em` judges every cell-pin row by the rail beside it
+  ([runs/grid_at_peak.rst](runs/grid_at_peak.rst)).
+- The testbench runs `resets` and `axil_reset` pass in four states on the RTL and the netlist,
+  each check seen failing on a planted netlist fault ([runs/gate_level.rst](runs/gate_level.rst)).
+- Every array index that synthesis warned of is asserted in range in every bench run; none fired,
+  and a planted out-of-range index fires in unit, top-level, sign-off and four-state runs
+  ([runs/array_bounds.rst](runs/array_bounds.rst)).
+- The hand-off constraints are one file per mode and corner, each read back alone within 1 ps of
+  the block's own port slacks ([views/](views/)).
+- Placement and routing estimate wires as extraction does: the loss from the tree stage to the
+  extracted routed layout fell from 1.41 to 0.31 ns, and the first ECO changes 2,455 cells
+  against 3,086.
+- `make signoff` leaves the layout picture unchanged (no time chunk).
 
 Open:
 
-- The kit's extra DRC rule sets were not run on this layout by the release, since sign-off leaves
-  them out at a release of over 10,000 cells. The earlier layout of commit 853ba1c, which shares
-  this one's floorplan, grid and placement, passed every set in the whole run on commit 90ec151.
-  A run of the extra sets alone on this layout was started and then stopped unfinished.
-- No whole sign-off run with `--record` was made on this layout. The record comes from a run of
-  the seven checks whose figures the layout moves (`--record --only`), and the release run, a
-  whole run itself, was held to it.
-- The landing checks take 31.5 minutes (commit d364833), 1.5 minutes over the 30 aimed at. The
-  flow (10 minutes) and the routed layout's checks (21 minutes) are the whole critical path.
-- The testbench's `mbist` run places MBIST_DONE between STATUS reads about 20 cycles apart, so on
-  the RTL it checks the 283-cycle figure only to within about 10 cycles. `make gate-runs` times
-  it to the cycle on the final netlist.
-- Two testbench runs, `resets` and `axil_reset`, fail in the four-state simulator of `make
-  gate-runs` on the RTL and the netlist alike ("is unknown out of reset" before the first
-  reset, and a write response raced at the reset edge). They are listed misses there; sign-off's
-  bench and gate-level checks pass both.
-- One row on a cell's own VSS pin reaches 0.735 mA/um at 1.25 times peak, over the 0.700 mA/um
-  bar, and `make check-em` does not judge cell pins ([runs/grid_at_peak.rst](runs/grid_at_peak.rst)).
-  The peak is the average over the whole workload run, reset and drain included.
-- Each standalone SDC counts the port budgets from the register nearest the mean clock arrival
-  at the slow corner. Read alone at typical and fast, port slacks differed from the block's own
-  constraints by up to 33 and 69 ps (measured on the layout of commit 853ba1c).
-- The clock tree costs 0.101 ns of setup, just over the 0.1 ns aimed at, and the last `axil_clk`
-  delay buffer puts its registers 106 ps after the mean arrival of `clk` by the flow's timing.
-- The new lag rule lets a slow reader that is busy reading fall up to one frame further behind
-  than before. In the reference model, a reader at about half rate with 8 to 40-beat frames made
-  the fast reader lose 2 of 500 frames, where the old rule lost none.
-- The mutant check's seven survivors are argued in [runs/mutants.rst](runs/mutants.rst), and the
-  all-modules figure is exactly at its bar (26 of 30).
-- The kit's metal density rules were not run by sign-off, since the block carries no fill.
+- **Setup**: the ring B receive path from `ring_b_rx_tdata[21]` to
+  `u_ingress_ring_b.lookups_open` misses by about 21 ps at sign-off in the func and mbist modes
+  (`signoff/pending`). Its delay is in two repeated wires of about 1 mm; no ECO round shortened
+  them.
+- The egress units of ring A, ring B and LAN B and some event, stall and MBIST-enable flops of the
+  B ports lie two regions from their reset stages: 188 flops in seven listed groups of the
+  floorplan check. Holding the units in their bands or quarters overflowed the table column's
+  channels in 14 placement trials ([runs/unit_regions.rst](runs/unit_regions.rst)); a floorplan
+  with more room across the column, or a pipeline stage on the far channels, would close it.
+- The tree-to-routed loss is 0.31 ns, over the 0.25 ns aimed at.
+- Not run on this layout: the whole sign-off run with `--record`, the release run, `make signoff`
+  from a clean checkout, the drop analysis and current-density check, the gate-level runs and the
+  project checks other than the floorplan check. The layout of release 1.0 passed all of them.
+- Sign-off picks the port budgets' reference register otherwise than the flow, so a single port
+  slack read with the standalone SDCs can differ from sign-off's by up to 165 ps (measured on
+  release 1.0's layout).
+- The extra DRC rule sets: a run of every rule set on this layout was started (the record gives its state); the release run leaves the extra sets out.
+- From release 1.0 and unchanged: the testbench's `mbist` run times the 283-cycle reopening on the
+  RTL only to about 10 cycles (exact at gate level); the lag rule's trade-off (2 of 500 frames in
+  the model case); the mutant check's seven argued survivors; no metal fill, so the kit's density
+  rules are not run; the landing checks' 31.5 minutes at release 1.0, over the 30 aimed at.
 
 ## Building and testing
 
