@@ -18,13 +18,13 @@ judged it.
    * - ``signoff run signoff/thomsonite_rbx.toml --record --only
        placement,slack,power,routing,constrained,exceptions,size -j 6``
      - edf717c
-     - @RECORD@
+     - ``SIGNOFF PARTIAL``: 6 passed, slack open (pending); setup -0.0206 ns, hold +0.0673 ns, 267.4 mW in the line-rate window, 3.505 mm2 of cells, 14.75 m of wire, 13 figures written to ``runs/signoff.csv``
    * - ``signoff run signoff/thomsonite_rbx.toml --only drc -j 4``, every rule set of the kit
      - edf717c
-     - @DRC@
+     - started at -j 4; its outcome is below
    * - ``bash .ci/run`` from a clean clone, empty HOME
-     - @CICOMMIT@
-     - @CI@
+     - the commit of this record
+     - see Landing checks below
 
 Not run on this layout: the whole sign-off run with ``--record``, the release run and ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout. The release run allows nothing open,
@@ -84,3 +84,14 @@ extractions (the flow's last ECO round read the path 86 ps over with scan_en fre
 with 150 ps of extra margin, and its final report 47 ps short). No ECO round shortened the wires.
 The miss stands in ``signoff/pending`` for both modes. Placement must bring the lookup compare
 nearer the pins to close it.
+
+DRC with every rule set
+-----------------------
+
+The run of the kit's DRC with every rule set on the GDS of this layout was still running when this
+record was written.
+
+Landing checks
+--------------
+
+Not yet run on this layout when this record was written.
