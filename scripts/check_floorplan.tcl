@@ -575,6 +575,7 @@ proc inner_net {net} {
   return $net
 }
 set far_ports {}
+set unreached {}
 set port_count 0
 set port_distances {}
 foreach bterm [$block getBTerms] {
@@ -593,6 +594,7 @@ foreach bterm [$block getBTerms] {
     set registers [register_cone $inner $depth $forward]
   }
   if {[llength $registers] == 0} {
+    lappend unreached $name
     continue
   }
   set distances {}
@@ -617,6 +619,10 @@ foreach bterm [$block getBTerms] {
 foreach line [lrange $far_ports 0 9] {
   puts "  far port register: $line"
 }
+# A port whose logic reaches no register within two gates has no port register to judge: name it
+if {[llength $unreached] > 0} {
+  puts "  ports with no register within two gates, not judged: [lsort $unreached]"
+}
 set port_distances [lsort -real $port_distances]
 foreach miss $misses {
   if {[lindex $miss 0] eq "port" && ![dict exists $missed $miss]} {
@@ -624,9 +630,9 @@ foreach miss $misses {
   }
 }
 verdict "port registers" [expr {$port_count > 600 && [llength $far_ports] == 0}] \
-  [format "%d ports, register to pin median %.0f um, worst %.0f um (at most %.0f, %d listed misses)%s" $port_count \
+  [format "%d ports, register to pin median %.0f um, worst %.0f um (at most %.0f, %d listed misses, %d ports with no register in reach)%s" $port_count \
     [lindex $port_distances [expr {[llength $port_distances] / 2}]] [lindex $port_distances end] $port_reach \
-    [llength [lsearch -all -index 0 $misses port]] \
+    [llength [lsearch -all -index 0 $misses port]] [llength $unreached] \
     [expr {[llength $far_ports] ? ", [llength $far_ports] far, first: [lindex $far_ports 0]" : ""}]]
 
 # Reset stages: every load of a region's reset stage lies in that region or the next one along the
