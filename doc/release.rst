@@ -103,8 +103,9 @@ commit edf717c.
 Open in release 1.1
 -------------------
 
-- The setup miss of the ring B receive path, about 21 ps at slow in the func and mbist modes
-  (``signoff/pending``), so no release run.
+- The setup miss of the ring B receive path, about 21 ps at slow in the func and mbist modes,
+  a 1.711 ns edge on the scan_mode select of the east reset stage (limit 1.5 ns) and a 232.6 ps
+  edge at one clock pin at typical (limit 150 ps), all in ``signoff/pending``, so no release run.
 - The egress units of ring A, ring B and LAN B, and some event, stall and MBIST-enable flops of the
   B ports, lie two regions from their reset stages (listed misses of the floorplan check).
 - The drop analysis, current density, gate-level runs and the project checks other than the

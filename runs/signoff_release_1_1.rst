@@ -94,4 +94,24 @@ record was written.
 Landing checks
 --------------
 
-Not yet run on this layout when this record was written.
+``bash .ci/run`` from a clean clone of commit 03ff1cf with an empty HOME rebuilt the layout bit
+for bit (final DEF md5 5e26ee63...) and ended ``14 passed, 1 failed`` in about 52 minutes (the
+flow alone 1,273 s, with its four timing rounds). The failed item was the routed layout's sign-off
+checks, which found two misses besides the pending setup miss:
+
+::
+
+    FAIL  electrical   25 of 28 items passed, 691 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_reset_east.u_scan_bypass/S 1.711 ns (at most 1.5)
+    FAIL  clocks       30 of 33 items passed, 1382 s
+            fail slew/func/typ_1p20V_25C: 232.62 ps (at most 150), u_read_xbar.u_lan_a_from_ring_b.g_word[1].entry[19]$_DFF_P_/CLK; 1 of 34402 pins over
+
+Both stand open in ``signoff/pending`` with the setup miss (each in the func, shift and mbist
+modes). The first is the scan_mode select of the east reset stage's bypass multiplexer, a net that
+crosses the block and that the timing rounds, which hold scan_mode constant in the functional
+mode, leave unbuffered; the ECOs reported this one slew unmended in every round. The second is a
+single clock pin at the typical corner, which the ECO's clock upsizing, timed at slow and fast,
+does not see. Every other landing check passed: the flow, the floorplan check, the early sign-off
+on the placement, equivalence of the final netlist to the RTL, the scan shift through every chain,
+the four-state reset check, the model tests, the five unit benches and the function checks
+(``lock``, ``design``, ``bench``, ``coverage``, ``mutants``).

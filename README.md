@@ -42,6 +42,8 @@ or layout come from it; release 1.0's figures are in the [release notes](doc/rel
 |---|---|---|---|
 | Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | -0.021 ns: **missed** by the ring B receive path (pending) | sign-off `slack` |
 | Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.067 ns | sign-off `slack` |
+| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | 1.711 ns at one pin (scan_mode at the east reset stage): **missed** (pending) | sign-off `electrical`, landing checks |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | 232.6 ps at one pin at typical: **missed** (pending) | sign-off `clocks`, landing checks |
 | Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 62 um; `lan_b_tx_tready`'s nearest register 199 um (listed miss) | `make check-floorplan` |
 | Reset stage loads in their region or the next | every load | all but 7 listed unit groups (188 flops) of the egress and port logic | `make check-floorplan` |
 | Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` (RTL unchanged) |
@@ -88,12 +90,19 @@ Open:
   `u_ingress_ring_b.lookups_open` misses by about 21 ps at sign-off in the func and mbist modes
   (`signoff/pending`). Its delay is in two repeated wires of about 1 mm; no ECO round shortened
   them.
+- **Slews**: the scan_mode select of the east reset stage's bypass multiplexer sees a 1.711 ns
+  edge at slow (limit 1.5 ns), and one clock pin of a crossbar channel a 232.6 ps edge at typical
+  (limit 150 ps), in every mode (`signoff/pending`). The landing checks found both
+  ([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
 - The egress units of ring A, ring B and LAN B and some event, stall and MBIST-enable flops of the
   B ports lie two regions from their reset stages: 188 flops in seven listed groups of the
   floorplan check. Holding the units in their bands or quarters overflowed the table column's
   channels in 14 placement trials ([runs/unit_regions.rst](runs/unit_regions.rst)); a floorplan
   with more room across the column, or a pipeline stage on the far channels, would close it.
 - The tree-to-routed loss is 0.31 ns, over the 0.25 ns aimed at.
+- The floorplan check judges 691 ports; 27 whose logic reaches no register within two gates
+  (valid and ready inputs with wide fanout, unused AXI address bits and the top write-data bits)
+  are named in its output but not judged.
 - Not run on this layout: the whole sign-off run with `--record`, the release run, `make signoff`
   from a clean checkout, the drop analysis and current-density check, the gate-level runs and the
   project checks other than the floorplan check. The layout of release 1.0 passed all of them.
