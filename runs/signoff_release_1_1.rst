@@ -107,7 +107,9 @@ checks, which found two misses besides the pending setup miss:
             fail slew/func/typ_1p20V_25C: 232.62 ps (at most 150), u_read_xbar.u_lan_a_from_ring_b.g_word[1].entry[19]$_DFF_P_/CLK; 1 of 34402 pins over
 
 Both stand open in ``signoff/pending`` with the setup miss (each in the func, shift and mbist
-modes). The first is the scan_mode select of the east reset stage's bypass multiplexer, a net that
+modes). ``signoff run signoff/thomsonite_rbx.toml --only clocks,electrical -j 6`` on commit
+3701a1b then ended ``SIGNOFF PARTIAL`` with both checks ``OPEN`` and exit status 0, which the
+landing checks accept. The first is the scan_mode select of the east reset stage's bypass multiplexer, a net that
 crosses the block and that the timing rounds, which hold scan_mode constant in the functional
 mode, leave unbuffered; the ECOs reported this one slew unmended in every round. The second is a
 single clock pin at the typical corner, which the ECO's clock upsizing, timed at slow and fast,
