@@ -83,7 +83,10 @@ commit edf717c.
      - 267.4 mW, line-rate window
    * - Worst Metal1 rail at 1.25 times the window's power
      - 65.7% of the LEF limit
-     - 42.9% on the grid's trial layout; not run on this layout
+     - 56.1% of the LEF limit
+   * - Static drop at 1.25 times the window's power, worse rail
+     - 5.91 mV
+     - 6.34 mV (0.53%)
    * - Loss from the tree stage to the extracted routed layout
      - 1.41 ns
      - 0.31 ns
@@ -108,8 +111,8 @@ Open in release 1.1
   edge at one clock pin at typical (limit 150 ps), all in ``signoff/pending``, so no release run.
 - The egress units of ring A, ring B and LAN B, and some event, stall and MBIST-enable flops of the
   B ports, lie two regions from their reset stages (listed misses of the floorplan check).
-- The drop analysis, current density, gate-level runs and the project checks other than the
-  floorplan check were not run on this layout, nor a whole run with ``--record``.
+- LVS, the gate-level runs and the clock-slew and density checks were not run on this layout,
+  nor a whole run with ``--record``.
 - The tree-to-routed loss of 0.31 ns is over the 0.25 ns aimed at.
 - Single port slacks read with the standalone SDCs can differ from sign-off's by up to 165 ps,
   since sign-off picks its reference register otherwise.

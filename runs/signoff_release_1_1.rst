@@ -26,6 +26,13 @@ judged it.
      - the commit of this record
      - see Landing checks below
 
+``signoff run signoff/thomsonite_rbx.toml --only parasitics,power,ir -j 6`` on commit 3701a1b
+(about 44 minutes) passed: 267.4 mW in the line-rate window, worst drop 5.07 mV on VDD and 4.95
+mV on VSS (0.42% and 0.41%), so 6.34 mV at 1.25 times against 24 mV. On its current files
+``make check-em`` passed (worst Metal1 rail 0.561 mA/um at 1.25 times, 56.1% of the LEF limit and
+80.2% of the 0.700 mA/um bar, every cell-pin row judged by its rail) and ``make tap-currents``
+gave 222.8 mA a rail, 61.9 and 62.0 mA at the west taps at 1.25 times.
+
 Not run on this layout: the whole sign-off run with ``--record``, the release run and ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout. The release run allows nothing open,
 and the pending list holds the setup miss below; the whole run's other checks are those that the

@@ -50,7 +50,8 @@ or layout come from it; release 1.0's figures are in the [release notes](doc/rel
 | Utilization of the area left by macros and 20 um halos | 62% | 62.5% | `make check-floorplan` |
 | Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan` |
 | Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 267.4 mW in the window (the whole run averaged 222.7 mW on release 1.0's layout) | sign-off `power` |
-| Static IR drop and grid current density at 1.25 x the window's power | 2% drop; 70% of the LEF limit | not run on this layout; 6.6 mV and 42.9% of the LEF limit (Metal1 rails) on the grid's trial layout | [runs/grid_at_peak.rst](runs/grid_at_peak.rst) |
+| Static IR drop at 1.25 x the window's power | 2% | 0.53% (6.34 mV, VDD; 0.42% at the window's power) | sign-off `ir` on commit 3701a1b |
+| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 56.1% at most (Metal1 rail, VDD); taps up to 62.0 mA | `make check-em`, `make tap-currents` on that run |
 | DRC, every rule set of the kit | 0 | running at the time of writing (`--only drc` on commit edf717c); see the record | sign-off `drc` alone |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
@@ -104,8 +105,8 @@ Open:
   (valid and ready inputs with wide fanout, unused AXI address bits and the top write-data bits)
   are named in its output but not judged.
 - Not run on this layout: the whole sign-off run with `--record`, the release run, `make signoff`
-  from a clean checkout, the drop analysis and current-density check, the gate-level runs and the
-  project checks other than the floorplan check. The layout of release 1.0 passed all of them.
+  from a clean checkout, LVS, the gate-level and four-state runs on its netlist, and the clock-slew
+  and density project checks. The layout of release 1.0 passed all of them.
 - Sign-off picks the port budgets' reference register otherwise than the flow, so a single port
   slack read with the standalone SDCs can differ from sign-off's by up to 165 ps (measured on
   release 1.0's layout).
