@@ -95,8 +95,12 @@ nearer the pins to close it.
 DRC with every rule set
 -----------------------
 
-The run of the kit's DRC with every rule set on the GDS of this layout was still running when this
-record was written.
+``signoff run signoff/thomsonite_rbx.toml --only drc -j 4`` on commit edf717c, started at 01:24,
+was still running its longest extra rule set (``extra0``, one core) after 2 h 45 min, when this
+record was last written, and had given no verdict. The rule databases of the parts already done
+held no marker: the main deck's ``front``, ``back`` and ``wells`` parts and the extra sets 1 to 5
+(0 items in each ``.lyrdb``, counted in the run's folder). The extra set 0 and the verdict are
+open.
 
 Landing checks
 --------------

@@ -52,7 +52,7 @@ or layout come from it; release 1.0's figures are in the [release notes](doc/rel
 | Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 267.4 mW in the window (the whole run averaged 222.7 mW on release 1.0's layout) | sign-off `power` |
 | Static IR drop at 1.25 x the window's power | 2% | 0.53% (6.34 mV, VDD; 0.42% at the window's power) | sign-off `ir` on commit 3701a1b |
 | Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 56.1% at most (Metal1 rail, VDD); taps up to 62.0 mA | `make check-em`, `make tap-currents` on that run |
-| DRC, every rule set of the kit | 0 | running at the time of writing (`--only drc` on commit edf717c); see the record | sign-off `drc` alone |
+| DRC, every rule set of the kit | 0 | 0 markers in the main deck's parts and the extra sets 1 to 5; extra set 0 unfinished, no verdict | sign-off `drc` alone on commit edf717c, record |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
 | Testbench in four states, RTL and final netlist | pass | 12 of 12 on each (netlist of release 1.0) | `make gate-runs`, [runs/gate_level.rst](runs/gate_level.rst) |
@@ -110,7 +110,8 @@ Open:
 - Sign-off picks the port budgets' reference register otherwise than the flow, so a single port
   slack read with the standalone SDCs can differ from sign-off's by up to 165 ps (measured on
   release 1.0's layout).
-- The extra DRC rule sets: a run of every rule set on this layout was started (the record gives its state); the release run leaves the extra sets out.
+- The extra DRC rule set 0 on this layout: its run (one core) had not finished after 2 h 45 min;
+  the other sets and the main deck's parts held no marker, but the run gave no verdict.
 - From release 1.0 and unchanged: the testbench's `mbist` run times the 283-cycle reopening on the
   RTL only to about 10 cycles (exact at gate level); the lag rule's trade-off (2 of 500 frames in
   the model case); the mutant check's seven argued survivors; no metal fill, so the kit's density
