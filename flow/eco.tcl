@@ -7,9 +7,9 @@ set to_stage $::env(ECO_TO)
 read_stage_corners $from_stage
 
 # The last round times the functional mode as sign-off does, scan held off, with the port budgets
-# counted from the register nearest the mean clock arrival on the extracted wires. Read before the
-# parasitics, the budgets count from another register, and a port path 21 ps short at sign-off
-# read 86 ps over.
+# counted from the register nearest the mean clock arrival on the extracted wires. Even so its
+# pick differs from sign-off's: a ring B input path 21 ps short at sign-off reads 86 ps over here,
+# hence the extra margin on the input ports below.
 if {[info exists ::env(ECO_SCAN_HELD)]} {
   set ::clock_tree_built 1
   set ::scan_free 0
