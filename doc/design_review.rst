@@ -8,8 +8,9 @@ recomputed its budgets, and reported only faults they could show. Rows R1 to
 R16 are the result. Rows R17 to R21 come from a second review, after the unit
 interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
 table protocol models found before the table's RTL was written. Rows R26 to
-R33 come from a review of the block as first signed off at two table ways, and rows R34 to R40
-from a review of release 1.0. Every fix is in the specification. The last column names the testbench run or the check
+R33 come from a review of the block as first signed off at two table ways, rows R34 to R40
+from a review of release 1.0, and rows R41 to R43 from the sign-off misses of release 1.1's
+first layout. Every fix is in the specification. The last column names the testbench run or the check
 that covers the case. Run names are the top-level testbench's (workload,
 latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
 axil_reset, mbist, tap_regs). The table's unit testbench has the tests basic,
@@ -393,3 +394,40 @@ described in Duplicate-discard protocol models, that must fail without it.
        with the LEF's via resistances. The difference is recorded in the
        release 1.1 record (aim under 0.25 ns)
      - stage reports of the flow, record "Release 1.1 sign-off"
+   * - R41
+     - The timing rounds on the routed layout read parasitics extracted
+       without the cells' views, which distribute the same wires otherwise
+       than the final stage's extraction: a clock tree net read 156 ps at
+       its far pin against 212 ps, and paths read 0.08 to 0.13 ns over in a
+       round were 10 to 29 ps short in the final stage. Part of the
+       difference earlier put down to the port budgets' reference register
+       is this
+     - High
+     - Open. Extracted with the cells' views loaded, the rounds changed far
+       more cells (2,091 hold buffers in the first), needed up to six
+       routing calls a round, and the final layout came out 0.158 ns short
+       at slow, against 6 ps without; the flow keeps the first extraction
+       and the routing calls are repeated until clean, up to eight. Which
+       extraction is nearer sign-off's is not known
+     - stage reports of the flow against a read of the slow corner alone;
+       record "Release 1.1: the three sign-off misses"
+   * - R42
+     - The nets behind ``scan_mode`` are constant in every mode, so the
+       repair passes over them, while sign-off judges their edges: the east
+       reset stage's bypass select saw 1.711 ns against 1.5 ns
+     - Medium
+     - The rounds repair those nets with the case analysis lifted, to 10%
+       inside their limits
+     - sign-off ``electrical``
+   * - R43
+     - A register 208 um from its leaf inverter, already the largest, saw
+       233 ps at typical on its clock pin against 150 ps; the rounds' clock
+       upsizing could do no more, and the ring B lookup compare's registers
+       missed setup by 21 ps behind two repeated wires of about 1 mm that
+       no round shortened
+     - Medium
+     - A leaf net over the clock edge aim drives its far registers through
+       a buffer half way to them; the last rounds delay the clocks of
+       registers that input ports reach with little to spare, where their
+       clocks come before the mean and their other paths keep room
+     - sign-off ``clocks`` and ``slack``

@@ -1345,6 +1345,30 @@ Placement, the tree and routing repair estimate wires from the same extraction r
 resistances; with the platform's fitted layer figures, which give each via a tenth of its
 resistance, release 1.0 lost 0.80 ns of setup between the tree stage and routing.
 
+The timing rounds on the routed layout follow these rules (the record of the three sign-off
+misses of release 1.1 gives the runs behind them; the rounds are ``5_3_eco`` to
+``5_7_eco``):
+
+* The nets behind ``scan_mode``, which every mode holds constant, are repaired with the case
+  analysis lifted, to 10% inside their limits, since sign-off judges their edges too.
+* A leaf net over the clock edge aim behind its strongest driver drives the registers more than
+  80 um away through a buffer half way to them. Only registers are split off: a tree net split
+  so grew a chain of buffers, one a round.
+* The last round times the functional mode as sign-off does, scan held. In it, a register that
+  an input port reaches with under 400 ps of setup to spare takes its clock through one more
+  buffer, about 100 ps at slow, where its clock comes before the mean
+  arrival, the paths it launches keep 300 ps and its hold and removal checks 150 ps. Clock gates
+  are left as they are. On the layout of release 1.1 this delays the ring B lookup compare's
+  registers, whose input paths run two repeated wires of about 1 mm each.
+* A routing call that leaves violations is followed by another, up to eight.
+
+The rounds time parasitics extracted in a session without the cells' views, and the final stage
+extracts with them loaded. The two distribute the same wires otherwise: one tree net read 156 ps
+at its far pin in a round and 212 ps in the final stage, and register paths that a round passed
+by 80 to 130 ps were 10 to 29 ps short in the final stage. Extracting every stage with the views
+made the rounds repair far more (2,091 hold buffers in the first) and left the final layout 0.158
+ns short, so the flow keeps the first extraction (open; the record of the three misses).
+
 ``axil_clk`` reaches only the AXI4-Lite side of the registers in the control
 column. Every one of its edges is a ``clk`` edge, so a tree of its own, about
 0.5 ns deep against about 2.7 ns for ``clk``, would only put hold delay cells

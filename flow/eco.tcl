@@ -53,8 +53,40 @@ if {[info exists ::env(ECO_SCAN_HELD)]} {
   puts "ECO: [llength $port_ends] registers that input ports reach within 0.3 ns of setup get 150 ps more"
 }
 
+# scan_mode is held by case analysis in every mode's constraints, and the repair passes over nets
+# whose value is constant; sign-off still judges their edges, and the east reset stage's bypass
+# select saw 1.711 ns against the 1.5 ns limit. Lift the hold while those limits are counted and
+# repaired.
+proc with_scan_mode_free {script} {
+  unset_case_analysis [get_ports scan_mode]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $result
+}
+
+# Worst edge on a net, its driver, and a pin's place and name
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc net_driver {net} {
+  lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+proc iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Leave a layout that meets everything as it is
 set misses [count_misses]
+dict set misses slew [with_scan_mode_free {sta::max_slew_violation_count}]
 puts "ECO: on the routed layout $misses"
 if {[dict get $misses setup] >= 0 && [dict get $misses hold] >= 0 && [dict get $misses slew] == 0 &&
     [dict get $misses capacitance] == 0 && [dict get $misses fanout] == 0} {
@@ -78,11 +110,68 @@ foreach net [$block getNets] {
   }
 }
 
+# Every change from here on is routed incrementally
+remove_fillers
+global_route -start_incremental
+
+# In the last round, a register that an input port reaches with under 400 ps of setup to spare
+# (250 ps with the 150 ps more that these registers carry above) takes its clock through one more
+# buffer, about 100 ps at slow, where its clock comes before the mean arrival (so that it stays
+# within sign-off's bound of the mean on port paths), the paths it launches keep 300 ps and its
+# own hold and removal checks keep 150 ps. A clock gate is left as it is, since its delay would
+# move every register behind it. The margin is wide because the port budgets' reference register
+# differs between sessions: one of the ring B lookup compare's registers, 20 ps short on the final
+# layout read with the slow corner alone, as sign-off reads, was over 100 ps past setup here. They
+# sit before the mean, behind wires that no round shortened.
+if {[info exists ::env(ECO_SCAN_HELD)]} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "ECO: mean clock arrival at %d registers %.3f ns" [llength $arrivals] $mean]
+  set by_net {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -slack_max 0.25 -group_path_count 2000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [$path_end pin]]
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pin] != 1 || [string match *lgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set launch 1e9
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      set launch [expr {min($launch, [get_property $out slack_max])}]
+    }
+    set hold 1e9
+    foreach in [get_pins -of_objects $cell -filter "direction == input && !is_clock"] {
+      set hold [expr {min($hold, [get_property $in slack_min])}]
+    }
+    set name [get_full_name [$path_end pin]]
+    if {$arrival > $mean || $launch < 0.3 || $hold < 0.15} {
+      puts [format "ECO: %s %.3f ns short of 0.25, not moved (clock %.3f, launch %.3f, hold %.3f)" $name [expr {0.25 - [get_property $path_end slack]}] $arrival $launch $hold]
+      continue
+    }
+    puts [format "ECO: %s %.3f ns short of 0.25, clock delayed (clock %.3f, launch %.3f, hold %.3f)" $name [expr {0.25 - [get_property $path_end slack]}] $arrival $launch $hold]
+    dict lappend by_net [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  dict for {net pins} $by_net {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set cut [string last / [get_full_name $pin]]
+      lassign [iterm_xy [[$block findInst [string range [get_full_name $pin] 0 [expr {$cut - 1}]]] findITerm [string range [get_full_name $pin] [expr {$cut + 1}] end]]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] -buffer_name port_skew -net_name port_skew
+    [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]] setSigType CLOCK
+  }
+  puts "ECO: [dict size $by_net] clock nets with registers delayed"
+}
+
 # Repair limits, setup and hold on the extracted wires. Setup aims 100 ps past zero, since the
 # rerouted nets are timed by estimate until the next extraction.
 set eco_setup_margin 0.1
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -90,30 +179,29 @@ repair_timing -hold -hold_margin $hold_margin
 # Mend the slews of long wires that hold buffers now drive
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# Upsize the drivers of clock nets whose edges come within 10% of the clock-path limit. The tree
-# was sized on estimated wires, and repair leaves it alone.
-set clock_edge_aim [expr {0.9 * 0.15}]
-proc clock_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
+# Then the nets behind scan_mode, to 10% inside their limits only: with the margin of the rest,
+# the repair put 189 buffers into them on the release 1.1 layout.
+with_scan_mode_free {
+  repair_design -slew_margin 10 -cap_margin 10
 }
+
+# Upsize the drivers of clock nets whose edges come within 10% of the clock-path limit. The tree
+# was sized on estimated wires, and repair leaves it alone. The next round times what this changes.
+# Done ahead of the repairs in a trial, the first round's routing still held 54 violations after
+# three calls.
+set clock_edge_aim [expr {0.9 * 0.15}]
 for {set round 0} {$round < 3} {incr round} {
   set upsized 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [clock_net_slew $net] <= $clock_edge_aim} {
       continue
     }
-    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-    if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} [[$driver getMaster] getName] -> family size] || $size >= 16} {
-      puts "ECO: clock net [$net getName] at [format %.3f [clock_net_slew $net]] ns has no stronger driver"
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} [[[$driver getInst] getMaster] getName] -> family size] || $size >= 16} {
       continue
     }
-    set cell [get_cells [$driver getName]]
-    set kept [$driver isDoNotTouch]
+    set cell [get_cells [[$driver getInst] getName]]
+    set kept [[$driver getInst] isDoNotTouch]
     if {$kept} {
       unset_dont_touch $cell
     }
@@ -128,6 +216,51 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# A leaf net still over the aim behind the strongest driver may have registers far from it (one
+# 208 um from its leaf saw 292 ps at slow, 233 ps at typical): drive the registers more than 80 um
+# away from a buffer half way to them, which halves each wire. Only registers count: a tree net
+# over the aim, split so, grew a chain of four buffers in four rounds, 0.7 ns before its leaf.
+set split_reach 80.0
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [clock_net_slew $net] <= $clock_edge_aim} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    puts "ECO: clock net [$net getName] has no driver to split from"
+    continue
+  }
+  lassign [iterm_xy $driver] dx dy
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $split_reach && [get_property [get_cells [[$iterm getInst] getName]] is_sequential]} {
+      lappend far [iterm_pin $iterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "ECO: clock net [$net getName] at [format %.3f [clock_net_slew $net]] ns has no register beyond $split_reach um"
+    continue
+  }
+  set x [expr {($dx + $sum_x / [llength $far]) / 2}]
+  set y [expr {($dy + $sum_y / [llength $far]) / 2}]
+  set name [$net getName]
+  set slew [clock_net_slew $net]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] -buffer_name clock_split -net_name clock_split
+  [$block findNet [get_full_name [get_nets -of_objects [lindex $far 0]]]] setSigType CLOCK
+  puts [format "ECO: clock net %s at %.3f ns: %d registers beyond %.0f um behind a buffer at %.1f %.1f" $name $slew [llength $far] $split_reach $x $y]
+  incr split
+}
+puts "ECO: $split clock nets split"
 
 # Legalize the new and resized cells only, around the cells that stayed
 set locked {}
@@ -174,7 +307,21 @@ puts "ECO: [dict size $touched] cells new, resized or moved, $rerouted nets rout
 # Route the changes, protect their gates, and fill again
 global_route -end_incremental -congestion_report_file $reports/${to_stage}_congestion.rpt
 repair_antennas sg13g2_antennanp -ratio_margin 10
-detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1
+# A call that leaves violations goes on from its wires in the next
+proc drc_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+for {set call 1} {$call <= 8} {incr call} {
+  detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1
+  set violations [drc_count $reports/${to_stage}_drc.rpt]
+  puts "ECO: routing call $call leaves $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 check_antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

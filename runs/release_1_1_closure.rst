@@ -1,0 +1,94 @@
+Release 1.1: the three sign-off misses
+======================================
+
+The release 1.1 layout of commit edf717c missed sign-off in three places (see the release 1.1
+sign-off record): setup by 21 ps on the ring B receive path into
+``u_ingress_ring_b.lookups_open``, a 1.711 ns edge on the east reset stage's scan_mode select
+(limit 1.5 ns) and a 232.6 ps edge at the typical corner on one crossbar register's clock pin
+(limit 150 ps). This record follows the flow changes that mend them, run by run. Every run
+below is ``make finish THREADS=8`` from the routed layout of the same placement, which the
+changes do not touch; the figures named "slow alone" come from a session that reads the slow
+corner's views, the final SPEF and then the func constraints, as sign-off reads a corner.
+
+Causes found
+------------
+
+* **scan_mode.** Every mode's constraints hold scan_mode by case analysis, and the repair passes
+  over nets whose value is constant. Sign-off judges their edges all the same. With the case
+  analysis lifted, the flow's own timing read the select at 1.69 ns.
+* **The clock pin.** The register ``u_read_xbar.u_lan_a_from_ring_b.g_word[1].entry[19]`` lies
+  208 um from its leaf inverter, already the largest; the upsizing saw no stronger driver.
+* **The setup path.** Its two repeated wires of about 1 mm each stay. The registers at its end
+  come before the mean clock arrival, and the paths they launch keep about 1 ns.
+* **The timing rounds read other parasitics than the final stage.** The stage extraction ran in a
+  session without the cells' views, and gave the same routed wires other distributed networks
+  (the slow SPEF of one stage 345 MB against 367 MB from the final stage): the tree net
+  ``clknet_13_42__f_clk_table60883`` read 156 ps at its far pin in the rounds and 212 ps in the
+  final stage, and two register paths behind it read 0.08 and 0.13 ns over in a round and 10 and
+  29 ps short in the final stage. Part of the difference that earlier records put down to the
+  reference register's pick may come from here; it was not measured apart.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Change
+     - Outcome
+   * - A
+     - The clock upsizing moved ahead of the repairs; the scan_mode nets repaired at the margin of
+       the rest (50%); a reroute after a routing call that leaves violations, three calls
+     - The repair put 189 buffers into the scan_mode nets; the first round's routing left 60
+       violations (shorts) between the facing pin edges of the ring table's ways 0 and 1
+       (x 2,460 to 2,600 um, y 1,060 and 1,180 um); extraction refused the layout (RCX-0577)
+   * - B
+     - As A, the scan_mode nets repaired to 10% inside their limits
+     - 87, 64 and 54 violations after three calls; refused
+   * - C
+     - The clock upsizing after the repairs again, as in release 1.1
+     - Routed clean, but a tree net over the aim was split in every round: four buffers in a chain
+       put 0.7 ns before ``clkbuf_leaf_313_clk_table60883``, and setup missed by 0.106 ns on the
+       paths its registers launch
+   * - D
+     - Only registers are split off a clock net; the last round delays port registers up to
+       400 ps short instead of 250
+     - First round clean after three calls (68, 1, 0). Slow alone: setup -0.006 ns
+       (``u_read_xbar.u_ring_b_from_lan_b.word_credit``), hold +0.069 ns at fast; clock pins at
+       typical 138 ps at most; the scan_mode select 0.03 ns; the lookup compare over
+   * - E
+     - A plain round after the last (``5_8_eco``)
+     - Slow alone -0.010 ns; the round read +0.08 ns and changed 6 cells
+   * - F
+     - The extra round as the last one, scan held
+     - Slow alone -0.029 ns; the round read +0.08 ns again, which led to the extraction above
+   * - G
+     - Stage extraction reads the cells' views first, as the final stage does
+     - The rounds read -0.31 and -0.38 ns at their start, and the first inserted 2,091 hold
+       buffers (1,104 in D); the second round's routing left 56, 38, 27 and 9 violations after four
+       calls and some after the fifth; refused
+   * - H
+     - As G, with one site of padding beside each cell that a round places or resizes, and up to
+       eight routing calls
+     - Every round routed clean (2, 6, 5, 2 and 1 calls); the first round took 15 minutes and
+       the second 35. The rounds inserted 2,091, 266, 150, 55 and 26 hold buffers, and the
+       round with scan held delayed the clocks of 32 port registers. Final flow timing -0.158
+       ns (``u_buffer_ring_a.g_sram[2]``'s read capture to
+       ``u_buffer_ring_a.u_collar.fail[2]``), total -0.539 ns; final DEF md5 768b6b1e...
+   * - H'
+     - As G, without the padding; after a call that leaves violations the wires of the nets they
+       name are taken off before the next
+     - First round clean in 2 calls (75, 0), second in 4 (120, 55, 62, 0); stopped in the third
+       once H's outcome was known
+   * - I
+     - D's flow again, with up to eight routing calls (no round of D needed more than three, so
+       the layout is D's)
+     - See below
+
+With the views loaded, extraction made the rounds repair far more, and the layout read 0.158 ns
+short where D's read 6 ps short, both in the final stage's own extraction. Which of the two
+extractions is nearer sign-off's was not measured: on the first release 1.1 layout, sign-off
+read the ring B path 21 ps short, the final stage's extraction 29 ps and the rounds' over. The
+flow keeps the rounds' extraction; the difference stands open in the design review (R41).
