@@ -6,11 +6,14 @@ Release 1.1
 ===========
 
 Release 1.1 re-lays out the frozen netlist of release 1.0 and judges it against the locked
-limits, which now take the power over the workload's line-rate window. It is not signed off:
-one ring B receive path misses setup by about 21 ps at sign-off and stands in the pending list,
-so the release run (``--release``), which allows nothing open, was not made. Release 1.0 (commit
-9757c31) stays the signed-off release. The runs that judged release 1.1 are in the record of
-the release 1.1 sign-off (``runs/signoff_release_1_1.rst``).
+limits, which now take the power over the workload's line-rate window. It is not signed off.
+Its first layout (flow commit edf717c) missed setup by about 21 ps on one ring B receive path,
+and two edges; the flow of commit 53d64fd mends all three in its timing rounds, and sign-off's
+layout and timing checks pass on its layout, but the whole run with ``--record`` (every DRC
+rule set), the release run and the run from a clean checkout have not been made on it. Release
+1.0 (commit 9757c31) stays the signed-off release. The runs that judged release 1.1 are in the
+records of the release 1.1 sign-off (``runs/signoff_release_1_1.rst``) and of its three misses
+(``runs/release_1_1_closure.rst``).
 
 What changed and why
 --------------------
@@ -38,6 +41,11 @@ What changed and why
        judged
      - The peak was the run's average; the rails beside the taps were the grid's tightest spot
      - R35
+   * - Timing rounds: scan_mode nets repaired with their case analysis lifted, far registers
+       driven off their clock leaf through a buffer, port registers' clocks delayed where their
+       other paths have room, routing calls repeated until clean
+     - The first 1.1 layout missed sign-off's setup, slew and clock-slew limits in one place each
+     - R41, R42, R43
    * - Every DRC rule set of the kit run on the handed-off GDS
      - The release run leaves the extra sets out
      - R36
@@ -52,9 +60,11 @@ What changed and why
 Figures before and after
 ------------------------
 
-Release 1.0's figures are those of its release run on the layout of commit d557ba4; release 1.1's
-come from the runs in the record of the release 1.1 sign-off on the layout built by the flow of
-commit edf717c.
+Release 1.0's figures are those of its release run on the layout of commit d557ba4. Release
+1.1's timing figures come from sign-off's layout checks on the layout of flow commit 53d64fd; its
+other figures from the runs in the record of the release 1.1 sign-off on the first layout, of
+flow commit edf717c, which shares the placement, tree and routing and differs in the timing
+rounds.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +75,13 @@ commit edf717c.
      - Release 1.1
    * - Sign-off verdict
      - ``SIGNOFF PASS``, release run
-     - setup open (pending), no release run
+     - layout and timing checks pass; no whole or release run
    * - Setup at slow, every mode
      - +0.122 ns
-     - -0.021 ns (ring B receive path)
+     - +0.0096 ns (first layout -0.021 ns)
    * - Hold, every mode
      - +0.072 ns
-     - +0.067 ns
+     - +0.0673 ns
    * - Transmit register to pin, ring A, ring B, LAN A (median)
      - 1,842, 1,506, 1,665 um
      - 28, 28, 28 um
@@ -92,7 +102,7 @@ commit edf717c.
      - 0.31 ns
    * - Cells changed by the first ECO round
      - 3,086
-     - 2,455
+     - 2,515 (first layout 2,455)
    * - Utilization of the area left by the macros
      - 62.6%
      - 62.5%
@@ -106,9 +116,11 @@ commit edf717c.
 Open in release 1.1
 -------------------
 
-- The setup miss of the ring B receive path, about 21 ps at slow in the func and mbist modes,
-  a 1.711 ns edge on the scan_mode select of the east reset stage (limit 1.5 ns) and a 232.6 ps
-  edge at one clock pin at typical (limit 150 ps), all in ``signoff/pending``, so no release run.
+- The whole run with ``--record`` (every DRC rule set), the release run and ``make signoff
+  SIGNOFF_FLAGS=--release`` from a clean checkout, on the layout of 53d64fd, and its power, drop
+  and grid current runs.
+- The timing rounds extract without the cells' views, the final stage with them, and the two
+  read the same wires otherwise; which is nearer sign-off's is not measured (R41).
 - The egress units of ring A, ring B and LAN B, and some event, stall and MBIST-enable flops of the
   B ports, lie two regions from their reset stages (listed misses of the floorplan check).
 - LVS, the gate-level runs and the clock-slew and density checks were not run on this layout,

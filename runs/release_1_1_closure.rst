@@ -83,12 +83,49 @@ Runs
      - First round clean in 2 calls (75, 0), second in 4 (120, 55, 62, 0); stopped in the third
        once H's outcome was known
    * - I
-     - D's flow again, with up to eight routing calls (no round of D needed more than three, so
-       the layout is D's)
-     - See below
+     - D's flow again, with up to eight routing calls; no round needed more than three
+     - The final stage reads D's figures (setup -0.006 ns, hold +0.068 ns, 5,604,705 um2 of
+       cells); the DEF is not D's byte for byte (md5 d3137238... against 53fc1103...), which was
+       not looked into. Sign-off's verdict is below
 
 With the views loaded, extraction made the rounds repair far more, and the layout read 0.158 ns
 short where D's read 6 ps short, both in the final stage's own extraction. Which of the two
 extractions is nearer sign-off's was not measured: on the first release 1.1 layout, sign-off
 read the ring B path 21 ps short, the final stage's extraction 29 ps and the rounds' over. The
 flow keeps the rounds' extraction; the difference stands open in the design review (R41).
+
+Sign-off on the layout of run I
+-------------------------------
+
+``signoff run signoff/thomsonite_rbx.toml --only placement,macros,grid,routing,antenna,slack,
+clocks,electrical,sdc,constrained,exceptions,structure,crossings -j 10`` (the landing checks'
+list), on the layout of run I with the pending list of the first layout still in place, about 27
+minutes:
+
+::
+
+    PASS  placement    3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  crossings    9 of 9 items passed
+    FAIL  electrical   28 of 31 items passed
+            fail pending/slew/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    FAIL  slack        57 of 59 items passed
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    FAIL  clocks       33 of 36 items passed
+            fail pending/slew/func/typ_1p20V_25C: nothing fails under the pending row ...: remove the row
+    PASS  sdc          34 of 34 items passed
+
+Every item failed only because its pending row named a miss that is gone (two slack rows, three
+electrical rows and three clocks rows, in each mode that they listed), so the rows were removed
+and ``signoff/pending`` is empty. The slack check's reports give setup +0.0096 ns at slow (func
+and mbist; shift +5.638 ns) and hold +0.0673 ns at fast. The routing check's verdict was not in
+the log when this record was written. A DRC run of every rule set (``--only drc -j 4``) on this
+layout's GDS was started after it.
+
+Not run on this layout: the whole run with ``--record``, the release run, the power, drop and
+grid current runs, LVS and the project's gate-level, clock-slew and density checks.

@@ -68,3 +68,5 @@ region_trial_10,route (stopped at route repair),-1.662,,,7862 tracks over 115%,,
 region_trial_11,final,-0.020,,-0.016,0,0,
 region_trial_14,eco (stopped: 79 shorts),-0.108,,,177 gcell edges over,,
 release_1_1_final,final,-0.047,,0.068,0,0,
+release_1_1_i_final,final,-0.006,-0.006,0.068,0,0,5604705
+release_1_1_i_signoff,signoff,0.0096,0.000,0.0673,,,

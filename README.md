@@ -23,27 +23,33 @@ units held in the control column, placement and routing estimated as extraction 
 grid judged at the power of the workload's line-rate window with five-cut rail stacks under the
 taps, hand-off constraints for every mode and corner, the four-state bench fixed and range
 assertions on every array index that synthesis warned of. Its layout is built by the flow of
-commit edf717c (final DEF md5 5e26ee63). What changed, why, and the figures before and after
+commit 53d64fd (final DEF md5 d3137238), whose timing rounds mend the three sign-off misses of
+the first 1.1 layout (commit edf717c): the scan_mode nets, a register far from its clock leaf,
+and the ring B lookup compare's input paths. What changed, why, and the figures before and after
 are in the [release notes](doc/release.rst); the runs that judged it are in
-[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst).
+[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst) and
+[runs/release_1_1_closure.rst](runs/release_1_1_closure.rst).
 
 Release 1.0 is commit 9757c31, whose layout is that of commit d557ba4; its figures are in the
 release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Figures come from the runs on the layout of release 1.1 (flow commit edf717c, final DEF md5
-5e26ee63...), recorded in [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst): timing,
-power and area from the run with `--record` of the figure-bearing checks (`runs/signoff.csv`),
-the floorplan figures from `make check-floorplan` on the same build. Rows that name another run
-or layout come from it; release 1.0's figures are in the [release notes](doc/release.rst).
+Timing figures come from sign-off's layout checks (the landing checks' list) on the layout of
+flow commit 53d64fd (final DEF md5 d3137238...), recorded in
+[runs/release_1_1_closure.rst](runs/release_1_1_closure.rst). Power, grid, area and DRC rows come
+from the runs on the first 1.1 layout (flow commit edf717c, final DEF md5 5e26ee63...), recorded
+in [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst), and were not run again: the
+flows differ only in their timing rounds. The floorplan figures come from `make check-floorplan`
+on the placement, which both share. Release 1.0's figures are in the
+[release notes](doc/release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | -0.021 ns: **missed** by the ring B receive path (pending) | sign-off `slack` |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.067 ns | sign-off `slack` |
-| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | 1.711 ns at one pin (scan_mode at the east reset stage): **missed** (pending) | sign-off `electrical`, landing checks |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | 232.6 ps at one pin at typical: **missed** (pending) | sign-off `clocks`, landing checks |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.0096 ns (first 1.1 layout: -0.021 ns) | sign-off `slack` on 53d64fd |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0673 ns | sign-off `slack` on 53d64fd |
+| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes (first 1.1 layout: 1.711 ns at the east reset stage's scan_mode select) | sign-off `electrical` on 53d64fd |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | passes (the flow's own reading at typical: 138 ps at most; first 1.1 layout: 232.6 ps at one pin) | sign-off `clocks` on 53d64fd |
 | Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 62 um; `lan_b_tx_tready`'s nearest register 199 um (listed miss) | `make check-floorplan` |
 | Reset stage loads in their region or the next | every load | all but 7 listed unit groups (188 flops) of the egress and port logic | `make check-floorplan` |
 | Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` (RTL unchanged) |
@@ -52,7 +58,7 @@ or layout come from it; release 1.0's figures are in the [release notes](doc/rel
 | Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 267.4 mW in the window (the whole run averaged 222.7 mW on release 1.0's layout) | sign-off `power` |
 | Static IR drop at 1.25 x the window's power | 2% | 0.53% (6.34 mV, VDD; 0.42% at the window's power) | sign-off `ir` on commit 3701a1b |
 | Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 56.1% at most (Metal1 rail, VDD); taps up to 62.0 mA | `make check-em`, `make tap-currents` on that run |
-| DRC, every rule set of the kit | 0 | 0 markers in the main deck's parts and the extra sets 1 to 5; extra set 0 unfinished, no verdict | sign-off `drc` alone on commit edf717c, record |
+| DRC, every rule set of the kit | 0 | not yet run on the GDS of 53d64fd; on the first 1.1 layout 0 markers in the main deck's parts and the extra sets 1 to 5, extra set 0 unfinished, no verdict | sign-off `drc` alone on commit edf717c |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
 | Testbench in four states, RTL and final netlist | pass | 12 of 12 on each (netlist of release 1.0) | `make gate-runs`, [runs/gate_level.rst](runs/gate_level.rst) |
@@ -84,17 +90,25 @@ Closed in release 1.1:
   extracted routed layout fell from 1.41 to 0.31 ns, and the first ECO changes 2,455 cells
   against 3,086.
 - `make signoff` leaves the layout picture unchanged (no time chunk).
+- The three sign-off misses of the first 1.1 layout: sign-off's slack and electrical checks pass
+  on the layout of 53d64fd (setup +0.0096 ns, hold +0.0673 ns), and so does its clocks check; `signoff/pending` is empty. The timing rounds
+  repair the scan_mode nets with their case analysis lifted, drive a register far from its clock
+  leaf through a buffer, and delay the clocks of the ring B lookup compare's registers and other
+  port registers with room on their other paths
+  ([runs/release_1_1_closure.rst](runs/release_1_1_closure.rst)).
 
 Open:
 
-- **Setup**: the ring B receive path from `ring_b_rx_tdata[21]` to
-  `u_ingress_ring_b.lookups_open` misses by about 21 ps at sign-off in the func and mbist modes
-  (`signoff/pending`). Its delay is in two repeated wires of about 1 mm; no ECO round shortened
-  them.
-- **Slews**: the scan_mode select of the east reset stage's bypass multiplexer sees a 1.711 ns
-  edge at slow (limit 1.5 ns), and one clock pin of a crossbar channel a 232.6 ps edge at typical
-  (limit 150 ps), in every mode (`signoff/pending`). The landing checks found both
-  ([runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
+- **Sign-off runs**: the whole run with `--record` (every DRC rule set), the release run and
+  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout have not been made on the layout
+  of 53d64fd, nor its power, drop and grid current runs, LVS, the gate-level and four-state runs on
+  its netlist, and the clock-slew and density project checks.
+- **Extraction in the timing rounds**: the rounds extract each stage without the cells' views,
+  the final stage with them, and the two distribute the same wires otherwise (a clock net 156
+  against 212 ps at its far pin). Extracting with the views made the rounds repair far more and
+  left the layout 0.158 ns short in the final stage's reading, so the flow keeps the first; the
+  final stage's own reading of the kept layout is 6 ps short where sign-off's passes by 9.6 ps.
+  Which extraction is nearer sign-off's is not measured (design review R41).
 - The egress units of ring A, ring B and LAN B and some event, stall and MBIST-enable flops of the
   B ports lie two regions from their reset stages: 188 flops in seven listed groups of the
   floorplan check. Holding the units in their bands or quarters overflowed the table column's
@@ -104,14 +118,11 @@ Open:
 - The floorplan check judges 691 ports; 27 whose logic reaches no register within two gates
   (valid and ready inputs with wide fanout, unused AXI address bits and the top write-data bits)
   are named in its output but not judged.
-- Not run on this layout: the whole sign-off run with `--record`, the release run, `make signoff`
-  from a clean checkout, LVS, the gate-level and four-state runs on its netlist, and the clock-slew
-  and density project checks. The layout of release 1.0 passed all of them.
 - Sign-off picks the port budgets' reference register otherwise than the flow, so a single port
   slack read with the standalone SDCs can differ from sign-off's by up to 165 ps (measured on
   release 1.0's layout).
-- The extra DRC rule set 0 on this layout: its run (one core) had not finished after 2 h 45 min;
-  the other sets and the main deck's parts held no marker, but the run gave no verdict.
+- The extra DRC rule set 0: on the first 1.1 layout its run (one core) had not finished after 2 h
+  45 min; the other sets and the main deck's parts held no marker, but the run gave no verdict.
 - From release 1.0 and unchanged: the testbench's `mbist` run times the 283-cycle reopening on the
   RTL only to about 10 cycles (exact at gate level); the lag rule's trade-off (2 of 500 frames in
   the model case); the mutant check's seven argued survivors; no metal fill, so the kit's density
