@@ -98,8 +98,8 @@ Sign-off on the layout of run I
 
 ``signoff run signoff/thomsonite_rbx.toml --only placement,macros,grid,routing,antenna,slack,
 clocks,electrical,sdc,constrained,exceptions,structure,crossings -j 10`` (the landing checks'
-list), on the layout of run I with the pending list of the first layout still in place, about 27
-minutes:
+list), on the layout of run I with the pending list of the first layout still in place, about 35
+minutes, ended ``SIGNOFF FAIL`` with 10 checks passed:
 
 ::
 
@@ -118,13 +118,14 @@ minutes:
     FAIL  clocks       33 of 36 items passed
             fail pending/slew/func/typ_1p20V_25C: nothing fails under the pending row ...: remove the row
     PASS  sdc          34 of 34 items passed
+    PASS  routing      6 of 6 items passed
 
 Every item failed only because its pending row named a miss that is gone (two slack rows, three
 electrical rows and three clocks rows, in each mode that they listed), so the rows were removed
 and ``signoff/pending`` is empty. The slack check's reports give setup +0.0096 ns at slow (func
-and mbist; shift +5.638 ns) and hold +0.0673 ns at fast. The routing check's verdict was not in
-the log when this record was written. A DRC run of every rule set (``--only drc -j 4``) on this
-layout's GDS was started after it.
+and mbist; shift +5.638 ns) and hold +0.0673 ns at fast. A DRC run of every rule set (``--only
+drc -j 4``) on this layout's GDS was started beside it and stopped after about ten minutes, with
+no verdict, to give the landing checks from a clean clone the machine.
 
 Not run on this layout: the whole run with ``--record``, the release run, the power, drop and
 grid current runs, LVS and the project's gate-level, clock-slew and density checks.
