@@ -179,8 +179,8 @@ repair_timing -hold -hold_margin $hold_margin
 # Mend the slews of long wires that hold buffers now drive
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# Then the nets behind scan_mode, to 10% inside their limits only: with the margin of the rest,
-# the repair put 189 buffers into them on the release 1.1 layout.
+# Then the nets behind scan_mode, to 10% inside their limits only: with scan_mode free and the
+# margin of the rest, the repair changed 136 nets (189 buffers) on the release 1.1 layout.
 with_scan_mode_free {
   repair_design -slew_margin 10 -cap_margin 10
 }
