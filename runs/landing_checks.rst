@@ -125,3 +125,16 @@ signoff-layout      1,281     13 checks pass, ``clocks`` after 1,013 s
 
 The critical path is the flow and the routed layout's checks, 610 + 1,281 s. The landing checks
 are now 1.5 minutes over the 30 aimed at, against 36 to 45 minutes before.
+
+Release 1.1, timing rounds of commit 53d64fd
+--------------------------------------------
+
+``bash .ci/run`` on a fresh clone of commit faaffae with an empty HOME ended ``15 passed, 0
+failed`` with exit status 0 in about 82 minutes. The flow (2,815 s, synthesis to the final
+layout) rebuilt the layout bit for bit (final DEF md5 d3137238...). The routed layout's sign-off
+checks (2,116 s) passed every item with ``signoff/pending`` empty: electrical 28 of 28, slack 57
+of 57, clocks 33 of 33, sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3, routing 6 of 6,
+and placement, structure, grid, antenna, crossings and macros. The function checks took 1,737
+s, the early sign-off 391 s, the scan shift 240 s. The first timing round's three routing calls
+and the later rounds' extra calls make the flow 2,815 s against 610 s at release 1.0.
+

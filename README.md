@@ -126,7 +126,8 @@ Open:
 - From release 1.0 and unchanged: the testbench's `mbist` run times the 283-cycle reopening on the
   RTL only to about 10 cycles (exact at gate level); the lag rule's trade-off (2 of 500 frames in
   the model case); the mutant check's seven argued survivors; no metal fill, so the kit's density
-  rules are not run; the landing checks' 31.5 minutes at release 1.0, over the 30 aimed at.
+  rules are not run; the landing checks' 82 minutes (31.5 at release 1.0), over the 30 aimed at:
+  the first timing round takes three routing calls, and the others one or two.
 
 ## Building and testing
 
@@ -136,8 +137,10 @@ testbenches and the sign-off command's function checks (`lock`, `design`, `bench
 layout and timing checks run in the background, beside the floorplan check, the early sign-off
 on the placement, the equivalence of the last netlist to the RTL, the scan shift through every
 chain and the four-state reset check. It closes with `N passed, N failed`. From a clean clone of
-commit d364833 with an empty HOME it ended `15 passed, 0 failed` in 31.5 minutes on this machine
-([runs/landing_checks.rst](runs/landing_checks.rst)).
+commit faaffae with an empty HOME it rebuilt the layout bit for bit (final DEF md5 d3137238...)
+and ended `15 passed, 0 failed` in 82 minutes on this machine, the flow taking 47 of them and the
+routed layout's checks 35 ([runs/landing_checks.rst](runs/landing_checks.rst)); release 1.0's took
+31.5 minutes.
 
 | Command | What it does |
 |---|---|
