@@ -118,13 +118,11 @@ Open in release 1.1
 
 - The whole run with ``--record`` (every DRC rule set), the release run and ``make signoff
   SIGNOFF_FLAGS=--release`` from a clean checkout, on the layout of 53d64fd, and its power, drop
-  and grid current runs.
+  and grid current runs, LVS, the gate-level runs and the clock-slew and density checks.
 - The timing rounds extract without the cells' views, the final stage with them, and the two
   read the same wires otherwise; which is nearer sign-off's is not measured (R41).
 - The egress units of ring A, ring B and LAN B, and some event, stall and MBIST-enable flops of the
   B ports, lie two regions from their reset stages (listed misses of the floorplan check).
-- LVS, the gate-level runs and the clock-slew and density checks were not run on this layout,
-  nor a whole run with ``--record``.
 - The tree-to-routed loss of 0.31 ns is over the 0.25 ns aimed at.
 - Single port slacks read with the standalone SDCs can differ from sign-off's by up to 165 ps,
   since sign-off picks its reference register otherwise.

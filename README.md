@@ -55,8 +55,8 @@ on the placement, which both share. Release 1.0's figures are in the
 | Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` (RTL unchanged) |
 | Utilization of the area left by macros and 20 um halos | 62% | 62.5% | `make check-floorplan` |
 | Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan` |
-| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 267.4 mW in the window (the whole run averaged 222.7 mW on release 1.0's layout) | sign-off `power` |
-| Static IR drop at 1.25 x the window's power | 2% | 0.53% (6.34 mV, VDD; 0.42% at the window's power) | sign-off `ir` on commit 3701a1b |
+| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 267.4 mW in the window (the whole run averaged 222.7 mW on release 1.0's layout) | sign-off `power` on edf717c (first 1.1 layout) |
+| Static IR drop at 1.25 x the window's power | 2% | 0.53% (6.34 mV, VDD; 0.42% at the window's power) | sign-off `ir` on commit 3701a1b (first 1.1 layout) |
 | Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 56.1% at most (Metal1 rail, VDD); taps up to 62.0 mA | `make check-em`, `make tap-currents` on that run |
 | DRC, every rule set of the kit | 0 | not yet run on the GDS of 53d64fd; on the first 1.1 layout 0 markers in the main deck's parts and the extra sets 1 to 5, extra set 0 unfinished, no verdict | sign-off `drc` alone on commit edf717c |
 | Synthesized cells | about 100,000 | 120,872 | sign-off `size` |
@@ -91,8 +91,8 @@ Closed in release 1.1:
   against 3,086.
 - `make signoff` leaves the layout picture unchanged (no time chunk).
 - The three sign-off misses of the first 1.1 layout: sign-off's slack and electrical checks pass
-  on the layout of 53d64fd (setup +0.0096 ns, hold +0.0673 ns), and so does its clocks check; `signoff/pending` is empty. The timing rounds
-  repair the scan_mode nets with their case analysis lifted, drive a register far from its clock
+  on the layout of 53d64fd (setup +0.0096 ns, hold +0.0673 ns), and so does its clocks check;
+  `signoff/pending` is empty. The timing rounds repair the scan_mode nets with their case analysis lifted, drive a register far from its clock
   leaf through a buffer, and delay the clocks of the ring B lookup compare's registers and other
   port registers with room on their other paths
   ([runs/release_1_1_closure.rst](runs/release_1_1_closure.rst)).
