@@ -24,8 +24,8 @@ Causes found
   session without the cells' views, and gave the same routed wires other distributed networks
   (the slow SPEF of one stage 345 MB against 367 MB from the final stage): the tree net
   ``clknet_13_42__f_clk_table60883`` read 156 ps at its far pin in the rounds and 212 ps in the
-  final stage, and two register paths behind it read 0.08 and 0.13 ns over in a round and 10 and
-  29 ps short in the final stage. Part of the difference that earlier records put down to the
+  final stage, and two register paths (one launched behind that net) read 0.12 and 0.13 ns over
+  in a round's reading and 10 and 29 ps short in the final stage's. Part of the difference that earlier records put down to the
   reference register's pick may come from here; it was not measured apart.
 
 Runs
@@ -40,12 +40,12 @@ Runs
      - Outcome
    * - A
      - The clock upsizing moved ahead of the repairs; the scan_mode nets repaired at the margin of
-       the rest (50%); a reroute after a routing call that leaves violations, three calls
-     - The repair put 189 buffers into the scan_mode nets; the first round's routing left 60
-       violations (shorts) between the facing pin edges of the ring table's ways 0 and 1
+       the rest (50%), which on the first layout changed 136 nets (189 buffers); one routing call
+     - The first round's routing left 60 violations (shorts) between the facing pin edges of the ring table's ways 0 and 1
        (x 2,460 to 2,600 um, y 1,060 and 1,180 um); extraction refused the layout (RCX-0577)
    * - B
-     - As A, the scan_mode nets repaired to 10% inside their limits
+     - As A, the scan_mode nets repaired to 10% inside their limits; a routing call that leaves
+       violations followed by another, up to three
      - 87, 64 and 54 violations after three calls; refused
    * - C
      - The clock upsizing after the repairs again, as in release 1.1
@@ -53,8 +53,8 @@ Runs
        put 0.7 ns before ``clkbuf_leaf_313_clk_table60883``, and setup missed by 0.106 ns on the
        paths its registers launch
    * - D
-     - Only registers are split off a clock net; the last round delays port registers up to
-       400 ps short instead of 250
+     - Only registers are split off a clock net; the last round delays port registers with up to
+       400 ps of setup to spare in its reading instead of 250
      - First round clean after three calls (68, 1, 0). Slow alone: setup -0.006 ns
        (``u_read_xbar.u_ring_b_from_lan_b.word_credit``), hold +0.069 ns at fast; clock pins at
        typical 138 ps at most; the scan_mode select 0.03 ns; the lookup compare over
