@@ -44,7 +44,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(call stamped,flow/cts.tcl flo
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 # Global route, antenna diodes, fill and detailed route
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/4_cts.odb $(call stamped,flow/route.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/4_cts.odb $(call stamped,flow/route.tcl) $(BACKEND) $(ROUTING) | $(LOGS)
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Parasitics of the routed layout, one file a corner, for the ECO
@@ -53,34 +53,34 @@ $(BUILD_DIR)/5_2_route.slow.spef: $(BUILD_DIR)/5_2_route.odb $(call stamped,flow
 
 # Timing ECO on the extracted layout, three times: each round repairs what the one before's new
 # wires changed, and a round with nothing to mend leaves the layout as it is
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) $(ROUTING) | $(LOGS)
 	ECO_FROM=5_2_route ECO_TO=5_3_eco $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(BUILD_DIR)/5_3_eco.slow.spef: $(BUILD_DIR)/5_3_eco.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
 	STAGE=5_3_eco $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
 
-$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) $(ROUTING) | $(LOGS)
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
 # Final database, DEF, netlist, parasitics and constraints
 $(BUILD_DIR)/5_4_eco.slow.spef: $(BUILD_DIR)/5_4_eco.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
 	STAGE=5_4_eco $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_4_extract.log
 
-$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_5_eco.odb: $(BUILD_DIR)/5_4_eco.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) $(ROUTING) | $(LOGS)
 	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
 
 $(BUILD_DIR)/5_5_eco.slow.spef: $(BUILD_DIR)/5_5_eco.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
 	STAGE=5_5_eco $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_5_extract.log
 
 # Delay cells before the SRAM inputs that still miss hold
-$(BUILD_DIR)/5_6_hold.odb: $(BUILD_DIR)/5_5_eco.slow.spef $(call stamped,flow/hold_eco.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_6_hold.odb: $(BUILD_DIR)/5_5_eco.slow.spef $(call stamped,flow/hold_eco.tcl) $(BACKEND) $(ROUTING) | $(LOGS)
 	ECO_FROM=5_5_eco ECO_TO=5_6_hold $(LAYOUT) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_6_hold.log
 
 # A last timing round after the delay cells, for the setup that their routes moved
 $(BUILD_DIR)/5_6_hold.slow.spef: $(BUILD_DIR)/5_6_hold.odb $(call stamped,flow/extract.tcl) $(BACKEND) | $(LOGS)
 	STAGE=5_6_hold $(LAYOUT) flow/extract.tcl 2>&1 | tee $(LOGS)/5_6_extract.log
 
-$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_hold.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) | $(LOGS)
+$(BUILD_DIR)/5_7_eco.odb: $(BUILD_DIR)/5_6_hold.slow.spef $(call stamped,flow/eco.tcl) $(BACKEND) $(ROUTING) | $(LOGS)
 	ECO_FROM=5_6_hold ECO_TO=5_7_eco ECO_SCAN_HELD=1 $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_7_eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_7_eco.odb $(call stamped,flow/finish.tcl) $(BACKEND) | $(LOGS)

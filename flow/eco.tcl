@@ -155,7 +155,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Every change from here on is routed incrementally
+# Every change from here on is routed incrementally, clock nets first where the router can be told
+set detailed_route_args {}
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 remove_fillers
 global_route -start_incremental
 
@@ -366,7 +370,7 @@ proc drc_count {report} {
   return $count
 }
 for {set call 1} {$call <= 8} {incr call} {
-  detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1 {*}$detailed_route_args
   set violations [drc_count $reports/${to_stage}_drc.rpt]
   puts "ECO: routing call $call leaves $violations violations"
   if {$violations == 0} {

@@ -69,7 +69,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route the touched nets anew
+# Route the touched nets anew, clock nets first where the router can be told
+set detailed_route_args {}
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 global_route -start_incremental
 set rerouted 0
 foreach net [$block getNets] {
@@ -90,7 +94,7 @@ foreach net [$block getNets] {
 }
 puts "Hold ECO: $added delay cells, $rerouted nets routed anew"
 global_route -end_incremental -congestion_report_file $reports/${to_stage}_congestion.rpt
-detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${to_stage}_drc.rpt -verbose 1 {*}$detailed_route_args
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -17,6 +17,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Route the clock nets ahead of the signals where the router can be told to
+set detailed_route_args {}
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+
 # Route globally. Overflow stops the flow here, where it is cheap to judge.
 global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
@@ -48,7 +54,7 @@ global_connect
 check_placement
 
 # Route in detail
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 {*}$detailed_route_args
 check_antennas
 
 write_stage 5_2_route
