@@ -1319,6 +1319,61 @@ module thomsonite_rbx_tb;
   // most 1,290 cycles on an idle table and 4,112 at the peak workload.
   localparam int SWEEP_PASS_IDLE = 1290;
 
+  // The sweep must judge each set by its own read, also when a lookup of another set reads the
+  // ways in the next cycle. Each set here takes two to four keys that are never sent again and then
+  // one key whose copies come from both LANs every few hundred cycles, so that its entry is
+  // rewritten long before it could expire, and no later key evicts it. The count varies from set
+  // to set, so the copied keys lie in different ways. With one-pass ticks and FORGET 1 the other
+  // keys expire while the copies run, and the sweep clears them between lookups. Every copy must
+  // be discarded.
+  localparam int SWEEP_FIRST_SET = 64;
+  localparam int SWEEP_SETS = 48;
+  localparam int SWEEP_COPY_CYCLES = 3000;
+
+  task automatic sweep_beside_lookups();
+    bytes_t kept [$];
+    bytes_t f;
+    int stop;
+    int round;
+    $display("NOTE sweep beside lookups: %0d sets, each with expiring keys and one key copied from both LANs",
+             SWEEP_SETS);
+    reg_write(REG_AGE_TICK, 32'd40);
+    reg_write(REG_FORGET, 32'd1);
+    cycles(100);
+
+    // keys that expire, then the key that is copied, in every set
+    for (int i = 0; i < SWEEP_SETS; i++) begin
+      set_lo = SWEEP_FIRST_SET + i;
+      set_hi = set_lo;
+      for (int k = 0; k < 2 + i % 3; k++) push_now(LAN_A, lan_bytes(LAN_A, int'(env.range(64, 80)), 0), 2);
+    end
+    for (int i = 0; i < SWEEP_SETS; i++) begin
+      set_lo = SWEEP_FIRST_SET + i;
+      set_hi = set_lo;
+      f = lan_bytes(LAN_A, int'(env.range(64, 80)), 0);
+      kept.push_back(f);
+      push_now(LAN_A, f, 2);
+    end
+    set_lo = 0;
+    set_hi = 255;
+    while (!env.sources_idle()) @(posedge clk);
+    cycles(60);
+
+    // copies from both LANs at line rate, each key in turn
+    stop = env.cyc + SWEEP_COPY_CYCLES;
+    round = 0;
+    while (env.cyc < stop) begin
+      foreach (kept[i]) begin
+        if ((i + round) % 2) push_now(LAN_B, other_lan_copy(kept[i]), int'(env.range(0, 2)));
+        else push_now(LAN_A, kept[i], int'(env.range(0, 2)));
+      end
+      round++;
+      while (env.stim_q[LAN_A].size() + env.stim_q[LAN_B].size() > 8) @(posedge clk);
+    end
+    drain();
+    $display("NOTE sweep beside lookups: %0d rounds of copies", round);
+  endtask
+
   task automatic run_returning();
     bytes_t f;
     bytes_t aged [$];
@@ -1439,6 +1494,7 @@ module thomsonite_rbx_tb;
     env.keys.delete();
     foreach (aged[i]) push_now((i < 64) ? LAN_A + i % 2 : i % 2, aged[i], 2);
     drain();
+    sweep_beside_lookups();
     reg_write(REG_AGE_TICK, AGE_TICK_RESET);
     reg_write(REG_FORGET, FORGET_RESET);
     check_counters("after returning frames");
