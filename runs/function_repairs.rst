@@ -206,8 +206,81 @@ The draw follows each expression's text, so the repaired expressions drew new mu
 survivors are in the egress port's idle term (``~tx_tvalid`` stuck at 1), the buffer writer's
 first-beat flag, the pass-through unit's saved pointer, a constant of the TAP's DR length, the
 table sweep's ``sweep_cleared`` without its reset, and the sweep mask's read condition inverted.
-None has a better test yet; the miss is listed in the pending list. The control draw passes, 18
-of 20.
+The control draw passes, 18 of 20.
+
+Each survivor was then planted by hand in a copy of the RTL, in the instance that the check
+names, and the twelve sign-off runs were run on it with ``RBX_RTL``. Probes in the same copy
+counted the cycles in which the buffer writer's and the cut-through unit's changes could act.
+Only the sweep's read condition changes anything that the interface specification defines at the
+ports, and the ``returning`` run now catches it. The other five stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Difference at the ports
+   * - Ring B transmit port idle with a beat shown (``rbx_egress_port.sv:232``)
+     - MBIST entry begins one cycle sooner when that port is the last unit to go idle. The port
+       differs only while a last or closing beat is shown, and a MAC may hold only a first beat,
+       so the beat is taken in that cycle. The specification gives no entry time to the cycle.
+   * - LAN A buffer writer keeps a frame's overflow into the next (``rbx_buffer_writer.sv:69``)
+     - None. The flag is set only by a beat that finds no space or by the 255th beat. The ingress
+       ends a frame at 192 beats, and the Space rule of the Lag limit keeps 73 of the 512 beats
+       free in front of the writer. No beat went unplaced in any of the twenty runs.
+   * - Ring A cut-through answers read at a wrong index (``rbx_pass.sv:157``)
+     - None. Only the NULL answers of fragments under three beats are saved, and none is
+       eligible. In the twenty runs and in 3,000 rounds of runts, fragments and short tagged
+       frames ahead of good ring A frames, the two cut-through units saved 2,989 answers, none
+       eligible, and none differed from the entry that the mutant reads.
+   * - TAP shift register's length compare at bit 7 (``rbx_tap.sv:146``)
+     - None. ``7 < length`` for ``7 < length - 1`` differs only at a length of 8, where the
+       branch before it decides. The selected lengths are 1, 25 and 32.
+   * - Ring-side ``sweep_cleared`` without its reset (``rbx_ddt.sv:935``)
+     - None. The flag is loaded at every clock edge, with 0 once the reset holds the sweep idle,
+       and the core reset lasts at least 8 edges of a running clock.
+   * - LAN-side sweep compare inverted (``rbx_ddt.sv:955``)
+     - The sweep waits a cycle and judges its set by the ways of whatever set a lookup reads
+       next. A set with a live key is then cleared with another set's expired ways, and the next
+       copy of the key is delivered again.
+
+The ``returning`` run ends with a one-pass age tick and FORGET 1 over 48 sets. Each set takes two
+to four keys that are left to expire, then one key whose copies come from both LANs at line rate
+for 3,000 cycles, so that its entry is rewritten every few hundred cycles. While the sweep clears
+the expired keys, lookups of the other sets follow its reads, and every copy must be discarded.
+On the design all copies are discarded. With the mutant, 4 keys go out to both rings again and
+each LAN's RX_DUP is 2 short. Seeds 2 to 4 gave 5 to 8 such keys. The run takes 50,969 cycles,
+6,292 more than before.
+
+::
+
+    ERROR 309065.6 ns cycle 48291: ring_b: unexpected frame, 74 bytes, sa 021b0002d3d6 seq 0798:
+      already sent once (lan_a to ring_b, sa 021b0002d3d6 seq 0798)
+    ERROR 326204.8 ns cycle 50969: after returning frames: LAN RX_DUP counters add to 628, expected 632
+
+The bench and mutant checks were run again on commit 8d4ae59 with ``signoff run
+signoff/thomsonite_rbx.toml --only bench,mutants -j 4 --out build/signoff_mutants``::
+
+    PASS  bench        17 of 17 items passed, 1848 s
+    OPEN  mutants      1 of 2 items passed, 2546 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    24,all,caught,test=returning,"rtl/rbx_ddt.sv:955: 'rd2_valid && rd2_sweep' inverted, in the
+      logic of u_ddt_lan.sweep_mask"
+
+==============================  ==============  =====================
+Run                             whole draw      control draw
+==============================  ==============  =====================
+landing checks, adb9737         24 of 30        18 of 20
+bench of 8d4ae59                25 of 30        18 of 20 (2 proved)
+bar                             26              14
+==============================  ==============  =====================
+
+The whole draw stays one short of its bar, so the check stays in the pending list with the five
+survivors above. Two of them (the TAP compare and the flag without its reset) change no output
+under any input, but the check's proof did not settle them within its time. The twelve sign-off
+runs took 23.3 s of simulation in the bench check. ``tb/run.sh`` measured 30.4 to 41.2 s for them
+on a machine shared with other jobs, where the bench before this change measured 33.9 and 40.4 s.
+The eight repair runs pass.
 
 A sign-off run of ``parasitics``, ``power`` and ``ir`` alone on this layout passed: 325 mW in
 the workload's line-rate window (267.4 mW on the first 1.1 layout; the cause of the rise was not
