@@ -75,3 +75,5 @@ repairs_96d42f4_signoff,signoff,-0.0239,-0.0282,0.0665,,,
 repairs_b0724f0,eco (5_7 round's own reading),-0.019,,0.052,0,0,
 repairs_7ef5a28,final,-0.037,-0.111,0.068,0,0,5642107
 repairs_7ef5a28_signoff,signoff,0.0056,0.000,0.0665,,,
+clock_first_e6e71c6,final,-0.010,-0.010,0.068,0,0,5640534
+clock_first_e6e71c6_signoff,signoff,0.026,0.000,0.0665,,,
