@@ -13,7 +13,7 @@ memory BIST on every SRAM and an IEEE 1149.1 TAP. It is built in IHP SG13G2 as o
 
 ![Layout of the routed block](doc/layout.png)
 
-The picture shows the routed layout of flow commit 7ef5a28: the four 2x2 buffer blocks, ring
+The picture shows the routed layout of flow commit e6e71c6: the four 2x2 buffer blocks, ring
 buffers to the north and LAN buffers to the south, and the three table pairs in the centre column.
 
 ## Repairs after release 1.1
@@ -29,7 +29,10 @@ test that failed on the RTL before the repair and passes now; the causes, mends 
 [runs/function_repairs.rst](runs/function_repairs.rst), and the documents were corrected with
 them. The block was then laid out again from synthesis by the flow of commit 7ef5a28 (final DEF
 md5 9d7dfe0a), whose timing rounds judge the clock nets, and in the last round the input-port
-paths, also on wires extracted with the cells' views.
+paths, also on wires extracted with the cells' views. The flow of commit e6e71c6 routes the
+clock nets ahead of the signals, which ended a clock-path slew miss of 7ef5a28's layout, and its
+layout (final DEF md5 c0815b8a, same netlist and placement) is the current one
+([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
 
 ## Release 1.1
 
@@ -50,34 +53,34 @@ release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Timing and floorplan figures come from the layout of flow commit 7ef5a28 (final DEF md5
-9d7dfe0a...), the first with the repairs after release 1.1: sign-off's `slack` and `electrical`
-checks, the project's clock-slew check on sign-off's parasitics, `make check-floorplan` and
-`make views`, recorded in [runs/function_repairs.rst](runs/function_repairs.rst). Power, drop and
-grid current come from a sign-off run of `parasitics`, `power` and `ir` alone on the same layout
-and `make check-em` on it. The DRC row comes from the first 1.1 layout (flow commit edf717c,
-final DEF md5 5e26ee63...), recorded in
-[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst); DRC was not run on the new layout. Release 1.0's figures are in the [release notes](doc/release.rst).
+Timing, power and grid figures come from the layout of flow commit e6e71c6 (final DEF md5
+c0815b8a...), which routes the clock nets first: sign-off's checks run in parts on commit 08defef
+after its whole run ran out of memory, the project's clock-slew, current-density and tap-current
+checks on sign-off's files, and `make views`, recorded in
+[runs/clock_first_layout.rst](runs/clock_first_layout.rst). Its netlist and placement are those
+of flow commit 7ef5a28 bit for bit, so the floorplan figures of `make check-floorplan` on 7ef5a28
+([runs/function_repairs.rst](runs/function_repairs.rst)) hold for it. Release 1.0's figures are
+in the [release notes](doc/release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.0056 ns (53d64fd: +0.0096 ns) | sign-off `slack` on 7ef5a28 |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0665 ns | sign-off `slack` on 7ef5a28 |
-| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes | sign-off `electrical` on 7ef5a28 |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | **missed** at one clock buffer input, `clkbuf_7_4__f__002028_/A`: 445 ps at slow, 381 ps at typical, 333 ps at fast, in every mode (its net's other load 201 ps at slow; every other pin on the clock nets within 150 ps); sign-off's `clocks` check, which judges register and SRAM clock pins at typical, passes; on 53d64fd the project's check with the final stage's parasitics read 212, 169 and 138 ps at one pin | `make check-clock-slew` on sign-off's parasitics of 7ef5a28; sign-off `clocks` in the landing checks of adb9737 |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.026 ns (7ef5a28: +0.0056 ns) | sign-off `slack` on e6e71c6 |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0665 ns | sign-off `slack` on e6e71c6 |
+| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes | sign-off `electrical` on e6e71c6 |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | 139 ps at slow, 107 ps at typical, 87 ps at fast, the same in every mode (7ef5a28: 445 ps at slow at one clock buffer input) | `make check-clock-slew` on sign-off's parasitics of e6e71c6 |
 | Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 52 um, all 690 judged ports | `make check-floorplan` on 7ef5a28 |
 | Reset stage loads in their region or the next | every load | all but 5 listed unit groups (201 flops) of the egress and ingress logic | `make check-floorplan` on 7ef5a28 |
 | Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` on the repaired RTL |
 | Utilization of the area left by macros and 20 um halos | 62% | 63.1% | `make check-floorplan` on 7ef5a28 |
 | Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan` |
-| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 325 mW in the window (267.4 mW on the first 1.1 layout) | sign-off `power` on 7ef5a28 (`--only parasitics,power,ir`) |
-| Static IR drop at 1.25 x the window's power | 2% | 0.71% at 1.25 x (0.57%, 6.84 mV, VDD, at the window's power; VSS 0.44%) | sign-off `ir` on 7ef5a28 (same run) |
-| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.537 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; every row passes | `make check-em` on that run; `make tap-currents` not run on 7ef5a28 |
-| DRC, every rule set of the kit | 0 | not run on the GDS of 7ef5a28 nor of 53d64fd; on the first 1.1 layout 0 markers in the main deck's parts and the extra sets 1 to 5, extra set 0 unfinished, no verdict | sign-off `drc` alone on commit edf717c |
-| Synthesized cells | about 100,000 | 126,084 (120,872 at release 1.1) | synthesis of 7ef5a28; sign-off `size` not run on it |
+| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 325 mW in the window (267.4 mW on the first 1.1 layout) | sign-off `power` on e6e71c6 |
+| Static IR drop at 1.25 x the window's power | 2% | 0.76% at 1.25 x (0.61%, 7.27 mV, VDD, at the window's power; VSS 0.44%) | sign-off `ir` on e6e71c6 |
+| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.533 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; every row passes; 270.5 mA a rail, 51.4 to 55.7 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents of e6e71c6 |
+| DRC, every rule set of the kit | 0 | 0 markers in the main deck's three parts on the GDS of e6e71c6; the extra rule sets ended without a verdict (the process ran out of memory); on the first 1.1 layout 0 in the extra sets 1 to 5, extra set 0 unfinished | sign-off `drc` alone on 08defef, [runs/clock_first_layout.rst](runs/clock_first_layout.rst) |
+| Synthesized cells | about 100,000 | 126,084 (120,872 at release 1.1) | sign-off `size` on 08defef |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) (the repaired RTL's runs included) |
-| Testbench in four states, RTL and final netlist | pass | 12 of 12 on each (RTL and netlist of release 1.0); not run on the repaired RTL or its netlist | `make gate-runs`, [runs/gate_level.rst](runs/gate_level.rst) |
-| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` on 7ef5a28 |
+| Testbench in four states, RTL and final netlist | pass | **11 of 12** on the final netlist of e6e71c6 (`returning` fails, 42 errors); `returning` passes on the RTL in four states; 12 of 12 on each at release 1.0 | `make gate-runs` on 08defef, [runs/clock_first_layout.rst](runs/clock_first_layout.rst) |
+| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` on e6e71c6 |
 
 ## What is closed and what is open
 
@@ -88,6 +91,14 @@ holds the nine faults above.
 
 Closed after release 1.1:
 
+- The clock-path slew: the flow of e6e71c6 routes the clock nets ahead of the signals, and the
+  tree net that the router had led 2,201 um round a LAN B buffer SRAM now takes the channel
+  between the SRAMs (547 um). The project's check on sign-off's parasitics reads at most 139 ps
+  at slow, 107 ps at typical and 87 ps at fast in every mode, against 150 ps
+  ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
+- The loss from the tree stage to the extracted routed layout is 0.205 ns on the layout of
+  e6e71c6 (+0.069 ns after the tree, -0.136 ns routed, before the first ECO round), within the
+  0.25 ns aimed at; release 1.1's layout lost 0.31 ns.
 - The nine faults at the ports, each at its cause, with a test that failed before
   ([runs/function_repairs.rst](runs/function_repairs.rst)). The eight top-level runs that test
   them (`tb/repair_runs.txt`) run beside sign-off's twelve, which is as many runs as sign-off's
@@ -130,23 +141,30 @@ Closed in release 1.1:
 
 Open:
 
-- **Clock-path slew** (listed in `signoff/pending`): one tree net of the gated clock `_002028_`
-  runs 2,201 um for pins 272 um apart, led by the router round LAN B's south-east buffer SRAM and
-  along the die's south edge, since the gap between the two SRAMs is full. Its far pin, a clock
-  buffer's input, reads 445 ps at slow and 381 ps at typical against 150 ps in the project's
-  check; sign-off's `clocks` check judges register and SRAM clock pins and passes. Its driver is
-  already the strongest, and a buffer half way between the pins read
-  worse on an earlier layout (248 against 212 ps); a buffer at the middle of the routed wire, or
-  routing the clock nets ahead of the signals, is the fix to try next.
-- **Sign-off runs**: the whole run with `--record` (every DRC rule set), the release run and
-  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout have not been made on the layout
-  of 7ef5a28, nor its LVS, the gate-level and four-state runs on its netlist, the tap currents and
-  the density project check. Its power in the workload's line-rate window rose to 325 mW from
-  267.4 mW on the first 1.1 layout; the cause was not looked into.
-- **Mutants** (listed in `signoff/pending`): the draw moved with the repaired expressions, and 24
-  of 30 are caught against a bar of 26 (the control draw passes, 18 of 20). The six survivors lie
-  in the egress port's idle term, the buffer writer's first-beat flag, the pass-through unit's
-  saved pointer, the TAP's DR length, and the table sweep's clear; none has a better test yet.
+- **Sign-off runs**: the whole run with `--record` on 08defef ran out of memory after 85
+  minutes, with eleven checks passed. Its other checks then passed in parts on the same layout
+  (slack, electrical, corners, power, parasitics, ir, routing, macros, LVS, exceptions,
+  clocks, constrained, sdc, coverage, gatesim and rtl, and the seven planted faults); the goals cannot be judged by a
+  run in parts), but DRC's extra rule sets ended without a verdict, since that process
+  ran out of memory too, and the release run and `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout were not made. The power in the workload's line-rate window rose to 325 mW
+  from 267.4 mW on the first 1.1 layout with the repaired RTL; the cause was not looked into.
+- **Four-state netlist runs**: `make gate-runs` on the final netlist of e6e71c6 passes 11 of the
+  12 runs, and `returning` ends with 42 errors: from cycle 11,584, where the run sets a 64-cycle
+  age tick, frames whose keys the tables should still hold are delivered again. The run passes
+  on the RTL in the two-state simulator and in sign-off's `gatesim` check on the same netlist.
+  It also passes on the RTL in four states, and the equivalence check passes,
+  which points to a value that starts unknown and that the netlist carries otherwise than the
+  RTL. The cause was not traced
+  ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
+- **Mutants** (listed in `signoff/pending`): the draw moved with the repaired expressions, and 25
+  of 30 are caught against a bar of 26 (the control draw passes, 18 of 20), since the `returning`
+  run now catches a sweep that judges a set by another set's read. The five survivors lie in the
+  egress port's idle term, the buffer writer's first-beat flag, the pass-through unit's saved
+  answers, the TAP's DR length and the table sweep's clear. None changes anything that the
+  interface specification defines at the ports, and two change no output at all, which the
+  check's proof did not settle in its time
+  ([runs/function_repairs.rst](runs/function_repairs.rst)).
 - **Extraction in the timing rounds**: the rounds extract each stage without the cells' views,
   the final stage with them. On the layout of 7ef5a28 a ring B input path read over 0.3 ns in the
   last round, -0.225 ns in the final stage and -0.024 ns at sign-off, so sign-off lies between
@@ -161,8 +179,6 @@ Open:
   regions from their reset stages: 201 flops in five listed groups of the floorplan check. Holding the units in their bands or quarters overflowed the table column's
   channels in 14 placement trials ([runs/unit_regions.rst](runs/unit_regions.rst)); a floorplan
   with more room across the column, or a pipeline stage on the far channels, would close it.
-- The tree-to-routed loss was 0.31 ns on release 1.1's layout, over the 0.25 ns aimed at; it was
-  not measured on the layout of 7ef5a28.
 - The floorplan check judges 690 ports; 28 whose logic reaches no register within two gates
   (valid and ready inputs with wide fanout, unused AXI address bits and the top write-data bits)
   are named in its output but not judged.
@@ -195,7 +211,10 @@ two failures were sign-off verdicts that the pending list then settled: three ro
 `clocks` check under which nothing failed (removed) and the mutant check's 24 of 30 (listed);
 nothing else changed after that run but records and documents
 ([runs/function_repairs.rst](runs/function_repairs.rst)). Release 1.0's landing checks took 31.5
-minutes, release 1.1's 82 ([runs/landing_checks.rst](runs/landing_checks.rst)).
+minutes, release 1.1's 82 ([runs/landing_checks.rst](runs/landing_checks.rst)). They were not
+run again after the flow of e6e71c6 and the new `returning` test: the flow built the
+layout from synthesis at eight threads (final DEF md5 c0815b8a...) in a work tree, and
+sign-off ran its checks on that layout in parts, as above.
 
 | Command | What it does |
 |---|---|
