@@ -41,12 +41,12 @@ power and drop checks pass, and the project's clock-path slew check reads at mos
 against 150 ps. On 7ef5a28 the router had led one tree net round a buffer SRAM, and its far pin
 read 0.445 ns at slow. The power in the workload's line-rate window is 325 mW (267.4 mW on the
 first 1.1 layout) and the static drop 0.61% at that power. The mutant check on the repaired RTL
-catches 25 of 30 against 26 and is listed open. Sign-off's whole run ran out of memory on this layout. Its checks then passed in parts,
-apart from the goals, which a run in parts cannot judge, and DRC's extra rule sets, which ended
-without a verdict. The testbench's ``returning`` run fails on the final netlist in four states
-(42 errors, frames delivered again), a miss whose cause was not traced. The records of the function
-repairs (``runs/function_repairs.rst``) and of the clock-first layout
-(``runs/clock_first_layout.rst``) give the faults, tests and runs.
+catches 25 of 30 against 26 and is listed open. Sign-off's whole run ran out of memory on this
+layout. Its checks then passed in parts, apart from the goals, which a run in parts cannot
+judge, and DRC's extra rule sets, which ended without a verdict. The testbench's ``returning``
+run fails on the final netlist in four states (42 errors, frames delivered again), a miss whose
+cause was not traced. The records of the function repairs (``runs/function_repairs.rst``) and
+of the clock-first layout (``runs/clock_first_layout.rst``) give the faults, tests and runs.
 
 Release 1.1
 ===========

@@ -143,10 +143,10 @@ Open:
 
 - **Sign-off runs**: the whole run with `--record` on 08defef ran out of memory after 85
   minutes, with eleven checks passed. Its other checks then passed in parts on the same layout
-  (slack, electrical, corners, power, parasitics, ir, routing, macros, LVS, exceptions,
-  clocks, constrained, sdc, coverage, gatesim and rtl, and the seven planted faults); the goals cannot be judged by a
-  run in parts), but DRC's extra rule sets ended without a verdict, since that process
-  ran out of memory too, and the release run and `make signoff SIGNOFF_FLAGS=--release` from a
+  (slack, electrical, corners, power, parasitics, ir, routing, macros, LVS, exceptions, clocks,
+  constrained, sdc, coverage, gatesim, rtl and the seven planted faults; the goals cannot be
+  judged by a run in parts), but DRC's extra rule sets ended without a verdict, since that
+  process ran out of memory too, and the release run and `make signoff SIGNOFF_FLAGS=--release` from a
   clean checkout were not made. The power in the workload's line-rate window rose to 325 mW
   from 267.4 mW on the first 1.1 layout with the repaired RTL; the cause was not looked into.
 - **Four-state netlist runs**: `make gate-runs` on the final netlist of e6e71c6 passes 11 of the
