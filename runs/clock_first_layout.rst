@@ -170,7 +170,11 @@ The project's own checks ran on the same layout:
        passes on the RTL in the two-state simulator and in sign-off's ``gatesim`` check on this
        netlist. It also passes on the RTL in four states (``GATE_LEVEL=rtl``), and sign-off's
        equivalence check passes on the netlist, which points to a value that starts unknown
-       and that the netlist carries otherwise than the RTL. The cause was not traced.
+       and that the netlist carries otherwise than the RTL. A probe of the netlist run shows the
+       sweep-pass counters of both tables (``swept_sets[8]`` and ``[0]``) unknown from the
+       first probe on (cycle 500), and their age-tick counts (``now``) unknown from the first
+       tick after the run sets AGE_TICK 64, while the same run on the RTL in four states keeps
+       them known. Where the counters first take an unknown value was not traced.
 
 ::
 
