@@ -170,11 +170,13 @@ The project's own checks ran on the same layout:
        passes on the RTL in the two-state simulator and in sign-off's ``gatesim`` check on this
        netlist. It also passes on the RTL in four states (``GATE_LEVEL=rtl``), and sign-off's
        equivalence check passes on the netlist, which points to a value that starts unknown
-       and that the netlist carries otherwise than the RTL. A probe of the netlist run shows the
-       sweep-pass counters of both tables (``swept_sets[8]`` and ``[0]``) unknown from the
-       first probe on (cycle 500), and their age-tick counts (``now``) unknown from the first
-       tick after the run sets AGE_TICK 64, while the same run on the RTL in four states keeps
-       them known. Where the counters first take an unknown value was not traced.
+       and that the netlist carries otherwise than the RTL. A probe of the netlist run shows the LAN
+       table's sweep-pass counter (``swept_sets``) reset to 0 and then unknown in its low
+       bits from the table clear after reset (cycle 30, while the sweep is idle and the clear
+       reads the ways), in all bits once the sweep runs (cycle 310), and the age-tick counts
+       (``now``) of both tables unknown from the first tick after the run sets AGE_TICK 64.
+       The same run on the RTL in four states keeps them known. Which gate first carries the
+       unknown, and whether the SRAMs' unwritten read data feed it, was not traced.
 
 ::
 

@@ -155,9 +155,9 @@ Open:
   on the RTL in the two-state simulator and in sign-off's `gatesim` check on the same netlist.
   It also passes on the RTL in four states, and the equivalence check passes,
   which points to a value that starts unknown and that the netlist carries otherwise than the
-  RTL: in the netlist run both tables' sweep-pass counters are unknown from the start and their
-  age-tick counts from the first tick after AGE_TICK is set. Where the counters first take an
-  unknown value was not traced ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
+  RTL: in the netlist run the LAN table's sweep-pass counter turns unknown during the table
+  clear after reset, and both tables' age-tick counts from the first tick after AGE_TICK is
+  set. Which gate first carries the unknown was not traced ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
 - **Mutants** (listed in `signoff/pending`): the draw moved with the repaired expressions, and 25
   of 30 are caught against a bar of 26 (the control draw passes, 18 of 20), since the `returning`
   run now catches a sweep that judges a set by another set's read. The five survivors lie in the
