@@ -175,8 +175,13 @@ The project's own checks ran on the same layout:
        bits from the table clear after reset (cycle 30, while the sweep is idle and the clear
        reads the ways), in all bits once the sweep runs (cycle 310), and the age-tick counts
        (``now``) of both tables unknown from the first tick after the run sets AGE_TICK 64.
-       The same run on the RTL in four states keeps them known. Which gate first carries the
-       unknown, and whether the SRAMs' unwritten read data feed it, was not traced.
+       The same run on the RTL in four states keeps them known. Further probes show where it
+       starts: at cycle 26 the sweep reads set 0 of the LAN table, two cycles before the table
+       clear after reset begins, while the ways hold no written data. The read's expired
+       flag is unknown, and the netlist carries it into the sweep state and the sweep-pass
+       counter, which nothing resets until the next tick; the RTL's ``if`` takes the unknown
+       as false. Whether the early read can matter in silicon, where the ways hold some value,
+       was not judged.
 
 ::
 

@@ -155,9 +155,10 @@ Open:
   on the RTL in the two-state simulator and in sign-off's `gatesim` check on the same netlist.
   It also passes on the RTL in four states, and the equivalence check passes,
   which points to a value that starts unknown and that the netlist carries otherwise than the
-  RTL: in the netlist run the LAN table's sweep-pass counter turns unknown during the table
-  clear after reset, and both tables' age-tick counts from the first tick after AGE_TICK is
-  set. Which gate first carries the unknown was not traced ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
+  RTL: the LAN table's sweep reads set 0 two cycles before the table clear after reset begins,
+  while the ways hold no written data, and the netlist carries the unknown expired flag into
+  the sweep-pass counter and then the age-tick counts, where the RTL's `if` takes it as false.
+  Whether the early read can matter in silicon was not judged ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
 - **Mutants** (listed in `signoff/pending`): the draw moved with the repaired expressions, and 25
   of 30 are caught against a bar of 26 (the control draw passes, 18 of 20), since the `returning`
   run now catches a sweep that judges a set by another set's read. The five survivors lie in the
