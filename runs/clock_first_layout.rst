@@ -170,17 +170,14 @@ The project's own checks ran on the same layout:
        passes on the RTL in the two-state simulator and in sign-off's ``gatesim`` check on this
        netlist. It also passes on the RTL in four states (``GATE_LEVEL=rtl``), and sign-off's
        equivalence check passes on the netlist, which points to a value that starts unknown
-       and that the netlist carries otherwise than the RTL. A probe of the netlist run shows the LAN
-       table's sweep-pass counter (``swept_sets``) reset to 0 and then unknown in its low
-       bits from the table clear after reset (cycle 30, while the sweep is idle and the clear
-       reads the ways), in all bits once the sweep runs (cycle 310), and the age-tick counts
-       (``now``) of both tables unknown from the first tick after the run sets AGE_TICK 64.
-       The same run on the RTL in four states keeps them known. Further probes show where it
-       starts: at cycle 26 the sweep reads set 0 of the LAN table, two cycles before the table
-       clear after reset begins, while the ways hold no written data. The read's expired
-       flag is unknown, and the netlist carries it into the sweep state and the sweep-pass
-       counter, which nothing resets until the next tick; the RTL's ``if`` takes the unknown
-       as false. Whether the early read can matter in silicon, where the ways hold some value,
+       and that the netlist carries otherwise than the RTL. Probes of the netlist run show where it
+       starts: at cycle 26 the LAN table's sweep reads set 0, two cycles before the table
+       clear after reset begins, while the ways hold no written data. The read's expired flag
+       is unknown, and the netlist carries it into the sweep state and the sweep-pass counter
+       (``swept_sets``, unknown in its low bits from cycle 27 and in all bits from cycle 310),
+       and from the first tick after the run sets AGE_TICK 64 into both tables' age-tick
+       counts (``now``). The RTL's ``if`` takes the unknown as false, so the same run on the
+       RTL in four states keeps them known. Whether the early read can matter in silicon, where the ways hold some value,
        was not judged.
 
 ::
