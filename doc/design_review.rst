@@ -10,7 +10,7 @@ interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
 table protocol models found before the table's RTL was written. Rows R26 to
 R33 come from a review of the block as first signed off at two table ways, rows R34 to R40
 from a review of release 1.0, rows R41 to R43 from the sign-off misses of release 1.1's
-first layout, and rows R44 to R46 from faults found at the block's ports on release 1.1.
+first layout, and rows R44 to R47 from faults found at the block's ports on release 1.1 and its repairs.
 Every fix is in the specification. The last column names the testbench run or the check
 that covers the case. Run names are the top-level testbench's (workload,
 latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
@@ -176,7 +176,7 @@ receive port at line rate and one slow transmit MAC.
      - The lag limit acts before the commit. The frame is queued only for
        readers with room, and the mark and cross-insert follow only if one
        takes it. After the commit a frame is skipped only for a stalled MAC,
-       and, since R46, for a reader past its pin limit
+       and, since R46, for a reader past its lag limits (R47)
      - overflow, stall
    * - R18
      - A mark update or a sweep clear can land on a way that meanwhile holds
@@ -494,3 +494,24 @@ receive port at line rate and one slow transmit MAC.
        their twins can still be delivered
      - lag limit bench (every case), buffer unit test pin, overflow,
        stall, third_reader, workload
+   * - R47
+     - R46's pin limit of 232 beats skips frames that the 512-beat buffers
+       hold with room to spare. Both LAN readers of ring B's buffer wait at
+       their ports behind ring A's 191-beat frame, which is the normal case
+       in a RedBox. Ring B's 170-beat frame, followed by five 16-beat frames,
+       then pins 250 beats and is skipped at both LANs after its commit, so
+       its twin from ring A is discarded as a duplicate and the key reaches
+       neither LAN. Random traffic at 30% load loses keys in the same way
+     - High
+     - Two lag limits per frame in place of the fixed pin limit, judged
+       against what the frame itself will take while it is read. A reader
+       starts a frame, and keeps its shown first beat, while its pin plus the
+       frame is at most 480 beats and eight beats for each stored frame from
+       this one on, plus the frame, is at most 232. A reader that keeps up
+       stays within 414 and 231. The writer then finds space, since a frame
+       is released at most 480 + 16 = 496 beats after its start, and every
+       frame end finds one of the 32 descriptors. The case above now needs
+       420 and 218 and is sent on both LANs. A frame that a reader must still
+       skip after its commit keeps its delivery mark, since a table entry
+       has one mark for both LANs and no room for another
+     - shared_port, slow_reader, lag limit bench, buffer unit test pin
