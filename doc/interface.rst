@@ -284,7 +284,7 @@ in these cases:
 
 * a core reset (see Resets at the ports),
 * a stalled port (see Stalled MAC),
-* a frame whose reader has passed its pin limit while the first beat is
+* a frame whose reader has passed a lag limit while the first beat is
   shown and held (see Room),
 * a cut-through frame of more than 9 beats whose first beat the MAC holds for
   more than 8 cycles (D10),
@@ -309,7 +309,7 @@ sends a closing beat in the next cycle, that frame also counts as EV_TX_SKIP,
 and the port is no longer stalled. It then resumes with the next frame still
 stored for it, from that frame's start.
 
-A reader that passes its pin limit (see Room) is treated in the same way, but
+A reader that passes a lag limit (see Room) is treated in the same way, but
 for its own frames only. The port ends that reader's shown and held frame with
 a closing beat once the MAC takes its first beat, and skips that reader's
 queued frames, while the frames of the port's other sources are sent as
@@ -470,7 +470,7 @@ Room
 
 A frame is queued only for the readers that have room for it. A reader has
 room when its backlog plus this frame is at most 240 beats (D3) and it has
-skipped no frame for its pin limit since it last passed every committed frame.
+skipped no frame for its lag limits since it last passed every committed frame.
 The backlog runs from the reader's read position (the next word it will read, so
 words already read ahead into the crossbar count as read) to the end of the
 committed frames of its buffer, including frames that were not queued for
@@ -482,11 +482,21 @@ ring's egress (for a frame that waits), and readers of a LAN buffer are ring A
 and ring B.
 
 A reader pins its buffer from the start of its oldest unfinished frame to the
-write position, uncommitted beats included. Once it pins more than 232 beats,
-it starts no frame: it skips the queued frames that it has not begun to read,
-and its egress port drops the ones read ahead, or ends the one whose first
-beat is shown and held with a closing beat (see Stalled MAC). The frames
-skipped after their commit keep their delivery mark.
+write position, uncommitted beats included. It starts a frame, and keeps the
+frame's first beat shown, only while two lag limits hold: its pin plus the
+frame is at most 480 beats, and 8 beats for each stored frame from this one to
+the newest, this one included, plus the frame is at most 232 beats. Past
+either, it starts no frame: it skips the queued frames that it has not begun
+to read, and its egress port drops the ones read ahead, or ends the one whose
+first beat is shown and held with a closing beat (see Stalled MAC). The frames
+skipped after their commit keep their delivery mark, which serves both LANs,
+so a LAN whose reader skips a frame loses it, and the other LAN receives it
+only if its own reader sends it.
+
+A LAN reader that waits while its port sends the other ring's frame does not
+fall behind by that alone. A 170-beat frame that waits at both LANs behind a
+191-beat frame of the other ring, with 80 beats written behind it meanwhile,
+is within both limits and is sent on both LANs.
 
 A reader whose egress keeps up with its source is never refused and never
 skips, whatever the frame sizes and whatever the other readers' MACs do within
@@ -693,9 +703,9 @@ and are cleared by the core reset alone.
        closing beat (D4)
    * - 7
      - EV_TX_SKIP
-     - Frames skipped while p was stalled or for a reader at p over its pin
+     - Frames skipped while p was stalled or for a reader at p over a lag
        limit, and frames that the transmit port ends with its own closing
-       beat: after a stall, for a reader over its pin limit, after a
+       beat: after a stall, for a reader over a lag limit, after a
        cut-through first beat of a frame over 9 beats held for more than 8
        cycles (D10), and at the end that the tag predicts when a buffered
        frame follows (D25). A skip can be counted a few cycles after it
@@ -1032,7 +1042,7 @@ Where requests meet
        when its last reader has read or skipped it
    * - Two egress ports sending one stored frame
      - Both send it. The order between the two ports is free. If one port is
-       stalled or its reader is over its pin limit, it skips the frame and the
+       stalled or its reader is over a lag limit, it skips the frame and the
        other still sends it
    * - Several sources ready at one egress port in one cycle
      - Cut-through, then waiting pass-through, then the two other sources in
@@ -1103,8 +1113,9 @@ Decisions taken by this specification
      - A reader has room when its backlog of committed frames, counted from
        its read position, plus the frame is at most 240 beats, and it has
        skipped no frame since it last passed every committed frame. A reader
-       that pins more than 232 beats skips, which leaves descriptors and
-       space for the readers that keep up
+       skips a frame that its pin plus the frame would take past 480 beats,
+       or its stored frames at 8 beats each plus the frame past 232, which
+       leaves descriptors and space for the readers that keep up
      - buffer
    * - D4
      - EV_TX_FRAME counts frames marked bad, and not frames that the transmit

@@ -130,7 +130,7 @@ Units
    * - Buffer manager
      - ``rbx_buffer`` (4), ``rbx_read_xbar`` (1)
      - One buffer per port with its frame queues per reader, the room rule
-       and pin limit, release in arrival order, and the read crossbar to the
+       and lag limits, release in arrival order, and the read crossbar to the
        egress ports
    * - Duplicate-discard table
      - ``rbx_ddt`` (2)
@@ -280,8 +280,8 @@ Frames leave a buffer in arrival order, once every reader has issued the
 frame's last read or skipped it, and no descriptor is waiting to be sent. A
 reader therefore pins its buffer from the start of its oldest unfinished frame
 (the part it has read included) to the write position, and every later frame
-with it. A reader that falls behind is kept from pinning too much by the pin
-limit (see `Lag limit`_). Past it, the reader skips a queued frame that it has
+with it. A reader that falls behind is kept from pinning too much by the lag
+limits (see `Lag limit`_). Past them, the reader skips a queued frame that it has
 not begun to read by moving past its descriptor, without a read, at most one
 every two cycles. A frame that it has read ahead into the crossbar is dropped
 there by its egress, or, if its first beat is shown and held, ended with a
@@ -294,7 +294,7 @@ Lag limit
 ---------
 
 Two rules keep a reader that falls behind from costing the others frames: the
-room rule before the commit, and the pin limit after it.
+room rule before the commit, and the lag limits after it.
 
 A reader has room for a frame if its backlog plus the frame is at most 240
 beats (120 words), and it has skipped no frame unread since it last passed
@@ -311,13 +311,22 @@ reader at its commit keeps no delivery mark for it, so its twin can still be
 delivered.
 
 A reader's pin is the write position, uncommitted beats included, less the
-start of its oldest unfinished frame. Once the pin exceeds 232 beats, the
-reader starts no frame. It skips the frames that it has not begun to read, and
-its egress drops or closes the ones that it has read ahead, as described in
-`Storage and release`_. The flag that tells the egress is registered in the
-buffer and again beside the egress, so the egress sees it two cycles late.
+start of its oldest unfinished frame. The lag limits judge a frame by what it
+will take while it is read, since the writer may meanwhile add as many beats
+as the frame has, and one stored frame for every 8 of them. A reader starts a
+frame, and keeps the frame's first beat shown, only while both limits hold:
 
-The two rules meet four needs.
+* its pin plus the frame's beats is at most 480 beats, for the space,
+* 8 beats for each stored frame from this one to the newest, this one
+  included, plus the frame's beats is at most 232 beats, for the descriptors.
+
+Past either limit, the reader starts no frame. It skips the frames that it has
+not begun to read, and its egress drops or closes the ones that it has read
+ahead, as described in `Storage and release`_. The flag that tells the egress
+is registered in the buffer and again beside the egress, so the egress sees it
+two cycles late.
+
+The two rules meet these needs.
 
 * Line rate. A reader whose egress keeps up with its source must never be
   refused or skipped. Its port shows a frame's first word at most 32 cycles
@@ -328,34 +337,44 @@ The two rules meet four needs.
   plus the frame is at most 191 + 32 = 223 beats, within the room limit for any
   mix of frame sizes. Counted from the start of the reader's current frame
   instead, it would reach 382 beats with 191-beat frames, and every second
-  frame would be refused. For the same reason the pin of a frame is at most
-  223 beats until its first beat is taken, below the pin limit of 232, so
-  such a reader never skips. While it sends the frame its pin grows to at
-  most 223 + 191 = 414 beats, which the pin limit does not judge.
-* Pin. A reader over its limit begins no frame, so it takes a frame's first
-  beat only with a pin of at most 232 beats plus the delays: 2 cycles to see
-  the limit and 4 from the egress's choice to the port. Dropping the frames
-  read ahead takes at most 8 cycles more than their own beats, for the words
-  ahead of them in the crossbar, and the release follows 2 cycles after the
-  last read. When a reader releases a frame, at most 232 + 16 = 248 beats have
-  been written after the frame's end, since the frame itself is sent or read
-  out at least as fast as the writer writes.
-* Descriptors. Every stored frame has at least 8 beats, so when a frame ends,
-  a reader pins at most its own frame and 240 / 8 = 30 whole frames after it,
-  31 descriptors of 32. The frame that ends therefore always finds one.
-* Space. A slow reader pins at most 248 + 191 = 439 beats, and a reader that
-  keeps up at most 414, so at least 73 of the 512 beats are free in front of
-  the writer, who checks every beat.
+  frame would be refused. For the same reason the pin of a frame of L beats
+  is at most 223 beats until its first beat is taken, the frame included, so
+  at most (223 - L) / 8 stored frames follow it. Its pin plus the frame is
+  then at most 223 + 191 = 414 beats and its stored frames count at most
+  223 + 8 = 231 beats, so such a reader never skips.
+* Shared ports. A LAN port sends the frames of both ring buffers, so a LAN
+  reader often waits while its port sends the other ring's frame, of up to
+  191 beats, and its pin grows with every beat written meanwhile. Take a
+  170-beat ring B frame that commits with room at both LANs while both LAN
+  ports send a 191-beat ring A frame, and five 16-beat ring B frames behind
+  it. When the ports reach it, it pins 250 beats, and the limits read
+  250 + 170 = 420 and 6 x 8 + 170 = 218, so both LANs send it.
+* Release. A reader over a limit begins no frame, so it takes a frame's first
+  beat only within the limits plus the delays: 2 cycles to see a limit and 4
+  from the egress's choice to the port. Dropping the frames read ahead takes
+  at most 8 cycles more than their own beats, for the words ahead of them in
+  the crossbar, and the release follows 2 cycles after the last read. The
+  frame itself is sent or read out at least as fast as the writer writes, so
+  a frame is released at most 480 + 16 = 496 beats after its start.
+* Descriptors. Every stored frame has at least 8 beats. A reader starts a
+  frame of L beats with at most (232 - L) / 8 stored frames held from it on,
+  and at most (L + 18) / 8 frames end while it is read and released. At a
+  frame end at most 250 / 8, that is 31 of the 32 descriptors, are held, so
+  the frame that ends always finds one.
+* Space. At least 16 of the 512 beats are free in front of the writer, who
+  checks every beat.
 
-A reader whose port is slower than its source, because the port also sends
-other sources' frames or its MAC holds first beats, is first refused frames
-and then reaches the pin limit, where it skips the frames that were queued for
-it before. The other readers of its buffer, and the other buffers' readers at
-the same port, keep theirs. A frame skipped after its commit has its delivery
-mark, so a LAN whose reader skips it loses it, while the other LAN receives it.
-A long frame whose first beat a slow port holds is lost when its buffer keeps
-filling at line rate: a 191-beat frame already pins up to 223 beats when it is
-shown, which leaves 9 cycles of hold.
+A reader whose port is slower than its source, because its MAC holds first
+beats or because its port is offered more than its line rate for longer than
+its buffers cover, is first refused frames and then reaches a lag limit, where
+it skips the frames that were queued for it before. The other readers of its
+buffer, and the other buffers' readers at the same port, keep theirs. A frame
+skipped after its commit keeps its delivery mark, which a table entry holds
+once for both LANs, so its twin is discarded. The LAN whose reader skips it
+loses it, and the other LAN receives it only if its own reader sends it. A
+191-beat frame that is shown with 223 beats pinned may be held for at most 8
+more cycles when minimum frames follow it, and for up to 66 when longer
+frames do.
 
 Tables
 ------
@@ -402,7 +421,9 @@ clear in every set, and at most 257 x 16 = 4,112 cycles (26.3 us) at the peak.
 The table's unit testbench measured ticks of up to 2,320 cycles at the peak
 with expired entries in every set. Above the peak, for example under a stream
 of short tagged ring frames whose keys are in the table, lookups and writes
-can take every SRAM cycle, and the sweep then waits.
+can take every SRAM cycle, and the sweep then waits. The sweep reads no set
+until the table clear after a reset or after MBIST has run, since until then
+the ways hold nothing that was written as an entry.
 
 An entry holds the 4-bit number of the age tick in which it was written, and
 a lookup takes it as live while the current tick is at most FORGET ticks
@@ -617,7 +638,7 @@ input of the egress (``rst_req``, ``clear``, ``close_req`` and the settings)
 is registered on arrival.
 
 A buffered frame survives any hold of its first beat that is shorter than a
-stall while its reader stays within the pin limit. Once the reader's flag
+stall while its reader stays within the lag limits. Once the reader's flag
 arrives, the held frame is ended with a closing beat when its first beat is
 taken, and the port drops that reader's frames from the crossbar, one per
 cycle, while leaving the other sources' frames alone. A cut-through frame
@@ -791,7 +812,7 @@ its readers has room, and the frame is queued only for the readers that have
 room. The delivery mark and the cross-insert follow only when a reader takes
 the frame. A copy that no reader could take therefore never suppresses its
 twin. After the commit, a reader skips a queued frame only when its MAC is
-stalled or when it passes the pin limit (see `Lag limit`_). Such a frame
+stalled or when it passes a lag limit (see `Lag limit`_). Such a frame
 keeps its delivery mark, so its twin is discarded and the LAN whose reader
 skipped it loses it. A reader that has skipped a frame has no room until it
 has passed every committed frame, which keeps those losses to the frames

@@ -6,9 +6,12 @@ module rbx_buffer
   parameter int PORT = 0,
   parameter int RING_WORDS = 6,
   parameter int LAN_WORDS = 5,
-  // Pin limit: a reader that keeps up pins at most 223 beats until its frame's first beat is
-  // taken. A reader past 232 skips, so that every frame end still finds a descriptor.
-  parameter int PIN_BEATS = 232
+  // Lag limits: a reader that keeps up pins at most 223 beats, its frame included, until the
+  // frame's first beat is taken, so its pin plus the frame stays within 414 beats and its stored
+  // frames count at most 231 beats at eight a frame plus its own. Within 480 the writer always
+  // finds space, and within 232 every frame end still finds a descriptor.
+  parameter int PIN_BEATS = 480,
+  parameter int ENTRY_BEATS = 232
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -119,7 +122,9 @@ module rbx_buffer
   logic [2:0][5:0]   frame_ptr;
   logic [2:0][5:0]   finish_ptr;
   logic [2:0][9:0]   read_pos;
-  logic [2:0][9:0]   pin_pos;
+  logic [2:0][9:0]   pin_mark;
+  logic [2:0][5:0]   pin_ptr;
+  logic [2:0][5:0]   pin_allow;
   logic [2:0]        skip;
   logic [2:0]        lagging;
   logic [2:0][9:0]   backlog;
@@ -454,7 +459,8 @@ module rbx_buffer
       rbx_buffer_reader #(
         .WORD_CREDITS  (WORD_CREDITS),
         .FRAME_CREDITS (FRAME_CREDITS),
-        .PIN_BEATS     (10'(PIN_BEATS))
+        .PIN_BEATS     (10'(PIN_BEATS)),
+        .ENTRY_BEATS   (10'(ENTRY_BEATS))
       ) u_reader (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -466,9 +472,12 @@ module rbx_buffer
         .frame_ptr    (frame_ptr[r]),
         .finish_ptr   (finish_ptr[r]),
         .read_pos     (read_pos[r]),
-        .pin_pos      (pin_pos[r]),
+        .pin_mark     (pin_mark[r]),
+        .pin_ptr      (pin_ptr[r]),
+        .pin_allow    (pin_allow[r]),
         .skip         (skip[r]),
         .write_pos    (write_pos),
+        .alloc_ptr    (alloc_ptr),
         .rollback     (rollback),
         .request      (request[r]),
         .request_word (request_word[r]),
@@ -488,7 +497,9 @@ module rbx_buffer
       assign frame_ptr[r] = '0;
       assign finish_ptr[r] = commit_ptr;
       assign read_pos[r] = commit_end;
-      assign pin_pos[r] = write_pos;
+      assign pin_mark[r] = write_pos;
+      assign pin_ptr[r] = alloc_ptr;
+      assign pin_allow[r] = '0;
       assign skip[r] = 1'b0;
       assign request[r] = 1'b0;
       assign request_word[r] = '0;
@@ -530,7 +541,7 @@ module rbx_buffer
           rd_over[r] <= 1'b0;
           rd_skip[r] <= 1'b0;
         end else begin
-          rd_over[r] <= (write_pos - pin_pos[r]) > 10'(PIN_BEATS);
+          rd_over[r] <= ((write_pos - pin_mark[r]) > 10'(PIN_BEATS)) | ((alloc_ptr - pin_ptr[r]) > pin_allow[r]);
           rd_skip[r] <= skip[r];
         end
       end

@@ -3,7 +3,8 @@
 module rbx_buffer_reader #(
   parameter int WORD_CREDITS = 6,
   parameter int FRAME_CREDITS = 2,
-  parameter logic [9:0] PIN_BEATS = 10'd232
+  parameter logic [9:0] PIN_BEATS = 10'd480,
+  parameter logic [9:0] ENTRY_BEATS = 10'd232
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,11 +18,14 @@ module rbx_buffer_reader #(
   output logic [5:0]  frame_ptr,
   output logic [5:0]  finish_ptr,
   output logic [9:0]  read_pos,
-  // start of the oldest unfinished frame, and a frame skipped unread
-  output logic [9:0]  pin_pos,
+  // limits of the oldest unfinished frame, and a frame skipped unread
+  output logic [9:0]  pin_mark,
+  output logic [5:0]  pin_ptr,
+  output logic [5:0]  pin_allow,
   output logic        skip,
   // writer state
   input  logic [9:0]  write_pos,
+  input  logic [5:0]  alloc_ptr,
   input  logic        rollback,
   // read slot
   output logic        request,
@@ -59,6 +63,8 @@ module rbx_buffer_reader #(
   logic       next_adjacent;
   logic [8:0] next_sum;
   logic       next_move;
+  logic [9:0] next_mark;
+  logic [5:0] next_allow;
 
   // frame ready to read
   logic       ready_valid;
@@ -73,6 +79,8 @@ module rbx_buffer_reader #(
   logic       ready_can_share;
   logic       ready_end_low;
   logic       ready_shared;
+  logic [9:0] ready_mark;
+  logic [5:0] ready_allow;
 
   // frame being read
   logic       active;
@@ -85,6 +93,8 @@ module rbx_buffer_reader #(
   logic       cur_end_low;
   logic [9:0] cur_start;
   logic       cur_wrap;
+  logic [9:0] cur_mark;
+  logic [5:0] cur_allow;
 
   logic       held;
   logic       held_now;
@@ -179,6 +189,8 @@ module rbx_buffer_reader #(
     next_start <= walk_pos;
     next_beats <= look_beats;
     next_adjacent <= ~walk_gap;
+    next_mark <= walk_pos - {2'd0, look_beats};
+    next_allow <= ({2'd0, look_beats} > ENTRY_BEATS) ? 6'd0 : 6'((ENTRY_BEATS - {2'd0, look_beats}) >> 3);
   end
 
   // prepare both starts of the frame: from its first word, or past a shared one
@@ -215,6 +227,8 @@ module rbx_buffer_reader #(
     ready_one_less <= next_sum[8:1] == 8'd2;
     ready_can_share <= next_adjacent & next_start[0] & (next_beats != 8'd1);
     ready_end_low <= next_start[0] ^ next_beats[0];
+    ready_mark <= next_mark;
+    ready_allow <= next_allow;
   end
 
   // keep the last word of a frame that ends in its lower half
@@ -238,12 +252,19 @@ module rbx_buffer_reader #(
   assign load = cur_free & ready_valid & ~ready_over;
   assign ready_shared = ready_can_share & held_now & ~rollback;
 
-  // skip a frame before its first read once the reader pins more than PIN_BEATS
-  // Each span is registered from the frame that its stage holds in the next cycle, so it lags
-  // the write position by one cycle, which can only delay a skip.
+  // skip a frame before its first read once it could not be read out before the buffer fills
+  // A frame's mark is its start less its beats, so the write position less the mark is the pin
+  // plus the frame, which is bounded by PIN_BEATS for the space. Its allowance is the number of
+  // stored frames, this one included, that leave eight beats a frame plus its own within
+  // ENTRY_BEATS, for the descriptors. Each flag is registered from the frame that its stage holds
+  // in the next cycle, so it lags the write position by one cycle, which can only delay a skip.
   assign skip_ready = cur_free & ready_valid & ready_over;
   assign skip_cur = active & cur_first & cur_over;
   assign skip = skip_ready | skip_cur;
+
+  function automatic logic over(input logic [9:0] mark, input logic [5:0] ptr, input logic [5:0] allow);
+    return ((write_pos - mark) > PIN_BEATS) | ((alloc_ptr - ptr) > allow);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,8 +274,8 @@ module rbx_buffer_reader #(
       ready_over <= 1'b0;
       cur_over <= 1'b0;
     end else begin
-      ready_over <= (write_pos - (next_move ? next_start : ready_start)) > PIN_BEATS;
-      cur_over <= load ? ((write_pos - ready_start) > PIN_BEATS) : ((write_pos - cur_start) > PIN_BEATS);
+      ready_over <= next_move ? over(next_mark, next_ptr, next_allow) : over(ready_mark, ready_ptr, ready_allow);
+      cur_over <= load ? over(ready_mark, ready_ptr, ready_allow) : over(cur_mark, cur_ptr, cur_allow);
     end
   end
 
@@ -290,6 +311,8 @@ module rbx_buffer_reader #(
     cur_shared <= ready_shared;
     cur_end_low <= ready_end_low;
     cur_start <= ready_start;
+    cur_mark <= ready_mark;
+    cur_allow <= ready_allow;
   end
 
   always_ff @(posedge step_clk) begin
@@ -346,7 +369,8 @@ module rbx_buffer_reader #(
   assign finish_ptr = active ? cur_ptr : (ready_valid ? ready_ptr : (next_valid ? next_ptr :
                       (look_valid ? look_ptr : walk_ptr)));
 
-  // report the read position one cycle late: the next word to read, or the start of the next frame
+  // report the read position and the oldest frame's limits one cycle late
+  // The read position is the next word to read, or the start of the next frame.
   // A frame spans under 256 words, so a word below its first word has wrapped past the buffer end.
   // A frame that starts in an upper half counts the beat before it, which only overstates the backlog.
   assign cur_wrap = cur_start[9] ^ (cur_word < cur_start[8:1]);
@@ -354,14 +378,21 @@ module rbx_buffer_reader #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pos <= '0;
-      pin_pos <= '0;
+      pin_mark <= '0;
+      pin_ptr <= '0;
+      pin_allow <= '0;
     end else if (clear) begin
       read_pos <= '0;
-      pin_pos <= '0;
+      pin_mark <= '0;
+      pin_ptr <= '0;
+      pin_allow <= '0;
     end else begin
       read_pos <= active ? {cur_wrap, cur_word, 1'b0} :
                   (ready_valid ? ready_start : (next_valid ? next_start : walk_pos));
-      pin_pos <= active ? cur_start : (ready_valid ? ready_start : (next_valid ? next_start : walk_pos));
+      pin_mark <= active ? cur_mark : (ready_valid ? ready_mark : (next_valid ? next_mark : walk_pos));
+      pin_ptr <= finish_ptr;
+      pin_allow <= active ? cur_allow : (ready_valid ? ready_allow : (next_valid ? next_allow :
+                   6'(ENTRY_BEATS >> 3)));
     end
   end
 

@@ -188,6 +188,8 @@ module rbx_ddt
   logic       flush;
   logic       func_en_q;
 
+  logic       cleared;
+
   assign clear_busy = clearing;
   assign flush = clear | clear_start;
 
@@ -206,6 +208,19 @@ module rbx_ddt
       if (clear_set == 8'hFF) begin
         clearing <= 1'b0;
       end
+    end
+  end
+
+  // sweep only once the table clear has run
+  // After reset the enable is already high while the clear waits for the control column, and
+  // after MBIST it rises some cycles ahead of the clear, while the ways hold no entry written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared <= 1'b0;
+    end else if (clear) begin
+      cleared <= 1'b0;
+    end else if (clearing && func_en_q && clear_set == 8'hFF) begin
+      cleared <= 1'b1;
     end
   end
 
@@ -381,7 +396,7 @@ module rbx_ddt
   // lookup's grant reaches only the SRAM pins and not the sweep's state.
   assign sweep_clear_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_CLEAR) & (|sweep_mask)
                          & ~sweep_cleared;
-  assign sweep_read_now = run & ~lookup_read & ~write_pending & (sweep_state == SWEEP_IDLE)
+  assign sweep_read_now = run & cleared & ~lookup_read & ~write_pending & (sweep_state == SWEEP_IDLE)
                         & ~(rd1_valid & rd1_sweep);
 
   always_comb begin
