@@ -155,11 +155,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Every change from here on is routed incrementally, clock nets first where the router can be told
-set detailed_route_args {}
-if {[info exists ::env(ROUTE_HOOK)]} {
-  source $::env(ROUTE_HOOK)
-}
+# Every change from here on is routed incrementally
 remove_fillers
 global_route -start_incremental
 
@@ -359,7 +355,12 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $touched] cells new, resized or moved, $rerouted nets routed anew"
 
-# Route the changes, protect their gates, and fill again
+# Route the changes, clock nets first where the router can be told, protect their gates, and fill again
+# The clock nets are collected only now, so that those that the edits above add go first too.
+set detailed_route_args {}
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 global_route -end_incremental -congestion_report_file $reports/${to_stage}_congestion.rpt
 repair_antennas sg13g2_antennanp -ratio_margin 10
 # A call that leaves violations goes on from its wires in the next
