@@ -1962,3 +1962,13 @@ cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
      - Pin limit of 232 beats per reader
      - A slow reader made the readers of its buffer that keep up lose
        frames (design review R46)
+   * - e9c7f89
+     - Lag limits of the pin plus the frame (480 beats) and of the stored
+       frames plus the frame (232 beats) in place of the pin limit
+     - LAN readers that waited behind the other ring's frame skipped frames
+       that the buffer held with room, and their twins were discarded
+       (design review R47)
+   * - e9c7f89
+     - Table sweep held until the table clear has run
+     - After reset the sweep read a set before the clear, whose unwritten
+       ways gave an unknown expired flag in four-state netlist simulation
