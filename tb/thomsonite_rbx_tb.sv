@@ -374,6 +374,16 @@ module thomsonite_rbx_tb;
     return with_fcs(r);
   endfunction
 
+  // the other ring's copy of a ring frame, with the other LAN bit in its path
+  function automatic bytes_t other_path_copy(bytes_t f);
+    bytes_t r;
+    int t;
+    r = f;
+    t = (get16(r, 12) == 16'h8100) ? 16 : 12;
+    r[t+2] = r[t+2] ^ 8'h10;
+    return with_fcs(r);
+  endfunction
+
   function automatic bytes_t refresh(bytes_t f);
     return with_fcs(f);
   endfunction
@@ -3119,6 +3129,123 @@ module thomsonite_rbx_tb;
     check_counters("after late duplicates");
   endtask
 
+  // Both LAN readers of ring B's buffer wait behind a longest ring A frame at their ports while
+  // ring B sends a 170-beat frame and five 16-beat frames behind it. No MAC holds, and the LANs
+  // are offered more than their line rate only for a while, so neither is slow. Each key must
+  // reach each LAN exactly once: the frame itself, or its twin from the other ring if the frame
+  // found no room at its commit.
+  localparam int SHARED_CHECK_CYCLE = 1000;
+  localparam int SHARED_TWIN_CYCLE = 1090;
+
+  task automatic run_shared_port();
+    bytes_t first [$];
+    int source [$];
+    string label [$];
+    logic [31:0] overflow_before [2];
+    logic [31:0] overflow_after [2];
+    int base;
+    int start;
+    int refused;
+    int overflow;
+    key_t key;
+    bring_up();
+    send_primers();
+    cycles(60);
+    expect_no_overflow = 0;
+
+    // A1 from ring A in cycles 0 to 190, B1 from ring B from cycle 29, then B2 to B6 back to back
+    first.push_back(ring_bytes(RING_A, MAX_FRAME, 0));
+    source.push_back(RING_A);
+    label.push_back("A1");
+    first.push_back(ring_bytes(RING_B, 1353, 0));
+    source.push_back(RING_B);
+    label.push_back("B1");
+    for (int i = 2; i <= 6; i++) begin
+      first.push_back(ring_bytes(RING_B, 128, 0));
+      source.push_back(RING_B);
+      label.push_back($sformatf("B%0d", i));
+    end
+    foreach (first[i]) begin
+      $display("NOTE shared port: %s from %s, %0d beats, %s", label[i], port_name(source[i]), beats_of(first[i].size()),
+               key_text(frame_key(source[i], first[i])));
+    end
+    for (int x = 0; x < 2; x++) reg_read(counter_address(x, EV_RX_OVERFLOW), overflow_before[x]);
+    base = env.cyc + 20;
+    push_at(RING_A, first[0], base);
+    push_at(RING_B, first[1], base + 29);
+    for (int i = 2; i < first.size(); i++) push_now(RING_B, first[i]);
+
+    // check the stimulus against its plan, from the first beat of A1, once B6 has ended
+    while (!env.sources_idle()) @(posedge clk);
+    cycles(beats_of(128) + 2);
+    start = env.rx_first_cyc[RING_A];
+    $display("NOTE shared port: A1 taken in cycles 0 to %0d, B6 ends in cycle %0d", env.rx_last_cyc[RING_A] - start,
+             env.rx_last_cyc[RING_B] - start);
+    if (env.rx_last_cyc[RING_A] - start != MAX_BEATS - 1 || env.rx_last_cyc[RING_B] - start != 278) begin
+      env.error("shared port: the frames were not taken in the planned cycles");
+    end
+
+    // Every LAN copy has left well before the twins come. A frame that reached neither LAN was
+    // refused at its commit if RX_OVERFLOW counts it, and then its twin is delivered instead.
+    while (env.cyc < start + SHARED_CHECK_CYCLE) @(posedge clk);
+    overflow = 0;
+    for (int x = 0; x < 2; x++) begin
+      reg_read(counter_address(x, EV_RX_OVERFLOW), overflow_after[x]);
+      overflow += int'(overflow_after[x] - overflow_before[x]);
+    end
+    refused = 0;
+    foreach (first[i]) begin
+      key = frame_key(source[i], first[i]);
+      if (!sent_at(key, LAN_A) && !sent_at(key, LAN_B)) refused++;
+    end
+    $display("NOTE shared port: %0d frames reached neither LAN, RX_OVERFLOW rose by %0d", refused, overflow);
+    if (overflow != 0 && overflow != refused) begin
+      env.error($sformatf("shared port: RX_OVERFLOW rose by %0d, but %0d frames reached neither LAN", overflow, refused));
+    end
+    foreach (first[i]) begin
+      key = frame_key(source[i], first[i]);
+      if (overflow == refused && !sent_at(key, LAN_A) && !sent_at(key, LAN_B)) env.frame_dropped(source[i], key);
+    end
+
+    // Frames still unsent are judged by key at the end, so the drain does not wait for them.
+    for (int p = LAN_A; p <= LAN_B; p++) begin
+      foreach (env.expect_q[p][i]) begin
+        if (env.expect_q[p][i].choice == 0) env.expect_q[p][i].must = 0;
+      end
+    end
+
+    // the twins from the other ring, a few cycles apart
+    push_at(RING_B, other_path_copy(first[0]), start + SHARED_TWIN_CYCLE);
+    base = start + SHARED_TWIN_CYCLE + 3;
+    for (int i = 1; i < first.size(); i++) begin
+      push_at(RING_A, other_path_copy(first[i]), base);
+      base += beats_of(first[i].size()) + 4;
+    end
+    drain();
+
+    // every key at each LAN once, whichever copy carried it
+    for (int p = LAN_A; p <= LAN_B; p++) begin
+      string got;
+      string lost;
+      got = "";
+      lost = "";
+      foreach (first[i]) begin
+        key = frame_key(source[i], first[i]);
+        if (sent_at(key, p)) begin
+          got = {got, " ", label[i]};
+        end
+        else begin
+          lost = {lost, " ", label[i]};
+          env.error($sformatf("shared port: %s never got the key of %s from %s (%s), from it or from its twin",
+                              port_name(p), label[i], port_name(source[i]), key_text(key)));
+        end
+      end
+      $display("NOTE shared port: %s got the keys of%s%s", port_name(p), (got == "") ? " none" : got,
+               (lost == "") ? "" : {", lost", lost});
+    end
+    check_counters("after the shared port");
+  endtask
+
   // run selection and watchdog
   initial begin
     rst_n = 1'b0;
@@ -3159,6 +3286,7 @@ module thomsonite_rbx_tb;
       "short_tick": run_short_tick();
       "late_duplicate": run_late_duplicate();
       "collision": run_collision();
+      "shared_port": run_shared_port();
       default: env.error($sformatf("unknown run %s", test));
     endcase
     finish_run();
