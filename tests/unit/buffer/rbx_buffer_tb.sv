@@ -8,8 +8,10 @@ module rbx_buffer_tb #(
   parameter int RING_START_WORDS = 3,
   parameter int LAN_WORDS = 5,
   parameter int LAN_START_WORDS = 2,
-  // the buffers' pin limit, which a build sets past any span to show what it prevents
-  parameter int PIN_BEATS = 232
+  // the buffers' lag limits, pin plus frame and stored frames at 8 beats plus frame, which builds
+  // move to show what they prevent
+  parameter int PIN_BEATS = 480,
+  parameter int ENTRY_BEATS = 232
 );
   import rbx_pkg::*;
 
@@ -26,8 +28,8 @@ module rbx_buffer_tb #(
   localparam int STOP = 0;
   localparam int TAKE = 1;
   localparam int DROP = 2;
-  // takes nothing, and drops the frames of a reader over its pin limit, as an egress
-  // does while its MAC holds a first beat
+  // takes nothing, and drops the frames of a reader over a lag limit, as an egress
+  // does while its MAC holds a first beat or it sends another source's frame
   localparam int HOLD = 3;
 
   typedef struct {
@@ -366,7 +368,8 @@ module rbx_buffer_tb #(
       .PORT       (p),
       .RING_WORDS (RING_WORDS),
       .LAN_WORDS  (LAN_WORDS),
-      .PIN_BEATS  (PIN_BEATS)
+      .PIN_BEATS   (PIN_BEATS),
+      .ENTRY_BEATS (ENTRY_BEATS)
     ) dut_buffer (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -1229,8 +1232,8 @@ module rbx_buffer_tb #(
     end
   endtask
 
-  // a reader whose egress holds every frame skips what it would pin past its limit, so that
-  // the buffer keeps space and descriptors for the readers that keep up
+  // a reader whose egress holds every frame skips the frames past its lag limits, so that the
+  // buffer keeps space and descriptors for the readers that keep up
   task automatic test_pin();
     int ids [];
     int skipped;
@@ -1347,10 +1350,10 @@ module rbx_buffer_tb #(
 
   // LAN B's frames for ring B egress held while ring A egress takes a long run of frames
   // Ring B's reader uses its word credits on frame 1 and waits at frame 3, which starts in the
-  // upper half of word 8. Without a pin limit the buffer fills behind frame 3, each 3-beat frame
+  // upper half of word 8. Without lag limits the buffer fills behind frame 3, each 3-beat frame
   // that follows writes beats 527 and 528 and is dropped, so the lower half of word 8 is written
   // alone in every third cycle, and one of three start times of ring B's egress makes the
-  // reader's first read of word 8 meet that write. With the pin limit that read cannot happen,
+  // reader's first read of word 8 meet that write. With the limits that read cannot happen,
   // because it needs the reader to start a frame 511 beats behind the write position, so the
   // reader must skip frame 3 instead and the buffer must keep room for ring A.
   task automatic offer_collision_frames(output int held_id, output int first_id, output int last_id);
@@ -1400,8 +1403,8 @@ module rbx_buffer_tb #(
       return;
     end
 
-    $display("collision: ring B egress stopped at a frame in the upper half of word 8, %0d-beat pin limit",
-             PIN_BEATS);
+    $display("collision: ring B egress stopped at a frame in the upper half of word 8, lag limits %0d and %0d beats",
+             PIN_BEATS, ENTRY_BEATS);
     set_modes(TAKE, STOP, STOP, STOP);
     offer_collision_frames(held_id, first_id, last_id);
     if (plant) begin
@@ -1425,8 +1428,73 @@ module rbx_buffer_tb #(
       fail("collision: ring B's reader did not skip its held frame");
     end
     if (legal_collisions != 0) begin
-      fail("collision: a reader started a frame past its pin limit");
+      fail("collision: a reader started a frame past its lag limits");
     end
+  endtask
+
+  // A 170-beat frame into ring A for both LAN readers, whose egress ports hold it for 200 cycles
+  // after its commit, as a LAN port does while it sends the other ring's frame, with frames
+  // written behind it. The readers keep it while its pin plus its beats is within PIN_BEATS and
+  // 8 beats for each stored frame from it on plus its beats is within ENTRY_BEATS, and skip it
+  // past either.
+  localparam int HELD_BEATS = 170;
+  localparam int HELD_CYCLES = 200;
+
+  task automatic held_frame(string step, int behind [$], bit must_skip);
+    int id;
+    int other;
+    int statuses;
+    int pin;
+    int lost;
+    int lost_before;
+    bit taken;
+    string outcome;
+    statuses = status_count[RING_A] + 1 + behind.size();
+    lost_before = frames_skipped[3 * RING_A] + frames_skipped[3 * RING_A + 1] + frames_dropped[LAN_A]
+                  + frames_dropped[LAN_B];
+    pin = HELD_BEATS;
+    set_modes(TAKE, TAKE, HOLD, HOLD);
+    offer(RING_A, HELD_BEATS, 8, 0, 3'b011, 1'b1, 2, 1'b0, id);
+    foreach (behind[i]) begin
+      offer(RING_A, behind[i], 8, 0, 3'b111, 1'b1, 2, 1'b0, other);
+      pin += behind[i];
+    end
+
+    // hold the LAN egress ports past the last write, then let them take
+    wait_status(RING_A, statuses, 2000);
+    while (!commit_cycle_of.exists(id) || cycle < commit_cycle_of[id] + HELD_CYCLES) begin
+      @(posedge clk);
+    end
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain(step, 5000);
+
+    // the held frame taken or lost at both LAN egress ports, and nothing else lost
+    lost = frames_skipped[3 * RING_A] + frames_skipped[3 * RING_A + 1] + frames_dropped[LAN_A] + frames_dropped[LAN_B]
+           - lost_before;
+    taken = start_cycle_of.exists(id);
+    if (taken) outcome = "taken";
+    else outcome = "skipped";
+    $display("  %s: pin plus frame %0d of %0d, stored frames at 8 beats plus frame %0d of %0d; %s, %0d lost by the LAN readers",
+             step, pin + HELD_BEATS, PIN_BEATS, 8 * (1 + behind.size()) + HELD_BEATS, ENTRY_BEATS, outcome, lost);
+    if (must_skip && (taken || lost != 2)) begin
+      fail($sformatf("%s: past a lag limit the held frame was %s and the LAN readers lost %0d frames, expected 2",
+                     step, outcome, lost));
+    end
+    if (!must_skip && (!taken || lost != 0)) begin
+      fail($sformatf("%s: within the lag limits the held frame was %s and the LAN readers lost %0d frames",
+                     step, outcome, lost));
+    end
+  endtask
+
+  task automatic test_lag();
+    $display("lag: 170-beat frame held %0d cycles at both LAN egress ports, five 16-beat frames behind it", HELD_CYCLES);
+    held_frame("shared port", '{16, 16, 16, 16, 16}, 1'b0);
+    $display("lag: six 8-beat frames behind, then seven");
+    held_frame("six stored frames behind", '{8, 8, 8, 8, 8, 8}, 1'b0);
+    held_frame("seven stored frames behind", '{8, 8, 8, 8, 8, 8, 8}, 1'b1);
+    $display("lag: two 70-beat frames behind, then two of 71 beats");
+    held_frame("140 beats behind", '{70, 70}, 1'b0);
+    held_frame("142 beats behind", '{71, 71}, 1'b1);
   endtask
 
   // write the lower half of a word that port B reads inside a frame, once, through forced writer outputs
@@ -1486,6 +1554,7 @@ module rbx_buffer_tb #(
       "status_burst": test_status_burst();
       "collision": test_collision();
       "pin": test_pin();
+      "lag": test_lag();
       default: fail($sformatf("unknown test %s", name));
     endcase
     for (int p = 0; p < 4; p++) begin

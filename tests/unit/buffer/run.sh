@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Build the buffer unit testbench, run each test, then check that smaller FIFOs and no pin limit fail.
+# Build the buffer unit testbench, run each test, then check that smaller FIFOs, no lag limits and the
+# old pin limit fail.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
@@ -62,7 +63,7 @@ expect_failure() {
   fi
 }
 
-for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin; do
+for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin lag; do
   if run obj "$test" "+test=$test" "+verilator+seed+7"; then
     passed=$((passed + 1))
   else
@@ -91,18 +92,28 @@ build_bench less_start -GLAN_START_WORDS=1
 expect_failure less_start lan_less_start "a LAN channel running dry with 1 start word" \
   "Assertion failed in .*_from_lan_.\.start_rule" "+test=lan_rate" "+verilator+seed+7"
 
-# without the pin limit a reader whose egress holds its frames takes space and descriptors from the others
-echo "building the testbench with no pin limit"
-build_bench no_pin -GPIN_BEATS=1023
+# without lag limits a reader whose egress holds its frames takes space and descriptors from the others
+# An allowance of 511 beats leaves every frame at least 40 stored frames, more than the 32 descriptors.
+echo "building the testbench with no lag limits"
+build_bench no_pin -GPIN_BEATS=1023 -GENTRY_BEATS=511
 expect_failure no_pin pin_no_limit "a held reader costing the others frames" \
   "pin: [0-9]+ frames lost to the readers that keep up" "+test=pin" "+verilator+seed+7"
+expect_failure no_pin lag_no_limit "a held frame kept past a lag limit" \
+  "past a lag limit the held frame was taken" "+test=lag" "+verilator+seed+7"
 
-# the full buffer behind a frame in an upper half, which only a build without the pin limit reaches
+# the full buffer behind a frame in an upper half, which only a build without lag limits reaches
 if run no_pin collision_no_limit "+test=collision" "+verilator+seed+7"; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))
 fi
+
+# The old pin limit of 232 beats, counted without the frame, is a limit of 402 on pin plus frame
+# for a 170-beat frame, so it skips the frame that a LAN reader holds behind the other ring's.
+echo "building the testbench with the old pin limit for a 170-beat frame"
+build_bench old_pin -GPIN_BEATS=402
+expect_failure old_pin lag_old_limit "the old pin limit skipping a frame within the lag limits" \
+  "shared port: within the lag limits the held frame was skipped" "+test=lag" "+verilator+seed+7"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
