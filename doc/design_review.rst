@@ -514,4 +514,4 @@ receive port at line rate and one slow transmit MAC.
        420 and 218 and is sent on both LANs. A frame that a reader must still
        skip after its commit keeps its delivery mark, since a table entry
        has one mark for both LANs and no room for another
-     - shared_port, slow_reader, lag limit bench, buffer unit test pin
+     - shared_port, slow_reader, lag limit bench, buffer unit tests pin and lag
