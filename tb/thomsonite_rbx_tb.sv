@@ -589,7 +589,7 @@ module thomsonite_rbx_tb;
       if (v[p][EV_TX_FRAME] != env.tx_counted[p]) begin
         env.error($sformatf("%s: %s TX_FRAME counter %0d, expected %0d", when, n, v[p][EV_TX_FRAME], env.tx_counted[p]));
       end
-      // A slow port's reader may pass its pin limit and skip frames that were due and never sent.
+      // A slow port's reader may pass a lag limit and skip frames that were due and never sent.
       skips = env.skip_extra[p] + env.held_closings[p] + env.slow_closings[p];
       skips_max = skips + (env.slow_seen[p] ? env.unsent(p) : 0);
       if (v[p][EV_TX_SKIP] < skips || v[p][EV_TX_SKIP] > skips_max) begin
@@ -1682,7 +1682,7 @@ module thomsonite_rbx_tb;
     reg_write(REG_STALL, 32'hFFFF);
 
     // Both readers' MACs hold every first beat 60 cycles while minimum frames arrive back to back,
-    // so the readers pass their pin limit and skip. A reader that has skipped has no room until it
+    // so the readers pass a lag limit and skip. A reader that has skipped has no room until it
     // has passed every committed frame, so frames find no room. A frame that reached neither
     // output was refused at both readers and set no delivery mark, or was skipped and kept its
     // mark, so each one's twin, sent later on the other side, reaches both outputs or counts
@@ -3091,7 +3091,7 @@ module thomsonite_rbx_tb;
       reg_read(counter_address(RING_A, EV_RX_DUP), dup_before);
       reg_read(counter_address(RING_A, EV_RX_OVERFLOW), overflow_before);
 
-      // the held LAN readers may pass their pin limit and close their heads
+      // the held LAN readers may pass a lag limit and close their heads
       for (int p = LAN_A; p <= LAN_B; p++) begin
         env.slow_port[p] = 1;
         env.may_egress[p] = 1;
