@@ -172,3 +172,9 @@ build = "python3 tests/faults/weaken_clock_buffer.py"
 command = "make check-clock-slew SIGNOFF_OUT=build/faults/signoff CLOCK_SLEW_MODES=func CLOCK_SLEW_CORNERS=fast_1p32V_m40C"
 says = "pin edges over the limit"
 needs = ["build/thomsonite_rbx/final.def", "build/faults/signoff/parasitics/fast_1p32V_m40C.spef"]
+
+# The kit's extra DRC rule sets took over five hours in one process of about 10 GB on this
+# block, and ran out of memory beside the other checks. They are left out as at a release above
+# 10,000 cells, and the main deck's front, wells and back parts run in full.
+[decks]
+extra_rules = false
