@@ -3246,6 +3246,159 @@ module thomsonite_rbx_tb;
     check_counters("after the shared port");
   endtask
 
+  // Random traffic on every port at about RANDOM_LOAD percent, half new frames and half the twins
+  // of the partner port's frames, which come RANDOM_TWIN_MIN to RANDOM_TWIN_MAX cycles after the
+  // frame's planned end. A twin is sent only once its frame has had RANDOM_SETTLE_CYCLES to reach
+  // its outputs, since the bench decides then whether the frame was refused everywhere.
+  localparam int RANDOM_LOAD = 30;
+  localparam int RANDOM_TRAFFIC_CYCLES = 5000;
+  localparam int RANDOM_TWIN_MIN = 800;
+  localparam int RANDOM_TWIN_MAX = 1000;
+  localparam int RANDOM_SETTLE_CYCLES = 750;
+  localparam int RANDOM_HOLD_PCT = 25;
+  localparam int RANDOM_HOLD_MAX = 12;
+  localparam int RANDOM_RING_HOLD_MAX = 8;
+
+  function automatic int partner_port(int p);
+    return (p == RING_A || p == RING_B) ? 1 - p : LAN_A + LAN_B - p;
+  endfunction
+
+  task automatic run_shared_random();
+    bytes_t frame [$];
+    int source [$];
+    int at [$];
+    int original [$];
+    string label [$];
+    int order [$];
+    int taken [$];
+    int count [4];
+    logic [31:0] overflow_before [4];
+    logic [31:0] overflow_after [4];
+    int start;
+    int refused;
+    int overflow;
+    key_t key;
+    bring_up();
+    send_primers();
+    cycles(60);
+    expect_no_overflow = 0;
+
+    // Hold first beats now and then, far below STALL. Ring MACs hold at most 8 cycles, since a
+    // longer hold closes a cut-through frame by rule D10 before the bench has seen the whole frame.
+    for (int p = 0; p < 4; p++) begin
+      int most;
+      most = (p == RING_A || p == RING_B) ? RANDOM_RING_HOLD_MAX : RANDOM_HOLD_MAX;
+      for (int i = 0; i < 400; i++) begin
+        env.hold_plan[p].push_back((int'(env.range(1, 100)) <= RANDOM_HOLD_PCT) ? int'(env.range(1, most)) : 0);
+      end
+    end
+
+    // plan new frames per port and their twins at the partner port
+    start = env.cyc + 20;
+    for (int p = 0; p < 4; p++) begin
+      int t;
+      count[p] = 0;
+      t = start + int'(env.range(0, 200));
+      while (t < start + RANDOM_TRAFFIC_CYCLES) begin
+        int len;
+        int n;
+        bytes_t f;
+        len = int'(env.range(MIN_FRAME, MAX_FRAME));
+        f = (p < 2) ? ring_bytes(p, len, env.range(1, 100) <= 20) : lan_bytes(p, len, env.range(1, 100) <= 20);
+        n = frame.size();
+        count[p]++;
+        frame.push_back(f);
+        source.push_back(p);
+        at.push_back(t);
+        original.push_back(-1);
+        taken.push_back(-1);
+        label.push_back($sformatf("%s#%0d", port_name(p), count[p]));
+        frame.push_back((p < 2) ? other_path_copy(f) : other_lan_copy(f));
+        source.push_back(partner_port(p));
+        at.push_back(t + beats_of(len) + int'(env.range(RANDOM_TWIN_MIN, RANDOM_TWIN_MAX)));
+        original.push_back(n);
+        taken.push_back(-1);
+        label.push_back($sformatf("twin of %s#%0d", port_name(p), count[p]));
+        t += beats_of(len) + gap_for(len, RANDOM_LOAD / 2);
+      end
+    end
+    $display("NOTE shared random: %0d, %0d, %0d and %0d new frames from %s, %s, %s and %s, each with a twin",
+             count[0], count[1], count[2], count[3], port_name(0), port_name(1), port_name(2), port_name(3));
+
+    // order the plan by time
+    for (int i = 0; i < frame.size(); i++) begin
+      int k;
+      k = order.size();
+      while (k > 0 && at[order[k-1]] > at[i]) k--;
+      order.insert(k, i);
+    end
+    for (int p = 0; p < 4; p++) reg_read(counter_address(p, EV_RX_OVERFLOW), overflow_before[p]);
+
+    // Send the plan. A frame that reached neither of its outputs before its twin comes was refused
+    // by both readers at its commit, so its twin is then due instead.
+    refused = 0;
+    foreach (order[k]) begin
+      int i;
+      int o;
+      i = order[k];
+      while (env.cyc < at[i]) @(posedge clk);
+      o = original[i];
+      if (o >= 0) begin
+        int first;
+        int second;
+        key = frame_key(source[o], frame[o]);
+        while (!env.keys.exists(key) || env.cyc - env.keys[key].delivered_cyc < RANDOM_SETTLE_CYCLES) @(posedge clk);
+        taken[o] = env.keys[key].delivered_cyc - start;
+        first = (source[o] < 2) ? LAN_A : RING_A;
+        second = (source[o] < 2) ? LAN_B : RING_B;
+        if (!sent_at(key, first) && !sent_at(key, second)) begin
+          $display("NOTE shared random: %s reached neither %s nor %s, its twin is due", label[o], port_name(first),
+                   port_name(second));
+          env.frame_dropped(source[o], key);
+          refused++;
+        end
+      end
+      push_at(source[i], frame[i], at[i]);
+    end
+    traffic_off();
+    drain();
+
+    // every frame refused everywhere counted RX_OVERFLOW once
+    overflow = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(counter_address(p, EV_RX_OVERFLOW), overflow_after[p]);
+      overflow += int'(overflow_after[p] - overflow_before[p]);
+    end
+    $display("NOTE shared random: %0d frames reached none of their outputs, RX_OVERFLOW rose by %0d", refused, overflow);
+    if (overflow != refused) begin
+      env.error($sformatf("shared random: RX_OVERFLOW rose by %0d, but %0d frames reached none of their outputs",
+                          overflow, refused));
+    end
+
+    // every ring key at each LAN once, whichever copy carried it
+    for (int p = LAN_A; p <= LAN_B; p++) begin
+      int got;
+      string lost;
+      got = 0;
+      lost = "";
+      foreach (frame[i]) begin
+        if (original[i] >= 0 || source[i] > RING_B) continue;
+        key = frame_key(source[i], frame[i]);
+        if (sent_at(key, p)) begin
+          got++;
+        end
+        else begin
+          lost = {lost, " ", label[i]};
+          env.error($sformatf("shared random: %s never got the key of %s (%0d beats, taken in cycle %0d, %s), from it or from its twin",
+                              port_name(p), label[i], beats_of(frame[i].size()), taken[i],
+                              key_text(key)));
+        end
+      end
+      $display("NOTE shared random: %s got %0d ring keys%s", port_name(p), got, (lost == "") ? "" : {", lost", lost});
+    end
+    check_counters("after the shared random traffic");
+  endtask
+
   // run selection and watchdog
   initial begin
     rst_n = 1'b0;
@@ -3287,6 +3440,7 @@ module thomsonite_rbx_tb;
       "late_duplicate": run_late_duplicate();
       "collision": run_collision();
       "shared_port": run_shared_port();
+      "shared_random": run_shared_random();
       default: env.error($sformatf("unknown run %s", test));
     endcase
     finish_run();
