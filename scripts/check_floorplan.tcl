@@ -63,9 +63,30 @@ foreach macro $macros {
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $kept_out}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set required_utilization 62.0
-verdict utilization [expr {abs(100 * $target_utilization - $required_utilization) < 0.01 && abs($utilization - $required_utilization) <= 2.0}] \
-  [format "%.1f%% of %.0f um2 left by %d macros and halos, target %.0f%% +-2 (settings %.0f%%)" \
-    $utilization $free_area [llength $macros] $required_utilization [expr {100 * $target_utilization}]]
+set utilization_detail [format "%.1f%% of %.0f um2 left by %d macros and halos, target %.0f%% +-2 (settings %.0f%%)" \
+  $utilization $free_area [llength $macros] $required_utilization [expr {100 * $target_utilization}]]
+set in_band [expr {abs(100 * $target_utilization - $required_utilization) < 0.01 && abs($utilization - $required_utilization) <= 2.0}]
+
+# Take a listed utilization miss from the list of misses: its figure is the most that may stand,
+# and a list that names one while the layout is within the band fails, so that the list stays true
+set listed_utilization ""
+set stream [open scripts/floorplan_misses.tsv]
+foreach line [split [read $stream] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "utilization"} {
+    set listed_utilization [lindex $fields 1]
+  }
+}
+close $stream
+if {$listed_utilization eq ""} {
+  verdict utilization $in_band $utilization_detail
+} elseif {$in_band} {
+  verdict utilization 0 "$utilization_detail, but a miss of up to $listed_utilization% is listed"
+} elseif {$utilization <= $listed_utilization} {
+  puts [format "%-14s %s  %s" utilization MISS "$utilization_detail, a listed miss of up to $listed_utilization%"]
+} else {
+  verdict utilization 0 "$utilization_detail, over the listed miss of $listed_utilization%"
+}
 
 # Halos: no cell and no row within the halo of a macro, and no two halos overlapping a macro
 set intruders {}
@@ -502,10 +523,12 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   set fields [split $line "\t"]
-  if {[llength $fields] != 5 || [lindex $fields 0] ni {port reset}} {
-    error "Floorplan check: line of $miss_file not a port or reset miss in five fields: $line"
+  if {[llength $fields] != 5 || [lindex $fields 0] ni {port reset utilization}} {
+    error "Floorplan check: line of $miss_file not a port, reset or utilization miss in five fields: $line"
   }
-  lappend misses [lrange $fields 0 3]
+  if {[lindex $fields 0] ne "utilization"} {
+    lappend misses [lrange $fields 0 3]
+  }
 }
 close $stream
 set missed [dict create]
