@@ -1991,13 +1991,18 @@ module thomsonite_rbx_tb;
     end
 
     // all three resets together from there
+    // Check only from the edge at which rst_n falls: before any reset the block's state is
+    // random and the interface specification promises nothing at its ports.
     $display("NOTE all resets together from the random start");
-    checks_on = 1;
     for (int p = 0; p < 4; p++) begin
       env.tx_backoff_pct[p] = 0;
       env.stim_q[p].delete();
     end
     fork
+      begin
+        wait (rst_n === 1'b0);
+        checks_on = 1;
+      end
       core_reset(CORE_RESET_CYCLES);
       u_axil.reset_pulse(AXIL_RESET_CYCLES);
       begin
