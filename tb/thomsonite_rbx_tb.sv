@@ -2220,6 +2220,74 @@ module thomsonite_rbx_tb;
     check_counters("after AXI resets");
   endtask
 
+  // STALL and the shorter first-beat hold for the held-head MBIST case, well apart
+  localparam int HELD_STALL = 400;
+  localparam int HELD_UNDER_STALL = 150;
+  localparam int HELD_START_DELAY = 20;
+
+  // MBIST started while both ring MACs hold the first beat of one buffered LAN frame, ring B
+  // under STALL and ring A past it
+  task automatic held_heads_mbist();
+    logic [31:0] data;
+    int sent_before;
+    int closings_before;
+    int waited;
+    bit ended;
+    $display("NOTE MBIST from the register with ring_b's head held under the stall limit and ring_a's past it");
+    reg_write(REG_STALL, HELD_STALL);
+    sent_before = env.matched[RING_B];
+    closings_before = env.stall_closings[RING_A];
+    env.holds_seen[RING_B].delete();
+    env.hold_plan[RING_B].push_back(HELD_UNDER_STALL);
+    env.tx_hold[RING_A] = 1;
+    push_now(LAN_A, lan_bytes(LAN_A, 400, 0));
+
+    // start MBIST once both first beats are shown and held
+    waited = 0;
+    while (!(tx_tvalid[RING_A] === 1'b1 && tx_tvalid[RING_B] === 1'b1 && tx_tready[RING_B] === 1'b0) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 500) env.error("held heads: first beats not shown at both ring ports");
+    cycles(HELD_START_DELAY);
+    env.mbist_begin();
+    reg_write(REG_MBIST_CTRL, 32'd1);
+    env.rx_block_cyc = env.cyc + 16;
+
+    // The earlier run's MBIST_DONE stays until the March test begins, which must wait for the
+    // end of ring B's frame, so no read may show it low while that frame is still being sent.
+    do begin
+      reg_read(REG_STATUS, data);
+      ended = env.matched[RING_B] != sent_before;
+      if (!data[3] && !ended) begin
+        env.error($sformatf("held heads: MBIST_DONE fell (STATUS %08h) before ring_b's held frame ended", data));
+        ended = 1;
+      end
+    end while (!ended && tx_tvalid[RING_B] === 1'b1);
+    wait_mbist_register("held heads", 100, '0);
+
+    // ring B's frame was sent whole, after a hold of exactly the planned length
+    if (env.holds_seen[RING_B].size() != 1 || env.holds_seen[RING_B][0] != HELD_UNDER_STALL) begin
+      env.error($sformatf("held heads: ring_b held its first beats %p, the bench meant %0d", env.holds_seen[RING_B],
+                          HELD_UNDER_STALL));
+    end
+    if (env.matched[RING_B] - sent_before != 1) begin
+      env.error($sformatf("held heads: ring_b sent %0d frames whole, expected its held one", env.matched[RING_B] - sent_before));
+    end
+
+    // ring A's beat stays shown through MBIST, and one closing beat follows once it is taken
+    if (tx_tvalid[RING_A] !== 1'b1) env.error("held heads: ring_a's first beat no longer shown after MBIST");
+    cycles(20);
+    env.tx_hold[RING_A] = 0;
+    cycles(20);
+    if (env.stall_closings[RING_A] != closings_before + 1) begin
+      env.error($sformatf("held heads: %0d closing beats at ring_a after MBIST, expected 1",
+                          env.stall_closings[RING_A] - closings_before));
+    end
+    env.skip_extra[RING_A]++;
+    reg_write(REG_STALL, STALL_RESET);
+  endtask
+
   // MBIST from the register and from the TAP in mid-traffic
   task automatic run_mbist();
     logic [31:0] data;
@@ -2338,6 +2406,8 @@ module thomsonite_rbx_tb;
     if (env.mbist_exits != 3) env.error($sformatf("%0d port reopenings seen after three MBIST runs", env.mbist_exits));
     foreach (earlier[i]) push_now(i % 2, earlier[i], 20);
     drain();
+
+    held_heads_mbist();
     check_counters("after MBIST");
   endtask
 
