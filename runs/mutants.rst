@@ -369,3 +369,43 @@ it, without a new simulation.
 
 No test was added for these seven. The check's whole draw stays exactly at
 its bar, so one new survivor there would fail it.
+
+Held heads at MBIST entry
+-------------------------
+
+The transmit port's idle report with ``~tx_tvalid`` stuck at 1 in
+``~tx_tvalid | (show & trunc)`` (``rbx_egress_port.sv:232``, drawn in
+``u_egress_ring_b``) still survived, so the ``mbist`` run gained a case for the
+MBIST entry rules of the interface specification (D20). MBIST is started from
+MBIST_CTRL while both ring MACs hold the first beat of one 400-byte LAN A
+frame, with STALL at 400. Ring B takes its beat after 150 cycles, and its
+frame must arrive whole while STATUS still shows the earlier run's
+MBIST_DONE. Ring A holds its beat through MBIST, and the beat must stay shown
+and end in one closing beat once taken.
+
+The bench was built with ``RBX_RTL`` on a copy of the RTL in which that term
+is ``1'b1`` in every transmit port, and the ``mbist`` run was run on both.
+
+=============  ========  ===============================================
+RTL            mbist     Difference in the run's log
+=============  ========  ===============================================
+design         PASS      none
+mutant         PASS      the TAP-started run reopens at cycle 22952, not
+                         22953
+=============  ========  ===============================================
+
+The case does not catch the mutant. A first version that held each of the
+four MACs in turn, under and past STALL in eight MBIST runs, passed on the
+mutant too, with the reopening one cycle early after the holds under STALL at
+the ring ports. While a first beat is held, the rest of its frame stands in
+the port's hold queue or is still being read, and either keeps the egress
+from reporting idle, so the mutated term matters only while a last or closing
+beat is shown. The MAC must take that beat in the same cycle, and MBIST entry
+only begins one cycle sooner, which the interface specification does not
+state to the cycle. The argument of the survivors above therefore stands. The
+eight-run version cost about 49,000 cycles and was cut to the one MBIST run
+above, about 7,900 cycles.
+
+With the case, the twelve sign-off runs pass in 32.7 s of simulation (mbist
+4.4 s), and all 21 runs pass in 76.5 s. The mutant check itself was not run
+again.
