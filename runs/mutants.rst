@@ -406,6 +406,13 @@ state to the cycle. The argument of the survivors above therefore stands. The
 eight-run version cost about 49,000 cycles and was cut to the one MBIST run
 above, about 7,900 cycles.
 
+The case's own checks were seen to fail on a copy of the RTL whose control
+unit ignores the transmit idle flags (``tx_idle`` replaced by ``4'hF`` in
+``rbx_ctrl.sv``), where the run ends with 7 errors, among them::
+
+    ERROR ... cycle 25621: held heads: MBIST_DONE fell (STATUS 00000004) before ring_b's held frame ended
+    ERROR ... cycle 31066: held heads: ring_b sent 0 frames whole, expected its held one
+
 With the case, the twelve sign-off runs pass in 32.7 s of simulation (mbist
 4.4 s), and all 21 runs pass in 76.5 s. The mutant check itself was not run
 again.
