@@ -4,16 +4,16 @@ thomsonite_rbx,bench_line_rate_pct,100
 thomsonite_rbx,bench_passthrough_cycles,10
 thomsonite_rbx,bench_window_end_ns,20016
 thomsonite_rbx,bench_window_start_ns,4656
-thomsonite_rbx,cell_area_um2,3.50473e+06
+thomsonite_rbx,cell_area_um2,3.64224e+06
 thomsonite_rbx,core_area_um2,8.13882e+06
 thomsonite_rbx,die_area_um2,8.25298e+06
-thomsonite_rbx,excepted_endpoints,190
-thomsonite_rbx,exceptions,12
-thomsonite_rbx,hold_slack_ns,0.067281
+thomsonite_rbx,excepted_endpoints,196
+thomsonite_rbx,exceptions,14
+thomsonite_rbx,hold_slack_ns,0.065341
 thomsonite_rbx,max_delays_ns,6.4
 thomsonite_rbx,period_ns,6.4
-thomsonite_rbx,power_mw,267.399
-thomsonite_rbx,setup_slack_ns,-0.020562
-thomsonite_rbx,synth_cells,120872
-thomsonite_rbx,timed_endpoints,225227
-thomsonite_rbx,wire_length_um,1.47545e+07
+thomsonite_rbx,power_mw,328.854
+thomsonite_rbx,setup_slack_ns,0.04331
+thomsonite_rbx,synth_cells,127686
+thomsonite_rbx,timed_endpoints,229151
+thomsonite_rbx,wire_length_um,1.53894e+07
