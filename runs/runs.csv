@@ -77,3 +77,6 @@ repairs_7ef5a28,final,-0.037,-0.111,0.068,0,0,5642107
 repairs_7ef5a28_signoff,signoff,0.0056,0.000,0.0665,,,
 clock_first_e6e71c6,final,-0.010,-0.010,0.068,0,0,5640534
 clock_first_e6e71c6_signoff,signoff,0.026,0.000,0.0665,,,
+lag_limits_a498a76,final,-0.077,-0.369,0.049,0,0,5727873
+lag_limits_2dd773d,final,0.107,0.000,0.066,0,0,5741590
+lag_limits_2dd773d_signoff,signoff,0.0433,0.000,0.0653,,,
