@@ -5,10 +5,11 @@ Thomsonite-RBX releases
 Repairs after release 1.1
 =========================
 
-Nine faults at the ports were mended in the RTL after release 1.1, and the block was laid out
-again by the flow of commit 7ef5a28 (final DEF md5 9d7dfe0a), then routed again with the clock
-nets ahead of the signals by the flow of commit e6e71c6 (final DEF md5 c0815b8a). It is not
-signed off. The repairs change what you see at the ports as follows.
+Nine faults at the ports were mended in the RTL after release 1.1, and then the buffer readers'
+pin limit, which cost LAN readers frames while they waited behind the other ring's frame, and
+a table sweep that read a set before the table clear after reset. The block is laid out by the
+flow of commit 2dd773d (final DEF md5 989a813c). It is not signed off.
+The repairs change what you see at the ports as follows.
 
 .. list-table::
    :header-rows: 1
@@ -38,17 +39,15 @@ signed off. The repairs change what you see at the ports as follows.
      - Bursts of one-beat frames no longer disturb other frames' sequence numbers, and a copy
        whose twin was delivered after its lookup counts EV_RX_DUP.
 
-On the layout of e6e71c6 sign-off's slack (setup +0.026 ns, hold +0.0665 ns), electrical,
-power and drop checks pass, and the project's clock-path slew check reads at most 139 ps at slow
-against 150 ps. On 7ef5a28 the router had led one tree net round a buffer SRAM, and its far pin
-read 0.445 ns at slow. The power in the workload's line-rate window is 325 mW (267.4 mW on the
-first 1.1 layout) and the static drop 0.61% at that power. The mutant check on the repaired RTL
-catches 25 of 30 against 26 and is listed open. Sign-off's whole run ran out of memory on this
-layout. Its checks then passed in parts, apart from the goals, which a run in parts cannot
-judge, and DRC's extra rule sets, which ended without a verdict. The testbench's ``returning``
-run fails on the final netlist in four states (42 errors, frames delivered again), a miss whose
-cause was not traced. The records of the function repairs (``runs/function_repairs.rst``) and
-of the clock-first layout (``runs/clock_first_layout.rst``) give the faults, tests and runs.
+On the layout of 2dd773d sign-off's whole run passes slack (setup +0.0433 ns, hold
++0.0653 ns), electrical, power, drop, LVS and the DRC deck's main parts, among 28 checks, with
+the kit's extra DRC rule sets left out as at a release. Its netlist passes every testbench run
+in four states. The power in the workload's line-rate window is 328.85 mW (267.4 mW on the first
+1.1 layout) and the static drop 0.41% at that power. Three misses are listed: the project's
+clock-path slew check reads 210 ps at slow against 150 ps at two clock buffer inputs, the
+utilization is 64.3% against 62% +-2 on the outline fixed at RTL freeze, and the mutant check
+catches 25 of 30 against 26. The records of the function repairs (``runs/function_repairs.rst``)
+and of the lag-limit layout (``runs/lag_limits_layout.rst``) give the faults, tests and runs.
 
 Release 1.1
 ===========

@@ -191,3 +191,16 @@ The project's checks on the run's files:
        Listed in the pending list; e6e71c6's layout met the limit at 0.139 ns
    * - ``make density``
      - no layer over a maximum (no metal fill)
+
+The function checks ran again on commit 56d08db, which holds the ``resets`` run's change and the
+``mbist`` run's held-head case, in a run of their own with four jobs (``--only
+bench,rtl,coverage,gatesim,mutants,faults --out build/signoff/function_final``):
+
+::
+
+    PASS  coverage     3 of 3 items passed, 3673 s
+    PASS  bench        17 of 17 items passed, 3704 s
+    PASS  gatesim      24 of 24 items passed, 3954 s
+
+Its ``rtl``, ``mutants`` and ``faults`` checks were still running when this record was written,
+and have no verdict here.

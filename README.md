@@ -8,12 +8,12 @@ with their HSR tag replaced by a PRP trailer. LAN frames enter the ring once in 
 with the trailer replaced by a tag. Two duplicate-discard tables, one for the ring side and one
 for the LAN side, drop the later copies. The block also has AXI4-Lite registers and counters,
 memory BIST on every SRAM and an IEEE 1149.1 TAP. It is built in IHP SG13G2 as one flat level,
-`thomsonite_rbx`, of about 126,000 cells and 22 SRAMs (three table ways), on a 5745.60 x
+`thomsonite_rbx`, of about 128,000 cells and 22 SRAMs (three table ways), on a 5745.60 x
 1436.40 um strip.
 
 ![Layout of the routed block](doc/layout.png)
 
-The picture shows the routed layout of flow commit e6e71c6: the four 2x2 buffer blocks, ring
+The picture shows the routed layout of flow commit 2dd773d: the four 2x2 buffer blocks, ring
 buffers to the north and LAN buffers to the south, and the three table pairs in the centre column.
 
 ## Repairs after release 1.1
@@ -30,9 +30,19 @@ test that failed on the RTL before the repair and passes now; the causes, mends 
 them. The block was then laid out again from synthesis by the flow of commit 7ef5a28 (final DEF
 md5 9d7dfe0a), whose timing rounds judge the clock nets, and in the last round the input-port
 paths, also on wires extracted with the cells' views. The flow of commit e6e71c6 routes the
-clock nets ahead of the signals, which ended a clock-path slew miss of 7ef5a28's layout, and its
-layout (final DEF md5 c0815b8a, same netlist and placement) is the current one
+clock nets ahead of the signals, which ended a clock-path slew miss of 7ef5a28's layout in its
+layout (final DEF md5 c0815b8a, same netlist and placement)
 ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
+
+Two more repairs followed, in one new layout. The buffer readers had a fixed pin limit of 232
+beats, which skipped frames that a LAN reader took with room while it waited at its port behind
+the other ring's frame, so the key reached neither LAN. A reader now skips a frame only past two
+lag limits judged against the frame (design review R47, testbench run `shared_port`). The tables'
+sweep read a set before the table clear after reset, which turned the sweep state unknown in the
+four-state netlist run `returning`; it now waits for the clear. The flow of commit 2dd773d
+extracts its ECO stages with the vias' resistances, as the final stage does, and routes the
+clock nets that the last ECO round adds first. Its layout (final DEF md5 989a813c) is the
+current one ([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)).
 
 ## Release 1.1
 
@@ -53,34 +63,31 @@ release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Timing, power and grid figures come from the layout of flow commit e6e71c6 (final DEF md5
-c0815b8a...), which routes the clock nets first: sign-off's checks run in parts on commit 08defef
-after its whole run ran out of memory, the project's clock-slew, current-density and tap-current
-checks on sign-off's files, and `make views`, recorded in
-[runs/clock_first_layout.rst](runs/clock_first_layout.rst). Its netlist and placement are those
-of flow commit 7ef5a28 bit for bit, so the floorplan figures of `make check-floorplan` on 7ef5a28
-([runs/function_repairs.rst](runs/function_repairs.rst)) hold for it. Release 1.0's figures are
-in the [release notes](doc/release.rst).
+Figures come from the layout of flow commit 2dd773d (final DEF md5 989a813c...): sign-off's whole
+run with `--record` on commit aa85235, the project's checks on its files and on the layout, and
+`make views`, recorded in [runs/lag_limits_layout.rst](runs/lag_limits_layout.rst). Release 1.0's
+figures are in the [release notes](doc/release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.026 ns (7ef5a28: +0.0056 ns) | sign-off `slack` on e6e71c6 |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0665 ns | sign-off `slack` on e6e71c6 |
-| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes | sign-off `electrical` on e6e71c6 |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | 139 ps at slow, 107 ps at typical, 87 ps at fast, the same in every mode (7ef5a28: 445 ps at slow at one clock buffer input) | `make check-clock-slew` on sign-off's parasitics of e6e71c6 |
-| Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 52 um, all 690 judged ports | `make check-floorplan` on 7ef5a28 |
-| Reset stage loads in their region or the next | every load | all but 5 listed unit groups (201 flops) of the egress and ingress logic | `make check-floorplan` on 7ef5a28 |
-| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | bench run `latency` on the repaired RTL |
-| Utilization of the area left by macros and 20 um halos | 62% | 63.1% | `make check-floorplan` on 7ef5a28 |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.0433 ns (e6e71c6: +0.026 ns) | sign-off `slack` on 2dd773d |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0653 ns | sign-off `slack` on 2dd773d |
+| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes | sign-off `electrical` on 2dd773d |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | **210 ps at slow, 175 ps at typical** at two clock buffer inputs, 149 ps at fast, every mode (e6e71c6: 139 ps at slow) | `make check-clock-slew` on sign-off's parasitics of 2dd773d |
+| Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 44 um, all judged ports | `make check-floorplan` on 2dd773d |
+| Reset stage loads in their region or the next | every load | all but 5 listed unit groups of the egress and ingress logic | `make check-floorplan` on 2dd773d |
+| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | sign-off `bench` on aa85235 |
+| Utilization of the area left by macros and 20 um halos | 62% | **64.3%** (listed miss; 63.1% on 7ef5a28) | `make check-floorplan` on 2dd773d |
 | Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan` |
-| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 325 mW in the window (267.4 mW on the first 1.1 layout) | sign-off `power` on e6e71c6 |
-| Static IR drop at 1.25 x the window's power | 2% | 0.76% at 1.25 x (0.61%, 7.27 mV, VDD, at the window's power; VSS 0.44%) | sign-off `ir` on e6e71c6 |
-| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.533 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; every row passes; 270.5 mA a rail, 51.4 to 55.7 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents of e6e71c6 |
-| DRC, every rule set of the kit | 0 | 0 markers in the main deck's three parts on the GDS of e6e71c6; the extra rule sets ended without a verdict (the process ran out of memory); on the first 1.1 layout 0 in the extra sets 1 to 5, extra set 0 unfinished | sign-off `drc` alone on 08defef, [runs/clock_first_layout.rst](runs/clock_first_layout.rst) |
-| Synthesized cells | about 100,000 | 126,084 (120,872 at release 1.1) | sign-off `size` on 08defef |
-| Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) (the repaired RTL's runs included) |
-| Testbench in four states, RTL and final netlist | pass | **11 of 12** on the final netlist of e6e71c6 (`returning` fails, 42 errors); `returning` passes on the RTL in four states; 12 of 12 on each at release 1.0 | `make gate-runs` on 08defef, [runs/clock_first_layout.rst](runs/clock_first_layout.rst) |
-| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` on e6e71c6 |
+| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 328.85 mW in the window (e6e71c6: 325 mW, first 1.1 layout 267.4 mW) | sign-off `power` on 2dd773d |
+| Static IR drop at 1.25 x the window's power | 2% | about 0.51% at 1.25 x (0.41%, 4.91 mV, VDD, at the window's power; VSS 0.44%) | sign-off `ir` on 2dd773d |
+| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.628 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; every row passes; 274.0 mA a rail, 49.9 to 57.1 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents of 2dd773d |
+| DRC, every rule set of the kit | 0 | 0 markers in the main deck's three parts on the GDS of 2dd773d; the extra rule sets were left out, as at a release (on the first 1.1 layout 0 in the extra sets 1 to 5, extra set 0 unfinished) | sign-off `drc` on 2dd773d |
+| LVS | clean | 11 of 11 items | sign-off `lvs` on 2dd773d |
+| Synthesized cells | about 100,000 | 127,690 (120,872 at release 1.1) | sign-off `size` on 2dd773d |
+| Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
+| Testbench in four states, RTL and final netlist | pass | 12 of 12 on the final netlist of 2dd773d, `returning` included | `make gate-runs` on 2dd773d |
+| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` on 2dd773d |
 
 ## What is closed and what is open
 
@@ -91,26 +98,30 @@ holds the nine faults above.
 
 Closed after release 1.1:
 
-- The clock-path slew: the flow of e6e71c6 routes the clock nets ahead of the signals, and the
-  tree net that the router had led 2,201 um round a LAN B buffer SRAM now takes the channel
-  between the SRAMs (547 um). The project's check on sign-off's parasitics reads at most 139 ps
-  at slow, 107 ps at typical and 87 ps at fast in every mode, against 150 ps
-  ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
-- The loss from the tree stage to the extracted routed layout is 0.205 ns on the layout of
-  e6e71c6 (+0.069 ns after the tree, -0.136 ns routed, before the first ECO round), within the
-  0.25 ns aimed at; release 1.1's layout lost 0.31 ns.
-- The nine faults at the ports, each at its cause, with a test that failed before
-  ([runs/function_repairs.rst](runs/function_repairs.rst)). The eight top-level runs that test
-  them (`tb/repair_runs.txt`) run beside sign-off's twelve, which is as many runs as sign-off's
-  bench takes.
-- On the layout of 7ef5a28 sign-off's `slack` (57 of 57 items, setup +0.0056 ns, hold
-  +0.0665 ns), `electrical` (28 of 28), `clocks` and the rest of the landing checks' layout list
-  pass, every port register lies within 100 um of its pin, and `lan_b_tx_tready` and the B
-  buffers' MBIST enable flops are no longer listed misses.
+- The nine faults at the ports and the pin limit's losses behind the other ring's frame, each at
+  its cause, with a test that failed before ([runs/function_repairs.rst](runs/function_repairs.rst),
+  [runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)). The top-level runs that test them
+  (`tb/repair_runs.txt`) run beside sign-off's twelve. In `shared_random`, random two-ring traffic
+  with twins, every ring key reaches each LAN once in seeds 1 to 12; before the lag limits seed 7
+  lost one at both LANs.
+- The four-state netlist runs: `make gate-runs` passes 12 of 12 on the final netlist of 2dd773d,
+  `returning` included, since the tables' sweep waits for the table clear. In silicon the early
+  read cost at most one set of the first sweep pass.
+- On the layout of 2dd773d sign-off's `slack` (57 of 57 items, setup +0.0433 ns, hold
+  +0.0653 ns), `electrical`, `corners`, `clocks`, `sdc`, `constrained`, `exceptions`, `routing`,
+  `placement`, `macros`, `grid`, `ir`, `power`, `antenna`, `lvs`, the DRC deck's main parts, `equiv`,
+  `crossings`, `structure`, `rtl`, `coverage`, `bench` and `goals` pass in one whole run
+  ([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)).
+- Extraction in the timing rounds: the ECO stages were extracted without the corners loaded, so
+  the vias had no resistance from the technology LEF and the rounds timed wires at about 40% of
+  the final extraction's resistance. They now extract as the final stage does, and the first
+  layout of the lag limits went from -0.077 ns to +0.107 ns in the final stage.
+- The ECO rounds route the clock nets that the last round adds ahead of the signals.
+- The loss from the tree stage to the extracted routed layout was 0.205 ns on the layout of
+  e6e71c6, within the 0.25 ns aimed at; release 1.1's layout lost 0.31 ns.
 - The last timing round judges the input-port paths also on wires extracted with the cells'
   views and adds the difference to their margin, and may delay a port register's clock up to
-  100 ps after the mean arrival: the ring B lookup compare's path, 24 ps short at sign-off on the
-  first layout of this RTL, passes.
+  100 ps after the mean arrival.
 
 Closed in release 1.1:
 
@@ -141,38 +152,43 @@ Closed in release 1.1:
 
 Open:
 
-- **Sign-off runs**: the whole run with `--record` on 08defef ran out of memory after 85
-  minutes, with eleven checks passed. Its other checks then passed in parts on the same layout
-  (slack, electrical, corners, power, parasitics, ir, routing, macros, LVS, exceptions, clocks,
-  constrained, sdc, coverage, gatesim, rtl and the seven planted faults; the goals cannot be
-  judged by a run in parts), but DRC's extra rule sets ended without a verdict, since that
-  process ran out of memory too, and the release run and `make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout were not made. The power in the workload's line-rate window rose to 325 mW
-  from 267.4 mW on the first 1.1 layout with the repaired RTL; the cause was not looked into.
-- **Four-state netlist runs**: `make gate-runs` on the final netlist of e6e71c6 passes 11 of the
-  12 runs, and `returning` ends with 42 errors: from cycle 11,584, where the run sets a 64-cycle
-  age tick, frames whose keys the tables should still hold are delivered again. The run passes
-  on the RTL in the two-state simulator and in sign-off's `gatesim` check on the same netlist.
-  It also passes on the RTL in four states, and the equivalence check passes,
-  which points to a value that starts unknown and that the netlist carries otherwise than the
-  RTL: the LAN table's sweep reads set 0 two cycles before the table clear after reset begins,
-  while the ways hold no written data, and the netlist carries the unknown expired flag into
-  the sweep-pass counter and then the age-tick counts, where the RTL's `if` takes it as false.
-  Whether the early read can matter in silicon was not judged ([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
-- **Mutants** (listed in `signoff/pending`): the draw moved with the repaired expressions, and 25
-  of 30 are caught against a bar of 26 (the control draw passes, 18 of 20), since the `returning`
-  run now catches a sweep that judges a set by another set's read. The five survivors lie in the
-  egress port's idle term, the buffer writer's first-beat flag, the pass-through unit's saved
-  answers, the TAP's DR length and the table sweep's clear. None changes anything that the
-  interface specification defines at the ports, and two change no output at all, which the
-  check's proof did not settle in its time
-  ([runs/function_repairs.rst](runs/function_repairs.rst)).
-- **Extraction in the timing rounds**: the rounds extract each stage without the cells' views,
-  the final stage with them. On the layout of 7ef5a28 a ring B input path read over 0.3 ns in the
-  last round, -0.225 ns in the final stage and -0.024 ns at sign-off, so sign-off lies between
-  the two, nearer the rounds'. The last round now adds the difference to the input-port paths'
-  margin and judges the clock nets on the views' wires; the other paths keep the rounds'
-  extraction (design review R41).
+- **Sign-off**: the whole run with `--record` on the layout of 2dd773d (commit aa85235) gave
+  `SIGNOFF FAIL` with 28 checks passed, `gatesim` failed (23 of 24), `faults` in error (5 of 7)
+  and `mutants` open. The `gatesim` miss was the `resets` run checking the ports before its first
+  reset from a random start (seed 3), which the run no longer does; the two faults' errors were
+  their input files, which the whole run does not keep for them. The function checks (`bench`, `rtl`,
+  `coverage`, `gatesim`, `mutants`, `faults`) were started again in a run of their own on commit
+  56d08db, with the two faults' files kept from the whole run; `gatesim` then
+  passed, 24 of 24, with `bench` (17 of 17) and `coverage`. Its `rtl`, `mutants` and `faults`
+  had not ended when this README was written, so the two faults have no verdict on this layout.
+  The release run and `make signoff` from a clean checkout were not made. The DRC deck's extra
+  rule sets were left out, as at a release above 10,000 cells; they have no verdict on any
+  layout since the first of release 1.1.
+- **Clock-path slew** (listed in `signoff/pending`): 210 ps at slow and 175 ps at typical at the
+  inputs of two clock buffers whose nets drive only clock buffers over a long wire, every mode;
+  the ECO rounds split a clock net only toward its far registers. The layout of e6e71c6 met the
+  150 ps limit at 139 ps.
+- **Utilization** (listed in `signoff/pending` and the floorplan check's list): 64.3% against
+  62% +-2 on the outline fixed at RTL freeze. The lag limits and the repairs before them added
+  about 1.2 points. The locked limits leave the die 2.5% more area for such changes, which no
+  layout has used yet.
+- **Mutants** (listed in `signoff/pending`): 25 of 30 are caught against a bar of 26 (the control
+  draw passes, 18 of 20). The five survivors lie in the egress port's idle term, the buffer
+  writer's first-beat flag, the pass-through unit's saved answers, the TAP's DR length and the
+  table sweep's clear. None changes anything that the interface specification defines at the
+  ports, and two change no output at all, which the check's proof did not settle in its time. The
+  `mbist` run's new case, a held first beat at MBIST entry, passes with the idle-term mutant too
+  ([runs/function_repairs.rst](runs/function_repairs.rst), [runs/mutants.rst](runs/mutants.rst)).
+- **Skips after the commit**: a frame that a reader must still skip after its commit keeps its
+  delivery mark, which a table entry holds once for both LANs, so its twin is discarded and that
+  LAN loses it. A reader skips so only when its port is offered more than its line rate for
+  longer than its buffers cover, or its MAC holds first beats; the SRAM word has no free bit for
+  a second mark.
+- **Ring egress bursts**: the `shared_random` run fails in seeds 3 and 9 of 12 at the ring egress
+  ports, where bursts of about 740 beats in 400 cycles offer a ring port more than its line rate
+  and its reader passes the 480-beat lag limit (tb/README.rst, Known misses).
+- **Power**: 328.85 mW in the workload's line-rate window against 267.4 mW on the first 1.1
+  layout; the cause was not looked into.
 - **Repair tests**: the top-level `collision` run's random load did not fire the old assertion
   (the buffer unit test did); the repair runs were not run again on the old RTL once they had
   learned the repaired rules; `runts` checks its counters against bounds; the reference model's
@@ -187,11 +203,10 @@ Open:
 - Sign-off picks the port budgets' reference register otherwise than the flow, so a single port
   slack read with the standalone SDCs can differ from sign-off's by up to 165 ps (measured on
   release 1.0's layout).
-- The extra DRC rule set 0: on the first 1.1 layout its run (one core) had not finished after 2 h
-  45 min; the other sets and the main deck's parts held no marker, but the run gave no verdict.
 - A reader that falls behind its source loses frames at its own port, and a long frame whose
-  first beat a slow port holds for more than about 9 cycles while its buffer fills at line rate
-  is lost there (release notes, Traffic and the lag limit).
+  first beat a slow port holds for more than 8 cycles behind minimum frames, or 66 behind longer
+  ones, while its buffer fills at line rate is lost there (release notes, Traffic and the lag
+  limit).
 - From release 1.0 and unchanged: the testbench's `mbist` run times the 283-cycle reopening on the
   RTL only to about 10 cycles (exact at gate level); no metal fill, so the kit's density rules are
   not run.
@@ -214,9 +229,10 @@ two failures were sign-off verdicts that the pending list then settled: three ro
 nothing else changed after that run but records and documents
 ([runs/function_repairs.rst](runs/function_repairs.rst)). Release 1.0's landing checks took 31.5
 minutes, release 1.1's 82 ([runs/landing_checks.rst](runs/landing_checks.rst)). They were not
-run again after the flow of e6e71c6 and the new `returning` test: the flow built the
-layout from synthesis at eight threads (final DEF md5 c0815b8a...) in a work tree, and
-sign-off ran its checks on that layout in parts, as above.
+run again since: the layout of 2dd773d was built from synthesis at eight threads (final DEF md5
+989a813c...) in the main work tree, and sign-off's whole run judged it, as above. Their
+floorplan check now reads the utilization miss from its list, and seed 1 of the new random run,
+which they run, passes.
 
 | Command | What it does |
 |---|---|
