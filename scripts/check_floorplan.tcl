@@ -65,7 +65,8 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 set required_utilization 62.0
 set utilization_detail [format "%.1f%% of %.0f um2 left by %d macros and halos, target %.0f%% +-2 (settings %.0f%%)" \
   $utilization $free_area [llength $macros] $required_utilization [expr {100 * $target_utilization}]]
-set in_band [expr {abs(100 * $target_utilization - $required_utilization) < 0.01 && abs($utilization - $required_utilization) <= 2.0}]
+set settings_ok [expr {abs(100 * $target_utilization - $required_utilization) < 0.01}]
+set in_band [expr {$settings_ok && abs($utilization - $required_utilization) <= 2.0}]
 
 # Take a listed utilization miss from the list of misses: its figure is the most that may stand,
 # and a list that names one while the layout is within the band fails, so that the list stays true
@@ -82,7 +83,7 @@ if {$listed_utilization eq ""} {
   verdict utilization $in_band $utilization_detail
 } elseif {$in_band} {
   verdict utilization 0 "$utilization_detail, but a miss of up to $listed_utilization% is listed"
-} elseif {$utilization <= $listed_utilization} {
+} elseif {$settings_ok && $utilization <= $listed_utilization} {
   puts [format "%-14s %s  %s" utilization MISS "$utilization_detail, a listed miss of up to $listed_utilization%"]
 } else {
   verdict utilization 0 "$utilization_detail, over the listed miss of $listed_utilization%"
