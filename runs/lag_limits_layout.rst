@@ -201,6 +201,7 @@ bench,rtl,coverage,gatesim,mutants,faults --out build/signoff/function_final``):
     PASS  coverage     3 of 3 items passed, 3673 s
     PASS  bench        17 of 17 items passed, 3704 s
     PASS  gatesim      24 of 24 items passed, 3954 s
+    OPEN  mutants      1 of 2 items passed, 4561 s (25 of 30 caught against 26, the same survivors)
 
-Its ``rtl``, ``mutants`` and ``faults`` checks were still running when this record was written,
-and have no verdict here.
+Its ``rtl`` and ``faults`` checks were still running when this record was written, and have no
+verdict here.

@@ -159,8 +159,9 @@ Open:
   their input files, which the whole run does not keep for them. The function checks (`bench`, `rtl`,
   `coverage`, `gatesim`, `mutants`, `faults`) were started again in a run of their own on commit
   56d08db, with the two faults' files kept from the whole run; `gatesim` then
-  passed, 24 of 24, with `bench` (17 of 17) and `coverage`. Its `rtl`, `mutants` and `faults`
-  had not ended when this README was written, so the two faults have no verdict on this layout.
+  passed, 24 of 24, with `bench` (17 of 17) and `coverage`, and `mutants` stayed at 25 of 30.
+  Its `rtl` and `faults` had not ended when this README was written, so the two faults have no
+  verdict on this layout.
   The release run and `make signoff` from a clean checkout were not made. The DRC deck's extra
   rule sets were left out, as at a release above 10,000 cells; they have no verdict on any
   layout since the first of release 1.1.
