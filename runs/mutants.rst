@@ -414,5 +414,5 @@ unit ignores the transmit idle flags (``tx_idle`` replaced by ``4'hF`` in
     ERROR ... cycle 31066: held heads: ring_b sent 0 frames whole, expected its held one
 
 With the case, the twelve sign-off runs pass in 32.7 s of simulation (mbist
-4.4 s), and all 21 runs pass in 76.5 s. The mutant check itself was not run
-again.
+4.4 s), and all 21 runs pass in 76.5 s. Sign-off's mutant check, run again with the
+case on commit 56d08db, caught 25 of 30, with the same five survivors.
