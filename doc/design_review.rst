@@ -10,7 +10,7 @@ interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
 table protocol models found before the table's RTL was written. Rows R26 to
 R33 come from a review of the block as first signed off at two table ways, rows R34 to R40
 from a review of release 1.0, rows R41 to R43 from the sign-off misses of release 1.1's
-first layout, and rows R44 to R47 from faults found at the block's ports on release 1.1 and its repairs.
+first layout, and rows R44 to R48 from faults found at the block's ports on release 1.1 and its repairs.
 Every fix is in the specification. The last column names the testbench run or the check
 that covers the case. Run names are the top-level testbench's (workload,
 latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
@@ -176,7 +176,7 @@ receive port at line rate and one slow transmit MAC.
      - The lag limit acts before the commit. The frame is queued only for
        readers with room, and the mark and cross-insert follow only if one
        takes it. After the commit a frame is skipped only for a stalled MAC,
-       and, since R46, for a reader past its lag limits (R47)
+       and, since R46, for a slow reader past its lag limits (R47, R48)
      - overflow, stall
    * - R18
      - A mark update or a sweep clear can land on a way that meanwhile holds
@@ -515,3 +515,28 @@ receive port at line rate and one slow transmit MAC.
        skip after its commit keeps its delivery mark, since a table entry
        has one mark for both LANs and no room for another
      - shared_port, slow_reader, lag limit bench, buffer unit tests pin and lag
+   * - R48
+     - R47's stored-frame limit still skips a frame that a reader took with
+       room while its port sends one frame of another source. Ring B's
+       170-beat frame waits at both LANs behind ring A's 191-beat frame
+       while seven 64-byte frames are stored behind it, so the limit reads
+       8 x 8 + 170 = 234 with 226 of 512 beats and 8 of 32 descriptors in
+       use, and both LANs skip it. A LAN A frame of 191 beats waiting at
+       ring A behind two pass-through frames is skipped in the same way.
+       Both limits assume that the writer adds as much as the frame takes
+       while it is read, so they cannot tell a reader that waits at a busy
+       port from one that falls behind
+     - High
+     - The lag limits act only for a slow reader or a nearly full buffer. A
+       reader is slow once its MAC has held the shown first beats of its
+       frames for 32 cycles in all since it last passed every committed
+       frame. Past a limit, a slow reader skips its frames, its egress drops
+       or ends them and it has no room until it has passed every committed
+       frame, as under R47, so R46's cases keep their guarantee. A reader
+       whose MAC takes its first beats sends its frames past a limit. Once
+       fewer than 64 beats or 4 descriptors of the buffer are free, every
+       reader past a limit acts as a slow one. Otherwise a frame that finds
+       no space or descriptor is not stored, so the buffer drops later
+       frames before their commit, and they keep no delivery mark
+     - stored_frames, stored_frames_ring, shared_port, slow_reader, lag
+       limit bench, buffer unit tests
