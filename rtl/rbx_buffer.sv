@@ -6,10 +6,9 @@ module rbx_buffer
   parameter int PORT = 0,
   parameter int RING_WORDS = 6,
   parameter int LAN_WORDS = 5,
-  // Lag limits: a reader that keeps up pins at most 223 beats, its frame included, until the
-  // frame's first beat is taken, so its pin plus the frame stays within 414 beats and its stored
-  // frames count at most 231 beats at eight a frame plus its own. Within 480 the writer always
-  // finds space, and within 232 every frame end still finds a descriptor.
+  // Lag limits of a slow reader: within 480 beats of pin plus frame the writer always finds
+  // space, and within 232 beats of eight a stored frame plus the frame every frame end still
+  // finds a descriptor. A reader alone at a port that keeps up stays within 414 and 231.
   parameter int PIN_BEATS = 480,
   parameter int ENTRY_BEATS = 232
 ) (
@@ -42,6 +41,7 @@ module rbx_buffer
   input  logic [2:0]          rd_frame_done,
   output logic [2:0]          rd_over,
   output logic [2:0]          rd_skip,
+  input  logic [2:0]          rd_held,
   // clock gate test enable
   input  logic                scan_en,
   // SRAM control and test
@@ -58,6 +58,11 @@ module rbx_buffer
   // Lag limit of 120 words: a longest frame and the store-and-forward delay at line rate, and
   // at most 30 entries held behind a reader at its limit.
   localparam logic [10:0] LAG_BEATS = 11'd240;
+  // A reader is slow after this many cycles of held first beats since it last caught up, and the
+  // buffer is nearly full with fewer free beats or descriptors than these.
+  localparam int HOLD_CYCLES = 32;
+  localparam logic [9:0] FULL_BEATS = 10'd448;
+  localparam logic [5:0] FULL_ENTRIES = 6'd29;
   // Credits match the crossbar's per-reader word and descriptor FIFOs, which are sized
   // by the buffer that they read.
   localparam int WORD_CREDITS = RING ? RING_WORDS : LAN_WORDS;
@@ -127,6 +132,11 @@ module rbx_buffer
   logic [2:0][5:0]   pin_allow;
   logic [2:0]        skip;
   logic [2:0]        lagging;
+  logic [2:0]        held_in;
+  logic [2:0][5:0]   hold_count;
+  logic [2:0]        slow;
+  logic              near_full;
+  logic [2:0]        limit_on;
   logic [2:0][9:0]   backlog;
   logic [2:0]        room;
   logic [5:0]        waiting;
@@ -476,6 +486,7 @@ module rbx_buffer
         .pin_ptr      (pin_ptr[r]),
         .pin_allow    (pin_allow[r]),
         .skip         (skip[r]),
+        .limit_on     (limit_on[r]),
         .write_pos    (write_pos),
         .alloc_ptr    (alloc_ptr),
         .rollback     (rollback),
@@ -529,7 +540,50 @@ module rbx_buffer
     end
   end
 
-  // tell each reader's egress when the reader pins too much, and of every frame skipped unread
+  // count the cycles that a reader's MAC holds its shown first beats until the reader catches up
+  // A reader that waits while its port sends other frames is not slow, so only the MAC's holds
+  // count. The limits act for a slow reader, and for every reader once the buffer is nearly
+  // full, so that the writer keeps space and descriptors for the readers that keep up.
+  for (genvar r = 0; r < 3; r++) begin : g_slow
+    if (READER_MASK[r]) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          held_in[r] <= 1'b0;
+          hold_count[r] <= '0;
+        end else if (clear) begin
+          held_in[r] <= 1'b0;
+          hold_count[r] <= '0;
+        end else begin
+          held_in[r] <= rd_held[r];
+          if (finish_ptr[r] == commit_ptr) begin
+            hold_count[r] <= '0;
+          end else if (held_in[r] && !slow[r]) begin
+            hold_count[r] <= hold_count[r] + 6'd1;
+          end
+        end
+      end
+
+      assign slow[r] = hold_count[r] == 6'(HOLD_CYCLES);
+      assign limit_on[r] = slow[r] | near_full | lagging[r];
+    end else begin : g_unused
+      assign held_in[r] = 1'b0;
+      assign hold_count[r] = '0;
+      assign slow[r] = 1'b0;
+      assign limit_on[r] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_full <= 1'b0;
+    end else if (clear) begin
+      near_full <= 1'b0;
+    end else begin
+      near_full <= ((write_pos - release_pos) >= FULL_BEATS) | ((alloc_ptr - release_ptr) >= FULL_ENTRIES);
+    end
+  end
+
+  // tell each reader's egress when the reader pins too much while its limits act, and of every frame skipped unread
   // The egress then drops or closes the frames that the reader has read ahead.
   for (genvar r = 0; r < 3; r++) begin : g_pin
     if (READER_MASK[r]) begin : g_used
@@ -541,7 +595,8 @@ module rbx_buffer
           rd_over[r] <= 1'b0;
           rd_skip[r] <= 1'b0;
         end else begin
-          rd_over[r] <= ((write_pos - pin_mark[r]) > 10'(PIN_BEATS)) | ((alloc_ptr - pin_ptr[r]) > pin_allow[r]);
+          rd_over[r] <= limit_on[r] & (((write_pos - pin_mark[r]) > 10'(PIN_BEATS))
+                                       | ((alloc_ptr - pin_ptr[r]) > pin_allow[r]));
           rd_skip[r] <= skip[r];
         end
       end

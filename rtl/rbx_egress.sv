@@ -31,6 +31,7 @@ module rbx_egress
   output logic [2:0]        s_drop,
   input  logic [2:0]        s_over,
   input  logic [2:0]        s_skip,
+  output logic [2:0]        s_held,
   // cut-through
   input  logic              ct_req,
   output logic              ct_gnt,
@@ -310,6 +311,17 @@ module rbx_egress
   end
 
   assign abandon = show & shown_buffered & ((sel & s_over) != 3'b000);
+
+  // tell a buffered source's reader of every cycle that the MAC holds its shown first beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_held <= 3'b000;
+    end else if (flush) begin
+      s_held <= 3'b000;
+    end else begin
+      s_held <= (show & ~tx_tready & shown_buffered) ? (sel & USED) : 3'b000;
+    end
+  end
 
   // track granted cut-through frames
   assign ct_head = RING & ct_valid & ct_first & ct_pending;

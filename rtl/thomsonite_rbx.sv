@@ -175,6 +175,7 @@ module thomsonite_rbx
   logic [3:0][2:0]        rd_frame_done;
   logic [3:0][2:0]        rd_over;
   logic [3:0][2:0]        rd_skip;
+  logic [3:0][2:0]        rd_held;
 
   // table clients by port number
   logic [3:0]           tq_valid;
@@ -237,6 +238,7 @@ module thomsonite_rbx
   logic [3:0][2:0]        s_ready;
   logic [3:0][2:0]        s_drop;
   logic [3:0][2:0]        s_over;
+  logic [3:0][2:0]        s_held;
   logic [3:0][2:0]        s_skip;
 
   // transmit streams by port number
@@ -863,6 +865,7 @@ module thomsonite_rbx
     .rd_frame_done   (rd_frame_done[0]),
     .rd_over         (rd_over[0]),
     .rd_skip         (rd_skip[0]),
+    .rd_held         (rd_held[0]),
     .func_en         (func_en),
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
@@ -902,6 +905,7 @@ module thomsonite_rbx
     .rd_frame_done   (rd_frame_done[1]),
     .rd_over         (rd_over[1]),
     .rd_skip         (rd_skip[1]),
+    .rd_held         (rd_held[1]),
     .func_en         (func_en),
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
@@ -941,6 +945,7 @@ module thomsonite_rbx
     .rd_frame_done   (rd_frame_done[2]),
     .rd_over         (rd_over[2]),
     .rd_skip         (rd_skip[2]),
+    .rd_held         (rd_held[2]),
     .func_en         (func_en),
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
@@ -980,6 +985,7 @@ module thomsonite_rbx
     .rd_frame_done   (rd_frame_done[3]),
     .rd_over         (rd_over[3]),
     .rd_skip         (rd_skip[3]),
+    .rd_held         (rd_held[3]),
     .func_en         (func_en),
     .scan_mode       (scan_mode),
     .bist_step       (bist_step),
@@ -1158,6 +1164,12 @@ module thomsonite_rbx
   assign s_over[3][2] = 1'b0;
   assign s_skip[3][2] = 1'b0;
 
+  // return each egress source's held first beats to its buffer reader
+  assign rd_held[0] = {s_held[1][0], s_held[3][0], s_held[2][0]};
+  assign rd_held[1] = {s_held[0][0], s_held[3][1], s_held[2][1]};
+  assign rd_held[2] = {1'b0, s_held[1][1], s_held[0][1]};
+  assign rd_held[3] = {1'b0, s_held[1][2], s_held[0][2]};
+
   // ring a transmit re-framer
   rbx_egress #(
     .PORT (RING_A)
@@ -1186,6 +1198,7 @@ module thomsonite_rbx
     .s_drop    (s_drop[0]),
     .s_over    (s_over[0]),
     .s_skip    (s_skip[0]),
+    .s_held    (s_held[0]),
     .ct_req    (ct_req[1]),
     .ct_gnt    (ct_gnt[1]),
     .ct_valid  (ct_valid[1]),
@@ -1226,6 +1239,7 @@ module thomsonite_rbx
     .s_drop    (s_drop[1]),
     .s_over    (s_over[1]),
     .s_skip    (s_skip[1]),
+    .s_held    (s_held[1]),
     .ct_req    (ct_req[0]),
     .ct_gnt    (ct_gnt[0]),
     .ct_valid  (ct_valid[0]),
@@ -1266,6 +1280,7 @@ module thomsonite_rbx
     .s_drop    (s_drop[2]),
     .s_over    (s_over[2]),
     .s_skip    (s_skip[2]),
+    .s_held    (s_held[2]),
     .ct_req    (1'b0),
     .ct_gnt    (),
     .ct_valid  (1'b0),
@@ -1306,6 +1321,7 @@ module thomsonite_rbx
     .s_drop    (s_drop[3]),
     .s_over    (s_over[3]),
     .s_skip    (s_skip[3]),
+    .s_held    (s_held[3]),
     .ct_req    (1'b0),
     .ct_gnt    (),
     .ct_valid  (1'b0),
