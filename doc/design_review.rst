@@ -528,9 +528,9 @@ receive port at line rate and one slow transmit MAC.
        port from one that falls behind
      - High
      - The lag limits act only for a slow reader or a nearly full buffer. A
-       reader is slow once its MAC has held the shown first beats of its
-       frames for 32 cycles in all since it last passed every committed
-       frame. Past a limit, a slow reader skips its frames, its egress drops
+       reader is slow once its port's MAC has held shown first beats, of
+       any source, for 32 cycles in all since the reader last passed every
+       committed frame. Past a limit, a slow reader skips its frames, its egress drops
        or ends them and it has no room until it has passed every committed
        frame, as under R47, so R46's cases keep their guarantee. A reader
        whose MAC takes its first beats sends its frames past a limit. Once

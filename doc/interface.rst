@@ -284,8 +284,8 @@ in these cases:
 
 * a core reset (see Resets at the ports),
 * a stalled port (see Stalled MAC),
-* a frame whose reader has passed a lag limit while the first beat is
-  shown and held (see Room),
+* a frame whose slow reader, or a reader in a nearly full buffer, has passed
+  a lag limit while the first beat is shown and held (see Room),
 * a cut-through frame of more than 9 beats whose first beat the MAC holds for
   more than 8 cycles (D10),
 * a ring frame that is too long (D5),
@@ -309,11 +309,12 @@ sends a closing beat in the next cycle, that frame also counts as EV_TX_SKIP,
 and the port is no longer stalled. It then resumes with the next frame still
 stored for it, from that frame's start.
 
-A reader that passes a lag limit (see Room) is treated in the same way, but
-for its own frames only. The port ends that reader's shown and held frame with
-a closing beat once the MAC takes its first beat, and skips that reader's
-queued frames, while the frames of the port's other sources are sent as
-usual. Each such frame counts as EV_TX_SKIP on the port.
+A reader whose lag limits act and are passed (see Room) is treated in the same
+way, but for its own frames only, also those within their own limits. The
+port ends that reader's shown and held frame with a closing beat once the MAC
+takes its first beat, and drops that reader's frames read ahead, while the
+frames of the port's other sources are sent as usual. Each such frame counts
+as EV_TX_SKIP on the port.
 
 Frame formats
 =============
@@ -469,8 +470,8 @@ Room
 ----
 
 A frame is queued only for the readers that have room for it. A reader has
-room when its backlog plus this frame is at most 240 beats (D3) and it has
-skipped no frame for its lag limits since it last passed every committed frame.
+room when its backlog plus this frame is at most 240 beats (D3) and its lag
+limits have not acted on it since it last passed every committed frame.
 The backlog runs from the reader's read position (the next word it will read, so
 words already read ahead into the crossbar count as read) to the end of the
 committed frames of its buffer, including frames that were not queued for
@@ -482,29 +483,41 @@ ring's egress (for a frame that waits), and readers of a LAN buffer are ring A
 and ring B.
 
 A reader pins its buffer from the start of its oldest unfinished frame to the
-write position, uncommitted beats included. It starts a frame, and keeps the
-frame's first beat shown, only while two lag limits hold: its pin plus the
-frame is at most 480 beats, and 8 beats for each stored frame from this one to
-the newest, this one included, plus the frame is at most 232 beats. Past
-either, it starts no frame: it skips the queued frames that it has not begun
-to read, and its egress port drops the ones read ahead, or ends the one whose
-first beat is shown and held with a closing beat (see Stalled MAC). The frames
-skipped after their commit keep their delivery mark, which serves both LANs,
-so a LAN whose reader skips a frame loses it, and the other LAN receives it
-only if its own reader sends it.
+write position, uncommitted beats included. Two lag limits are judged for the
+frame that the reader is reading, or, between frames, for the next one it will
+start: its pin plus the frame is at most 480 beats, and 8 beats for each stored
+frame from this one to the newest, this one included, plus the frame is at
+most 232 beats.
 
-A LAN reader that waits while its port sends the other ring's frame does not
-fall behind by that alone. A 170-beat frame that waits at both LANs behind a
-191-beat frame of the other ring, with 80 beats written behind it meanwhile,
-is within both limits and is sent on both LANs.
+The limits act only on a slow reader or in a nearly full buffer. A reader is
+slow once its port's MAC has held shown first beats, of any source, for 32
+cycles in all since the reader last passed every committed frame. A
+buffer is nearly full when fewer than 64 of its 512 beats or fewer than 4 of
+its 32 descriptors are free. Past either limit while they act, the reader
+starts no frame. It skips the queued frames that it has not begun to read, and
+its egress port drops the reader's frames read ahead and ends the one whose
+first beat is shown and held with a closing beat (see Stalled MAC), whatever
+the limits of those frames read. The reader then has no room until it has
+passed every committed frame. The frames skipped after their commit keep their
+delivery mark, which serves both LANs, so a LAN whose reader skips a frame
+loses it, and the other LAN receives it only if its own reader sends it.
+
+A reader whose MAC takes its first beats sends every frame that it took with
+room, also past a limit, as a LAN reader does that waits while its port sends
+the other ring's frame. If its buffer runs out of space or descriptors
+meanwhile, the frames that arrive are not stored and count EV_RX_OVERFLOW, so
+they keep no delivery mark and their twins can still be delivered. A 170-beat
+ring B frame that waits at both LANs behind a 191-beat ring A frame, with
+seven 64-byte frames stored behind it, is sent on both LANs.
 
 A reader whose egress keeps up with its source is never refused and never
 skips, whatever the frame sizes and whatever the other readers' MACs do within
 the stream rules, so one port at line rate reaches every egress it is due at.
 A reader falls behind when its egress port sends less than its buffer
-receives, because the MAC holds first beats or other sources share the port,
-so you can create the case by holding ``tx_tready`` low. Such a reader may
-lose frames, at its own port only.
+receives. One whose MAC holds first beats becomes slow and may lose frames, at
+its own port only, so you can create the case by holding ``tx_tready`` low. One
+whose port is offered more than its line rate is refused frames, and skips past
+a limit only once its buffer is nearly full.
 
 Ring frames
 -----------
@@ -703,9 +716,9 @@ and are cleared by the core reset alone.
        closing beat (D4)
    * - 7
      - EV_TX_SKIP
-     - Frames skipped while p was stalled or for a reader at p over a lag
-       limit, and frames that the transmit port ends with its own closing
-       beat: after a stall, for a reader over a lag limit, after a
+     - Frames skipped while p was stalled or for a reader at p whose lag
+       limits act and are passed, and frames that the transmit port ends with
+       its own closing beat: after a stall, for such a reader, after a
        cut-through first beat of a frame over 9 beats held for more than 8
        cycles (D10), and at the end that the tag predicts when a buffered
        frame follows (D25). A skip can be counted a few cycles after it
@@ -1042,8 +1055,8 @@ Where requests meet
        when its last reader has read or skipped it
    * - Two egress ports sending one stored frame
      - Both send it. The order between the two ports is free. If one port is
-       stalled or its reader is over a lag limit, it skips the frame and the
-       other still sends it
+       stalled or its reader's lag limits act and are passed, it skips the
+       frame and the other still sends it
    * - Several sources ready at one egress port in one cycle
      - Cut-through, then waiting pass-through, then the two other sources in
        turn (see Source choice)
@@ -1112,10 +1125,12 @@ Decisions taken by this specification
    * - D3
      - A reader has room when its backlog of committed frames, counted from
        its read position, plus the frame is at most 240 beats, and it has
-       skipped no frame since it last passed every committed frame. A reader
-       skips a frame that its pin plus the frame would take past 480 beats,
-       or its stored frames at 8 beats each plus the frame past 232, which
-       leaves descriptors and space for the readers that keep up
+       not skipped since it last passed every committed frame. A slow reader,
+       or any reader in a nearly full buffer, skips a frame that its pin plus
+       the frame would take past 480 beats, or its stored frames at 8 beats
+       each plus the frame past 232, which leaves descriptors and space for
+       the readers that keep up. A reader whose MAC takes its first beats
+       keeps its frames, and the buffer then drops frames at their end
      - buffer
    * - D4
      - EV_TX_FRAME counts frames marked bad, and not frames that the transmit

@@ -100,9 +100,9 @@ and after MBIST each ingress discards beats up to the first ``tlast``, because
 it may join a frame in the middle.
 
 Receive streams are never held back. A frame that no reader has room for is
-freed at its commit and counted. A reader that falls behind its source skips
-frames once it pins too much of its buffer, so that the readers that keep up
-lose none (see `Lag limit`_). A transmitting MAC may hold ``tx_tready`` low
+freed at its commit and counted. A reader whose MAC holds its first beats
+skips frames once it pins too much of its buffer, so that the readers that
+keep up lose none (see `Lag limit`_). A transmitting MAC may hold ``tx_tready`` low
 only while the first beat of a frame is shown. A MAC that holds it longer than
 the STALL register allows makes its port stalled, and the frames queued for
 that port are then skipped and counted, so that one stalled MAC never blocks
@@ -280,8 +280,8 @@ Frames leave a buffer in arrival order, once every reader has issued the
 frame's last read or skipped it, and no descriptor is waiting to be sent. A
 reader therefore pins its buffer from the start of its oldest unfinished frame
 (the part it has read included) to the write position, and every later frame
-with it. A reader that falls behind is kept from pinning too much by the lag
-limits (see `Lag limit`_). Past them, the reader skips a queued frame that it has
+with it. A slow reader is kept from pinning too much by the lag limits (see
+`Lag limit`_). Past them, the reader skips a queued frame that it has
 not begun to read by moving past its descriptor, without a read, at most one
 every two cycles. A frame that it has read ahead into the crossbar is dropped
 there by its egress, or, if its first beat is shown and held, ended with a
@@ -311,20 +311,35 @@ reader at its commit keeps no delivery mark for it, so its twin can still be
 delivered.
 
 A reader's pin is the write position, uncommitted beats included, less the
-start of its oldest unfinished frame. The lag limits judge a frame by what it
-will take while it is read, since the writer may meanwhile add as many beats
-as the frame has, and one stored frame for every 8 of them. A reader starts a
-frame, and keeps the frame's first beat shown, only while both limits hold:
+start of its oldest unfinished frame. The lag limits judge the frame that the
+reader is reading, or, between frames, the next one it will start, by what it
+will take while it is read, since the writer may meanwhile add as many beats as
+the frame has, and one stored frame for every 8 of them. The frame is within
+them while both hold:
 
 * its pin plus the frame's beats is at most 480 beats, for the space,
 * 8 beats for each stored frame from this one to the newest, this one
   included, plus the frame's beats is at most 232 beats, for the descriptors.
 
-Past either limit, the reader starts no frame. It skips the frames that it has
-not begun to read, and its egress drops or closes the ones that it has read
-ahead, as described in `Storage and release`_. The flag that tells the egress
+The limits act only on a slow reader or in a nearly full buffer. A reader is
+slow once its port's MAC has held shown first beats, of any source, for 32
+cycles in all since it last passed every committed frame. The egress reports
+each held cycle, and the buffer counts them per reader. A buffer is nearly full
+when fewer than 64 of its 512 beats or fewer than 4 of its 32 descriptors are
+free. While the limits act and the frame is past either, the reader starts no
+frame. It skips the frames that it has not begun to read, and its egress drops
+or closes the ones that it has read ahead, as described in `Storage and
+release`_, whatever the limits of those frames read. The reader then has no
+room until it has passed every committed frame. The flag that tells the egress
 is registered in the buffer and again beside the egress, so the egress sees it
 two cycles late.
+
+A reader whose MAC takes its first beats is not slow, so it sends every frame
+it took with room, also past a limit. A LAN reader often waits so while its port
+sends the other ring's frame, and a ring reader while its port sends
+pass-through frames. If the buffer meanwhile runs out of space or descriptors,
+the writer stores no further frame until the reader's frame is released, so the
+buffer loses frames before their commit, which keep no delivery mark.
 
 The two rules meet these needs.
 
@@ -339,25 +354,27 @@ The two rules meet these needs.
   instead, it would reach 382 beats with 191-beat frames, and every second
   frame would be refused. For the same reason the pin of a frame of L beats
   is at most 223 beats until its first beat is taken, the frame included, so
-  at most (223 - L) / 8 stored frames follow it. Its pin plus the frame is
-  then at most 223 + 191 = 414 beats and its stored frames count at most
-  223 + 8 = 231 beats, so such a reader never skips.
+  at most (223 - L) / 8 stored frames follow it. Its limits then read at most
+  223 + 191 = 414 and 223 + 8 = 231 beats, so such a reader never skips, even
+  in a nearly full buffer.
 * Shared ports. A LAN port sends the frames of both ring buffers, so a LAN
   reader often waits while its port sends the other ring's frame, of up to
   191 beats, and its pin grows with every beat written meanwhile. Take a
   170-beat ring B frame that commits with room at both LANs while both LAN
-  ports send a 191-beat ring A frame, and five 16-beat ring B frames behind
-  it. When the ports reach it, it pins 250 beats, and the limits read
-  250 + 170 = 420 and 6 x 8 + 170 = 218, so both LANs send it.
-* Release. A reader over a limit begins no frame, so it takes a frame's first
-  beat only within the limits plus the delays: 2 cycles to see a limit and 4
-  from the egress's choice to the port. Dropping the frames read ahead takes
-  at most 8 cycles more than their own beats, for the words ahead of them in
-  the crossbar, and the release follows 2 cycles after the last read. The
-  frame itself is sent or read out at least as fast as the writer writes, so
-  a frame is released at most 480 + 16 = 496 beats after its start.
-* Descriptors. Every stored frame has at least 8 beats. A reader starts a
-  frame of L beats with at most (232 - L) / 8 stored frames held from it on,
+  ports send a 191-beat ring A frame, and seven 64-byte ring B frames behind
+  it. When the ports reach it, it pins 226 beats and 8 descriptors, so the
+  limits read 226 + 170 = 396 and 8 x 8 + 170 = 234. It is past the second
+  limit, but neither LAN reader is slow and the buffer is far from full, so
+  both LANs send it.
+* Release. A slow reader over a limit begins no frame, so it takes a frame's
+  first beat only within the limits plus the delays: 2 cycles to see a limit
+  and 4 from the egress's choice to the port. Dropping the frames read ahead
+  takes at most 8 cycles more than their own beats, for the words ahead of
+  them in the crossbar, and the release follows 2 cycles after the last read.
+  The frame itself is sent or read out at least as fast as the writer writes,
+  so a frame is released at most 480 + 16 = 496 beats after its start.
+* Descriptors. Every stored frame has at least 8 beats. A slow reader starts
+  a frame of L beats with at most (232 - L) / 8 stored frames held from it on,
   and at most (L + 18) / 8 frames end while it is read and released. At a
   frame end at most 250 / 8, that is 31 of the 32 descriptors, are held, so
   the frame that ends always finds one.
@@ -365,16 +382,19 @@ The two rules meet these needs.
   checks every beat.
 
 A reader whose port is slower than its source, because its MAC holds first
-beats or because its port is offered more than its line rate for longer than
-its buffers cover, is first refused frames and then reaches a lag limit, where
-it skips the frames that were queued for it before. The other readers of its
-buffer, and the other buffers' readers at the same port, keep theirs. A frame
-skipped after its commit keeps its delivery mark, which a table entry holds
-once for both LANs, so its twin is discarded. The LAN whose reader skips it
-loses it, and the other LAN receives it only if its own reader sends it. A
-191-beat frame that is shown with 223 beats pinned may be held for at most 8
-more cycles when minimum frames follow it, and for up to 66 when longer
-frames do.
+beats, is first refused frames, then becomes slow and reaches a lag limit,
+where it skips the frames that were queued for it before. The other readers
+of its buffer, and the other buffers' readers at the same port, keep theirs.
+A reader whose port is offered more than its line rate for longer than its
+buffers cover is refused frames, and skips past a limit once the buffer is
+nearly full. Until then, and for a reader that is not slow, the buffer keeps
+its space by storing no frame that finds none. A frame skipped after its commit
+keeps its delivery mark, which a table entry holds once for both LANs, so its
+twin is discarded. The LAN whose reader skips it loses it, and the other LAN
+receives it only if its own reader sends it. A reader becomes slow only after
+32 held cycles, so one shorter hold never costs a frame. A 191-beat frame that
+a slow reader shows with 223 beats pinned may be held for at most 8 more cycles
+when minimum frames follow it, and for up to 66 when longer frames do.
 
 Tables
 ------
@@ -638,7 +658,7 @@ input of the egress (``rst_req``, ``clear``, ``close_req`` and the settings)
 is registered on arrival.
 
 A buffered frame survives any hold of its first beat that is shorter than a
-stall while its reader stays within the lag limits. Once the reader's flag
+stall while its reader's lag limits do not act or hold. Once the reader's flag
 arrives, the held frame is ended with a closing beat when its first beat is
 taken, and the port drops that reader's frames from the crossbar, one per
 cycle, while leaving the other sources' frames alone. A cut-through frame
@@ -812,7 +832,7 @@ its readers has room, and the frame is queued only for the readers that have
 room. The delivery mark and the cross-insert follow only when a reader takes
 the frame. A copy that no reader could take therefore never suppresses its
 twin. After the commit, a reader skips a queued frame only when its MAC is
-stalled or when it passes a lag limit (see `Lag limit`_). Such a frame
+stalled or when its lag limits act and are passed (see `Lag limit`_). Such a frame
 keeps its delivery mark, so its twin is discarded and the LAN whose reader
 skipped it loses it. A reader that has skipped a frame has no room until it
 has passed every committed frame, which keeps those losses to the frames
@@ -1968,6 +1988,12 @@ cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
      - LAN readers that waited behind the other ring's frame skipped frames
        that the buffer held with room, and their twins were discarded
        (design review R47)
+   * - 7d6f3c0
+     - Lag limits act only for a reader whose port's MAC has held first beats
+       32 cycles since it caught up, or in a nearly full buffer
+     - The stored-frame limit skipped a frame that a reader took with room
+       while its port sent another source's frame and short frames were
+       stored behind it, at both LANs and at a ring port (design review R48)
    * - e9c7f89
      - Table sweep held until the table clear has run
      - After reset the sweep read a set before the clear, whose unwritten

@@ -540,7 +540,7 @@ module rbx_buffer
     end
   end
 
-  // count the cycles that a reader's MAC holds its shown first beats until the reader catches up
+  // count the cycles that a reader's MAC holds a shown first beat until the reader catches up
   // A reader that waits while its port sends other frames is not slow, so only the MAC's holds
   // count. The limits act for a slow reader, and for every reader once the buffer is nearly
   // full, so that the writer keeps space and descriptors for the readers that keep up.

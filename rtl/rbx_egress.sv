@@ -312,14 +312,15 @@ module rbx_egress
 
   assign abandon = show & shown_buffered & ((sel & s_over) != 3'b000);
 
-  // tell a buffered source's reader of every cycle that the MAC holds its shown first beat
+  // tell every buffered source's reader of each cycle that the MAC holds a shown first beat
+  // Frames of every source wait behind a held beat, cut-through frames' included.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_held <= 3'b000;
     end else if (flush) begin
       s_held <= 3'b000;
     end else begin
-      s_held <= (show & ~tx_tready & shown_buffered) ? (sel & USED) : 3'b000;
+      s_held <= (show & ~tx_tready) ? USED : 3'b000;
     end
   end
 
