@@ -534,7 +534,7 @@ receive port at line rate and one slow transmit MAC.
        or ends them and it has no room until it has passed every committed
        frame, as under R47, so R46's cases keep their guarantee. A reader
        whose MAC takes its first beats sends its frames past a limit. Once
-       fewer than 64 beats or 4 descriptors of the buffer are free, every
+       fewer than 160 beats or 8 descriptors of the buffer are free, every
        reader past a limit acts as a slow one. Otherwise a frame that finds
        no space or descriptor is not stored, so the buffer drops later
        frames before their commit, and they keep no delivery mark

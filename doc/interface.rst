@@ -492,7 +492,7 @@ most 232 beats.
 The limits act only on a slow reader or in a nearly full buffer. A reader is
 slow once its port's MAC has held shown first beats, of any source, for 32
 cycles in all since the reader last passed every committed frame. A
-buffer is nearly full when fewer than 64 of its 512 beats or fewer than 4 of
+buffer is nearly full when fewer than 160 of its 512 beats or fewer than 8 of
 its 32 descriptors are free. Past either limit while they act, the reader
 starts no frame. It skips the queued frames that it has not begun to read, and
 its egress port drops the reader's frames read ahead and ends the one whose

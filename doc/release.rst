@@ -417,7 +417,7 @@ also make the readers of its buffer that keep up lose frames.
   pin plus the frame is at most 480 beats and 8 beats for each stored frame
   from that one on, plus the frame, is at most 232 beats. They act on a slow
   reader, whose port's MAC has held first beats for 32 cycles since it last
-  caught up, and on every reader of a buffer with fewer than 64 beats or 4
+  caught up, and on every reader of a buffer with fewer than 160 beats or 8
   descriptors free. Past either while they act, the reader skips its queued
   frames and its egress ends a held frame of it with a closing beat. These
   frames count EV_TX_SKIP on the reader's port and keep their delivery mark,

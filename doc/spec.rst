@@ -325,7 +325,7 @@ The limits act only on a slow reader or in a nearly full buffer. A reader is
 slow once its port's MAC has held shown first beats, of any source, for 32
 cycles in all since it last passed every committed frame. The egress reports
 each held cycle, and the buffer counts them per reader. A buffer is nearly full
-when fewer than 64 of its 512 beats or fewer than 4 of its 32 descriptors are
+when fewer than 160 of its 512 beats or fewer than 8 of its 32 descriptors are
 free. While the limits act and the frame is past either, the reader starts no
 frame. It skips the frames that it has not begun to read, and its egress drops
 or closes the ones that it has read ahead, as described in `Storage and
@@ -339,7 +339,10 @@ it took with room, also past a limit. A LAN reader often waits so while its port
 sends the other ring's frame, and a ring reader while its port sends
 pass-through frames. If the buffer meanwhile runs out of space or descriptors,
 the writer stores no further frame until the reader's frame is released, so the
-buffer loses frames before their commit, which keep no delivery mark.
+buffer loses frames before their commit, which keep no delivery mark. The 160
+beats left in a nearly full buffer cover the drop of a begun frame of up to 128
+beats at line rate. A reader that is not slow and has begun a longer frame when
+the buffer becomes nearly full can therefore still cost the writer a frame.
 
 The two rules meet these needs.
 

@@ -58,11 +58,12 @@ module rbx_buffer
   // Lag limit of 120 words: a longest frame and the store-and-forward delay at line rate, and
   // at most 30 entries held behind a reader at its limit.
   localparam logic [10:0] LAG_BEATS = 11'd240;
-  // A reader is slow after this many cycles of held first beats since it last caught up, and the
-  // buffer is nearly full with fewer free beats or descriptors than these.
+  // A reader is slow after this many cycles of held first beats since it last caught up. The
+  // buffer is nearly full from these beats or descriptors in use, which leave 160 beats to drop a
+  // frame of up to 128 beats that a reader has begun, and 8 descriptors.
   localparam int HOLD_CYCLES = 32;
-  localparam logic [9:0] FULL_BEATS = 10'd448;
-  localparam logic [5:0] FULL_ENTRIES = 6'd29;
+  localparam logic [9:0] FULL_BEATS = 10'd352;
+  localparam logic [5:0] FULL_ENTRIES = 6'd25;
   // Credits match the crossbar's per-reader word and descriptor FIFOs, which are sized
   // by the buffer that they read.
   localparam int WORD_CREDITS = RING ? RING_WORDS : LAN_WORDS;
