@@ -495,9 +495,9 @@ cycles in all since the reader last passed every committed frame. A
 buffer is nearly full when fewer than 160 of its 512 beats or fewer than 8 of
 its 32 descriptors are free. Past either limit while they act, the reader
 starts no frame. It skips the queued frames that it has not begun to read, and
-its egress port drops the reader's frames read ahead and ends the one whose
-first beat is shown and held with a closing beat (see Stalled MAC), whatever
-the limits of those frames read. The reader then has no room until it has
+its egress port also drops the reader's earlier frames that are read ahead and
+ends the one whose first beat is shown and held with a closing beat (see Stalled
+MAC), even when those frames are within their own limits. The reader then has no room until it has
 passed every committed frame. The frames skipped after their commit keep their
 delivery mark, which serves both LANs, so a LAN whose reader skips a frame
 loses it, and the other LAN receives it only if its own reader sends it.

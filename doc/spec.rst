@@ -327,9 +327,10 @@ cycles in all since it last passed every committed frame. The egress reports
 each held cycle, and the buffer counts them per reader. A buffer is nearly full
 when fewer than 160 of its 512 beats or fewer than 8 of its 32 descriptors are
 free. While the limits act and the frame is past either, the reader starts no
-frame. It skips the frames that it has not begun to read, and its egress drops
-or closes the ones that it has read ahead, as described in `Storage and
-release`_, whatever the limits of those frames read. The reader then has no
+frame. It skips the frames that it has not begun to read, and its egress also
+drops or closes its earlier frames that it has read ahead or shown, as
+described in `Storage and release`_, even when those are within their own
+limits. The reader then has no
 room until it has passed every committed frame. The flag that tells the egress
 is registered in the buffer and again beside the egress, so the egress sees it
 two cycles late.
