@@ -527,16 +527,21 @@ receive port at line rate and one slow transmit MAC.
        while it is read, so they cannot tell a reader that waits at a busy
        port from one that falls behind
      - High
-     - The lag limits act only for a slow reader or a nearly full buffer. A
-       reader is slow once its port's MAC has held shown first beats, of
-       any source, for 32 cycles in all since the reader last passed every
-       committed frame. Past a limit, a slow reader skips its frames, its egress drops
-       or ends them and it has no room until it has passed every committed
-       frame, as under R47, so R46's cases keep their guarantee. A reader
-       whose MAC takes its first beats sends its frames past a limit. Once
-       fewer than 160 beats or 8 descriptors of the buffer are free, every
-       reader past a limit acts as a slow one. Otherwise a frame that finds
-       no space or descriptor is not stored, so the buffer drops later
-       frames before their commit, and they keep no delivery mark
+     - The stored-frame limit binds only a slow reader, and every reader
+       while fewer than 8 of the buffer's 32 descriptors are free. A reader
+       is slow once its port's MAC has held shown first beats, of any
+       source, for 32 cycles in all since the reader last passed every
+       committed frame. A slow reader past a limit skips its frames, its
+       egress drops or ends them and it has no room until it has passed
+       every committed frame, as under R47, so R46's cases keep their
+       guarantee. A reader whose MAC takes its first beats sends its frames
+       past the stored-frame limit, and a frame end that then finds no
+       descriptor is not stored, so the buffer drops later frames before
+       their commit, which keep no delivery mark. The space limit binds
+       every reader as before: a reader past it pins more than half the
+       buffer, and only a prompt skip leaves room to drop a frame of up to
+       191 beats that it has begun. A reader that its port never served
+       otherwise cost the others 19 to 20 of 400 frames in the buffer unit
+       test with the space limit bound only above 352 or 448 beats
      - stored_frames, stored_frames_ring, shared_port, slow_reader, lag
        limit bench, buffer unit tests

@@ -284,8 +284,8 @@ in these cases:
 
 * a core reset (see Resets at the ports),
 * a stalled port (see Stalled MAC),
-* a frame whose slow reader, or a reader in a nearly full buffer, has passed
-  a lag limit while the first beat is shown and held (see Room),
+* a frame whose reader has passed a lag limit that binds it while the first
+  beat is shown and held (see Room),
 * a cut-through frame of more than 9 beats whose first beat the MAC holds for
   more than 8 cycles (D10),
 * a ring frame that is too long (D5),
@@ -309,7 +309,7 @@ sends a closing beat in the next cycle, that frame also counts as EV_TX_SKIP,
 and the port is no longer stalled. It then resumes with the next frame still
 stored for it, from that frame's start.
 
-A reader whose lag limits act and are passed (see Room) is treated in the same
+A reader past a lag limit that binds it (see Room) is treated in the same
 way, but for its own frames only, also those within their own limits. The
 port ends that reader's shown and held frame with a closing beat once the MAC
 takes its first beat, and drops that reader's frames read ahead, while the
@@ -489,12 +489,11 @@ start: its pin plus the frame is at most 480 beats, and 8 beats for each stored
 frame from this one to the newest, this one included, plus the frame is at
 most 232 beats.
 
-The limits act only on a slow reader or in a nearly full buffer. A reader is
-slow once its port's MAC has held shown first beats, of any source, for 32
-cycles in all since the reader last passed every committed frame. A
-buffer is nearly full when fewer than 160 of its 512 beats or fewer than 8 of
-its 32 descriptors are free. Past either limit while they act, the reader
-starts no frame. It skips the queued frames that it has not begun to read, and
+The first limit binds every reader. The second binds only a slow reader, and
+every reader while fewer than 8 of the buffer's 32 descriptors are free. A
+reader is slow once its port's MAC has held shown first beats, of any source,
+for 32 cycles in all since the reader last passed every committed frame. Past a
+limit that binds it, the reader starts no frame. It skips the queued frames that it has not begun to read, and
 its egress port also drops the reader's earlier frames that are read ahead and
 ends the one whose first beat is shown and held with a closing beat (see Stalled
 MAC), even when those frames are within their own limits. The reader then has no room until it has
@@ -503,10 +502,10 @@ delivery mark, which serves both LANs, so a LAN whose reader skips a frame
 loses it, and the other LAN receives it only if its own reader sends it.
 
 A reader whose MAC takes its first beats sends every frame that it took with
-room, also past a limit, as a LAN reader does that waits while its port sends
-the other ring's frame. If its buffer runs out of space or descriptors
-meanwhile, the frames that arrive are not stored and count EV_RX_OVERFLOW, so
-they keep no delivery mark and their twins can still be delivered. A 170-beat
+room past the second limit, as a LAN reader does that waits while its port
+sends the other ring's frame. If its buffer runs out of descriptors meanwhile,
+the frames that end are not stored and count EV_RX_OVERFLOW, so they keep no
+delivery mark and their twins can still be delivered. A 170-beat
 ring B frame that waits at both LANs behind a 191-beat ring A frame, with
 seven 64-byte frames stored behind it, is sent on both LANs.
 
@@ -516,8 +515,8 @@ the stream rules, so one port at line rate reaches every egress it is due at.
 A reader falls behind when its egress port sends less than its buffer
 receives. One whose MAC holds first beats becomes slow and may lose frames, at
 its own port only, so you can create the case by holding ``tx_tready`` low. One
-whose port is offered more than its line rate is refused frames, and skips past
-a limit only once its buffer is nearly full.
+whose port is offered more than its line rate is refused frames, and skips once
+it passes the first limit or, with few descriptors free, the second.
 
 Ring frames
 -----------
@@ -716,8 +715,8 @@ and are cleared by the core reset alone.
        closing beat (D4)
    * - 7
      - EV_TX_SKIP
-     - Frames skipped while p was stalled or for a reader at p whose lag
-       limits act and are passed, and frames that the transmit port ends with
+     - Frames skipped while p was stalled or for a reader at p past a lag
+       limit that binds it, and frames that the transmit port ends with
        its own closing beat: after a stall, for such a reader, after a
        cut-through first beat of a frame over 9 beats held for more than 8
        cycles (D10), and at the end that the tag predicts when a buffered
@@ -1055,7 +1054,7 @@ Where requests meet
        when its last reader has read or skipped it
    * - Two egress ports sending one stored frame
      - Both send it. The order between the two ports is free. If one port is
-       stalled or its reader's lag limits act and are passed, it skips the
+       stalled or its reader is past a lag limit that binds it, it skips the
        frame and the other still sends it
    * - Several sources ready at one egress port in one cycle
      - Cut-through, then waiting pass-through, then the two other sources in
@@ -1125,12 +1124,11 @@ Decisions taken by this specification
    * - D3
      - A reader has room when its backlog of committed frames, counted from
        its read position, plus the frame is at most 240 beats, and it has
-       not skipped since it last passed every committed frame. A slow reader,
-       or any reader in a nearly full buffer, skips a frame that its pin plus
-       the frame would take past 480 beats, or its stored frames at 8 beats
-       each plus the frame past 232, which leaves descriptors and space for
-       the readers that keep up. A reader whose MAC takes its first beats
-       keeps its frames, and the buffer then drops frames at their end
+       not skipped since it last passed every committed frame. A reader skips
+       a frame that its pin plus the frame would take past 480 beats, and a
+       slow reader, or any reader while fewer than 8 descriptors are free,
+       one whose stored frames at 8 beats each plus the frame pass 232, which
+       leaves space and descriptors for the readers that keep up
      - buffer
    * - D4
      - EV_TX_FRAME counts frames marked bad, and not frames that the transmit

@@ -21,13 +21,13 @@ The repairs change what you see at the ports as follows.
      - n - 18 bytes (n - 22 with a VLAN tag) in every tag and trailer that the block writes or
        checks, as IEC 62439-3 counts it. Releases 1.0 and 1.1 used n - 16.
    * - Slow readers
-     - A reader whose port's MAC has held first beats for 32 cycles since it last caught up is
-       slow. A slow reader, or any reader once its buffer is nearly full, starts a frame only
-       while its pin plus the frame stays within 480 beats and its stored frames at 8 beats each
-       plus the frame within 232. Past either, its queued frames are skipped and a held first
-       beat is closed, each counted EV_TX_SKIP at its port. Readers that keep up lose nothing
-       behind it. A reader whose MAC takes its first beats keeps every frame it took with room,
-       also while it waits behind other sources' frames at its port (interface specification,
+     - A reader starts a frame only while its pin plus the frame stays within 480 beats. A slow
+       reader, whose port's MAC has held first beats for 32 cycles since it last caught up, and
+       every reader while fewer than 8 descriptors are free, also needs its stored frames at 8
+       beats each plus the frame within 232. Past a limit, its queued frames are skipped and a
+       held first beat is closed, each counted EV_TX_SKIP at its port. Readers that keep up lose
+       nothing behind it. A reader whose MAC takes its first beats keeps the frames it took with
+       room while it waits behind other sources' frames at its port (interface specification,
        Room).
    * - Cut-through holds
      - Every cut-through frame survives a first-beat hold of up to 8 cycles, also right behind a
@@ -415,14 +415,15 @@ also make the readers of its buffer that keep up lose frames.
 * Lag limits, after the commit. A reader pins its buffer from the start of its
   oldest unfinished frame to the write position. The limits are met while its
   pin plus the frame is at most 480 beats and 8 beats for each stored frame
-  from that one on, plus the frame, is at most 232 beats. They act on a slow
-  reader, whose port's MAC has held first beats for 32 cycles since it last
-  caught up, and on every reader of a buffer with fewer than 160 beats or 8
-  descriptors free. Past either while they act, the reader skips its queued
-  frames and its egress ends a held frame of it with a closing beat. These
-  frames count EV_TX_SKIP on the reader's port and keep their delivery mark,
-  so that LAN loses them. A reader whose limits do not act keeps its frames,
-  and a buffer that runs out then stores no new frame (EV_RX_OVERFLOW).
+  from that one on, plus the frame, is at most 232 beats. The first binds
+  every reader. The second binds a slow reader, whose port's MAC has held
+  first beats for 32 cycles since it last caught up, and every reader while
+  fewer than 8 descriptors are free. Past a limit that binds it, the reader
+  skips its queued frames and its egress ends a held frame of it with a
+  closing beat. These frames count EV_TX_SKIP on the reader's port and keep
+  their delivery mark, so that LAN loses them. A reader that the second limit
+  does not bind keeps its frames, and a frame that then finds no descriptor
+  is not stored (EV_RX_OVERFLOW).
 
 The specification derives the following bounds (section Lag limit). A buffer
 holds 512 beats and 32 frames, and a frame has 8 to 191 beats.
@@ -441,8 +442,8 @@ holds 512 beats and 32 frames, and a frame has 8 to 191 beats.
      - Never refused and never skips, for any mix of frame sizes
    * - Waits at its port behind another source's frames, MAC taking them
      - A 170-beat frame with seven 64-byte frames stored behind it while its
-       port sends a 191-beat frame reads 396 and 234, but the limits do not
-       act
+       port sends a 191-beat frame reads 396 and 234, but the second limit
+       does not bind it
      - Sent
    * - Falls behind, its MAC holding first beats
      - Once slow, it starts a frame only within the lag limits, so a frame is
@@ -455,9 +456,7 @@ because the port also sends frames from other sources or its MAC holds first
 beats. One whose MAC holds first beats then loses frames, and the readers
 that keep up, in the same buffer or at the same port, lose none. One whose
 port is offered more than its line rate, with its MAC taking every beat, is
-refused frames at their commit, and if its buffer runs short meanwhile, the
-buffer stores no new frame until it has room or, once nearly full, the
-reader skips past a limit. The lag limit bench checks this on the whole
+refused frames at their commit and skips once it passes the first limit. The lag limit bench checks this on the whole
 block with ring A at line rate (frames of 64 to 263 bytes, or 64 bytes only,
 with new keys) while LAN A's MAC held every first beat 60 cycles, and with
 ring B's and ring A's MACs holding 100 cycles, up to 4,000 cycles at random
@@ -495,8 +494,8 @@ A held first beat costs frames as follows.
      - Ended with a closing beat (``tlast`` and ``tuser`` set, ``tkeep``
        8'h01) once the beat is taken, and counted as EV_TX_SKIP
    * - Buffered frame, up to STALL cycles
-     - Sent whole unless its reader is slow, or its buffer nearly full, and
-       past a lag limit. Then ended with a closing beat once the beat is
+     - Sent whole unless its reader is past a lag limit that binds it. Then
+       ended with a closing beat once the beat is
        taken, and the reader's other frames for this port are skipped, each
        counted as EV_TX_SKIP
    * - Any frame, more than STALL cycles

@@ -321,29 +321,26 @@ them while both hold:
 * 8 beats for each stored frame from this one to the newest, this one
   included, plus the frame's beats is at most 232 beats, for the descriptors.
 
-The limits act only on a slow reader or in a nearly full buffer. A reader is
+The first limit binds every reader. The second binds a slow reader, and every
+reader while fewer than 8 of the buffer's 32 descriptors are free. A reader is
 slow once its port's MAC has held shown first beats, of any source, for 32
 cycles in all since it last passed every committed frame. The egress reports
-each held cycle, and the buffer counts them per reader. A buffer is nearly full
-when fewer than 160 of its 512 beats or fewer than 8 of its 32 descriptors are
-free. While the limits act and the frame is past either, the reader starts no
-frame. It skips the frames that it has not begun to read, and its egress also
-drops or closes its earlier frames that it has read ahead or shown, as
-described in `Storage and release`_, even when those are within their own
-limits. The reader then has no
-room until it has passed every committed frame. The flag that tells the egress
-is registered in the buffer and again beside the egress, so the egress sees it
-two cycles late.
+each held cycle, and the buffer counts them per reader. Past a limit that binds
+it, the reader starts no frame. It skips the frames that it has not begun to
+read, and its egress also drops or closes its earlier frames that it has read
+ahead or shown, as described in `Storage and release`_, even when those are
+within their own limits. The reader then has no room until it has passed every
+committed frame. The flag that tells the egress is registered in the buffer and
+again beside the egress, so the egress sees it two cycles late.
 
 A reader whose MAC takes its first beats is not slow, so it sends every frame
-it took with room, also past a limit. A LAN reader often waits so while its port
-sends the other ring's frame, and a ring reader while its port sends
-pass-through frames. If the buffer meanwhile runs out of space or descriptors,
-the writer stores no further frame until the reader's frame is released, so the
-buffer loses frames before their commit, which keep no delivery mark. The 160
-beats left in a nearly full buffer cover the drop of a begun frame of up to 128
-beats at line rate. A reader that is not slow and has begun a longer frame when
-the buffer becomes nearly full can therefore still cost the writer a frame.
+it took with room past the second limit. A LAN reader often waits so while its
+port sends the other ring's frame, and a ring reader while its port sends
+pass-through frames. If the buffer meanwhile runs out of descriptors, a frame
+that ends is not stored, so the buffer loses frames before their commit, which
+keep no delivery mark. The first limit must bind every reader, because a reader
+past it pins more than half the buffer, and only a prompt skip leaves the
+writer room while the reader's begun frame of up to 191 beats is dropped.
 
 The two rules meet these needs.
 
@@ -360,7 +357,7 @@ The two rules meet these needs.
   is at most 223 beats until its first beat is taken, the frame included, so
   at most (223 - L) / 8 stored frames follow it. Its limits then read at most
   223 + 191 = 414 and 223 + 8 = 231 beats, so such a reader never skips, even
-  in a nearly full buffer.
+  when its second limit binds.
 * Shared ports. A LAN port sends the frames of both ring buffers, so a LAN
   reader often waits while its port sends the other ring's frame, of up to
   191 beats, and its pin grows with every beat written meanwhile. Take a
@@ -368,9 +365,9 @@ The two rules meet these needs.
   ports send a 191-beat ring A frame, and seven 64-byte ring B frames behind
   it. When the ports reach it, it pins 226 beats and 8 descriptors, so the
   limits read 226 + 170 = 396 and 8 x 8 + 170 = 234. It is past the second
-  limit, but neither LAN reader is slow and the buffer is far from full, so
-  both LANs send it.
-* Release. A slow reader over a limit begins no frame, so it takes a frame's
+  limit, but neither LAN reader is slow and 24 descriptors are free, so both
+  LANs send it.
+* Release. A reader over a limit that binds it begins no frame, so it takes a frame's
   first beat only within the limits plus the delays: 2 cycles to see a limit
   and 4 from the egress's choice to the port. Dropping the frames read ahead
   takes at most 8 cycles more than their own beats, for the words ahead of
@@ -381,7 +378,10 @@ The two rules meet these needs.
   a frame of L beats with at most (232 - L) / 8 stored frames held from it on,
   and at most (L + 18) / 8 frames end while it is read and released. At a
   frame end at most 250 / 8, that is 31 of the 32 descriptors, are held, so
-  the frame that ends always finds one.
+  the frame that ends always finds one. A reader that is not slow may start a
+  frame with more stored frames held, and then a frame end can find no
+  descriptor, which costs the writer that frame. With 25 descriptors held
+  the second limit binds every reader.
 * Space. At least 16 of the 512 beats are free in front of the writer, who
   checks every beat.
 
@@ -390,9 +390,8 @@ beats, is first refused frames, then becomes slow and reaches a lag limit,
 where it skips the frames that were queued for it before. The other readers
 of its buffer, and the other buffers' readers at the same port, keep theirs.
 A reader whose port is offered more than its line rate for longer than its
-buffers cover is refused frames, and skips past a limit once the buffer is
-nearly full. Until then, and for a reader that is not slow, the buffer keeps
-its space by storing no frame that finds none. A frame skipped after its commit
+buffers cover is refused frames, and skips once it passes the first limit, or
+the second while few descriptors are free. A frame skipped after its commit
 keeps its delivery mark, which a table entry holds once for both LANs, so its
 twin is discarded. The LAN whose reader skips it loses it, and the other LAN
 receives it only if its own reader sends it. A reader becomes slow only after
@@ -662,7 +661,7 @@ input of the egress (``rst_req``, ``clear``, ``close_req`` and the settings)
 is registered on arrival.
 
 A buffered frame survives any hold of its first beat that is shorter than a
-stall while its reader's lag limits do not act or hold. Once the reader's flag
+stall while its reader stays within the lag limits that bind it. Once the reader's flag
 arrives, the held frame is ended with a closing beat when its first beat is
 taken, and the port drops that reader's frames from the crossbar, one per
 cycle, while leaving the other sources' frames alone. A cut-through frame
@@ -836,7 +835,7 @@ its readers has room, and the frame is queued only for the readers that have
 room. The delivery mark and the cross-insert follow only when a reader takes
 the frame. A copy that no reader could take therefore never suppresses its
 twin. After the commit, a reader skips a queued frame only when its MAC is
-stalled or when its lag limits act and are passed (see `Lag limit`_). Such a frame
+stalled or when it passes a lag limit that binds it (see `Lag limit`_). Such a frame
 keeps its delivery mark, so its twin is discarded and the LAN whose reader
 skipped it loses it. A reader that has skipped a frame has no room until it
 has passed every committed frame, which keeps those losses to the frames
@@ -1993,8 +1992,9 @@ cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
        that the buffer held with room, and their twins were discarded
        (design review R47)
    * - 7d6f3c0
-     - Lag limits act only for a reader whose port's MAC has held first beats
-       32 cycles since it caught up, or in a nearly full buffer
+     - The stored-frame limit binds only a reader whose port's MAC has held
+       first beats 32 cycles since it caught up, or while fewer than 8
+       descriptors are free
      - The stored-frame limit skipped a frame that a reader took with room
        while its port sent another source's frame and short frames were
        stored behind it, at both LANs and at a ring port (design review R48)

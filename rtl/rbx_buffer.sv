@@ -6,9 +6,9 @@ module rbx_buffer
   parameter int PORT = 0,
   parameter int RING_WORDS = 6,
   parameter int LAN_WORDS = 5,
-  // Lag limits of a slow reader: within 480 beats of pin plus frame the writer always finds
-  // space, and within 232 beats of eight a stored frame plus the frame every frame end still
-  // finds a descriptor. A reader alone at a port that keeps up stays within 414 and 231.
+  // Lag limits: within 480 beats of pin plus frame the writer always finds space, and within
+  // 232 beats of eight a stored frame plus the frame every frame end still finds a descriptor.
+  // A reader alone at a port that keeps up stays within 414 and 231.
   parameter int PIN_BEATS = 480,
   parameter int ENTRY_BEATS = 232
 ) (
@@ -58,12 +58,10 @@ module rbx_buffer
   // Lag limit of 120 words: a longest frame and the store-and-forward delay at line rate, and
   // at most 30 entries held behind a reader at its limit.
   localparam logic [10:0] LAG_BEATS = 11'd240;
-  // A reader is slow after this many cycles of held first beats since it last caught up. The
-  // buffer is nearly full from these beats or descriptors in use, which leave 160 beats to drop a
-  // frame of up to 128 beats that a reader has begun, and 8 descriptors.
+  // A reader is slow after this many cycles of held first beats since it last caught up, and
+  // descriptors run low from this many in use, 8 left.
   localparam int HOLD_CYCLES = 32;
-  localparam logic [9:0] FULL_BEATS = 10'd352;
-  localparam logic [5:0] FULL_ENTRIES = 6'd25;
+  localparam logic [5:0] LOW_ENTRIES = 6'd25;
   // Credits match the crossbar's per-reader word and descriptor FIFOs, which are sized
   // by the buffer that they read.
   localparam int WORD_CREDITS = RING ? RING_WORDS : LAN_WORDS;
@@ -136,8 +134,8 @@ module rbx_buffer
   logic [2:0]        held_in;
   logic [2:0][5:0]   hold_count;
   logic [2:0]        slow;
-  logic              near_full;
-  logic [2:0]        limit_on;
+  logic              entries_low;
+  logic [2:0]        entry_on;
   logic [2:0][9:0]   backlog;
   logic [2:0]        room;
   logic [5:0]        waiting;
@@ -487,7 +485,7 @@ module rbx_buffer
         .pin_ptr      (pin_ptr[r]),
         .pin_allow    (pin_allow[r]),
         .skip         (skip[r]),
-        .limit_on     (limit_on[r]),
+        .entry_on     (entry_on[r]),
         .write_pos    (write_pos),
         .alloc_ptr    (alloc_ptr),
         .rollback     (rollback),
@@ -543,8 +541,9 @@ module rbx_buffer
 
   // count the cycles that a reader's MAC holds a shown first beat until the reader catches up
   // A reader that waits while its port sends other frames is not slow, so only the MAC's holds
-  // count. The limits act for a slow reader, and for every reader once the buffer is nearly
-  // full, so that the writer keeps space and descriptors for the readers that keep up.
+  // count. The descriptor limit acts for a slow reader, and for every reader once descriptors
+  // run low, so that the writer keeps descriptors for the readers that keep up. The space limit
+  // always acts, since a reader past it pins more than half the buffer.
   for (genvar r = 0; r < 3; r++) begin : g_slow
     if (READER_MASK[r]) begin : g_used
       always_ff @(posedge clk or negedge rst_n) begin
@@ -565,26 +564,26 @@ module rbx_buffer
       end
 
       assign slow[r] = hold_count[r] == 6'(HOLD_CYCLES);
-      assign limit_on[r] = slow[r] | near_full | lagging[r];
+      assign entry_on[r] = slow[r] | entries_low | lagging[r];
     end else begin : g_unused
       assign held_in[r] = 1'b0;
       assign hold_count[r] = '0;
       assign slow[r] = 1'b0;
-      assign limit_on[r] = 1'b0;
+      assign entry_on[r] = 1'b0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      near_full <= 1'b0;
+      entries_low <= 1'b0;
     end else if (clear) begin
-      near_full <= 1'b0;
+      entries_low <= 1'b0;
     end else begin
-      near_full <= ((write_pos - release_pos) >= FULL_BEATS) | ((alloc_ptr - release_ptr) >= FULL_ENTRIES);
+      entries_low <= (alloc_ptr - release_ptr) >= LOW_ENTRIES;
     end
   end
 
-  // tell each reader's egress when the reader pins too much while its limits act, and of every frame skipped unread
+  // tell each reader's egress when the reader pins too much, and of every frame skipped unread
   // The egress then drops or closes the frames that the reader has read ahead.
   for (genvar r = 0; r < 3; r++) begin : g_pin
     if (READER_MASK[r]) begin : g_used
@@ -596,8 +595,8 @@ module rbx_buffer
           rd_over[r] <= 1'b0;
           rd_skip[r] <= 1'b0;
         end else begin
-          rd_over[r] <= limit_on[r] & (((write_pos - pin_mark[r]) > 10'(PIN_BEATS))
-                                       | ((alloc_ptr - pin_ptr[r]) > pin_allow[r]));
+          rd_over[r] <= ((write_pos - pin_mark[r]) > 10'(PIN_BEATS))
+                        | (entry_on[r] & ((alloc_ptr - pin_ptr[r]) > pin_allow[r]));
           rd_skip[r] <= skip[r];
         end
       end

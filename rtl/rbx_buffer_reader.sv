@@ -23,7 +23,7 @@ module rbx_buffer_reader #(
   output logic [5:0]  pin_ptr,
   output logic [5:0]  pin_allow,
   output logic        skip,
-  input  logic        limit_on,
+  input  logic        entry_on,
   // writer state
   input  logic [9:0]  write_pos,
   input  logic [5:0]  alloc_ptr,
@@ -250,7 +250,7 @@ module rbx_buffer_reader #(
 
   // start the next queued frame right after the last read of the current one
   assign cur_free = ~active | last_grant;
-  assign load = cur_free & ready_valid & ~(ready_over & limit_on);
+  assign load = cur_free & ready_valid & ~ready_over;
   assign ready_shared = ready_can_share & held_now & ~rollback;
 
   // skip a frame before its first read once it could not be read out before the buffer fills
@@ -259,13 +259,14 @@ module rbx_buffer_reader #(
   // stored frames, this one included, that leave eight beats a frame plus its own within
   // ENTRY_BEATS, for the descriptors. Each flag is registered from the frame that its stage holds
   // in the next cycle, so it lags the write position by one cycle, which can only delay a skip.
-  // The limits act only while the buffer turns them on, for a slow reader or a nearly full buffer.
-  assign skip_ready = cur_free & ready_valid & ready_over & limit_on;
-  assign skip_cur = active & cur_first & cur_over & limit_on;
+  // The descriptor limit counts only while the buffer turns it on, for a slow reader or while
+  // few descriptors are free.
+  assign skip_ready = cur_free & ready_valid & ready_over;
+  assign skip_cur = active & cur_first & cur_over;
   assign skip = skip_ready | skip_cur;
 
   function automatic logic over(input logic [9:0] mark, input logic [5:0] ptr, input logic [5:0] allow);
-    return ((write_pos - mark) > PIN_BEATS) | ((alloc_ptr - ptr) > allow);
+    return ((write_pos - mark) > PIN_BEATS) | (entry_on & ((alloc_ptr - ptr) > allow));
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -360,7 +361,7 @@ module rbx_buffer_reader #(
   assign frame_credit_ok = frame_credits_some | frame_credit;
 
   // request a slot
-  assign request = active & word_credit_ok & (~cur_first | (frame_credit_ok & ~frame_wait & ~(cur_over & limit_on)));
+  assign request = active & word_credit_ok & (~cur_first | (frame_credit_ok & ~frame_wait & ~cur_over));
   assign request_word = cur_word;
   assign frame_first = cur_first;
   assign frame_shared = cur_shared;

@@ -182,9 +182,10 @@ Open:
   ([runs/function_repairs.rst](runs/function_repairs.rst), [runs/mutants.rst](runs/mutants.rst)).
 - **Skips after the commit**: a frame that a reader must still skip after its commit keeps its
   delivery mark, which a table entry holds once for both LANs, so its twin is discarded and that
-  LAN loses it. Since design review R48 a reader skips so only when its port's MAC has held first
-  beats for 32 cycles since the reader last caught up, or its buffer is nearly full (fewer than
-  160 beats or 8 descriptors free); the SRAM word has no free bit for a second mark.
+  LAN loses it. A reader skips so past the space limit, when its port is offered more than its
+  line rate for longer than its buffers cover, and past the stored-frame limit only when its
+  port's MAC has held first beats for 32 cycles since it last caught up or fewer than 8
+  descriptors are free (design review R48); the SRAM word has no free bit for a second mark.
 - **Ring egress bursts**: the `shared_random` run fails in seeds 3 and 9 of 12 at the ring egress
   ports, where bursts of about 740 beats in 400 cycles offer a ring port more than its line rate
   and its reader passes the 480-beat lag limit (tb/README.rst, Known misses).
