@@ -3474,6 +3474,229 @@ module thomsonite_rbx_tb;
     check_counters("after the shared random traffic");
   endtask
 
+  // First beats taken at each receive port while first_beat_watch is set. A port takes its frames
+  // in order, so its n-th entry belongs to its n-th planned frame.
+  bit first_beat_watch;
+  int first_beat_seen [4];
+  int first_beats [4][$];
+
+  always @(negedge clk) begin
+    if (env != null && first_beat_watch) begin
+      for (int p = 0; p < 4; p++) begin
+        if (env.rx_first_cyc[p] != first_beat_seen[p]) begin
+          first_beats[p].push_back(env.rx_first_cyc[p]);
+          first_beat_seen[p] = env.rx_first_cyc[p];
+        end
+      end
+    end
+  end
+
+  localparam int STORED_TWIN_CYCLE = 1091;
+  localparam int STORED_TWIN_GAP = 4;
+  localparam int STORED_SETTLE_CYCLES = 1500;
+
+  // Frames planned to the cycle, where cycle 0 is the first beat of the first frame. No MAC holds
+  // and no port is slow, so every frame must reach every port it is due at, once and by itself.
+  // With twin_cycle above 0 the twin of every frame comes from the partner port from that cycle
+  // on, and must be discarded as a duplicate.
+  task automatic stored_case(input string what, input int port_of [$], input int length [$], input int at [$],
+                             input string label [$], input int twin_cycle);
+    bytes_t frame [$];
+    int taken [4];
+    int base;
+    int start;
+    int waited;
+    key_t key;
+    bytes_t copy;
+    Stim twin;
+
+    // build the frames and offer them at their planned cycles
+    foreach (label[i]) begin
+      frame.push_back((port_of[i] < 2) ? ring_bytes(port_of[i], length[i], 0) : lan_bytes(port_of[i], length[i], 0));
+    end
+    for (int p = 0; p < 4; p++) begin
+      first_beat_seen[p] = env.rx_first_cyc[p];
+      first_beats[p].delete();
+      taken[p] = 0;
+    end
+    first_beat_watch = 1;
+    base = env.cyc + 20;
+    foreach (frame[i]) push_at(port_of[i], frame[i], base + at[i]);
+
+    // compare each first beat with the plan
+    while (!env.sources_idle()) @(posedge clk);
+    cycles(MAX_BEATS + 2);
+    start = (first_beats[port_of[0]].size() != 0) ? first_beats[port_of[0]][0] : 0;
+    foreach (frame[i]) begin
+      int p;
+      int first;
+      p = port_of[i];
+      first = (taken[p] < first_beats[p].size()) ? first_beats[p][taken[p]] - start : -1;
+      taken[p]++;
+      $display("NOTE %s: %s from %s, %0d beats, first beat planned in cycle %0d, taken in cycle %0d, %s", what,
+               label[i], port_name(p), beats_of(frame[i].size()), at[i], first, key_text(frame_key(p, frame[i])));
+      if (first != at[i]) begin
+        env.error($sformatf("%s: the first beat of %s was taken in cycle %0d, planned in cycle %0d", what, label[i],
+                            first, at[i]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (first_beats[p].size() != taken[p]) begin
+        env.error($sformatf("%s: %s took %0d frames, %0d planned", what, port_name(p), first_beats[p].size(), taken[p]));
+      end
+    end
+
+    // the twins, a few cycles apart at each partner port
+    if (twin_cycle > 0) begin
+      foreach (frame[i]) begin
+        copy = (port_of[i] < 2) ? other_path_copy(frame[i]) : other_lan_copy(frame[i]);
+        twin = new(copy, STORED_TWIN_GAP);
+        twin.not_before = base + twin_cycle;
+        env.push(partner_port(port_of[i]), twin);
+      end
+    end
+
+    // wait for every frame due, but no longer than the settle time
+    while (!env.sources_idle()) @(posedge clk);
+    cycles(250);
+    waited = 0;
+    while (env.pending_must() != 0 && waited < STORED_SETTLE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(400);
+    first_beat_watch = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (first_beats[p].size() > taken[p]) begin
+        $display("NOTE %s: %s took %0d twins from cycle %0d", what, port_name(p), first_beats[p].size() - taken[p],
+                 first_beats[p][taken[p]] - start);
+        if (first_beats[p][taken[p]] - start != twin_cycle) begin
+          env.error($sformatf("%s: %s took its first twin in cycle %0d, planned in cycle %0d", what, port_name(p),
+                              first_beats[p][taken[p]] - start, twin_cycle));
+        end
+      end
+    end
+
+    // every key at every port it is due at
+    for (int p = 0; p < 4; p++) begin
+      string got;
+      string lost;
+      got = "";
+      lost = "";
+      foreach (frame[i]) begin
+        if ((port_of[i] < 2) ? (p == port_of[i]) : (p > RING_B)) continue;
+        key = frame_key(port_of[i], frame[i]);
+        if (sent_at(key, p)) begin
+          got = {got, " ", label[i]};
+        end
+        else begin
+          lost = {lost, " ", label[i]};
+          env.error($sformatf("%s: %s never got the key of %s from %s (%s)", what, port_name(p), label[i],
+                              port_name(port_of[i]), key_text(key)));
+        end
+      end
+      if (got != "" || lost != "") begin
+        $display("NOTE %s: %s got the keys of%s%s", what, port_name(p), (got == "") ? " none" : got,
+                 (lost == "") ? "" : {", lost", lost});
+      end
+    end
+
+    // report frames still due now, so that the next case starts clean
+    env.final_check();
+    env.kill_pending();
+    check_counters({"after ", what});
+  endtask
+
+  // Ring B's LAN readers wait while both LAN ports send a longest ring A frame, and ring B stores
+  // a long frame with minimum frames behind it. Neither LAN is offered more than it can send.
+  task automatic stored_lan_case(input string what, input int long_length, input int small_at [$]);
+    int port_of [$];
+    int length [$];
+    int at [$];
+    string label [$];
+    $display("NOTE %s: A1 at 0, B1 of %0d bytes at 32 and %0d minimum frames behind it, the twins from cycle %0d",
+             what, long_length, small_at.size(), STORED_TWIN_CYCLE);
+    port_of.push_back(RING_A);
+    length.push_back(MAX_FRAME);
+    at.push_back(0);
+    label.push_back("A1");
+    port_of.push_back(RING_B);
+    length.push_back(long_length);
+    at.push_back(32);
+    label.push_back("B1");
+    foreach (small_at[i]) begin
+      port_of.push_back(RING_B);
+      length.push_back(MIN_FRAME);
+      at.push_back(small_at[i]);
+      label.push_back($sformatf("B%0d", i + 2));
+    end
+    stored_case(what, port_of, length, at, label, STORED_TWIN_CYCLE);
+  endtask
+
+  // Ring A's reader of LAN A's buffer waits while ring A sends two longest ring B frames cut
+  // through, and LAN A stores a long frame with minimum frames behind it.
+  task automatic stored_ring_case(input string what, input int long_length, input int small_at [$]);
+    int port_of [$];
+    int length [$];
+    int at [$];
+    string label [$];
+    $display("NOTE %s: R1 and R2 at 0, L1 of %0d bytes at 5 and %0d minimum frames behind it", what, long_length,
+             small_at.size());
+    for (int i = 0; i < 2; i++) begin
+      port_of.push_back(RING_B);
+      length.push_back(MAX_FRAME);
+      at.push_back(i * MAX_BEATS);
+      label.push_back($sformatf("R%0d", i + 1));
+    end
+    port_of.push_back(LAN_A);
+    length.push_back(long_length);
+    at.push_back(5);
+    label.push_back("L1");
+    foreach (small_at[i]) begin
+      port_of.push_back(LAN_A);
+      length.push_back(MIN_FRAME);
+      at.push_back(small_at[i]);
+      label.push_back($sformatf("L%0d", i + 2));
+    end
+    stored_case(what, port_of, length, at, label, 0);
+  endtask
+
+  // Each case's minimum frames find room by their readers' backlog alone. Those that end after
+  // the waiting reader's port has begun the long frame leave room for the rest.
+  task automatic run_stored_frames();
+    int small_at [$];
+    bring_up();
+    send_primers();
+    cycles(60);
+    small_at = '{219, 245, 273, 303, 331, 357, 384, 408, 436};
+    stored_lan_case("stored frames, case 1", 1353, small_at);
+
+    // start case 2 from a core reset, so that its buffer words line up as in case 1
+    core_reset(CORE_RESET_CYCLES);
+    wait_reset_release("stored frames, case 2");
+    send_primers();
+    cycles(60);
+    small_at = '{240, 266, 294, 324, 352, 424, 450};
+    stored_lan_case("stored frames, case 2", MAX_FRAME, small_at);
+  endtask
+
+  task automatic run_stored_frames_ring();
+    int small_at [$];
+    bring_up();
+    send_primers();
+    cycles(60);
+    small_at = '{214, 243, 273, 299, 326, 350};
+    stored_ring_case("stored frames ring, case 1", MAX_FRAME, small_at);
+
+    // start case 2 from a core reset, so that its buffer words line up as in case 1
+    core_reset(CORE_RESET_CYCLES);
+    wait_reset_release("stored frames ring, case 2");
+    send_primers();
+    cycles(60);
+    small_at = '{192, 218, 246, 276, 304, 330, 357, 381, 409};
+    stored_ring_case("stored frames ring, case 2", 1353, small_at);
+  endtask
+
   // run selection and watchdog
   initial begin
     rst_n = 1'b0;
@@ -3516,6 +3739,8 @@ module thomsonite_rbx_tb;
       "collision": run_collision();
       "shared_port": run_shared_port();
       "shared_random": run_shared_random();
+      "stored_frames": run_stored_frames();
+      "stored_frames_ring": run_stored_frames_ring();
       default: env.error($sformatf("unknown run %s", test));
     endcase
     finish_run();
