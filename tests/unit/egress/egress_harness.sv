@@ -43,6 +43,7 @@ module egress_harness
   frame_meta_t [2:0] s_meta;
   logic [2:0]        s_ready;
   logic [2:0]        s_drop;
+  logic [2:0]        s_held;
   logic              ct_req;
   logic              ct_gnt;
   logic              ct_valid;
@@ -78,6 +79,7 @@ module egress_harness
     .s_meta    (s_meta),
     .s_ready   (s_ready),
     .s_drop    (s_drop),
+    .s_held    (s_held),
     .ct_req    (ct_req),
     .ct_gnt    (ct_gnt),
     .ct_valid  (ct_valid),
@@ -464,6 +466,65 @@ module egress_harness
         default: tx_tready <= 1'b1;
       endcase
     end
+  end
+
+  // s_held follows a held buffered head by one cycle, for its source only
+  // The shown head is told apart by its first bytes, which are the head of exactly one list.
+  bit         break_held;
+  bit         held_known;
+  logic [2:0] held_want;
+  bit         beat_open;
+  int         settle;
+  int         held_buffered;
+  int         held_cut_through;
+
+  function automatic int shown_list();
+    for (int list = 0; list < 4; list++) begin
+      if (expected[list].size() > 0) begin
+        bit same;
+        same = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+          if (expected[list].head().wanted[i] != tx_tdata[8 * i +: 8]) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          return list;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [2:0] seen;
+    int         list;
+    seen = break_held ? {s_held[1:0], s_held[2]} : s_held;
+    if (held_known && seen !== held_want) begin
+      fail($sformatf("s_held %b, expected %b after the cycle before", seen, held_want));
+    end
+
+    // judge this cycle for the next
+    held_known = settle >= 3;
+    held_want = 3'b000;
+    if (tx_tvalid && !tx_tready && !beat_open && held_known) begin
+      list = shown_list();
+      if (list < 0) begin
+        fail("a held head matches no list");
+        held_known = 1'b0;
+      end else if (list == CT_LIST) begin
+        held_cut_through++;
+      end else begin
+        held_want[list] = 1'b1;
+        held_buffered++;
+      end
+    end
+    if (settle == 0) begin
+      beat_open = 1'b0;
+    end else if (tx_tvalid && tx_tready) begin
+      beat_open = !tx_tlast;
+    end
+    settle = (in_reset || rst_n !== 1'b1 || rst_req || clear) ? 0 : settle + 1;
   end
 
   // bench helpers
@@ -1100,6 +1161,7 @@ module egress_harness
     ct_denied = 0;
     ct_must_grant = 1'b0;
     break_input = $test$plusargs("break");
+    break_held = $test$plusargs("break_held");
     for (int list = 0; list < 4; list++) begin
       expected[list] = new();
     end
@@ -1139,6 +1201,14 @@ module egress_harness
       "close": test_close();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    $display("[%s] s_held: %0d cycles of held buffered heads and %0d of held cut-through heads, each checked a cycle later",
+             name, held_buffered, held_cut_through);
+    if (test == "holds" && held_buffered == 0) begin
+      fail("holds: no buffered head was held, so s_held went unchecked");
+    end
+    if (test == "held_behind" && RING && held_cut_through == 0) begin
+      fail("held behind: no cut-through head was held, so s_held went unchecked there");
+    end
     done = 1'b1;
   end
 

@@ -51,6 +51,16 @@ else
   failed=1
 fi
 
+# s_held reported for the wrong source must be caught
+log="$out/broken_held.log"
+"$out/obj/rbx_egress_tb" +test=holds +break_held +verilator+seed+3 > "$log" 2>&1
+if grep -q "^FAIL holds" "$log" && grep -q "s_held .*, expected" "$log"; then
+  echo "pass  s_held for the wrong source is reported"
+else
+  echo "FAIL  s_held for the wrong source went unnoticed (see $log)"
+  failed=1
+fi
+
 if [ $failed = 0 ]; then
   echo "PASS"
 else
