@@ -11,7 +11,10 @@ module rbx_buffer_tb #(
   // the buffers' lag limits, pin plus frame and stored frames at 8 beats plus frame, which builds
   // move to show what they prevent
   parameter int PIN_BEATS = 480,
-  parameter int ENTRY_BEATS = 232
+  parameter int ENTRY_BEATS = 232,
+  // builds that turn the lag limits on for every reader, or never for a nearly full buffer
+  parameter bit LIMITS_ALWAYS = 1'b0,
+  parameter bit NO_NEAR_FULL = 1'b0
 );
   import rbx_pkg::*;
 
@@ -25,12 +28,18 @@ module rbx_buffer_tb #(
   localparam int RING_AWAITING = 16;
   localparam int LAN_AWAITING = 18;
 
+  // the cycles of held first beats that make a reader slow
+  localparam int SLOW_CYCLES = 32;
+
   localparam int STOP = 0;
   localparam int TAKE = 1;
   localparam int DROP = 2;
   // takes nothing, and drops the frames of a reader over a lag limit, as an egress
-  // does while its MAC holds a first beat or it sends another source's frame
-  localparam int HOLD = 3;
+  // does while it sends another source's frame
+  localparam int BUSY = 3;
+  // shows one source's first beat and keeps it while the MAC holds it, reports it
+  // held, and drops the frames of a reader over a lag limit
+  localparam int HOLD = 4;
 
   typedef struct {
     int       port;
@@ -91,6 +100,7 @@ module rbx_buffer_tb #(
   logic [2:0]         rd_frame_done [4];
   logic [2:0]         rd_over [4];
   logic [2:0]         rd_skip [4];
+  logic [2:0]         rd_held [4];
 
   // crossbar to egress, [egress][source]
   logic        s_valid [4][3];
@@ -103,6 +113,7 @@ module rbx_buffer_tb #(
   logic        s_drop [4][3];
   logic        s_over [4][3];
   logic        s_skip [4][3];
+  logic        s_held [4][3];
 
   // bench state shared by the processes
   // Queues are plain rings: Verilator mishandles arrays of queues.
@@ -145,6 +156,13 @@ module rbx_buffer_tb #(
   int       awaiting [4];
   int       awaiting_most [4];
   int       legal_collisions;
+  // first-beat holds: every frame of an egress, or one frame at one egress by 4 * id + egress
+  int       hold_cycles [4];
+  int       hold_every [4];
+  int       hold_of [int];
+  longint   taken_at [int];
+  int       statuses_at_take [int];
+  int       status_index_of [int];
 
   // source of each egress channel: buffer and reader
   function automatic int source_buffer(int egress, int source);
@@ -398,6 +416,7 @@ module rbx_buffer_tb #(
       .rd_frame_done   (rd_frame_done[p]),
       .rd_over         (rd_over[p]),
       .rd_skip         (rd_skip[p]),
+      .rd_held         (rd_held[p]),
       .scan_en         (1'b0),
       .func_en         (1'b1),
       .scan_mode       (1'b0),
@@ -405,6 +424,26 @@ module rbx_buffer_tb #(
       .bist_fail       (bist_fail[p]),
       .idle            (idle[p])
     );
+
+    // drop the slow rule, or the nearly-full rule, in the builds that must fail without it
+    if (LIMITS_ALWAYS) begin : g_limits_always
+      initial force dut_buffer.limit_on = 3'b111;
+    end
+    if (NO_NEAR_FULL) begin : g_no_near_full
+      initial force dut_buffer.near_full = 1'b0;
+    end
+  end
+
+  // return each egress source's held first beats to its reader, as the block does
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      rd_held[p] = 3'b000;
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int i = 0; i < source_count(e); i++) begin
+        rd_held[source_buffer(e, i)][source_reader(e, i)] = s_held[e][i];
+      end
+    end
   end
 
   // note each frame that a reader skips unread, by its descriptor's sequence number and the reader
@@ -417,6 +456,29 @@ module rbx_buffer_tb #(
                 g_buffer[p].dut_buffer.g_reader[r].g_used.u_reader.cur_ptr :
                 g_buffer[p].dut_buffer.g_reader[r].g_used.u_reader.ready_ptr;
           skipped_id[12 * int'(g_buffer[p].dut_buffer.entry_seq[ptr[4:0]]) + 3 * p + r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // note when a reader turns slow, the largest count of held cycles, and a nearly full buffer
+  bit slow_seen [4][3];
+  bit near_full_seen [4];
+  int hold_count_most [4][3];
+
+  for (genvar p = 0; p < 4; p++) begin : g_watch
+    always @(posedge clk) begin
+      if (rst_n && !clear) begin
+        if (g_buffer[p].dut_buffer.near_full) begin
+          near_full_seen[p] = 1'b1;
+        end
+        for (int r = 0; r < ((p < 2) ? 3 : 2); r++) begin
+          if (g_buffer[p].dut_buffer.slow[r]) begin
+            slow_seen[p][r] = 1'b1;
+          end
+          if (int'(g_buffer[p].dut_buffer.hold_count[r]) > hold_count_most[p][r]) begin
+            hold_count_most[p][r] = int'(g_buffer[p].dut_buffer.hold_count[r]);
+          end
         end
       end
     end
@@ -491,6 +553,7 @@ module rbx_buffer_tb #(
             stored_of[frame.id] = bs_stored[p];
             room_of[frame.id] = bs_room[p];
             status_count[p]++;
+            status_index_of[frame.id] = status_count[p];
             item.frame = frame;
             item.stored = bs_stored[p];
             item.mask = bs_stored[p] ? (frame.mask & (frame.use_room ? bs_room[p] : 3'b111) & ((p < 2) ? 3'b111 : 3'b011)) : 3'b000;
@@ -528,45 +591,98 @@ module rbx_buffer_tb #(
     tx_t  frame;
     int   beat;
     int   mode = STOP;
+    int   shown = -1;
+    int   shown_count = 0;
+    int   wait_left = 0;
+    int   hold_length = 0;
+    int   hold_period = 1;
+    int   hold_next;
+    bit   held_now [3];
 
     // take a new mode between clock edges, as a registered egress would
     // The clock gates latch their enables while the clock is low, so an input that
     // changes at the edge itself would reach the gated and the plain registers apart.
     always @(negedge clk) begin
       mode <= consumer_mode[e];
+      hold_length <= hold_cycles[e];
+      hold_period <= (hold_every[e] > 0) ? hold_every[e] : 1;
     end
 
+    // pick a head as the egress does: a shown one stays shown, waiting pass-through goes first
+    // and the other sources take turns, and a reader over a lag limit offers nothing
     always_comb begin
       pick = -1;
+      hold_next = 0;
       for (int i = 0; i < 3; i++) begin
         s_ready[e][i] = 1'b0;
         s_drop[e][i] = 1'b0;
       end
       if (in_frame) begin
         s_ready[e][current] = !consumer_pause[e];
-      end else if (mode == TAKE) begin
-        if (e < 2 && s_valid[e][0] && s_first[e][0]) begin
+      end else if (mode == TAKE || mode == HOLD) begin
+        if (shown >= 0 && s_valid[e][shown] && s_first[e][shown] && !s_over[e][shown]) begin
+          pick = shown;
+        end else if (e < 2 && s_valid[e][0] && s_first[e][0] && !s_over[e][0]) begin
           pick = 0;
         end else begin
           for (int k = 0; k < 3; k++) begin
             int i;
             i = (turn + k) % source_count(e);
-            if (pick < 0 && (e >= 2 || i != 0) && s_valid[e][i] && s_first[e][i]) begin
+            if (pick < 0 && (e >= 2 || i != 0) && s_valid[e][i] && s_first[e][i] && !s_over[e][i]) begin
               pick = i;
             end
           end
         end
-        if (pick >= 0) begin
+        for (int i = 0; i < source_count(e); i++) begin
+          s_drop[e][i] = s_valid[e][i] & s_first[e][i] & s_over[e][i];
+        end
+        if (pick >= 0 && pick != shown) begin
+          if (hold_of.exists(4 * int'(s_meta[e][pick].seq) + e)) begin
+            hold_next = hold_of[4 * int'(s_meta[e][pick].seq) + e];
+          end else if (hold_length > 0 && shown_count % hold_period == 0) begin
+            hold_next = hold_length;
+          end
+        end
+        if (pick >= 0 && mode == TAKE && ((pick == shown) ? (wait_left == 0) : (hold_next == 0))) begin
           s_ready[e][pick] = 1'b1;
         end
       end else if (mode == DROP) begin
         for (int i = 0; i < source_count(e); i++) begin
           s_drop[e][i] = s_valid[e][i] & s_first[e][i];
         end
-      end else if (mode == HOLD) begin
+      end else if (mode == BUSY) begin
         for (int i = 0; i < source_count(e); i++) begin
           s_drop[e][i] = s_valid[e][i] & s_first[e][i] & s_over[e][i];
         end
+      end
+    end
+
+    // keep the shown head through its hold, and report each held cycle one cycle late
+    always @(posedge clk) begin
+      for (int i = 0; i < 3; i++) begin
+        held_now[i] = 1'b0;
+      end
+      if (!rst_n || clear) begin
+        shown <= -1;
+        wait_left <= 0;
+      end else if (in_frame || pick < 0 || s_ready[e][pick]) begin
+        shown <= -1;
+        wait_left <= 0;
+        if (!in_frame && pick >= 0 && pick != shown) begin
+          shown_count++;
+        end
+      end else begin
+        held_now[pick] = 1'b1;
+        if (pick != shown) begin
+          shown <= pick;
+          shown_count++;
+          wait_left <= (hold_next > 0) ? hold_next - 1 : 0;
+        end else if (wait_left > 0) begin
+          wait_left <= wait_left - 1;
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        s_held[e][i] <= rst_n && !clear && held_now[i];
       end
     end
 
@@ -612,6 +728,8 @@ module rbx_buffer_tb #(
                 frame = expected[3 * buffer + reader][expected_head[3 * buffer + reader] % SLOTS];
                 expected_head[3 * buffer + reader]++;
                 start_cycle_of[frame.id] = cycle;
+                taken_at[4 * frame.id + e] = cycle;
+                statuses_at_take[4 * frame.id + e] = status_count[frame.port];
                 if (s_meta[e][i] != meta_of(frame)) begin
                   fail($sformatf("egress %0d source %0d: meta %h, expected %h for frame %0d", e, i, s_meta[e][i], meta_of(frame), frame.id));
                 end
@@ -844,7 +962,9 @@ module rbx_buffer_tb #(
     for (int k = 0; k < 14; k++) begin
       offer(RING_A, 39, 1 + k % 8, 0, 3'b111, 1'b0, 2, 1'b0, ids[k]);
     end
-    inject_id = $test$plusargs("inject") ? ids[0] : -1;
+    // corrupt frame 13, which every reader takes, because the full buffer puts the first frames past
+    // the lag limits and the egress ports drop them
+    inject_id = $test$plusargs("inject") ? ids[12] : -1;
     wait_status(RING_A, 14, 2000);
     wait_cycles(50);
     stored = 0;
@@ -1232,39 +1352,181 @@ module rbx_buffer_tb #(
     end
   endtask
 
-  // a reader whose egress holds every frame skips the frames past its lag limits, so that the
-  // buffer keeps space and descriptors for the readers that keep up
-  task automatic test_pin();
+  // LAN A's egress lags behind ring A at line rate while LAN B and ring B keep up
+  // Past its lag limits LAN A's reader must skip, so that the buffer keeps space and descriptors
+  // for the readers that keep up.
+  task automatic lagging_lan_a(string step, int lan_a_mode, int hold);
     int ids [];
-    int skipped;
     int lost;
     int count;
+    int skipped_before;
+    int dropped_before;
+    int taken_before;
+    string slow_text;
+    string full_text;
     count = 400;
     ids = new[count];
-    $display("pin: LAN A egress holds every frame, 400 frames of 8 to 191 beats into ring A at line rate");
-    set_modes(TAKE, TAKE, HOLD, TAKE);
+    skipped_before = frames_skipped[3 * RING_A];
+    dropped_before = frames_dropped[LAN_A];
+    taken_before = frames_taken[LAN_A];
+    hold_cycles[LAN_A] = hold;
+    hold_every[LAN_A] = 1;
+    slow_seen[RING_A][0] = 1'b0;
+    near_full_seen[RING_A] = 1'b0;
+    set_modes(TAKE, TAKE, lan_a_mode, TAKE);
     for (int k = 0; k < count; k++) begin
       int beats;
       beats = ($urandom_range(0, 3) == 0) ? 191 : $urandom_range(8, 12);
       offer(RING_A, beats, $urandom_range(1, 8), 0, 3'b111, 1'b1, 2, 1'b0, ids[k]);
     end
-    wait_status(RING_A, count, 100000);
+    wait_status(RING_A, status_count[RING_A] + count, 100000);
     wait_cycles(400);
     lost = 0;
     for (int k = 0; k < count; k++) begin
       if (!stored_of[ids[k]] || room_of[ids[k]][1] != 1'b1 || room_of[ids[k]][2] != 1'b1) lost++;
     end
-    skipped = frames_skipped[3 * RING_A] + frames_dropped[LAN_A];
-    $display("  %0d of %0d frames stored with room for LAN B and ring B; LAN A skipped %0d unread, dropped %0d",
-             count - lost, count, frames_skipped[3 * RING_A], frames_dropped[LAN_A]);
+    $display("  %s: %0d of %0d frames stored with room for LAN B and ring B; LAN A took %0d, skipped %0d unread, dropped %0d",
+             step, count - lost, count, frames_taken[LAN_A] - taken_before, frames_skipped[3 * RING_A] - skipped_before,
+             frames_dropped[LAN_A] - dropped_before);
+    slow_text = slow_seen[RING_A][0] ? "turned" : "never turned";
+    full_text = near_full_seen[RING_A] ? "ran" : "never ran";
+    $display("  %s: LAN A's reader %s slow, ring A's buffer %s nearly full", step, slow_text, full_text);
     if (lost != 0) begin
-      fail($sformatf("pin: %0d frames lost to the readers that keep up", lost));
+      fail($sformatf("%s: %0d frames lost to the readers that keep up", step, lost));
     end
-    if (frames_skipped[3 * RING_A] == 0) begin
-      fail("pin: LAN A never skipped a frame unread");
+    if (frames_skipped[3 * RING_A] == skipped_before) begin
+      fail($sformatf("%s: LAN A never skipped a frame unread", step));
     end
     set_modes(TAKE, TAKE, TAKE, TAKE);
-    wait_drain("pin", 20000);
+    hold_cycles[LAN_A] = 0;
+    wait_drain(step, 20000);
+  endtask
+
+  // a reader whose MAC holds its first beat turns slow and skips past its lag limits
+  task automatic test_pin();
+    $display("pin: LAN A's MAC holds every first beat, 400 frames of 8 to 191 beats into ring A at line rate");
+    lagging_lan_a("pin", HOLD, 0);
+  endtask
+
+  // a MAC that holds every first beat 60 cycles makes its reader slow, which then skips
+  task automatic test_slow_reader();
+    int taken_before;
+    $display("slow reader: a 170-beat ring B frame behind ring A's 191-beat frame with nine frames behind it,");
+    $display("slow reader: LAN A's MAC holds its first beat 60 cycles");
+    behind_other("slow reader, one hold", RING_A, 3'b011, RING_B, 170, 3'b011, 9, 60, 0);
+    $display("slow reader: LAN A's MAC holds every first beat 60 cycles, 400 frames of 8 to 191 beats into ring A");
+    taken_before = frames_taken[LAN_A];
+    lagging_lan_a("slow reader, line rate", TAKE, 60);
+    if (frames_taken[LAN_A] == taken_before) begin
+      fail("slow reader, line rate: LAN A took no frame between its holds");
+    end
+  endtask
+
+  // a reader that waits while its port sends other frames is never slow, yet a nearly full
+  // buffer turns its limits on
+  task automatic test_near_full();
+    $display("near full: LAN A's egress sends other frames throughout, 400 frames of 8 to 191 beats into ring A");
+    lagging_lan_a("near full", BUSY, 0);
+    if (slow_seen[RING_A][0]) begin
+      fail("near full: LAN A's reader turned slow with no first beat held");
+    end
+    if (!near_full_seen[RING_A]) begin
+      fail("near full: ring A's buffer never ran nearly full");
+    end
+  endtask
+
+  // egress port of each reader of a buffer
+  function automatic int reader_egress(int port, int reader);
+    if (port < 2) begin
+      return (reader == 0) ? LAN_A : (reader == 1) ? LAN_B : ((port == RING_A) ? RING_B : RING_A);
+    end
+    return (reader == 0) ? RING_A : RING_B;
+  endfunction
+
+  // a frame waits at the egress ports of its readers while they send a 191-beat frame of
+  // another buffer, and frames of 8 beats are stored behind it
+  // With one stored frame for every 8 beats that the other frame takes, the stored-frame limit is
+  // passed although the buffer holds the frames with room. The MAC of one egress may hold the
+  // frame's first beat, and every fifth frame's behind it, for the given cycles.
+  task automatic behind_other(string step, int other_port, bit [2:0] other_mask, int port, int beats,
+                              bit [2:0] mask, int behind, int hold, int held_reader);
+    int id;
+    int other;
+    int short_id;
+    int held_egress;
+    int lost_before [3];
+    held_egress = reader_egress(port, held_reader);
+    for (int r = 0; r < 3; r++) begin
+      lost_before[r] = frames_skipped[3 * port + r] + frames_dropped[reader_egress(port, r)];
+      hold_count_most[port][r] = 0;
+    end
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    offer(other_port, 191, 8, 0, other_mask, 1'b1, 2, 1'b0, other);
+    wait_cycles(40);
+    offer(port, beats, 8, 0, mask, 1'b1, 2, 1'b0, id);
+    if (hold > 0) begin
+      hold_of[4 * id + held_egress] = hold;
+    end
+    for (int k = 0; k < behind; k++) begin
+      offer(port, 8, 8, 0, mask, 1'b1, 2, 1'b0, short_id);
+      if (hold > 0 && k % 5 == 4) begin
+        hold_of[4 * short_id + held_egress] = hold;
+      end
+    end
+    wait_drain(step, 5000);
+
+    for (int r = 0; r < 3; r++) begin
+      if (mask[r]) begin
+        int  egress;
+        int  lost;
+        int  stored_behind;
+        bit  taken;
+        bit  held;
+        string outcome;
+        string hold_text;
+        egress = reader_egress(port, r);
+        lost = frames_skipped[3 * port + r] + frames_dropped[egress] - lost_before[r];
+        taken = taken_at.exists(4 * id + egress);
+        held = hold > 0 && egress == held_egress;
+        stored_behind = taken ? statuses_at_take[4 * id + egress] - status_index_of[id] : -1;
+        outcome = taken ? "took" : "lost";
+        hold_text = held ? $sformatf(" held %0d cycles", hold) : "";
+        $display("  %s: %s %s the frame%s, %0d lost; stored frames at 8 beats plus frame %0d of %0d, pin plus frame %0d of %0d, held cycles counted up to %0d",
+                 step, port_name(egress), outcome, hold_text,
+                 lost, 8 * (behind + 1) + beats, ENTRY_BEATS, 2 * beats + 8 * behind, PIN_BEATS,
+                 hold_count_most[port][r]);
+        if (held && hold > SLOW_CYCLES) begin
+          if (taken || lost == 0) begin
+            fail($sformatf("%s: %s's MAC held the frame %0d cycles past a lag limit, yet its reader kept it",
+                           step, port_name(egress), hold));
+          end
+        end else if (!taken || lost != 0) begin
+          fail($sformatf("%s: %s's reader lost %0d frames past a lag limit, though no MAC hold made it slow",
+                         step, port_name(egress), lost));
+        end else if (stored_behind != behind) begin
+          fail($sformatf("%s: %s took the frame with %0d of %0d frames stored behind it, so it never waited past the limit",
+                         step, port_name(egress), stored_behind, behind));
+        end
+      end
+    end
+  endtask
+
+  // a reader that waits while its port sends another buffer's frame keeps its frames past the limits
+  task automatic test_shared_port();
+    $display("shared port: a 170-beat ring B frame waits at both LAN egress ports behind ring A's 191-beat frame");
+    behind_other("seven frames behind", RING_A, 3'b011, RING_B, 170, 3'b011, 7, 0, 0);
+    behind_other("nine frames behind", RING_A, 3'b011, RING_B, 170, 3'b011, 9, 0, 0);
+    $display("shared port: a 191-beat LAN A frame waits at ring A's egress behind a 191-beat pass-through frame");
+    behind_other("LAN frame, seven behind", RING_B, 3'b100, LAN_A, 191, 3'b001, 7, 0, 0);
+  endtask
+
+  // first beats held a few cycles now and then leave a reader short of slow
+  task automatic test_short_holds();
+    $display("short holds: the 170-beat ring B frame behind ring A's, LAN A's MAC holds it and every fifth frame behind 12 cycles");
+    behind_other("short holds, seven behind", RING_A, 3'b011, RING_B, 170, 3'b011, 7, 12, 0);
+    behind_other("short holds, nine behind", RING_A, 3'b011, RING_B, 170, 3'b011, 9, 12, 0);
+    $display("short holds: the 191-beat LAN A frame behind pass-through, ring A's MAC holds it and the fifth behind 12 cycles");
+    behind_other("LAN frame, short holds", RING_B, 3'b100, LAN_A, 191, 3'b001, 7, 12, 0);
   endtask
 
   // random traffic on every port while the egress ports stop, drop and take
@@ -1432,15 +1694,15 @@ module rbx_buffer_tb #(
     end
   endtask
 
-  // A 170-beat frame into ring A for both LAN readers, whose egress ports hold it for 200 cycles
-  // after its commit, as a LAN port does while it sends the other ring's frame, with frames
-  // written behind it. The readers keep it while its pin plus its beats is within PIN_BEATS and
-  // 8 beats for each stored frame from it on plus its beats is within ENTRY_BEATS, and skip it
-  // past either.
+  // A 170-beat frame into ring A for both LAN readers, whose egress ports keep it waiting for 200
+  // cycles after its commit, with frames written behind it. A port that sends other frames
+  // meanwhile keeps it past the lag limits. A MAC that holds its first beat makes the reader
+  // slow, which then keeps it while its pin plus its beats is within PIN_BEATS and 8 beats for
+  // each stored frame from it on plus its beats is within ENTRY_BEATS, and skips it past either.
   localparam int HELD_BEATS = 170;
   localparam int HELD_CYCLES = 200;
 
-  task automatic held_frame(string step, int behind [$], bit must_skip);
+  task automatic held_frame(string step, int behind [$], int wait_mode, bit must_skip);
     int id;
     int other;
     int statuses;
@@ -1453,7 +1715,7 @@ module rbx_buffer_tb #(
     lost_before = frames_skipped[3 * RING_A] + frames_skipped[3 * RING_A + 1] + frames_dropped[LAN_A]
                   + frames_dropped[LAN_B];
     pin = HELD_BEATS;
-    set_modes(TAKE, TAKE, HOLD, HOLD);
+    set_modes(TAKE, TAKE, wait_mode, wait_mode);
     offer(RING_A, HELD_BEATS, 8, 0, 3'b011, 1'b1, 2, 1'b0, id);
     foreach (behind[i]) begin
       offer(RING_A, behind[i], 8, 0, 3'b111, 1'b1, 2, 1'b0, other);
@@ -1487,14 +1749,16 @@ module rbx_buffer_tb #(
   endtask
 
   task automatic test_lag();
-    $display("lag: 170-beat frame held %0d cycles at both LAN egress ports, five 16-beat frames behind it", HELD_CYCLES);
-    held_frame("shared port", '{16, 16, 16, 16, 16}, 1'b0);
-    $display("lag: six 8-beat frames behind, then seven");
-    held_frame("six stored frames behind", '{8, 8, 8, 8, 8, 8}, 1'b0);
-    held_frame("seven stored frames behind", '{8, 8, 8, 8, 8, 8, 8}, 1'b1);
-    $display("lag: two 70-beat frames behind, then two of 71 beats");
-    held_frame("140 beats behind", '{70, 70}, 1'b0);
-    held_frame("142 beats behind", '{71, 71}, 1'b1);
+    $display("lag: 170-beat frame waiting %0d cycles at both LAN egress ports while they send other frames", HELD_CYCLES);
+    held_frame("shared port, five 16-beat frames behind", '{16, 16, 16, 16, 16}, BUSY, 1'b0);
+    held_frame("shared port, seven 8-beat frames behind", '{8, 8, 8, 8, 8, 8, 8}, BUSY, 1'b0);
+    held_frame("shared port, 142 beats behind", '{71, 71}, BUSY, 1'b0);
+    $display("lag: the same frame with its first beat held %0d cycles by both LAN MACs", HELD_CYCLES);
+    held_frame("MAC hold, five 16-beat frames behind", '{16, 16, 16, 16, 16}, HOLD, 1'b0);
+    held_frame("MAC hold, six 8-beat frames behind", '{8, 8, 8, 8, 8, 8}, HOLD, 1'b0);
+    held_frame("MAC hold, seven 8-beat frames behind", '{8, 8, 8, 8, 8, 8, 8}, HOLD, 1'b1);
+    held_frame("MAC hold, 140 beats behind", '{70, 70}, HOLD, 1'b0);
+    held_frame("MAC hold, 142 beats behind", '{71, 71}, HOLD, 1'b1);
   endtask
 
   // write the lower half of a word that port B reads inside a frame, once, through forced writer outputs
@@ -1555,6 +1819,10 @@ module rbx_buffer_tb #(
       "collision": test_collision();
       "pin": test_pin();
       "lag": test_lag();
+      "shared_port": test_shared_port();
+      "slow_reader": test_slow_reader();
+      "near_full": test_near_full();
+      "short_holds": test_short_holds();
       default: fail($sformatf("unknown test %s", name));
     endcase
     for (int p = 0; p < 4; p++) begin

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Build the buffer unit testbench, run each test, then check that smaller FIFOs, no lag limits and the
-# old pin limit fail.
+# Build the buffer unit testbench, run each test, then check that smaller FIFOs, no lag limits, the
+# old pin limit, lag limits that act for every reader and no nearly-full rule fail.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
@@ -63,7 +63,8 @@ expect_failure() {
   fi
 }
 
-for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin lag; do
+for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin lag \
+  shared_port slow_reader near_full short_holds; do
   if run obj "$test" "+test=$test" "+verilator+seed+7"; then
     passed=$((passed + 1))
   else
@@ -100,6 +101,8 @@ expect_failure no_pin pin_no_limit "a held reader costing the others frames" \
   "pin: [0-9]+ frames lost to the readers that keep up" "+test=pin" "+verilator+seed+7"
 expect_failure no_pin lag_no_limit "a held frame kept past a lag limit" \
   "past a lag limit the held frame was taken" "+test=lag" "+verilator+seed+7"
+expect_failure no_pin slow_no_limit "a slow reader costing the others frames" \
+  "slow reader, line rate: [0-9]+ frames lost to the readers that keep up" "+test=slow_reader" "+verilator+seed+7"
 
 # the full buffer behind a frame in an upper half, which only a build without lag limits reaches
 if run no_pin collision_no_limit "+test=collision" "+verilator+seed+7"; then
@@ -113,7 +116,21 @@ fi
 echo "building the testbench with the old pin limit for a 170-beat frame"
 build_bench old_pin -GPIN_BEATS=402
 expect_failure old_pin lag_old_limit "the old pin limit skipping a frame within the lag limits" \
-  "shared port: within the lag limits the held frame was skipped" "+test=lag" "+verilator+seed+7"
+  "MAC hold, five 16-beat frames behind: within the lag limits the held frame was skipped" "+test=lag" "+verilator+seed+7"
+
+# Lag limits that act for every reader skip a frame that waits at a busy port with frames stored behind it.
+echo "building the testbench with the lag limits on for every reader"
+build_bench limits_always -GLIMITS_ALWAYS=1
+expect_failure limits_always shared_port_always "a frame skipped at a busy port" \
+  "seven frames behind: LAN A's reader lost [0-9]+ frames past a lag limit, though no MAC hold made it slow" "+test=shared_port" "+verilator+seed+7"
+expect_failure limits_always short_holds_always "a frame skipped after short first-beat holds" \
+  "short holds, seven behind: LAN A's reader lost [0-9]+ frames past a lag limit, though no MAC hold made it slow" "+test=short_holds" "+verilator+seed+7"
+
+# Without the nearly-full rule a reader that waits at a busy port is never limited and fills the buffer.
+echo "building the testbench without the nearly-full rule"
+build_bench no_near_full -GNO_NEAR_FULL=1
+expect_failure no_near_full near_full_off "a waiting reader costing the others frames" \
+  "near full: [0-9]+ frames lost to the readers that keep up" "+test=near_full" "+verilator+seed+7"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
