@@ -468,11 +468,15 @@ module egress_harness
     end
   end
 
-  // s_held follows a held buffered head by one cycle, for its source only
+  // s_held follows any held head by one cycle, for every used source
   // The shown head is told apart by its first bytes, which are the head of exactly one list.
-  bit         break_held;
+  // A planted fault can narrow what is seen to the shown buffered source, or hide the cycle
+  // after a held cut-through head, and either must fail.
+  localparam logic [2:0] USED = RING ? 3'b111 : 3'b011;
+  string      planted_held;
   bit         held_known;
   logic [2:0] held_want;
+  int         held_list;
   bit         beat_open;
   int         settle;
   int         held_buffered;
@@ -499,7 +503,12 @@ module egress_harness
   always @(posedge clk) begin
     logic [2:0] seen;
     int         list;
-    seen = break_held ? {s_held[1:0], s_held[2]} : s_held;
+    seen = s_held;
+    if (planted_held == "source" && held_list >= 0 && held_list != CT_LIST) begin
+      seen = s_held & (3'b001 << held_list);
+    end else if (planted_held == "cut_through" && held_list == CT_LIST) begin
+      seen = 3'b000;
+    end
     if (held_known && seen !== held_want) begin
       fail($sformatf("s_held %b, expected %b after the cycle before", seen, held_want));
     end
@@ -507,16 +516,20 @@ module egress_harness
     // judge this cycle for the next
     held_known = settle >= 3;
     held_want = 3'b000;
+    held_list = -1;
     if (tx_tvalid && !tx_tready && !beat_open && held_known) begin
       list = shown_list();
       if (list < 0) begin
         fail("a held head matches no list");
         held_known = 1'b0;
-      end else if (list == CT_LIST) begin
-        held_cut_through++;
       end else begin
-        held_want[list] = 1'b1;
-        held_buffered++;
+        held_want = USED;
+        held_list = list;
+        if (list == CT_LIST) begin
+          held_cut_through++;
+        end else begin
+          held_buffered++;
+        end
       end
     end
     if (settle == 0) begin
@@ -1161,7 +1174,10 @@ module egress_harness
     ct_denied = 0;
     ct_must_grant = 1'b0;
     break_input = $test$plusargs("break");
-    break_held = $test$plusargs("break_held");
+    held_list = -1;
+    if (!$value$plusargs("planted_held=%s", planted_held)) begin
+      planted_held = "";
+    end
     for (int list = 0; list < 4; list++) begin
       expected[list] = new();
     end

@@ -51,15 +51,23 @@ else
   failed=1
 fi
 
-# s_held reported for the wrong source must be caught
-log="$out/broken_held.log"
-"$out/obj/rbx_egress_tb" +test=holds +break_held +verilator+seed+3 > "$log" 2>&1
-if grep -q "^FAIL holds" "$log" && grep -q "s_held .*, expected" "$log"; then
-  echo "pass  s_held for the wrong source is reported"
-else
-  echo "FAIL  s_held for the wrong source went unnoticed (see $log)"
-  failed=1
-fi
+# s_held for the shown source only, or none after a held cut-through head, must be caught
+planted_held() {
+  local mode=$1
+  local test=$2
+  local seed=$3
+  local what=$4
+  local log="$out/planted_held_$mode.log"
+  "$out/obj/rbx_egress_tb" +test=$test +planted_held=$mode +verilator+seed+$seed > "$log" 2>&1
+  if grep -q "^FAIL $test" "$log" && grep -q "s_held .*, expected" "$log"; then
+    echo "pass  $what is reported"
+  else
+    echo "FAIL  $what went unnoticed (see $log)"
+    failed=1
+  fi
+}
+planted_held source holds 3 "s_held for the shown source only"
+planted_held cut_through held_behind 5 "s_held missing after a held cut-through head"
 
 if [ $failed = 0 ]; then
   echo "PASS"
