@@ -38,7 +38,7 @@ module rbx_buffer_tb #(
   // does while it sends another source's frame
   localparam int BUSY = 3;
   // shows one source's first beat and keeps it while the MAC holds it, reports it
-  // held, and drops the frames of a reader over a lag limit
+  // held to every source, and drops the frames of a reader over a lag limit
   localparam int HOLD = 4;
 
   typedef struct {
@@ -657,7 +657,8 @@ module rbx_buffer_tb #(
       end
     end
 
-    // keep the shown head through its hold, and report each held cycle one cycle late
+    // keep the shown head through its hold, and report each held cycle one cycle late to
+    // every source, as the egress does
     always @(posedge clk) begin
       for (int i = 0; i < 3; i++) begin
         held_now[i] = 1'b0;
@@ -672,7 +673,9 @@ module rbx_buffer_tb #(
           shown_count++;
         end
       end else begin
-        held_now[pick] = 1'b1;
+        for (int i = 0; i < source_count(e); i++) begin
+          held_now[i] = 1'b1;
+        end
         if (pick != shown) begin
           shown <= pick;
           shown_count++;
