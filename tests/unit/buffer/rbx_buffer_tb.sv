@@ -12,9 +12,9 @@ module rbx_buffer_tb #(
   // move to show what they prevent
   parameter int PIN_BEATS = 480,
   parameter int ENTRY_BEATS = 232,
-  // builds that turn the lag limits on for every reader, or never for a nearly full buffer
+  // builds that turn the stored-frame limit on for every reader, or never for low descriptors
   parameter bit LIMITS_ALWAYS = 1'b0,
-  parameter bit NO_NEAR_FULL = 1'b0
+  parameter bit NO_ENTRIES_LOW = 1'b0
 );
   import rbx_pkg::*;
 
@@ -156,6 +156,8 @@ module rbx_buffer_tb #(
   int       awaiting [4];
   int       awaiting_most [4];
   int       legal_collisions;
+  // report LAN A's reader of ring A held every cycle, a planted fault that makes it slow
+  bit       plant_held;
   // first-beat holds: every frame of an egress, or one frame at one egress by 4 * id + egress
   int       hold_cycles [4];
   int       hold_every [4];
@@ -425,12 +427,12 @@ module rbx_buffer_tb #(
       .idle            (idle[p])
     );
 
-    // drop the slow rule, or the nearly-full rule, in the builds that must fail without it
+    // drop the slow rule, or the low-descriptor rule, in the builds that must fail without it
     if (LIMITS_ALWAYS) begin : g_limits_always
-      initial force dut_buffer.limit_on = 3'b111;
+      initial force dut_buffer.entry_on = 3'b111;
     end
-    if (NO_NEAR_FULL) begin : g_no_near_full
-      initial force dut_buffer.near_full = 1'b0;
+    if (NO_ENTRIES_LOW) begin : g_no_entries_low
+      initial force dut_buffer.entries_low = 1'b0;
     end
   end
 
@@ -443,6 +445,9 @@ module rbx_buffer_tb #(
       for (int i = 0; i < source_count(e); i++) begin
         rd_held[source_buffer(e, i)][source_reader(e, i)] = s_held[e][i];
       end
+    end
+    if (plant_held) begin
+      rd_held[RING_A][0] = 1'b1;
     end
   end
 
@@ -461,16 +466,16 @@ module rbx_buffer_tb #(
     end
   end
 
-  // note when a reader turns slow, the largest count of held cycles, and a nearly full buffer
+  // note when a reader turns slow, the largest count of held cycles, and low descriptors
   bit slow_seen [4][3];
-  bit near_full_seen [4];
+  bit entries_low_seen [4];
   int hold_count_most [4][3];
 
   for (genvar p = 0; p < 4; p++) begin : g_watch
     always @(posedge clk) begin
       if (rst_n && !clear) begin
-        if (g_buffer[p].dut_buffer.near_full) begin
-          near_full_seen[p] = 1'b1;
+        if (g_buffer[p].dut_buffer.entries_low) begin
+          entries_low_seen[p] = 1'b1;
         end
         for (int r = 0; r < ((p < 2) ? 3 : 2); r++) begin
           if (g_buffer[p].dut_buffer.slow[r]) begin
@@ -481,6 +486,21 @@ module rbx_buffer_tb #(
           end
         end
       end
+    end
+  end
+
+  // note the descriptors in use, and whether they ran low, when LAN A's reader of ring A first
+  // skips a frame or has its read-ahead frames dropped
+  bit first_limit_seen;
+  bit first_limit_low;
+  int first_limit_entries;
+
+  always @(posedge clk) begin
+    if (rst_n && !clear && !first_limit_seen &&
+        (g_buffer[RING_A].dut_buffer.skip[0] || g_buffer[RING_A].dut_buffer.rd_over[0])) begin
+      first_limit_seen = 1'b1;
+      first_limit_low = g_buffer[RING_A].dut_buffer.entries_low;
+      first_limit_entries = int'(6'(g_buffer[RING_A].dut_buffer.alloc_ptr - g_buffer[RING_A].dut_buffer.release_ptr));
     end
   end
 
@@ -1366,7 +1386,7 @@ module rbx_buffer_tb #(
     int dropped_before;
     int taken_before;
     string slow_text;
-    string full_text;
+    string low_text;
     count = 400;
     ids = new[count];
     skipped_before = frames_skipped[3 * RING_A];
@@ -1375,7 +1395,7 @@ module rbx_buffer_tb #(
     hold_cycles[LAN_A] = hold;
     hold_every[LAN_A] = 1;
     slow_seen[RING_A][0] = 1'b0;
-    near_full_seen[RING_A] = 1'b0;
+    entries_low_seen[RING_A] = 1'b0;
     set_modes(TAKE, TAKE, lan_a_mode, TAKE);
     for (int k = 0; k < count; k++) begin
       int beats;
@@ -1392,8 +1412,8 @@ module rbx_buffer_tb #(
              step, count - lost, count, frames_taken[LAN_A] - taken_before, frames_skipped[3 * RING_A] - skipped_before,
              frames_dropped[LAN_A] - dropped_before);
     slow_text = slow_seen[RING_A][0] ? "turned" : "never turned";
-    full_text = near_full_seen[RING_A] ? "ran" : "never ran";
-    $display("  %s: LAN A's reader %s slow, ring A's buffer %s nearly full", step, slow_text, full_text);
+    low_text = entries_low_seen[RING_A] ? "ran" : "never ran";
+    $display("  %s: LAN A's reader %s slow, ring A's descriptors %s low", step, slow_text, low_text);
     if (lost != 0) begin
       fail($sformatf("%s: %0d frames lost to the readers that keep up", step, lost));
     end
@@ -1425,17 +1445,94 @@ module rbx_buffer_tb #(
     end
   endtask
 
-  // a reader that waits while its port sends other frames is never slow, yet a nearly full
-  // buffer turns its limits on
-  task automatic test_near_full();
-    $display("near full: LAN A's egress sends other frames throughout, 400 frames of 8 to 191 beats into ring A");
-    lagging_lan_a("near full", BUSY, 0);
+  // a reader that its port never serves is never slow, yet the space limit binds it
+  task automatic test_unserved();
+    $display("unserved: LAN A's egress sends other frames throughout, 400 frames of 8 to 191 beats into ring A");
+    lagging_lan_a("unserved", BUSY, 0);
     if (slow_seen[RING_A][0]) begin
-      fail("near full: LAN A's reader turned slow with no first beat held");
+      fail("unserved: LAN A's reader turned slow with no first beat held");
     end
-    if (!near_full_seen[RING_A]) begin
-      fail("near full: ring A's buffer never ran nearly full");
+  endtask
+
+  // A reader that its port never serves pins a frame of the given beats and 8-beat frames behind
+  // it, 40 frames in all at line rate. Its stored-frame limit binds only once 25 descriptors are
+  // in use, and its pin plus frame stays within the space limit while it holds all 32, so it
+  // must skip exactly when descriptors run low. The readers that keep up lose nothing.
+  task automatic entries_low(string step, int beats);
+    int ids [];
+    int count;
+    int lost;
+    int lan_a_lost;
+    int keeper_before;
+    int lan_a_before;
+    int keeper_lost;
+    string slow_text;
+    string low_text;
+    string first_text;
+    count = 40;
+    ids = new[count];
+    $display("%s: LAN A's egress sends other frames throughout, a %0d-beat frame and %0d of 8 beats into ring A; stored-frame limit from %0d held",
+             step, beats, count - 1, (232 - beats) / 8 + 1);
+    keeper_before = frames_skipped[3 * RING_A + 1] + frames_skipped[3 * RING_A + 2] + frames_dropped[LAN_B]
+                    + frames_dropped[RING_B];
+    lan_a_before = frames_skipped[3 * RING_A] + frames_dropped[LAN_A];
+    slow_seen[RING_A][0] = 1'b0;
+    entries_low_seen[RING_A] = 1'b0;
+    first_limit_seen = 1'b0;
+    set_modes(TAKE, TAKE, BUSY, TAKE);
+    offer(RING_A, beats, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[0]);
+    for (int k = 1; k < count; k++) begin
+      offer(RING_A, 8, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[k]);
     end
+    wait_status(RING_A, status_count[RING_A] + count, 20000);
+    wait_cycles(400);
+
+    // count the losses of the readers that keep up, and of LAN A
+    lost = 0;
+    for (int k = 0; k < count; k++) begin
+      if (!stored_of[ids[k]] || room_of[ids[k]][1] != 1'b1 || room_of[ids[k]][2] != 1'b1) lost++;
+    end
+    keeper_lost = frames_skipped[3 * RING_A + 1] + frames_skipped[3 * RING_A + 2] + frames_dropped[LAN_B]
+                  + frames_dropped[RING_B] - keeper_before;
+    lan_a_lost = frames_skipped[3 * RING_A] + frames_dropped[LAN_A] - lan_a_before;
+    slow_text = slow_seen[RING_A][0] ? "turned" : "never turned";
+    low_text = entries_low_seen[RING_A] ? "ran" : "never ran";
+    first_text = first_limit_low ? "low" : "not yet low";
+    $display("  %s: %0d of %0d frames stored with room for LAN B and ring B, which skipped or dropped %0d; LAN A skipped or dropped %0d",
+             step, count - lost, count, keeper_lost, lan_a_lost);
+    $display("  %s: LAN A's reader %s slow, ring A's descriptors %s low", step, slow_text, low_text);
+    if (first_limit_seen) begin
+      $display("  %s: LAN A's reader first skipped with %0d descriptors in use, %s", step, first_limit_entries, first_text);
+    end
+    if (lost + keeper_lost != 0) begin
+      fail($sformatf("%s: %0d frames lost to the readers that keep up", step, lost + keeper_lost));
+    end
+    if (lan_a_lost == 0) begin
+      fail($sformatf("%s: LAN A never skipped past the stored-frame limit", step));
+    end
+    if (slow_seen[RING_A][0]) begin
+      fail($sformatf("%s: LAN A's reader turned slow with no first beat held", step));
+    end
+    if (!entries_low_seen[RING_A]) begin
+      fail($sformatf("%s: ring A's descriptors never ran low", step));
+    end
+    if (first_limit_seen && !first_limit_low) begin
+      fail($sformatf("%s: LAN A's reader skipped with %0d descriptors in use, before they ran low",
+                     step, first_limit_entries));
+    end
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+    wait_drain(step, 20000);
+  endtask
+
+  // The begun 64-beat frame is dropped before the 7 free descriptors are taken, and its
+  // stored-frame limit is passed 3 descriptors before they run low.
+  task automatic test_entries_low();
+    entries_low("entries low", 64);
+  endtask
+
+  // a begun 100-beat frame, whose drop takes longer than 7 minimum frames at line rate
+  task automatic test_entries_low_long();
+    entries_low("entries low, 100-beat frame", 100);
   endtask
 
   // egress port of each reader of a buffer
@@ -1698,10 +1795,11 @@ module rbx_buffer_tb #(
   endtask
 
   // A 170-beat frame into ring A for both LAN readers, whose egress ports keep it waiting for 200
-  // cycles after its commit, with frames written behind it. A port that sends other frames
-  // meanwhile keeps it past the lag limits. A MAC that holds its first beat makes the reader
-  // slow, which then keeps it while its pin plus its beats is within PIN_BEATS and 8 beats for
-  // each stored frame from it on plus its beats is within ENTRY_BEATS, and skips it past either.
+  // cycles after its commit, with frames written behind it. Every reader keeps it while its pin
+  // plus its beats is within PIN_BEATS and skips it past. A port that sends other frames meanwhile
+  // keeps it past the stored-frame limit. A MAC that holds its first beat makes the reader slow,
+  // which then also skips it once 8 beats for each stored frame from it on plus its beats is past
+  // ENTRY_BEATS.
   localparam int HELD_BEATS = 170;
   localparam int HELD_CYCLES = 200;
 
@@ -1755,7 +1853,8 @@ module rbx_buffer_tb #(
     $display("lag: 170-beat frame waiting %0d cycles at both LAN egress ports while they send other frames", HELD_CYCLES);
     held_frame("shared port, five 16-beat frames behind", '{16, 16, 16, 16, 16}, BUSY, 1'b0);
     held_frame("shared port, seven 8-beat frames behind", '{8, 8, 8, 8, 8, 8, 8}, BUSY, 1'b0);
-    held_frame("shared port, 142 beats behind", '{71, 71}, BUSY, 1'b0);
+    held_frame("shared port, 140 beats behind", '{70, 70}, BUSY, 1'b0);
+    held_frame("shared port, 142 beats behind", '{71, 71}, BUSY, 1'b1);
     $display("lag: the same frame with its first beat held %0d cycles by both LAN MACs", HELD_CYCLES);
     held_frame("MAC hold, five 16-beat frames behind", '{16, 16, 16, 16, 16}, HOLD, 1'b0);
     held_frame("MAC hold, six 8-beat frames behind", '{8, 8, 8, 8, 8, 8}, HOLD, 1'b0);
@@ -1799,6 +1898,7 @@ module rbx_buffer_tb #(
 
   initial begin
     string name;
+    plant_held = $test$plusargs("plant_held");
     if (!$value$plusargs("test=%s", name)) begin
       name = "packing";
     end
@@ -1824,7 +1924,9 @@ module rbx_buffer_tb #(
       "lag": test_lag();
       "shared_port": test_shared_port();
       "slow_reader": test_slow_reader();
-      "near_full": test_near_full();
+      "unserved": test_unserved();
+      "entries_low": test_entries_low();
+      "entries_low_long": test_entries_low_long();
       "short_holds": test_short_holds();
       default: fail($sformatf("unknown test %s", name));
     endcase

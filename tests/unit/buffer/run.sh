@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Build the buffer unit testbench, run each test, then check that smaller FIFOs, no lag limits, the
-# old pin limit, lag limits that act for every reader and no nearly-full rule fail.
+# old pin limit, a stored-frame limit that acts for every reader, no low-descriptor rule and no space
+# limit fail.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
@@ -64,13 +65,19 @@ expect_failure() {
 }
 
 for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin lag \
-  shared_port slow_reader near_full short_holds; do
+  shared_port slow_reader unserved entries_low entries_low_long short_holds; do
   if run obj "$test" "+test=$test" "+verilator+seed+7"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
 done
+
+# a reader reported held throughout turns slow
+expect_failure obj unserved_held "an unserved reader turning slow on held reports" \
+  "unserved: LAN A's reader turned slow with no first beat held" "+test=unserved" "+plant_held" "+verilator+seed+7"
+expect_failure obj entries_low_held "a reader turning slow on held reports" \
+  "entries low: LAN A's reader turned slow with no first beat held" "+test=entries_low" "+plant_held" "+verilator+seed+7"
 
 # the bench must catch one corrupted beat
 expect_failure obj inject "the corrupted beat" "frame [0-9]+ beat 3 data" "+test=packing" "+inject" "+verilator+seed+7"
@@ -118,19 +125,34 @@ build_bench old_pin -GPIN_BEATS=402
 expect_failure old_pin lag_old_limit "the old pin limit skipping a frame within the lag limits" \
   "MAC hold, five 16-beat frames behind: within the lag limits the held frame was skipped" "+test=lag" "+verilator+seed+7"
 
-# Lag limits that act for every reader skip a frame that waits at a busy port with frames stored behind it.
-echo "building the testbench with the lag limits on for every reader"
+# A stored-frame limit that acts for every reader skips a frame that waits at a busy port with frames
+# stored behind it, and skips an unserved reader's frame before descriptors run low.
+echo "building the testbench with the stored-frame limit on for every reader"
 build_bench limits_always -GLIMITS_ALWAYS=1
 expect_failure limits_always shared_port_always "a frame skipped at a busy port" \
   "seven frames behind: LAN A's reader lost [0-9]+ frames past a lag limit, though no MAC hold made it slow" "+test=shared_port" "+verilator+seed+7"
 expect_failure limits_always short_holds_always "a frame skipped after short first-beat holds" \
   "short holds, seven behind: LAN A's reader lost [0-9]+ frames past a lag limit, though no MAC hold made it slow" "+test=short_holds" "+verilator+seed+7"
+expect_failure limits_always entries_low_always "a skip before descriptors ran low" \
+  "entries low: LAN A's reader skipped with [0-9]+ descriptors in use, before they ran low" "+test=entries_low" "+verilator+seed+7"
 
-# Without the nearly-full rule a reader that waits at a busy port is never limited and fills the buffer.
-echo "building the testbench without the nearly-full rule"
-build_bench no_near_full -GNO_NEAR_FULL=1
-expect_failure no_near_full near_full_off "a waiting reader costing the others frames" \
-  "near full: [0-9]+ frames lost to the readers that keep up" "+test=near_full" "+verilator+seed+7"
+# Without the low-descriptor rule an unserved reader past the stored-frame limit holds every descriptor.
+echo "building the testbench with descriptors never low"
+build_bench no_entries_low -GNO_ENTRIES_LOW=1
+expect_failure no_entries_low entries_low_off "an unserved reader costing the others frames" \
+  "entries low: [0-9]+ frames lost to the readers that keep up" "+test=entries_low" "+verilator+seed+7"
+expect_failure no_entries_low entries_low_no_skip "an unserved reader that never skips" \
+  "entries low: LAN A never skipped past the stored-frame limit" "+test=entries_low" "+verilator+seed+7"
+expect_failure no_entries_low entries_low_never_low "descriptors that never run low" \
+  "entries low: ring A's descriptors never ran low" "+test=entries_low" "+verilator+seed+7"
+
+# Without the space limit a reader that its port never serves fills the buffer.
+echo "building the testbench without the space limit"
+build_bench no_space -GPIN_BEATS=1023
+expect_failure no_space unserved_no_space "an unserved reader costing the others frames" \
+  "unserved: [0-9]+ frames lost to the readers that keep up" "+test=unserved" "+verilator+seed+7"
+expect_failure no_space unserved_no_skip "an unserved reader that never skips" \
+  "unserved: LAN A never skipped a frame unread" "+test=unserved" "+verilator+seed+7"
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
