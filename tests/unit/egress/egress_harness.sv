@@ -43,6 +43,7 @@ module egress_harness
   frame_meta_t [2:0] s_meta;
   logic [2:0]        s_ready;
   logic [2:0]        s_drop;
+  logic [2:0]        s_held;
   logic              ct_req;
   logic              ct_gnt;
   logic              ct_valid;
@@ -78,6 +79,7 @@ module egress_harness
     .s_meta    (s_meta),
     .s_ready   (s_ready),
     .s_drop    (s_drop),
+    .s_held    (s_held),
     .ct_req    (ct_req),
     .ct_gnt    (ct_gnt),
     .ct_valid  (ct_valid),
@@ -464,6 +466,78 @@ module egress_harness
         default: tx_tready <= 1'b1;
       endcase
     end
+  end
+
+  // s_held follows any held head by one cycle, for every used source
+  // The shown head is told apart by its first bytes, which are the head of exactly one list.
+  // A planted fault can narrow what is seen to the shown buffered source, or hide the cycle
+  // after a held cut-through head, and either must fail.
+  localparam logic [2:0] USED = RING ? 3'b111 : 3'b011;
+  string      planted_held;
+  bit         held_known;
+  logic [2:0] held_want;
+  int         held_list;
+  bit         beat_open;
+  int         settle;
+  int         held_buffered;
+  int         held_cut_through;
+
+  function automatic int shown_list();
+    for (int list = 0; list < 4; list++) begin
+      if (expected[list].size() > 0) begin
+        bit same;
+        same = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+          if (expected[list].head().wanted[i] != tx_tdata[8 * i +: 8]) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          return list;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [2:0] seen;
+    int         list;
+    seen = s_held;
+    if (planted_held == "source" && held_list >= 0 && held_list != CT_LIST) begin
+      seen = s_held & (3'b001 << held_list);
+    end else if (planted_held == "cut_through" && held_list == CT_LIST) begin
+      seen = 3'b000;
+    end
+    if (held_known && seen !== held_want) begin
+      fail($sformatf("s_held %b, expected %b after the cycle before", seen, held_want));
+    end
+
+    // judge this cycle for the next
+    held_known = settle >= 3;
+    held_want = 3'b000;
+    held_list = -1;
+    if (tx_tvalid && !tx_tready && !beat_open && held_known) begin
+      list = shown_list();
+      if (list < 0) begin
+        fail("a held head matches no list");
+        held_known = 1'b0;
+      end else begin
+        held_want = USED;
+        held_list = list;
+        if (list == CT_LIST) begin
+          held_cut_through++;
+        end else begin
+          held_buffered++;
+        end
+      end
+    end
+    if (settle == 0) begin
+      beat_open = 1'b0;
+    end else if (tx_tvalid && tx_tready) begin
+      beat_open = !tx_tlast;
+    end
+    settle = (in_reset || rst_n !== 1'b1 || rst_req || clear) ? 0 : settle + 1;
   end
 
   // bench helpers
@@ -1100,6 +1174,10 @@ module egress_harness
     ct_denied = 0;
     ct_must_grant = 1'b0;
     break_input = $test$plusargs("break");
+    held_list = -1;
+    if (!$value$plusargs("planted_held=%s", planted_held)) begin
+      planted_held = "";
+    end
     for (int list = 0; list < 4; list++) begin
       expected[list] = new();
     end
@@ -1139,6 +1217,14 @@ module egress_harness
       "close": test_close();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    $display("[%s] s_held: %0d cycles of held buffered heads and %0d of held cut-through heads, each checked a cycle later",
+             name, held_buffered, held_cut_through);
+    if (test == "holds" && held_buffered == 0) begin
+      fail("holds: no buffered head was held, so s_held went unchecked");
+    end
+    if (test == "held_behind" && RING && held_cut_through == 0) begin
+      fail("held behind: no cut-through head was held, so s_held went unchecked there");
+    end
     done = 1'b1;
   end
 
