@@ -64,14 +64,44 @@ expect_failure() {
   fi
 }
 
+# tests that fail on the design as it stands, each with the error that it must still show
+misses=tests/unit/buffer/misses.tsv
+listed() {
+  awk -F'\t' -v test="$1" 'NR > 1 && $1 == test {found = 1} END {exit !found}' "$misses"
+}
+
 for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin lag \
   shared_port slow_reader unserved entries_low entries_low_long short_holds; do
+  if listed "$test"; then
+    continue
+  fi
   if run obj "$test" "+test=$test" "+verilator+seed+7"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
 done
+
+# run each listed miss: it must still fail with its error, and one that passes must leave the list
+listed_misses=0
+while IFS=$'\t' read -r test pattern reason; do
+  [ "$test" = test ] && continue
+  if [ -z "$test" ] || [ -z "$pattern" ] || [ -z "$reason" ]; then
+    failed=$((failed + 1))
+    echo "  unreadable row in $misses: '$test'"
+    continue
+  fi
+  if run obj "$test" "+test=$test" "+verilator+seed+7"; then
+    failed=$((failed + 1))
+    echo "  listed miss $test passes now; take it off $misses"
+  elif grep -qE "$pattern" "$build/$test.log"; then
+    listed_misses=$((listed_misses + 1))
+    echo "  MISS $test, listed: $reason"
+  else
+    failed=$((failed + 1))
+    echo "  listed miss $test failed, but not with '$pattern'"
+  fi
+done < "$misses"
 
 # a reader reported held throughout turns slow
 expect_failure obj unserved_held "an unserved reader turning slow on held reports" \
@@ -154,7 +184,7 @@ expect_failure no_space unserved_no_space "an unserved reader costing the others
 expect_failure no_space unserved_no_skip "an unserved reader that never skips" \
   "unserved: LAN A never skipped a frame unread" "+test=unserved" "+verilator+seed+7"
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed_misses listed misses"
 if [ "$failed" -ne 0 ]; then
   echo "FAIL"
   exit 1
