@@ -289,6 +289,7 @@ proc legalize_changes {} {
 # to 305 um away, which made its net 1,175 um long instead of 695 um and its far edge 0.209 ns
 # instead of 0.140 ns. The net is then split below.
 set upsize_reach 50.0
+set taken_back 0
 if {[dict size $upsized_cells]} {
   legalize_changes
   dict for {name net_name} $upsized_cells {
@@ -316,7 +317,14 @@ if {[dict size $upsized_cells]} {
     $inst setOrient $orient
     dict unset upsized_nets $net_name
     puts [format "ECO: upsize of %s taken back, the legalizer moved it %.0f um" $name $moved]
+    incr taken_back
   }
+}
+
+# Legalize again around the drivers taken back, whose places the first pass may have given to
+# resized cells: one such overlap left 39 router violations and failed the placement check.
+if {$taken_back} {
+  legalize_changes
 }
 
 # Lay a clock net's route out as a graph in database units. Its points are the ends of the wire
