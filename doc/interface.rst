@@ -470,8 +470,8 @@ Room
 ----
 
 A frame is queued only for the readers that have room for it. A reader has
-room when its backlog plus this frame is at most 240 beats (D3) and its lag
-limits have not acted on it since it last passed every committed frame.
+room when its backlog plus this frame is at most 240 beats (D3) and it has
+skipped no frame for its lag limits since it last passed every committed frame.
 The backlog runs from the reader's read position (the next word it will read, so
 words already read ahead into the crossbar count as read) to the end of the
 committed frames of its buffer, including frames that were not queued for
@@ -493,11 +493,12 @@ The first limit binds every reader. The second binds only a slow reader, and
 every reader while fewer than 8 of the buffer's 32 descriptors are free. A
 reader is slow once its port's MAC has held shown first beats, of any source,
 for 32 cycles in all since the reader last passed every committed frame. Past a
-limit that binds it, the reader starts no frame. It skips the queued frames that it has not begun to read, and
-its egress port also drops the reader's earlier frames that are read ahead and
-ends the one whose first beat is shown and held with a closing beat (see Stalled
-MAC), even when those frames are within their own limits. The reader then has no room until it has
-passed every committed frame. The frames skipped after their commit keep their
+limit that binds it, the reader starts no frame. It skips the queued frames
+that it has not begun to read, and its egress port also drops the reader's
+earlier frames that are read ahead and ends the one whose first beat is shown
+and held with a closing beat (see Stalled MAC), even when those frames are
+within their own limits. The reader then has no room until it has passed every
+committed frame. The frames skipped after their commit keep their
 delivery mark, which serves both LANs, so a LAN whose reader skips a frame
 loses it, and the other LAN receives it only if its own reader sends it.
 
@@ -505,9 +506,9 @@ A reader whose MAC takes its first beats sends every frame that it took with
 room past the second limit, as a LAN reader does that waits while its port
 sends the other ring's frame. If its buffer runs out of descriptors meanwhile,
 the frames that end are not stored and count EV_RX_OVERFLOW, so they keep no
-delivery mark and their twins can still be delivered. A 170-beat
-ring B frame that waits at both LANs behind a 191-beat ring A frame, with
-seven 64-byte frames stored behind it, is sent on both LANs.
+delivery mark and their twins can still be delivered. A 170-beat ring B frame
+that waits at both LANs behind a 191-beat ring A frame, with seven 64-byte
+frames stored behind it, is sent on both LANs.
 
 A reader whose egress keeps up with its source is never refused and never
 skips, whatever the frame sizes and whatever the other readers' MACs do within
