@@ -289,7 +289,7 @@ proc legalize_changes {} {
 # to 305 um away, which made its net 1,175 um long instead of 695 um and its far edge 0.209 ns
 # instead of 0.140 ns. The net is then split below.
 set upsize_reach 50.0
-set taken_back 0
+set taken_back {}
 if {[dict size $upsized_cells]} {
   legalize_changes
   dict for {name net_name} $upsized_cells {
@@ -317,14 +317,29 @@ if {[dict size $upsized_cells]} {
     $inst setOrient $orient
     dict unset upsized_nets $net_name
     puts [format "ECO: upsize of %s taken back, the legalizer moved it %.0f um" $name $moved]
-    incr taken_back
+    lappend taken_back $name
   }
 }
 
-# Legalize again around the drivers taken back, whose places the first pass may have given to
-# resized cells: one such overlap left 39 router violations and failed the placement check.
-if {$taken_back} {
-  legalize_changes
+# Legalize the drivers taken back with every other cell held, since the places they had may be
+# taken: one driver put back on its place left 39 router violations and failed the placement check.
+if {[llength $taken_back]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $taken_back [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $taken_back {
+    lassign [lindex [dict get $cells $name] 1] x0 y0
+    lassign [[$block findInst $name] getLocation] x y
+    puts [format "ECO: %s legalized %.1f um from its place" $name [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
+  }
 }
 
 # Lay a clock net's route out as a graph in database units. Its points are the ends of the wire

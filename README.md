@@ -44,6 +44,18 @@ extracts its ECO stages with the vias' resistances, as the final stage does, and
 clock nets that the last ECO round adds first. Its layout (final DEF md5 989a813c) is the
 current one ([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)).
 
+The third change after release 1.1 is again in the buffer readers. The stored-frame lag limit
+assumed that minimum frames arrive at line rate while a frame is read, so a reader that waited
+at its port behind another source's frame, with a few short frames stored behind its own,
+skipped a frame that it had taken with room: at both LANs, whose twin was then discarded, and
+at a ring port. That limit now binds only a reader whose port's MAC has held first beats for
+32 cycles since the reader last caught up, or every reader while fewer than 8 descriptors are
+free; the space limit binds every reader as before (design review R48, testbench runs
+`stored_frames` and `stored_frames_ring`). The layout was run again with it, on a die that
+takes the 2.5% that the limits allow for changes after RTL freeze, and with ECO rounds that
+split a clock net over the slew aim whatever it drives
+([runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
+
 ## Release 1.1
 
 Release 1.1 re-lays the frozen netlist out with every port register beside its pin, the control
