@@ -8,8 +8,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 # Table ways as the RTL's default unless given
 TABLE_WAYS ?=
-# Die width in um, fixed at RTL freeze from the 62% utilization target; auto derives it again
-DIE_WIDTH ?= 5745.60
+# Die width in um: 380 rows, the largest 4:1 outline within the 8.45 mm2 that the limits allow.
+# The width fixed at RTL freeze held the cells of the later repairs at 64.3%. auto derives the
+# outline from the 62% utilization target again.
+DIE_WIDTH ?= 5806.08
 
 DESIGN := thomsonite_rbx
 BUILD_DIR := build/$(DESIGN)
