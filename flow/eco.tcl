@@ -236,6 +236,7 @@ with_scan_mode_free {
 # Done ahead of the repairs in a trial, the first round's routing still held 54 violations after
 # three calls.
 set upsized_nets {}
+set upsized_cells {}
 for {set round 0} {$round < 3} {incr round} {
   set upsized 0
   foreach net [$block getNets] {
@@ -257,6 +258,7 @@ for {set round 0} {$round < 3} {incr round} {
       set_dont_touch $cell
     }
     dict set upsized_nets [$net getName] 1
+    dict set upsized_cells [[$driver getInst] getName] [$net getName]
     incr upsized
   }
   puts "ECO: round $round upsized $upsized clock drivers"
@@ -265,67 +267,371 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# A leaf net still over the aim behind the strongest driver may have registers far from it (one
-# 208 um from its leaf saw 292 ps at slow, 233 ps at typical): drive the registers more than 80 um
-# away from a buffer half way to them, which halves each wire. Only registers count: a tree net
-# over the aim, split so, grew a chain of four buffers in four rounds, 0.7 ns before its leaf,
-# and one split once, whose wire the router had led 1,228 um round a congested edge for pins
-# 250 um apart, read 248 ps at the new buffer against 212 ps before.
+# Legalize the new and resized cells only, around the cells that stayed
+proc legalize_changes {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells $name] && [lindex [dict get $::cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize the upsized drivers at once, and take back an upsize that moved its driver more than
+# 50 um. In the full channels between buffer SRAMs the legalizer found room for a larger driver up
+# to 305 um away, which made its net 1,175 um long instead of 695 um and its far edge 0.209 ns
+# instead of 0.140 ns. The net is then split below.
+set upsize_reach 50.0
+if {[dict size $upsized_cells]} {
+  legalize_changes
+  dict for {name net_name} $upsized_cells {
+    if {![dict exists $cells $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [dict get $cells $name] master location orient
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    set moved [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    if {$moved <= $upsize_reach} {
+      continue
+    }
+    set cell [get_cells $name]
+    set kept [$inst isDoNotTouch]
+    if {$kept} {
+      unset_dont_touch $cell
+    }
+    replace_cell $cell $master
+    if {$kept} {
+      set_dont_touch $cell
+    }
+    $inst setLocation $x0 $y0
+    $inst setOrient $orient
+    dict unset upsized_nets $net_name
+    puts [format "ECO: upsize of %s taken back, the legalizer moved it %.0f um" $name $moved]
+  }
+}
+
+# Lay a clock net's route out as a graph in database units. Its points are the ends of the wire
+# segments' centre lines and the vias. A segment joins the points that lie on it in order, and
+# points within 1 um of each other are joined too, since a via and the ends and patches that
+# meet at it need not share a point.
+proc route_graph {net} {
+  set near [ord::microns_to_dbu 1.0]
+  set segments {}
+  set points {}
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $shapes [$net getWire]
+  while {[odb::dbWireShapeItr_next $shapes $shape]} {
+    set x0 [odb::dbShape_xMin $shape]
+    set y0 [odb::dbShape_yMin $shape]
+    set x1 [odb::dbShape_xMax $shape]
+    set y1 [odb::dbShape_yMax $shape]
+    if {[odb::dbShape_isVia $shape]} {
+      dict set points "[expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]" 1
+      continue
+    }
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set half [expr {($y1 - $y0) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      set segment [list [expr {$x0 + $half}] $y [expr {max($x0 + $half, $x1 - $half)}] $y]
+    } else {
+      set half [expr {($x1 - $x0) / 2}]
+      set x [expr {($x0 + $x1) / 2}]
+      set segment [list $x [expr {$y0 + $half}] $x [expr {max($y0 + $half, $y1 - $half)}]]
+    }
+    lappend segments $segment
+    dict set points "[lindex $segment 0] [lindex $segment 1]" 1
+    dict set points "[lindex $segment 2] [lindex $segment 3]" 1
+  }
+  set points [dict keys $points]
+  set edges {}
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on {}
+    foreach point $points {
+      lassign $point x y
+      if {$x >= $x0 - $near && $x <= $x1 + $near && $y >= $y0 - $near && $y <= $y1 + $near} {
+        lappend on [list [expr {$x - $x0 + $y - $y0}] $point]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set index 1} {$index < [llength $on]} {incr index} {
+      lassign [lindex $on [expr {$index - 1}]] from_along from
+      lassign [lindex $on $index] to_along to
+      dict lappend edges $from [list $to [expr {$to_along - $from_along}]]
+      dict lappend edges $to [list $from [expr {$to_along - $from_along}]]
+    }
+  }
+  foreach from $points {
+    lassign $from x0 y0
+    foreach to $points {
+      lassign $to x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance > 0 && $distance <= $near} {
+        dict lappend edges $from [list $to $distance]
+      }
+    }
+  }
+  list $points $edges
+}
+
+# Join a pin to the nearest point of the route
+proc join_pin {graph key iterm} {
+  lassign $graph points edges
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+      set nearest [list $point $distance]
+    }
+  }
+  lassign $nearest point distance
+  dict lappend edges $key [list $point $distance]
+  dict lappend edges $point [list $key $distance]
+  dict set ::pin_places $key [list $x $y]
+  list $points $edges
+}
+
+# Distance along the route from one node to every other, and the node before each on the way
+proc route_distances {edges source} {
+  set distances [dict create $source 0]
+  set previous {}
+  set open [list $source]
+  while {[llength $open]} {
+    set nearest [lindex $open 0]
+    foreach node $open {
+      if {[dict get $distances $node] < [dict get $distances $nearest]} {
+        set nearest $node
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $nearest]
+    if {![dict exists $edges $nearest]} {
+      continue
+    }
+    foreach edge [dict get $edges $nearest] {
+      lassign $edge next length
+      set distance [expr {[dict get $distances $nearest] + $length}]
+      if {![dict exists $distances $next] || $distance < [dict get $distances $next]} {
+        if {![dict exists $distances $next]} {
+          lappend open $next
+        }
+        dict set distances $next $distance
+        dict set previous $next $nearest
+      }
+    }
+  }
+  list $distances $previous
+}
+
+# Place of a node: a route point, or a pin's access point
+proc node_place {node} {
+  expr {[dict exists $::pin_places $node] ? [dict get $::pin_places $node] : $node}
+}
+
+# Keep new buffers inside the core and out of the macros' halos
+set core_box [$block getCoreArea]
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+    lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# Free row area in bins of 20 um, so that a new buffer goes where the legalizer can keep it
+set bin_size [ord::microns_to_dbu 20.0]
+set free_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y_bin [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]
+  for {set x_bin [expr {[$box xMin] / $bin_size}]} {$x_bin * $bin_size < [$box xMax]} {incr x_bin} {
+    set overlap [expr {min([$box xMax], ($x_bin + 1) * $bin_size) - max([$box xMin], $x_bin * $bin_size)}]
+    dict incr free_area "$x_bin $y_bin" [expr {$overlap * [$box dy]}]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key "[expr {[$box xCenter] / $bin_size}] [expr {[$box yCenter] / $bin_size}]"
+  if {![[$inst getMaster] isBlock] && [dict exists $free_area $key]} {
+    dict incr free_area $key [expr {-[$box dx] * [$box dy]}]
+  }
+}
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_area [expr {[$split_master getWidth] * [$split_master getHeight]}]
+proc bin_of {x y} {
+  return "[expr {int($x) / $::bin_size}] [expr {int($y) / $::bin_size}]"
+}
+
+# Whether a split buffer can stand at a place: inside the core, outside every macro's halo, and with
+# room for three such buffers within a reach of bins round its own. Without the room, one buffer
+# aimed into the full channel between two buffer SRAMs was legalized 177 um away.
+proc placeable {x y reach} {
+  lassign [bin_of $x $y] x_bin y_bin
+  set free 0
+  for {set x_step -$reach} {$x_step <= $reach} {incr x_step} {
+    for {set y_step -$reach} {$y_step <= $reach} {incr y_step} {
+      set bin "[expr {$x_bin + $x_step}] [expr {$y_bin + $y_step}]"
+      if {[dict exists $::free_area $bin]} {
+        incr free [dict get $::free_area $bin]
+      }
+    }
+  }
+  if {$free < 3 * $::split_area} {
+    return 0
+  }
+  set margin [ord::microns_to_dbu 5.0]
+  if {$x < [$::core_box xMin] + $margin || $x > [$::core_box xMax] - $margin ||
+      $y < [$::core_box yMin] + $margin || $y > [$::core_box yMax] - $margin} {
+    return 0
+  }
+  foreach box $::halo_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A clock net still over the aim, with its driver as strong as it gets, has a wire too long for
+# one stage, whatever it drives. Find the pin with the slowest edge, and put a buffer on the route
+# to it, where a cell can stand nearest half way along it, to drive every pin beyond. Each half then
+# carries about a quarter of the wire's RC. Only a pin more than 80 um along the route is split off:
+# nearer, the slow edge is the driver's own. The place follows the routed wire and not a straight
+# line, since the wires between the buffer SRAMs of one port run round them or through the 20 um of
+# rows between their halos. One net ran 229 um in a straight line from a driver south of a LAN
+# buffer to a leaf in its channel, and 660 um on the route through the gap between its SRAMs; a
+# buffer half way in a straight line would stand in an SRAM, and the legalizer would put it at
+# either end of the detour.
 set split_reach 80.0
 set split 0
+set split_places {}
 foreach net [$block getNets] {
   set name [$net getName]
   set noted [expr {[dict exists $clock_over $name] && ![dict exists $upsized_nets $name]}]
   if {[$net getSigType] ne "CLOCK" || ([clock_net_slew $net] <= $clock_edge_aim && !$noted)} {
     continue
   }
+  set slew [expr {$noted ? [dict get $clock_over $name] : [clock_net_slew $net]}]
   set driver [net_driver $net]
-  if {$driver eq ""} {
-    puts "ECO: clock net $name has no driver to split from"
+  if {$driver eq "" || [$net getWire] eq "NULL"} {
+    puts [format "ECO: clock net %s at %.3f ns has no driver or no wire to split" $name $slew]
     continue
   }
-  lassign [iterm_xy $driver] dx dy
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
+
+  # Lay out the route with its pins, and find the slowest load
+  set graph [route_graph $net]
+  set ::pin_places {}
+  set driver_key "pin [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set graph [join_pin $graph $driver_key $driver]
+  set loads {}
+  set slowest {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    lassign [iterm_xy $iterm] x y
-    if {abs($x - $dx) + abs($y - $dy) > $split_reach && [get_property [get_cells [[$iterm getInst] getName]] is_sequential]} {
-      lappend far [iterm_pin $iterm]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set key "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set graph [join_pin $graph $key $iterm]
+    dict set loads $key $iterm
+    set pin [iterm_pin $iterm]
+    set pin_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slowest eq {} || $pin_slew > [lindex $slowest 1]} {
+      set slowest [list $key $pin_slew]
     }
   }
-  set slew [expr {$noted ? [dict get $clock_over $name] : [clock_net_slew $net]}]
-  if {[llength $far] == 0} {
-    puts "ECO: clock net $name at [format %.3f $slew] ns has no register beyond $split_reach um"
+  lassign [route_distances [lindex $graph 1] $driver_key] distances previous
+  set slowest_key [lindex $slowest 0]
+  if {![dict exists $distances $slowest_key]} {
+    puts [format "ECO: clock net %s at %.3f ns: its route does not join %s to its driver, not split" $name $slew [lindex $slowest_key 1]]
     continue
   }
-  set x [expr {($dx + $sum_x / [llength $far]) / 2}]
-  set y [expr {($dy + $sum_y / [llength $far]) / 2}]
+  set length [dict get $distances $slowest_key]
+  if {[ord::dbu_to_microns $length] <= $split_reach} {
+    puts [format "ECO: clock net %s at %.3f ns: its slowest pin %s is %.0f um along the route, not split" $name $slew [lindex $slowest_key 1] [ord::dbu_to_microns $length]]
+    continue
+  }
+
+  # Walk the route from the driver to the slowest pin in 2 um steps, and keep the placeable step
+  # nearest half way, between 30% and 90% of the way. Nearer the driver, the buffer would drive most
+  # of the wire with less strength than the driver had. Nearer the pin, most of the wire stays on
+  # the first stage, which still gains the loads' capacitance beyond, but too little. Look for room
+  # within 20 um first, then within 40 um.
+  set path [list $slowest_key]
+  while {[lindex $path 0] ne $driver_key} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  set step [ord::microns_to_dbu 2.0]
+  set best {}
+  foreach reach {1 2} {
+    for {set index 1} {$index < [llength $path]} {incr index} {
+      set from [lindex $path [expr {$index - 1}]]
+      set to [lindex $path $index]
+      lassign [node_place $from] x0 y0
+      lassign [node_place $to] x1 y1
+      set from_along [dict get $distances $from]
+      set edge [expr {[dict get $distances $to] - $from_along}]
+      for {set along $step} {$along <= $edge} {incr along $step} {
+        set x [expr {$x0 + ($x1 - $x0) * $along / double($edge)}]
+        set y [expr {$y0 + ($y1 - $y0) * $along / double($edge)}]
+        set fraction [expr {($from_along + $along) / double($length)}]
+        set off_half [expr {abs($fraction - 0.5)}]
+        if {$fraction >= 0.3 && $fraction <= 0.9 && ($best eq {} || $off_half < [lindex $best 0]) && [placeable $x $y $reach]} {
+          set best [list $off_half $x $y $to [expr {$from_along + $along}]]
+        }
+      }
+    }
+    if {$best ne {}} {
+      break
+    }
+  }
+  if {$best eq {}} {
+    puts [format "ECO: clock net %s at %.3f ns: no place with room between 30%% and 90%% of its route to %s, not split" $name $slew [lindex $slowest_key 1]]
+    continue
+  }
+  lassign $best off_half x y beyond along
+
+  # Drive the loads whose way from the driver passes the buffer's place
+  set far {}
+  dict for {key iterm} $loads {
+    for {set node $key} {$node ne $driver_key} {set node [dict get $previous $node]} {
+      if {$node eq $beyond} {
+        lappend far [iterm_pin $iterm]
+        break
+      }
+    }
+  }
+  dict incr free_area [bin_of $x $y] [expr {-$split_area}]
+  set x [ord::dbu_to_microns [expr {round($x)}]]
+  set y [ord::dbu_to_microns [expr {round($y)}]]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] -buffer_name clock_split -net_name clock_split
-  [$block findNet [get_full_name [get_nets -of_objects [lindex $far 0]]]] setSigType CLOCK
-  puts [format "ECO: clock net %s at %.3f ns: %d registers beyond %.0f um behind a buffer at %.1f %.1f" $name $slew [llength $far] $split_reach $x $y]
+  set far_net [$block findNet [get_full_name [get_nets -of_objects [lindex $far 0]]]]
+  $far_net setSigType CLOCK
+  dict set split_places [$far_net getName] [list $x $y]
+  puts [format "ECO: clock net %s at %.3f ns: %d loads beyond %.0f of %.0f um on the route to %s behind a buffer at %.1f %.1f" \
+    $name $slew [llength $far] [ord::dbu_to_microns $along] [ord::dbu_to_microns $length] [lindex $slowest_key 1] $x $y]
   incr split
 }
 puts "ECO: $split clock nets split"
 
-# Legalize the new and resized cells only, around the cells that stayed
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize_changes
+
+# Report how far the legalizer put each new clock buffer from its place on the route
+dict for {net_name place} $split_places {
+  set inst [[net_driver [$block findNet $net_name]] getInst]
+  lassign [$inst getLocation] x y
+  puts [format "ECO: %s legalized %.1f um from its place on the route" [$inst getName] \
+    [expr {abs([ord::dbu_to_microns $x] - [lindex $place 0]) + abs([ord::dbu_to_microns $y] - [lindex $place 1])}]]
 }
 
 # Take the wires off every net whose pins changed or moved, so that it is routed anew
