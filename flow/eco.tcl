@@ -312,8 +312,8 @@ if {[dict size $upsized_cells]} {
     if {$kept} {
       set_dont_touch $cell
     }
-    $inst setLocation $x0 $y0
     $inst setOrient $orient
+    $inst setLocation $x0 $y0
     dict unset upsized_nets $net_name
     puts [format "ECO: upsize of %s taken back, the legalizer moved it %.0f um" $name $moved]
   }
@@ -566,14 +566,14 @@ foreach net [$block getNets] {
   # nearest half way, between 30% and 90% of the way. Nearer the driver, the buffer would drive most
   # of the wire with less strength than the driver had. Nearer the pin, most of the wire stays on
   # the first stage, which still gains the loads' capacitance beyond, but too little. Look for room
-  # within 20 um first, then within 40 um.
+  # within 20 um first, then within 40 and 80 um.
   set path [list $slowest_key]
   while {[lindex $path 0] ne $driver_key} {
     set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
   }
   set step [ord::microns_to_dbu 2.0]
   set best {}
-  foreach reach {1 2} {
+  foreach reach {1 2 4} {
     for {set index 1} {$index < [llength $path]} {incr index} {
       set from [lindex $path [expr {$index - 1}]]
       set to [lindex $path $index]
