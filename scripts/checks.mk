@@ -10,7 +10,7 @@ SCAN_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(BUILD_DIR)/3_place.def)
 # RTL and the final netlist; RESET_LEVELS=rtl runs the RTL alone
 RESET_LEVELS ?= rtl netlist
 
-.PHONY: checks check-scan check-reset check-em check-clock-slew density gate-runs tap-currents
+.PHONY: checks check-scan check-reset check-em check-clock-slew check-clock-slew-flow density gate-runs tap-currents
 
 checks: check-scan check-reset check-em check-clock-slew density gate-runs
 
@@ -42,6 +42,15 @@ tap-currents: | $(LOGS)
 # Clock-path slew at every mode and corner, from the sign-off parasitics
 check-clock-slew: | $(LOGS)
 	LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(SIGNOFF_OUT)/parasitics CHECK_DIR=$(CHECKS_DIR) scripts/check_clock_slew.sh 2>&1 | tee $(LOGS)/check_clock_slew.log
+
+# The same on the flow's own parasitics of the final stage, to judge a layout before sign-off has run
+FLOW_PARASITICS := $(CHECKS_DIR)/flow_parasitics
+check-clock-slew-flow: | $(LOGS)
+	mkdir -p $(FLOW_PARASITICS)
+	ln -sfn $(abspath $(BUILD_DIR)/final.slow.spef) $(FLOW_PARASITICS)/slow_1p08V_125C.spef
+	ln -sfn $(abspath $(BUILD_DIR)/final.typical.spef) $(FLOW_PARASITICS)/typ_1p20V_25C.spef
+	ln -sfn $(abspath $(BUILD_DIR)/final.fast.spef) $(FLOW_PARASITICS)/fast_1p32V_m40C.spef
+	LAYOUT_DEF=$(FINAL_DEF) SPEF_DIR=$(FLOW_PARASITICS) CHECK_DIR=$(CHECKS_DIR)/flow scripts/check_clock_slew.sh 2>&1 | tee $(LOGS)/check_clock_slew_flow.log
 
 # Metal density per layer of the final GDS, for the chip's fill. The block draws no TopMetal2.
 DENSITY_GDS ?= $(BUILD_DIR)/final.gds
