@@ -289,7 +289,6 @@ proc legalize_changes {} {
 # to 305 um away, which made its net 1,175 um long instead of 695 um and its far edge 0.209 ns
 # instead of 0.140 ns. The net is then split below.
 set upsize_reach 50.0
-set taken_back {}
 if {[dict size $upsized_cells]} {
   legalize_changes
   dict for {name net_name} $upsized_cells {
@@ -313,32 +312,10 @@ if {[dict size $upsized_cells]} {
     if {$kept} {
       set_dont_touch $cell
     }
-    $inst setLocation $x0 $y0
     $inst setOrient $orient
+    $inst setLocation $x0 $y0
     dict unset upsized_nets $net_name
     puts [format "ECO: upsize of %s taken back, the legalizer moved it %.0f um" $name $moved]
-    lappend taken_back $name
-  }
-}
-
-# Legalize the drivers taken back with every other cell held, since the places they had may be
-# taken: one driver put back on its place left 39 router violations and failed the placement check.
-if {[llength $taken_back]} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $taken_back [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name $taken_back {
-    lassign [lindex [dict get $cells $name] 1] x0 y0
-    lassign [[$block findInst $name] getLocation] x y
-    puts [format "ECO: %s legalized %.1f um from its place" $name [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
   }
 }
 
@@ -589,14 +566,14 @@ foreach net [$block getNets] {
   # nearest half way, between 30% and 90% of the way. Nearer the driver, the buffer would drive most
   # of the wire with less strength than the driver had. Nearer the pin, most of the wire stays on
   # the first stage, which still gains the loads' capacitance beyond, but too little. Look for room
-  # within 20 um first, then within 40 um.
+  # within 20 um first, then within 40 and 80 um.
   set path [list $slowest_key]
   while {[lindex $path 0] ne $driver_key} {
     set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
   }
   set step [ord::microns_to_dbu 2.0]
   set best {}
-  foreach reach {1 2} {
+  foreach reach {1 2 4} {
     for {set index 1} {$index < [llength $path]} {incr index} {
       set from [lindex $path [expr {$index - 1}]]
       set to [lindex $path $index]
