@@ -2,15 +2,19 @@
 Thomsonite-RBX integration notes
 ==================================
 
-Thomsonite-RBX is a hard block, a 4:1 strip of 5745.60 x 1436.40 um
-(8,252,980 um2), placed between the ring MAC block to the north and the
+Thomsonite-RBX is a hard block, a 4:1 strip of 5806.08 x 1451.52 um
+(8,427,641 um2), placed between the ring MAC block to the north and the
 interlink MAC block to the south. These notes give what the chip must provide
-and what it receives. Unless a figure names another run, it comes from the
-final layout of commit d557ba4, whose clock tree is buffered every 350 um.
-That layout was built from the floorplan, power grid and placement of the
-earlier layout of commit 853ba1c and changed only the clock tree and the
-stages after it, so the figures of those three stages hold for both.
-Positions are in um from the block's lower left corner, as in its LEF.
+and what it receives. The outline, the signal pins, the supply pins and the
+grid come from the floorplan and power grid stages on the outline of commit
+04f4c44, and the placed, clock tree and ECO databases of that layout keep the
+same pins. Unless a figure names another run, every other
+figure comes from the final layout of commit d557ba4, whose clock tree is
+buffered every 350 um. That layout was built on the earlier outline of
+5745.60 x 1436.40 um, from the floorplan, power grid and placement of the
+layout of commit 853ba1c, and its figures have not been measured again on the
+present outline. Positions are in um from the block's lower left corner, as
+in its LEF.
 
 Outline
 =======
@@ -23,12 +27,18 @@ utilization of the area that the SRAMs leave, the core needs
 2.889 + 1.06 x 3.053 / 0.62 = 8.109 mm2. The core is inset 9.6 um from the
 die at each end and 7.56 um at top and bottom, and the die is four times as
 wide as it is high. The smallest whole number of 3.78 um rows that holds the
-core is 376, which gives the die above and a core of 5726.40 x 1421.28 um.
-The regions inside were planned on a trial outline of 5000 x 1250 um and are
-scaled to this one by 1.149. A later
-netlist must fit this outline, so the pins and taps below stay where they
-are. The floorplan check finds this outline at 4.000:1 (run record
-Three-way layout to closure, section Project checks on the final layout).
+core is 376, which gave the outline fixed at RTL freeze, 5745.60 x 1436.40
+um (8,252,980 um2). The repairs after release 1.1 raised the placed cells to
+64.3% of the area that the SRAMs leave in it, so the die takes the 2.5% that
+the locked limits allow for later changes (8,450,000 um2). Its width is now
+fixed at 5806.08 um, which gives 380 rows, the largest 4:1 outline within
+that area, the die above and a core of 5786.88 x 1436.40 um (8.312 mm2). The
+placed cells take 62.2% of the 5.423 mm2 that the SRAMs and halos leave. The
+regions inside were planned on a trial outline of 5000 x 1250 um and are
+scaled to this one by 1.161. The allowance is spent, so a later netlist must
+fit this outline, and the pins and taps below stay where they are. The
+floorplan check finds this outline at 4.000:1 (run record Wider outline and
+clock nets split on routes, section Outline).
 
 The chip places the block as drawn (R0), with its north edge against the ring
 MAC block, its south edge against the interlink MAC block and its west end,
@@ -48,15 +58,15 @@ Pins
      - Pins
    * - North
      - Metal2
-     - Ring A over x 414 to 1879 um, ring B over x 3866 to 5332 um
+     - Ring A over x 418 to 1884 um, ring B over x 3923 to 5388 um
    * - South
      - Metal2
-     - LAN A over x 414 to 1879 um, LAN B over x 3866 to 5332 um, ``clk``
-       and ``rst_n`` at the centre (x 2863 and 2883 um)
+     - LAN A over x 418 to 1884 um, LAN B over x 3923 to 5388 um, ``clk``
+       and ``rst_n`` at the centre (x 2893 and 2913 um)
    * - West
      - Metal3
-     - From north to south: AXI4-Lite over y 1376.34 to 418.32 um, TAP over
-       409.08 to 364.56 um, scan over 355.32 to 60.06 um
+     - From north to south: AXI4-Lite over y 1391.46 to 422.52 um, TAP over
+       413.28 to 367.92 um, scan over 359.10 to 60.06 um
 
 Each stream port keeps its MAC's pin order, with the receive group first and
 then the transmit group. Each group runs ``tdata[0]`` to ``tdata[63]``,
@@ -68,15 +78,18 @@ response, read address and read data channels (each bus bit 0 first), then
 ``tap_tck``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``,
 ``tap_trst_n``, then ``scan_en``, ``scan_mode``, ``scan_in[0]`` to
 ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``. These 148 pins are
-8.82 or 9.24 um apart (8.95 um on average).
+8.82 or 9.24 um apart (9.06 um on average).
 
 The block has 758 signal pins, 304 on the north edge, 306 on the south edge
 and 148 on the west edge, and none on the east edge. Each is a 0.20 x 0.72 um
 shape at the die edge, on Metal2 at the north and south edges and on Metal3 at
-the west edge. These are the pins of the placed layout, and the final layout
-of commit d557ba4 and its LEF keep them unchanged (the PINS sections of the
-placed and final DEFs are identical). The floorplan check finds every edge in
-order.
+the west edge. These are the pins of the floorplan on the present outline,
+and the power grid, placed, clock tree and ECO DEFs of that layout give the
+same shapes, every edge in the order above. The floorplan check's pin rows
+were last recorded on the earlier outline, where every edge was in order.
+The LEF committed
+under ``views/`` is still that of release 1.1, on the earlier outline, with
+every pin at its place on that outline.
 
 The block's timing assumes these budgets outside it.
 
@@ -117,12 +130,12 @@ Routing layers
 Metal1 to Metal5 carry the block's signals, and its clock nets run on Metal3
 to Metal5. No signal wire of the final layout of commit d557ba4 uses
 TopMetal1 or TopMetal2 (its DEF has none in its NETS section). The
-grid uses Metal1 rails in every row, Metal5 straps east to west (62 VDD and 63
+grid uses Metal1 rails in every row, Metal5 straps east to west (63 VDD and 64
 VSS straps of 3.1 um, every six rows at 22.68 um), and TopMetal1 straps north
-to south in pairs of 2.2 um every 114.91 um (W/50), with the supply pins on
+to south in pairs of 2.2 um every 116.12 um (W/50), with the supply pins on
 TopMetal1 as given under Supply. Via stacks join the rails to TopMetal1 and
 the Metal5 straps to the SRAMs' Metal4 supply pins. These are the figures of
-the power grid stage, which the layouts of commits 853ba1c and d557ba4 share.
+the power grid stage on the present outline.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip must
 route nothing over the block below TopMetal2. TopMetal2 is the chip's, and its
@@ -154,8 +167,8 @@ Clocks
      - Asynchronous to both
 
 ``clk`` enters at the middle of the south edge, beside ``rst_n``.
-``axil_clk`` enters at the north end of the west edge (y 1376.34 um) and
-``tap_tck`` on the west edge at y 409.08 um, at the head of the TAP's pins.
+``axil_clk`` enters at the north end of the west edge (y 1391.46 um) and
+``tap_tck`` on the west edge at y 413.28 um, at the head of the TAP's pins.
 
 The 150 ps skew limit is part of the block's timing, since it is added to the
 setup and hold uncertainty of every path between ``clk`` and ``axil_clk``,
@@ -164,12 +177,12 @@ cannot meet it, the block must be signed off again with the larger figure.
 ``tap_tck`` needs no relation to the other two, because every path between
 the TAP and the core crosses through a synchronizer or a handshake.
 
-The table gives the insertion delay from each clock port to the clock pins
-of each region, as the clock tree stage of the layout of commit d557ba4
-reports it from its wire estimates (run record Three-way layout to closure,
-section Clock-path slew closed). No wire of the tree runs more than 350 um
-without a buffer. The timing model gives the latency of each clock pin at
-each corner on the extracted layout.
+The table gives the insertion delay from each clock port to the clock pins of
+each region, as the clock tree stage of the layout of commit d557ba4 on the
+earlier outline reports it from its wire estimates (run record Three-way
+layout to closure, section Clock-path slew closed). No wire of the tree runs
+more than 350 um without a buffer. The timing model gives the latency of each
+clock pin at each corner on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -353,15 +366,18 @@ Supply
 Supply enters only at five VDD and five VSS taps under the chip's TopMetal2
 straps. At each tap the block has one VDD and one VSS pin on TopMetal1, VDD to
 the west with 4 um between them, each 10 um wide and 20 um at the centre tap.
-The VDD pins run from y 10.71 to 1425.69 um and the VSS pins from y 6.93 to
-1429.47 um, nearly the full core height. A pair lies 5 um west of W/10, 3W/10,
+The VDD pins run from y 10.71 to 1440.81 um and the VSS pins from y 6.93 to
+1444.59 um, nearly the full core height. A pair lies 5 um west of W/10, 3W/10,
 7W/10 and 9W/10 of the die width W, and 10 um west of W/2, measured to the
-middle of its gap.
+middle of its gap. The pin places below are those of the power grid stage on
+the present outline.
 
 The table gives each pin's place and the current that enters at it. The
-currents come from sign-off's static drop analysis of the layout of commit
-d557ba4, which puts the block at 222.7 mW with the activity of the workload
-run on its final netlist and feeds each rail at its five pins. Each is the
+currents were not measured on the present outline. They come from sign-off's
+static drop analysis of the layout of commit d557ba4 on the earlier outline,
+whose pins stood from 6.05 um (tap 1) to 54.43 um (tap 5) west of these. That
+analysis puts the block at 222.7 mW with the activity of the workload run on
+its final netlist and feeds each rail at its five pins. Each current is the
 sum of the currents through the TopVia1 cuts under its pin, as ``make
 tap-currents`` adds them, and for each rail the five add up to 185.6 mA, the
 whole supply current. The last two columns scale them by 1.25 (run record
@@ -375,41 +391,41 @@ d557ba4).
    * - Tap
      - VDD pin x (um)
      - VSS pin x (um)
-     - VDD (mA)
-     - VSS (mA)
+     - VDD, d557ba4 (mA)
+     - VSS, d557ba4 (mA)
      - VDD at 1.25 times (mA)
      - VSS at 1.25 times (mA)
    * - 1
-     - 557.56 to 567.56
-     - 571.56 to 581.56
+     - 563.61 to 573.61
+     - 577.61 to 587.61
      - 40.0
      - 40.0
      - 50.0
      - 50.1
    * - 2
-     - 1706.68 to 1716.68
-     - 1720.68 to 1730.68
+     - 1724.82 to 1734.82
+     - 1738.82 to 1748.82
      - 33.9
      - 34.0
      - 42.3
      - 42.6
    * - 3
-     - 2840.80 to 2860.80
-     - 2864.80 to 2884.80
+     - 2871.04 to 2891.04
+     - 2895.04 to 2915.04
      - 44.6
      - 45.0
      - 55.7
      - 56.2
    * - 4
-     - 4004.92 to 4014.92
-     - 4018.92 to 4028.92
+     - 4047.26 to 4057.26
+     - 4061.26 to 4071.26
      - 35.4
      - 34.9
      - 44.2
      - 43.6
    * - 5
-     - 5154.04 to 5164.04
-     - 5168.04 to 5178.04
+     - 5208.47 to 5218.47
+     - 5222.47 to 5232.47
      - 31.7
      - 31.6
      - 39.7
@@ -431,7 +447,8 @@ apart, which leaves at least 1 um of the pins' inner edges uncovered.
 ``VDDARRAY!`` of the SRAMs is joined to VDD inside the block.
 
 The block's static drop is held to 1.6% of 1.20 V (19.2 mV) per rail at peak
-power, measured from these pins. The same drop analysis finds at most 4.06 mV
+power, measured from these pins. The same drop analysis, on the earlier
+outline and not repeated on the present one, finds at most 4.06 mV
 (0.34%) on VDD and 4.13 mV (0.34%) on VSS, which become 5.08 and 5.17 mV at
 1.25 times the power, against 24 mV (2%) there. The chip's own grid down to
 the pins adds to this drop, so the two shares must together stay within the
@@ -446,14 +463,14 @@ block in it. The block was timed without fill, so the wire capacitance that
 fill adds is in neither its SPEF nor its Liberty.
 
 The table gives the block's own drawn metal as a share of its die area, from
-the GDS of the final layout of commit d557ba4 (``make density``). The
-windows are the kit's 800 x 800 um windows at 400 um steps, 42 of them in
-the die. The last two columns give what fill must add over the block, in
-points of its area, to reach the global minimum (M1.j and M2.j to M5.j 35%,
-TM1.c and TM2.c 25%) and the window minimum (M1Fil.h to M5Fil.h 25%) in the
-sparsest window. No layer is over a maximum (M1.k and M2.k to M5.k 60%, TM1.d
-and TM2.d 70%, M1Fil.k to M5Fil.k 75% in a window). TopMetal2 is left to the
-chip.
+the GDS of the final layout of commit d557ba4 on the earlier outline (``make
+density``), not measured on the present one. The windows are the kit's 800 x
+800 um windows at 400 um steps, 42 of them in that die. The last two columns
+give what fill must add over the block, in points of its area, to reach the
+global minimum (M1.j and M2.j to M5.j 35%, TM1.c and TM2.c 25%) and the window
+minimum (M1Fil.h to M5Fil.h 25%) in the sparsest window. No layer is over a
+maximum (M1.k and M2.k to M5.k 60%, TM1.d and TM2.d 70%, M1Fil.k to M5Fil.k
+75% in a window). TopMetal2 is left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +524,8 @@ Hand-off views
 ``build/thomsonite_rbx/views``, and the GDS beside it. The LEF, the three
 timing models and the nine constraint files are committed under ``views/``,
 and sign-off's rebuilt check compares each with the one just built. The
-committed files come from the final layout of release 1.1.
+committed files come from the final layout of release 1.1, on the earlier
+outline of 5745.60 x 1436.40 um, and do not yet match the present outline.
 
 .. list-table::
    :header-rows: 1

@@ -1039,12 +1039,12 @@ Outline
 -------
 
 The block is a 4:1 strip between the ring MAC block to the north and the
-interlink MAC block to the south. Its outline was derived from the netlist of
-the frozen RTL (see `RTL freeze`_) at 62% utilization of the area that the
-macros and their 20 um halos leave. The floorplan step sums the synthesized
-netlist's cell area, with every flop at the size of its scan flop, and grows
-it by 6% for the port buffers, the scan enable tree and repair, which is what
-the first placement of the full RTL added.
+interlink MAC block to the south. The outline fixed at RTL freeze (see
+`RTL freeze`_) was derived from the netlist of the frozen RTL at 62%
+utilization of the area that the macros and their 20 um halos leave. The floorplan step sums
+the synthesized netlist's cell area, with every flop at the size of its scan
+flop, and grows it by 6% for the port buffers, the scan enable tree and
+repair, which is what the first placement of the full RTL added.
 
 .. list-table::
    :header-rows: 1
@@ -1069,7 +1069,14 @@ The core is inset from the die by 20 sites (9.6 um) at each end and two rows
 (7.56 um) at top and bottom. With n rows of 3.78 um the die is 3.78 n + 15.12
 um high and four times as wide, rounded to the 0.48 um sites, and the core is
 (4 x height - 19.2 um) x 3.78 n. The smallest n whose core holds 8.109 mm2 is
-376, since 375 rows give 8.096 mm2.
+376, since 375 rows give 8.096 mm2, and 376 rows gave the outline fixed at RTL
+freeze, 5745.60 x 1436.40 um (8,252,980 um2).
+
+The repairs after release 1.1 raised the placed cells to 64.3% of the area
+that this outline leaves, over the target of 62% +-2. The die therefore takes
+the 2.5% that the locked limits allow for changes after RTL freeze (8,450,000
+um2). The largest 4:1 outline within that area has 380 rows, since 381 rows
+give 8,471,592 um2.
 
 .. list-table::
    :header-rows: 1
@@ -1078,19 +1085,21 @@ um high and four times as wide, rounded to the 0.48 um sites, and the core is
    * - Figure
      - Value
    * - Die
-     - 5745.60 x 1436.40 um, 8,252,980 um2
+     - 5806.08 x 1451.52 um, 8,427,641 um2
    * - Core
-     - 5726.40 x 1421.28 um, 376 rows, 8.139 mm2
+     - 5786.88 x 1436.40 um, 380 rows, 8.312 mm2
    * - Core left by the macros and halos
-     - 5.250 mm2
+     - 5.423 mm2
    * - Utilization of that area after placement
-     - 62.0%
+     - 62.2%
 
-The build fixes the die width at 5745.60 um (make variable ``DIE_WIDTH``),
+The build fixes the die width at 5806.08 um (make variable ``DIE_WIDTH``),
 and the floorplan step takes the number of rows whose die height comes
-nearest a quarter of that width, which is 376. The outline therefore does not
+nearest a quarter of that width, which is 380. The outline therefore does not
 follow the cell area of a later netlist. With ``DIE_WIDTH=auto`` it is
-derived from the netlist again as above.
+derived from the netlist again as above. The utilization is that of the
+floorplan check on the placed layout of the RTL of commit 2dd773d on this
+outline.
 
 Before the RTL existed, the same sum with an estimated 2.0 mm2 of cells and
 the 22 SRAMs of three table ways (2.889 mm2 with halos) gave a trial outline
@@ -1101,7 +1110,7 @@ Regions
 -------
 
 The regions of the trial outline are scaled in x by the die width over
-5000 um (1.1279) and in y by the die height over 1250 um (1.1280), while the
+5000 um and in y by the die height over 1250 um (1.1612 both), while the
 macros keep their size, and then snapped to the rows and sites. Coordinates
 are in um, with x from west to east and y from south to north.
 
@@ -1114,49 +1123,50 @@ are in um, with x from west to east and y from south to north.
      - y (um)
      - Contents
    * - Control column
-     - 0 to 316
+     - 0 to 325.1
      - all
      - AXI4-Lite, registers, TAP, MBIST controller, reset synchronizers, scan
        ports
    * - West buffers
-     - 406.1 to 1871.6
-     - ring A 778.7 to 1172.7, LAN A 238.1 to 632.2
+     - 418.1 to 1883.6
+     - ring A 812.7 to 1206.7, LAN A 245.7 to 639.7
      - Two 2x2 blocks
    * - Table column
-     - 2427.4 to 3211.8
-     - 136.1 to 1279.2
+     - 2510.9 to 3295.4
+     - 147.4 to 1317.0
      - Both tables, ways stacked
    * - East buffers
-     - 3768.0 to 5233.6
+     - 3922.6 to 5388.1
      - as west
      - Ring B and LAN B blocks
    * - North band
-     - 316 to 5639.5
-     - 1172.7 to 1409.9 (1299.2 to 1409.9 over the table column)
+     - 325.1 to 5806.1
+     - 1206.7 to 1451.5 (1337.0 to 1451.5 over the table column)
      - Ring ingress and egress, cut-through path, ring-table requests
    * - South band
-     - 316 to 5639.5
-     - 0 to 238.1 (0 to 116.1 under the table column)
+     - 325.1 to 5806.1
+     - 0 to 245.7 (0 to 127.4 under the table column)
      - LAN ingress and egress, LAN-table requests
 
 A buffer block is 2 x 702.83 + 60 = 1465.66 um wide and 2 x 136.97 + 120 =
 393.94 um tall. The ring blocks sit right under the north band and the LAN
-blocks right over the south band, 146.5 um apart (42 um on the trial outline),
+blocks right over the south band, 173.0 um apart (42 um on the trial outline),
 so that the halos of the two blocks do not overlap and each ingress writes
-its own buffer over a short path. The bands are about 237 um tall, and the
-part outside the halos and the core inset holds 55 rows.
+its own buffer over a short path. The bands are about 245 um tall, and the
+part outside the halos and the core inset holds 57 rows.
 
 Placement holds the control units (``u_regs``, ``u_tap``, ``u_mbist``,
 ``u_ctrl``) in the control column, 200 um from the west edge of the die, and
-keeps every other cell out of it. The reset stages' regions split the strip
-at 200 um, halfway between the west buffers and the table column, and halfway
-between the table column and the east buffers (2,180 and 3,585 um in release
-1.1). The other units are placed by timing: holding each port's ingress,
-egress and buffer in its band or quarter overflowed the table column's
-channels in every one of 14 trials (the record of the units held in regions),
-since with three ways the column's channels are about 80 um clear and the
-crossings between the halves concentrate in them. The egress units of ring
-A, ring B and LAN B therefore stay near the table column in release 1.1.
+keeps every other cell out of it. The reset stages' regions split the strip at
+200 um, halfway between the west buffers and the table column, and halfway
+between the table column and the east buffers (2,197 and 3,609 um, against
+2,180 and 3,585 um on the outline of release 1.1). The other units are placed
+by timing: holding each port's ingress, egress and buffer in its band or
+quarter overflowed the table column's channels in every one of 14 trials (the
+record of the units held in regions), since with three ways the column's
+channels are about 80 um clear and the crossings between the halves
+concentrate in them. The egress units of ring A, ring B and LAN B therefore
+stay near the table column in release 1.1.
 
 Macro placement
 ---------------
@@ -1184,9 +1194,9 @@ Channels
 An SRAM blocks Metal1 to Metal4, so over it only east-west signals on Metal5
 can pass, beside the grid's Metal5 straps. North-south streams (LAN to ring
 and back, table requests and answers) run in the vertical channels instead:
-beside the control column (about 90 um), in the side channels on both sides
-of the table column (about 556 um, 516 um clear of halos), at the east end
-(406.0 um), and in the 60 um gaps inside each block.
+beside the control column (about 93 um), in the side channels on both sides
+of the table column (about 627 um, 587 um clear of halos), at the east end
+(418.0 um), and in the 60 um gaps inside each block.
 
 .. list-table::
    :header-rows: 1
@@ -1202,10 +1212,10 @@ of the table column (about 556 um, 516 um clear of halos), at the east end
      - Write registers, hold delay cells and read-capture flops of four SRAMs,
        about 30% of the clear area
    * - Table
-     - 312.1 um
-     - 272.1 um (71 rows)
+     - 123.1 um
+     - 83.1 um (21 rows)
      - Read-capture flops (128) and pin drivers of the two ways that face
-       it, about 4% of the clear area, and other table logic
+       it, and other table logic
 
 Pins
 ----
@@ -1219,15 +1229,15 @@ Pins
      - Pins, in order
    * - North
      - Metal2
-     - Ring A over the west buffers (x 406.1 to 1871.5), ring B over the east
-       buffers (x 3768.0 to 5233.4)
+     - Ring A over the west buffers (x 418.1 to 1883.5), ring B over the east
+       buffers (x 3922.6 to 5388.0)
    * - South
      - Metal2
      - LAN A over the west buffers, LAN B over the east buffers, ``clk`` and
-       ``rst_n`` at the centre (x 2809.9 to 2829.6)
+       ``rst_n`` at the centre (x 2893.0 to 2913.1)
    * - West
      - Metal3
-     - From north to south: AXI4-Lite, TAP, scan, between y 1349.9 and 60.1
+     - From north to south: AXI4-Lite, TAP, scan, between y 1391.5 and 60.1
 
 Each stream port keeps its MAC's pin order, the receive group first and the
 transmit group second, each as ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
@@ -1269,12 +1279,12 @@ Taps
 
 Supply enters only at five VDD and five VSS taps, where the chip's TopMetal2
 straps cross the strip, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of the die
-width W. At W = 5745.60 um they are 574.56, 1723.68, 2872.80, 4021.92 and
-5171.04 um. The tap places and the TopMetal1 pitch (W/50, 114.91 um) are
-rounded to 0.01 um so that they stay on the manufacturing grid. In the
-layout of commit 853ba1c the pin pairs lie 5 um west of these places (10 um
-at the centre tap), since the grid step places a pair's strap centre where a
-lower edge was meant; the integration notes give the pins as built. The block's
+width W. At W = 5806.08 um they are 580.61, 1741.82, 2903.04, 4064.26 and
+5225.47 um. The tap places and the TopMetal1 pitch (W/50, 116.12 um) are
+rounded to 0.01 um so that they stay on the manufacturing grid. As built, the
+middle of a pin pair's gap lies 5 um west of these places (10 um at the
+centre tap), since the grid step places a pair's strap centre where a lower
+edge was meant. The integration notes give the pins as built. The block's
 supply pins are TopMetal1 shapes under those straps only, the full height of
 the core, VDD west of VSS with 4 um between them. Each is 10 um wide, and 20
 um at the centre tap, which falls on the table column where few rows run.
@@ -1343,7 +1353,7 @@ Metal5 straps
 -------------
 
 Because TopMetal1 runs north-south, the current along the strip flows in
-Metal5 and the Metal1 rails, over up to W/10 = 563.95 um either side of a
+Metal5 and the Metal1 rails, over up to W/10 = 580.61 um either side of a
 tap. Two conditions size the Metal5 straps, and the current density of the
 rails sets them.
 
@@ -1360,22 +1370,22 @@ times it and spread evenly along the strip:
   strap width S of one rail across the strip.
 * Of the 24 mV limit at 1.25 times, 1.25% of the supply (15 mV) is given to
   Metal5 and the rest to vias, rails and TopMetal1. Then S = 27.6 mA x 0.103
-  ohm x 574.56 um / (2 x 15 mV) = 54.4 um per rail.
+  ohm x 580.61 um / (2 x 15 mV) = 55.0 um per rail.
 
 The rails give the second. They run beside the straps, so the current along
 the strip divides between them in proportion to width over sheet resistance.
-A net has 184.5 rails of 0.44 um on Metal1 (0.135 ohm per square), which
-conduct as much as 185.8 / 3 um of Metal5. Where Metal5 conducted about as
+A net has 190 rails of 0.44 um on Metal1 (0.135 ohm per square), which
+conduct as much as 191.4 / 3 um of Metal5. Where Metal5 conducted about as
 much as the rails, the first drop analysis found rails near the taps at 0.979
 mA/um, 140% of their limit at 1.25 times the workload. The straps are therefore
 given three times the rails' conductance, which leaves the rails a quarter of
 the current along the strip.
 
-* S = 3 x 184.5 x 0.44 um / 0.135 x 0.103 = 185.8 um per rail, which exceeds
-  the 54.5 um that drop needs.
-* Straps every six rows (22.68 um) fit 61 whole pitches in the 1394.82 um core
-  height, so each strap is 185.8 / 61 um rounded up to 0.1 um, which is 3.1 um.
-  The two rails take 2 x 61 x 3.1 = 378 um of the core height, 27% of
+* S = 3 x 190 x 0.44 um / 0.135 x 0.103 = 191.4 um per rail, which exceeds
+  the 55.0 um that drop needs.
+* Straps every six rows (22.68 um) fit 63 whole pitches in the 1436.40 um core
+  height, so each strap is 191.4 / 63 um rounded up to 0.1 um, which is 3.1 um.
+  The two rails take 2 x 63 x 3.1 = 390.6 um of the core height, 27% of
   Metal5's tracks.
 
 Each strap is centred on a rail of its own net, VSS on even row edges and VDD
@@ -1906,15 +1916,19 @@ RTL freeze
 
 The RTL was first frozen at commit 9291cb4 with two table ways. It is frozen
 again at commit 72d9bb8 with three ways, the planned size, and the outline is
-fixed from that RTL, as derived under `Outline`_. The die is 5745.60 um wide
-and 1436.40 um high, and its area is 8,252,980 um2 (``die_area_um2``).
+fixed from that RTL, as derived under `Outline`_, at 5745.60 x 1436.40 um
+(8,252,980 um2). After the repairs that followed release 1.1 the placed cells
+no longer fitted it, and the outline grew by the 2.5% that the locked limits
+keep for changes after the freeze. The die is now 5806.08 um wide and 1451.52
+um high, and its area is 8,427,641 um2 (``die_area_um2``, at most 8,450,000).
 
 After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, and its commit message must give that reason. The outline stays
-as it is, so a changed RTL must fit it. The floorplan check holds the placed
-cells to 62% of the 5.250 mm2 that the macros and halos leave, give or take
-2 points, which is 3.150 to 3.360 mm2 of cells. The layout of commit 853ba1c places
-3.287 mm2 (62.6%), so a change has about 0.07 mm2 of room upward.
+failing test, and its commit message must give that reason. The allowance is
+now spent, so a changed RTL must fit this outline. The floorplan check holds
+the placed cells to 62% of the 5.423 mm2 that the macros and halos leave,
+give or take 2 points, which is 3.254 to 3.471 mm2 of cells. The placed
+layout of the RTL of commit 2dd773d on this outline holds 62.2%, about 3.373
+mm2, so a change has about 0.10 mm2 of room upward.
 
 .. list-table::
    :header-rows: 1
