@@ -88,8 +88,7 @@ and the power grid, placed, clock tree and ECO DEFs of that layout give the
 same shapes, every edge in the order above. The floorplan check's pin rows
 were last recorded on the earlier outline, where every edge was in order.
 The LEF committed
-under ``views/`` is still that of release 1.1, on the earlier outline, with
-every pin at its place on that outline.
+under ``views/`` comes from the layout of flow commit 223744e on this outline.
 
 The block's timing assumes these budgets outside it.
 
