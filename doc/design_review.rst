@@ -10,7 +10,7 @@ interfaces had been fixed. Rows R22 to R25 are the counterexamples that the
 table protocol models found before the table's RTL was written. Rows R26 to
 R33 come from a review of the block as first signed off at two table ways, rows R34 to R40
 from a review of release 1.0, rows R41 to R43 from the sign-off misses of release 1.1's
-first layout, and rows R44 to R48 from faults found at the block's ports on release 1.1 and its repairs.
+first layout, and rows R44 to R49 from faults found at the block's ports on release 1.1 and its repairs.
 Every fix is in the specification. The last column names the testbench run or the check
 that covers the case. Run names are the top-level testbench's (workload,
 latency, duplicates, returning, errors, overflow, stall, third_reader, resets,
@@ -176,7 +176,7 @@ receive port at line rate and one slow transmit MAC.
      - The lag limit acts before the commit. The frame is queued only for
        readers with room, and the mark and cross-insert follow only if one
        takes it. After the commit a frame is skipped only for a stalled MAC,
-       and, since R46, for a slow reader past its lag limits (R47, R48)
+       and, since R46, for a slow reader past its lag limits (R47 to R49)
      - overflow, stall
    * - R18
      - A mark update or a sweep clear can land on a way that meanwhile holds
@@ -545,3 +545,27 @@ receive port at line rate and one slow transmit MAC.
        test with the space limit bound only above 352 or 448 beats
      - stored_frames, stored_frames_ring, shared_port, slow_reader, lag
        limit bench, buffer unit tests
+   * - R49
+     - R48's low-descriptor condition counts the descriptors in use, and the
+       release waits for the reader furthest behind, so the frames that a
+       slow reader still holds within its own stored-frame limit turn the
+       limit on for the other readers of its buffer. While LAN A's MAC holds
+       a first beat for 1,400 cycles, twenty 64-byte ring B frames stay
+       stored for LAN A's reader. Ring B's 170-beat frame then waits at LAN
+       B behind ring A's 191-beat frame with seven 64-byte frames behind it
+       and 26 descriptors in use, and LAN B skips it, so its key reaches no
+       LAN. A 191-beat LAN A frame that waits at ring A while ring B's MAC
+       holds is skipped the same way and enters the ring in neither
+       direction
+     - High
+     - The low-descriptor condition is judged for each reader from the
+       descriptors that it holds itself, from its oldest unfinished frame
+       to the newest stored one. The stored-frame limit binds a slow reader
+       and a reader that holds 25 or more descriptors. The descriptors in
+       use are those that the reader furthest behind holds, so while fewer
+       than 8 are free the readers that hold them are bound as under R48,
+       and only a skip by one of them frees a descriptor. A reader that
+       keeps up inside a slow reader's backlog is no longer bound, so a slow
+       reader loses frames at its own port only
+     - held_descriptors, held_descriptors_ring, stored_frames, lag limit
+       bench, buffer unit tests
