@@ -59,7 +59,7 @@ module rbx_buffer
   // at most 30 entries held behind a reader at its limit.
   localparam logic [10:0] LAG_BEATS = 11'd240;
   // A reader is slow after this many cycles of held first beats since it last caught up, and
-  // descriptors run low from this many in use, 8 left.
+  // holds too many descriptors from this many on, which leaves 8 free at most.
   localparam int HOLD_CYCLES = 32;
   localparam logic [5:0] LOW_ENTRIES = 6'd25;
   // Credits match the crossbar's per-reader word and descriptor FIFOs, which are sized
@@ -134,7 +134,7 @@ module rbx_buffer
   logic [2:0]        held_in;
   logic [2:0][5:0]   hold_count;
   logic [2:0]        slow;
-  logic              entries_low;
+  logic [2:0]        entries_low;
   logic [2:0]        entry_on;
   logic [2:0][9:0]   backlog;
   logic [2:0]        room;
@@ -541,9 +541,9 @@ module rbx_buffer
 
   // count the cycles that a reader's MAC holds a shown first beat until the reader catches up
   // A reader that waits while its port sends other frames is not slow, so only the MAC's holds
-  // count. The descriptor limit acts for a slow reader, and for every reader once descriptors
-  // run low, so that the writer keeps descriptors for the readers that keep up. The space limit
-  // always acts, since a reader past it pins more than half the buffer.
+  // count. The descriptor limit acts for a slow reader, and for a reader that itself holds the
+  // descriptors that leave few free, so that the writer keeps descriptors for the readers that
+  // keep up. The space limit always acts, since a reader past it pins more than half the buffer.
   for (genvar r = 0; r < 3; r++) begin : g_slow
     if (READER_MASK[r]) begin : g_used
       always_ff @(posedge clk or negedge rst_n) begin
@@ -564,7 +564,7 @@ module rbx_buffer
       end
 
       assign slow[r] = hold_count[r] == 6'(HOLD_CYCLES);
-      assign entry_on[r] = slow[r] | entries_low | lagging[r];
+      assign entry_on[r] = slow[r] | entries_low[r] | lagging[r];
     end else begin : g_unused
       assign held_in[r] = 1'b0;
       assign hold_count[r] = '0;
@@ -573,13 +573,23 @@ module rbx_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entries_low <= 1'b0;
-    end else if (clear) begin
-      entries_low <= 1'b0;
-    end else begin
-      entries_low <= (alloc_ptr - release_ptr) >= LOW_ENTRIES;
+  // flag each reader that holds too many descriptors, from its oldest unfinished frame on
+  // A release waits for every reader, so the descriptors in use are those that the reader furthest
+  // behind holds. Judging each reader by its own count leaves a reader that keeps up inside a slow
+  // reader's backlog unbound, since its skips would free no descriptor.
+  for (genvar r = 0; r < 3; r++) begin : g_low
+    if (READER_MASK[r]) begin : g_used
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entries_low[r] <= 1'b0;
+        end else if (clear) begin
+          entries_low[r] <= 1'b0;
+        end else begin
+          entries_low[r] <= (alloc_ptr - pin_ptr[r]) >= LOW_ENTRIES;
+        end
+      end
+    end else begin : g_unused
+      assign entries_low[r] = 1'b0;
     end
   end
 

@@ -259,8 +259,8 @@ module rbx_buffer_reader #(
   // stored frames, this one included, that leave eight beats a frame plus its own within
   // ENTRY_BEATS, for the descriptors. Each flag is registered from the frame that its stage holds
   // in the next cycle, so it lags the write position by one cycle, which can only delay a skip.
-  // The descriptor limit counts only while the buffer turns it on, for a slow reader or while
-  // few descriptors are free.
+  // The descriptor limit counts only while the buffer turns it on, for a slow reader or one that
+  // holds the descriptors that leave few free.
   assign skip_ready = cur_free & ready_valid & ready_over;
   assign skip_cur = active & cur_first & cur_over;
   assign skip = skip_ready | skip_cur;
