@@ -6,6 +6,8 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 build=${RBX_UNIT_BUILD:-build/unit/buffer}
+# RBX_RTL names a copy of rtl/ to try instead
+rtl=${RBX_RTL:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -15,9 +17,9 @@ build_bench() {
   shift
   verilator --binary --timing --assert -j 2 -fno-inline -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
     +define+FUNCTIONAL --top-module rbx_buffer_tb -Mdir "$build/$dir" -o rbx_buffer_tb "$@" \
-    rtl/rbx_pkg.sv rtl/rbx_clock_gate.sv tests/unit/buffer/sg13g2_slgcp_1.sv rtl/rbx_sram_2p.sv \
-    rtl/rbx_bist_collar.sv rtl/rbx_buffer_writer.sv rtl/rbx_buffer_reader.sv rtl/rbx_buffer.sv \
-    rtl/rbx_xbar_channel.sv rtl/rbx_read_xbar.sv \
+    "$rtl/rbx_pkg.sv" "$rtl/rbx_clock_gate.sv" tests/unit/buffer/sg13g2_slgcp_1.sv "$rtl/rbx_sram_2p.sv" \
+    "$rtl/rbx_bist_collar.sv" "$rtl/rbx_buffer_writer.sv" "$rtl/rbx_buffer_reader.sv" "$rtl/rbx_buffer.sv" \
+    "$rtl/rbx_xbar_channel.sv" "$rtl/rbx_read_xbar.sv" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     tests/unit/buffer/rbx_buffer_tb.sv > "$build/$dir.log" 2>&1
   if [ $? -ne 0 ]; then
@@ -27,7 +29,7 @@ build_bench() {
   fi
 }
 
-echo "building the buffer testbench"
+echo "building the buffer testbench from $rtl"
 build_bench obj
 
 passed=0
@@ -71,7 +73,7 @@ listed() {
 }
 
 for test in packing entries room line_rate lan_rate full_rate drop release random status_burst collision pin lag \
-  shared_port slow_reader unserved entries_low entries_low_long short_holds; do
+  shared_port slow_reader unserved entries_low entries_low_long short_holds held_descriptors; do
   if listed "$test"; then
     continue
   fi
@@ -156,15 +158,18 @@ expect_failure old_pin lag_old_limit "the old pin limit skipping a frame within 
   "MAC hold, five 16-beat frames behind: within the lag limits the held frame was skipped" "+test=lag" "+verilator+seed+7"
 
 # A stored-frame limit that acts for every reader skips a frame that waits at a busy port with frames
-# stored behind it, and skips an unserved reader's frame before descriptors run low.
+# stored behind it, also while only a slow reader holds the descriptors, and skips an unserved
+# reader's frame before it holds 25 descriptors.
 echo "building the testbench with the stored-frame limit on for every reader"
 build_bench limits_always -GLIMITS_ALWAYS=1
 expect_failure limits_always shared_port_always "a frame skipped at a busy port" \
   "seven frames behind: LAN A's reader lost [0-9]+ frames past a lag limit, though no MAC hold made it slow" "+test=shared_port" "+verilator+seed+7"
 expect_failure limits_always short_holds_always "a frame skipped after short first-beat holds" \
   "short holds, seven behind: LAN A's reader lost [0-9]+ frames past a lag limit, though no MAC hold made it slow" "+test=short_holds" "+verilator+seed+7"
-expect_failure limits_always entries_low_always "a skip before descriptors ran low" \
-  "entries low: LAN A's reader skipped with [0-9]+ descriptors in use, before they ran low" "+test=entries_low" "+verilator+seed+7"
+expect_failure limits_always held_descriptors_always "a frame skipped while a slow reader held the descriptors" \
+  "ring frame, slow LAN A: LAN B's reader skipped or dropped [1-9][0-9]* frames" "+test=held_descriptors" "+verilator+seed+7"
+expect_failure limits_always entries_low_always "a skip before the reader held 25 descriptors" \
+  "entries low: LAN A's reader skipped holding [0-9]+ descriptors, before it held 25" "+test=entries_low" "+verilator+seed+7"
 
 # Without the low-descriptor rule an unserved reader past the stored-frame limit holds every descriptor.
 echo "building the testbench with descriptors never low"
@@ -173,8 +178,8 @@ expect_failure no_entries_low entries_low_off "an unserved reader costing the ot
   "entries low: [0-9]+ frames lost to the readers that keep up" "+test=entries_low" "+verilator+seed+7"
 expect_failure no_entries_low entries_low_no_skip "an unserved reader that never skips" \
   "entries low: LAN A never skipped past the stored-frame limit" "+test=entries_low" "+verilator+seed+7"
-expect_failure no_entries_low entries_low_never_low "descriptors that never run low" \
-  "entries low: ring A's descriptors never ran low" "+test=entries_low" "+verilator+seed+7"
+expect_failure no_entries_low entries_low_never_low "a reader never flagged for 25 descriptors" \
+  "entries low: LAN A's reader never held 25 descriptors" "+test=entries_low" "+verilator+seed+7"
 
 # Without the space limit a reader that its port never serves fills the buffer.
 echo "building the testbench without the space limit"
