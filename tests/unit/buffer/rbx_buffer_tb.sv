@@ -432,7 +432,7 @@ module rbx_buffer_tb #(
       initial force dut_buffer.entry_on = 3'b111;
     end
     if (NO_ENTRIES_LOW) begin : g_no_entries_low
-      initial force dut_buffer.entries_low = 1'b0;
+      initial force dut_buffer.entries_low = '0;
     end
   end
 
@@ -466,31 +466,47 @@ module rbx_buffer_tb #(
     end
   end
 
-  // note when a reader turns slow, the largest count of held cycles, and low descriptors
+  // note when a reader turns slow, the largest count of held cycles, when a reader holds too
+  // many descriptors, and the most descriptors in use and held by each reader
   bit slow_seen [4][3];
-  bit entries_low_seen [4];
+  bit entries_low_seen [4][3];
   int hold_count_most [4][3];
+  int entries_used_most [4];
+  int entries_held_most [4][3];
+  int entries_used_now [4];
+  logic [2:0] low_flags [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_watch
+    // A design with one low-descriptor flag for all readers fills only bit 0 here, so the checks
+    // that read these flags hold for a flag per reader alone.
+    assign low_flags[p] = g_buffer[p].dut_buffer.entries_low;
+
     always @(posedge clk) begin
+      int used;
+      int held;
       if (rst_n && !clear) begin
-        if (g_buffer[p].dut_buffer.entries_low) begin
-          entries_low_seen[p] = 1'b1;
-        end
+        used = int'(6'(g_buffer[p].dut_buffer.alloc_ptr - g_buffer[p].dut_buffer.release_ptr));
+        entries_used_now[p] = used;
+        entries_used_most[p] = (used > entries_used_most[p]) ? used : entries_used_most[p];
         for (int r = 0; r < ((p < 2) ? 3 : 2); r++) begin
+          if (low_flags[p][r]) begin
+            entries_low_seen[p][r] = 1'b1;
+          end
           if (g_buffer[p].dut_buffer.slow[r]) begin
             slow_seen[p][r] = 1'b1;
           end
           if (int'(g_buffer[p].dut_buffer.hold_count[r]) > hold_count_most[p][r]) begin
             hold_count_most[p][r] = int'(g_buffer[p].dut_buffer.hold_count[r]);
           end
+          held = int'(6'(g_buffer[p].dut_buffer.alloc_ptr - g_buffer[p].dut_buffer.pin_ptr[r]));
+          entries_held_most[p][r] = (held > entries_held_most[p][r]) ? held : entries_held_most[p][r];
         end
       end
     end
   end
 
-  // note the descriptors in use, and whether they ran low, when LAN A's reader of ring A first
-  // skips a frame or has its read-ahead frames dropped
+  // note the descriptors that LAN A's reader of ring A holds, and whether it holds too many, when
+  // it first skips a frame or has its read-ahead frames dropped
   bit first_limit_seen;
   bit first_limit_low;
   int first_limit_entries;
@@ -499,8 +515,8 @@ module rbx_buffer_tb #(
     if (rst_n && !clear && !first_limit_seen &&
         (g_buffer[RING_A].dut_buffer.skip[0] || g_buffer[RING_A].dut_buffer.rd_over[0])) begin
       first_limit_seen = 1'b1;
-      first_limit_low = g_buffer[RING_A].dut_buffer.entries_low;
-      first_limit_entries = int'(6'(g_buffer[RING_A].dut_buffer.alloc_ptr - g_buffer[RING_A].dut_buffer.release_ptr));
+      first_limit_low = low_flags[RING_A][0];
+      first_limit_entries = int'(6'(g_buffer[RING_A].dut_buffer.alloc_ptr - g_buffer[RING_A].dut_buffer.pin_ptr[0]));
     end
   end
 
@@ -1395,7 +1411,7 @@ module rbx_buffer_tb #(
     hold_cycles[LAN_A] = hold;
     hold_every[LAN_A] = 1;
     slow_seen[RING_A][0] = 1'b0;
-    entries_low_seen[RING_A] = 1'b0;
+    entries_low_seen[RING_A][0] = 1'b0;
     set_modes(TAKE, TAKE, lan_a_mode, TAKE);
     for (int k = 0; k < count; k++) begin
       int beats;
@@ -1412,8 +1428,8 @@ module rbx_buffer_tb #(
              step, count - lost, count, frames_taken[LAN_A] - taken_before, frames_skipped[3 * RING_A] - skipped_before,
              frames_dropped[LAN_A] - dropped_before);
     slow_text = slow_seen[RING_A][0] ? "turned" : "never turned";
-    low_text = entries_low_seen[RING_A] ? "ran" : "never ran";
-    $display("  %s: LAN A's reader %s slow, ring A's descriptors %s low", step, slow_text, low_text);
+    low_text = entries_low_seen[RING_A][0] ? "held" : "never held";
+    $display("  %s: LAN A's reader %s slow, %s 25 descriptors", step, slow_text, low_text);
     if (lost != 0) begin
       fail($sformatf("%s: %0d frames lost to the readers that keep up", step, lost));
     end
@@ -1477,7 +1493,7 @@ module rbx_buffer_tb #(
                     + frames_dropped[RING_B];
     lan_a_before = frames_skipped[3 * RING_A] + frames_dropped[LAN_A];
     slow_seen[RING_A][0] = 1'b0;
-    entries_low_seen[RING_A] = 1'b0;
+    entries_low_seen[RING_A][0] = 1'b0;
     first_limit_seen = 1'b0;
     set_modes(TAKE, TAKE, BUSY, TAKE);
     offer(RING_A, beats, 8, 0, 3'b111, 1'b1, 2, 1'b0, ids[0]);
@@ -1496,13 +1512,13 @@ module rbx_buffer_tb #(
                   + frames_dropped[RING_B] - keeper_before;
     lan_a_lost = frames_skipped[3 * RING_A] + frames_dropped[LAN_A] - lan_a_before;
     slow_text = slow_seen[RING_A][0] ? "turned" : "never turned";
-    low_text = entries_low_seen[RING_A] ? "ran" : "never ran";
-    first_text = first_limit_low ? "low" : "not yet low";
+    low_text = entries_low_seen[RING_A][0] ? "held" : "never held";
+    first_text = first_limit_low ? "too many" : "not yet too many";
     $display("  %s: %0d of %0d frames stored with room for LAN B and ring B, which skipped or dropped %0d; LAN A skipped or dropped %0d",
              step, count - lost, count, keeper_lost, lan_a_lost);
-    $display("  %s: LAN A's reader %s slow, ring A's descriptors %s low", step, slow_text, low_text);
+    $display("  %s: LAN A's reader %s slow, %s 25 descriptors", step, slow_text, low_text);
     if (first_limit_seen) begin
-      $display("  %s: LAN A's reader first skipped with %0d descriptors in use, %s", step, first_limit_entries, first_text);
+      $display("  %s: LAN A's reader first skipped holding %0d descriptors, %s", step, first_limit_entries, first_text);
     end
     if (lost + keeper_lost != 0) begin
       fail($sformatf("%s: %0d frames lost to the readers that keep up", step, lost + keeper_lost));
@@ -1513,11 +1529,11 @@ module rbx_buffer_tb #(
     if (slow_seen[RING_A][0]) begin
       fail($sformatf("%s: LAN A's reader turned slow with no first beat held", step));
     end
-    if (!entries_low_seen[RING_A]) begin
-      fail($sformatf("%s: ring A's descriptors never ran low", step));
+    if (!entries_low_seen[RING_A][0]) begin
+      fail($sformatf("%s: LAN A's reader never held 25 descriptors", step));
     end
     if (first_limit_seen && !first_limit_low) begin
-      fail($sformatf("%s: LAN A's reader skipped with %0d descriptors in use, before they ran low",
+      fail($sformatf("%s: LAN A's reader skipped holding %0d descriptors, before it held 25",
                      step, first_limit_entries));
     end
     set_modes(TAKE, TAKE, TAKE, TAKE);
@@ -1627,6 +1643,136 @@ module rbx_buffer_tb #(
     behind_other("short holds, nine behind", RING_A, 3'b011, RING_B, 170, 3'b011, 9, 12, 0);
     $display("short holds: the 191-beat LAN A frame behind pass-through, ring A's MAC holds it and the fifth behind 12 cycles");
     behind_other("LAN frame, short holds", RING_B, 3'b100, LAN_A, 191, 3'b001, 7, 12, 0);
+  endtask
+
+  // The MAC of one reader of a buffer holds the first beat of the first of 20 short frames for
+  // 1,400 cycles, so the reader turns slow and keeps every descriptor stored since. Another reader
+  // of the buffer meanwhile waits at its port behind a 191-beat frame of another buffer, with a long
+  // frame of this buffer and seven 8-beat frames stored behind it, past the stored-frame limit.
+  // More than 25 descriptors are then in use, yet the waiting reader holds only 8, so it must send
+  // every frame it took with room. The slow reader may skip.
+  localparam int HELD_SHORT_FRAMES = 20;
+  localparam int SLOW_HOLD_CYCLES = 1400;
+
+  task automatic held_descriptors(string step, int other_port, bit [2:0] other_mask, int port, int beats,
+                                  bit [2:0] mask, int slow_reader, int keeper);
+    int ids [$];
+    int id;
+    int other;
+    int long_id;
+    int statuses;
+    int slow_egress;
+    int keeper_egress;
+    int keeper_before;
+    int slow_before;
+    int keeper_lost;
+    int slow_lost;
+    int stored;
+    int refused;
+    int unsent;
+    int stored_behind;
+    int used_at_take;
+    int spent;
+    bit taken;
+    string slow_text;
+    slow_egress = reader_egress(port, slow_reader);
+    keeper_egress = reader_egress(port, keeper);
+    keeper_before = frames_skipped[3 * port + keeper] + frames_dropped[keeper_egress];
+    slow_before = frames_skipped[3 * port + slow_reader] + frames_dropped[slow_egress];
+    slow_seen[port][slow_reader] = 1'b0;
+    hold_count_most[port][slow_reader] = 0;
+    entries_used_most[port] = 0;
+    entries_held_most[port][slow_reader] = 0;
+    entries_held_most[port][keeper] = 0;
+    set_modes(TAKE, TAKE, TAKE, TAKE);
+
+    // short frames 26 cycles apart, the first held by the slow reader's MAC
+    statuses = status_count[port] + HELD_SHORT_FRAMES;
+    for (int k = 0; k < HELD_SHORT_FRAMES; k++) begin
+      offer(port, 8, 8, 18, mask, 1'b1, 2, 1'b0, id);
+      ids.push_back(id);
+      if (k == 0) begin
+        hold_of[4 * id + slow_egress] = SLOW_HOLD_CYCLES;
+      end
+    end
+    wait_status(port, statuses, 2000);
+
+    // the other buffer's frame, then the long frame with seven short ones right behind it
+    offer(other_port, 191, 8, 0, other_mask, 1'b1, 2, 1'b0, other);
+    wait_cycles(40);
+    offer(port, beats, 8, 0, mask, 1'b1, 2, 1'b0, long_id);
+    ids.push_back(long_id);
+    for (int k = 0; k < 7; k++) begin
+      offer(port, 8, 8, 0, mask, 1'b1, 2, 1'b0, id);
+      ids.push_back(id);
+    end
+
+    // note the descriptors in use when the reader that keeps up takes the long frame
+    spent = 0;
+    while (!taken_at.exists(4 * long_id + keeper_egress) && spent < 1000) begin
+      @(posedge clk);
+      spent++;
+    end
+    taken = taken_at.exists(4 * long_id + keeper_egress);
+    used_at_take = entries_used_now[port];
+    wait_drain(step, SLOW_HOLD_CYCLES + 5000);
+
+    // every frame stored with room for the reader that keeps up, and sent at its port
+    stored = stored_of[other];
+    refused = 0;
+    unsent = 0;
+    foreach (ids[i]) begin
+      stored += stored_of[ids[i]];
+      if (!room_of[ids[i]][keeper]) begin
+        refused++;
+      end else if (!taken_at.exists(4 * ids[i] + keeper_egress)) begin
+        unsent++;
+      end
+    end
+    keeper_lost = frames_skipped[3 * port + keeper] + frames_dropped[keeper_egress] - keeper_before;
+    slow_lost = frames_skipped[3 * port + slow_reader] + frames_dropped[slow_egress] - slow_before;
+    stored_behind = taken ? statuses_at_take[4 * long_id + keeper_egress] - status_index_of[long_id] : -1;
+    slow_text = slow_seen[port][slow_reader] ? "turned" : "never turned";
+    $display("  %s: %0d of %0d frames stored, %0d refused to %s's reader; descriptors in use up to %0d, held up to %0d by %s's reader and %0d by %s's",
+             step, stored, ids.size() + 1, refused, port_name(keeper_egress), entries_used_most[port],
+             entries_held_most[port][slow_reader], port_name(slow_egress), entries_held_most[port][keeper],
+             port_name(keeper_egress));
+    $display("  %s: %s's reader %s slow, held cycles counted up to %0d, skipped or dropped %0d",
+             step, port_name(slow_egress), slow_text, hold_count_most[port][slow_reader], slow_lost);
+    if (taken) begin
+      $display("  %s: %s took the %0d-beat frame with %0d frames stored behind it and %0d descriptors in use; stored frames at 8 beats plus frame %0d of %0d",
+               step, port_name(keeper_egress), beats, stored_behind, used_at_take, 8 * 8 + beats, ENTRY_BEATS);
+    end
+    if (stored != ids.size() + 1) begin
+      fail($sformatf("%s: %0d frames found no descriptor", step, ids.size() + 1 - stored));
+    end
+    if (refused != 0) begin
+      fail($sformatf("%s: %0d frames refused to %s's reader", step, refused, port_name(keeper_egress)));
+    end
+    if (!slow_seen[port][slow_reader]) begin
+      fail($sformatf("%s: %s's reader never turned slow", step, port_name(slow_egress)));
+    end
+    if (keeper_lost != 0 || unsent != 0) begin
+      fail($sformatf("%s: %s's reader skipped or dropped %0d frames, %0d of them taken with room, though it held at most %0d descriptors",
+                     step, port_name(keeper_egress), keeper_lost, unsent, entries_held_most[port][keeper]));
+    end else if (stored_behind != 7) begin
+      fail($sformatf("%s: %s took the frame with %0d of 7 frames stored behind it, so it never waited past the limit",
+                     step, port_name(keeper_egress), stored_behind));
+    end else if (used_at_take < 25) begin
+      fail($sformatf("%s: %s took the frame with %0d descriptors in use, too few to bind it under a count of those in use",
+                     step, port_name(keeper_egress), used_at_take));
+    end
+  endtask
+
+  task automatic test_held_descriptors();
+    $display("held descriptors: LAN A's MAC holds the first of %0d 8-beat ring B frames %0d cycles", HELD_SHORT_FRAMES,
+             SLOW_HOLD_CYCLES);
+    $display("held descriptors: 170-beat frame waits at LAN B behind ring A's 191-beat frame, seven frames behind it");
+    held_descriptors("ring frame, slow LAN A", RING_A, 3'b011, RING_B, 170, 3'b011, 0, 1);
+    $display("held descriptors: ring B's MAC holds the first of %0d 8-beat LAN A frames %0d cycles", HELD_SHORT_FRAMES,
+             SLOW_HOLD_CYCLES);
+    $display("held descriptors: 191-beat frame waits at ring A behind a 191-beat pass-through frame, seven frames behind it");
+    held_descriptors("LAN frame, slow ring B", RING_B, 3'b100, LAN_A, 191, 3'b011, 1, 0);
   endtask
 
   // random traffic on every port while the egress ports stop, drop and take
@@ -1928,6 +2074,7 @@ module rbx_buffer_tb #(
       "entries_low": test_entries_low();
       "entries_low_long": test_entries_low_long();
       "short_holds": test_short_holds();
+      "held_descriptors": test_held_descriptors();
       default: fail($sformatf("unknown test %s", name));
     endcase
     for (int p = 0; p < 4; p++) begin
