@@ -3495,12 +3495,15 @@ module thomsonite_rbx_tb;
   localparam int STORED_TWIN_GAP = 4;
   localparam int STORED_SETTLE_CYCLES = 1500;
 
-  // Frames planned to the cycle, where cycle 0 is the first beat of the first frame. No MAC holds
-  // and no port is slow, so every frame must reach every port it is due at, once and by itself.
-  // With twin_cycle above 0 the twin of every frame comes from the partner port from that cycle
-  // on, and must be discarded as a duplicate.
+  // Frames planned to the cycle, where cycle 0 is the first beat of the first frame. Every frame
+  // must reach every port it is due at, once and by itself. Where twin_from of a port is above 0,
+  // the twins of the frames whose partner it is come from it from that cycle on, and must be
+  // discarded as duplicates. A slow port's MAC holds the first beat of its first frame slow_hold
+  // cycles and then takes every beat. That port may lose frames, but RX_OVERFLOW at the sources and
+  // its own TX_SKIP must account for each one, and every other port stays strict.
   task automatic stored_case(input string what, input int port_of [$], input int length [$], input int at [$],
-                             input string label [$], input int twin_cycle);
+                             input string label [$], input int twin_from [4], input int slow = -1,
+                             input int slow_hold = 0);
     bytes_t frame [$];
     int taken [4];
     int base;
@@ -3509,6 +3512,17 @@ module thomsonite_rbx_tb;
     key_t key;
     bytes_t copy;
     Stim twin;
+    logic [31:0] skips_before;
+    logic [31:0] skips_after;
+    logic [31:0] overflow_before [4];
+    logic [31:0] overflow_after [4];
+    int matched_before;
+    int closings_before;
+    int due;
+    int whole;
+    int closings;
+    int overflow;
+    int skipped;
 
     // build the frames and offer them at their planned cycles
     foreach (label[i]) begin
@@ -3518,6 +3532,19 @@ module thomsonite_rbx_tb;
       first_beat_seen[p] = env.rx_first_cyc[p];
       first_beats[p].delete();
       taken[p] = 0;
+    end
+
+    // hold the slow port's first beat, and let it lose frames
+    if (slow >= 0) begin
+      reg_read(counter_address(slow, EV_TX_SKIP), skips_before);
+      for (int p = 0; p < 4; p++) reg_read(counter_address(p, EV_RX_OVERFLOW), overflow_before[p]);
+      matched_before = env.matched[slow];
+      closings_before = env.slow_closings[slow] + env.held_closings[slow];
+      env.holds_seen[slow].delete();
+      env.hold_plan[slow].delete();
+      env.hold_plan[slow].push_back(slow_hold);
+      env.slow_port[slow] = 1;
+      env.may_egress[slow] = 1;
     end
     first_beat_watch = 1;
     base = env.cyc + 20;
@@ -3547,13 +3574,14 @@ module thomsonite_rbx_tb;
     end
 
     // the twins, a few cycles apart at each partner port
-    if (twin_cycle > 0) begin
-      foreach (frame[i]) begin
-        copy = (port_of[i] < 2) ? other_path_copy(frame[i]) : other_lan_copy(frame[i]);
-        twin = new(copy, STORED_TWIN_GAP);
-        twin.not_before = base + twin_cycle;
-        env.push(partner_port(port_of[i]), twin);
-      end
+    foreach (frame[i]) begin
+      int q;
+      q = partner_port(port_of[i]);
+      if (twin_from[q] <= 0) continue;
+      copy = (port_of[i] < 2) ? other_path_copy(frame[i]) : other_lan_copy(frame[i]);
+      twin = new(copy, STORED_TWIN_GAP);
+      twin.not_before = base + twin_from[q];
+      env.push(q, twin);
     end
 
     // wait for every frame due, but no longer than the settle time
@@ -3570,9 +3598,9 @@ module thomsonite_rbx_tb;
       if (first_beats[p].size() > taken[p]) begin
         $display("NOTE %s: %s took %0d twins from cycle %0d", what, port_name(p), first_beats[p].size() - taken[p],
                  first_beats[p][taken[p]] - start);
-        if (first_beats[p][taken[p]] - start != twin_cycle) begin
+        if (first_beats[p][taken[p]] - start != twin_from[p]) begin
           env.error($sformatf("%s: %s took its first twin in cycle %0d, planned in cycle %0d", what, port_name(p),
-                              first_beats[p][taken[p]] - start, twin_cycle));
+                              first_beats[p][taken[p]] - start, twin_from[p]));
         end
       end
     end
@@ -3591,14 +3619,48 @@ module thomsonite_rbx_tb;
         end
         else begin
           lost = {lost, " ", label[i]};
-          env.error($sformatf("%s: %s never got the key of %s from %s (%s)", what, port_name(p), label[i],
-                              port_name(port_of[i]), key_text(key)));
+          if (p != slow) begin
+            env.error($sformatf("%s: %s never got the key of %s from %s (%s)", what, port_name(p), label[i],
+                                port_name(port_of[i]), key_text(key)));
+          end
         end
       end
       if (got != "" || lost != "") begin
-        $display("NOTE %s: %s got the keys of%s%s", what, port_name(p), (got == "") ? " none" : got,
-                 (lost == "") ? "" : {", lost", lost});
+        $display("NOTE %s: %s%s got the keys of%s%s", what, port_name(p), (p == slow) ? ", slow," : "",
+                 (got == "") ? " none" : got, (lost == "") ? "" : {", lost", lost});
       end
+    end
+
+    // the hold as planned, and every frame the slow port lost counted once, as a refusal or a skip
+    if (slow >= 0) begin
+      if (env.holds_seen[slow].size() == 0 || env.holds_seen[slow][0] != slow_hold) begin
+        env.error($sformatf("%s: %s held its first beats %p, the bench meant %0d for the first", what,
+                            port_name(slow), env.holds_seen[slow], slow_hold));
+      end
+      due = 0;
+      foreach (frame[i]) begin
+        if ((port_of[i] < 2) ? (slow != port_of[i]) : (slow <= RING_B)) due++;
+      end
+      closings = env.slow_closings[slow] + env.held_closings[slow] - closings_before;
+      whole = env.matched[slow] - matched_before - closings;
+      reg_read(counter_address(slow, EV_TX_SKIP), skips_after);
+      skipped = int'(skips_after - skips_before);
+      overflow = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(counter_address(p, EV_RX_OVERFLOW), overflow_after[p]);
+        overflow += int'(overflow_after[p] - overflow_before[p]);
+      end
+      $display("NOTE %s: %s held its first beat %0d cycles; of %0d frames due it sent %0d whole and closed %0d heads, TX_SKIP %0d, RX_OVERFLOW %0d at the sources",
+               what, port_name(slow), (env.holds_seen[slow].size() != 0) ? env.holds_seen[slow][0] : -1, due, whole,
+               closings, skipped, overflow);
+      if (due - whole != overflow + skipped) begin
+        env.error($sformatf("%s: %s lost %0d frames, but RX_OVERFLOW rose by %0d at the sources and %s TX_SKIP by %0d",
+                            what, port_name(slow), due - whole, overflow, port_name(slow), skipped));
+      end
+      if (skipped >= closings) env.skip_extra[slow] += skipped - closings;
+      env.hold_plan[slow].delete();
+      env.slow_port[slow] = 0;
+      env.may_egress[slow] = 0;
     end
 
     // report frames still due now, so that the next case starts clean
@@ -3630,7 +3692,7 @@ module thomsonite_rbx_tb;
       at.push_back(small_at[i]);
       label.push_back($sformatf("B%0d", i + 2));
     end
-    stored_case(what, port_of, length, at, label, STORED_TWIN_CYCLE);
+    stored_case(what, port_of, length, at, label, '{STORED_TWIN_CYCLE, STORED_TWIN_CYCLE, 0, 0});
   endtask
 
   // Ring A's reader of LAN A's buffer waits while ring A sends two longest ring B frames cut
@@ -3658,7 +3720,7 @@ module thomsonite_rbx_tb;
       at.push_back(small_at[i]);
       label.push_back($sformatf("L%0d", i + 2));
     end
-    stored_case(what, port_of, length, at, label, 0);
+    stored_case(what, port_of, length, at, label, '{0, 0, 0, 0});
   endtask
 
   // Each case's minimum frames find room by their readers' backlog alone. Those that end after
@@ -3695,6 +3757,95 @@ module thomsonite_rbx_tb;
     cycles(60);
     small_at = '{192, 218, 246, 276, 304, 330, 357, 381, 409};
     stored_ring_case("stored frames ring, case 2", 1353, small_at);
+  endtask
+
+  // LAN A's MAC holds the first beat of S1 while ring B stores twenty minimum frames behind it, so
+  // those frames hold ring B's descriptors while the other readers of its buffer carry on. LAN B
+  // keeps up, so it must send B1, which waits there behind ring A's longest frame A1, with seven
+  // minimum frames stored behind B1. The twins come from the other ring once LAN B is done.
+  localparam int HELD_FIRST_BEAT_CYCLES = 1400;
+
+  task automatic run_held_descriptors();
+    int port_of [$];
+    int length [$];
+    int at [$];
+    string label [$];
+    int small_at [$];
+    bring_up();
+    send_primers();
+    cycles(60);
+    expect_no_overflow = 0;
+    $display("NOTE held descriptors: lan_a holds the first beat of S1 %0d cycles, B1 waits at lan_b behind A1",
+             HELD_FIRST_BEAT_CYCLES);
+
+    // S1 to S20 from ring B, then A1 from ring A, B1 and seven minimum frames from ring B
+    small_at = '{0, 26, 50, 75, 102, 132, 157, 185, 215, 244, 270, 294, 322, 348, 376, 407, 432, 458, 489, 519};
+    foreach (small_at[i]) begin
+      port_of.push_back(RING_B);
+      length.push_back(MIN_FRAME);
+      at.push_back(small_at[i]);
+      label.push_back($sformatf("S%0d", i + 1));
+    end
+    port_of.push_back(RING_A);
+    length.push_back(MAX_FRAME);
+    at.push_back(588);
+    label.push_back("A1");
+    port_of.push_back(RING_B);
+    length.push_back(1353);
+    at.push_back(613);
+    label.push_back("B1");
+    small_at = '{801, 829, 855, 879, 905, 933, 957};
+    foreach (small_at[i]) begin
+      port_of.push_back(RING_B);
+      length.push_back(MIN_FRAME);
+      at.push_back(small_at[i]);
+      label.push_back($sformatf("B%0d", i + 2));
+    end
+    stored_case("held descriptors", port_of, length, at, label, '{1679, 1865, 0, 0}, LAN_A, HELD_FIRST_BEAT_CYCLES);
+  endtask
+
+  // Ring B's MAC holds the first beat of P1 while LAN A stores twenty minimum frames behind it.
+  // Ring A keeps up, so it must send L1, which waits there behind two longest ring B frames cut
+  // through, with six minimum frames stored behind L1.
+  task automatic run_held_descriptors_ring();
+    int port_of [$];
+    int length [$];
+    int at [$];
+    string label [$];
+    int small_at [$];
+    bring_up();
+    send_primers();
+    cycles(60);
+    expect_no_overflow = 0;
+    $display("NOTE held descriptors ring: ring_b holds the first beat of P1 %0d cycles, L1 waits at ring_a behind R1 and R2",
+             HELD_FIRST_BEAT_CYCLES);
+
+    // P1 to P20 from LAN A, R1 and R2 from ring B, then L1 and six minimum frames from LAN A
+    small_at = '{0, 27, 55, 85, 113, 138, 167, 195, 225, 256, 281, 311, 341, 367, 397, 422, 450, 476, 506, 530};
+    foreach (small_at[i]) begin
+      port_of.push_back(LAN_A);
+      length.push_back(MIN_FRAME);
+      at.push_back(small_at[i]);
+      label.push_back($sformatf("P%0d", i + 1));
+    end
+    for (int i = 0; i < 2; i++) begin
+      port_of.push_back(RING_B);
+      length.push_back(MAX_FRAME);
+      at.push_back(599 + i * MAX_BEATS);
+      label.push_back($sformatf("R%0d", i + 1));
+    end
+    port_of.push_back(LAN_A);
+    length.push_back(MAX_FRAME);
+    at.push_back(605);
+    label.push_back("L1");
+    small_at = '{816, 845, 869, 897, 923, 953};
+    foreach (small_at[i]) begin
+      port_of.push_back(LAN_A);
+      length.push_back(MIN_FRAME);
+      at.push_back(small_at[i]);
+      label.push_back($sformatf("L%0d", i + 2));
+    end
+    stored_case("held descriptors ring", port_of, length, at, label, '{0, 0, 0, 0}, RING_B, HELD_FIRST_BEAT_CYCLES);
   endtask
 
   // run selection and watchdog
@@ -3741,6 +3892,8 @@ module thomsonite_rbx_tb;
       "shared_random": run_shared_random();
       "stored_frames": run_stored_frames();
       "stored_frames_ring": run_stored_frames_ring();
+      "held_descriptors": run_held_descriptors();
+      "held_descriptors_ring": run_held_descriptors_ring();
       default: env.error($sformatf("unknown run %s", test));
     endcase
     finish_run();
