@@ -489,26 +489,28 @@ start: its pin plus the frame is at most 480 beats, and 8 beats for each stored
 frame from this one to the newest, this one included, plus the frame is at
 most 232 beats.
 
-The first limit binds every reader. The second binds only a slow reader, and
-every reader while fewer than 8 of the buffer's 32 descriptors are free. A
-reader is slow once its port's MAC has held shown first beats, of any source,
-for 32 cycles in all since the reader last passed every committed frame. Past a
-limit that binds it, the reader starts no frame. It skips the queued frames
-that it has not begun to read, and its egress port also drops the reader's
-earlier frames that are read ahead and ends the one whose first beat is shown
-and held with a closing beat (see Stalled MAC), even when those frames are
-within their own limits. The reader then has no room until it has passed every
-committed frame. The frames skipped after their commit keep their
-delivery mark, which serves both LANs, so a LAN whose reader skips a frame
-loses it, and the other LAN receives it only if its own reader sends it.
+The first limit binds every reader. The second binds only a slow reader, and a
+reader that holds 25 or more of the buffer's 32 descriptors, from its oldest
+unfinished frame to the newest stored frame. A reader is slow once its port's
+MAC has held shown first beats, of any source, for 32 cycles in all since the
+reader last passed every committed frame. Past a limit that binds it, the
+reader starts no frame. It skips the queued frames that it has not begun to
+read, and its egress port also drops the reader's earlier frames that are read
+ahead and ends the one whose first beat is shown and held with a closing beat
+(see Stalled MAC), even when those frames are within their own limits. The
+reader then has no room until it has passed every committed frame. The frames
+skipped after their commit keep their delivery mark, which serves both LANs, so
+a LAN whose reader skips a frame loses it, and the other LAN receives it only
+if its own reader sends it.
 
-A reader whose MAC takes its first beats sends every frame that it took with
-room past the second limit, as a LAN reader does that waits while its port
-sends the other ring's frame. If its buffer runs out of descriptors meanwhile,
-the frames that end are not stored and count EV_RX_OVERFLOW, so they keep no
-delivery mark and their twins can still be delivered. A 170-beat ring B frame
-that waits at both LANs behind a 191-beat ring A frame, with seven 64-byte
-frames stored behind it, is sent on both LANs.
+A reader whose MAC takes its first beats, and that holds fewer than 25
+descriptors, sends every frame that it took with room past the second limit,
+whatever the other readers of its buffer hold. So does a LAN reader that waits
+while its port sends the other ring's frame. If its buffer runs out of
+descriptors meanwhile, the frames that end are not stored and count
+EV_RX_OVERFLOW, so they keep no delivery mark and their twins can still be
+delivered. A 170-beat ring B frame that waits at both LANs behind a 191-beat
+ring A frame, with seven 64-byte frames stored behind it, is sent on both LANs.
 
 A reader whose egress keeps up with its source is never refused and never
 skips, whatever the frame sizes and whatever the other readers' MACs do within
@@ -517,7 +519,7 @@ A reader falls behind when its egress port sends less than its buffer
 receives. One whose MAC holds first beats becomes slow and may lose frames, at
 its own port only, so you can create the case by holding ``tx_tready`` low. One
 whose port is offered more than its line rate is refused frames, and skips once
-it passes the first limit or, with few descriptors free, the second.
+it passes the first limit or, once it holds 25 descriptors, the second.
 
 Ring frames
 -----------
@@ -1127,7 +1129,7 @@ Decisions taken by this specification
        its read position, plus the frame is at most 240 beats, and it has
        not skipped since it last passed every committed frame. A reader skips
        a frame that its pin plus the frame would take past 480 beats, and a
-       slow reader, or any reader while fewer than 8 descriptors are free,
+       slow reader, or a reader that holds 25 or more descriptors itself,
        one whose stored frames at 8 beats each plus the frame pass 232, which
        leaves space and descriptors for the readers that keep up
      - buffer

@@ -22,9 +22,9 @@ The repairs change what you see at the ports as follows.
        checks, as IEC 62439-3 counts it. Releases 1.0 and 1.1 used n - 16.
    * - Slow readers
      - A reader starts a frame only while its pin plus the frame stays within 480 beats. A slow
-       reader, whose port's MAC has held first beats for 32 cycles since it last caught up, and
-       every reader while fewer than 8 descriptors are free, also needs its stored frames at 8
-       beats each plus the frame within 232. Past a limit, its queued frames are skipped and a
+       reader, whose port's MAC has held first beats for 32 cycles since it last caught up, and a
+       reader that holds 25 or more of the 32 descriptors itself, also needs its stored frames at
+       8 beats each plus the frame within 232. Past a limit, its queued frames are skipped and a
        held first beat is closed, each counted EV_TX_SKIP at its port. Readers that keep up lose
        nothing behind it. A reader whose MAC takes its first beats keeps the frames it took with
        room while it waits behind other sources' frames at its port (interface specification,
@@ -417,13 +417,14 @@ also make the readers of its buffer that keep up lose frames.
   pin plus the frame is at most 480 beats and 8 beats for each stored frame
   from that one on, plus the frame, is at most 232 beats. The first binds
   every reader. The second binds a slow reader, whose port's MAC has held
-  first beats for 32 cycles since it last caught up, and every reader while
-  fewer than 8 descriptors are free. Past a limit that binds it, the reader
-  skips its queued frames and its egress ends a held frame of it with a
-  closing beat. These frames count EV_TX_SKIP on the reader's port and keep
-  their delivery mark, so that LAN loses them. A reader that the second limit
-  does not bind keeps its frames, and a frame that then finds no descriptor
-  is not stored (EV_RX_OVERFLOW).
+  first beats for 32 cycles since it last caught up, and a reader that holds
+  25 or more descriptors, from its oldest unfinished frame on. The descriptors
+  that a slow reader holds bind no other reader. Past a limit that binds it,
+  the reader skips its queued frames and its egress ends a held frame of it
+  with a closing beat. These frames count EV_TX_SKIP on the reader's port and
+  keep their delivery mark, so that LAN loses them. A reader that the second
+  limit does not bind keeps its frames, and a frame that then finds no
+  descriptor is not stored (EV_RX_OVERFLOW).
 
 The specification derives the following bounds (section Lag limit). A buffer
 holds 512 beats and 32 frames, and a frame has 8 to 191 beats.

@@ -321,17 +321,18 @@ them while both hold:
 * 8 beats for each stored frame from this one to the newest, this one
   included, plus the frame's beats is at most 232 beats, for the descriptors.
 
-The first limit binds every reader. The second binds a slow reader, and every
-reader while fewer than 8 of the buffer's 32 descriptors are free. A reader is
-slow once its port's MAC has held shown first beats, of any source, for 32
-cycles in all since it last passed every committed frame. The egress reports
-each held cycle, and the buffer counts them per reader. Past a limit that binds
-it, the reader starts no frame. It skips the frames that it has not begun to
-read, and its egress also drops or closes its earlier frames that it has read
-ahead or shown, as described in `Storage and release`_, even when those are
-within their own limits. The reader then has no room until it has passed every
-committed frame. The flag that tells the egress is registered in the buffer and
-again beside the egress, so the egress sees it two cycles late.
+The first limit binds every reader. The second binds a slow reader, and a
+reader that holds 25 or more of the buffer's 32 descriptors, from its oldest
+unfinished frame to the newest stored frame, frames not queued for it included.
+A reader is slow once its port's MAC has held shown first beats, of any source,
+for 32 cycles in all since it last passed every committed frame. The egress
+reports each held cycle, and the buffer counts them per reader. Past a limit
+that binds it, the reader starts no frame. It skips the frames that it has not
+begun to read, and its egress also drops or closes its earlier frames that it
+has read ahead or shown, as described in `Storage and release`_, even when
+those are within their own limits. The reader then has no room until it has
+passed every committed frame. The flag that tells the egress is registered in
+the buffer and again beside the egress, so the egress sees it two cycles late.
 
 A reader whose MAC takes its first beats is not slow, so it sends every frame
 it took with room past the second limit. A LAN reader often waits so while its
@@ -365,8 +366,8 @@ The two rules meet these needs.
   ports send a 191-beat ring A frame, and seven 64-byte ring B frames behind
   it. When the ports reach it, it pins 226 beats and 8 descriptors, so the
   limits read 226 + 170 = 396 and 8 x 8 + 170 = 234. It is past the second
-  limit, but neither LAN reader is slow and 24 descriptors are free, so both
-  LANs send it.
+  limit, but neither LAN reader is slow or holds 25 descriptors, so both LANs
+  send it.
 * Release. A reader over a limit that binds it begins no frame, so it takes a frame's
   first beat only within the limits plus the delays: 2 cycles to see a limit
   and 4 from the egress's choice to the port. Dropping the frames read ahead
@@ -380,8 +381,12 @@ The two rules meet these needs.
   frame end at most 250 / 8, that is 31 of the 32 descriptors, are held, so
   the frame that ends always finds one. A reader that is not slow may start a
   frame with more stored frames held, and then a frame end can find no
-  descriptor, which costs the writer that frame. With 25 descriptors held
-  the second limit binds every reader.
+  descriptor, which costs the writer that frame. A frame is released only
+  once every reader has passed it, so the descriptors in use are those that
+  the reader furthest behind holds. With 25 of them in use, the second limit
+  binds the readers that hold them, whose skips alone free a descriptor. A
+  reader that keeps up inside a slow reader's backlog holds fewer, so it is
+  not bound and keeps its frames.
 * Space. At least 16 of the 512 beats are free in front of the writer, who
   checks every beat.
 
@@ -391,7 +396,7 @@ where it skips the frames that were queued for it before. The other readers
 of its buffer, and the other buffers' readers at the same port, keep theirs.
 A reader whose port is offered more than its line rate for longer than its
 buffers cover is refused frames, and skips once it passes the first limit, or
-the second while few descriptors are free. A frame skipped after its commit
+the second while it holds 25 descriptors. A frame skipped after its commit
 keeps its delivery mark, which a table entry holds once for both LANs, so its
 twin is discarded. The LAN whose reader skips it loses it, and the other LAN
 receives it only if its own reader sends it. A reader becomes slow only after
@@ -2012,6 +2017,13 @@ mm2, so a change has about 0.10 mm2 of room upward.
      - The stored-frame limit skipped a frame that a reader took with room
        while its port sent another source's frame and short frames were
        stored behind it, at both LANs and at a ring port (design review R48)
+   * - 2d1b86c
+     - The stored-frame limit binds a reader that holds 25 or more
+       descriptors itself, in place of every reader while fewer than 8 are
+       free
+     - A slow reader's stored frames turned the limit on for the readers of
+       its buffer that keep up, which skipped a frame taken with room, at
+       the LAN ports and at a ring port (design review R49)
    * - e9c7f89
      - Table sweep held until the table clear has run
      - After reset the sweep read a set before the clear, whose unwritten
