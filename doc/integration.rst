@@ -88,7 +88,7 @@ and the power grid, placed, clock tree and ECO DEFs of that layout give the
 same shapes, every edge in the order above. The floorplan check's pin rows
 were last recorded on the earlier outline, where every edge was in order.
 The LEF committed
-under ``views/`` comes from the layout of flow commit 223744e on this outline.
+under ``views/`` comes from the layout of commit 2d1b86c on this outline.
 
 The block's timing assumes these budgets outside it.
 

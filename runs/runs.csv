@@ -80,3 +80,5 @@ clock_first_e6e71c6_signoff,signoff,0.026,0.000,0.0665,,,
 lag_limits_a498a76,final,-0.077,-0.369,0.049,0,0,5727873
 lag_limits_2dd773d,final,0.107,0.000,0.066,0,0,5741590
 lag_limits_2dd773d_signoff,signoff,0.0433,0.000,0.0653,,,
+stored_frames_223744e,final,0.085,0.000,0.078,0,0,5768382
+stored_frames_2d1b86c,final,0.099,0.000,0.068,0,0,5736918
