@@ -82,3 +82,4 @@ lag_limits_2dd773d,final,0.107,0.000,0.066,0,0,5741590
 lag_limits_2dd773d_signoff,signoff,0.0433,0.000,0.0653,,,
 stored_frames_223744e,final,0.085,0.000,0.078,0,0,5768382
 stored_frames_2d1b86c,final,0.099,0.000,0.068,0,0,5736918
+stored_frames_2d1b86c_signoff,signoff,0.1903,0.000,0.0704,,,

@@ -8,13 +8,15 @@ with their HSR tag replaced by a PRP trailer. LAN frames enter the ring once in 
 with the trailer replaced by a tag. Two duplicate-discard tables, one for the ring side and one
 for the LAN side, drop the later copies. The block also has AXI4-Lite registers and counters,
 memory BIST on every SRAM and an IEEE 1149.1 TAP. It is built in IHP SG13G2 as one flat level,
-`thomsonite_rbx`, of about 128,000 cells and 22 SRAMs (three table ways), on a 5745.60 x
-1436.40 um strip.
+`thomsonite_rbx`, of about 128,000 cells and 22 SRAMs (three table ways), on a 5806.08 x
+1451.52 um strip.
 
 ![Layout of the routed block](doc/layout.png)
 
-The picture shows the routed layout of flow commit 2dd773d: the four 2x2 buffer blocks, ring
-buffers to the north and LAN buffers to the south, and the three table pairs in the centre column.
+The picture shows the routed layout of commit 2d1b86c, built by the flow of commit 223744e
+(final DEF md5 75fd3ebc), from which the hand-off views also come: the four 2x2 buffer blocks,
+ring buffers to the north and LAN buffers to the south, and the three table pairs in the centre
+column. It is not signed off (see below).
 
 ## Repairs after release 1.1
 
@@ -24,37 +26,28 @@ with a VLAN tag, as IEC 62439-3 counts it), a slow reader that made readers that
 frames (now a per-reader pin limit, design review R46), a cut-through head held right behind a
 held frame, a TAP MBIST start that survived core resets, forgotten table entries that came back
 with short age ticks, a duplicate without LAN room counted as an overflow, MBIST_STATUS mixing
-two states at a core reset, and the buffer's collision assertion on legal traffic. Each has a
-test that failed on the RTL before the repair and passes now; the causes, mends and tests are in
-[runs/function_repairs.rst](runs/function_repairs.rst), and the documents were corrected with
-them. The block was then laid out again from synthesis by the flow of commit 7ef5a28 (final DEF
-md5 9d7dfe0a), whose timing rounds judge the clock nets, and in the last round the input-port
-paths, also on wires extracted with the cells' views. The flow of commit e6e71c6 routes the
-clock nets ahead of the signals, which ended a clock-path slew miss of 7ef5a28's layout in its
-layout (final DEF md5 c0815b8a, same netlist and placement)
-([runs/clock_first_layout.rst](runs/clock_first_layout.rst)).
+two states at a core reset, and the buffer's collision assertion on legal traffic
+([runs/function_repairs.rst](runs/function_repairs.rst)). The tables' sweep now waits for the
+table clear after reset, which it read a set before.
 
-Two more repairs followed, in one new layout. The buffer readers had a fixed pin limit of 232
-beats, which skipped frames that a LAN reader took with room while it waited at its port behind
-the other ring's frame, so the key reached neither LAN. A reader now skips a frame only past two
-lag limits judged against the frame (design review R47, testbench run `shared_port`). The tables'
-sweep read a set before the table clear after reset, which turned the sweep state unknown in the
-four-state netlist run `returning`; it now waits for the clear. The flow of commit 2dd773d
-extracts its ECO stages with the vias' resistances, as the final stage does, and routes the
-clock nets that the last ECO round adds first. Its layout (final DEF md5 989a813c) is the
-current one ([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)).
+The buffer readers' lag limits were then mended three times, each for a frame that a reader took
+with room and skipped while it waited at its port behind another source's frame, so that its key
+reached no LAN or its LAN frame entered the ring in neither direction: the fixed pin limit
+(design review R47, testbench run `shared_port`), a stored-frame limit that bound every reader
+(R48, `stored_frames` and `stored_frames_ring`), and its low-descriptor case, which let a slow
+reader's own stored frames bind the readers that keep up (R49, `held_descriptors` and
+`held_descriptors_ring`). A reader now skips past the space limit, pin plus frame over 480 beats,
+and past the stored-frame limit only when its port's MAC has held first beats for 32 cycles since
+it last caught up or it holds 25 or more of the buffer's 32 descriptors itself. Each repair has a
+test that failed on the RTL before it and passes now
+([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst),
+[runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
 
-The third change after release 1.1 is again in the buffer readers. The stored-frame lag limit
-assumed that minimum frames arrive at line rate while a frame is read, so a reader that waited
-at its port behind another source's frame, with a few short frames stored behind its own,
-skipped a frame that it had taken with room: at both LANs, whose twin was then discarded, and
-at a ring port. That limit now binds only a reader whose port's MAC has held first beats for
-32 cycles since the reader last caught up, or every reader while fewer than 8 descriptors are
-free; the space limit binds every reader as before (design review R48, testbench runs
-`stored_frames` and `stored_frames_ring`). The layout was run again with it, on a die that
-takes the 2.5% that the limits allow for changes after RTL freeze, and with ECO rounds that
-split a clock net over the slew aim whatever it drives
-([runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
+The current layout is that of the RTL of commit 2d1b86c, on a die that takes the 2.5% that the
+locked limits keep for changes after RTL freeze. Sign-off's whole run with `--record` judged it:
+`SIGNOFF OPEN` with 30 checks passed and `mutants` open (25 of 30, listed), and the project's
+clock-path slew check misses 150 ps at three clock buffer inputs (listed); the record of the
+stored-frame limit ([runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)) gives the run.
 
 ## Release 1.1
 
@@ -75,31 +68,33 @@ release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Figures come from the layout of flow commit 2dd773d (final DEF md5 989a813c...): sign-off's whole
-run with `--record` on commit aa85235, the project's checks on its files and on the layout, and
-`make views`, recorded in [runs/lag_limits_layout.rst](runs/lag_limits_layout.rst). Release 1.0's
-figures are in the [release notes](doc/release.rst).
+Figures come from the layout of commit 2d1b86c (flow of 223744e, final DEF md5 75fd3ebc):
+sign-off's whole run with `--record` on commit 24ffcb6, the project's checks on its files
+and on the layout, and `make views`, recorded in
+[runs/stored_frames_layout.rst](runs/stored_frames_layout.rst). No figure of the table is from
+the layout of 2dd773d but those named in brackets for comparison. Release 1.0's figures are in
+the [release notes](doc/release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.0433 ns (e6e71c6: +0.026 ns) | sign-off `slack` on 2dd773d |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0653 ns | sign-off `slack` on 2dd773d |
-| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes | sign-off `electrical` on 2dd773d |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | **210 ps at slow, 175 ps at typical** at two clock buffer inputs, 149 ps at fast, every mode (e6e71c6: 139 ps at slow) | `make check-clock-slew` on sign-off's parasitics of 2dd773d |
-| Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 44 um, all judged ports | `make check-floorplan` on 2dd773d |
-| Reset stage loads in their region or the next | every load | all but 5 listed unit groups of the egress and ingress logic | `make check-floorplan` on 2dd773d |
-| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | sign-off `bench` on aa85235 |
-| Utilization of the area left by macros and 20 um halos | 62% | **64.3%** (listed miss; 63.1% on 7ef5a28) | `make check-floorplan` on 2dd773d |
-| Outline | 4:1, at most 8.45 mm2 | 5745.60 x 1436.40 um, 4.000:1, 8,252,980 um2 | `make check-floorplan` |
-| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 328.85 mW in the window (e6e71c6: 325 mW, first 1.1 layout 267.4 mW) | sign-off `power` on 2dd773d |
-| Static IR drop at 1.25 x the window's power | 2% | about 0.51% at 1.25 x (0.41%, 4.91 mV, VDD, at the window's power; VSS 0.44%) | sign-off `ir` on 2dd773d |
-| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.628 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; every row passes; 274.0 mA a rail, 49.9 to 57.1 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents of 2dd773d |
-| DRC, every rule set of the kit | 0 | 0 markers in the main deck's three parts on the GDS of 2dd773d; the extra rule sets were left out, as at a release (on the first 1.1 layout 0 in the extra sets 1 to 5, extra set 0 unfinished) | sign-off `drc` on 2dd773d |
-| LVS | clean | 11 of 11 items | sign-off `lvs` on 2dd773d |
-| Synthesized cells | about 100,000 | 127,690 (120,872 at release 1.1) | sign-off `size` on 2dd773d |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.190 ns (2dd773d: +0.0433 ns) | sign-off `slack` |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0704 ns | sign-off `slack` |
+| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes, 28 of 28 items | sign-off `electrical` |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | **216 ps at slow, 176 ps at typical** at three clock buffer inputs of the table tree, 147 ps at fast, every mode (listed miss; e6e71c6: 139 ps) | `make check-clock-slew` on sign-off's parasitics |
+| Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 151 um at `axil_wdata[8]` (listed miss; 2dd773d: 44 um) | `make check-floorplan` |
+| Reset stage loads in their region or the next | every load | all but 5 listed unit groups of the egress and ingress logic | `make check-floorplan` |
+| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | sign-off `bench` |
+| Utilization of the area left by macros and 20 um halos | 62% +-2 | 62.5% | `make check-floorplan` |
+| Outline | 4:1, at most 8.45 mm2 | 4.000:1, 8,427,641 um2 | `make check-floorplan` |
+| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 327.19 mW in the window (first 1.1 layout 267.4 mW) | sign-off `power` |
+| Static IR drop at 1.25 x the window's power | 2% | about 0.54% at 1.25 x (0.43%, 5.14 mV, VSS, at the window's power; VDD 0.38%) | sign-off `ir` |
+| Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.538 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; 272.7 mA a rail, 49.1 to 57.8 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents |
+| DRC, every rule set of the kit | 0 | 0 markers in the main deck's three parts; the extra rule sets were left out, as at a release | sign-off `drc` |
+| LVS | clean | 11 of 11 items | sign-off `lvs` |
+| Synthesized cells | about 100,000 | 128,988 (120,872 at release 1.1) | sign-off `size` |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
-| Testbench in four states, RTL and final netlist | pass | 12 of 12 on the final netlist of 2dd773d, `returning` included | `make gate-runs` on 2dd773d |
-| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` on 2dd773d |
+| Testbench in four states, RTL and final netlist | pass | 12 of 12 on the final netlist | `make gate-runs` |
+| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` |
 
 ## What is closed and what is open
 
@@ -110,20 +105,22 @@ holds the nine faults above.
 
 Closed after release 1.1:
 
-- The nine faults at the ports and the pin limit's losses behind the other ring's frame, each at
-  its cause, with a test that failed before ([runs/function_repairs.rst](runs/function_repairs.rst),
-  [runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)). The top-level runs that test them
-  (`tb/repair_runs.txt`) run beside sign-off's twelve. In `shared_random`, random two-ring traffic
-  with twins, every ring key reaches each LAN once in seeds 1 to 12; before the lag limits seed 7
-  lost one at both LANs.
-- The four-state netlist runs: `make gate-runs` passes 12 of 12 on the final netlist of 2dd773d,
-  `returning` included, since the tables' sweep waits for the table clear. In silicon the early
-  read cost at most one set of the first sweep pass.
-- On the layout of 2dd773d sign-off's `slack` (57 of 57 items, setup +0.0433 ns, hold
-  +0.0653 ns), `electrical`, `corners`, `clocks`, `sdc`, `constrained`, `exceptions`, `routing`,
-  `placement`, `macros`, `grid`, `ir`, `power`, `antenna`, `lvs`, the DRC deck's main parts, `equiv`,
-  `crossings`, `structure`, `rtl`, `coverage`, `bench` and `goals` pass in one whole run
-  ([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst)).
+- The nine faults at the ports and the lag limits' losses of frames taken with room (design
+  reviews R47 to R49), each at its cause, with a test that failed before
+  ([runs/function_repairs.rst](runs/function_repairs.rst),
+  [runs/lag_limits_layout.rst](runs/lag_limits_layout.rst),
+  [runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)). The top-level runs that test
+  them (`tb/repair_runs.txt`, 14 runs, all passing on 2d1b86c) run beside sign-off's twelve.
+- The four-state netlist runs: `make gate-runs` passes 12 of 12 on the final netlist of 2d1b86c,
+  `returning` included, since the tables' sweep waits for the table clear. `make check-scan` and
+  `make check-reset` pass on it.
+- On the layout of 2d1b86c sign-off's whole run passes 30 checks, among them `slack` (57 of 57
+  items, setup +0.190 ns, hold +0.0704 ns), `electrical`, `corners`, `clocks`, `routing`, `ir`,
+  `power`, `lvs`, the DRC deck's main parts, `equiv`, `bench`, `gatesim` (24 of 24), `coverage`,
+  `rtl` and `faults` (7 of 7); `mutants` is open
+  ([runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
+- Utilization: 62.5% against 62% +-2 on the die that takes the limits' 2.5% for changes after RTL
+  freeze.
 - Extraction in the timing rounds: the ECO stages were extracted without the corners loaded, so
   the vias had no resistance from the technology LEF and the rounds timed wires at about 40% of
   the final extraction's resistance. They now extract as the final stage does, and the first
@@ -164,27 +161,18 @@ Closed in release 1.1:
 
 Open:
 
-- **Sign-off**: the whole run with `--record` on the layout of 2dd773d (commit aa85235) gave
-  `SIGNOFF FAIL` with 28 checks passed, `gatesim` failed (23 of 24), `faults` in error (5 of 7)
-  and `mutants` open. The `gatesim` miss was the `resets` run checking the ports before its first
-  reset from a random start (seed 3), which the run no longer does; the two faults' errors were
-  their input files, which the whole run does not keep for them. The function checks (`bench`, `rtl`,
-  `coverage`, `gatesim`, `mutants`, `faults`) were started again in a run of their own on commit
-  56d08db, with the two faults' files kept from the whole run; `gatesim` then
-  passed, 24 of 24, with `bench` (17 of 17) and `coverage`, and `mutants` stayed at 25 of 30.
-  Its `rtl` and `faults` had not ended when this README was written, so the two faults have no
-  verdict on this layout.
-  The release run and `make signoff` from a clean checkout were not made. The DRC deck's extra
-  rule sets were left out, as at a release above 10,000 cells; they have no verdict on any
-  layout since the first of release 1.1.
-- **Clock-path slew** (listed in `signoff/pending`): 210 ps at slow and 175 ps at typical at the
-  inputs of two clock buffers whose nets drive only clock buffers over a long wire, every mode;
-  the ECO rounds split a clock net only toward its far registers. The layout of e6e71c6 met the
-  150 ps limit at 139 ps.
-- **Utilization** (listed in `signoff/pending` and the floorplan check's list): 64.3% against
-  62% +-2 on the outline fixed at RTL freeze. The lag limits and the repairs before them added
-  about 1.2 points. The locked limits leave the die 2.5% more area for such changes, which no
-  layout has used yet.
+- **Sign-off**: the whole run with `--record` on the layout of 2d1b86c gave `SIGNOFF OPEN`:
+  30 checks passed and `mutants` open, with `frozen`, `levels` and `record` not applicable. The
+  release run and `make signoff` from a clean checkout were not made. The DRC deck's extra rule
+  sets were left out, as at a release above 10,000 cells; they have no verdict on any layout
+  since the first of release 1.1.
+- **Clock-path slew** (listed in `signoff/pending`): 216 ps at slow and 176 ps at typical at the
+  inputs of three clock buffers of the table tree, every mode (fast 147 ps passes). The three
+  nets run in the table column between its SRAMs, where the ECO rounds found no place with room
+  along the route to split them. The layout of e6e71c6 met the 150 ps limit at 139 ps.
+- **Port register** (listed in the floorplan check's list): the capture register of
+  `axil_wdata[8]` stands 151 um from its pin against the project's 100 um bar; only a new
+  placement would move it.
 - **Mutants** (listed in `signoff/pending`): 25 of 30 are caught against a bar of 26 (the control
   draw passes, 18 of 20). The five survivors lie in the egress port's idle term, the buffer
   writer's first-beat flag, the pass-through unit's saved answers, the TAP's DR length and the
@@ -196,12 +184,13 @@ Open:
   delivery mark, which a table entry holds once for both LANs, so its twin is discarded and that
   LAN loses it. A reader skips so past the space limit, when its port is offered more than its
   line rate for longer than its buffers cover, and past the stored-frame limit only when its
-  port's MAC has held first beats for 32 cycles since it last caught up or fewer than 8
-  descriptors are free (design review R48); the SRAM word has no free bit for a second mark.
+  port's MAC has held first beats for 32 cycles since it last caught up or it holds 25 or more
+  of the 32 descriptors itself (design review R48, R49); the SRAM word has no free bit for a
+  second mark.
 - **Ring egress bursts**: the `shared_random` run fails in seeds 3 and 9 of 12 at the ring egress
   ports, where bursts of about 740 beats in 400 cycles offer a ring port more than its line rate
   and its reader passes the 480-beat lag limit (tb/README.rst, Known misses).
-- **Power**: 328.85 mW in the workload's line-rate window against 267.4 mW on the first 1.1
+- **Power**: 327.19 mW in the workload's line-rate window against 267.4 mW on the first 1.1
   layout; the cause was not looked into.
 - **Repair tests**: the top-level `collision` run's random load did not fire the old assertion
   (the buffer unit test did); the repair runs were not run again on the old RTL once they had
@@ -224,8 +213,9 @@ Open:
 - From release 1.0 and unchanged: the testbench's `mbist` run times the 283-cycle reopening on the
   RTL only to about 10 cycles (exact at gate level); no metal fill, so the kit's density rules are
   not run.
-- The landing checks take 73 minutes (31.5 at release 1.0), over the 30 aimed at: sign-off's
-  function checks take 56 of them beside the flow.
+- The landing checks took 2 h 23 min on commit e6932f3 (31.5 minutes at release 1.0), over the
+  30 minutes aimed at: sign-off's function checks took 94 minutes beside the flow, and the
+  routed layout's sign-off checks 50 minutes after it.
 
 ## Building and testing
 
@@ -235,18 +225,13 @@ and the sign-off command's function checks (`lock`, `design`, `bench`, `coverage
 `mutants`) beside the layout at full size. Once the final layout exists, the sign-off command's
 layout and timing checks run in the background, beside the floorplan check, the early sign-off
 on the placement, the equivalence of the last netlist to the RTL, the scan shift through every
-chain and the four-state reset check. It closes with `N passed, N failed`. From a clean clone of
-commit adb9737 with an empty HOME it rebuilt the layout bit for bit (final DEF md5 9d7dfe0a...)
-in 1,003 s and ended `17 passed, 2 failed` in 4,373 s (73 minutes), at most 27.4 GB in use. The
-two failures were sign-off verdicts that the pending list then settled: three rows for sign-off's
-`clocks` check under which nothing failed (removed) and the mutant check's 24 of 30 (listed);
-nothing else changed after that run but records and documents
-([runs/function_repairs.rst](runs/function_repairs.rst)). Release 1.0's landing checks took 31.5
-minutes, release 1.1's 82 ([runs/landing_checks.rst](runs/landing_checks.rst)). They were not
-run again since: the layout of 2dd773d was built from synthesis at eight threads (final DEF md5
-989a813c...) in the main work tree, and sign-off's whole run judged it, as above. Their
-floorplan check now reads the utilization miss from its list, and seed 1 of the new random run,
-which they run, passes.
+chain and the four-state reset check. It closes with `N passed, N failed`. On commit e6932f3, which holds the RTL of the current
+layout, they rebuilt the layout from synthesis and ended `18 passed, 1 failed` in 8,550 s
+(2 h 23 min), at most 22.8 GB in use. The floorplan check failed there, since its list of misses
+still named two reset groups of the layout before and not the far port register of this one;
+the list was then corrected, and the check passes on this layout's placement. Sign-off's function
+checks took 5,668 s of that run beside the flow. The landing checks were not run again from a
+clean clone since.
 
 | Command | What it does |
 |---|---|
