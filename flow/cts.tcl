@@ -84,13 +84,97 @@ set sinks_by_region [dict create]
 foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
   dict lappend sinks_by_region [region_of [lindex [pin_location $pin] 0]] $pin
 }
+
+# The table ways stand one above another across the strip's height, each 784 um wide. The routes
+# take Metal3 to Metal5, and none of these runs upright over a way, so a tree net with pins below
+# and above a way runs round one of its ends: hundreds of microns more than its pins' box, where
+# the rows at the column's side are too full for a buffer on the route, and the edge at the far
+# pins goes over the 150 ps clock-path limit at the slow corner. So the rows between the ways, and
+# those below the lowest and above the highest, each get a tap of their own at the column's side
+# nearer their sinks, and the table region's rows beside the column a tap on each side: no net of
+# these trees has pins on both sides of a way.
+set column_left [expr {$table_left - $macro_halo}]
+set column_right [expr {$table_right + $macro_halo}]
+set ways {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $table_sram} {
+    set box [$inst getBBox]
+    lappend ways [list [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+  }
+}
+set ways [lsort -real -index 0 $ways]
+set bands {}
+set floor 0.0
+foreach way $ways {
+  lassign $way low high
+  if {$low > $floor} {
+    lappend bands [list $floor $low]
+  }
+  set floor [expr {max($floor, $high)}]
+}
+if {$floor < $die_height} {
+  lappend bands [list $floor $die_height]
+}
+
+# Band of rows nearest a height
+proc nearest_band {y} {
+  set best -1
+  set best_distance 0.0
+  for {set index 0} {$index < [llength $::bands]} {incr index} {
+    lassign [lindex $::bands $index] low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0.0)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Sort the table region's sinks into the side rows and the bands of the column
+set tap_pins [dict create]
+set tap_places [dict create]
+set side_pins [dict create west {} east {}]
+foreach pin [dict get $sinks_by_region table] {
+  lassign [pin_location $pin] x y
+  if {$x < $column_left} {
+    dict lappend side_pins west $pin
+  } elseif {$x > $column_right} {
+    dict lappend side_pins east $pin
+  } else {
+    dict lappend tap_pins table_band[nearest_band $y] $pin
+  }
+}
+dict for {tap pins} $tap_pins {
+  lassign [lindex $bands [string range $tap 10 end]] low high
+  set x [lindex [centroid $pins] 0]
+  set x [expr {$x < ($column_left + $column_right) / 2 ? $column_left - 2.0 : $column_right + 2.0}]
+  dict set tap_places $tap [list $x [expr {($low + $high) / 2}]]
+}
+set table_left_bound [lindex $region_bounds 2]
+set table_right_bound [lindex $region_bounds 3]
+dict set tap_pins table_west [dict get $side_pins west]
+dict set tap_places table_west [list [expr {($table_left_bound + $column_left) / 2}] [expr {$die_height / 2}]]
+dict set tap_pins table_east [dict get $side_pins east]
+dict set tap_places table_east [list [expr {($column_right + $table_right_bound) / 2}] [expr {$die_height / 2}]]
+
+# The other regions keep one tap on the axis
 foreach region $region_names {
-  set pins [dict get $sinks_by_region $region]
-  set x [region_middle $region]
-  set inst [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list $x [expr {$die_height / 2}]] \
-    -buffer_name clk_tap_$region -net_name clk_$region]
+  if {$region ne "table"} {
+    dict set tap_pins $region [dict get $sinks_by_region $region]
+    dict set tap_places $region [list [region_middle $region] [expr {$die_height / 2}]]
+  }
+}
+foreach tap [lsort [dict keys $tap_pins]] {
+  set pins [dict get $tap_pins $tap]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  lassign [dict get $tap_places $tap] x y
+  set inst [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list $x $y] \
+    -buffer_name clk_tap_$tap -net_name clk_$tap]
   lappend hand_cells $inst
-  puts [format "Clock tree: region %-8s tap at x %.1f um, %d sinks" $region $x [llength $pins]]
+  puts [format "Clock tree: tap %-12s at %.1f %.1f um, %d sinks" $tap $x $y [llength $pins]]
 }
 set_dont_touch $hand_cells
 detailed_placement
