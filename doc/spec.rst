@@ -1535,8 +1535,14 @@ three levels, which ``flow/cts.tcl`` builds by finding every object by query.
   buffers, each band going with the macros beside it. Every other sink of the
   port's net, the SRAM leaves included, hangs from a tap buffer on the strip's
   axis in the middle of its region, and the tree builder balances the tree
-  behind each tap within 150 ps.
-* Trunk. The tree builder buffers the net from the port to the four taps,
+  behind each tap within 150 ps. The table column is the exception: its
+  ways stand one above another across the strip, no clock layer runs upright
+  over a way, and a net with pins below and above a way would be routed round
+  one of its 784 um ends, too long for a 150 ps edge. Each band of rows
+  between the ways, below the lowest and above the highest has its own tap at
+  the column's side nearer its sinks, and the region's rows on either side of
+  the column a tap each, so no net of the table trees crosses a way.
+* Trunk. The tree builder buffers the net from the port to the taps,
   and its top levels are routed on a non-default rule with twice the
   spacing. No wire of the tree runs more than 350 um between two of its
   cells. Runs of 700 to 900 um along the axis, behind the largest inverters,
