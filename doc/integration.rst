@@ -177,11 +177,11 @@ cannot meet it, the block must be signed off again with the larger figure.
 the TAP and the core crosses through a synchronizer or a handshake.
 
 The table gives the insertion delay from each clock port to the clock pins of
-each region, as the clock tree stage of the layout of commit d557ba4 on the
-earlier outline reports it from its wire estimates (run record Three-way
-layout to closure, section Clock-path slew closed). No wire of the tree runs
-more than 350 um without a buffer. The timing model gives the latency of each
-clock pin at each corner on the extracted layout.
+each region, as the clock tree stage of the layout of commit ea470fb reports
+it from its wire estimates (run record Clock taps of the table column). No
+wire of the tree runs more than 350 um without a buffer, and no net of the
+table column's tree has pins on both sides of a table way. The timing model
+gives the latency of each clock pin at each corner on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -194,50 +194,50 @@ clock pin at each corner on the extracted layout.
      - Skew
    * - ``clk``
      - West
-     - 10,086
-     - 2.598 to 2.768 ns
-     - 170 ps
+     - 11,621
+     - 2.824 to 2.987 ns
+     - 163 ps
    * - ``clk``
      - Table
-     - 6,942
-     - 2.637 to 2.778 ns
-     - 141 ps
+     - 7,238
+     - 2.809 to 2.958 ns
+     - 149 ps
    * - ``clk``
      - East
-     - 14,165
-     - 2.618 to 2.786 ns
-     - 169 ps
+     - 14,720
+     - 2.804 to 3.043 ns
+     - 239 ps
    * - ``clk``
      - Control
-     - 3,054
-     - 2.651 to 2.756 ns
-     - 105 ps
+     - 1,353
+     - 2.843 to 2.916 ns
+     - 73 ps
    * - ``axil_clk``
      - Control
      - 92
-     - 2.810 to 2.812 ns
-     - 3 ps
+     - 2.933 to 2.938 ns
+     - 5 ps
    * - ``tap_tck``
      - Control
-     - 101
-     - 0.485 to 0.492 ns
-     - 7 ps
+     - 77
+     - 0.421 to 0.426 ns
+     - 5 ps
 
-Over the whole block ``clk`` arrives within 188 ps, with a mean of 2.705 ns.
-A chain of 17 buffers at the ``axil_clk`` port delays it until it reaches
+Over the whole block ``clk`` arrives within 239 ps, with a mean of 2.891 ns.
+A chain of 18 buffers at the ``axil_clk`` port delays it until it reaches
 its registers no earlier than 60 ps before the mean arrival of ``clk``, so
 that paths between the two need no hold delay. The last buffer can overshoot
 by up to its own delay, and on this layout ``axil_clk`` reaches its
-registers 106 ps after the mean arrival of ``clk`` (2.811 against 2.705 ns).
+registers 44 ps after the mean arrival of ``clk`` (2.935 against 2.891 ns).
 Sign-off times that offset with the propagated clocks, on top of the 150 ps
 that the chip may add at the ports, so the chip has only the 150 ps limit to
 meet. ``tap_tck`` has a small tree of its own.
 
 Every clock pin of the final layout sees a slew within 150 ps, the limit that
-each mode sets on its clock paths. The clock-slew check on that layout and
-its parasitics, extracted as sign-off extracts them, found the worst at
-0.141 ns at the slow corner, 0.111 ns at typical and 0.099 ns at fast, alike
-in the func, shift and mbist modes (same run record and section).
+each mode sets on its clock paths. The clock-slew check on the layout of
+commit ea470fb, on sign-off's parasitics, found the worst at 0.139 ns at the
+slow corner, 0.106 ns at typical and 0.085 ns at fast, alike in the func,
+shift and mbist modes (run record Clock taps of the table column).
 
 Resets
 ======
