@@ -8,10 +8,10 @@ Repairs after release 1.1
 Nine faults at the ports were mended in the RTL after release 1.1, then the buffer readers' lag
 limits, which cost readers that keep up frames that they took with room while they waited behind
 another source's frame (design reviews R47 to R49), and a table sweep that read a set before the
-table clear after reset. The current layout is that of the RTL of commit 2d1b86c, built by the
-flow of commit 223744e (final DEF md5 75fd3ebc) on a 5806.08 x 1451.52 um die, which takes the
-2.5% that the locked limits keep for changes after RTL freeze. The hand-off views come from it.
-It is not signed off.
+table clear after reset. The current layout is that of commit ea470fb (final DEF md5 0b3b66b6),
+whose RTL is that of commit 2d1b86c, on a 5806.08 x 1451.52 um die, which takes the 2.5% that the
+locked limits keep for changes after RTL freeze. Its clock tree gives each band of rows between
+the table ways a tap of its own. The hand-off views come from it. It is not signed off.
 The repairs change what you see at the ports as follows.
 
 .. list-table::
@@ -45,16 +45,19 @@ The repairs change what you see at the ports as follows.
      - Bursts of one-beat frames no longer disturb other frames' sequence numbers, and a copy
        whose twin was delivered after its lookup counts EV_RX_DUP.
 
-On the layout of 2d1b86c sign-off's whole run passes 30 checks, among them slack (setup
-+0.190 ns, hold +0.0704 ns), electrical, power, drop, LVS, the DRC deck's main parts and the
-testbench on the netlist, with the kit's extra DRC rule sets left out as at a release. The power
-in the workload's line-rate window is 327.19 mW (267.4 mW on the first 1.1 layout) and the
-static drop 0.43% at that power. Three misses are listed: the project's clock-path slew check
-reads 216 ps at slow against 150 ps at three clock buffer inputs of the table tree, the capture
-register of ``axil_wdata[8]`` stands 151 um from its pin against the project's 100 um, and the
-mutant check catches 25 of 30 against 26. The records of the function repairs
-(``runs/function_repairs.rst``), the lag-limit layout (``runs/lag_limits_layout.rst``) and the
-stored-frame limit (``runs/stored_frames_layout.rst``) give the faults, tests and runs.
+On the layout of ea470fb sign-off's electrical, slack (setup +0.0988 ns, hold +0.0785 ns), clocks
+and parasitics checks pass, and every clock pin switches within the 150 ps clock-path limit in
+every mode and corner (139 ps at slow on sign-off's parasitics). Its other checks last ran on the
+layout of 2d1b86c, which has the same RTL and placement and the clock tree of one table tap:
+there sign-off's whole run passed 30 checks, among them power, drop, LVS, the DRC deck's main
+parts and the testbench on the netlist, with the kit's extra DRC rule sets left out as at a
+release; the power in the workload's line-rate window was 327.19 mW (267.4 mW on the first 1.1
+layout) and the static drop 0.43% at that power. Two misses are listed: the capture register of
+``axil_wdata[8]`` stands 151 um from its pin against the project's 100 um, and the mutant check
+catches 25 of 30 against 26. The records of the function repairs (``runs/function_repairs.rst``),
+the lag-limit layout (``runs/lag_limits_layout.rst``), the stored-frame limit
+(``runs/stored_frames_layout.rst``) and the clock taps of the table column
+(``runs/clock_taps_layout.rst``) give the faults, tests and runs.
 
 Release 1.1
 ===========

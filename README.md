@@ -13,8 +13,8 @@ memory BIST on every SRAM and an IEEE 1149.1 TAP. It is built in IHP SG13G2 as o
 
 ![Layout of the routed block](doc/layout.png)
 
-The picture shows the routed layout of commit 2d1b86c, built by the flow of commit 223744e
-(final DEF md5 75fd3ebc), from which the hand-off views also come: the four 2x2 buffer blocks,
+The picture shows the routed layout of commit ea470fb (RTL of commit 2d1b86c, final DEF md5
+0b3b66b6), from which the hand-off views also come: the four 2x2 buffer blocks,
 ring buffers to the north and LAN buffers to the south, and the three table pairs in the centre
 column. It is not signed off (see below).
 
@@ -43,11 +43,15 @@ test that failed on the RTL before it and passes now
 ([runs/lag_limits_layout.rst](runs/lag_limits_layout.rst),
 [runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
 
-The current layout is that of the RTL of commit 2d1b86c, on a die that takes the 2.5% that the
-locked limits keep for changes after RTL freeze. Sign-off's whole run with `--record` judged it:
-`SIGNOFF OPEN` with 30 checks passed and `mutants` open (25 of 30, listed), and the project's
-clock-path slew check misses 150 ps at three clock buffer inputs (listed); the record of the
-stored-frame limit ([runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)) gives the run.
+The current layout is that of commit ea470fb, whose RTL is that of commit 2d1b86c, on a die that
+takes the 2.5% that the locked limits keep for changes after RTL freeze. Its clock tree gives
+each band of rows between the table ways a tap of its own, so that no clock net is routed round a
+way; every clock pin now switches within the 150 ps clock-path limit (139 ps at slow). Sign-off's
+`electrical`, `slack`, `clocks` and `parasitics` checks pass on it; its other checks last ran on
+the layout of 2d1b86c, whose whole run with `--record` gave `SIGNOFF OPEN` with 30 checks passed
+and `mutants` open (25 of 30, listed)
+([runs/clock_taps_layout.rst](runs/clock_taps_layout.rst),
+[runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
 
 ## Release 1.1
 
@@ -68,24 +72,26 @@ release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Figures come from the layout of commit 2d1b86c (flow of 223744e, final DEF md5 75fd3ebc):
-sign-off's whole run with `--record` on commit 24ffcb6, the project's checks on its files
-and on the layout, and `make views`, recorded in
-[runs/stored_frames_layout.rst](runs/stored_frames_layout.rst). No figure of the table is from
-the layout of 2dd773d but those named in brackets for comparison. Release 1.0's figures are in
-the [release notes](doc/release.rst).
+Figures marked ea470fb come from the current layout (final DEF md5 0b3b66b6): sign-off's
+`electrical`, `slack`, `clocks` and `parasitics` checks with `--only`, `make check-clock-slew` on
+those parasitics, `make check-floorplan` and `make views`, recorded in
+[runs/clock_taps_layout.rst](runs/clock_taps_layout.rst). The others come from the layout of
+commit 2d1b86c (final DEF md5 75fd3ebc), which has the same RTL and placement and another clock
+tree: sign-off's whole run with `--record` on commit 24ffcb6 and the project's checks, recorded in
+[runs/stored_frames_layout.rst](runs/stored_frames_layout.rst); they were not run again.
+Release 1.0's figures are in the [release notes](doc/release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | +0.190 ns (2dd773d: +0.0433 ns) | sign-off `slack` |
-| Hold at slow and fast, every mode, 50 ps | slack >= 0 | +0.0704 ns | sign-off `slack` |
-| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | passes, 28 of 28 items | sign-off `electrical` |
-| Clock-path slew at every clock pin, every corner and mode | 150 ps | **216 ps at slow, 176 ps at typical** at three clock buffer inputs of the table tree, 147 ps at fast, every mode (listed miss; e6e71c6: 139 ps) | `make check-clock-slew` on sign-off's parasitics |
-| Port register to its pin, every port | within 100 um (project bar) | median 28 um, worst 151 um at `axil_wdata[8]` (listed miss; 2dd773d: 44 um) | `make check-floorplan` |
-| Reset stage loads in their region or the next | every load | all but 5 listed unit groups of the egress and ingress logic | `make check-floorplan` |
+| Setup at slow (1.08 V, 125 C), every mode, 0.2 ns uncertainty, 5% OCV | 6.4 ns, slack >= 0 | ea470fb: +0.0988 ns (2d1b86c: +0.190 ns) | sign-off `slack` |
+| Hold at slow and fast, every mode, 50 ps | slack >= 0 | ea470fb: +0.0785 ns (2d1b86c: +0.0704 ns) | sign-off `slack` |
+| Transitions, every pin but clock paths, every mode and corner | 1.5 ns | ea470fb: passes, 28 of 28 items | sign-off `electrical` |
+| Clock-path slew at every clock pin, every corner and mode | 150 ps | ea470fb: 139 ps at slow, 106 ps at typical, 85 ps at fast, every mode (2d1b86c: 216 ps at slow) | `make check-clock-slew` on sign-off's parasitics |
+| Port register to its pin, every port | within 100 um (project bar) | ea470fb: median 28 um, worst 151 um at `axil_wdata[8]` (listed miss; 2dd773d: 44 um) | `make check-floorplan` |
+| Reset stage loads in their region or the next | every load | ea470fb: all but 5 listed unit groups of the egress and ingress logic | `make check-floorplan` |
 | Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | sign-off `bench` |
-| Utilization of the area left by macros and 20 um halos | 62% +-2 | 62.5% | `make check-floorplan` |
-| Outline | 4:1, at most 8.45 mm2 | 4.000:1, 8,427,641 um2 | `make check-floorplan` |
+| Utilization of the area left by macros and 20 um halos | 62% +-2 | ea470fb: 62.5% | `make check-floorplan` |
+| Outline | 4:1, at most 8.45 mm2 | ea470fb: 4.000:1, 8,427,641 um2 | `make check-floorplan` |
 | Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 327.19 mW in the window (first 1.1 layout 267.4 mW) | sign-off `power` |
 | Static IR drop at 1.25 x the window's power | 2% | about 0.54% at 1.25 x (0.43%, 5.14 mV, VSS, at the window's power; VDD 0.38%) | sign-off `ir` |
 | Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.538 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; 272.7 mA a rail, 49.1 to 57.8 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents |
@@ -94,7 +100,7 @@ the [release notes](doc/release.rst).
 | Synthesized cells | about 100,000 | 128,988 (120,872 at release 1.1) | sign-off `size` |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
 | Testbench in four states, RTL and final netlist | pass | 12 of 12 on the final netlist | `make gate-runs` |
-| Standalone SDC against the block's own port slacks | within 1 ps | 0.0 ps in all nine | `make views` |
+| Standalone SDC against the block's own port slacks | within 1 ps | ea470fb: 0.0 ps in all nine | `make views` |
 
 ## What is closed and what is open
 
@@ -111,6 +117,15 @@ Closed after release 1.1:
   [runs/lag_limits_layout.rst](runs/lag_limits_layout.rst),
   [runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)). The top-level runs that test
   them (`tb/repair_runs.txt`, 14 runs, all passing on 2d1b86c) run beside sign-off's twelve.
+- Clock-path slew: on the layout of ea470fb every clock pin switches within the 150 ps limit
+  that each mode sets, in every mode and corner: 139 ps at slow, 106 ps at typical and 85 ps at
+  fast on sign-off's parasitics, at an east buffer-block pin. The items
+  `thomsonite_rbx:electrical:slew/func/slow_1p08V_125C`, `slew/func/typ_1p20V_25C`,
+  `slew/shift/slow_1p08V_125C`, `slew/shift/typ_1p20V_25C` and the mbist mode's two are met;
+  the table column's bands of rows each have a clock tap of their own, so no clock net is routed round
+  a table way ([runs/clock_taps_layout.rst](runs/clock_taps_layout.rst)). Sign-off's
+  `electrical`, `slack` (setup +0.0988 ns, hold +0.0785 ns), `clocks` and `parasitics` pass on
+  this layout.
 - The four-state netlist runs: `make gate-runs` passes 12 of 12 on the final netlist of 2d1b86c,
   `returning` included, since the tables' sweep waits for the table clear. `make check-scan` and
   `make check-reset` pass on it.
@@ -163,13 +178,12 @@ Open:
 
 - **Sign-off**: the whole run with `--record` on the layout of 2d1b86c gave `SIGNOFF OPEN`:
   30 checks passed and `mutants` open, with `frozen`, `levels` and `record` not applicable. The
-  release run and `make signoff` from a clean checkout were not made. The DRC deck's extra rule
+  current layout of ea470fb, which differs from it in the clock tree and what follows, has had
+  only `electrical`, `slack`, `clocks` and `parasitics`, which pass; its DRC, LVS, drop, power,
+  gate-level and the other layout checks, the current-density check, `make gate-runs`, the
+  release run and `make signoff` from a clean checkout were not run on it. The DRC deck's extra rule
   sets were left out, as at a release above 10,000 cells; they have no verdict on any layout
   since the first of release 1.1.
-- **Clock-path slew** (listed in `signoff/pending`): 216 ps at slow and 176 ps at typical at the
-  inputs of three clock buffers of the table tree, every mode (fast 147 ps passes). The three
-  nets run in the table column between its SRAMs, where the ECO rounds found no place with room
-  along the route to split them. The layout of e6e71c6 met the 150 ps limit at 139 ps.
 - **Port register** (listed in the floorplan check's list): the capture register of
   `axil_wdata[8]` stands 151 um from its pin against the project's 100 um bar; only a new
   placement would move it.
