@@ -128,9 +128,33 @@ listed groups. ``make views`` wrote the nine constraint files, each read back al
 of the block's own port slacks, and the three timing models; the committed views and picture are
 these.
 
+Whole sign-off run
+==================
+
+``signoff run signoff/thomsonite_rbx.toml --record -j 8`` then ran alone on commit 6be7066 with
+this layout, from 17:20 to 19:56 (about 2 h 36 min), and wrote ``runs/signoff.csv``::
+
+    PASS  lock, rebuilt 13/13, design 14/14, size, structure 7/7, antenna, placement, grid 7/7
+    PASS  equiv 6/6, drc 3/3, lvs 11/11, bench 17/17, coverage 3/3, macros 11/11, crossings 10/10
+    PASS  parasitics, electrical 28/28, corners 15/15, slack 57/57, gatesim 24/24, exceptions
+    PASS  constrained 26/26, clocks 33/33, sdc 34/34, power 5/5, ir 2/2, rtl 7/7, routing 6/6, goals
+    ERROR faults       5 of 7 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL thomsonite_rbx (not signed off): 29 passed; failed: faults; open: mutants
+
+Its figures: setup +0.0988 ns, hold +0.0785 ns, 330.48 mW in the workload's line-rate window,
+128,988 synthesized cells, 15.18 m of wire. ``faults`` failed on two items,
+``clock_buffer_weakened`` and ``grid_current_tripled``, because their runs without the fault
+failed: ``make check-clock-slew`` found no parasitics at ``build/faults/signoff/parasitics`` and
+``make check-em`` no current file at ``build/faults/signoff/ir``. Those are the results that the
+run of ``parasitics`` and ``ir`` into ``build/signoff/fault_inputs`` and
+``tests/faults/keep_signoff_results.sh`` keep for the planted faults, which ``make signoff`` runs
+first; they were not made for this layout. The planted faults of both checks were therefore not
+judged on it, and the run is a failure until they are.
+
 Not run
 =======
 
 On this layout the check of current density and the tap currents, ``make gate-runs``,
-``make check-scan``, ``make check-reset``, the release run, ``make signoff`` and the landing
-checks from a clean clone were not run. The whole sign-off run is recorded below if it ended.
+``make check-scan``, ``make check-reset``, the run that keeps the faults' inputs, the release
+run, ``make signoff`` and the landing checks from a clean clone were not run.

@@ -85,3 +85,4 @@ stored_frames_2d1b86c,final,0.099,0.000,0.068,0,0,5736918
 stored_frames_2d1b86c_signoff,signoff,0.1903,0.000,0.0704,,,
 clock_taps_ea470fb,final,0.082,0.000,0.079,0,0,5753114
 clock_taps_ea470fb_signoff_only,signoff,0.0988,0.000,0.0785,,,
+clock_taps_ea470fb_signoff,signoff,0.0988,0.000,0.0785,,,

@@ -47,9 +47,9 @@ The current layout is that of commit ea470fb, whose RTL is that of commit 2d1b86
 takes the 2.5% that the locked limits keep for changes after RTL freeze. Its clock tree gives
 each band of rows between the table ways a tap of its own, so that no clock net is routed round a
 way; every clock pin now switches within the 150 ps clock-path limit (139 ps at slow). Sign-off's
-`electrical`, `slack`, `clocks` and `parasitics` checks pass on it; its other checks last ran on
-the layout of 2d1b86c, whose whole run with `--record` gave `SIGNOFF OPEN` with 30 checks passed
-and `mutants` open (25 of 30, listed)
+whole run with `--record` on it gave `SIGNOFF FAIL`: 29 checks passed, `mutants` open (25 of 30,
+listed) and `faults` failed on two items whose kept inputs were not prepared for this layout (see
+Open)
 ([runs/clock_taps_layout.rst](runs/clock_taps_layout.rst),
 [runs/stored_frames_layout.rst](runs/stored_frames_layout.rst)).
 
@@ -72,9 +72,9 @@ release notes and [runs/signoff_release.rst](runs/signoff_release.rst).
 
 ## Targets and results
 
-Figures marked ea470fb come from the current layout (final DEF md5 0b3b66b6): sign-off's
-`electrical`, `slack`, `clocks` and `parasitics` checks with `--only`, `make check-clock-slew` on
-those parasitics, `make check-floorplan` and `make views`, recorded in
+Figures marked ea470fb come from the current layout (final DEF md5 0b3b66b6): sign-off's whole
+run with `--record` on commit 6be7066, its `electrical`, `slack`, `clocks` and `parasitics` checks
+with `--only`, `make check-clock-slew` on those parasitics, `make check-floorplan` and `make views`, recorded in
 [runs/clock_taps_layout.rst](runs/clock_taps_layout.rst). The others come from the layout of
 commit 2d1b86c (final DEF md5 75fd3ebc), which has the same RTL and placement and another clock
 tree: sign-off's whole run with `--record` on commit 24ffcb6 and the project's checks, recorded in
@@ -89,15 +89,15 @@ Release 1.0's figures are in the [release notes](doc/release.rst).
 | Clock-path slew at every clock pin, every corner and mode | 150 ps | ea470fb: 139 ps at slow, 106 ps at typical, 85 ps at fast, every mode (2d1b86c: 216 ps at slow) | `make check-clock-slew` on sign-off's parasitics |
 | Port register to its pin, every port | within 100 um (project bar) | ea470fb: median 28 um, worst 151 um at `axil_wdata[8]` (listed miss; 2dd773d: 44 um) | `make check-floorplan` |
 | Reset stage loads in their region or the next | every load | ea470fb: all but 5 listed unit groups of the egress and ingress logic | `make check-floorplan` |
-| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | 10 cycles | sign-off `bench` |
+| Ring-to-ring pass-through, first word in to first word out | at most 11 cycles | ea470fb: 10 cycles | sign-off `bench` |
 | Utilization of the area left by macros and 20 um halos | 62% +-2 | ea470fb: 62.5% | `make check-floorplan` |
 | Outline | 4:1, at most 8.45 mm2 | ea470fb: 4.000:1, 8,427,641 um2 | `make check-floorplan` |
-| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | 327.19 mW in the window (first 1.1 layout 267.4 mW) | sign-off `power` |
-| Static IR drop at 1.25 x the window's power | 2% | about 0.54% at 1.25 x (0.43%, 5.14 mV, VSS, at the window's power; VDD 0.38%) | sign-off `ir` |
+| Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | ea470fb: 330.48 mW in the window (2d1b86c: 327.19 mW; first 1.1 layout 267.4 mW) | sign-off `power` |
+| Static IR drop at 1.25 x the window's power | 2% | 2d1b86c: about 0.54% at 1.25 x (0.43%, 5.14 mV, VSS, at the window's power; VDD 0.38%); ea470fb: `ir` passes, figures not read | sign-off `ir` |
 | Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.538 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; 272.7 mA a rail, 49.1 to 57.8 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents |
-| DRC, every rule set of the kit | 0 | 0 markers in the main deck's three parts; the extra rule sets were left out, as at a release | sign-off `drc` |
-| LVS | clean | 11 of 11 items | sign-off `lvs` |
-| Synthesized cells | about 100,000 | 128,988 (120,872 at release 1.1) | sign-off `size` |
+| DRC, every rule set of the kit | 0 | ea470fb: 0 markers in the main deck's three parts; the extra rule sets were left out, as at a release | sign-off `drc` |
+| LVS | clean | ea470fb: 11 of 11 items | sign-off `lvs` |
+| Synthesized cells | about 100,000 | ea470fb: 128,988 (120,872 at release 1.1) | sign-off `size` |
 | Array indices in range | every run | 12 index signals asserted, none fired | every bench run, [runs/array_bounds.rst](runs/array_bounds.rst) |
 | Testbench in four states, RTL and final netlist | pass | 12 of 12 on the final netlist | `make gate-runs` |
 | Standalone SDC against the block's own port slacks | within 1 ps | ea470fb: 0.0 ps in all nine | `make views` |
@@ -176,12 +176,15 @@ Closed in release 1.1:
 
 Open:
 
-- **Sign-off**: the whole run with `--record` on the layout of 2d1b86c gave `SIGNOFF OPEN`:
-  30 checks passed and `mutants` open, with `frozen`, `levels` and `record` not applicable. The
-  current layout of ea470fb, which differs from it in the clock tree and what follows, has had
-  only `electrical`, `slack`, `clocks` and `parasitics`, which pass; its DRC, LVS, drop, power,
-  gate-level and the other layout checks, the current-density check, `make gate-runs`, the
-  release run and `make signoff` from a clean checkout were not run on it. The DRC deck's extra rule
+- **Sign-off**: the whole run with `--record` on the layout of ea470fb gave `SIGNOFF FAIL`: 29
+  checks passed (`slack` setup +0.0988 ns, hold +0.0785 ns, `electrical`, `clocks`, `drc` main
+  deck, `lvs`, `ir`, `power` 330.48 mW, `gatesim` 24 of 24, `bench`, `equiv`), `mutants` open and
+  `faults` failed on `clock_buffer_weakened` and `grid_current_tripled`, whose runs without the
+  fault found no kept parasitics and currents: the run of `parasitics` and `ir` that keeps them,
+  which `make signoff` makes first, was not made for this layout, so those planted faults were not
+  judged. The current-density check, `make gate-runs`, `make check-scan`, `make check-reset`,
+  the release run and `make signoff` from a clean checkout were not run on it either
+  ([runs/clock_taps_layout.rst](runs/clock_taps_layout.rst)). The DRC deck's extra rule
   sets were left out, as at a release above 10,000 cells; they have no verdict on any layout
   since the first of release 1.1.
 - **Port register** (listed in the floorplan check's list): the capture register of
