@@ -45,14 +45,14 @@ The repairs change what you see at the ports as follows.
      - Bursts of one-beat frames no longer disturb other frames' sequence numbers, and a copy
        whose twin was delivered after its lookup counts EV_RX_DUP.
 
-On the layout of ea470fb sign-off's electrical, slack (setup +0.0988 ns, hold +0.0785 ns), clocks
-and parasitics checks pass, and every clock pin switches within the 150 ps clock-path limit in
-every mode and corner (139 ps at slow on sign-off's parasitics). Its other checks last ran on the
-layout of 2d1b86c, which has the same RTL and placement and the clock tree of one table tap:
-there sign-off's whole run passed 30 checks, among them power, drop, LVS, the DRC deck's main
-parts and the testbench on the netlist, with the kit's extra DRC rule sets left out as at a
-release; the power in the workload's line-rate window was 327.19 mW (267.4 mW on the first 1.1
-layout) and the static drop 0.43% at that power. Two misses are listed: the capture register of
+On the layout of ea470fb sign-off's whole run passes 29 checks, among them slack (setup
++0.0988 ns, hold +0.0785 ns), electrical, clocks, power, drop, LVS, the DRC deck's main parts and
+the testbench on the netlist, with the kit's extra DRC rule sets left out as at a release, and
+every clock pin switches within the 150 ps clock-path limit in every mode and corner (139 ps at
+slow on sign-off's parasitics). The power in the workload's line-rate window is 330.48 mW
+(267.4 mW on the first 1.1 layout). The run failed the planted-fault check on two items whose
+kept parasitics and currents were not prepared for this layout, so those faults were not judged.
+Two misses are listed: the capture register of
 ``axil_wdata[8]`` stands 151 um from its pin against the project's 100 um, and the mutant check
 catches 25 of 30 against 26. The records of the function repairs (``runs/function_repairs.rst``),
 the lag-limit layout (``runs/lag_limits_layout.rst``), the stored-frame limit
