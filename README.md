@@ -93,7 +93,7 @@ Release 1.0's figures are in the [release notes](doc/release.rst).
 | Utilization of the area left by macros and 20 um halos | 62% +-2 | ea470fb: 62.5% | `make check-floorplan` |
 | Outline | 4:1, at most 8.45 mm2 | ea470fb: 4.000:1, 8,427,641 um2 | `make check-floorplan` |
 | Power at the typical corner, line-rate window of the workload | none (the plan estimated 270 mW) | ea470fb: 330.48 mW in the window (2d1b86c: 327.19 mW; first 1.1 layout 267.4 mW) | sign-off `power` |
-| Static IR drop at 1.25 x the window's power | 2% | 2d1b86c: about 0.54% at 1.25 x (0.43%, 5.14 mV, VSS, at the window's power; VDD 0.38%); ea470fb: `ir` passes, figures not read | sign-off `ir` |
+| Static IR drop at 1.25 x the window's power | 2% | ea470fb: about 0.49% at 1.25 x (0.394%, 4.73 mV, VDD, at the window's power; VSS 0.372%, 4.46 mV) (2d1b86c: 0.43% at the window's power) | sign-off `ir` |
 | Grid current density at 1.25 x the window's power, every wire, via and cell-pin row | 70% of the LEF limit | 0.538 mA/um at most (Metal1 rail, VDD) against the 0.700 mA/um bar; 272.7 mA a rail, 49.1 to 57.8 mA a tap | `make check-em` and `make tap-currents` on sign-off's currents |
 | DRC, every rule set of the kit | 0 | ea470fb: 0 markers in the main deck's three parts; the extra rule sets were left out, as at a release | sign-off `drc` |
 | LVS | clean | ea470fb: 11 of 11 items | sign-off `lvs` |
